@@ -23,6 +23,9 @@ package rcc_pkg;
   localparam int CFG_ADDR_BITS = 5;
   localparam int CFG_DATA_BITS = 12;
 
+  // Fixed latency of rcc_simplex_locator, input register to output register
+  localparam int LOCATOR_LATENCY = 3;
+
   // Lane configuration bus addresses
   localparam logic [4:0] CFG_FRAME_HEIGHT = 5'd0;
   localparam logic [4:0] CFG_TILE_WIDTH = 5'd1;
