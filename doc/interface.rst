@@ -181,9 +181,9 @@ cycles at the end of each frame while the lanes finish its last row. A source
 must never wait for ready before raising valid.
 
 With both input streams offered without gaps and both output streams ready,
-the block takes one beat of each stream every ``CYCLES_PER_PIXEL`` cycles
-(2 in this design), so four pixels per two cycles, apart from the end of each
-frame. ``res_ready`` and ``sum_ready`` can be held low for any time. The
+the block takes two beats of each stream every ``CYCLES_PER_PIXEL`` cycles (2
+in this design), so each lane gets one pixel every ``CYCLES_PER_PIXEL``
+cycles and the block four pixels, apart from the end of each frame. ``res_ready`` and ``sum_ready`` can be held low for any time. The
 block then stops accepting input and loses nothing.
 
 The frame's last row is blurred with the row below replicated, so its

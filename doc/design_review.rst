@@ -1,0 +1,172 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who
+had no part in writing it and worked from the statement of work and the plan
+alone. Their findings are R1 to R12 of the design review notes. A later
+review of the plan found cases A to D. Each fault below was shown with a
+concrete failing case, and the plan was changed as stated. No fix eased a
+requirement.
+
+The table names no people. Later work that changes the architecture gets the
+same review, and its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 29 21
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sample A enters at cycle 0, reads at 2 and writes at 8. A sample from
+       another lane that enters at 6 reads at 8, so five reads and five
+       writes meet on the six ports of macros that have no collision
+       handling.
+     - high
+     - Samples enter on a fixed grid tied to the slot counters (every fourth
+       cycle), and refit reads and writes own separate slots. A lane
+       assertion flags a refit read and write in one interval.
+     - refit pipeline model (``make model``), the lane assertion, the refit
+       run for R1
+   * - R2
+     - A solid spot patch on bare stock (CMYK 0, spot 255) is flat and free
+       of defects. Its sample pulls node 0 (paper) toward the spot colour,
+       and every later paper pixel is flagged.
+     - high
+     - Samples come only from tiles with spot 0 throughout.
+     - the refit run for R2
+   * - R3
+     - An edge between columns 999 and 1000 is blurred by the optics but
+       replicated by the lanes, giving Delta-E of about 10 and 36 on the two
+       seam columns of every line, at all three seams.
+     - high
+     - Strips 1 and 3 travel right to left on every stream. The lanes
+       exchange their seam columns through the top, and only the outer image
+       edges replicate.
+     - ``+test=seams``
+   * - R4
+     - A sample on node ``n`` selects at cycle 4, an AHB write of ``n`` lands
+       at 6 and is answered OKAY, and the sample's write at 8 overwrites the
+       host's value.
+     - high
+     - AHB table writes enter the sample register as forced-value entries on
+       the same grid, so the tables have one ordered write path. The write
+       is answered only after it has landed.
+     - refit message model, the refit run for R4
+   * - R5
+     - The pixel reset asserts just before a broadcast reaches the lane port
+       registers, some lanes take the write and some do not, and the copies
+       never agree again. A one-sided reset can also clear a crossing's held
+       data while the other side still sees the request.
+     - high
+     - Registers sampled by another lane or domain have no asynchronous
+       clear (extended to the whole pixel domain by case B). The interface
+       specification states the outcome of each one-sided reset.
+     - ``+test=resets`` (two seeds), the refit run for R5, refit message
+       model
+   * - R6
+     - With ``ref_valid`` low after the last reference row, the last camera
+       row waits for a row below that never comes. A host that waits for the
+       last summaries before it starts the next frame deadlocks.
+     - medium
+     - The lanes run a closing pass at the frame's last row with the row
+       below replicated.
+     - ``+test=frames``
+   * - R7
+     - The optics mix about 3% of the neighbours into a flat paper tile's
+       edge ring, so its mean reads about 27 codes low and node 0 settles
+       about Delta-E 1 too dark.
+     - medium
+     - The camera mean is taken inside the tile, over 16 pixels of its row
+       ``TILE.HEIGHT - 2``, away from the ring.
+     - the refit run for R7
+   * - R8
+     - About 110 bits per tile column for 32 tile columns is some 3,500
+       flops, and a lane of about 6,000 flops overfills its two 3,000-flop
+       chains.
+     - medium
+     - The lane is budgeted at 5,600 flops. Camera sums are kept only in the
+       two candidate entries, which leaves about 49 bits per tile column.
+     - first synthesis of ``rcc_lane`` (flop and cell counts), chain lengths
+       in the floorplan check script in CI
+   * - R9
+     - The SRAM row fixes the die, so every 10% of extra lane area takes
+       about 60 µm from the spine and the top's 13,000 cells no longer fit.
+     - medium
+     - Lane area is defined as final area (scan, tree, hold, repair) and
+       budgeted at about 450,000 µm². If it is exceeded, the die grows at
+       4:1 and utilization holds.
+     - floorplan check script in CI (outline ratio, lane utilization, spine
+       height)
+   * - R10
+     - Delay cells are about 2.2 times faster at the fast corner, so 3.5 ns
+       steps shrink to 1.6 ns. A 3 ns step at fast would span 27 ns at slow,
+       more than the 20 ns period.
+     - medium
+     - None possible in a single delay line. The requirement is read at its
+       stated slow corner with 4 ns steps, and the fast separation (about
+       1.8 ns) is reported and named in the integration notes.
+     - shift-mode timing at both corners, with each group's clock arrival
+   * - R11
+     - The stream pins lie over the channel and the lanes, so the nearest top
+       cell is in the spine about 660 µm away, and the stream signals do not
+       fit the 40 µm channel.
+     - low
+     - The camera register sits in the spine. The stream pins are spread over
+       lanes 0 and 2 and routed on TopMetal1.
+     - pin sides in the floorplan check script in CI, overflow of the first
+       global route
+   * - R12
+     - At realistic slews the SRAM address and data hold is about 1.0 ns at
+       slow and 0.3 to 0.4 ns at fast, not 0.85 ns.
+     - low
+     - Figures corrected from the kit Liberty. One or two delay cells per
+       SRAM input, at most about 2.4% of the lane.
+     - hold reports on the SRAM pins at both corners, hold-buffer area
+   * - A
+     - Tile A (flat cyan) lies directly above tile B (flat magenta). The
+       reference, a line ahead, overwrites the tile column's flatness
+       reference with magenta before the camera finishes A, and the sample
+       pairs A's camera mean with B's CMYK.
+     - high
+     - Each lane holds two candidate entries. An entry takes the tile's CMYK
+       and flat flag when the reference passes the tile's last pixel, and the
+       sample is formed from that entry.
+     - the refit run for case A
+   * - B
+     - With an asynchronous pixel reset, the slot counters and address
+       registers of some lanes clear while a refit write is at their SRAM
+       inputs, and the tables are corrupted.
+     - high
+     - The pixel reset is synchronized for assertion and release, and every
+       pixel-domain register resets synchronously, so all four lanes stop on
+       one edge.
+     - ``+test=resets`` (two seeds), the refit run for R5
+   * - C
+     - A reset clears a crossing's held address and data while a transfer is
+       in progress, and the other side writes the wrong node or value.
+     - high
+     - The held address, data and command registers have no reset and load
+       only when a new request starts. After a reset no request starts until
+       the previous handshake has cleared on both sides. The pixel side takes
+       a request that is already high at its reset release as already seen.
+     - ``+test=resets`` (two seeds), ``+test=ahb``, refit message model
+   * - D
+     - "Next frame start" meant one moment for the reference stream and
+       another for the camera stream, so a register written in between
+       applied to half a frame.
+     - medium
+     - A frame uses the register values in place when its first reference
+       beat was accepted. The lanes keep pending, reference-side and
+       compare-side copies and switch them by frame marks that travel with
+       the data.
+     - ``+test=frames``
+
+The testbench runs ``+test=workload`` and ``+test=backpressure`` for the
+sustained throughput and for lossless back-pressure. They cover no single
+finding. The testbench overrides no parameter, so it runs the design at a
+``CYCLES_PER_PIXEL`` of 2 only, and the refit timing at 3 is left to the
+refit pipeline model.
