@@ -1,0 +1,443 @@
+// Refit of the table and the ordered write path to the four table copies. One entry (a lane
+// sample, an AHB table write or an AHB table read) enters the sample register every grid
+// period of 2 * CYCLES_PER_PIXEL cycles, reads its nodes from lane 1 (or lane TABLE_LANE
+// for a read) in the refit read slot, takes newer values from the store of the last three
+// entries, runs the LMS update over two stages and writes all four lanes in one cycle.
+module rcc_refit_engine
+  import rcc_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  // Control
+  input  logic                         refit_enable,
+  input  logic [2:0]                   refit_shift,
+  input  logic [1:0]                   table_lane,
+  output logic [31:0]                  sample_count,
+
+  // Lane samples
+  input  logic [3:0]                   smp_valid,
+  output logic [3:0]                   smp_ready,
+  input  logic [4*SAMPLE_BITS-1:0]     smp_data,
+
+  // AHB table accesses
+  input  logic                         table_request,
+  input  logic                         table_write,
+  input  logic [11:0]                  table_node,
+  input  logic [RGB_BITS-1:0]          table_wdata,
+  output logic                         table_accept,
+  output logic                         table_done,
+  output logic [RGB_BITS-1:0]          table_rdata,
+
+  // Lane table ports
+  output logic [3:0]                   tbl_valid,
+  output logic                         tbl_write,
+  output logic [4:0]                   tbl_en,
+  output logic [9:0]                   tbl_bank,
+  output logic [5*BANK_ADDR_BITS-1:0]  tbl_addr,
+  output logic [5*RGB_BITS-1:0]        tbl_wdata,
+  input  logic [4*192-1:0]             tbl_rdata
+);
+
+  localparam int GRID = 2 * CYCLES_PER_PIXEL;
+  localparam int STORE_DEPTH = 3;
+
+  // Entry ages, counted in edges after the sample register loads
+  localparam int SELECT_AGE = 3;
+  localparam int PREDICT_AGE = 4;
+  localparam int UPDATE_AGE = 5;
+  localparam int WRITE_PORT_AGE = (CYCLES_PER_PIXEL == 2) ? 5 : 6;
+  localparam int LANDED_AGE = WRITE_PORT_AGE + 3;
+
+  typedef logic [BANK_ADDR_BITS+1:0] location_t;
+
+  // Node n sits in bank n mod 3 at address n div 3, and 2731 / 8192 gives div 3 for 12 bits.
+  function automatic location_t locate(input logic [NODE_BITS-1:0] node);
+    logic [24:0]               product;
+    logic [BANK_ADDR_BITS-1:0] address;
+    logic [NODE_BITS-1:0]      remainder;
+    product = 25'(node) * 25'd2731;
+    address = product[13 +: BANK_ADDR_BITS];
+    remainder = node - 12'(address) * 12'd3;
+    return {remainder[1:0], address};
+  endfunction
+
+  // Grid phase, in step with the lanes' slot counters
+  logic [$clog2(GRID)-1:0] grid_phase;
+  logic                    grid_edge;
+
+  assign grid_edge = grid_phase == ($clog2(GRID))'(GRID - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_phase <= '0;
+    end else if (grid_edge) begin
+      grid_phase <= '0;
+    end else begin
+      grid_phase <= grid_phase + 1'b1;
+    end
+  end
+
+  // Arbiter
+  logic [1:0]             next_lane;
+  logic [1:0]             pick;
+  logic                   take_table;
+  logic                   take_sample;
+  logic                   load_entry;
+  logic [SAMPLE_BITS-1:0] picked;
+
+  always_comb begin
+    pick = next_lane;
+    for (int i = 3; i >= 0; i--) begin
+      if (smp_valid[2'(next_lane + 2'(i))]) begin
+        pick = 2'(next_lane + 2'(i));
+      end
+    end
+  end
+
+  assign take_table = grid_edge && table_request;
+  assign take_sample = grid_edge && !table_request && refit_enable && (|smp_valid);
+  assign load_entry = take_table || take_sample;
+  assign picked = smp_data[pick*SAMPLE_BITS +: SAMPLE_BITS];
+  assign table_accept = take_table;
+
+  // Samples offered while the refit is off are taken and dropped.
+  always_comb begin
+    if (!refit_enable) begin
+      smp_ready = 4'b1111;
+    end else begin
+      smp_ready = '0;
+      smp_ready[pick] = take_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_lane <= '0;
+    end else if (take_sample) begin
+      next_lane <= pick + 2'd1;
+    end
+  end
+
+  // New entry
+  logic [4:0]            entry_en;
+  location_t             entry_location [5];
+  logic [WEIGHT_BITS-1:0] entry_weight  [5];
+  logic [RGB_BITS-1:0]   entry_mean;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      entry_location[k] = locate(picked[k*NODE_BITS +: NODE_BITS]);
+      entry_weight[k] = picked[5*NODE_BITS + k*WEIGHT_BITS +: WEIGHT_BITS];
+    end
+    entry_mean = picked[SAMPLE_BITS-1 -: RGB_BITS];
+    entry_en = 5'b11111;
+    if (take_table) begin
+      entry_location[0] = locate(table_node);
+      entry_mean = table_wdata;
+      entry_en = 5'b00001;
+    end
+  end
+
+  // Sample register
+  logic                   s_sample;
+  logic                   s_force;
+  logic                   s_read;
+  logic [1:0]             s_lane;
+  logic [4:0]             s_en;
+  location_t              s_location [5];
+  logic [WEIGHT_BITS-1:0] s_weight   [5];
+  logic [RGB_BITS-1:0]    s_mean;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_sample <= 1'b0;
+      s_force <= 1'b0;
+      s_read <= 1'b0;
+      s_lane <= '0;
+      s_en <= '0;
+      s_mean <= '0;
+      for (int k = 0; k < 5; k++) begin
+        s_location[k] <= '0;
+        s_weight[k] <= '0;
+      end
+    end else if (load_entry) begin
+      s_sample <= take_sample;
+      s_force <= take_table && table_write;
+      s_read <= take_table && !table_write;
+      s_lane <= take_table ? table_lane : 2'd1;
+      s_en <= entry_en;
+      s_mean <= entry_mean;
+      for (int k = 0; k < 5; k++) begin
+        s_location[k] <= entry_location[k];
+        s_weight[k] <= entry_weight[k];
+      end
+    end
+  end
+
+  // Entry ages
+  logic [LANDED_AGE:0] entry_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_age <= '0;
+    end else begin
+      entry_age <= {entry_age[LANDED_AGE-1:0], load_entry};
+    end
+  end
+
+  // In-flight store, newest first
+  logic [4:0]          store_en       [STORE_DEPTH];
+  location_t           store_location [STORE_DEPTH][5];
+  logic [RGB_BITS-1:0] store_value    [STORE_DEPTH][5];
+
+  // Select, straight from the lane capture registers
+  logic [191:0]        read_words;
+  logic [191:0]        table_lane_words;
+  logic [RGB_BITS-1:0] raw_node   [5];
+  logic [RGB_BITS-1:0] fresh_node [5];
+
+  assign read_words = tbl_rdata[1*192 +: 192];
+  assign table_lane_words = tbl_rdata[s_lane*192 +: 192];
+
+  // Vertex k reads port A of its bank below 3 and port B from 3 on.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      if (k == 0 && s_read) begin
+        raw_node[k] = table_lane_words[s_location[k][BANK_ADDR_BITS +: 2]*64 +: RGB_BITS];
+      end else begin
+        raw_node[k] = read_words[s_location[k][BANK_ADDR_BITS +: 2]*64 + ((k >= 3) ? 32 : 0) +: RGB_BITS];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fresh_node[k] = raw_node[k];
+      for (int i = STORE_DEPTH - 1; i >= 0; i--) begin
+        for (int v = 0; v < 5; v++) begin
+          if (store_en[i][v] && store_location[i][v] == s_location[k]) begin
+            fresh_node[k] = store_value[i][v];
+          end
+        end
+      end
+    end
+    if (s_force) begin
+      fresh_node[0] = s_mean;
+    end
+  end
+
+  logic                   a_sample;
+  logic                   a_force;
+  logic                   a_read;
+  logic [4:0]             a_en;
+  location_t              a_location [5];
+  logic [WEIGHT_BITS-1:0] a_weight   [5];
+  logic [RGB_BITS-1:0]    a_mean;
+  logic [RGB_BITS-1:0]    a_node     [5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_sample <= 1'b0;
+      a_force <= 1'b0;
+      a_read <= 1'b0;
+      a_en <= '0;
+      a_mean <= '0;
+      for (int k = 0; k < 5; k++) begin
+        a_location[k] <= '0;
+        a_weight[k] <= '0;
+        a_node[k] <= '0;
+      end
+    end else if (entry_age[SELECT_AGE]) begin
+      a_sample <= s_sample;
+      a_force <= s_force;
+      a_read <= s_read;
+      a_en <= s_en;
+      a_mean <= s_mean;
+      for (int k = 0; k < 5; k++) begin
+        a_location[k] <= s_location[k];
+        a_weight[k] <= s_weight[k];
+        a_node[k] <= fresh_node[k];
+      end
+    end
+  end
+
+  // Read-back result
+  assign table_rdata = a_node[0];
+
+  // Prediction and error
+  logic signed [CHANNEL_BITS:0] error_value [3];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic [18:0]             weighted_sum;
+      logic [CHANNEL_BITS-1:0] prediction;
+      weighted_sum = 19'd128;
+      for (int k = 0; k < 5; k++) begin
+        weighted_sum = weighted_sum + 19'(a_weight[k]) * 19'(a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]);
+      end
+      prediction = weighted_sum[8 +: CHANNEL_BITS];
+      error_value[c] = $signed({1'b0, a_mean[c*CHANNEL_BITS +: CHANNEL_BITS]}) - $signed({1'b0, prediction});
+    end
+  end
+
+  logic                         b_sample;
+  logic                         b_force;
+  logic [4:0]                   b_en;
+  location_t                    b_location [5];
+  logic [WEIGHT_BITS-1:0]       b_weight   [5];
+  logic [RGB_BITS-1:0]          b_node     [5];
+  logic signed [CHANNEL_BITS:0] b_error    [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_sample <= 1'b0;
+      b_force <= 1'b0;
+      b_en <= '0;
+      for (int k = 0; k < 5; k++) begin
+        b_location[k] <= '0;
+        b_weight[k] <= '0;
+        b_node[k] <= '0;
+      end
+      for (int c = 0; c < 3; c++) begin
+        b_error[c] <= '0;
+      end
+    end else if (entry_age[PREDICT_AGE]) begin
+      b_sample <= a_sample;
+      b_force <= a_force;
+      b_en <= (a_sample || a_force) ? a_en : 5'b00000;
+      for (int k = 0; k < 5; k++) begin
+        b_location[k] <= a_location[k];
+        b_weight[k] <= a_weight[k];
+        b_node[k] <= a_node[k];
+      end
+      for (int c = 0; c < 3; c++) begin
+        b_error[c] <= error_value[c];
+      end
+    end
+  end
+
+  // Node update
+  logic [RGB_BITS-1:0] updated_node [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic signed [20:0]           step;
+        logic signed [20:0]           delta;
+        logic signed [CHANNEL_BITS+1:0] sum;
+        step = 21'(b_error[c]) * $signed({12'd0, b_weight[k]}) + (21'sd128 <<< refit_shift);
+        delta = step >>> (4'd8 + 4'(refit_shift));
+        sum = $signed({2'b00, b_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]}) + 12'(delta);
+        if (sum < 0) begin
+          updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '0;
+        end else if (sum > 12'sd1023) begin
+          updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '1;
+        end else begin
+          updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = sum[CHANNEL_BITS-1:0];
+        end
+      end
+      if (b_force) begin
+        updated_node[k] = b_node[k];
+      end
+    end
+  end
+
+  // Store shift, the newest entry also holds the broadcast write data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < STORE_DEPTH; i++) begin
+        store_en[i] <= '0;
+        for (int v = 0; v < 5; v++) begin
+          store_location[i][v] <= '0;
+          store_value[i][v] <= '0;
+        end
+      end
+    end else if (entry_age[UPDATE_AGE]) begin
+      for (int i = STORE_DEPTH - 1; i > 0; i--) begin
+        store_en[i] <= store_en[i-1];
+        store_location[i] <= store_location[i-1];
+        store_value[i] <= store_value[i-1];
+      end
+      store_en[0] <= b_en;
+      for (int v = 0; v < 5; v++) begin
+        store_location[0][v] <= b_location[v];
+        store_value[0][v] <= updated_node[v];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_wdata
+    assign tbl_wdata[k*RGB_BITS +: RGB_BITS] = store_value[0][k];
+  end
+
+  // Table port registers
+  logic write_port;
+
+  assign write_port = entry_age[WRITE_PORT_AGE] && (b_sample || b_force);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_valid <= '0;
+      tbl_write <= 1'b0;
+      tbl_en <= '0;
+      tbl_bank <= '0;
+      tbl_addr <= '0;
+    end else if (load_entry) begin
+      tbl_valid <= take_sample ? 4'b0010 : (table_write ? 4'b0000 : 4'b0001 << table_lane);
+      tbl_write <= 1'b0;
+      tbl_en <= entry_en;
+      for (int k = 0; k < 5; k++) begin
+        tbl_bank[2*k +: 2] <= entry_location[k][BANK_ADDR_BITS +: 2];
+        tbl_addr[k*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= entry_location[k][BANK_ADDR_BITS-1:0];
+      end
+    end else if (write_port) begin
+      tbl_valid <= 4'b1111;
+      tbl_write <= 1'b1;
+      tbl_en <= b_en;
+      for (int k = 0; k < 5; k++) begin
+        tbl_bank[2*k +: 2] <= b_location[k][BANK_ADDR_BITS +: 2];
+        tbl_addr[k*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= b_location[k][BANK_ADDR_BITS-1:0];
+      end
+    end else begin
+      tbl_valid <= '0;
+    end
+  end
+
+  // Completion
+  logic landed;
+
+  assign landed = entry_age[LANDED_AGE];
+  assign table_done = (entry_age[PREDICT_AGE] && a_read) || (landed && b_force);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+    end else if (landed && b_sample) begin
+      sample_count <= sample_count + 32'd1;
+    end
+  end
+
+  // Slot rules
+  // A command driven during grid phase p is applied by the lane while the slot counter
+  // holds (p + 1) mod CYCLES_PER_PIXEL.
+  logic [$clog2(GRID)-1:0] applied_phase;
+
+  assign applied_phase = (grid_phase == ($clog2(GRID))'(GRID - 1)) ? '0 : grid_phase + 1'b1;
+
+  grid_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+    load_entry |-> grid_phase == ($clog2(GRID))'(GRID - 1));
+
+  read_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    ((|tbl_valid) && !tbl_write) |-> (applied_phase == 1) && (tbl_valid == 4'b0010 || !s_sample));
+
+  write_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    ((|tbl_valid) && tbl_write) |-> (tbl_valid == 4'b1111)
+      && (32'(applied_phase) % CYCLES_PER_PIXEL == CYCLES_PER_PIXEL - 1) && (applied_phase != 1));
+
+  write_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    write_port |=> (&tbl_valid) && tbl_write);
+
+  landing_limit: assert property (@(posedge clk) LANDED_AGE <= 10);
+
+endmodule

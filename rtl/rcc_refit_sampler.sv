@@ -1,0 +1,93 @@
+// Refit sample output: simplex of the candidate CMYK and its camera mean
+
+module rcc_refit_sampler
+  import rcc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   start,
+  input  logic [4*INK_BITS-1:0]  start_cmyk,
+  input  logic [RGB_BITS-1:0]    start_mean,
+  output logic                   busy,
+
+  output logic                   smp_valid,
+  input  logic                   smp_ready,
+  output logic [SAMPLE_BITS-1:0] smp_data
+);
+
+  localparam int WAIT_BITS = $clog2(LOCATOR_LATENCY + 1);
+
+  logic [4*INK_BITS-1:0] cmyk;
+  logic [RGB_BITS-1:0]   mean;
+  logic                  sample_clk;
+
+  rcc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    if (!rst_n) begin
+      cmyk <= '0;
+      mean <= '0;
+    end else begin
+      cmyk <= start_cmyk;
+      mean <= start_mean;
+    end
+  end
+
+  // The locator sees the same CMYK for as long as we are busy, so its
+  // output registers hold the sample until it leaves.
+  logic                         locator_valid;
+  logic [5*NODE_BITS-1:0]       nodes;
+  logic [5*WEIGHT_BITS-1:0]     weights;
+
+  rcc_simplex_locator u_locator (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (busy),
+    .in_cmyk     (cmyk),
+    .out_valid   (locator_valid),
+    .out_nodes   (nodes),
+    .out_weights (weights)
+  );
+
+  // Wait for the locator
+  logic [WAIT_BITS-1:0] wait_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      smp_valid <= 1'b0;
+      wait_count <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      wait_count <= WAIT_BITS'(LOCATOR_LATENCY);
+    end else if (smp_valid) begin
+      if (smp_ready) begin
+        busy <= 1'b0;
+        smp_valid <= 1'b0;
+      end
+    end else if (busy) begin
+      if (wait_count == '0) begin
+        smp_valid <= 1'b1;
+      end else begin
+        wait_count <= wait_count - 1'b1;
+      end
+    end
+  end
+
+  assign smp_data = {mean, weights, nodes};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && busy));
+      assert (!smp_valid || locator_valid);
+    end
+  end
+
+endmodule

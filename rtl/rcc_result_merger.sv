@@ -1,0 +1,49 @@
+// Lane results to result beats: {lane 1, lane 0} then {lane 3, lane 2}
+module rcc_result_merger (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Lanes
+  input  logic [3:0]  lane_valid,
+  output logic [3:0]  lane_ready,
+  input  logic [35:0] lane_data,
+
+  // Result pins
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [17:0] res_data
+);
+
+  logic        odd_beat;
+  logic        beat_valid;
+  logic        beat_ready;
+  logic [17:0] beat_data;
+  logic        push;
+
+  assign beat_valid = odd_beat ? (lane_valid[2] && lane_valid[3]) : (lane_valid[0] && lane_valid[1]);
+  assign beat_data = odd_beat ? lane_data[35:18] : lane_data[17:0];
+  assign push = beat_valid && beat_ready;
+  assign lane_ready = push ? (odd_beat ? 4'b1100 : 4'b0011) : 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_beat <= 1'b0;
+    end else if (push) begin
+      odd_beat <= !odd_beat;
+    end
+  end
+
+  rcc_skid_buffer #(
+    .WIDTH(18)
+  ) u_output (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (beat_valid),
+    .in_ready (beat_ready),
+    .in_data  (beat_data),
+    .out_valid(res_valid),
+    .out_ready(res_ready),
+    .out_data (res_data)
+  );
+
+endmodule

@@ -1,0 +1,122 @@
+// Reference-side flatness of every tile column and candidate detection
+
+module rcc_tile_flatness
+  import rcc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      pixel_valid,
+  input  logic                      pixel_sof,
+  input  logic [REF_PIXEL_BITS-1:0] pixel_data,
+  input  logic [9:0]                last_column,
+  input  logic [5:0]                last_tile,
+  input  logic [7:0]                last_row,
+
+  output logic                      take_valid,
+  output logic [5:0]                take_tile,
+  output logic [4*INK_BITS-1:0]     take_cmyk
+);
+
+  // Input register
+  logic                      current_valid;
+  logic                      current_sof;
+  logic [REF_PIXEL_BITS-1:0] current_data;
+  logic                      data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_sof <= 1'b0;
+    end else begin
+      current_valid <= pixel_valid;
+      current_sof <= pixel_valid && pixel_sof;
+    end
+  end
+
+  rcc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pixel_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      current_data <= '0;
+    end else begin
+      current_data <= pixel_data;
+    end
+  end
+
+  // Position
+  logic [9:0] column;
+  logic [5:0] tile;
+  logic [7:0] row;
+
+  rcc_tile_position u_position (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .step        (current_valid),
+    .restart     (current_sof),
+    .last_column (last_column),
+    .last_tile   (last_tile),
+    .last_row    (last_row),
+    .column      (column),
+    .tile        (tile),
+    .row         (row)
+  );
+
+  // Flatness state, read one cycle ahead
+  logic [4*INK_BITS-1:0] cmyk;
+  logic                  spot_clear;
+  logic                  tile_first;
+  logic                  tile_last;
+  logic                  flat_next;
+  logic [4*INK_BITS:0]   state_read;
+  logic [4*INK_BITS:0]   state_ahead;
+
+  assign cmyk = current_data[REF_PIXEL_BITS-1:INK_BITS];
+  assign spot_clear = current_data[INK_BITS-1:0] == '0;
+  assign tile_first = column == '0 && row == '0;
+  assign tile_last = column == last_column && row == last_row;
+
+  // A non-flat tile keeps loading the pixel's CMYK. Its reference value no
+  // longer matters, and the entry needs no hold path.
+  assign flat_next = spot_clear && (tile_first || (state_ahead[4*INK_BITS] && state_ahead[4*INK_BITS-1:0] == cmyk));
+
+  rcc_tile_array #(
+    .WIDTH (4*INK_BITS + 1)
+  ) u_state (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write      (current_valid),
+    .index      (tile),
+    .write_data ({flat_next, cmyk}),
+    .read_data  (state_read)
+  );
+
+  // The entry is read in the idle cycle before each pixel. This relies on
+  // reference pixels arriving at most every other cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_ahead <= '0;
+    end else begin
+      state_ahead <= state_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && current_valid) begin
+      assert (!pixel_valid);
+    end
+  end
+
+  // Full flat tile at its last pixel
+  assign take_valid = current_valid && tile_last && flat_next;
+  assign take_tile = tile;
+  assign take_cmyk = cmyk;
+
+endmodule

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# CI checks: function sign-off, lane flow through global placement, early sign-off of both levels, floorplan targets.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name (see $out/$name.log)"
+  fi
+}
+
+# function checks, beside the lane flow
+signoff run signoff/pelmo_rcc.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function \
+  > "$out/function.log" 2>&1 &
+function_job=$!
+
+make lane-gpl NUM_THREADS=8 > "$out/lane-gpl.log" 2>&1
+record lane-gpl $?
+
+make top-synth NUM_THREADS=2 > "$out/top-synth.log" 2>&1
+record top-synth $?
+
+wait "$function_job"
+record function $?
+tail -n 12 "$out/function.log"
+
+# constraints and taps of each level before routing
+signoff run signoff/rcc_lane.toml --early build/rcc_lane/3_1_gpl.odb --out build/signoff/ci-early-lane \
+  > "$out/early-lane.log" 2>&1
+record early-lane $?
+tail -n 6 "$out/early-lane.log"
+
+signoff run signoff/pelmo_rcc.toml --early build/pelmo_rcc/1_synth.v --out build/signoff/ci-early-top \
+  > "$out/early-top.log" 2>&1
+record early-top $?
+tail -n 6 "$out/early-top.log"
+
+# floorplan and scan targets on the placed lane and the flow settings
+openroad -no_init -exit -no_splash scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
+record floorplan $?
+tail -n 20 "$out/floorplan.log"
+
+if [ "$failed" -gt 0 ]; then
+  echo "ci: failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
