@@ -9,7 +9,10 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model signoff bench early check-floorplan
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
-lane-% top-% synth floorplan pdn gpl place abstract image:
+lane-% top-%:
+	$(MAKE) -f flow/flow.mk NUM_THREADS=$(NUM_THREADS) $@
+
+synth floorplan pdn gpl place abstract image:
 	$(MAKE) -f flow/flow.mk NUM_THREADS=$(NUM_THREADS) $@
 
 # refit protocol models, outside CI

@@ -1,0 +1,196 @@
+Physical flow
+=============
+
+pelmo-rcc is built as two levels on IHP SG13G2: the lane partition ``rcc_lane``,
+hardened once and placed four times, and the top ``pelmo_rcc``, which holds the
+four lanes and its own logic in the spine between them. A small Tcl library runs
+Yosys and OpenROAD stage by stage, and make drives it. Every stage saves its result
+in ``build/<block>/``, so a change reruns only the stages whose inputs changed.
+
+Stages
+------
+
+=============  =======================  ==============================================
+stage          result                   contents
+=============  =======================  ==============================================
+synth          ``1_synth.v``            Yosys netlist, before scan (also ``1_2_yosys.v``)
+floorplan      ``2_1_floorplan.odb``    outline, macros, pins, rows, scan flops
+pdn            ``2_floorplan.odb``      power grid, supply checks
+abstract       ``rcc_lane.lef``         lane abstract for the top (lane only)
+gpl            ``3_1_gpl.odb``          global placement, scan chains stitched
+place          ``3_place.odb``          port buffers, design repair, legal rows
+image          ``3_place.png``          picture of the placed block
+=============  =======================  ==============================================
+
+The place stage also writes ``3_place_timing_slow.txt`` (setup paths at the slow
+corner) and ``3_place_drv.txt`` (slew, capacitance and fanout). The clock tree,
+routing, finishing and ECO stages have script files in ``flow/lib`` that stop
+with a message, because they are not written yet.
+
+A stage is redone when the content of its inputs changes, not their dates. Each
+stage has a hash file in ``build/<block>/hash/`` holding the sha256 of its scripts,
+its settings, the constraints and the result of the stage before. Make rewrites
+the hash file only when that sum changes, and the stage depends on the hash file.
+Touching a file therefore reruns nothing, and a synthesis that gives the same
+netlist again leaves the floorplan alone.
+
+Running it
+----------
+
+The flow reads the RTL in ``rtl/`` (``rcc_pkg.sv`` first) and the flow constraints
+``constraints/<block>_flow.sdc``. From the repository root::
+
+    make -f flow/flow.mk BLOCK=rcc_lane gpl     # what CI runs, also: make lane-gpl
+    make -f flow/flow.mk BLOCK=rcc_lane place   # also: make lane-place
+    make -f flow/flow.mk BLOCK=pelmo_rcc place  # builds the lane abstract first
+
+``RTL_DIR`` points the flow at another RTL folder and ``NUM_THREADS`` (8) sets the
+threads of every OpenROAD run. Logs are in ``build/<block>/logs/``.
+
+The floorplan is checked against its targets with::
+
+    openroad -python -exit scripts/check_floorplan.py --levels rcc_lane,pelmo_rcc
+
+It reads the stitched databases (``3_1_gpl.odb``) and the block settings, prints
+each figure and exits with 1 on a miss. Expected values can be given on its
+command line (``--lane-utilization``, ``--outline-ratio``, ``--max-channel``).
+
+Checks that stop the flow
+-------------------------
+
+========================  =====================================================
+check                     where and how
+========================  =====================================================
+unmatched constraint      every stage: the SDC is read and any "not found" or
+                          unmatched warning fails the run
+unconstrained endpoint    gpl: ``check_setup -unconstrained_endpoints -no_clock``
+illegal macro             floorplan, gpl, place: each macro fixed, inside the
+                          core, on the manufacturing grid, overlapping no other
+unconnected supply        pdn, gpl, place: every supply pin on a supply net of
+                          its kind, and ``check_power_grid`` on each supply net
+                          (in floorplan mode until the cells are legal)
+illegal cell placement    place: ``check_placement``
+========================  =====================================================
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and keeps the kit cells that the wrappers
+instantiate (clock gates, clock muxes, the delay line). Flops are named after their
+outputs (``splitnets`` and ``rename -wire`` ahead of ``dfflibmap``), so that
+equivalence can pair them. Logic is mapped with the flow's area script, which in
+fact maps for delay, and the buffers that ABC inserts are removed at the start of
+the floorplan. Cell counts and areas are printed there, without those buffers.
+At the top the lane is a black box. Parameter overrides on the lane instances are
+dropped from the top netlist with a warning, because one hardened lane serves all
+four copies.
+
+Synchronizer copies (``rcc_sync``) are listed in ``1_synth_sync.txt`` by path, so
+that no scan chain ends on one of their flops.
+
+Lane floorplan
+--------------
+
+The lane master is drawn in R0. Its four SRAMs stand in a row along the north
+(outer) edge, flush with it, in R0 with their pins on the bottom edge facing the
+logic strip. The three table banks are at the east (root) end, ``u_bank0``
+nearest, and the line buffer is at the west end. Every signal port is on the south
+edge near the east end, with ``clk`` in the middle of the group.
+
+The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
+
+* Length from the SRAM row: three banks of 685.49 um and a line buffer of
+  784.48 um make 2,840.95 um. A halo of 10 um at each side of each SRAM gives
+  2,920.95 um, or 2,921.28 um on the 0.48 um site grid.
+* Height from area: the synthesized cell area, plus the growth from scan flops
+  (taken from the kit's cell sizes), plus 18% for the tree, hold buffers and
+  repair, is divided by the target utilization of 52% and added to the SRAM area
+  (1,056,448 um²). The height is rounded up to whole row pairs (7.56 um).
+* Outline: two lanes and the channel must be four times as wide as two lanes and
+  the spine are high, so 2 L + 40 = 4 (2 H + 150) with L H the core area. When
+  the lane gets too tall for that, it is made longer, and the extra length is
+  logic rows beyond the line buffer.
+
+With the current RTL (48,306 cells, 5,444 flops, 676,615 um² without ABC buffers)
+the final area estimate is 891,650 um². At 2,921 um that would need a lane
+952 um high and break the 4:1 outline, so the lane comes out 3,472.32 x 801.36 um
+(106 row pairs) at an estimated 51.7%.
+
+Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
+pins. The gaps between SRAMs and at the row's ends are hard placement blockages,
+because logic there would sit in a dead-end channel. A band 25 um high below the
+pin channel is held to half density, to leave room for the hold and delay cells
+that the roughly 350 SRAM inputs need after the clock tree.
+
+The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid that
+crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and pairs of 3 um
+TopMetal1 straps every 75.6 um, which are the lane's supply pins. About 28
+TopMetal1 tracks stay free between straps for the top's signals. Signals route on
+Metal2 to Metal5. The abstract (``write_abstract_lef``) blocks only the TopMetal1
+straps, not the whole layer.
+
+Top floorplan
+-------------
+
+The die is two lanes and a channel of at most 40 um wide and a quarter of that
+high, rounded to row pairs. The lanes sit in the corners, mirrored so that every
+root end faces the centre and every port edge faces the spine:
+
+=========  ===========  ===========
+instance   orientation  corner
+=========  ===========  ===========
+u_lane0    R0           north-west
+u_lane2    MY           north-east
+u_lane1    MX           south-west
+u_lane3    R180         south-east
+=========  ===========  ===========
+
+With the lane above this gives 6,984.48 x 1,746.36 um (3.999:1), a channel of
+39.84 um and a spine of 143.64 um. The channel has no rows and a placement
+blockage, so it carries wires only. The 32 cells of ``u_stagger`` are fixed by
+script at the west end of the spine, next to the clock and test pins.
+
+The reference and camera pins and ``clk_pixel`` are on the north edge and the
+result and summary pins on the south edge, all on TopMetal1 tracks between the
+lanes' straps near the centre (about 370 um and 120 um). They are placed by the
+script, because the pin placer finds no slots over a hardened block. The AHB,
+clock, reset and test pins are on the west edge of the spine. The top routes up
+to TopMetal1.
+
+The spine has Metal1 rails and TopMetal1 straps, offset by half a pitch from the
+lanes' straps, because straps that line up with the lanes' pins are trimmed and
+leave the spine unfed. TopMetal2 carries power only, in horizontal straps over
+the whole die, joined to the lanes' TopMetal1 pins by a macro grid. Each rail is
+to be fed at three points on the north edge and three on the south edge, at a
+sixth, a half and five sixths of the width (sign-off's ``power.sources``).
+
+Scan
+----
+
+Every flop is swapped for its scan twin in the floorplan stage, before the power
+grid, because ``scan_replace`` crashes once the grid is built on IHP. The swap
+and the stitching are the flow's own odb scripts (``flow/lib/scan.tcl``). The
+shift enables and the clock gates' test enables hang on a buffer behind
+``scan_en``, because the resizer cannot buffer a net that also reaches dont_touch
+cells. After global placement each level's flops are cut into two bands per
+chain by height, and each chain runs out along its first band from the ports'
+end and back along its second. A chain that would end on a synchronizer flop
+ends on the nearest other flop instead.
+
+=======  ==============================  ==============
+level    chains                          longest
+=======  ==============================  ==============
+lane     ``scan_in[0]``, ``scan_in[1]``  2,722 (5,444 flops)
+top      ``scan_in[8]``, ``scan_in[9]``  2,340 (4,680 flops)
+=======  ==============================  ==============
+
+Limits and open points
+----------------------
+
+* The top stops at its global placement check: ``scan_out[0]`` to ``scan_out[7]``
+  are driven by the lanes, which have no timing view at the top yet, and the first
+  stage of ``u_pixel_reset.u_sync`` has no constraint in the top's flow SDC.
+* The clock tree, routing and finishing stages are not written.
+* The lane's utilization check projects the final area from the placed cells with
+  the same 18% growth, so it checks the floorplan arithmetic and the cell count,
+  not the final result.

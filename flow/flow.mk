@@ -1,0 +1,118 @@
+# Physical flow for rcc_lane and pelmo_rcc: make -f flow/flow.mk BLOCK=rcc_lane place
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BLOCK ?= rcc_lane
+RTL_DIR ?= rtl
+NUM_THREADS ?= 8
+FLOW_DIR := flow
+BUILD_DIR := build/$(BLOCK)
+LANE_BUILD_DIR := build/rcc_lane
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OPENROAD ?= openroad
+YOSYS ?= yosys
+KLAYOUT ?= klayout
+
+RTL_FILES := $(RTL_DIR)/rcc_pkg.sv $(filter-out $(RTL_DIR)/rcc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# The flow reads the team's flow SDC once it exists, else a scratch file in the build folder.
+SDC_FILE := $(firstword $(wildcard constraints/$(BLOCK)_flow.sdc) $(BUILD_DIR)/scratch_flow.sdc)
+
+ifeq ($(BLOCK),pelmo_rcc)
+LANE_VIEWS := $(LANE_BUILD_DIR)/rcc_lane.lef
+endif
+
+export BLOCK FLOW_DIR BUILD_DIR NUM_THREADS PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FILE LANE_BUILD_DIR
+
+LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/checks.tcl $(FLOW_DIR)/lib/scan.tcl
+SETUP := $(FLOW_DIR)/$(BLOCK)/setup.tcl
+HASH_DIR := $(BUILD_DIR)/hash
+LOG_DIR := $(BUILD_DIR)/logs
+
+# A stage is redone when the hash of its inputs changes, whatever their dates.
+# Each hash file is rewritten only on a change, and the stage depends on it.
+define input_hash
+	@mkdir -p $(HASH_DIR) $(LOG_DIR)
+	@hash=$$( (echo "$(1)"; sha256sum $(2)) | sha256sum | cut -c1-64); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then \
+	  echo "$$hash" > $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; \
+	fi
+endef
+
+define run_openroad
+	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
+endef
+
+.PHONY: synth floorplan pdn gpl place abstract image clean_block FORCE
+FORCE:
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/2_floorplan.odb
+gpl: $(BUILD_DIR)/3_1_gpl.odb
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
+abstract: $(BUILD_DIR)/$(BLOCK).lef
+image: $(BUILD_DIR)/3_place.png
+
+lane-%:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk BLOCK=rcc_lane $*
+top-%:
+	$(MAKE) -f $(FLOW_DIR)/flow.mk BLOCK=pelmo_rcc $*
+
+# synthesis
+$(HASH_DIR)/synth.sha: FORCE
+	$(call input_hash,$(RTL_DIR),$(RTL_FILES) $(FLOW_DIR)/lib/synth.tcl $(SETUP))
+
+$(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
+	$(YOSYS) -c $(FLOW_DIR)/lib/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
+	@tail -n 4 $(BUILD_DIR)/1_synth_stat.txt
+	cp $@ $(BUILD_DIR)/1_2_yosys.v
+
+# floorplan: size, macros, pins, rows and scan flops
+ifeq ($(BLOCK),pelmo_rcc)
+$(LANE_VIEWS): FORCE
+	$(MAKE) -f $(FLOW_DIR)/flow.mk BLOCK=rcc_lane abstract
+endif
+
+$(HASH_DIR)/floorplan.sha: $(BUILD_DIR)/1_synth.v $(LANE_VIEWS) FORCE
+	$(call input_hash,$(SDC_FILE),$< $(LANE_VIEWS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/$(BLOCK)/floorplan.tcl)
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/floorplan.tcl,2_1_floorplan)
+
+# power grid
+$(HASH_DIR)/pdn.sha: $(BUILD_DIR)/2_1_floorplan.odb FORCE
+	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/pdn.tcl $(FLOW_DIR)/$(BLOCK)/pdn.tcl)
+
+$(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/pdn.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/pdn.tcl,2_2_pdn)
+
+# global placement and scan chains
+$(HASH_DIR)/gpl.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/global_place.tcl)
+
+$(BUILD_DIR)/3_1_gpl.odb: $(HASH_DIR)/gpl.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/global_place.tcl,3_1_gpl)
+
+# repair and detailed placement
+$(HASH_DIR)/place.sha: $(BUILD_DIR)/3_1_gpl.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/place.tcl)
+
+$(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/place.tcl,3_place)
+
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/lib/image.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/image.py 2>&1 | tee $(LOG_DIR)/3_image.log
+
+# abstract of the floorplanned block for the level above
+$(HASH_DIR)/abstract.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call input_hash,,$< $(LIB_SCRIPTS) $(FLOW_DIR)/lib/abstract.tcl)
+
+$(BUILD_DIR)/$(BLOCK).lef: $(HASH_DIR)/abstract.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/abstract.tcl,2_abstract)
+
+clean_block:
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v $(HASH_DIR)

@@ -1,0 +1,34 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+
+read_physical_views
+load_design $build_dir/3_1_gpl.odb
+read_constraints
+set_layers
+
+# slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -match_cell_footprint
+
+# legal rows
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+connect_supplies
+
+check_placement -verbose
+check_macro_placement
+check_supplies placed
+
+# reports at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $build_dir/3_place_timing_slow.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_drv.txt
+
+write_stage 3_place
+write_def $build_dir/3_place.def

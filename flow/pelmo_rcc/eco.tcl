@@ -1,0 +1,1 @@
+# pelmo_rcc changes on the frozen database

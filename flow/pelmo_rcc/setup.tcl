@@ -1,0 +1,40 @@
+# pelmo_rcc settings
+
+# synthesis
+set design_top pelmo_rcc
+set synth_blackboxes {rcc_lane}
+set wrapper_modules {rcc_clock_gate rcc_clock_mux rcc_shift_stagger rcc_sync}
+set sync_module rcc_sync
+set clock_period_ps 10000
+# The lane's SRAM wrappers are read along with the rest of the RTL.
+set synth_macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# kit and macros
+set macro_masters {}
+set hardened_blocks [list rcc_lane $::env(LANE_BUILD_DIR)/rcc_lane.lef]
+
+# floorplan
+set outline_ratio 4.0
+set max_channel 40.0
+set lane_orientations {u_lane0 R0 u_lane2 MY u_lane1 MX u_lane3 R180}
+set stagger_pattern u_stagger.*
+set pin_layer_horizontal Metal3
+set pin_layer_vertical TopMetal1
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {
+  {scan_in[8] scan_out[8]}
+  {scan_in[9] scan_out[9]}
+}
+set max_chain_length 3000
+
+# power grid
+set supply_pin_layer TopMetal2
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# placement
+set place_density 0.60

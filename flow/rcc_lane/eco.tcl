@@ -1,0 +1,1 @@
+# rcc_lane changes on the frozen database

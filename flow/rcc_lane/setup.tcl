@@ -1,0 +1,41 @@
+# rcc_lane settings
+
+# synthesis
+set design_top rcc_lane
+set synth_blackboxes {}
+set wrapper_modules {rcc_clock_gate rcc_clock_mux rcc_shift_stagger rcc_sync}
+set sync_module rcc_sync
+set clock_period_ps 10000
+set synth_macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# kit and macros
+set macro_masters $synth_macro_masters
+set hardened_blocks {}
+
+# floorplan
+set target_utilization 0.52
+set final_area_growth 0.18
+set macro_halo 10.0
+set macro_pin_halo 12.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set spine_height 150.0
+set top_channel 40.0
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+}
+set max_chain_length 3000
+
+# power grid
+set supply_pin_layer TopMetal1
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# placement
+set place_density 0.60

@@ -1,0 +1,134 @@
+include = "signoff/pelmo_rcc.limits.toml"
+design = "design.json"
+patience = 4
+
+# The lane's timing views; an early run may point this at views of its own.
+[vars]
+lane_views = "build/rcc_lane"
+
+[files]
+synth = "build/pelmo_rcc/1_synth.v"
+odb = "build/pelmo_rcc/6_final.odb"
+gds = "build/pelmo_rcc/6_final.gds"
+
+[timing]
+max_fanout = 8
+max_slew_ns = 1.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pelmo_rcc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pelmo_rcc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pelmo_rcc_capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "rcc_lane"
+lef = "build/rcc_lane/rcc_lane.lef"
+gds = "build/rcc_lane/6_final.gds"
+lib = { slow = "$lane_views/rcc_lane_slow.lib", typical = "$lane_views/rcc_lane_typ.lib", fast = "$lane_views/rcc_lane_fast.lib" }
+model = ["rtl/rcc_lane.sv"]
+
+# Port budgets that the specification leaves to the design
+[[timing.port]]
+name = ["ref_ready", "cam_ready"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["res_ready", "sum_ready"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+# scan_out is cut by a false path in func once the chains are stitched, and
+# until then its delay is held to the one that the SDC states.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Crossings in functional mode. In the test modes every flop runs on clk_shift.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_pixel_n"]
+modes = ["func"]
+reason = "the pixel reset is synchronized for assertion and release by u_pixel_reset.u_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "the fabric reset clears u_fabric_reset.u_sync directly and is released through it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pixel_n", "rst_fabric_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses both reset synchronizers, and the tester drives the resets as inputs timed against clk_shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req"]
+modes = ["func"]
+reason = "AHB request into the pixel domain through u_register_file.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_write", "held_table", "held_index", "held_wdata"]
+modes = ["func"]
+reason = "command held by the AHB slave from before req rises until ack is seen, and read in the pixel domain only after u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pixel_ack", "pixel_busy"]
+modes = ["func"]
+reason = "acknowledge and busy of the four-phase handshake into the fabric domain through u_ack_sync and u_busy_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pixel_up"]
+modes = ["func"]
+reason = "pixel domain out of reset, into the fabric domain through u_up_sync, so that accesses during the pixel reset end with ERROR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["pixel_rdata"]
+modes = ["func"]
+reason = "read data held by the register file while ack is high, and taken by the AHB slave only after u_ack_sync"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top chains 8 and 9 after global placement"
+
+# The AHB-Lite port ignores hburst and hprot, as the interface specification states.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "bursts are served as single accesses and protection is not checked"
+
+[power]
+workload = "test=workload"
