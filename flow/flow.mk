@@ -46,7 +46,7 @@ define run_openroad
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn gpl place abstract image clean_block FORCE
+.PHONY: synth floorplan pdn gpl place abstract views image clean_block FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -113,6 +113,16 @@ $(HASH_DIR)/abstract.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/$(BLOCK).lef: $(HASH_DIR)/abstract.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/abstract.tcl,2_abstract)
+
+# timing views of the placed block, one corner per session
+VIEW_STAGE ?= 3_place
+views: $(BUILD_DIR)/$(BLOCK)_slow.lib $(BUILD_DIR)/$(BLOCK)_typ.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
+
+$(HASH_DIR)/views.sha: $(BUILD_DIR)/$(VIEW_STAGE).odb FORCE
+	$(call input_hash,$(VIEW_STAGE),$< $(LIB_SCRIPTS) $(FLOW_DIR)/lib/views.tcl)
+
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(HASH_DIR)/views.sha
+	VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) $(call run_openroad,$(FLOW_DIR)/lib/views.tcl,views_$*)
 
 clean_block:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.v $(HASH_DIR)

@@ -33,7 +33,8 @@ pipeline-cpp3:
 .PHONY: run
 run:
 	@test -n "$(RUN)" -a -n "$(SOURCE)"
-	@command -v $(RUMUR) >/dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
+	@command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	@command -v $(RUMUR) >/dev/null || { echo "rumur could not be installed"; exit 1; }
 	@mkdir -p $(BUILD)
 	cp $(MODEL_DIR)/$(SOURCE).m $(BUILD)/$(RUN).m
 	@for pair in $(SET); do \

@@ -2,9 +2,11 @@
 // the pixel domain: we hold the command in registers without reset, raise req, and wait
 // for ack. The pixel side also reports busy (it has seen req and not yet seen it drop)
 // and up (out of reset), so after any reset we raise no new req until both sides are quiet.
+// An access that is open when rst_pixel_n falls is answered ERROR, even in its last cycle.
 module rcc_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pixel_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -67,7 +69,7 @@ module rcc_ahb_slave (
   logic [5:0] word;
   logic       register_mapped;
   logic       read_only;
-  logic       refused;
+  logic       bad_access;
 
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign table_access = ahb_haddr[15] && (ahb_haddr[14:2] <= LAST_NODE);
@@ -75,11 +77,47 @@ module rcc_ahb_slave (
   assign register_mapped = (ahb_haddr[15:8] == 8'h00)
                         && ((word <= 6'd6) || (word >= 6'd8 && word <= 6'd13) || word == 6'd16 || word == 6'd17);
   assign read_only = (word == 6'd0) || (word == 6'd2) || (word == 6'd17);
-  assign refused = (ahb_hsize != 3'b010)
-                || (ahb_haddr[1:0] != 2'b00)
-                || !(table_access || register_mapped)
-                || (ahb_hwrite && !table_access && read_only)
-                || !up_sync;
+  assign bad_access = (ahb_hsize != 3'b010)
+                   || (ahb_haddr[1:0] != 2'b00)
+                   || !(table_access || register_mapped)
+                   || (ahb_hwrite && !table_access && read_only);
+
+  // Address phase during the reset release
+  // The bus can complete an address phase at the first edges after rst_fabric_n rises, while
+  // rst_n is still low in the synchronizer. These flops have no reset so that they catch it,
+  // and early then holds hreadyout low until the slave is out of reset and takes the access.
+  // early_held limits a capture to two cycles, so a transfer still on the bus when the
+  // reset is asserted does not hold hreadyout low for the whole reset.
+  logic        early;
+  logic        early_held;
+  logic        phase_write;
+  logic        phase_table;
+  logic        phase_bad;
+  logic [11:0] phase_index;
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      phase_write <= ahb_hwrite;
+      phase_table <= table_access;
+      phase_bad <= bad_access;
+      phase_index <= table_access ? ahb_haddr[13:2] : {6'd0, word};
+    end
+    early <= !rst_n && (transfer || (early && !early_held));
+    early_held <= !rst_n && early;
+  end
+
+  // Access taken this cycle, from the bus or from the capture above
+  logic        take;
+  logic        take_write;
+  logic        take_table;
+  logic [11:0] take_index;
+  logic        refused;
+
+  assign take = transfer || early;
+  assign take_write = early ? phase_write : ahb_hwrite;
+  assign take_table = early ? phase_table : table_access;
+  assign take_index = early ? phase_index : (table_access ? ahb_haddr[13:2] : {6'd0, word});
+  assign refused = (early ? phase_bad : bad_access) || !up_sync;
 
   // Handshake state
   typedef enum logic [1:0] {
@@ -90,21 +128,43 @@ module rcc_ahb_slave (
   } state_t;
 
   state_t      state;
+  logic        ready;
+  logic        answering;
+  logic        clean;
   logic        next_write;
   logic        next_table;
   logic [11:0] next_index;
   logic [2:0]  quiet_count;
+  logic        lost_answer;
+  logic        start_access;
   logic        clear;
   logic        launch;
 
+  // An OKAY in its last cycle is withdrawn when the pixel reset pin falls.
+  assign ahb_hreadyout = ready && !early && !lost_answer;
+  assign lost_answer = answering && !clean;
+  assign start_access = (state == IDLE) && take && !refused && !lost_answer;
+
   // The quiet time covers a req pulse that the pixel side may still pick up after a reset.
   assign clear = !req && !ack_sync && !busy_sync && (quiet_count == 3'd0);
-  assign launch = (state == START) && up_sync && clear;
+  assign launch = (state == START) && up_sync && clean && clear;
+
+  // Cleared at once by the pixel reset pin, so that an access open at that moment cannot
+  // end with OKAY. It is set only while up_sync is high, which is long after a release of
+  // the pin, so its clear never releases next to a clock edge with a 1 at its input.
+  always_ff @(posedge clk or negedge rst_pixel_n) begin
+    if (!rst_pixel_n) begin
+      clean <= 1'b0;
+    end else if (start_access) begin
+      clean <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
+      answering <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
       next_write <= 1'b0;
@@ -113,24 +173,26 @@ module rcc_ahb_slave (
       req <= 1'b0;
       quiet_count <= QUIET_CYCLES;
     end else begin
+      answering <= 1'b0;
+
       case (state)
         IDLE: begin
           ahb_hresp <= 1'b0;
-          if (transfer && refused) begin
+          if (lost_answer || (take && refused)) begin
             state <= ERROR;
-            ahb_hreadyout <= 1'b0;
+            ready <= 1'b0;
             ahb_hresp <= 1'b1;
-          end else if (transfer) begin
+          end else if (take) begin
             state <= START;
-            ahb_hreadyout <= 1'b0;
-            next_write <= ahb_hwrite;
-            next_table <= table_access;
-            next_index <= table_access ? ahb_haddr[13:2] : {6'd0, word};
+            ready <= 1'b0;
+            next_write <= take_write;
+            next_table <= take_table;
+            next_index <= take_index;
           end
         end
 
         START: begin
-          if (!up_sync) begin
+          if (!up_sync || !clean) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
           end else if (clear) begin
@@ -141,11 +203,17 @@ module rcc_ahb_slave (
 
         WAIT: begin
           if (ack_sync) begin
-            state <= IDLE;
             req <= 1'b0;
-            ahb_hreadyout <= 1'b1;
             ahb_hrdata <= pixel_rdata;
-          end else if (!up_sync) begin
+            if (clean) begin
+              state <= IDLE;
+              ready <= 1'b1;
+              answering <= 1'b1;
+            end else begin
+              state <= ERROR;
+              ahb_hresp <= 1'b1;
+            end
+          end else if (!up_sync || !clean) begin
             state <= ERROR;
             req <= 1'b0;
             ahb_hresp <= 1'b1;
@@ -154,11 +222,11 @@ module rcc_ahb_slave (
 
         default: begin
           state <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          ready <= 1'b1;
         end
       endcase
 
-      if (req && !(state == WAIT && !ack_sync && up_sync)) begin
+      if (req && !(state == WAIT && !ack_sync && up_sync && clean)) begin
         quiet_count <= QUIET_CYCLES;
       end else if (quiet_count != 3'd0) begin
         quiet_count <= quiet_count - 3'd1;

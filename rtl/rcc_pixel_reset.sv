@@ -19,12 +19,33 @@ module rcc_pixel_reset (
     .out  (synced_n)
   );
 
-  // Kept as five flops so that each lane gets its own driver of equal depth.
-  (* keep *) logic [3:0] lane_stage_n;
-  (* keep *) logic       top_stage_n;
+  // One flop per lane and one for the top, each kept apart so that synthesis does not merge
+  // them into a single driver for the whole pixel domain.
+  logic [3:0] lane_stage_n;
+  logic       top_stage_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    lane_stage_n <= {4{synced_n}};
+    lane_stage_n[0] <= synced_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lane_stage_n[1] <= synced_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lane_stage_n[2] <= synced_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    lane_stage_n[3] <= synced_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     top_stage_n <= synced_n;
   end
 

@@ -1,8 +1,9 @@
 // Refit of the table and the ordered write path to the four table copies. One entry (a lane
 // sample, an AHB table write or an AHB table read) enters the sample register every grid
 // period of 2 * CYCLES_PER_PIXEL cycles, reads its nodes from lane 1 (or lane TABLE_LANE
-// for a read) in the refit read slot, takes newer values from the store of the last three
-// entries, runs the LMS update over two stages and writes all four lanes in one cycle.
+// for a read) in the refit read slot, takes newer values from the store of the previous
+// entry, runs the LMS update over two cycles on one shared set of multipliers and writes
+// all four lanes in one cycle.
 module rcc_refit_engine
   import rcc_pkg::*;
 (
@@ -40,7 +41,11 @@ module rcc_refit_engine
 );
 
   localparam int GRID = 2 * CYCLES_PER_PIXEL;
-  localparam int STORE_DEPTH = 3;
+
+  // With entries on the fixed grid, the write of the entry two slots back has landed before
+  // our SRAM read (CYCLES_PER_PIXEL 2 and 3), so only the previous entry can be missing from
+  // the table. The store_covers_read assertion below checks this.
+  localparam int STORE_DEPTH = 1;
 
   // Entry ages, counted in edges after the sample register loads
   localparam int SELECT_AGE = 3;
@@ -51,15 +56,20 @@ module rcc_refit_engine
 
   typedef logic [BANK_ADDR_BITS+1:0] location_t;
 
-  // Node n sits in bank n mod 3 at address n div 3, and 2731 / 8192 gives div 3 for 12 bits.
+  // Node n sits in bank n mod 3 at address n div 3. Because 4 is 1 mod 3, the bank is the sum
+  // of the base-4 digits mod 3, and n - bank is then divided exactly by multiplying with the
+  // inverse of 3 modulo 1024 (683).
   function automatic location_t locate(input logic [NODE_BITS-1:0] node);
-    logic [24:0]               product;
+    logic [4:0]                digit_sum;
+    logic [1:0]                bank;
     logic [BANK_ADDR_BITS-1:0] address;
-    logic [NODE_BITS-1:0]      remainder;
-    product = 25'(node) * 25'd2731;
-    address = product[13 +: BANK_ADDR_BITS];
-    remainder = node - 12'(address) * 12'd3;
-    return {remainder[1:0], address};
+    digit_sum = '0;
+    for (int d = 0; d < NODE_BITS / 2; d++) begin
+      digit_sum = digit_sum + 5'(node[2*d +: 2]);
+    end
+    bank = 2'(digit_sum % 5'd3);
+    address = BANK_ADDR_BITS'((node - NODE_BITS'(bank)) * 12'd683);
+    return {bank, address};
   endfunction
 
   // Grid phase, in step with the lanes' slot counters
@@ -265,52 +275,59 @@ module rcc_refit_engine
   // Read-back result
   assign table_rdata = a_node[0];
 
+  // Shared multipliers
+  // The a_* registers hold one entry for a whole grid period, so the prediction cycle
+  // (w_k * N_k,c) and the update cycle (w_k * e_c) of that entry can use the same 15
+  // multipliers. The update cycle is the one after the error register loads.
+  logic                         update_cycle;
+  logic signed [CHANNEL_BITS:0] factor  [5][3];
+  logic signed [20:0]           product [5][3];
+  logic signed [CHANNEL_BITS:0] b_error [3];
+
+  assign update_cycle = entry_age[UPDATE_AGE];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (update_cycle) begin
+          factor[k][c] = b_error[c];
+        end else begin
+          factor[k][c] = $signed({1'b0, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]});
+        end
+        product[k][c] = $signed({1'b0, a_weight[k]}) * factor[k][c];
+      end
+    end
+  end
+
   // Prediction and error
   logic signed [CHANNEL_BITS:0] error_value [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic [18:0]             weighted_sum;
+      logic [20:0]             weighted_sum;
       logic [CHANNEL_BITS-1:0] prediction;
-      weighted_sum = 19'd128;
+      weighted_sum = 21'd128;
       for (int k = 0; k < 5; k++) begin
-        weighted_sum = weighted_sum + 19'(a_weight[k]) * 19'(a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]);
+        weighted_sum = weighted_sum + product[k][c];
       end
       prediction = weighted_sum[8 +: CHANNEL_BITS];
       error_value[c] = $signed({1'b0, a_mean[c*CHANNEL_BITS +: CHANNEL_BITS]}) - $signed({1'b0, prediction});
     end
   end
 
-  logic                         b_sample;
-  logic                         b_force;
-  logic [4:0]                   b_en;
-  location_t                    b_location [5];
-  logic [WEIGHT_BITS-1:0]       b_weight   [5];
-  logic [RGB_BITS-1:0]          b_node     [5];
-  logic signed [CHANNEL_BITS:0] b_error    [3];
+  logic b_sample;
+  logic b_force;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_sample <= 1'b0;
       b_force <= 1'b0;
-      b_en <= '0;
-      for (int k = 0; k < 5; k++) begin
-        b_location[k] <= '0;
-        b_weight[k] <= '0;
-        b_node[k] <= '0;
-      end
       for (int c = 0; c < 3; c++) begin
         b_error[c] <= '0;
       end
     end else if (entry_age[PREDICT_AGE]) begin
       b_sample <= a_sample;
       b_force <= a_force;
-      b_en <= (a_sample || a_force) ? a_en : 5'b00000;
-      for (int k = 0; k < 5; k++) begin
-        b_location[k] <= a_location[k];
-        b_weight[k] <= a_weight[k];
-        b_node[k] <= a_node[k];
-      end
       for (int c = 0; c < 3; c++) begin
         b_error[c] <= error_value[c];
       end
@@ -323,12 +340,12 @@ module rcc_refit_engine
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [20:0]           step;
-        logic signed [20:0]           delta;
+        logic signed [20:0]             step;
+        logic signed [20:0]             delta;
         logic signed [CHANNEL_BITS+1:0] sum;
-        step = 21'(b_error[c]) * $signed({12'd0, b_weight[k]}) + (21'sd128 <<< refit_shift);
+        step = product[k][c] + (21'sd128 <<< refit_shift);
         delta = step >>> (4'd8 + 4'(refit_shift));
-        sum = $signed({2'b00, b_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]}) + 12'(delta);
+        sum = $signed({2'b00, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]}) + 12'(delta);
         if (sum < 0) begin
           updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '0;
         end else if (sum > 12'sd1023) begin
@@ -338,7 +355,7 @@ module rcc_refit_engine
         end
       end
       if (b_force) begin
-        updated_node[k] = b_node[k];
+        updated_node[k] = a_node[k];
       end
     end
   end
@@ -353,15 +370,15 @@ module rcc_refit_engine
           store_value[i][v] <= '0;
         end
       end
-    end else if (entry_age[UPDATE_AGE]) begin
+    end else if (update_cycle) begin
       for (int i = STORE_DEPTH - 1; i > 0; i--) begin
         store_en[i] <= store_en[i-1];
         store_location[i] <= store_location[i-1];
         store_value[i] <= store_value[i-1];
       end
-      store_en[0] <= b_en;
+      store_en[0] <= (b_sample || b_force) ? a_en : 5'b00000;
       for (int v = 0; v < 5; v++) begin
-        store_location[0][v] <= b_location[v];
+        store_location[0][v] <= a_location[v];
         store_value[0][v] <= updated_node[v];
       end
     end
@@ -394,10 +411,10 @@ module rcc_refit_engine
     end else if (write_port) begin
       tbl_valid <= 4'b1111;
       tbl_write <= 1'b1;
-      tbl_en <= b_en;
+      tbl_en <= a_en;
       for (int k = 0; k < 5; k++) begin
-        tbl_bank[2*k +: 2] <= b_location[k][BANK_ADDR_BITS +: 2];
-        tbl_addr[k*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= b_location[k][BANK_ADDR_BITS-1:0];
+        tbl_bank[2*k +: 2] <= a_location[k][BANK_ADDR_BITS +: 2];
+        tbl_addr[k*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= a_location[k][BANK_ADDR_BITS-1:0];
       end
     end else begin
       tbl_valid <= '0;
@@ -439,5 +456,13 @@ module rcc_refit_engine
     write_port |=> (&tbl_valid) && tbl_write);
 
   landing_limit: assert property (@(posedge clk) LANDED_AGE <= 10);
+
+  // Every older entry whose write lands after our SRAM read must still be in the store.
+  store_covers_read: assert property (@(posedge clk) disable iff (!rst_n)
+    entry_age[SELECT_AGE] |-> $countones(entry_age[LANDED_AGE:SELECT_AGE+1]) <= STORE_DEPTH);
+
+  // The multipliers serve one entry at a time.
+  shared_multipliers: assert property (@(posedge clk) disable iff (!rst_n)
+    !(entry_age[PREDICT_AGE] && entry_age[UPDATE_AGE]));
 
 endmodule

@@ -48,7 +48,7 @@ record early-top $?
 tail -n 6 "$out/early-top.log"
 
 # floorplan and scan targets on the placed lane and the flow settings
-openroad -no_init -exit -no_splash scripts/check_floorplan.tcl > "$out/floorplan.log" 2>&1
+openroad -python -exit scripts/check_floorplan.py --levels rcc_lane > "$out/floorplan.log" 2>&1
 record floorplan $?
 tail -n 20 "$out/floorplan.log"
 

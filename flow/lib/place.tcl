@@ -10,6 +10,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -match_cell_footprint
 
+# setup repair against the placement estimate
+repair_timing -setup -repair_tns 100 -max_passes 10
+
 # legal rows
 set_placement_padding -global -left 1 -right 1
 detailed_placement
