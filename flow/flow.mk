@@ -72,9 +72,14 @@ $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
 	cp $@ $(BUILD_DIR)/1_2_yosys.v
 
 # floorplan: size, macros, pins, rows and scan flops
+# The lane is remade in its own folder first, unless LANE_REBUILD=0 takes its
+# views as they stand.
+LANE_REBUILD ?= 1
 ifeq ($(BLOCK),pelmo_rcc)
+ifneq ($(LANE_REBUILD),0)
 $(LANE_VIEWS): FORCE
-	$(MAKE) -f $(FLOW_DIR)/flow.mk BLOCK=rcc_lane abstract
+	$(MAKE) -f $(FLOW_DIR)/flow.mk BLOCK=rcc_lane BUILD_DIR=$(LANE_BUILD_DIR) abstract views
+endif
 endif
 
 $(HASH_DIR)/floorplan.sha: $(BUILD_DIR)/1_synth.v $(LANE_VIEWS) FORCE

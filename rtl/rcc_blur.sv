@@ -1,11 +1,14 @@
 // Line buffer, seam exchange and 3x3 blur of the converted reference.
 // Each converted column is joined with rows r-1 and r-2 from the line buffer (read in
 // slot 0, written back in slot 1) into a 90-bit column, which is also the seam column.
-// Two cycles after column x+1 arrives, column x is blurred from the window, taking
-// its outer neighbour from the seam register at local 0 and 999.
+// Two cycles after column x+1 arrives, column x is blurred from the window. At local 0
+// and 999 the outer neighbour comes from a seam register, and if the neighbour lane has
+// not sent it yet, the pixel is finished later into an output entry reserved in order.
 module rcc_blur
   import rcc_pkg::*;
-(
+#(
+  parameter int BLUR_INDEX_BITS = 3
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -54,8 +57,12 @@ module rcc_blur
   input  logic [7:0]             edge_weight,
   input  logic [7:0]             corner_weight,
 
-  // Blurred pixel
+  // Blurred pixel, written in order or into an entry reserved earlier
   output logic                   blur_valid,
+  output logic                   blur_reserve,
+  output logic                   blur_fill,
+  output logic [BLUR_INDEX_BITS-1:0] blur_fill_slot,
+  input  logic [BLUR_INDEX_BITS-1:0] blur_write_index,
   output logic                   blur_sof,
   output logic [RGB_BITS-1:0]    blur_data
 );
@@ -174,45 +181,113 @@ module rcc_blur
     end
   end
 
-  // Neighbour column from the seam
-  logic                   seam_clk;
-  logic [COLUMN_BITS-1:0] seam_column;
-  logic                   seam_loaded;
-  logic [9:0]             seam_middle [3];
-  logic [10:0]            seam_vertical [3];
+  // Seam columns from the neighbours
+  // Each side has its own register, because with the lanes out of step the two columns
+  // can arrive in the same cycle and either one can come before or after we need it.
+  logic                   seam_lo_clk;
+  logic                   seam_hi_clk;
+  logic [COLUMN_BITS-1:0] seam_lo_column;
+  logic [COLUMN_BITS-1:0] seam_hi_column;
+  logic                   seam_lo_ready;
+  logic                   seam_hi_ready;
+  logic [9:0]             seam_lo_middle [3];
+  logic [10:0]            seam_lo_vertical [3];
+  logic [9:0]             seam_hi_middle [3];
+  logic [10:0]            seam_hi_vertical [3];
 
-  rcc_clock_gate u_seam_gate (
+  rcc_clock_gate u_seam_lo_gate (
     .clk         (clk),
-    .enable      (seam_lo_in_valid || seam_hi_in_valid || !rst_n),
+    .enable      (seam_lo_in_valid || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (seam_clk)
+    .gated_clk   (seam_lo_clk)
   );
 
-  always_ff @(posedge seam_clk) begin
+  rcc_clock_gate u_seam_hi_gate (
+    .clk         (clk),
+    .enable      (seam_hi_in_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (seam_hi_clk)
+  );
+
+  always_ff @(posedge seam_lo_clk) begin
     if (!rst_n) begin
-      seam_column <= '0;
+      seam_lo_column <= '0;
     end else begin
-      seam_column <= seam_lo_in_valid ? seam_lo_in_data : seam_hi_in_data;
+      seam_lo_column <= seam_lo_in_data;
+    end
+  end
+
+  always_ff @(posedge seam_hi_clk) begin
+    if (!rst_n) begin
+      seam_hi_column <= '0;
+    end else begin
+      seam_hi_column <= seam_hi_in_data;
     end
   end
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      seam_middle[c] = seam_column[RGB_BITS + 10*c +: 10];
-      seam_vertical[c] = 11'(seam_column[10*c +: 10]) + 11'(seam_column[2*RGB_BITS + 10*c +: 10]);
+      seam_lo_middle[c] = seam_lo_column[RGB_BITS + 10*c +: 10];
+      seam_lo_vertical[c] = 11'(seam_lo_column[10*c +: 10]) + 11'(seam_lo_column[2*RGB_BITS + 10*c +: 10]);
+      seam_hi_middle[c] = seam_hi_column[RGB_BITS + 10*c +: 10];
+      seam_hi_vertical[c] = 11'(seam_hi_column[10*c +: 10]) + 11'(seam_hi_column[2*RGB_BITS + 10*c +: 10]);
+    end
+  end
+
+  // Blur, hold or completion
+  // A seam column whose neighbour has not arrived yet is blurred without the neighbour,
+  // and its unrounded sum waits in held_lo or held_hi with a reserved buffer entry. The
+  // neighbour term is added later in a cycle that the window leaves free.
+  logic        blur_now;
+  logic        seam_missing;
+  logic        held_lo;
+  logic        held_hi;
+  logic        fill_lo_start;
+  logic        fill_hi_start;
+  logic        use_seam_lo;
+  logic        use_seam_hi;
+
+  assign blur_now = blur_load && centre_produce;
+  assign use_seam_lo = centre_first && seam_lo_ready;
+  assign use_seam_hi = centre_last && seam_hi_ready;
+  assign seam_missing = (centre_first && !seam_lo_ready) || (centre_last && !seam_hi_ready);
+  assign fill_lo_start = !blur_now && held_lo && seam_lo_ready;
+  assign fill_hi_start = !blur_now && !fill_lo_start && held_hi && seam_hi_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seam_lo_ready <= 1'b0;
+      seam_hi_ready <= 1'b0;
+    end else begin
+      if (seam_lo_in_valid) begin
+        seam_lo_ready <= 1'b1;
+      end else if ((blur_now && use_seam_lo) || fill_lo_start) begin
+        seam_lo_ready <= 1'b0;
+      end
+      if (seam_hi_in_valid) begin
+        seam_hi_ready <= 1'b1;
+      end else if ((blur_now && use_seam_hi) || fill_hi_start) begin
+        seam_hi_ready <= 1'b0;
+      end
     end
   end
 
   // Kernel sums
-  logic       sum_valid;
-  logic       sum_sof;
+  logic        sum_write;
+  logic        sum_hold;
+  logic        sum_fill;
+  logic        sum_high_side;
+  logic        sum_sof;
   logic [9:0]  sum_middle [3];
   logic [11:0] sum_edge [3];
   logic [11:0] sum_corner [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
+      sum_write <= 1'b0;
+      sum_hold <= 1'b0;
+      sum_fill <= 1'b0;
+      sum_high_side <= 1'b0;
       sum_sof <= 1'b0;
       for (int c = 0; c < 3; c++) begin
         sum_middle[c] <= '0;
@@ -220,58 +295,138 @@ module rcc_blur
         sum_corner[c] <= '0;
       end
     end else begin
-      sum_valid <= blur_load && centre_produce;
-      if (blur_load && centre_produce) begin
+      sum_write <= blur_now && !seam_missing;
+      sum_hold <= blur_now && seam_missing;
+      sum_fill <= fill_lo_start || fill_hi_start;
+      if (blur_now) begin
+        sum_high_side <= centre_last;
         sum_sof <= centre_blur_sof;
         for (int c = 0; c < 3; c++) begin
           logic [9:0]  outer_middle_left;
           logic [10:0] outer_vertical_left;
           logic [9:0]  outer_middle_right;
           logic [10:0] outer_vertical_right;
-          outer_middle_left = centre_first ? seam_middle[c] : left_middle[c];
-          outer_vertical_left = centre_first ? seam_vertical[c] : left_vertical[c];
-          outer_middle_right = centre_last ? seam_middle[c] : new_middle[c];
-          outer_vertical_right = centre_last ? seam_vertical[c] : new_vertical[c];
+          outer_middle_left = centre_first ? (use_seam_lo ? seam_lo_middle[c] : 10'd0) : left_middle[c];
+          outer_vertical_left = centre_first ? (use_seam_lo ? seam_lo_vertical[c] : 11'd0) : left_vertical[c];
+          outer_middle_right = centre_last ? (use_seam_hi ? seam_hi_middle[c] : 10'd0) : new_middle[c];
+          outer_vertical_right = centre_last ? (use_seam_hi ? seam_hi_vertical[c] : 11'd0) : new_vertical[c];
           sum_middle[c] <= centre_middle[c];
           sum_edge[c] <= 12'(outer_middle_left) + 12'(outer_middle_right) + 12'(centre_vertical[c]);
           sum_corner[c] <= 12'(outer_vertical_left) + 12'(outer_vertical_right);
+        end
+      end else if (fill_lo_start || fill_hi_start) begin
+        sum_high_side <= fill_hi_start;
+        for (int c = 0; c < 3; c++) begin
+          sum_middle[c] <= '0;
+          sum_edge[c] <= fill_hi_start ? 12'(seam_hi_middle[c]) : 12'(seam_lo_middle[c]);
+          sum_corner[c] <= fill_hi_start ? 12'(seam_hi_vertical[c]) : 12'(seam_lo_vertical[c]);
         end
       end
     end
   end
 
   // Weighted sum, rounded and clipped
-  assign blur_valid = sum_valid;
-  assign blur_sof = sum_sof;
+  // A held sum is kept saturated at 2^18 - 1, which still clips to 1023 whatever the
+  // neighbour adds.
+  logic [17:0] held_lo_sum [3];
+  logic [17:0] held_hi_sum [3];
+  logic [17:0] partial_sum [3];
+  logic [BLUR_INDEX_BITS-1:0] held_lo_slot;
+  logic [BLUR_INDEX_BITS-1:0] held_hi_slot;
+  logic        held_lo_sof;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [21:0] total;
+      logic [21:0] rounding;
+      rounding = !sum_fill ? 22'd128 : (sum_high_side ? 22'(held_hi_sum[c]) : 22'(held_lo_sum[c]));
       total = 22'(centre_weight) * 22'(sum_middle[c])
             + 22'(edge_weight) * 22'(sum_edge[c])
             + 22'(corner_weight) * 22'(sum_corner[c])
-            + 22'd128;
+            + rounding;
       blur_data[10*c +: 10] = (total[21:8] > 14'd1023) ? 10'd1023 : total[17:8];
+      partial_sum[c] = (total[21:18] != 4'd0) ? 18'h3ffff : total[17:0];
     end
   end
 
-  // The seam column must be back before column 0 or 999 is blurred, which holds when
-  // the top returns it exactly 2 cycles after it was sent.
+  assign blur_valid = sum_write;
+  assign blur_reserve = sum_hold;
+  assign blur_fill = sum_fill;
+  assign blur_fill_slot = sum_high_side ? held_hi_slot : held_lo_slot;
+  assign blur_sof = sum_fill ? (held_lo_sof && !sum_high_side) : sum_sof;
+
+  // Held sums
+  logic held_lo_clk;
+  logic held_hi_clk;
+
+  rcc_clock_gate u_held_lo_gate (
+    .clk         (clk),
+    .enable      ((sum_hold && !sum_high_side) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_lo_clk)
+  );
+
+  rcc_clock_gate u_held_hi_gate (
+    .clk         (clk),
+    .enable      ((sum_hold && sum_high_side) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_hi_clk)
+  );
+
+  always_ff @(posedge held_lo_clk) begin
+    if (!rst_n) begin
+      held_lo_slot <= '0;
+      held_lo_sof <= 1'b0;
+      for (int c = 0; c < 3; c++) begin
+        held_lo_sum[c] <= '0;
+      end
+    end else begin
+      held_lo_slot <= blur_write_index;
+      held_lo_sof <= sum_sof;
+      held_lo_sum <= partial_sum;
+    end
+  end
+
+  always_ff @(posedge held_hi_clk) begin
+    if (!rst_n) begin
+      held_hi_slot <= '0;
+      for (int c = 0; c < 3; c++) begin
+        held_hi_sum[c] <= '0;
+      end
+    end else begin
+      held_hi_slot <= blur_write_index;
+      held_hi_sum <= partial_sum;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seam_loaded <= 1'b0;
-    end else if (seam_lo_in_valid || seam_hi_in_valid) begin
-      seam_loaded <= 1'b1;
-    end else if (blur_load && centre_produce && (centre_first || centre_last)) begin
-      seam_loaded <= 1'b0;
+      held_lo <= 1'b0;
+      held_hi <= 1'b0;
+    end else begin
+      if (sum_hold && !sum_high_side) begin
+        held_lo <= 1'b1;
+      end else if (fill_lo_start) begin
+        held_lo <= 1'b0;
+      end
+      if (sum_hold && sum_high_side) begin
+        held_hi <= 1'b1;
+      end else if (fill_hi_start) begin
+        held_hi <= 1'b0;
+      end
     end
   end
 
+  // A side sees at most one column per row, and the lanes are never a row apart.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(seam_lo_in_valid && seam_hi_in_valid));
-      if (blur_load && centre_produce && (centre_first || centre_last)) begin
-        assert (seam_loaded);
+      assert (!(seam_lo_in_valid && seam_lo_ready));
+      assert (!(seam_hi_in_valid && seam_hi_ready));
+      if (blur_now && centre_first) begin
+        assert (!held_lo && !(sum_hold && !sum_high_side));
+      end
+      if (blur_now && centre_last) begin
+        assert (!held_hi && !(sum_hold && sum_high_side));
       end
     end
   end

@@ -1,53 +1,80 @@
-// Blurred pixel buffer toward the compare side
+// Blurred pixel buffer toward the compare side, with entries that can be reserved and filled later
 module rcc_blur_fifo #(
   parameter int DEPTH = 8,
-  parameter int WIDTH = 31
+  parameter int WIDTH = 31,
+  localparam int POINTER_BITS = $clog2(DEPTH)
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             write_valid,
-  input  logic [WIDTH-1:0] write_data,
-  output logic             read_valid,
-  input  logic             read_ready,
-  output logic [WIDTH-1:0] read_data
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    write_valid,
+  input  logic [WIDTH-1:0]        write_data,
+  input  logic                    reserve_valid,
+  output logic [POINTER_BITS-1:0] write_index,
+  input  logic                    fill_valid,
+  input  logic [POINTER_BITS-1:0] fill_index,
+  output logic                    read_valid,
+  input  logic                    read_ready,
+  output logic [WIDTH-1:0]        read_data
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
-
   logic [WIDTH-1:0]        entry [DEPTH];
+  logic [DEPTH-1:0]        filled;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic                    push;
   logic                    pop;
+  logic [POINTER_BITS-1:0] data_index;
 
+  assign push = write_valid || reserve_valid;
   assign pop = read_valid && read_ready;
-  assign read_valid = (count != '0);
+  assign read_valid = (count != '0) && filled[read_pointer];
   assign read_data = entry[read_pointer];
+  assign write_index = write_pointer;
+  assign data_index = fill_valid ? fill_index : write_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      filled <= '0;
       for (int i = 0; i < DEPTH; i++) begin
         entry[i] <= '0;
       end
     end else begin
-      if (write_valid) begin
-        entry[write_pointer] <= write_data;
+      if (write_valid || fill_valid) begin
+        entry[data_index] <= write_data;
+      end
+      if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (POINTER_BITS+1)'(write_valid) - (POINTER_BITS+1)'(pop);
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
+      for (int i = 0; i < DEPTH; i++) begin
+        if ((write_valid || fill_valid) && data_index == POINTER_BITS'(i)) begin
+          filled[i] <= 1'b1;
+        end else if (pop && read_pointer == POINTER_BITS'(i)) begin
+          filled[i] <= 1'b0;
+        end
+      end
     end
   end
 
-  // The lane reserves an entry before every write
+  // The lane reserves an entry before every write, and a reserved entry is filled once
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(write_valid && count == (POINTER_BITS+1)'(DEPTH) && !pop));
+      assert (!(push && count == (POINTER_BITS+1)'(DEPTH) && !pop));
+      assert (!(write_valid && reserve_valid));
+      assert (!(write_valid && fill_valid));
+      if (reserve_valid) begin
+        assert (!filled[write_pointer]);
+      end
+      if (fill_valid) begin
+        assert (!filled[fill_index]);
+      end
     end
   end
 

@@ -368,7 +368,7 @@ module rcc_compare
   logic sampler_busy;
   logic sample_start;
 
-  assign advance = !result_valid || (result_ready && summary_ready && !sampler_busy);
+  assign advance = !result_valid || (result_ready && (summary_ready || !tile_end) && !sampler_busy);
   assign leave = result_valid && advance;
   assign sample_start = leave && tile_end && pass_hit && pass_mean_ready && tile_clean;
 
@@ -385,18 +385,21 @@ module rcc_compare
     .out_data  (res_data)
   );
 
-  rcc_skid_buffer #(
-    .WIDTH (LANE_SUMMARY_BITS)
-  ) u_summary_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (leave && tile_end),
-    .in_ready  (summary_ready),
-    .in_data   (summary),
-    .out_valid (sum_valid),
-    .out_ready (sum_ready),
-    .out_data  (sum_data)
-  );
+  // A tile has at least 25 pixels, so one summary register is enough. Only the tile's
+  // last result waits for it.
+  assign summary_ready = !sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_data <= '0;
+    end else if (leave && tile_end) begin
+      sum_valid <= 1'b1;
+      sum_data <= summary;
+    end else if (sum_ready) begin
+      sum_valid <= 1'b0;
+    end
+  end
 
   rcc_refit_sampler u_sampler (
     .clk        (clk),

@@ -68,8 +68,9 @@ module rcc_lane
   localparam int P = CYCLES_PER_PIXEL;
   // A blurred pixel is written 10 + P cycles after the column that completes its window
   // is taken, and its credit is back two cycles after the pop. Seven entries keep one
-  // column every two cycles when u_compare pops at once, and one more covers its join.
-  localparam int BLUR_FIFO_DEPTH = 8;
+  // column every two cycles when u_compare pops at once. A pixel held for its seam keeps
+  // its entry and credit, so the count also covers the reserved entries.
+  localparam int BLUR_FIFO_DEPTH = 7;
   localparam int LAST_COLUMN = LANE_COLUMNS - 1;
 
   // The table read must fall in slot 0, four edges after a column is taken.
@@ -330,44 +331,40 @@ module rcc_lane
     end
   end
 
-  // Accepted column toward u_compare, and the marks that travel with it
-  logic                      ref_pixel_valid;
-  logic                      ref_pixel_sof;
-  logic [REF_PIXEL_BITS-1:0] ref_pixel_data;
+  // Marks and spot value that travel with a column
+  // u_compare registers the reference pixel itself, so it gets the taken column as it
+  // leaves the skid buffer.
   column_flags_t             flags_taken;
   column_flags_t             flags_2;
   column_flags_t             flags_4;
   column_flags_t             flags_6;
   column_flags_t             flags_8;
+  logic [INK_BITS-1:0]       spot_taken;
   logic [INK_BITS-1:0]       spot_2;
   logic [INK_BITS-1:0]       spot_4;
   logic [INK_BITS-1:0]       spot_6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ref_pixel_valid <= 1'b0;
-      ref_pixel_sof <= 1'b0;
-      ref_pixel_data <= '0;
       flags_taken <= '0;
       flags_2 <= '0;
       flags_4 <= '0;
       flags_6 <= '0;
       flags_8 <= '0;
+      spot_taken <= '0;
       spot_2 <= '0;
       spot_4 <= '0;
       spot_6 <= '0;
     end else begin
-      ref_pixel_valid <= take;
       if (take) begin
-        ref_pixel_sof <= head_sof;
-        ref_pixel_data <= head_data[REF_PIXEL_BITS-1:0];
+        spot_taken <= head_data[INK_BITS-1:0];
       end
       if (advance) begin
         flags_taken <= head_flags;
       end
       if (stage_valid[1]) begin
         flags_2 <= flags_taken;
-        spot_2 <= ref_pixel_data[INK_BITS-1:0];
+        spot_2 <= spot_taken;
       end
       if (stage_valid[3]) begin
         flags_4 <= flags_2;
@@ -505,10 +502,16 @@ module rcc_lane
   logic [63:0] line_wdata;
   logic [63:0] line_rdata;
   logic        blurred_valid;
+  logic        blurred_reserve;
+  logic        blurred_fill;
+  logic [2:0]  blurred_fill_slot;
+  logic [2:0]  blur_write_index;
   logic        blurred_sof;
   logic [RGB_BITS-1:0] blurred_data;
 
-  rcc_blur u_blur (
+  rcc_blur #(
+    .BLUR_INDEX_BITS ($clog2(BLUR_FIFO_DEPTH))
+  ) u_blur (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -544,6 +547,10 @@ module rcc_lane
     .edge_weight       (ref_blur_edge),
     .corner_weight     (ref_blur_corner),
     .blur_valid        (blurred_valid),
+    .blur_reserve      (blurred_reserve),
+    .blur_fill         (blurred_fill),
+    .blur_fill_slot    (blurred_fill_slot),
+    .blur_write_index  (blur_write_index),
     .blur_sof          (blurred_sof),
     .blur_data         (blurred_data)
   );
@@ -568,28 +575,53 @@ module rcc_lane
     .DEPTH (BLUR_FIFO_DEPTH),
     .WIDTH (RGB_BITS + 1)
   ) u_blur_fifo (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .write_valid (blurred_valid),
-    .write_data  ({blurred_sof, blurred_data}),
-    .read_valid  (compare_blur_valid),
-    .read_ready  (compare_blur_ready),
-    .read_data   ({compare_blur_sof, compare_blur_data})
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_valid   (blurred_valid),
+    .write_data    ({blurred_sof, blurred_data}),
+    .reserve_valid (blurred_reserve),
+    .write_index   (blur_write_index),
+    .fill_valid    (blurred_fill),
+    .fill_index    (blurred_fill_slot),
+    .read_valid    (compare_blur_valid),
+    .read_ready    (compare_blur_ready),
+    .read_data     ({compare_blur_sof, compare_blur_data})
   );
 
   assign blur_pop = compare_blur_valid && compare_blur_ready;
+
+  // The frame's first pixel reaches u_compare in the cycle its copy is taken, so it
+  // gets the pending values directly.
+  logic [11:0] compare_frame_height;
+  logic [9:0]  compare_tile_width;
+  logic [7:0]  compare_tile_height;
+  logic [7:0]  compare_threshold;
+
+  always_comb begin
+    if (take && head_sof) begin
+      compare_frame_height = pending_frame_height;
+      compare_tile_width = pending_tile_width;
+      compare_tile_height = pending_tile_height;
+      compare_threshold = pending_threshold;
+    end else begin
+      compare_frame_height = ref_frame_height_q;
+      compare_tile_width = ref_tile_width_q;
+      compare_tile_height = ref_tile_height_q;
+      compare_threshold = ref_threshold_q;
+    end
+  end
 
   rcc_compare u_compare (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .ref_pixel_valid  (ref_pixel_valid),
-    .ref_pixel_sof    (ref_pixel_sof),
-    .ref_pixel_data   (ref_pixel_data),
-    .ref_frame_height (ref_frame_height_q),
-    .ref_tile_width   (ref_tile_width_q),
-    .ref_tile_height  (ref_tile_height_q),
-    .ref_threshold    (ref_threshold_q),
+    .ref_pixel_valid  (take),
+    .ref_pixel_sof    (head_sof),
+    .ref_pixel_data   (head_data[REF_PIXEL_BITS-1:0]),
+    .ref_frame_height (compare_frame_height),
+    .ref_tile_width   (compare_tile_width),
+    .ref_tile_height  (compare_tile_height),
+    .ref_threshold    (compare_threshold),
     .blur_valid       (compare_blur_valid),
     .blur_ready       (compare_blur_ready),
     .blur_sof         (compare_blur_sof),

@@ -205,11 +205,13 @@ module rcc_stream_distributor
   );
 
   // Configuration hold
-  // Lane configuration writes wait from a frame's first reference beat until its first
-  // column has entered the lanes, because the lanes copy their registers at that column.
+  // Lane configuration writes wait from a frame's first reference beat until the frame's
+  // first camera beat. A lane copies its registers only when its front takes the first
+  // column out of its input buffer, which can be long after the column entered it, and
+  // by the first camera beat a line of the frame has been handed to every lane.
   logic sof_entered;
 
-  assign sof_entered = lane_ref_valid[0] && lane_ref_ready[0] && lane_ref_sof[0];
+  assign sof_entered = cam_take && !cam_in_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
