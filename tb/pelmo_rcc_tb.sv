@@ -844,6 +844,8 @@ module pelmo_rcc_tb;
     bit [31:0] data [4];
     for (int lane = 0; lane < 4; lane++)
       read_node_lane(lane, node, data[lane]);
+    // back to the reset value, so that a register check that follows still holds
+    write_ok(ADDR_TABLE_LANE, 0);
     for (int lane = 1; lane < 4; lane++)
       if (data[lane] != data[0])
         fail($sformatf("%s: node %0d reads %h from lane 0 but %h from lane %0d", what, node, data[0], data[lane], lane));
