@@ -65,6 +65,11 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # period of the receiving clock makes each act within a cycle of its edge.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_pixel_n]
 set_false_path -hold -from [get_ports rst_pixel_n]
+
+# The pixel reset synchronizer has no clear pin, so its first stage is a data
+# endpoint. The flow's endpoint check wants a clock on its input, so the flow
+# alone gives the pin one; the maximum delay above still sets the bound.
+set_input_delay -clock clk_pixel 0.0 [get_ports rst_pixel_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 

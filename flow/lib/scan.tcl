@@ -39,7 +39,6 @@ proc scan_enable_net {} {
 proc replace_master {inst master} {
   set block [ord::get_db_block]
   set name [$inst getName]
-  set keep [$inst isDoNotTouch]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -47,12 +46,14 @@ proc replace_master {inst master} {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  # A kept flop (the per-lane reset stage) was kept against merging in synthesis
+  # only. Its scan twin stays free, so that the stitch can connect it later.
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set replacement [odb::dbInst_create $block $master $name]
   foreach {pin net} $connections {
     [$replacement findITerm $pin] connect $net
   }
-  $replacement setDoNotTouch $keep
   return $replacement
 }
 
