@@ -254,7 +254,7 @@ module rcc_register_file
         WORD_THRESHOLD: cfg_written[CFG_THRESHOLD] = 1'b1;
         WORD_BLUR: cfg_written[CFG_BLUR_CORNER:CFG_BLUR_CENTRE] = 3'b111;
         WORD_SPOT_R_LO, WORD_SPOT_R_HI, WORD_SPOT_G_LO, WORD_SPOT_G_HI, WORD_SPOT_B_LO, WORD_SPOT_B_HI:
-          cfg_written[CFG_SPOT_R1 + {1'b0, word[2:0], 1'b0} +: 2] = 2'b11;
+          cfg_written = 20'b11 << (CFG_SPOT_R1 + {1'b0, word[2:0], 1'b0});
         default: cfg_written = '0;
       endcase
     end
