@@ -543,3 +543,9 @@ staggered over five groups (the top, then lanes 0 to 3) that launch about
 ``clk_shift`` has been low for a full period. Chain ``2k`` and ``2k + 1``
 run through lane ``k`` and chains 8 and 9 through the top. ``scan_out`` is 0
 in functional operation.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs on ``clk_shift``
+alone, which then serves as pixel and AHB clock. The AHB slave answers as in
+functional operation, but the tables are neither read nor written: a table
+write is answered OKAY and lost, a table read returns an undefined value, and
+the pixel path reads undefined nodes.
