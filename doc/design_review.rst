@@ -29,15 +29,15 @@ same review, and its findings are added here.
      - Samples enter on a fixed grid tied to the slot counters (every fourth
        cycle), and refit reads and writes own separate slots. A lane
        assertion flags a refit read and write in one interval.
-     - refit pipeline model (``make model``), the lane assertion, the refit
-       run for R1
+     - refit pipeline model (``make model``), the lane assertion,
+       ``+test=refit_lanes``
    * - R2
      - A solid spot patch on bare stock (CMYK 0, spot 255) is flat and free
        of defects. Its sample pulls node 0 (paper) toward the spot colour,
        and every later paper pixel is flagged.
      - high
      - Samples come only from tiles with spot 0 throughout.
-     - the refit run for R2
+     - ``+test=refit_spot``
    * - R3
      - An edge between columns 999 and 1000 is blurred by the optics but
        replicated by the lanes, giving Delta-E of about 10 and 36 on the two
@@ -55,7 +55,7 @@ same review, and its findings are added here.
      - AHB table writes enter the sample register as forced-value entries on
        the same grid, so the tables have one ordered write path. The write
        is answered only after it has landed.
-     - refit message model, the refit run for R4
+     - refit message model, ``+test=refit_race``
    * - R5
      - The pixel reset asserts just before a broadcast reaches the lane port
        registers, some lanes take the write and some do not, and the copies
@@ -65,7 +65,7 @@ same review, and its findings are added here.
      - Registers sampled by another lane or domain have no asynchronous
        clear (extended to the whole pixel domain by case B). The interface
        specification states the outcome of each one-sided reset.
-     - ``+test=resets`` (two seeds), the refit run for R5, refit message
+     - ``+test=resets`` (two seeds), ``+test=refit_reset``, refit message
        model
    * - R6
      - With ``ref_valid`` low after the last reference row, the last camera
@@ -82,7 +82,7 @@ same review, and its findings are added here.
      - medium
      - The camera mean is taken inside the tile, over 16 pixels of its row
        ``TILE.HEIGHT - 2``, away from the ring.
-     - the refit run for R7
+     - ``+test=refit_converge``
    * - R8
      - About 110 bits per tile column for 32 tile columns is some 3,500
        flops, and a lane of about 6,000 flops overfills its two 3,000-flop
@@ -135,7 +135,7 @@ same review, and its findings are added here.
      - Each lane holds two candidate entries. An entry takes the tile's CMYK
        and flat flag when the reference passes the tile's last pixel, and the
        sample is formed from that entry.
-     - the refit run for case A
+     - ``+test=refit_converge`` (cyan tile above magenta tile)
    * - B
      - With an asynchronous pixel reset, the slot counters and address
        registers of some lanes clear while a refit write is at their SRAM
@@ -144,7 +144,7 @@ same review, and its findings are added here.
      - The pixel reset is synchronized for assertion and release, and every
        pixel-domain register resets synchronously, so all four lanes stop on
        one edge.
-     - ``+test=resets`` (two seeds), the refit run for R5
+     - ``+test=resets`` (two seeds), ``+test=refit_reset``
    * - C
      - A reset clears a crossing's held address and data while a transfer is
        in progress, and the other side writes the wrong node or value.

@@ -7,7 +7,17 @@ set_layers
 
 # slew, capacitance and fanout
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+if {$buffer_port_cells} {
+  buffer_ports -inputs -outputs
+}
+
+# The resizer cannot buffer a net whose loads include kept clock muxes, so
+# such nets (test controls at the top) are left as synthesis built them.
+if {[info exists repair_skip_nets]} {
+  foreach name $repair_skip_nets {
+    set_dont_touch [get_nets $name]
+  }
+}
 repair_design -match_cell_footprint
 
 # setup repair against the placement estimate
@@ -15,10 +25,10 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 
 # legal rows
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 connect_supplies
 
 check_placement -verbose

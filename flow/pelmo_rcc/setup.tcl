@@ -37,4 +37,13 @@ set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 
 # placement
+set repair_skip_nets {test_mode scan_en}
 set place_density 0.60
+
+# placement repair
+# The stream pins stand on the north and south edges over the lanes, so a
+# buffer at the pin would sit over a lane with no row to legalize into. The
+# first flop in the spine takes each pin instead, and repair buffers placed
+# over a lane may move up to a lane's height to reach the spine.
+set buffer_port_cells 0
+set max_displacement {300 1000}

@@ -19,7 +19,9 @@ set macro_halo 10.0
 set macro_pin_halo 12.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set spine_height 150.0
+# The top's own cells measured about 745,000 um2 at global placement in a
+# 144 um spine (75%); 230 um brings that near 50% before repair.
+set spine_height 230.0
 set top_channel 40.0
 
 # scan
@@ -39,3 +41,7 @@ set max_routing_layer Metal5
 
 # placement
 set place_density 0.60
+
+# placement repair
+set buffer_port_cells 1
+set max_displacement {0 0}

@@ -1,0 +1,84 @@
+# pelmo-rcc
+
+pelmo-rcc is the reference color comparator of a packaging-press inspection
+ASIC. It converts the prepress reference (CMYK plus one spot ink) through a
+7-node-per-axis device-link table to the camera's RGB, blurs it like the
+camera's optics, and compares it with every camera pixel in CIE Lab, at two
+pixels per cycle of a 100 MHz pixel clock. It also summarizes every tile and
+refits its table from flat, defect-free tiles. The block targets IHP SG13G2
+as four hardened lane partitions (`rcc_lane`, four SRAMs each) and a top
+(`pelmo_rcc`) that holds the stream distributor, the result merger, the
+AHB-Lite slave and the refit engine.
+
+![placed rcc_lane](runs/rcc_lane_place.png)
+
+*The lane `rcc_lane` after placement (run r02): the four SRAMs along the north
+edge, the logic strip below them, ports at the south-east corner.*
+
+## Status
+
+The figures below come from commit @FIGCOMMIT@ and the runs named beside
+them. The design is **not signed off**. Both levels have been synthesized and
+placed; clock trees, routing, GDS, views and the whole sign-off are not built
+yet, and placed timing is not met.
+
+| target (statement of work) | limit | measured | from |
+| --- | --- | --- | --- |
+| pixel clock, lane, slow corner with OCV, placed | WNS >= 0 at 10 ns | @LANE_WNS@ | @LANE_RUN@ |
+| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | @TOP_WNS@ | @TOP_RUN@ |
+| throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
+| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | @LANE_CELLS@ | @LANE_RUN@ |
+| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | @TOP_CELLS@ | @TOP_RUN@ |
+| scan chains | ten, none over 3,000 flops | lane 2 x @LANE_CHAIN@, top 2 x @TOP_CHAIN@ | @LANE_RUN@, @TOP_RUN@ |
+| partition utilization | 52% | @LANE_UTIL@ projected | @LANE_RUN@ |
+| outline | 4:1 | @OUTLINE@ | @TOP_RUN@ |
+| channel between partitions | at most 40 um | @CHANNEL@ | @TOP_RUN@ |
+| refit, sample to all four tables | within 10 cycles | 8 cycles | refit engine assertion, bench |
+| shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed yet |
+| hold buffers | under 10% of cell area | not measured | no clock tree yet |
+| static IR drop | 2% per rail at 1.25 times the workload | not measured | no routed grid yet |
+| setup and hold in func, shift, capture | met at slow and fast | not run | no routed database yet |
+| DRC and LVS | clean | not run | no GDS yet |
+
+What is closed: the specification (doc/), the refit protocol models (`make
+model`), the RTL of both levels, the top-level testbench (17 of 17 items pass
+on the RTL), the constraints of all three modes (the early sign-off passes
+`sdc`, `constrained` and `exceptions` at both levels), and the flow through
+placement.
+
+What is open is listed in `signoff/pending` with its reason. The main items
+are placed timing at both levels, the mutation check (the Yosys reading of
+the RTL fails the workload run at one seam pixel), and every stage from the
+clock tree on.
+
+## Using it
+
+The tools come from the machine: OpenROAD, Yosys with read_slang, Verilator,
+KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the installed
+`signoff` command, which the project needs and does not contain; only its
+SIGNOFF PASS counts as signed off. `make model` installs Debian's `rumur` if
+it is missing.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), the lane through global placement, early sign-off of both levels, and the floorplan and scan check |
+| `make lane-place`, `make top-place` | the flow of one level through placement into `build/<level>/` |
+| `make lane-views` | the lane's Liberty views, one corner per session |
+| `make model` | the refit Murphi models, outside CI |
+| `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
+
+`build/` is a link to a cache folder, made by hand, so that a clean clone and
+CI start empty. Every result rebuilds from the committed files.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/` | top-level testbench, its reference model, the refit Murphi models |
+| `constraints/` | SDC by level and mode, and the flow SDC of each level |
+| `flow/` | the Tcl flow library and the per-level setup, floorplan, grid, clock and ECO scripts |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | CI and the project's own checks |
+| `doc/` | specification, interface, lane contract, constraints, flow, refit model, design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
