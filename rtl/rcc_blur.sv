@@ -278,7 +278,7 @@ module rcc_blur
   logic        sum_fill;
   logic        sum_high_side;
   logic        sum_sof;
-  logic [9:0]  sum_middle [3];
+  logic [18:0] sum_centre [3];
   logic [11:0] sum_edge [3];
   logic [11:0] sum_corner [3];
 
@@ -290,7 +290,7 @@ module rcc_blur
       sum_high_side <= 1'b0;
       sum_sof <= 1'b0;
       for (int c = 0; c < 3; c++) begin
-        sum_middle[c] <= '0;
+        sum_centre[c] <= '0;
         sum_edge[c] <= '0;
         sum_corner[c] <= '0;
       end
@@ -310,16 +310,54 @@ module rcc_blur
           outer_vertical_left = centre_first ? (use_seam_lo ? seam_lo_vertical[c] : 11'd0) : left_vertical[c];
           outer_middle_right = centre_last ? (use_seam_hi ? seam_hi_middle[c] : 10'd0) : new_middle[c];
           outer_vertical_right = centre_last ? (use_seam_hi ? seam_hi_vertical[c] : 11'd0) : new_vertical[c];
-          sum_middle[c] <= centre_middle[c];
+          sum_centre[c] <= 19'(centre_weight) * 19'(centre_middle[c]);
           sum_edge[c] <= 12'(outer_middle_left) + 12'(outer_middle_right) + 12'(centre_vertical[c]);
           sum_corner[c] <= 12'(outer_vertical_left) + 12'(outer_vertical_right);
         end
       end else if (fill_lo_start || fill_hi_start) begin
         sum_high_side <= fill_hi_start;
         for (int c = 0; c < 3; c++) begin
-          sum_middle[c] <= '0;
+          sum_centre[c] <= '0;
           sum_edge[c] <= fill_hi_start ? 12'(seam_hi_middle[c]) : 12'(seam_lo_middle[c]);
           sum_corner[c] <= fill_hi_start ? 12'(seam_hi_vertical[c]) : 12'(seam_lo_vertical[c]);
+        end
+      end
+    end
+  end
+
+  // Kernel products
+  // The centre product is formed one stage earlier, and the corner product and the
+  // rounding term are added in the next cycle, so no stage has more than one multiply
+  // and one add.
+  logic        product_write;
+  logic        product_hold;
+  logic        product_fill;
+  logic        product_high_side;
+  logic        product_sof;
+  logic [20:0] product_inner [3];
+  logic [19:0] product_corner [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_write <= 1'b0;
+      product_hold <= 1'b0;
+      product_fill <= 1'b0;
+      product_high_side <= 1'b0;
+      product_sof <= 1'b0;
+      for (int c = 0; c < 3; c++) begin
+        product_inner[c] <= '0;
+        product_corner[c] <= '0;
+      end
+    end else begin
+      product_write <= sum_write;
+      product_hold <= sum_hold;
+      product_fill <= sum_fill;
+      if (sum_write || sum_hold || sum_fill) begin
+        product_high_side <= sum_high_side;
+        product_sof <= sum_sof;
+        for (int c = 0; c < 3; c++) begin
+          product_inner[c] <= 21'(sum_centre[c]) + 21'(edge_weight) * 21'(sum_edge[c]);
+          product_corner[c] <= 20'(corner_weight) * 20'(sum_corner[c]);
         end
       end
     end
@@ -339,21 +377,18 @@ module rcc_blur
     for (int c = 0; c < 3; c++) begin
       logic [21:0] total;
       logic [21:0] rounding;
-      rounding = !sum_fill ? 22'd128 : (sum_high_side ? 22'(held_hi_sum[c]) : 22'(held_lo_sum[c]));
-      total = 22'(centre_weight) * 22'(sum_middle[c])
-            + 22'(edge_weight) * 22'(sum_edge[c])
-            + 22'(corner_weight) * 22'(sum_corner[c])
-            + rounding;
+      rounding = !product_fill ? 22'd128 : (product_high_side ? 22'(held_hi_sum[c]) : 22'(held_lo_sum[c]));
+      total = 22'(product_inner[c]) + 22'(product_corner[c]) + rounding;
       blur_data[10*c +: 10] = (total[21:8] > 14'd1023) ? 10'd1023 : total[17:8];
       partial_sum[c] = (total[21:18] != 4'd0) ? 18'h3ffff : total[17:0];
     end
   end
 
-  assign blur_valid = sum_write;
-  assign blur_reserve = sum_hold;
-  assign blur_fill = sum_fill;
-  assign blur_fill_slot = sum_high_side ? held_hi_slot : held_lo_slot;
-  assign blur_sof = sum_fill ? (held_lo_sof && !sum_high_side) : sum_sof;
+  assign blur_valid = product_write;
+  assign blur_reserve = product_hold;
+  assign blur_fill = product_fill;
+  assign blur_fill_slot = product_high_side ? held_hi_slot : held_lo_slot;
+  assign blur_sof = product_fill ? (held_lo_sof && !product_high_side) : product_sof;
 
   // Held sums
   logic held_lo_clk;
@@ -361,14 +396,14 @@ module rcc_blur
 
   rcc_clock_gate u_held_lo_gate (
     .clk         (clk),
-    .enable      ((sum_hold && !sum_high_side) || !rst_n),
+    .enable      ((product_hold && !product_high_side) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_lo_clk)
   );
 
   rcc_clock_gate u_held_hi_gate (
     .clk         (clk),
-    .enable      ((sum_hold && sum_high_side) || !rst_n),
+    .enable      ((product_hold && product_high_side) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (held_hi_clk)
   );
@@ -382,7 +417,7 @@ module rcc_blur
       end
     end else begin
       held_lo_slot <= blur_write_index;
-      held_lo_sof <= sum_sof;
+      held_lo_sof <= product_sof;
       held_lo_sum <= partial_sum;
     end
   end
@@ -404,12 +439,12 @@ module rcc_blur
       held_lo <= 1'b0;
       held_hi <= 1'b0;
     end else begin
-      if (sum_hold && !sum_high_side) begin
+      if (product_hold && !product_high_side) begin
         held_lo <= 1'b1;
       end else if (fill_lo_start) begin
         held_lo <= 1'b0;
       end
-      if (sum_hold && sum_high_side) begin
+      if (product_hold && product_high_side) begin
         held_hi <= 1'b1;
       end else if (fill_hi_start) begin
         held_hi <= 1'b0;
@@ -423,10 +458,10 @@ module rcc_blur
       assert (!(seam_lo_in_valid && seam_lo_ready));
       assert (!(seam_hi_in_valid && seam_hi_ready));
       if (blur_now && centre_first) begin
-        assert (!held_lo && !(sum_hold && !sum_high_side));
+        assert (!held_lo && !(sum_hold && !sum_high_side) && !(product_hold && !product_high_side));
       end
       if (blur_now && centre_last) begin
-        assert (!held_hi && !(sum_hold && sum_high_side));
+        assert (!held_hi && !(sum_hold && sum_high_side) && !(product_hold && product_high_side));
       end
     end
   end

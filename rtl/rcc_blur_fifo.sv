@@ -43,8 +43,10 @@ module rcc_blur_fifo #(
         entry[i] <= '0;
       end
     end else begin
-      if (write_valid || fill_valid) begin
-        entry[data_index] <= write_data;
+      for (int i = 0; i < DEPTH; i++) begin
+        if ((write_valid || fill_valid) && data_index == POINTER_BITS'(i)) begin
+          entry[i] <= write_data;
+        end
       end
       if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;

@@ -164,9 +164,7 @@ module rcc_compare
   logic [9:0]  last_column;
   logic [5:0]  last_tile;
   logic [7:0]  last_row;
-  logic [7:0]  mean_row;
   logic [11:0] last_frame_row;
-  logic [5:0]  tiles;
   logic [7:0]  threshold;
   logic        config_clk;
 
@@ -182,17 +180,13 @@ module rcc_compare
       last_column <= 10'd39;
       last_tile <= 6'd24;
       last_row <= 8'd39;
-      mean_row <= 8'd38;
       last_frame_row <= 12'd7;
-      tiles <= 6'd25;
       threshold <= 8'd16;
     end else begin
       last_column <= ref_tile_width - 10'd1;
       last_tile <= tiles_per_row(ref_tile_width) - 6'd1;
       last_row <= ref_tile_height - 8'd1;
-      mean_row <= ref_tile_height - 8'd2;
       last_frame_row <= ref_frame_height - 12'd1;
-      tiles <= tiles_per_row(ref_tile_width);
       threshold <= ref_threshold;
     end
   end
@@ -212,7 +206,8 @@ module rcc_compare
     .last_row    (last_row),
     .column      (join_column),
     .tile        (join_tile),
-    .row         (join_row)
+    .row         (join_row),
+    .column_last ()
   );
 
   logic                mean_window;
@@ -230,7 +225,7 @@ module rcc_compare
   logic [RGB_BITS-1:0] mean_rgb;
   logic                sum_clk;
 
-  assign mean_window = join_row == mean_row && join_column != '0 && join_column <= 10'd16;
+  assign mean_window = join_row == last_row - 8'd1 && join_column != '0 && join_column <= 10'd16;
   assign mean_last = join_column == 10'd16;
 
   assign cam_r = 14'(cam_pixel[3*CHANNEL_BITS-1:2*CHANNEL_BITS]);
@@ -332,7 +327,7 @@ module rcc_compare
     .last_tile      (last_tile),
     .last_row       (last_row),
     .last_frame_row (last_frame_row),
-    .tiles          (tiles),
+    .tiles          (last_tile + 6'd1),
     .tile           (tile),
     .tile_end       (tile_end),
     .tile_clean     (tile_clean),

@@ -1,7 +1,9 @@
 // Weighted sum of the five table nodes, then the spot transmittance.
-// The weights and the bank of vertex 0 are held from the SRAM read edge, the node
-// words are taken from the capture registers in the cycle after it, and the converted
-// pixel leaves combinationally from the last register stage.
+// The vertex weights are routed to the six bank ports when they are loaded, so the
+// node words can go from the capture registers straight into the multipliers. Each
+// bank adds its two port products in one stage, the three bank sums and the spot
+// transmittance meet in the next, and the converted pixel is registered after the
+// spot multiply.
 module rcc_interpolator
   import rcc_pkg::*;
 (
@@ -11,78 +13,49 @@ module rcc_interpolator
   input  logic                         weight_load,
   input  logic [5*WEIGHT_BITS-1:0]     weights,
   input  logic [1:0]                   first_bank,
+  input  logic                         spot_load,
+  input  logic [INK_BITS-1:0]          spot,
   input  logic                         product_load,
   input  logic [191:0]                 node_words,
   input  logic                         sum_load,
-  input  logic [INK_BITS-1:0]          spot,
+  input  logic                         convert_load,
   input  logic [12*9-1:0]              spot_points,
 
   output logic [RGB_BITS-1:0]          converted
 );
 
-  // Held weights, vertex 0 follows from the others
-  logic [WEIGHT_BITS-1:0] weight [1:4];
-  logic [1:0]             bank_of_first;
+  // Weights per bank port
+  // Vertex k sits in bank (first_bank + k) mod 3, on port A below 3 and port B above.
+  // Port B of the third bank carries no vertex and gets weight 0.
+  logic [WEIGHT_BITS-1:0] weight_a [3];
+  logic [WEIGHT_BITS-1:0] weight_b [3];
+  logic [WEIGHT_BITS-1:0] vertex_weight [5];
+
+  // Vertex 0 is rebuilt from the other four, so its nine locator output flops are removed.
+  always_comb begin
+    for (int k = 1; k < 5; k++) begin
+      vertex_weight[k] = weights[WEIGHT_BITS*k +: WEIGHT_BITS];
+    end
+    vertex_weight[0] = 9'd256 - vertex_weight[1] - vertex_weight[2] - vertex_weight[3] - vertex_weight[4];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_of_first <= '0;
-      for (int k = 1; k < 5; k++) begin
-        weight[k] <= '0;
+      for (int b = 0; b < 3; b++) begin
+        weight_a[b] <= '0;
+        weight_b[b] <= '0;
       end
     end else if (weight_load) begin
-      bank_of_first <= first_bank;
-      for (int k = 1; k < 5; k++) begin
-        weight[k] <= weights[WEIGHT_BITS*k +: WEIGHT_BITS];
+      for (int b = 0; b < 3; b++) begin
+        logic [1:0] vertex;
+        vertex = (2'(b) >= first_bank) ? 2'(b) - first_bank : 2'(b) + 2'd3 - first_bank;
+        weight_a[b] <= vertex_weight[3'(vertex)];
+        weight_b[b] <= (vertex == 2'd2) ? '0 : vertex_weight[3'(vertex) + 3'd3];
       end
     end
   end
 
-  // Node words in vertex order
-  logic [RGB_BITS-1:0] node [5];
-
-  always_comb begin
-    logic [1:0] second_bank;
-    logic [1:0] third_bank;
-    second_bank = (bank_of_first == 2'd2) ? 2'd0 : bank_of_first + 2'd1;
-    third_bank = (second_bank == 2'd2) ? 2'd0 : second_bank + 2'd1;
-    node[0] = node_words[64*bank_of_first +: RGB_BITS];
-    node[1] = node_words[64*second_bank +: RGB_BITS];
-    node[2] = node_words[64*third_bank +: RGB_BITS];
-    node[3] = node_words[64*bank_of_first + 32 +: RGB_BITS];
-    node[4] = node_words[64*second_bank + 32 +: RGB_BITS];
-  end
-
-  // Two partial sums per channel
-  // The weights add up to 256, so the sum is taken as 256 * N0 plus the weighted
-  // differences to N0, which saves one multiplier per channel.
-  logic signed [19:0] low_sum [3];
-  logic signed [19:0] high_sum [3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 3; c++) begin
-        low_sum[c] <= '0;
-        high_sum[c] <= '0;
-      end
-    end else if (product_load) begin
-      for (int c = 0; c < 3; c++) begin
-        logic signed [10:0] difference [1:4];
-        logic signed [9:0]  signed_weight [1:4];
-        for (int k = 1; k < 5; k++) begin
-          difference[k] = signed'({1'b0, node[k][10*c +: 10]}) - signed'({1'b0, node[0][10*c +: 10]});
-          signed_weight[k] = signed'({1'b0, weight[k]});
-        end
-        low_sum[c] <= signed'(20'({node[0][10*c +: 10], 8'd0}))
-                    + 20'(signed_weight[1]) * 20'(difference[1])
-                    + 20'(signed_weight[2]) * 20'(difference[2]);
-        high_sum[c] <= 20'(signed_weight[3]) * 20'(difference[3])
-                     + 20'(signed_weight[4]) * 20'(difference[4]);
-      end
-    end
-  end
-
-  // Rounded channel and transmittance
+  // Spot segment
   logic [8:0] point [3][5];
 
   always_comb begin
@@ -94,6 +67,50 @@ module rcc_interpolator
     end
   end
 
+  // The segment start is picked again from the frame registers in the next stage,
+  // which is cheaper than holding it.
+  logic [1:0]        spot_segment;
+  logic signed [9:0] spot_rise [3];
+  logic [5:0]        spot_fraction;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spot_segment <= '0;
+      spot_fraction <= '0;
+      for (int c = 0; c < 3; c++) begin
+        spot_rise[c] <= '0;
+      end
+    end else if (spot_load) begin
+      spot_segment <= spot[7:6];
+      spot_fraction <= spot[5:0];
+      for (int c = 0; c < 3; c++) begin
+        spot_rise[c] <= signed'({1'b0, point[c][3'(spot[7:6]) + 3'd1]}) - signed'({1'b0, point[c][3'(spot[7:6])]});
+      end
+    end
+  end
+
+  // Bank sums
+  // The weights add up to 256, so every partial sum fits in 18 bits.
+  logic [17:0] bank_sum [3][3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 3; b++) begin
+        for (int c = 0; c < 3; c++) begin
+          bank_sum[b][c] <= '0;
+        end
+      end
+    end else if (product_load) begin
+      for (int b = 0; b < 3; b++) begin
+        for (int c = 0; c < 3; c++) begin
+          bank_sum[b][c] <= 18'(weight_a[b]) * 18'(node_words[64*b + 10*c +: 10])
+                          + 18'(weight_b[b]) * 18'(node_words[64*b + 32 + 10*c +: 10]);
+        end
+      end
+    end
+  end
+
+  // Rounded channel and transmittance
   logic [9:0] channel [3];
   logic [8:0] transmittance [3];
 
@@ -105,24 +122,26 @@ module rcc_interpolator
       end
     end else if (sum_load) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [19:0] total;
-        logic signed [9:0]  rise;
+        logic [17:0]        total;
         logic signed [16:0] step;
-        total = low_sum[c] + high_sum[c] + 20'sd128;
+        total = bank_sum[0][c] + bank_sum[1][c] + bank_sum[2][c] + 18'd128;
         channel[c] <= total[17:8];
-        rise = signed'({1'b0, point[c][3'(spot[7:6]) + 3'd1]}) - signed'({1'b0, point[c][3'(spot[7:6])]});
-        step = 17'(rise) * signed'(17'({1'b0, spot[5:0]}));
-        transmittance[c] <= point[c][3'(spot[7:6])] + 9'(step >>> 6);
+        step = 17'(spot_rise[c]) * signed'(17'({1'b0, spot_fraction}));
+        transmittance[c] <= point[c][3'(spot_segment)] + 9'(step >>> 6);
       end
     end
   end
 
   // Spot ink
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      logic [19:0] product;
-      product = 20'(channel[c]) * 20'(transmittance[c]) + 20'd128;
-      converted[10*c +: 10] = (product[19:8] > 12'd1023) ? 10'd1023 : product[17:8];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      converted <= '0;
+    end else if (convert_load) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [19:0] product;
+        product = 20'(channel[c]) * 20'(transmittance[c]) + 20'd128;
+        converted[10*c +: 10] <= (product[19:8] > 12'd1023) ? 10'd1023 : product[17:8];
+      end
     end
   end
 

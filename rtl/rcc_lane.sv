@@ -66,11 +66,12 @@ module rcc_lane
 );
 
   localparam int P = CYCLES_PER_PIXEL;
-  // A blurred pixel is written 10 + P cycles after the column that completes its window
-  // is taken, and its credit is back two cycles after the pop. Seven entries keep one
+  // A blurred pixel is written 11 + 2P cycles after the column that completes its window
+  // is taken, and its credit is back two cycles after the pop. Nine entries keep one
   // column every two cycles when u_compare pops at once. A pixel held for its seam keeps
   // its entry and credit, so the count also covers the reserved entries.
-  localparam int BLUR_FIFO_DEPTH = 7;
+  localparam int BLUR_FIFO_DEPTH = 9;
+  localparam int BLUR_INDEX_BITS = $clog2(BLUR_FIFO_DEPTH);
   localparam int LAST_COLUMN = LANE_COLUMNS - 1;
 
   // The table read must fall in slot 0, four edges after a column is taken.
@@ -119,9 +120,26 @@ module rcc_lane
   logic [8:0]  pending_spot [12];
   logic        config_clk;
 
+  // Configuration input register
+  logic                     config_valid;
+  logic [CFG_ADDR_BITS-1:0] config_address;
+  logic [CFG_DATA_BITS-1:0] config_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_valid <= 1'b0;
+      config_address <= '0;
+      config_data <= '0;
+    end else begin
+      config_valid <= cfg_valid;
+      config_address <= cfg_addr;
+      config_data <= cfg_data;
+    end
+  end
+
   rcc_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (cfg_valid || !rst_n),
+    .enable      (config_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -141,24 +159,24 @@ module rcc_lane
         pending_spot[i] <= 9'd256;
       end
     end else begin
-      case (cfg_addr)
-        CFG_FRAME_HEIGHT: pending_frame_height <= cfg_data[11:0];
-        CFG_TILE_WIDTH:   pending_tile_width <= cfg_data[9:0];
-        CFG_TILE_HEIGHT:  pending_tile_height <= cfg_data[7:0];
-        CFG_THRESHOLD:    pending_threshold <= cfg_data[7:0];
-        CFG_BLUR_CENTRE:  pending_blur_centre <= cfg_data[8:0];
-        CFG_BLUR_EDGE:    pending_blur_edge <= cfg_data[7:0];
-        CFG_BLUR_CORNER:  pending_blur_corner <= cfg_data[7:0];
+      case (config_address)
+        CFG_FRAME_HEIGHT: pending_frame_height <= config_data[11:0];
+        CFG_TILE_WIDTH:   pending_tile_width <= config_data[9:0];
+        CFG_TILE_HEIGHT:  pending_tile_height <= config_data[7:0];
+        CFG_THRESHOLD:    pending_threshold <= config_data[7:0];
+        CFG_BLUR_CENTRE:  pending_blur_centre <= config_data[8:0];
+        CFG_BLUR_EDGE:    pending_blur_edge <= config_data[7:0];
+        CFG_BLUR_CORNER:  pending_blur_corner <= config_data[7:0];
         default: begin
           for (int j = 0; j < 4; j++) begin
-            if (cfg_addr == CFG_SPOT_R1 + 5'(j)) begin
-              pending_spot[8 + j] <= cfg_data[8:0];
+            if (config_address == CFG_SPOT_R1 + 5'(j)) begin
+              pending_spot[8 + j] <= config_data[8:0];
             end
-            if (cfg_addr == CFG_SPOT_G1 + 5'(j)) begin
-              pending_spot[4 + j] <= cfg_data[8:0];
+            if (config_address == CFG_SPOT_G1 + 5'(j)) begin
+              pending_spot[4 + j] <= config_data[8:0];
             end
-            if (cfg_addr == CFG_SPOT_B1 + 5'(j)) begin
-              pending_spot[j] <= cfg_data[8:0];
+            if (config_address == CFG_SPOT_B1 + 5'(j)) begin
+              pending_spot[j] <= config_data[8:0];
             end
           end
         end
@@ -178,8 +196,9 @@ module rcc_lane
   logic [9:0]                column;
   logic [11:0]               row;
   logic [3:0]                credits;
+  logic                      credit_available;
   logic                      previous_produce;
-  logic [8+P:0]              stage_valid;
+  logic [8+2*P:0]            stage_valid;
   logic                      blur_pop;
 
   logic                      take;
@@ -192,7 +211,7 @@ module rcc_lane
 
   logic [11:0] ref_frame_height_q;
 
-  assign take_slot = (slot == TAKE_SLOT) && (credits != 4'd0);
+  assign take_slot = (slot == TAKE_SLOT) && credit_available;
   assign take = take_slot && (front_state == FRONT_RUN) && head_valid;
   assign inject = take_slot && (front_state == FRONT_CLOSE || front_state == FRONT_END);
   assign advance = take || inject;
@@ -234,11 +253,13 @@ module rcc_lane
       column <= '0;
       row <= '0;
       credits <= 4'(BLUR_FIFO_DEPTH);
+      credit_available <= 1'b1;
       previous_produce <= 1'b0;
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[7+P:0], advance};
+      stage_valid <= {stage_valid[7+2*P:0], advance};
       credits <= credits - 4'(advance && previous_produce) + 4'(blur_pop);
+      credit_available <= (credits - 4'(advance && previous_produce) + 4'(blur_pop)) != 4'd0;
       if (advance) begin
         previous_produce <= head_flags.produce;
       end
@@ -333,49 +354,40 @@ module rcc_lane
 
   // Marks and spot value that travel with a column
   // u_compare registers the reference pixel itself, so it gets the taken column as it
-  // leaves the skid buffer.
-  column_flags_t             flags_taken;
-  column_flags_t             flags_2;
-  column_flags_t             flags_4;
-  column_flags_t             flags_6;
-  column_flags_t             flags_8;
+  // leaves the skid buffer. Entry i of flags_stage loads at stage_valid[2i-1] and holds
+  // for P cycles, so a unit that acts at stage_valid[q] reads entry q/2.
+  localparam int FLAG_STAGES = 7;
+
+  column_flags_t             flags_stage [FLAG_STAGES];
   logic [INK_BITS-1:0]       spot_taken;
   logic [INK_BITS-1:0]       spot_2;
   logic [INK_BITS-1:0]       spot_4;
-  logic [INK_BITS-1:0]       spot_6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flags_taken <= '0;
-      flags_2 <= '0;
-      flags_4 <= '0;
-      flags_6 <= '0;
-      flags_8 <= '0;
       spot_taken <= '0;
       spot_2 <= '0;
       spot_4 <= '0;
-      spot_6 <= '0;
+      for (int i = 0; i < FLAG_STAGES; i++) begin
+        flags_stage[i] <= '0;
+      end
     end else begin
       if (take) begin
         spot_taken <= head_data[INK_BITS-1:0];
       end
       if (advance) begin
-        flags_taken <= head_flags;
+        flags_stage[0] <= head_flags;
+      end
+      for (int i = 1; i < FLAG_STAGES; i++) begin
+        if (stage_valid[2*i-1]) begin
+          flags_stage[i] <= flags_stage[i-1];
+        end
       end
       if (stage_valid[1]) begin
-        flags_2 <= flags_taken;
         spot_2 <= spot_taken;
       end
       if (stage_valid[3]) begin
-        flags_4 <= flags_2;
         spot_4 <= spot_2;
-      end
-      if (stage_valid[5]) begin
-        flags_6 <= flags_4;
-        spot_6 <= spot_4;
-      end
-      if (stage_valid[7]) begin
-        flags_8 <= flags_6;
       end
     end
   end
@@ -487,15 +499,27 @@ module rcc_lane
     .weight_load  (stage_valid[4]),
     .weights      (located_weights),
     .first_bank   (first_bank),
+    .spot_load    (stage_valid[5]),
+    .spot         (spot_4),
     .product_load (stage_valid[6]),
     .node_words   (tbl_rdata),
     .sum_load     (stage_valid[7]),
-    .spot         (spot_6),
+    .convert_load (stage_valid[6+P]),
     .spot_points  (ref_spot_points),
     .converted    (converted)
   );
 
   // Line buffer and blur
+  // The converted pixel is ready P cycles later than the line buffer slots allow, so
+  // every line buffer and blur step runs one pixel period later to keep the slots.
+  column_flags_t read_flags;
+  column_flags_t column_flags;
+  column_flags_t write_flags;
+
+  assign read_flags = flags_stage[(3+2*P)/2];
+  assign column_flags = flags_stage[(6+2*P)/2];
+  assign write_flags = flags_stage[(4+3*P)/2];
+
   logic        line_enable;
   logic        line_write;
   logic [9:0]  line_address;
@@ -504,32 +528,32 @@ module rcc_lane
   logic        blurred_valid;
   logic        blurred_reserve;
   logic        blurred_fill;
-  logic [2:0]  blurred_fill_slot;
-  logic [2:0]  blur_write_index;
+  logic [BLUR_INDEX_BITS-1:0] blurred_fill_slot;
+  logic [BLUR_INDEX_BITS-1:0] blur_write_index;
   logic        blurred_sof;
   logic [RGB_BITS-1:0] blurred_data;
 
   rcc_blur #(
-    .BLUR_INDEX_BITS ($clog2(BLUR_FIFO_DEPTH))
+    .BLUR_INDEX_BITS (BLUR_INDEX_BITS)
   ) u_blur (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .read_load         (stage_valid[3+P]),
-    .read_skip         (flags_4.dummy),
-    .read_first        (flags_4.first),
-    .column_load       (stage_valid[6+P]),
+    .read_load         (stage_valid[3+2*P]),
+    .read_skip         (read_flags.dummy),
+    .read_first        (read_flags.first),
+    .column_load       (stage_valid[6+2*P]),
     .converted         (converted),
-    .column_first      (flags_8.first),
-    .column_last       (flags_8.last),
-    .column_top_row    (flags_8.top_row),
-    .column_closing    (flags_8.closing),
-    .column_produce    (flags_8.produce),
-    .column_blur_sof   (flags_8.blur_sof),
-    .write_load        (stage_valid[4+2*P]),
-    .write_enable      (flags_8.real_column),
-    .write_first       (flags_8.first),
-    .blur_load         (stage_valid[8+P]),
+    .column_first      (column_flags.first),
+    .column_last       (column_flags.last),
+    .column_top_row    (column_flags.top_row),
+    .column_closing    (column_flags.closing),
+    .column_produce    (column_flags.produce),
+    .column_blur_sof   (column_flags.blur_sof),
+    .write_load        (stage_valid[4+3*P]),
+    .write_enable      (write_flags.real_column),
+    .write_first       (write_flags.first),
+    .blur_load         (stage_valid[8+2*P]),
     .line_enable       (line_enable),
     .line_write        (line_write),
     .line_address      (line_address),

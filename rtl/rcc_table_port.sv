@@ -64,6 +64,8 @@ module rcc_table_port
   logic [5*BANK_ADDR_BITS-1:0] command_address;
   logic [5*RGB_BITS-1:0]       command_wdata;
 
+  // Bank and address load in every cycle without a pixel read, so that tbl_valid only
+  // drives the enable and write flags. They are used only while an enable is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_enable <= '0;
@@ -77,23 +79,20 @@ module rcc_table_port
         command_bank[2*k +: 2] <= pixel_bank[k];
         command_address[BANK_ADDR_BITS*k +: BANK_ADDR_BITS] <= pixel_address[k];
       end
-    end else if (tbl_valid) begin
-      command_enable <= tbl_en;
-      command_write <= tbl_write;
+    end else begin
+      command_enable <= tbl_valid ? tbl_en : 5'b00000;
+      command_write <= tbl_valid && tbl_write;
       command_bank <= tbl_bank;
       command_address <= tbl_addr;
-    end else begin
-      command_enable <= '0;
-      command_write <= 1'b0;
     end
   end
 
-  // Write data loads only with a table write
+  // Write data loads with tbl_write alone. Between commands its contents are never used.
   logic wdata_clk;
 
   rcc_clock_gate u_wdata_gate (
     .clk         (clk),
-    .enable      ((tbl_valid && tbl_write) || !rst_n),
+    .enable      (tbl_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (wdata_clk)
   );

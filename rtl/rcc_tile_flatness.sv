@@ -65,7 +65,8 @@ module rcc_tile_flatness
     .last_row    (last_row),
     .column      (column),
     .tile        (tile),
-    .row         (row)
+    .row         (row),
+    .column_last ()
   );
 
   // Flatness state, read one cycle ahead

@@ -10,29 +10,39 @@ module rcc_tile_position (
   input  logic [7:0] last_row,
   output logic [9:0] column,
   output logic [5:0] tile,
-  output logic [7:0] row
+  output logic [7:0] row,
+  output logic       column_last
 );
 
   logic [9:0] column_count;
   logic [5:0] tile_count;
   logic [7:0] row_count;
+  logic       count_last;
 
   // A restarted pixel stands at the frame origin whatever the counters hold
   assign column = restart ? '0 : column_count;
   assign tile = restart ? '0 : tile_count;
   assign row = restart ? '0 : row_count;
 
+  // column == last_column, kept one step ahead because it gates the whole compare stall.
+  // last_column changes only at a restart, when the count goes back to 0. A restarted
+  // pixel is never the last of its tile row, because a tile is at least 25 wide.
+  assign column_last = !restart && count_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_count <= '0;
       tile_count <= '0;
       row_count <= '0;
+      count_last <= 1'b0;
     end else if (step) begin
       column_count <= column + 10'd1;
+      count_last <= (column + 10'd1 == last_column);
       tile_count <= tile;
       row_count <= row;
-      if (column == last_column) begin
+      if (column_last) begin
         column_count <= '0;
+        count_last <= (last_column == '0);
         tile_count <= tile + 6'd1;
         if (tile == last_tile) begin
           tile_count <= '0;
@@ -41,6 +51,7 @@ module rcc_tile_position (
       end
     end else if (restart) begin
       column_count <= '0;
+      count_last <= (last_column == '0);
       tile_count <= '0;
       row_count <= '0;
     end

@@ -30,6 +30,7 @@ module rcc_tile_statistics
   logic [11:0] frame_row;
   logic [7:0]  tile_row;
   logic        row_end;
+  logic        column_last;
 
   rcc_tile_position u_position (
     .clk         (clk),
@@ -41,10 +42,11 @@ module rcc_tile_statistics
     .last_row    (last_row),
     .column      (column),
     .tile        (tile),
-    .row         (row)
+    .row         (row),
+    .column_last (column_last)
   );
 
-  assign row_end = column == last_column && tile == last_tile;
+  assign row_end = column_last && tile == last_tile;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -62,7 +64,7 @@ module rcc_tile_statistics
   logic tile_first;
 
   assign tile_first = column == '0 && row == '0;
-  assign tile_end = column == last_column && (row == last_row || frame_row == last_frame_row);
+  assign tile_end = column_last && (row == last_row || frame_row == last_frame_row);
 
   // Largest dE4 and flagged count, read one cycle ahead. Pairs reach this
   // stage at most every other cycle, so the entry written by the previous
