@@ -138,10 +138,12 @@ module pelmo_rcc_tb;
     end
   end
 
+  bit shift_stopped;
+
   initial begin
     #(1.1);
     forever begin
-      #(SHIFT_PERIOD / 2.0) clk_shift = ~clk_shift;
+      #(SHIFT_PERIOD / 2.0) clk_shift = shift_stopped ? 1'b0 : ~clk_shift;
     end
   end
 
@@ -435,7 +437,7 @@ module pelmo_rcc_tb;
         fail($sformatf("ref_ready %0d cam_ready %0d res_valid %0d sum_valid %0d, %0d cycles into the pixel reset",
                        ref_ready, cam_ready, res_valid, sum_valid, pixel_cycle - pixel_reset_fall_cycle));
     end
-    else begin
+    else if (!test_mode) begin
       if (pixel_reset_seen && pixel_cycle <= pixel_reset_rise_cycle + RESET_QUIET_CYCLES) begin
         if (pixel_checks_live && (ref_ready || cam_ready || res_valid || sum_valid))
           fail($sformatf("ref_ready %0d cam_ready %0d res_valid %0d sum_valid %0d, %0d cycles after the pixel reset",
@@ -449,7 +451,7 @@ module pelmo_rcc_tb;
         pixel_checks_live = 1;
       end
 
-      if (pixel_checks_live && scan_out != 0)
+      if (pixel_checks_live && !test_mode && scan_out != 0)
         fail($sformatf("scan_out is %h in functional operation", scan_out));
 
       // predictions wait one fabric period so that every write answered before the start is known
@@ -701,7 +703,11 @@ module pelmo_rcc_tb;
       register_log.push_back('{$realtime, int'(access.address), access.wdata, 1'b0});
   endfunction
 
-  always @(posedge clk_fabric) begin
+  // In test mode the block takes its AHB clock from clk_shift, and so does the master
+  always @(posedge clk_fabric) if (!test_mode) ahb_master_edge();
+  always @(posedge clk_shift) if (test_mode) ahb_master_edge();
+
+  task automatic ahb_master_edge();
     bit bus_ready;
     ahb_access next;
     int node;
@@ -782,7 +788,7 @@ module pelmo_rcc_tb;
         end
       end
     end
-  end
+  endtask
 
   // Puts the next queued access on the bus at once, between clock edges, so
   // that the first edge after a reset release already samples its address phase.
@@ -1169,6 +1175,43 @@ module pelmo_rcc_tb;
     rst_fabric_n = 1;
   endtask
 
+  // test_mode may change only after clk_shift has been low for a full period. We also
+  // change it while clk_pixel and clk_fabric are low, so that no clock mux makes a short pulse.
+  task automatic set_test_mode(bit value);
+    shift_stopped = 1;
+    if (clk_shift) @(negedge clk_shift);
+    #(SHIFT_PERIOD + 0.5);
+    while (clk_pixel || clk_fabric) #(0.1);
+    test_mode = value;
+    #(SHIFT_PERIOD + 0.5);
+    shift_stopped = 0;
+  endtask
+
+  // One frame on clk_shift in test mode. Its outputs are taken but not checked, because
+  // the pixel path reads undefined nodes there.
+  task automatic stream_test_frame(rcc_frame frame);
+    int ref_beat = 0;
+    int cam_beat = 0;
+    res_ready <= 1;
+    sum_ready <= 1;
+    ref_valid <= 1;
+    ref_data <= frame.ref_beat(0);
+    cam_valid <= 1;
+    cam_data <= frame.cam_beat(0);
+    forever begin
+      @(posedge clk_shift);
+      if (ref_valid && ref_ready) ref_beat++;
+      if (cam_valid && cam_ready) cam_beat++;
+      if (cam_beat == frame.beats()) break;
+      ref_valid <= ref_beat < frame.beats();
+      if (ref_beat < frame.beats()) ref_data <= frame.ref_beat(ref_beat);
+      cam_data <= frame.cam_beat(cam_beat);
+    end
+    ref_valid <= 0;
+    cam_valid <= 0;
+    repeat (500) @(posedge clk_shift);
+  endtask
+
   task automatic check_registers_reset(string what);
     int addresses [$] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_FRAME_HEIGHT, ADDR_TILE, ADDR_THRESHOLD, ADDR_BLUR,
                           ADDR_SPOT_R_LO, ADDR_SPOT_R_HI, ADDR_SPOT_G_LO, ADDR_SPOT_G_HI, ADDR_SPOT_B_LO,
@@ -1504,6 +1547,8 @@ module pelmo_rcc_tb;
     ahb_access accesses [$];
     int nodes [$];
     bit [29:0] node_data;
+    rcc_frame frame;
+    bit [31:0] ink = 32'h5d8f1777;
 
     check_registers_reset("reset value");
 
@@ -1599,6 +1644,57 @@ module pelmo_rcc_tb;
     check_nodes_all_lanes(nodes, "table after a refused write");
     expect_read(ADDR_STATUS, 0, "STATUS when idle");
     expect_read(ADDR_SAMPLE_COUNT, 0, "SAMPLE_COUNT when idle");
+
+    // Test mode with scan_en 0, entered and left with both resets low as a tester would.
+    // The specification gives no reset length for test mode, so we hold the resets for
+    // the pixel minimum counted in clk_shift cycles and wait 17 cycles before the bus.
+    // A refit frame also runs there, and its samples must be lost like the table write.
+    frame = new(3);
+    for (int p = 0; p < 3 * LINE_PIXELS; p++) begin
+      frame.ref_pixel[p] = ref_pack(ink, 0);
+      frame.cam_pixel[p] = rgb_pack(700, 250, 400);
+    end
+    nodes.delete();
+    stimulus::add_nodes(nodes, ink);
+    foreach (nodes[i]) load_node(nodes[i], stimulus::press_node(nodes[i], seed));
+    kept = {2'b0, model.node_value[nodes[0]]};
+    rst_pixel_n = 0;
+    rst_fabric_n = 0;
+    pixel_cycles(PIXEL_RESET_CYCLES + 2);
+    set_test_mode(1);
+    repeat (PIXEL_RESET_CYCLES) @(posedge clk_shift);
+    #(SHIFT_PERIOD / 4.0);
+    rst_fabric_n = 1;
+    rst_pixel_n = 1;
+    repeat (17) @(posedge clk_shift);
+
+    // registers on clk_shift, table writes lost
+    expect_read(ADDR_ID, ID_VALUE, "ID in test mode");
+    write_ok(ADDR_THRESHOLD, 32'h5a);
+    expect_read(ADDR_THRESHOLD, 32'h5a, "THRESHOLD in test mode");
+    write_ok(ADDR_TILE, 32'h0003_0019);
+    expect_read(ADDR_TILE, 32'h0003_0019, "TILE in test mode");
+    ahb_write(ADDR_TABLE + 4 * nodes[0], kept ^ 32'h0155_5555, error);
+    if (error) fail("table write in test mode got ERROR");
+    model.node_value[nodes[0]] = kept[29:0];
+    ahb_read(ADDR_TABLE + 4 * nodes[0], data, error);
+    if (error) fail("table read in test mode got ERROR");
+
+    // THRESHOLD 255 flags nothing, so every tile of the flat frame gives a sample
+    write_ok(ADDR_FRAME_HEIGHT, 3);
+    write_ok(ADDR_THRESHOLD, 255);
+    write_ok(ADDR_CTRL, 32'h3);
+    stream_test_frame(frame);
+    read_ok(ADDR_SAMPLE_COUNT, data);
+    $display("ahb: %0d refit samples counted in test mode", data);
+
+    rst_pixel_n = 0;
+    rst_fabric_n = 0;
+    repeat (PIXEL_RESET_CYCLES) @(posedge clk_shift);
+    set_test_mode(0);
+    start_resets();
+    check_registers_reset("registers after test mode");
+    check_nodes_all_lanes(nodes, "nodes written in test mode");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1633,6 +1729,7 @@ module pelmo_rcc_tb;
     bit [29:0] seen;
     bit [31:0] old_spot;
     bit [31:0] data;
+    int first_address;
     for (int delay = 0; delay <= span_cycles; delay += step) begin
       kind = (delay / step) % 4;
       node = 2000 + (delay / step) % 300;
@@ -1653,15 +1750,18 @@ module pelmo_rcc_tb;
         default: pulse_both_resets();
       endcase
 
-      // an access in the first cycle after the release
+      // An access in the first cycle after the release, with an idle bus behind it.
+      // ID and TABLE_LANE take turns, because an idle address phase reads like an ID read.
       if (delay % (2 * step) == 0) begin
-        after = ahb_post(ADDR_ID, 0, 0);
+        first_address = ((delay / (2 * step)) % 2) ? ADDR_TABLE_LANE : ADDR_ID;
+        after = ahb_post(first_address, 0, 0);
         ahb_launch_now();
         ahb_wait(after);
-        if (which == 1 && (after.error || after.rdata != ID_VALUE))
-          fail($sformatf("%s: first access after the fabric reset: error %0d data %h", what, after.error, after.rdata));
-        if (which != 1 && !after.error && after.rdata != ID_VALUE)
-          fail($sformatf("%s: first access after the reset read %h", what, after.rdata));
+        if (which == 1 && (after.error || after.rdata != register_reset_value(first_address)))
+          fail($sformatf("%s: first access after the fabric reset to %h: error %0d data %h",
+                         what, first_address, after.error, after.rdata));
+        if (which != 1 && !after.error && after.rdata != register_reset_value(first_address))
+          fail($sformatf("%s: first access after the reset read %h from %h", what, after.rdata, first_address));
       end
       ahb_wait(access);
       fabric_cycles(17);
@@ -1774,6 +1874,9 @@ module pelmo_rcc_tb;
     int nodes [$];
     int samples;
     bit [31:0] count;
+    // Lane 0 takes inks with four distinct fractions, sorted M C K Y and K Y M C, so
+    // that every vertex has weight. Both have bit 1 clear in the index of vertex 3.
+    bit [31:0] lane0_ink [2] = '{32'h18cd3390, 32'h5d8f1777};
 
     cfg.refit_enable = 1;
     cfg.refit_shift = 1;
@@ -1781,11 +1884,13 @@ module pelmo_rcc_tb;
     for (int tile_row = 0; tile_row < rows / 3; tile_row++) begin
       second_tile = 3 + 5 * tile_row;
       for (int lane = 0; lane < 4; lane++) begin
-        stimulus::paint_tile(frame, lane, 0, tile_row, 25, 3, stimulus::distinct_ink(lane), 0);
-        stimulus::paint_tile(frame, lane, second_tile, tile_row, 25, 3, stimulus::distinct_ink(4 + lane), 0);
+        stimulus::paint_tile(frame, lane, 0, tile_row, 25, 3, (lane == 0) ? lane0_ink[0] : stimulus::distinct_ink(lane), 0);
+        stimulus::paint_tile(frame, lane, second_tile, tile_row, 25, 3,
+                             (lane == 0) ? lane0_ink[1] : stimulus::distinct_ink(4 + lane), 0);
       end
     end
     for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
+    for (int i = 0; i < 2; i++) stimulus::add_nodes(nodes, lane0_ink[i]);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int lane = 0; lane < 4; lane++) begin
