@@ -5,16 +5,17 @@ load_design $build_dir/2_floorplan.odb
 read_constraints
 set_layers
 
+# Every kit flop has an asynchronous reset pin, which synthesis ties high from one
+# cell. A tie cell for each load, made before placement so that the placer
+# spreads them, keeps that net out of the slew repair.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+connect_supplies
+
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
 # scan chains by location
 scan_stitch $build_dir/3_1_gpl_chains.txt
-
-# Every kit flop has an asynchronous reset pin, which synthesis ties high from one
-# cell. A tie cell beside each load keeps that net out of the slew repair.
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-connect_supplies
 
 # checks that stop the flow
 check_constrained
