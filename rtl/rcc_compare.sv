@@ -207,7 +207,8 @@ module rcc_compare
     .column      (join_column),
     .tile        (join_tile),
     .row         (join_row),
-    .column_last ()
+    .column_last (),
+    .row_last    ()
   );
 
   logic                mean_window;

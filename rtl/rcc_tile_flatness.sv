@@ -66,7 +66,8 @@ module rcc_tile_flatness
     .column      (column),
     .tile        (tile),
     .row         (row),
-    .column_last ()
+    .column_last (),
+    .row_last    ()
   );
 
   // Flatness state, read one cycle ahead

@@ -11,7 +11,8 @@ module rcc_tile_position (
   output logic [9:0] column,
   output logic [5:0] tile,
   output logic [7:0] row,
-  output logic       column_last
+  output logic       column_last,
+  output logic       row_last
 );
 
   logic [9:0] column_count;
@@ -25,9 +26,14 @@ module rcc_tile_position (
   assign row = restart ? '0 : row_count;
 
   // column == last_column, kept one step ahead because it gates the whole compare stall.
-  // last_column changes only at a restart, when the count goes back to 0. A restarted
-  // pixel is never the last of its tile row, because a tile is at least 25 wide.
-  assign column_last = !restart && count_last;
+  // It must not look at restart, which comes from the compare stall itself and would
+  // close a combinational loop. Every frame ends on a row's last column, so the count
+  // is 0 and count_last is 0 (a tile is at least 25 wide) whenever a frame restarts.
+  assign column_last = count_last;
+
+  // Only read together with column_last, which is never set for a restarted pixel,
+  // so the count alone serves and the restart loop stays open here too.
+  assign row_last = row_count == last_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

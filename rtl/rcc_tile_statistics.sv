@@ -31,6 +31,7 @@ module rcc_tile_statistics
   logic [7:0]  tile_row;
   logic        row_end;
   logic        column_last;
+  logic        row_last;
 
   rcc_tile_position u_position (
     .clk         (clk),
@@ -43,7 +44,8 @@ module rcc_tile_statistics
     .column      (column),
     .tile        (tile),
     .row         (row),
-    .column_last (column_last)
+    .column_last (column_last),
+    .row_last    (row_last)
   );
 
   assign row_end = column_last && tile == last_tile;
@@ -64,7 +66,7 @@ module rcc_tile_statistics
   logic tile_first;
 
   assign tile_first = column == '0 && row == '0;
-  assign tile_end = column_last && (row == last_row || frame_row == last_frame_row);
+  assign tile_end = column_last && (row_last || frame_row == last_frame_row);
 
   // Largest dE4 and flagged count, read one cycle ahead. Pairs reach this
   // stage at most every other cycle, so the entry written by the previous
