@@ -39,3 +39,53 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 847,904
+   * - r02a
+     - rcc_lane
+     - bf15c8a / bf15c8a
+     - placement with setup repair
+     - -4.41
+     - -2739.54
+     - not run
+     - not run
+     - not run
+     - 918,001
+   * - r02b
+     - rcc_lane
+     - bf15c8a / ac06601
+     - placement with setup repair
+     - -2.44
+     - -204.98
+     - not run
+     - not run
+     - not run
+     - 915,799
+   * - r03a
+     - pelmo_rcc
+     - ff3bff3 / 13a0d99 (test-net setting of 3c0349f)
+     - global placement; detailed placement failed
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 482,073 synthesized
+   * - r03b
+     - pelmo_rcc
+     - 13a0d99 / 3c0349f
+     - floorplan; grid check failed
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 484,577 synthesized
+   * - r04
+     - rcc_lane
+     - cc88464 / cc88464
+     - placement with setup repair
+     - -4.04
+     - -124.12
+     - not run
+     - not run
+     - not run
+     - 915,800
