@@ -12,27 +12,32 @@ AHB-Lite slave and the refit engine.
 
 ![placed rcc_lane](runs/rcc_lane_place.png)
 
-*The lane `rcc_lane` after placement (run r02): the four SRAMs along the north
-edge, the logic strip below them, ports at the south-east corner.*
+*The lane `rcc_lane` after placement (run r04, 3,592 x 794 um): the four SRAMs
+along the north edge, the logic strip below them, ports at the south-east
+corner.*
 
 ## Status
 
-The figures below come from commit @FIGCOMMIT@ and the runs named beside
-them. The design is **not signed off**. Both levels have been synthesized and
-placed; clock trees, routing, GDS, views and the whole sign-off are not built
-yet, and placed timing is not met.
+The figures below come from commit cc88464 and the runs named beside
+them. The design is **not signed off**. The lane has been synthesized and placed,
+the top synthesized and floorplanned; clock trees, routing, GDS, hand-off
+views and the whole sign-off are not built yet, and placed timing is not met.
+The lane came out about 1.5 times the planned area, so it is stretched beyond
+its SRAM row to keep 52% and the 4:1 outline, and the spine is widened to
+about 227 um for the top's cells. The outline figures come from the top's
+floorplan with the lane of the commit before the pipelining (r03b).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| pixel clock, lane, slow corner with OCV, placed | WNS >= 0 at 10 ns | @LANE_WNS@ | @LANE_RUN@ |
-| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | @TOP_WNS@ | @TOP_RUN@ |
+| pixel clock, lane, slow corner with OCV, placed | WNS >= 0 at 10 ns | -4.04 ns (TNS -124 ns) | r04 |
+| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | not placed: legalization failed (r03a), rerun stopped at the grid check (r03b) | r03 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | @LANE_CELLS@ | @LANE_RUN@ |
-| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | @TOP_CELLS@ | @TOP_RUN@ |
-| scan chains | ten, none over 3,000 flops | lane 2 x @LANE_CHAIN@, top 2 x @TOP_CHAIN@ | @LANE_RUN@, @TOP_RUN@ |
-| partition utilization | 52% | @LANE_UTIL@ projected | @LANE_RUN@ |
-| outline | 4:1 | @OUTLINE@ | @TOP_RUN@ |
-| channel between partitions | at most 40 um | @CHANNEL@ | @TOP_RUN@ |
+| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,528 logic cells, 5,934 flops | r04 |
+| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 35,084 logic cells, 4,022 flops | r03 |
+| scan chains | ten, none over 3,000 flops | lane 2 x 2,967, top 2 x 2,011 (stitched at global placement) | r04, r03 |
+| partition utilization | 52% | 51.4% projected | r04 |
+| outline | 4:1 | 7,188.96 x 1,799.28 um (3.995:1) | r03 |
+| channel between partitions | at most 40 um | 39.84 um | r03 |
 | refit, sample to all four tables | within 10 cycles | 8 cycles | refit engine assertion, bench |
 | shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed yet |
 | hold buffers | under 10% of cell area | not measured | no clock tree yet |
@@ -42,14 +47,16 @@ yet, and placed timing is not met.
 
 What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels, the top-level testbench (17 of 17 items pass
-on the RTL), the constraints of all three modes (the early sign-off passes
-`sdc`, `constrained` and `exceptions` at both levels), and the flow through
-placement.
+on the RTL) with its mutation check (26 of 30 and 19 of 20 caught, see
+`runs/function_signoff.rst`), the constraints of all three modes (the early
+sign-off passes `sdc`, `constrained` and `exceptions` at both levels), and the
+flow of the lane through placement.
 
-What is open is listed in `signoff/pending` with its reason. The main items
-are placed timing at both levels, the mutation check (the Yosys reading of
-the RTL fails the workload run at one seam pixel), and every stage from the
-clock tree on.
+What is open is listed in `signoff/pending` with its reason, and in `runs/`.
+The main items are placed timing of the lane (the compare stall crosses the
+3.6 mm lane, r04), placement of the top (its TopMetal2 grid must follow the
+mirrored lanes' pins, r03b), the TopMetal2 taps as power sources, and every
+stage from the clock tree on.
 
 ## Using it
 
