@@ -107,14 +107,15 @@ The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
   repair, is divided by the target utilization of 52% and added to the SRAM area
   (1,056,448 um²). The height is rounded up to whole row pairs (7.56 um).
 * Outline: two lanes and the channel must be four times as wide as two lanes and
-  the spine are high, so 2 L + 40 = 4 (2 H + 150) with L H the core area. When
+  the spine are high, so 2 L + 40 = 4 (2 H + 230) with L H the core area. The spine of 230 um
+  comes from the top's own cells, which filled 75% of a 144 um spine at global
+  placement (run r03a). When
   the lane gets too tall for that, it is made longer, and the extra length is
   logic rows beyond the line buffer.
 
-With the current RTL (48,306 cells, 5,444 flops, 676,615 um² without ABC buffers)
-the final area estimate is 891,650 um². At 2,921 um that would need a lane
-952 um high and break the 4:1 outline, so the lane comes out 3,472.32 x 801.36 um
-(106 row pairs) at an estimated 51.7%.
+With the RTL of commit cc88464 (48,528 cells, 5,934 flops, 695,487 um² without
+ABC buffers) the lane is 3,591.84 x 793.80 um (105 row pairs) at an estimated
+51.4% (run r04).
 
 Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
 pins. The gaps between SRAMs and at the row's ends are hard placement blockages,
@@ -145,8 +146,8 @@ u_lane1    MX           south-west
 u_lane3    R180         south-east
 =========  ===========  ===========
 
-With the lane above this gives 6,984.48 x 1,746.36 um (3.999:1), a channel of
-39.84 um and a spine of 143.64 um. The channel has no rows and a placement
+With the lane of run r03b (3,574.56 x 786.24 um) this gives 7,188.96 x
+1,799.28 um (3.995:1), a channel of 39.84 um and a spine of 226.80 um. The channel has no rows and a placement
 blockage, so it carries wires only. The 32 cells of ``u_stagger`` are fixed by
 script at the west end of the spine, next to the clock and test pins.
 

@@ -465,6 +465,13 @@ The spine has 5,882.56 x 155.20 = 913,000 µm². At the lane's average of
 25 µm² a cell (450,000 / 18,000), the top's 13,000 cells take about
 325,000 µm², or 36% of the spine (estimate).
 
+The first synthesis came out larger than these estimates (a lane of 695,000 µm²
+of cells, about 1.5 times the plan, and 482,000 µm² in the top), so the flow
+derives the outline from the measured areas instead. The lane is stretched
+beyond its SRAM row to hold 52%, and the spine is widened to about 227 µm,
+which gives a die of about 7,190 x 1,800 µm at 4:1 (the flow document gives
+the derivation and the runs give the figures).
+
 Stream pins
 ~~~~~~~~~~~
 
