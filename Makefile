@@ -23,6 +23,8 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# full sign-off of every level, outside CI
+# Full sign-off of every level needs routed databases and GDS, which the flow
+# does not make yet, so the target stops rather than judge a partial build.
 signoff:
-	bash scripts/signoff_all.sh
+	@echo "make signoff: the flow ends at placement; clock tree, routing, GDS and views are not scripted yet"
+	@exit 1
