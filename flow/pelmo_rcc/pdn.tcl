@@ -15,7 +15,8 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -o
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# lanes: TopMetal2 straps over them, joined to their TopMetal1 pins
+# lanes: the die's TopMetal2 straps pass over them and drop onto their
+# TopMetal1 pins. Straps of their own, placed from each lane's mirrored origin,
+# missed the east lanes' pins once the lane length changed.
 define_pdn_grid -name lanes -macro -cells rcc_lane -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid lanes -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 10.0
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
