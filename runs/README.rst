@@ -89,3 +89,13 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 915,800
+   * - r03c
+     - pelmo_rcc
+     - 13a0d99 / 903b84e
+     - global placement; setup repair stopped (-18.83 ns before repair)
+     - -18.83 (before repair)
+     - -1467.3 (before repair)
+     - not run
+     - not run
+     - not run
+     - 484,577 synthesized

@@ -34,3 +34,24 @@ The TopMetal2 VSS straps over the east half no longer meet the mirrored
 lanes' TopMetal1 VSS pins at the new lane length. The top has therefore not
 been placed yet. The strap offsets of the top grid must be derived from the
 lane's pin positions after mirroring, not from fixed numbers.
+
+A third run (r03c, same RTL and lane views as r03b, flow of commit 903b84e
+for the grid) dropped the die's own TopMetal2 straps onto the lanes' pins
+through a macro grid with only the TopMetal1 to TopMetal2 connection. The grid
+check passed, the chains were stitched (two of 2,011 flops) and global
+placement reached 49.1% of the spine::
+
+    [INFO GPL-0019] Utilization:                    49.057 %
+    check: every supply pin is connected and every supply net passes the grid check
+
+``repair_design`` inserted 9,739 buffers. ``repair_timing`` then started from
+-18.83 ns, worst at the sample register of the refit engine
+(``u_refit.s_location[0][1]``, behind the round-robin pick of four 135-bit
+samples from the lanes and the node-to-bank division), and stopped::
+
+    [ERROR ODB-0372] Attempt to disconnect iterm _39642_/B of dont_touch net test_mode
+
+The test nets were held dont_touch for ``repair_design`` only, so the flow now
+frees them again before ``repair_timing``; that change has not been run yet.
+The sample path needs a register between the lanes' sample ports and the
+arbiter (the lanes sit up to 3.6 mm away) before the top can close.

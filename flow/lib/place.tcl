@@ -20,6 +20,13 @@ if {[info exists repair_skip_nets]} {
 }
 repair_design -match_cell_footprint
 
+# repair_timing moves pins on every net it touches, so the test nets are free again
+if {[info exists repair_skip_nets]} {
+  foreach name $repair_skip_nets {
+    unset_dont_touch [get_nets $name]
+  }
+}
+
 # setup repair against the placement estimate
 repair_timing -setup -repair_tns 100 -max_passes 10
 

@@ -20,7 +20,7 @@ corner.*
 
 The figures below come from commit cc88464 and the runs named beside
 them. The design is **not signed off**. The lane has been synthesized and placed,
-the top synthesized and floorplanned; clock trees, routing, GDS, hand-off
+the top synthesized and globally placed; clock trees, routing, GDS, hand-off
 views and the whole sign-off are not built yet, and placed timing is not met.
 The lane came out about 1.5 times the planned area, so it is stretched beyond
 its SRAM row to keep 52% and the 4:1 outline, and the spine is widened to
@@ -30,7 +30,7 @@ floorplan with the lane of the commit before the pipelining (r03b).
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
 | pixel clock, lane, slow corner with OCV, placed | WNS >= 0 at 10 ns | -4.04 ns (TNS -124 ns) | r04 |
-| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | not placed: legalization failed (r03a), rerun stopped at the grid check (r03b) | r03 |
+| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | global placement at 49% of the spine; -18.83 ns before setup repair, which then stopped on a kept test net (r03c) | r03 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,528 logic cells, 5,934 flops | r04 |
 | cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 35,084 logic cells, 4,022 flops | r03 |
@@ -54,8 +54,9 @@ flow of the lane through placement.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`.
 The main items are placed timing of the lane (the compare stall crosses the
-3.6 mm lane, r04), placement of the top (its TopMetal2 grid must follow the
-mirrored lanes' pins, r03b), the TopMetal2 taps as power sources, and every
+3.6 mm lane, r04), placement of the top (its setup repair stopped on a kept test net, and the
+refit engine's sample arbiter misses by 18.8 ns behind the lanes' distant
+sample ports, r03c), the TopMetal2 taps as power sources, and every
 stage from the clock tree on.
 
 ## Using it
