@@ -18,8 +18,9 @@ corner.*
 
 ## Status
 
-The figures below come from commit cc88464 and the runs named beside
-them. The design is **not signed off**. The lane has been synthesized and placed,
+The figures below come from the runs named beside them: the lane's from
+the RTL and flow of commit cc88464, the top's from the commits given in
+`runs/README.rst`. The design is **not signed off**. The lane has been synthesized and placed,
 the top synthesized and globally placed; clock trees, routing, GDS, hand-off
 views and the whole sign-off are not built yet, and placed timing is not met.
 The lane came out about 1.5 times the planned area, so it is stretched beyond
