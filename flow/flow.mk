@@ -46,14 +46,23 @@ define run_openroad
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn gpl place abstract views image clean_block FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco final gds abstract views image clean_block FORCE
 FORCE:
+
+# Stages follow one another, and the timing views must each have a session alone.
+.NOTPARALLEL:
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_1_gpl.odb
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_2_eco.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
 abstract: $(BUILD_DIR)/$(BLOCK).lef
 image: $(BUILD_DIR)/3_place.png
 
@@ -112,6 +121,63 @@ $(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha
 $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/lib/image.py
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/image.py 2>&1 | tee $(LOG_DIR)/3_image.log
 
+# clock tree, then repair against the propagated clocks
+$(HASH_DIR)/cts.sha: $(BUILD_DIR)/3_place.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
+
+$(BUILD_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/cts.tcl,4_1_cts)
+
+$(HASH_DIR)/cts_repair.sha: $(BUILD_DIR)/4_1_cts.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts_repair.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
+
+$(BUILD_DIR)/4_cts.odb: $(HASH_DIR)/cts_repair.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/cts_repair.tcl,4_2_cts_repair)
+
+# global route, antennas and filler
+$(HASH_DIR)/grt.sha: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/grt.tcl)
+
+$(BUILD_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/grt.tcl,5_1_grt)
+
+# detailed route
+$(HASH_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/drt.tcl)
+
+$(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/drt.tcl,5_2_route)
+
+# scripted changes on the routed database
+$(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl)
+
+$(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
+
+# fill, netlist, parasitics and hand-off constraints
+$(HASH_DIR)/final.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha
+	$(call run_openroad,$(FLOW_DIR)/lib/finish.tcl,6_final)
+
+# GDS, with the cell, SRAM and lane layouts merged in
+ifeq ($(BLOCK),pelmo_rcc)
+GDS_MACROS :=
+BLOCK_VIEWS := $(LANE_BUILD_DIR)/rcc_lane.lef $(LANE_BUILD_DIR)/6_final.gds
+else
+GDS_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+BLOCK_VIEWS :=
+endif
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/lib/gds.py $(BLOCK_VIEWS)
+	DESIGN_TOP=$(BLOCK) MACRO_MASTERS="$(GDS_MACROS)" BLOCK_VIEWS="$(BLOCK_VIEWS)" \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/lib/image.py
+	IMAGE_STAGE=6_final EXTRA_LEFS="$(filter %.lef,$(BLOCK_VIEWS))" $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/image.py 2>&1 | tee $(LOG_DIR)/6_image.log
+
 # abstract of the floorplanned block for the level above
 $(HASH_DIR)/abstract.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call input_hash,,$< $(LIB_SCRIPTS) $(FLOW_DIR)/lib/abstract.tcl)
@@ -120,7 +186,7 @@ $(BUILD_DIR)/$(BLOCK).lef: $(HASH_DIR)/abstract.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/abstract.tcl,2_abstract)
 
 # timing views of the placed block, one corner per session
-VIEW_STAGE ?= 3_place
+VIEW_STAGE ?= 6_final
 views: $(BUILD_DIR)/$(BLOCK)_slow.lib $(BUILD_DIR)/$(BLOCK)_typ.lib $(BUILD_DIR)/$(BLOCK)_fast.lib
 
 $(HASH_DIR)/views.sha: $(BUILD_DIR)/$(VIEW_STAGE).odb FORCE

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: function sign-off, lane flow through global placement, early sign-off of both levels, floorplan targets.
+# CI checks: function sign-off, RTL coverage, lane flow through global placement, early sign-off of both levels, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,12 +29,24 @@ function_job=$!
 make lane-gpl NUM_THREADS=8 > "$out/lane-gpl.log" 2>&1
 record lane-gpl $?
 
+# RTL coverage, beside the top's synthesis once the lane's threads are free
+make coverage > "$out/coverage.log" 2>&1 &
+coverage_job=$!
+
 make top-synth NUM_THREADS=2 > "$out/top-synth.log" 2>&1
 record top-synth $?
 
 wait "$function_job"
 record function $?
 tail -n 12 "$out/function.log"
+
+wait "$coverage_job"
+record coverage $?
+tail -n 4 "$out/coverage.log"
+
+make coverage-selftest > "$out/coverage-selftest.log" 2>&1
+record coverage-selftest $?
+tail -n 1 "$out/coverage-selftest.log"
 
 # constraints and taps of each level before routing
 signoff run signoff/rcc_lane.toml --early build/rcc_lane/3_1_gpl.odb --out build/signoff/ci-early-lane \

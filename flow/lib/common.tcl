@@ -91,8 +91,9 @@ proc connect_supplies {} {
 }
 
 proc set_layers {} {
-  global min_routing_layer max_routing_layer
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+  global min_routing_layer max_routing_layer clock_layers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+  set_wire_rc -clock -layer Metal5
 }
 
 proc write_stage {name} {

@@ -26,6 +26,11 @@ read_db $build_dir/$stage.odb
 # Clocks only: no driving cell, so the port's own driver stays out of every arc.
 create_clock -name clk_pixel -period 10.0 [get_ports clk]
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design_top}_$corner $build_dir/${design_top}_$corner.lib

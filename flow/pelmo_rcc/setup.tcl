@@ -35,6 +35,8 @@ set supply_pin_layer TopMetal2
 # routing
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+# The clock keeps to the upper layers, where a long trunk has less resistance.
+set clock_layers Metal3-TopMetal1
 
 # placement
 set repair_skip_nets {test_mode scan_en}
@@ -47,3 +49,9 @@ set place_density 0.60
 # over a lane may move up to a lane's height to reach the spine.
 set buffer_port_cells 0
 set max_displacement {300 1000}
+
+# routing
+# Reserves as a share of each layer's tracks. Metal2 carries the cells' pin
+# access, and a crowded Metal2 was most of the detailed routing time.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -38,6 +38,8 @@ set supply_pin_layer TopMetal1
 # routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+# The clock keeps to the upper layers, where a long trunk has less resistance.
+set clock_layers Metal3-Metal5
 
 # placement
 set place_density 0.60
@@ -45,3 +47,9 @@ set place_density 0.60
 # placement repair
 set buffer_port_cells 1
 set max_displacement {0 0}
+
+# routing
+# Reserves as a share of each layer's tracks. Metal2 carries the cells' pin
+# access, and a crowded Metal2 was most of the detailed routing time.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+set ::clock_tree_built 1
+
+read_physical_views
+load_design $build_dir/4_cts.odb
+read_constraints
+set_layers
+set_propagated_clock [all_clocks]
+
+# Metal2 carries the pin access of every cell, so it gets the largest
+# reserve, which also keeps detailed routing short.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 \
+  -congestion_report_file $build_dir/5_1_grt_congestion.rpt \
+  -verbose
+
+# antennas, with the diodes then legalized and routed in
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_antennas -report_file $build_dir/5_1_grt_antenna.txt
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# Filler before detailed routing. Decap cells break Metal1 spacing here.
+filler_placement $filler_cells
+connect_supplies
+check_supplies placed
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $build_dir/5_1_grt_timing_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $build_dir/5_1_grt_timing_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_1_grt_drv.txt
+
+write_stage 5_1_grt
