@@ -15,17 +15,37 @@ stage          result                   contents
 =============  =======================  ==============================================
 synth          ``1_synth.v``            Yosys netlist, before scan (also ``1_2_yosys.v``)
 floorplan      ``2_1_floorplan.odb``    outline, macros, pins, rows, scan flops
-pdn            ``2_floorplan.odb``      power grid, supply checks
+pdn            ``2_floorplan.odb``      power grid, supply pins or taps, supply checks
 abstract       ``rcc_lane.lef``         lane abstract for the top (lane only)
 gpl            ``3_1_gpl.odb``          global placement, scan chains stitched
 place          ``3_place.odb``          port buffers, design repair, legal rows
-image          ``3_place.png``          picture of the placed block
+cts            ``4_1_cts.odb``          clock tree, legal rows
+               ``4_cts.odb``            repair against the propagated clocks, hold
+grt            ``5_1_grt.odb``          global route, antenna diodes, filler cells
+route          ``5_route.odb``          detailed route
+eco            ``5_2_eco.odb``          the level's scripted changes (``eco.tcl``)
+final          ``6_final.odb``          metal fill, ``6_final.v``, ``.def``, ``.sdc``,
+                                        ``.spef``
+gds            ``6_final.gds``          KLayout stream with cell, SRAM and lane layouts
+views          ``rcc_lane_<corner>.lib`` timing views, one session a corner
+image          ``3_place.png``,         pictures of the placed and finished block
+               ``6_final.png``
 =============  =======================  ==============================================
 
-The place stage also writes ``3_place_timing_slow.txt`` (setup paths at the slow
-corner) and ``3_place_drv.txt`` (slew, capacitance and fanout). The clock tree,
-routing, finishing and ECO stages have script files in ``flow/lib`` that stop
-with a message, because they are not written yet.
+Each stage writes its timing at the slow corner (setup) and the fast corner
+(hold) next to its database, for example ``4_cts_timing_slow.txt``, and the
+stages after the tree also write the clock skew.
+
+The tree builder refuses two clocks on one net (CTS-0114), and ``clk_shift``
+shares its nets with the functional clocks in both levels. The cts stage
+therefore deletes ``clk_shift`` before building the tree. The repair step that
+follows starts a new session with ``::clock_tree_built`` set, so the flow SDC
+reads its port delays against the mean clock arrival of the built tree and
+times both clocks again.
+
+The timing views must each be written in a session of their own. Three view
+sessions started together once wrote the slow corner's numbers into all three
+files, so the makefile runs its stages one after another (``.NOTPARALLEL``).
 
 A stage is redone when the content of its inputs changes, not their dates. Each
 stage has a hash file in ``build/<block>/hash/`` holding the sha256 of its scripts,

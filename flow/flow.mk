@@ -99,7 +99,7 @@ $(BUILD_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha
 
 # power grid
 $(HASH_DIR)/pdn.sha: $(BUILD_DIR)/2_1_floorplan.odb FORCE
-	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/pdn.tcl $(FLOW_DIR)/$(BLOCK)/pdn.tcl)
+	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/pdn.tcl $(FLOW_DIR)/$(BLOCK)/pdn.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/taps.csv))
 
 $(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/pdn.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/pdn.tcl,2_2_pdn)

@@ -257,8 +257,28 @@ module rcc_compare
     end
   end
 
-  assign mean_valid = issue_blur && mean_window && mean_last;
-  assign mean_rgb = {total_r[13:4], total_g[13:4], total_b[13:4]};
+  // The finished mean goes to the candidates one cycle after its issue, to
+  // keep the compare stall out of the candidate registers. The sums, the
+  // camera pixel (popped one cycle after the blurred one) and the tile all
+  // hold through that cycle, because position 16 is never a tile's last.
+  // The mean has its own adders, so that the first-pixel select (and the
+  // frame restart behind it) stays off this path.
+  logic [13:0] mean_r;
+  logic [13:0] mean_g;
+  logic [13:0] mean_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mean_valid <= 1'b0;
+    end else begin
+      mean_valid <= issue_blur && mean_window && mean_last;
+    end
+  end
+
+  assign mean_r = sum_r + cam_r;
+  assign mean_g = sum_g + cam_g;
+  assign mean_b = sum_b + cam_b;
+  assign mean_rgb = {mean_r[13:4], mean_g[13:4], mean_b[13:4]};
 
   // Lab conversion, reference then camera
   logic               lab_busy;
@@ -419,6 +439,9 @@ module rcc_compare
       end
       if (leave && tile_end && pass_hit) begin
         assert (pass_mean_ready);
+      end
+      if (mean_valid) begin
+        assert (phase && join_column == 10'd17);
       end
     end
   end

@@ -24,12 +24,27 @@ module rcc_tile_statistics
   output logic [LANE_SUMMARY_BITS-1:0] summary
 );
 
+  // The restart comes from the compare stall, and every position flag feeds
+  // that stall back. We take the restart one cycle late to keep both out of
+  // one path. The pipeline is empty at a frame start and the first result is
+  // many cycles behind, so no step can meet the late restart.
+  logic restart_delayed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_delayed <= 1'b0;
+    end else begin
+      restart_delayed <= restart;
+    end
+  end
+
   // Position
   logic [9:0]  column;
   logic [7:0]  row;
   logic [11:0] frame_row;
   logic [7:0]  tile_row;
   logic        row_end;
+  logic        tile_row_end;
   logic        column_last;
   logic        row_last;
 
@@ -37,7 +52,7 @@ module rcc_tile_statistics
     .clk         (clk),
     .rst_n       (rst_n),
     .step        (step),
-    .restart     (restart),
+    .restart     (restart_delayed),
     .last_column (last_column),
     .last_tile   (last_tile),
     .last_row    (last_row),
@@ -48,25 +63,38 @@ module rcc_tile_statistics
     .row_last    (row_last)
   );
 
-  assign row_end = column_last && tile == last_tile;
+  // Position flags, registered so that the stall sees no comparator. Each
+  // flag trails its counters by one cycle. That is safe because results
+  // reach this stage at most every other cycle, and nothing reads a flag
+  // without a step. The frame's last tile row can be short, so a tile also
+  // ends on the frame's last row.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_end <= 1'b0;
+      tile_row_end <= 1'b0;
+      tile_end <= 1'b0;
+    end else begin
+      row_end <= column_last && tile == last_tile;
+      tile_row_end <= column_last && tile == last_tile && row_last;
+      tile_end <= column_last && (row_last || frame_row == last_frame_row);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || restart_delayed) begin
       frame_row <= '0;
       tile_row <= '0;
     end else if (step && row_end) begin
       frame_row <= frame_row + 12'd1;
-      if (row == last_row) begin
+      if (tile_row_end) begin
         tile_row <= tile_row + 8'd1;
       end
     end
   end
 
-  // The last tile row of a frame can be short
   logic tile_first;
 
   assign tile_first = column == '0 && row == '0;
-  assign tile_end = column_last && (row_last || frame_row == last_frame_row);
 
   // Largest dE4 and flagged count, read one cycle ahead. Pairs reach this
   // stage at most every other cycle, so the entry written by the previous
@@ -113,5 +141,24 @@ module rcc_tile_statistics
 
   assign tile_clean = flagged == '0;
   assign summary = {tile_row, tiles, tile, largest, flagged};
+
+  // Step spacing
+  logic step_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_previous <= 1'b0;
+    end else begin
+      step_previous <= step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && step) begin
+      assert (!step_previous);
+      assert (!restart_delayed);
+      assert (!restart);
+    end
+  end
 
 endmodule

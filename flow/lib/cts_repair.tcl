@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 
 # Port delays count from the mean clock arrival, which exists only now, so the
 # constraints are read again with the tree in place.

@@ -22,6 +22,12 @@ write_sdc $build_dir/6_final.sdc
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# One extraction model serves every corner, so the corner names point at it.
+foreach corner {slow typ fast} {
+  file delete $build_dir/6_final_$corner.spef
+  file link -symbolic $build_dir/6_final_$corner.spef 6_final.spef
+}
 read_spef $build_dir/6_final.spef
 
 report_design_area
