@@ -6,7 +6,9 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan
+.PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
+  check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
+  checks-selftest-sim checks-selftest-sta checks-selftest-ir
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -25,6 +27,92 @@ coverage:
 
 coverage-selftest:
 	python3 scripts/coverage.py --selftest tests/cases/coverage --out build/coverage/selftest
+
+# The project's own checks of the built levels, reports in build/checks
+checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan
+
+# every check on inputs it must fail
+checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir
+
+# gate-level simulation of the final netlists
+LANE_NETLIST ?= build/rcc_lane/6_final.v
+TOP_NETLIST ?= build/pelmo_rcc/6_final.v
+LANE_CHAINS ?= build/rcc_lane/3_1_gpl_chains.txt
+TOP_CHAINS ?= build/pelmo_rcc/3_1_gpl_chains.txt
+CHECK_OUT := build/checks
+
+check-scan:
+	python3 scripts/check_scan_shift.py --netlist $(LANE_NETLIST) --top rcc_lane --clock clk \
+	  --set test_mode=1 --set scan_en=1 --set rst_n=1 \
+	  --chains rcc_lane=$(LANE_CHAINS) --work $(CHECK_OUT)/scan_lane
+	python3 scripts/check_scan_shift.py --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) --top pelmo_rcc --clock clk_shift \
+	  --set test_mode=1 --set scan_en=1 --set rst_pixel_n=1 --set rst_fabric_n=1 \
+	  --chains pelmo_rcc=$(TOP_CHAINS) --chains rcc_lane=$(LANE_CHAINS) --work $(CHECK_OUT)/scan_chip
+
+# Both resets stay low for 20 clk_pixel and 10 clk_fabric cycles and rise off the clock
+# edges. Sampling starts 16 clk_fabric cycles after the later release, when the bus may be used.
+check-reset:
+	python3 scripts/check_reset.py --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) --top pelmo_rcc \
+	  --clock clk_pixel=10 --clock clk_fabric=20 --reset rst_pixel_n=203 --reset rst_fabric_n=207 \
+	  --set ahb_hready=1 --set res_ready=1 --set sum_ready=1 \
+	  --data res_data=res_valid --data sum_data=sum_valid --data ahb_hrdata=none \
+	  --settle 320 --observe 2000 --work $(CHECK_OUT)/reset
+
+checks-selftest-sim:
+	bash tests/selftest_sim.sh
+
+# timing and physical figures; CHECK_OPTIONS points them elsewhere, for example
+# at placed data with --estimate
+CHECK_OPTIONS ?=
+STA_CHECKS := python3 scripts/sta_checks.py --out build/checks $(CHECK_OPTIONS)
+
+check-flat:
+	$(STA_CHECKS) flat
+
+check-outline:
+	$(STA_CHECKS) outline
+
+check-stagger:
+	$(STA_CHECKS) stagger
+
+check-hold-area:
+	$(STA_CHECKS) hold-area
+
+check-port-clocks:
+	$(STA_CHECKS) port-clocks
+
+checks-selftest-sta:
+	bash tests/cases/run_sta_cases.sh
+
+# static IR drop of the lane and the top, both workloads
+IR_THREADS ?= 2
+IR_OUT := build/checks/ir
+
+check-ir:
+	@mkdir -p $(IR_OUT)
+	openroad -python -no_init -exit scripts/check_ir.py --threads $(IR_THREADS) --out $(IR_OUT) 2>&1 | tee $(IR_OUT)/check_ir.log
+
+# Each case must make the check fail with its own status and message, else the selftest fails.
+IR_SELFTEST_LANE_ODB ?= build/rcc_lane/3_place.odb
+IR_SELFTEST_TOP_ODB ?= build/pelmo_rcc/2_floorplan.odb
+IR_SELFTEST_OUT := build/checks/ir-selftest
+IR_CASES := tests/cases/check_ir
+
+define expect_ir_failure
+	@mkdir -p $(IR_SELFTEST_OUT)/$(1)
+	@openroad -python -no_init -exit scripts/check_ir.py --threads $(IR_THREADS) --out $(IR_SELFTEST_OUT)/$(1) $(4) \
+	  > $(IR_SELFTEST_OUT)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq $(2) ] && grep -q "$(3)" $(IR_SELFTEST_OUT)/$(1).log; then \
+	  echo "checks-selftest-ir: $(1) failed as it should (exit $$status)"; \
+	else \
+	  echo "checks-selftest-ir: $(1) gave exit $$status, expected $(2) with '$(3)'; see $(IR_SELFTEST_OUT)/$(1).log"; exit 1; \
+	fi
+endef
+
+checks-selftest-ir:
+	$(call expect_ir_failure,tight_limit,1,^IR FAIL: VDD,--levels rcc_lane --workloads shift --limit-pct 0.05 --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '')
+	$(call expect_ir_failure,foreign_instances,2,are not in the layout,--levels rcc_lane --workloads functional --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '' --lane-functional $(IR_CASES)/foreign_instances.tsv)
+	$(call expect_ir_failure,taps_off_strap,2,lies on no TopMetal2 wire of VDD,--levels pelmo_rcc --top-odb $(IR_SELFTEST_TOP_ODB) --taps $(IR_CASES)/taps_off_strap.csv)
 
 # the CI test
 ci:

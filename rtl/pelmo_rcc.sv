@@ -244,6 +244,7 @@ module pelmo_rcc
   rcc_ahb_slave u_ahb_slave (
     .clk          (clk_ahb),
     .rst_n        (rst_ahb_n),
+    .rst_fabric_n (rst_fabric_n),
     .rst_pixel_n  (rst_pixel_n),
     .ahb_hsel     (ahb_hsel),
     .ahb_haddr    (ahb_haddr),

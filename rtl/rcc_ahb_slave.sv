@@ -6,6 +6,7 @@
 module rcc_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_fabric_n,
   input  logic        rst_pixel_n,
 
   // AHB-Lite
@@ -88,6 +89,9 @@ module rcc_ahb_slave (
   // and early then holds hreadyout low until the slave is out of reset and takes the access.
   // early_held limits a capture to two cycles, so a transfer still on the bus when the
   // reset is asserted does not hold hreadyout low for the whole reset.
+  // early and early_held are cleared by the rst_fabric_n pin itself, which keeps them out of
+  // X in four-state simulation. A master held by the same pin starts no transfer before the
+  // second edge after the pin rises, so their release meets a low input.
   logic        early;
   logic        early_held;
   logic        phase_write;
@@ -102,8 +106,16 @@ module rcc_ahb_slave (
       phase_bad <= bad_access;
       phase_index <= table_access ? ahb_haddr[13:2] : {6'd0, word};
     end
-    early <= !rst_n && (transfer || (early && !early_held));
-    early_held <= !rst_n && early;
+  end
+
+  always_ff @(posedge clk or negedge rst_fabric_n) begin
+    if (!rst_fabric_n) begin
+      early <= 1'b0;
+      early_held <= 1'b0;
+    end else begin
+      early <= !rst_n && (transfer || (early && !early_held));
+      early_held <= !rst_n && early;
+    end
   end
 
   // Access taken this cycle, from the bus or from the capture above

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: function sign-off, RTL coverage, lane flow through global placement, early sign-off of both levels, floorplan targets.
+# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, early sign-off of both levels, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,8 +26,8 @@ signoff run signoff/pelmo_rcc.toml --only lock,design,bench,mutants -j 4 --out b
   > "$out/function.log" 2>&1 &
 function_job=$!
 
-make lane-gpl NUM_THREADS=8 > "$out/lane-gpl.log" 2>&1
-record lane-gpl $?
+make lane-place NUM_THREADS=8 > "$out/lane-place.log" 2>&1
+record lane-place $?
 
 # RTL coverage, beside the top's synthesis once the lane's threads are free
 make coverage > "$out/coverage.log" 2>&1 &
@@ -35,6 +35,15 @@ coverage_job=$!
 
 make top-synth NUM_THREADS=2 > "$out/top-synth.log" 2>&1
 record top-synth $?
+
+# the top's floorplan and grid on the lane's abstract, for the tap checks
+{ make lane-abstract NUM_THREADS=2 && make top-pdn NUM_THREADS=2 LANE_REBUILD=0; } > "$out/top-pdn.log" 2>&1
+record top-pdn $?
+
+# the project's checks, each on inputs it must fail
+make checks-selftest > "$out/checks-selftest.log" 2>&1
+record checks-selftest $?
+grep -E "failed as it should|selftest|passed|FAIL" "$out/checks-selftest.log" | tail -n 8
 
 wait "$function_job"
 record function $?

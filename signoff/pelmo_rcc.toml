@@ -80,7 +80,7 @@ reason = "the pixel reset is synchronized for assertion and release by u_pixel_r
 scheme = "reset"
 from = ["rst_fabric_n"]
 modes = ["func"]
-reason = "the fabric reset clears u_fabric_reset.u_sync directly and is released through it"
+reason = "the fabric reset clears u_fabric_reset.u_sync directly and is released through it; it also clears the AHB slave's address-phase capture (early, early_held) directly, whose input stays low until the second clk_fabric edge after release because the bus master is held by the same pin"
 
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Gate-level checks on the small cases in tests/cases, each with the outcome it must give
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=build/selftest
+mkdir -p "$work"
+passed=0
+failed=0
+
+# expect NAME EXIT PATTERN COMMAND...: the command must exit with EXIT and print PATTERN
+expect() {
+  local name=$1 wanted=$2 pattern=$3
+  shift 3
+  "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq "$wanted" ] && grep -qE -- "$pattern" "$work/$name.log"; then
+    passed=$((passed + 1))
+    echo "selftest: ok   $name (exit $status)"
+  else
+    failed=$((failed + 1))
+    echo "selftest: FAIL $name (exit $status, wanted $wanted and /$pattern/), see $work/$name.log"
+  fi
+}
+
+# scan shift
+scan="python3 scripts/check_scan_shift.py"
+cases=tests/cases/scan_shift
+block=(--top tiny_block --clock clk --set test_mode=1 --set scan_en=1 --set rst_n=1)
+
+expect scan_good 0 "scan shift: PASS, 3 chains" \
+  $scan --netlist $cases/tiny_top.v --netlist $cases/tiny_block.v --top tiny_top --clock clk_shift \
+  --set test_mode=1 --set scan_en=1 --set rst_n=1 \
+  --chains tiny_top=$cases/tiny_top_chains.txt --chains tiny_block=$cases/tiny_block_chains.txt --work $work/scan_good
+expect scan_broken_chain 1 "scan_in\[1\] breaks after 1 flops" \
+  $scan --netlist $cases/broken_chain.v "${block[@]}" --work $work/scan_broken_chain
+expect scan_reordered_chain 1 "chain report tiny_block scan_in\[0\]: netlist has 3 flops f1" \
+  $scan --netlist $cases/reordered_chain.v "${block[@]}" --chains tiny_block=$cases/tiny_block_chains.txt \
+  --work $work/scan_reordered_chain
+expect scan_enable_off 1 "^scan_in\[0\] +scan_out\[0\] +3 +[0-9]+ +[1-9][0-9]* +MISS" \
+  $scan --netlist $cases/scan_enable_off.v "${block[@]}" --work $work/scan_enable_off
+expect scan_falling_edge_flop 1 "^scan_in\[0\] +scan_out\[0\] +3 +[0-9]+ +[1-9][0-9]* +MISS" \
+  $scan --netlist $cases/falling_edge_flop.v "${block[@]}" --work $work/scan_falling_edge_flop
+expect scan_crossed_outputs 1 "ends at scan_out\[1\], not scan_out\[0\]" \
+  $scan --netlist $cases/crossed_outputs.v "${block[@]}" --work $work/scan_crossed_outputs
+expect scan_over_length 1 "holds 3 flops, over 2" \
+  $scan --netlist $cases/tiny_block.v "${block[@]}" --max-length 2 --work $work/scan_over_length
+expect scan_unreadable 2 "cannot run: .*unexpected end of file" \
+  $scan --netlist $cases/unreadable.v "${block[@]}" --work $work/scan_unreadable
+expect scan_missing_netlist 2 "cannot run: netlist .* not found" \
+  $scan --netlist $cases/absent.v "${block[@]}" --work $work/scan_missing_netlist
+
+# reset
+reset="python3 scripts/check_reset.py"
+cases=tests/cases/reset
+control=(--top tiny_control --clock clk=10 --reset rst_n=53 --data data=valid --settle 30 --observe 200)
+
+expect reset_good 0 "reset: PASS, 3 outputs" \
+  $reset --netlist $cases/tiny_control.v "${control[@]}" --work $work/reset_good
+expect reset_unreset_flop 1 "^valid +[1-9][0-9]* .* MISS" \
+  $reset --netlist $cases/unreset_flop.v "${control[@]}" --work $work/reset_unreset_flop
+expect reset_floating_output 1 "^busy +[1-9][0-9]* .* z / z +MISS" \
+  $reset --netlist $cases/floating_output.v "${control[@]}" --work $work/reset_floating_output
+expect reset_missing_kit 2 "cannot run: kit cell model" \
+  env PDK_ROOT=$work/no_kit $reset --netlist $cases/tiny_control.v "${control[@]}" --work $work/reset_missing_kit
+
+echo "checks-selftest-sim: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
