@@ -151,8 +151,9 @@ Test
      - one ``clk_shift`` pulse, not staggered
 
 While ``test_mode`` is 1, clock muxes in the top take every clock of the block
-from ``clk_shift`` and every SRAM enable is held off. ``scan_out`` is 0 in
-functional operation.
+from ``clk_shift`` and every SRAM enable is held off. Each ``scan_out`` is
+driven by the last flop of its chain and toggles in functional operation, so
+the system must ignore it there.
 
 Shift stagger
 ~~~~~~~~~~~~~

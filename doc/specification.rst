@@ -168,7 +168,8 @@ Top units
      - input registers in the spine, lead control, beat pairing, per-lane skid
        buffers and the two-cycle seam exchange
    * - result merger
-     - puts lane results back into beat order and adds the tile position to
+     - takes each lane's results and summaries into registers in the spine,
+       puts the results back into beat order and adds the tile position to
        the summaries
    * - AHB-Lite slave
      - register map, table load and read-back, on ``clk_fabric``
@@ -178,9 +179,9 @@ Top units
    * - configuration
      - pixel-domain registers and the configuration bus to the lanes
    * - refit engine
-     - arbiter, grid counter, sample register, in-flight store of the last
-       three entries (15 nodes), LMS update, broadcast to the four table
-       ports
+     - input register per lane, arbiter, pending register, grid counter,
+       sample register, in-flight store of the last three entries (15
+       nodes), LMS update, broadcast to the four table ports
    * - reset control
      - reset synchronizers and the register stage that feeds every lane
    * - test control
@@ -526,6 +527,17 @@ A sample that reaches the top loads the sample register at edge 0, and its
 five nodes are written in all four tables at edge 8 (edge 9 at a
 ``CYCLES_PER_PIXEL`` of 3). That is within the 10 cycles allowed, and the
 in-flight compare and select take the single cycle at edge 4.
+
+Before edge 0 the sample passes its lane's input register and the pending
+register, both in the spine. The first cuts the wire from the lane's pins,
+and the second keeps the round-robin choice out of the cycle that splits
+each node into bank and address. The sample register therefore loads at the
+earliest on the third edge after the lane raises ``smp_valid``, and later if
+the grid edge, another lane or a table access comes first. Like the wait for
+the grid edge, this time is not counted in the 10 cycles, which start at the
+sample register. A table access loads the sample register at the earliest on
+the second edge after ``table_request`` rises, because its node is located
+and registered at the first.
 
 Shift stagger
 ~~~~~~~~~~~~~

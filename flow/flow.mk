@@ -92,7 +92,7 @@ endif
 endif
 
 $(HASH_DIR)/floorplan.sha: $(BUILD_DIR)/1_synth.v $(LANE_VIEWS) FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_VIEWS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/$(BLOCK)/floorplan.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_VIEWS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/$(BLOCK)/floorplan.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/pins.tcl))
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(HASH_DIR)/floorplan.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/floorplan.tcl,2_1_floorplan)
@@ -106,7 +106,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/pdn.sha
 
 # global placement and scan chains
 $(HASH_DIR)/gpl.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/global_place.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/global_place.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/pins.tcl))
 
 $(BUILD_DIR)/3_1_gpl.odb: $(HASH_DIR)/gpl.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/global_place.tcl,3_1_gpl)
@@ -179,7 +179,7 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/lib/image.py
 	IMAGE_STAGE=6_final EXTRA_LEFS="$(filter %.lef,$(BLOCK_VIEWS))" $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/image.py 2>&1 | tee $(LOG_DIR)/6_image.log
 
 # abstract of the floorplanned block for the level above
-$(HASH_DIR)/abstract.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
+$(HASH_DIR)/abstract.sha: $(BUILD_DIR)/3_1_gpl.odb FORCE
 	$(call input_hash,,$< $(LIB_SCRIPTS) $(FLOW_DIR)/lib/abstract.tcl)
 
 $(BUILD_DIR)/$(BLOCK).lef: $(HASH_DIR)/abstract.sha

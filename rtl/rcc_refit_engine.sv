@@ -1,9 +1,10 @@
-// Refit of the table and the ordered write path to the four table copies. One entry (a lane
-// sample, an AHB table write or an AHB table read) enters the sample register every grid
-// period of 2 * CYCLES_PER_PIXEL cycles, reads its nodes from lane 1 (or lane TABLE_LANE
-// for a read) in the refit read slot, takes newer values from the store of the previous
-// entry, runs the LMS update over two cycles on one shared set of multipliers and writes
-// all four lanes in one cycle.
+// Refit of the table and the ordered write path to the four table copies. Each lane's samples
+// wait in an input register in the spine, and a round-robin arbiter moves one at a time into
+// the pending register. One entry (the pending sample, an AHB table write or an AHB table
+// read) enters the sample register every grid period of 2 * CYCLES_PER_PIXEL cycles, reads its
+// nodes from lane 1 (or lane TABLE_LANE for a read) in the refit read slot, takes newer values
+// from the store of the previous entry, runs the LMS update over two cycles on one shared set
+// of multipliers and writes all four lanes in one cycle.
 module rcc_refit_engine
   import rcc_pkg::*;
 (
@@ -88,44 +89,115 @@ module rcc_refit_engine
     end
   end
 
+  // Lane input registers
+  // Each sample is registered near the spine before it meets the other lanes, and smp_ready
+  // comes from a flop. One entry per lane is enough at one sample per grid period and takes
+  // half the flops of a skid buffer. The data loads whenever the entry is empty, to keep the
+  // long smp_valid wire off the 135 enables.
+  logic [3:0]             lane_valid;
+  logic [3:0]             lane_ready;
+  logic [3:0]             lane_take;
+  logic [3:0]             lane_valid_next;
+  logic [SAMPLE_BITS-1:0] lane_sample [4];
+
+  assign lane_take = smp_valid & smp_ready;
+  assign lane_valid_next = lane_take | (lane_valid & ~lane_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+      smp_ready <= '0;
+      for (int l = 0; l < 4; l++) begin
+        lane_sample[l] <= '0;
+      end
+    end else begin
+      lane_valid <= lane_valid_next;
+      smp_ready <= ~lane_valid_next;
+      for (int l = 0; l < 4; l++) begin
+        if (!lane_valid[l]) begin
+          lane_sample[l] <= smp_data[l*SAMPLE_BITS +: SAMPLE_BITS];
+        end
+      end
+    end
+  end
+
   // Arbiter
   logic [1:0]             next_lane;
   logic [1:0]             pick;
   logic                   take_table;
   logic                   take_sample;
   logic                   load_entry;
-  logic [SAMPLE_BITS-1:0] picked;
+  logic                   pending_valid;
+  logic [SAMPLE_BITS-1:0] pending;
+  logic                   load_pending;
+  logic                   table_located;
+  location_t              table_location;
 
   always_comb begin
     pick = next_lane;
     for (int i = 3; i >= 0; i--) begin
-      if (smp_valid[2'(next_lane + 2'(i))]) begin
+      if (lane_valid[2'(next_lane + 2'(i))]) begin
         pick = 2'(next_lane + 2'(i));
       end
     end
   end
 
-  assign take_table = grid_edge && table_request;
-  assign take_sample = grid_edge && !table_request && refit_enable && (|smp_valid);
+  assign take_table = grid_edge && table_request && table_located;
+  assign take_sample = grid_edge && !table_request && refit_enable && pending_valid;
   assign load_entry = take_table || take_sample;
-  assign picked = smp_data[pick*SAMPLE_BITS +: SAMPLE_BITS];
+  assign load_pending = refit_enable && (|lane_valid) && (!pending_valid || take_sample);
   assign table_accept = take_table;
 
   // Samples offered while the refit is off are taken and dropped.
   always_comb begin
     if (!refit_enable) begin
-      smp_ready = 4'b1111;
+      lane_ready = 4'b1111;
     end else begin
-      smp_ready = '0;
-      smp_ready[pick] = take_sample;
+      lane_ready = '0;
+      lane_ready[pick] = load_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_lane <= '0;
-    end else if (take_sample) begin
+    end else if (load_pending) begin
       next_lane <= pick + 2'd1;
+    end
+  end
+
+  // Located table node
+  // The held node is located in the cycle after table_request rises, and the request is taken
+  // a cycle later for it, so the path from the crossing into the sample register is a mux.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_located <= 1'b0;
+      table_location <= '0;
+    end else begin
+      table_located <= table_request && !take_table;
+      if (table_request) begin
+        table_location <= locate(table_node);
+      end
+    end
+  end
+
+  // Pending register
+  // The node to bank and address split runs from here, a cycle after the lane is chosen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending <= '0;
+    end else begin
+      if (load_pending) begin
+        pending <= lane_sample[pick];
+      end
+      if (!refit_enable) begin
+        pending_valid <= 1'b0;
+      end else if (load_pending) begin
+        pending_valid <= 1'b1;
+      end else if (take_sample) begin
+        pending_valid <= 1'b0;
+      end
     end
   end
 
@@ -137,13 +209,13 @@ module rcc_refit_engine
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      entry_location[k] = locate(picked[k*NODE_BITS +: NODE_BITS]);
-      entry_weight[k] = picked[5*NODE_BITS + k*WEIGHT_BITS +: WEIGHT_BITS];
+      entry_location[k] = locate(pending[k*NODE_BITS +: NODE_BITS]);
+      entry_weight[k] = pending[5*NODE_BITS + k*WEIGHT_BITS +: WEIGHT_BITS];
     end
-    entry_mean = picked[SAMPLE_BITS-1 -: RGB_BITS];
+    entry_mean = pending[SAMPLE_BITS-1 -: RGB_BITS];
     entry_en = 5'b11111;
     if (take_table) begin
-      entry_location[0] = locate(table_node);
+      entry_location[0] = table_location;
       entry_mean = table_wdata;
       entry_en = 5'b00001;
     end

@@ -16,21 +16,56 @@ module rcc_summary_merger
   output logic [31:0]                    sum_data
 );
 
+  // Input register
+  // The ready of the lane whose turn it is comes from a flop and drops for the cycle after
+  // each summary is taken, so no path runs from a lane pin back to a lane pin. Summaries
+  // come at most four per tile width, so one register at half rate is enough. The summary
+  // loads whenever the register is empty, which keeps sum_valid off the 36 enables.
   logic [1:0]                   lane;
+  logic                         take;
+  logic                         held_valid;
+  logic                         held_valid_next;
+  logic [1:0]                   held_lane;
   logic [LANE_SUMMARY_BITS-1:0] summary;
-  logic [7:0]                   tiles;
-  logic [7:0]                   local_tile;
-  logic [7:0]                   tile_column;
   logic                         merged_ready;
   logic                         push;
 
-  assign summary = lane_data[lane*LANE_SUMMARY_BITS +: LANE_SUMMARY_BITS];
+  assign take = |(lane_valid & lane_ready);
+  assign push = held_valid && merged_ready;
+  assign held_valid_next = take || (held_valid && !push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane <= '0;
+      lane_ready <= '0;
+      held_valid <= 1'b0;
+      held_lane <= '0;
+      summary <= '0;
+    end else begin
+      held_valid <= held_valid_next;
+      lane_ready <= '0;
+      if (!held_valid) begin
+        summary <= lane_data[lane*LANE_SUMMARY_BITS +: LANE_SUMMARY_BITS];
+      end
+      if (take) begin
+        lane <= lane + 2'd1;
+        held_lane <= lane;
+      end else if (!held_valid_next) begin
+        lane_ready[lane] <= 1'b1;
+      end
+    end
+  end
+
+  // Strips 1 and 3 run right to left
+  logic [7:0] tiles;
+  logic [7:0] local_tile;
+  logic [7:0] tile_column;
+
   assign tiles = {2'b00, summary[27:22]};
   assign local_tile = {2'b00, summary[21:16]};
 
-  // Strips 1 and 3 run right to left
   always_comb begin
-    case (lane)
+    case (held_lane)
       2'd0: tile_column = local_tile;
       2'd1: tile_column = {tiles[6:0], 1'b0} - 8'd1 - local_tile;
       2'd2: tile_column = {tiles[6:0], 1'b0} + local_tile;
@@ -38,32 +73,19 @@ module rcc_summary_merger
     endcase
   end
 
-  assign push = lane_valid[lane] && merged_ready;
-
-  always_comb begin
-    lane_ready = '0;
-    lane_ready[lane] = push;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane <= '0;
-    end else if (push) begin
-      lane <= lane + 2'd1;
-    end
-  end
-
   rcc_skid_buffer #(
     .WIDTH(32)
   ) u_output (
     .clk      (clk),
     .rst_n    (rst_n),
-    .in_valid (lane_valid[lane]),
+    .in_valid (held_valid),
     .in_ready (merged_ready),
     .in_data  ({summary[35:28], tile_column, summary[15:0]}),
     .out_valid(sum_valid),
     .out_ready(sum_ready),
     .out_data (sum_data)
   );
+
+  single_ready: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_ready));
 
 endmodule

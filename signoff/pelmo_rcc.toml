@@ -133,7 +133,7 @@ reason = "bursts are served as single accesses and protection is not checked"
 [power]
 workload = "test=workload"
 # The six TopMetal2 taps of each rail, as flow/pelmo_rcc/taps.csv places them
-sources.VDD = [["TopMetal2", 1204, 1760], ["TopMetal2", 3612, 1760], ["TopMetal2", 6020, 1760],
-               ["TopMetal2", 1204, 20], ["TopMetal2", 3612, 20], ["TopMetal2", 6020, 20]]
-sources.VSS = [["TopMetal2", 1204, 1750], ["TopMetal2", 3612, 1750], ["TopMetal2", 6020, 1750],
-               ["TopMetal2", 1204, 10], ["TopMetal2", 3612, 10], ["TopMetal2", 6020, 10]]
+sources.VDD = [["TopMetal2", 1241, 1820], ["TopMetal2", 3723, 1820], ["TopMetal2", 6205, 1820],
+               ["TopMetal2", 1241, 20], ["TopMetal2", 3723, 20], ["TopMetal2", 6205, 20]]
+sources.VSS = [["TopMetal2", 1241, 1810], ["TopMetal2", 3723, 1810], ["TopMetal2", 6205, 1810],
+               ["TopMetal2", 1241, 10], ["TopMetal2", 3723, 10], ["TopMetal2", 6205, 10]]

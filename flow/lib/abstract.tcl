@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 
 read_physical_views
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/3_1_gpl.odb
 
 # Metal1 to Metal5 are the lane's own, so each is blocked whole. TopMetal1
 # holds only the supply straps, which are pins already, so its obstruction is

@@ -12,6 +12,13 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 connect_supplies
 
+# A level with its own pin script places its cells first, then its pins next
+# to the cells that use them, then the cells again.
+set pin_script $::env(FLOW_DIR)/$::env(BLOCK)/pins.tcl
+if {[file exists $pin_script]} {
+  global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+  source $pin_script
+}
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
 # scan chains by location

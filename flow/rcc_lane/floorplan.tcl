@@ -119,20 +119,5 @@ set band_bottom [expr {$band_top - 25.0}]
 set blockage [odb::dbBlockage_create $block 0 [micron $band_bottom] [micron $lane_length] [micron $band_top]]
 $blockage setMaxDensity 50
 
-# pins on the south edge, near the east end
-set pin_count [llength [$block getBTerms]]
-set pin_span [snap_up [expr {$pin_count * 0.96 / 2 + 40}] 10]
-set pin_east [expr {$lane_length - 20}]
-set pin_west [expr {$pin_east - $pin_span}]
-set pin_middle [expr {($pin_east + $pin_west) / 2}]
-puts [format "lane: %d pins on the south edge from x %.0f to %.0f" $pin_count $pin_west $pin_east]
-
-set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$pin_middle - 10}]-[expr {$pin_middle + 10}]
-set signal_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] ne "clk"} {
-    lappend signal_pins [$bterm getName]
-  }
-}
-set_io_pin_constraint -pin_names $signal_pins -region bottom:$pin_west-$pin_east
-place_pins -hor_layers $pin_layer_horizontal -ver_layers "Metal2 $pin_layer_vertical" -min_distance 0.96
+# pins, placed again once the cells are
+source $::env(FLOW_DIR)/rcc_lane/pins.tcl

@@ -19,9 +19,10 @@ set macro_halo 10.0
 set macro_pin_halo 12.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-# The top's own cells measured about 745,000 um2 at global placement in a
-# 144 um spine (75%); 230 um brings that near 50% before repair.
-set spine_height 230.0
+# The top's own cells, with the registered refit and merger inputs, filled
+# 89% of a 219 um spine after design repair. A spine of 330 um brings that
+# near 60%, and the lanes grow longer and lower to keep the 4:1 outline.
+set spine_height 330.0
 set top_channel 40.0
 
 # scan
