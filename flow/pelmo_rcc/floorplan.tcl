@@ -66,13 +66,13 @@ foreach inst [$block getInsts] {
 if {[llength $stagger] == 0} {
   flow_fail "no cells match $stagger_pattern"
 }
-set x 20.0
+set x [expr {round(20.0 / $site_width) * $site_width}]
 set y [expr {$lane_height + round(($spine_height / 2) / $row_height) * $row_height}]
 set row_end 80.0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stagger] {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   if {$x + $width > $row_end} {
-    set x 20.0
+    set x [expr {round(20.0 / $site_width) * $site_width}]
     set y [expr {$y + $row_height}]
   }
   set row_index [expr {round($y / $row_height)}]

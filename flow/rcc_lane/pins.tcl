@@ -1,4 +1,4 @@
-# rcc_lane pins: the south edge, near the east (root) end
+# rcc_lane pins: signals along the south edge, the clock near the east (root) end
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,15 +10,14 @@ foreach bterm [$block getBTerms] {
     lappend signal_pins [$bterm getName]
   }
 }
-set pin_count [expr {[llength $signal_pins] + 1}]
-# About 1.5 um of edge a pin, so that the wires leaving the pins do not crowd
-# the gcells along the edge. 0.5 um a pin overflowed global routing there.
-set pin_span [expr {ceil(($pin_count * 1.5 + 40) / 10.0) * 10}]
+# Signal pins may take the whole south edge, so that each lands next to the
+# cells that use it. Held to the east end, the seam and table pins piled up at
+# the west end of their range and overflowed global routing there.
+set pin_west 20.0
 set pin_east [expr {$lane_length - 20}]
-set pin_west [expr {$pin_east - $pin_span}]
-set pin_middle [expr {($pin_east + $pin_west) / 2}]
-puts [format "lane: %d pins on the south edge from x %.0f to %.0f" $pin_count $pin_west $pin_east]
+set clock_x [expr {$lane_length - 200}]
+puts [format "lane: %d pins on the south edge from x %.0f to %.0f" [expr {[llength $signal_pins] + 1}] $pin_west $pin_east]
 
-set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$pin_middle - 10}]-[expr {$pin_middle + 10}]
+set_io_pin_constraint -pin_names {clk} -region bottom:[expr {$clock_x - 10}]-[expr {$clock_x + 10}]
 set_io_pin_constraint -pin_names $signal_pins -region bottom:$pin_west-$pin_east
 place_pins -hor_layers $pin_layer_horizontal -ver_layers "Metal2 $pin_layer_vertical" -min_distance 0.96
