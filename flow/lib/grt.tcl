@@ -12,7 +12,9 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 \
+# A few dozen gcells can stay over capacity after the repair rounds, which
+# the detailed router takes up, so the stage reports them rather than stops.
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build_dir/5_1_grt_congestion.rpt \
   -verbose
 

@@ -26,8 +26,11 @@ read_db $build_dir/$stage.odb
 # Clocks only: no driving cell, so the port's own driver stays out of every arc.
 create_clock -name clk_pixel -period 10.0 [get_ports clk]
 source $platform_dir/setRC.tcl
-if {$stage eq "6_final"} {
+# A view of a stage before the tree serves only to start the level above.
+if {$stage ni {3_place 3_1_gpl}} {
   set_propagated_clock [all_clocks]
+}
+if {$stage eq "6_final"} {
   read_spef $build_dir/6_final.spef
 } else {
   estimate_parasitics -placement
