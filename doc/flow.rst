@@ -114,8 +114,12 @@ Lane floorplan
 The lane master is drawn in R0. Its four SRAMs stand in a row along the north
 (outer) edge, flush with it, in R0 with their pins on the bottom edge facing the
 logic strip. The three table banks are at the east (root) end, ``u_bank0``
-nearest, and the line buffer is at the west end. Every signal port is on the south
-edge near the east end, with ``clk`` in the middle of the group.
+nearest, and the line buffer is at the west end. The signal ports are on the
+south edge and ``clk`` is 200 um from the east end. The pins are placed twice:
+once in the floorplan, and again after a first global placement that ignores
+them, so that each pin lands next to the cells it serves
+(``flow/rcc_lane/pins.tcl``). Held to the east end at about 0.5 um a pin, the
+1,060 pins overflowed global routing along the edge.
 
 The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
 
@@ -127,15 +131,15 @@ The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
   repair, is divided by the target utilization of 52% and added to the SRAM area
   (1,056,448 um²). The height is rounded up to whole row pairs (7.56 um).
 * Outline: two lanes and the channel must be four times as wide as two lanes and
-  the spine are high, so 2 L + 40 = 4 (2 H + 230) with L H the core area. The spine of 230 um
-  comes from the top's own cells, which filled 75% of a 144 um spine at global
-  placement (run r03a). When
+  the spine are high, so 2 L + 40 = 4 (2 H + 330) with L H the core area. The spine of 330 um
+  comes from the top's own cells, which filled 89% of a 219 um spine after
+  design repair once the refit inputs were registered (run r07). When
   the lane gets too tall for that, it is made longer, and the extra length is
   logic rows beyond the line buffer.
 
-With the RTL of commit cc88464 (48,528 cells, 5,934 flops, 695,487 um² without
-ABC buffers) the lane is 3,591.84 x 793.80 um (105 row pairs) at an estimated
-51.4% (run r04).
+With the RTL of commit 57b10b4 (48,727 cells, 5,939 flops, 697,938 um² without
+ABC buffers) the lane is 3,703.20 x 771.12 um (102 row pairs) at an estimated
+51.4% (run r08).
 
 Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
 pins. The gaps between SRAMs and at the row's ends are hard placement blockages,
@@ -147,8 +151,10 @@ The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid tha
 crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and pairs of 3 um
 TopMetal1 straps every 75.6 um, which are the lane's supply pins. About 28
 TopMetal1 tracks stay free between straps for the top's signals. Signals route on
-Metal2 to Metal5. The abstract (``write_abstract_lef``) blocks only the TopMetal1
-straps, not the whole layer.
+Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
+written after global placement so that it has the final pins) blocks Metal1 to
+Metal5 whole. Its TopMetal1 obstruction is dropped, since the straps are pins
+already, so the top keeps the tracks between them.
 
 Top floorplan
 -------------
@@ -166,8 +172,8 @@ u_lane1    MX           south-west
 u_lane3    R180         south-east
 =========  ===========  ===========
 
-With the lane of run r03b (3,574.56 x 786.24 um) this gives 7,188.96 x
-1,799.28 um (3.995:1), a channel of 39.84 um and a spine of 226.80 um. The channel has no rows and a placement
+With the lane of run r08 (3,703.20 x 771.12 um) this gives 7,446.24 x
+1,859.76 um (4.004:1), a channel of 39.84 um and a spine of 317.52 um. The channel has no rows and a placement
 blockage, so it carries wires only. The 32 cells of ``u_stagger`` are fixed by
 script at the west end of the spine, next to the clock and test pins.
 
@@ -182,8 +188,11 @@ The spine has Metal1 rails and TopMetal1 straps, offset by half a pitch from the
 lanes' straps, because straps that line up with the lanes' pins are trimmed and
 leave the spine unfed. TopMetal2 carries power only, in horizontal straps over
 the whole die, joined to the lanes' TopMetal1 pins by a macro grid. Each rail is
-to be fed at three points on the north edge and three on the south edge, at a
-sixth, a half and five sixths of the width (sign-off's ``power.sources``).
+fed at three taps on the north edge and three on the south edge, at a sixth, a
+half and five sixths of the width, on its outermost TopMetal2 strap. The taps are
+listed in ``flow/pelmo_rcc/taps.csv``. The power grid stage makes them the top's
+only supply pins and fails if a tap misses its strap, and sign-off's
+``power.sources`` name the same points.
 
 Scan
 ----
@@ -201,17 +210,18 @@ ends on the nearest other flop instead.
 =======  ==============================  ==============
 level    chains                          longest
 =======  ==============================  ==============
-lane     ``scan_in[0]``, ``scan_in[1]``  2,722 (5,444 flops)
-top      ``scan_in[8]``, ``scan_in[9]``  2,340 (4,680 flops)
+lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
+top      ``scan_in[8]``, ``scan_in[9]``  2,423 (4,846 flops)
 =======  ==============================  ==============
 
 Limits and open points
 ----------------------
 
-* The top stops at its global placement check: ``scan_out[0]`` to ``scan_out[7]``
-  are driven by the lanes, which have no timing view at the top yet, and the first
-  stage of ``u_pixel_reset.u_sync`` has no constraint in the top's flow SDC.
-* The clock tree, routing and finishing stages are not written.
+* Global routing ends after 30 rounds with whatever gcells are still over
+  capacity, and the detailed router takes them up. The count is in
+  ``5_1_grt_congestion.rpt``.
 * The lane's utilization check projects the final area from the placed cells with
   the same 18% growth, so it checks the floorplan arithmetic and the cell count,
-  not the final result.
+  not the final result. ``make check-outline`` measures the built lane.
+* One extraction model (``rcx_patterns.rules``, typical) serves every corner of
+  the flow's own SPEF. Sign-off extracts its own parasitics for each corner.

@@ -31,10 +31,19 @@ if {[info exists repair_skip_nets]} {
 repair_timing -setup -repair_tns 100 -max_passes 10
 
 # legal rows
-set_placement_padding -global -left 1 -right 1
+# The padding is given to the cell masters alone. Given to a hardened lane too,
+# it failed the placement check on the lanes at the die's south edge.
+set cell_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    lappend cell_masters [[$inst getMaster] getName]
+  }
+}
+set cell_masters [lsort -unique $cell_masters]
+set_placement_padding -masters $cell_masters -left 1 -right 1
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $cell_masters -left 0 -right 0
 detailed_placement -max_displacement $max_displacement
 connect_supplies
 
