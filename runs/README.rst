@@ -99,3 +99,43 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 484,577 synthesized
+   * - r05
+     - rcc_lane
+     - c6db062 / 8f16098
+     - clock tree and repair; global route overflowed
+     - -0.086 (-1.25 placed)
+     - -0.5 (-27.99 placed)
+     - +0.05 (estimate)
+     - 2,066 gcells, south edge at the pins
+     - not run
+     - 2,028,772 with SRAMs
+   * - r06
+     - rcc_lane
+     - 57b10b4 / 57b10b4
+     - global route overflowed (pins in the east half, placed after the cells)
+     - -0.01
+     - 0.0
+     - +0.05 (estimate)
+     - 18,293 gcells after 3 rounds, x 1,800 to 2,600 at the pins
+     - not run
+     - not recorded
+   * - r07
+     - pelmo_rcc
+     - 57b10b4 (refit inputs registered) / 4a4e166
+     - design repair after global placement, 219 um spine
+     - -9.10 after design repair
+     - -1,947.2 after design repair
+     - not run
+     - not run
+     - not run
+     - 883,397 of 996,933 free (89%)
+   * - r08
+     - rcc_lane
+     - 57b10b4 / 8eb9e66
+     - clock tree, repair and global route (pins on the whole south edge)
+     - 0.00
+     - 0.00
+     - +0.05 (estimate)
+     - 37 gcells after 3 rounds
+     - see r08 record
+     - 2,028,772 with SRAMs

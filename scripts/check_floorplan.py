@@ -156,15 +156,15 @@ def check_lane(path, args):
     figure("lane hard blockages", len(hard), len(hard) >= len(srams) + 1, ">= %d" % (len(srams) + 1))
     figure("lane partial blockages", len(partial), len(partial) >= 1, ">= 1")
 
-    # pins: signals on the south edge, east half
+    # pins: signals on the south edge, the clock in the east half
     misplaced = 0
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         side, box = pin_side(block, bterm)
-        if side != "south" or box[0] < (core[0] + core[2]) / 2:
+        if side != "south" or (bterm.getName() == "clk" and box[0] < (core[0] + core[2]) / 2):
             misplaced += 1
-    figure("lane pins off the south-east edge", misplaced, misplaced == 0, "0")
+    figure("lane pins off the south edge", misplaced, misplaced == 0, "0")
 
     # layers: signals up to Metal5, supply pins on TopMetal1
     top_layer = setting("rcc_lane", "max_routing_layer")

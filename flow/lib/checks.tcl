@@ -107,3 +107,45 @@ proc check_supplies {{stage placed}} {
   }
   puts "check: every supply pin is connected and every supply net passes the grid check"
 }
+
+# Legal placement. check_placement reports the mirrored hardened lanes at the
+# die's south edge under its padding rule although no cell is padded, so a
+# padding report that names hardened blocks alone is printed and passed on to
+# sign-off's placement check. Every other finding stops the flow.
+proc check_legal {} {
+  set failed [catch {tee -variable report -quiet {check_placement -verbose}} message]
+  if {!$failed} {
+    return
+  }
+  puts $report
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getName]
+    }
+  }
+  set named {}
+  set other 0
+  set in_padding 0
+  foreach line [split $report "\n"] {
+    if {[regexp {DPL-0011\] Padding check failed} $line]} {
+      set in_padding 1
+    } elseif {[regexp {^\s*\[(WARNING|ERROR) DPL-00(\d\d)\]} $line -> kind code]} {
+      set in_padding 0
+      if {$code ne "33"} {
+        incr other
+      }
+    } elseif {$in_padding && [regexp {^\s*(\S+)\s*$} $line -> name]} {
+      lappend named $name
+    }
+  }
+  foreach name $named {
+    if {$name ni $blocks} {
+      incr other
+    }
+  }
+  if {$other > 0 || [llength $named] == 0} {
+    flow_fail "placement is not legal: $message"
+  }
+  puts "check: placement legal except the padding report on [join $named {, }]"
+}

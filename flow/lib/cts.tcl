@@ -27,7 +27,7 @@ connect_supplies
 
 # legal rows for the new buffers
 detailed_placement -max_displacement $max_displacement
-check_placement -verbose
+check_legal
 
 report_cts -out_file $build_dir/4_1_cts_report.txt
 set_propagated_clock [all_clocks]

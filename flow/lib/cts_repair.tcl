@@ -22,7 +22,7 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 detailed_placement -max_displacement $max_displacement
-check_placement -verbose
+check_legal
 connect_supplies
 check_supplies placed
 

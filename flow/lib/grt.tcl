@@ -22,7 +22,7 @@ global_route -congestion_iterations 30 -allow_congestion \
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/5_1_grt_antenna.txt
 detailed_placement -max_displacement $max_displacement
-check_placement -verbose
+check_legal
 
 # Filler before detailed routing. Decap cells break Metal1 spacing here.
 filler_placement $filler_cells

@@ -47,7 +47,7 @@ set_placement_padding -masters $cell_masters -left 0 -right 0
 detailed_placement -max_displacement $max_displacement
 connect_supplies
 
-check_placement -verbose
+check_legal
 check_macro_placement
 check_supplies placed
 

@@ -1,0 +1,58 @@
+r05 to r08: lane clock tree and global route
+============================================
+
+Runs r05 to r08 take the lane from placement through the clock tree, repair and
+global route, each in ``build/rcc_lane`` at 8 threads.
+
+Clock tree and repair
+---------------------
+
+With the registered tile-end flags (commit c6db062) the lane placed at -1.25 ns
+WNS, against -4.04 ns in r04. The worst paths are now input ports with 6 ns of
+external delay (``cam_valid`` into the camera skid buffer). The tree builder
+refused ``clk_shift`` on the same net as ``clk_pixel`` (CTS-0114), so the cts
+stage deletes it and the repair stage reads the SDC again with the tree in
+place. A first tree with buffers every 100 um put 3.5 ns of insertion on the
+3.6 mm strip. With 250 um and the clock on Metal3 to Metal5 the mean insertion
+is 2.44 ns at slow and 1.31 ns at fast, gated and ungated registers within
+50 ps of each other on average::
+
+    clk_pixel port slow   n= 2690 mean=2.444 min=2.368 max=2.597
+    clk_pixel gate slow   n= 3251 mean=2.489 min=2.286 max=2.816
+
+Repair against the propagated clocks left -0.086 ns and two endpoints in r05 and
+met setup in r08 (0.00 ns WNS, TNS 0), with hold met at +0.05 ns on the
+placement estimate, by resizing alone (443 instances, no hold buffers).
+
+Global route
+------------
+
+r05 overflowed along the south edge, where the 1,060 pins stood in 550 um::
+
+    (3400, 0) 987
+    (3200, 0) 877
+
+The congested gcells held the port nets (``tbl_rdata``, ``smp_data``,
+``tbl_wdata``) running along the edge from the pins to their cells. r06 gave the
+pins 1.5 um each in the east half and placed them again after a first global
+placement. They then piled up at the west end of their range, where their cells
+were, and the overflow rose to 18,293 gcells at x 1,800 to 2,600 um. r08 lets the
+signal pins take the whole south edge. Three rounds of global route then left 37
+gcells over capacity, at most 3 on a layer::
+
+    Metal2   159198   93128   58.50%   0 /  1 /  2
+    Metal3   277922  162447   58.45%   1 /  0 /  3
+    Metal4   379920  122233   32.17%   0 /  1 / 12
+    Metal5   498399  128483   25.78%   2 /  0 / 20
+    Total   1315439  506291   38.49%   3 /  2 / 37
+
+The lane's repair rounds cycle for a long time on the last few gcells, so the
+stage ends after 30 rounds with what is left and reports it
+(``5_1_grt_congestion.rpt``).
+
+Not checked here
+----------------
+
+Hold and setup come from the placement estimate until the routed database is
+extracted. The figures of the detailed route and the whole sign-off are in the
+README's table once they exist.
