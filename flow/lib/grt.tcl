@@ -18,8 +18,9 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build_dir/5_1_grt_congestion.rpt \
   -verbose
 
-# antennas, with the diodes then legalized and routed in
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# antennas, with the diodes then legalized and routed in. Each round reroutes
+# its nets, and without -allow_congestion it cycled on the last gcells.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_antennas -report_file $build_dir/5_1_grt_antenna.txt
 detailed_placement -max_displacement $max_displacement
 check_legal

@@ -12,53 +12,58 @@ AHB-Lite slave and the refit engine.
 
 ![placed rcc_lane](runs/rcc_lane_place.png)
 
-*The lane `rcc_lane` after placement (run r04, 3,592 x 794 um): the four SRAMs
-along the north edge, the logic strip below them, ports at the south-east
-corner.*
+*The lane `rcc_lane` after placement (run r04, 3,592 x 794 um, an earlier
+floorplan): the four SRAMs along the north edge, the logic strip below them.*
 
 ## Status
 
-The figures below come from the runs named beside them: the lane's from
-the RTL and flow of commit cc88464, the top's from the commits given in
-`runs/README.rst`. The design is **not signed off**. The lane has been synthesized and placed,
-the top synthesized and globally placed; clock trees, routing, GDS, hand-off
-views and the whole sign-off are not built yet, and placed timing is not met.
-The lane came out about 1.5 times the planned area, so it is stretched beyond
-its SRAM row to keep 52% and the 4:1 outline, and the spine is widened to
-about 227 um for the top's cells. The outline figures come from the top's
-floorplan with the lane of the commit before the pipelining (r03b).
+The design is **not signed off**. The figures below come from the runs named
+beside them (`runs/README.rst` gives each run's RTL and flow commits); the
+lane's newest are from run r08, on the RTL of commit 57b10b4 and the flow of
+commit 8eb9e66. The flow now has every stage from synthesis to GDS and views
+(clock tree, repair, global and detailed route, antennas, filler, metal fill,
+extraction, KLayout stream, abstract, one timing view per corner per session),
+and `make signoff` builds both levels and runs the sign-off command and the
+project's checks. The lane has been taken through the clock tree and global
+route; the top through placement. The detailed route, the GDS of both levels
+and the whole sign-off runs are open, and so are the project's checks on the
+built levels (each has run only on its self-test cases and on development
+data).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| pixel clock, lane, slow corner with OCV, placed | WNS >= 0 at 10 ns | -4.04 ns (TNS -124 ns) | r04 |
-| pixel clock, top, slow corner with OCV, placed | WNS >= 0 at 10 ns | global placement at 49% of the spine; -18.83 ns before setup repair, which then stopped on a kept test net (r03c) | r03 |
+| pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate) | r08 |
+| hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone | r08 |
+| lane global route | no overflow | 38 gcells over capacity after 30 rounds (40.5% usage) | r08 |
+| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.10 ns after design repair on the 219 um spine; the lane-pin paths now have 2 to 8 ns of slack | r07 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,528 logic cells, 5,934 flops | r04 |
-| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 35,084 logic cells, 4,022 flops | r03 |
-| scan chains | ten, none over 3,000 flops | lane 2 x 2,967, top 2 x 2,011 (stitched at global placement) | r04, r03 |
-| partition utilization | 52% | 51.4% projected | r04 |
-| outline | 4:1 | 7,188.96 x 1,799.28 um (3.995:1) | r03 |
-| channel between partitions | at most 40 um | 39.84 um | r03 |
-| refit, sample to all four tables | within 10 cycles | 8 cycles | refit engine assertion, bench |
-| shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed yet |
-| hold buffers | under 10% of cell area | not measured | no clock tree yet |
-| static IR drop | 2% per rail at 1.25 times the workload | not measured | no routed grid yet |
+| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
+| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 4,846 flops (logic cells not yet counted on this RTL) | r07 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,423 | r08, r07 |
+| partition utilization | 52% | 51.4% projected | r08 |
+| outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm2 | r08 floorplan |
+| channel between partitions | at most 40 um | 39.84 um | r08 floorplan |
+| RTL coverage | 90% lines and branches | 99.3% lines, 98.1% branches | `make coverage` |
+| mutants (sign-off) | 85% caught | 83.3% (25 of 30), listed in `signoff/pending` | signoff mutants at 57b10b4 |
+| static IR drop | 2% per rail at 1.25 times the heavier workload | shift is heavier; 3.30% on VDD with the levels added, on a placed lane and a floorplanned top (development data, not the routed grid) | `scripts/check_ir.py` |
+| shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
+| hold buffers | under 10% of cell area | none inserted in the lane so far | r08 |
 | setup and hold in func, shift, capture | met at slow and fast | not run | no routed database yet |
 | DRC and LVS | clean | not run | no GDS yet |
 
 What is closed: the specification (doc/), the refit protocol models (`make
-model`), the RTL of both levels, the top-level testbench (17 of 17 items pass
-on the RTL) with its mutation check (26 of 30 and 19 of 20 caught, see
-`runs/function_signoff.rst`), the constraints of all three modes (the early
-sign-off passes `sdc`, `constrained` and `exceptions` at both levels), and the
-flow of the lane through placement.
+model`), the RTL of both levels with the bench (17 of 17 items pass on the
+RTL), coverage in CI, the constraints of all three modes, the flow scripts of
+every stage, the supply taps (six per rail on TopMetal2, three on each long
+edge, `flow/pelmo_rcc/taps.csv`, also sign-off's `power.sources`), and the
+project's own checks with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`.
-The main items are placed timing of the lane (the compare stall crosses the
-3.6 mm lane, r04), placement of the top (its setup repair stopped on a kept test net, and the
-refit engine's sample arbiter misses by 18.8 ns behind the lanes' distant
-sample ports, r03c), the TopMetal2 taps as power sources, and every
-stage from the clock tree on.
+The main items are the detailed route, GDS, views and whole sign-off of both
+levels, the top's setup repair, the shift-mode IR drop (3.30% against 2% on
+development data, shift being the heavier workload), the mutation score
+(survivors 17 and 6 cannot show at the ports, 15 points at a bench check gap),
+and RTL freeze, which is not declared yet.
 
 ## Using it
 
@@ -70,8 +75,12 @@ it is missing.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), the lane through global placement, early sign-off of both levels, and the floorplan and scan check |
-| `make lane-place`, `make top-place` | the flow of one level through placement into `build/<level>/` |
+| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, early sign-off of both levels, and the floorplan and scan check |
+| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on each level and `make checks` |
+| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
+| `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
+| `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
+| `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
 | `make model` | the refit Murphi models, outside CI |
 | `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
