@@ -43,6 +43,14 @@ follows starts a new session with ``::clock_tree_built`` set, so the flow SDC
 reads its port delays against the mean clock arrival of the built tree and
 times both clocks again.
 
+At the top the tree builder rewires the inputs of the kept clock muxes, so the
+cts stage lifts their dont_touch while it runs. Balancing the latency of
+``clk_pixel`` across the lane and top mux outputs stopped it (ORD-2018), so the
+top builds its tree with ``-no_insertion_delay`` and the lanes' insertion delay
+is left to timing repair. The cts stage itself runs no timing, because the
+timer crashes on the lane clock pins named as reference pins once the tree
+has rewired their nets.
+
 The timing views must each be written in a session of their own. Three view
 sessions started together once wrote the slow corner's numbers into all three
 files, so the makefile runs its stages one after another (``.NOTPARALLEL``).

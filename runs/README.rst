@@ -139,3 +139,13 @@ routing, which no run has reached yet.
      - 37 gcells after 3 rounds
      - see r08 record
      - 2,028,772 with SRAMs
+   * - r09
+     - pelmo_rcc
+     - 57b10b4 / 482ed29
+     - placement with setup repair, 317.52 um spine
+     - -9.42
+     - -22,234.47
+     - not run
+     - not run
+     - not run
+     - 832,000 of the spine (about 35%; 12,254,708 with the lanes)

@@ -14,6 +14,16 @@ foreach name $cts_skip_clocks {
   delete_clock [get_clocks $name]
 }
 
+# The tree builder rewires the inputs of the kept clock muxes (ODB-0370), so
+# their dont_touch is lifted while it runs and set again after.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+
 # clock tree
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
@@ -22,7 +32,10 @@ clock_tree_synthesis -sink_clustering_enable \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers \
   -root_buf [lindex $cts_buffers end] \
-  -repair_clock_nets
+  -repair_clock_nets {*}$cts_extra_arguments
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 connect_supplies
 
 # legal rows for the new buffers
@@ -30,9 +43,7 @@ detailed_placement -max_displacement $max_displacement
 check_legal
 
 report_cts -out_file $build_dir/4_1_cts_report.txt
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_skew > $build_dir/4_1_cts_skew.txt
-report_clock_latency > $build_dir/4_1_cts_latency.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $build_dir/4_1_cts_hold.txt
+# No timing here: the top's input delays name lane clock pins as reference,
+# and the timer crashes on them once the tree has rewired those nets
+# (ORD-2018). The repair stage times the tree in a new session.
 write_stage 4_1_cts

@@ -12,3 +12,6 @@ set cts_skip_clocks {clk_shift}
 
 # hold repair margin for the change from estimated to extracted parasitics
 set hold_margin 0.05
+
+# options of the tree builder beyond the common ones
+set cts_extra_arguments {}
