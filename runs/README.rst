@@ -149,3 +149,13 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 832,000 of the spine (about 35%; 12,254,708 with the lanes)
+   * - r10
+     - rcc_lane
+     - 57b10b4 / 55b4538
+     - global route, antennas and filler; detailed route started
+     - -1.49 at global route
+     - -70.85 at global route
+     - -1.06 at global route (TNS -30.28)
+     - 38 gcells, at most 2 on a layer
+     - not run
+     - 2,029,153 with SRAMs

@@ -56,3 +56,26 @@ Not checked here
 Hold and setup come from the placement estimate until the routed database is
 extracted. The figures of the detailed route and the whole sign-off are in the
 README's table once they exist.
+
+r10: global route, antennas and timing on the route
+---------------------------------------------------
+
+With the flow of commit 55b4538 the lane's global route ended with 38 gcells
+over capacity (40.5% of the derated tracks used), 68 antenna diodes went in
+and the antenna check then found no violation. Timing on the global-route
+parasitics is worse than the placement estimate suggested::
+
+    Startpoint: rst_n (input port clocked by clk_pixel)
+    Endpoint: u_compare.u_flatness.u_state.entries[677]$_DFF_P_
+                                        -1.493   slack (VIOLATED)
+
+    Startpoint: u_compare.u_sampler.u_locator.ink[3][1]$_SDFFCE_PN0P_
+    Endpoint: u_compare.u_flatness.u_state.entries[24]$_DFF_P_
+                                        -1.061   slack (VIOLATED)
+
+The hold misses are on the clock-gated register file of ``u_flatness``. Its
+gated clock nets were among those whose non-default rule the router dropped in
+the congestion rounds, so their routed length, and the arrival at those
+registers, grew. The next step is hold and setup repair on the global-route
+parasitics before the detailed route, or in the lane's ECO script on the routed
+database; neither had run at this point.

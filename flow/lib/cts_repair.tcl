@@ -17,7 +17,17 @@ report_worst_slack -min
 report_clock_skew > $build_dir/4_cts_skew.txt
 
 # setup, then hold with a small margin for the routed parasitics
+if {[info exists repair_skip_nets]} {
+  foreach name $repair_skip_nets {
+    set_dont_touch [get_nets $name]
+  }
+}
 repair_design -match_cell_footprint
+if {[info exists repair_skip_nets]} {
+  foreach name $repair_skip_nets {
+    unset_dont_touch [get_nets $name]
+  }
+}
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 

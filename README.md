@@ -19,23 +19,23 @@ floorplan): the four SRAMs along the north edge, the logic strip below them.*
 
 The design is **not signed off**. The figures below come from the runs named
 beside them (`runs/README.rst` gives each run's RTL and flow commits); the
-lane's newest are from run r08, on the RTL of commit 57b10b4 and the flow of
-commit 8eb9e66. The flow now has every stage from synthesis to GDS and views
+lane's newest are from run r10, on the RTL of commit 57b10b4 and the flow of
+commit 55b4538; the top's from r09 (flow 482ed29). The flow now has every stage from synthesis to GDS and views
 (clock tree, repair, global and detailed route, antennas, filler, metal fill,
 extraction, KLayout stream, abstract, one timing view per corner per session),
 and `make signoff` builds both levels and runs the sign-off command and the
-project's checks. The lane has been taken through the clock tree and global
-route; the top through placement. The detailed route, the GDS of both levels
+project's checks. The lane has been taken through global route and into detailed route; the
+top through placement and into its clock tree. The detailed route, the GDS of both levels
 and the whole sign-off runs are open, and so are the project's checks on the
 built levels (each has run only on its self-test cases and on development
 data).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate) | r08 |
-| hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone | r08 |
-| lane global route | no overflow | 38 gcells over capacity after 30 rounds (40.5% usage) | r08 |
-| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.10 ns after design repair on the 219 um spine; the lane-pin paths now have 2 to 8 ns of slack | r07 |
+| pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate); -1.49 ns, TNS -70.85 ns on global-route parasitics | r08, r10 |
+| hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone; -1.06 ns, TNS -30.28 ns on global-route parasitics, on the gated register file of `u_flatness` | r08, r10 |
+| lane global route | no overflow | 38 gcells over capacity, at most 2 on a layer (40.5% usage); 68 antenna diodes, no antenna violation left | r10 |
+| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full) | r09 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
 | cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 4,846 flops (logic cells not yet counted on this RTL) | r07 |
