@@ -159,3 +159,13 @@ routing, which no run has reached yet.
      - 38 gcells, at most 2 on a layer
      - not run
      - 2,029,153 with SRAMs
+   * - r11
+     - pelmo_rcc
+     - 57b10b4 / 8786da3
+     - clock tree and repair
+     - -15.83 (estimate)
+     - -18,319.29 (estimate)
+     - +0.05 (estimate)
+     - not run
+     - not run
+     - 12,396,467 with the lanes
