@@ -9,8 +9,8 @@ the top's cells take about 35% of it (0.83 mm² of 2.35 mm²) after setup repair
 at placement, and legalization moved no cell.
 
 Placed timing is far from met: -9.42 ns WNS and -22,234 ns TNS at the slow
-corner. The worst clk_pixel paths reach ``u_refit.s_mean`` (-3.14 ns), and the
-worst overall come from the lanes' reset and configuration fan-out.
+corner. Among the paths the report lists, the worst clk_pixel ones reach
+``u_refit.s_mean`` (-3.14 ns); the path behind the -9.42 ns was not read.
 
 The tree builder needed three changes at the top. ``clk_shift`` is deleted for
 it as in the lane (CTS-0114), the dont_touch of the clock muxes is lifted while

@@ -4,9 +4,7 @@ read_physical_views
 read_db $build_dir/5_1_grt.odb
 set_layers
 
-detailed_route -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/5_route_drc.rpt \
+detailed_route -output_drc $build_dir/5_route_drc.rpt \
   -droute_end_iter 64 \
   -save_guide_updates \
   -verbose 1
