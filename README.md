@@ -20,12 +20,12 @@ floorplan): the four SRAMs along the north edge, the logic strip below them.*
 The design is **not signed off**. The figures below come from the runs named
 beside them (`runs/README.rst` gives each run's RTL and flow commits); the
 lane's newest are from run r10, on the RTL of commit 57b10b4 and the flow of
-commit 55b4538; the top's from r09 (flow 482ed29). The flow now has every stage from synthesis to GDS and views
+commit 55b4538; the top's from r09 and r11 (flows 482ed29 and 8786da3). The flow now has every stage from synthesis to GDS and views
 (clock tree, repair, global and detailed route, antennas, filler, metal fill,
 extraction, KLayout stream, abstract, one timing view per corner per session),
 and `make signoff` builds both levels and runs the sign-off command and the
 project's checks. The lane has been taken through global route and into detailed route; the
-top through placement and into its clock tree. The detailed route, the GDS of both levels
+top through its clock tree and repair and into global route. The detailed route, the GDS of both levels
 and the whole sign-off runs are open, and so are the project's checks on the
 built levels (each has run only on its self-test cases and on development
 data).
@@ -35,7 +35,7 @@ data).
 | pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate); -1.49 ns, TNS -70.85 ns on global-route parasitics | r08, r10 |
 | hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone; -1.06 ns, TNS -30.28 ns on global-route parasitics, on the gated register file of `u_flatness` | r08, r10 |
 | lane global route | no overflow | 38 gcells over capacity, at most 2 on a layer (40.5% usage); 68 antenna diodes, no antenna violation left | r10 |
-| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full) | r09 |
+| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full); -15.83 ns, TNS -18,319 ns after the tree and repair (placement estimate) | r09, r11 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
 | cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 4,846 flops (logic cells not yet counted on this RTL) | r07 |
@@ -50,6 +50,12 @@ data).
 | hold buffers | under 10% of cell area | none inserted in the lane so far | r08 |
 | setup and hold in func, shift, capture | met at slow and fast | not run | no routed database yet |
 | DRC and LVS | clean | not run | no GDS yet |
+
+RTL freeze is not declared: the top still misses setup by 15.8 ns after its
+tree (r11), which may call for RTL changes. From the measured lane area (697,938
+um² of cells after synthesis, plus scan and 18% growth, r08), 52% lane
+utilization and the 4:1 outline give a lane of 3,703.20 x 771.12 um and a die
+of 7,446.24 x 1,859.76 um (13.85 mm²) with a 317.52 um spine.
 
 What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels with the bench (17 of 17 items pass on the
