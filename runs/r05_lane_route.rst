@@ -79,3 +79,13 @@ the congestion rounds, so their routed length, and the arrival at those
 registers, grew. The next step is hold and setup repair on the global-route
 parasitics before the detailed route, or in the lane's ECO script on the routed
 database; neither had run at this point.
+
+Detailed route
+--------------
+
+A first detailed route of the r10 database (8 threads, flow commit f7a1768
+with 64 rounds allowed) left 21,185 violations after round 0 (6 min), 4,508
+after round 1 and 4 after round 2. Rounds 3 and 4 each swept the whole lane
+for about two minutes and kept the same 4. The run was stopped in round 5,
+since the remaining rounds would have taken about two hours, and the router
+now stops after round 5, leaving the last violations to the ECO stage.
