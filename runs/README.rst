@@ -169,3 +169,13 @@ routing, which no run has reached yet.
      - not run
      - not run
      - 12,396,467 with the lanes
+   * - r12
+     - rcc_lane
+     - 57b10b4 / 9eda8f2
+     - detailed route, 5 rounds
+     - not extracted
+     - not extracted
+     - not extracted
+     - routed: 8 DRC violations (7 shorts, 1 Metal spacing), 21 antenna nets
+     - 8 (router's own count)
+     - 2,029,153 with SRAMs

@@ -89,3 +89,20 @@ after round 1 and 4 after round 2. Rounds 3 and 4 each swept the whole lane
 for about two minutes and kept the same 4. The run was stopped in round 5,
 since the remaining rounds would have taken about two hours, and the router
 now stops after round 5, leaving the last violations to the ECO stage.
+
+r12: detailed route in five rounds
+----------------------------------
+
+With the flow of commit 9eda8f2 the router went from 21,185 violations after
+round 0 to 3,950 after round 2 and 8 after round 4 (21 minutes at 8 threads)::
+
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO ANT-0002] Found 21 net violations.
+
+The 8 are 7 shorts and one Metal spacing violation (``5_route_drc.rpt``). The
+antenna check of the routed lane finds 21 nets over the ratio, where the global
+route had none, because the router's own wiring differs from the guides. Both
+are for the ECO stage (rerouting the shorted nets and another antenna round);
+the lane's ``eco.tcl`` holds no change yet, and the routed lane was not
+extracted or signed off in this run.

@@ -19,13 +19,14 @@ floorplan): the four SRAMs along the north edge, the logic strip below them.*
 
 The design is **not signed off**. The figures below come from the runs named
 beside them (`runs/README.rst` gives each run's RTL and flow commits); the
-lane's newest are from run r10, on the RTL of commit 57b10b4 and the flow of
-commit 55b4538; the top's from r09 and r11 (flows 482ed29 and 8786da3). The flow now has every stage from synthesis to GDS and views
+lane's newest are from runs r10 and r12, on the RTL of commit 57b10b4 and the
+flows of commits 55b4538 and 9eda8f2; the top's from r09 and r11 (flows 482ed29 and 8786da3). The flow now has every stage from synthesis to GDS and views
 (clock tree, repair, global and detailed route, antennas, filler, metal fill,
 extraction, KLayout stream, abstract, one timing view per corner per session),
 and `make signoff` builds both levels and runs the sign-off command and the
-project's checks. The lane has been taken through global route and into detailed route; the
-top through its clock tree and repair and into global route. The detailed route, the GDS of both levels
+project's checks. The lane has been routed (r12, 8 router violations and 21 antenna nets left for
+the ECO stage); the top has been taken through its clock tree and repair. The
+ECO and extraction of the lane, the top's route, the GDS of both levels
 and the whole sign-off runs are open, and so are the project's checks on the
 built levels (each has run only on its self-test cases and on development
 data).
@@ -35,6 +36,7 @@ data).
 | pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate); -1.49 ns, TNS -70.85 ns on global-route parasitics | r08, r10 |
 | hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone; -1.06 ns, TNS -30.28 ns on global-route parasitics, on the gated register file of `u_flatness` | r08, r10 |
 | lane global route | no overflow | 38 gcells over capacity, at most 2 on a layer (40.5% usage); 68 antenna diodes, no antenna violation left | r10 |
+| lane detailed route | no violation | 8 after 5 rounds (7 shorts, 1 Metal spacing); 21 antenna nets over the ratio | r12 |
 | pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full); -15.83 ns, TNS -18,319 ns after the tree and repair (placement estimate) | r09, r11 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
