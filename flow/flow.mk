@@ -174,6 +174,8 @@ endif
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/lib/gds.py $(BLOCK_VIEWS)
 	DESIGN_TOP=$(BLOCK) MACRO_MASTERS="$(GDS_MACROS)" BLOCK_VIEWS="$(BLOCK_VIEWS)" \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/gds.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+	@# KLayout returns 0 when the script stops early, so the stream itself is the test.
+	@test -s $@ || { echo "gds: $@ was not written, see $(LOG_DIR)/6_gds.log"; exit 1; }
 
 $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/lib/image.py
 	IMAGE_STAGE=6_final EXTRA_LEFS="$(filter %.lef,$(BLOCK_VIEWS))" $(KLAYOUT) -zz -r $(FLOW_DIR)/lib/image.py 2>&1 | tee $(LOG_DIR)/6_image.log

@@ -179,3 +179,13 @@ routing, which no run has reached yet.
      - routed: 8 DRC violations (7 shorts, 1 Metal spacing), 21 antenna nets
      - 8 (router's own count)
      - 2,029,153 with SRAMs
+   * - r13
+     - rcc_lane
+     - 57b10b4 / 0f9ff49
+     - empty ECO, metal fill, netlist, extraction (OpenRCX, one typical model)
+     - -4.98 (extracted)
+     - -332.68 (extracted)
+     - -0.56 (extracted, TNS -9.59)
+     - as r12
+     - as r12
+     - 2,029,153 with SRAMs

@@ -106,3 +106,30 @@ route had none, because the router's own wiring differs from the guides. Both
 are for the ECO stage (rerouting the shorted nets and another antenna round);
 the lane's ``eco.tcl`` holds no change yet, and the routed lane was not
 extracted or signed off in this run.
+
+r13: fill and extraction
+------------------------
+
+The empty ECO stage and the final stage (metal fill, netlist, DEF, SDC and an
+OpenRCX extraction with the platform's one typical model) ran on r12. Timed on
+that SPEF, slow corner for setup and fast for hold, the lane misses both::
+
+    Startpoint: rst_n (input port clocked by clk_pixel)
+    Endpoint: u_compare.u_flatness.u_state.entries[1007]$_DFF_P_
+                                        -4.984   slack (VIOLATED)
+
+    Startpoint: u_compare.u_flatness.u_state.entries[93]$_DFF_P_
+    Endpoint: u_compare.u_flatness.u_state.entries[7]$_DFF_P_
+                                        -0.555   slack (VIOLATED)
+
+TNS is -332.68 ns for setup and -9.59 ns for hold. The worst setup path is the
+lane reset, budgeted at 3 ns after the clock at the port, to the clock-gated
+register file of ``u_flatness``, and the hold misses are inside that register
+file. Both point at its gated clock branches and at the reset's fan-out, which
+the repair at the tree did not see on the placement estimate. Sign-off's own
+extraction and timing were not run.
+
+The KLayout stream (``flow/lib/gds.py``) then ran on the final DEF, returned 0
+and wrote no GDS, with no message beyond the layer-mapping warnings. The cause
+was not found; the gds rule now fails when the stream is missing. The picture
+``rcc_lane_routed.png`` is drawn from the same DEF.

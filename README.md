@@ -10,10 +10,12 @@ as four hardened lane partitions (`rcc_lane`, four SRAMs each) and a top
 (`pelmo_rcc`) that holds the stream distributor, the result merger, the
 AHB-Lite slave and the refit engine.
 
-![placed rcc_lane](runs/rcc_lane_place.png)
+![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` after placement (run r04, 3,592 x 794 um, an earlier
-floorplan): the four SRAMs along the north edge, the logic strip below them.*
+*The lane `rcc_lane` routed and filled (runs r12 and r13, 3,703.20 x 771.12 um):
+the four SRAMs along the north edge with Metal5 straps over them, the logic
+strip below them, the TopMetal1 straps every 75.6 um, the pins along the south
+edge. Drawn from the final DEF by `flow/lib/image.py`.*
 
 ## Status
 
@@ -37,6 +39,7 @@ data).
 | hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone; -1.06 ns, TNS -30.28 ns on global-route parasitics, on the gated register file of `u_flatness` | r08, r10 |
 | lane global route | no overflow | 38 gcells over capacity, at most 2 on a layer (40.5% usage); 68 antenna diodes, no antenna violation left | r10 |
 | lane detailed route | no violation | 8 after 5 rounds (7 shorts, 1 Metal spacing); 21 antenna nets over the ratio | r12 |
+| lane timing on the flow's extraction | setup and hold met | setup -4.98 ns (TNS -332.68), hold -0.56 ns (TNS -9.59); worst from `rst_n` and inside the gated register file of `u_flatness` | r13 |
 | pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full); -15.83 ns, TNS -18,319 ns after the tree and repair (placement estimate) | r09, r11 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
@@ -51,7 +54,7 @@ data).
 | shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
 | hold buffers | under 10% of cell area | none inserted in the lane so far | r08 |
 | setup and hold in func, shift, capture | met at slow and fast | not run | no routed database yet |
-| DRC and LVS | clean | not run | no GDS yet |
+| DRC and LVS | clean | not run | the lane's stream (`make lane-gds`) ran on r13 but wrote no file; the cause was not found |
 
 RTL freeze is not declared: the top still misses setup by 15.8 ns after its
 tree (r11), which may call for RTL changes. From the measured lane area (697,938
