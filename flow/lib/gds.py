@@ -11,6 +11,14 @@ design_top = os.environ["DESIGN_TOP"]
 macro_masters = os.environ.get("MACRO_MASTERS", "").split()
 block_views = os.environ.get("BLOCK_VIEWS", "").split()
 
+
+def fail(message):
+    # KLayout drops the text of sys.exit("...") and returns 0, so the
+    # message is printed and the exit code given as a number.
+    print("gds: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
 lefs = [os.path.join(platform_dir, "lef", "sg13g2_tech.lef"),
         os.path.join(platform_dir, "lef", "sg13g2_stdcell.lef")]
 gds_files = [os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
@@ -23,7 +31,7 @@ for lef, gds in zip(block_views[0::2], block_views[1::2]):
 
 missing = [path for path in lefs + gds_files if not os.path.exists(path)]
 if missing:
-    sys.exit("gds: missing %s" % " ".join(missing))
+    fail("missing %s" % " ".join(missing))
 
 # The technology's LEF paths would count from the DEF's folder, so the
 # absolute list goes straight into the reader's options.
@@ -40,8 +48,10 @@ layout.read(os.path.join(build_dir, "6_final.def"), options)
 top_index = layout.cell(design_top).cell_index()
 
 # Cells from the LEF are only outlines; the real ones come from the GDS files.
+# The DEF reader's own cells (vias and the metal fill, <top>_DEF_FILL) keep their shapes.
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if (cell.cell_index() != top_index and not cell.name.startswith("VIA_")
+            and cell.name != design_top + "_DEF_FILL"):
         cell.clear()
 for path in gds_files:
     layout.read(path)
@@ -57,7 +67,7 @@ empty = [cell.name for cell in result.each_cell()
          if cell.is_empty() and cell.cell_index() != top.cell_index()
          and not cell.name.startswith(allowed_empty)]
 if empty:
-    sys.exit("gds: cells without layout: %s" % " ".join(sorted(empty)[:20]))
+    fail("%d cells without layout: %s" % (len(empty), " ".join(sorted(empty)[:20])))
 
 result.write(os.path.join(build_dir, "6_final.gds"))
 print("gds: %s written, %d cells" % (os.path.join(build_dir, "6_final.gds"), result.cells()))
