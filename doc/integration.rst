@@ -152,8 +152,8 @@ Test
 
 While ``test_mode`` is 1, clock muxes in the top take every clock of the block
 from ``clk_shift`` and every SRAM enable is held off. Each ``scan_out`` is
-driven by the last flop of its chain and toggles in functional operation, so
-the system must ignore it there.
+the last flop of its chain through an AND with ``test_mode``, so it stays 0 in
+functional operation.
 
 Shift stagger
 ~~~~~~~~~~~~~

@@ -542,8 +542,8 @@ staggered over five groups (the top, then lanes 0 to 3) that launch about
 4 ns apart, so ``scan_en`` and ``test_mode`` may change only after
 ``clk_shift`` has been low for a full period. Chain ``2k`` and ``2k + 1``
 run through lane ``k`` and chains 8 and 9 through the top. Each ``scan_out``
-is driven by the last flop of its chain, so it toggles in functional operation
-and must be ignored there.
+is the last flop of its chain through an AND with ``test_mode``, so it stays 0
+in functional operation.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs on ``clk_shift``
 alone, which then serves as pixel and AHB clock. The AHB slave answers as in

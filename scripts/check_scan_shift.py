@@ -10,6 +10,8 @@ from gatesim import CannotRun
 
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTERS = ("sg13g2_inv_",)
+# A chain may end in an AND with the test-mode port, which the shift holds at 1.
+AND_GATES = ("sg13g2_and2_",)
 
 
 class ChainError(Exception):
@@ -19,11 +21,22 @@ class ChainError(Exception):
 class Walker:
     """Follows SCD links from a scan input through buffers, scan flops and child blocks."""
 
-    def __init__(self, design, scan_in, scan_out):
+    def __init__(self, design, scan_in, scan_out, gate_port=None):
         self.design = design
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.gate_port = gate_port
         self.memo = {}
+
+    def gated_by_port(self, module, instance, pin):
+        """True for an AND whose other inputs all sit on the gate port's net."""
+        if self.gate_port is None or module.directions.get(self.gate_port) != "input":
+            return False
+        others = [net for name, net in instance.pins.items() if name not in (pin, "X")]
+        names = set([self.gate_port])
+        for net in list(names):
+            names.update(module.aliases.get(net, []))
+        return bool(others) and all(net in names for net in others)
 
     def terminals(self, module, net):
         found = []
@@ -47,7 +60,8 @@ class Walker:
                     found.append(("flop", instance, parity))
                     continue
                 flip = 1 if instance.cell.startswith(INVERTERS) else 0
-                if flip or instance.cell.startswith(BUFFERS):
+                gated = instance.cell.startswith(AND_GATES) and self.gated_by_port(module, instance, pin)
+                if flip or gated or instance.cell.startswith(BUFFERS):
                     output = instance.pins.get("Y" if flip else "X")
                     if output is not None and output not in seen:
                         seen.add(output)
@@ -232,6 +246,8 @@ def main():
     parser.add_argument("--chains", action="append", default=[], metavar="MODULE=FILE", help="chain report of the flow")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--gate-port", default="test_mode",
+                        help="input that may gate a chain's end through an AND; it must be held at 1 with --set")
     parser.add_argument("--max-length", type=int, default=3000)
     parser.add_argument("--window", type=int, default=256, help="bits compared on the longest chain")
     parser.add_argument("--period", type=float, default=20.0, help="shift clock period in ns")
@@ -261,7 +277,9 @@ def main():
         settings[name] = int(value)
 
     # structure
-    walker = Walker(design, args.scan_in, args.scan_out)
+    if settings.get(args.gate_port, 1) != 1:
+        raise CannotRun("--gate-port %s is held at %d, so a gated chain cannot shift" % (args.gate_port, settings[args.gate_port]))
+    walker = Walker(design, args.scan_in, args.scan_out, args.gate_port)
     chains = []
     for bit in sorted(top.bits(args.scan_in), key=bit_index):
         try:

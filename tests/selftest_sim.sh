@@ -45,6 +45,11 @@ expect scan_crossed_outputs 1 "ends at scan_out\[1\], not scan_out\[0\]" \
   $scan --netlist $cases/crossed_outputs.v "${block[@]}" --work $work/scan_crossed_outputs
 expect scan_over_length 1 "holds 3 flops, over 2" \
   $scan --netlist $cases/tiny_block.v "${block[@]}" --max-length 2 --work $work/scan_over_length
+expect scan_gated_by_data 1 "scan_in\[0\] breaks after 3 flops" \
+  $scan --netlist $cases/gated_by_data.v "${block[@]}" --work $work/scan_gated_by_data
+expect scan_gate_port_low 2 "cannot run: --gate-port test_mode is held at 0" \
+  $scan --netlist $cases/tiny_block.v --top tiny_block --clock clk --set test_mode=0 --set scan_en=1 --set rst_n=1 \
+  --work $work/scan_gate_port_low
 expect scan_unreadable 2 "cannot run: .*unexpected end of file" \
   $scan --netlist $cases/unreadable.v "${block[@]}" --work $work/scan_unreadable
 expect scan_missing_netlist 2 "cannot run: netlist .* not found" \

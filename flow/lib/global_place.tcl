@@ -23,6 +23,7 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 
 # scan chains by location
 scan_stitch $build_dir/3_1_gpl_chains.txt
+connect_supplies
 
 # checks that stop the flow
 check_constrained

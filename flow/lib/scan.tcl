@@ -131,7 +131,7 @@ proc q_net {inst index} {
 # bands a chain by height; a chain runs out along its first band from the ports'
 # end and back along its second, so that it starts and ends near its ports.
 proc scan_stitch {report_file} {
-  global scan_chains scan_enable_port max_chain_length build_dir
+  global scan_chains scan_enable_port test_mode_port max_chain_length build_dir
   set block [ord::get_db_block]
   set enable [scan_enable_net]
 
@@ -218,7 +218,18 @@ proc scan_stitch {report_file} {
     } elseif {$old != "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
     }
-    $out_port connect $previous
+    # The chain's end reaches the port through an AND with test_mode, so that
+    # the port stays 0 in functional operation as the interface specifies.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain_index"]
+    set last [lindex $order end]
+    set location [$last getLocation]
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_net $test_mode_port]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+    [$gate findITerm X] connect $gated
+    $out_port connect $gated
 
     puts $report "chain $chain_index $scan_in $scan_out [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     puts "scan: chain $chain_index from $scan_in to $scan_out, [llength $order] flops"

@@ -23,6 +23,8 @@ set pin_layer_vertical TopMetal1
 
 # scan
 set scan_enable_port scan_en
+# scan_out is gated with this port after stitching
+set test_mode_port test_mode
 set scan_chains {
   {scan_in[8] scan_out[8]}
   {scan_in[9] scan_out[9]}

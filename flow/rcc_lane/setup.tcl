@@ -27,6 +27,8 @@ set top_channel 40.0
 
 # scan
 set scan_enable_port scan_en
+# scan_out is gated with this port after stitching
+set test_mode_port test_mode
 set scan_chains {
   {scan_in[0] scan_out[0]}
   {scan_in[1] scan_out[1]}

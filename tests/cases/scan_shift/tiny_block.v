@@ -1,4 +1,4 @@
-// Two-chain block in the form of the flow's netlists, with a buffered link, an inverter pair and a clock gate
+// Two-chain block in the form of the flow's netlists, with a buffered link, an inverter pair, a clock gate and a chain end gated by test_mode
 module tiny_block (clk,
     rst_n,
     scan_en,
@@ -63,7 +63,8 @@ module tiny_block (clk,
     .RESET_B(rst_n),
     .SCD(q1_buffered),
     .SCE(scan_en));
- sg13g2_buf_1 output1 (.A(q2),
+ sg13g2_and2_1 scan_out_gate_0 (.A(q2),
+    .B(test_mode),
     .X(scan_out[0]));
  sg13g2_sdfrbpq_1 g0 (.Q(r0),
     .CLK(clk_gated),
