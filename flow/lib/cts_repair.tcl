@@ -29,7 +29,10 @@ if {[info exists repair_skip_nets]} {
   }
 }
 repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+# Hold repair may not break setup. At the top, hold buffers for the capture
+# skew between the fabric and pixel trees under clk_shift took the held AHB
+# words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).
+repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement $max_displacement
 check_legal
