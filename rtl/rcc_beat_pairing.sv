@@ -93,6 +93,12 @@ module rcc_beat_pairing #(
     );
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) take |-> !(pin_valid && !pin_move));
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: a netlist started from all ones fired single_ready before the
+  // reset had reached the lanes. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) take |-> !(pin_valid && !pin_move));
 
 endmodule

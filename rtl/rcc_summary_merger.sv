@@ -86,6 +86,12 @@ module rcc_summary_merger
     .out_data (sum_data)
   );
 
-  single_ready: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(lane_ready));
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: a netlist started from all ones fired single_ready before the
+  // reset had reached the lanes. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  single_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(lane_ready));
 
 endmodule
