@@ -88,6 +88,12 @@ set_input_delay {*}$shift -min 0.0 $test_inputs
 set_output_delay {*}$shift -max 8.0 [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[8] scan_out[9]}]
 
+# Each scan_out is the chain's end through an AND with test_mode. test_mode is
+# a constant by case analysis in every sign-off mode and changes only while
+# clk_shift is stopped, so its path to scan_out exists only in these merged
+# constraints, where it would take the input and output budgets of one period.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
+
 # lane chains, from the lane clock pin
 foreach lane {0 1 2 3} {
   set group [list -clock clk_shift -reference_pin [get_pins u_lane$lane/clk]]

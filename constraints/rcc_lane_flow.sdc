@@ -52,3 +52,9 @@ set_input_delay {*}$shift -max 12.0 $test_inputs
 set_input_delay {*}$shift -min 0.0 $test_inputs
 set_output_delay {*}$shift -max 14.0 [get_ports scan_out*]
 set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
+
+# Each scan_out is the chain's end through an AND with test_mode. test_mode is
+# a constant by case analysis in every sign-off mode and changes only while
+# clk_shift is stopped, so its path to scan_out exists only in these merged
+# constraints, where its 12 ns input and 14 ns output budgets cannot both hold.
+set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
