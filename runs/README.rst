@@ -189,3 +189,13 @@ routing, which no run has reached yet.
      - as r12
      - as r12
      - 2,029,153 with SRAMs
+   * - r14
+     - rcc_lane
+     - 57b10b4 / 4fce89a
+     - whole sign-off of the r13 database (record r14)
+     - -6.28 (sign-off, slow)
+     - -617.7 (sign-off, slow)
+     - -0.51 (sign-off, fast; TNS -6.50)
+     - as r12
+     - 15 Metal2 (M2.a, M2.b) at the south-edge straps; LVS 3 shorts
+     - 972,710 (sign-off figure)

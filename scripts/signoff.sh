@@ -20,8 +20,8 @@ run() {
 }
 
 # the lane first, since the top's levels check reads its run
-run rcc_lane signoff run signoff/rcc_lane.toml -j 8 --out build/signoff/rcc_lane
-run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --out build/signoff/pelmo_rcc
+run rcc_lane signoff run signoff/rcc_lane.toml -j 8 --record --out build/signoff/rcc_lane
+run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --record --out build/signoff/pelmo_rcc
 
 # the project's checks of what the command does not measure
 run checks make checks
