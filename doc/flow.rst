@@ -21,7 +21,8 @@ gpl            ``3_1_gpl.odb``          global placement, scan chains stitched
 place          ``3_place.odb``          port buffers, design repair, legal rows
 cts            ``4_1_cts.odb``          clock tree, legal rows
                ``4_cts.odb``            repair against the propagated clocks, hold
-grt            ``5_1_grt.odb``          global route, antenna diodes, filler cells
+grt            ``5_1_grt.odb``          global route, repair on its parasitics,
+                                        antenna diodes, filler cells
 route          ``5_route.odb``          detailed route
 eco            ``5_2_eco.odb``          the level's scripted changes (``eco.tcl``)
 final          ``6_final.odb``          metal fill, ``6_final.v``, ``.def``, ``.sdc``,
@@ -50,6 +51,16 @@ top builds its tree with ``-no_insertion_delay`` and the lanes' insertion delay
 is left to timing repair. The cts stage itself runs no timing, because the
 timer crashes on the lane clock pins named as reference pins once the tree
 has rewired their nets.
+
+Repair runs three times: on the placement estimate in the place stage, against
+the propagated clocks after the tree, and on the global-route parasitics. The
+last round was added after the first whole sign-off of the lane (r14), where
+long nets still had their placed drivers and missed the slew limit by up to
+4.6 ns. It repairs design rules with 20% slew and capacitance margins and setup
+with a 0.2 ns margin, because extraction gave the worst nets about 60% more
+capacitance than the global-route estimate. Hold repair may never take setup
+slack. At the top it once put 16 ns of delay cells on the held AHB words, to
+fix capture-mode hold between the fabric and pixel trees under ``clk_shift``.
 
 The timing views must each be written in a session of their own. Three view
 sessions started together once wrote the slow corner's numbers into all three
@@ -213,7 +224,15 @@ shift enables and the clock gates' test enables hang on a buffer behind
 cells. After global placement each level's flops are cut into two bands per
 chain by height, and each chain runs out along its first band from the ports'
 end and back along its second. A chain that would end on a synchronizer flop
-ends on the nearest other flop instead.
+ends on the nearest other flop instead. The chain's end reaches ``scan_out``
+through an AND with ``test_mode`` (``scan_out_gate_<chain>``), so the port is 0
+in functional operation. The flow constraints declare the path from
+``test_mode`` to ``scan_out`` false, since ``test_mode`` is a constant in every
+sign-off mode.
+
+The lane's pins are placed again after the first global placement and keep 1
+um clear of every TopMetal1 strap, since each strap drops a via stack to the
+Metal1 rail along the south edge.
 
 =======  ==============================  ==============
 level    chains                          longest
