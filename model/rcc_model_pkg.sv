@@ -694,6 +694,46 @@ package rcc_model_pkg;
       find_samples(frame);
     endfunction
 
+    // Prediction of the first rows of a frame too tall to predict in full. Rows from
+    // `rows` on are left uncertain, and only whole tile rows above them get summaries.
+    function void predict_head(rcc_frame frame, rcc_config cfg, int rows);
+      rcc_frame head = new(rows + 1);
+      rcc_config head_cfg = cfg.copy();
+      bit unchanged [NODE_COUNT];
+      int tile_row;
+      int tile_col;
+      head_cfg.frame_height = rows + 1;
+      for (int p = 0; p < (rows + 1) * LINE_PIXELS; p++) begin
+        head.ref_pixel[p] = frame.ref_pixel[p];
+        head.cam_pixel[p] = frame.cam_pixel[p];
+      end
+      predict(head, head_cfg, unchanged);
+
+      frame.cfg = cfg.copy();
+      frame.result = new[frame.height * LINE_PIXELS];
+      frame.de4 = new[frame.height * LINE_PIXELS];
+      frame.uncertain = new[frame.height * LINE_PIXELS];
+      for (int p = 0; p < frame.height * LINE_PIXELS; p++) begin
+        frame.uncertain[p] = 1;
+        if (p < rows * LINE_PIXELS) begin
+          frame.result[p] = head.result[p];
+          frame.de4[p] = head.de4[p];
+          frame.uncertain[p] = head.uncertain[p];
+        end
+      end
+      frame.summary.delete();
+      frame.summary_uncertain.delete();
+      foreach (head.summary[index]) begin
+        head.summary_tile(index, tile_row, tile_col);
+        if ((tile_row + 1) * cfg.tile_height <= rows) begin
+          frame.summary.push_back(head.summary[index]);
+          frame.summary_uncertain.push_back(head.summary_uncertain[index]);
+        end
+      end
+      frame.samples.delete();
+      frame.samples_unknown = 0;
+    endfunction
+
     // Prediction of a frame whose own samples may change the table under it.
     // The table itself is left as it was. Returns 0 when the refit order is open.
     function bit predict_with_refit(rcc_frame frame, rcc_config cfg, bit changing [NODE_COUNT]);

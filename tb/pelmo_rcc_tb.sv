@@ -166,6 +166,7 @@ module pelmo_rcc_tb;
     bit complete;
     bit extra_changing [NODE_COUNT];
     int camera_gap [int];
+    int head_rows;
 
     function void mark_changing(int node);
       extra_changing[node] = 1;
@@ -267,7 +268,9 @@ module pelmo_rcc_tb;
     foreach (changing[n]) changing[n] = record.extra_changing[n];
     foreach (host_writes_in_flight[n])
       if (host_writes_in_flight[n] > 0) changing[n] = 1;
-    if (!model.predict_with_refit(record.frame, cfg, changing))
+    if (record.head_rows > 0)
+      model.predict_head(record.frame, cfg, record.head_rows);
+    else if (!model.predict_with_refit(record.frame, cfg, changing))
       fail($sformatf("bench: refit order of plan frame %0d is not determined by the specification", plan_index_of(record)));
     if (record.frame.samples_unknown)
       fail($sformatf("bench: a refit candidate of plan frame %0d may or may not be flagged", plan_index_of(record)));
@@ -1340,6 +1343,160 @@ module pelmo_rcc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Lane checks: refit samples, flagged candidates, thresholds
+
+  // Sets one pixel of a tile far from its blurred reference, so that the tile is flagged
+  function automatic void spoil_tile(rcc_frame frame, int lane, int local_tile, int tile_row, int width, int tall);
+    int p = (tile_row * tall + 1) * LINE_PIXELS + image_column(lane, local_tile * width + 5);
+    int value [3];
+    for (int ch = 0; ch < 3; ch++)
+      value[ch] = (rgb_channel(frame.blurred[p], ch) > 511) ? 0 : 1023;
+    frame.cam_pixel[p] = rgb_pack(value[0], value[1], value[2]);
+  endfunction
+
+  // Short stops of the result sink while a frame streams, so that the blur buffers fill up
+  task automatic stall_results(int stops);
+    for (int stop = 0; stop < stops; stop++) begin
+      pixel_cycles($urandom_range(3000, 1500));
+      res_block_until = pixel_cycle + $urandom_range(600, 300);
+    end
+  endtask
+
+  task automatic run_lane_frame(rcc_frame frame, rcc_config cfg, int stops);
+    write_config(cfg);
+    write_ctrl(1, cfg.refit_enable, cfg.refit_shift);
+    queue_frame(frame);
+    fork
+      stall_results(stops);
+    join_none
+    wait_frame_started(frame_index_last());
+    wait_outputs_done(400000, "lane frame");
+    pixel_cycles(500);
+  endtask
+
+  // Samples of every lane-0 tile column class that the flatness array treats apart (3, 14,
+  // 31 and the last), with fresh inks and camera means in every tile row. Lane 1 gets its own
+  // candidates so that the two lanes drift apart at their seam. Nodes with full weight and a
+  // shift of 0 make every bit of a camera mean reach the table.
+  task automatic lane_refit_samples();
+    int rows = 9;
+    rcc_config cfg = config_of(rows, 25, 3, 255, 150, 20, 6);
+    rcc_frame frame = new(rows);
+    bit [31:0] inks [8] = '{32'h00000000, 32'hff000000, 32'h18cd3390, 32'h00ff0000,
+                            32'h0000f0f0, 32'h5d8f1777, 32'h1010f010, 32'h101010f0};
+    // the third flat tile of a row finds both candidate places full
+    int lane0_tiles [3][3] = '{'{3, 14, 20}, '{31, 39, 39}, '{3, 14, 31}};
+    int lane0_inks [3][3] = '{'{0, 1, 2}, '{3, 4, 4}, '{2, 5, 0}};
+    int lane1_tiles [3] = '{8, 22, 35};
+    int nodes [$];
+    int samples;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+
+    cfg.refit_enable = 1;
+    cfg.refit_shift = 0;
+    stimulus::fill_busy(frame);
+    for (int tile_row = 0; tile_row < rows / 3; tile_row++) begin
+      for (int i = 0; i < 3; i++)
+        stimulus::paint_tile(frame, 0, lane0_tiles[tile_row][i], tile_row, 25, 3, inks[lane0_inks[tile_row][i]], 0);
+      stimulus::paint_tile(frame, 1, lane1_tiles[tile_row], tile_row, 25, 3, inks[6 + tile_row % 2], 0);
+    end
+    foreach (inks[i]) stimulus::add_nodes(nodes, inks[i]);
+    stimulus::make_camera(model, frame, cfg, 2, 0);
+    for (int tile_row = 0; tile_row < rows / 3; tile_row++) begin
+      for (int i = 0; i < 3; i++)
+        stimulus::offset_tile_camera(frame, 0, lane0_tiles[tile_row][i], tile_row, 25, 3,
+                                     -30 - 7 * tile_row, 25 - 11 * i, -45 + 13 * tile_row);
+      stimulus::offset_tile_camera(frame, 1, lane1_tiles[tile_row], tile_row, 25, 3, 20, -35, 15);
+    end
+
+    read_ok(ADDR_SAMPLE_COUNT, count_before);
+    ref_gap_percent = 20;
+    cam_gap_percent = 10;
+    run_lane_frame(frame, cfg, 3);
+    ref_gap_percent = 0;
+    cam_gap_percent = 0;
+    samples = apply_frame_refit(plan[frame_index_last()]);
+    if (samples != 9) fail($sformatf("bench: lane refit frame has %0d samples, planned 9", samples));
+    check_nodes_all_lanes(nodes, "lane refit samples");
+    read_ok(ADDR_SAMPLE_COUNT, count_after);
+    if (count_after - count_before != samples)
+      fail($sformatf("SAMPLE_COUNT rose by %0d, expected %0d", count_after - count_before, samples));
+  endtask
+
+  // Flat tiles that hold a flagged pixel give no sample. The camera scatter spreads dE4 on
+  // both sides of a THRESHOLD with bit 6 set.
+  task automatic lane_flagged_candidates();
+    int rows = 6;
+    rcc_config cfg = config_of(rows, 25, 3, 72, 128, 24, 8);
+    rcc_frame frame;
+    int tiles [2][2] = '{'{3, 31}, '{14, 39}};
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+
+    cfg.refit_enable = 1;
+    cfg.refit_shift = 0;
+    random_spot(cfg);
+    frame = stimulus::random_frame(rows, 255, 10, 0, 25, 3);
+    for (int tile_row = 0; tile_row < 2; tile_row++)
+      for (int i = 0; i < 2; i++)
+        stimulus::paint_tile(frame, 0, tiles[tile_row][i], tile_row, 25, 3, stimulus::distinct_ink(2 * tile_row + i), 0);
+    stimulus::make_camera(model, frame, cfg, 20, 10);
+    for (int tile_row = 0; tile_row < 2; tile_row++)
+      for (int i = 0; i < 2; i++)
+        spoil_tile(frame, 0, tiles[tile_row][i], tile_row, 25, 3);
+
+    read_ok(ADDR_SAMPLE_COUNT, count_before);
+    run_lane_frame(frame, cfg, 2);
+    if (plan[frame_index_last()].frame.samples.size() != 0)
+      fail("bench: a flagged candidate was expected to give no sample");
+    read_ok(ADDR_SAMPLE_COUNT, count_after);
+    if (count_after != count_before)
+      fail($sformatf("SAMPLE_COUNT rose by %0d over a frame whose candidates were all flagged",
+                     count_after - count_before));
+  endtask
+
+  // A frame of more than 512 rows, cut short by a pixel reset once the summaries of its
+  // first three tile rows are out. Only those rows are predicted.
+  task automatic lane_tall_frame();
+    int rows = 520;
+    int head_rows = 9;
+    rcc_config cfg = config_of(rows, 50, 3, 24, 128, 24, 8);
+    rcc_frame head;
+    rcc_frame frame = new(rows);
+    frame_record record;
+    longint give_up;
+
+    random_spot(cfg);
+    head = stimulus::random_frame(head_rows + 1, 255, 10, 20, 50, 3);
+    stimulus::make_camera(model, head, cfg, 6, 20);
+    for (int p = 0; p < (head_rows + 1) * LINE_PIXELS; p++) begin
+      frame.ref_pixel[p] = head.ref_pixel[p];
+      frame.cam_pixel[p] = head.cam_pixel[p];
+    end
+    load_frame_nodes(head);
+    write_config(cfg);
+    write_ctrl(1, 0, 2);
+    record = make_record(frame);
+    record.head_rows = head_rows;
+    plan.push_back(record);
+    wait_frame_started(frame_index_last());
+    while (!record.predicted) @(posedge clk_pixel);
+
+    give_up = pixel_cycle + 200000;
+    while ((record.summaries_seen < record.frame.summary.size() || record.results_seen < head_rows * LINE_BEATS)
+           && pixel_cycle < give_up)
+      @(posedge clk_pixel);
+    if (record.summaries_seen < record.frame.summary.size())
+      fail($sformatf("tall frame: %0d of %0d summaries of its first tile rows", record.summaries_seen,
+                     record.frame.summary.size()));
+    #(0.4);
+    pulse_pixel_reset();
+    fabric_cycles(17);
+    check_registers_reset("registers after a tall frame was cut short");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Sustained workload
 
   task automatic test_workload();
@@ -1363,6 +1520,14 @@ module pelmo_rcc_tb;
     cycles = cam_beat_cycle[first + LINE_BEATS] - cam_beat_cycle[first];
     $display("workload: %0d clk_pixel cycles for %0d camera pixels", cycles, 2 * LINE_BEATS);
     $display("FIGURE cycles_per_kpixel %0d", ceil_div(cycles * 1000, 2 * LINE_BEATS));
+  endtask
+
+  // The lane's own run: refit samples of every tile class, flagged candidates and a tall frame
+  task automatic test_lane_refit();
+    load_all_nodes();
+    lane_refit_samples();
+    lane_flagged_candidates();
+    lane_tall_frame();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2271,6 +2436,7 @@ module pelmo_rcc_tb;
     $display("test %s, seed %0d, clk_pixel %0.2f ns", test_name, seed, pixel_period);
     case (test_name)
       "workload": test_workload();
+      "lane_refit": test_lane_refit();
       "seams": test_seams();
       "frames": test_frames();
       "backpressure": test_backpressure();
