@@ -14,4 +14,6 @@ set cts_skip_clocks {clk_shift}
 set hold_margin 0.05
 
 # options of the tree builder beyond the common ones
-set cts_extra_arguments {}
+# Clock nets get no wider spacing: with it, global route ran 30 rounds, took
+# the rule off one clock net, and began again, eight times in 30 minutes.
+set cts_extra_arguments {-apply_ndr none}
