@@ -63,15 +63,9 @@ foreach lane {0 1 2 3} {
 
 # While scan_en is 1 every scan flop loads SCD, and no chain crosses a group, so
 # the functional paths between groups carry nothing. These are the paths
-# between the top and the lanes, and from one lane to another through the
-# merger handshakes. The kit's scan flop checks D whatever SCE is, so they
-# would otherwise show the stagger as hold misses of up to four steps.
+# between the top and the lanes. The kit's scan flop checks D whatever SCE is,
+# so they would otherwise show the stagger as hold misses of up to four steps.
+# Since the merger handshakes and seams are registered in the top, no path runs
+# from one lane straight to another.
 set_false_path -from [get_clocks clk_shift] -to [get_clocks clk_shift_lane*]
 set_false_path -from [get_clocks clk_shift_lane*] -to [get_clocks clk_shift]
-foreach from {0 1 2 3} {
-  foreach to {0 1 2 3} {
-    if {$from != $to} {
-      set_false_path -from [get_clocks clk_shift_lane$from] -to [get_clocks clk_shift_lane$to]
-    }
-  }
-}

@@ -226,7 +226,7 @@ Exceptions
        it follows the last flop of its chain, whichever clock that has
    * - ``pelmo_rcc_shift.sdc``
      - ``set_false_path`` between ``clk_shift`` and ``clk_shift_lane*``,
-       both ways, and between every two different lane clocks
+       both ways
      - the functional paths between groups (see Shift stagger)
 
 The AHB crossing is a four-phase handshake. The fabric side loads the held
@@ -243,15 +243,17 @@ Shift stagger
 
 In shift the lane groups clock 1 to 4 steps after the top, so the functional
 paths between the top and the lanes would show hold misses of up to 16 ns.
-Lanes also meet directly, because the result merger forms one lane's ready
-from its partner lane's valid in the same cycle (for example from
-``u_lane3/res_valid`` to ``u_lane0/res_ready``).
+The mergers and seams are registered in the top, so no path runs from one
+lane straight to another. An earlier merger formed one lane's ready from its
+partner lane's valid in the same cycle, and the shift constraints then also cut
+the paths between every two lane clocks. The early run found that those
+matched no path once the handshakes were registered, and they were removed.
 The flow uses the kit's ``sg13g2_sdfrbpq`` scan flop, whose D setup and hold
 checks carry no condition on SCE, so case analysis on ``scan_en`` cannot
 remove them. A structural cut would need a separate mux cell in front of
 each of some 5,600 flops in a lane, about 100,000 µm², which is more than
 the lane has left. We cut these paths by
-false paths between every two groups in ``pelmo_rcc_shift.sdc`` instead. They are false
+false paths between the top's group and the lane groups in ``pelmo_rcc_shift.sdc`` instead. They are false
 because:
 
 - ``scan_en`` is 1 at the SCE pin of every scan flop (the flow connects them
