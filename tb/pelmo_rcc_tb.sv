@@ -1691,6 +1691,20 @@ module pelmo_rcc_tb;
           endcase
         end
       end
+      begin
+        // Frame 0's camera is made before its nodes are loaded, so nearly all of its results
+        // saturate and would hide a wrong blurred pixel. Frames 1 and 2 get 60 short stops of the
+        // result sink each. A stop holds the lanes' blurred pixel buffers full, and it takes many
+        // stops before the waiting head has been in every entry of a buffer.
+        for (int f = 1; f < 3; f++) begin
+          wait_frame_started(f);
+          for (int stop = 0; stop < 60; stop++) begin
+            wait_cam_beat(plan[f].start_beat + stop * plan[f].frame.beats() / 60 + $urandom_range(plan[f].frame.beats() / 120));
+            if (res_block_until < pixel_cycle + 60)
+              res_block_until = pixel_cycle + 60;
+          end
+        end
+      end
     join_none
     wait_outputs_done(600000, "back-pressure");
   endtask
