@@ -7,6 +7,30 @@ read_constraints
 set_layers
 set_propagated_clock [all_clocks]
 
+# antennas left by the router
+# The diodes need free sites, which the filler holds since global route, so the
+# filler comes out while they are placed. The router then takes up the changed
+# nets and any violation left from its own rounds.
+set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_before.txt]
+puts "eco: $antenna_nets antenna nets after detailed route"
+if {$antenna_nets > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_placement -max_displacement $max_displacement
+  check_legal
+  filler_placement $filler_cells
+  connect_supplies
+  check_supplies placed
+  # Here each round reroutes only the changed regions, in seconds, so the
+  # router may take more of them than in the route stage.
+  detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
+    -droute_end_iter 30 \
+    -save_guide_updates \
+    -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna.txt]
+  puts "eco: $antenna_nets antenna nets after diodes and routing"
+}
+
 # The level's own changes, each with its reason, stand in its eco.tcl. An
 # empty one passes the routed database through unchanged.
 source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl

@@ -13,9 +13,17 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# A level's own routing settings, if it has any
+set grt_iterations 30
+set grt_repair 1
+set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
+
 # A few dozen gcells can stay over capacity after the repair rounds, which
 # the detailed router takes up, so the stage reports them rather than stops.
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -congestion_iterations $grt_iterations -allow_congestion \
   -congestion_report_file $build_dir/5_1_grt_congestion.rpt \
   -verbose
 
@@ -24,35 +32,37 @@ global_route -congestion_iterations 30 -allow_congestion \
 # -4.98 ns setup on extraction (r13). The margins hold room for the change
 # from global-route to extracted parasitics, which added about 60% to the
 # capacitance of the worst nets in r13.
-estimate_parasitics -global_routing
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    set_dont_touch [get_nets $name]
+if {$grt_repair} {
+  estimate_parasitics -global_routing
+  if {[info exists repair_skip_nets]} {
+    foreach name $repair_skip_nets {
+      set_dont_touch [get_nets $name]
+    }
   }
-}
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    unset_dont_touch [get_nets $name]
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+  if {[info exists repair_skip_nets]} {
+    foreach name $repair_skip_nets {
+      unset_dont_touch [get_nets $name]
+    }
   }
-}
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/5_1_grt_congestion_drv.rpt
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
+    -congestion_report_file $build_dir/5_1_grt_congestion_drv.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
-# Hold repair may not break setup. At the top, hold buffers for the capture
-# skew between the fabric and pixel trees under clk_shift took the held AHB
-# words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).
-repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
-report_worst_slack -max
-report_worst_slack -min
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
+  # Hold repair may not break setup. At the top, hold buffers for the capture
+  # skew between the fabric and pixel trees under clk_shift took the held AHB
+  # words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).
+  repair_timing -hold -hold_margin $hold_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
+    -congestion_report_file $build_dir/5_1_grt_congestion_timing.rpt
+  report_worst_slack -max
+  report_worst_slack -min
+}
 
 # antennas, with the diodes then legalized and routed in. Each round reroutes
 # its nets, and without -allow_congestion it cycled on the last gcells.

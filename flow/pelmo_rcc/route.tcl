@@ -1,0 +1,13 @@
+# pelmo_rcc global route settings
+
+# The spine carries every horizontal net between the top's logic and the lane
+# pins, and each congestion round took about two minutes there. Ten rounds
+# leave the rest to the detailed router.
+set grt_iterations 10
+
+# Each repair round ends in an incremental route that runs the congestion
+# rounds again, and the misses left at the top after its tree (the refit
+# update path, test_mode into the lanes, capture hold between the fabric and
+# pixel trees) are not ones that sizing can fix, so the top skips the repair
+# on the route in this pass.
+set grt_repair 0
