@@ -94,6 +94,11 @@ set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[8] scan_out[9]}]
 # constraints, where it would take the input and output budgets of one period.
 set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 
+# For the same reason test_mode has no setup path here. Its hold paths stay, so
+# that the shift paths get hold repair. Without this, repair worked on test_mode
+# into the lanes' pins at -8.2 ns, a path no sign-off mode contains.
+set_false_path -setup -from [get_ports test_mode]
+
 # lane chains, from the lane clock pin
 foreach lane {0 1 2 3} {
   set group [list -clock clk_shift -reference_pin [get_pins u_lane$lane/clk]]

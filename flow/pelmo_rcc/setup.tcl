@@ -54,8 +54,11 @@ set max_displacement {300 1000}
 
 # routing
 # Reserves as a share of each layer's tracks. Metal2 carries the cells' pin
-# access, and a crowded Metal2 was most of the detailed routing time.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# access, and a crowded Metal2 was most of the detailed routing time. Every
+# horizontal net between the top's logic and the lanes runs in the spine, and
+# with half of Metal3 reserved it was 110% used there (r16), so the top keeps
+# less of it back than the lane.
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # supply taps on the TopMetal2 straps, three on each long edge for each rail
