@@ -30,8 +30,9 @@ global_route -congestion_iterations $grt_iterations -allow_congestion \
 # Repair on the global-route parasitics. Without it the routed lane kept
 # placement-estimate sizing: slews to 5 ns on long enable and reset nets and
 # -4.98 ns setup on extraction (r13). The margins hold room for the change
-# from global-route to extracted parasitics, which added about 60% to the
-# capacitance of the worst nets in r13.
+# from global-route to extracted parasitics. With 20% margins and 0.2 ns the
+# lane still had 863 pins over the slew limit and -3.16 ns setup at sign-off
+# (r16), with its worst nets some 60% heavier than the estimate.
 if {$grt_repair} {
   estimate_parasitics -global_routing
   if {[info exists repair_skip_nets]} {
@@ -39,7 +40,7 @@ if {$grt_repair} {
       set_dont_touch [get_nets $name]
     }
   }
-  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+  repair_design -slew_margin 50 -cap_margin 50 -match_cell_footprint
   if {[info exists repair_skip_nets]} {
     foreach name $repair_skip_nets {
       unset_dont_touch [get_nets $name]
@@ -51,7 +52,7 @@ if {$grt_repair} {
     -congestion_report_file $build_dir/5_1_grt_congestion_drv.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10
   # Hold repair may not break setup. At the top, hold buffers for the capture
   # skew between the fabric and pixel trees under clk_shift took the held AHB
   # words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).
