@@ -143,7 +143,7 @@ $(BUILD_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 
 # detailed route
 $(HASH_DIR)/drt.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
-	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/drt.tcl)
+	$(call input_hash,,$< $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/drt.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
 
 $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/drt.tcl,5_2_route)

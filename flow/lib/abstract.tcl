@@ -9,23 +9,28 @@ read_db $build_dir/3_1_gpl.odb
 set bloated $build_dir/${design_top}_bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated
 
-# The whole-layer obstruction also covered the Metal2 pins on the south edge,
-# and the top's router found no access point on them (DRT-0073). The Metal2
-# obstruction therefore starts one spacing above the highest pin, so that the
-# level above reaches each pin from outside the lane along Metal2.
-set pin_top 0.0
+# The whole-layer obstruction also covered the pins on the south edge (Metal2,
+# and a few on Metal4), and the top's router found no access point on them
+# (DRT-0073). On each pin layer the obstruction therefore starts one spacing
+# above the highest pin, so that the level above reaches each pin from outside
+# the lane along its layer.
 set input [open $bloated]
 set text [read $input]
 close $input
 set pins [string range $text 0 [string first "\n  OBS" $text]]
-foreach {match top} [regexp -all -inline {LAYER Metal2 ;\s+RECT\s+\S+\s+\S+\s+\S+\s+(\S+) ;} $pins] {
-  set pin_top [expr {max($pin_top, $top)}]
+array set pin_top {}
+foreach {match layer top} [regexp -all -inline {LAYER (Metal[2-5]) ;\s+RECT\s+\S+\s+\S+\s+\S+\s+(\S+) ;} $pins] {
+  if {![info exists pin_top($layer)] || $top > $pin_top($layer)} {
+    set pin_top($layer) $top
+  }
 }
-if {$pin_top <= 0.0} {
+if {![info exists pin_top(Metal2)]} {
   flow_fail "abstract: no Metal2 pin found in $bloated"
 }
-set metal2_floor [format %.3f [expr {$pin_top + 0.21}]]
-puts "abstract: Metal2 obstruction starts at y $metal2_floor um"
+foreach layer [array names pin_top] {
+  set floor($layer) [format %.3f [expr {$pin_top($layer) + 0.21}]]
+  puts "abstract: $layer obstruction starts at y $floor($layer) um"
+}
 
 set output [open $build_dir/$design_top.lef w]
 set in_obs 0
@@ -39,8 +44,8 @@ foreach line [split $text "\n"] {
     set skip 0
   } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     set skip [expr {$layer in {TopMetal1 TopMetal2}}]
-  } elseif {$in_obs && $layer eq "Metal2" && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
-    set line "$lead$x0 [expr {max($y0, $metal2_floor)}] $x1 $y1 ;"
+  } elseif {$in_obs && [info exists floor($layer)] && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+    set line "$lead$x0 [expr {max($y0, $floor($layer))}] $x1 $y1 ;"
   }
   if {!$skip} {
     puts $output $line

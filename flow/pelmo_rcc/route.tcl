@@ -11,3 +11,8 @@ set grt_iterations 10
 # pixel trees) are not ones that sizing can fix, so the top skips the repair
 # on the route in this pass.
 set grt_repair 0
+
+# With the spine still over capacity after global route, each detailed route
+# round sweeps the whole die, so the top stops after two and its violations
+# stand in the report.
+set drt_iterations 2
