@@ -12,69 +12,72 @@ AHB-Lite slave and the refit engine.
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed and filled (runs r12 and r13, 3,703.20 x 771.12 um):
-the four SRAMs along the north edge with Metal5 straps over them, the logic
-strip below them, the TopMetal1 straps every 75.6 um, the pins along the south
-edge. Drawn from the final DEF by `flow/lib/image.py`.*
+*The lane `rcc_lane` routed, repaired by ECO and filled (run r16, 3,703.20 x
+771.12 um): the four SRAMs along the north edge with Metal5 straps over them,
+the logic strip below them, the TopMetal1 straps every 75.6 um, the pins along
+the south edge. Drawn from the final DEF by `flow/lib/image.py`.*
 
 ## Status
 
-The design is **not signed off**. The figures below come from the runs named
-beside them (`runs/README.rst` gives each run's RTL and flow commits); the
-lane's newest are from runs r10 and r12, on the RTL of commit 57b10b4 and the
-flows of commits 55b4538 and 9eda8f2; the top's from r09 and r11 (flows 482ed29 and 8786da3). The flow now has every stage from synthesis to GDS and views
-(clock tree, repair, global and detailed route, antennas, filler, metal fill,
-extraction, KLayout stream, abstract, one timing view per corner per session),
-and `make signoff` builds both levels and runs the sign-off command and the
-project's checks. The lane has been routed (r12, 8 router violations and 21 antenna nets left for
-the ECO stage); the top has been taken through its clock tree and repair. The
-ECO and extraction of the lane, the top's route, the GDS of both levels
-and the whole sign-off runs are open, and so are the project's checks on the
-built levels (each has run only on its self-test cases and on development
-data).
+The design is **not signed off**. Each figure below names the run that made
+it, and `runs/README.rst` gives each run's RTL and flow commits. The lane has
+been taken to GDS and through the whole sign-off (r16, flow commit 80d4dc0);
+it fails setup, slew and clock skew and passes the other 25 items, DRC and
+LVS among them. The top has not been routed: its global route leaves the spine
+far over capacity (r17, r18), and its first detailed routes stopped on the
+lane pins under the abstract's obstruction, fixed in commit c014acc and
+TOP_STATE
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| pixel clock, lane, slow corner with OCV | WNS >= 0 at 10 ns | 0.00 ns, TNS 0, after the tree and repair (placement estimate); -1.49 ns, TNS -70.85 ns on global-route parasitics | r08, r10 |
-| hold, lane, fast corner | >= 0 | +0.05 ns (placement estimate), by resizing alone; -1.06 ns, TNS -30.28 ns on global-route parasitics, on the gated register file of `u_flatness` | r08, r10 |
-| lane global route | no overflow | 38 gcells over capacity, at most 2 on a layer (40.5% usage); 68 antenna diodes, no antenna violation left | r10 |
-| lane detailed route | no violation | 8 after 5 rounds (7 shorts, 1 Metal spacing); 21 antenna nets over the ratio | r12 |
-| lane timing on the flow's extraction | setup and hold met | setup -4.98 ns (TNS -332.68), hold -0.56 ns (TNS -9.59); worst from `rst_n` and inside the gated register file of `u_flatness` | r13 |
-| pixel clock, top, slow corner with OCV | WNS >= 0 at 10 ns | -9.42 ns, TNS -22,234 ns after placement and setup repair on the 317.52 um spine (about 35% full); -15.83 ns, TNS -18,319 ns after the tree and repair (placement estimate) | r09, r11 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -3.16 ns, 402 of 12,311 endpoints, TNS -454.2 ns (func); -1.27 ns in shift and capture | r16 sign-off |
+| lane hold, fast corner | >= 0 | -0.074 ns, 48 endpoints (scan data pins next to `sum_data`) | r16 sign-off |
+| lane slew, capacitance | 1 ns, 300 fF | 863 pins over 1 ns at slow (worst 3.06 ns), 43 over 300 fF | r16 sign-off |
+| lane clock skew at port registers | 0.5 ns | 0.504 ns, one `u_flatness` register; clock slew 395 ps at typical on two pins (limit 150 ps) | r16 sign-off |
+| lane routing, antennas, LVS | clean | clean (0 router violations and 0 antenna nets after the ECO stage) | r16 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r16 sign-off |
+| lane netlist simulation, power, IR | pass | pass; 31.4 mW in the workload, IR within the lane's 0.6% share | r16 sign-off |
+| mutants, lane draw | 85% (control 70%) | 26 of 30 (86.7%), control 18 of 20 | r16 sign-off |
+| mutants, top draw | 85% (control 70%) | 26 of 30 (86.7%), control 19 of 20, on the testbench of commit 2f786d3 | function sign-off, `make ci` |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.55 ns, TNS -605.7 ns after the tree and repair (placement estimate): the refit engine's node update in one cycle, and the AHB words into `u_refit` | r18 |
+| top hold, fast corner | >= 0 | -1.57 ns, TNS -52.0 ns: capture-mode paths from the fabric tree to the pixel tree, which `clk_shift` reaches about 2 ns apart | r18 |
+| top global route | no overflow | 168,536 gcells over capacity, Metal3 at 91% in the spine with 30% reserved | r18 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
-| cells in the top (planned 13,000) | 39,000 logic cells in synthesis | 4,846 flops (logic cells not yet counted on this RTL) | r07 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,423 | r08, r07 |
-| partition utilization | 52% | 51.4% projected | r08 |
-| outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm2 | r08 floorplan |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,423 | r16, r09 |
+| partition utilization | 52% | 54.43% in the routed lane (979,288 um² of cells); 51.4% projected at the floorplan | `sta_checks.py outline` on r16 |
+| outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm² | r08 floorplan |
 | channel between partitions | at most 40 um | 39.84 um | r08 floorplan |
 | RTL coverage | 90% lines and branches | 99.3% lines, 98.1% branches | `make coverage` |
-| mutants (sign-off) | 85% caught | 83.3% (25 of 30), listed in `signoff/pending` | signoff mutants at 57b10b4 |
-| static IR drop | 2% per rail at 1.25 times the heavier workload | shift is heavier; 3.30% on VDD with the levels added, on a placed lane and a floorplanned top (development data, not the routed grid) | `scripts/check_ir.py` |
+| hold buffers | under 10% of cell area | lane 1.13% (645 cells, 10,532.6 um²) | `sta_checks.py hold-area` on r16 |
+| static IR drop, levels added | 2% per rail at 1.25 times the heavier workload | 3.30% on VDD in shift on development data (placed lane, floorplanned top); not measured on the routed levels | `scripts/check_ir.py` |
 | shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
-| hold buffers | under 10% of cell area | none inserted in the lane so far | r08 |
-| setup and hold in func, shift, capture | met at slow and fast | not run | no routed database yet |
-| DRC and LVS | clean | not run | the lane's stream (`make lane-gds`) ran on r13 but wrote no file; the cause was not found |
 
-RTL freeze is not declared: the top still misses setup by 15.8 ns after its
-tree (r11), which may call for RTL changes. From the measured lane area (697,938
-um² of cells after synthesis, plus scan and 18% growth, r08), 52% lane
-utilization and the 4:1 outline give a lane of 3,703.20 x 771.12 um and a die
-of 7,446.24 x 1,859.76 um (13.85 mm²) with a 317.52 um spine.
+RTL freeze is not declared. The top misses setup in the refit engine's node
+update, which forms the product, rounding, shift, sum and clamp in one cycle
+(about 16 ns at slow), and that needs an RTL change: a second cycle for the
+update with its exception proved by an assertion, or a pipeline register. From
+the measured lane area after synthesis (697,938 um² of cells, plus scan and 18%
+growth, r08), 52% lane utilization and the 4:1 outline give a lane of 3,703.20
+x 771.12 um and a die of 7,446.24 x 1,859.76 um (13.85 mm²) with a 317.52 um
+spine. The routed lane holds 54.43%, so its final area grew more than the 18%
+the floorplan allowed.
 
 What is closed: the specification (doc/), the refit protocol models (`make
-model`), the RTL of both levels with the bench (17 of 17 items pass on the
-RTL), coverage in CI, the constraints of all three modes, the flow scripts of
-every stage, the supply taps (six per rail on TopMetal2, three on each long
-edge, `flow/pelmo_rcc/taps.csv`, also sign-off's `power.sources`), and the
-project's own checks with their self-tests in CI.
+model`), the RTL of both levels with the testbench (17 of 17 items pass on the
+RTL, 5 of 5 for the lane), coverage in CI, mutants of both draws, the
+constraints of all three modes, the flow of every stage from synthesis to GDS,
+views and abstract, the supply taps (six per rail on TopMetal2, three on each
+long edge, `flow/pelmo_rcc/taps.csv`, also sign-off's `power.sources`), the
+lane's route (routing, antennas and LVS clean), and the project's own checks
+with their self-tests in CI.
 
-What is open is listed in `signoff/pending` with its reason, and in `runs/`.
-The main items are the detailed route, GDS, views and whole sign-off of both
-levels, the top's setup repair, the shift-mode IR drop (3.30% against 2% on
-development data, shift being the heavier workload), the mutation score
-(survivors 17 and 6 cannot show at the ports, 15 points at a bench check gap),
-and RTL freeze, which is not declared yet.
+What is open is listed in `signoff/pending` with its reason, and in `runs/`:
+the lane's setup, slew and clock skew (r19 reruns the lane with wider repair
+margins), the top's route, GDS and whole sign-off, the top's refit update path
+and capture-mode clock skew, the shift-mode IR drop on the routed levels, flat
+timing across the levels (the flat shift run crashes `sta` on development
+data), and RTL freeze.
 
 ## Using it
 
