@@ -25,8 +25,8 @@ been taken to GDS and through the whole sign-off (r16, flow commit 80d4dc0);
 it fails setup, slew and clock skew and passes the other 25 items, DRC and
 LVS among them. The top has not been routed: its global route leaves the spine
 far over capacity (r17, r18), and its first detailed routes stopped on the
-lane pins under the abstract's obstruction, fixed in commit c014acc and
-TOP_STATE
+lane pins under the abstract's obstruction, fixed in commit c014acc. The top
+has no GDS and no whole sign-off at this commit.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
