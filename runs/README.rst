@@ -3,8 +3,9 @@ Runs
 
 One row a run that decided something. Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.3 ns setup uncertainty, from the placement estimate
-unless the stage says otherwise. Hold, overflow and DRC need a clock tree and
-routing, which no run has reached yet.
+unless the stage says otherwise. ``signoff.csv`` is written by the sign-off
+command itself (``signoff run --record``) and holds the figures of the last
+recorded whole run of each level.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,43 @@ routing, which no run has reached yet.
      - as r12
      - 15 Metal2 (M2.a, M2.b) at the south-edge straps; LVS 3 shorts
      - 972,710 (sign-off figure)
+   * - r15
+     - rcc_lane
+     - 57b10b4 / a8dd268
+     - rebuilt from the floorplan: repair on the route, pins clear of the straps, no clock spacing rule; sign-off stopped before DRC (record r16)
+     - -3.17 (sign-off, slow)
+     - -456.9 (sign-off, slow)
+     - -0.074 (sign-off, fast)
+     - 36 gcells
+     - 1 router violation, 19 antenna nets; LVS clean
+     - 979,288 (sign-off figure)
+   * - r16
+     - rcc_lane
+     - 57b10b4 / 80d4dc0
+     - ECO (diodes, router on changed nets), whole sign-off with --record (record r16)
+     - -3.16 (sign-off, slow)
+     - -454.2 (sign-off, slow)
+     - -0.074 (sign-off, fast; 48 endpoints)
+     - 36 gcells
+     - clean (DRC, LVS, routing, antennas)
+     - 979,288 (sign-off figure)
+   * - r17
+     - pelmo_rcc
+     - 0cd7304 / 80d4dc0
+     - tree, repair, global route with 10 rounds, detailed route stopped (DRT-0073) (record r17)
+     - -8.22 after the tree (estimate); -13.17 on the route, no repair
+     - -19,000.71 (estimate)
+     - -0.54 (estimate); -1.35 on the route
+     - 224,000 gcells, Metal3 110%
+     - not reached
+     - not recorded
+   * - r18
+     - pelmo_rcc
+     - 0cd7304 / d20b80c
+     - as r17 with pins reachable on Metal2, 30% Metal3 reserve, no test_mode setup paths; detailed route stopped on the Metal4 pins (record r17)
+     - -2.55 after the tree (estimate); -4.43 on the route, no repair
+     - -605.70 (estimate)
+     - -1.57 (estimate, capture); -2.46 on the route
+     - 168,536 gcells, Metal3 91%
+     - not reached
+     - not recorded

@@ -70,3 +70,27 @@ the lane. This is a weakness to keep in mind: the abstract is written from the
 placed lane and does not show the lane's own Metal2 wires below y 0.93 um next
 to its pins, so the top's router may route there. Only the merged GDS shows
 such a short, in the top's DRC and LVS.
+
+r18
+---
+
+Run r18 repeated r17 from the floorplan with commit d20b80c: the Metal2 pins
+reachable, 30% of Metal3 reserved and no setup paths from ``test_mode`` in the
+flow constraints, on lane views written from the r16 lane. After the tree and
+repair the top missed setup by 2.55 ns (TNS -605.70 ns, the refit update path
+and the AHB words into ``u_refit``) and hold by 1.57 ns (TNS -52.00 ns, capture
+paths from ``u_ahb_slave`` into ``u_seam_router`` across the two trees). Global
+route still left 168,536 gcells over capacity::
+
+    Metal2     217612   146382   67.27%    1 /  4 /  21470
+    Metal3     513752   468408   91.17%   11 /  1 / 113792
+    Metal4     518787   162446   31.31%    1 /  9 /  12548
+    Metal5     636896   346393   54.39%    8 /  0 /  19746
+    TopMetal1   86583     2260    2.61%    1 /  2 /    980
+
+Detailed route then stopped on ten lane pins that the pin placer had put on
+Metal4 (``tbl_rdata[59]`` and others), still under the Metal4 obstruction.
+Commit c014acc opens the band of every pin layer and stops the top's detailed
+route after two rounds. The spine's congestion needs a floorplan change (a
+wider spine, or the lane pins gathered where the top's logic for them sits),
+which is not made yet.
