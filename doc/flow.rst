@@ -244,6 +244,10 @@ top      ``scan_in[8]``, ``scan_in[9]``  2,423 (4,846 flops)
 Limits and open points
 ----------------------
 
+* OpenROAD reads a stage's script as it goes, so a script edited while its
+  stage runs can fail after the long command it was in (the lane's detailed
+  route once stopped on a variable of the edited file). Scripts are edited
+  between runs only.
 * Global routing ends after 30 rounds with whatever gcells are still over
   capacity, and the detailed router takes them up. The count is in
   ``5_1_grt_congestion.rpt``.

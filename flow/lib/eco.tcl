@@ -22,9 +22,15 @@ if {$antenna_nets > 0} {
   connect_supplies
   check_supplies placed
   # Here each round reroutes only the changed regions, in seconds, so the
-  # router may take more of them than in the route stage.
+  # router may take more of them than in the route stage, unless the level's
+  # route.tcl says otherwise.
+  set eco_iterations 30
+  set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
+  if {[file exists $route_settings]} {
+    source $route_settings
+  }
   detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
-    -droute_end_iter 30 \
+    -droute_end_iter $eco_iterations \
     -save_guide_updates \
     -verbose 1
   set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna.txt]

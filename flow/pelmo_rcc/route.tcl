@@ -16,3 +16,7 @@ set grt_repair 0
 # round sweeps the whole die, so the top stops after two and its violations
 # stand in the report.
 set drt_iterations 2
+
+# The ECO stage's router rounds sweep every violation left, so the top's stop
+# after two as well.
+set eco_iterations 2
