@@ -75,6 +75,25 @@ def pin_layers(bterm):
     return layers
 
 
+def ends_at(block, net, out_net):
+    """The chain's last Q reaches scan_out straight or through an AND with test_mode."""
+    if net == out_net:
+        return True
+    test_mode = block.findBTerm("test_mode")
+    if net is None or test_mode is None:
+        return False
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if not inst.getMaster().getName().startswith("sg13g2_and2_"):
+            continue
+        output = inst.findITerm("X").getNet()
+        others = [other.getNet() for other in inst.getITerms()
+                  if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+        if output == out_net and others and all(other == test_mode.getNet() for other in others):
+            return True
+    return False
+
+
 def check_chains(block, level, chains, limit, sync_prefixes):
     counts = []
     for scan_in, scan_out in chains:
@@ -94,7 +113,7 @@ def check_chains(block, level, chains, limit, sync_prefixes):
                     break
             net = next_net
         out_net = block.findBTerm(scan_out).getNet()
-        reaches_out = last is not None and block.findInst(last).findITerm("Q").getNet() == out_net
+        reaches_out = last is not None and ends_at(block, block.findInst(last).findITerm("Q").getNet(), out_net)
         figure("%s chain %s" % (level, scan_in), length, 0 < length <= limit and reaches_out,
                "1..%d, ends at %s" % (limit, scan_out))
         ends_on_sync = last is not None and any(last.startswith(prefix) for prefix in sync_prefixes)
