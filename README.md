@@ -25,8 +25,12 @@ been taken to GDS and through the whole sign-off (r16, flow commit 80d4dc0);
 it fails setup, slew and clock skew and passes the other 25 items, DRC and
 LVS among them. The top has not been routed: its global route leaves the spine
 far over capacity (r17, r18), and its first detailed routes stopped on the
-lane pins under the abstract's obstruction, fixed in commit c014acc. The top
-has no GDS and no whole sign-off at this commit.
+lane pins under the abstract's obstruction, fixed in commit c014acc. With that
+fix the top's detailed route (r20) ran, and had 431,928 violations 80% through
+its first round when the session ended; the top has no GDS and no whole
+sign-off at this commit. The lane was also rebuilt with wider repair margins
+(r19, commit 4b890cb; 0 router violations and 0 antenna nets after its ECO),
+but the session ended before its sign-off, so the lane figures below are r16's.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
@@ -73,8 +77,8 @@ lane's route (routing, antennas and LVS clean), and the project's own checks
 with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the lane's setup, slew and clock skew (r19 reruns the lane with wider repair
-margins), the top's route, GDS and whole sign-off, the top's refit update path
+the lane's setup, slew and clock skew (r19 rebuilt the lane with wider repair
+margins and was not signed off), the top's route, GDS and whole sign-off, the top's refit update path
 and capture-mode clock skew, the shift-mode IR drop on the routed levels, flat
 timing across the levels (the flat shift run crashes `sta` on development
 data), and RTL freeze.
