@@ -350,30 +350,45 @@ module rcc_refit_engine
   // Shared multipliers
   // The a_* registers hold one entry for a whole grid period, so the prediction cycle
   // (w_k * N_k,c) and the update cycle (w_k * e_c) of that entry can use the same 15
-  // multipliers. The update cycle is the one after the error register loads.
-  logic                         update_cycle;
+  // multipliers. Each multiplier's second operand is a register of its own, loaded with
+  // the node with the a_* registers and with the error a cycle later, so that no select
+  // stands between the flops and the multipliers (the update path missed setup by 2.4 ns
+  // with a select there).
   logic signed [CHANNEL_BITS:0] factor  [5][3];
   logic signed [20:0]           product [5][3];
-  logic signed [CHANNEL_BITS:0] b_error [3];
+  logic signed [CHANNEL_BITS:0] error_value [3];
 
-  assign update_cycle = entry_age[UPDATE_AGE];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int c = 0; c < 3; c++) begin
+          factor[k][c] <= '0;
+        end
+      end
+    end else if (entry_age[SELECT_AGE]) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int c = 0; c < 3; c++) begin
+          factor[k][c] <= $signed({1'b0, fresh_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]});
+        end
+      end
+    end else if (entry_age[PREDICT_AGE]) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int c = 0; c < 3; c++) begin
+          factor[k][c] <= error_value[c];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < 3; c++) begin
-        if (update_cycle) begin
-          factor[k][c] = b_error[c];
-        end else begin
-          factor[k][c] = $signed({1'b0, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]});
-        end
         product[k][c] = $signed({1'b0, a_weight[k]}) * factor[k][c];
       end
     end
   end
 
   // Prediction and error
-  logic signed [CHANNEL_BITS:0] error_value [3];
-
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic [20:0]             weighted_sum;
@@ -394,30 +409,27 @@ module rcc_refit_engine
     if (!rst_n) begin
       b_sample <= 1'b0;
       b_force <= 1'b0;
-      for (int c = 0; c < 3; c++) begin
-        b_error[c] <= '0;
-      end
     end else if (entry_age[PREDICT_AGE]) begin
       b_sample <= a_sample;
       b_force <= a_force;
-      for (int c = 0; c < 3; c++) begin
-        b_error[c] <= error_value[c];
-      end
     end
   end
 
   // Node update
+  // The node moves by the product rounded at bit 8 + refit_shift, that is by
+  // (w * e + 2^(7+s)) >>> (8+s). Added to the node this equals
+  // (2 * node + (w * e >>> (7+s)) + 1) >>> 1, which needs one adder fewer.
   logic [RGB_BITS-1:0] updated_node [5];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [20:0]             step;
-        logic signed [20:0]             delta;
+        logic signed [20:0]             quotient;
+        logic signed [CHANNEL_BITS+3:0] doubled;
         logic signed [CHANNEL_BITS+1:0] sum;
-        step = product[k][c] + (21'sd128 <<< refit_shift);
-        delta = step >>> (4'd8 + 4'(refit_shift));
-        sum = $signed({2'b00, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS]}) + 12'(delta);
+        quotient = product[k][c] >>> (4'd7 + 4'(refit_shift));
+        doubled = $signed({3'b000, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS], 1'b0}) + 14'(quotient) + 14'sd1;
+        sum = 12'(doubled >>> 1);
         if (sum < 0) begin
           updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '0;
         end else if (sum > 12'sd1023) begin
@@ -433,6 +445,10 @@ module rcc_refit_engine
   end
 
   // Store shift, the newest entry also holds the broadcast write data
+  logic update_cycle;
+
+  assign update_cycle = entry_age[UPDATE_AGE];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < STORE_DEPTH; i++) begin
@@ -539,7 +555,7 @@ module rcc_refit_engine
   store_covers_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     entry_age[SELECT_AGE] |-> $countones(entry_age[LANDED_AGE:SELECT_AGE+1]) <= STORE_DEPTH);
 
-  // The multipliers serve one entry at a time.
+  // The multipliers and their factor registers serve one entry at a time.
   shared_multipliers: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(entry_age[PREDICT_AGE] && entry_age[UPDATE_AGE]));
 
