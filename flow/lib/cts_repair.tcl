@@ -16,6 +16,60 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew > $build_dir/4_cts_skew.txt
 
+# test clock balance
+# Mean clk_shift arrival at the registers of one functional clock, with the test
+# muxes on clk_shift as in capture.
+proc test_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+if {[info exists test_clock_delay_pin]} {
+  set_case_analysis 0 [get_ports $test_mode_port]
+  set domain [dict create $test_clock_early {} $test_clock_late {}]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
+    set names [lmap clock [get_property $pin clocks] {get_property $clock name}]
+    if {[llength $names] == 1 && [dict exists $domain [lindex $names 0]]} {
+      dict lappend domain [lindex $names 0] $pin
+    }
+  }
+  unset_case_analysis [get_ports $test_mode_port]
+  set_case_analysis 1 [get_ports $test_mode_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+
+  set early_pins [dict get $domain $test_clock_early]
+  set late_pins [dict get $domain $test_clock_late]
+  if {[llength $early_pins] == 0 || [llength $late_pins] == 0} {
+    flow_fail "test clock balance: no registers found on $test_clock_early or $test_clock_late"
+  }
+  set load_pin [get_pins $test_clock_delay_pin]
+  set mux [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
+  lassign [$mux getLocation] mux_x mux_y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  while {1} {
+    set gap [expr {[test_clock_arrival $late_pins] - [test_clock_arrival $early_pins]}]
+    puts [format "test clock balance: %s %.3f ns before %s, %d delay cells" $test_clock_early $gap $test_clock_late $added]
+    if {$gap < $test_clock_delay_step / 2 || $added >= $test_clock_delay_limit} {
+      break
+    }
+    # the kept mux is released for the edit, as in the tree stage
+    $mux setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $test_clock_delay_cell -load_pins $load_pin \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name test_clock_delay]
+    $mux setDoNotTouch 1
+    set_dont_touch $buffer
+    incr added
+    estimate_parasitics -placement
+  }
+  unset_case_analysis [get_ports $test_mode_port]
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
 # setup, then hold with a small margin for the routed parasitics
 if {[info exists repair_skip_nets]} {
   foreach name $repair_skip_nets {

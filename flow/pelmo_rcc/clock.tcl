@@ -22,3 +22,16 @@ set hold_margin 0.05
 # Clock nets get no wider spacing, since the global router takes that rule off
 # one net per 30 congestion rounds and begins again (the lane, r15).
 set cts_extra_arguments {-no_insertion_delay -apply_ndr none}
+
+# In the test modes clk_shift reached the fabric tree's registers 3.1 ns before
+# the pixel tree's (r20, mean 2.85 against 5.99 ns at slow), since the fabric
+# tree is shallow and its mux stands next to the clk_shift port. Hold repair
+# then put 3.4 ns of delay cells on the AHB words, which are also functional
+# crossings into the refit engine, and broke their 10 ns bound. Delay cells on
+# the fabric mux's clk_shift input close the gap to within half a cell instead.
+set test_clock_early clk_fabric
+set test_clock_late clk_pixel
+set test_clock_delay_pin u_clock_mux_fabric.u_cell/A1
+set test_clock_delay_cell sg13g2_dlygate4sd3_1
+set test_clock_delay_step 0.6
+set test_clock_delay_limit 12

@@ -13,10 +13,11 @@ set grt_iterations 10
 set grt_repair 0
 
 # With the spine still over capacity after global route, each detailed route
-# round sweeps the whole die, so the top stops after two and its violations
-# stand in the report.
-set drt_iterations 2
+# round sweeps the whole die (about an hour at six threads in r20, where the
+# second round raised the count from 400,590 to 444,956), so the top stops
+# after one and its violations stand in the report.
+set drt_iterations 1
 
 # The ECO stage's router rounds sweep every violation left, so the top's stop
-# after two as well.
-set eco_iterations 2
+# after one as well.
+set eco_iterations 1

@@ -42,7 +42,11 @@ set clock_layers Metal3-TopMetal1
 
 # placement
 set repair_skip_nets {test_mode scan_en}
-set place_density 0.60
+# The placer sees the spine 38% full, padding included. At a target density of
+# 0.60 it packed the cells into the middle third of the spine, where every
+# detailed-route violation of r20 lay (x 2,500 to 4,000 um), so the top spreads
+# them further. At 0.40 global placement stalled at an overflow of 0.47.
+set place_density 0.50
 
 # placement repair
 # The stream pins stand on the north and south edges over the lanes, so a
