@@ -240,3 +240,33 @@ recorded whole run of each level.
      - 168,536 gcells, Metal3 91%
      - not reached
      - not recorded
+   * - r19
+     - rcc_lane
+     - 0cd7304 / c014acc
+     - rebuilt from the floorplan with 50% slew and capacitance margins and a 0.5 ns setup margin on the route; ECO, whole sign-off with --record (record r19)
+     - -2.20 (sign-off, slow; 289 endpoints)
+     - -210.4 (sign-off, slow)
+     - -0.077 (sign-off, fast; 62 endpoints)
+     - not recorded
+     - clean (DRC, LVS, routing, antennas)
+     - 984,120 (sign-off figure)
+   * - r20
+     - pelmo_rcc
+     - 0cd7304 / c014acc
+     - as r18 with the lane pins open in the abstract; detailed route, two rounds (record r21)
+     - -2.55 after the tree (estimate)
+     - -605.70 (estimate)
+     - -1.57 (estimate, capture)
+     - 168,536 gcells, Metal3 91%
+     - 444,956 router violations after two rounds
+     - not recorded
+   * - r22
+     - rcc_lane
+     - 0cd7304 / trial, not committed
+     - timing repair on the extracted r19 route, in a scratch folder; stopped in the router (record r19)
+     - -1.38 before the repair (own extraction)
+     - -72.56 before the repair (own extraction)
+     - -0.10 before the repair; 446 hold buffers added
+     - not recorded
+     - 990 router violations after nine rounds, stalled
+     - not recorded
