@@ -56,11 +56,23 @@ Repair runs three times: on the placement estimate in the place stage, against
 the propagated clocks after the tree, and on the global-route parasitics. The
 last round was added after the first whole sign-off of the lane (r14), where
 long nets still had their placed drivers and missed the slew limit by up to
-4.6 ns. It repairs design rules with 20% slew and capacitance margins and setup
-with a 0.2 ns margin, because extraction gave the worst nets about 60% more
-capacitance than the global-route estimate. Hold repair may never take setup
-slack. At the top it once put 16 ns of delay cells on the held AHB words, to
-fix capture-mode hold between the fabric and pixel trees under ``clk_shift``.
+4.6 ns. It repairs design rules with 50% slew and capacitance margins and setup
+with a 0.5 ns margin, because extraction gave the worst nets about 60% more
+capacitance than the global-route estimate (with 20% and 0.2 ns, r16 kept 863
+slew misses; with 50% and 0.5 ns, r19 kept 320). Hold repair may never take
+setup slack. The top skips the round on its route while the spine is over
+capacity.
+
+In the test modes ``clk_shift`` reaches both of the top's muxes, and the fabric
+tree is shallow and its mux stands next to the ``clk_shift`` port, so its
+registers clocked 3.4 ns before the pixel registers (r21). Hold repair then put
+delay cells on the AHB words, which are also functional crossings into the
+refit engine, and broke their 10 ns bound. The repair step after the tree
+therefore measures the mean ``clk_shift`` arrival at the registers of
+``clk_fabric`` and of ``clk_pixel``, with ``test_mode`` held at 1, and adds
+``sg13g2_dlygate4sd3_1`` cells on the fabric mux's ``clk_shift`` input until the
+gap is under half a cell's delay (six cells in r21). The cells are dont_touch.
+Functional timing is unchanged, since they lie on the test leg of the mux.
 
 The timing views must each be written in a session of their own. Three view
 sessions started together once wrote the slow corner's numbers into all three

@@ -168,10 +168,13 @@ required to be at least 3 ns apart at the slow corner, and the fast-corner
 separation is reported in the shift-mode timing beside it.
 
 The chains of lane ``k`` therefore sample ``scan_in`` and launch
-``scan_out`` ``k + 1`` steps after each ``clk_shift`` edge, so ``scan_out[6]``
-and ``scan_out[7]`` change about 16 ns into the 20 ns period at the slow
-corner. The tester must hold each ``scan_in`` stable around its group's edge
-and strobe ``scan_out`` at the end of the period.
+``scan_out`` ``k + 1`` steps after each ``clk_shift`` edge, and the tester
+times each lane's chain ports against that group's edge, with 8 ns of the
+period on each side. At the slow corner ``scan_out[6]`` and ``scan_out[7]``
+are valid at the latest 12 ns after their group's edge, which is 28 ns after
+the ``clk_shift`` edge, and hold until the group's next edge at 36 ns, so the
+tester strobes them between 8 and 16 ns into the next period. The top's
+chains (``scan_in[8]``, ``scan_in[9]``) count from ``clk_shift`` itself.
 
 A delayed group clock can still be high after the next undelayed edge.
 ``scan_en`` and ``test_mode`` must therefore change only after ``clk_shift``
