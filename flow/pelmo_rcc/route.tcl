@@ -13,11 +13,12 @@ set grt_iterations 10
 set grt_repair 0
 
 # With the spine still over capacity after global route, each detailed route
-# round sweeps the whole die (about an hour at six threads in r20, where the
-# second round raised the count from 400,590 to 444,956), so the top stops
-# after one and its violations stand in the report.
+# round sweeps the whole die (about 20 minutes at twelve threads), and the
+# count did not fall after the first (r20: 400,590, then 444,956). The last
+# round is numbered from 0, so the top stops after two and its violations
+# stand in the report.
 set drt_iterations 1
 
-# The ECO stage's router rounds sweep every violation left, so the top's stop
-# after one as well.
-set eco_iterations 1
+# The ECO stage's router sweeps every violation left, so the top's takes one
+# round.
+set eco_iterations 0
