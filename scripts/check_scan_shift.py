@@ -28,14 +28,30 @@ class Walker:
         self.gate_port = gate_port
         self.memo = {}
 
+    def gate_nets(self, module):
+        """The gate port's net and every net that buffers copy it to."""
+        key = ("gate", module.name)
+        if key not in self.memo:
+            names = set()
+            frontier = [self.gate_port]
+            while frontier:
+                net = frontier.pop()
+                if net in names:
+                    continue
+                names.add(net)
+                frontier.extend(module.aliases.get(net, []))
+                for instance, pin in module.sinks.get(net, []):
+                    if instance.cell.startswith(BUFFERS) and instance.pins.get("X") is not None:
+                        frontier.append(instance.pins["X"])
+            self.memo[key] = names
+        return self.memo[key]
+
     def gated_by_port(self, module, instance, pin):
-        """True for an AND whose other inputs all sit on the gate port's net."""
+        """True for an AND whose other inputs all sit on the gate port's net or its buffered copies."""
         if self.gate_port is None or module.directions.get(self.gate_port) != "input":
             return False
         others = [net for name, net in instance.pins.items() if name not in (pin, "X")]
-        names = set([self.gate_port])
-        for net in list(names):
-            names.update(module.aliases.get(net, []))
+        names = self.gate_nets(module)
         return bool(others) and all(net in names for net in others)
 
     def terminals(self, module, net):

@@ -47,6 +47,10 @@ expect scan_over_length 1 "holds 3 flops, over 2" \
   $scan --netlist $cases/tiny_block.v "${block[@]}" --max-length 2 --work $work/scan_over_length
 expect scan_gated_by_data 1 "scan_in\[0\] breaks after 3 flops" \
   $scan --netlist $cases/gated_by_data.v "${block[@]}" --work $work/scan_gated_by_data
+expect scan_gated_by_buffered_port 0 "scan shift: PASS, 2 chains, longest 3 flops" \
+  $scan --netlist $cases/gated_by_buffered_port.v "${block[@]}" --work $work/scan_gated_by_buffered_port
+expect scan_gated_by_inverted_port 1 "scan_in\[0\] breaks after 3 flops" \
+  $scan --netlist $cases/gated_by_inverted_port.v "${block[@]}" --work $work/scan_gated_by_inverted_port
 expect scan_gate_port_low 2 "cannot run: --gate-port test_mode is held at 0" \
   $scan --netlist $cases/tiny_block.v --top tiny_block --clock clk --set test_mode=0 --set scan_en=1 --set rst_n=1 \
   --work $work/scan_gate_port_low
