@@ -250,7 +250,7 @@ Metal1 rail along the south edge.
 level    chains                          longest
 =======  ==============================  ==============
 lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
-top      ``scan_in[8]``, ``scan_in[9]``  2,423 (4,846 flops)
+top      ``scan_in[8]``, ``scan_in[9]``  2,483 (4,966 flops)
 =======  ==============================  ==============
 
 Limits and open points

@@ -253,12 +253,12 @@ recorded whole run of each level.
    * - r20
      - pelmo_rcc
      - 0cd7304 / c014acc
-     - as r18 with the lane pins open in the abstract; detailed route, two rounds (record r21)
+     - as r18 with the lane pins open in the abstract; detailed route, three rounds (record r21)
      - -2.55 after the tree (estimate)
      - -605.70 (estimate)
      - -1.57 (estimate, capture)
      - 168,536 gcells, Metal3 91%
-     - 444,956 router violations after two rounds
+     - 444,956 router violations after three rounds
      - not recorded
    * - r22
      - rcc_lane
@@ -269,4 +269,14 @@ recorded whole run of each level.
      - -0.10 before the repair; 446 hold buffers added
      - not recorded
      - 990 router violations after nine rounds, stalled
+     - not recorded
+   * - r21
+     - pelmo_rcc
+     - 6e1bcd9 / ff2699f, ECO of eec1990
+     - refit update with its own factor registers; clk_shift delayed into the fabric tree; density 0.50; detailed route, two rounds; ECO stage stopped in antenna repair (record r21)
+     - -4.10 after the tree (estimate); -6.36 on the route, no repair
+     - -383.93 after the tree (estimate); -1,577.66 on the route
+     - -0.03 after the tree (estimate, TNS -0.07); -1.26 on the route
+     - 192,028 gcells, Metal3 100.6%
+     - 429,203 router violations after two rounds; 133 antenna nets
      - not recorded

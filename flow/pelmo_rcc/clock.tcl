@@ -18,7 +18,8 @@ set hold_margin 0.05
 
 # Balancing the latency of clk_pixel across the lane and top mux outputs
 # stopped the tree builder (ORD-2018), so the hardened lanes' insertion delay
-# is left out and the branches are balanced by hand after the tree.
+# is left out of the tree, and the skew between the lanes' registers and the
+# top's is left to timing repair.
 # Clock nets get no wider spacing, since the global router takes that rule off
 # one net per 30 congestion rounds and begins again (the lane, r15).
 set cts_extra_arguments {-no_insertion_delay -apply_ndr none}

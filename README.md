@@ -13,59 +13,60 @@ AHB-Lite slave and the refit engine.
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
 *The lane `rcc_lane` routed, repaired by ECO and filled (run r16, 3,703.20 x
-771.12 um): the four SRAMs along the north edge with Metal5 straps over them,
+771.12 um; r19 has the same floorplan): the four SRAMs along the north edge with Metal5 straps over them,
 the logic strip below them, the TopMetal1 straps every 75.6 um, the pins along
 the south edge. Drawn from the final DEF by `flow/lib/image.py`.*
 
 ## Status
 
-The design is **not signed off**. Each figure below names the run that made
-it, and `runs/README.rst` gives each run's RTL and flow commits. The lane has
-been taken to GDS and through the whole sign-off (r16, flow commit 80d4dc0);
-it fails setup, slew and clock skew and passes the other 25 items, DRC and
-LVS among them. The top has not been routed: its global route leaves the spine
-far over capacity (r17, r18), and its first detailed routes stopped on the
-lane pins under the abstract's obstruction, fixed in commit c014acc. With that
-fix the top's detailed route (r20) ran, and had 431,928 violations 80% through
-its first round when the session ended; the top has no GDS and no whole
-sign-off at this commit. The lane was also rebuilt with wider repair margins
-(r19, commit 4b890cb; 0 router violations and 0 antenna nets after its ECO),
-but the session ended before its sign-off, so the lane figures below are r16's.
+The design is **not signed off**. Figures are from the commit that adds this
+text, or the run they name, and `runs/README.rst` gives each run's RTL and flow
+commits. The lane has been taken to GDS and through the whole sign-off twice;
+its latest run (r19, with wider repair margins) passes 25 items, DRC and LVS
+among them, and is open on setup, slew and clock slew. The top has been
+routed but not finished: its global route leaves the spine over capacity, its
+detailed route ended two rounds at 429,203 violations, and its ECO stage was
+stopped in antenna repair (r21), so the top has no GDS and no whole sign-off at
+this commit.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -3.16 ns, 402 of 12,311 endpoints, TNS -454.2 ns (func); -1.27 ns in shift and capture | r16 sign-off |
-| lane hold, fast corner | >= 0 | -0.074 ns, 48 endpoints (scan data pins next to `sum_data`) | r16 sign-off |
-| lane slew, capacitance | 1 ns, 300 fF | 863 pins over 1 ns at slow (worst 3.06 ns), 43 over 300 fF | r16 sign-off |
-| lane clock skew at port registers | 0.5 ns | 0.504 ns, one `u_flatness` register; clock slew 395 ps at typical on two pins (limit 150 ps) | r16 sign-off |
-| lane routing, antennas, LVS | clean | clean (0 router violations and 0 antenna nets after the ECO stage) | r16 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r16 sign-off |
-| lane netlist simulation, power, IR | pass | pass; 31.4 mW in the workload, IR within the lane's 0.6% share | r16 sign-off |
-| mutants, lane draw | 85% (control 70%) | 26 of 30 (86.7%), control 18 of 20 | r16 sign-off |
-| mutants, top draw | 85% (control 70%) | 26 of 30 (86.7%), control 19 of 20, on the testbench of commit 2f786d3 | function sign-off, `make ci` |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.55 ns, TNS -605.7 ns after the tree and repair (placement estimate): the refit engine's node update in one cycle, and the AHB words into `u_refit` | r18 |
-| top hold, fast corner | >= 0 | -1.57 ns, TNS -52.0 ns: capture-mode paths from the fabric tree to the pixel tree, which `clk_shift` reaches about 2 ns apart | r18 |
-| top global route | no overflow | 168,536 gcells over capacity, Metal3 at 91% in the spine with 30% reserved | r18 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.20 ns, 289 of 12,311 endpoints, TNS -210.4 ns (func); -0.80 ns in shift and capture (`rst_n` into `u_flatness`) | r19 sign-off |
+| lane hold, fast corner | >= 0 | -0.077 ns, 62 endpoints (scan data pins next to `sum_data`) | r19 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 320 pins over 1 ns at slow (worst 2.86 ns), 15 over 300 fF, one clock buffer with fanout 16 | r19 sign-off |
+| lane clock skew at port registers | 0.5 ns | pass (at most 0.439 ns at slow); clock slew 406 ps at typical on two `u_flatness` pins (limit 150 ps) | r19 sign-off, `sta_checks.py port-clocks` |
+| lane routing, antennas, LVS, DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r19 sign-off |
+| lane netlist simulation, power, IR | pass | pass; 31.4 mW in the workload, IR within the lane's 0.6% share | r19 sign-off |
+| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, on the final netlist | `check_scan_shift.py` on r19 |
+| mutants, lane draw | 85% (control 70%) | pass | r19 sign-off |
+| mutants, top draw | 85% (control 70%) | pass; survivors 6, 13, 17, 21 and control 111 | function sign-off on commit 6e1bcd9 |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -4.10 ns, TNS -383.9 ns after the tree (estimate); -6.36 ns on the global route: the refit prediction, factor register to factor register | r21 |
+| top hold, fast corner | >= 0 | -0.03 ns after the tree (estimate); -1.26 ns on the global route (lane outputs into top registers) | r21 |
+| top global route | no overflow | 192,028 gcells over capacity, Metal3 at 100.6% in the spine | r21 |
+| top detailed route | clean | 429,203 violations after two rounds; most over the lanes near the centre on TopMetal1 | r21 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,423 | r16, r09 |
-| partition utilization | 52% | 54.43% in the routed lane (979,288 um² of cells); 51.4% projected at the floorplan | `sta_checks.py outline` on r16 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r19, r21 |
+| partition utilization | 52% +- 1 point | 54.70% in the routed lane (984,120 um² of cells), MISS | `sta_checks.py outline` on r19 |
 | outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm² | r08 floorplan |
 | channel between partitions | at most 40 um | 39.84 um | r08 floorplan |
-| RTL coverage | 90% lines and branches | 99.3% lines, 98.1% branches | `make coverage` |
-| hold buffers | under 10% of cell area | lane 1.13% (645 cells, 10,532.6 um²) | `sta_checks.py hold-area` on r16 |
+| RTL coverage | 90% lines and branches | 99.3% lines, 98.1% branches | `make coverage` (before commit 6e1bcd9; CI measures it on every commit) |
+| hold buffers | under 10% of cell area | lane 1.12% (642 cells, 10,483.6 um²) | `sta_checks.py hold-area` on r19 |
 | static IR drop, levels added | 2% per rail at 1.25 times the heavier workload | 3.30% on VDD in shift on development data (placed lane, floorplanned top); not measured on the routed levels | `scripts/check_ir.py` |
 | shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
 
-RTL freeze is not declared. The top misses setup in the refit engine's node
-update, which forms the product, rounding, shift, sum and clamp in one cycle
-(about 16 ns at slow), and that needs an RTL change: a second cycle for the
-update with its exception proved by an assertion, or a pipeline register. From
-the measured lane area after synthesis (697,938 um² of cells, plus scan and 18%
-growth, r08), 52% lane utilization and the 4:1 outline give a lane of 3,703.20
-x 771.12 um and a die of 7,446.24 x 1,859.76 um (13.85 mm²) with a 317.52 um
-spine. The routed lane holds 54.43%, so its final area grew more than the 18%
-the floorplan allowed.
+RTL freeze is not declared. The refit update now has its own factor registers
+and folds its rounding into the node add (commit 6e1bcd9, from r20's worst
+path), which took it off the worst paths. The worst top path is now the refit
+prediction (five products, their sum and the error), -4.10 ns after the tree,
+though the engine alone met 10 ns by 0.84 ns without wires: its cells spread
+along 3.5 mm of the spine. A fence at the centre or one more register there is
+the open choice. From the routed lane of r19 (984,120 um² of cells and
+1,056,448 um² of SRAMs), 52% utilization needs 2,948,986 um² of lane core. At
+the present lane height of 771.12 um (102 row pairs) and 4:1, that gives a lane
+of 3,824.64 x 771.12 um and a die of 7,689.12 x 1,920.24 um (14.77 mm², ratio
+4.004) with a channel of 39.84 um and a spine of 378.00 um, against 317.52 um
+now. The floorplan has not been changed to it.
 
 What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels with the testbench (17 of 17 items pass on the
@@ -73,15 +74,16 @@ RTL, 5 of 5 for the lane), coverage in CI, mutants of both draws, the
 constraints of all three modes, the flow of every stage from synthesis to GDS,
 views and abstract, the supply taps (six per rail on TopMetal2, three on each
 long edge, `flow/pelmo_rcc/taps.csv`, also sign-off's `power.sources`), the
-lane's route (routing, antennas and LVS clean), and the project's own checks
-with their self-tests in CI.
+lane's route (routing, antennas, DRC and LVS clean), the lane's scan chains on
+its final netlist, and the project's own checks with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the lane's setup, slew and clock skew (r19 rebuilt the lane with wider repair
-margins and was not signed off), the top's route, GDS and whole sign-off, the top's refit update path
-and capture-mode clock skew, the shift-mode IR drop on the routed levels, flat
-timing across the levels (the flat shift run crashes `sta` on development
-data), and RTL freeze.
+the lane's setup, slew and clock slew (a timing repair on the routed lane, r22,
+stalled in the router), the lane's utilization, the top's floorplan (lane pins
+along the whole edge and a 317.52 um spine leave global route over capacity),
+the top's GDS and whole sign-off, the refit prediction path, the project's
+checks across both levels (flat timing, four-state reset, scan through the
+top, stagger, IR on routed data), and RTL freeze.
 
 ## Using it
 
