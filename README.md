@@ -50,7 +50,7 @@ this commit.
 | partition utilization | 52% +- 1 point | 54.70% in the routed lane (984,120 um² of cells), MISS | `sta_checks.py outline` on r19 |
 | outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm² | r08 floorplan |
 | channel between partitions | at most 40 um | 39.84 um | r08 floorplan |
-| RTL coverage | 90% lines and branches | 99.3% lines, 98.1% branches | `make coverage` (before commit 6e1bcd9; CI measures it on every commit) |
+| RTL coverage | 90% lines and branches | 99.3% lines, 98.0% branches | `make coverage` in the clean-clone CI run of commit 91a2f02 |
 | hold buffers | under 10% of cell area | lane 1.12% (642 cells, 10,483.6 um²) | `sta_checks.py hold-area` on r19 |
 | static IR drop, levels added | 2% per rail at 1.25 times the heavier workload | 3.30% on VDD in shift on development data (placed lane, floorplanned top); not measured on the routed levels | `scripts/check_ir.py` |
 | shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
