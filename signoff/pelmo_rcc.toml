@@ -76,6 +76,25 @@ from = ["rst_pixel_n"]
 modes = ["func"]
 reason = "the pixel reset is synchronized for assertion and release by u_pixel_reset.u_sync"
 
+# The AHB slave's address-phase capture and its answer guard are cleared by
+# the reset pins themselves (rcc_ahb_slave, "Address phase during the reset
+# release" and the clean flop). Found by the whole run on the final netlist
+# (r23); these entries come before the reset entry so that it keeps only the
+# synchronizer chain.
+[[crossing]]
+scheme = "other"
+from = ["rst_fabric_n"]
+to = ["u_ahb_slave.early", "u_ahb_slave.early_held"]
+modes = ["func"]
+reason = "early and early_held are cleared by the rst_fabric_n pin; at its release their input is low, since the bus master is held by the same pin and starts no transfer before the second clk_fabric edge after it rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pixel_n"]
+to = ["u_ahb_slave.clean"]
+modes = ["func"]
+reason = "the pixel reset pin clears clean at once, so that an access open in that cycle cannot end with OKAY; clean is set only while up_sync is high, long after the pin's release, so the release meets a low input. The fall itself can reach ahb_hreadyout at any time in the cycle, a reset-domain crossing that this check does not judge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
@@ -129,6 +148,13 @@ reason = "the flow swaps every flop for its scan twin and stitches the top chain
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "bursts are served as single accesses and protection is not checked"
+
+# htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY; found by the whole
+# run on the final netlist (r23), where synthesis has removed the unread bit.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, and BUSY like IDLE, so only htrans[1] is read"
 
 [power]
 workload = "test=workload"

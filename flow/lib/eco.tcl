@@ -11,9 +11,22 @@ set_propagated_clock [all_clocks]
 # The diodes need free sites, which the filler holds since global route, so the
 # filler comes out while they are placed. The router then takes up the changed
 # nets and any violation left from its own rounds.
+# After the diodes each router round reroutes only the changed regions, in
+# seconds, so the router may take more of them here than in the route stage.
+# The level's route.tcl may lower that (eco_iterations), or leave the antennas
+# to sign-off's report (eco_antennas 0).
+set eco_iterations 30
+set eco_antennas 1
+set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
 set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_before.txt]
 puts "eco: $antenna_nets antenna nets after detailed route"
-if {$antenna_nets > 0} {
+if {$antenna_nets > 0 && !$eco_antennas} {
+  puts "eco: antenna repair skipped by $route_settings"
+}
+if {$antenna_nets > 0 && $eco_antennas} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   detailed_placement -max_displacement $max_displacement
@@ -21,14 +34,6 @@ if {$antenna_nets > 0} {
   filler_placement $filler_cells
   connect_supplies
   check_supplies placed
-  # Here each round reroutes only the changed regions, in seconds, so the
-  # router may take more of them than in the route stage, unless the level's
-  # route.tcl says otherwise.
-  set eco_iterations 30
-  set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
-  if {[file exists $route_settings]} {
-    source $route_settings
-  }
   detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
     -droute_end_iter $eco_iterations \
     -save_guide_updates \

@@ -22,3 +22,9 @@ set drt_iterations 1
 # The ECO stage's router sweeps every violation left, so the top's takes one
 # round.
 set eco_iterations 0
+
+# On a route that is not clean the diodes buy nothing, and the ECO router round
+# after them ran single-threaded for over 55 minutes on 429,203 violations
+# (r21) before it was stopped. Until the top's route is clean, its antennas
+# stand in sign-off's antenna report instead.
+set eco_antennas 0

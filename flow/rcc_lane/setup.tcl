@@ -14,15 +14,20 @@ set hardened_blocks {}
 
 # floorplan
 set target_utilization 0.52
-set final_area_growth 0.18
+# From scan to the routed lane the cells grew 25.5% (r19: 784,144 um2 with scan
+# to 984,120 um2), not the 18% first assumed, which left r19 at 54.70%.
+set final_area_growth 0.255
 set macro_halo 10.0
 set macro_pin_halo 12.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 # The top's own cells, with the registered refit and merger inputs, filled
 # 89% of a 219 um spine after design repair. A spine of 330 um brings that
-# near 60%, and the lanes grow longer and lower to keep the 4:1 outline.
-set spine_height 330.0
+# near 60%, and the lanes grow longer and lower to keep the 4:1 outline. The
+# top's global route then overflowed the 317.52 um spine that the lanes left
+# (r21: 192,028 gcells, Metal3 at 100.6%), so the lanes grow longer again for
+# a spine near 378 um.
+set spine_height 378.0
 set top_channel 40.0
 
 # scan
