@@ -100,3 +100,72 @@ proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# Setup repair strings rebuffer cells of size 1 one after another on a path and
+# then fails on it: r23's worst top path (-6.46 ns at slow, u_refit.a_weight
+# to u_refit.factor) ran through fourteen of them in series, about 1.5 ns.
+# Chains of at least min_length such cells, each the only load of the one
+# before, are taken out again. remove_buffers with no names strips every
+# buffer, so it is called only with a list that is not empty.
+proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set names {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    # a chain starts where the driver is not a rebuffer cell
+    set head 1
+    if {$input_net ne "NULL"} {
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set head 0
+        }
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while 1 {
+      set loads {}
+      set output_net NULL
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output_net [$iterm getNet]
+        }
+      }
+      if {$output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+        break
+      }
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+        break
+      }
+      set current [lindex $loads 0]
+      lappend chain $current
+    }
+    if {[llength $chain] >= $min_length} {
+      incr chains
+      foreach member $chain {
+        lappend names [$member getName]
+      }
+    }
+  }
+  puts "rebuffer chains: $chains of $min_length or more cells, [llength $names] cells removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}

@@ -83,6 +83,9 @@ if {[info exists repair_skip_nets]} {
   }
 }
 repair_timing -setup -repair_tns 100 -max_passes 10
+if {[info exists rebuffer_chain_min]} {
+  remove_rebuffer_chains $rebuffer_chain_min
+}
 # Hold repair may not break setup. At the top, hold buffers for the capture
 # skew between the fabric and pixel trees under clk_shift took the held AHB
 # words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).

@@ -53,6 +53,9 @@ if {$grt_repair} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10
+  if {[info exists rebuffer_chain_min]} {
+    remove_rebuffer_chains $rebuffer_chain_min
+  }
   # Hold repair may not break setup. At the top, hold buffers for the capture
   # skew between the fabric and pixel trees under clk_shift took the held AHB
   # words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).

@@ -29,6 +29,9 @@ if {[info exists repair_skip_nets]} {
 
 # setup repair against the placement estimate
 repair_timing -setup -repair_tns 100 -max_passes 10
+if {[info exists rebuffer_chain_min]} {
+  remove_rebuffer_chains $rebuffer_chain_min
+}
 
 # legal rows
 # The padding is given to the cell masters alone. Given to a hardened lane too,

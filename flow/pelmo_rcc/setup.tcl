@@ -47,6 +47,9 @@ set repair_skip_nets {test_mode scan_en}
 # detailed-route violation of r20 lay (x 2,500 to 4,000 um), so the top spreads
 # them further. At 0.40 global placement stalled at an overflow of 0.47.
 set place_density 0.50
+# After each setup repair, chains of four or more rebuffer cells come out again
+# (flow/lib/common.tcl, remove_rebuffer_chains).
+set rebuffer_chain_min 4
 
 # placement repair
 # The stream pins stand on the north and south edges over the lanes, so a
