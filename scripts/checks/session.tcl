@@ -30,6 +30,8 @@ foreach netlist [env_list CHECK_NETLISTS] {
 }
 link_design [env_list CHECK_TOP]
 
+set report_file [env_list CHECK_REPORT_FILE]
+
 # parasitics, the levels below with their instance path
 foreach {spef path} [env_list CHECK_SPEF] {
   if {$path eq "-"} {
@@ -39,13 +41,51 @@ foreach {spef path} [env_list CHECK_SPEF] {
   }
 }
 
-read_sdc [env_list CHECK_SDC]
+# A mode SDC names a lane's clock port as -reference_pin, which is a leaf pin
+# when sign-off reads the lane as a macro, but a hierarchical pin here, where
+# the lanes' netlists are linked in; sta crashed on it (exit -11) at the first
+# timing update. Each such pin is taken at the first leaf input on its net
+# inside the lane, the lane's clock input buffer, a few ps of wire further on.
+proc flat_reference {name} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    puts "CHECK-ERROR reference pin $name matches [llength $pin] pins"
+    exit 2
+  }
+  if {![get_property $pin is_hierarchical]} {
+    return $pin
+  }
+  set leaves {}
+  foreach load [get_pins -of_objects [get_nets $name]] {
+    if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+      lappend leaves [get_full_name $load]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    puts "CHECK-ERROR reference pin $name has no leaf input on its net"
+    exit 2
+  }
+  set leaf [lindex [lsort $leaves] 0]
+  figure reference pin=$name leaf=$leaf
+  return [get_pins $leaf]
+}
+set sdc_file [env_list CHECK_SDC]
+set handle [open $sdc_file]
+set sdc_text [read $handle]
+close $handle
+set flat_count [regsub -all {\-reference_pin +\[get_pins +([^]]+)\]} $sdc_text {-reference_pin [flat_reference \1]} sdc_text]
+if {$flat_count > 0} {
+  set sdc_file $report_file.sdc
+  set handle [open $sdc_file w]
+  puts $handle $sdc_text
+  close $handle
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   figure clock name=[get_name $clock] period=[ns [get_property $clock period]]
 }
 set reports [env_list CHECK_REPORTS]
-set report_file [env_list CHECK_REPORT_FILE]
 
 # annotation
 sta::redirect_string_begin

@@ -40,6 +40,13 @@ expect check-flat 1 '^func +slow +setup .* MISS$' \
   --top-netlist $flat/top.v --lane-netlist $flat/lane.v --top-spef "$flat/top_{corner}.spef" \
   --lane-spef "$flat/lane_{corner}.spef" --sdc "$cases/check-flat/case_{mode}.sdc"
 
+# a -reference_pin on a lane's clock port, a hierarchical pin in the flat
+# netlist: sta crashed on it (exit -11) until the session took the pin's leaf
+expect check-flat-reference 1 '^shift +slow +setup .* MISS$' \
+  $checks flat --threads 1 --out $out/check-flat-reference --top-module case_top --lanes u_lane0,u_lane1 --modes shift \
+  --top-netlist $flat/top.v --lane-netlist $flat/lane.v --top-spef "$flat/top_{corner}.spef" \
+  --lane-spef "$flat/lane_{corner}.spef" --sdc "$cases/check-flat/case_{mode}.sdc"
+
 # without --estimate a missing SPEF stops the run
 expect check-flat-no-spef 2 'not found \(a run on placed data needs --estimate\)' \
   $checks flat --threads 1 --out $out/check-flat-no-spef --top-module case_top --lanes u_lane0,u_lane1 --modes func \
