@@ -452,9 +452,16 @@ module rcc_blur
     end
   end
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // A side sees at most one column per row, and the lanes are never a row apart.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(seam_lo_in_valid && seam_lo_ready));
       assert (!(seam_hi_in_valid && seam_hi_ready));
       if (blur_now && centre_first) begin

@@ -65,9 +65,16 @@ module rcc_blur_fifo #(
     end
   end
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // The lane reserves an entry before every write, and a reserved entry is filled once
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == (POINTER_BITS+1)'(DEPTH) && !pop));
       assert (!(write_valid && reserve_valid));
       assert (!(write_valid && fill_valid));

@@ -430,9 +430,16 @@ module rcc_compare
     .smp_data   (smp_data)
   );
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (ref_pixel_valid && ref_pixel_sof) begin
         assert (tiles_per_row(ref_tile_width) != '0);
         assert (ref_tile_height >= 8'd3);

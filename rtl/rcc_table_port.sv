@@ -166,8 +166,15 @@ module rcc_table_port
 
   assign next_slot = (slot == 2'(P - 1)) ? 2'd0 : slot + 2'd1;
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pixel_read && tbl_valid));
       if (tbl_valid) begin
         if (P == 2) begin
@@ -182,7 +189,7 @@ module rcc_table_port
   // One vertex per bank port. A macro never sees a read beside a write, because the
   // port register carries one command and its write flag is shared by all six ports.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 3; b++) begin
         assert (!(a_hit[b][0] && a_hit[b][1]) && !(a_hit[b][0] && a_hit[b][2]) && !(a_hit[b][1] && a_hit[b][2]));
         assert (!(b_hit[b][0] && b_hit[b][1]));

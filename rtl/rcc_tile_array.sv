@@ -44,8 +44,15 @@ module rcc_tile_array
 
   assign read_data = (index < 6'(MAX_TILE_COLUMNS)) ? entries[index] : '0;
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && write) begin
+    if (rst_n && reset_seen && write) begin
       assert (index < 6'(MAX_TILE_COLUMNS));
     end
   end

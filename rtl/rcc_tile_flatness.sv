@@ -110,8 +110,15 @@ module rcc_tile_flatness
     end
   end
 
+  // The assertions count from the first reset, since the state before it is
+  // arbitrary: at the top, whose pixel reset reaches the lanes through a
+  // synchronizer and a register stage, a netlist started from random values
+  // fired them in the first cycles. Nothing but the assertions reads this flop.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n && current_valid) begin
+    if (rst_n && reset_seen && current_valid) begin
       assert (!pixel_valid);
     end
   end
