@@ -166,12 +166,24 @@ module rcc_table_port
 
   assign next_slot = (slot == 2'(P - 1)) ? 2'd0 : slot + 2'd1;
 
-  // The assertions count from the first reset, since the state before it is
-  // arbitrary: at the top, whose pixel reset reaches the lanes through a
-  // synchronizer and a register stage, a netlist started from random values
-  // fired them in the first cycles. Nothing but the assertions reads this flop.
-  logic reset_seen = 1'b0;
-  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  // The assertions count from the first whole reset, since the state before it
+  // is arbitrary. At the top the pixel reset reaches the lanes through a
+  // three-stage synchronizer and a register stage, which start at random in a
+  // netlist, so the lane's rst_n may fall and rise again in the first four
+  // cycles before it stays low: a reset counts once rst_n has been low for four
+  // cycles in a row. Nothing but the assertions reads these flops.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles >= 3'd3) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

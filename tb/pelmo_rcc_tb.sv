@@ -2077,6 +2077,11 @@ module pelmo_rcc_tb;
         stimulus::offset_tile_camera(frame, lane, 3 + 5 * tile_row, tile_row, 25, 3, -25, 35, 10 * lane);
       end
 
+    // Inks 0 and 4 paint no tile, so their vertices are loaded here: the check
+    // reads them back, and unloaded they held whatever the SRAMs started with,
+    // which differs between lanes in the netlist simulation.
+    foreach (nodes[i])
+      if (!model.node_loaded[nodes[i]]) load_node(nodes[i], stimulus::press_node(nodes[i], seed));
     run_frame_alone_record(frame, cfg, spacing);
     samples = apply_frame_refit(plan[frame_index_last()]);
     check_nodes_all_lanes(nodes, "refit from several lanes");
