@@ -280,3 +280,33 @@ recorded whole run of each level.
      - 192,028 gcells, Metal3 100.6%
      - 429,203 router violations after two rounds; 133 antenna nets
      - not recorded
+   * - r23
+     - pelmo_rcc
+     - 6e1bcd9 / r21's route, ECO and finish of 7b46c84
+     - r21's route taken to GDS with the antennas left to sign-off; whole sign-off at 07ff37b plus the crossing and unread-input entries of 7b46c84; make checks across both levels on r19's lane (record r23)
+     - -6.46 (sign-off, slow, func; 1,090 endpoints)
+     - -1,665 (sign-off, slow, func)
+     - -0.45 at slow, -0.30 at fast (sign-off, func; 628 endpoints at fast)
+     - 192,028 gcells (r21)
+     - not finished when this row was written (router: 429,203)
+     - 941,365 (top cells)
+   * - r24
+     - rcc_lane
+     - 0cd7304 (lane) / 7b46c84
+     - lane pins gathered at the root end, 25.5% growth, 378 um planned spine; to GDS and views; whole sign-off with --record at 088fbd4 (record r24)
+     - -2.04 (sign-off, slow; 221 endpoints)
+     - -68.3 (sign-off, slow)
+     - -0.031 (sign-off, fast; 18 endpoints)
+     - 0 gcells
+     - clean; 1 Metal2 short (routing, LVS), 1 antenna net
+     - 994,239 (sign-off figure), 51.79%
+   * - r24
+     - pelmo_rcc
+     - 6e1bcd9 / 7b46c84 (floorplan), 7aff706 (placement on)
+     - top on the r24 lane: floorplan to GDS, route two rounds, antennas left to sign-off; sign-off without DRC (record r24)
+     - -4.01 after the tree (estimate); -5.06 on the final extraction (flow)
+     - -2,347.80 after the tree (estimate, mostly scan_en in the flow SDC); -1,161.77 final (flow)
+     - -0.03 after the tree (estimate); -0.64 final (flow)
+     - 79,086 gcells, Metal3 65.7%
+     - 120,270 router violations after two rounds; 130 antenna nets
+     - not recorded

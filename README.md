@@ -12,78 +12,98 @@ AHB-Lite slave and the refit engine.
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, repaired by ECO and filled (run r16, 3,703.20 x
-771.12 um; r19 has the same floorplan): the four SRAMs along the north edge with Metal5 straps over them,
-the logic strip below them, the TopMetal1 straps every 75.6 um, the pins along
-the south edge. Drawn from the final DEF by `flow/lib/image.py`.*
+*The lane `rcc_lane` routed, ECO'd and filled (run r24, 3,822.24 x 778.68 um):
+the four SRAMs along the north edge with Metal5 straps over them, the logic
+strip below them, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins
+gathered at the east (root) end of the south edge. Drawn from the final DEF by
+`flow/lib/image.py`.*
+
+![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
+
+*The top `pelmo_rcc` of run r24 (7,684.32 x 1,920.24 um): four lanes around the
+spine, the router's unfinished TopMetal1 wiring over the lanes in the middle of
+the die, and the spine's ends nearly empty. Its route is not clean.*
 
 ## Status
 
-The design is **not signed off**. Figures are from the commit that adds this
-text, or the run they name, and `runs/README.rst` gives each run's RTL and flow
-commits. The lane has been taken to GDS and through the whole sign-off twice;
-its latest run (r19, with wider repair margins) passes 25 items, DRC and LVS
-among them, and is open on setup, slew and clock slew. The top has been
-routed but not finished: its global route leaves the spine over capacity, its
-detailed route ended two rounds at 429,203 violations, and its ECO stage was
-stopped in antenna repair (r21), so the top has no GDS and no whole sign-off at
-this commit.
+The design is **not signed off**. Figures are from the run they name, and
+`runs/README.rst` gives each run's RTL and flow commits; this text is from the
+commit that adds it.
+
+- Lane: three whole sign-offs so far. The latest, r24 (pins gathered at the
+  root end, lane resized), passes 21 items, DRC among them, and is open on
+  setup, hold, slew, one Metal2 short (routing and LVS), one antenna net and
+  IR at one corner (record `runs/r24_gathered_pins.rst`).
+- Top: routed and streamed to GDS twice, both times with the route unfinished.
+  r23 (on r19's lane, 429,203 router violations) had the whole sign-off run;
+  its DRC had not ended after two and a half hours, so that run has no verdict
+  (record `runs/r23_top_signoff.rst`). r24 (on r24's lane, 120,270 router
+  violations) had every sign-off item but DRC, bench, coverage and mutants,
+  which the CI and r23 ran (record `runs/r24_gathered_pins.rst`). No whole
+  top run has ended, so the levels check has not run.
+- The project's checks across both levels ran on r23 (`make -k checks`): scan
+  shift through all ten chains and the four-state reset pass; flat timing and
+  port-register clocks miss; stagger and hold-buffer area pass.
+- RTL freeze is **not declared**: the refit prediction path misses setup by
+  5.8 ns at the top.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.20 ns, 289 of 12,311 endpoints, TNS -210.4 ns (func); -0.80 ns in shift and capture (`rst_n` into `u_flatness`) | r19 sign-off |
-| lane hold, fast corner | >= 0 | -0.077 ns, 62 endpoints (scan data pins next to `sum_data`) | r19 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 320 pins over 1 ns at slow (worst 2.86 ns), 15 over 300 fF, one clock buffer with fanout 16 | r19 sign-off |
-| lane clock skew at port registers | 0.5 ns | pass (at most 0.439 ns at slow); clock slew 406 ps at typical on two `u_flatness` pins (limit 150 ps) | r19 sign-off, `sta_checks.py port-clocks` |
-| lane routing, antennas, LVS, DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r19 sign-off |
-| lane netlist simulation, power, IR | pass | pass; 31.4 mW in the workload, IR within the lane's 0.6% share | r19 sign-off |
-| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, on the final netlist | `check_scan_shift.py` on r19 |
-| mutants, lane draw | 85% (control 70%) | pass | r19 sign-off |
-| mutants, top draw | 85% (control 70%) | pass; survivors 6, 13, 17, 21 and control 111 | function sign-off on commit 6e1bcd9 |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -4.10 ns, TNS -383.9 ns after the tree (estimate); -6.36 ns on the global route: the refit prediction, factor register to factor register | r21 |
-| top hold, fast corner | >= 0 | -0.03 ns after the tree (estimate); -1.26 ns on the global route (lane outputs into top registers) | r21 |
-| top global route | no overflow | 192,028 gcells over capacity, Metal3 at 100.6% in the spine | r21 |
-| top detailed route | clean | 429,203 violations after two rounds; most over the lanes near the centre on TopMetal1 | r21 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.04 ns, 221 of 12,311 endpoints, TNS -68.3 ns (func) | r24 sign-off |
+| lane hold, fast corner | >= 0 | -0.031 ns, 18 endpoints (scan data pins), every mode | r24 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 138 pins over 1 ns at slow (worst 1.33 ns); 4 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r24 sign-off |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | pass | r24 sign-off |
+| lane routing, LVS, antennas | clean | one Metal2 short under the pins (`seam_hi_out_data[55]`), one antenna net (ratio 488) | r24 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r24 sign-off |
+| lane netlist simulation, power | pass | pass; 32.4 mW in the workload | r24 sign-off |
+| lane IR | the lane's 0.6% share | VSS 2.83% at the south-east corner, MISS; VDD within | r24 sign-off |
+| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, final netlist | `check_scan_shift.py` on r24 |
+| partition utilization | 52% +- 1 point | 51.79% (994,239 um² of cells) | `sta_checks.py outline` on r24 |
+| hold buffers | under 10% of cell area | lane 0.66% (r24); top 3.54% (r23) | `sta_checks.py hold-area` |
+| mutants | 85% (control 70%) | pass at both levels; top survivors 6, 13, 17, 21 and control 111 | r24 lane sign-off, r23 top sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -5.80 ns, 1,247 endpoints, TNS -1,806 ns: the refit prediction | r24 sign-off without DRC |
+| top hold | >= 0 | -0.39 ns at fast (576 endpoints), lane outputs into top registers; -0.49 ns in shift at the stream inputs | r24 sign-off without DRC |
+| top global route | no overflow | 79,086 gcells over capacity, Metal3 65.7% (r21: 192,028, 100.6%) | r24 |
+| top detailed route | clean | 120,270 violations after two rounds (r21: 429,203) | r24 |
+| top netlist simulation | pass | pass, every run from random and all-ones starts | r24 sign-off without DRC |
+| top IR | sign-off's 1% at the top | VSS 50.6% at the spine's west end, VDD 0.9% | r24 sign-off without DRC |
+| top DRC | clean | not counted: r23's run did not end within this work | r23 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483; all ten shift through both final netlists | `check_scan_shift.py` on r23 |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r23 |
+| shift stagger | neighbouring groups 3 ns apart at slow | worst 3.50 ns, span 17.88 ns | `sta_checks.py stagger` on r23 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| cells per lane (planned 18,000) | 54,000 logic cells in synthesis | 48,727 logic cells, 5,939 flops | r08 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r19, r21 |
-| partition utilization | 52% +- 1 point | 54.70% in the routed lane (984,120 um² of cells), MISS | `sta_checks.py outline` on r19 |
-| outline | 4:1 | 7,446.24 x 1,859.76 um (4.004:1), 13.85 mm² | r08 floorplan |
-| channel between partitions | at most 40 um | 39.84 um | r08 floorplan |
+| outline | 4:1 | 7,684.32 x 1,920.24 um (4.002:1), 14.76 mm² | r24 floorplan |
+| channel between partitions | at most 40 um | 39.84 um | r24 floorplan |
 | RTL coverage | 90% lines and branches | 99.3% lines, 98.0% branches | `make coverage` in the clean-clone CI run of commit 91a2f02 |
-| hold buffers | under 10% of cell area | lane 1.12% (642 cells, 10,483.6 um²) | `sta_checks.py hold-area` on r19 |
-| static IR drop, levels added | 2% per rail at 1.25 times the heavier workload | 3.30% on VDD in shift on development data (placed lane, floorplanned top); not measured on the routed levels | `scripts/check_ir.py` |
-| shift stagger | launches at least 3 ns apart | 7 delay cells a step, about 4.0 to 4.3 ns at slow (Liberty estimate) | not timed on a tree yet |
 
-RTL freeze is not declared. The refit update now has its own factor registers
-and folds its rounding into the node add (commit 6e1bcd9, from r20's worst
-path), which took it off the worst paths. The worst top path is now the refit
-prediction (five products, their sum and the error), -4.10 ns after the tree,
-though the engine alone met 10 ns by 0.84 ns without wires: its cells spread
-along 3.5 mm of the spine. A fence at the centre or one more register there is
-the open choice. From the routed lane of r19 (984,120 um² of cells and
-1,056,448 um² of SRAMs), 52% utilization needs 2,948,986 um² of lane core. At
-the present lane height of 771.12 um (102 row pairs) and 4:1, that gives a lane
-of 3,824.64 x 771.12 um and a die of 7,689.12 x 1,920.24 um (14.77 mm², ratio
-4.004) with a channel of 39.84 um and a spine of 378.00 um, against 317.52 um
-now. The floorplan has not been changed to it.
+The outline follows from the measured areas: r19's routed lane held 984,120
+um² of cells, 25.5% over its scan netlist, and with that growth, 52%
+utilization and a planned spine of 378 um the floorplan gives a lane of
+3,822.24 x 778.68 um and a die of 7,684.32 x 1,920.24 um (14.76 mm², ratio
+4.002, spine 362.88 um). Built, the r24 lane came to 51.79%.
+
+RTL freeze waits for the refit prediction: five products, their sum and the
+error in one cycle, -5.80 ns at the top although the engine alone met 10 ns by
+0.84 ns without wires. With the lane pins at the root ends the middle of the
+spine now carries all of the top's logic and every lane net; how far the
+engine's cells spread in r24 was not measured. One more register in the
+prediction or a fence for the engine is the open choice. The RTL changes since r21 are
+assertion code and one bench test, from the top's netlist simulation.
 
 What is closed: the specification (doc/), the refit protocol models (`make
-model`), the RTL of both levels with the testbench (17 of 17 items pass on the
-RTL, 5 of 5 for the lane), coverage in CI, mutants of both draws, the
-constraints of all three modes, the flow of every stage from synthesis to GDS,
-views and abstract, the supply taps (six per rail on TopMetal2, three on each
-long edge, `flow/pelmo_rcc/taps.csv`, also sign-off's `power.sources`), the
-lane's route (routing, antennas, DRC and LVS clean), the lane's scan chains on
-its final netlist, and the project's own checks with their self-tests in CI.
+model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
+5 of 5 for the lane), netlist simulation at both levels, coverage in CI,
+mutants of both draws, the constraints of all three modes, the flow of every
+stage from synthesis to GDS, views and abstract, the lane's utilization, DRC,
+clocks and scan chains, and the project's own checks with their self-tests in
+CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the lane's setup, slew and clock slew (a timing repair on the routed lane, r22,
-stalled in the router), the lane's utilization, the top's floorplan (lane pins
-along the whole edge and a 317.52 um spine leave global route over capacity),
-the top's GDS and whole sign-off, the refit prediction path, the project's
-checks across both levels (flat timing, four-state reset, scan through the
-top, stagger, IR on routed data), and RTL freeze.
+the top's floorplan (the middle of the spine over capacity) and route, the
+refit prediction path, hold from the lanes into the top, the top's VSS grid at
+the spine's west end, the top's DRC count and a whole top run that ends, the
+levels check, the lane's setup, hold, slew, one short, one antenna net and its
+corner IR drop, and RTL freeze.
 
 ## Using it
 
