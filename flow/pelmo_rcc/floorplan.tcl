@@ -53,7 +53,13 @@ foreach {inst orientation} $lanes {
 }
 
 # The channel between west and east lanes carries wires only, so its rows go too.
-cut_rows -halo_width_x [expr {$channel / 2 + 0.5}] -halo_width_y 0
+# The spine's outermost rows go as well: their VSS rail lay on the lanes' edge,
+# inside the lane abstract's Metal1 obstruction, so the grid put no via on it
+# but in the channel, and cells at the spine's west end saw 50.6% VSS drop
+# (r24); sign-off's LVS also counts a top wire touching the lane's own edge
+# rail as a fault. With a halo of one micron the spine's rows start one row
+# away from each lane.
+cut_rows -halo_width_x [expr {$channel / 2 + 0.5}] -halo_width_y 1.0
 odb::dbBlockage_create $block [micron $lane_length] 0 [micron $east_x] [micron $die_height]
 
 # shift stagger at the clock root, west end of the spine
