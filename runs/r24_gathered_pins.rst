@@ -170,6 +170,13 @@ Figures: ``power_mw=183.37``, ``cell_area_um2=9.15e+05`` (top cells),
 What the next run needs, from these reports: room in the middle of the spine
 (the spine's ends hold little logic, so the top's cells and the lane pins
 could spread further from the centre, or the spine grow), the refit prediction
-path, the top's tree allowing for the lanes' insertion delay, the VSS grid at
-the spine's west end, repair of ``test_mode`` and of the stagger's clock
+path, the top's tree allowing for the lanes' insertion delay, repair of ``test_mode`` and of the stagger's clock
 drivers, and an ECO on the lane for its one short and one antenna net.
+
+The VSS drop at the spine's west end has its cause: on r24's database the two
+VSS rails at the spine's outer edges, which lie on the lanes' edge and inside
+the lane abstract's Metal1 obstruction, had 5 vias each, all in the channel,
+against 505 on every other rail, so the cells along them drew their current
+through 3.8 mm of Metal1. Commit 893319d keeps the spine's rows 1 um clear of
+the lanes (96 to 94 rows); the floorplan and grid stages on the r24 lane then
+leave no rail on the lanes' edge. No top has been built with it yet.

@@ -66,7 +66,7 @@ commit that adds it.
 | top global route | no overflow | 79,086 gcells over capacity, Metal3 65.7% (r21: 192,028, 100.6%) | r24 |
 | top detailed route | clean | 120,270 violations after two rounds (r21: 429,203) | r24 |
 | top netlist simulation | pass | pass, every run from random and all-ones starts | r24 sign-off without DRC |
-| top IR | sign-off's 1% at the top | VSS 50.6% at the spine's west end, VDD 0.9% | r24 sign-off without DRC |
+| top IR | sign-off's 1% at the top | VSS 50.6% at the spine's west end, VDD 0.9%; the edge rails' missing vias are the cause, and commit 893319d removes those rows (not yet built) | r24 sign-off without DRC |
 | top DRC | clean | not counted: r23's run did not end within this work | r23 |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483; all ten shift through both final netlists | `check_scan_shift.py` on r23 |
 | four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r23 |
@@ -100,8 +100,8 @@ CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
 the top's floorplan (the middle of the spine over capacity) and route, the
-refit prediction path, hold from the lanes into the top, the top's VSS grid at
-the spine's west end, the top's DRC count and a whole top run that ends, the
+refit prediction path, hold from the lanes into the top, the top's VSS drop
+(fixed in the floorplan, not yet built), the top's DRC count and a whole top run that ends, the
 levels check, the lane's setup, hold, slew, one short, one antenna net and its
 corner IR drop, and RTL freeze.
 
