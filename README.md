@@ -30,8 +30,8 @@ The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
 commit that adds it.
 
-- Lane: three whole sign-offs so far. The latest, r24 (pins gathered at the
-  root end, lane resized), passes 21 items, DRC among them, and is open on
+- Lane: its latest whole sign-off, r24 (pins gathered at the root end, lane
+  resized), passes 21 items, DRC among them, and is open on
   setup, hold, slew, one Metal2 short (routing and LVS), one antenna net and
   IR at one corner (record `runs/r24_gathered_pins.rst`).
 - Top: routed and streamed to GDS twice, both times with the route unfinished.
