@@ -137,7 +137,11 @@ def sync_prefixes(level):
 def check_lane(path, args):
     database, block = load(path)
     utilization = args.lane_utilization if args.lane_utilization is not None else float(setting("rcc_lane", "target_utilization"))
-    growth = float(setting("rcc_lane", "final_area_growth"))
+    # The placed cells already hold the scan flops and the placement's repair,
+    # so the growth from there to the routed lane applies, not the one from the
+    # synthesized netlist that sizes the floorplan (that one projected 55.3% for
+    # a placement whose floorplan estimate was 52.0%).
+    growth = float(setting("rcc_lane", "placed_area_growth"))
     core = box_microns(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

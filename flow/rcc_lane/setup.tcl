@@ -17,6 +17,10 @@ set target_utilization 0.52
 # From scan to the routed lane the cells grew 25.5% (r19: 784,144 um2 with scan
 # to 984,120 um2), not the 18% first assumed, which left r19 at 54.70%.
 set final_area_growth 0.255
+# From the placed lane to the routed one the cells grew 19.25% (r24: 833,768 to
+# 994,239 um2); the floorplan check projects the final area from the placement
+# with it.
+set placed_area_growth 0.1925
 set macro_halo 10.0
 set macro_pin_halo 12.0
 set pin_layer_horizontal Metal3
