@@ -74,13 +74,19 @@ commit that adds it.
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | outline | 4:1 | 7,684.32 x 1,920.24 um (4.002:1), 14.76 mm² | r24 floorplan |
 | channel between partitions | at most 40 um | 39.84 um | r24 floorplan |
-| RTL coverage | 90% lines and branches | 99.3% lines, 98.0% branches | `make coverage` in the clean-clone CI run of commit 91a2f02 |
+| RTL coverage | 90% lines and branches | 99.4% lines, 98.2% branches | `make coverage` in the clean-clone CI run of commit dc5b9b7 (that run failed on the floorplan check, since mended) |
 
 The outline follows from the measured areas: r19's routed lane held 984,120
 um² of cells, 25.5% over its scan netlist, and with that growth, 52%
 utilization and a planned spine of 378 um the floorplan gives a lane of
 3,822.24 x 778.68 um and a die of 7,684.32 x 1,920.24 um (14.76 mm², ratio
-4.002, spine 362.88 um). Built, the r24 lane came to 51.79%.
+4.002, spine 362.88 um). Built, the r24 lane came to 51.79%. The lane's RTL
+has changed since in assertion code only, which shifts synthesis's mapping a
+little (48,423 against 48,727 cells): a clean build at this commit floorplans
+the lane at 3,820.32 x 771.12 um (102 row pairs, 52.0% estimated, the
+floorplan check projecting 52.5% from the placement), which gives a die of
+7,680.48 x 1,920.24 um and a spine of 378.00 um. No run has been built on that
+outline yet.
 
 RTL freeze waits for the refit prediction: five products, their sum and the
 error in one cycle, -5.80 ns at the top although the engine alone met 10 ns by
