@@ -310,3 +310,13 @@ recorded whole run of each level.
      - 79,086 gcells, Metal3 65.7%
      - 120,270 router violations after two rounds; 130 antenna nets
      - not recorded
+   * - r25
+     - pelmo_rcc
+     - 6e1bcd9 / 893319d
+     - as r24's top with the spine's edge rows removed; floorplan to global route (record r24)
+     - -3.77 after the tree (estimate)
+     - -1,311.44 after the tree (estimate)
+     - -0.05 after the tree (estimate)
+     - 79,815 gcells, Metal3 66.7%
+     - not run
+     - not recorded

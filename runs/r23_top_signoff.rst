@@ -14,7 +14,8 @@ on commit 07ff37b's configuration, started at 18:00; the lane's whole run in
 from this run (commit 7b46c84): ``ahb_htrans[0]`` as an unread input, and the
 AHB slave's reset-pin clears (``early``, ``early_held`` by ``rst_fabric_n``;
 ``clean`` by ``rst_pixel_n``) as crossings of scheme ``other`` with their
-reasons. Its DRC had not ended after two and a half hours, so the figures
+reasons. Two of its DRC decks were still running after three and a half hours
+(four hours into the run), and the run was stopped then, so the figures
 below are those of the items that had ended.
 
 Sign-off

@@ -180,3 +180,21 @@ against 505 on every other rail, so the cells along them drew their current
 through 3.8 mm of Metal1. Commit 893319d keeps the spine's rows 1 um clear of
 the lanes (96 to 94 rows); the floorplan and grid stages on the r24 lane then
 leave no rail on the lanes' edge. No top has been built with it yet.
+
+r25: the top with the spine's edge rows removed
+-----------------------------------------------
+
+Run r25 rebuilt the top on the r24 lane from the floorplan to global route
+with commit 893319d (94 spine rows), at eight threads, in a scratch folder.
+The flow's own placement check no longer reports the padding on ``u_lane1``
+and ``u_lane3`` that it printed for r24 (and that sign-off's placement check
+reports for r23 and r24). After the tree setup was -3.77 ns, TNS -1,311.44 ns,
+hold -0.05 ns (estimates; r24: -4.01 ns, -2,347.80 ns, -0.03 ns). Global
+route::
+
+    Metal3          606738        404551           66.68%             8 /  0 / 49530
+    Total          2314434       1038612           44.88%            17 / 12 / 79815
+
+the same overflow as r24 within 1%, as expected: the change frees the edge
+rails, not the middle of the spine. r25 was not routed in detail and has no
+IR figure yet.

@@ -36,7 +36,7 @@ commit that adds it.
   IR at one corner (record `runs/r24_gathered_pins.rst`).
 - Top: routed and streamed to GDS twice, both times with the route unfinished.
   r23 (on r19's lane, 429,203 router violations) had the whole sign-off run;
-  its DRC had not ended after two and a half hours, so that run has no verdict
+  its DRC had not ended after three and a half hours and was stopped, so that run has no verdict
   (record `runs/r23_top_signoff.rst`). r24 (on r24's lane, 120,270 router
   violations) had every sign-off item but DRC, bench, coverage and mutants,
   which the CI and r23 ran (record `runs/r24_gathered_pins.rst`). No whole
@@ -63,7 +63,7 @@ commit that adds it.
 | mutants | 85% (control 70%) | pass at both levels; top survivors 6, 13, 17, 21 and control 111 | r24 lane sign-off, r23 top sign-off |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -5.80 ns, 1,247 endpoints, TNS -1,806 ns: the refit prediction | r24 sign-off without DRC |
 | top hold | >= 0 | -0.39 ns at fast (576 endpoints), lane outputs into top registers; -0.49 ns in shift at the stream inputs | r24 sign-off without DRC |
-| top global route | no overflow | 79,086 gcells over capacity, Metal3 65.7% (r21: 192,028, 100.6%) | r24 |
+| top global route | no overflow | 79,086 gcells over capacity, Metal3 65.7% (r21: 192,028, 100.6%); r25 with the edge rows removed: 79,815 | r24, r25 |
 | top detailed route | clean | 120,270 violations after two rounds (r21: 429,203) | r24 |
 | top netlist simulation | pass | pass, every run from random and all-ones starts | r24 sign-off without DRC |
 | top IR | sign-off's 1% at the top | VSS 50.6% at the spine's west end, VDD 0.9%; the edge rails' missing vias are the cause, and commit 893319d removes those rows (not yet built) | r24 sign-off without DRC |
