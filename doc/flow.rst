@@ -80,7 +80,8 @@ files, so the makefile runs its stages one after another (``.NOTPARALLEL``).
 
 A stage is redone when the content of its inputs changes, not their dates. Each
 stage has a hash file in ``build/<block>/hash/`` holding the sha256 of its scripts,
-its settings, the constraints and the result of the stage before. Make rewrites
+its settings, the constraints and the result of the stage before, and at the
+top the lane's timing views for every stage from placement on. Make rewrites
 the hash file only when that sum changes, and the stage depends on the hash file.
 Touching a file therefore reruns nothing, and a synthesis that gives the same
 netlist again leaves the floorplan alone.
@@ -162,18 +163,24 @@ The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
   repair, is divided by the target utilization of 52% and added to the SRAM area
   (1,056,448 um²). The height is rounded up to whole row pairs (7.56 um).
 * Outline: two lanes and the channel must be four times as wide as two lanes and
-  the spine are high, so 2 L + 40 = 4 (2 H + 330) with L H the core area. The spine of 330 um
-  comes from the top's own cells, which filled 89% of a 219 um spine after
-  design repair once the refit inputs were registered (run r07). When
-  the lane gets too tall for that, it is made longer, and the extra length is
-  logic rows beyond the line buffer.
+  the spine are high, so 2 L + 40 = 4 (2 H + S) with L H the core area. The
+  planned spine S is 540 um. The top's own cells filled 89% of a 219 um spine
+  after design repair (run r07), and with the lane pins gathered at the root
+  ends they crowded the middle 3 mm of a 363 um spine, where global routing
+  overflowed (r24: 79,086 gcells). When the lane gets too tall for the
+  outline, it is made longer, and the extra length is logic rows beyond the
+  line buffer.
 
-With the RTL of commit 57b10b4 (48,727 cells, 5,939 flops, 697,938 um² without
-ABC buffers) the lane is 3,703.20 x 771.12 um (102 row pairs) at an estimated
-51.4% (run r08).
+The lane's area grows 25.5% from the scan netlist to the routed block (r19),
+which the floorplan applies, and 19.25% from placement to route (r24), which
+the floorplan check applies to the placed cells. With the RTL of commit
+d194291 the lane is 4,003.68 x 740.88 um (98 row pairs) at an estimated 51.4%.
 
 Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
-pins. The gaps between SRAMs and at the row's ends are hard placement blockages,
+pins. The bottom row is removed as well. Its VSS rail lay on the south edge, and
+the grid put no via stack on it under the gathered pins (20 of 53 straps), so the
+output buffers there drew their current along 1.5 mm of Metal1 (r24: 2.83% VSS
+drop at the south-east corner). The gaps between SRAMs and at the row's ends are hard placement blockages,
 because logic there would sit in a dead-end channel. A band 25 um high below the
 pin channel is held to half density, to leave room for the hold and delay cells
 that the roughly 350 SRAM inputs need after the clock tree.
@@ -203,8 +210,11 @@ u_lane1    MX           south-west
 u_lane3    R180         south-east
 =========  ===========  ===========
 
-With the lane of run r08 (3,703.20 x 771.12 um) this gives 7,446.24 x
-1,859.76 um (4.004:1), a channel of 39.84 um and a spine of 317.52 um. The channel has no rows and a placement
+With the lane of 4,003.68 x 740.88 um this gives 8,047.20 x 2,010.96 um
+(4.002:1, 16.18 mm²), a channel of 39.84 um and a spine of 529.20 um. The
+spine's outermost rows are removed, one micron from each lane, because their
+VSS rail lay inside the lane abstract's Metal1 obstruction and got vias only in
+the channel (r24: 50.6% VSS drop at the spine's west end). The channel has no rows and a placement
 blockage, so it carries wires only. The 32 cells of ``u_stagger`` are fixed by
 script at the west end of the spine, next to the clock and test pins.
 
@@ -224,6 +234,33 @@ half and five sixths of the width, on its outermost TopMetal2 strap. The taps ar
 listed in ``flow/pelmo_rcc/taps.csv``. The power grid stage makes them the top's
 only supply pins and fails if a tap misses its strap, and sign-off's
 ``power.sources`` name the same points.
+
+Top placement
+-------------
+
+The refit engine's prediction forms five products, sums them and takes the
+error in one cycle. In r24 its registers lay spread over 2.8 mm of the spine
+and the loop missed setup by 5.80 ns. One more register in the loop is not
+possible, because the table write would then take the next write slot,
+landing 12 cycles after the sample register against the 10 allowed. The
+engine is therefore fenced for global placement. ``flow/lib/fence.tcl`` takes
+the engine's registers (``u_refit.*``) and the logic that feeds them alone
+(10,259 cells, 161,000 um²), and holds them in an exclusive region 640 um
+wide around the die's centre, across the spine. The region comes off again
+after global placement, because the legalizer's own placement check failed
+on it with an internal range error, and the cells then move only as far as
+legalization takes them.
+
+The test controls ``test_mode`` and ``scan_en`` reach the kept clock muxes,
+so the resizer cannot buffer their nets. The place stage moves their other
+loads (13 and 5, the lanes among them) behind a buffer onto a net of their
+own, which repair then buffers along the spine (r24 left the whole net
+unbuffered, with 10.3 ns of slew at the lanes' ``test_mode`` pins).
+
+The stagger's group clocks run from the west end to the lane clock muxes,
+which the placer puts near the lanes. They carry ``clk_shift`` alone, which
+the tree builder does not see, so the cts stage puts a buffer every 400 um
+along each (r24: 954 fF on the stagger's select outputs).
 
 Scan
 ----

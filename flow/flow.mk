@@ -21,13 +21,15 @@ RTL_FILES := $(RTL_DIR)/rcc_pkg.sv $(filter-out $(RTL_DIR)/rcc_pkg.sv,$(sort $(w
 # The flow reads the team's flow SDC once it exists, else a scratch file in the build folder.
 SDC_FILE := $(firstword $(wildcard constraints/$(BLOCK)_flow.sdc) $(BUILD_DIR)/scratch_flow.sdc)
 
+# The lane's timing views feed every stage of the top that times.
 ifeq ($(BLOCK),pelmo_rcc)
 LANE_VIEWS := $(LANE_BUILD_DIR)/rcc_lane.lef
+LANE_LIBS := $(LANE_BUILD_DIR)/rcc_lane_slow.lib $(LANE_BUILD_DIR)/rcc_lane_typ.lib $(LANE_BUILD_DIR)/rcc_lane_fast.lib
 endif
 
 export BLOCK FLOW_DIR BUILD_DIR NUM_THREADS PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FILE LANE_BUILD_DIR
 
-LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/checks.tcl $(FLOW_DIR)/lib/scan.tcl
+LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/checks.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/fence.tcl
 SETUP := $(FLOW_DIR)/$(BLOCK)/setup.tcl
 HASH_DIR := $(BUILD_DIR)/hash
 LOG_DIR := $(BUILD_DIR)/logs
@@ -113,7 +115,7 @@ $(BUILD_DIR)/3_1_gpl.odb: $(HASH_DIR)/gpl.sha
 
 # repair and detailed placement
 $(HASH_DIR)/place.sha: $(BUILD_DIR)/3_1_gpl.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/place.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/place.tcl)
 
 $(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/place.tcl,3_place)
@@ -123,20 +125,20 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/lib/image.py
 
 # clock tree, then repair against the propagated clocks
 $(HASH_DIR)/cts.sha: $(BUILD_DIR)/3_place.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
 
 $(BUILD_DIR)/4_1_cts.odb: $(HASH_DIR)/cts.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/cts.tcl,4_1_cts)
 
 $(HASH_DIR)/cts_repair.sha: $(BUILD_DIR)/4_1_cts.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts_repair.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/cts_repair.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl)
 
 $(BUILD_DIR)/4_cts.odb: $(HASH_DIR)/cts_repair.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/cts_repair.tcl,4_2_cts_repair)
 
 # global route, antennas and filler
 $(HASH_DIR)/grt.sha: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/grt.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/grt.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
 
 $(BUILD_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/grt.tcl,5_1_grt)
@@ -150,14 +152,14 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 
 # scripted changes on the routed database
 $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
 
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
 
 # fill, netlist, parasitics and hand-off constraints
 $(HASH_DIR)/final.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/finish.tcl,6_final)

@@ -159,7 +159,7 @@ reason = "SEQ and NONSEQ transfers are served alike, and BUSY like IDLE, so only
 [power]
 workload = "test=workload"
 # The six TopMetal2 taps of each rail, as flow/pelmo_rcc/taps.csv places them
-sources.VDD = [["TopMetal2", 1281, 1880], ["TopMetal2", 3842, 1880], ["TopMetal2", 6404, 1880],
-               ["TopMetal2", 1281, 20], ["TopMetal2", 3842, 20], ["TopMetal2", 6404, 20]]
-sources.VSS = [["TopMetal2", 1281, 1870], ["TopMetal2", 3842, 1870], ["TopMetal2", 6404, 1870],
-               ["TopMetal2", 1281, 10], ["TopMetal2", 3842, 10], ["TopMetal2", 6404, 10]]
+sources.VDD = [["TopMetal2", 1341, 2000], ["TopMetal2", 4024, 2000], ["TopMetal2", 6706, 2000],
+               ["TopMetal2", 1341, 20], ["TopMetal2", 4024, 20], ["TopMetal2", 6706, 20]]
+sources.VSS = [["TopMetal2", 1341, 1990], ["TopMetal2", 4024, 1990], ["TopMetal2", 6706, 1990],
+               ["TopMetal2", 1341, 10], ["TopMetal2", 4024, 10], ["TopMetal2", 6706, 10]]

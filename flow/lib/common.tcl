@@ -7,6 +7,7 @@ set_thread_count $::env(NUM_THREADS)
 
 source $::env(FLOW_DIR)/lib/checks.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/fence.tcl
 
 # Yosys writes flattened names as escaped identifiers, whose brackets the database escapes.
 proc db_name {name} {

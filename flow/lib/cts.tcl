@@ -38,6 +38,60 @@ foreach inst $kept {
 }
 connect_supplies
 
+# Nets that carry a deleted clock alone get no tree, so a level can name their
+# drivers (clock_feed_drivers) and have a buffer put every clock_feed_distance
+# um along each, on the straight line back from its one load.
+if {[info exists clock_feed_drivers]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set feeds 0
+  foreach inst [$block getInsts] {
+    if {![string match $clock_feed_drivers [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x0 y0
+      lassign [[lindex $loads 0] getAvgXY] found x1 y1
+      set length [expr {hypot($x1 - $x0, $y1 - $y0) / $dbu}]
+      set count [expr {int($length / $clock_feed_distance)}]
+      set load_pin [get_pins [db_name [[lindex $loads 0] getName]]]
+      set net_name [$net getName]
+      set held [list $inst [[lindex $loads 0] getInst]]
+      foreach cell $held {
+        $cell setDoNotTouch 0
+      }
+      for {set i 1} {$i <= $count} {incr i} {
+        set share [expr {double($i) * $clock_feed_distance / $length}]
+        set x [expr {($x1 + ($x0 - $x1) * $share) / $dbu}]
+        set y [expr {($y1 + ($y0 - $y1) * $share) / $dbu}]
+        set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_feed$i
+        # insert_buffer appends a number to the names given
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [db_name $net_name]] \
+          -load_pins $load_pin -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+        set load_pin [get_pins [get_full_name $buffer]/A]
+        incr feeds
+      }
+      foreach cell $held {
+        $cell setDoNotTouch 1
+      }
+    }
+  }
+  puts "cts: $feeds buffers on the clock feed nets of $clock_feed_drivers"
+}
+
 # legal rows for the new buffers
 detailed_placement -max_displacement $max_displacement
 check_legal

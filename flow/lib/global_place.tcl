@@ -12,6 +12,11 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 connect_supplies
 
+# A level's engines that must stay compact get fences, once the tie cells exist.
+if {[info exists fences]} {
+  create_fences $fences
+}
+
 # A level with its own pin script places its cells first, then its pins next
 # to the cells that use them, then the cells again.
 set pin_script $::env(FLOW_DIR)/$::env(BLOCK)/pins.tcl
@@ -20,6 +25,9 @@ if {[file exists $pin_script]} {
   source $pin_script
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1
+if {[info exists fences]} {
+  remove_fences
+}
 
 # scan chains by location
 scan_stitch $build_dir/3_1_gpl_chains.txt

@@ -12,9 +12,23 @@ if {$buffer_port_cells} {
 }
 
 # The resizer cannot buffer a net whose loads include kept clock muxes, so
-# such nets (test controls at the top) are left as synthesis built them.
+# such nets (test controls at the top) are held out of repair. Their other
+# loads, the lanes among them, move first to a net of their own behind a
+# buffer, which repair then buffers along the spine (r24: 10.3 ns of slew at
+# the lanes' test_mode pins, with the whole net left unbuffered).
 if {[info exists repair_skip_nets]} {
   foreach name $repair_skip_nets {
+    set loads {}
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        lappend loads [get_pins [db_name [$iterm getName]]]
+      }
+    }
+    if {[llength $loads] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads \
+        -buffer_name ${name}_split -net_name ${name}_loads
+      puts "place: [llength $loads] loads of $name moved behind ${name}_split"
+    }
     set_dont_touch [get_nets $name]
   }
 }

@@ -36,3 +36,9 @@ set test_clock_delay_pin u_clock_mux_fabric.u_cell/A1
 set test_clock_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_delay_step 0.6
 set test_clock_delay_limit 12
+
+# The stagger's group clocks reach the lane clock muxes, which the placer puts
+# near the lanes, up to 4 mm away. They carry clk_shift alone, which the tree
+# builder does not see, and r24's select outputs drove up to 954 fF.
+set clock_feed_drivers {u_stagger.g_group*.u_select.u_cell}
+set clock_feed_distance 400.0

@@ -98,6 +98,16 @@ foreach inst $sram_row {
 # no rows under the SRAMs, and a channel for their pins
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_pin_halo
 
+# The bottom row goes too. Its VSS rail lies on the south edge, where the grid
+# put no via stack under the gathered pins (20 of 53 straps), so the output
+# buffers there drew their current along 1.5 mm of Metal1 (r24: 2.83% VSS drop
+# at the south-east corner), and the row under the pins held r24's one short.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # The gaps between the SRAMs are dead ends, so logic placed there could not be routed.
 set row_bottom [expr {$lane_height - [[[lindex $sram_row 0] getMaster] getHeight] / double($dbu)}]
 set edges [list $lane_length]

@@ -29,9 +29,12 @@ set pin_layer_vertical Metal4
 # 89% of a 219 um spine after design repair. A spine of 330 um brings that
 # near 60%, and the lanes grow longer and lower to keep the 4:1 outline. The
 # top's global route then overflowed the 317.52 um spine that the lanes left
-# (r21: 192,028 gcells, Metal3 at 100.6%), so the lanes grow longer again for
-# a spine near 378 um.
-set spine_height 378.0
+# (r21: 192,028 gcells, Metal3 at 100.6%), so the lanes grew longer again for
+# a spine near 378 um. With the lane pins gathered at the root ends, the top's
+# cells then crowded the middle 3 mm of that spine, about 80% of its area
+# there, and global route still overflowed (r24: 79,086 gcells). A 540 um
+# spine takes that near 56% for 5% more lane length.
+set spine_height 540.0
 set top_channel 40.0
 
 # scan
