@@ -176,6 +176,13 @@ which the floorplan applies, and 19.25% from placement to route (r24), which
 the floorplan check applies to the placed cells. With the RTL of commit
 d194291 the lane is 4,003.68 x 740.88 um (98 row pairs) at an estimated 51.4%.
 
+The lane is placed without the site of padding on each side that the top's
+global placement gives its cells. With the padding the lane's cells took 84%
+of its free rows, which overrode the density target, the middle of the strip
+under the SRAMs filled to 88% after the tree, and global routing left 6,072
+gcells over capacity (r26). Without it they take 67% and global routing left
+75 (r27). The legalizer keeps its padding in both levels.
+
 Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
 pins. The bottom row is removed as well. Its VSS rail lay on the south edge, and
 the grid put no via stack on it under the gathered pins (20 of 53 straps), so the
@@ -244,9 +251,13 @@ and the loop missed setup by 5.80 ns. One more register in the loop is not
 possible, because the table write would then take the next write slot,
 landing 12 cycles after the sample register against the 10 allowed. The
 engine is therefore fenced for global placement. ``flow/lib/fence.tcl`` takes
-the engine's registers (``u_refit.*``) and the logic that feeds them alone
-(10,259 cells, 161,000 um²), and holds them in an exclusive region 640 um
-wide around the die's centre, across the spine. The region comes off again
+the engine's registers and the logic that feeds them alone, and holds them in
+an exclusive region 1,500 um wide around the die's centre, across the spine.
+Synthesis names the engine's output registers after the top's nets (the store
+as ``tbl_wdata``), so the fence names them with ``u_refit.*``, and the
+multipliers, which serve the prediction and the update, then fall inside it
+(27,299 cells, 336,000 um², and 508,000 um² with the placer's padding, which
+a fence of 1,100 um could not hold). The region comes off again
 after global placement, because the legalizer's own placement check failed
 on it with an internal range error, and the cells then move only as far as
 legalization takes them.

@@ -19,12 +19,16 @@ if {[info exists fences]} {
 
 # A level with its own pin script places its cells first, then its pins next
 # to the cells that use them, then the cells again.
+if {![info exists global_place_padding]} {
+  set global_place_padding 1
+}
+set padding [list -pad_left $global_place_padding -pad_right $global_place_padding]
 set pin_script $::env(FLOW_DIR)/$::env(BLOCK)/pins.tcl
 if {[file exists $pin_script]} {
-  global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1
+  global_placement -skip_io -density $place_density {*}$padding
   source $pin_script
 }
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density {*}$padding
 if {[info exists fences]} {
   remove_fences
 }

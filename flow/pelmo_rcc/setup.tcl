@@ -51,14 +51,15 @@ set place_density 0.50
 # cycle) missed setup by 5.80 ns in r24, with the engine's registers spread
 # over 2.8 mm of the spine. A register in that loop would move the table write
 # to the next write slot, 12 cycles after the sample register, past the 10
-# allowed, so the engine is fenced for global placement, 1,100 um wide around
+# allowed, so the engine is fenced for global placement, 1,500 um wide around
 # the die's centre. Synthesis names the engine's output registers after the
 # top's nets (the store as tbl_wdata), so they are named here too, and the
 # shared multipliers then belong to the engine: 27,299 cells and 336,000 um2
-# at global placement, about 60% of the fence's rows. The fence is taken off again
+# at global placement, 508,000 um2 with the placer's padding, which a fence of
+# 1,100 um could not hold (GPL-0301, 101%). The fence is taken off again
 # before legalization, since the legalizer's own check failed on it with an
 # internal range error.
-set fences {{refit {u_refit.* tbl_* sample_count* table_rdata* lane_smp_ready*} 1100.0}}
+set fences {{refit {u_refit.* tbl_* sample_count* table_rdata* lane_smp_ready*} 1500.0}}
 # After each setup repair, chains of four or more rebuffer cells come out again
 # (flow/lib/common.tcl, remove_rebuffer_chains).
 set rebuffer_chain_min 4

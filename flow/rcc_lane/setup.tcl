@@ -57,7 +57,17 @@ set max_routing_layer Metal5
 set clock_layers Metal3-Metal5
 
 # placement
+# With the lane 38 um lower for the 540 um spine, the strip under the SRAMs is
+# 343 um high. With a site of padding on each side the cells took 84% of the
+# free rows, which overrode the density target (GPL-0302), and the placer
+# filled the middle of the strip to 75 to 88% after the tree while the rows
+# beyond the line buffer stayed at 30% (r26). Global route then left 6,072
+# gcells over capacity and the detailed route 4,045 violations after six
+# rounds. Without the padding in global placement the cells take 58% of the
+# free rows, so the target of 0.60 holds everywhere. The legalizer keeps its
+# padding.
 set place_density 0.60
+set global_place_padding 0
 
 # placement repair
 set buffer_port_cells 1
