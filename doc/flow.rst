@@ -271,7 +271,13 @@ unbuffered, with 10.3 ns of slew at the lanes' ``test_mode`` pins).
 The stagger's group clocks run from the west end to the lane clock muxes,
 which the placer puts near the lanes. They carry ``clk_shift`` alone, which
 the tree builder does not see, so the cts stage puts a buffer every 400 um
-along each (r24: 954 fF on the stagger's select outputs).
+along each (r24: 954 fF on the stagger's select outputs). The buffers also
+delay the lanes' ``clk_shift`` in capture, where the stagger passes it
+straight, and the top's own ``clk_shift`` path has none: in r27 the lanes'
+registers were clocked about 2 ns after the top's at the slow corner in
+capture, and capture hold across the lane boundary missed by 1.08 ns. The
+top's test clock path needs the same delay, or the lane muxes belong next to
+the stagger.
 
 Scan
 ----
@@ -312,7 +318,8 @@ Limits and open points
   capacity, and the detailed router takes them up. The count is in
   ``5_1_grt_congestion.rpt``.
 * The lane's utilization check projects the final area from the placed cells with
-  the same 18% growth, so it checks the floorplan arithmetic and the cell count,
-  not the final result. ``make check-outline`` measures the built lane.
+  the growth from placement to route that r24 measured (19.25%), so it checks
+  the floorplan arithmetic and the cell count, not the final result.
+  ``make check-outline`` measures the built lane.
 * One extraction model (``rcx_patterns.rules``, typical) serves every corner of
   the flow's own SPEF. Sign-off extracts its own parasitics for each corner.

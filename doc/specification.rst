@@ -469,9 +469,11 @@ The spine has 5,882.56 x 155.20 = 913,000 µm². At the lane's average of
 The first synthesis came out larger than these estimates (a lane of 695,000 µm²
 of cells, about 1.5 times the plan, and 482,000 µm² in the top), so the flow
 derives the outline from the measured areas instead. The lane is stretched
-beyond its SRAM row to hold 52%, and the spine is widened to about 227 µm,
-which gives a die of about 7,190 x 1,800 µm at 4:1 (the flow document gives
-the derivation and the runs give the figures).
+beyond its SRAM row to hold 52%, and the spine is planned at 540 µm, because
+the top's cells and every lane net meet in its middle. At RTL freeze the routed
+lane holds 1,000,727 µm² of cells, which gives a lane of 4,023.84 x 740.88 µm
+and a die of 8,087.52 x 2,018.52 µm (16.33 mm², spine 536.76 µm) at 4:1 (the
+flow document gives the derivation and the runs give the figures).
 
 Stream pins
 ~~~~~~~~~~~

@@ -320,3 +320,33 @@ recorded whole run of each level.
      - 79,815 gcells, Metal3 66.7%
      - not run
      - not recorded
+   * - r26
+     - rcc_lane
+     - d194291 / 4f2fc51
+     - lane for a 540 um planned spine (4,003.68 x 740.88 um), bottom row removed, placed with cell padding; stopped after detailed route (record r27)
+     - -1.62 at global route (estimate)
+     - -12.01 at global route (estimate)
+     - -0.14 at global route (estimate)
+     - 6,072 gcells
+     - 4,045 router violations after six rounds
+     - not recorded
+   * - r27
+     - rcc_lane
+     - d194291 / bb18077
+     - as r26, placed without cell padding; to GDS and views; whole sign-off with --record at bb18077 (record r27)
+     - -1.85 (sign-off, slow, func; 593 endpoints)
+     - -183 (sign-off, slow, func)
+     - -0.091 (sign-off, fast; 137 endpoints)
+     - 75 gcells
+     - LANE_DRC_ROW
+     - 1,000,727 (sign-off figure), 52.40%
+   * - r27
+     - pelmo_rcc
+     - d194291 / 4f2fc51 (placed on r26's tree-stage lane views), bb18077 (route settings)
+     - 529 um spine, refit engine fenced for global placement, test nets split, stagger outputs buffered; ten congestion rounds, two router rounds, no repair on the route; GDS with r27's lane; sign-off without DRC (record r27)
+     - -2.78 (sign-off, slow, func; 635 endpoints)
+     - -591.8 (sign-off, slow, func)
+     - -0.29 at fast (func); -1.08 in capture at slow (sign-off)
+     - 14,540 gcells (30 rounds: 24,964)
+     - 20,628 router violations after two rounds; 81 antenna nets; DRC not run
+     - 908,641 (top cells)

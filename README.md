@@ -12,104 +12,115 @@ AHB-Lite slave and the refit engine.
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r24, 3,822.24 x 778.68 um):
-the four SRAMs along the north edge with Metal5 straps over them, the logic
-strip below them, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins
-gathered at the east (root) end of the south edge. Drawn from the final DEF by
-`flow/lib/image.py`.*
+*The lane `rcc_lane` routed, ECO'd and filled (run r27, 4,003.68 x 740.88 um):
+the four SRAMs along the north edge with Metal5 straps over them, the rows
+beyond the line buffer at the west end, the logic strip below the SRAMs, the
+TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
+(root) end of the south edge. Drawn from the final DEF by `flow/lib/image.py`.*
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r24 (7,684.32 x 1,920.24 um): four lanes around the
-spine, the router's unfinished TopMetal1 wiring over the lanes in the middle of
-the die, and the spine's ends nearly empty. Its route is not clean.*
+*The top `pelmo_rcc` of run r27 (8,047.20 x 2,010.96 um, spine 529.20 um): four
+lanes around the spine, drawn as their abstracts, the top's logic in the
+middle 3.6 mm of the spine with the refit engine's fence at the centre, and the
+router's unfinished wiring. Its route is not clean.*
 
 ## Status
 
 The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
-commit that adds it.
+commit that adds it. The latest runs are r26 and r27 (record
+`runs/r27_tall_spine.rst`), built at commits 4f2fc51 and bb18077.
 
-- Lane: its latest whole sign-off, r24 (pins gathered at the root end, lane
-  resized), passes 21 items, DRC among them, and is open on
-  setup, hold, slew, one Metal2 short (routing and LVS), one antenna net and
-  IR at one corner (record `runs/r24_gathered_pins.rst`).
-- Top: routed and streamed to GDS twice, both times with the route unfinished.
-  r23 (on r19's lane, 429,203 router violations) had the whole sign-off run;
-  its DRC had not ended after three and a half hours and was stopped, so that run has no verdict
-  (record `runs/r23_top_signoff.rst`). r24 (on r24's lane, 120,270 router
-  violations) had every sign-off item but DRC, bench, coverage and mutants,
-  which the CI and r23 ran (record `runs/r24_gathered_pins.rst`). No whole
-  top run has ended, so the levels check has not run.
-- The project's checks across both levels ran on r23 (`make -k checks`): scan
-  shift through all ten chains and the four-state reset pass; flat timing and
-  port-register clocks miss; stagger and hold-buffer area pass.
-- RTL freeze is **not declared**: the refit prediction path misses setup by
-  5.8 ns at the top.
+- Lane: the whole sign-off of r27 (`signoff run --record`) passes 21 items,
+  DRC, LVS, routing, antennas and IR among them, and is open on setup, hold,
+  slew and one clock branch's slew (record `runs/r27_tall_spine.rst`).
+- Top: r27 is routed (two router rounds, 20,628 violations left) and streamed
+  to GDS. Its sign-off ran every item but DRC: 19 pass, among them the
+  netlist simulation, crossings, grid, IR (the VSS drop of r24 is gone), clocks
+  and placement; open are slack, electrical, routing, antenna, LVS and levels.
+  The top's DRC has still not run to the end: started beside the lane's
+  run, its decks took 10 to 11 GB each, memory reached 46 of 47 GB, and it
+  could not have ended within this work, so it was stopped after 12 minutes.
+- The project's checks on both r27 levels (`make -k checks`): outline and
+  utilization, hold-buffer area, stagger and four-state reset pass; flat timing
+  and port-register clocks miss; IR drop fails on the shift workload (below); scan shift passes through all ten chains.
+- RTL freeze is **declared** at commit d194291 (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.04 ns, 221 of 12,311 endpoints, TNS -68.3 ns (func) | r24 sign-off |
-| lane hold, fast corner | >= 0 | -0.031 ns, 18 endpoints (scan data pins), every mode | r24 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 138 pins over 1 ns at slow (worst 1.33 ns); 4 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r24 sign-off |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | pass | r24 sign-off |
-| lane routing, LVS, antennas | clean | one Metal2 short under the pins (`seam_hi_out_data[55]`), one antenna net (ratio 488) | r24 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r24 sign-off |
-| lane netlist simulation, power | pass | pass; 32.4 mW in the workload | r24 sign-off |
-| lane IR | the lane's 0.6% share | VSS 2.83% at the south-east corner, MISS; VDD within | r24 sign-off |
-| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, final netlist | `check_scan_shift.py` on r24 |
-| partition utilization | 52% +- 1 point | 51.79% (994,239 um² of cells) | `sta_checks.py outline` on r24 |
-| hold buffers | under 10% of cell area | lane 0.66% (r24); top 3.54% (r23) | `sta_checks.py hold-area` |
-| mutants | 85% (control 70%) | pass at both levels; top survivors 6, 13, 17, 21 and control 111 | r24 lane sign-off, r23 top sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -5.80 ns, 1,247 endpoints, TNS -1,806 ns: the refit prediction | r24 sign-off without DRC |
-| top hold | >= 0 | -0.39 ns at fast (576 endpoints), lane outputs into top registers; -0.49 ns in shift at the stream inputs | r24 sign-off without DRC |
-| top global route | no overflow | 79,086 gcells over capacity, Metal3 65.7% (r21: 192,028, 100.6%); r25 with the edge rows removed: 79,815 | r24, r25 |
-| top detailed route | clean | 120,270 violations after two rounds (r21: 429,203) | r24 |
-| top netlist simulation | pass | pass, every run from random and all-ones starts | r24 sign-off without DRC |
-| top IR | sign-off's 1% at the top | VSS 50.6% at the spine's west end, VDD 0.9%; the edge rails' missing vias are the cause, and commit 893319d removes those rows (not yet built) | r24 sign-off without DRC |
-| top DRC | clean | not counted: r23's run did not end within this work | r23 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483; all ten shift through both final netlists | `check_scan_shift.py` on r23 |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r23 |
-| shift stagger | neighbouring groups 3 ns apart at slow | worst 3.50 ns, span 17.88 ns | `sta_checks.py stagger` on r23 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r27 sign-off |
+| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r27 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r27 sign-off |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r27 sign-off |
+| lane routing, LVS, antennas | clean | clean | r27 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r27 sign-off |
+| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r27 sign-off |
+| lane IR | the lane's 0.6% share | passes (r24's VSS drop at the south-east corner is gone with the bottom row) | r27 sign-off |
+| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, final netlist | `check_scan_shift.py` on r27 |
+| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r27 |
+| hold buffers | under 10% of cell area | lane 0.98%, top 9.97% | `sta_checks.py hold-area` on r27 |
+| mutants | 85% (control 70%) | pass at both levels | r27 sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.78 ns, 635 endpoints, TNS -591.8 ns: the refit prediction (r24: -5.80 ns) | r27 sign-off without DRC |
+| top hold | >= 0 | -0.29 ns at fast (144 endpoints, seam router); capture -1.08 ns at slow (top into lane 3) | r27 sign-off without DRC |
+| top global route | no overflow | 14,540 gcells over capacity after ten rounds (r24: 79,086), most over the lanes | r27 |
+| top detailed route | clean | 20,628 violations after two rounds (r24: 120,270) | r27 sign-off without DRC |
+| top netlist simulation | pass | pass | r27 sign-off without DRC |
+| top IR | sign-off's 1% at the top | passes (r24: VSS 50.6%) | r27 sign-off without DRC |
+| top clocks | 0.5 ns port skew, 150 ps clock slew | pass | r27 sign-off without DRC |
+| top DRC | clean | not counted: stopped after 12 minutes (its decks at 10 to 11 GB each); r23's ran three and a half hours without ending | r27 |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 1.18% (VSS), pass; shift 95.7% and 101.9%, MISS, but not a measurement: the check's shift estimate gave the top's own cells 10.6 W against the lane's 138 mW, and a probe found the top's scan flop outputs at 2.9e10 toggles a second where the check asks for 2.5e7; the cause is not found (a weakness of `check_ir.py`) | `check_ir.py` on r27 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r27 floorplan check and scan check |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r27 |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass | `sta_checks.py stagger` on r27 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 7,684.32 x 1,920.24 um (4.002:1), 14.76 mm² | r24 floorplan |
-| channel between partitions | at most 40 um | 39.84 um | r24 floorplan |
-| RTL coverage | 90% lines and branches | 99.4% lines, 98.2% branches | `make coverage` in the clean-clone CI run of commit dc5b9b7 (that run failed on the floorplan check, since mended) |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² | r27 floorplan |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | coverage item of r27's top sign-off |
 
-The outline follows from the measured areas: r19's routed lane held 984,120
-um² of cells, 25.5% over its scan netlist, and with that growth, 52%
-utilization and a planned spine of 378 um the floorplan gives a lane of
-3,822.24 x 778.68 um and a die of 7,684.32 x 1,920.24 um (14.76 mm², ratio
-4.002, spine 362.88 um). Built, the r24 lane came to 51.79%. The lane's RTL
-has changed since in assertion code only, which shifts synthesis's mapping a
-little (48,423 against 48,727 cells): a clean build at this commit floorplans
-the lane at 3,820.32 x 771.12 um (102 row pairs, 52.0% estimated, the
-floorplan check projecting 52.5% from the placement), which gives a die of
-7,680.48 x 1,920.24 um and a spine of 378.00 um. No run has been built on that
-outline yet.
+## RTL freeze
 
-RTL freeze waits for the refit prediction: five products, their sum and the
-error in one cycle, -5.80 ns at the top although the engine alone met 10 ns by
-0.84 ns without wires. With the lane pins at the root ends the middle of the
-spine now carries all of the top's logic and every lane net; how far the
-engine's cells spread in r24 was not measured. One more register in the
-prediction or a fence for the engine is the open choice. The RTL changes since r21 are
-assertion code and one bench test, from the top's netlist simulation.
+RTL freeze is declared at commit d194291, the last commit that changes `rtl/`
+(assertion code and one bench test, from the top's netlist simulation). Later
+RTL changes need a reason from a report, a review or a failing test.
+
+The refit prediction is the one path that RTL could still shorten, and no
+register can go into it. The engine writes the table in a fixed write slot,
+and one more register in the loop from the factor registers through the five
+products, their sum and the error would move the write to the next slot,
+12 cycles after the sample register against the 10 that the statement of
+work allows. The path is therefore placement's: in r24 its registers spread
+over 2.8 mm (-5.80 ns), and with the engine fenced in r27 it misses by 2.78 ns,
+about 9.2 ns of it logic. A faster sum (a carry-save tree ahead of one adder)
+is the RTL change that a later report may call for.
+
+The outline that 52% lane utilization and the 4:1 ratio give from the measured
+areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
+the SRAMs' 1,056,448 um² needs a core of 2,980,923 um². With the planned spine
+of 540 um and a 40 um channel that is a lane of 4,023.84 x 740.88 um (98 row
+pairs) and a die of **8,087.52 x 2,018.52 um, 16.33 mm²** (ratio 4.007, spine
+536.76 um). The built r27 die is 8,047.20 x 2,010.96 um (16.18 mm²), whose lane
+is at 52.40%.
+
+The spine grew from r24's 363 um to 529 um because the top's cells and every
+lane net meet in its middle 3 mm. The lane got 38 um lower for it, and its strip
+under the SRAMs routed only once its global placement ran without cell padding
+(r26 against r27).
 
 What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 5 of 5 for the lane), netlist simulation at both levels, coverage in CI,
 mutants of both draws, the constraints of all three modes, the flow of every
-stage from synthesis to GDS, views and abstract, the lane's utilization, DRC,
-clocks and scan chains, and the project's own checks with their self-tests in
-CI.
+stage from synthesis to GDS, views and abstract, the lane's utilization,
+routing, LVS, antennas and IR, the top's IR, clocks and placement, the scan
+chains, and the project's own checks with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the top's floorplan (the middle of the spine over capacity) and route, the
-refit prediction path, hold from the lanes into the top, the top's VSS drop
-(fixed in the floorplan, not yet built), the top's DRC count and a whole top run that ends, the
-levels check, the lane's setup, hold, slew, one short, one antenna net and its
-corner IR drop, and RTL freeze.
+the top's route (over the lanes, where its port nets take blocked layers) and
+its DRC, the refit prediction path, hold at the top and, in capture, across the
+lane boundary, electrical repair at the top, the lane's setup, hold, slew and
+one clock branch, the levels check, and `make signoff` from a clean checkout,
+which has not been run.
 
 ## Using it
 
