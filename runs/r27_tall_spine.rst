@@ -85,7 +85,10 @@ commit bb18077 with these files; it took about 45 minutes, DRC ending last
 ``routing``, ``antenna``, ``ir`` and ``lvs`` failed only because their pending
 rows, written for r24, no longer fail; they are removed. ``clocks`` fails on a
 new miss, the clock slew on 16 pins of ``u_blur.seam_lo_column`` (345.5 ps at
-typical, limit 150 ps), which is now listed. LANE_RERUN
+typical, limit 150 ps), which is now listed. With the pending list of commit 2e662de the same
+command ran again (``--record``, same figures)::
+
+    SIGNOFF OPEN rcc_lane (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +201,12 @@ skew passes. Their rows are removed.
      - 49.12 mW
 
 ``levels`` found no run of the lane that had judged its GDS, because the lane's
-whole run was still in its DRC when the top's ran; LEVELS_RERUN
+whole run was still in its DRC when the top's ran. Run again with ``--only
+levels`` after the lane's second run, it stays open, as it must while the lane
+is open::
+
+    OPEN  levels       0 of 1 items passed, 19 s
+            fail rcc_lane: build/signoff/rcc_lane/report.json says OPEN
 
 Capture hold across the lane boundary is new. In capture the stagger passes
 ``clk_shift`` straight to the lane clock muxes, and since r27 that path runs

@@ -30,15 +30,21 @@ router's unfinished wiring. Its route is not clean.*
 The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
 commit that adds it. The latest runs are r26 and r27 (record
-`runs/r27_tall_spine.rst`), built at commits 4f2fc51 and bb18077.
+`runs/r27_tall_spine.rst`), built at commits 4f2fc51 and bb18077. A clean
+clone of commit 2e662de passed CI (`.ci/run`, empty HOME, 10 of 10).
 
-- Lane: the whole sign-off of r27 (`signoff run --record`) passes 21 items,
-  DRC, LVS, routing, antennas and IR among them, and is open on setup, hold,
-  slew and one clock branch's slew (record `runs/r27_tall_spine.rst`).
+- Lane: the whole sign-off of r27 (`signoff run --record`) ends SIGNOFF OPEN
+  with 25 items passed, DRC, LVS, routing, antennas and IR among them, and is
+  open on setup, hold, slew and one clock branch's slew (record
+  `runs/r27_tall_spine.rst`).
+- Levels: the top's levels check (`--only levels`) is open, as the lane's run
+  is.
 - Top: r27 is routed (two router rounds, 20,628 violations left) and streamed
   to GDS. Its sign-off ran every item but DRC: 19 pass, among them the
-  netlist simulation, crossings, grid, IR (the VSS drop of r24 is gone), clocks
-  and placement; open are slack, electrical, routing, antenna, LVS and levels.
+  netlist simulation, crossings and grid. IR (the VSS drop of r24 is gone),
+  clocks and placement now meet their limits and were reported failed only
+  because their pending rows, written for r24, no longer failed; the rows are
+  removed. Open are slack, electrical, routing, antenna, LVS and levels.
   The top's DRC has still not run to the end: started beside the lane's
   run, its decks took 10 to 11 GB each, memory reached 46 of 47 GB, and it
   could not have ended within this work, so it was stopped after 12 minutes.
