@@ -95,10 +95,13 @@ register can go into it. The engine writes the table in a fixed write slot,
 and one more register in the loop from the factor registers through the five
 products, their sum and the error would move the write to the next slot,
 12 cycles after the sample register against the 10 that the statement of
-work allows. The path is therefore placement's: in r24 its registers spread
-over 2.8 mm (-5.80 ns), and with the engine fenced in r27 it misses by 2.78 ns,
-about 9.2 ns of it logic. A faster sum (a carry-save tree ahead of one adder)
-is the RTL change that a later report may call for.
+work allows. In r24 the loop's registers spread over 2.8 mm (-5.80 ns); with
+the engine fenced in r27 it misses by 2.78 ns, and about 9.2 ns of the path is
+logic, so placement alone will not close it. A faster sum (a carry-save tree
+of the five products and the mean ahead of one adder) is the RTL change that
+r27's report points to. It was not made in this work, because it could not be
+taken through the bench and a rebuild of the top in the time left; it is the
+first candidate for a change after freeze, with r27's report as its reason.
 
 The outline that 52% lane utilization and the 4:1 ratio give from the measured
 areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
