@@ -31,7 +31,7 @@ The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
 commit that adds it. The latest runs are r26 and r27 (record
 `runs/r27_tall_spine.rst`), built at commits 4f2fc51 and bb18077. A clean
-clone of commit 2e662de passed CI (`.ci/run`, empty HOME, 10 of 10).
+clone of commit faf6437 passed CI (`.ci/run`, empty HOME, 10 of 10, 25 minutes).
 
 - Lane: the whole sign-off of r27 (`signoff run --record`) ends SIGNOFF OPEN
   with 25 items passed, DRC, LVS, routing, antennas and IR among them, and is
