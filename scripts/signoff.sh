@@ -24,7 +24,7 @@ run rcc_lane signoff run signoff/rcc_lane.toml -j 8 --record --out build/signoff
 run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --record --out build/signoff/pelmo_rcc
 
 # the project's checks of what the command does not measure
-run checks make checks
+run checks make -k checks
 
 printf '%s\n' "${summary[@]}"
 exit "$status"

@@ -163,3 +163,11 @@ sources.VDD = [["TopMetal2", 1341, 2000], ["TopMetal2", 4024, 2000], ["TopMetal2
                ["TopMetal2", 1341, 20], ["TopMetal2", 4024, 20], ["TopMetal2", 6706, 20]]
 sources.VSS = [["TopMetal2", 1341, 1990], ["TopMetal2", 4024, 1990], ["TopMetal2", 6706, 1990],
                ["TopMetal2", 1341, 10], ["TopMetal2", 4024, 10], ["TopMetal2", 6706, 10]]
+
+# The kit's main rules run on the whole die, the lanes included. The extra
+# rules are left out here as a release of over 10,000 cells leaves them out:
+# on the lane they took 39 of its 40 minutes of DRC (r27), and the top holds
+# four copies of that lane. The lane's own run checks them on the same lane
+# GDS; the top's own wiring and cells are not checked against them.
+[decks]
+extra_rules = false
