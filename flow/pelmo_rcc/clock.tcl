@@ -24,6 +24,16 @@ set hold_margin 0.05
 # one net per 30 congestion rounds and begins again (the lane, r15).
 set cts_extra_arguments {-no_insertion_delay -apply_ndr none}
 
+# In capture the lanes' clk_shift passes the feed buffers on the stagger's
+# group outputs (below), about 2 ns at slow, and the lanes' registers were
+# clocked that much after the top's (r27: capture hold -1.08 ns, top seam
+# registers into u_lane3/seam_hi_in_data). Delay cells on group 0, the top's
+# own clk_shift at its two clock muxes, restore the lanes' func offset from
+# the pixel registers, and the fabric tree follows the pixel tree below.
+set test_clock_top_pins {u_clock_mux_pixel.u_cell/A1 u_clock_mux_fabric.u_cell/A1}
+set test_clock_block_pins {u_lane*/clk}
+set test_clock_top_delay_limit 8
+
 # In the test modes clk_shift reached the fabric tree's registers 3.1 ns before
 # the pixel tree's (r20, mean 2.85 against 5.99 ns at slow), since the fabric
 # tree is shallow and its mux stands next to the clk_shift port. Hold repair

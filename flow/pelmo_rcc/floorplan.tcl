@@ -38,7 +38,15 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 takes 1.64 um wires at 1.64 um spacing, so the platform's 2.28 um
+# pitch puts two wires on neighbouring tracks in violation: the north and south
+# pins stood on every such track in r27, and its detailed route left 8,951
+# TopMetal1 shorts and 2,609 spacing faults over the lanes. The top's tracks
+# take the rule's own pitch, 3.28 um, so that every track can carry a wire.
+set top_metal1_width 1.64
+set top_metal1_spacing 1.64
+set top_metal1_pitch [expr {$top_metal1_width + $top_metal1_spacing}]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch $top_metal1_pitch -y_offset 1.64 -y_pitch $top_metal1_pitch
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # lanes: root ends to the centre, ports to the spine
@@ -130,9 +138,13 @@ foreach bterm [$block getBTerms] {
 }
 # The pin placer finds no slots over a hardened block, so the stream and result
 # pins are put on the TopMetal1 tracks between the lanes' straps by hand.
+# A pin keeps the layer's spacing from a lane strap: its centre stands at least
+# half a wire and one spacing from the strap's edge (r27 kept 1.0 um).
 proc place_on_tracks {pins y centre exclusions} {
-  set track_offset 1.46
-  set track_pitch 2.28
+  global top_metal1_width top_metal1_spacing top_metal1_pitch
+  set track_offset 1.64
+  set track_pitch $top_metal1_pitch
+  set clearance [expr {$top_metal1_width / 2 + $top_metal1_spacing}]
   set slots {}
   set step 0
   while {[llength $slots] < [llength $pins]} {
@@ -143,7 +155,7 @@ proc place_on_tracks {pins y centre exclusions} {
       }
       set free 1
       foreach {low high} $exclusions {
-        if {$x > $low - 1.0 && $x < $high + 1.0} {
+        if {$x > $low - $clearance && $x < $high + $clearance} {
           set free 0
         }
       }
