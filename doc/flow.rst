@@ -227,8 +227,16 @@ script at the west end of the spine, next to the clock and test pins.
 
 The reference and camera pins and ``clk_pixel`` are on the north edge and the
 result and summary pins on the south edge, all on TopMetal1 tracks between the
-lanes' straps near the centre (about 370 um and 120 um). They are placed by the
-script, because the pin placer finds no slots over a hardened block. The AHB,
+lanes' straps near the centre (561 um and 203 um in r28). They are placed by the
+script, because the pin placer finds no slots over a hardened block. The top's
+TopMetal1 tracks take the layer's rule, 1.64 um wires at 1.64 um spacing, so a
+pitch of 3.28 um, and a pin keeps 1.64 um from a lane strap. Up to r27 the top
+kept the platform's 2.28 um pitch, which puts two wires on neighbouring tracks
+in violation, and the pins stood on every such track and 0.18 um from the
+straps: r27's detailed route left 8,951 TopMetal1 shorts and 2,609 spacing
+faults over the lanes, and its global route 9,600 gcells over capacity there.
+Over the lanes TopMetal1 is the only layer the top may use, so the top keeps no
+TopMetal1 reserve in global routing (``flow/pelmo_rcc/route.tcl``). The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
 to TopMetal1.
 
@@ -276,8 +284,16 @@ delay the lanes' ``clk_shift`` in capture, where the stagger passes it
 straight, and the top's own ``clk_shift`` path has none: in r27 the lanes'
 registers were clocked about 2 ns after the top's at the slow corner in
 capture, and capture hold across the lane boundary missed by 1.08 ns. The
-top's test clock path needs the same delay, or the lane muxes belong next to
-the stagger.
+top's own ``clk_shift`` ran to the pixel clock mux near the die's centre as one
+unbuffered wire of 4 mm (626 fF, 0.85 ns of slew at slow in r27, and an
+estimate of about 3 ns before routing), so the cts stage now buffers that
+branch alike (``clock_feed_loads``): in a trial on r28's placement it took 10
+buffers over 4,052 um. The repair stage then compares the lanes' clock pins
+with the top's pixel registers in capture and in func, and puts delay cells
+on the top's ``clk_shift`` inputs while the lanes stand more than half a cell
+later in capture than in func; in that trial they stood 0.40 ns earlier, so
+none went in. The fabric tree is balanced against the pixel tree after that,
+as before.
 
 Scan
 ----

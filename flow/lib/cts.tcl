@@ -92,6 +92,51 @@ if {[info exists clock_feed_drivers]} {
   puts "cts: $feeds buffers on the clock feed nets of $clock_feed_drivers"
 }
 
+# Single loads of a wider clock net (clock_feed_loads) get the same buffers
+# on the line back from the load to the net's driver or port, so that a
+# clock that reaches one mux far off is not one long unbuffered wire.
+if {[info exists clock_feed_loads]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin_name $clock_feed_loads {
+    set load_pin [get_pins $pin_name]
+    set load_iterm [sta::sta_to_db_pin $load_pin]
+    set net [$load_iterm getNet]
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x0 y0
+        set source [list $x0 $y0]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x0 y0
+      set source [list $x0 $y0]
+    }
+    if {$source eq ""} {
+      flow_fail "clock feed: no driver or port found on the net of $pin_name"
+    }
+    lassign $source x0 y0
+    lassign [$load_iterm getAvgXY] found x1 y1
+    set length [expr {hypot($x1 - $x0, $y1 - $y0) / $dbu}]
+    set count [expr {int($length / $clock_feed_distance)}]
+    set mux [$load_iterm getInst]
+    $mux setDoNotTouch 0
+    set name [string map {. _ [ _ ] _ / _ \\ {}} $pin_name]_feed
+    for {set i 1} {$i <= $count} {incr i} {
+      set share [expr {double($i) * $clock_feed_distance / $length}]
+      set x [expr {($x1 + ($x0 - $x1) * $share) / $dbu}]
+      set y [expr {($y1 + ($y0 - $y1) * $share) / $dbu}]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $load_pin] \
+        -load_pins $load_pin -location [list $x $y] -buffer_name $name$i -net_name ${name}${i}_net]
+      set load_pin [get_pins [get_full_name $buffer]/A]
+      incr feeds
+    }
+    $mux setDoNotTouch 1
+    puts [format "cts: %d buffers over %.0f um to %s" $count $length $pin_name]
+  }
+}
+
 # legal rows for the new buffers
 detailed_placement -max_displacement $max_displacement
 check_legal

@@ -52,3 +52,10 @@ set test_clock_delay_limit 12
 # builder does not see, and r24's select outputs drove up to 954 fF.
 set clock_feed_drivers {u_stagger.g_group*.u_select.u_cell}
 set clock_feed_distance 400.0
+
+# The top's own clk_shift went from the west port to the pixel clock mux near
+# the die's centre as one unbuffered wire: 626 fF with the stagger's cells on
+# it, 0.99 ns and a 0.85 ns slew at slow in r27, and an estimate of 3 ns
+# before routing, which no balance could be judged on. It gets the same
+# buffers as the lanes' group clocks.
+set clock_feed_loads {u_clock_mux_pixel.u_cell/A1}
