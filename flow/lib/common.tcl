@@ -23,8 +23,99 @@ proc read_physical_views {} {
     read_lef $sram_dir/lef/$master.lef
   }
   foreach {name lef} $hardened_blocks {
-    read_lef $lef
+    read_lef [block_route_view $name $lef]
   }
+}
+
+# The global router takes a hardened block's obstruction on one layer as a
+# blockage of the layer above it too: with the lane's Metal5 obstruction it
+# gave TopMetal1 no capacity over the lanes, the only layer that the top may
+# use there (a one-net trial with the lane's abstract: TopMetal1 46,708
+# resources with it, 157,786 without, Metal5 blocked alike by an obstruction
+# of the top's own). A level that lists such layers (route_view_drop_layers)
+# reads the block's abstract without their obstructions, and its floorplan
+# puts each dropped shape back as an obstruction of its own over the block
+# (block_obstructions), which the router takes on that layer alone.
+proc block_route_view {name lef} {
+  global route_view_drop_layers build_dir dropped_obstructions
+  if {![info exists route_view_drop_layers]} {
+    return $lef
+  }
+  set input [open $lef]
+  set lines [split [read $input] "\n"]
+  close $input
+  set kept {}
+  set in_obs 0
+  set layer ""
+  set dropped {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer in $route_view_drop_layers} {
+        continue
+      }
+    } elseif {$in_obs && $layer in $route_view_drop_layers} {
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        lappend dropped [list $layer $x0 $y0 $x1 $y1]
+        continue
+      }
+      flow_fail "block route view: unread line in the $layer obstruction of $lef: $line"
+    }
+    lappend kept $line
+  }
+  if {[llength $dropped] == 0} {
+    flow_fail "block route view: no obstruction on $route_view_drop_layers in $lef"
+  }
+  set dropped_obstructions($name) $dropped
+  set view $build_dir/${name}_route.lef
+  set output [open $view w]
+  puts -nonewline $output [join $kept "\n"]
+  close $output
+  puts "block route view: $view without [llength $dropped] obstruction shapes on $route_view_drop_layers"
+  return $view
+}
+
+# The dropped shapes as obstructions of the level over each instance of the block.
+proc block_obstructions {name} {
+  global dropped_obstructions
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $name} {
+      continue
+    }
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set orientation [$inst getOrient]
+    foreach shape $dropped_obstructions($name) {
+      lassign $shape layer x0 y0 x1 y1
+      if {$orientation in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orientation in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$orientation ni {R0 MX MY R180}} {
+        flow_fail "block obstructions: orientation $orientation of [$inst getName] not handled"
+      }
+      # held inside the die, since the abstract's shapes reach 0.63 um past the block
+      set die [$block getDieArea]
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {max([$die xMin], round(($x + $x0) * $dbu))}] [expr {max([$die yMin], round(($y + $y0) * $dbu))}] \
+        [expr {min([$die xMax], round(($x + $x1) * $dbu))}] [expr {min([$die yMax], round(($y + $y1) * $dbu))}]
+      incr count
+    }
+  }
+  puts "block obstructions: $count shapes over the instances of $name"
+  return $count
 }
 
 # timing views, slow for setup and fast for hold

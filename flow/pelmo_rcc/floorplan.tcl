@@ -60,6 +60,9 @@ foreach {inst orientation} $lanes {
   puts [format "top: %s %s at %.2f %.2f" [$inst getName] $orientation $x $y]
 }
 
+# the lanes' Metal5, as obstructions of the top (setup.tcl, route_view_drop_layers)
+block_obstructions rcc_lane
+
 # The channel between west and east lanes carries wires only, so its rows go too.
 # The spine's outermost rows go as well: their VSS rail lay on the lanes' edge,
 # inside the lane abstract's Metal1 obstruction, so the grid put no via on it

@@ -12,6 +12,10 @@ set synth_macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_
 # kit and macros
 set macro_masters {}
 set hardened_blocks [list rcc_lane $::env(LANE_BUILD_DIR)/rcc_lane.lef]
+# The lane's Metal5 obstruction is read as one of the top's own over each
+# lane, since the global router took it as a blockage of TopMetal1 as well
+# (flow/lib/common.tcl, block_route_view).
+set route_view_drop_layers {Metal5}
 
 # floorplan
 set outline_ratio 4.0
