@@ -236,7 +236,22 @@ in violation, and the pins stood on every such track and 0.18 um from the
 straps: r27's detailed route left 8,951 TopMetal1 shorts and 2,609 spacing
 faults over the lanes, and its global route 9,600 gcells over capacity there.
 Over the lanes TopMetal1 is the only layer the top may use, so the top keeps no
-TopMetal1 reserve in global routing (``flow/pelmo_rcc/route.tcl``). The AHB,
+TopMetal1 reserve in global routing (``flow/pelmo_rcc/route.tcl``).
+
+The global router takes a hardened block's obstruction on one layer as a
+blockage of the layer above it as well. With the lane abstract's Metal5
+obstruction it gave TopMetal1 no capacity over the lanes, so in r27 and r28
+the north and south port nets crossed the lanes on blocked layers (r28:
+159,871 TopMetal1 resources on the whole die, 5% used, 14,896 gcells over
+capacity). A one-net trial with the lane's abstract gave 46,708 TopMetal1
+resources with the Metal5 obstruction and 157,786 without it, with a Metal5
+obstruction of the top's own in its place blocking Metal5 as before. So the top
+reads the abstract without its Metal5 obstruction (``block_route_view`` in
+``flow/lib/common.tcl``, written to ``build/pelmo_rcc/rcc_lane_route.lef``),
+and its floorplan puts the shape back over each lane as an obstruction of the
+top, which the routers take on Metal5 alone. The hand-off abstract keeps its
+obstruction. KLayout's layer map has no Metal5 blockage purpose, so the GDS
+does not draw it (a DEF with one such blockage gave no shape). The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
 to TopMetal1.
 

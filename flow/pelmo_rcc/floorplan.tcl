@@ -142,8 +142,15 @@ foreach bterm [$block getBTerms] {
 # The pin placer finds no slots over a hardened block, so the stream and result
 # pins are put on the TopMetal1 tracks between the lanes' straps by hand.
 # A pin keeps the layer's spacing from a lane strap: its centre stands at least
-# half a wire and one spacing from the strap's edge (r27 kept 1.0 um).
+# half a wire and one spacing from the strap's edge (r27 kept 1.0 um). Pins
+# stand on every other track: the global router gives a 7.2 um gcell two
+# TopMetal1 tracks, and with a pin on every track (r29) the nets of the third
+# pin in a gcell turned sideways over the lanes at the die's edge, where no
+# horizontal layer is free (846 of the overflow of r29's 7,446 lay in the
+# lanes' outermost 60 um next to the pins).
+set pin_track_step 2
 proc place_on_tracks {pins y centre exclusions} {
+  global pin_track_step
   global top_metal1_width top_metal1_spacing top_metal1_pitch
   set track_offset 1.64
   set track_pitch $top_metal1_pitch
@@ -166,7 +173,7 @@ proc place_on_tracks {pins y centre exclusions} {
         lappend slots $x
       }
     }
-    incr step
+    incr step $pin_track_step
   }
   set slots [lsort -real [lrange $slots 0 [expr {[llength $pins] - 1}]]]
   foreach pin [lsort -dictionary $pins] x $slots {
