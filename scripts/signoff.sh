@@ -3,28 +3,48 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-status=0
-summary=()
+mkdir -p build/signoff
+summary_dir=build/signoff/summary
+rm -rf "$summary_dir"
+mkdir -p "$summary_dir"
 
+# One line a run in the summary folder: its exit status and the command's verdict.
 run() {
   local name=$1
   shift
   local log=build/signoff/$name.log
-  mkdir -p build/signoff
   "$@" > "$log" 2>&1
   local result=$?
   local verdict
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
-  summary+=("$name: exit $result ${verdict:-no verdict}")
-  [ "$result" -eq 0 ] || status=1
+  echo "$name: exit $result ${verdict:-no verdict}" > "$summary_dir/$name"
+  return "$result"
 }
 
-# the lane first, since the top's levels check reads its run
-run rcc_lane signoff run signoff/rcc_lane.toml -j 8 --record --out build/signoff/rcc_lane
-run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --record --out build/signoff/pelmo_rcc
+# The two levels' whole runs side by side: the top's run, DRC with it, takes
+# about an hour, and the lane's, with the kit's extra rules, about as long.
+# The lane's run gets fewer cores, since the top's DRC decks take 10 to 11 GB
+# each. The top's levels item reads the lane's run, which has not ended
+# then, so the levels check runs again on its own once both have ended.
+run rcc_lane signoff run signoff/rcc_lane.toml -j 4 --record --out build/signoff/rcc_lane &
+lane_job=$!
+run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --record --out build/signoff/pelmo_rcc &
+top_job=$!
+wait "$lane_job"
+wait "$top_job"
+run pelmo_rcc_levels signoff run signoff/pelmo_rcc.toml --only levels --out build/signoff/pelmo_rcc_levels
 
 # the project's checks of what the command does not measure
 run checks make -k checks
 
-printf '%s\n' "${summary[@]}"
+status=0
+for name in rcc_lane pelmo_rcc pelmo_rcc_levels checks; do
+  if [ -f "$summary_dir/$name" ]; then
+    cat "$summary_dir/$name"
+    grep -q ": exit 0 " "$summary_dir/$name" || status=1
+  else
+    echo "$name: no result"
+    status=1
+  fi
+done
 exit "$status"

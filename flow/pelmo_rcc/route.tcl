@@ -4,23 +4,30 @@
 # still left 24,964 gcells over capacity (r26), 20,291 of them over the lanes,
 # where the port nets of the north and south edges took blocked layers. Each
 # round took about a minute, and each repair round ends in an incremental
-# route that runs them again, so the top takes ten rounds. The port nets'
-# overflow came from pins on neighbouring TopMetal1 tracks, which the
-# floorplan now spaces at the layer's rule (r28), so the top repairs on the
-# global route again: r27 went to detailed route unrepaired and ended with
-# 1,206 slew misses and hold -0.29 ns.
+# route that runs them again, so the top takes ten rounds. Most of the port
+# nets' overflow came from the router's blockage of TopMetal1 over the lanes
+# and from pins on neighbouring TopMetal1 tracks, both mended for r29 and r30
+# (runs/r28_top_metal1.rst), so the top repairs on the global route again: r27
+# went to detailed route unrepaired and ended with 1,206 slew misses and hold
+# -0.29 ns.
 set grt_iterations 10
 set grt_repair 1
 
-# Each detailed-route round of the top took about ten minutes in r27, so the
-# top stops after four rounds (the last round is numbered from 0) and the ECO
-# stage takes what is left with the antennas.
-set drt_iterations 3
+# Global route still leaves about 7,700 gcells over capacity (r29, and the
+# run of this commit), most of them sideways turns over the lanes on the
+# blocked Metal5 that ten or thirty congestion rounds did not remove
+# (runs/r28_top_metal1.rst). Detailed routing on that is no closure, and
+# each of its rounds took about ten minutes in r27, so the top stops after
+# two rounds (the last round is numbered from 0) and its violations stand in
+# the report.
+set drt_iterations 1
 
-# The ECO stage's router sweeps every violation left, and one round after the
-# diodes on an unclean route ran for over 55 minutes (r21), so it takes five.
-set eco_iterations 5
-set eco_antennas 1
+# The ECO stage's router would sweep every violation left, and the diodes buy
+# nothing on a route that is not clean (r21: one router round after them ran
+# for over 55 minutes before it was stopped), so the top's antennas stand in
+# sign-off's antenna report until its route is clean.
+set eco_iterations 0
+set eco_antennas 0
 
 # TopMetal1 keeps no reserve at the top (route_adjustments gives it 0.15
 # first): over the lanes it is the only routing layer, each north and south
