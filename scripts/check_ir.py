@@ -38,6 +38,13 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
+# Generated clocks get their periods only when timing is first updated. Until
+# then the top's lane clocks (clk_shift_lane0 to 3) have a period of 0, and
+# the activities that the power report derives from the fastest clock were
+# some thousand times too high: the top's cells drew 10.6 W in shift (r27),
+# 268 mW with timing updated first.
+report_worst_slack -max
+
 # activity
 if {$workload eq "shift"} {
   set outputs {}
