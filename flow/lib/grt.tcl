@@ -53,8 +53,17 @@ if {$grt_repair} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10
+  # The chains come out inside an incremental route, so that the router
+  # reroutes the nets they join: removed outside one, they left the global
+  # route of a net in disconnected pieces, and the hold repair's parasitics
+  # stopped on it (GRT-0267, the top, at commit d662758).
   if {[info exists rebuffer_chain_min]} {
+    global_route -start_incremental
     remove_rebuffer_chains $rebuffer_chain_min
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
+      -congestion_report_file $build_dir/5_1_grt_congestion_chains.rpt
+    estimate_parasitics -global_routing
   }
   # Hold repair may not break setup. At the top, hold buffers for the capture
   # skew between the fabric and pixel trees under clk_shift took the held AHB
