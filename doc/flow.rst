@@ -33,6 +33,12 @@ image          ``3_place.png``,         pictures of the placed and finished bloc
                ``6_final.png``
 =============  =======================  ==============================================
 
+After each setup repair the top removes chains of four or more rebuffer
+cells (``remove_rebuffer_chains``). In the global-route stage this happens
+inside an incremental route, so that the router reroutes the nets the removal
+joins: outside one it left a net's route in pieces, and the hold repair's
+parasitic update stopped on it (GRT-0267, r31).
+
 Each stage writes its timing at the slow corner (setup) and the fast corner
 (hold) next to its database, for example ``4_cts_timing_slow.txt``, and the
 stages after the tree also write the clock skew.

@@ -338,7 +338,7 @@ recorded whole run of each level.
      - -183 (sign-off, slow, func)
      - -0.091 (sign-off, fast; 137 endpoints)
      - 75 gcells
-     - LANE_DRC_ROW
+     - clean (sign-off drc, 2,779 s); 0 router violations, 0 antenna nets after the ECO stage
      - 1,000,727 (sign-off figure), 52.40%
    * - r27
      - pelmo_rcc
@@ -350,3 +350,43 @@ recorded whole run of each level.
      - 14,540 gcells (30 rounds: 24,964)
      - 20,628 router violations after two rounds; 81 antenna nets; DRC not run
      - 908,641 (top cells)
+   * - r28
+     - pelmo_rcc
+     - d194291 / 57536ff
+     - TopMetal1 tracks at 3.28 um, pins 1.64 um from the lanes' straps; stopped after global route (record r28)
+     - not recorded
+     - not recorded
+     - not run
+     - 14,896 gcells (TopMetal1 blocked over the lanes by the router)
+     - not run
+     - not recorded
+   * - r29
+     - pelmo_rcc
+     - d194291 / 75183cb
+     - the lane's Metal5 obstruction as the top's own; stopped after global route (record r28)
+     - not recorded
+     - not recorded
+     - not run
+     - 7,446 gcells
+     - not run
+     - not recorded
+   * - r30
+     - pelmo_rcc
+     - d194291 / ea53378, Metal3 reserve 0.15 (not committed)
+     - stream pins on every other track; stopped after global route (record r28)
+     - not recorded
+     - not recorded
+     - not run
+     - 3,202 gcells (30 rounds in a trial: 3,294)
+     - not run
+     - not recorded
+   * - r31
+     - both
+     - d194291 / 75183cb to 659b539 (record r31)
+     - make signoff in a clean clone: the lane to GDS and views (as r27); the top stopped in its global-route stage (GRT-0267 after the chain removal), then resumed from that stage at 659b539
+     - top: -1.38 after the tree, -1.95 after the repair on the global route
+     - top: -77.9 after the tree
+     - top: 0.04 after the tree (estimate)
+     - lane 75 gcells; top 7,681 gcells
+     - lane: 0 router violations, 0 antenna nets after the ECO stage
+     - top: 12,732,951 um² design area after the tree (79%, lanes included)

@@ -29,28 +29,39 @@ router's unfinished wiring. Its route is not clean.*
 
 The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
-commit that adds it. The latest runs are r26 and r27 (record
-`runs/r27_tall_spine.rst`), built at commits 4f2fc51 and bb18077. A clean
-clone of commit faf6437 passed CI (`.ci/run`, empty HOME, 10 of 10, 25 minutes).
+commit that adds it. The latest whole sign-off runs are r27's (record
+`runs/r27_tall_spine.rst`); runs r28 to r31 (records
+`runs/r28_top_metal1.rst` and `runs/r31_make_signoff.rst`) rebuilt the top's
+route over the lanes and ran `make signoff` from a clean clone. A clean clone
+of commit d662758 passed CI (`.ci/run`, empty HOME, 10 of 10).
 
+- `make signoff` from a clean clone (r31) built the lane to GDS and views,
+  byte for byte r27's lane, and **failed** in the top's global-route stage:
+  the removal of rebuffer chains after the setup repair left a net's route in
+  pieces (GRT-0267). Commit 659b539 mends the stage. No sign-off run came from
+  r31, and `make signoff` has not yet passed its build.
 - Lane: the whole sign-off of r27 (`signoff run --record`) ends SIGNOFF OPEN
   with 25 items passed, DRC, LVS, routing, antennas and IR among them, and is
-  open on setup, hold, slew and one clock branch's slew (record
-  `runs/r27_tall_spine.rst`).
-- Levels: the top's levels check (`--only levels`) is open, as the lane's run
-  is.
-- Top: r27 is routed (two router rounds, 20,628 violations left) and streamed
-  to GDS. Its sign-off ran every item but DRC: 19 pass, among them the
-  netlist simulation, crossings and grid. IR (the VSS drop of r24 is gone),
-  clocks and placement now meet their limits and were reported failed only
-  because their pending rows, written for r24, no longer failed; the rows are
-  removed. Open are slack, electrical, routing, antenna, LVS and levels.
-  The top's DRC has still not run to the end: started beside the lane's
-  run, its decks took 10 to 11 GB each, memory reached 46 of 47 GB, and it
-  could not have ended within this work, so it was stopped after 12 minutes.
-- The project's checks on both r27 levels (`make -k checks`): outline and
-  utilization, hold-buffer area, stagger and four-state reset pass; flat timing
-  and port-register clocks miss; IR drop fails on the shift workload (below); scan shift passes through all ten chains.
+  open on setup, hold, slew and one clock branch's slew.
+- Top: r27 is the last top with a sign-off (every item but DRC; 19 pass).
+  Since then the top's route over the lanes was found to break two ways: its
+  TopMetal1 tracks and stream pins stood at 2.28 um against the layer's
+  3.28 um rule (r27's 8,951 TopMetal1 shorts), and the global router took
+  the lane's Metal5 obstruction as a blockage of TopMetal1 too, so the port
+  nets crossed the lanes on blocked layers. Both are mended (r28, r29); the
+  global route of r31 leaves 7,681 gcells over capacity (r27: 14,540), most of
+  them sideways turns on the blocked Metal5 over the lanes next to the pins,
+  whose cause is not found. The top's DRC has still not run.
+- Capture clocking: the top's own `clk_shift` branch is now buffered like the
+  lanes' (10 buffers over 4 mm), and the repair stage balances the lanes'
+  clock pins against the top's registers in capture; in r31 they stood
+  0.093 ns from their func offset, so no delay cells went in. Not yet timed
+  by sign-off.
+- The project's IR check gave the top's shift workload 10.6 W on r27: the
+  lane clocks are generated clocks without a period until timing is updated.
+  Fixed in d662758; on r27 the top's shift power is then 819 mW (lanes
+  included) and the check **fails for real**: 12.0% (VDD) and 14.3% (VSS)
+  with the levels added, mostly the top's own drop in the spine's middle.
 - RTL freeze is **declared** at commit d194291 (below).
 
 | target (statement of work) | limit | measured | from |
@@ -69,13 +80,13 @@ clone of commit faf6437 passed CI (`.ci/run`, empty HOME, 10 of 10, 25 minutes).
 | mutants | 85% (control 70%) | pass at both levels | r27 sign-off |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.78 ns, 635 endpoints, TNS -591.8 ns: the refit prediction (r24: -5.80 ns) | r27 sign-off without DRC |
 | top hold | >= 0 | -0.29 ns at fast (144 endpoints, seam router); capture -1.08 ns at slow (top into lane 3) | r27 sign-off without DRC |
-| top global route | no overflow | 14,540 gcells over capacity after ten rounds (r24: 79,086), most over the lanes | r27 |
+| top global route | no overflow | 7,681 gcells over capacity after ten rounds (r27: 14,540, r24: 79,086), most of them sideways turns over the lanes on the blocked Metal5 | r31 |
 | top detailed route | clean | 20,628 violations after two rounds (r24: 120,270) | r27 sign-off without DRC |
 | top netlist simulation | pass | pass | r27 sign-off without DRC |
 | top IR | sign-off's 1% at the top | passes (r24: VSS 50.6%) | r27 sign-off without DRC |
 | top clocks | 0.5 ns port skew, 150 ps clock slew | pass | r27 sign-off without DRC |
 | top DRC | clean | not counted: stopped after 12 minutes (its decks at 10 to 11 GB each); r23's ran three and a half hours without ending | r27 |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 1.18% (VSS), pass; shift 95.7% and 101.9%, MISS, but not a measurement: the check's shift estimate gave the top's own cells 10.6 W against the lane's 138 mW, and a probe found the top's scan flop outputs at 2.9e10 toggles a second where the check asks for 2.5e7; the cause is not found (a weakness of `check_ir.py`) | `check_ir.py` on r27 |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 1.18% (VSS), pass; shift 12.04% (VDD) and 14.29% (VSS), MISS: 819 mW in shift (the top's own cells 268 mW, each lane 138 mW), the top's worst drop 115.6 mV (VDD) and 137.1 mV (VSS) in the middle of the spine, each lane 26 mV at its pins. Until d662758 the check gave the top 10.6 W, with its lane clocks still without a period | `check_ir.py` at d662758 on r27 |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r27 floorplan check and scan check |
 | four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r27 |
 | shift stagger | neighbouring groups 3 ns apart at slow | pass | `sta_checks.py stagger` on r27 |
@@ -125,11 +136,14 @@ routing, LVS, antennas and IR, the top's IR, clocks and placement, the scan
 chains, and the project's own checks with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the top's route (over the lanes, where its port nets take blocked layers) and
-its DRC, the refit prediction path, hold at the top and, in capture, across the
-lane boundary, electrical repair at the top, the lane's setup, hold, slew and
-one clock branch, the levels check, and `make signoff` from a clean checkout,
-which has not been run.
+the top's route (7,681 gcells over capacity at r31's global route, most of
+them sideways turns over the lanes next to the stream pins) and its DRC, the
+refit prediction path, hold at the top and, in capture, across the lane
+boundary (mended in the flow, not yet timed by sign-off), electrical repair at
+the top, the shift-mode IR drop at the top (12.0% and 14.3% against 2%), the
+lane's setup, hold, slew and one clock branch, the levels check, and `make
+signoff` from a clean checkout, which ran once (r31) and failed in the top's
+global-route stage.
 
 ## Using it
 
@@ -142,7 +156,7 @@ it is missing.
 | command | what it does |
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on each level and `make checks` |
+| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on both levels side by side, the top's levels check again once both have ended, and `make -k checks` |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
