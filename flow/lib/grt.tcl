@@ -52,7 +52,12 @@ if {$grt_repair} {
     -congestion_report_file $build_dir/5_1_grt_congestion_drv.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10
+  # A level may bound the repair's moves (grt_setup_iterations).
+  set setup_limit {}
+  if {[info exists grt_setup_iterations]} {
+    set setup_limit [list -max_iterations $grt_setup_iterations]
+  }
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10 {*}$setup_limit
   # The chains come out inside an incremental route, so that the router
   # reroutes the nets they join: removed outside one, they left the global
   # route of a net in disconnected pieces, and the hold repair's parasitics

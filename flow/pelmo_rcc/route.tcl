@@ -12,6 +12,11 @@
 # -0.29 ns.
 set grt_iterations 10
 set grt_repair 1
+# r31's setup repair on the top's global route took 44 minutes and 2,966
+# moves for 0.44 ns (-2.396 to -1.953 ns, the refit prediction): most of the
+# gain came early, and the path needs an RTL change to close, so the top
+# bounds the repair at 600 moves.
+set grt_setup_iterations 600
 
 # Global route still leaves about 7,700 gcells over capacity (r29, and the
 # run of this commit), most of them sideways turns over the lanes on the
