@@ -33,11 +33,13 @@ image          ``3_place.png``,         pictures of the placed and finished bloc
                ``6_final.png``
 =============  =======================  ==============================================
 
-After each setup repair the top removes chains of four or more rebuffer
-cells (``remove_rebuffer_chains``). In the global-route stage this happens
-inside an incremental route, so that the router reroutes the nets the removal
-joins: outside one it left a net's route in pieces, and the hold repair's
-parasitic update stopped on it (GRT-0267, r31).
+After the setup repairs of the place and tree stages the top removes chains
+of four or more rebuffer cells (``remove_rebuffer_chains``). The global-route
+stage removes none: with the router's routes standing the removal left a
+net's route in pieces and the hold repair's parasitic update stopped on it
+(GRT-0267, r31), and inside an incremental route every removal rerouted the
+dirty nets by maze routing, after which the top's stage made no progress for
+30 minutes (r32, stopped).
 
 Each stage writes its timing at the slow corner (setup) and the fast corner
 (hold) next to its database, for example ``4_cts_timing_slow.txt``, and the

@@ -390,3 +390,13 @@ recorded whole run of each level.
      - lane 75 gcells; top 7,681 gcells
      - lane: 0 router violations, 0 antenna nets after the ECO stage
      - top: 12,732,951 um² design area after the tree (79%, lanes included)
+   * - r32
+     - pelmo_rcc
+     - d194291 / 659b539, then 8c7f672 (record r31)
+     - r31's top resumed from its global-route stage; setup repair there bounded at 600 moves; stopped 30 minutes into the chain removal inside an incremental route
+     - -2.00 (global route, after repair)
+     - -391.9 (global route)
+     - not run
+     - not recorded after repair
+     - not run
+     - not recorded

@@ -74,7 +74,26 @@ Result
 ------
 
 ``make signoff`` failed at the top's global-route stage (exit 2), so no
-sign-off run, no ``make checks`` and no levels check came from it. The top
-was resumed from its global-route stage at 659b539 (``make -f flow/flow.mk
-BLOCK=pelmo_rcc LANE_REBUILD=0 NUM_THREADS=14 final gds`` in the same clone);
-what that reached is below.
+sign-off run, no ``make checks`` and no levels check came from it.
+
+r32: the top resumed
+--------------------
+
+The top was resumed from its global-route stage in the same clone (``make -f
+flow/flow.mk BLOCK=pelmo_rcc LANE_REBUILD=0 NUM_THREADS=14 final gds``), first
+at 659b539 (chains removed inside an incremental route), then, stopped and
+started again, at 8c7f672 with the setup repair bounded at 600 moves. The
+bounded repair took about 15 minutes and reached -2.003 ns (340 endpoints,
+320 buffers, 257 resized cells)::
+
+    final |       0 |     257 |      320 |      0 |   311 |    +0.0% |   -2.003 |     -391.9 |     -233.7 |    340 | u_refit.factor[0][30]
+    rebuffer chains: 6 of 4 or more cells, 39 cells removed
+
+After that line the stage printed nothing for 30 minutes. A stack taken from
+the running process showed the removal itself at work: each
+``Resizer::removeBuffers`` updated the parasitics, which rerouted the dirty
+nets by maze routing (``GlobalRouter::updateDirtyRoutes``,
+``FastRouteCore::mazeRouteMSMD``). The run was stopped at 09:06. The
+global-route stage now removes no chains (the commit that adds this text);
+the place and tree stages still do. No top reached detailed routing in this
+work after r27.

@@ -58,18 +58,12 @@ if {$grt_repair} {
     set setup_limit [list -max_iterations $grt_setup_iterations]
   }
   repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 10 {*}$setup_limit
-  # The chains come out inside an incremental route, so that the router
-  # reroutes the nets they join: removed outside one, they left the global
-  # route of a net in disconnected pieces, and the hold repair's parasitics
-  # stopped on it (GRT-0267, the top, at commit d662758).
-  if {[info exists rebuffer_chain_min]} {
-    global_route -start_incremental
-    remove_rebuffer_chains $rebuffer_chain_min
-    detailed_placement -max_displacement $max_displacement
-    global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
-      -congestion_report_file $build_dir/5_1_grt_congestion_chains.rpt
-    estimate_parasitics -global_routing
-  }
+  # No rebuffer chains come out here. Removed with the router's routes
+  # standing, they left a net's route in pieces and the hold repair stopped
+  # on it (GRT-0267, r31); removed inside an incremental route, each removal
+  # rerouted the dirty nets by maze routing, and the top's stage made no
+  # progress for 30 minutes after it (r32). The place and tree stages remove
+  # them (rebuffer_chain_min).
   # Hold repair may not break setup. At the top, hold buffers for the capture
   # skew between the fabric and pixel trees under clk_shift took the held AHB
   # words to u_refit.table_location 15.8 ns past their 10 ns bound (r11).

@@ -32,14 +32,16 @@ The design is **not signed off**. Figures are from the run they name, and
 commit that adds it. The latest whole sign-off runs are r27's (record
 `runs/r27_tall_spine.rst`); runs r28 to r31 (records
 `runs/r28_top_metal1.rst` and `runs/r31_make_signoff.rst`) rebuilt the top's
-route over the lanes and ran `make signoff` from a clean clone. A clean clone
-of commit d662758 passed CI (`.ci/run`, empty HOME, 10 of 10).
+route over the lanes and ran `make signoff` from a clean clone (r32 resumed
+its top). A clean clone of commit d662758 passed CI (`.ci/run`, empty HOME, 10 of 10).
 
 - `make signoff` from a clean clone (r31) built the lane to GDS and views,
   byte for byte r27's lane, and **failed** in the top's global-route stage:
   the removal of rebuffer chains after the setup repair left a net's route in
-  pieces (GRT-0267). Commit 659b539 mends the stage. No sign-off run came from
-  r31, and `make signoff` has not yet passed its build.
+  pieces (GRT-0267). Resumed from that stage (r32) with the removal inside an
+  incremental route, the stage made no progress for 30 minutes and was
+  stopped; the global-route stage now removes no chains. No sign-off run came
+  from r31 or r32, and `make signoff` has not yet passed its build.
 - Lane: the whole sign-off of r27 (`signoff run --record`) ends SIGNOFF OPEN
   with 25 items passed, DRC, LVS, routing, antennas and IR among them, and is
   open on setup, hold, slew and one clock branch's slew.
