@@ -33,7 +33,7 @@ commit that adds it. The latest whole sign-off runs are r27's (record
 `runs/r27_tall_spine.rst`); runs r28 to r31 (records
 `runs/r28_top_metal1.rst` and `runs/r31_make_signoff.rst`) rebuilt the top's
 route over the lanes and ran `make signoff` from a clean clone (r32 resumed
-its top). A clean clone of commit d662758 passed CI (`.ci/run`, empty HOME, 10 of 10).
+its top). A clean clone of commit e7ed698 passed CI (`.ci/run`, empty HOME, 10 of 10).
 
 - `make signoff` from a clean clone (r31) built the lane to GDS and views,
   byte for byte r27's lane, and **failed** in the top's global-route stage:
