@@ -4,8 +4,46 @@ set ::clock_tree_built 1
 read_physical_views
 load_design $build_dir/5_2_eco.odb
 
+# Fill on a layer is taken out wherever it comes within a micron of a
+# blockage of the level's own on that layer. The top reads the lanes' Metal5
+# obstruction as blockages of its own (block_obstructions in common.tcl), and
+# density_fill does not respect those: r33 put 725,730 Metal5 fill shapes on
+# the top, 597,731 of them over the lanes, and sign-off's LVS found 857,538
+# wires touching the lanes' inner metal. A level without such blockages (the
+# lane) keeps all its fill.
+proc remove_fill_near_blockages {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bloat [expr {round($margin * $dbu)}]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || $layer eq ""} {
+      continue
+    }
+    lappend boxes [list [$layer getName] [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+      [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+  }
+  set removed 0
+  foreach fill [$block getFills] {
+    set name [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      if {$name eq $layer && [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  puts "fill: $removed shapes removed within $margin um of [llength $boxes] blockages"
+}
+
 # metal fill for the density rules
 density_fill -rules $platform_dir/fill.json
+remove_fill_near_blockages 1.0
 connect_supplies
 check_supplies placed
 
