@@ -259,7 +259,18 @@ reads the abstract without its Metal5 obstruction (``block_route_view`` in
 and its floorplan puts the shape back over each lane as an obstruction of the
 top, which the routers take on Metal5 alone. The hand-off abstract keeps its
 obstruction. KLayout's layer map has no Metal5 blockage purpose, so the GDS
-does not draw it (a DEF with one such blockage gave no shape). The AHB,
+does not draw it (a DEF with one such blockage gave no shape).
+
+Two consequences showed in r33's sign-off. ``density_fill`` respects a
+master's obstructions but not the level's own blockages, so it filled Metal5
+over the lanes (597,731 shapes) and LVS found the lanes' inner metal touched
+all over; the finish stage now takes out fill within a micron of a blockage of
+the level on its layer. And sign-off's ``macros`` check compares the lane
+master in the database with the hand-off abstract and finds the Metal5
+obstruction missing; the final database does not yet carry the lane's own
+abstract.
+
+The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
 to TopMetal1.
 
