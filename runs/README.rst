@@ -400,3 +400,13 @@ recorded whole run of each level.
      - not recorded after repair
      - not run
      - not recorded
+   * - r33
+     - both
+     - d194291 / e07705b (record r33)
+     - the clean clone of r31: the lane as r27; the top from its global route to GDS (two detailed-route rounds), then a whole sign-off of each level in every mode, the levels check and the project's checks
+     - lane -1.85; top -2.63 (sign-off)
+     - lane -183; top -404.8 (sign-off)
+     - lane -0.091; top -0.96 (shift and capture, slow)
+     - top 7,681 gcells
+     - lane clean; top 341,743 Metal5 fill markers and about 2,300 others
+     - top 896,214 um² of its own cells; lane 1,000,727

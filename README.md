@@ -20,82 +20,84 @@ TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r27 (8,047.20 x 2,010.96 um, spine 529.20 um): four
+*The top `pelmo_rcc` of run r33 (8,047.20 x 2,010.96 um, spine 529.20 um): four
 lanes around the spine, drawn as their abstracts, the top's logic in the
-middle 3.6 mm of the spine with the refit engine's fence at the centre, and the
-router's unfinished wiring. Its route is not clean.*
+middle of the spine with the refit engine at the centre, the stream and
+result port nets crossing the lanes on TopMetal1 at the die's centre, and the
+router's leftovers (red) at both ends of the top's logic. Its route is not
+clean (16,675 router violations after two rounds).*
 
 ## Status
 
 The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's RTL and flow commits; this text is from the
-commit that adds it. The latest whole sign-off runs are r27's (record
-`runs/r27_tall_spine.rst`); runs r28 to r31 (records
-`runs/r28_top_metal1.rst` and `runs/r31_make_signoff.rst`) rebuilt the top's
-route over the lanes and ran `make signoff` from a clean clone (r32 resumed
-its top). A clean clone of commit e7ed698 passed CI (`.ci/run`, empty HOME, 10 of 10).
+commit that adds it. The latest whole sign-off runs are r33's (record
+`runs/r33_first_full_pass.rst`): both levels routed to GDS and through
+`signoff run --record` in every mode, with DRC and the levels check, and the
+project's checks on both final netlists. A clean clone of commit 681aa8b passed CI (`.ci/run`, empty HOME, 10 of 10, 20 minutes).
 
-- `make signoff` from a clean clone (r31) built the lane to GDS and views,
-  byte for byte r27's lane, and **failed** in the top's global-route stage:
-  the removal of rebuffer chains after the setup repair left a net's route in
-  pieces (GRT-0267). Resumed from that stage (r32) with the removal inside an
-  incremental route, the stage made no progress for 30 minutes and was
-  stopped; the global-route stage now removes no chains. No sign-off run came
-  from r31 or r32, and `make signoff` has not yet passed its build.
-- Lane: the whole sign-off of r27 (`signoff run --record`) ends SIGNOFF OPEN
-  with 25 items passed, DRC, LVS, routing, antennas and IR among them, and is
-  open on setup, hold, slew and one clock branch's slew.
-- Top: r27 is the last top with a sign-off (every item but DRC; 19 pass).
-  Since then the top's route over the lanes was found to break two ways: its
-  TopMetal1 tracks and stream pins stood at 2.28 um against the layer's
-  3.28 um rule (r27's 8,951 TopMetal1 shorts), and the global router took
-  the lane's Metal5 obstruction as a blockage of TopMetal1 too, so the port
-  nets crossed the lanes on blocked layers. Both are mended (r28, r29); the
-  global route of r31 leaves 7,681 gcells over capacity (r27: 14,540), most of
-  them sideways turns on the blocked Metal5 over the lanes next to the pins,
-  whose cause is not found. The top's DRC has still not run.
-- Capture clocking: the top's own `clk_shift` branch is now buffered like the
-  lanes' (10 buffers over 4 mm), and the repair stage balances the lanes'
-  clock pins against the top's registers in capture; in r31 they stood
-  0.093 ns from their func offset, so no delay cells went in. Not yet timed
-  by sign-off.
-- The project's IR check gave the top's shift workload 10.6 W on r27: the
-  lane clocks are generated clocks without a period until timing is updated.
-  Fixed in d662758; on r27 the top's shift power is then 819 mW (lanes
-  included) and the check **fails for real**: 12.0% (VDD) and 14.3% (VSS)
-  with the levels added, mostly the top's own drop in the spine's middle.
+- r33 is the first whole pass of both levels together. It ran in a clean
+  clone at commit e07705b, whose lane was built by `make signoff` (r31) and
+  whose top was resumed from global route; the steps of `scripts/signoff.sh`
+  then ran one by one rather than side by side, since the top's run alone
+  needs about 35 GB (its first attempt beside the lane's run was killed for
+  memory). `make signoff` as one command from an empty `build/` has not yet
+  run to its end.
+- Lane (r33, the same database as r27): SIGNOFF OPEN, 25 items passed, DRC,
+  LVS, routing, antennas and IR among them; open on setup, hold, slew and one
+  clock branch's slew.
+- Top (r33): SIGNOFF FAIL, 21 groups passed (bench, gatesim, coverage 100% lines and 99.6% branches, mutants, power, IR, crossings, placement and grid among them); `macros` and `clocks` failed with no pending row, since both were new (rows added since). Open on setup (the refit prediction), hold in
+  shift and capture (the AHB slave's registers clocked 1.5 ns early under
+  `clk_shift`), port skew, slew, port buffers, antennas, the unfinished route
+  (global route 7,681 gcells over capacity, 16,675 router violations), LVS,
+  DRC, the levels check, and the lane master's Metal5 obstruction (`macros`,
+  which fails: the top reads the lane without it so that global route can use
+  TopMetal1 over the lanes).
+- Found by r33: the top's metal fill put 597,731 Metal5 shapes over the
+  lanes, because `density_fill` ignores the top's own blockages that stand in
+  for the lanes' Metal5 obstruction; LVS found 857,538 faults at and over the
+  lanes. Commit 47c4d31 takes fill out near those blockages (a trial on r33's
+  ECO database removed all 597,731 and left none within a micron of a lane);
+  it has not been run through sign-off.
+- IR drop with the levels added, 1.25 x the heavier workload: the functional workload 1.52% (VDD) and 0.98% (VSS) passes; the heavier, random-fill shift, gives 15.6% and 19.1% against 2%, mostly the top's own drop in the spine's middle (`check_ir.py` on r33; r27: 12.0% and 14.3%).
 - RTL freeze is **declared** at commit d194291 (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r27 sign-off |
-| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r27 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r27 sign-off |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r27 sign-off |
-| lane routing, LVS, antennas | clean | clean | r27 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r27 sign-off |
-| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r27 sign-off |
-| lane IR | the lane's 0.6% share | passes (r24's VSS drop at the south-east corner is gone with the bottom row) | r27 sign-off |
-| lane scan shift through both chains | every flop shifts | pass, 2,969 and 2,970 flops, final netlist | `check_scan_shift.py` on r27 |
-| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r27 |
-| hold buffers | under 10% of cell area | lane 0.98%, top 9.97% | `sta_checks.py hold-area` on r27 |
-| mutants | 85% (control 70%) | pass at both levels | r27 sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.78 ns, 635 endpoints, TNS -591.8 ns: the refit prediction (r24: -5.80 ns) | r27 sign-off without DRC |
-| top hold | >= 0 | -0.29 ns at fast (144 endpoints, seam router); capture -1.08 ns at slow (top into lane 3) | r27 sign-off without DRC |
-| top global route | no overflow | 7,681 gcells over capacity after ten rounds (r27: 14,540, r24: 79,086), most of them sideways turns over the lanes on the blocked Metal5 | r31 |
-| top detailed route | clean | 20,628 violations after two rounds (r24: 120,270) | r27 sign-off without DRC |
-| top netlist simulation | pass | pass | r27 sign-off without DRC |
-| top IR | sign-off's 1% at the top | passes (r24: VSS 50.6%) | r27 sign-off without DRC |
-| top clocks | 0.5 ns port skew, 150 ps clock slew | pass | r27 sign-off without DRC |
-| top DRC | clean | not counted: stopped after 12 minutes (its decks at 10 to 11 GB each); r23's ran three and a half hours without ending | r27 |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 1.18% (VSS), pass; shift 12.04% (VDD) and 14.29% (VSS), MISS: 819 mW in shift (the top's own cells 268 mW, each lane 138 mW), the top's worst drop 115.6 mV (VDD) and 137.1 mV (VSS) in the middle of the spine, each lane 26 mV at its pins. Until d662758 the check gave the top 10.6 W, with its lane clocks still without a period | `check_ir.py` at d662758 on r27 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r27 floorplan check and scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r27 |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass | `sta_checks.py stagger` on r27 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r33 sign-off (as r27) |
+| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r33 sign-off (as r27) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r33 sign-off (as r27) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r33 sign-off (as r27) |
+| lane routing, LVS, antennas | clean | clean | r33 sign-off |
+| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r33 sign-off |
+| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r33 sign-off |
+| lane IR | the lane's 0.6% share | passes | r33 sign-off |
+| scan shift through every chain | every flop shifts | pass: lane 2,969 and 2,970 flops; chip, ten chains, 28,722 flops, longest 2,970 | `check_scan_shift.py` on r33's final netlists |
+| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r33 |
+| hold buffers | under 10% of cell area | lane 0.98%, top 5.96% | `sta_checks.py hold-area` on r33 |
+| mutants | 85% (control 70%) | lane passes; top 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 13, 17, 21 and control 111 | r33 sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.63 ns, 402 endpoints, TNS -404.8 ns: the refit prediction | r33 sign-off |
+| top hold | >= 0 | func -0.10 ns at fast (8 endpoints); shift and capture -0.96 ns at slow (274 endpoints, AHB held write data into the register file); output hold -0.70 ns on `ahb_hresp` | r33 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | port skew 1.54 ns at slow in shift and capture (AHB slave registers early on `clk_shift`) | r33 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 167 pins over at slow (worst 2.61 ns, pixel clock mux select); 149 ports without a buffer | r33 sign-off |
+| top global route | no overflow | 7,681 gcells over capacity after ten rounds (4,313 in the spine, 3,298 sideways turns of port nets over the lanes) | r33 |
+| top detailed route | clean | 16,675 violations after two rounds (r27: 20,628) | r33 sign-off |
+| top antennas | none | 66 nets, worst ratio 363 | r33 sign-off |
+| top LVS | clean | 924 shorts; 857,538 faults at the lanes, mostly Metal5 fill over them | r33 sign-off |
+| top DRC | clean | 341,743 Metal5 fill spacing markers (fill over the lanes) and about 2,300 on the router's leftovers | r33 sign-off |
+| top macros | the lane's own views | the lane master lacks its Metal5 obstruction in the database | r33 sign-off |
+| top netlist simulation, power, IR, crossings | pass | pass | r33 sign-off |
+| levels check | every level signed off | open: the lane's run is OPEN (slack, clocks, electrical), so the top's levels item fails on it | r33 |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 0.98% (VSS), pass; shift 15.62% (VDD) and 19.07% (VSS), MISS: 841 mW in shift, the top's worst drop 149.9 mV (VDD) and 183.1 mV (VSS) in the middle of the spine, each lane about 27 mV at its pins | `check_ir.py` on r33 |
+| flat timing across the levels | every mode and corner | func setup -2.11 ns, hold misses in every mode (worst capture -1.16 ns at slow), all in the top's own paths; the worst lane-crossing paths pass (+0.14 ns hold at fast); 1,840 nets without parasitics | `sta_checks.py flat` on r33 |
+| port-register clocks | 0.6 ns | top `clk_shift` skew 1.74 ns at slow; lanes in capture +0.64 to +1.25 ns from the top's mean | `sta_checks.py port-clocks` on r33 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r33 scan check |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r33 |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, worst 3.44 ns | `sta_checks.py stagger` on r33 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² | r27 floorplan |
-| channel between partitions | at most 40 um | 39.84 um | r27 floorplan |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | coverage item of r27's top sign-off |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² | r27 floorplan, kept in r33 |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r33 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | coverage item of r33's top sign-off |
 
 ## RTL freeze
 
@@ -133,19 +135,24 @@ What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 5 of 5 for the lane), netlist simulation at both levels, coverage in CI,
 mutants of both draws, the constraints of all three modes, the flow of every
-stage from synthesis to GDS, views and abstract, the lane's utilization,
-routing, LVS, antennas and IR, the top's IR, clocks and placement, the scan
-chains, and the project's own checks with their self-tests in CI.
+stage from synthesis to GDS, views and abstract at both levels, the lane's
+utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
+power, IR and crossings, the scan chains through both final netlists, the
+four-state reset, the stagger, hold-buffer area, and the project's own checks
+with their self-tests in CI.
 
-What is open is listed in `signoff/pending` with its reason, and in `runs/`:
-the top's route (7,681 gcells over capacity at r31's global route, most of
-them sideways turns over the lanes next to the stream pins) and its DRC, the
-refit prediction path, hold at the top and, in capture, across the lane
-boundary (mended in the flow, not yet timed by sign-off), electrical repair at
-the top, the shift-mode IR drop at the top (12.0% and 14.3% against 2%), the
-lane's setup, hold, slew and one clock branch, the levels check, and `make
-signoff` from a clean checkout, which ran once (r31) and failed in the top's
-global-route stage.
+What is open is listed in `signoff/pending` with its reason, and in `runs/`
+(record r33): the top's route (7,681 gcells over capacity after global route,
+16,675 router violations), its LVS, DRC and antennas, the Metal5 fill over the
+lanes (fixed in the flow, not yet run through sign-off), the lane master's
+Metal5 obstruction in the top's database, the refit prediction path, hold and
+port skew at the top under `clk_shift` (the AHB slave's registers 1.5 ns
+early), electrical repair at the top, the shift-mode IR drop at the top
+(15.6% and 19.1% against 2%), the lane's setup, hold, slew and one clock
+branch, the levels check, timing repair by ECO on either routed level, and
+`make signoff` as one command from an empty `build/`, which has not yet run
+to its end (r31 failed in the top's global route; r33 ran its steps in
+pieces).
 
 ## Using it
 
