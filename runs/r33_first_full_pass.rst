@@ -201,3 +201,14 @@ What was not run
   r31's ``make signoff``, the top from its global-route stage in this clone,
   and the steps of ``scripts/signoff.sh`` ran one by one.
 * A timing repair or ECO on either routed level, and the top's antenna repair.
+
+IR maps
+-------
+
+``runs/pelmo_rcc_ir_shift_vdd.png`` and ``runs/pelmo_rcc_ir_shift_vss.png``
+are drawn by ``scripts/ir_map.py`` from ``check_ir.py``'s voltage tables of
+the top's shift workload (``build/checks/ir/pelmo_rcc_shift.*.voltage.csv``,
+the top's own cells; the lanes are black): the worst drop of each 13 um bin,
+red at the table's worst (149.9 mV on VDD, 183.0 mV on VSS), in the spine's
+middle on both sides of the refit engine. Those PNG files are generated;
+run the script again to remake them.
