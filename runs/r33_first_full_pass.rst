@@ -210,5 +210,6 @@ are drawn by ``scripts/ir_map.py`` from ``check_ir.py``'s voltage tables of
 the top's shift workload (``build/checks/ir/pelmo_rcc_shift.*.voltage.csv``,
 the top's own cells; the lanes are black): the worst drop of each 13 um bin,
 red at the table's worst (149.9 mV on VDD, 183.0 mV on VSS), in the spine's
-middle on both sides of the refit engine. Those PNG files are generated;
+middle on both sides of the die's centre line (the placement blockage between
+the lanes' root ends). Those PNG files are generated;
 run the script again to remake them.
