@@ -21,17 +21,14 @@ run() {
   return "$result"
 }
 
-# The two levels' whole runs side by side: the top's run, DRC with it, takes
-# about an hour, and the lane's, with the kit's extra rules, about as long.
-# The lane's run gets fewer cores, since the top's DRC decks take 10 to 11 GB
-# each. The top's levels item reads the lane's run, which has not ended
-# then, so the levels check runs again on its own once both have ended.
-run rcc_lane signoff run signoff/rcc_lane.toml -j 4 --record --out build/signoff/rcc_lane &
-lane_job=$!
-run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 8 --record --out build/signoff/pelmo_rcc &
-top_job=$!
-wait "$lane_job"
-wait "$top_job"
+# The two levels' whole runs one after the other. In r33 the top's run at
+# -j 6 beside the lane's was killed for memory in its DRC (its main process at
+# 17.5 GB, two tiled DRC decks at 13.6 GB each, on a 47 GB machine); alone at
+# -j 2 it ran one deck at a time and ended in about two hours. The top's
+# levels item reads the lane's run, so the levels check runs again on its own
+# once both have ended.
+run rcc_lane signoff run signoff/rcc_lane.toml -j 8 --record --out build/signoff/rcc_lane
+run pelmo_rcc signoff run signoff/pelmo_rcc.toml -j 2 --record --out build/signoff/pelmo_rcc
 run pelmo_rcc_levels signoff run signoff/pelmo_rcc.toml --only levels --out build/signoff/pelmo_rcc_levels
 
 # the project's checks of what the command does not measure

@@ -41,8 +41,9 @@ project's checks on both final netlists. A clean clone of commit 681aa8b passed 
   whose top was resumed from global route; the steps of `scripts/signoff.sh`
   then ran one by one rather than side by side, since the top's run alone
   needs about 35 GB (its first attempt beside the lane's run was killed for
-  memory). `make signoff` as one command from an empty `build/` has not yet
-  run to its end.
+  memory). `scripts/signoff.sh` now runs the lane's and then the top's run,
+  the top's at `-j 2`, as r33 did; `make signoff` as one command from an
+  empty `build/` has not yet run to its end.
 - Lane (r33, the same database as r27): SIGNOFF OPEN, 25 items passed, DRC,
   LVS, routing, antennas and IR among them; open on setup, hold, slew and one
   clock branch's slew.
@@ -165,7 +166,7 @@ it is missing.
 | command | what it does |
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on both levels side by side, the top's levels check again once both have ended, and `make -k checks` |
+| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on the lane and then on the top (the top at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks` |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
