@@ -192,7 +192,21 @@ top's own paths. The IR check's shift workload gives the top 840.95 mW (r27:
 (4176.4, 1122.3), 183.1 mV on VSS at (3740.2, 997.7)); each lane adds about
 27 mV at its pins.
 
-The finish stage with the fill fix (commit 47c4d31) was run on r33's ECO database in a second clone; its DRC and LVS are in the next section if they ended before this record was written.
+The fill fix
+------------
+
+Commit 47c4d31 takes out fill within 1 um of a blockage of the level on its
+layer. Its finish and GDS stages ran on r33's ECO database in a second clone
+(the make stage hashes redid only those two)::
+
+    fill: 597731 shapes removed within 1.0 um of 4 blockages
+
+The final timing there is unchanged (-2.11 ns setup, -0.84 ns hold on the
+flow's extraction), and no Metal5 fill shape is left within a micron of a
+lane (counted in a trial DEF). ``signoff run --only drc,lvs -j 2`` on that
+GDS was started at 18:11 and had not ended when this record was written
+(19:10: the front-end deck still in its derivations, LVS waiting for a
+slot), so the fix's effect on DRC and LVS is not measured.
 
 What was not run
 ----------------
