@@ -34,7 +34,7 @@ The design is **not signed off**. Figures are from the run they name, and
 commit that adds it. The latest whole sign-off runs are r33's (record
 `runs/r33_first_full_pass.rst`): both levels routed to GDS and through
 `signoff run --record` in every mode, with DRC and the levels check, and the
-project's checks on both final netlists. A clean clone of commit 681aa8b passed CI (`.ci/run`, empty HOME, 10 of 10, 20 minutes).
+project's checks on both final netlists. A clean clone of commit 6ef2df5 passed CI (`.ci/run`, empty HOME, 10 of 10, 23 minutes); the commits after it change `scripts/signoff.sh`, which CI does not run, this README and a record.
 
 - r33 is the first whole pass of both levels together. It ran in a clean
   clone at commit e07705b, whose lane was built by `make signoff` (r31) and
