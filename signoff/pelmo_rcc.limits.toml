@@ -59,3 +59,10 @@ output_ns = [0.0, 8.0]
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max = 750
+
+# Outline at RTL freeze: the lane at 52% utilization (r27: 1,000,727 um2 of
+# cells and 1,056,448 um2 of SRAMs), two lanes and a 40 um channel wide, a
+# 540 um spine, 4:1, gives 8,087.52 x 2,018.52 um (16.32 mm2); rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 16400000

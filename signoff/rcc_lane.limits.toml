@@ -26,3 +26,10 @@ name = "clk_shift*"
 modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at RTL freeze: 52% utilization of the area beside the SRAMs
+# (r27: 1,000,727 um2 of cells, 1,056,448 um2 of SRAMs) needs 2,980,923 um2;
+# rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 3000000
