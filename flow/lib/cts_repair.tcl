@@ -160,17 +160,7 @@ if {[info exists test_clock_delay_pin]} {
 }
 
 # setup, then hold with a small margin for the routed parasitics
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    set_dont_touch [get_nets $name]
-  }
-}
 repair_design -match_cell_footprint
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    unset_dont_touch [get_nets $name]
-  }
-}
 repair_timing -setup -repair_tns 100 -max_passes 10
 if {[info exists rebuffer_chain_min]} {
   remove_rebuffer_chains $rebuffer_chain_min

@@ -44,6 +44,44 @@ proc remove_fill_near_blockages {margin} {
 # metal fill for the density rules
 density_fill -rules $platform_dir/fill.json
 remove_fill_near_blockages 1.0
+
+# hand-off abstracts of the hardened blocks
+# The level has routed with its own obstructions in place of the blocks'
+# dropped layers (block_route_view in common.tcl). The final database takes
+# the abstract that each block hands off: its master is swapped for the one
+# in the block's own LEF, and the stand-in obstructions and the route view go.
+if {[info exists route_view_drop_layers]} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in $route_view_drop_layers} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  foreach {name lef} $hardened_blocks {
+    set route_lib [[$db findMaster $name] getLib]
+    read_lef -library $lef
+    set abstract [[$db findLib [file rootname [file tail $lef]]] findMaster $name]
+    if {$abstract eq "NULL" || $abstract eq ""} {
+      flow_fail "finish: $lef holds no master $name"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $name} {
+        if {![$inst swapMaster $abstract]} {
+          flow_fail "finish: [$inst getName] does not take the master of $lef"
+        }
+        incr swapped
+      }
+    }
+    odb::dbLib_destroy $route_lib
+    puts "finish: $swapped instances of $name on the abstract of $lef"
+  }
+  puts "finish: $removed stand-in obstructions removed"
+}
 connect_supplies
 check_supplies placed
 

@@ -35,17 +35,7 @@ global_route -congestion_iterations $grt_iterations -allow_congestion \
 # (r16), with its worst nets some 60% heavier than the estimate.
 if {$grt_repair} {
   estimate_parasitics -global_routing
-  if {[info exists repair_skip_nets]} {
-    foreach name $repair_skip_nets {
-      set_dont_touch [get_nets $name]
-    }
-  }
   repair_design -slew_margin 50 -cap_margin 50 -match_cell_footprint
-  if {[info exists repair_skip_nets]} {
-    foreach name $repair_skip_nets {
-      unset_dont_touch [get_nets $name]
-    }
-  }
   global_route -start_incremental
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \

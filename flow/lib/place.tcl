@@ -5,41 +5,113 @@ load_design $build_dir/3_1_gpl.odb
 read_constraints
 set_layers
 
-# slew, capacitance and fanout
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# kept loads of the test controls
+# Each kept cell on these nets (the top's clock muxes and the stagger) takes
+# the control from a buffer of its own beside it, so that repair can buffer
+# the rest of the net like any other. r33 kept the muxes on the bare port net,
+# 2.61 ns of slew at u_clock_mux_pixel.u_cell/S at slow.
+if {[info exists kept_load_nets]} {
+  foreach name $kept_load_nets {
+    set count 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setDoNotTouch 0
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [db_name [$iterm getName]]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_kept -net_name ${name}_kept
+      $inst setDoNotTouch 1
+      incr count
+    }
+    puts "place: $count kept loads of $name behind buffers of their own"
+  }
+}
+
 if {$buffer_port_cells} {
   buffer_ports -inputs -outputs
 }
 
-# The resizer cannot buffer a net whose loads include kept clock muxes, so
-# such nets (test controls at the top) are held out of repair. Their other
-# loads, the lanes among them, move first to a net of their own behind a
-# buffer, which repair then buffers along the spine (r24: 10.3 ns of slew at
-# the lanes' test_mode pins, with the whole net left unbuffered).
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    set loads {}
-    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-      if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
-        lappend loads [get_pins [db_name [$iterm getName]]]
+# edge port buffers
+# A port over a hardened block has its buffer in the spine's outermost row
+# straight below or above the pin, so that its net runs along the pin's
+# TopMetal1 track across the block and turns only in the spine. In r33 the
+# first gates stood hundreds of um off to the side, and 3,298 gcells over the
+# lanes overflowed with the turns of these nets.
+if {[info exists edge_port_blocks]} {
+  set die [$block getDieArea]
+  set north_limit [$die yMax]
+  set south_limit [$die yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $edge_port_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] == [$die yMax]} {
+      set north_limit [expr {min($north_limit, [$box yMin])}]
+    }
+    if {[$box yMin] == [$die yMin]} {
+      set south_limit [expr {max($south_limit, [$box yMax])}]
+    }
+  }
+  set north_row {}
+  set south_row {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $north_limit && ($north_row eq "" || [$box yMin] > [[$north_row getBBox] yMin])} {
+      set north_row $row
+    }
+    if {[$box yMin] >= $south_limit && ($south_row eq "" || [$box yMin] < [[$south_row getBBox] yMin])} {
+      set south_row $row
+    }
+  }
+  set moved 0
+  set unbuffered {}
+  foreach bterm [$block getBTerms] {
+    set pin [$bterm getBBox]
+    if {[$pin yMax] == [$die yMax]} {
+      set row $north_row
+    } elseif {[$pin yMin] == [$die yMin]} {
+      set row $south_row
+    } else {
+      continue
+    }
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend buffers [$iterm getInst]
       }
     }
-    if {[llength $loads] > 0} {
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $loads \
-        -buffer_name ${name}_split -net_name ${name}_loads
-      puts "place: [llength $loads] loads of $name moved behind ${name}_split"
+    if {[llength $buffers] != 1} {
+      lappend unbuffered [$bterm getName]
+      continue
     }
-    set_dont_touch [get_nets $name]
+    set buffer [lindex $buffers 0]
+    set width [[$buffer getMaster] getWidth]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + (([$pin xMin] + [$pin xMax] - $width) / 2 - $origin) / $site * $site}]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "place: $moved edge port buffers moved into the spine's outermost rows"
+  if {[llength $unbuffered] > 0} {
+    puts "place: edge ports without a buffer of their own: $unbuffered"
   }
 }
+
+# slew, capacitance and fanout
 repair_design -match_cell_footprint
 
-# repair_timing moves pins on every net it touches, so the test nets are free again
-if {[info exists repair_skip_nets]} {
-  foreach name $repair_skip_nets {
-    unset_dont_touch [get_nets $name]
-  }
-}
 
 # setup repair against the placement estimate
 repair_timing -setup -repair_tns 100 -max_passes 10

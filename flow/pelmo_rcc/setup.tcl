@@ -45,7 +45,9 @@ set max_routing_layer TopMetal1
 set clock_layers Metal3-TopMetal1
 
 # placement
-set repair_skip_nets {test_mode scan_en}
+# The kept clock muxes and the stagger take test_mode and scan_en from
+# buffers of their own, so the rest of both nets is repaired like any other.
+set kept_load_nets {test_mode scan_en}
 # The placer sees the spine 38% full, padding included. At a target density of
 # 0.60 it packed the cells into the middle third of the spine, where every
 # detailed-route violation of r20 lay (x 2,500 to 4,000 um), so the top spreads
@@ -69,11 +71,12 @@ set fences {{refit {u_refit.* tbl_* sample_count* table_rdata* lane_smp_ready*} 
 set rebuffer_chain_min 4
 
 # placement repair
-# The stream pins stand on the north and south edges over the lanes, so a
-# buffer at the pin would sit over a lane with no row to legalize into. The
-# first flop in the spine takes each pin instead, and repair buffers placed
-# over a lane may move up to a lane's height to reach the spine.
-set buffer_port_cells 0
+# Every port gets a buffer. Those of the stream and result pins over the lanes
+# go into the spine's outermost row under their pin (flow/lib/place.tcl), and
+# repair buffers placed over a lane may move up to a lane's height to reach
+# the spine.
+set buffer_port_cells 1
+set edge_port_blocks {rcc_lane}
 set max_displacement {300 1000}
 
 # routing
@@ -81,8 +84,10 @@ set max_displacement {300 1000}
 # access, and a crowded Metal2 was most of the detailed routing time. Every
 # horizontal net between the top's logic and the lanes runs in the spine, and
 # with half of Metal3 reserved it was 110% used there (r16), so the top keeps
-# less of it back than the lane.
-set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# less of it back than the lane. At 0.3 the spine's middle kept 4,313 gcells
+# over capacity after global route (r33), and a trial at 0.15 on r29's
+# placement cut the spine's share from 4,347 to 642 (r30).
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 
 # supply taps on the TopMetal2 straps, three on each long edge for each rail
