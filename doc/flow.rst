@@ -266,9 +266,13 @@ master's obstructions but not the level's own blockages, so it filled Metal5
 over the lanes (597,731 shapes) and LVS found the lanes' inner metal touched
 all over; the finish stage now takes out fill within a micron of a blockage of
 the level on its layer. And sign-off's ``macros`` check compares the lane
-master in the database with the hand-off abstract and finds the Metal5
-obstruction missing; the final database does not yet carry the lane's own
-abstract.
+master in the database with the hand-off abstract and found the Metal5
+obstruction missing. After the fill, the finish stage therefore reads the
+lane's hand-off abstract as a library of its own, swaps each lane instance onto
+that master (the pins are the same), removes the stand-in Metal5 obstructions
+and the route view's library, and only then writes the database, DEF, netlist
+and parasitics. Routing and fill ran against the same shapes, since the
+stand-ins copy the abstract's obstruction.
 
 The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
@@ -304,11 +308,21 @@ after global placement, because the legalizer's own placement check failed
 on it with an internal range error, and the cells then move only as far as
 legalization takes them.
 
-The test controls ``test_mode`` and ``scan_en`` reach the kept clock muxes,
-so the resizer cannot buffer their nets. The place stage moves their other
-loads (13 and 5, the lanes among them) behind a buffer onto a net of their
-own, which repair then buffers along the spine (r24 left the whole net
-unbuffered, with 10.3 ns of slew at the lanes' ``test_mode`` pins).
+The test controls ``test_mode`` and ``scan_en`` reach the kept clock muxes
+and the stagger, and the resizer does not buffer a net with kept loads. Until
+r33 the place stage moved the other loads behind a buffer and left the kept
+ones on the bare port net, which gave 2.61 ns of slew at the pixel clock
+mux's select pin at slow. Now each kept load gets a small buffer of its own
+beside it (``kept_load_nets``), and the rest of each net is buffered by repair
+like any other. Case analysis stays on the ports.
+
+Every port of the top has a buffer (``buffer_ports``). A stream or result
+port stands on the north or south edge over a lane, where no row exists, so
+the place stage moves its buffer into the spine's outermost row straight under
+its pin (``edge_port_blocks``). Its net then runs down its TopMetal1 track
+across the lane and turns only in the spine. In r33 the first gates of these
+nets stood hundreds of um to the side, and 3,298 gcells over the lanes
+overflowed with their sideways turns.
 
 The stagger's group clocks run from the west end to the lane clock muxes,
 which the placer puts near the lanes. They carry ``clk_shift`` alone, which
