@@ -10,28 +10,28 @@ in ``build/<block>/``, so a change reruns only the stages whose inputs changed.
 Stages
 ------
 
-=============  =======================  ==============================================
-stage          result                   contents
-=============  =======================  ==============================================
-synth          ``1_synth.v``            Yosys netlist, before scan (also ``1_2_yosys.v``)
-floorplan      ``2_1_floorplan.odb``    outline, macros, pins, rows, scan flops
-pdn            ``2_floorplan.odb``      power grid, supply pins or taps, supply checks
-abstract       ``rcc_lane.lef``         lane abstract for the top (lane only)
-gpl            ``3_1_gpl.odb``          global placement, scan chains stitched
-place          ``3_place.odb``          port buffers, design repair, legal rows
-cts            ``4_1_cts.odb``          clock tree, legal rows
-               ``4_cts.odb``            repair against the propagated clocks, hold
-grt            ``5_1_grt.odb``          global route, repair on its parasitics,
-                                        antenna diodes, filler cells
-route          ``5_route.odb``          detailed route
-eco            ``5_2_eco.odb``          the level's scripted changes (``eco.tcl``)
-final          ``6_final.odb``          metal fill, ``6_final.v``, ``.def``, ``.sdc``,
-                                        ``.spef``
-gds            ``6_final.gds``          KLayout stream with cell, SRAM and lane layouts
-views          ``rcc_lane_<corner>.lib`` timing views, one session a corner
-image          ``3_place.png``,         pictures of the placed and finished block
+=============  =========================  ==============================================
+stage          result                     contents
+=============  =========================  ==============================================
+synth          ``1_synth.v``              Yosys netlist, before scan (also ``1_2_yosys.v``)
+floorplan      ``2_1_floorplan.odb``      outline, macros, pins, rows, scan flops
+pdn            ``2_floorplan.odb``        power grid, supply pins or taps, supply checks
+abstract       ``rcc_lane.lef``           lane abstract for the top (lane only)
+gpl            ``3_1_gpl.odb``            global placement, scan chains stitched
+place          ``3_place.odb``            port buffers, design repair, legal rows
+cts            ``4_1_cts.odb``            clock tree, legal rows
+               ``4_cts.odb``              repair against the propagated clocks, hold
+grt            ``5_1_grt.odb``            global route, repair on its parasitics,
+                                          antenna diodes, filler cells
+route          ``5_route.odb``            detailed route
+eco            ``5_2_eco.odb``            the level's scripted changes (``eco.tcl``)
+final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
+                                          ``.spef``
+gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts
+views          ``rcc_lane_<corner>.lib``  timing views, one session a corner
+image          ``3_place.png``,           pictures of the placed and finished block
                ``6_final.png``
-=============  =======================  ==============================================
+=============  =========================  ==============================================
 
 After the setup repairs of the place and tree stages the top removes chains
 of four or more rebuffer cells (``remove_rebuffer_chains``). The global-route
