@@ -122,15 +122,13 @@ get the same 5 ns.
 
 In the test modes the tester drives every port against ``clk_shift``. We give
 it 8 ns of the 20 ns period on each side, which leaves 4 ns for any path from
-an input straight to an output. A lane's chain ports count from that lane's
-group edge, so the tester must time ``scan_in[2k]``, ``scan_in[2k+1]``,
-``scan_out[2k]`` and ``scan_out[2k+1]`` against the edge of group ``k + 1``,
-which comes ``k + 1`` steps after the ``clk_shift`` edge (4 ns a step at the
-slow corner, about 1.8 ns at the fast corner). For example, at the slow
-corner ``scan_out[6]`` is valid at the latest 12 ns after its group's edge,
-which is 28 ns after the ``clk_shift`` edge, and it holds until the group's
-next edge at 36 ns. The tester strobes it between 8 and 16 ns into the next
-period.
+an input straight to an output. A lane's chain ports (``scan_in[2k]``,
+``scan_in[2k+1]``, ``scan_out[2k]`` and ``scan_out[2k+1]``) count from the
+edge of group ``k + 1`` at the lane's clock pin, which comes ``k + 1``
+stagger steps and the group clock's feed buffers after the ``clk_shift`` edge.
+The tester therefore drives and strobes each lane's chains at times of their
+own in every period, and those times move with the corner. :doc:`stagger`
+(Tester) gives the windows and the part of each that holds at both corners.
 
 Lane port budgets
 -----------------
@@ -268,7 +266,8 @@ because:
 
 Paths that stay timed in shift are every chain inside a group and each chain
 port against its own group's clock. Inside the lane all flops are one group,
-so the lane's shift mode needs no exception.
+so the lane's shift mode needs no exception. How the delay line is built and
+placed, and what the stagger measures, is in :doc:`stagger`.
 
 Flow constraints
 ----------------
@@ -291,13 +290,8 @@ clock's driving cell, because the timing model counts it into every arc.
 Status
 ------
 
-The constraints have been through the sign-off tool's early run only, at
-both levels, on netlists from the flow's synthesis script and before scan
-insertion. The checks ``sdc``, ``constrained`` and ``exceptions`` passed in
-all three modes. At the top the lane was seen once as a black box and once
-through a timing model written from its unplaced netlist, which is how the
-false paths of the shift mode were seen to match paths. The false path to
-``scan_out`` in ``func`` matches nothing until the chains are stitched.
-Slack, the clock tree, the crossings and the budgets against the built tree
-are judged only by the whole run on a routed database, which has not been
-done.
+Both levels have been through whole sign-off runs in every mode on their
+routed databases, the latest in r33, where the checks ``sdc``,
+``constrained`` and ``exceptions`` passed at both levels. Slack is open at
+both levels, and so is the top's port-register skew on ``clk_shift`` in the
+test modes (see :doc:`integration`, What is not signed off).

@@ -11,6 +11,7 @@ inspection ASIC, built on IHP SG13G2 with a 100 MHz pixel clock.
    interface
    lane
    constraints
+   stagger
    flow
    refit_model
    design_review
