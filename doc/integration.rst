@@ -3,14 +3,21 @@ Integration notes
 
 pelmo-rcc is delivered as one hard block (``pelmo_rcc``) that contains four
 hardened copies of the lane partition ``rcc_lane``. It sits between the render
-engine to the north and the defect classifier to the south, with a 4:1
-outline of about 5,883 x 1,471 µm. These notes give what the chip needs in
-order to place it, clock it, test it and bring it up. The ports and registers
-are specified in :doc:`interface`, and the structure and its budgets in
-:doc:`specification`.
+engine to the north and the defect classifier to the south. These notes give
+what the chip needs in order to place it, feed it, clock it, test it and bring
+it up. The ports and registers are specified in :doc:`interface`, the
+structure and its budgets in :doc:`specification`, and the shift stagger in
+:doc:`stagger`.
 
-Hierarchy and placement
------------------------
+The block is not signed off. Every figure below names the run that measured
+it, and the open items are listed at the end.
+
+Outline and hierarchy
+---------------------
+
+The block is 8,047.20 x 2,010.96 µm (16.18 mm², 4.002:1), as built in r27 and
+kept in r33. It is placed in R0, which puts the streams on the north edge, the
+results on the south edge and the bus and test ports on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +28,7 @@ Hierarchy and placement
      - orientation
    * - (top)
      - ``pelmo_rcc``
-     - spine between the lane rows, and the channel
+     - spine of 529.20 µm between the lane rows, and the channel
      -
    * - ``u_lane0``
      - ``rcc_lane``
@@ -40,92 +47,203 @@ Hierarchy and placement
      - south-east
      - R180
 
-The four lanes are one master in four orientations, so every lane's SRAM row
-lies along the block's outer edge and every lane's port end faces the block
-centre. The block itself is placed in R0, which keeps the streams on the
-north edge, the results on the south edge and the bus and test ports on the
-west edge.
+A lane is 4,003.68 x 740.88 µm. The four lanes are one master in four
+orientations, so every lane's SRAM row lies along the block's outer edge and
+every lane's port end faces the block centre. The west and east lanes are
+39.84 µm apart, and that channel carries wires only.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-   * - north, near the centre
-     - ``ref_*``, ``cam_*``, ``clk_pixel``
-   * - south, near the centre
-     - ``res_*``, ``sum_*``
+     - layer
+     - placement
+   * - north
+     - ``ref_*``, ``cam_*``, ``clk_pixel`` (145)
+     - TopMetal1, 1.64 x 3.28 µm
+     - every other TopMetal1 track (6.56 µm) between the lanes' straps, over
+       1,141 µm around the centre
+   * - south
+     - ``res_*``, ``sum_*`` (54)
+     - TopMetal1, 1.64 x 3.28 µm
+     - as on the north edge, over 407 µm around the centre
    * - west
      - ``ahb_*``, ``clk_fabric``, ``clk_shift``, ``rst_pixel_n``,
        ``rst_fabric_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+       ``scan_out`` (123)
+     - Metal3 and Metal5
+     - the spine's height of the edge (y 745.88 to 1,265.08 µm), at least
+       0.96 µm apart
    * - east
      - none
+     -
+     -
 
-The stream and result signals reach the spine over the lanes on TopMetal1.
-The block routes signals up to TopMetal1 and carries its own power straps on
-TopMetal2 over the whole outline, so no chip signal can be routed across it.
+The north and south spans are those of r31's floorplan, which r33 kept. The
+stream and result nets reach the spine over the lanes on TopMetal1. The block
+routes signals up to TopMetal1 and carries its power straps on TopMetal2 over
+the whole outline, so no chip signal can be routed across it.
 
-Hand-off views
---------------
+Power
+-----
 
-The Makefile builds the views from the routed database of the top, with the lanes
-included as hard instances.
+The block takes its supply only through TopMetal2, at six taps per rail,
+three on each long edge, each on the rail's outermost strap. The chip grid
+must connect every tap. The taps are listed in ``flow/pelmo_rcc/taps.csv``,
+and the sign-off configuration names the same points as its supply sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
 
-   * - view
-     - content
-   * - GDS
-     - the full layout of the block, lanes and SRAMs included
-   * - LEF
-     - abstract with outline, pins, TopMetal2 taps and obstructions
-   * - Liberty
-     - one timing model per corner (slow at 1.08 V and 125 °C, fast at
-       1.32 V). Each corner is written in its own timing session, so that
-       the libraries and parasitics of one corner cannot reach the model of
-       the other.
-   * - netlist
-     - Verilog of ``pelmo_rcc`` with the four lane instances and the SRAM
-       wrappers
-   * - SPEF
-     - parasitics of the top and of each lane, per corner
-   * - SDC
-     - one file per mode (``func``, ``shift``, ``capture``), with the clocks,
-       port budgets and the case analysis of ``test_mode`` and ``scan_en``
+   * - rail
+     - x (µm)
+     - y, north edge (µm)
+     - y, south edge (µm)
+     - current per tap
+   * - VDD
+     - 1,341, 4,024 and 6,706
+     - 2,000
+     - 20
+     - awaiting the IR check of r34
+   * - VSS
+     - 1,341, 4,024 and 6,706
+     - 1,990
+     - 10
+     - awaiting the IR check of r34
 
-Clocks and resets
------------------
+The static IR-drop limit of 2% per rail at 1.25 times the heavier workload is
+analysed with the taps as ideal supplies, so any drop in the chip grid up to
+the taps is outside it. In r33 the top drew 841 mW in the random-fill shift
+workload (``check_ir.py``, typical corner), and that workload missed the limit
+(15.6% on VDD and 19.1% on VSS), while the functional workload passed.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - period
-     - note
+     - use
    * - ``clk_pixel``
      - 10 ns
-     - pixel clock
+     - the lanes and the top's pixel logic, in functional operation
    * - ``clk_fabric``
      - 20 ns
-     - AHB clock, asynchronous to ``clk_pixel``
+     - the AHB slave, in functional operation
    * - ``clk_shift``
      - 20 ns
-     - scan clock, used only while ``test_mode`` is 1
-   * - ``rst_pixel_n``
-     - at least 16 ``clk_pixel`` cycles low
-     - ``clk_pixel`` must run throughout
-   * - ``rst_fabric_n``
-     - at least 8 ``clk_fabric`` cycles low
-     - ``clk_fabric`` must run throughout
+     - every flop of the block while ``test_mode`` is 1
 
-Both resets are active low and may assert and release at any time. The block
-synchronizes them itself. Each reset acts on its own domain only, and the
-outcome of every reset on an access in flight is given in :doc:`interface`
-(Resets). In test mode the synchronizers are bypassed, so the reset pins act
-directly and must be driven by the tester.
+``clk_fabric`` is asynchronous to ``clk_pixel``, and the block needs no phase
+relation between any two of its clocks. The AHB port crosses into the pixel
+domain through a four-phase handshake with two-stage synchronizers. Clock
+muxes in the top (select ``test_mode``) switch every clock root from the
+functional clocks to ``clk_shift``, so the functional clocks and
+``clk_shift`` never meet in a path. The muxes are plain mux cells, so
+``clk_pixel`` and ``clk_fabric`` must be low while ``test_mode`` changes.
+
+The port budgets below count from the mean arrival of the port's clock at the
+block's own registers, not from the clock pin.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget at the chip
+   * - ``ref_valid``, ``ref_data``
+     - ``clk_pixel``
+     - 4.0 ns input delay
+   * - ``cam_valid``, ``cam_data``
+     - ``clk_pixel``
+     - 4.5 ns input delay
+   * - ``res_valid``, ``res_data``, ``sum_valid``, ``sum_data``
+     - ``clk_pixel``
+     - 5.0 ns output delay
+   * - ``ref_ready``, ``cam_ready``
+     - ``clk_pixel``
+     - 5.0 ns output delay
+   * - ``res_ready``, ``sum_ready``
+     - ``clk_pixel``
+     - 5.0 ns input delay
+   * - ``ahb_*``
+     - ``clk_fabric``
+     - 9 ns input delay, 8 ns output delay
+   * - ``rst_pixel_n``, ``rst_fabric_n``
+     - none
+     - reach the synchronizers within 10 and 20 ns
+   * - every port in shift and capture
+     - ``clk_shift``, or the chain's shift group
+     - 8 ns input delay, 8 ns output delay
+
+Every minimum delay is 0. The stream, result and AHB budgets are the
+specification's, and the others are our own, with their reasons in
+:doc:`constraints`. Every input is timed
+with an ``sg13g2_buf_4`` as its driver, and every output with a 20 fF load.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins, and may assert and
+release at any time. Each acts on its own domain only. The outcome of a reset
+on a transfer in flight is given in :doc:`interface` (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+     - inside the block
+   * - ``rst_pixel_n``
+     - 16 ``clk_pixel`` cycles, with ``clk_pixel`` running
+     - synchronized for assertion and release (three flops), then one
+       register stage for each lane and one for the top
+   * - ``rst_fabric_n``
+     - 8 ``clk_fabric`` cycles, with ``clk_fabric`` running
+     - asserts at once, released through two flops
+
+The chip must keep these rules:
+
+* The AHB master must start no transfer before the second ``clk_fabric``
+  edge after ``rst_fabric_n`` rises. Holding the master in reset with the
+  same pin is enough.
+* An access may end with ERROR until 16 ``clk_fabric`` cycles after the later
+  of the two releases.
+* In test mode the synchronizers are bypassed, so both pins act directly and
+  are timed inputs of the tester. Both must be high during shift, since the
+  AHB slave's flops are cleared asynchronously and would not shift.
+
+Start-up and table load
+-----------------------
+
+The device-link table lives in twelve SRAMs, one copy in each lane. Its
+contents survive every reset and test mode, but are undefined at power-up,
+so software must load all 2,401 nodes before the first frame.
+
+1. Hold ``rst_pixel_n`` and ``rst_fabric_n`` low for at least their minimum
+   lengths with the clocks running, then release them.
+2. Wait 16 ``clk_fabric`` cycles after the later release.
+3. Read ``ID`` (0x52434301) as a check of the bus path.
+4. Write ``TABLE[n]`` at 0x8000 + 4n for ``n`` = 0 to 2,400. Each write is
+   answered OKAY only once the node is in all four copies. Repeat any write
+   that ends with ERROR.
+5. Optionally read the table back with ``TABLE_LANE`` set to 0, 1, 2 and 3.
+6. Write ``FRAME_HEIGHT``, ``TILE``, ``THRESHOLD``, ``BLUR`` and the
+   ``SPOT_*`` registers, then write ``CTRL`` with ``RUN`` set and, if the
+   refit is wanted, ``REFIT_EN`` and ``REFIT_SHIFT``.
+
+After a later reset the table need not be loaded again. The only exception is
+a table write that ended with ERROR because the pixel domain was in reset,
+which may have been lost and must be repeated.
 
 Test
 ----
@@ -136,125 +254,203 @@ Test
    * - mode
      - ``test_mode``
      - ``scan_en``
-     - use
+     - clocks
    * - ``func``
      - 0
      - 0
-     - normal operation
+     - ``clk_pixel`` and ``clk_fabric``
    * - ``shift``
      - 1
      - 1
-     - load and unload the chains, staggered
+     - ``clk_shift``, staggered over five groups
    * - ``capture``
      - 1
      - 0
-     - one ``clk_shift`` pulse, not staggered
+     - ``clk_shift``, not staggered
 
-While ``test_mode`` is 1, clock muxes in the top take every clock of the block
-from ``clk_shift`` and every SRAM enable is held off. Each ``scan_out`` is
-the last flop of its chain through an AND with ``test_mode``, so it stays 0 in
-functional operation.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains ``2k`` and
+``2k + 1`` run through lane ``k`` and belong to shift group ``k + 1``, and
+chains 8 and 9 run through the top and belong to group 0. No chain crosses a
+group. The longest chain holds 2,970 flops and the top's chains 2,483 each
+(r33). The SRAMs are on no chain, their BIST ports are tied off inside the
+wrappers, and every SRAM enable is held off while ``test_mode`` is 1, so the
+table survives test mode.
 
-Shift stagger
-~~~~~~~~~~~~~
+A test session runs as follows:
 
-Shift is staggered so that the tester sees five smaller current peaks. The
-delay line ``u_stagger`` (module ``rcc_shift_stagger``) sits at the clock root
-in the top. While ``scan_en`` is 1 it delays the shift clock of group ``g``
-by ``g`` steps, where group 0 is the top and group ``k + 1`` is lane ``k``. A
-step is 4 ns at the slow corner and about 1.8 ns at the fast corner, because
-the kit's delay cells are about 2.2 times faster there. The launches are
-required to be at least 3 ns apart at the slow corner, and the fast-corner
-separation is reported in the shift-mode timing beside it.
+1. Stop ``clk_pixel`` and ``clk_fabric`` low, hold both resets high, and keep
+   ``clk_shift`` low for at least 20 ns. Set ``test_mode`` to 1.
+2. After another 20 ns with ``clk_shift`` low, set ``scan_en`` to 1.
+3. Shift with ``clk_shift`` at 50 MHz, at least 2,970 cycles to fill or empty
+   every chain. Drive and strobe each chain in its own group's window
+   (below).
+4. For capture, stop ``clk_shift`` low for 20 ns, set ``scan_en`` to 0, wait
+   20 ns, give the capture pulse, stop for 20 ns and set ``scan_en`` to 1
+   again. Every ``scan_en`` change follows the same rule.
+5. To leave, set ``scan_en`` to 0 and, with both resets low, give at least 16
+   ``clk_shift`` pulses, so that every flop with a reset is in its reset
+   state. Stop ``clk_shift`` low for 20 ns and set ``test_mode`` to 0 with
+   ``clk_pixel`` and ``clk_fabric`` low. Then run the functional clocks and
+   release the resets as at power-up.
 
-The chains of lane ``k`` therefore sample ``scan_in`` and launch
-``scan_out`` ``k + 1`` steps after each ``clk_shift`` edge, and the tester
-times each lane's chain ports against that group's edge, with 8 ns of the
-period on each side. At the slow corner ``scan_out[6]`` and ``scan_out[7]``
-are valid at the latest 12 ns after their group's edge, which is 28 ns after
-the ``clk_shift`` edge, and hold until the group's next edge at 36 ns, so the
-tester strobes them between 8 and 16 ns into the next period. The top's
-chains (``scan_in[8]``, ``scan_in[9]``) count from ``clk_shift`` itself.
+Step 5 matters because the chains leave random values in every flop, the
+SRAM enables included. With every flop that has a reset cleared under
+``clk_shift`` before ``test_mode`` falls, no SRAM sees an enable at the first
+functional edge. The testbench leaves test mode this way on the RTL, where
+there are no chains.
 
-A delayed group clock can still be high after the next undelayed edge.
-``scan_en`` and ``test_mode`` must therefore change only after ``clk_shift``
-has been low for a full period, so that every delayed copy has fallen before
-the muxes switch.
+``scan_out`` is 0 whenever ``test_mode`` is 0. In test mode each chain's
+ports are timed against its own group's edge, not against the ``clk_shift``
+edge at the pin, and a group's edge comes one stagger step after the group
+before. The tester therefore drives and strobes each group's chains at times
+of their own in every period. :doc:`stagger` (Tester) gives the window of
+each group and the part of it that one tester program can use at both
+corners. Note that for lane 3 (chains 6 and 7) the port budgets leave no
+window common to both corners at 50 MHz, which is an open point.
 
-Scan chains
-~~~~~~~~~~~
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` (``pelmo_rcc`` and ``rcc_lane``).
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 80
 
-   * - chains
-     - runs through
-     - shift group
-     - delay steps
-   * - 0, 1
-     - ``u_lane0``
-     - 1
-     - 1
-   * - 2, 3
-     - ``u_lane1``
-     - 2
-     - 2
-   * - 4, 5
-     - ``u_lane2``
-     - 3
-     - 3
-   * - 6, 7
-     - ``u_lane3``
-     - 4
-     - 4
-   * - 8, 9
-     - top
-     - 0
-     - 0
+   * - view
+     - content
+   * - GDS
+     - the full layout, with the standard cells, the SRAMs and, at the top,
+       the lanes' own GDS merged in
+   * - LEF
+     - the abstract: outline, pins, supply pins (the TopMetal2 taps at the
+       top) and obstructions
+   * - Liberty
+     - one timing model each at slow (1.08 V, 125 °C), typical (1.20 V,
+       25 °C) and fast (1.32 V, -40 °C, the SRAMs at -55 °C), each written in
+       a session of its own, so that one corner's libraries and parasitics
+       cannot reach another corner's model
+   * - netlist
+     - Verilog of the final database. The top's netlist has the four lanes as
+       instances of ``rcc_lane``, the lane's has the SRAM macros
+   * - SPEF
+     - parasitics of the level, one file per corner. The flow's own
+       extraction uses one typical model for every corner, while sign-off
+       extracts its own for each corner
+   * - SDC
+     - one file per mode (``func``, ``shift``, ``capture``), with the clocks,
+       the lane groups' generated clocks in shift, the port budgets, the case
+       analysis of ``test_mode`` and ``scan_en``, and the exceptions with their
+       reasons
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and each holds at
-most 3,000 flops. No chain crosses a group. The SRAMs are not on any chain,
-and their BIST ports are tied off inside the wrappers.
+Lane abstracts in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Start-up and table load
------------------------
+The lane's abstract is written after its global placement, once its pins are
+final (``flow/lib/abstract.tcl``). It blocks Metal1 to Metal5 whole, except
+that on each pin layer the obstruction starts one spacing above the highest
+pin, so that the top reaches the lane's south-edge pins from outside along
+their layer. Its TopMetal1 obstruction is dropped, because on TopMetal1 the
+lane has only its supply straps, which are pins already. The top keeps the
+tracks between them for its stream and result nets.
 
-The device-link table lives in twelve SRAMs, one copy in each lane. Its
-contents survive every reset but are undefined at power-up, so software must
-load all 2,401 nodes before the first frame.
+The top does not read that file as it is. The global router takes a hardened
+block's obstruction on one layer as a blockage of the layer above as well, so
+with the lane's Metal5 obstruction it gave TopMetal1 no capacity over the
+lanes. ``block_route_view`` in ``flow/lib/common.tcl`` therefore writes a copy
+without the Metal5 obstruction (``build/pelmo_rcc/rcc_lane_route.lef``), and
+the top's floorplan puts each dropped shape back as an obstruction of the top
+over every lane, which the routers take on Metal5 alone. The hand-off abstract
+of the lane keeps its Metal5 obstruction. The top's timing reads the lane's
+Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 
-1. Hold ``rst_pixel_n`` and ``rst_fabric_n`` low for at least their minimum
-   lengths with the clocks running, then release them.
-2. Wait 16 ``clk_fabric`` cycles after the later release. Accesses that start
-   earlier may end with ERROR.
-3. Read ``ID`` (0x52434301) as a check of the bus path.
-4. Write ``TABLE[n]`` at 0x8000 + 4n for ``n`` = 0 to 2,400. Each write is
-   answered OKAY only once the node is in all four copies. Repeat any write
-   that ends with ERROR.
-5. Optionally read the table back with ``TABLE_LANE`` set to 0, 1, 2 and 3.
-6. Write ``FRAME_HEIGHT``, ``TILE``, ``THRESHOLD``, ``BLUR`` and the
-   ``SPOT_*`` registers, then write ``CTRL`` with ``RUN`` set and, if the
-   refit is wanted, ``REFIT_EN`` and ``REFIT_SHIFT``.
+What is not signed off
+----------------------
 
-After a later reset the table need not be loaded again. The only exception
-is a table write that ended with ERROR because the pixel domain was in reset,
-which may have been lost and must be repeated.
+The last whole sign-off of both levels is r33. The lane is OPEN and the top
+is FAIL, and every open item stands in ``signoff/pending``.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 56 14
 
-The block takes its supply only through TopMetal2. Each rail (VDD and VSS) has
-six taps, three on the north edge and three on the south edge, at about
-980 µm, 2,941 µm and 4,902 µm from the west edge (a sixth, a half and five
-sixths of the width). The chip grid must connect every tap. The block's
-static IR-drop limit of 2% per rail at 1.25 times the heavier workload
-is analysed with the taps as ideal supplies, so any drop in the chip grid up
-to the taps is outside that limit.
+   * - level
+     - item
+     - figure
+     - run
+   * - lane
+     - slack
+     - setup -1.85 ns at slow (593 endpoints, TNS -183 ns), output setup
+       -0.55 ns on 5 seam ports, hold -0.091 ns at fast on 137 scan data
+       pins, setup -0.22 ns in shift and capture from ``rst_n``
+     - r27, again in r33
+   * - lane
+     - electrical
+     - 165 pins over the 1 ns slew limit at slow (worst 1.94 ns), 5 SRAM
+       outputs over their 64 fF limit (worst 74.4 fF), fanout 32 and 16 on
+       two gated clock roots
+     - r27, again in r33
+   * - lane
+     - clocks
+     - clock slew 345.5 ps at typical (limit 150 ps) on 16 clock pins of
+       ``u_blur.seam_lo_column``
+     - r27, again in r33
+   * - top
+     - slack
+     - setup -2.63 ns at slow (402 endpoints, TNS -404.8 ns) on the refit
+       prediction, hold -0.10 ns at fast in func, hold -0.96 ns at slow in
+       shift and capture (274 endpoints), output hold -0.70 ns on
+       ``ahb_hresp`` in capture
+     - r33
+   * - top
+     - clocks
+     - port skew 1.54 ns at slow on ``clk_shift`` in shift and capture
+       (limit 0.6 ns), the AHB slave's registers 1.5 ns early
+     - r33
+   * - top
+     - electrical
+     - 167 pins over the 1 ns slew limit at slow (worst 2.61 ns), 149 ports
+       without a buffer
+     - r33
+   * - top
+     - routing
+     - 16,675 router violations after two rounds, 7,681 gcells over capacity
+       after global route
+     - r33
+   * - top
+     - antenna
+     - 66 nets, worst ratio 363.3
+     - r33
+   * - top
+     - LVS
+     - 924 shorts, and 857,538 faults at the lanes' edges, mostly Metal5 fill
+       over the lanes
+     - r33
+   * - top
+     - DRC
+     - 341,743 Metal5 fill spacing markers over the lanes and about 2,300 on
+       the router's leftovers
+     - r33
+   * - top
+     - macros
+     - the lane master in the top's database lacks its Metal5 obstruction
+     - r33
+   * - top
+     - levels
+     - the lane's run is OPEN
+     - r33
 
-Status
-------
+The fill over the lanes is taken out by the finish stage since commit 47c4d31,
+which has not yet been through sign-off. The project's own checks on r33 add
+these misses: the shift workload's IR drop (15.6% on VDD and 19.1% on VSS,
+against 2%), the top's ``clk_shift`` port-register skew (1.735 ns at slow),
+and flat timing across the levels (func setup -2.107 ns, capture hold
+-1.156 ns at slow, all in the top's own paths).
 
-The block has not been routed or signed off yet, and none of the hand-off
-views exists. Every size, delay and current in these notes is therefore a
-planned figure. Routing, the views and sign-off come later, and the views will
-then carry the measured figures.
+Two further points were found outside sign-off. The tester windows of lane 3's
+chains have no overlap between the corners within the port budgets (see
+:doc:`stagger`). And the AHB slave's ``clean`` flop is cleared by the
+``rst_pixel_n`` pin itself, whose fall reaches the slave's ``clk_fabric``
+state flops without a synchronizer (see :doc:`specification`, Clocks and
+resets).
