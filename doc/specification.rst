@@ -386,7 +386,7 @@ every root end faces the die centre.
 
 With every port near the centre, the refit broadcast and the seam exchange
 run from the middle of the spine to four nearby port groups, not to the ends
-of a 5.9 mm die.
+of an 8 mm die.
 
 The stream pins are spread along the north edge over lanes 0 and 2 near the
 centre and reach the spine on TopMetal1 between the lanes' straps. The result
@@ -430,50 +430,346 @@ channels and the strap ends.
    halos         4 macros x 2 x 10             =    80.00 µm
    lane length   2,920.95, up to the 0.48 µm site  = 2,921.28 µm
 
-Lane height and cell area
-~~~~~~~~~~~~~~~~~~~~~~~~~
+That is the shortest lane. The lane's cell area makes it longer in the end
+(see Outline).
+
+Size
+~~~~
+
+The statement of work estimates 18,000 cells a lane and 13,000 in the top,
+about 85,000 in all, and our first plan turned that into about 450,000 µm² of
+final cell area a lane. Synthesis of the whole function needs about 2.7 times
+as many cells. The plan therefore takes its sizes from the flow's synthesis
+and from the routed runs. Nothing has been added to reach a size, and nothing
+taken out to meet one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area at synthesis
+     - final cell area
+   * - lane
+     - 48,423
+     - 5,939
+     - 696,579 µm²
+     - 1,000,727 µm² (r27)
+   * - top
+     - 37,421
+     - 4,966
+     - 537,001 µm²
+     - 896,214 µm² (r33)
+   * - block, four lanes and the top
+     - 231,113
+     - 28,722
+     - 3,323,317 µm²
+     - 4,899,122 µm²
+
+Cells and area at synthesis are counted as the floorplan counts them, without
+the buffers that ABC inserts (the floorplan removes them) and without the
+SRAMs (1,056,448 µm² a lane). From synthesis to the routed lane the cells grow
+by 44%, with the scan flops, the clock tree, hold cells and repair.
+
+The flops are close to the plan (5,939 a lane against at most 5,600 planned),
+and the per-tile-column state holds the 1,960 flops that we estimated. The
+difference is the arithmetic, some 42,500 other cells a lane against the
+12,400 planned. The table below shows where it goes. The interpolator (the
+fifteen products of a node channel and a vertex weight, their sums and the
+spot transmittance) takes 21% of the lane's area, the blur 17.5%, the two
+tile-column arrays 18% and the two simplex locators (pixel path and refit
+sampler) 8%. In the top the refit engine takes 53% and the seam exchange's
+registers 17%.
+
+Outline
+~~~~~~~
 
 The lane's utilization is its final standard-cell area (after scan, clock
 tree, hold and repair, without fill) over its core area less the SRAM
-footprints, planned at 52%. We choose the height as a whole number of row
-pairs (7.56 µm) and read off the cell area that it allows.
+footprints, held at 52%. The height comes from the 4:1 outline with a planned
+spine of 540 µm, since two lanes and the channel must be four times as wide as
+two lanes and the spine are high. The spine is that high because the top's
+cells and every lane net meet in its middle.
 
 .. code-block:: text
 
-   SRAM footprints   3 x 685.49 x 385.37 + 784.48 x 336.46  = 1,056,448 µm²
-   height            87 row pairs x 7.56                      =   657.72 µm
-   core              2,921.28 x 657.72                        = 1,921,384 µm²
-   cell area         (1,921,384 - 1,056,448) x 0.52           =   449,767 µm²
+   SRAM footprints   3 x 685.49 x 385.37 + 784.48 x 336.46       = 1,056,448 µm²
+   cell area         routed lane (r27)                           = 1,000,727 µm²
+   core              1,000,727 / 0.52 + 1,056,448                = 2,980,923 µm²
+   height            98 row pairs x 7.56                         =   740.88 µm
+   lane length       2,980,923 / 740.88, up to the 0.48 µm site  = 4,023.84 µm
+   die width         2 x 4,023.84 + 40 (channel), on the site    = 8,087.52 µm
+   die height        8,087.52 / 4, in row pairs                  = 2,018.52 µm
+   spine             2,018.52 - 2 x 740.88                       =   536.76 µm
 
-We plan about 450,000 µm² of final cell area per lane, and this estimate
-is tight. With 5,600 flops as the kit's scan flop ``sg13g2_sdfrbpq_1``
-(63.5 µm²), the flops alone take 356,000 µm², which leaves about 94,000 µm²
-for some 12,400 other cells, the clock tree and the hold cells, or about
-7.6 µm² a cell. The first synthesis settles it. If a lane needs more, it grows
-in height and the die grows at 4:1, so that utilization holds and the spine
-keeps its room.
+The lane is thus stretched well beyond its SRAM row, and the extra length is
+logic rows beyond the line buffer. The built lane of r27 is 4,003.68 x
+740.88 µm at 52.40%, because its floorplan used the estimate of 982,395 µm²
+that the flow makes from synthesis (scan flops and 25.5% growth), and the die
+is 8,047.20 x 2,010.96 µm (16.18 mm², spine 529.20 µm). The flow notes give
+the floorplan's own derivation.
 
-Die and spine
-~~~~~~~~~~~~~
+Cells by module
+~~~~~~~~~~~~~~~
 
-.. code-block:: text
+The tables count each RTL module's own cells, summed over its instances,
+without the cells of the modules below it. They are generated by
+``scripts/area_by_unit.py`` from the RTL and synthesis script of commit
+1d499aa (the RTL of the freeze, d194291). The script runs the flow's
+synthesis script twice, once as it is and once with the hierarchy kept, and
+counts cells as the floorplan does. Kept apart, the modules cannot share or
+simplify logic across their boundaries, so the sum comes out 10% higher in
+cells and 4% (lane) or 6% (top) higher in area than the flow's flattened
+synthesis, which the last row gives. The shares apply to the flow's totals.
 
-   width    2 x 2,921.28 + 40 (channel)   = 5,882.56 µm
-   height   5,882.56 / 4                  = 1,470.64 µm
-   spine    1,470.64 - 2 x 657.72         =   155.20 µm
+.. list-table:: rcc_lane
+   :header-rows: 1
 
-The spine has 5,882.56 x 155.20 = 913,000 µm². At the lane's average of
-25 µm² a cell (450,000 / 18,000), the top's 13,000 cells take about
-325,000 µm², or 36% of the spine (estimate).
+   * - module
+     - instances
+     - cells
+     - flops
+     - area (µm²)
+     - share
+   * - ``rcc_interpolator``
+     - ``u_interpolator``
+     - 14,547
+     - 341
+     - 154,549
+     - 21.3%
+   * - ``rcc_tile_array``
+     - ``u_compare.u_flatness.u_state``, ``u_compare.u_statistics.u_state``
+     - 6,286
+     - 1,960
+     - 131,923
+     - 18.2%
+   * - ``rcc_blur``
+     - ``u_blur``
+     - 9,919
+     - 881
+     - 126,779
+     - 17.5%
+   * - ``rcc_simplex_locator``
+     - ``u_compare.u_sampler.u_locator``, ``u_locator``
+     - 4,166
+     - 474
+     - 56,740
+     - 7.8%
+   * - ``rcc_table_port``
+     - ``u_table_port``
+     - 3,595
+     - 408
+     - 48,305
+     - 6.7%
+   * - ``rcc_lab_converter``
+     - ``u_compare.u_lab``
+     - 4,115
+     - 181
+     - 45,453
+     - 6.3%
+   * - ``rcc_lane``
+     - own logic of the level
+     - 1,996
+     - 477
+     - 34,973
+     - 4.8%
+   * - ``rcc_blur_fifo``
+     - ``u_blur_fifo``
+     - 1,485
+     - 305
+     - 25,770
+     - 3.6%
+   * - ``rcc_delta_e``
+     - ``u_compare.u_delta_e``
+     - 1,840
+     - 143
+     - 22,544
+     - 3.1%
+   * - ``rcc_refit_candidates``
+     - ``u_compare.u_candidates``
+     - 1,139
+     - 177
+     - 17,173
+     - 2.4%
+   * - ``rcc_compare``
+     - ``u_compare``
+     - 1,152
+     - 182
+     - 16,956
+     - 2.3%
+   * - ``rcc_skid_buffer``
+     - ``u_compare.u_camera_buffer``, ``u_compare.u_result_buffer``, ``u_ref_skid``
+     - 1,094
+     - 169
+     - 15,881
+     - 2.2%
+   * - ``rcc_tile_position``
+     - ``u_compare.u_flatness.u_position``, ``u_compare.u_join_position``, ``u_compare.u_statistics.u_position``
+     - 855
+     - 75
+     - 10,195
+     - 1.4%
+   * - ``rcc_tile_flatness``
+     - ``u_compare.u_flatness``
+     - 397
+     - 75
+     - 6,113
+     - 0.8%
+   * - ``rcc_tile_statistics``
+     - ``u_compare.u_statistics``
+     - 318
+     - 40
+     - 4,269
+     - 0.6%
+   * - ``rcc_refit_sampler``
+     - ``u_compare.u_sampler``
+     - 213
+     - 66
+     - 4,204
+     - 0.6%
+   * - ``rcc_clock_gate``
+     - 102 instances
+     - 102
+     - 0
+     - 3,146
+     - 0.4%
+   * - ``rcc_sram_2p``
+     - ``u_bank0``, ``u_bank1``, ``u_bank2``
+     - 39
+     - 0
+     - 337
+     - 0.0%
+   * - ``rcc_sram_1p``
+     - ``u_line_buffer``
+     - 8
+     - 0
+     - 76
+     - 0.0%
+   * - sum, hierarchy kept
+     -
+     - 53,266
+     - 5,954
+     - 725,386
+     - 100%
+   * - flow's synthesis, flattened
+     -
+     - 48,423
+     - 5,939
+     - 696,579
+     - 96.0%
 
-The first synthesis came out larger than these estimates (a lane of 695,000 µm²
-of cells, about 1.5 times the plan, and 482,000 µm² in the top), so the flow
-derives the outline from the measured areas instead. The lane is stretched
-beyond its SRAM row to hold 52%, and the spine is planned at 540 µm, because
-the top's cells and every lane net meet in its middle. At RTL freeze the routed
-lane holds 1,000,727 µm² of cells, which gives a lane of 4,023.84 x 740.88 µm
-and a die of 8,087.52 x 2,018.52 µm (16.33 mm², spine 536.76 µm) at 4:1 (the
-flow document gives the derivation and the runs give the figures).
+.. list-table:: pelmo_rcc
+   :header-rows: 1
+
+   * - module
+     - instances
+     - cells
+     - flops
+     - area (µm²)
+     - share
+   * - ``rcc_refit_engine``
+     - ``u_refit``
+     - 26,109
+     - 1,608
+     - 303,154
+     - 53.2%
+   * - ``rcc_seam_router``
+     - ``u_seam_router``
+     - 4,369
+     - 1,456
+     - 97,448
+     - 17.1%
+   * - ``rcc_skid_buffer``
+     - 14 instances
+     - 5,062
+     - 782
+     - 73,441
+     - 12.9%
+   * - ``rcc_beat_pairing``
+     - ``u_distributor.u_cam_pairing``, ``u_distributor.u_ref_pairing``
+     - 2,616
+     - 576
+     - 45,117
+     - 7.9%
+   * - ``rcc_register_file``
+     - ``u_register_file``
+     - 1,509
+     - 259
+     - 23,560
+     - 4.1%
+   * - ``rcc_stream_distributor``
+     - ``u_distributor``
+     - 658
+     - 104
+     - 9,916
+     - 1.7%
+   * - ``rcc_ahb_slave``
+     - ``u_ahb_slave``
+     - 419
+     - 121
+     - 9,168
+     - 1.6%
+   * - ``rcc_summary_merger``
+     - ``u_summary_merger``
+     - 374
+     - 45
+     - 5,343
+     - 0.9%
+   * - ``rcc_sync``
+     - 6 instances
+     - 13
+     - 13
+     - 637
+     - 0.1%
+   * - ``rcc_result_merger``
+     - ``u_result_merger``
+     - 33
+     - 1
+     - 488
+     - 0.1%
+   * - ``rcc_shift_stagger``
+     - ``u_stagger``
+     - 28
+     - 0
+     - 457
+     - 0.1%
+   * - ``rcc_pixel_reset``
+     - ``u_pixel_reset``
+     - 18
+     - 5
+     - 343
+     - 0.1%
+   * - ``rcc_clock_mux``
+     - 10 instances
+     - 10
+     - 0
+     - 200
+     - 0.0%
+   * - ``rcc_fabric_reset``
+     - ``u_fabric_reset``
+     - 5
+     - 0
+     - 47
+     - 0.0%
+   * - ``pelmo_rcc``
+     - own logic of the level
+     - 1
+     - 0
+     - 7
+     - 0.0%
+   * - sum, hierarchy kept
+     -
+     - 41,224
+     - 4,970
+     - 569,326
+     - 100%
+   * - flow's synthesis, flattened
+     -
+     - 37,421
+     - 4,966
+     - 537,001
+     - 94.3%
 
 Stream pins
 ~~~~~~~~~~~
@@ -517,10 +813,11 @@ two ``sg13g2_dlygate4sd3_1`` delay cells (16.3 µm² each).
 
    active inputs   6 bank ports x (10 + 30 + 3) + line buffer (10 + 60 + 3) = 331
    delay cells     at most 2 x 331                                          = 662
-   area            662 x 16.3 = 10,800 µm², 2.4% of 450,000 µm² (estimate)
+   area            662 x 16.3 = 10,800 µm², 1.1% of the lane's 1,000,727 µm² (estimate)
 
 The hold buffers of a level must stay under 10% of its cell area, so this
-leaves about 7.6% for the rest.
+leaves about 8.9% for the rest. In r33 the lane's hold cells took 0.98% of
+its cell area in all (``make check-hold-area``).
 
 Refit latency
 ~~~~~~~~~~~~~
@@ -582,13 +879,14 @@ The sustained workload reports ``FIGURE cycles_per_kpixel N`` (cycles of
 Flops and chains
 ~~~~~~~~~~~~~~~~
 
-Two chains of at most 3,000 flops allow 6,000 flops in a lane. We plan at most
-5,600, which leaves 400 (about 7%) for changes after the first synthesis. The
-largest array is the per-tile-column state, for at most 40 tile columns. Each
-holds the maximum (8 bits), the flagged count (8), the flatness reference
-CMYK (32) and the flat flag (1), 49 bits, or 1,960 flops (estimate). The
-camera sums are kept only in the two candidate entries and not per tile
-column, which is what holds this array near 2,000 flops.
+Two chains of at most 3,000 flops allow 6,000 flops in a lane. We planned at
+most 5,600, and synthesis gives 5,939, stitched as chains of 2,969 and 2,970,
+which leaves 61 for changes. The largest array is the per-tile-column state,
+for at most 40 tile columns. Each holds the maximum (8 bits), the flagged
+count (8), the flatness reference CMYK (32) and the flat flag (1), 49 bits, or
+1,960 flops, as synthesis confirms. The camera sums are kept only in the two
+candidate entries and not per tile column, which is what holds this array
+near 2,000 flops. The top's 4,966 flops make two chains of 2,483.
 
 Summary
 ~~~~~~~
@@ -601,25 +899,26 @@ Summary
      - budget
      - basis
    * - lane outline
-     - 2,921.28 x 657.72 µm
-     - kit LEF, 52% target
+     - 4,023.84 x 740.88 µm (built in r27: 4,003.68 x 740.88 µm)
+     - routed cell area, 52%, 4:1
    * - die
-     - 5,882.56 x 1,470.64 µm, spine 155.20 µm
+     - 8,087.52 x 2,018.52 µm, spine 536.76 µm (built: 8,047.20 x
+       2,010.96 µm, spine 529.20 µm)
      - derived
    * - lane cells
-     - 18,000 cells, about 450,000 µm² final
-     - estimate
+     - 48,423 cells, 696,579 µm² at synthesis, 1,000,727 µm² final
+     - synthesis, r27
    * - top cells
-     - 13,000
-     - estimate
+     - 37,421 cells, 537,001 µm² at synthesis, 896,214 µm² final
+     - synthesis, r33
    * - lane flops
-     - at most 5,600
-     - two chains of 3,000
+     - 5,939, in chains of 2,969 and 2,970
+     - synthesis, two chains of 3,000
    * - SRAM read slack
      - 1.60 ns for wire and setup
      - kit Liberty
    * - SRAM input hold cells
-     - at most 2.4% of lane area
+     - at most 1.1% of lane area
      - estimate
    * - hold buffers
      - under 10% of each level's cell area
