@@ -163,8 +163,8 @@ give the lane 2.5 ns and the top 7.5 ns.
    top    route into the spine, select over 15 in-flight entries      7.5 ns
 
 ``rst_n`` comes from one register stage in the top and reaches every flop of
-the lane through a synchronous reset tree of some 5,600 sinks along a
-2.9 mm lane, so the lane gets most of the cycle and the top 3.0 ns for clock
+the lane through a synchronous reset tree of some 5,900 sinks along a
+4.0 mm lane, so the lane gets most of the cycle and the top 3.0 ns for clock
 to output and the route to the lane's root end.
 
 .. list-table::
