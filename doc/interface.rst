@@ -539,14 +539,42 @@ In functional operation ``test_mode`` and ``scan_en`` are 0. With
 reset synchronizers are bypassed so that the reset pins act directly, and
 every SRAM enable is held off. ``scan_en`` at 1 selects shift. Shift is
 staggered over five groups (the top, then lanes 0 to 3) that launch about
-4 ns apart, so ``scan_en`` and ``test_mode`` may change only after
-``clk_shift`` has been low for a full period. Chain ``2k`` and ``2k + 1``
-run through lane ``k`` and chains 8 and 9 through the top. Each ``scan_out``
-is the last flop of its chain through an AND with ``test_mode``, so it stays 0
-in functional operation.
+4 ns apart at the slow corner, so ``scan_en`` and ``test_mode`` may change
+only after ``clk_shift`` has been low for a full period, and ``test_mode``
+only while ``clk_pixel`` and ``clk_fabric`` are low. Chains ``2k`` and
+``2k + 1`` run through lane ``k`` and chains 8 and 9 through the top. Both
+reset pins must be high during shift.
+
+While ``test_mode`` is 0, every bit of ``scan_out`` is 0, whatever
+``scan_en``, ``scan_in`` and the state of the block. In the RTL the ten
+outputs are tied to 0 (the top ties chains 8 and 9, each lane its own two).
+Scan insertion stitches each chain inside the level that holds it and drives
+the port through an AND of the chain's last flop and ``test_mode``
+(``scan_out_gate_<chain>``), so the netlist gives the same 0. With
+``test_mode`` at 1, ``scan_out[i]`` of the netlist shows the last flop of
+chain ``i``, while the RTL stays at 0, since the chains exist only in the
+netlist. The testbench checks that ``scan_out`` is 0 in functional operation.
+
+In test mode the ports of each chain are timed against its own group's clock
+edge, which comes one stagger step after the group before. A tester drives
+``scan_in`` and strobes ``scan_out`` of each group at times of its own in
+every period, as :doc:`stagger` (Tester) gives.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block runs on ``clk_shift``
 alone, which then serves as pixel and AHB clock. The AHB slave answers as in
 functional operation, but the tables are neither read nor written: a table
 write is answered OKAY and lost, a table read returns an undefined value, and
-the pixel path reads undefined nodes.
+the pixel path reads undefined nodes. During shift the AHB port gives no
+answer, since the slave's flops shift with the rest.
+
+``SAMPLE_COUNT`` in test mode counts every sample whose write slot passes,
+although the write itself is lost, so after a refit frame in test mode it
+reads the number of samples taken there. A shift loads its 32 flops from
+chain 8 or 9 like any other register. After test mode, ``SAMPLE_COUNT`` and
+every other register hold whatever the last shift or capture left until
+``rst_pixel_n`` is asserted, after which ``SAMPLE_COUNT`` reads 0. The test
+session in :doc:`integration` therefore leaves test mode through both resets,
+and software then finds every register at its reset value and the table as
+it was before test mode. The testbench runs a refit frame in test mode and
+reads ``SAMPLE_COUNT`` there without checking the value, and it checks the
+registers and the table after leaving.

@@ -254,6 +254,26 @@ already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
 in reset ends with ERROR.
 
+One case of this is open. The AHB slave learns of a pixel reset at once,
+because the ``rst_pixel_n`` pin clears its ``clean`` flop asynchronously, and
+an access that finds ``clean`` low ends with ERROR. The release of that clear
+is safe. ``clean`` is set only by an access that starts while ``up_sync`` is
+high, and ``up_sync`` rises again at the earliest five ``clk_pixel`` edges and
+then two ``clk_fabric`` edges after the release, so every ``clk_fabric`` edge
+near the release meets a low input. The fall is not safe. ``clean`` feeds the slave's
+``clk_fabric`` flops (``state``, ``ready``, ``answering``, ``req``,
+``ahb_hresp`` and the load of the held command) and ``ahb_hreadyout`` with no
+synchronizer, so a pin that falls next to a ``clk_fabric`` edge while an
+access is in START, in WAIT or in its OKAY cycle can split their decisions.
+For example, in WAIT with the acknowledge seen, ``state`` can take IDLE while
+``ready`` stays 0, and ``ahb_hreadyout`` then stays 0 until ``rst_fabric_n``.
+In START with the handshake clear, ``req`` can rise while ``state`` goes to
+ERROR, and nothing drops ``req`` again. The crossings check of sign-off does
+not judge this path. The fix is a two-flop synchronizer of the pin in
+``clk_fabric`` ahead of the clear, which moves the point after which an open
+access ends with ERROR two or three ``clk_fabric`` edges past the fall. The
+RTL does not have it yet.
+
 Test
 ----
 
@@ -318,18 +338,26 @@ script at the clock root in the top. The step is derived under Budgets. The
 stagger select is fixed by case analysis in each mode. A delayed group clock
 can still be high after the next undelayed edge, so ``scan_en`` and
 ``test_mode`` may change only after ``clk_shift`` has been low for a full
-period.
+period. The top's clock muxes are plain mux cells, so ``test_mode`` may also
+change only while ``clk_pixel`` and ``clk_fabric`` are low.
 
 There are ten chains of at most 3,000 flops. Chains ``2k`` and ``2k + 1`` run
 through lane ``k`` and chains 8 and 9 through the top, and no chain crosses a
 group. The kit's scan flop has no scan-enable condition on its D checks, so in
 shift the functional paths between groups would show the whole stagger as
-hold misses. Those paths and the clock-gate enables are unused in shift. We
-remove them from shift timing either structurally (a separate scan mux cell,
-so that case analysis removes the arc) or by an exception with its written
-reason, decided at the first shift-mode timing. Every path that remains
-between groups, and each scan port against its own group's clock, is timed
-for hold in shift at both corners.
+hold misses. Those paths and the clock-gate enables carry nothing in shift. A
+separate scan mux in front of every flop would let case analysis remove the
+arcs, but would cost about 100,000 µm² a lane, so the shift constraints cut
+these paths by false paths between the top's group and the lane groups, with
+their written reason. Each chain's ports are timed for hold and setup in shift
+at both corners against its own group's clock edge, so the tester drives and
+strobes each group at times of its own in every period, not at the
+``clk_shift`` edge. :doc:`stagger` gives these windows and how the stagger is
+built and measured.
+
+While ``test_mode`` is 0 every ``scan_out`` bit is 0. What ``scan_out`` and
+the registers (``SAMPLE_COUNT`` among them) show in and after test mode is
+given in :doc:`interface` (Test mode).
 
 Floorplan
 ---------
