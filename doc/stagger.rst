@@ -1,14 +1,15 @@
 Shift stagger
 =============
 
-In shift every flop of the block toggles on the same ``clk_shift`` edge, and
-the tester would see the whole block's current as one peak. We split the flops
-into five groups and clock each group one step later than the one before, so
-that the tester sees five smaller peaks spread over the period. Group 0 is the
-top's own logic and group ``k + 1`` is lane ``k``. The delay line
-``u_stagger`` (module ``rcc_shift_stagger``, in the top) makes the five group
-clocks from ``clk_shift``. It delays them only while ``scan_en`` is 1, so
-capture and functional operation see ``clk_shift`` as it comes.
+Without a stagger, every flop of the block would toggle on the same
+``clk_shift`` edge in shift, and the tester would see the whole block's
+current as one peak. We split the flops into five groups and clock each group
+one step later than the one before, so that the tester sees five smaller
+peaks spread over the period. Group 0 is the top's own logic and group
+``k + 1`` is lane ``k``. The delay line ``u_stagger`` (module
+``rcc_shift_stagger``, in the top) makes the five group clocks from
+``clk_shift``. It delays them only while ``scan_en`` is 1, so capture sees
+``clk_shift`` undelayed in every group.
 
 Group clocks
 ------------
@@ -86,10 +87,9 @@ of the crowded middle of the spine.
 
 Each group clock runs from the line to its lane's clock mux, which the placer
 puts near that lane's port end at the die centre, about 4 mm away. These nets
-carry ``clk_shift`` alone, and the tree builder never sees ``clk_shift``: it
-refuses two clocks on one net (CTS-0114), so the cts stage deletes
-``clk_shift`` before it builds the tree. The cts stage (``flow/lib/cts.tcl``)
-therefore puts an ``sg13g2_buf_8`` every 400 µm on the straight line from
+carry ``clk_shift`` alone, which the tree builder never sees. It refuses two
+clocks on one net (CTS-0114), so the cts stage deletes ``clk_shift`` before
+it builds the tree. The cts stage (``flow/lib/cts.tcl``) therefore puts an ``sg13g2_buf_8`` every 400 µm on the straight line from
 each select output to its mux (``clock_feed_drivers`` in
 ``flow/pelmo_rcc/clock.tcl``). Run r31 placed 34 of them. Without them the
 select outputs of r24 drove 954 fF. The top's own ``clk_shift`` branch to
@@ -180,7 +180,7 @@ and the lanes. They carry nothing in shift, for these reasons:
 The kit's scan flop checks D whatever SCE is, so case analysis on ``scan_en``
 cannot remove these checks, and without the exception they would show the
 stagger as hold misses of up to four steps. No exception is needed between
-two lane clocks, because no path runs from one lane to another: the mergers
+two lane clocks, because no path runs from one lane to another. The mergers
 and the seam exchange are registered in the top.
 
 ``constraints/pelmo_rcc_capture.sdc`` holds ``scan_en`` at 0. The stagger
@@ -195,7 +195,7 @@ the latest.
 Hold across groups
 ------------------
 
-In shift, hold across groups holds by construction. Scan data never crosses a
+In shift, hold across groups is met by construction. Scan data never crosses a
 group, because each chain stays inside its own level. The functional paths
 that do cross are the false paths above, and no value launched on them is
 ever stored. What remains at a group boundary are the lane chain ports,
@@ -224,15 +224,15 @@ undelayed edge (group 4 falls about 16 ns after ``clk_shift`` at slow), and a
 mux that switches while its inputs differ makes a short pulse on its group.
 ``clk_pixel`` and ``clk_fabric`` must also be low while ``test_mode``
 changes, because the top's clock muxes are plain mux cells. The testbench
-enters and leaves test mode this way.
+changes ``test_mode`` this way.
 
 ``clk_shift`` runs at 50 MHz (20 ns). The groups launch in order within each
 period, and every group must have fallen again before the next edge, which
 the span check above covers.
 
 Each chain's ports are timed against its own group's edge. Let ``t`` be the
-delay from the ``clk_shift`` edge at the pin to that edge: the mean arrival
-at the top's registers for chains 8 and 9, and the arrival at
+delay from the ``clk_shift`` edge at the pin to that edge, which is the mean
+arrival at the top's registers for chains 8 and 9 and the arrival at
 ``u_lane<k>/clk`` for lane ``k``'s chains. The constraints then give the
 tester these windows in every period, counted from the ``clk_shift`` rising
 edge:
