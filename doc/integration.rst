@@ -3,9 +3,8 @@ Integration notes
 
 pelmo-rcc is delivered as one hard block (``pelmo_rcc``) that contains four
 hardened copies of the lane partition ``rcc_lane``. It sits between the render
-engine to the north and the defect classifier to the south. These notes give
-what the chip needs in order to place it, feed it, clock it, test it and bring
-it up. The ports and registers are specified in :doc:`interface`, the
+engine to the north and the defect classifier to the south. The ports and
+registers are specified in :doc:`interface`, the
 structure and its budgets in :doc:`specification`, and the shift stagger in
 :doc:`stagger`.
 
