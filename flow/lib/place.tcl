@@ -17,14 +17,14 @@ set dbu [$block getDbUnitsPerMicron]
 if {[info exists kept_load_nets]} {
   foreach name $kept_load_nets {
     set count 0
-    foreach iterm [[$block findNet $name] getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} {
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![$inst isDoNotTouch]} {
         continue
       }
       lassign [$inst getLocation] x y
       $inst setDoNotTouch 0
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [db_name [$iterm getName]]] \
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${name}_kept -net_name ${name}_kept
       $inst setDoNotTouch 1
