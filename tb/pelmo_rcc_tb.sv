@@ -281,6 +281,23 @@ module pelmo_rcc_tb;
     record.received_de4 = new[record.height * LINE_PIXELS];
     record.received_flag = new[record.height * LINE_PIXELS];
     record.predicted = 1;
+    report_spread(record);
+  endfunction
+
+  // A frame whose results all saturate checks little of the conversion and blur
+  function automatic void report_spread(frame_record record);
+    int values [$];
+    int saturated = 0;
+    foreach (record.frame.de4[p])
+      if (!record.frame.uncertain[p]) begin
+        values.push_back(record.frame.de4[p]);
+        if (record.frame.de4[p] == 255) saturated++;
+      end
+    if (values.size() == 0) return;
+    values.sort();
+    $display("dE4 of plan frame %0d: min %0d, median %0d, 90th percentile %0d, max %0d, %0d of %0d at 255",
+             plan_index_of(record), values[0], values[values.size() / 2], values[values.size() * 9 / 10],
+             values[values.size() - 1], saturated, values.size());
   endfunction
 
   function automatic int plan_index_of(frame_record record);
@@ -1558,6 +1575,7 @@ module pelmo_rcc_tb;
             end
           frame.ref_pixel[y * LINE_PIXELS + x] = ref_pack(palette[colour], (x % 97 == 3 || x == 999 || x == 2000) ? 200 : 0);
         end
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 1, 2);
       run_frame_alone(frame, cfg, 0, 2);
     end
@@ -1597,8 +1615,8 @@ module pelmo_rcc_tb;
 
     // one frame, then no reference at all: the last row must still come out
     frame = stimulus::random_frame(2, 120, 30, 20, 40, 40);
-    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     write_config(cfgs[0]);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
@@ -1609,8 +1627,8 @@ module pelmo_rcc_tb;
     // back-to-back frames, each frame's settings written while the one before runs
     for (int f = 1; f < cfgs.size(); f++) begin
       frame = stimulus::random_frame(cfgs[f].frame_height, 120, 30, 20, cfgs[f].tile_width, cfgs[f].tile_height);
-      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       if (f >= 6) begin
         // THRESHOLD written so that its answer falls near the frame start
         end_beat = plan[f - 1].start_beat + plan[f - 1].frame.beats();
@@ -1640,8 +1658,8 @@ module pelmo_rcc_tb;
         write_ctrl(0, 0, 2);
         wait_outputs_done(40000, "frame after CTRL.RUN was cleared");
         frame = stimulus::random_frame(2, 120, 30, 20, 40, 3);
-        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         queue_frame(frame);
         pixel_cycles(3000);
         if (plan[frame_index_last()].started) fail("a frame started while CTRL.RUN was 0");
@@ -1671,8 +1689,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(3, 120, 20, 20, 25, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 8);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 8);
       queue_frame(frame);
     end
     write_ctrl(1, 0, 2);
@@ -1692,11 +1710,10 @@ module pelmo_rcc_tb;
         end
       end
       begin
-        // Frame 0's camera is made before its nodes are loaded, so nearly all of its results
-        // saturate and would hide a wrong blurred pixel. Frames 1 and 2 get 60 short stops of the
-        // result sink each. A stop holds the lanes' blurred pixel buffers full, and it takes many
-        // stops before the waiting head has been in every entry of a buffer.
-        for (int f = 1; f < 3; f++) begin
+        // Every frame gets 60 short stops of the result sink. A stop holds the lanes' blurred
+        // pixel buffers full, and it takes many stops before the waiting head has been in every
+        // entry of a buffer.
+        for (int f = 0; f < 3; f++) begin
           wait_frame_started(f);
           for (int stop = 0; stop < 60; stop++) begin
             wait_cam_beat(plan[f].start_beat + stop * plan[f].frame.beats() / 60 + $urandom_range(plan[f].frame.beats() / 120));
@@ -1989,8 +2006,8 @@ module pelmo_rcc_tb;
       write_config(cfg);
       for (int f = 0; f < 2; f++) begin
         frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-        stimulus::make_camera(model, frame, cfg, 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfg, 3, 5);
         queue_frame(frame);
       end
       write_ctrl(1, 0, 2);
@@ -2007,8 +2024,8 @@ module pelmo_rcc_tb;
     // streams resume with a new frame
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after pixel resets");
@@ -2017,8 +2034,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 5);
       queue_frame(frame);
     end
     wait_frame_started(frame_index_last() - 2);
@@ -2033,8 +2050,8 @@ module pelmo_rcc_tb;
 
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after the reset sweeps");
