@@ -114,6 +114,21 @@ The floorplan is checked against its targets with::
 It reads the stitched databases (``3_1_gpl.odb``) and the block settings, prints
 each figure and exits with 1 on a miss. Expected values can be given on its
 command line (``--lane-utilization``, ``--outline-ratio``, ``--max-channel``).
+The settings themselves are held to the specification's values as well (52%
+utilization, 4:1, a channel of at most 40 µm, chains of at most 3,000 flops and
+the lane orientations of the floorplan table), so a looser setting is a miss
+and not a new target. ``--flow-dir``, ``--lane-sync`` and ``--top-sync`` point
+the check at other settings and synchronizer lists.
+
+``make -f tests/tests.mk check-floorplan-selftest`` runs the check on a small
+lane and top that meet every target, and on copies with one fault each: an SRAM
+mirrored, a lane turned, a lane pin and a result pin on the north edge, a chain
+of 3,001 flops, a chain that ends on a synchronizer, the lane routed to
+TopMetal1, a chain limit of 3,500, a lane orientation setting that disagrees
+with the floorplan table, and a missing database, synchronizer list or chain
+setting. Each case must fail with its own message and no other miss. The
+databases are built by ``tests/cases/check_floorplan/case.py`` and the bad
+settings are the flow's own with one line changed. CI runs it after the check.
 
 Checks that stop the flow
 -------------------------

@@ -9,11 +9,25 @@ import odb
 FLOW_DIR = "flow"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
+# The specification's targets. A setting or an option may be tighter than these, never looser.
+SPEC_UTILIZATION = 0.52
+SPEC_CHAIN_LIMIT = 3000
+SPEC_OUTLINE_RATIO = 4.0
+SPEC_MAX_CHANNEL = 40.0
+SPEC_LANE_ORIENTATIONS = {"u_lane0": "R0", "u_lane1": "MX", "u_lane2": "MY", "u_lane3": "R180"}
+
 failures = []
 
 
+def settings_text(block):
+    path = os.path.join(FLOW_DIR, block, "setup.tcl")
+    if not os.path.exists(path):
+        raise SystemExit("check_floorplan: %s not found" % path)
+    return open(path).read()
+
+
 def setting(block, name):
-    text = open(os.path.join(FLOW_DIR, block, "setup.tcl")).read()
+    text = settings_text(block)
     match = re.search(r"^set\s+%s\s+(.+)$" % name, text, re.MULTILINE)
     if not match:
         raise SystemExit("check_floorplan: %s has no setting %s" % (block, name))
@@ -21,9 +35,18 @@ def setting(block, name):
 
 
 def chain_setting(block):
-    text = open(os.path.join(FLOW_DIR, block, "setup.tcl")).read()
-    body = re.search(r"set scan_chains \{(.*?)\n\}", text, re.DOTALL).group(1)
-    return re.findall(r"\{(\S+) (\S+)\}", body)
+    match = re.search(r"set scan_chains \{(.*?)\n\}", settings_text(block), re.DOTALL)
+    if not match:
+        raise SystemExit("check_floorplan: %s has no setting scan_chains" % block)
+    return re.findall(r"\{(\S+) (\S+)\}", match.group(1))
+
+
+def number_setting(block, name):
+    value = setting(block, name)
+    try:
+        return float(value)
+    except ValueError:
+        raise SystemExit("check_floorplan: %s setting %s is not a number: %s" % (block, name, value))
 
 
 def figure(name, value, good, target):
@@ -97,6 +120,9 @@ def ends_at(block, net, out_net):
 def check_chains(block, level, chains, limit, sync_prefixes):
     counts = []
     for scan_in, scan_out in chains:
+        if block.findBTerm(scan_in) is None or block.findBTerm(scan_out) is None:
+            figure("%s chain %s" % (level, scan_in), "no port", False, "ports %s and %s" % (scan_in, scan_out))
+            continue
         net = block.findBTerm(scan_in).getNet()
         length = 0
         last = None
@@ -123,8 +149,8 @@ def check_chains(block, level, chains, limit, sync_prefixes):
     return counts
 
 
-def sync_prefixes(level):
-    path = os.path.join("build", level, "1_synth_sync.txt")
+def sync_prefixes(level, path):
+    path = path or os.path.join("build", level, "1_synth_sync.txt")
     if not os.path.exists(path):
         raise SystemExit("check_floorplan: %s not found" % path)
     prefixes = []
@@ -136,12 +162,14 @@ def sync_prefixes(level):
 
 def check_lane(path, args):
     database, block = load(path)
-    utilization = args.lane_utilization if args.lane_utilization is not None else float(setting("rcc_lane", "target_utilization"))
+    utilization = args.lane_utilization if args.lane_utilization is not None else number_setting("rcc_lane", "target_utilization")
+    figure("lane utilization target", "%.1f%%" % (100 * utilization), abs(utilization - SPEC_UTILIZATION) < 1e-6,
+           "%.0f%%" % (100 * SPEC_UTILIZATION))
     # The placed cells already hold the scan flops and the placement's repair,
     # so the growth from there to the routed lane applies, not the one from the
     # synthesized netlist that sizes the floorplan (that one projected 55.3% for
     # a placement whose floorplan estimate was 52.0%).
-    growth = float(setting("rcc_lane", "placed_area_growth"))
+    growth = number_setting("rcc_lane", "placed_area_growth")
     core = box_microns(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -202,8 +230,9 @@ def check_lane(path, args):
     figure("lane supply pin layers", ",".join(sorted(supply_layers)), supply_layers == {"TopMetal1"}, "TopMetal1")
 
     chains = chain_setting("rcc_lane")
-    limit = int(setting("rcc_lane", "max_chain_length"))
-    counts = check_chains(block, "lane", chains, limit, sync_prefixes("rcc_lane"))
+    limit = int(number_setting("rcc_lane", "max_chain_length"))
+    figure("lane chain limit", limit, limit <= SPEC_CHAIN_LIMIT, "<= %d" % SPEC_CHAIN_LIMIT)
+    counts = check_chains(block, "lane", chains, limit, sync_prefixes("rcc_lane", args.lane_sync))
     figure("lane chain count", len(counts), len(counts) == 2, "2")
 
 
@@ -213,12 +242,17 @@ def check_top(path, args):
     width = die[2] - die[0]
     height = die[3] - die[1]
     ratio = width / height
-    expected_ratio = args.outline_ratio if args.outline_ratio is not None else float(setting("pelmo_rcc", "outline_ratio"))
+    expected_ratio = args.outline_ratio if args.outline_ratio is not None else number_setting("pelmo_rcc", "outline_ratio")
+    figure("top outline ratio target", "%.2f" % expected_ratio, abs(expected_ratio - SPEC_OUTLINE_RATIO) < 1e-6,
+           "%.1f" % SPEC_OUTLINE_RATIO)
     figure("top outline", "%.1f x %.1f" % (width, height), True, "")
     figure("top outline ratio", "%.3f" % ratio, abs(ratio - expected_ratio) / expected_ratio <= 0.01,
            "%.1f +- 1%%" % expected_ratio)
 
     orientations = setting("pelmo_rcc", "lane_orientations").strip("{}").split()
+    planned = dict(zip(orientations[0::2], orientations[1::2]))
+    figure("top lane orientation setting", " ".join("%s %s" % item for item in sorted(planned.items())),
+           planned == SPEC_LANE_ORIENTATIONS, "as the floorplan table")
     lanes = {}
     for name, orient in zip(orientations[0::2], orientations[1::2]):
         inst = block.findInst(name)
@@ -231,7 +265,8 @@ def check_top(path, args):
         west = [lanes["u_lane0"], lanes["u_lane1"]]
         east = [lanes["u_lane2"], lanes["u_lane3"]]
         channel = min(box[0] for box in east) - max(box[2] for box in west)
-        limit = args.max_channel if args.max_channel is not None else float(setting("pelmo_rcc", "max_channel"))
+        limit = args.max_channel if args.max_channel is not None else number_setting("pelmo_rcc", "max_channel")
+        limit = min(limit, SPEC_MAX_CHANNEL)
         figure("top channel", "%.2f um" % channel, 0 <= channel <= limit, "<= %.0f um" % limit)
         spine = min(lanes["u_lane0"][1], lanes["u_lane2"][1]) - max(lanes["u_lane1"][3], lanes["u_lane3"][3])
         figure("top spine height", "%.2f um" % spine, spine > 0, "> 0 um")
@@ -261,12 +296,14 @@ def check_top(path, args):
     figure("top signal pins above it", high, high == 0, "0")
 
     chains = chain_setting("pelmo_rcc")
-    limit = int(setting("pelmo_rcc", "max_chain_length"))
-    counts = check_chains(block, "top", chains, limit, sync_prefixes("pelmo_rcc"))
+    limit = int(number_setting("pelmo_rcc", "max_chain_length"))
+    figure("top chain limit", limit, limit <= SPEC_CHAIN_LIMIT, "<= %d" % SPEC_CHAIN_LIMIT)
+    counts = check_chains(block, "top", chains, limit, sync_prefixes("pelmo_rcc", args.top_sync))
     figure("top chain count", len(counts), len(counts) == 2, "2")
 
 
 def main():
+    global FLOW_DIR
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", default="rcc_lane,pelmo_rcc")
     parser.add_argument("--lane-db", default="build/rcc_lane/3_1_gpl.odb")
@@ -275,7 +312,11 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.03)
     parser.add_argument("--outline-ratio", type=float)
     parser.add_argument("--max-channel", type=float)
+    parser.add_argument("--flow-dir", default=FLOW_DIR, help="folder of the block settings (<block>/setup.tcl)")
+    parser.add_argument("--lane-sync", help="synchronizer list of the lane (default build/rcc_lane/1_synth_sync.txt)")
+    parser.add_argument("--top-sync", help="synchronizer list of the top (default build/pelmo_rcc/1_synth_sync.txt)")
     args = parser.parse_args()
+    FLOW_DIR = args.flow_dir
 
     levels = args.levels.split(",")
     if "rcc_lane" in levels:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, early sign-off of both levels, floorplan targets.
+# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, early sign-off of both levels, floorplan targets and their self-test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -72,6 +72,11 @@ tail -n 6 "$out/early-top.log"
 openroad -python -exit scripts/check_floorplan.py --levels rcc_lane > "$out/floorplan.log" 2>&1
 record floorplan $?
 tail -n 20 "$out/floorplan.log"
+
+# the same check on placements and settings it must fail
+make -f tests/tests.mk check-floorplan-selftest > "$out/floorplan-selftest.log" 2>&1
+record floorplan-selftest $?
+tail -n 1 "$out/floorplan-selftest.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"
