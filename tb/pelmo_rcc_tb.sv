@@ -1068,15 +1068,27 @@ module pelmo_rcc_tb;
       load_node(n, stimulus::press_node(n, seed));
   endtask
 
+  // Each call starts one register further on, so that every register is sometimes
+  // written last and sometimes followed by others before the frame starts.
+  int config_rotation;
+
   task automatic write_config(rcc_config cfg);
-    write_ok(ADDR_FRAME_HEIGHT, cfg.frame_height);
-    write_ok(ADDR_TILE, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)});
-    write_ok(ADDR_THRESHOLD, cfg.threshold);
-    write_ok(ADDR_BLUR, {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)});
+    int addresses [$];
+    bit [31:0] values [$];
+    int first;
+    addresses = '{ADDR_FRAME_HEIGHT, ADDR_TILE, ADDR_THRESHOLD, ADDR_BLUR};
+    values = '{cfg.frame_height, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)}, cfg.threshold,
+               {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)}};
     for (int ch = 0; ch < 3; ch++) begin
-      write_ok(ADDR_SPOT_R_LO + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
-      write_ok(ADDR_SPOT_R_HI + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
+      addresses.push_back(ADDR_SPOT_R_LO + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
+      addresses.push_back(ADDR_SPOT_R_HI + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
     end
+    first = config_rotation % addresses.size();
+    config_rotation++;
+    for (int i = 0; i < addresses.size(); i++)
+      write_ok(addresses[(first + i) % addresses.size()], values[(first + i) % addresses.size()]);
   endtask
 
   task automatic write_ctrl(bit run, bit refit, int shift);
@@ -1325,6 +1337,7 @@ module pelmo_rcc_tb;
     other_waits_left = 0;
     fabric_live = 0;
     fabric_live_count = 0;
+    config_rotation = 0;
   endtask
 
   function automatic int frame_index_last();
