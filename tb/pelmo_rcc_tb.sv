@@ -2100,6 +2100,7 @@ module pelmo_rcc_tb;
     end
     for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
     for (int i = 0; i < 2; i++) stimulus::add_nodes(nodes, lane0_ink[i]);
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -2154,8 +2155,8 @@ module pelmo_rcc_tb;
     frame = new(6);
     for (int p = 0; p < 6 * LINE_PIXELS; p++)
       frame.ref_pixel[p] = ref_pack(32'h0, (local_column(p % LINE_PIXELS) < 8 * 25) ? 255 : 0);
-    stimulus::make_camera(model, frame, cfg, 0, 0);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 0, 0);
     paper = model.node_value[0];
     run_frame_alone(frame, cfg, 1, 0);
     samples += apply_frame_refit(plan[frame_index_last()]);
@@ -2212,11 +2213,11 @@ module pelmo_rcc_tb;
       for (int e = 0; e < 8; e++)
         stimulus::paint_tile(frame, event_lane[e], event_tile[e], tile_row, 25, 3, stimulus::distinct_ink(e), 0);
     for (int e = 0; e < 8; e++) stimulus::add_nodes(nodes, stimulus::distinct_ink(e));
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int e = 0; e < 8; e++)
         stimulus::offset_tile_camera(frame, event_lane[e], event_tile[e], tile_row, 25, 3, 60, -50, 40);
-    load_frame_nodes(frame);
     write_config(cfg);
     queue_frame(frame);
 
@@ -2348,10 +2349,10 @@ module pelmo_rcc_tb;
       stimulus::fill_busy(frame);
       for (int lane = 0; lane < 4; lane++)
         stimulus::paint_tile(frame, lane, 0, 0, 25, 3, stimulus::distinct_ink(lane), 0);
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 0, 0);
       for (int lane = 0; lane < 4; lane++)
         stimulus::offset_tile_camera(frame, lane, 0, 0, 25, 3, 50, -40, 30 - 20 * lane);
-      load_frame_nodes(frame);
       write_config(cfg);
       queue_frame(frame);
       write_ctrl(1, 1, 1);
