@@ -145,6 +145,8 @@ def main():
 
     failed = 0
     for name, seconds, problems, figures in results:
+        if "workload" in name and "cycles_per_kpixel" not in figures:
+            problems.append("no cycles_per_kpixel figure printed")
         if "cycles_per_kpixel" in figures:
             throughput = int(figures["cycles_per_kpixel"])
             log(f"run {name}: {throughput} cycles per 1,000 pixels (limit {arguments.max_cycles_per_kpixel})")
