@@ -167,6 +167,7 @@ same review, and its findings are added here.
 
 The testbench runs ``+test=workload`` and ``+test=backpressure`` for the
 sustained throughput and for lossless back-pressure. They cover no single
-finding. The testbench overrides no parameter, so it runs the design at a
-``CYCLES_PER_PIXEL`` of 2 only, and the refit timing at 3 is left to the
-refit pipeline model.
+finding. The sign-off runs the testbench at a ``CYCLES_PER_PIXEL`` of 2, the
+value that is built. The same runs at 3, on a copied package, are made by
+``make -f tests/tests.mk bench-cycles3`` outside sign-off (see
+:doc:`verification`), and the refit pipeline model covers both values.

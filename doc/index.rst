@@ -14,4 +14,5 @@ inspection ASIC, built on IHP SG13G2 with a 100 MHz pixel clock.
    flow
    refit_model
    design_review
+   verification
    integration

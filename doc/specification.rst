@@ -579,6 +579,15 @@ The sustained workload reports ``FIGURE cycles_per_kpixel N`` (cycles of
 ``clk_pixel`` per 1,000 pixels in steady state, rounded up). At 500 a
 4,000-pixel line takes 2,000 cycles, which is 50 kHz.
 
+The design is built, signed off and laid out at a ``CYCLES_PER_PIXEL`` of 2
+only. The RTL also holds the timing of 3 (slots, refit grid and write age),
+and ``make -f tests/tests.mk bench-cycles3`` runs every testbench run of both
+levels on a copy of ``rcc_pkg.sv`` with the value set to 3. There the
+workload gives 750 cycles per 1,000 pixels, exactly the limit. The sign-off
+bench cannot take that copy, because the value is a package constant and not a
+parameter, so the 3-cycle runs stand outside sign-off, and nothing of the
+flow, the netlist simulation or the mutation draw has been run at 3.
+
 Flops and chains
 ~~~~~~~~~~~~~~~~
 

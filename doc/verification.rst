@@ -1,0 +1,275 @@
+Verification
+============
+
+The block is verified by one self-checking testbench (``tb/pelmo_rcc_tb.sv``)
+against the bit-accurate model in ``model/rcc_model_pkg.sv``, both written
+from :doc:`interface`. The testbench drives the top's ports only. It predicts
+every result and summary of a frame from the table and register values in
+place at the frame start, and checks the table contents by reading them back
+over AHB. The lane has no testbench of its own: its sign-off runs the same
+testbench, and the lane's RTL is checked in all four lane instances of the
+top.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - run
+     - levels
+     - what it checks
+   * - ``+test=workload``
+     - top, lane
+     - three frames streamed without gaps, throughput (``FIGURE
+       cycles_per_kpixel``) and the activity for power
+   * - ``+test=seams``
+     - top
+     - patterns across the three strip seams and the two outer edges, with
+       three blur kernels
+   * - ``+test=frames``
+     - top, lane
+     - ten frames with different settings written while the previous frame
+       runs, a frame with the reference stream stopped, ``CTRL.RUN`` cleared,
+       ``STATUS``, and ``THRESHOLD`` written alone near a frame start
+   * - ``+test=backpressure``
+     - top
+     - gaps on both input streams, both output streams throttled and stopped
+   * - ``+test=resets`` (seeds 1 and 2)
+     - top
+     - each reset alone and both together, in mid-traffic and at every cycle
+       of an AHB transfer, and an access in the first cycle after the release
+   * - ``+test=ahb``
+     - top
+     - register map, refused accesses, IDLE and BUSY, pipelined transfers,
+       table read-back from every lane, and test mode with ``scan_en`` at 0
+   * - ``+test=refit_lanes``, ``refit_spot``, ``refit_race``, ``refit_reset``,
+       ``refit_converge``
+     - top
+     - refit samples from several lanes, a spot patch on bare stock, host
+       writes racing samples, pixel resets across broadcasts, and convergence
+   * - ``+test=lane_refit``
+     - lane
+     - refit samples of every tile column class of the flatness array,
+       flagged candidates, and a frame of 520 rows cut by a pixel reset
+
+Every run prints the spread of the predicted ``dE4`` of each frame, so that a
+frame whose results all saturate, and therefore check little, can be seen in
+its log.
+
+A register write to the lanes is sent only for the registers that it
+changes, and a lane holds its pending copy until a frame takes it. The
+testbench therefore writes the settings of each frame starting one register
+further on at every call, so that each register is sometimes the last one
+written before a frame and sometimes followed by the others.
+
+Results
+-------
+
+The figures below are from a bench run of commit 70064e6 (``signoff run
+--only design,bench -j 3`` on each level), from the coverage and mutation runs
+of the same commit (``--only coverage -j 3`` and ``--only mutants -j 3``), and
+from ``make -f tests/tests.mk bench-cycles3`` at commit aa1ca49, whose
+testbench is that of 70064e6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - top (``pelmo_rcc``)
+     - lane (``rcc_lane``)
+   * - bench
+     - PASS, 17 of 17 items, 12 runs in 44 s
+     - PASS, 6 of 6 items, 3 runs in 18 s
+   * - coverage (limit 90% of lines and of branches)
+     - PASS, 100% of 1,694 lines, 99.6% of 699 branches
+     - PASS, 100% of 1,103 lines, 99.5% of 442 branches
+   * - mutants (limits 85% of 30, control 70% of 20)
+     - PASS, 26 of 30 (86.7%), control 19 of 20 (95%)
+     - PASS, 28 of 30 (93.3%), control 18 of 20 (90%)
+   * - survivors
+     - 6, 13, 17, 21, control 111
+     - 7, 27, control 105 and 110
+   * - throughput at ``CYCLES_PER_PIXEL`` 2
+     - 500 cycles per 1,000 pixels
+     - 500
+   * - runs at ``CYCLES_PER_PIXEL`` 3
+     - 13 of 13 pass in 19 s, workload 750 cycles per 1,000 pixels
+     - (included on the left)
+
+Three branches are not reached: the ``else`` of ``if (smp_ready)`` in the
+refit sampler (a sample that has to wait, see mutant 17 below), a register
+write that reaches the default case of the register file's decode without
+being a ``SPOT`` register (the AHB slave refuses writes to the read-only and
+unmapped words first), and the out-of-range index of the tile array.
+
+Netlist simulation was not run for these changes. The testbench changes touch
+no RTL, and r33's netlist runs are of the earlier testbench.
+
+First frames
+------------
+
+Up to commit 1d499aa the first frame of ``seams``, ``frames``,
+``backpressure`` and ``resets`` had its camera made from the model's table
+before the table nodes were loaded, so the camera saw black while the block
+converted the press colours. Nearly every result of that frame saturated, and
+a wrong blurred pixel could not show in it. The refit runs had the same fault,
+with every result of their first frame at 255. The nodes are now loaded first.
+The spread of the predicted ``dE4`` of frame 0 is below. The first four rows
+before the change are from a run of 1d499aa's testbench with only the spread
+print added, the refit rows from the bench run of 4e30cdd, and every row
+after it from the bench run of 70064e6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - run
+     - before (min, median, max, at 255)
+     - after (min, median, max, at 255)
+   * - ``seams``
+     - 244, 255, 255, 11,987 of 12,000
+     - 0, 1, 71, none of 12,000
+   * - ``frames``
+     - 202, 255, 255, 7,663 of 8,000
+     - 0, 1, 79, none of 8,000
+   * - ``backpressure``
+     - 228, 255, 255, 11,692 of 12,000
+     - 0, 1, 77, none of 12,000
+   * - ``resets``, seed 1
+     - 205, 255, 255, 7,893 of 8,000
+     - 0, 1, 62, none of 8,000
+   * - ``refit_spot``
+     - 255, 255, 255, all 24,000
+     - 0, 0, 0, none of 24,000
+   * - ``refit_lanes``, ``refit_race``, ``refit_reset``
+     - all at 255 (67,104, 45,420 and 11,688 pixels)
+     - all 0
+
+The refit runs make their camera without scatter from the table, so their
+predicted results are exactly 0, and any error in conversion or blur shows as
+a non-zero ``dE4``. In ``refit_spot`` the saturated first frame had also
+flagged every tile, so the spot patch gave no sample at all, and the check
+that bare stock leaves the paper node alone held without a sample. It now
+runs with the samples of every bare tile. The back-pressure run now puts its
+60 short result stops into frame 0 as well.
+
+Surviving mutants
+-----------------
+
+The mutation draw is the sign-off's, numbered as in its ``mutants.csv``. At
+r33, and again in the mutation runs of commit 1d499aa, the survivors were 6,
+13, 17 and 21 and control 111 at the top, and 2, 7, 27 and 29 and control 105
+and 110 at the lane. The lane's 2 and 29 are now caught by ``+test=frames``,
+which the lane's runs did not have: 2 stops the stream (a held low-side sum
+is dropped when lanes fall out of step at a seam) and 29 gives a wrong flag
+after ``THRESHOLD`` is written alone. The rotated register writes did not
+catch 29 in ``+test=lane_refit``. The others are below, each with the reason
+why no test written from the specification can catch it at the ports. A
+mutant is called equivalent here when no input that the specification allows
+makes a port differ. The sign-off's own proof considers every input,
+including register values and reset lengths outside the specification, and
+did not replace these.
+
+Top 6: ``u_lane0.row[8]`` inverted at the flop output
+  ``row`` holds its value through a feedback path, so with its output
+  inverted the stored bit flips at every cycle in which it is not loaded, and
+  a read sees the true row every second cycle. The row is read only when a
+  column is taken (``head_row``), and columns are taken only in slot
+  ``TAKE_SLOT``, every ``CYCLES_PER_PIXEL`` cycles. The first column taken
+  after a reset or after a frame's drain always carries ``ref_sof``, which
+  forces ``head_row`` to 0 and stores a true value. At a
+  ``CYCLES_PER_PIXEL`` of 2 every later take falls an even number of cycles
+  after it and reads the true row, so the mutant is equivalent in the design
+  as built. At 3 it is not: on a copy of the RTL with this inversion written
+  in, the 3-cycle testbench of commit 87baa4f stops on ``workload``,
+  ``seams`` and ``frames`` with the first frame's outputs missing, while the
+  same copy at 2 passes all three.
+
+Top 13: clock of tile-state entry 0 inverted (``u_lane2.u_compare.u_statistics.u_state``)
+  The kit's clock gate latches its enable while its clock is low. With the
+  clock inverted, the entry loads at the falling edge inside the cycle in
+  which the write is set up, with the same data (it comes from flops of the
+  rising edge), instead of at the next rising edge. Its only reader,
+  ``state_ahead``, then takes the new value one edge earlier, in the cycle
+  right after a step. Steps are at least two cycles apart (the module asserts
+  ``!step_previous``), every use of ``largest``, ``flagged``, ``tile_clean``
+  and ``summary`` is qualified by a step, and at the next step both hold the
+  same value. During reset both load 0. The mutant is equivalent.
+
+Top 17: ``smp_ready`` of lane 0 stuck at 1 in its sampler, and lane 110: sampler ``busy`` cleared without ``smp_ready``
+  Both differ from the design only if lane 0 offers a sample while the
+  refit engine's input register of that lane is full (``smp_ready`` is the
+  inverse of that register's valid, from a flop). A lane starts a sample only
+  at the last camera pixel of a candidate tile and holds its compare stage
+  while the sample waits, so two starts are at least ``TILE.WIDTH`` pixels
+  apart: 50 cycles at the smallest allowed width of 25. The input register
+  empties when the round-robin arbiter picks it, which takes at most four
+  picks, one per grid period of 4 cycles without a table request. An AHB
+  table access takes one grid period, and two table requests are at least 12
+  cycles apart, because the AHB slave keeps ``req`` low for its quiet count of
+  4 ``clk_fabric`` cycles and high until the acknowledge has crossed back. At
+  most five accesses fall in 50 cycles, so the register empties within nine
+  grid periods (36 cycles), before the lane's next sample, and the engine
+  always takes a sample in its first cycle. A monitor added to a copy of the testbench (not committed)
+  found no cycle with ``smp_valid`` high and ``smp_ready`` low on any lane
+  over the 13 runs of commit 4e30cdd. Both mutants are equivalent.
+
+Top 21: shift stagger tap 20 inverted
+  Groups 3 and 4 (lanes 2 and 3) then shift on the inverted ``clk_shift``.
+  The tap reaches a clock only while both ``scan_en`` and ``test_mode`` are
+  1. In shift the ports carry the scan chains, which the flow stitches in at
+  layout: the RTL has none (``scan_out`` is tied to 0), and the clock gates
+  are held open, so the RTL gives no specified output in shift that a test
+  could compare. It is not equivalent, since the lanes' functional outputs do
+  change in shift, but no check written from the specification can see it in
+  the RTL. It stays a survivor.
+
+Top 111: ``clean`` inverted in the quiet-count hold of the AHB slave
+  The quiet count is reloaded to 4 while ``req`` is high, except during a
+  normal wait. With the mutant it is also reloaded during a normal wait, and
+  counts down instead in the one cycle in which a pixel reset has cleared
+  ``clean`` during a wait, which ends that access with ERROR. After an OKAY
+  both counts are 4. After such an ERROR the mutant's count is 3 instead of
+  4. The count is read only to start a new request, which also needs
+  ``clean``, and ``clean`` stays 0 while ``rst_pixel_n`` is low, for at
+  least 16 ``clk_pixel`` cycles (8 ``clk_fabric`` cycles). Both counts reach
+  0 long before. The mutant is equivalent for every pixel reset of the
+  specified length.
+
+Lane 7: bit 4 of the blur buffer's count stuck at 0
+  The buffer holds at most 9 entries: the lane's credit count starts at 9 and
+  the buffer asserts that it is never pushed when full, and it pops only when
+  the count is not 0. The count never reaches 16, so its bit 4 is always 0.
+  The mutant is equivalent.
+
+Lane 27: vertex 0's enable stuck at 1 in the port A hit of the table port
+  Vertex 0 then reads port A of its bank in every interval. This differs
+  only in intervals with no command, because every command enables vertex 0
+  (a pixel read and a sample enable all five vertices, a table access vertex
+  0 alone). In those intervals the write flag is 0 as well, so the extra
+  access is a read of whatever address the top drives, into a capture
+  register that nothing reads: the interpolator and the refit engine take the
+  captures only at their fixed edges after their own reads. In test mode the
+  wrapper holds every enable off. The mutant is equivalent.
+
+Lane 105: ``stage_valid == 0`` stuck at 1 in the end of the drain
+  The drain ends when all 9 credits are back. The last credit is taken when
+  the closing pass's dummy column enters (it is the credit of column 999 of
+  the last row), and it returns two cycles after that pixel leaves the
+  buffer. The pixel is written 11 + 2 x ``CYCLES_PER_PIXEL`` cycles after the
+  dummy column is taken, and ``stage_valid`` is 9 + 2 x
+  ``CYCLES_PER_PIXEL`` bits long, so with every credit back the stages are
+  always empty. The same monitor found no cycle of a drain with all credits
+  back and a stage valid. The mutant is equivalent.
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.py`` has its own bad inputs, run by ``make -f
+tests/tests.mk check-floorplan-selftest`` and in CI. The cases are in
+:doc:`flow` (Running it). At commit a2ab39f all 14 cases gave their expected
+result in 8 seconds: the two good databases pass, and each bad one fails with
+its own miss and no other, or stops with its message.
