@@ -281,6 +281,23 @@ module pelmo_rcc_tb;
     record.received_de4 = new[record.height * LINE_PIXELS];
     record.received_flag = new[record.height * LINE_PIXELS];
     record.predicted = 1;
+    report_spread(record);
+  endfunction
+
+  // A frame whose results all saturate checks little of the conversion and blur
+  function automatic void report_spread(frame_record record);
+    int values [$];
+    int saturated = 0;
+    foreach (record.frame.de4[p])
+      if (!record.frame.uncertain[p]) begin
+        values.push_back(record.frame.de4[p]);
+        if (record.frame.de4[p] == 255) saturated++;
+      end
+    if (values.size() == 0) return;
+    values.sort();
+    $display("dE4 of plan frame %0d: min %0d, median %0d, 90th percentile %0d, max %0d, %0d of %0d at 255",
+             plan_index_of(record), values[0], values[values.size() / 2], values[values.size() * 9 / 10],
+             values[values.size() - 1], saturated, values.size());
   endfunction
 
   function automatic int plan_index_of(frame_record record);
@@ -1051,15 +1068,27 @@ module pelmo_rcc_tb;
       load_node(n, stimulus::press_node(n, seed));
   endtask
 
+  // Each call starts one register further on, so that every register is sometimes
+  // written last and sometimes followed by others before the frame starts.
+  int config_rotation;
+
   task automatic write_config(rcc_config cfg);
-    write_ok(ADDR_FRAME_HEIGHT, cfg.frame_height);
-    write_ok(ADDR_TILE, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)});
-    write_ok(ADDR_THRESHOLD, cfg.threshold);
-    write_ok(ADDR_BLUR, {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)});
+    int addresses [$];
+    bit [31:0] values [$];
+    int first;
+    addresses = '{ADDR_FRAME_HEIGHT, ADDR_TILE, ADDR_THRESHOLD, ADDR_BLUR};
+    values = '{cfg.frame_height, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)}, cfg.threshold,
+               {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)}};
     for (int ch = 0; ch < 3; ch++) begin
-      write_ok(ADDR_SPOT_R_LO + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
-      write_ok(ADDR_SPOT_R_HI + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
+      addresses.push_back(ADDR_SPOT_R_LO + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
+      addresses.push_back(ADDR_SPOT_R_HI + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
     end
+    first = config_rotation % addresses.size();
+    config_rotation++;
+    for (int i = 0; i < addresses.size(); i++)
+      write_ok(addresses[(first + i) % addresses.size()], values[(first + i) % addresses.size()]);
   endtask
 
   task automatic write_ctrl(bit run, bit refit, int shift);
@@ -1308,6 +1337,7 @@ module pelmo_rcc_tb;
     other_waits_left = 0;
     fabric_live = 0;
     fabric_live_count = 0;
+    config_rotation = 0;
   endtask
 
   function automatic int frame_index_last();
@@ -1558,6 +1588,7 @@ module pelmo_rcc_tb;
             end
           frame.ref_pixel[y * LINE_PIXELS + x] = ref_pack(palette[colour], (x % 97 == 3 || x == 999 || x == 2000) ? 200 : 0);
         end
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 1, 2);
       run_frame_alone(frame, cfg, 0, 2);
     end
@@ -1597,8 +1628,8 @@ module pelmo_rcc_tb;
 
     // one frame, then no reference at all: the last row must still come out
     frame = stimulus::random_frame(2, 120, 30, 20, 40, 40);
-    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     write_config(cfgs[0]);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
@@ -1609,8 +1640,8 @@ module pelmo_rcc_tb;
     // back-to-back frames, each frame's settings written while the one before runs
     for (int f = 1; f < cfgs.size(); f++) begin
       frame = stimulus::random_frame(cfgs[f].frame_height, 120, 30, 20, cfgs[f].tile_width, cfgs[f].tile_height);
-      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       if (f >= 6) begin
         // THRESHOLD written so that its answer falls near the frame start
         end_beat = plan[f - 1].start_beat + plan[f - 1].frame.beats();
@@ -1640,8 +1671,8 @@ module pelmo_rcc_tb;
         write_ctrl(0, 0, 2);
         wait_outputs_done(40000, "frame after CTRL.RUN was cleared");
         frame = stimulus::random_frame(2, 120, 30, 20, 40, 3);
-        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         queue_frame(frame);
         pixel_cycles(3000);
         if (plan[frame_index_last()].started) fail("a frame started while CTRL.RUN was 0");
@@ -1671,8 +1702,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(3, 120, 20, 20, 25, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 8);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 8);
       queue_frame(frame);
     end
     write_ctrl(1, 0, 2);
@@ -1692,11 +1723,10 @@ module pelmo_rcc_tb;
         end
       end
       begin
-        // Frame 0's camera is made before its nodes are loaded, so nearly all of its results
-        // saturate and would hide a wrong blurred pixel. Frames 1 and 2 get 60 short stops of the
-        // result sink each. A stop holds the lanes' blurred pixel buffers full, and it takes many
-        // stops before the waiting head has been in every entry of a buffer.
-        for (int f = 1; f < 3; f++) begin
+        // Every frame gets 60 short stops of the result sink. A stop holds the lanes' blurred
+        // pixel buffers full, and it takes many stops before the waiting head has been in every
+        // entry of a buffer.
+        for (int f = 0; f < 3; f++) begin
           wait_frame_started(f);
           for (int stop = 0; stop < 60; stop++) begin
             wait_cam_beat(plan[f].start_beat + stop * plan[f].frame.beats() / 60 + $urandom_range(plan[f].frame.beats() / 120));
@@ -1989,8 +2019,8 @@ module pelmo_rcc_tb;
       write_config(cfg);
       for (int f = 0; f < 2; f++) begin
         frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-        stimulus::make_camera(model, frame, cfg, 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfg, 3, 5);
         queue_frame(frame);
       end
       write_ctrl(1, 0, 2);
@@ -2007,8 +2037,8 @@ module pelmo_rcc_tb;
     // streams resume with a new frame
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after pixel resets");
@@ -2017,8 +2047,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 5);
       queue_frame(frame);
     end
     wait_frame_started(frame_index_last() - 2);
@@ -2033,8 +2063,8 @@ module pelmo_rcc_tb;
 
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after the reset sweeps");
@@ -2070,6 +2100,7 @@ module pelmo_rcc_tb;
     end
     for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
     for (int i = 0; i < 2; i++) stimulus::add_nodes(nodes, lane0_ink[i]);
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -2124,8 +2155,8 @@ module pelmo_rcc_tb;
     frame = new(6);
     for (int p = 0; p < 6 * LINE_PIXELS; p++)
       frame.ref_pixel[p] = ref_pack(32'h0, (local_column(p % LINE_PIXELS) < 8 * 25) ? 255 : 0);
-    stimulus::make_camera(model, frame, cfg, 0, 0);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 0, 0);
     paper = model.node_value[0];
     run_frame_alone(frame, cfg, 1, 0);
     samples += apply_frame_refit(plan[frame_index_last()]);
@@ -2182,11 +2213,11 @@ module pelmo_rcc_tb;
       for (int e = 0; e < 8; e++)
         stimulus::paint_tile(frame, event_lane[e], event_tile[e], tile_row, 25, 3, stimulus::distinct_ink(e), 0);
     for (int e = 0; e < 8; e++) stimulus::add_nodes(nodes, stimulus::distinct_ink(e));
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int e = 0; e < 8; e++)
         stimulus::offset_tile_camera(frame, event_lane[e], event_tile[e], tile_row, 25, 3, 60, -50, 40);
-    load_frame_nodes(frame);
     write_config(cfg);
     queue_frame(frame);
 
@@ -2318,10 +2349,10 @@ module pelmo_rcc_tb;
       stimulus::fill_busy(frame);
       for (int lane = 0; lane < 4; lane++)
         stimulus::paint_tile(frame, lane, 0, 0, 25, 3, stimulus::distinct_ink(lane), 0);
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 0, 0);
       for (int lane = 0; lane < 4; lane++)
         stimulus::offset_tile_camera(frame, lane, 0, 0, 25, 3, 50, -40, 30 - 20 * lane);
-      load_frame_nodes(frame);
       write_config(cfg);
       queue_frame(frame);
       write_ctrl(1, 1, 1);
