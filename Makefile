@@ -6,6 +6,9 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 SIGNOFF_OUT := build/signoff
 
+# self-tests of the floorplan check and the CYCLES_PER_PIXEL 3 bench
+include tests/tests.mk
+
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir
