@@ -9,6 +9,7 @@ import re
 import statistics
 import subprocess
 import tempfile
+import textwrap
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RTL_DIR = os.path.join(ROOT, "rtl")
@@ -503,6 +504,7 @@ def extract(path, output):
     spine_low = lane_height * units
     spine_high = die.yMax() - lane_height * units
     tracks = {}
+    track_ys = {}
     blocked = {}
     for layer_name in ("Metal3", "Metal5"):
         layer = block.getDataBase().getTech().findLayer(layer_name)
@@ -529,12 +531,13 @@ def extract(path, output):
                 merged[-1][1].update(columns[x])
             else:
                 merged.append([x, set(columns[x])])
-        blocked[layer_name] = {str(x): len(lost) for x, lost in merged}
+        blocked[layer_name] = {str(x): sorted(round(ys[index] / units, 3) for index in lost) for x, lost in merged}
+        track_ys[layer_name] = [round(y / units, 3) for y in ys]
 
     with open(output, "w") as handle:
         json.dump({"die_width": width, "die_height": die.yMax() / units, "lane_length": lane_length,
                    "lane_height": lane_height, "pins": pins, "endpoints": endpoints, "deltas": deltas,
-                   "tracks": tracks, "blocked": blocked, "units": unit_cells, "guides": guides,
+                   "tracks": tracks, "blocked": blocked, "track_ys": track_ys, "units": unit_cells, "guides": guides,
                    "registers": registers}, handle)
 
 
@@ -744,34 +747,50 @@ def number(value, digits=0):
     return "{:,.{}f}".format(value, digits)
 
 
-def spine_supply(outline, data):
-    """Horizontal tracks across a vertical cut of the spine, after the reserves, and the
-    fewest left at a column of the top's TopMetal1 straps, whose via stacks cross both layers."""
+def spine_supply(outline, data, gcell, overrides=None):
+    """Horizontal tracks across a vertical cut of the spine after the reserves, between the
+    top's TopMetal1 straps and at a strap, whose via stacks from the Metal1 rails cross
+    both layers. The global router takes each layer's reserve off the tracks of every
+    gcell and rounds down, so its figures are given as well."""
     pitches = track_pitches()
     reserves = route_reserves()
+    reserves.update(overrides or {})
     figures = {}
     for layer in ("Metal3", "Metal5"):
         if data is not None:
-            count = data["tracks"][layer]
+            ys = data["track_ys"][layer]
         else:
             offset, pitch = pitches[layer]
-            low = outline["lane_height"]
-            high = outline["die_height"] - outline["lane_height"]
-            count = math.ceil((high - offset) / pitch - 1e-6) - math.floor((low - offset) / pitch + 1e-6) - 1
-        figures[layer] = {"tracks": count, "reserve": reserves.get(layer, 0.0)}
-    free = sum(item["tracks"] * (1 - item["reserve"]) for item in figures.values())
-    strap_free = None
+            first = math.floor((outline["lane_height"] - offset) / pitch + 1e-6) + 1
+            last = math.ceil((outline["die_height"] - outline["lane_height"] - offset) / pitch - 1e-6) - 1
+            ys = [offset + index * pitch for index in range(first, last + 1)]
+        figures[layer] = {"tracks": len(ys), "reserve": reserves.get(layer, 0.0), "ys": ys, "lost": []}
     if data is not None and any(data["blocked"][layer] for layer in figures):
         columns = {}
-        for layer, item in figures.items():
-            for x, lost in data["blocked"][layer].items():
-                column = columns.setdefault(int(x), {})
-                column[layer] = column.get(layer, 0) + lost
-        worst = max(columns.values(), key=lambda lost: sum(lost.values()))
-        strap_free = sum((item["tracks"] - worst.get(layer, 0)) * (1 - item["reserve"]) for layer, item in figures.items())
         for layer in figures:
-            figures[layer]["strap_lost"] = worst.get(layer, 0)
-    return figures, free, strap_free
+            for x, lost in data["blocked"][layer].items():
+                columns.setdefault(int(x), {})[layer] = lost
+        worst = max(columns.values(), key=lambda lost: sum(len(ys) for ys in lost.values()))
+        for layer in figures:
+            figures[layer]["lost"] = worst.get(layer, [])
+
+    def capacity(strap, rounded):
+        total = 0.0
+        for layer, item in figures.items():
+            lost = set(item["lost"]) if strap else set()
+            free = [y for y in item["ys"] if y not in lost]
+            if not rounded:
+                total += len(free) * (1 - item["reserve"])
+                continue
+            rows = {}
+            for y in free:
+                rows[int(y // gcell)] = rows.get(int(y // gcell), 0) + 1
+            total += sum(math.floor(count * (1 - item["reserve"]) + 1e-9) for count in rows.values())
+        return total
+
+    supply = {"free": capacity(False, False), "strap": capacity(True, False),
+              "free gcells": capacity(False, True), "strap gcells": capacity(True, True)}
+    return figures, supply
 
 
 def at(values, outline, side, distance):
@@ -780,40 +799,30 @@ def at(values, outline, side, distance):
     return values[int(round(x))]
 
 
-def over_ranges(outline, demand, supply, side):
-    """Distances from the centre over which demand exceeds supply, and the worst excess."""
-    centre = outline["die_width"] / 2
-    limit = outline["die_width"] / 2
-    ranges = []
-    worst = (0, None)
-    start = None
-    for distance in range(int(outline["channel"] / 2) + 1, int(limit)):
-        excess = at(demand, outline, side, distance) - supply
-        if excess > 0:
-            if start is None:
-                start = distance
-            if excess > worst[0]:
-                worst = (excess, distance)
-        elif start is not None:
-            ranges.append((start, distance - 1))
-            start = None
-    if start is not None:
-        ranges.append((start, int(limit) - 1))
-    return ranges, worst
+def peak(outline, values, side):
+    best = (0, 0)
+    for distance in range(int(math.ceil(outline["channel"] / 2)), int(outline["die_width"] / 2) - 50):
+        value = at(values, outline, side, distance)
+        if value > best[0]:
+            best = (value, distance)
+    return best
 
 
-def describe_excess(label, outline, demand, supply):
-    sentences = []
-    for side in ("west", "east"):
-        ranges, (excess, distance) = over_ranges(outline, demand, supply, side)
-        if not ranges:
-            sentences.append("%s, %s side: within the supply at every cut (at most %s)." % (
-                label, side, number(max(at(demand, outline, side, d) for d in range(20, int(outline["die_width"] / 2))))))
-            continue
-        spans = ", ".join("%s to %s um" % (number(low), number(high)) for low, high in ranges)
-        sentences.append("%s, %s side: over the supply from %s from the centre, by at most %s tracks at %s um." % (
-            label, side, spans, number(excess), number(distance)))
-    return sentences
+def demand_sentence(label, outline, values, supply):
+    (west, west_at), (east, east_at) = peak(outline, values, "west"), peak(outline, values, "east")
+    text = "%s need at most %s tracks on the west side, %s µm from the centre, and %s on the east side, %s µm from it" % (
+        label, number(west), number(west_at), number(east), number(east_at))
+    worst = max(west, east)
+    if worst > supply:
+        spans = []
+        for side in ("west", "east"):
+            distances = [d for d in range(int(math.ceil(outline["channel"] / 2)), int(outline["die_width"] / 2) - 50)
+                         if at(values, outline, side, d) > supply]
+            if distances:
+                spans.append("from %s to %s µm %s" % (number(distances[0]), number(distances[-1]), side))
+        return text + ", %s more than the global router has at a strap, so the strap columns %s of the centre are short." % (
+            number(worst - supply), " and ".join(spans))
+    return text + ", %d%% of what the global router has at a strap." % round(100.0 * worst / supply)
 
 
 def group_ports(connections, group):
@@ -825,15 +834,37 @@ def pin_span(positions, ports, names):
     return min(offsets), max(offsets)
 
 
+def segment_label(name):
+    base = re.sub(r"\[\d+\]$", "", name)
+    if base == "tbl_rdata":
+        bit = int(re.search(r"\[(\d+)\]", name).group(1))
+        if bit % 32 >= 30:
+            return "``tbl_rdata`` bits 30 and 31 of each word"
+        return "``tbl_rdata`` %s-port words" % ("A" if (bit // 32) % 2 == 0 else "B")
+    group = group_of(base)
+    if group.startswith("seam"):
+        side = group.split()[1]
+        return "``seam_%s_in_*`` and ``seam_%s_out_*``, bit by bit" % (side, side)
+    if group == "scan and control":
+        return "``rst_n``, ``scan_*``, ``test_mode``"
+    if base.startswith("tbl_"):
+        return "``tbl_*`` other than ``tbl_rdata``"
+    return "``%s_*``" % base.split("_")[0]
+
+
 def order_segments(order_names, positions):
     segments = []
     for name in order_names:
-        group = group_of(re.sub(r"\[\d+\]$", "", name))
-        if segments and segments[-1][0] == group:
+        label = segment_label(name)
+        if segments and segments[-1][0] == label:
             segments[-1][1].append(positions[name])
         else:
-            segments.append((group, [positions[name]]))
-    return [(group, len(offsets), min(offsets), max(offsets)) for group, offsets in segments]
+            segments.append((label, [positions[name]]))
+    return [(label, len(offsets), min(offsets), max(offsets)) for label, offsets in segments]
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 78, break_on_hyphens=False) + [""]
 
 
 def report(args):
@@ -879,7 +910,7 @@ def report(args):
     plan_total = [sum(column) for column in zip(*(profile.values() for profile in plan.values()))]
     group_now = {group: profile.values() for group, profile in now.items()}
 
-    placed_kinds = placed_all = placed_other = None
+    placed_kinds = placed_all = None
     if data is not None:
         size = len(now_total)
         sums = {group: accumulate(delta)[:size] for group, delta in data["deltas"].items()}
@@ -891,16 +922,36 @@ def report(args):
             "clock": sums.get("clock", zero),
             "the rest": sums.get("other", zero),
         }
-        placed_other = [a - b for a, b in zip(placed_all, placed_kinds["lane buses"])]
+        placed_kinds = {kind: values for kind, values in placed_kinds.items() if any(values)}
 
-    figures, supply, strap_supply = spine_supply(outline, data)
+    routed = None
+    if args.routed:
+        guides = placed(args.routed, args.openroad)["guides"]
+        if not guides:
+            fail("%s holds no global route guides" % args.routed)
+        boundaries = [x for x, _ in guides["Metal3"]]
+        counts = [a + b for (_, a), (_, b) in zip(guides["Metal3"], guides["Metal5"])]
+        routed = [counts[min(max(bisect.bisect_left(boundaries, x) , 0), len(counts) - 1)] for x in range(len(now_total))]
+
+    figures, supply = spine_supply(outline, data, args.gcell)
+    if args.reserve:
+        overrides = {}
+        for item in args.reserve:
+            layer, value = item.split("=")
+            overrides[layer] = float(value)
+        _, trial = spine_supply(outline, data, args.gcell, overrides)
+        print("reserves %s: %s tracks between straps, %s at a strap; in gcells %s and %s" % (
+            ", ".join(args.reserve), number(trial["free"]), number(trial["strap"]),
+            number(trial["free gcells"]), number(trial["strap gcells"])))
     source = "the RTL ports, the pin order of ``flow/rcc_lane/pins.tcl``"
     if data is not None:
         source += " and the placed top of run %s (``3_place.odb``)" % args.run
     blocks = {}
 
     # demand as built
-    lines = ["The tables of this section are generated by ``scripts/spine_demand.py`` from %s." % source, ""]
+    command = "python3 scripts/spine_demand.py%s --update doc/specification.rst" % (
+        " --placed build/pelmo_rcc/3_place.odb --run %s" % args.run if data is not None else "")
+    lines = paragraph("The tables below are generated by ``scripts/spine_demand.py`` from %s (``%s``)." % (source, command))
     rows = []
     for group in GROUP_NAMES:
         names = group_ports(connections, group)
@@ -918,19 +969,27 @@ def report(args):
             port for port in names if connections[port]["shared"]) if mixed else "each")
         meets = ", ".join("%s (``%s``)" % (UNIT_ROLE.get(unit, unit), unit) if unit != "pins" else UNIT_ROLE[unit] for unit in units)
         if data is not None and not group.startswith("seam") and "pins" not in units:
-            distances = []
-            for lane in range(4):
-                cells = unit_x.get((group, lane), [])
-                if cells:
-                    middle = statistics.median(cells)
-                    distances.append((centre - middle) if LANE_SIDE[lane] == "west" else (middle - centre))
-            if distances:
-                meets += ", placed %s to %s um from the centre" % (number(min(distances)), number(max(distances)))
+            if shared or mixed:
+                cells = [x for lane in range(4) for x in unit_x.get((group, lane), [])]
+                offset = statistics.median(cells) - centre
+                meets += ", placed %s µm %s of the centre" % (number(abs(offset)), "east" if offset > 0 else "west")
+            else:
+                distances = []
+                for lane in range(4):
+                    cells = unit_x.get((group, lane), [])
+                    if cells:
+                        middle = statistics.median(cells)
+                        distances.append((centre - middle) if LANE_SIDE[lane] == "west" else (middle - centre))
+                meets += ", placed %s to %s µm from the centre" % (number(min(distances)), number(max(distances)))
         per_bit = now_wire[group][0] / now_wire[group][1] if now_wire[group][1] else 0.0
         root = "%s / %s" % (number(at(group_now[group], outline, "west", 20)), number(at(group_now[group], outline, "east", 20)))
         label = "``%s``" % "``, ``".join(names)
         rows.append([label, bits_text, lanes_text, "%s to %s" % (number(low, 1), number(high, 1)), meets, number(per_bit), root])
-    lines += ["Lane buses, each taken straight from its pins to the die's centre, and each seam column straight from the output pin to the input pin:", ""]
+    lines += paragraph("Lane buses, each taken straight from its pins to the die's centre, and each seam column "
+                       "straight from the output pin to the input pin. Where the top was placed, the logic that a bus "
+                       "meets stands at the median position of the first gates and registers behind its pins, "
+                       "measured from the centre towards the lane's own side (a negative distance is across the "
+                       "centre):")
     lines += list_table(["ports", "bits a lane", "lanes", "pins from the root end (µm)", "meets in the top",
                          "horizontal wire a bit (µm)", "nets across the root-end cut (west / east)"], rows,
                         [22, 10, 12, 12, 22, 10, 12])
@@ -938,21 +997,24 @@ def report(args):
     metal3 = figures["Metal3"]
     metal5 = figures["Metal5"]
     supply_text = ("A vertical cut of the spine crosses %s Metal3 and %s Metal5 tracks (0.42 µm pitch over %s µm). "
-                   "The reserves of ``route_adjustments`` (%s and %s) leave %s." % (
+                   "The reserves of ``route_adjustments`` (%s and %s) leave %s, and %s when each layer's share is "
+                   "rounded down in every gcell of %s µm, as the global router does." % (
                        number(metal3["tracks"]), number(metal5["tracks"]), number(outline["spine"], 2),
-                       number(metal3["reserve"], 2), number(metal5["reserve"], 2), number(supply)))
-    if strap_supply is not None:
-        supply_text += (" The spine's grid has no strap on either layer, but the via stacks from the Metal1 rails to "
-                        "each TopMetal1 strap take %s Metal3 and %s Metal5 tracks at the strap's column, which leaves %s there." % (
-                            number(metal3["strap_lost"]), number(metal5["strap_lost"]), number(strap_supply)))
+                       number(metal3["reserve"], 2), number(metal5["reserve"], 2), number(supply["free"]),
+                       number(supply["free gcells"]), number(args.gcell, 1)))
+    if metal3["lost"] or metal5["lost"]:
+        supply_text += (" The spine's grid has no strap on either layer, but at each TopMetal1 strap the via stacks "
+                        "down to the Metal1 rails take %s Metal3 and %s Metal5 tracks, which leaves %s there (%s in "
+                        "gcells)." % (number(len(metal3["lost"])), number(len(metal5["lost"])), number(supply["strap"]),
+                                      number(supply["strap gcells"])))
     else:
-        supply_text += " The via stacks under the spine's TopMetal1 straps are not counted (no placed top was read)."
-    lines += [supply_text, ""]
+        supply_text += " The via stacks under the spine's TopMetal1 straps are not counted, since no placed top was read."
+    lines += paragraph(supply_text)
 
     headers = ["from the centre (µm)", "west, lane buses", "east, lane buses"]
     if data is not None:
         headers = ["from the centre (µm)", "lane buses, modelled"] + ["%s, %s" % (kind, args.run) for kind in placed_kinds] \
-            + ["every net, %s" % args.run]
+            + ["every net, %s" % args.run] + (["global route, %s" % args.run] if routed else [])
     rows = []
     for distance in CUT_DISTANCES:
         row = [number(distance)]
@@ -960,58 +1022,63 @@ def report(args):
             for side in ("west", "east"):
                 row.append(number(at(now_total, outline, side, distance)))
         else:
-            for values in [now_total] + list(placed_kinds.values()) + [placed_all]:
+            for values in [now_total] + list(placed_kinds.values()) + [placed_all] + ([routed] if routed else []):
                 row.append("%s / %s" % (number(at(values, outline, "west", distance)), number(at(values, outline, "east", distance))))
         rows.append(row)
-    lines += ["Nets across a vertical cut, at a distance from the die's centre%s:" % (" (west / east)" if data is not None else ""), ""]
+    lines += paragraph("Nets across a vertical cut, at a distance from the die's centre%s:" % (
+        " (west / east)" if data is not None else ""))
     lines += list_table(headers, rows)
-    lines += describe_excess("Lane buses alone", outline, now_total, supply)
+    limit = supply["strap gcells"] if figures["Metal3"]["lost"] else supply["free gcells"]
+    sentences = [demand_sentence("The lane buses", outline, now_total, limit)]
     if data is not None:
-        estimate = [a + b for a, b in zip(now_total, placed_other)]
-        lines += describe_excess("Lane buses with the top's other nets as placed", outline, estimate, supply)
-        lines += describe_excess("Every net as placed", outline, placed_all, supply)
+        sentences.append(demand_sentence("The nets of %s's placement" % args.run, outline, placed_all, limit))
+    if routed:
+        sentences.append(demand_sentence("The global route of %s has Metal3 and Metal5 guides that" % args.run,
+                                         outline, routed, limit))
+    lines += paragraph(" ".join(sentences))
     blocks["demand"] = lines
 
     # proposal
-    lines = ["The figures of this section are generated by ``scripts/spine_demand.py`` from %s." % source, ""]
+    lines = paragraph("The tables below are generated by the same script from the same inputs and the order and "
+                      "regions that it holds as the proposal. The proposed order, from the root end:")
     rows = []
     for index, (group, count, low, high) in enumerate(order_segments(proposal_names, proposal), 1):
         rows.append([number(index), group, number(count), "%s to %s" % (number(low, 1), number(high, 1))])
-    lines += list_table(["", "pins", "count", "from the root end (µm)"], rows, [6, 30, 12, 20])
+    lines += list_table(["order", "pins", "count", "from the root end (µm)"], rows, [6, 30, 12, 20])
     rows = []
     for unit, lane, count, area, side, inner, outer, band, note in proposal_regions(
             outline, proposal, data["registers"] if data is not None else None):
         cells = "%s, %s µm²" % (number(count), number(area)) if count else "-"
         place = "%s, %s to %s" % (side, number(inner), number(outer))
-        rows.append([unit, number(lane), cells, place, band + ("; " + note if note else "")])
-    lines += ["Regions of the per-lane units%s:" % (" (registers as placed in %s)" % args.run if data is not None else ""), ""]
+        rows.append([unit, number(lane), cells, place, band + (". " + note[0].upper() + note[1:] if note else "")])
+    lines += paragraph("Regions of the per-lane units, each sized for its registers%s at a density of %s:" % (
+        " as placed in %s" % args.run if data is not None else "", REGISTER_DENSITY))
     lines += list_table(["unit", "lane", "registers", "from the centre (µm)", "height"], rows, [24, 8, 18, 22, 28])
-    headers = ["from the centre (µm)", "west, now", "west, proposed", "east, now", "east, proposed"]
+    headers = ["from the centre (µm)", "lane buses now", "lane buses proposed"]
+    columns = [now_total, plan_total]
     if data is not None:
-        headers += ["other nets (%s, west / east)" % args.run]
+        headers += ["every net, %s" % args.run, "every net, %s, with the proposed lane buses" % args.run]
+        columns += [placed_all, [a - b + c for a, b, c in zip(placed_all, now_total, plan_total)]]
     rows = []
     for distance in CUT_DISTANCES:
-        row = [number(distance)]
-        for side in ("west", "east"):
-            row += [number(at(now_total, outline, side, distance)), number(at(plan_total, outline, side, distance))]
-        if data is not None:
-            row.append("%s / %s" % (number(at(placed_other, outline, "west", distance)),
-                                    number(at(placed_other, outline, "east", distance))))
-        rows.append(row)
-    lines += ["Lane-bus nets across a vertical cut:", ""]
+        rows.append([number(distance)] + ["%s / %s" % (number(at(values, outline, "west", distance)),
+                                                       number(at(values, outline, "east", distance))) for values in columns])
+    lines += paragraph("Nets across a vertical cut (west / east):")
     lines += list_table(headers, rows)
-    lines += describe_excess("Proposed lane buses alone", outline, plan_total, supply)
+    sentences = [demand_sentence("The lane buses of the proposal", outline, plan_total, limit)]
     if data is not None:
-        estimate = [a + b for a, b in zip(plan_total, placed_other)]
-        lines += describe_excess("Proposed lane buses with the other nets of %s" % args.run, outline, estimate, supply)
+        estimate = [a - b + c for a, b, c in zip(placed_all, now_total, plan_total)]
+        sentences.append(demand_sentence("The nets of %s's placement, with the change in the lane buses added,"
+                                         % args.run, outline, estimate, limit))
+    lines += paragraph(" ".join(sentences))
     total_now = sum(wire for wire, _ in now_wire.values())
     total_plan = sum(wire for wire, _ in plan_wire.values())
-    lines += ["", "Horizontal wire of the lane buses: %s mm now, %s mm proposed." % (
-        number(total_now / 1000, 1), number(total_plan / 1000, 1)), ""]
+    lines += paragraph("The lane buses have %s mm of horizontal wire now and %s mm with the proposal." % (
+        number(total_now / 1000, 1), number(total_plan / 1000, 1)))
     blocks["proposal"] = lines
 
     if args.congestion:
-        blocks["congestion"] = congestion_lines(args, outline, now_total, placed_all, supply)
+        blocks["congestion"] = congestion_lines(args, outline, now_total, placed_all)
 
     if args.details and data is not None:
         print("unit                      cells  west of fence  fence  east of fence  median from centre")
@@ -1045,7 +1112,7 @@ def report(args):
             print(END_MARK % name)
 
 
-def congestion_lines(args, outline, model, placed_all, supply):
+def congestion_lines(args, outline, model, placed_all):
     entries = congestion(args.congestion, outline)
     centre = outline["die_width"] / 2
     bins = {}
@@ -1081,6 +1148,10 @@ def main():
     parser.add_argument("--extract", nargs=2, metavar=("ODB", "JSON"), help=argparse.SUPPRESS)
     parser.add_argument("--placed", help="placed top database, read for unit locations and net spans")
     parser.add_argument("--lane-lef", default="build/rcc_lane/rcc_lane.lef", help="lane abstract, for its size")
+    parser.add_argument("--reserve", action="append", metavar="LAYER=SHARE",
+                        help="also print the supply with this reserve in place of the flow's")
+    parser.add_argument("--gcell", type=float, default=7.2, help="global route gcell, um")
+    parser.add_argument("--routed", help="the top's global-routed database, read for its route guides")
     parser.add_argument("--congestion", help="the top's global route congestion report")
     parser.add_argument("--run", default="", help="run name for the generated text")
     parser.add_argument("--update", help="rewrite the generated blocks of this document")
