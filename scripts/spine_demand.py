@@ -310,12 +310,12 @@ def lane_x(lane, offset, outline):
     return outline["lane_length"] + outline["channel"] + offset
 
 
-def model_profiles(outline, positions, connections, ports, hub, seams_through_hub, used=None):
+def model_profiles(outline, positions, connections, ports, hub, used=None):
     """Nets across each cut, by group, when every bus runs from its pins to one point of the top.
 
-    hub(group, lane) is the x of the top logic that a lane's bus meets. Seam columns run
-    from the source lane's output pin to the destination lane's input pin, through the
-    hub only if seams_through_hub. A shared bus is one net a bit over the four lanes."""
+    hub(group, lane, port) is the x of the top logic that a lane's bus meets. Seam columns
+    run straight from the source lane's output pin to the destination lane's input pin.
+    A shared bus is one net a bit over the four lanes."""
     profiles = {name: Profile(outline["die_width"]) for name in GROUP_NAMES}
     wire = {name: [0.0, 0] for name in GROUP_NAMES}
     routes = seam_routes()
@@ -338,7 +338,7 @@ def model_profiles(outline, positions, connections, ports, hub, seams_through_hu
                 if group.startswith("seam"):
                     source = routes[group.split()[1]][lane]
                     start = lane_x(source, positions[name.replace("_in_", "_out_")], outline)
-                    points = [start, hub(group, lane, port), end] if seams_through_hub else [start, end]
+                    points = [start, end]
                 else:
                     points = [end, hub(group, lane, port)]
                 profiles[group].path(points)
@@ -905,8 +905,8 @@ def report(args):
     def hub(group, lane, port):
         return 0.0 if connections[port]["unit"] == "pins" else centre
 
-    now, now_wire = model_profiles(outline, current, connections, ports, hub, False, used)
-    plan, plan_wire = model_profiles(outline, proposal, connections, ports, hub, False, used)
+    now, now_wire = model_profiles(outline, current, connections, ports, hub, used)
+    plan, plan_wire = model_profiles(outline, proposal, connections, ports, hub, used)
     now_total = [sum(column) for column in zip(*(profile.values() for profile in now.values()))]
     plan_total = [sum(column) for column in zip(*(profile.values() for profile in plan.values()))]
     group_now = {group: profile.values() for group, profile in now.items()}
