@@ -82,6 +82,22 @@ if {[info exists route_view_drop_layers]} {
   }
   puts "finish: $removed stand-in obstructions removed"
 }
+# A net that shares an instance's name cannot be written as Verilog. The place
+# stage of r34 named its kept-load buffers and their nets alike.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 connect_supplies
 check_supplies placed
 
