@@ -145,17 +145,20 @@ def spef_for(args, level, corner, out):
     return estimate
 
 
-def session(args, out, level, mode, corner, reports, spefs):
-    """One sta run of a level, or of the top with its lanes linked in, at one mode and corner."""
+def session(args, out, level, mode, corner, reports, spefs, extra=None):
+    """One sta run of a level, or of the top with its lanes linked in, at one mode and corner.
+
+    spefs None reads no parasitics; extra adds variables for the reports."""
     netlists = [need_file(args.top_netlist, "netlist")] if level == "pelmo_rcc" else []
     netlists.insert(0, need_file(args.lane_netlist, "netlist"))
-    spef_pairs = []
-    if level == "pelmo_rcc":
-        spef_pairs += [spefs[("pelmo_rcc", corner)], "-"]
+    if spefs is None:
+        spef_pairs = []
+    elif level == "pelmo_rcc":
+        spef_pairs = [spefs[("pelmo_rcc", corner)], "-"]
         for lane in args.lanes.split(","):
             spef_pairs += [spefs[("rcc_lane", corner)], lane]
     else:
-        spef_pairs += [spefs[("rcc_lane", corner)], "-"]
+        spef_pairs = [spefs[("rcc_lane", corner)], "-"]
     name = "%s_%s_%s" % (level, mode, corner)
     report_file = os.path.join(out, name + ".rpt")
     if os.path.exists(report_file):
@@ -173,6 +176,7 @@ def session(args, out, level, mode, corner, reports, spefs):
         "CHECK_PATHS": str(args.paths),
         "CHECK_REPORT_FILE": report_file,
     }
+    env.update(extra or {})
     required = ["annotation"] + list(reports)
     return run([tool("sta"), "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION], env,
                os.path.join(out, name + ".log"), required)
@@ -460,4 +464,5 @@ def main():
     sys.exit(1 if misses else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

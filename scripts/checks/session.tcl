@@ -16,6 +16,8 @@ proc ns {value} {
   return [format %.3f $value]
 }
 
+set script_dir [file dirname [file normalize [info script]]]
+
 # Clocks are taken as propagated, as at sign-off, so the port delays of the
 # SDC count from the built tree.
 set ::clock_tree_built 1
@@ -261,6 +263,11 @@ if {"ports" in $reports} {
       min=[ns $low] mean=[ns $mean] max=[ns $high] worst_offset=[ns $worst] register=$worst_register port=$worst_port
   }
   puts "SECTION ports"
+}
+
+# endpoints of the exceptions that scripts/check_exceptions.py took out of the SDC
+if {"exceptions" in $reports} {
+  source [file join $script_dir exceptions.tcl]
 }
 
 puts "SECTION end"
