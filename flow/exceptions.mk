@@ -15,10 +15,12 @@ check-exceptions-shift:
 	  --take-out 'set_false_path -from [get_clocks clk_shift] -to [get_clocks clk_shift_lane*]' \
 	  --take-out 'set_false_path -from [get_clocks clk_shift_lane*] -to [get_clocks clk_shift]'
 
-# scan_out in functional operation
+# scan_out, and the reset ports, which have no input delay in functional operation
 check-exceptions-func:
 	$(CHECK_EXCEPTIONS) --mode func --out $(EXCEPTIONS_OUT)/func \
-	  --take-out 'set_false_path -to [get_ports scan_out*]'
+	  --take-out 'set_false_path -to [get_ports scan_out*]' \
+	  --take-out 'set_false_path -hold -from [get_ports rst_pixel_n]' \
+	  --take-out 'set_false_path -hold -from [get_ports rst_fabric_n]'
 
 check-exceptions-selftest:
 	bash tests/cases/check-exceptions/selftest.sh $(EXCEPTIONS_OUT)-selftest
