@@ -362,9 +362,14 @@ def tcl_words(text):
 
 def take_out(sdc, wanted, folder):
     """Writes the SDC without the wanted exceptions, and returns it with each one's search."""
+    commands = []
     with open(sdc) as handle:
-        lines = handle.read().replace("\\\n", " ").split("\n")
-    normal = [" ".join(line.split()) for line in lines]
+        for number, line in enumerate(handle.read().split("\n"), 1):
+            if commands and commands[-1][1].endswith("\\"):
+                commands[-1][1] = commands[-1][1][:-1] + " " + line
+            else:
+                commands.append([number, line])
+    normal = [" ".join(line.split()) for _, line in commands]
     exceptions = []
     for index, text in enumerate(wanted, 1):
         text = " ".join(text.split())
@@ -391,12 +396,12 @@ def take_out(sdc, wanted, folder):
             else:
                 raise CheckError("option %s of '%s' is not handled" % (word, text))
             position += 1
-        lines[found[0]] = "# taken out by check_exceptions.py: " + text
-        exceptions.append({"index": index, "text": text, "line": found[0] + 1, "delays": delays,
+        commands[found[0]][1] = "# taken out by check_exceptions.py: " + text
+        exceptions.append({"index": index, "text": text, "line": commands[found[0]][0], "delays": delays,
                            "options": " ".join(options), "targets": targets})
     path = os.path.join(folder, os.path.basename(sdc))
     with open(path, "w") as handle:
-        handle.write("\n".join(lines))
+        handle.write("\n".join(line for _, line in commands))
     return path, exceptions
 
 
@@ -483,8 +488,8 @@ def main():
         found = [entry for (number, _), entry in endpoints.items() if number == index]
         lines.append("exception %d, %s line %d: %s" % (index, sdc, exception["line"], exception["text"]))
         if not found:
-            constants = ["%s=%s" % (entry["pin"], entry["value"]) for entry in targets
-                         if int(entry["exception"]) == index]
+            constants = sorted("%s=%s" % (entry["pin"], entry["value"]) for entry in targets
+                               if int(entry["exception"]) == index)
             lines.append("  removes no path" + (" (its ends under case analysis: %s)" % ", ".join(constants)
                                                if constants else ""))
             continue
