@@ -270,6 +270,128 @@ Paths that stay timed in shift are every chain inside a group and each chain
 port against its own group's clock. Inside the lane all flops are one group,
 so the lane's shift mode needs no exception.
 
+Checking the false paths
+------------------------
+
+The shift false paths cut paths between clocks of one source, since the lane
+groups are ``clk_shift`` delayed in ``u_stagger``. The false path to
+``scan_out`` in ``func`` is inside ``clk_pixel`` too, because most chain ends
+are pixel flops. A cut inside one clock hides real paths if its reason is
+wrong, so we check both on the final netlists with
+``scripts/check_exceptions.py``.
+
+The check links the top's ``6_final.v`` with the lane's ``6_final.v`` in all
+four lane instances, reads the kit's slow Liberty and the mode's SDC with the
+exceptions taken out, and lists every endpoint that a path covered by one of
+them reaches, for setup or hold. Each endpoint's cell is then looked up in the
+Liberty, and it passes in only two cases:
+
+- a scan flop's D pin whose scan enable (the pin of type
+  ``test_scan_enable``) is at logic 1 under the mode's case analysis, and
+  whose ``next_state`` does not depend on D while that pin is 1
+- a clock gate's enable pin (``clock_gate_enable_pin``) whose test enable
+  (``clock_gate_test_pin``) is at 1, and whose state table gives the same
+  state for both values of the enable while it is
+
+Any other endpoint fails the check and is named: an output port, an SRAM
+pin, a flop without scan, a clear pin, a scan data pin, a latch, or a scan
+flop or clock gate whose enable is not at 1. Parasitics are not read,
+because they do not change which endpoints a path reaches, and no slack is
+given. Note that a path that another exception of the same file also
+removes is not counted against the one taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+   * - ``make check-exceptions``
+     - the shift false paths, and in ``func`` the false path to
+       ``scan_out`` and the ``-hold`` false paths from the reset ports.
+       Reports go to ``build/checks/exceptions/shift`` and ``func``
+       (``summary.txt``, and the full list in ``endpoints.tsv``).
+   * - ``make check-exceptions-selftest``
+     - the cases in ``tests/cases/check-exceptions``: a clean lane that must
+       pass, a lane whose input also reaches a plain flop, an SRAM address
+       pin and a scan data pin, the clean lane with ``scan_en`` left free,
+       and an exception that the SDC does not hold
+
+The figures below come from ``make check-exceptions`` on run r34, with the
+lane's final netlist and, since the top's final netlist did not exist yet, a
+netlist written by ``write_verilog`` from the top's global placement
+(``3_1_gpl.odb``, where the chains are stitched). Both runs passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - false path
+     - class
+     - top
+     - each lane
+     - total
+   * - ``clk_shift`` to ``clk_shift_lane*``
+     - scan flop D, scan enable at 1
+     - 0
+     - 5,687
+     - 22,748
+   * - ``clk_shift`` to ``clk_shift_lane*``
+     - clock gate enable, test enable at 1
+     - 0
+     - 102
+     - 408
+   * - ``clk_shift_lane*`` to ``clk_shift``
+     - scan flop D, scan enable at 1
+     - 2,297
+     - 0
+     - 2,297
+
+The worst path into every lane endpoint starts at ``rst_pixel_n``, which the
+test-mode bypass carries to the synchronous reset of every lane flop. The
+top's endpoints are the registers of the refit engine, the seam router, the
+distributor and the mergers that take lane outputs. In ``func`` the false
+path to ``scan_out`` removes no path, because every ``scan_out`` is at 0
+under case analysis.
+
+The ``func`` run also takes out the ``-hold`` false paths from
+``rst_pixel_n`` and ``rst_fabric_n``. Neither port has an input delay in
+``func``, so no hold path starts at them and the check finds nothing to cut.
+Their bound is the ``set_max_delay`` alone. The same holds for
+``rst_fabric_n`` in the flow SDC, which gives it no input delay either.
+
+The remaining exceptions inside one clock are in the flow SDCs. There
+``test_mode`` and ``scan_en`` are free, so no endpoint could pass the check,
+and the reasons rest on how the tester drives the test controls, which the
+netlist cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - file
+     - exception
+     - why it holds
+   * - ``pelmo_rcc_flow.sdc``, ``rcc_lane_flow.sdc``
+     - ``set_false_path`` from ``test_mode`` to ``scan_out``
+     - ``test_mode`` is held by case analysis in every sign-off mode and
+       changes only after ``clk_shift`` has been low for a full period, so no
+       sign-off mode has this path
+   * - ``pelmo_rcc_flow.sdc``
+     - ``set_false_path -setup`` from ``test_mode``
+     - the same reason. Its hold paths stay timed, for repair.
+   * - ``pelmo_rcc_flow.sdc``
+     - ``set_false_path -hold`` from ``rst_pixel_n``, which the flow times
+       against ``clk_pixel``
+     - the port is asynchronous and enters through ``u_pixel_reset.u_sync``
+       in functional operation. With ``test_mode`` free the bypass carries it
+       to every pixel flop, so these hold paths get no repair in the flow.
+       Sign-off times them in ``shift`` and ``capture``, where the port is a
+       tester input on ``clk_shift``.
+
+The AHB crossing bounds are between ``clk_fabric`` and ``clk_pixel``, which
+are asynchronous, and the clock groups of the flow SDCs keep apart clocks
+that never run together, so neither is inside one clock. The lane's sign-off
+modes and the top's ``capture`` have no false path.
+
 Flow constraints
 ----------------
 
