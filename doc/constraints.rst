@@ -268,7 +268,9 @@ because:
 
 Paths that stay timed in shift are every chain inside a group and each chain
 port against its own group's clock. Inside the lane all flops are one group,
-so the lane's shift mode needs no exception.
+so the lane's shift mode needs no exception. The check below tests these
+reasons on the netlists, where a chain link between groups would show up as a
+scan data pin and an input that is not registered as some other endpoint.
 
 Checking the false paths
 ------------------------
