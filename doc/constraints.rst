@@ -318,10 +318,10 @@ removes is not counted against the one taken out.
        pin and a scan data pin, the clean lane with ``scan_en`` left free,
        and an exception that the SDC does not hold
 
-The figures below come from ``make check-exceptions`` on run r34, with the
-lane's final netlist and, since the top's final netlist did not exist yet, a
-netlist written by ``write_verilog`` from the top's global placement
-(``3_1_gpl.odb``, where the chains are stitched). Both runs passed.
+The figures below come from ``make check-exceptions`` on the final netlists
+of both levels of run r34. Both runs passed, in about a minute each and
+under 2 GB. The same figures came from the top's netlists after global
+placement and after global route, written by ``write_verilog``.
 
 .. list-table::
    :header-rows: 1
