@@ -9,6 +9,9 @@ SIGNOFF_OUT := build/signoff
 # self-tests of the floorplan check and the CYCLES_PER_PIXEL 3 bench
 include tests/tests.mk
 
+# proof of the false paths inside one clock, and its self-test
+include flow/exceptions.mk
+
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir
