@@ -35,10 +35,10 @@ coverage-selftest:
 	python3 scripts/coverage.py --selftest tests/cases/coverage --out build/coverage/selftest
 
 # The project's own checks of the built levels, reports in build/checks
-checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan
+checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions
 
 # every check on inputs it must fail
-checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir
+checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest
 
 # gate-level simulation of the final netlists
 LANE_NETLIST ?= build/rcc_lane/6_final.v
