@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
-  checks-selftest-sim checks-selftest-sta checks-selftest-ir
+  checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -60,6 +60,23 @@ check-reset:
 
 checks-selftest-sim:
 	bash tests/selftest_sim.sh
+
+# The AHB slave with rst_pixel_n falling next to every clk_fabric edge of an access, the
+# decisions of that edge split at random between its flops (tb/ahb_reset_split_tb.sv)
+SPLIT_SLAVE ?= rtl/rcc_ahb_slave.sv
+SPLIT_OUT ?= build/checks/ahb_split
+SPLIT_STOP ?= 1
+
+check-ahb-split:
+	mkdir -p $(SPLIT_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
+	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb \
+	  rtl/rcc_sync.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1
+	for seed in 1 2 3 4; do \
+	  $(SPLIT_OUT)/obj/split_tb +seed=$$seed +stop_after=$(SPLIT_STOP) > $(SPLIT_OUT)/seed$$seed.log 2>&1; \
+	  grep -E "^(split:|SPLIT)" $(SPLIT_OUT)/seed$$seed.log | tail -n 3; \
+	  grep -q "^SPLIT PASS$$" $(SPLIT_OUT)/seed$$seed.log || exit 1; \
+	done
 
 # timing and physical figures; CHECK_OPTIONS points them elsewhere, for example
 # at placed data with --estimate

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, early sign-off of both levels, floorplan targets.
+# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, floorplan targets.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,11 @@ record top-pdn $?
 make checks-selftest > "$out/checks-selftest.log" 2>&1
 record checks-selftest $?
 grep -E "failed as it should|selftest|passed|FAIL" "$out/checks-selftest.log" | tail -n 8
+
+# the AHB slave with decisions split by a pixel reset next to a clk_fabric edge
+make check-ahb-split > "$out/ahb-split.log" 2>&1
+record ahb-split $?
+grep -E "^(split|SPLIT)" "$out/ahb-split.log" | tail -n 2
 
 wait "$function_job"
 record function $?

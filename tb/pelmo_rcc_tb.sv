@@ -1968,6 +1968,114 @@ module pelmo_rcc_tb;
     end
   endtask
 
+  task automatic ahb_wait_bounded(ahb_access access, int cycles, string what);
+    repeat (cycles) begin
+      if (access.done) return;
+      @(posedge clk_fabric);
+    end
+    if (!access.done)
+      fail($sformatf("%s: the bus hangs, access to %h not answered after %0d clk_fabric cycles", what,
+                     access.address, cycles));
+  endtask
+
+  // clk_fabric edges after the pixel reset pin fell, up to the access's answer; an edge at
+  // the same instant as the fall counts as 0
+  function automatic int edges_after_fall(ahb_access access);
+    real span = access.answer_time - pixel_reset_fall_time;
+    if (span < 0.0) return -1;
+    return int'($ceil((span - 0.0005) / FABRIC_PERIOD));
+  endfunction
+
+  // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from half
+  // a period before the edge that takes the access to two edges past its answer, so every
+  // state of the slave meets a fall just before, at and just after one of its edges. The two
+  // seeds take different phases.
+  task automatic reset_phase_sweep(string what);
+    real phases [$];
+    ahb_access access;
+    ahb_access after;
+    int length;
+    int node;
+    int edges;
+    real offset;
+    bit [29:0] old_value;
+    bit [29:0] new_value;
+    int okays = 0;
+    int errors = 0;
+
+    if (seed % 2) phases = '{0.0, 2.5, 7.5, 12.5, 17.5};
+    else phases = '{-0.001, 0.001, 5.0, 10.0, 15.0};
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // length of the access without a reset, in edges from the one that takes it
+      @(posedge clk_fabric);
+      #(FABRIC_PERIOD / 2.0);
+      access = (kind == 0) ? ahb_post(ADDR_ID, 0, 0) : ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
+      ahb_launch_now();
+      ahb_wait_bounded(access, 200, what);
+      length = int'((access.answer_time - access.start_time) / FABRIC_PERIOD + 0.5);
+
+      for (int cycle = -1; cycle <= length + 2; cycle++) begin
+        foreach (phases[p]) begin
+          offset = cycle * FABRIC_PERIOD + phases[p];
+          if (offset < -FABRIC_PERIOD / 2.0) continue;
+          node = 2000 + (cycle + 1) * phases.size() + p;
+          old_value = model.node_value[node];
+          new_value = 30'($urandom);
+
+          // the access goes on the bus between edges, so the next edge takes it
+          @(posedge clk_fabric);
+          #(FABRIC_PERIOD / 2.0);
+          if (kind == 0) access = ahb_post(ADDR_ID, 0, 0);
+          else access = ahb_post(ADDR_TABLE + 4 * node, 1, {2'b0, new_value});
+          ahb_launch_now();
+          #(FABRIC_PERIOD / 2.0 + offset);
+          pulse_pixel_reset();
+          ahb_wait_bounded(access, 200, what);
+          if (!access.done) return;
+          if (access.start_time < pixel_reset_fall_time - offset - 0.002
+              || access.start_time > pixel_reset_fall_time - offset + 0.002)
+            fail($sformatf("%s: bench: access taken at %0.3f, planned %0.3f", what, access.start_time,
+                           pixel_reset_fall_time - offset));
+
+          // Answers after the fall end with ERROR; one at the same instant may go either way.
+          edges = edges_after_fall(access);
+          if (access.abandoned)
+            fail($sformatf("%s: access abandoned without a fabric reset", what));
+          if (edges >= 1 && !access.error)
+            fail($sformatf("%s: access to %h answered OKAY %0d clk_fabric edges after the pin fell (fall %0.1f ns after the edge that took it)",
+                           what, access.address, edges, offset));
+          if (edges < 0 && access.error)
+            fail($sformatf("%s: access to %h answered before the pin fell got ERROR", what, access.address));
+          if (kind == 0 && !access.error && access.rdata != ID_VALUE)
+            fail($sformatf("%s: ID read %h", what, access.rdata));
+          if (access.error) errors++;
+          else okays++;
+
+          // the bus must serve the next access normally
+          fabric_cycles(17);
+          after = ahb_post(ADDR_TABLE + 4 * node, 0, 0);
+          ahb_wait_bounded(after, 200, what);
+          if (!after.done) return;
+          if (after.error)
+            fail($sformatf("%s: read after the pixel reset got ERROR (fall %0.1f ns after the edge that took the access)",
+                           what, offset));
+          if (kind == 1) begin
+            if (after.rdata[29:0] != old_value && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: node %0d holds %h, neither old %h nor new %h", what, node, after.rdata[29:0],
+                             old_value, new_value));
+            if (!access.error && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: table write answered OKAY was lost", what));
+            model.node_value[node] = after.rdata[29:0];
+          end
+          else if (after.rdata[29:0] != old_value)
+            fail($sformatf("%s: node %0d changed to %h by an ID read", what, node, after.rdata[29:0]));
+        end
+      end
+    end
+    $display("%s: %0d accesses answered OKAY and %0d ERROR", what, okays, errors);
+  endtask
+
   task automatic measure_access(output int cycles);
     ahb_access access = ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
     ahb_wait(access);
@@ -2030,6 +2138,7 @@ module pelmo_rcc_tb;
     reset_sweep(0, span, 1, "pixel reset sweep");
     reset_sweep(2, span, 2, "both resets sweep");
     check_registers_reset("registers after both resets");
+    reset_phase_sweep("pixel reset at every clk_fabric phase");
 
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);

@@ -165,11 +165,12 @@ it is missing.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, early sign-off of both levels, and the floorplan and scan check |
+| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on the lane and then on the top (the top at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks` |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
+| `make check-ahb-split` | the AHB slave with `rst_pixel_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random (`tb/ahb_reset_split_tb.sv`) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
 | `make model` | the refit Murphi models, outside CI |
