@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who
 had no part in writing it and worked from the statement of work and the plan
 alone. Their findings are R1 to R12 of the design review notes. A later
-review of the plan found cases A to D. Each fault below was shown with a
+review of the plan found cases A to D. Case E was found after RTL freeze,
+while the specification was set against the netlist, and led to an RTL
+change after freeze. Each fault below was shown with a
 concrete failing case, and the plan was changed as stated. No fix eased a
 requirement.
 
@@ -164,6 +166,20 @@ same review, and its findings are added here.
        compare-side copies and switch them by frame marks that travel with
        the data.
      - ``+test=frames``
+   * - E
+     - ``rst_pixel_n`` falls next to a ``clk_fabric`` edge while the AHB
+       slave is in WAIT with the acknowledge seen. The pin cleared ``clean``
+       at once, so ``state`` takes IDLE from the old ``clean`` while ``ready``
+       stays 0 from the new one, and ``ahb_hreadyout`` stays 0 until
+       ``rst_fabric_n``. In START, ``req`` can rise while ``state`` goes to
+       ERROR, and the next access is never answered.
+     - high
+     - ``clean`` is cleared synchronously from the pin through a two-flop
+       synchronizer in ``clk_fabric``. An access answered at the first two
+       edges after the fall keeps its answer, and one answered after the
+       fourth ends with ERROR.
+     - ``make check-ahb-split`` (failed on the old RTL in 157 of 406 trials,
+       seed 1), ``+test=resets`` (two seeds)
 
 The testbench runs ``+test=workload`` and ``+test=backpressure`` for the
 sustained throughput and for lossless back-pressure. They cover no single

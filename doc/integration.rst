@@ -449,7 +449,8 @@ and flat timing across the levels (func setup -2.107 ns, capture hold
 
 Two further points were found outside sign-off. The tester windows of lane 3's
 chains have no overlap between the corners within the port budgets (see
-:doc:`stagger`). And the AHB slave's ``clean`` flop is cleared by the
-``rst_pixel_n`` pin itself, whose fall reaches the slave's ``clk_fabric``
-state flops without a synchronizer (see :doc:`specification`, Clocks and
-resets).
+:doc:`stagger`). And the AHB slave's ``clean`` flop was cleared by the
+``rst_pixel_n`` pin itself, whose fall reached the slave's ``clk_fabric``
+state flops without a synchronizer. It is now cleared through a synchronizer
+in ``clk_fabric``, an RTL change after r33 that no layout has been built from
+yet (see :doc:`specification`, Clocks and resets).

@@ -516,10 +516,20 @@ register map, which return to their reset values. ``ref_ready``,
 ``cam_ready``, ``res_valid`` and ``sum_valid`` are 0 during the reset and for
 the 4 cycles after its release. Table contents survive. A table write or a
 refit sample on its way to the tables either lands in all four tables or in
-none. An AHB access during the pixel reset, or one not yet answered when it
-is asserted, ends with ERROR, and its table write may be lost. AHB accesses
-that start later than 16 ``clk_fabric`` cycles after the release are served
-normally.
+none.
+
+The AHB slave sees the fall of ``rst_pixel_n`` through a synchronizer, so an
+access that is nearly done can still end normally. Count the ``clk_fabric``
+edges after the fall, an edge at the same instant as the fall counting as 0,
+and take as an access's answer the edge at which the master samples
+``ahb_hreadyout`` high at its end. An access answered at edge 1 or 2 gets the
+answer that it would have had without the reset. One answered at edge 3 or 4
+ends with OKAY or ERROR. Every access that started before the release and is
+answered after edge 4 ends with ERROR, and its table write may be lost. A
+table write that ends with OKAY is in all four tables. For example, a table
+write answered at edge 3 is either answered OKAY with the node written, or
+answered ERROR with the node old or new. AHB accesses that start later than
+16 ``clk_fabric`` cycles after the release are served normally.
 
 ``rst_fabric_n`` must be held low for at least 8 ``clk_fabric`` cycles, with
 ``clk_fabric`` running. It returns the AHB slave to idle. An access in

@@ -254,25 +254,46 @@ already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
 in reset ends with ERROR.
 
-One case of this is open. The AHB slave learns of a pixel reset at once,
-because the ``rst_pixel_n`` pin clears its ``clean`` flop asynchronously, and
-an access that finds ``clean`` low ends with ERROR. The release of that clear
-is safe. ``clean`` is set only by an access that starts while ``up_sync`` is
-high, and ``up_sync`` rises again at the earliest five ``clk_pixel`` edges and
-then two ``clk_fabric`` edges after the release, so every ``clk_fabric`` edge
-near the release meets a low input. The fall is not safe. ``clean`` feeds the slave's
-``clk_fabric`` flops (``state``, ``ready``, ``answering``, ``req``,
-``ahb_hresp`` and the load of the held command) and ``ahb_hreadyout`` with no
-synchronizer, so a pin that falls next to a ``clk_fabric`` edge while an
-access is in START, in WAIT or in its OKAY cycle can split their decisions.
-For example, in WAIT with the acknowledge seen, ``state`` can take IDLE while
-``ready`` stays 0, and ``ahb_hreadyout`` then stays 0 until ``rst_fabric_n``.
-In START with the handshake clear, ``req`` can rise while ``state`` goes to
-ERROR, and nothing drops ``req`` again. The crossings check of sign-off does
-not judge this path. The fix is a two-flop synchronizer of the pin in
-``clk_fabric`` ahead of the clear, which moves the point after which an open
-access ends with ERROR two or three ``clk_fabric`` edges past the fall. The
-RTL does not have it yet.
+The AHB slave learns of a pixel reset from its own copy of the pin.
+``rst_pixel_n`` passes through a two-flop synchronizer in ``clk_fabric``
+(``u_rst_pixel_sync``), whose output clears the ``clean`` flop synchronously,
+and an access that finds ``clean`` low ends with ERROR. ``clean`` feeds the
+slave's ``state``, ``ready``, ``answering``, ``req`` and ``ahb_hresp`` flops,
+the load of the held command and ``ahb_hreadyout``. Until this change the pin
+cleared ``clean`` directly. Its release was safe, but a fall next to a
+``clk_fabric`` edge while an access was in START, in WAIT or in its OKAY cycle
+could split the decisions of those flops. In WAIT with the acknowledge seen,
+``state`` could take IDLE while ``ready`` stayed 0, which held
+``ahb_hreadyout`` at 0 until ``rst_fabric_n``. In START with the handshake
+clear, ``req`` could rise while ``state`` went to ERROR, and nothing dropped
+``req`` again, so the next access hung. Now only the synchronizer's first flop
+sees the pin, and ``clean`` changes only at a clock edge. We use a synchronous
+clear and not an asynchronous assertion with a synchronized release, because
+the hazard is in the assertion.
+
+The clear costs a later cut-off. We count the ``clk_fabric`` edges after the
+fall, with an edge at the same instant as the fall counted as 0. The first
+synchronizer flop normally takes the low level at edge 1 and ``clean`` is
+cleared at edge 3. A fall next to edge 0 or edge 1 can move that one edge
+either way, to edge 2 or edge 4. An OKAY is withdrawn once ``clean`` is clear,
+so an access answered at edge 1 or 2 keeps its normal answer, one answered at
+edge 3 or 4 can end either way, and every access answered later ends with
+ERROR. Nothing else ends an access in the first two edges, since the pixel
+side needs five ``clk_pixel`` edges (three synchronizer flops, the register
+stage and the register file) before ``up`` falls. The rule for verification
+is in :doc:`interface` (Resets).
+
+The testbench drops ``rst_pixel_n`` at every eighth of a ``clk_fabric``
+period and 1 ps either side of the edges, through every state of a register
+read, and next to every edge of a table write (``+test=resets``, the phases
+shared between its two seeds). A zero-delay simulation gives every flop the same value of ``clean``,
+so that sweep found no hang on the old RTL.
+``make check-ahb-split`` runs two copies of the slave with the pin falling
+1 ps before and 1 ps after each edge of an access, and lets each flop of one
+copy take the other copy's value at random after that edge. It failed on the
+old RTL in 157 of 406 trials (seed 1) with hangs of the bus, ``req`` left high
+and lost OKAY writes, and it passes on the new one, where no flop but the
+synchronizer's first differs between the copies.
 
 Test
 ----

@@ -2,7 +2,8 @@
 // the pixel domain: we hold the command in registers without reset, raise req, and wait
 // for ack. The pixel side also reports busy (it has seen req and not yet seen it drop)
 // and up (out of reset), so after any reset we raise no new req until both sides are quiet.
-// An access that is open when rst_pixel_n falls is answered ERROR, even in its last cycle.
+// An access not answered by the fourth clk_fabric edge after rst_pixel_n falls is answered
+// ERROR, even in its last cycle.
 module rcc_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -62,6 +63,16 @@ module rcc_ahb_slave (
     .rst_n(1'b1),
     .in   (pixel_up),
     .out  (up_sync)
+  );
+
+  // The pixel reset pin as a level, for the clear of clean
+  logic rst_pixel_sync_n;
+
+  rcc_sync u_rst_pixel_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .in   (rst_pixel_n),
+    .out  (rst_pixel_sync_n)
   );
 
   // Address decode
@@ -152,7 +163,7 @@ module rcc_ahb_slave (
   logic        clear;
   logic        launch;
 
-  // An OKAY in its last cycle is withdrawn when the pixel reset pin falls.
+  // An OKAY in its last cycle is withdrawn when clean is cleared.
   assign ahb_hreadyout = ready && !early && !lost_answer;
   assign lost_answer = answering && !clean;
   assign start_access = (state == IDLE) && take && !refused && !lost_answer;
@@ -161,11 +172,12 @@ module rcc_ahb_slave (
   assign clear = !req && !ack_sync && !busy_sync && (quiet_count == 3'd0);
   assign launch = (state == START) && up_sync && clean && clear;
 
-  // Cleared at once by the pixel reset pin, so that an access open at that moment cannot
-  // end with OKAY. It is set only while up_sync is high, which is long after a release of
-  // the pin, so its clear never releases next to a clock edge with a 1 at its input.
-  always_ff @(posedge clk or negedge rst_pixel_n) begin
-    if (!rst_pixel_n) begin
+  // Cleared synchronously by the pin through u_rst_pixel_sync, not by the pin itself. clean
+  // feeds most flops here and hreadyout, and a pin falling next to an edge would otherwise
+  // let them take different sides of the fall (state idle with ready low, or req high with
+  // state in ERROR). The clear lands at the third or fourth edge after the fall.
+  always_ff @(posedge clk) begin
+    if (!rst_pixel_sync_n) begin
       clean <= 1'b0;
     end else if (start_access) begin
       clean <= 1'b1;

@@ -73,27 +73,26 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_pixel_n"]
+to = ["u_ahb_slave.u_rst_pixel_sync.stage[0]"]
+modes = ["func"]
+reason = "the pixel reset pin as a level in clk_fabric; its output clears the AHB slave's clean flop synchronously, so that a fall next to a clk_fabric edge reaches no other flop of the slave and cannot split its decisions"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_pixel_n"]
 modes = ["func"]
 reason = "the pixel reset is synchronized for assertion and release by u_pixel_reset.u_sync"
 
-# The AHB slave's address-phase capture and its answer guard are cleared by
-# the reset pins themselves (rcc_ahb_slave, "Address phase during the reset
-# release" and the clean flop). Found by the whole run on the final netlist
-# (r23); these entries come before the reset entry so that it keeps only the
-# synchronizer chain.
+# The AHB slave's address-phase capture is cleared by the fabric reset pin
+# itself (rcc_ahb_slave, "Address phase during the reset release"). Found by
+# the whole run on the final netlist (r23); this entry comes before the reset
+# entry so that it keeps only the synchronizer chain.
 [[crossing]]
 scheme = "other"
 from = ["rst_fabric_n"]
 to = ["u_ahb_slave.early", "u_ahb_slave.early_held"]
 modes = ["func"]
 reason = "early and early_held are cleared by the rst_fabric_n pin; at its release their input is low, since the bus master is held by the same pin and starts no transfer before the second clk_fabric edge after it rises"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_pixel_n"]
-to = ["u_ahb_slave.clean"]
-modes = ["func"]
-reason = "the pixel reset pin clears clean at once, so that an access open in that cycle cannot end with OKAY; clean is set only while up_sync is high, long after the pin's release, so the release meets a low input. The fall itself can reach ahb_hreadyout at any time in the cycle, a reset-domain crossing that this check does not judge"
 
 [[crossing]]
 scheme = "reset"

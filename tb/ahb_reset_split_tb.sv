@@ -19,8 +19,8 @@ module ahb_reset_split_tb;
   // Window of the specification, in clk_fabric edges after the fall: an access answered at
   // up to NORMAL_EDGES edges gets its normal answer, and one answered after ERROR_EDGES ends
   // with ERROR. An edge at the same instant as the fall counts as 0.
-  localparam int NORMAL_EDGES = 0;
-  localparam int ERROR_EDGES = 0;
+  localparam int NORMAL_EDGES = 2;
+  localparam int ERROR_EDGES = 4;
 
   int seed;
   int error_count;

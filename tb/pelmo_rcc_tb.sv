@@ -9,6 +9,10 @@ module pelmo_rcc_tb;
   localparam int PIXEL_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int RESET_QUIET_CYCLES = 4;
+  // An AHB access answered at up to two clk_fabric edges after rst_pixel_n falls gets its
+  // normal answer, and one answered after the fourth ends with ERROR.
+  localparam int PIXEL_RESET_NORMAL_EDGES = 2;
+  localparam int PIXEL_RESET_ERROR_EDGES = 4;
   localparam int LEAD_REF_LIMIT = LINE_BEATS + 32;
   localparam int LEAD_CAM_MINIMUM = LINE_BEATS + 2;
 
@@ -1879,11 +1883,19 @@ module pelmo_rcc_tb;
   //--------------------------------------------------------------------------
   // Resets
 
+  // clk_fabric edges after the pixel reset pin fell, up to the access's answer. An edge at
+  // the same instant as the fall counts as 0, and an answer before the fall gives -1.
+  function automatic int edges_after_fall(ahb_access access);
+    real span = access.answer_time - pixel_reset_fall_time;
+    if (span < 0.0) return -1;
+    return int'($ceil((span - 0.0005) / FABRIC_PERIOD));
+  endfunction
+
   // What an access must have seen around one pixel reset
   function automatic void check_pixel_reset_response(ahb_access access, bit [31:0] read_expected, string what);
     real quiet_end = pixel_reset_rise_time + 16 * FABRIC_PERIOD;
-    bit served_before = access.answer_time < pixel_reset_fall_time;
-    bit hit = access.start_time < pixel_reset_rise_time && !served_before;
+    int edges = edges_after_fall(access);
+    bit hit = access.start_time < pixel_reset_rise_time && edges > PIXEL_RESET_ERROR_EDGES;
     if (access.abandoned) begin
       fail($sformatf("%s: access abandoned without a fabric reset", what));
       return;
@@ -1891,8 +1903,9 @@ module pelmo_rcc_tb;
     if (hit && !access.error)
       fail($sformatf("%s: access open at the pixel reset (start %0.1f, answer %0.1f, reset %0.1f) got OKAY",
                      what, access.start_time, access.answer_time, pixel_reset_fall_time));
-    if ((served_before || access.start_time > quiet_end) && access.error)
-      fail($sformatf("%s: access away from the pixel reset got ERROR", what));
+    if ((edges <= PIXEL_RESET_NORMAL_EDGES || access.start_time > quiet_end) && access.error)
+      fail($sformatf("%s: access away from the pixel reset got ERROR (answered %0d clk_fabric edges after the fall)",
+                     what, edges));
     if (!access.error && !access.write && access.rdata != read_expected)
       fail($sformatf("%s: read %h, expected %h", what, access.rdata, read_expected));
   endfunction
@@ -1978,18 +1991,11 @@ module pelmo_rcc_tb;
                      access.address, cycles));
   endtask
 
-  // clk_fabric edges after the pixel reset pin fell, up to the access's answer; an edge at
-  // the same instant as the fall counts as 0
-  function automatic int edges_after_fall(ahb_access access);
-    real span = access.answer_time - pixel_reset_fall_time;
-    if (span < 0.0) return -1;
-    return int'($ceil((span - 0.0005) / FABRIC_PERIOD));
-  endfunction
-
   // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from half
   // a period before the edge that takes the access to two edges past its answer, so every
   // state of the slave meets a fall just before, at and just after one of its edges. The two
-  // seeds take different phases.
+  // seeds take different phases, and the table write, whose wait states add no new state,
+  // takes only the first two of each seed to keep the run short.
   task automatic reset_phase_sweep(string what);
     real phases [$];
     ahb_access access;
@@ -2018,7 +2024,7 @@ module pelmo_rcc_tb;
       for (int cycle = -1; cycle <= length + 2; cycle++) begin
         foreach (phases[p]) begin
           offset = cycle * FABRIC_PERIOD + phases[p];
-          if (offset < -FABRIC_PERIOD / 2.0) continue;
+          if (offset < -FABRIC_PERIOD / 2.0 || (kind == 1 && p >= 2)) continue;
           node = 2000 + (cycle + 1) * phases.size() + p;
           old_value = model.node_value[node];
           new_value = 30'($urandom);
@@ -2038,15 +2044,15 @@ module pelmo_rcc_tb;
             fail($sformatf("%s: bench: access taken at %0.3f, planned %0.3f", what, access.start_time,
                            pixel_reset_fall_time - offset));
 
-          // Answers after the fall end with ERROR; one at the same instant may go either way.
           edges = edges_after_fall(access);
           if (access.abandoned)
             fail($sformatf("%s: access abandoned without a fabric reset", what));
-          if (edges >= 1 && !access.error)
-            fail($sformatf("%s: access to %h answered OKAY %0d clk_fabric edges after the pin fell (fall %0.1f ns after the edge that took it)",
+          if (edges > PIXEL_RESET_ERROR_EDGES && !access.error)
+            fail($sformatf("%s: access to %h answered OKAY %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
                            what, access.address, edges, offset));
-          if (edges < 0 && access.error)
-            fail($sformatf("%s: access to %h answered before the pin fell got ERROR", what, access.address));
+          if (edges <= PIXEL_RESET_NORMAL_EDGES && access.error)
+            fail($sformatf("%s: access to %h answered ERROR %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
+                           what, access.address, edges, offset));
           if (kind == 0 && !access.error && access.rdata != ID_VALUE)
             fail($sformatf("%s: ID read %h", what, access.rdata));
           if (access.error) errors++;

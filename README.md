@@ -106,6 +106,14 @@ RTL freeze is declared at commit d194291, the last commit that changes `rtl/`
 (assertion code and one bench test, from the top's netlist simulation). Later
 RTL changes need a reason from a report, a review or a failing test.
 
+One RTL change has been made after freeze. The AHB slave's `clean` flop was
+cleared by the `rst_pixel_n` pin itself, and a fall of the pin next to a
+`clk_fabric` edge could split the slave's decisions and hang the bus (the
+hazard in the specification's Clocks and resets, case E of the design review).
+`make check-ahb-split` failed on it, and `clean` is now cleared synchronously
+through a two-flop synchronizer in `clk_fabric`. No layout has been built from
+this RTL yet, so r33's figures in this file are of the RTL before it.
+
 The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
 and one more register in the loop from the factor registers through the five
