@@ -71,7 +71,8 @@ check-ahb-split:
 	mkdir -p $(SPLIT_OUT)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
 	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb \
-	  rtl/rcc_sync.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1
+	  rtl/rcc_sync.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1 \
+	  || { grep -m 3 "%Error" $(SPLIT_OUT)/build.log; exit 1; }
 	for seed in 1 2 3 4; do \
 	  $(SPLIT_OUT)/obj/split_tb +seed=$$seed +stop_after=$(SPLIT_STOP) > $(SPLIT_OUT)/seed$$seed.log 2>&1; \
 	  grep -E "^(split:|SPLIT)" $(SPLIT_OUT)/seed$$seed.log | tail -n 3; \

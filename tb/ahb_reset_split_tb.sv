@@ -26,6 +26,7 @@ module ahb_reset_split_tb;
   int error_count;
   int trials;
   int splits;
+  int hangs;
   int failed_trials;
 
   bit clk_fabric;
@@ -402,6 +403,7 @@ module ahb_reset_split_tb;
     if (take_time < fall_time - fall_edge * FABRIC_PERIOD - 0.01 || take_time > fall_time - fall_edge * FABRIC_PERIOD + 0.01)
       fail($sformatf("bench: access taken at %0.3f, planned %0.3f", take_time, fall_time - fall_edge * FABRIC_PERIOD));
     if (hung) begin
+      hangs++;
       fail($sformatf("the bus hangs: %s, pin falling next to edge %0d, flops taken from a:%s", what, fall_edge,
                      mixed_names));
       pin_a = 1;
@@ -427,6 +429,7 @@ module ahb_reset_split_tb;
     pin_b = 1;
     repeat (17) @(posedge clk_fabric);
     access(0, address, 0, follow_error, follow_data, unused_take, unused_answer, follow_hung);
+    if (follow_hung) hangs++;
     if (follow_hung || follow_error) begin
       fail($sformatf("the bus hangs or refuses after the pixel reset: hung %0d error %0d after a %s, pin falling next to edge %0d, flops taken from a:%s",
                      follow_hung, follow_error, what, fall_edge, mixed_names));
@@ -478,12 +481,13 @@ module ahb_reset_split_tb;
             recover();
           end
           if (error_count >= stop_after) begin
+            $display("split: %0d trials, %0d with decisions split by the fall, %0d hangs", trials, splits, hangs);
             $display("SPLIT FAIL %0d errors, %0d of %0d trials failed", error_count, failed_trials, trials);
             $finish;
           end
         end
     end
-    $display("split: %0d trials, %0d with decisions split by the fall", trials, splits);
+    $display("split: %0d trials, %0d with decisions split by the fall, %0d hangs", trials, splits, hangs);
     if (error_count > 0) $display("SPLIT FAIL %0d errors, %0d of %0d trials failed", error_count, failed_trials, trials);
     else $display("SPLIT PASS");
     $finish;
