@@ -178,8 +178,8 @@ same review, and its findings are added here.
        synchronizer in ``clk_fabric``. An access answered at the first two
        edges after the fall keeps its answer, and one answered after the
        fourth ends with ERROR.
-     - ``make check-ahb-split`` (failed on the old RTL in 157 of 406 trials,
-       seed 1), ``+test=resets`` (two seeds)
+     - ``make check-ahb-split`` (failed on the old RTL at commit 0d82a90 in
+       157 of 406 trials, seed 1), ``+test=resets`` (two seeds)
 
 The testbench runs ``+test=workload`` and ``+test=backpressure`` for the
 sustained throughput and for lossless back-pressure. They cover no single

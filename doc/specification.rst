@@ -259,17 +259,17 @@ The AHB slave learns of a pixel reset from its own copy of the pin.
 (``u_rst_pixel_sync``), whose output clears the ``clean`` flop synchronously,
 and an access that finds ``clean`` low ends with ERROR. ``clean`` feeds the
 slave's ``state``, ``ready``, ``answering``, ``req`` and ``ahb_hresp`` flops,
-the load of the held command and ``ahb_hreadyout``. Until this change the pin
-cleared ``clean`` directly. Its release was safe, but a fall next to a
-``clk_fabric`` edge while an access was in START, in WAIT or in its OKAY cycle
-could split the decisions of those flops. In WAIT with the acknowledge seen,
-``state`` could take IDLE while ``ready`` stayed 0, which held
-``ahb_hreadyout`` at 0 until ``rst_fabric_n``. In START with the handshake
-clear, ``req`` could rise while ``state`` went to ERROR, and nothing dropped
-``req`` again, so the next access hung. Now only the synchronizer's first flop
-sees the pin, and ``clean`` changes only at a clock edge. We use a synchronous
-clear and not an asynchronous assertion with a synchronized release, because
-the hazard is in the assertion.
+the load of the held command and ``ahb_hreadyout``. The RTL before commit
+24161b6 cleared ``clean`` from the pin directly. Its release was safe, but a
+fall next to a ``clk_fabric`` edge while an access was in START, in WAIT or in
+its OKAY cycle could split the decisions of those flops. In WAIT with the
+acknowledge seen, ``state`` could take IDLE while ``ready`` stayed 0, which
+held ``ahb_hreadyout`` at 0 until ``rst_fabric_n``. In START with the
+handshake clear, ``req`` could rise while ``state`` went to ERROR, and nothing
+dropped ``req`` again, so the next access hung. Now only the synchronizer's
+first flop sees the pin, and ``clean`` changes only at a clock edge. We use a
+synchronous clear and not an asynchronous assertion with a synchronized
+release, because the hazard is in the assertion.
 
 The clear costs a later cut-off. We count the ``clk_fabric`` edges after the
 fall, with an edge at the same instant as the fall counted as 0. The first
@@ -280,20 +280,21 @@ so an access answered at edge 1 or 2 keeps its normal answer, one answered at
 edge 3 or 4 can end either way, and every access answered later ends with
 ERROR. Nothing else ends an access in the first two edges, since the pixel
 side needs five ``clk_pixel`` edges (three synchronizer flops, the register
-stage and the register file) before ``up`` falls. The rule for verification
-is in :doc:`interface` (Resets).
+stage and the register file) before ``up`` falls. The rule for verification is
+in :doc:`interface` (Resets).
 
-The testbench drops ``rst_pixel_n`` at every eighth of a ``clk_fabric``
-period and 1 ps either side of the edges, through every state of a register
-read, and next to every edge of a table write (``+test=resets``, the phases
-shared between its two seeds). A zero-delay simulation gives every flop the same value of ``clean``,
-so that sweep found no hang on the old RTL.
+The testbench drops ``rst_pixel_n`` at every eighth of a ``clk_fabric`` period
+and 1 ps either side of the edges, through every state of a register read, and
+next to every edge of a table write (``+test=resets``, the phases shared
+between its two seeds). A zero-delay simulation gives every flop the same
+value of ``clean``, so that sweep found no hang on the old RTL.
 ``make check-ahb-split`` runs two copies of the slave with the pin falling
 1 ps before and 1 ps after each edge of an access, and lets each flop of one
-copy take the other copy's value at random after that edge. It failed on the
-old RTL in 157 of 406 trials (seed 1) with hangs of the bus, ``req`` left high
-and lost OKAY writes, and it passes on the new one, where no flop but the
-synchronizer's first differs between the copies.
+copy take the other copy's value at random after that edge. At commit 0d82a90, on
+the old RTL, it failed in 157 of 406 trials (seed 1) with hangs of the bus,
+``req`` left high and lost OKAY writes. It passes on the new RTL, where no
+flop but the synchronizer's first differs between the copies, and the checks'
+self-test keeps the old slave as an input on which it must find hangs.
 
 Test
 ----
