@@ -1991,11 +1991,12 @@ module pelmo_rcc_tb;
                      access.address, cycles));
   endtask
 
-  // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from half
-  // a period before the edge that takes the access to two edges past its answer, so every
-  // state of the slave meets a fall just before, at and just after one of its edges. The two
-  // seeds take different phases, and the table write, whose wait states add no new state,
-  // takes only the first two of each seed to keep the run short.
+  // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from three
+  // periods before the edge that takes the access to two edges past its answer, so every
+  // state of the slave meets a fall just before, at and just after one of its edges, and an
+  // access can also arrive while the slave's copy of the pin is low and up_sync still high.
+  // The two seeds take different phases, and the table write, whose wait states add no new
+  // state, takes only the first two of each seed to keep the run short.
   task automatic reset_phase_sweep(string what);
     real phases [$];
     ahb_access access;
@@ -2021,22 +2022,29 @@ module pelmo_rcc_tb;
       ahb_wait_bounded(access, 200, what);
       length = int'((access.answer_time - access.start_time) / FABRIC_PERIOD + 0.5);
 
-      for (int cycle = -1; cycle <= length + 2; cycle++) begin
+      for (int cycle = -3; cycle <= length + 2; cycle++) begin
         foreach (phases[p]) begin
           offset = cycle * FABRIC_PERIOD + phases[p];
-          if (offset < -FABRIC_PERIOD / 2.0 || (kind == 1 && p >= 2)) continue;
-          node = 2000 + (cycle + 1) * phases.size() + p;
+          if (kind == 1 && p >= 2) continue;
+          node = 2000 + (cycle + 3) * phases.size() + p;
           old_value = model.node_value[node];
           new_value = 30'($urandom);
 
-          // the access goes on the bus between edges, so the next edge takes it
+          // the access goes on the bus between edges, three periods on, so the next edge takes it
           @(posedge clk_fabric);
           #(FABRIC_PERIOD / 2.0);
-          if (kind == 0) access = ahb_post(ADDR_ID, 0, 0);
-          else access = ahb_post(ADDR_TABLE + 4 * node, 1, {2'b0, new_value});
-          ahb_launch_now();
-          #(FABRIC_PERIOD / 2.0 + offset);
-          pulse_pixel_reset();
+          fork
+            begin
+              #(3 * FABRIC_PERIOD);
+              if (kind == 0) access = ahb_post(ADDR_ID, 0, 0);
+              else access = ahb_post(ADDR_TABLE + 4 * node, 1, {2'b0, new_value});
+              ahb_launch_now();
+            end
+            begin
+              #(3.5 * FABRIC_PERIOD + offset);
+              pulse_pixel_reset();
+            end
+          join
           ahb_wait_bounded(access, 200, what);
           if (!access.done) return;
           if (access.start_time < pixel_reset_fall_time - offset - 0.002
