@@ -175,7 +175,7 @@ module rcc_ahb_slave (
   // Cleared synchronously by the pin through u_rst_pixel_sync, not by the pin itself. clean
   // feeds most flops here and hreadyout, and a pin falling next to an edge would otherwise
   // let them take different sides of the fall (state idle with ready low, or req high with
-  // state in ERROR). The clear lands at the third or fourth edge after the fall.
+  // state in ERROR). The clear lands at the second to fourth edge after the fall.
   always_ff @(posedge clk) begin
     if (!rst_pixel_sync_n) begin
       clean <= 1'b0;
