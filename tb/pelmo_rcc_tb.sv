@@ -9,6 +9,10 @@ module pelmo_rcc_tb;
   localparam int PIXEL_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int RESET_QUIET_CYCLES = 4;
+  // An AHB access answered at up to two clk_fabric edges after rst_pixel_n falls gets its
+  // normal answer, and one answered after the fourth ends with ERROR.
+  localparam int PIXEL_RESET_NORMAL_EDGES = 2;
+  localparam int PIXEL_RESET_ERROR_EDGES = 4;
   localparam int LEAD_REF_LIMIT = LINE_BEATS + 32;
   localparam int LEAD_CAM_MINIMUM = LINE_BEATS + 2;
 
@@ -1909,11 +1913,19 @@ module pelmo_rcc_tb;
   //--------------------------------------------------------------------------
   // Resets
 
+  // clk_fabric edges after the pixel reset pin fell, up to the access's answer. An edge at
+  // the same instant as the fall counts as 0, and an answer before the fall gives -1.
+  function automatic int edges_after_fall(ahb_access access);
+    real span = access.answer_time - pixel_reset_fall_time;
+    if (span < 0.0) return -1;
+    return int'($ceil((span - 0.0005) / FABRIC_PERIOD));
+  endfunction
+
   // What an access must have seen around one pixel reset
   function automatic void check_pixel_reset_response(ahb_access access, bit [31:0] read_expected, string what);
     real quiet_end = pixel_reset_rise_time + 16 * FABRIC_PERIOD;
-    bit served_before = access.answer_time < pixel_reset_fall_time;
-    bit hit = access.start_time < pixel_reset_rise_time && !served_before;
+    int edges = edges_after_fall(access);
+    bit hit = access.start_time < pixel_reset_rise_time && edges > PIXEL_RESET_ERROR_EDGES;
     if (access.abandoned) begin
       fail($sformatf("%s: access abandoned without a fabric reset", what));
       return;
@@ -1921,8 +1933,9 @@ module pelmo_rcc_tb;
     if (hit && !access.error)
       fail($sformatf("%s: access open at the pixel reset (start %0.1f, answer %0.1f, reset %0.1f) got OKAY",
                      what, access.start_time, access.answer_time, pixel_reset_fall_time));
-    if ((served_before || access.start_time > quiet_end) && access.error)
-      fail($sformatf("%s: access away from the pixel reset got ERROR", what));
+    if ((edges <= PIXEL_RESET_NORMAL_EDGES || access.start_time > quiet_end) && access.error)
+      fail($sformatf("%s: access away from the pixel reset got ERROR (answered %0d clk_fabric edges after the fall)",
+                     what, edges));
     if (!access.error && !access.write && access.rdata != read_expected)
       fail($sformatf("%s: read %h, expected %h", what, access.rdata, read_expected));
   endfunction
@@ -1998,6 +2011,115 @@ module pelmo_rcc_tb;
     end
   endtask
 
+  task automatic ahb_wait_bounded(ahb_access access, int cycles, string what);
+    repeat (cycles) begin
+      if (access.done) return;
+      @(posedge clk_fabric);
+    end
+    if (!access.done)
+      fail($sformatf("%s: the bus hangs, access to %h not answered after %0d clk_fabric cycles", what,
+                     access.address, cycles));
+  endtask
+
+  // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from three
+  // periods before the edge that takes the access to two edges past its answer, so every
+  // state of the slave meets a fall just before, at and just after one of its edges, and an
+  // access can also arrive while the slave's copy of the pin is low and up_sync still high.
+  // The two seeds take different phases, and the table write, whose wait states add no new
+  // state, takes only the first two of each seed to keep the run short.
+  task automatic reset_phase_sweep(string what);
+    real phases [$];
+    ahb_access access;
+    ahb_access after;
+    int length;
+    int node;
+    int edges;
+    real offset;
+    bit [29:0] old_value;
+    bit [29:0] new_value;
+    int okays = 0;
+    int errors = 0;
+
+    if (seed % 2) phases = '{0.0, 2.5, 7.5, 12.5, 17.5};
+    else phases = '{-0.001, 0.001, 5.0, 10.0, 15.0};
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // length of the access without a reset, in edges from the one that takes it
+      @(posedge clk_fabric);
+      #(FABRIC_PERIOD / 2.0);
+      access = (kind == 0) ? ahb_post(ADDR_ID, 0, 0) : ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
+      ahb_launch_now();
+      ahb_wait_bounded(access, 200, what);
+      length = int'((access.answer_time - access.start_time) / FABRIC_PERIOD + 0.5);
+
+      for (int cycle = -3; cycle <= length + 2; cycle++) begin
+        foreach (phases[p]) begin
+          offset = cycle * FABRIC_PERIOD + phases[p];
+          if (kind == 1 && p >= 2) continue;
+          node = 2000 + (cycle + 3) * phases.size() + p;
+          old_value = model.node_value[node];
+          new_value = 30'($urandom);
+
+          // the access goes on the bus between edges, three periods on, so the next edge takes it
+          @(posedge clk_fabric);
+          #(FABRIC_PERIOD / 2.0);
+          fork
+            begin
+              #(3 * FABRIC_PERIOD);
+              if (kind == 0) access = ahb_post(ADDR_ID, 0, 0);
+              else access = ahb_post(ADDR_TABLE + 4 * node, 1, {2'b0, new_value});
+              ahb_launch_now();
+            end
+            begin
+              #(3.5 * FABRIC_PERIOD + offset);
+              pulse_pixel_reset();
+            end
+          join
+          ahb_wait_bounded(access, 200, what);
+          if (!access.done) return;
+          if (access.start_time < pixel_reset_fall_time - offset - 0.002
+              || access.start_time > pixel_reset_fall_time - offset + 0.002)
+            fail($sformatf("%s: bench: access taken at %0.3f, planned %0.3f", what, access.start_time,
+                           pixel_reset_fall_time - offset));
+
+          edges = edges_after_fall(access);
+          if (access.abandoned)
+            fail($sformatf("%s: access abandoned without a fabric reset", what));
+          if (edges > PIXEL_RESET_ERROR_EDGES && !access.error)
+            fail($sformatf("%s: access to %h answered OKAY %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
+                           what, access.address, edges, offset));
+          if (edges <= PIXEL_RESET_NORMAL_EDGES && access.error)
+            fail($sformatf("%s: access to %h answered ERROR %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
+                           what, access.address, edges, offset));
+          if (kind == 0 && !access.error && access.rdata != ID_VALUE)
+            fail($sformatf("%s: ID read %h", what, access.rdata));
+          if (access.error) errors++;
+          else okays++;
+
+          // the bus must serve the next access normally
+          fabric_cycles(17);
+          after = ahb_post(ADDR_TABLE + 4 * node, 0, 0);
+          ahb_wait_bounded(after, 200, what);
+          if (!after.done) return;
+          if (after.error)
+            fail($sformatf("%s: read after the pixel reset got ERROR (fall %0.1f ns after the edge that took the access)",
+                           what, offset));
+          if (kind == 1) begin
+            if (after.rdata[29:0] != old_value && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: node %0d holds %h, neither old %h nor new %h", what, node, after.rdata[29:0],
+                             old_value, new_value));
+            if (!access.error && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: table write answered OKAY was lost", what));
+            model.node_value[node] = after.rdata[29:0];
+          end
+          else if (after.rdata[29:0] != old_value)
+            fail($sformatf("%s: node %0d changed to %h by an ID read", what, node, after.rdata[29:0]));
+        end
+      end
+    end
+    $display("%s: %0d accesses answered OKAY and %0d ERROR", what, okays, errors);
+  endtask
+
   task automatic measure_access(output int cycles);
     ahb_access access = ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
     ahb_wait(access);
@@ -2060,6 +2182,7 @@ module pelmo_rcc_tb;
     reset_sweep(0, span, 1, "pixel reset sweep");
     reset_sweep(2, span, 2, "both resets sweep");
     check_registers_reset("registers after both resets");
+    reset_phase_sweep("pixel reset at every clk_fabric phase");
 
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);

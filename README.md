@@ -106,6 +106,14 @@ RTL freeze is declared at commit d194291, the last commit that changes `rtl/`
 (assertion code and one bench test, from the top's netlist simulation). Later
 RTL changes need a reason from a report, a review or a failing test.
 
+One RTL change has been made after freeze. The AHB slave's `clean` flop was
+cleared by the `rst_pixel_n` pin itself, and a fall of the pin next to a
+`clk_fabric` edge could split the slave's decisions and hang the bus (the
+hazard in the specification's Clocks and resets, case E of the design review).
+`make check-ahb-split` failed on it, and `clean` is now cleared synchronously
+through a two-flop synchronizer in `clk_fabric`. No layout has been built from
+this RTL yet, so r33's figures in this file are of the RTL before it.
+
 The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
 and one more register in the loop from the factor registers through the five
@@ -165,11 +173,12 @@ it is missing.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, early sign-off of both levels, and the floorplan and scan check |
+| `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on the lane and then on the top (the top at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks` |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
+| `make check-ahb-split` | the AHB slave with `rst_pixel_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random (`tb/ahb_reset_split_tb.sv`) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
 | `make model` | the refit Murphi models, outside CI |
