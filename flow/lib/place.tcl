@@ -26,7 +26,7 @@ if {[info exists kept_load_nets]} {
       $inst setDoNotTouch 0
       insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_kept -net_name ${name}_kept
+        -buffer_name ${name}_kept -net_name ${name}_kept_net
       $inst setDoNotTouch 1
       incr count
     }
