@@ -113,6 +113,7 @@ checks-selftest-ir:
 	$(call expect_ir_failure,tight_limit,1,^IR FAIL: VDD,--levels rcc_lane --workloads shift --limit-pct 0.05 --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '')
 	$(call expect_ir_failure,foreign_instances,2,are not in the layout,--levels rcc_lane --workloads functional --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '' --lane-functional $(IR_CASES)/foreign_instances.tsv)
 	$(call expect_ir_failure,taps_off_strap,2,lies on no TopMetal2 wire of VDD,--levels pelmo_rcc --top-odb $(IR_SELFTEST_TOP_ODB) --taps $(IR_CASES)/taps_off_strap.csv)
+	$(call expect_ir_failure,kit_lef_no_resistance,2,gives no resistance for routing layer Metal1,--levels rcc_lane --workloads shift --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '' --kit-lef $(IR_CASES)/kit_lef_no_resistance.lef)
 
 # the CI test
 ci:

@@ -18,6 +18,7 @@ TOGGLE_PER_SHIFT = 0.5
 
 PLATFORM_DIR = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2"))
 SRAM_DIR = os.environ.get("SRAM_DIR", os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram"))
+KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 
 
 class Incomplete(Exception):
@@ -76,6 +77,20 @@ close $table
 
 GRID_TCL = r"""
 read_db $odb
+
+# The flow's setRC.tcl writes the platform's wire RC into the technology layers
+# of every database it saves (Metal1 1.37 ohm/sq, vias 2 ohm a cut), and the
+# grid analysis would take those. Each layer gets the kit's value back.
+set tech [ord::get_db_tech]
+foreach {name resistance} $kit_resistances {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "layer $name of the kit LEF is not in $odb"
+  }
+  puts [format "KIT_RESISTANCE %s %.6g %.6g" $name [$layer getResistance] $resistance]
+  $layer setResistance $resistance
+}
+
 foreach {net volts} $rails {
   set_pdnsim_net_voltage -net $net -voltage $volts
 }
@@ -95,6 +110,43 @@ foreach {net volts} $rails {
   }
 }
 """
+
+
+# sheet resistance of each routing layer and resistance of a cut, from the kit's technology LEF
+def kit_resistances(path):
+    values = {}
+    block = None
+    kind = None
+    for line in open(need(path, "kit technology LEF")):
+        words = line.split("#")[0].replace(";", " ").split()
+        if not words:
+            continue
+        key = words[0].upper()
+        if block is None:
+            if key in ("UNITS", "PROPERTYDEFINITIONS"):
+                block, kind = (key, key), None
+            elif key in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) > 1:
+                block, kind = (key, words[1]), None
+            continue
+        if key == "END" and words[1:2] == [block[1]]:
+            if block[0] == "LAYER" and kind in ("ROUTING", "CUT") and block[1] not in values:
+                raise Incomplete("%s gives no resistance for %s layer %s" % (path, kind.lower(), block[1]))
+            block = None
+        elif block[0] != "LAYER":
+            continue
+        elif key == "TYPE":
+            kind = words[1]
+        elif key == "RESISTANCE":
+            figure = words[2] if words[1:2] == ["RPERSQ"] else words[1]
+            try:
+                values[block[1]] = float(figure)
+            except ValueError:
+                raise Incomplete("%s: unreadable resistance of %s: %s" % (path, block[1], line.strip()))
+    if block is not None:
+        raise Incomplete("%s ends inside %s %s" % (path, block[0], block[1]))
+    if not values:
+        raise Incomplete("%s holds no layer with a resistance" % path)
+    return values
 
 
 def tcl_word(value):
@@ -285,6 +337,7 @@ def level_drop(args, level, workload, block, powers, sources):
         "sources": [item for pair in sources.items() for item in pair],
         "out_dir": args.out,
         "stem": stem,
+        "kit_resistances": [item for pair in sorted(args.kit_resistances.items()) for item in pair],
     }
     run_session(args, stem + "_grid", GRID_TCL, settings)
 
@@ -353,6 +406,7 @@ def main():
     parser.add_argument("--lane-views", default="build/rcc_lane")
     parser.add_argument("--functional-activity", type=float,
                         help="vectorless functional power with this input activity; the result is then an estimate only")
+    parser.add_argument("--kit-lef", default=KIT_LEF, help="technology LEF whose sheet and via resistances the grid analysis uses")
     parser.add_argument("--taps", default="flow/pelmo_rcc/taps.csv")
     parser.add_argument("--write-taps", action="store_true")
     parser.add_argument("--scale", type=float, default=1.25)
@@ -393,6 +447,10 @@ def main():
     try:
         if any(level not in LEVELS for level in args.levels.split(",")) or any(workload not in ("functional", "shift") for workload in workloads):
             raise Incomplete("unknown level or workload in %s / %s" % (args.levels, args.workloads))
+        args.kit_resistances = kit_resistances(args.kit_lef)
+        notes.append("sheet and via resistances of %s (Metal1 %g ohm/sq, Via1 %g ohm a cut, TopVia2 %g ohm a cut)"
+                     % (args.kit_lef, args.kit_resistances.get("Metal1", 0), args.kit_resistances.get("Via1", 0),
+                        args.kit_resistances.get("TopVia2", 0)))
         for level in levels:
             _, block = load(getattr(args, level)["odb"])
             sources = {}
