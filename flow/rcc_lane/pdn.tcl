@@ -10,12 +10,25 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # logic strip
-# Pairs of 3 um TopMetal1 straps every 75.6 um leave some 28 tracks between them
-# for the top's signals over the lane.
 define_pdn_grid -name lane -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid lane -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid lane -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 75.6 -offset 20.0
-add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
+
+# The top's shift current runs north to south on these straps as well, so
+# they are dense up to the corridor at the root end, where the top's stream
+# and result nets cross the lane between pairs every 75.6 um. The corridor's
+# pairs are wide because the top lays its spine straps on them. Its last pair
+# stands 2 um from the root end, so that those spine straps reach the channel.
+set block [ord::get_db_block]
+set lane_length [expr {double([[$block getCoreArea] xMax]) / [$block getDbUnitsPerMicron]}]
+set corridor_pairs [expr {int($top_corridor_length / 75.6)}]
+set corridor_start [expr {$lane_length - 20.0 - ($corridor_pairs - 1) * 75.6}]
+set dense_pairs [expr {int(($corridor_start - 5.0 - 30.0 - 25.0) / 45.36) + 1}]
+add_pdn_stripe -grid lane -layer TopMetal1 -width 8.0 -spacing 3.0 -pitch 45.36 -offset 10.0 -number_of_straps $dense_pairs
+add_pdn_stripe -grid lane -layer TopMetal1 -width 10.0 -spacing 3.0 -pitch 75.6 -offset $corridor_start
+
+# Seven via columns under every strap, as under the 3 um straps, to leave
+# Metal2 to Metal4 tracks under the wide ones.
+add_pdn_connect -grid lane -layers {Metal1 TopMetal1} -max_columns 7
 
 # SRAMs: their supply pins run upright on Metal4, so Metal5 crosses them
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \

@@ -59,9 +59,11 @@ if {[dict size $buses] > 0} {
   flow_fail "lane pins: ports not in the pin order: [dict keys $buses]"
 }
 
-# Each TopMetal1 strap drops a via stack to the Metal1 rail along the south
-# edge, and a Metal2 pin under it shorted to the supply (47 pins in r14), so
-# the pins keep 1 um clear of every strap.
+# Each TopMetal1 strap drops a via stack to the Metal1 rails, and a Metal2 pin
+# under one shorted to the supply (47 pins in r14, when a rail ran along the
+# south edge), so the pins keep 1 um clear of every stack. The stacks are
+# narrower than the wide straps (seven via columns), and the pins may stand
+# under the rest of a strap.
 set exclusions {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -70,17 +72,20 @@ foreach name {VDD VSS} {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend exclusions [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box xMax]) / $dbu + 1.0}]
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "Metal1"} {
+        continue
       }
+      lappend exclusions [list [expr {double([$box xMin]) / $dbu - 1.0}] [expr {double([$box xMax]) / $dbu + 1.0}]]
     }
   }
 }
+set exclusions [concat {*}[lsort -unique $exclusions]]
+
 # The floorplan places the pins before the grid exists, and global placement
 # places them again once it does.
 set grid_built [expr {[llength $exclusions] > 0}]
 if {!$grid_built && [$block findNet VDD] ne "NULL" && [llength [[$block findNet VDD] getSWires]] > 0} {
-  flow_fail "lane pins: no TopMetal1 strap found to keep the pins clear of"
+  flow_fail "lane pins: no via stack to Metal1 found to keep the pins clear of"
 }
 
 proc lane_pin_free {x exclusions} {
