@@ -159,10 +159,10 @@ reason = "SEQ and NONSEQ transfers are served alike, and BUSY like IDLE, so only
 [power]
 workload = "test=workload"
 # The six TopMetal2 taps of each rail, as flow/pelmo_rcc/taps.csv places them
-sources.VDD = [["TopMetal2", 1341, 2000], ["TopMetal2", 4024, 2000], ["TopMetal2", 6706, 2000],
-               ["TopMetal2", 1341, 20], ["TopMetal2", 4024, 20], ["TopMetal2", 6706, 20]]
-sources.VSS = [["TopMetal2", 1341, 1990], ["TopMetal2", 4024, 1990], ["TopMetal2", 6706, 1990],
-               ["TopMetal2", 1341, 10], ["TopMetal2", 4024, 10], ["TopMetal2", 6706, 10]]
+sources.VDD = [["TopMetal2", 1341, 1991.74], ["TopMetal2", 4024, 1991.74], ["TopMetal2", 6706, 1991.74],
+               ["TopMetal2", 1341, 67.34], ["TopMetal2", 4024, 67.34], ["TopMetal2", 6706, 67.34]]
+sources.VSS = [["TopMetal2", 1341, 1943.63], ["TopMetal2", 4024, 1943.63], ["TopMetal2", 6706, 1943.63],
+               ["TopMetal2", 1341, 19.23], ["TopMetal2", 4024, 19.23], ["TopMetal2", 6706, 19.23]]
 
 # The kit's main rules run on the whole die, the lanes included. The extra
 # rules are left out here as a release of over 10,000 cells leaves them out:

@@ -85,6 +85,7 @@ set max_displacement {300 1000}
 set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2}
 
-# supply taps on the TopMetal2 straps, three on each long edge for each rail
+# supply taps on the TopMetal2 straps, three on each long edge for each rail,
+# each as long as its 30 um strap is wide
 set supply_tap_table $::env(FLOW_DIR)/pelmo_rcc/taps.csv
-set tap_length 5.0
+set tap_length 30.0
