@@ -14,6 +14,7 @@ RAILS = {"VDD": 1.20, "VSS": 0.0}
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 GROUPS = (("Clock", "clock tree"), ("Sequential", "flops"), ("Combinational", "combinational"), ("Macro", "macros"))
 ENABLES = re.compile(r"(MEN|REN|WEN)$")
+UNITS = {"V": 1e3, "mV": 1.0, "uV": 1e-3, "nV": 1e-6}
 
 
 class Failed(Exception):
@@ -22,7 +23,7 @@ class Failed(Exception):
 
 # The layer voltages come from the GUI's IR drop heat map, which is filled from
 # the solver's nodes of one layer; psm's own Python getter rejects its map type.
-# Each bin holds the worst drop of the layer's nodes in it, in mV.
+# Each bin holds the worst drop of the layer's nodes in it.
 LAYER_TCL = r"""
 read_db $odb
 set tech [ord::get_db_tech]
@@ -107,9 +108,15 @@ def read_heatmap(path):
         raise Failed("heat map %s was not written" % path)
     bins = {}
     with open(path) as stream:
-        for row in csv.DictReader(stream):
+        reader = csv.DictReader(stream)
+        # The map picks its unit from its largest value.
+        column = next((name for name in reader.fieldnames or [] if name.startswith("value (")), None)
+        unit = column[len("value ("):-1] if column else None
+        if unit not in UNITS:
+            raise Failed("%s has no value column in V, mV, uV or nV" % path)
+        for row in reader:
             x0, y0, x1, y1 = (float(row[key]) for key in ("x0", "y0", "x1", "y1"))
-            bins[((x0 + x1) / 2, (y0 + y1) / 2)] = float(row["value (mV)"])
+            bins[((x0 + x1) / 2, (y0 + y1) / 2)] = float(row[column]) * UNITS[unit]
     return bins
 
 
