@@ -72,17 +72,6 @@ dict for {column lane} $columns {
     -pitch [expr {[lindex $corridor 1 0] - $low}] -offset [expr {($low + $high) / 2}] \
     -number_of_straps [llength $corridor] -starts_with [expr {$type eq "POWER" ? "POWER" : "GROUND"}]
 
-  # Under the corridor the top's logic is densest, and the spine straps alone
-  # leave 75.6 um of Metal1 rail between via stacks. Two 3 um Metal4 pairs in
-  # each gap add stacks there; the lanes block Metal4, so they stay in the spine.
-  set gap_start [lindex $corridor 0 4]
-  set gap_width [expr {[lindex $corridor 1 0] - $gap_start}]
-  foreach share {0.3333 0.6667} {
-    add_pdn_stripe -grid top -layer Metal4 -width 3.0 -spacing 1.5 -pitch [expr {[lindex $corridor 1 0] - $low}] \
-      -offset [expr {round(($gap_start + $share * $gap_width - 2.25) / 0.01) * 0.01}] \
-      -number_of_straps [expr {[llength $corridor] - 1}]
-  }
-
   # In each gap of the dense run a 6 um pair runs the die's height. It carries
   # current north to south beside the lane's straps and joins them to the
   # spine across the lane edge, where the lane's own straps end.
@@ -115,10 +104,6 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 30.0 -spacing [expr {round(($ha
   -pitch [expr {round(2 * $half_pitch / 0.01) * 0.01}] -offset $first_strap -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
-add_pdn_connect -grid top -layers {Metal1 Metal4}
-# Four rows of cuts keep the stack's Metal5 and TopMetal1 landings to about
-# 3 um, where a full stack under a 30 um strap would wall off 71 Metal5 tracks.
-add_pdn_connect -grid top -layers {Metal4 TopMetal2} -max_rows 4
 
 # lanes: the die's TopMetal2 straps pass over them and drop onto their TopMetal1 pins
 define_pdn_grid -name lanes -macro -instances $lanes -voltage_domains CORE -grid_over_boundary
