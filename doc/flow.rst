@@ -201,10 +201,13 @@ pin channel is held to half density, to leave room for the hold and delay cells
 that the roughly 350 SRAM inputs need after the clock tree.
 
 The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid that
-crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and pairs of 3 um
-TopMetal1 straps every 75.6 um, which are the lane's supply pins. About 28
-TopMetal1 tracks stay free between straps for the top's signals. Signals route on
-Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
+crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and TopMetal1
+straps, which are the lane's supply pins: 8 um pairs every 45.36 um, and over the
+last 983 um at the root end, where the top's stream and result nets cross, 15 um
+pairs every 75.6 um (``top_corridor_length`` in the lane's setup). Every strap
+has a via stack of seven columns to each Metal1 rail, and the pins keep 1 um
+clear of those stacks. The specification (Power grid) derives the sizes.
+Signals route on Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
 written after global placement so that it has the final pins) blocks Metal1 to
 Metal5 whole. Its TopMetal1 obstruction is dropped, since the straps are pins
 already, so the top keeps the tracks between them.
@@ -274,13 +277,19 @@ The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
 to TopMetal1.
 
-The spine has Metal1 rails and TopMetal1 straps, offset by half a pitch from the
-lanes' straps, because straps that line up with the lanes' pins are trimmed and
-leave the spine unfed. TopMetal2 carries power only, in horizontal straps over
-the whole die, joined to the lanes' TopMetal1 pins by a macro grid. Each rail is
-fed at three taps on the north edge and three on the south edge, at a sixth, a
-half and five sixths of the width, on its outermost TopMetal2 strap. The taps are
-listed in ``flow/pelmo_rcc/taps.csv``. The power grid stage makes them the top's
+The top's grid is read from the lanes' pins. Beside every 8 um pair of the lanes
+runs a 6 um TopMetal1 pair of the top's over the whole height of the die. Over the
+corridor the top's 15 um straps lie on the lanes' own, and pdngen keeps only
+their part in the spine, because a strap that overlaps a lane's pin is cut back
+to where it does not; the corridor's tracks thus stay free for the stream and
+result nets. Up to r34 the top's 3 um straps ran over the corridor beside the
+lanes' straps, and 44 of its 199 north and south pins stood on or beside them.
+TopMetal2 carries power only, in 30 um horizontal straps at eleven half pitches
+over the spine, joined to the lanes' TopMetal1 pins by a macro grid. Each rail
+is fed at three taps on the north edge and three on the south edge, at a sixth,
+a half and five sixths of the width, each a 30 um square on its outermost
+TopMetal2 strap. The taps are listed in ``flow/pelmo_rcc/taps.csv``, written by
+``scripts/check_ir.py --write-taps``. The power grid stage makes them the top's
 only supply pins and fails if a tap misses its strap, and sign-off's
 ``power.sources`` name the same points.
 

@@ -244,9 +244,13 @@ Power
 -----
 
 The block takes its supply only through TopMetal2. Each rail (VDD and VSS) has
-six taps, three on the north edge and three on the south edge, at about
-980 µm, 2,941 µm and 4,902 µm from the west edge (a sixth, a half and five
-sixths of the width). The chip grid must connect every tap. The block's
+six taps, three on the north edge and three on the south edge, at 1,341 µm,
+4,024 µm and 6,706 µm from the west edge (a sixth, a half and five sixths of
+the width). A tap is a 30 x 30 µm square on the rail's outermost 30 µm strap:
+VDD's lies along the north edge (centre at y 1,991.74 µm) and VSS's along the
+south edge (y 19.23 µm), and the other rail's taps stand one strap further in
+(VSS at y 1,943.63 µm, VDD at y 67.34 µm). The chip grid must connect every
+tap with at least the tap's width. The block's
 static IR-drop limit of 2% per rail at 1.25 times the heavier workload
 is analysed with the taps as ideal supplies, so any drop in the chip grid up
 to the taps is outside that limit.

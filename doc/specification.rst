@@ -408,11 +408,391 @@ test ports. The east edge has no pins.
        signals)
    * - top
      - Metal1 to TopMetal1, in the spine, the channel and over the lanes
-     - TopMetal2 only, horizontal straps over the whole die joined to the
-       lanes' TopMetal1 pins
+     - TopMetal2 over the whole die, TopMetal1 beside and in line with the
+       lanes' straps (see Power grid)
 
 Each rail is fed by six TopMetal2 taps, three on the north edge and three on
 the south edge, at about a sixth, a half and five sixths of the width.
+
+Power grid
+----------
+
+The block takes its supply at its long edges only. Each rail has six taps on
+TopMetal2, three on the north edge and three on the south edge at x 1,341,
+4,024 and 6,706 µm, so every milliampere that the spine draws has crossed a
+lane band of 741 µm first. TopMetal2 carries the current east and west, in
+horizontal straps over the whole die. TopMetal1 carries it north and south,
+in the lanes' straps and in pairs of the top's between them, and in the spine
+it feeds the via stacks down to the Metal1 rails. The hard part is the middle
+of the spine. The top's logic is densest there, and it lies under the
+corridor where the stream and result nets run down TopMetal1 over the lanes
+(1,843 µm wide on the north edge, 722 µm on the south). No power strap may
+take those tracks, so over the corridor TopMetal1 stays sparse and the
+current for the spine's middle comes round the corridor's sides on
+TopMetal2.
+
+Currents
+~~~~~~~~
+
+The figures are from ``scripts/check_ir.py`` and ``scripts/ir_split.py`` on
+r34's placed databases. Shift toggles every scan flop output 0.5 times a
+20 ns cycle. The functional figures are a vectorless estimate at an input
+activity of 0.1, which gives a placed lane more power (46.3 mW) than the
+sign-off workload gives the final one (32.8 mW). The classes are those of
+OpenSTA's power report.
+
+.. list-table:: Power of each level by class, mW
+   :header-rows: 1
+
+   * - class
+     - lane, shift
+     - lane, functional
+     - top's own, shift
+     - top's own, functional
+   * - clock network
+     - 0.57
+     - 1.07
+     - 0.54
+     - 0.51
+   * - flops
+     - 26.15
+     - 28.02
+     - 18.25
+     - 7.79
+   * - combinational
+     - 90.81
+     - 15.33
+     - 211.91
+     - 8.93
+   * - SRAMs
+     - 2.18
+     - 1.90
+     - none
+     - none
+   * - total
+     - 119.70
+     - 46.33
+     - 230.69
+     - 17.23
+
+The placed databases have no clock tree. r34's lane draws 130.7 mW in shift
+after its tree (10.9 mW of it in the tree) and 137.7 mW in its final database
+with the extracted parasitics. The die draws 710 mW in shift, which is 592 mA
+in each rail and 99 mA a tap on average. We design for r33's final figure of
+841 mW, which is 701 mA a rail and 117 mA a tap.
+
+In shift the wrappers hold every SRAM enable at 0 (MEN, REN and WEN of each
+port, the BIST ones included, 42 pins a lane), as the shift constraints'
+case analysis shows. OpenSTA still gives those pins a propagated duty and so
+charges each SRAM its enabled clock power (0.45 mW, 0.82 mW for the line
+buffer). With the enables at 0 the Liberty files give the macros no clock
+power, so these 2.18 mW are pessimistic.
+
+The top's own shift current is concentrated. 69% of it is drawn in 1 mm of
+the spine's middle (x 3,500 to 4,500 µm), and a 50 x 50 µm window of the
+refit engine's arithmetic draws up to 9 mW (7.5 mA), 75 times the spine's
+average, mostly in XNOR and NAND cells of 0.2 mW each.
+
+Resistances
+~~~~~~~~~~~
+
+The analysis takes the kit's technology LEF, which gives the maximum column
+of the SG13G2 Process Specification (Rev. 1.2, sections 2.13 and 2.14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - sheet resistance
+     - cut
+     - resistance a cut
+   * - TopMetal2
+     - 14.5 mΩ/sq
+     - TopVia2
+     - 2.2 Ω
+   * - TopMetal1
+     - 21 mΩ/sq
+     - TopVia1
+     - 4.0 Ω
+   * - Metal2 to Metal5
+     - 103 mΩ/sq
+     - Via1 to Via4
+     - 20 Ω
+   * - Metal1
+     - 135 mΩ/sq
+     -
+     -
+
+A strap wider than 30 µm needs slits (SG13G2 Layout Rules, Rev. 0.4, section
+7.3, rule Slt.c), TopMetal2 lines wider than 5 µm keep 5 µm apart (section
+5.25, TM2.bR), and TopMetal1 and TopMetal2 may cover at most 70% of the die
+(sections 5.22 and 5.25). Note that the flow's databases carry the platform's
+wire RC in their layers (Metal1 1.37 Ω/sq, 2 Ω a cut on Via1 to Via4), which
+the IR check replaced with the kit's values from r34 on. r33's IR figures
+rest on the platform's values.
+
+Where the drop was
+~~~~~~~~~~~~~~~~~~
+
+With r34's own grid (5 µm TopMetal2 straps every 60 µm a pair, 3 µm
+TopMetal1 pairs every 75.6 µm in the lanes and between them, 5 µm taps) the
+top's worst cell in shift drops 66.5 mV on VDD and 72.0 mV on VSS, 6.93% and
+7.50% at 1.25 times the power. The VDD cell stands at (4,176, 1,122) µm in
+the spine's middle, and its nearest tap is the north one at 4,024 µm.
+
+.. list-table:: Drop from the tap to the worst VDD cell, r34's grid, shift, mV
+   :header-rows: 1
+
+   * - point
+     - TopMetal2
+     - TopMetal1
+     - Metal1
+   * - north edge above the cell, 152 µm along the edge strap from the tap
+     - 14.5
+     -
+     -
+   * - spine's north edge above the cell
+     - 31.5
+     - 31.0
+     -
+   * - above the cell
+     - 37.4
+     - 38.8
+     - 66.5 at the cell
+
+A third of the drop arises within 150 µm of the 5 µm tap, a quarter in the
+sparse TopMetal1 over the lane, and the last 28 mV between TopMetal1 and the
+cell, in the via stacks (Metal5 at 41.4 mV, Metal4 at 46.9 mV) and the rail.
+The lanes' own worst drops are 5.09 mV (VDD) and 4.99 mV (VSS), also in their
+stacks: Metal5 above the VDD cell is at 0.48 mV and the rail under the stack
+at 4.6 mV.
+
+Design
+~~~~~~
+
+The shares are those of the IR drop budget below: 7.2 mV inside a lane and
+12 mV in the top at the workload's own power.
+
+Lane. The lane's drop sits in the stack from Metal1 to TopMetal1. Under a
+strap at least 3 µm wide the stack has seven cuts on each of Via1 to Via4 on
+the 0.44 µm rail and three TopVia1 cuts, 4 x 20/7 + 4/3 = 12.8 Ω. A final
+lane's 115 mA over its 3,200 stacks a rail is 36 µA and 0.46 mV a stack on
+average, and the 5 mV come from clusters ten times denser than the average.
+Outside the corridor the lane's TopMetal1 pairs stand every 45.36 µm (six
+row pairs) instead of 75.6 µm, so a stack there serves 0.6 times the rail.
+The stacks keep seven columns under the wider straps to leave Metal2 to Metal4
+tracks, and the lane's pins keep 1 µm from the stacks rather than from the
+whole straps.
+
+Tap and TopMetal2. A tap feeds one strap at a point, and the drop around it
+grows with the logarithm of the distance over the tap's size, so both the
+tap and the strap must be wide. TopMetal2 carries power only and may cover
+most of the die. Its straps are 30 µm wide, the most without slits, every
+48.11 µm with VDD and VSS in turn, which is 62% of the die and 47 mΩ/sq a rail
+east to west (r34: 174 mΩ/sq). A tap is a 30 x 30 µm square on the outermost
+strap of its rail. The half pitch is the spine's 529.2 µm over eleven, so a
+strap of one rail lies across each lane edge and joins the lanes' TopMetal1
+to the spine's. The other rail crosses that edge on the top's TopMetal1 pairs
+outside the corridor.
+
+TopMetal1 over the lanes. The current of a north tap runs east and west on
+TopMetal2 and south on TopMetal1. Outside the corridor the lane's 8 µm pair and
+the top's 6 µm pair between them give each rail 14 µm every 45.36 µm, 31% or
+68 mΩ/sq north to south (r34: 7.9%, 266 mΩ/sq). Half of the spine's current
+from the north, about 110 mA at the design figure, then drops about 1 mV over
+a lane band if it spreads over the dense part of both north lanes (6,380 µm):
+0.068 x 741/6,380 Ω x 110 mA. It does not spread evenly, since the middle
+taps stand over the corridor. Over the corridor the lane has 15 µm pairs every
+75.6 µm, 20% a rail, and the top has no strap there.
+
+Spine. The spine's TopMetal1 straps under the corridor lie exactly on the
+lanes' corridor straps. pdngen then keeps only their part in the spine, and
+the tracks that the stream and result nets take down to the spine stay free.
+That ties the spine's stacks under the corridor to the lanes' corridor
+straps, and is why those are wide: a 15 µm strap has a stack of 36 cuts a
+layer and 17 TopVia1 cuts, 4 x 20/36 + 4/17 = 2.5 Ω, every 75.6 µm a rail.
+Outside the corridor the top's 6 µm pairs have stacks of 14 cuts a layer
+(6.4 Ω) every 45.36 µm. The hottest window (7.5 mA in 50 x 50 µm) holds about
+4.4 stacks on each rail under the corridor, 0.56 Ω in parallel or 4.2 mV,
+before the drop along up to 30 µm of rail to a cell between two straps.
+
+.. list-table:: Grid by layer
+   :header-rows: 1
+
+   * - layer
+     - lane
+     - top
+   * - TopMetal2
+     - none
+     - 30 µm straps every 48.11 µm, VDD and VSS in turn, over the whole die
+   * - TopMetal1
+     - 8 µm pairs (3 µm apart) every 45.36 µm; over the last 983 µm at the
+       root end, the corridor, thirteen 15 µm pairs every 75.6 µm, the last
+       2 µm from the end
+     - a 6 µm pair in each gap of the lanes' 8 µm pairs, the die's height;
+       15 µm straps on the lanes' corridor straps, in the spine only
+   * - Metal5
+     - 2 µm straps every 24 µm over the SRAMs
+     - none
+   * - Metal1
+     - 0.44 µm rails
+     - 0.44 µm rails
+   * - stacks to Metal1
+     - seven columns under every TopMetal1 strap
+     - full width under every TopMetal1 strap
+
+Routing cost
+~~~~~~~~~~~~
+
+The top routes no signal over the lanes outside the corridor, so the dense
+TopMetal1 there costs no track. Metal5 over the lanes does not change. The
+stacks' Metal5 landings in the spine lie on the rails' own tracks, which the
+old stacks already broke every 75.6 µm.
+
+.. list-table:: Share of the tracks that the grid takes
+   :header-rows: 1
+
+   * - layer and place
+     - r34
+     - this grid
+   * - TopMetal1, over the corridor, with the pins' clearance
+     - 18%, and the top's own 3 µm pairs on 44 of the 199 pins' tracks
+     - 50%; the north pins spread over 1,843 µm (1,141 µm), the south
+       ones over 722 µm (407 µm), none on a top strap
+   * - TopMetal1, spine, outside the corridor
+     - 18%
+     - 44%
+   * - TopMetal1, spine, under the corridor
+     - 18%
+     - 50%, on the same tracks as over the corridor
+   * - Metal2 to Metal4 at the rails, lane
+     - 7.3%
+     - 12.1% outside the corridor, 7.3% over it
+   * - Metal2 to Metal4 at the rails, spine
+     - 7.3%
+     - 25% outside the corridor, 39% under it
+   * - lane pins on the south edge
+     - 1,740 µm from the root end
+     - 1,775 µm
+
+TopMetal1 covers 62% of the lanes outside the corridor and TopMetal2 62% of
+the die (r34: 17%), both within the 70% limit.
+
+Trials
+~~~~~~
+
+The grid was tried on r34's placed databases: ``scripts/grid_trial.sh``
+removes each level's grid, runs the flow's pdn stage with the level scripts
+on it and swaps the new lane abstract into the top, and ``check_ir.py`` then
+runs on the copies with parasitics estimated from placement. Each step
+followed ``ir_split.py``'s drop by layer at the worst cell.
+
+.. list-table:: Trials on r34's placed databases, top's worst cell in shift, mV (VDD, VSS)
+   :header-rows: 1
+
+   * - grid
+     - drop
+     - what the split or a check showed next
+   * - r34's grid
+     - 66.52, 71.98
+     - a third of the drop at the 5 µm tap, a quarter over the lane
+   * - TopMetal2, TopMetal1 over the lanes and taps as in this grid, 10 µm
+       corridor pairs, one 2 µm Metal4 pair in each corridor gap
+     - 19.60, 20.89
+     - 5 mV where VDD crosses the north lane edge beside the corridor,
+       7.6 mV in a five-cut Metal4 stack under the refit engine
+   * - two 3 µm Metal4 pairs in each gap, full stacks to TopMetal2
+     - 16.60, 17.90
+     - the stacks' 3 x 30 µm Metal5 landings would wall off the spine's
+       Metal5 under every TopMetal2 strap
+   * - as before with a 10 µm pair in the channel
+     - 15.77, 17.36
+     - not taken, since it takes the channel's pin tracks for 0.8 mV
+   * - four rows of cuts from Metal4 to TopMetal2
+     - 17.39, 18.67
+     - the stacks' TopMetal1 landings stand on the tracks of 73 of the 145
+       stream pins and 25 of the 54 result pins, 4 µm inside the spine,
+       where those nets leave TopMetal1
+   * - no Metal4
+     - 21.62, 24.38
+     - the stacks under the corridor
+   * - 15 µm corridor pairs, no Metal4 (this grid)
+     - 18.48, 19.71
+     -
+
+Earlier steps ran on a placement of r34's top netlist made for them before
+r34's own was ready, and are not listed.
+
+.. list-table:: This grid against r34's, on r34's databases
+   :header-rows: 1
+
+   * - level
+     - workload
+     - power (mW)
+     - r34's grid, VDD and VSS (mV)
+     - this grid, VDD and VSS (mV)
+   * - lane, placed
+     - shift
+     - 119.70
+     - 5.09, 4.99
+     - 4.19, 3.87
+   * - lane, placed
+     - functional, estimate
+     - 46.33
+     - 1.22, 1.45
+     - 0.77, 0.95
+   * - top's own cells, placed
+     - shift
+     - 710 with the lanes
+     - 66.52, 71.98 (6.93%, 7.50%)
+     - 18.48, 19.71 (1.93%, 2.05%)
+   * - top's own cells, placed
+     - functional, estimate
+     - 203 to 205 with the lanes
+     - 10.30, 10.76
+     - 2.56, 2.51
+   * - top at the lanes' terminals, placed
+     - shift
+     -
+     - 27.3 to 28.0
+     - 4.1 to 4.6
+   * - lane, final database with its parasitics
+     - shift
+     - 137.72
+     - 4.50, 5.00
+     - 3.72, 3.89
+   * - lane, final database with its parasitics
+     - sign-off workload
+     - 32.82
+     - 1.14, 0.81
+     - 0.64, 0.80
+
+The percentages are check_ir.py's, the drop at 1.25 times the power against
+1.20 V. On the trial the worst VDD cell, at (4,168, 1,115) µm under the
+corridor, sees TopMetal2 at 1.4 mV on the north edge above it, 4.1 mV on the
+spine's north edge, 9.0 mV just inside the spine and 9.2 mV above the cell,
+and 18.5 mV at its pin. The 5 mV at the lane edge arise because VDD's strap
+across the spine lies on the south edge, so beside the corridor VDD crosses
+the north edge only through the top's pairs outside it. The 9 mV below are
+the corridor stacks and 30 µm of rail. The lane at its terminals (4.6 mV) plus its own final drop (3.9 mV)
+is within both shares. The top's own cells are not: 18.5 and 19.7 mV against
+12 mV, in the spine's middle under the corridor. The remedies are less shift
+current there (the engine's arithmetic spread over more of its fence, or its
+operand registers held in shift, an RTL change after freeze) or more stacks
+under the corridor, through Metal4 stacks that stop short of the lane edges,
+which pdngen cannot do by itself. Neither was tried. The maps of this trial,
+``runs/pelmo_rcc_ir_trial_shift_vdd.png`` and the three beside it, are drawn by
+``scripts/ir_map.py`` from check_ir.py's voltage tables of the top's cells
+(red at the worst drop of each map).
+
+The trial leaves out the following. The top's analysis takes each lane as
+one supply terminal joined to the middle of every TopMetal1 pin by 1 mΩ, so
+it draws the lane's current there and lets the lane's pins share current
+east to west for nothing (seen in the grid netlist that ``write_pg_spice``
+writes); the figures at the lanes' terminals are therefore optimistic. The
+parasitics are placement estimates, the top has no clock tree yet, the
+functional figures are vectorless, and neither level was routed with this
+grid, so its cost in tracks is an estimate.
 
 Budgets
 -------
@@ -632,7 +1012,7 @@ Summary
      - kit Liberty
    * - IR drop
      - 0.6% lane, 1.0% top at the measured workload
-     - derived
+     - derived; the top's shift trial misses its share (Power grid)
    * - throughput
      - 500 cycles per 1,000 pixels, at most 750
      - requirement
