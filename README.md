@@ -60,7 +60,7 @@ project's checks on both final netlists. A clean clone of commit 6ef2df5 passed 
   lanes. Commit 47c4d31 takes fill out near those blockages (a trial on r33's
   ECO database removed all 597,731 and left none within a micron of a lane);
   it has not been run through sign-off.
-- IR drop with the levels added, 1.25 x the heavier workload: the functional workload 1.52% (VDD) and 0.98% (VSS) passes; the heavier, random-fill shift, gives 15.6% and 19.1% against 2%, mostly the top's own drop in the spine's middle (`check_ir.py` on r33; r27: 12.0% and 14.3%).
+- IR drop with the levels added, 1.25 x the heavier workload: the functional workload 1.52% (VDD) and 0.98% (VSS) passes; the heavier, random-fill shift, gives 15.6% and 19.1% against 2%, mostly the top's own drop in the spine's middle (`check_ir.py` on r33; r27: 12.0% and 14.3%). Those figures rest on the platform's wire RC that the flow leaves in its databases; `check_ir.py` now takes the kit's sheet and via resistances, and gives 6.93% and 7.50% in shift on r34's placed databases with r34's grid. The grid of the specification's Power grid section, tried on the same databases and not yet built, gives 1.93% and 2.05%, the top's own drop still above its 1.0% share.
 - RTL freeze is **declared** at commit d194291 (below).
 
 | target (statement of work) | limit | measured | from |
