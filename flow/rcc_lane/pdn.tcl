@@ -20,10 +20,14 @@ add_pdn_stripe -grid lane -layer Metal1 -width 0.44 -followpins
 # stands 2 um from the root end, so that those spine straps reach the channel.
 set block [ord::get_db_block]
 set lane_length [expr {double([[$block getCoreArea] xMax]) / [$block getDbUnitsPerMicron]}]
-set corridor_pairs [expr {int($top_corridor_length / 75.6)}]
-set corridor_start [expr {$lane_length - 27.5 - ($corridor_pairs - 1) * 75.6}]
+set corridor_start [expr {$lane_length - 27.5 - 12 * 75.6}]
 set dense_pairs [expr {int(($corridor_start - 7.5 - 30.0 - 25.0) / 45.36) + 1}]
 add_pdn_stripe -grid lane -layer TopMetal1 -width 8.0 -spacing 3.0 -pitch 45.36 -offset 10.0 -number_of_straps $dense_pairs
+
+# The top's 145 stream pins stand on every other TopMetal1 track over the root
+# ends of the two northern lanes, beside these pairs. They spread over 1,843 um
+# across both lanes and the channel (1,141 um beside r34's 3 um pairs), inside
+# the thirteen pairs of each lane (983 um).
 add_pdn_stripe -grid lane -layer TopMetal1 -width 15.0 -spacing 3.0 -pitch 75.6 -offset $corridor_start
 
 # Seven via columns under every strap, as under the 3 um straps, to leave

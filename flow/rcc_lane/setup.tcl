@@ -49,12 +49,6 @@ set max_chain_length 3000
 
 # power grid
 set supply_pin_layer TopMetal1
-# The top's 145 stream pins stand on every other TopMetal1 track (6.56 um)
-# over the root ends of the two northern lanes, beside the lanes' straps. With
-# 15 um pairs every 75.6 um they spread over 1,843 um across both lanes and the
-# channel (1,141 um beside r34's 3 um pairs), inside thirteen pairs (983 um of
-# each lane).
-set top_corridor_length 1000.0
 
 # routing
 set min_routing_layer Metal2
