@@ -204,7 +204,7 @@ The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid tha
 crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and TopMetal1
 straps, which are the lane's supply pins: 8 um pairs every 45.36 um, and over the
 last 983 um at the root end, where the top's stream and result nets cross, 15 um
-pairs every 75.6 um (``top_corridor_length`` in the lane's setup). Every strap
+pairs every 75.6 um (thirteen, set in ``flow/rcc_lane/pdn.tcl``). Every strap
 has a via stack of seven columns to each Metal1 rail, and the pins keep 1 um
 clear of those stacks. The specification (Power grid) derives the sizes.
 Signals route on Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
