@@ -90,35 +90,26 @@ the whole outline, so no chip signal can be routed across it.
 Power
 -----
 
-The block takes its supply only through TopMetal2, at six taps per rail,
-three on each long edge, each on the rail's outermost strap. The chip grid
-must connect every tap. The taps are listed in ``flow/pelmo_rcc/taps.csv``,
-and the sign-off configuration names the same points as its supply sources.
+The block takes its supply only through TopMetal2. Each rail (VDD and VSS) has
+six taps, three on the north edge and three on the south edge, at 1,341 µm,
+4,024 µm and 6,706 µm from the west edge (a sixth, a half and five sixths of
+the width). A tap is a 30 x 30 µm square on the rail's outermost 30 µm strap:
+VDD's lies along the north edge (centre at y 1,991.74 µm) and VSS's along the
+south edge (y 19.23 µm), and the other rail's taps stand one strap further in
+(VSS at y 1,943.63 µm, VDD at y 67.34 µm). The chip grid must connect every
+tap with at least the tap's width. The block's
+static IR-drop limit of 2% per rail at 1.25 times the heavier workload
+is analysed with the taps as ideal supplies, so any drop in the chip grid up
+to the taps is outside that limit.
 
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - x (µm)
-     - y, north edge (µm)
-     - y, south edge (µm)
-     - current per tap
-   * - VDD
-     - 1,341, 4,024 and 6,706
-     - 2,000
-     - 20
-     - awaiting the IR check of r34
-   * - VSS
-     - 1,341, 4,024 and 6,706
-     - 1,990
-     - 10
-     - awaiting the IR check of r34
-
-The static IR-drop limit of 2% per rail at 1.25 times the heavier workload is
-analysed with the taps as ideal supplies, so any drop in the chip grid up to
-the taps is outside it. In r33 the top drew 841 mW in the random-fill shift
-workload (``check_ir.py``, typical corner), and that workload missed the limit
-(15.6% on VDD and 19.1% on VSS), while the functional workload passed.
+The taps are listed in ``flow/pelmo_rcc/taps.csv``, and the sign-off
+configuration names the same points as its supply sources. This grid is
+committed but not yet built: r34 was built with 5 µm TopMetal2 straps and point
+taps. On r34's placed databases, with the sheet and via resistances of the
+kit, the shift workload drops 6.93% (VDD) and 7.50% (VSS) on r34's grid and
+1.93% and 2.05% on this one (the power grid section of the specification,
+trials on r34's placed databases). The per-tap currents will be given from
+the first build with this grid.
 
 Clocks
 ------
