@@ -145,24 +145,32 @@ def spef_for(args, level, corner, out):
     return estimate
 
 
-def session(args, out, level, mode, corner, reports, spefs):
-    """One sta run of a level, or of the top with its lanes linked in, at one mode and corner."""
-    netlists = [need_file(args.top_netlist, "netlist")] if level == "pelmo_rcc" else []
-    netlists.insert(0, need_file(args.lane_netlist, "netlist"))
-    spef_pairs = []
-    if level == "pelmo_rcc":
-        spef_pairs += [spefs[("pelmo_rcc", corner)], "-"]
+def session(args, out, level, mode, corner, reports, spefs, lane_views=None, lift=False, name=None):
+    """One sta run of a level, or of the top with its lanes linked in, at one mode and corner.
+
+    With lane_views the top reads the lanes' timing views instead of their
+    netlists, as the level above sees them. With lift the groups report is
+    made again with every exception between two clocks removed."""
+    libraries = liberty(args, corner)
+    if level == "pelmo_rcc" and lane_views:
+        netlists = [need_file(args.top_netlist, "netlist")]
+        libraries.append(need_file(lane_views.format(corner=corner), "lane timing view"))
+        spef_pairs = [spefs[("pelmo_rcc", corner)], "-"]
+    elif level == "pelmo_rcc":
+        netlists = [need_file(args.lane_netlist, "netlist"), need_file(args.top_netlist, "netlist")]
+        spef_pairs = [spefs[("pelmo_rcc", corner)], "-"]
         for lane in args.lanes.split(","):
             spef_pairs += [spefs[("rcc_lane", corner)], lane]
     else:
-        spef_pairs += [spefs[("rcc_lane", corner)], "-"]
-    name = "%s_%s_%s" % (level, mode, corner)
+        netlists = [need_file(args.lane_netlist, "netlist")]
+        spef_pairs = [spefs[("rcc_lane", corner)], "-"]
+    name = name or "%s_%s_%s" % (level, mode, corner)
     report_file = os.path.join(out, name + ".rpt")
     if os.path.exists(report_file):
         os.remove(report_file)
     env = {
         "CHECK_CORNER": corner,
-        "CHECK_LIBERTY": " ".join(liberty(args, corner)),
+        "CHECK_LIBERTY": " ".join(libraries),
         "CHECK_NETLISTS": " ".join(netlists),
         "CHECK_TOP": args.top_module if level == "pelmo_rcc" else args.lane_module,
         "CHECK_SPEF": " ".join(spef_pairs),
@@ -172,6 +180,7 @@ def session(args, out, level, mode, corner, reports, spefs):
         "CHECK_REPORTS": " ".join(reports),
         "CHECK_PATHS": str(args.paths),
         "CHECK_REPORT_FILE": report_file,
+        "CHECK_LIFT": "1" if lift else "0",
     }
     required = ["annotation"] + list(reports)
     return run([tool("sta"), "-no_init", "-no_splash", "-threads", "1", "-exit", SESSION], env,
@@ -289,6 +298,33 @@ def check_stagger(args, out):
     return text, misses
 
 
+PORT_HEADER = ["level", "mode", "corner", "registers of", "clock", "count", "insertion min", "mean", "max",
+               "skew", "from mean of", "worst offset", "budget", "port", "status"]
+
+
+def port_rows(args, level, mode, corner, figures):
+    """Rows of the port registers' clock arrivals in one session, and their misses."""
+    periods = {entry["name"]: number(entry, "period") for entry in values(figures, "clock")}
+    found = values(figures, "ports")
+    if not found:
+        raise CheckError("%s %s %s: no registers on port paths" % (level, mode, corner))
+    rows = []
+    misses = 0
+    for entry in found:
+        period = periods.get(entry["clock"])
+        if period is None:
+            raise CheckError("%s %s: clock %s has no period" % (level, mode, entry["clock"]))
+        budget = max(args.skew_fraction * period, args.skew_floor)
+        offset = number(entry, "worst_offset")
+        good = abs(offset) <= budget
+        misses += not good
+        skew = number(entry, "max") - number(entry, "min")
+        rows.append([level, mode, corner, entry["group"], entry["clock"], entry["registers"],
+                     entry["min"], entry["mean"], entry["max"], "%.3f" % skew, entry["reference"],
+                     "%+.3f" % offset, "%.2f" % budget, entry["port"], "ok" if good else "MISS"])
+    return rows, misses
+
+
 def check_port_clocks(args, out):
     modes = args.modes.split(",")
     corners = args.corners.split(",")
@@ -297,25 +333,173 @@ def check_port_clocks(args, out):
     for level in args.levels.split(","):
         results = sessions(args, out, level, modes, corners, ["ports"])
         for (mode, corner), (figures, seconds) in sorted(results.items()):
-            periods = {entry["name"]: number(entry, "period") for entry in values(figures, "clock")}
-            found = values(figures, "ports")
-            if not found:
-                raise CheckError("%s %s %s: no registers on port paths" % (level, mode, corner))
-            for entry in found:
-                period = periods.get(entry["clock"])
-                if period is None:
-                    raise CheckError("%s %s: clock %s has no period" % (level, mode, entry["clock"]))
-                budget = max(args.skew_fraction * period, args.skew_floor)
-                offset = number(entry, "worst_offset")
-                good = abs(offset) <= budget
-                misses += not good
-                skew = number(entry, "max") - number(entry, "min")
-                rows.append([level, mode, corner, entry["group"], entry["clock"], entry["registers"],
-                             entry["min"], entry["mean"], entry["max"], "%.3f" % skew, entry["reference"],
-                             "%+.3f" % offset, "%.2f" % budget, entry["port"], "ok" if good else "MISS"])
-    text = table(["level", "mode", "corner", "registers of", "clock", "count", "insertion min", "mean", "max",
-                  "skew", "from mean of", "worst offset", "budget", "port", "status"], rows)
-    return text, misses
+            level_rows, level_misses = port_rows(args, level, mode, corner, figures)
+            rows += level_rows
+            misses += level_misses
+    return table(PORT_HEADER, rows), misses
+
+
+def shift_rows(results, scope, mode, corner):
+    """Worst setup and hold of one session, and their misses."""
+    figures, seconds = results[(scope, mode, corner)]
+    annotation = values(figures, "annotation")[0]
+    unannotated = int(annotation["unannotated"]) + int(annotation["partial"])
+    slacks = {entry["check"]: entry for entry in values(figures, "slack")}
+    if set(slacks) != {"setup", "hold"}:
+        raise CheckError("%s %s %s: setup or hold figures missing" % (scope, mode, corner))
+    rows = []
+    misses = 0
+    for check in ("setup", "hold"):
+        entry = slacks[check]
+        good = int(entry["violators"]) == 0 and unannotated == 0
+        misses += not good
+        rows.append([scope, mode, corner, check, entry["worst"], entry["total"], entry["violators"], unannotated,
+                     "%.0f" % seconds, "ok" if good else "MISS"])
+    return rows, misses
+
+
+def crossing_rows(args, figures, mode, corner):
+    """Paths between shift groups as the SDC times them, and with the exceptions between clocks lifted."""
+    groups = ["top"] + args.lanes.split(",")
+    found = {}
+    for entry in values(figures, "group_paths"):
+        found[(entry["view"], entry["check"], entry["from"], entry["to"])] = entry
+    views = ["sdc", "lifted"] if mode == "shift" else ["sdc"]
+    if mode == "shift" and not values(figures, "lifted"):
+        raise CheckError("shift %s: the exceptions between clocks were not lifted" % corner)
+    rows = []
+    paths = []
+    empty = []
+    misses = 0
+    for view in views:
+        for check in ("setup", "hold"):
+            pairs = []
+            for source in groups:
+                for target in groups:
+                    if source == target:
+                        continue
+                    entry = found.get((view, check, source, target))
+                    if entry is None:
+                        raise CheckError("%s %s %s: no %s figure from %s to %s" % (mode, corner, view, check,
+                                                                                     source, target))
+                    count = int(entry["endpoints"])
+                    if count == 0:
+                        pairs.append("%s>%s" % (source, target))
+                        continue
+                    worst = number(entry, "worst")
+                    other = int(entry["other"])
+                    other_worst = number(entry, "other_worst") if other else None
+                    good = True
+                    if view == "sdc":
+                        good = worst >= 0
+                        status = "ok" if good else "MISS"
+                    else:
+                        timed = found[("sdc", check, source, target)]
+                        timed_other = int(timed.get("other", "0"))
+                        # Shift leaves a scan flop's D unused, so a cut that hides
+                        # only D pins hides nothing that shift uses.
+                        if count == int(timed["endpoints"]):
+                            status = "not cut"
+                        elif other > timed_other:
+                            good = other_worst >= 0
+                            status = "cut, not D" if good else "MISS"
+                        else:
+                            status = "cut, D only"
+                    misses += not good
+                    rows.append([mode, corner, view, check, source, target, count, "%.3f" % worst, other,
+                                 "%.3f" % other_worst if other else "-", status])
+                    paths.append("%s %s %s %s %s>%s: %s -> %s" % (mode, corner, view, check, source, target,
+                                                                  entry["start"], entry["end"]))
+                    if other and entry["other_end"] != entry["end"]:
+                        paths.append("%s %s %s %s %s>%s, worst not D: %s" % (
+                            mode, corner, view, check, source, target, entry["other_end"]))
+            if len(pairs) == len(groups) * (len(groups) - 1):
+                empty.append("%s %s %s %s: no pair" % (mode, corner, view, check))
+            elif pairs:
+                empty.append("%s %s %s %s: %s" % (mode, corner, view, check, " ".join(pairs)))
+    return rows, paths, empty, misses
+
+
+def check_shift(args, out):
+    corners = args.corners.split(",")
+    levels = args.levels.split(",")
+    modes = ("shift", "capture")
+    sessions_out = os.path.join(out, "sessions")
+    os.makedirs(sessions_out, exist_ok=True)
+    # The flat sessions need both levels' parasitics.
+    spefs = gather_spefs(args, sessions_out, LEVELS if "pelmo_rcc" in levels else ("rcc_lane",), corners)
+    jobs = []
+    for mode in modes:
+        ports = ["ports"] if mode == "shift" else []
+        for corner in corners:
+            if "rcc_lane" in levels:
+                jobs.append((("rcc_lane", mode, corner), lambda m=mode, c=corner, p=ports: session(
+                    args, sessions_out, "rcc_lane", m, c, ["timing"] + p, spefs)))
+            if "pelmo_rcc" in levels:
+                jobs.append((("pelmo_rcc", mode, corner), lambda m=mode, c=corner: session(
+                    args, sessions_out, "pelmo_rcc", m, c, ["timing"], spefs, lane_views=args.lane_views)))
+                jobs.append((("flat", mode, corner), lambda m=mode, c=corner, p=ports: session(
+                    args, sessions_out, "pelmo_rcc", m, c, ["timing", "groups"] + p, spefs, lift=m == "shift",
+                    name="flat_%s_%s" % (m, c))))
+    results = parallel(jobs, args.threads)
+
+    misses = 0
+    timing = []
+    crossings = []
+    paths = []
+    empty = []
+    ports = []
+    for scope, mode, corner in sorted(results, key=lambda key: (["rcc_lane", "pelmo_rcc", "flat"].index(key[0]),
+                                                                 modes.index(key[1]), corners.index(key[2]))):
+        rows, count = shift_rows(results, scope, mode, corner)
+        timing += rows
+        misses += count
+        figures = results[(scope, mode, corner)][0]
+        if scope == "flat":
+            rows, lines, pairs, count = crossing_rows(args, figures, mode, corner)
+            crossings += rows
+            paths += lines
+            empty += pairs
+            misses += count
+        if mode == "shift" and scope != "pelmo_rcc":
+            level = "rcc_lane" if scope == "rcc_lane" else "pelmo_rcc"
+            rows, count = port_rows(args, level, mode, corner, figures)
+            ports += rows
+            misses += count
+
+    texts = {
+        "timing.txt": table(["scope", "mode", "corner", "check", "worst ns", "total ns", "violators", "unannotated",
+                             "run s", "status"], timing),
+        "port_clocks.txt": table(PORT_HEADER, ports) if ports else "",
+    }
+    if crossings:
+        texts["crossings.txt"] = table(["mode", "corner", "view", "check", "from", "to", "endpoints", "worst ns",
+                                        "not D", "worst not D ns", "status"], crossings)
+        texts["crossings.txt"] += "\n\ngroup pairs without a path\n" + "\n".join(empty)
+        texts["crossings.txt"] += "\n\nworst path of each pair\n" + "\n".join(paths)
+    for name, text in texts.items():
+        if text:
+            with open(os.path.join(out, name), "w") as handle:
+                handle.write(text + "\n")
+
+    summary = ["worst slack by scope, mode and corner (timing.txt)"]
+    summary.append(table(["scope", "mode", "corner", "check", "worst ns", "violators", "status"],
+                         [[row[0], row[1], row[2], row[3], row[4], row[6], row[9]] for row in timing]))
+    if crossings:
+        summary.append("\nworst paths between shift groups (crossings.txt)")
+        worst = {}
+        for row in crossings:
+            if row[7] != "-":
+                key = tuple(row[:4])
+                if key not in worst or float(row[7]) < float(worst[key][7]):
+                    worst[key] = row
+        summary.append(table(["mode", "corner", "view", "check", "from", "to", "worst ns", "status"],
+                             [row[:6] + [row[7], row[10]] for row in worst.values()]))
+    if ports:
+        summary.append("\nport registers under the stagger (port_clocks.txt)")
+        summary.append(table(["level", "corner", "registers of", "clock", "worst offset", "budget", "status"],
+                             [[row[0], row[2], row[3], row[4], row[11], row[12], row[14]] for row in ports]))
+    return "\n".join(summary), misses
 
 
 def odb_figures(args, path, out, name):
@@ -400,6 +584,7 @@ CHECKS = {
     "stagger": check_stagger,
     "hold-area": check_hold_area,
     "port-clocks": check_port_clocks,
+    "shift": check_shift,
 }
 
 
@@ -422,6 +607,7 @@ def main():
     parser.add_argument("--lane-spef", default="build/rcc_lane/6_final_{corner}.spef")
     parser.add_argument("--top-odb", default="build/pelmo_rcc/6_final.odb")
     parser.add_argument("--lane-odb", default="build/rcc_lane/6_final.odb")
+    parser.add_argument("--lane-views", default="build/rcc_lane/rcc_lane_{corner}.lib")
     parser.add_argument("--sdc", default="constraints/{level}_{mode}.sdc")
     parser.add_argument("--paths", type=int, default=10, help="paths across a lane boundary in each report")
     parser.add_argument("--show", type=int, default=1, help="of those, printed for each mode, corner and check")
@@ -436,6 +622,8 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=0.01)
     parser.add_argument("--ratio", type=float, default=4.0)
     parser.add_argument("--hold-limit", type=float, default=0.10)
+    parser.add_argument("--report-only", action="store_true",
+                        help="exit 0 when every figure was made, whatever the misses")
     args = parser.parse_args()
 
     if not 1 <= args.threads <= 2:
@@ -457,7 +645,7 @@ def main():
     print(text)
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write(text + "\n")
-    sys.exit(1 if misses else 0)
+    sys.exit(1 if misses and not args.report_only else 0)
 
 
 main()

@@ -263,4 +263,92 @@ if {"ports" in $reports} {
   puts "SECTION ports"
 }
 
+# register-to-register paths between groups, each endpoint's worst path from
+# each launching group
+proc group_paths {view} {
+  set big 1000000
+  foreach {check side} {setup max hold min} {
+    dict for {from cells} $::group_registers {
+      set others {}
+      dict for {to to_cells} $::group_registers {
+        if {$to ne $from} {
+          lappend others {*}$to_cells
+        }
+      }
+      if {[llength $others] == 0} {
+        continue
+      }
+      set found [dict create]
+      foreach path_end [find_timing_paths -path_delay $side -from $cells -to $others -group_path_count $big \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        set end_pin [get_property $path_end endpoint]
+        set to [group_of [get_full_name $end_pin]]
+        set slack [get_property $path_end slack]
+        set pin [get_property $end_pin lib_pin_name]
+        if {![dict exists $found $to]} {
+          dict set found $to [dict create endpoints 0 worst $slack start [get_full_name [get_property $path_end startpoint]] \
+            end [get_full_name $end_pin] other 0 other_worst - other_end -]
+        }
+        dict with found $to {
+          incr endpoints
+          # A scan flop's D is the one pin that shift leaves unused.
+          if {$pin ne "D"} {
+            incr other
+            if {$other_worst eq "-" || $slack < $other_worst} {
+              set other_worst $slack
+              set other_end [get_full_name $end_pin]
+            }
+          }
+        }
+      }
+      dict for {to to_cells} $::group_registers {
+        if {$to eq $from} {
+          continue
+        }
+        if {![dict exists $found $to]} {
+          figure group_paths view=$view check=$check from=$from to=$to endpoints=0
+          continue
+        }
+        dict with found $to {
+          if {$other_worst ne "-"} {
+            set other_worst [ns $other_worst]
+          }
+          figure group_paths view=$view check=$check from=$from to=$to endpoints=$endpoints worst=[ns $worst] \
+            start=$start end=$end other=$other other_worst=$other_worst other_end=$other_end
+        }
+      }
+    }
+  }
+}
+
+if {"groups" in $reports} {
+  set group_registers [dict create]
+  foreach cell [all_registers -cells] {
+    dict lappend group_registers [group_of [get_full_name $cell]] $cell
+  }
+  group_paths sdc
+
+  # The exceptions between clocks are lifted to time the paths that they cut,
+  # so that the report shows what each cut hides. This comes last, since
+  # every report after it would see the lifted constraints.
+  if {[env_list CHECK_LIFT]} {
+    set lifted 0
+    foreach from_clock [all_clocks] {
+      foreach to_clock [all_clocks] {
+        if {$from_clock ne $to_clock} {
+          unset_path_exceptions -from $from_clock -to $to_clock
+          incr lifted
+        }
+      }
+    }
+    if {$lifted == 0} {
+      puts "CHECK-ERROR CHECK_LIFT is set, but the SDC has only one clock"
+      exit 2
+    }
+    figure lifted clock_pairs=$lifted
+    group_paths lifted
+  }
+  puts "SECTION groups"
+}
+
 puts "SECTION end"

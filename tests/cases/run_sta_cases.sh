@@ -30,6 +30,7 @@ expect() {
 python3 $cases/check-flat/case.py $out/check-flat/case &&
 python3 $cases/check-stagger/case.py $out/check-stagger/case &&
 python3 $cases/check-port-clocks/case.py $out/check-port-clocks/case &&
+python3 $cases/check-shift/case.py $out/check-shift/case > $out/shift_case.log 2>&1 &&
 openroad -python -no_init -exit $cases/check-outline/case.py $out/check-outline/case > $out/outline_case.log 2>&1 &&
 openroad -python -no_init -exit $cases/check-hold-area/case.py $out/check-hold-area/case > $out/hold_case.log 2>&1 ||
   { echo "selftest: a case could not be built"; exit 2; }
@@ -64,6 +65,14 @@ expect check-port-clocks 1 '^rcc_lane +func +slow .* a +MISS$' \
   $checks port-clocks --threads 1 --out $out/check-port-clocks --levels rcc_lane --modes func \
   --lane-module case_lane --lane-netlist $ports/lane.v --lane-spef "$ports/lane_{corner}.spef" \
   --sdc "$cases/check-port-clocks/case_{mode}.sdc"
+
+# a top register into a lane's scan input, a chain crossing that the shift
+# SDC's cut between groups hides
+shift=$out/check-shift/case
+expect check-shift 1 '^shift +slow +lifted +hold +top +u_lane0 .* MISS$' \
+  $checks shift --threads 1 --out $out/check-shift --top-module case_top --lane-module case_lane --lanes u_lane0,u_lane1 \
+  --top-netlist $shift/top.v --lane-netlist $shift/lane.v --top-spef "$shift/top_{corner}.spef" \
+  --lane-spef "$shift/lane_{corner}.spef" --lane-views "$shift/lane_{corner}.lib" --sdc "$cases/check-shift/{level}_{mode}.sdc"
 
 outline=$out/check-outline/case
 expect check-outline 1 '^pelmo_rcc +outline 4:1 .* MISS$' \
