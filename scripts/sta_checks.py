@@ -354,7 +354,7 @@ def shift_rows(results, scope, mode, corner):
         good = int(entry["violators"]) == 0 and unannotated == 0
         misses += not good
         rows.append([scope, mode, corner, check, entry["worst"], entry["total"], entry["violators"], unannotated,
-                     "%.0f" % seconds, "ok" if good else "MISS"])
+                     annotation["floating"], "%.0f" % seconds, "ok" if good else "MISS"])
     return rows, misses
 
 
@@ -469,7 +469,7 @@ def check_shift(args, out):
 
     texts = {
         "timing.txt": table(["scope", "mode", "corner", "check", "worst ns", "total ns", "violators", "unannotated",
-                             "run s", "status"], timing),
+                             "no load", "run s", "status"], timing),
         "port_clocks.txt": table(PORT_HEADER, ports) if ports else "",
     }
     if crossings:
@@ -484,7 +484,7 @@ def check_shift(args, out):
 
     summary = ["worst slack by scope, mode and corner (timing.txt)"]
     summary.append(table(["scope", "mode", "corner", "check", "worst ns", "violators", "status"],
-                         [[row[0], row[1], row[2], row[3], row[4], row[6], row[9]] for row in timing]))
+                         [[row[0], row[1], row[2], row[3], row[4], row[6], row[10]] for row in timing]))
     if crossings:
         summary.append("\nworst paths between shift groups (crossings.txt)")
         worst = {}

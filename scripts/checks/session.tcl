@@ -96,7 +96,36 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   puts "CHECK-ERROR no annotation summary in: $annotation"
   exit 2
 }
-figure annotation unannotated=$unannotated partial=$partial
+
+# A driver without a load (a tree's dummy load, an unused SRAM output) has no
+# wire to annotate, so it is counted apart and not as unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set floating 0
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {[llength $driver] != 1} {
+    puts "CHECK-ERROR unannotated driver $name not found"
+    exit 2
+  }
+  # sta gives the name NULL to the net of an unconnected pin.
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || $net eq "NULL"} {
+    incr floating
+  } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
+            && [llength [get_ports -quiet -of_objects $net -filter "direction==output"]] == 0} {
+    incr floating
+  }
+}
+figure annotation unannotated=[expr {$unannotated - $floating}] partial=$partial floating=$floating
 puts "SECTION annotation"
 
 # register groups: the level's own registers and one group for each lane instance

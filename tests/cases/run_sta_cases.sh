@@ -74,6 +74,11 @@ expect check-shift 1 '^shift +slow +lifted +hold +top +u_lane0 .* MISS$' \
   --top-netlist $shift/top.v --lane-netlist $shift/lane.v --top-spef "$shift/top_{corner}.spef" \
   --lane-spef "$shift/lane_{corner}.spef" --lane-views "$shift/lane_{corner}.lib" --sdc "$cases/check-shift/{level}_{mode}.sdc"
 
+# a loaded lane net missing from the SPEF
+expect check-shift-unannotated 1 '^rcc_lane +shift +slow +setup .* MISS$' \
+  $checks shift --threads 1 --out $out/check-shift-unannotated --levels rcc_lane --lane-module case_lane \
+  --lane-netlist $shift/lane.v --lane-spef "$shift/lane_unannotated_{corner}.spef" --sdc "$cases/check-shift/{level}_{mode}.sdc"
+
 outline=$out/check-outline/case
 expect check-outline 1 '^pelmo_rcc +outline 4:1 .* MISS$' \
   $checks outline --out $out/check-outline --lane-odb $outline/lane.odb --top-odb $outline/top.odb

@@ -12,6 +12,7 @@ lane_cells = [
     ("tie", "sg13g2_tiehi", {"L_HI": "tie"}),
     ("r0", "sg13g2_sdfrbpq_1", {"CLK": "clk", "D": "a", "SCD": "s", "SCE": "tie", "RESET_B": "tie", "Q": "n0"}),
     casegen.flop("r1", "clk", "n0", "y"),
+    ("spare", "sg13g2_inv_1", {"A": "a", "Y": "spare_out"}),
 ]
 lane = {"case_lane": {"ports": [("clk", "I"), ("a", "I"), ("s", "I"), ("y", "O")], "cells": lane_cells}}
 
@@ -26,6 +27,22 @@ top_cells += [
 top = {"case_top": {"ports": [("clk_shift", "I"), ("d", "I"), ("q0", "O"), ("q1", "O")], "cells": top_cells}}
 
 casegen.write(folder, lane, top, "case_lane", "case_top")
+
+
+def drop_nets(path, nets, out):
+    """The SPEF without the named nets."""
+    blocks = open(path).read().split("*D_NET ")
+    kept = [blocks[0]] + [block for block in blocks[1:] if block.split()[0] not in nets]
+    with open(out, "w") as handle:
+        handle.write("*D_NET ".join(kept))
+
+
+# The spare inverter drives nothing, so its net may go unannotated. Without n0
+# the lane has a loaded net without parasitics.
+for corner in ("slow", "fast"):
+    lane_spef = os.path.join(folder, "lane_%s.spef" % corner)
+    drop_nets(lane_spef, {"n0", "spare_out"}, os.path.join(folder, "lane_unannotated_%s.spef" % corner))
+    drop_nets(lane_spef, {"spare_out"}, lane_spef)
 
 # the lane's timing views, one corner a session as the flow writes them
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
