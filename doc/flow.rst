@@ -357,6 +357,121 @@ lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
 top      ``scan_in[8]``, ``scan_in[9]``  2,483 (4,966 flops)
 =======  ==============================  ==============
 
+Hand-off views
+--------------
+
+``make -f flow/handoff.mk handoff`` gathers what chip integration takes from
+a finished build, one folder per level in ``build/handoff/<level>/``, and
+``handoff-rcc_lane`` or ``handoff-pelmo_rcc`` does one level. It builds no
+stage itself. Every input is looked for first, and a missing one stops the
+target with its name, as does a view, netlist or SPEF older than the level's
+``6_final.odb``, since that is left over from an earlier run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lane
+     - top
+   * - ``<level>.gds``
+     - gds stage (``6_final.gds``)
+     - gds stage
+   * - ``<level>.lef``
+     - abstract stage
+     - ``flow/pelmo_rcc/abstract.tcl`` on ``6_final.odb``
+   * - ``<level>_<corner>.lib``
+     - views stage
+     - ``flow/pelmo_rcc/views.tcl`` on ``6_final.odb``
+   * - ``<level>.v``
+     - final stage (``6_final.v``)
+     - final stage
+   * - ``<level>_<corner>.spef``
+     - final stage
+     - final stage
+   * - ``<level>_<mode>.sdc``
+     - ``constraints/``
+     - ``constraints/``
+   * - ``manifest.csv``
+     - every file above with its sha256, size, writer and source
+     - as for the lane
+
+Corners are ``slow``, ``typ`` and ``fast``, and modes ``func``, ``shift`` and
+``capture``. The lane's files are copies of what the flow wrote. For the top,
+the abstract is ``write_abstract_lef -bloat_occupied_layers`` of the whole
+routed top, so every layer it uses is blocked, and the timing views are
+written here one corner per session, as the lane's are, with the lanes'
+views of the same corner. They have clocks at ``clk_pixel``, ``clk_fabric``
+and ``clk_shift`` and no case setting, so they hold the arcs of every mode.
+The target fails when the slow and fast views of a level hold the same cell,
+which is what several corners in one session once gave.
+
+The finish stage makes one extraction with the typical rules and links every
+corner to it, so the three SPEF files of a level are the same. When the
+build has no SPEF, the target extracts ``6_final.odb`` again with OpenRCX, as
+the finish stage does (``flow/lib/extract.tcl``). Note that the mode SDCs
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the receiving
+tools must provide.
+
+``BUILD`` points the targets at another build folder, which they only read,
+and ``OUT`` moves everything they write (``build``), for example::
+
+    make -f flow/handoff.mk handoff BUILD=/path/to/other/build OUT=/tmp/handoff-trial
+
+The folder is filled as ``<level>.partial`` and renamed once it is complete,
+so a target that failed leaves nothing under the level's name. Logs of the
+OpenROAD sessions are in ``build/handoff/logs/<level>/``.
+
+Shift-mode reports
+------------------
+
+``make -f flow/handoff.mk shift-reports`` times shift and capture at the slow
+and fast corners from the final stage's netlists and SPEF of both levels and
+writes short reports into ``build/reports/shift/``. It runs
+``scripts/sta_checks.py shift``, whose sessions are those of the other timing
+checks: the lane alone, the top with the lanes as their timing views (as
+sign-off sees it), and flat, with the lanes' netlists and SPEF linked in.
+
+=====================  ==================================================================
+file                   contents
+=====================  ==================================================================
+``timing.txt``         worst setup and hold, total negative slack and violators by scope,
+                       mode and corner, with the count of loaded nets without parasitics
+                       (drivers without a load, such as the tree's dummy loads, are
+                       counted apart)
+``crossings.txt``      flat, register-to-register paths from one shift group to another
+                       (``top``, ``u_lane0`` to ``u_lane3``): endpoints, worst slack, the
+                       endpoints that are not a D pin, and the worst path of each pair
+``port_clocks.txt``    shift, the clock arrival at the registers on port paths, by group,
+                       against the port skew budget, as ``make check-port-clocks``
+``summary.txt``        the worst figure of each file and the number of misses
+``sessions/``          each session's log and paths
+=====================  ==================================================================
+
+In capture every group runs on ``clk_shift`` and the paths between groups are
+timed as the SDC stands. In shift the SDC cuts every path between
+``clk_shift`` and the lanes' group clocks, because shift loads each scan flop
+from its scan input and no chain crosses a group. The report therefore times
+shift twice, as the SDC stands and with every exception between two clocks
+lifted, and splits the endpoints of the lifted paths into D pins, which shift
+leaves unused, and the rest. A path that the cut hides and that ends on
+another pin (a chain that crosses from the top into a lane, for example)
+counts as a miss if its slack is negative.
+
+================  ===================================================================
+status            meaning
+================  ===================================================================
+``ok``            timed by the SDC and met
+``not cut``       lifted, with the same endpoints as under the SDC
+``cut, D only``   lifted, and every endpoint that the cut hides is a D pin
+``cut, not D``    lifted, some hidden endpoints are not D pins, and they are met
+``MISS``          a timed path with negative slack, or a hidden path as above
+================  ===================================================================
+
+The target passes when every figure is made, and the misses are counted in
+``summary.txt``. A missing netlist, SPEF or view, a session that stops and a
+line of a session that the script cannot read fail it. ``SHIFT_LEVELS=rcc_lane``
+reports the lane alone, and ``BUILD`` and ``OUT`` work as for the views.
+
 Limits and open points
 ----------------------
 

@@ -69,10 +69,13 @@ file delete -force $out/$level $folder $logs
 file mkdir $folder $logs
 set origins {}
 
-proc deliver {source name writer} {
+proc deliver {source name writer {from ""}} {
   global folder origins
   exec cp -L $source $folder/$name
-  lappend origins [list $name $writer $source]
+  if {$from eq ""} {
+    set from $source
+  }
+  lappend origins [list $name $writer $from]
 }
 
 # Sessions of OpenROAD get the flow's settings of the level.
@@ -124,7 +127,7 @@ foreach corner $corners {
       fail "the extraction of $level wrote no SPEF"
     }
   }
-  deliver $extracted ${level}_$corner.spef "flow/lib/extract.tcl at $commit on 6_final.odb with the typical rules for every corner"
+  deliver $extracted ${level}_$corner.spef "flow/lib/extract.tcl at $commit with the typical rules for every corner" $odb
 }
 file delete $logs/extracted.spef
 
