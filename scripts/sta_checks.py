@@ -641,7 +641,11 @@ def main():
         sys.exit(2)
     if args.estimate:
         text += "\n\nnote: --estimate was given, so missing SPEFs were estimated from placement"
-    text += "\n\n%s: %s, %d misses, %.0f s" % (args.check, "FAIL" if misses else "PASS", misses, time.time() - started)
+    if args.report_only:
+        verdict = "every figure made"
+    else:
+        verdict = "FAIL" if misses else "PASS"
+    text += "\n\n%s: %s, %d misses, %.0f s" % (args.check, verdict, misses, time.time() - started)
     print(text)
     with open(os.path.join(out, "summary.txt"), "w") as handle:
         handle.write(text + "\n")

@@ -172,6 +172,8 @@ it is missing.
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
+| `make -f flow/handoff.mk handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
+| `make -f flow/handoff.mk shift-reports` | shift and capture timing of both levels and flat, the paths between shift groups and the port registers' clocks, in `build/reports/shift/` |
 | `make model` | the refit Murphi models, outside CI |
 | `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
 
