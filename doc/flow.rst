@@ -397,13 +397,17 @@ target with its name, as does a view, netlist or SPEF older than the level's
 
 Corners are ``slow``, ``typ`` and ``fast``, and modes ``func``, ``shift`` and
 ``capture``. The lane's files are copies of what the flow wrote. For the top,
-the abstract is ``write_abstract_lef -bloat_occupied_layers`` of the whole
-routed top, so every layer it uses is blocked, and the timing views are
-written here one corner per session, as the lane's are, with the lanes'
-views of the same corner. They have clocks at ``clk_pixel``, ``clk_fabric``
-and ``clk_shift`` and no case setting, so they hold the arcs of every mode.
-The target fails when the slow and fast views of a level hold the same cell,
-which is what several corners in one session once gave.
+the timing views are written here one corner per session, as the lane's are,
+with the lanes' views of the same corner. They have clocks at ``clk_pixel``,
+``clk_fabric`` and ``clk_shift`` and no case setting, so they hold the arcs of
+every mode. The target fails when the slow and fast views of a level hold the
+same cell, which is what several corners in one session once gave.
+
+The top's abstract is ``write_abstract_lef -bloat_occupied_layers`` of the
+whole routed top, so every layer that it uses is blocked over the whole die.
+Note that these obstructions cover the top's own pins as well. The lane's
+abstract had to be cut back from its pins before the top's router could reach
+them (DRT-0073), and the top's abstract has not been tried with a router.
 
 The finish stage makes one extraction with the typical rules and links every
 corner to it, so the three SPEF files of a level are the same. When the
