@@ -108,16 +108,20 @@ foreach line [split $listing "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
+  # A port's net is taken by the port's name, and sta gives the name NULL to
+  # the net of an unconnected pin.
   set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
-  }
-  if {[llength $driver] != 1} {
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      continue
+    }
+  } else {
     puts "CHECK-ERROR unannotated driver $name not found"
     exit 2
   }
-  # sta gives the name NULL to the net of an unconnected pin.
-  set net [get_nets -quiet -of_objects $driver]
   if {$net eq "" || $net eq "NULL"} {
     incr floating
   } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
