@@ -365,7 +365,8 @@ a finished build, one folder per level in ``build/handoff/<level>/``, and
 ``handoff-rcc_lane`` or ``handoff-pelmo_rcc`` does one level. It builds no
 stage itself. Every input is looked for first, and a missing one stops the
 target with its name, as does a view, netlist or SPEF older than the level's
-``6_final.odb``, since that is left over from an earlier run.
+``6_final.odb``, since that is left over from an earlier run, and for the top
+a lane view newer than the top's ``6_final.odb``.
 
 .. list-table::
    :header-rows: 1

@@ -57,8 +57,17 @@ foreach file [glob -nocomplain $level_dir/6_final.gds $level_dir/6_final.v $leve
     incr stale
   }
 }
+# The top must have been built with the lane's views as they stand.
+if {$level eq "pelmo_rcc"} {
+  foreach file [glob -nocomplain $lane_dir/rcc_lane.lef $lane_dir/rcc_lane_*.lib] {
+    if {[file mtime $file] > [file mtime $odb]} {
+      puts "handoff: $file is newer than $odb"
+      incr stale
+    }
+  }
+}
 if {$stale} {
-  fail "$stale files of $level older than its final database"
+  fail "$stale files out of date against the final database of $level"
 }
 
 # The folder is filled under a name of its own and gets the level's name only
