@@ -488,13 +488,14 @@ def check_shift(args, out):
     if crossings:
         summary.append("\nworst paths between shift groups (crossings.txt)")
         worst = {}
+        missed = {}
         for row in crossings:
-            if row[7] != "-":
-                key = tuple(row[:4])
-                if key not in worst or float(row[7]) < float(worst[key][7]):
-                    worst[key] = row
-        summary.append(table(["mode", "corner", "view", "check", "from", "to", "worst ns", "status"],
-                             [row[:6] + [row[7], row[10]] for row in worst.values()]))
+            key = tuple(row[:4])
+            missed[key] = missed.get(key, 0) + (row[10] == "MISS")
+            if key not in worst or float(row[7]) < float(worst[key][7]):
+                worst[key] = row
+        summary.append(table(["mode", "corner", "view", "check", "worst from", "to", "worst ns", "status",
+                              "pairs missed"], [row[:6] + [row[7], row[10], missed[key]] for key, row in worst.items()]))
     if ports:
         summary.append("\nport registers under the stagger (port_clocks.txt)")
         summary.append(table(["level", "corner", "registers of", "clock", "worst offset", "budget", "status"],

@@ -69,7 +69,7 @@ expect check-port-clocks 1 '^rcc_lane +func +slow .* a +MISS$' \
 # a top register into a lane's scan input, a chain crossing that the shift
 # SDC's cut between groups hides
 shift=$out/check-shift/case
-expect check-shift 1 '^shift +slow +lifted +hold +top +u_lane0 .* MISS$' \
+expect check-shift 1 '^shift +slow +lifted +hold +top +u_lane0 .* MISS +1$' \
   $checks shift --threads 1 --out $out/check-shift --top-module case_top --lane-module case_lane --lanes u_lane0,u_lane1 \
   --top-netlist $shift/top.v --lane-netlist $shift/lane.v --top-spef "$shift/top_{corner}.spef" \
   --lane-spef "$shift/lane_{corner}.spef" --lane-views "$shift/lane_{corner}.lib" --sdc "$cases/check-shift/{level}_{mode}.sdc"
