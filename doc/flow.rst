@@ -445,7 +445,8 @@ file                   contents
                        counted apart)
 ``crossings.txt``      flat, register-to-register paths from one shift group to another
                        (``top``, ``u_lane0`` to ``u_lane3``): endpoints, worst slack, the
-                       endpoints that are not a D pin, and the worst path of each pair
+                       endpoints other than a scan flop's D, and the worst path of each
+                       pair
 ``port_clocks.txt``    shift, the clock arrival at the registers on port paths, by group,
                        against the port skew budget, as ``make check-port-clocks``
 ``summary.txt``        the worst figure of each file and the number of misses
@@ -457,20 +458,20 @@ timed as the SDC stands. In shift the SDC cuts every path between
 ``clk_shift`` and the lanes' group clocks, because shift loads each scan flop
 from its scan input and no chain crosses a group. The report therefore times
 shift twice, as the SDC stands and with every exception between two clocks
-lifted, and splits the endpoints of the lifted paths into D pins, which shift
-leaves unused, and the rest. A path that the cut hides and that ends on
-another pin (a chain that crosses from the top into a lane, for example)
-counts as a miss if its slack is negative.
+lifted, and splits the endpoints of the lifted paths into the D pins of scan
+flops, which shift leaves unused, and the rest. A path that the cut hides and
+that ends on another pin (a chain that crosses from the top into a lane, or a
+flop without scan, for example) counts as a miss if its slack is negative.
 
-================  ===================================================================
-status            meaning
-================  ===================================================================
-``ok``            timed by the SDC and met
-``not cut``       lifted, with the same endpoints as under the SDC
-``cut, D only``   lifted, and every endpoint that the cut hides is a D pin
-``cut, not D``    lifted, some hidden endpoints are not D pins, and they are met
-``MISS``          a timed path with negative slack, or a hidden path as above
-================  ===================================================================
+======================  ===================================================================
+status                  meaning
+======================  ===================================================================
+``ok``                  timed by the SDC and met
+``not cut``             lifted, with the same endpoints as under the SDC
+``cut, scan D only``    lifted, and every endpoint that the cut hides is a scan flop's D
+``cut, not scan D``     lifted, some hidden endpoints are other pins, and they are met
+``MISS``                a timed path with negative slack, or a hidden path as above
+======================  ===================================================================
 
 The target passes when every figure is made, and the misses are counted in
 ``summary.txt``. A missing netlist, SPEF or view, a session that stops and a

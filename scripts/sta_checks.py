@@ -397,21 +397,21 @@ def crossing_rows(args, figures, mode, corner):
                         timed = found[("sdc", check, source, target)]
                         timed_other = int(timed.get("other", "0"))
                         # Shift leaves a scan flop's D unused, so a cut that hides
-                        # only D pins hides nothing that shift uses.
+                        # only such pins hides nothing that shift uses.
                         if count == int(timed["endpoints"]):
                             status = "not cut"
                         elif other > timed_other:
                             good = other_worst >= 0
-                            status = "cut, not D" if good else "MISS"
+                            status = "cut, not scan D" if good else "MISS"
                         else:
-                            status = "cut, D only"
+                            status = "cut, scan D only"
                     misses += not good
                     rows.append([mode, corner, view, check, source, target, count, "%.3f" % worst, other,
                                  "%.3f" % other_worst if other else "-", status])
                     paths.append("%s %s %s %s %s>%s: %s -> %s" % (mode, corner, view, check, source, target,
                                                                   entry["start"], entry["end"]))
                     if other and entry["other_end"] != entry["end"]:
-                        paths.append("%s %s %s %s %s>%s, worst not D: %s" % (
+                        paths.append("%s %s %s %s %s>%s, worst not scan D: %s" % (
                             mode, corner, view, check, source, target, entry["other_end"]))
             if len(pairs) == len(groups) * (len(groups) - 1):
                 empty.append("%s %s %s %s: no pair" % (mode, corner, view, check))
@@ -474,7 +474,7 @@ def check_shift(args, out):
     }
     if crossings:
         texts["crossings.txt"] = table(["mode", "corner", "view", "check", "from", "to", "endpoints", "worst ns",
-                                        "not D", "worst not D ns", "status"], crossings)
+                                        "not scan D", "worst not scan D ns", "status"], crossings)
         texts["crossings.txt"] += "\n\ngroup pairs without a path\n" + "\n".join(empty)
         texts["crossings.txt"] += "\n\nworst path of each pair\n" + "\n".join(paths)
     for name, text in texts.items():

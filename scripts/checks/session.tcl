@@ -317,15 +317,16 @@ proc group_paths {view} {
         set end_pin [get_property $path_end endpoint]
         set to [group_of [get_full_name $end_pin]]
         set slack [get_property $path_end slack]
-        set pin [get_property $end_pin lib_pin_name]
+        # Shift leaves the D pin of a scan flop unused, and only that pin.
+        set scan_data [expr {[get_property $end_pin lib_pin_name] eq "D"
+          && [llength [get_pins -quiet [get_full_name [get_cells -of_objects $end_pin]]/SCE]] == 1}]
         if {![dict exists $found $to]} {
           dict set found $to [dict create endpoints 0 worst $slack start [get_full_name [get_property $path_end startpoint]] \
             end [get_full_name $end_pin] other 0 other_worst - other_end -]
         }
         dict with found $to {
           incr endpoints
-          # A scan flop's D is the one pin that shift leaves unused.
-          if {$pin ne "D"} {
+          if {!$scan_data} {
             incr other
             if {$other_worst eq "-" || $slack < $other_worst} {
               set other_worst $slack

@@ -1,4 +1,4 @@
-# Two staggered lanes whose first scan flop takes its SCD from a top register, a chain crossing that the shift SDC cuts
+# Two staggered lanes whose scan flop takes its SCD, and whose plain flop its D, from a top register: crossings that the shift SDC cuts
 import os
 import subprocess
 import sys
@@ -13,14 +13,16 @@ lane_cells = [
     ("r0", "sg13g2_sdfrbpq_1", {"CLK": "clk", "D": "a", "SCD": "s", "SCE": "tie", "RESET_B": "tie", "Q": "n0"}),
     casegen.flop("r1", "clk", "n0", "y"),
     ("spare", "sg13g2_inv_1", {"A": "a", "Y": "spare_out"}),
+    casegen.flop("r2", "clk", "b", "z"),
 ]
-lane = {"case_lane": {"ports": [("clk", "I"), ("a", "I"), ("s", "I"), ("y", "O")], "cells": lane_cells}}
+lane = {"case_lane": {"ports": [("clk", "I"), ("a", "I"), ("b", "I"), ("s", "I"), ("y", "O"), ("z", "O")],
+                      "cells": lane_cells}}
 
 taps, _ = casegen.chain("tap", "sg13g2_dlygate4sd3_1", "clk_shift", 2)
 top_cells = [("tie", "sg13g2_tiehi", {"L_HI": "tie"}), casegen.flop("t0", "clk_shift", "d", "m0")] + taps
 top_cells += [
-    ("u_lane0", "case_lane", {"clk": "tap_0", "a": "m0", "s": "m0", "y": "l0"}),
-    ("u_lane1", "case_lane", {"clk": "tap_1", "a": "d", "s": "d", "y": "l1"}),
+    ("u_lane0", "case_lane", {"clk": "tap_0", "a": "m0", "b": "m0", "s": "m0", "y": "l0", "z": "z0"}),
+    ("u_lane1", "case_lane", {"clk": "tap_1", "a": "d", "b": "d", "s": "d", "y": "l1", "z": "z1"}),
     casegen.flop("t1", "clk_shift", "l0", "q0"),
     casegen.flop("t2", "clk_shift", "l1", "q1"),
 ]
