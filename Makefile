@@ -151,3 +151,6 @@ levels:
 
 signoff: levels
 	bash scripts/signoff.sh
+
+# hand-off views and shift-mode reports of both levels
+include flow/handoff.mk

@@ -181,6 +181,8 @@ it is missing.
 | `make check-ahb-split` | the AHB slave with `rst_pixel_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random (`tb/ahb_reset_split_tb.sv`) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
+| `make -f flow/handoff.mk handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
+| `make -f flow/handoff.mk shift-reports` | shift and capture timing of both levels and flat, the paths between shift groups and the port registers' clocks, in `build/reports/shift/` |
 | `make model` | the refit Murphi models, outside CI |
 | `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
 
