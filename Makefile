@@ -6,12 +6,6 @@ SHELL := /bin/bash
 NUM_THREADS ?= 8
 SIGNOFF_OUT := build/signoff
 
-# self-tests of the floorplan check and the CYCLES_PER_PIXEL 3 bench
-include tests/tests.mk
-
-# proof of the false paths inside one clock, and its self-test
-include flow/exceptions.mk
-
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split
@@ -154,3 +148,9 @@ signoff: levels
 
 # hand-off views and shift-mode reports of both levels
 include flow/handoff.mk
+
+# self-tests of the floorplan check and the CYCLES_PER_PIXEL 3 bench
+include tests/tests.mk
+
+# proof of the false paths inside one clock, and its self-test
+include flow/exceptions.mk
