@@ -139,9 +139,9 @@ register to lane 3's latest reaches the 20 ns period at either corner.
      - 18.77 ns
      - passed, figures not recorded
    * - r34
-     - awaiting ``make check-stagger`` on r34
-     - awaiting
-     - awaiting
+     - 3.390 ns (groups 2 and 3)
+     - 18.80 ns
+     - passed, closest 1.329 ns (groups 2 and 3), span 8.20 ns
 
 Groups 2 and 3 are lanes 1 and 2. The check's own summary
 (``build/checks/stagger/summary.txt``) also lists each group's earliest,
@@ -294,5 +294,9 @@ margin of the real port paths over their budgets, but no report states that
 margin yet. The measured ``t`` of every group at both corners, and the port
 paths' slack in shift at both corners, settle the tester's times:
 
-r34 group edges and scan port slack at slow and fast: awaiting r34's shift
-reports.
+In r34 (``make check-stagger`` on the final netlists) the groups' mean clock
+arrivals were 4.63, 9.29, 13.74, 17.62 and 21.84 ns at slow and 2.07, 4.09,
+6.01, 7.71 and 9.52 ns at fast, so group 4 moves 12.3 ns between the corners,
+more than the step delays alone suggest, and lane 3's chains have no common
+strobe time at 50 MHz. The scan port slack in shift at both corners comes from
+``make shift-reports``, which was not run on r34 in the main build.

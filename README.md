@@ -20,84 +20,91 @@ TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r33 (8,047.20 x 2,010.96 um, spine 529.20 um): four
+*The top `pelmo_rcc` of run r34 (8,047.20 x 2,010.96 um, spine 529.20 um): four
 lanes around the spine, drawn as their abstracts, the top's logic in the
 middle of the spine with the refit engine at the centre, the stream and
-result port nets crossing the lanes on TopMetal1 at the die's centre, and the
-router's leftovers (red) at both ends of the top's logic. Its route is not
-clean (16,675 router violations after two rounds).*
+result port nets crossing the lanes on TopMetal1 at the die's centre (with
+their sideways runs next to the north pins), and the router's leftovers (red)
+at both ends of the top's logic. Its route is not clean (16,818 router
+violations after two rounds).*
 
 ## Status
 
 The design is **not signed off**. Figures are from the run they name, and
-`runs/README.rst` gives each run's RTL and flow commits; this text is from the
-commit that adds it. The latest whole sign-off runs are r33's (record
-`runs/r33_first_full_pass.rst`): both levels routed to GDS and through
-`signoff run --record` in every mode, with DRC and the levels check, and the
-project's checks on both final netlists. A clean clone of commit 6ef2df5 passed CI (`.ci/run`, empty HOME, 10 of 10, 23 minutes); the commits after it change `scripts/signoff.sh`, which CI does not run, this README and a record.
+`runs/README.rst` gives each run's commits. The latest runs are r34's (record
+`runs/r34_port_buffers.rst`): both levels built from an empty `build/` at
+eight threads, the lane from the scripts of commit 1392347 and the top from
+those of 79ed1f6, and both signed off with `signoff run --record`. The top's
+run left out DRC, which ran at the same time as a run of its own (`--only
+drc`), to end within the session. The commits after 79ed1f6 change the RTL
+(the AHB slave's reset synchronizer), the power grid, the lane's pins and
+the checks, and have not been built: the next build of both levels starts
+from them.
 
-- r33 is the first whole pass of both levels together. It ran in a clean
-  clone at commit e07705b, whose lane was built by `make signoff` (r31) and
-  whose top was resumed from global route; the steps of `scripts/signoff.sh`
-  then ran one by one rather than side by side, since the top's run alone
-  needs about 35 GB (its first attempt beside the lane's run was killed for
-  memory). `scripts/signoff.sh` now runs the lane's and then the top's run,
-  the top's at `-j 2`, as r33 did; `make signoff` as one command from an
-  empty `build/` has not yet run to its end.
-- Lane (r33, the same database as r27): SIGNOFF OPEN, 25 items passed, DRC,
-  LVS, routing, antennas and IR among them; open on setup, hold, slew and one
+- Lane (r34): SIGNOFF OPEN with the figures of r27 and r33 to the last digit,
+  so the lane is reproduced from its scripts; open on setup, hold, slew and one
   clock branch's slew.
-- Top (r33): SIGNOFF FAIL, 21 groups passed (bench, gatesim, coverage 100% lines and 99.6% branches, mutants, power, IR, crossings, placement and grid among them); `macros` and `clocks` failed with no pending row, since both were new (rows added since). Open on setup (the refit prediction), hold in
-  shift and capture (the AHB slave's registers clocked 1.5 ns early under
-  `clk_shift`), port skew, slew, port buffers, antennas, the unfinished route
-  (global route 7,681 gcells over capacity, 16,675 router violations), LVS,
-  DRC, the levels check, and the lane master's Metal5 obstruction (`macros`,
-  which fails: the top reads the lane without it so that global route can use
-  TopMetal1 over the lanes).
-- Found by r33: the top's metal fill put 597,731 Metal5 shapes over the
-  lanes, because `density_fill` ignores the top's own blockages that stand in
-  for the lanes' Metal5 obstruction; LVS found 857,538 faults at and over the
-  lanes. Commit 47c4d31 takes fill out near those blockages (a trial on r33's
-  ECO database removed all 597,731 and left none within a micron of a lane);
-  it has not been run through sign-off.
-- IR drop with the levels added, 1.25 x the heavier workload: the functional workload 1.52% (VDD) and 0.98% (VSS) passes; the heavier, random-fill shift, gives 15.6% and 19.1% against 2%, mostly the top's own drop in the spine's middle (`check_ir.py` on r33; r27: 12.0% and 14.3%). Those figures rest on the platform's wire RC that the flow leaves in its databases; `check_ir.py` now takes the kit's sheet and via resistances, and gives 6.93% and 7.50% in shift on r34's placed databases with r34's grid. The grid of the specification's Power grid section, tried on the same databases and not yet built, gives 1.93% and 2.05%, the top's own drop still above its 1.0% share.
-- RTL freeze is **declared** at commit d194291 (below).
+- Top (r34): the routed top of this run, with every port buffered, the stream
+  and result ports' buffers in the spine under their pins, the test controls
+  repaired, the Metal3 reserve at 0.15, the fill kept off the lanes and the
+  lanes' own abstract in the final database. Against r33: global route 3,270
+  gcells over capacity (r33: 7,681; spine 736 against 4,313); macros now pass;
+  LVS faults at the lanes 42 (r33: 857,538); DRC 2,344 markers (r33:
+  344,000, almost all fill over the lanes); slew 61 pins, worst 1.26 ns (r33:
+  167, 2.61 ns); port buffers pass; antennas 61 nets. Still open: setup
+  -2.58 ns (the refit prediction), hold -0.79 ns at slow in shift and capture
+  and port skew 1.45 ns under `clk_shift` (the fabric tree clocked 1.4 ns
+  before the pixel tree on the extraction, though balanced on the placement
+  estimate), output hold -0.20 ns on `ahb_hrdata`, func hold -0.08 ns at
+  fast, the router's leftovers (16,818 after two rounds), 1,296 LVS shorts
+  from them, and the levels check (the lane is OPEN).
+- IR drop: `check_ir.py` used the platform's wire resistances stored in the
+  databases (Metal1 ten times the kit's sheet resistance, vias a tenth of the
+  kit's), so r33's 15.6% and 19.1% in shift are not measurements. With the
+  kit's values, r34's placed databases drop 6.93% (VDD) and 7.50% (VSS) in
+  shift on r34's grid. The grid now committed (30 um TopMetal2 straps over 62%
+  of the die, 30 um taps, dense TopMetal1 in the lanes outside the top's
+  corridor) gave 1.93% and 2.05% in a trial on the same databases, still over
+  the top's 1.0% share in the spine's middle. Not yet built.
+- Refit prediction: a carry-save restructure of the engine, proven equal to
+  the frozen engine, is in progress and not yet part of the design.
+- RTL freeze is **declared** at commit d194291; one change after it (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r33 sign-off (as r27) |
-| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r33 sign-off (as r27) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r33 sign-off (as r27) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r33 sign-off (as r27) |
-| lane routing, LVS, antennas | clean | clean | r33 sign-off |
-| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r33 sign-off |
-| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r33 sign-off |
-| lane IR | the lane's 0.6% share | passes | r33 sign-off |
-| scan shift through every chain | every flop shifts | pass: lane 2,969 and 2,970 flops; chip, ten chains, 28,722 flops, longest 2,970 | `check_scan_shift.py` on r33's final netlists |
-| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r33 |
-| hold buffers | under 10% of cell area | lane 0.98%, top 5.96% | `sta_checks.py hold-area` on r33 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r34 sign-off (as r27 and r33) |
+| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r34 sign-off (as r27 and r33) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r34 sign-off (as r27 and r33) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r34 sign-off (as r27 and r33) |
+| lane routing, LVS, antennas | clean | clean | r34 sign-off |
+| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r34 sign-off |
+| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r34 sign-off |
+| lane IR | the lane's 0.6% share | passes | r34 sign-off |
+| scan shift through every chain | every flop shifts | pass: lane 2,969 and 2,970 flops; chip, ten chains, 28,722 flops, longest 2,970 | `check_scan_shift.py` on r34's final netlists |
+| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r34 |
+| hold buffers | under 10% of cell area | lane 0.98%, top 5.92% | `sta_checks.py hold-area` on r34 |
 | mutants | 85% (control 70%) | lane passes; top 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 13, 17, 21 and control 111 | r33 sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.63 ns, 402 endpoints, TNS -404.8 ns: the refit prediction | r33 sign-off |
-| top hold | >= 0 | func -0.10 ns at fast (8 endpoints); shift and capture -0.96 ns at slow (274 endpoints, AHB held write data into the register file); output hold -0.70 ns on `ahb_hresp` | r33 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | port skew 1.54 ns at slow in shift and capture (AHB slave registers early on `clk_shift`) | r33 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 167 pins over at slow (worst 2.61 ns, pixel clock mux select); 149 ports without a buffer | r33 sign-off |
-| top global route | no overflow | 7,681 gcells over capacity after ten rounds (4,313 in the spine, 3,298 sideways turns of port nets over the lanes) | r33 |
-| top detailed route | clean | 16,675 violations after two rounds (r27: 20,628) | r33 sign-off |
-| top antennas | none | 66 nets, worst ratio 363 | r33 sign-off |
-| top LVS | clean | 924 shorts; 857,538 faults at the lanes, mostly Metal5 fill over them | r33 sign-off |
-| top DRC | clean | 341,743 Metal5 fill spacing markers (fill over the lanes) and about 2,300 on the router's leftovers | r33 sign-off |
-| top macros | the lane's own views | the lane master lacks its Metal5 obstruction in the database | r33 sign-off |
-| top netlist simulation, power, IR, crossings | pass | pass | r33 sign-off |
-| levels check | every level signed off | open: the lane's run is OPEN (slack, clocks, electrical), so the top's levels item fails on it | r33 |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.58 ns, 386 endpoints, TNS -405.7 ns: the refit prediction | r34 sign-off |
+| top hold | >= 0 | func -0.08 ns at fast (13 endpoints); shift and capture -0.79 ns at slow (237 endpoints, AHB held write data into the pixel domain); output hold -0.20 ns on `ahb_hrdata` | r34 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | port skew 1.45 ns at slow in shift and capture (the fabric tree 1.4 ns early on `clk_shift` on the extraction) | r34 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 61 pins over at slow (worst 1.26 ns); every port buffered | r34 sign-off |
+| top global route | no overflow | 3,270 gcells over capacity after ten rounds (736 in the spine, 2,533 sideways turns of port nets over the lanes; r33: 7,681) | r34 |
+| top detailed route | clean | 16,818 violations after two rounds (r33: 16,675) | r34 sign-off |
+| top antennas | none | 61 nets, worst cumulative ratio 607 | r34 sign-off |
+| top LVS | clean | 1,296 shorts from the router's leftovers; 42 faults at the lanes' edges (r33: 857,538, the fill over the lanes) | r34 sign-off |
+| top DRC | clean | 2,344 markers, all on the router's leftovers (r33: 341,743 more from the fill over the lanes) | r34 sign-off (`--only drc`) |
+| top macros | the lane's own views | pass: the final database carries the lane's hand-off abstract | r34 sign-off |
+| top netlist simulation, power, IR, crossings | pass | pass | r34 sign-off |
+| levels check | every level signed off | open: the lane's run is OPEN (slack, clocks, electrical), so the top's levels item fails on it | r34 |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 0.98% (VSS), pass; shift 15.62% (VDD) and 19.07% (VSS), MISS: 841 mW in shift, the top's worst drop 149.9 mV (VDD) and 183.1 mV (VSS) in the middle of the spine, each lane about 27 mV at its pins | `check_ir.py` on r33 |
 | flat timing across the levels | every mode and corner | func setup -2.11 ns, hold misses in every mode (worst capture -1.16 ns at slow), all in the top's own paths; the worst lane-crossing paths pass (+0.14 ns hold at fast); 1,840 nets without parasitics | `sta_checks.py flat` on r33 |
-| port-register clocks | 0.6 ns | top `clk_shift` skew 1.74 ns at slow; lanes in capture +0.64 to +1.25 ns from the top's mean | `sta_checks.py port-clocks` on r33 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r33 scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r33 |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass, worst 3.44 ns | `sta_checks.py stagger` on r33 |
+| port-register clocks | 0.6 ns | top `clk_shift` skew 1.67 ns at slow; lanes in capture +0.79 to +1.37 ns at slow from the top's mean | `sta_checks.py port-clocks` on r34 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r34 scan check |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r34 |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, worst 3.39 ns (span 18.8 ns) | `sta_checks.py stagger` on r34 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² | r27 floorplan, kept in r33 |
-| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r33 |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r34 |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r34 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | coverage item of r33's top sign-off |
 
 ## RTL freeze
@@ -112,7 +119,7 @@ cleared by the `rst_pixel_n` pin itself, and a fall of the pin next to a
 hazard in the specification's Clocks and resets, case E of the design review).
 `make check-ahb-split` failed on it, and `clean` is now cleared synchronously
 through a two-flop synchronizer in `clk_fabric`. No layout has been built from
-this RTL yet, so r33's figures in this file are of the RTL before it.
+this RTL yet, so the figures in this file are of the RTL before it.
 
 The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
@@ -142,7 +149,7 @@ under the SRAMs routed only once its global placement ran without cell padding
 
 What is closed: the specification (doc/), the refit protocol models (`make
 model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
-5 of 5 for the lane), netlist simulation at both levels, coverage in CI,
+6 of 6 for the lane), netlist simulation at both levels, coverage in CI,
 mutants of both draws, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
 utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
@@ -151,22 +158,25 @@ four-state reset, the stagger, hold-buffer area, and the project's own checks
 with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`
-(record r33): the top's route (7,681 gcells over capacity after global route,
-16,675 router violations), its LVS, DRC and antennas, the Metal5 fill over the
-lanes (fixed in the flow, not yet run through sign-off), the lane master's
-Metal5 obstruction in the top's database, the refit prediction path, hold and
-port skew at the top under `clk_shift` (the AHB slave's registers 1.5 ns
-early), electrical repair at the top, the shift-mode IR drop at the top
-(15.6% and 19.1% against 2%), the lane's setup, hold, slew and one clock
-branch, the levels check, timing repair by ECO on either routed level, and
-`make signoff` as one command from an empty `build/`, which has not yet run
-to its end (r31 failed in the top's global route; r33 ran its steps in
-pieces).
+(record r34): the top's route (3,270 gcells over capacity after global route,
+most of them sideways turns of the stream and result port nets over the lanes
+near the die's edge, whose cause is not found; 16,818 router violations), its
+LVS shorts, DRC markers and antennas on the router's leftovers, the refit
+prediction path (a carry-save restructure is under way, not in the design),
+hold and port skew at the top under `clk_shift` (the fabric tree's balance is
+struck on the placement estimate and comes out 1.4 ns early on the
+extraction), the shift-mode IR drop (a new grid is committed and tried on
+placed databases, not built), the lane's setup, hold, slew and one clock
+branch, the levels check, timing repair by ECO on either routed level, the
+tester's strobe window for lane 3's chains (the stagger moves group 4 by 12.3
+ns between the corners), and `make signoff` as one command from an empty
+`build/`, which has not yet run to its end (r34 ran the builds and sign-off
+runs as separate commands, the top's DRC beside the rest).
 
 ## Using it
 
 The tools come from the machine: OpenROAD, Yosys with read_slang, Verilator,
-KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the installed
+KLayout, tclsh and the IHP SG13G2 PDK in `$PDK_ROOT`. Sign-off is the installed
 `signoff` command, which the project needs and does not contain; only its
 SIGNOFF PASS counts as signed off. `make model` installs Debian's `rumur` if
 it is missing.
@@ -175,14 +185,15 @@ it is missing.
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on the lane and then on the top (the top at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks` |
-| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads |
+| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, and the proof of the false paths inside one clock (`check-exceptions`) |
+| `make check-floorplan-selftest`, `make bench-cycles3` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
 | `make check-ahb-split` | the AHB slave with `rst_pixel_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random (`tb/ahb_reset_split_tb.sv`) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
-| `make -f flow/handoff.mk handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
-| `make -f flow/handoff.mk shift-reports` | shift and capture timing of both levels and flat, the paths between shift groups and the port registers' clocks, in `build/reports/shift/` |
+| `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
+| `make shift-reports` | shift and capture timing of both levels and flat, the paths between shift groups and the port registers' clocks, in `build/reports/shift/` |
 | `make model` | the refit Murphi models, outside CI |
 | `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
 
