@@ -410,3 +410,13 @@ recorded whole run of each level.
      - top 7,681 gcells
      - lane clean; top 341,743 Metal5 fill markers and about 2,300 others
      - top 896,214 um² of its own cells; lane 1,000,727
+   * - r34
+     - both
+     - d194291 / 1392347 (lane), 79ed1f6 (top) (record r34)
+     - both levels from an empty build in the main checkout; the top with every port buffered, the edge port buffers in the spine, the test controls repaired, Metal3 reserve 0.15, the fill off the lanes and the lanes' abstract in the final database; two detailed-route rounds; sign-off of both levels, the top's DRC as a run of its own
+     - lane -1.85; top -2.58 (sign-off)
+     - lane -183; top -405.7 (sign-off)
+     - lane -0.091; top -0.79 (shift and capture, slow)
+     - top 3,270 gcells (736 in the spine)
+     - lane clean; top 2,344
+     - top 898,917 um² of its own cells; lane 1,000,727
