@@ -132,7 +132,50 @@ delay follows that slew. The fix is a balance on the routed database with its
 extraction (an ECO stage), behind a buffer of its own on the port net; it was
 not built in this run.
 
-Open after r34
---------------
+Sign-off
+--------
 
-Figures of the sign-off runs follow below when they end.
+The top's run (``signoff run signoff/pelmo_rcc.toml`` with every group but
+DRC, ``-j 2 --record``, 00:33 to 01:53, in a worktree at 79ed1f6 on the same
+build) ended SIGNOFF FAIL with 20 groups passed. Its one failure is
+``macros``, and only because the pending row for it no longer had anything
+under it ("nothing fails under the pending row pelmo_rcc:macros: remove the
+row"); the row is removed. The open items, against r33:
+
+=====================  =========================================  =====================================
+item                   r33                                        r34
+=====================  =========================================  =====================================
+setup, slow, func      -2.63 ns, 402 endpoints                    -2.58 ns, 386 endpoints
+hold, fast, func       -0.10 ns, 8 endpoints                      -0.079 ns, 13 endpoints
+hold, slow, shift      -0.96 ns, 274 endpoints                    -0.79 ns, 237 endpoints
+output hold, capture   -0.70 ns (``ahb_hresp``)                   -0.20 ns (``ahb_hrdata``)
+port skew, slow        1.54 ns                                    1.45 ns
+slew, slow             167 pins, worst 2.61 ns                    61 pins, worst 1.26 ns
+port buffers           149 ports without                          pass
+antennas               66 nets                                    61 nets, worst cumulative ratio 607
+LVS                    924 shorts, 857,538 faults at the lanes    1,296 shorts, 42 faults at the lanes
+macros                 lane master without its Metal5 obstruction pass
+DRC (own run)          341,743 M5Fil.c and about 2,300 others     2,344, all on the router's leftovers
+=====================  =========================================  =====================================
+
+Bench 17 of 17, gatesim 24 of 24, coverage, mutants (26 of 30, control 19 of
+20, survivors 6, 13, 17, 21 and control 111), equivalence, the RTL check,
+crossings, power (180.5 mW), the command's IR, grid, placement, corners,
+parasitics, SDC, constraints, exceptions and goals passed. The levels item
+stays open on the lane's OPEN run. DRC ran beside it
+(``--only drc -j 1``, 00:33 to 01:33) and ended OPEN on the pending row.
+
+The project's checks on r34's final databases (the scripts of b960a1e and,
+for IR, 08cb456): outline, hold area (top 5.92%), stagger (closest groups
+3.390 ns at slow), reset, scan shift through all ten chains and the
+exception proof pass; port-register clocks miss (top ``clk_shift`` 1.67 ns at
+slow, the lanes 0.79 to 1.37 ns after the top's mean in capture). IR with
+the kit's resistances: functional 1.03% and 1.07%, shift 9.47% and 9.51%
+(835 mW, the top's worst 91 mV in the spine's middle, the lanes 33 mV at
+their pins). The IR check needed r34's taps and sign-off configuration, so it
+ran in the worktree at 79ed1f6 with the check of 08cb456. Flat timing was
+not run.
+
+Not done in this run: the one-command ``make signoff``, any timing repair or
+antenna repair on the routed top, the lane ECO, and the balance of the test
+clocks on the extraction.

@@ -83,7 +83,7 @@ from them.
 | scan shift through every chain | every flop shifts | pass: lane 2,969 and 2,970 flops; chip, ten chains, 28,722 flops, longest 2,970 | `check_scan_shift.py` on r34's final netlists |
 | partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r34 |
 | hold buffers | under 10% of cell area | lane 0.98%, top 5.92% | `sta_checks.py hold-area` on r34 |
-| mutants | 85% (control 70%) | lane passes; top 26 of 30 (86.7%), control 19 of 20 (95%); survivors 6, 13, 17, 21 and control 111 | r33 sign-off |
+| mutants | 85% (control 70%) | pass at both levels; top survivors 6, 13, 17, 21 and control 111 (13, 17 and 111 argued equivalent, 6 equivalent at CYCLES_PER_PIXEL 2 only, 21 seen only in shift); lane survivors 7, 27 and control 105 (argued equivalent) | r34 top sign-off; lane bench run of e197efa |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.58 ns, 386 endpoints, TNS -405.7 ns: the refit prediction | r34 sign-off |
 | top hold | >= 0 | func -0.08 ns at fast (13 endpoints); shift and capture -0.79 ns at slow (237 endpoints, AHB held write data into the pixel domain); output hold -0.20 ns on `ahb_hrdata` | r34 sign-off |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | port skew 1.45 ns at slow in shift and capture (the fabric tree 1.4 ns early on `clk_shift` on the extraction) | r34 sign-off |
@@ -96,8 +96,8 @@ from them.
 | top macros | the lane's own views | pass: the final database carries the lane's hand-off abstract | r34 sign-off |
 | top netlist simulation, power, IR, crossings | pass | pass | r34 sign-off |
 | levels check | every level signed off | open: the lane's run is OPEN (slack, clocks, electrical), so the top's levels item fails on it | r34 |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.52% (VDD) and 0.98% (VSS), pass; shift 15.62% (VDD) and 19.07% (VSS), MISS: 841 mW in shift, the top's worst drop 149.9 mV (VDD) and 183.1 mV (VSS) in the middle of the spine, each lane about 27 mV at its pins | `check_ir.py` on r33 |
-| flat timing across the levels | every mode and corner | func setup -2.11 ns, hold misses in every mode (worst capture -1.16 ns at slow), all in the top's own paths; the worst lane-crossing paths pass (+0.14 ns hold at fast); 1,840 nets without parasitics | `sta_checks.py flat` on r33 |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.03% (VDD) and 1.07% (VSS), pass; shift 9.47% and 9.51%, MISS: 835 mW in shift, the top's worst drop 91 mV in the middle of the spine, the lanes about 33 mV at their pins (with the kit's resistances; r33's 15.6% and 19.1% used the platform's) | `check_ir.py` of 08cb456 on r34's final databases |
+| flat timing across the levels | every mode and corner | func setup -2.11 ns, hold misses in every mode (worst capture -1.16 ns at slow), all in the top's own paths; the worst lane-crossing paths pass (+0.14 ns hold at fast); 1,840 nets without parasitics | `sta_checks.py flat` on r33; not run on r34 |
 | port-register clocks | 0.6 ns | top `clk_shift` skew 1.67 ns at slow; lanes in capture +0.79 to +1.37 ns at slow from the top's mean | `sta_checks.py port-clocks` on r34 |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r34 scan check |
 | four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r34 |
@@ -105,7 +105,7 @@ from them.
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r34 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r34 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.6% branches | coverage item of r33's top sign-off |
+| RTL coverage | 90% lines and branches | pass (r33: 100% lines, 99.6% branches) | coverage item of r34's top sign-off |
 
 ## RTL freeze
 
