@@ -1,5 +1,5 @@
 r34: port buffers in the spine, test controls repaired, the lanes' own abstract
-============================================================================
+===============================================================================
 
 Run r34 builds both levels from an empty ``build/`` in the main checkout, at
 eight threads a level, and runs the sign-off of both. The lane is built from

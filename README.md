@@ -65,7 +65,9 @@ from them.
   shift on r34's grid. The grid now committed (30 um TopMetal2 straps over 62%
   of the die, 30 um taps, dense TopMetal1 in the lanes outside the top's
   corridor) gave 1.93% and 2.05% in a trial on the same databases, still over
-  the top's 1.0% share in the spine's middle. Not yet built.
+  the top's 1.0% share in the spine's middle. Not yet built. On r34's final databases
+  the check now gives 9.47% and 9.51% in shift and 1.03% and 1.07% in the
+  functional workload.
 - Refit prediction: a carry-save restructure of the engine, proven equal to
   the frozen engine, is in progress and not yet part of the design.
 - RTL freeze is **declared** at commit d194291; one change after it (below).
