@@ -142,21 +142,21 @@ build) ended SIGNOFF FAIL with 20 groups passed. Its one failure is
 under it ("nothing fails under the pending row pelmo_rcc:macros: remove the
 row"); the row is removed. The open items, against r33:
 
-=====================  =========================================  =====================================
-item                   r33                                        r34
-=====================  =========================================  =====================================
-setup, slow, func      -2.63 ns, 402 endpoints                    -2.58 ns, 386 endpoints
-hold, fast, func       -0.10 ns, 8 endpoints                      -0.079 ns, 13 endpoints
-hold, slow, shift      -0.96 ns, 274 endpoints                    -0.79 ns, 237 endpoints
-output hold, capture   -0.70 ns (``ahb_hresp``)                   -0.20 ns (``ahb_hrdata``)
-port skew, slow        1.54 ns                                    1.45 ns
-slew, slow             167 pins, worst 2.61 ns                    61 pins, worst 1.26 ns
-port buffers           149 ports without                          pass
-antennas               66 nets                                    61 nets, worst cumulative ratio 607
-LVS                    924 shorts, 857,538 faults at the lanes    1,296 shorts, 42 faults at the lanes
-macros                 lane master without its Metal5 obstruction pass
-DRC (own run)          341,743 M5Fil.c and about 2,300 others     2,344, all on the router's leftovers
-=====================  =========================================  =====================================
+====================  ==========================================  ====================================
+item                  r33                                         r34
+====================  ==========================================  ====================================
+setup, slow, func     -2.63 ns, 402 endpoints                     -2.58 ns, 386 endpoints
+hold, fast, func      -0.10 ns, 8 endpoints                       -0.079 ns, 13 endpoints
+hold, slow, shift     -0.96 ns, 274 endpoints                     -0.79 ns, 237 endpoints
+output hold, capture  -0.70 ns (``ahb_hresp``)                    -0.20 ns (``ahb_hrdata``)
+port skew, slow       1.54 ns                                     1.45 ns
+slew, slow            167 pins, worst 2.61 ns                     61 pins, worst 1.26 ns
+port buffers          149 ports without                           pass
+antennas              66 nets                                     61 nets, worst cumulative ratio 607
+LVS                   924 shorts, 857,538 faults at the lanes     1,296 shorts, 42 faults at the lanes
+macros                lane master without its Metal5 obstruction  pass
+DRC (own run)         341,743 M5Fil.c and about 2,300 others      2,344, all on the router's leftovers
+====================  ==========================================  ====================================
 
 Bench 17 of 17, gatesim 24 of 24, coverage, mutants (26 of 30, control 19 of
 20, survivors 6, 13, 17, 21 and control 111), equivalence, the RTL check,
