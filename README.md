@@ -69,7 +69,10 @@ from them.
   the check now gives 9.47% and 9.51% in shift and 1.03% and 1.07% in the
   functional workload.
 - Refit prediction: a carry-save restructure of the engine, proven equal to
-  the frozen engine, is in progress and not yet part of the design.
+  the frozen engine by Yosys, is kept on the branch `refit-carry-save` and is
+  not part of the design: with it the top's mutants fell to 25 of 30, and its
+  synthesis-level gain (about 0.9 ns) leaves an estimated routed miss of about
+  1.7 ns.
 - RTL freeze is **declared** at commit d194291; one change after it (below).
 
 | target (statement of work) | limit | measured | from |
@@ -164,7 +167,7 @@ What is open is listed in `signoff/pending` with its reason, and in `runs/`
 most of them sideways turns of the stream and result port nets over the lanes
 near the die's edge, whose cause is not found; 16,818 router violations), its
 LVS shorts, DRC markers and antennas on the router's leftovers, the refit
-prediction path (a carry-save restructure is under way, not in the design),
+prediction path (a carry-save restructure waits on a branch, not in the design),
 hold and port skew at the top under `clk_shift` (the fabric tree's balance is
 struck on the placement estimate and comes out 1.4 ns early on the
 extraction), the shift-mode IR drop (a new grid is committed and tried on
