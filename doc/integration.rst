@@ -358,8 +358,9 @@ Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 What is not signed off
 ----------------------
 
-The last whole sign-off of both levels is r33. The lane is OPEN and the top
-is FAIL, and every open item stands in ``signoff/pending``.
+The last sign-off of both levels is r34. The lane is OPEN and the top is
+FAIL (its one failed group was a pending row with nothing left under it, now
+removed), and every open item stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -374,74 +375,56 @@ is FAIL, and every open item stands in ``signoff/pending``.
      - setup -1.85 ns at slow (593 endpoints, TNS -183 ns), output setup
        -0.55 ns on 5 seam ports, hold -0.091 ns at fast on 137 scan data
        pins, setup -0.22 ns in shift and capture from ``rst_n``
-     - r27, again in r33
+     - r27, again in r33 and r34
    * - lane
      - electrical
      - 165 pins over the 1 ns slew limit at slow (worst 1.94 ns), 5 SRAM
        outputs over their 64 fF limit (worst 74.4 fF), fanout 32 and 16 on
        two gated clock roots
-     - r27, again in r33
+     - r27, again in r33 and r34
    * - lane
      - clocks
      - clock slew 345.5 ps at typical (limit 150 ps) on 16 clock pins of
        ``u_blur.seam_lo_column``
-     - r27, again in r33
+     - r27, again in r33 and r34
    * - top
      - slack
-     - setup -2.63 ns at slow (402 endpoints, TNS -404.8 ns) on the refit
-       prediction, hold -0.10 ns at fast in func, hold -0.96 ns at slow in
-       shift and capture (274 endpoints), output hold -0.70 ns on
-       ``ahb_hresp`` in capture
-     - r33
+     - setup -2.58 ns at slow (386 endpoints) on the refit prediction, hold
+       -0.079 ns at fast in func, hold -0.79 ns at slow in shift and capture
+       (237 endpoints), output hold -0.20 ns on ``ahb_hrdata``
+     - r34
    * - top
      - clocks
-     - port skew 1.54 ns at slow on ``clk_shift`` in shift and capture
-       (limit 0.6 ns), the AHB slave's registers 1.5 ns early
-     - r33
+     - port skew 1.45 ns at slow on ``clk_shift`` in shift and capture
+       (limit 0.6 ns), the fabric tree 1.4 ns early on the extraction
+     - r34
    * - top
      - electrical
-     - 167 pins over the 1 ns slew limit at slow (worst 2.61 ns), 149 ports
-       without a buffer
-     - r33
+     - 61 pins over the 1 ns slew limit at slow (worst 1.26 ns)
+     - r34
    * - top
      - routing
-     - 16,675 router violations after two rounds, 7,681 gcells over capacity
+     - 16,818 router violations after two rounds, 3,270 gcells over capacity
        after global route
-     - r33
+     - r34
    * - top
      - antenna
-     - 66 nets, worst ratio 363.3
-     - r33
+     - 61 nets, worst cumulative ratio 607
+     - r34
    * - top
      - LVS
-     - 924 shorts, and 857,538 faults at the lanes' edges, mostly Metal5 fill
-       over the lanes
-     - r33
+     - 1,296 shorts from the router's leftovers, 42 faults at the lanes' edges
+     - r34
    * - top
      - DRC
-     - 341,743 Metal5 fill spacing markers over the lanes and about 2,300 on
-       the router's leftovers
-     - r33
-   * - top
-     - macros
-     - the lane master in the top's database lacks its Metal5 obstruction
-     - r33
+     - 2,344 markers on the router's leftovers
+     - r34
    * - top
      - levels
      - the lane's run is OPEN
-     - r33
+     - r34
 
-The fill over the lanes is taken out by the finish stage since commit 47c4d31,
-which has not yet been through sign-off. The project's own checks on r33 add
-these misses: the shift workload's IR drop (15.6% on VDD and 19.1% on VSS,
-against 2%), the top's ``clk_shift`` port-register skew (1.735 ns at slow),
-and flat timing across the levels (func setup -2.107 ns, capture hold
--1.156 ns at slow, all in the top's own paths).
-
-Two further points were found outside sign-off. The tester windows of lane 3's
-chains have no overlap between the corners within the port budgets (see
-:doc:`stagger`). And the AHB slave's ``clean`` flop was cleared by the
-``rst_pixel_n`` pin itself, whose fall reached the slave's ``clk_fabric``
-state flops without a synchronizer. It is now cleared through a synchronizer
-in ``clk_fabric``, an RTL change after r33 that no layout has been built from
-yet (see :doc:`specification`, Clocks and resets).
+The project's own checks on r34 add these misses: the shift workload's IR
+drop (9.47% on VDD and 9.51% on VSS against 2%, with the kit's resistances;
+the grid now committed gave 1.93% and 2.05% in a trial on the placed
+databases) and the top's ``clk_shift`` port-register skew (1.67 ns at slow).
