@@ -428,3 +428,13 @@ The project's own checks on r34 add these misses: the shift workload's IR
 drop (9.47% on VDD and 9.51% on VSS against 2%, with the kit's resistances;
 the grid now committed gave 1.93% and 2.05% in a trial on the placed
 databases) and the top's ``clk_shift`` port-register skew (1.67 ns at slow).
+
+Two further points were found outside sign-off. The tester windows of lane 3's
+chains have no overlap between the corners within the port budgets (see
+:doc:`stagger`). And the AHB slave's ``clean`` flop was cleared by the
+``rst_pixel_n`` pin itself, whose fall reached the slave's ``clk_fabric``
+state flops without a synchronizer. It is now cleared through a synchronizer
+in ``clk_fabric``, an RTL change after r34's build that no layout has been
+built from yet (see :doc:`specification`, Clocks and resets). Flat timing
+across the levels was last run on r33 (func setup -2.107 ns, capture hold
+-1.156 ns at slow, all in the top's own paths).
