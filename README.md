@@ -39,7 +39,9 @@ run left out DRC, which ran at the same time as a run of its own (`--only
 drc`), to end within the session. The commits after 79ed1f6 change the RTL
 (the AHB slave's reset synchronizer), the power grid, the lane's pins and
 the checks, and have not been built: the next build of both levels starts
-from them.
+from them. A clean clone of commit 501ed92 passed CI (`.ci/run`, empty
+HOME, 12 of 12, about 19 minutes); the commits after it change this README,
+the integration notes and the run record only.
 
 - Lane (r34): SIGNOFF OPEN with the figures of r27 and r33 to the last digit,
   so the lane is reproduced from its scripts; open on setup, hold, slew and one
