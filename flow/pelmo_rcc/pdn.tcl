@@ -102,7 +102,11 @@ set half_pitch [expr {round(($spine_high - $spine_low) / 11 / 0.01) * 0.01}]
 set first_strap [expr {round(($spine_low - floor(($spine_low - 19.0) / $half_pitch) * $half_pitch) / 0.01) * 0.01}]
 add_pdn_stripe -grid top -layer TopMetal2 -width 30.0 -spacing [expr {round(($half_pitch - 30.0) / 0.01) * 0.01}] \
   -pitch [expr {round(2 * $half_pitch / 0.01) * 0.01}] -offset $first_strap -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Seven via columns under each strap, as in the lane. Stacks across a strap's
+# whole width took Metal2 from 387,044 to 298,866 resources and Metal4 from
+# 933,050 to 731,229 in a global-route trial on r34's tree database, and the
+# spine's overflow rose about sixfold.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 7
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # lanes: the die's TopMetal2 straps pass over them and drop onto their TopMetal1 pins
