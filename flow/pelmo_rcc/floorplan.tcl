@@ -149,8 +149,14 @@ foreach bterm [$block getBTerms] {
 # horizontal layer is free (846 of the overflow of r29's 7,446 lay in the
 # lanes' outermost 60 um next to the pins).
 set pin_track_step 2
+# The global router counts TopMetal1 per gcell column (route_gcell), and a
+# column that a strap covers for the most part has no track left, even where
+# the pin itself keeps its spacing. A pin in such a column (three in r34, under
+# the top's own straps) starts its net with a turn at the die's edge, and the
+# router's congestion rounds then turned the other port nets sideways as well.
+# So a pin's gcell column also stays clear of every lane strap.
 proc place_on_tracks {pins y centre exclusions} {
-  global pin_track_step
+  global pin_track_step route_gcell
   global top_metal1_width top_metal1_spacing top_metal1_pitch
   set track_offset 1.64
   set track_pitch $top_metal1_pitch
@@ -164,8 +170,13 @@ proc place_on_tracks {pins y centre exclusions} {
         continue
       }
       set free 1
+      set column_low [expr {floor($x / $route_gcell) * $route_gcell}]
+      set column_high [expr {$column_low + $route_gcell}]
       foreach {low high} $exclusions {
         if {$x > $low - $clearance && $x < $high + $clearance} {
+          set free 0
+        }
+        if {$column_low < $high && $column_high > $low} {
           set free 0
         }
       }

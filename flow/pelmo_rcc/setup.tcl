@@ -80,6 +80,12 @@ set edge_port_blocks {rcc_lane}
 set max_displacement {300 1000}
 
 # routing
+# The global router's gcells are 15 Metal2 tracks square from the die's origin.
+# Over the lanes such a column holds two or three TopMetal1 tracks, so the
+# stream and result pins and their buffers are placed by it (floorplan.tcl,
+# flow/lib/place.tcl).
+set route_gcell 7.2
+
 # Reserves as a share of each layer's tracks. Metal2 carries the cells' pin
 # access, and a crowded Metal2 was most of the detailed routing time. Every
 # horizontal net between the top's logic and the lanes runs in the spine, and
