@@ -44,6 +44,14 @@ if {$buffer_port_cells} {
 # TopMetal1 track across the block and turns only in the spine. In r33 the
 # first gates stood hundreds of um off to the side, and 3,298 gcells over the
 # lanes overflowed with the turns of these nets.
+# The buffer's pin on the port net must stand in the pin's own gcell column
+# (route_gcell), or the global router may put the net's turn at the die's
+# edge over the block. Legalization moved 135 of r34's 199 buffers off their
+# column, so each buffer is fixed once it stands there, and set dont_touch:
+# repair would otherwise resize it (r34 had a sg13g2_buf_16 among them, wider
+# than the pins' 6.56 um pitch) or remove it, and the legalizer does not move
+# a fixed cell out of an overlap. A buffer whose place lies outside the rows
+# or in a placement blockage (the channel) is left to the legalizer.
 if {[info exists edge_port_blocks]} {
   set die [$block getDieArea]
   set north_limit [$die yMax]
@@ -60,25 +68,27 @@ if {[info exists edge_port_blocks]} {
       set south_limit [expr {max($south_limit, [$box yMax])}]
     }
   }
-  set north_row {}
-  set south_row {}
+  set north_y ""
+  set south_y ""
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $north_limit && ($north_row eq "" || [$box yMin] > [[$north_row getBBox] yMin])} {
-      set north_row $row
+    if {[$box yMax] <= $north_limit && ($north_y eq "" || [$box yMin] > $north_y)} {
+      set north_y [$box yMin]
     }
-    if {[$box yMin] >= $south_limit && ($south_row eq "" || [$box yMin] < [[$south_row getBBox] yMin])} {
-      set south_row $row
+    if {[$box yMin] >= $south_limit && ($south_y eq "" || [$box yMin] < $south_y)} {
+      set south_y [$box yMin]
     }
   }
+  set gcell [expr {round($route_gcell * $dbu)}]
   set moved 0
+  set fixed 0
   set unbuffered {}
   foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     if {[$pin yMax] == [$die yMax]} {
-      set row $north_row
+      set row_y $north_y
     } elseif {[$pin yMin] == [$die yMin]} {
-      set row $south_row
+      set row_y $south_y
     } else {
       continue
     }
@@ -86,24 +96,59 @@ if {[info exists edge_port_blocks]} {
     foreach iterm [[$bterm getNet] getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend buffers [$iterm getInst]
+        lappend buffers $iterm
       }
     }
     if {[llength $buffers] != 1} {
       lappend unbuffered [$bterm getName]
       continue
     }
-    set buffer [lindex $buffers 0]
+    set iterm [lindex $buffers 0]
+    set buffer [$iterm getInst]
     set width [[$buffer getMaster] getWidth]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set row ""
+    set inside 0
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] != $row_y} {
+        continue
+      }
+      if {$row eq ""} {
+        set row $candidate
+      }
+      if {[$box xMin] <= $pin_x - $width && $pin_x + $width <= [$box xMax]} {
+        set row $candidate
+        set inside 1
+      }
+    }
     set site [[$row getSite] getWidth]
     set origin [[$row getBBox] xMin]
-    set x [expr {$origin + (([$pin xMin] + [$pin xMax] - $width) / 2 - $origin) / $site * $site}]
+    set terminal [[$iterm getMTerm] getBBox]
+    set offset [expr {([$terminal xMin] + [$terminal xMax]) / 2}]
+    set column [expr {$pin_x / $gcell}]
+    set x [expr {$origin + ($pin_x - $offset - $origin) / $site * $site}]
+    if {($x + $offset) / $gcell != $column} {
+      set x [expr {$x + $site}]
+    }
     $buffer setOrient [$row getOrient]
-    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setLocation $x $row_y
     $buffer setPlacementStatus PLACED
     incr moved
+    set free [expr {$inside && ($x + $offset) / $gcell == $column}]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {$x < [$box xMax] && $x + $width > [$box xMin] && $row_y < [$box yMax] && $row_y >= [$box yMin]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      $buffer setPlacementStatus FIRM
+      $buffer setDoNotTouch 1
+      incr fixed
+    }
   }
-  puts "place: $moved edge port buffers moved into the spine's outermost rows"
+  puts "place: $moved edge port buffers moved into the spine's outermost rows, $fixed fixed in their pin's gcell column"
   if {[llength $unbuffered] > 0} {
     puts "place: edge ports without a buffer of their own: $unbuffered"
   }
