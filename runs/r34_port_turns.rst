@@ -53,7 +53,7 @@ Two things start it:
   pitch) ran over the lanes from 7.5 to 2,002.5 um, put in after the pins
   were placed. 44 of the 199 pins stood on tracks under them, and the columns
   at x 3,837.6 and 4,140.0 um had no track left for cam_data[48], res_data[3]
-  and sum_data[22] (300 gcells of vertical overflow before the rounds).
+  and ref_data[24] (300 gcells of vertical overflow before the rounds).
 - Buffers outside the pin's column. Legalization left 135 of the 199 buffers
   up to eleven columns away, and the router may put that turn at the die's
   edge (57 such turns before the rounds without any top grid).
