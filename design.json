@@ -18,6 +18,7 @@
     "rtl/rcc_pixel_reset.sv",
     "rtl/rcc_refit_candidates.sv",
     "rtl/rcc_refit_engine.sv",
+    "rtl/rcc_refit_multiplier.sv",
     "rtl/rcc_refit_sampler.sv",
     "rtl/rcc_register_file.sv",
     "rtl/rcc_result_merger.sv",

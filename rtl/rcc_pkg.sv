@@ -38,4 +38,38 @@ package rcc_pkg;
   localparam logic [4:0] CFG_SPOT_G1 = 5'd12;
   localparam logic [4:0] CFG_SPOT_B1 = 5'd16;
 
+  // Carry-save arithmetic of the refit engine
+  // Rows are 28 bits wide, enough for the node update's widest shift, and every sum is
+  // exact modulo 2^28.
+  localparam int ROW_BITS = 28;
+
+  typedef logic [ROW_BITS-1:0] row_t;
+
+  typedef struct packed {
+    row_t sum;
+    row_t carry;
+  } carry_save_t;
+
+  function automatic carry_save_t add_rows(input row_t a, input row_t b, input row_t c);
+    carry_save_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // Kogge-Stone adder of a sum row and a carry row
+  function automatic row_t carry_propagate(input carry_save_t rows);
+    row_t g;
+    row_t p;
+    g = rows.sum & rows.carry;
+    p = rows.sum ^ rows.carry;
+    for (int span = 1; span < ROW_BITS; span = span * 2) begin
+      for (int i = ROW_BITS - 1; i >= span; i--) begin
+        g[i] = g[i] | (p[i] & g[i - span]);
+        p[i] = p[i] & p[i - span];
+      end
+    end
+    return rows.sum ^ rows.carry ^ {g[ROW_BITS-2:0], 1'b0};
+  endfunction
+
 endpackage

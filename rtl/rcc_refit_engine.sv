@@ -354,9 +354,11 @@ module rcc_refit_engine
   // the node with the a_* registers and with the error a cycle later, so that no select
   // stands between the flops and the multipliers (the update path missed setup by 2.4 ns
   // with a select there).
-  logic signed [CHANNEL_BITS:0] factor  [5][3];
-  logic signed [20:0]           product [5][3];
+  logic signed [CHANNEL_BITS:0] factor      [5][3];
   logic signed [CHANNEL_BITS:0] error_value [3];
+  row_t                         offset      [5][3];
+  logic signed [20:0]           product     [5][3];
+  row_t                         adjusted    [5][3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,25 +382,52 @@ module rcc_refit_engine
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      for (int c = 0; c < 3; c++) begin
-        product[k][c] = $signed({1'b0, a_weight[k]}) * factor[k][c];
-      end
+  for (genvar k = 0; k < 5; k++) begin : g_vertex
+    for (genvar c = 0; c < 3; c++) begin : g_channel
+      rcc_refit_multiplier u_multiplier (
+        .weight   (a_weight[k]),
+        .factor   (factor[k][c]),
+        .offset   (offset[k][c]),
+        .product  (product[k][c]),
+        .adjusted (adjusted[k][c])
+      );
     end
   end
 
   // Prediction and error
+  // The prediction is bits 8 to 17 of 128 plus the five products, and the error is the
+  // mean minus the prediction. Both come out of one sum: mean * 2^8 + 255 - (128 + products)
+  // holds the error in bits 8 to 18, and with each -product written as ~product + 1 it is
+  // mean * 2^8 + 132 plus the five inverted products. Those six rows go through three
+  // levels of carry-save adders and one adder. Bit 18 and up of 128 plus the products are
+  // not part of the prediction, so a second tree alongside gives bit 18 of that sum, which
+  // is taken out of bit 18 of the error.
+  function automatic carry_save_t add_six_rows(input row_t [5:0] rows);
+    carry_save_t first [2];
+    carry_save_t second;
+    first[0] = add_rows(rows[0], rows[1], rows[2]);
+    first[1] = add_rows(rows[3], rows[4], rows[5]);
+    second = add_rows(first[0].sum, first[0].carry, first[1].sum);
+    return add_rows(second.sum, second.carry, first[1].carry);
+  endfunction
+
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      logic [20:0]             weighted_sum;
-      logic [CHANNEL_BITS-1:0] prediction;
-      weighted_sum = 21'd128;
+      row_t [5:0] sum_rows;
+      row_t [5:0] difference_rows;
+      row_t       total;
+      row_t       difference;
+
+      sum_rows[5] = row_t'(128);
+      difference_rows[5] = row_t'({a_mean[c*CHANNEL_BITS +: CHANNEL_BITS], 8'd132});
       for (int k = 0; k < 5; k++) begin
-        weighted_sum = weighted_sum + product[k][c];
+        sum_rows[k] = row_t'(product[k][c]);
+        difference_rows[k] = ~row_t'(product[k][c]);
       end
-      prediction = weighted_sum[8 +: CHANNEL_BITS];
-      error_value[c] = $signed({1'b0, a_mean[c*CHANNEL_BITS +: CHANNEL_BITS]}) - $signed({1'b0, prediction});
+
+      total = carry_propagate(add_six_rows(sum_rows));
+      difference = carry_propagate(add_six_rows(difference_rows));
+      error_value[c] = {difference[18] ^ total[18], difference[17:8]};
     end
   end
 
@@ -418,18 +447,26 @@ module rcc_refit_engine
   // Node update
   // The node moves by the product rounded at bit 8 + refit_shift, that is by
   // (w * e + 2^(7+s)) >>> (8+s). Added to the node this equals
-  // (2 * node + (w * e >>> (7+s)) + 1) >>> 1, which needs one adder fewer.
+  // (2 * node + (w * e >>> (7+s)) + 1) >>> 1. The multiplier adds (2 * node + 1) << (7+s)
+  // to the product ahead of its adder, and the shift comes after. That is exact because
+  // the added term is a multiple of 2^(7+s).
   logic [RGB_BITS-1:0] updated_node [5];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [20:0]             quotient;
-        logic signed [CHANNEL_BITS+3:0] doubled;
+        offset[k][c] = row_t'({a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS], 1'b1}) << (4'd7 + 4'(refit_shift));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [CHANNEL_BITS+3:0]        doubled;
         logic signed [CHANNEL_BITS+1:0] sum;
-        quotient = product[k][c] >>> (4'd7 + 4'(refit_shift));
-        doubled = $signed({3'b000, a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS], 1'b0}) + 14'(quotient) + 14'sd1;
-        sum = 12'(doubled >>> 1);
+        doubled = 14'(adjusted[k][c] >> (4'd7 + 4'(refit_shift)));
+        sum = 12'(doubled >> 1);
         if (sum < 0) begin
           updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '0;
         end else if (sum > 12'sd1023) begin
