@@ -1,0 +1,52 @@
+# Refit engine: make refit-equiv, make refit-equiv-selftest
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+REFIT_ENGINE ?= rtl/rcc_refit_engine.sv
+REFIT_MULTIPLIER ?= rtl/rcc_refit_multiplier.sv
+REFIT_CASES := tests/cases/refit_equiv
+REFIT_OUT ?= build/refit_equiv
+REFIT_YOSYS := nice -n 10 yosys -q -c scripts/refit_equiv.tcl
+export REFIT_ENGINE REFIT_MULTIPLIER REFIT_CASES REFIT_OUT
+
+.PHONY: refit-equiv refit-equiv-multiplier refit-equiv-engine refit-equiv-selftest
+
+# equivalence with the frozen reference
+refit-equiv: refit-equiv-multiplier
+	$(MAKE) -f flow/refit.mk refit-equiv-engine
+
+# The 512 weights are proven in three parts side by side, about 5 minutes.
+refit-equiv-multiplier:
+	@mkdir -p $(REFIT_OUT)
+	@status=0; pids=""; \
+	for part in "0 170" "171 341" "342 511"; do \
+	  REFIT_STAGE=multiplier REFIT_WEIGHTS="$$part" $(REFIT_YOSYS) -l $(REFIT_OUT)/multiplier_$${part%% *}.log > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^refit-equiv:\|ERROR" $(REFIT_OUT)/multiplier_*.log; \
+	if [ $$status -ne 0 ]; then echo "refit-equiv: FAIL, $(REFIT_MULTIPLIER) differs from its specification"; exit 1; fi
+
+refit-equiv-engine:
+	@mkdir -p $(REFIT_OUT)
+	@REFIT_STAGE=engine $(REFIT_YOSYS) -l $(REFIT_OUT)/engine.log > /dev/null 2>&1 \
+	  || { grep -h "ERROR" $(REFIT_OUT)/engine.log; echo "refit-equiv: FAIL, $(REFIT_ENGINE) differs from the frozen reference"; exit 1; }
+	@grep -h "^refit-equiv:" $(REFIT_OUT)/engine.log
+
+# Each deliberately wrong module must fail its stage with the stage's own message.
+REFIT_SELFTEST_OUT := build/refit_equiv/selftest
+
+define expect_refit_failure
+	@$(MAKE) -s -f flow/refit.mk $(1) $(2) REFIT_OUT=$(REFIT_SELFTEST_OUT)/$(1) > $(REFIT_SELFTEST_OUT)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "$(3)" $(REFIT_SELFTEST_OUT)/$(1).log; then \
+	  echo "refit-equiv-selftest: $(1) failed on its wrong module as it should"; grep -h "$(3)" $(REFIT_SELFTEST_OUT)/$(1).log; \
+	else \
+	  echo "refit-equiv-selftest: $(1) gave exit $$status without '$(3)'; see $(REFIT_SELFTEST_OUT)/$(1).log"; exit 1; \
+	fi
+endef
+
+refit-equiv-selftest:
+	@mkdir -p $(REFIT_SELFTEST_OUT)
+	$(call expect_refit_failure,refit-equiv-multiplier,REFIT_MULTIPLIER=$(REFIT_CASES)/rcc_refit_multiplier_wrong.sv,proof did fail)
+	$(call expect_refit_failure,refit-equiv-engine,REFIT_ENGINE=$(REFIT_CASES)/rcc_refit_engine_wrong.sv,unproven \$$equiv cells)

@@ -1,0 +1,15 @@
+// Specification of rcc_refit_multiplier for make refit-equiv, which proves the RTL multiplier against it and then stands it in for the RTL one.
+module rcc_refit_multiplier
+  import rcc_pkg::*;
+(
+  input  logic [WEIGHT_BITS-1:0]       weight,
+  input  logic signed [CHANNEL_BITS:0] factor,
+  input  row_t                         offset,
+  output logic signed [20:0]           product,
+  output row_t                         adjusted
+);
+
+  assign product = $signed({1'b0, weight}) * factor;
+  assign adjusted = row_t'(product) + offset;
+
+endmodule
