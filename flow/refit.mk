@@ -1,4 +1,4 @@
-# Refit engine: make refit-equiv, make refit-equiv-selftest
+# Refit engine: make refit-equiv, make refit-equiv-selftest, make refit-timing
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -10,7 +10,7 @@ REFIT_OUT ?= build/refit_equiv
 REFIT_YOSYS := nice -n 10 yosys -q -c scripts/refit_equiv.tcl
 export REFIT_ENGINE REFIT_MULTIPLIER REFIT_CASES REFIT_OUT
 
-.PHONY: refit-equiv refit-equiv-multiplier refit-equiv-engine refit-equiv-selftest
+.PHONY: refit-equiv refit-equiv-multiplier refit-equiv-engine refit-equiv-selftest refit-timing
 
 # equivalence with the frozen reference
 refit-equiv: refit-equiv-multiplier
@@ -50,3 +50,20 @@ refit-equiv-selftest:
 	@mkdir -p $(REFIT_SELFTEST_OUT)
 	$(call expect_refit_failure,refit-equiv-multiplier,REFIT_MULTIPLIER=$(REFIT_CASES)/rcc_refit_multiplier_wrong.sv,proof did fail)
 	$(call expect_refit_failure,refit-equiv-engine,REFIT_ENGINE=$(REFIT_CASES)/rcc_refit_engine_wrong.sv,unproven \$$equiv cells)
+
+# synthesis-level setup estimate of the engine alone, with no wire load and with 5 fF a net
+REFIT_TIMING_OUT ?= build/refit_timing
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+refit-timing:
+	@mkdir -p $(REFIT_TIMING_OUT)
+	REFIT_OUT=$(REFIT_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) REFIT_RTL="rtl/rcc_pkg.sv $(REFIT_MULTIPLIER) $(REFIT_ENGINE)" \
+	  nice -n 10 yosys -q -l $(REFIT_TIMING_OUT)/synth.log -c scripts/refit_timing_synth.tcl > /dev/null
+	@grep "Chip area" $(REFIT_TIMING_OUT)/stat.txt
+	@for load in 0 0.005; do \
+	  REFIT_OUT=$(REFIT_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) REFIT_WIRE_LOAD=$$load \
+	    sta -no_init -exit scripts/refit_timing_sta.tcl > $(REFIT_TIMING_OUT)/sta_$$load.log 2>&1 || exit 1; \
+	  [ $$(grep -c "^refit-timing: .* slack" $(REFIT_TIMING_OUT)/sta_$$load.log) -eq 2 ] \
+	    || { echo "refit-timing: no slack in $(REFIT_TIMING_OUT)/sta_$$load.log"; exit 1; }; \
+	  grep "^refit-timing:" $(REFIT_TIMING_OUT)/sta_$$load.log; \
+	done
