@@ -38,10 +38,8 @@ package rcc_pkg;
   localparam logic [4:0] CFG_SPOT_G1 = 5'd12;
   localparam logic [4:0] CFG_SPOT_B1 = 5'd16;
 
-  // Carry-save arithmetic of the refit engine
-  // Rows are 28 bits wide, enough for the node update's widest shift, and every sum is
-  // exact modulo 2^28.
-  localparam int ROW_BITS = 28;
+  // Carry-save arithmetic of the refit engine, in rows as wide as a product
+  localparam int ROW_BITS = 21;
 
   typedef logic [ROW_BITS-1:0] row_t;
 
