@@ -16,7 +16,7 @@ export REFIT_ENGINE REFIT_MULTIPLIER REFIT_CASES REFIT_OUT
 refit-equiv: refit-equiv-multiplier
 	$(MAKE) -f flow/refit.mk refit-equiv-engine
 
-# The 512 weights are proven in three parts side by side, about 5 minutes.
+# The 512 weights are proven in three parts side by side.
 refit-equiv-multiplier:
 	@mkdir -p $(REFIT_OUT)
 	@status=0; pids=""; \
@@ -51,7 +51,8 @@ refit-equiv-selftest:
 	$(call expect_refit_failure,refit-equiv-multiplier,REFIT_MULTIPLIER=$(REFIT_CASES)/rcc_refit_multiplier_wrong.sv,proof did fail)
 	$(call expect_refit_failure,refit-equiv-engine,REFIT_ENGINE=$(REFIT_CASES)/rcc_refit_engine_wrong.sv,unproven \$$equiv cells)
 
-# synthesis-level setup estimate of the engine alone, with no wire load and with 5 fF a net
+# synthesis-level setup estimate of the engine alone: the netlist as synthesis leaves it,
+# with no wire load and with 5 fF a net, and after the flow's buffer removal and repair
 REFIT_TIMING_OUT ?= build/refit_timing
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -67,3 +68,8 @@ refit-timing:
 	    || { echo "refit-timing: no slack in $(REFIT_TIMING_OUT)/sta_$$load.log"; exit 1; }; \
 	  grep "^refit-timing:" $(REFIT_TIMING_OUT)/sta_$$load.log; \
 	done
+	@REFIT_OUT=$(REFIT_TIMING_OUT) PLATFORM_DIR=$(PLATFORM_DIR) REFIT_WIRE_LOAD=0.005 \
+	  nice -n 10 openroad -no_init -exit scripts/refit_timing_repair.tcl > $(REFIT_TIMING_OUT)/repair.log 2>&1
+	@[ $$(grep -c "^refit-timing: .* slack" $(REFIT_TIMING_OUT)/repair.log) -eq 2 ] \
+	  || { echo "refit-timing: no slack in $(REFIT_TIMING_OUT)/repair.log"; exit 1; }
+	@grep "^refit-timing:" $(REFIT_TIMING_OUT)/repair.log

@@ -357,9 +357,7 @@ module rcc_refit_engine
   // with a select there).
   logic signed [CHANNEL_BITS:0] factor      [5][3];
   logic signed [CHANNEL_BITS:0] error_value [3];
-  row_t                         offset      [5][3];
   logic signed [20:0]           product     [5][3];
-  row_t                         adjusted    [5][3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -386,11 +384,9 @@ module rcc_refit_engine
   for (genvar k = 0; k < 5; k++) begin : g_vertex
     for (genvar c = 0; c < 3; c++) begin : g_channel
       rcc_refit_multiplier u_multiplier (
-        .weight   (a_weight[k]),
-        .factor   (factor[k][c]),
-        .offset   (offset[k][c]),
-        .product  (product[k][c]),
-        .adjusted (adjusted[k][c])
+        .weight  (a_weight[k]),
+        .factor  (factor[k][c]),
+        .product (product[k][c])
       );
     end
   end
@@ -448,26 +444,22 @@ module rcc_refit_engine
   // Node update
   // The node moves by the product rounded at bit 8 + refit_shift, that is by
   // (w * e + 2^(7+s)) >>> (8+s). Added to the node this equals
-  // (2 * node + (w * e >>> (7+s)) + 1) >>> 1. The multiplier adds (2 * node + 1) << (7+s)
-  // to the product ahead of its adder, and the shift comes after. That is exact because
-  // the added term is a multiple of 2^(7+s).
+  // (2 * node + (w * e >>> (7+s)) + 1) >>> 1, which needs one adder fewer. The +1 fills
+  // bit 0 of 2 * node, so that sum is a single two-input adder.
   logic [RGB_BITS-1:0] updated_node [5];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int c = 0; c < 3; c++) begin
-        offset[k][c] = row_t'({a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS], 1'b1}) << (4'd7 + 4'(refit_shift));
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      for (int c = 0; c < 3; c++) begin
-        logic [CHANNEL_BITS+3:0]        doubled;
+        logic signed [20:0]             quotient;
+        carry_save_t                    addends;
+        logic signed [CHANNEL_BITS+3:0] doubled;
         logic signed [CHANNEL_BITS+1:0] sum;
-        doubled = 14'(adjusted[k][c] >> (4'd7 + 4'(refit_shift)));
-        sum = 12'(doubled >> 1);
+        quotient = product[k][c] >>> (4'd7 + 4'(refit_shift));
+        addends.sum = row_t'({a_node[k][c*CHANNEL_BITS +: CHANNEL_BITS], 1'b1});
+        addends.carry = row_t'(14'(quotient));
+        doubled = 14'(carry_propagate(addends));
+        sum = 12'(doubled >>> 1);
         if (sum < 0) begin
           updated_node[k][c*CHANNEL_BITS +: CHANNEL_BITS] = '0;
         end else if (sum > 12'sd1023) begin

@@ -4,12 +4,9 @@ module rcc_refit_multiplier
 (
   input  logic [WEIGHT_BITS-1:0]       weight,
   input  logic signed [CHANNEL_BITS:0] factor,
-  input  row_t                         offset,
-  output logic signed [20:0]           product,
-  output row_t                         adjusted
+  output logic signed [20:0]           product
 );
 
   assign product = $signed({1'b0, weight}) * factor;
-  assign adjusted = row_t'(product) + offset;
 
 endmodule

@@ -1,17 +1,13 @@
 // Deliberate test case: rcc_refit_multiplier that adds row 7 twice and leaves out row 8, which make refit-equiv must reject.
 // One of the refit engine's shared multipliers. The unsigned weight and the signed factor
 // give nine partial product rows, one per weight bit, and four levels of carry-save adders
-// take them to two rows. One adder turns those into the product for the prediction. The
-// node update needs the product plus an offset, so the offset enters as a third row ahead
-// of a second adder.
+// take them to two rows, which one adder turns into the product.
 module rcc_refit_multiplier
   import rcc_pkg::*;
 (
   input  logic [WEIGHT_BITS-1:0]       weight,
   input  logic signed [CHANNEL_BITS:0] factor,
-  input  row_t                         offset,
-  output logic signed [20:0]           product,
-  output row_t                         adjusted
+  output logic signed [20:0]           product
 );
 
   // Partial product rows
@@ -51,6 +47,5 @@ module rcc_refit_multiplier
   end
 
   assign product = 21'(carry_propagate(fourth));
-  assign adjusted = carry_propagate(add_rows(fourth.sum, fourth.carry, offset));
 
 endmodule
