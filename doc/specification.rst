@@ -105,6 +105,107 @@ writes enter the same grid as forced-value entries, so the tables have one
 ordered write path. The cycle-by-cycle timing is in :doc:`lane` (Table port),
 and the checked ordering rules are in :doc:`refit_model`.
 
+Refit arithmetic
+~~~~~~~~~~~~~~~~
+
+The update uses 15 multipliers (``rcc_refit_multiplier``), one for each
+vertex and channel, over two cycles. In the prediction cycle they form
+``w_k * N_k`` and the engine loads the error ``e = m - P`` of each channel
+into their factor registers, where ``P`` is bits 8 to 17 of
+``128 + w_0 * N_0 + ... + w_4 * N_4``. In the update cycle they form
+``w_k * e`` and the new nodes. Both cycles must fit one clock period, because
+a register in the loop would move the table write to the next write slot
+(see Refit latency).
+
+A multiplier makes nine partial-product rows, one per weight bit, and takes
+them to two rows in four levels of carry-save adders. The factor's sign bit
+enters every row inverted (Baugh-Wooley), and the constant that corrects it
+sits in free columns of row 0, so no row is added. One Kogge-Stone adder
+then gives the product.
+
+The error needs no subtractor after the sum. ``m * 256 + 255`` minus the sum
+holds the error in bits 8 to 18, and with each ``-P_k`` written as
+``~P_k + 1`` this is ``m * 256 + 132`` plus the five inverted products: six
+rows, three levels of carry-save adders and one adder. The prediction keeps
+only bits 8 to 17 of the sum, so whatever the sum holds from bit 18 up must
+not reach the error. A second tree of the rows ``128`` and ``P_0`` to
+``P_4`` gives bit 18 of the sum, which is taken out of bit 18 of the result
+by an exclusive or. For example, with every weight at 511 and every node at
+1,023, the sum is 2,613,893 and ``P`` is 994, although the sum divided by
+256 is 10,210. Samples have weights that add up to 256, so their sum stays
+below 2^18, but the engine keeps the previous engine's result for every
+input.
+
+The node update is the previous engine's, ``(2 * N + (w * e >>> (7+s)) + 1)
+>>> 1``, with the two addends in one Kogge-Stone adder.
+
+Each product is resolved to binary before the sum, although carrying every
+channel in carry-save form from the partial products to a single adder would
+save an adder. The reason is the equivalence proof. ``make refit-equiv``
+proves the engine equal to the engine of commit 1d499aa, kept as a frozen
+reference, in two stages. First it proves the multiplier equal to
+``weight * factor`` once for each of the 512 weights, because SAT decides no
+9 x 11 bit multiplier against one of another structure in useful time.
+Then it stands that specification in for the multiplier and proves every
+next-state function of the engine with ``equiv_make``, ``equiv_simple`` and
+``equiv_induct`` (3,473 equivalences, about 4 minutes for both stages). With
+binary products at the boundary that second step is a sum of five numbers,
+which SAT decides in seconds. With carry-save rows at the boundary it is a
+sum of ten, which neither Yosys's SAT nor ABC decided in 10 minutes.
+
+``make refit-timing`` synthesizes the engine alone with the flow's synthesis
+settings and times it in OpenSTA at the slow corner (10 ns, 0.3 ns setup
+uncertainty, 5% derate). It reports the netlist as synthesis leaves it, with
+no wire load and with 5 fF on every net, and the same netlist after the
+flow's own treatment: ABC's buffers removed as at the floorplan, then
+``repair_design`` and ``repair_timing`` as at placement, asked for 1.5 ns of
+margin, with 5 fF on every net and no placement. These are synthesis-level
+estimates. The raw figures follow ABC's buffering more than the logic: two
+versions with the same prediction logic differed by 1 ns there. We read the
+repaired figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - setup slack, synthesis-level estimate
+     - before (commit 1d499aa)
+     - after
+   * - prediction (``a_weight`` to ``factor``), repaired, 5 fF a net
+     - -0.31 ns
+     - +0.63 ns
+   * - update (into the store, ``tbl_wdata``), repaired, 5 fF a net
+     - -0.29 ns
+     - +0.28 ns
+   * - prediction, raw netlist, no wire load
+     - +1.14 ns
+     - +1.29 ns
+   * - prediction, raw netlist, 5 fF a net
+     - -1.50 ns
+     - -1.43 ns
+   * - update, raw netlist, no wire load
+     - +0.49 ns
+     - +1.02 ns
+   * - update, raw netlist, 5 fF a net
+     - -2.53 ns
+     - -1.80 ns
+   * - engine logic cells, buffers and ties aside
+     - 25,863
+     - 25,912
+
+The engine keeps to its cells because the top's synthesis is close to its
+bar of 39,000 logic cells (1.5 times the 26,000 planned). Commit a738007 also
+added the node, shifted by ``7 + s``, to the product as a third row inside
+each multiplier, ahead of a second adder. That reached +1.20 ns (prediction)
+and +1.39 ns (update) in the repaired estimate, but cost 3,900 logic cells
+and took the top to 41,560, over the bar, so it was taken out again.
+
+Note that the repaired estimate sees no wire. r33's routed top missed by
+2.63 ns on this path, where the same estimate of the previous engine gives
+-0.31 ns, so about 2.3 ns went to wires and placement there. If that holds,
+the top still misses by about 1.7 ns. The change has not yet been through
+placement and route.
+
 Lane units
 ----------
 

@@ -102,9 +102,10 @@ project's checks on both final netlists. A clean clone of commit 6ef2df5 passed 
 
 ## RTL freeze
 
-RTL freeze is declared at commit d194291, the last commit that changes `rtl/`
-(assertion code and one bench test, from the top's netlist simulation). Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit d194291 (assertion code and one bench test,
+from the top's netlist simulation). Later RTL changes need a reason from a
+report, a review or a failing test. The one change since is the refit
+arithmetic below, with the reports of r27 and r33 as its reason.
 
 The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
@@ -113,11 +114,17 @@ products, their sum and the error would move the write to the next slot,
 12 cycles after the sample register against the 10 that the statement of
 work allows. In r24 the loop's registers spread over 2.8 mm (-5.80 ns); with
 the engine fenced in r27 it misses by 2.78 ns, and about 9.2 ns of the path is
-logic, so placement alone will not close it. A faster sum (a carry-save tree
-of the five products and the mean ahead of one adder) is the RTL change that
-r27's report points to. It was not made in this work, because it could not be
-taken through the bench and a rebuild of the top in the time left; it is the
-first candidate for a change after freeze, with r27's report as its reason.
+logic, so placement alone will not close it. The engine now takes the error
+from the five products in carry-save adders and one adder per channel, with
+no subtractor, and each product from a multiplier of its own
+(`rcc_refit_multiplier`), with every register's next state as before
+(specification, Refit arithmetic). `make -f flow/refit.mk refit-equiv`
+proves it equal to the frozen engine. In the synthesis-level estimate of
+`make -f flow/refit.mk refit-timing` (the engine alone, repaired as the flow
+repairs it, 5 fF on every net) the prediction went from -0.31 to +0.63 ns.
+The same estimate put r33's engine 2.3 ns above its routed figure, so the
+routed top will likely still miss by about 1.7 ns; it has not been rebuilt
+with the change.
 
 The outline that 52% lane utilization and the 4:1 ratio give from the measured
 areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
