@@ -124,7 +124,9 @@ proves it equal to the frozen engine. In the synthesis-level estimate of
 repairs it, 5 fF on every net) the prediction went from -0.31 to +0.63 ns.
 The same estimate put r33's engine 2.3 ns above its routed figure, so the
 routed top will likely still miss by about 1.7 ns; it has not been rebuilt
-with the change.
+with the change. The bench passes 17 of 17 on it, coverage is unchanged, and
+the mutant run catches 25 of 30, one short of the bar: a partial product of
+one multiplier stuck at 0 survives (listed in `signoff/pending`).
 
 The outline that 52% lane utilization and the 4:1 ratio give from the measured
 areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
