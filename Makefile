@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
-  checks-selftest-sim checks-selftest-sta checks-selftest-ir
+  checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -29,10 +29,10 @@ coverage-selftest:
 	python3 scripts/coverage.py --selftest tests/cases/coverage --out build/coverage/selftest
 
 # The project's own checks of the built levels, reports in build/checks
-checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan
+checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions
 
 # every check on inputs it must fail
-checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir
+checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest
 
 # gate-level simulation of the final netlists
 LANE_NETLIST ?= build/rcc_lane/6_final.v
@@ -60,6 +60,24 @@ check-reset:
 
 checks-selftest-sim:
 	bash tests/selftest_sim.sh
+
+# The AHB slave with rst_pixel_n falling next to every clk_fabric edge of an access, the
+# decisions of that edge split at random between its flops (tb/ahb_reset_split_tb.sv)
+SPLIT_SLAVE ?= rtl/rcc_ahb_slave.sv
+SPLIT_OUT ?= build/checks/ahb_split
+SPLIT_STOP ?= 1
+
+check-ahb-split:
+	mkdir -p $(SPLIT_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
+	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb \
+	  rtl/rcc_sync.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1 \
+	  || { grep -m 3 "%Error" $(SPLIT_OUT)/build.log; exit 1; }
+	for seed in 1 2 3 4; do \
+	  $(SPLIT_OUT)/obj/split_tb +seed=$$seed +stop_after=$(SPLIT_STOP) > $(SPLIT_OUT)/seed$$seed.log 2>&1; \
+	  grep -E "^(split:|SPLIT)" $(SPLIT_OUT)/seed$$seed.log | tail -n 3; \
+	  grep -q "^SPLIT PASS$$" $(SPLIT_OUT)/seed$$seed.log || exit 1; \
+	done
 
 # timing and physical figures; CHECK_OPTIONS points them elsewhere, for example
 # at placed data with --estimate
@@ -113,6 +131,7 @@ checks-selftest-ir:
 	$(call expect_ir_failure,tight_limit,1,^IR FAIL: VDD,--levels rcc_lane --workloads shift --limit-pct 0.05 --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '')
 	$(call expect_ir_failure,foreign_instances,2,are not in the layout,--levels rcc_lane --workloads functional --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '' --lane-functional $(IR_CASES)/foreign_instances.tsv)
 	$(call expect_ir_failure,taps_off_strap,2,lies on no TopMetal2 wire of VDD,--levels pelmo_rcc --top-odb $(IR_SELFTEST_TOP_ODB) --taps $(IR_CASES)/taps_off_strap.csv)
+	$(call expect_ir_failure,kit_lef_no_resistance,2,gives no resistance for routing layer Metal1,--levels rcc_lane --workloads shift --lane-odb $(IR_SELFTEST_LANE_ODB) --lane-spef '' --kit-lef $(IR_CASES)/kit_lef_no_resistance.lef)
 
 # the CI test
 ci:
@@ -126,3 +145,12 @@ levels:
 
 signoff: levels
 	bash scripts/signoff.sh
+
+# hand-off views and shift-mode reports of both levels
+include flow/handoff.mk
+
+# self-tests of the floorplan check and the CYCLES_PER_PIXEL 3 bench
+include tests/tests.mk
+
+# proof of the false paths inside one clock, and its self-test
+include flow/exceptions.mk

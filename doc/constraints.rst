@@ -122,15 +122,13 @@ get the same 5 ns.
 
 In the test modes the tester drives every port against ``clk_shift``. We give
 it 8 ns of the 20 ns period on each side, which leaves 4 ns for any path from
-an input straight to an output. A lane's chain ports count from that lane's
-group edge, so the tester must time ``scan_in[2k]``, ``scan_in[2k+1]``,
-``scan_out[2k]`` and ``scan_out[2k+1]`` against the edge of group ``k + 1``,
-which comes ``k + 1`` steps after the ``clk_shift`` edge (4 ns a step at the
-slow corner, about 1.8 ns at the fast corner). For example, at the slow
-corner ``scan_out[6]`` is valid at the latest 12 ns after its group's edge,
-which is 28 ns after the ``clk_shift`` edge, and it holds until the group's
-next edge at 36 ns. The tester strobes it between 8 and 16 ns into the next
-period.
+an input straight to an output. A lane's chain ports (``scan_in[2k]``,
+``scan_in[2k+1]``, ``scan_out[2k]`` and ``scan_out[2k+1]``) count from the
+edge of group ``k + 1`` at the lane's clock pin, which comes ``k + 1``
+stagger steps and the group clock's feed buffers after the ``clk_shift`` edge.
+The tester therefore drives and strobes each lane's chains at times of their
+own in every period, and those times move with the corner. :doc:`stagger`
+(Tester) gives the windows and the part of each that holds at both corners.
 
 Lane port budgets
 -----------------
@@ -165,8 +163,8 @@ give the lane 2.5 ns and the top 7.5 ns.
    top    route into the spine, select over 15 in-flight entries      7.5 ns
 
 ``rst_n`` comes from one register stage in the top and reaches every flop of
-the lane through a synchronous reset tree of some 5,600 sinks along a
-2.9 mm lane, so the lane gets most of the cycle and the top 3.0 ns for clock
+the lane through a synchronous reset tree of some 5,900 sinks along a
+4.0 mm lane, so the lane gets most of the cycle and the top 3.0 ns for clock
 to output and the route to the lane's root end.
 
 .. list-table::
@@ -268,7 +266,133 @@ because:
 
 Paths that stay timed in shift are every chain inside a group and each chain
 port against its own group's clock. Inside the lane all flops are one group,
-so the lane's shift mode needs no exception.
+so the lane's shift mode needs no exception. The check below tests these
+reasons on the netlists, where a chain link between groups would show up as a
+scan data pin and an input that is not registered as some other endpoint.
+How the delay line is built and placed, and what the stagger measures, is in
+:doc:`stagger`.
+
+Checking the false paths
+------------------------
+
+The shift false paths cut paths between clocks of one source, since the lane
+groups are ``clk_shift`` delayed in ``u_stagger``. The false path to
+``scan_out`` in ``func`` is inside ``clk_pixel`` too, because most chain ends
+are pixel flops. A cut inside one clock hides real paths if its reason is
+wrong, so we check both on the final netlists with
+``scripts/check_exceptions.py``.
+
+The check links the top's ``6_final.v`` with the lane's ``6_final.v`` in all
+four lane instances, reads the kit's slow Liberty and the mode's SDC with the
+exceptions taken out, and lists every endpoint that a path covered by one of
+them reaches, for setup or hold. Each endpoint's cell is then looked up in the
+Liberty, and it passes in only two cases:
+
+- a scan flop's D pin whose scan enable (the pin of type
+  ``test_scan_enable``) is at logic 1 under the mode's case analysis, and
+  whose ``next_state`` does not depend on D while that pin is 1
+- a clock gate's enable pin (``clock_gate_enable_pin``) whose test enable
+  (``clock_gate_test_pin``) is at 1, and whose state table gives the same
+  state for both values of the enable while it is
+
+Any other endpoint fails the check and is named: an output port, an SRAM
+pin, a flop without scan, a clear pin, a scan data pin, a latch, or a scan
+flop or clock gate whose enable is not at 1. Parasitics are not read,
+because they do not change which endpoints a path reaches, and no slack is
+given. Note that a path that another exception of the same file also
+removes is not counted against the one taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it runs
+   * - ``make check-exceptions``
+     - the shift false paths, and in ``func`` the false path to
+       ``scan_out`` and the ``-hold`` false paths from the reset ports.
+       Reports go to ``build/checks/exceptions/shift`` and ``func``
+       (``summary.txt``, and the full list in ``endpoints.tsv``).
+   * - ``make check-exceptions-selftest``
+     - the cases in ``tests/cases/check-exceptions``: a clean lane that must
+       pass, a lane whose input also reaches a plain flop, an SRAM address
+       pin and a scan data pin, the clean lane with ``scan_en`` left free,
+       and an exception that the SDC does not hold
+
+The figures below come from ``make check-exceptions`` on the final netlists
+of both levels of run r34. Both runs passed, in about a minute each and
+under 2 GB. The same figures came from the top's netlists after global
+placement and after global route, written by ``write_verilog``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - false path
+     - class
+     - top
+     - each lane
+     - total
+   * - ``clk_shift`` to ``clk_shift_lane*``
+     - scan flop D, scan enable at 1
+     - 0
+     - 5,687
+     - 22,748
+   * - ``clk_shift`` to ``clk_shift_lane*``
+     - clock gate enable, test enable at 1
+     - 0
+     - 102
+     - 408
+   * - ``clk_shift_lane*`` to ``clk_shift``
+     - scan flop D, scan enable at 1
+     - 2,297
+     - 0
+     - 2,297
+
+The worst path into every lane endpoint starts at ``rst_pixel_n``, which the
+test-mode bypass carries to the synchronous reset of every lane flop. The
+top's endpoints are the registers of the refit engine, the seam router, the
+distributor and the mergers that take lane outputs. In ``func`` the false
+path to ``scan_out`` removes no path, because every ``scan_out`` is at 0
+under case analysis.
+
+The ``func`` run also takes out the ``-hold`` false paths from
+``rst_pixel_n`` and ``rst_fabric_n``. Neither port has an input delay in
+``func``, so no hold path starts at them and the check finds nothing to cut.
+Their bound is the ``set_max_delay`` alone. The same holds for
+``rst_fabric_n`` in the flow SDC, which gives it no input delay either.
+
+The remaining exceptions inside one clock are in the flow SDCs. There
+``test_mode`` and ``scan_en`` are free, so no endpoint could pass the check,
+and the reasons rest on how the tester drives the test controls, which the
+netlist cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - file
+     - exception
+     - why it holds
+   * - ``pelmo_rcc_flow.sdc``, ``rcc_lane_flow.sdc``
+     - ``set_false_path`` from ``test_mode`` to ``scan_out``
+     - ``test_mode`` is held by case analysis in every sign-off mode and
+       changes only after ``clk_shift`` has been low for a full period, so no
+       sign-off mode has this path
+   * - ``pelmo_rcc_flow.sdc``
+     - ``set_false_path -setup`` from ``test_mode``
+     - the same reason. Its hold paths stay timed, for repair.
+   * - ``pelmo_rcc_flow.sdc``
+     - ``set_false_path -hold`` from ``rst_pixel_n``, which the flow times
+       against ``clk_pixel``
+     - the port is asynchronous and enters through ``u_pixel_reset.u_sync``
+       in functional operation. With ``test_mode`` free the bypass carries it
+       to every pixel flop, so these hold paths get no repair in the flow.
+       Sign-off times them in ``shift`` and ``capture``, where the port is a
+       tester input on ``clk_shift``.
+
+The AHB crossing bounds are between ``clk_fabric`` and ``clk_pixel``, which
+are asynchronous, and the clock groups of the flow SDCs keep apart clocks
+that never run together, so neither is inside one clock. The lane's sign-off
+modes and the top's ``capture`` have no false path.
 
 Flow constraints
 ----------------
@@ -291,13 +415,8 @@ clock's driving cell, because the timing model counts it into every arc.
 Status
 ------
 
-The constraints have been through the sign-off tool's early run only, at
-both levels, on netlists from the flow's synthesis script and before scan
-insertion. The checks ``sdc``, ``constrained`` and ``exceptions`` passed in
-all three modes. At the top the lane was seen once as a black box and once
-through a timing model written from its unplaced netlist, which is how the
-false paths of the shift mode were seen to match paths. The false path to
-``scan_out`` in ``func`` matches nothing until the chains are stitched.
-Slack, the clock tree, the crossings and the budgets against the built tree
-are judged only by the whole run on a routed database, which has not been
-done.
+Both levels have been through whole sign-off runs in every mode on their
+routed databases, the latest in r33, where the checks ``sdc``,
+``constrained`` and ``exceptions`` passed at both levels. Slack is open at
+both levels, and so is the top's port-register skew on ``clk_shift`` in the
+test modes (see :doc:`integration`, What is not signed off).

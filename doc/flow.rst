@@ -10,28 +10,28 @@ in ``build/<block>/``, so a change reruns only the stages whose inputs changed.
 Stages
 ------
 
-=============  =======================  ==============================================
-stage          result                   contents
-=============  =======================  ==============================================
-synth          ``1_synth.v``            Yosys netlist, before scan (also ``1_2_yosys.v``)
-floorplan      ``2_1_floorplan.odb``    outline, macros, pins, rows, scan flops
-pdn            ``2_floorplan.odb``      power grid, supply pins or taps, supply checks
-abstract       ``rcc_lane.lef``         lane abstract for the top (lane only)
-gpl            ``3_1_gpl.odb``          global placement, scan chains stitched
-place          ``3_place.odb``          port buffers, design repair, legal rows
-cts            ``4_1_cts.odb``          clock tree, legal rows
-               ``4_cts.odb``            repair against the propagated clocks, hold
-grt            ``5_1_grt.odb``          global route, repair on its parasitics,
-                                        antenna diodes, filler cells
-route          ``5_route.odb``          detailed route
-eco            ``5_2_eco.odb``          the level's scripted changes (``eco.tcl``)
-final          ``6_final.odb``          metal fill, ``6_final.v``, ``.def``, ``.sdc``,
-                                        ``.spef``
-gds            ``6_final.gds``          KLayout stream with cell, SRAM and lane layouts
-views          ``rcc_lane_<corner>.lib`` timing views, one session a corner
-image          ``3_place.png``,         pictures of the placed and finished block
+=============  =========================  ==============================================
+stage          result                     contents
+=============  =========================  ==============================================
+synth          ``1_synth.v``              Yosys netlist, before scan (also ``1_2_yosys.v``)
+floorplan      ``2_1_floorplan.odb``      outline, macros, pins, rows, scan flops
+pdn            ``2_floorplan.odb``        power grid, supply pins or taps, supply checks
+abstract       ``rcc_lane.lef``           lane abstract for the top (lane only)
+gpl            ``3_1_gpl.odb``            global placement, scan chains stitched
+place          ``3_place.odb``            port buffers, design repair, legal rows
+cts            ``4_1_cts.odb``            clock tree, legal rows
+               ``4_cts.odb``              repair against the propagated clocks, hold
+grt            ``5_1_grt.odb``            global route, repair on its parasitics,
+                                          antenna diodes, filler cells
+route          ``5_route.odb``            detailed route
+eco            ``5_2_eco.odb``            the level's scripted changes (``eco.tcl``)
+final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
+                                          ``.spef``
+gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts
+views          ``rcc_lane_<corner>.lib``  timing views, one session a corner
+image          ``3_place.png``,           pictures of the placed and finished block
                ``6_final.png``
-=============  =======================  ==============================================
+=============  =========================  ==============================================
 
 After the setup repairs of the place and tree stages the top removes chains
 of four or more rebuffer cells (``remove_rebuffer_chains``). The global-route
@@ -114,6 +114,21 @@ The floorplan is checked against its targets with::
 It reads the stitched databases (``3_1_gpl.odb``) and the block settings, prints
 each figure and exits with 1 on a miss. Expected values can be given on its
 command line (``--lane-utilization``, ``--outline-ratio``, ``--max-channel``).
+The settings themselves are held to the specification's values as well (52%
+utilization, 4:1, a channel of at most 40 µm, chains of at most 3,000 flops and
+the lane orientations of the floorplan table), so a looser setting is a miss
+and not a new target. ``--flow-dir``, ``--lane-sync`` and ``--top-sync`` point
+the check at other settings and synchronizer lists.
+
+``make -f tests/tests.mk check-floorplan-selftest`` runs the check on a small
+lane and top that meet every target, and on copies with one fault each: an SRAM
+mirrored, a lane turned, a lane pin and a result pin on the north edge, a chain
+of 3,001 flops, a chain that ends on a synchronizer, the lane routed to
+TopMetal1, a chain limit of 3,500, a lane orientation setting that disagrees
+with the floorplan table, and a missing database, synchronizer list or chain
+setting. Each case must fail with its own message and no other miss. The
+databases are built by ``tests/cases/check_floorplan/case.py`` and the bad
+settings are the flow's own with one line changed. CI runs it after the check.
 
 Checks that stop the flow
 -------------------------
@@ -201,10 +216,13 @@ pin channel is held to half density, to leave room for the hold and delay cells
 that the roughly 350 SRAM inputs need after the clock tree.
 
 The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid that
-crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and pairs of 3 um
-TopMetal1 straps every 75.6 um, which are the lane's supply pins. About 28
-TopMetal1 tracks stay free between straps for the top's signals. Signals route on
-Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
+crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and TopMetal1
+straps, which are the lane's supply pins: 8 um pairs every 45.36 um, and over the
+last 983 um at the root end, where the top's stream and result nets cross, 15 um
+pairs every 75.6 um (thirteen, set in ``flow/rcc_lane/pdn.tcl``). Every strap
+has a via stack of seven columns to each Metal1 rail, and the pins keep 1 um
+clear of those stacks. The specification (Power grid) derives the sizes.
+Signals route on Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
 written after global placement so that it has the final pins) blocks Metal1 to
 Metal5 whole. Its TopMetal1 obstruction is dropped, since the straps are pins
 already, so the top keeps the tracks between them.
@@ -266,21 +284,31 @@ master's obstructions but not the level's own blockages, so it filled Metal5
 over the lanes (597,731 shapes) and LVS found the lanes' inner metal touched
 all over; the finish stage now takes out fill within a micron of a blockage of
 the level on its layer. And sign-off's ``macros`` check compares the lane
-master in the database with the hand-off abstract and finds the Metal5
-obstruction missing; the final database does not yet carry the lane's own
-abstract.
+master in the database with the hand-off abstract and found the Metal5
+obstruction missing. After the fill, the finish stage therefore reads the
+lane's hand-off abstract as a library of its own, swaps each lane instance onto
+that master (the pins are the same), removes the stand-in Metal5 obstructions
+and the route view's library, and only then writes the database, DEF, netlist
+and parasitics. Routing and fill ran against the same shapes, since the
+stand-ins copy the abstract's obstruction.
 
 The AHB,
 clock, reset and test pins are on the west edge of the spine. The top routes up
 to TopMetal1.
 
-The spine has Metal1 rails and TopMetal1 straps, offset by half a pitch from the
-lanes' straps, because straps that line up with the lanes' pins are trimmed and
-leave the spine unfed. TopMetal2 carries power only, in horizontal straps over
-the whole die, joined to the lanes' TopMetal1 pins by a macro grid. Each rail is
-fed at three taps on the north edge and three on the south edge, at a sixth, a
-half and five sixths of the width, on its outermost TopMetal2 strap. The taps are
-listed in ``flow/pelmo_rcc/taps.csv``. The power grid stage makes them the top's
+The top's grid is read from the lanes' pins. Beside every 8 um pair of the lanes
+runs a 6 um TopMetal1 pair of the top's over the whole height of the die. Over the
+corridor the top's 15 um straps lie on the lanes' own, and pdngen keeps only
+their part in the spine, because a strap that overlaps a lane's pin is cut back
+to where it does not; the corridor's tracks thus stay free for the stream and
+result nets. Up to r34 the top's 3 um straps ran over the corridor beside the
+lanes' straps, and 44 of its 199 north and south pins stood on or beside them.
+TopMetal2 carries power only, in 30 um horizontal straps at eleven half pitches
+over the spine, joined to the lanes' TopMetal1 pins by a macro grid. Each rail
+is fed at three taps on the north edge and three on the south edge, at a sixth,
+a half and five sixths of the width, each a 30 um square on its outermost
+TopMetal2 strap. The taps are listed in ``flow/pelmo_rcc/taps.csv``, written by
+``scripts/check_ir.py --write-taps``. The power grid stage makes them the top's
 only supply pins and fails if a tap misses its strap, and sign-off's
 ``power.sources`` name the same points.
 
@@ -304,11 +332,21 @@ after global placement, because the legalizer's own placement check failed
 on it with an internal range error, and the cells then move only as far as
 legalization takes them.
 
-The test controls ``test_mode`` and ``scan_en`` reach the kept clock muxes,
-so the resizer cannot buffer their nets. The place stage moves their other
-loads (13 and 5, the lanes among them) behind a buffer onto a net of their
-own, which repair then buffers along the spine (r24 left the whole net
-unbuffered, with 10.3 ns of slew at the lanes' ``test_mode`` pins).
+The test controls ``test_mode`` and ``scan_en`` reach the kept clock muxes
+and the stagger, and the resizer does not buffer a net with kept loads. Until
+r33 the place stage moved the other loads behind a buffer and left the kept
+ones on the bare port net, which gave 2.61 ns of slew at the pixel clock
+mux's select pin at slow. Now each kept load gets a small buffer of its own
+beside it (``kept_load_nets``), and the rest of each net is buffered by repair
+like any other. Case analysis stays on the ports.
+
+Every port of the top has a buffer (``buffer_ports``). A stream or result
+port stands on the north or south edge over a lane, where no row exists, so
+the place stage moves its buffer into the spine's outermost row straight under
+its pin (``edge_port_blocks``). Its net then runs down its TopMetal1 track
+across the lane and turns only in the spine. In r33 the first gates of these
+nets stood hundreds of um to the side, and 3,298 gcells over the lanes
+overflowed with their sideways turns.
 
 The stagger's group clocks run from the west end to the lane clock muxes,
 which the placer puts near the lanes. They carry ``clk_shift`` alone, which
@@ -356,6 +394,127 @@ level    chains                          longest
 lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
 top      ``scan_in[8]``, ``scan_in[9]``  2,483 (4,966 flops)
 =======  ==============================  ==============
+
+Hand-off views
+--------------
+
+``make -f flow/handoff.mk handoff`` gathers what chip integration takes from
+a finished build, one folder per level in ``build/handoff/<level>/``, and
+``handoff-rcc_lane`` or ``handoff-pelmo_rcc`` does one level. It builds no
+stage itself. Every input is looked for first, and a missing one stops the
+target with its name, as does a view, netlist or SPEF older than the level's
+``6_final.odb``, since that is left over from an earlier run, and for the top
+a lane view newer than the top's ``6_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lane
+     - top
+   * - ``<level>.gds``
+     - gds stage (``6_final.gds``)
+     - gds stage
+   * - ``<level>.lef``
+     - abstract stage
+     - ``flow/pelmo_rcc/abstract.tcl`` on ``6_final.odb``
+   * - ``<level>_<corner>.lib``
+     - views stage
+     - ``flow/pelmo_rcc/views.tcl`` on ``6_final.odb``
+   * - ``<level>.v``
+     - final stage (``6_final.v``)
+     - final stage
+   * - ``<level>_<corner>.spef``
+     - final stage
+     - final stage
+   * - ``<level>_<mode>.sdc``
+     - ``constraints/``
+     - ``constraints/``
+   * - ``manifest.csv``
+     - every file above with its sha256, size, writer and source
+     - as for the lane
+
+Corners are ``slow``, ``typ`` and ``fast``, and modes ``func``, ``shift`` and
+``capture``. The lane's files are copies of what the flow wrote. For the top,
+the timing views are written here one corner per session, as the lane's are,
+with the lanes' views of the same corner. They have clocks at ``clk_pixel``,
+``clk_fabric`` and ``clk_shift`` and no case setting, so they hold the arcs of
+every mode. The target fails when the slow and fast views of a level hold the
+same cell, which is what several corners in one session once gave.
+
+The top's abstract is ``write_abstract_lef -bloat_occupied_layers`` of the
+whole routed top, so every layer that it uses is blocked over the whole die.
+Note that these obstructions cover the top's own pins as well. The lane's
+abstract had to be cut back from its pins before the top's router could reach
+them (DRT-0073), and the top's abstract has not been tried with a router.
+
+The finish stage makes one extraction with the typical rules and links every
+corner to it, so the three SPEF files of a level are the same. When the
+build has no SPEF, the target extracts ``6_final.odb`` again with OpenRCX, as
+the finish stage does (``flow/lib/extract.tcl``). Note that the mode SDCs
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the receiving
+tools must provide.
+
+``BUILD`` points the targets at another build folder, which they only read,
+and ``OUT`` moves everything they write (``build``), for example::
+
+    make -f flow/handoff.mk handoff BUILD=/path/to/other/build OUT=/tmp/handoff-trial
+
+The folder is filled as ``<level>.partial`` and renamed once it is complete,
+so a target that failed leaves nothing under the level's name. Logs of the
+OpenROAD sessions are in ``build/handoff/logs/<level>/``.
+
+Shift-mode reports
+------------------
+
+``make -f flow/handoff.mk shift-reports`` times shift and capture at the slow
+and fast corners from the final stage's netlists and SPEF of both levels and
+writes short reports into ``build/reports/shift/``. It runs
+``scripts/sta_checks.py shift``, whose sessions are those of the other timing
+checks: the lane alone, the top with the lanes as their timing views (as
+sign-off sees it), and flat, with the lanes' netlists and SPEF linked in.
+
+=====================  ==================================================================
+file                   contents
+=====================  ==================================================================
+``timing.txt``         worst setup and hold, total negative slack and violators by scope,
+                       mode and corner, with the count of loaded nets without parasitics
+                       (drivers without a load, such as the tree's dummy loads, are
+                       counted apart)
+``crossings.txt``      flat, register-to-register paths from one shift group to another
+                       (``top``, ``u_lane0`` to ``u_lane3``): endpoints, worst slack, the
+                       endpoints other than a scan flop's D, and the worst path of each
+                       pair
+``port_clocks.txt``    shift, the clock arrival at the registers on port paths, by group,
+                       against the port skew budget, as ``make check-port-clocks``
+``summary.txt``        the worst figure of each file and the number of misses
+``sessions/``          each session's log and paths
+=====================  ==================================================================
+
+In capture every group runs on ``clk_shift`` and the paths between groups are
+timed as the SDC stands. In shift the SDC cuts every path between
+``clk_shift`` and the lanes' group clocks, because shift loads each scan flop
+from its scan input and no chain crosses a group. The report therefore times
+shift twice, as the SDC stands and with every exception between two clocks
+lifted, and splits the endpoints of the lifted paths into the D pins of scan
+flops, which shift leaves unused, and the rest. A path that the cut hides and
+that ends on another pin (a chain that crosses from the top into a lane, or a
+flop without scan, for example) counts as a miss if its slack is negative.
+
+======================  ===================================================================
+status                  meaning
+======================  ===================================================================
+``ok``                  timed by the SDC and met
+``not cut``             lifted, with the same endpoints as under the SDC
+``cut, scan D only``    lifted, and every endpoint that the cut hides is a scan flop's D
+``cut, not scan D``     lifted, some hidden endpoints are other pins, and they are met
+``MISS``                a timed path with negative slack, or a hidden path as above
+======================  ===================================================================
+
+The target passes when every figure is made, and the misses are counted in
+``summary.txt``. A missing netlist, SPEF or view, a session that stops and a
+line of a session that the script cannot read fail it. ``SHIFT_LEVELS=rcc_lane``
+reports the lane alone, and ``BUILD`` and ``OUT`` work as for the views.
 
 Limits and open points
 ----------------------

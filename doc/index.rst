@@ -11,7 +11,9 @@ inspection ASIC, built on IHP SG13G2 with a 100 MHz pixel clock.
    interface
    lane
    constraints
+   stagger
    flow
    refit_model
    design_review
+   verification
    integration

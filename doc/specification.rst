@@ -355,6 +355,48 @@ already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
 in reset ends with ERROR.
 
+The AHB slave learns of a pixel reset from its own copy of the pin.
+``rst_pixel_n`` passes through a two-flop synchronizer in ``clk_fabric``
+(``u_rst_pixel_sync``), whose output clears the ``clean`` flop synchronously,
+and an access that finds ``clean`` low ends with ERROR. ``clean`` feeds the
+slave's ``state``, ``ready``, ``answering``, ``req`` and ``ahb_hresp`` flops,
+the load of the held command and ``ahb_hreadyout``. The RTL before commit
+24161b6 cleared ``clean`` from the pin directly. Its release was safe, but a
+fall next to a ``clk_fabric`` edge while an access was in START, in WAIT or in
+its OKAY cycle could split the decisions of those flops. In WAIT with the
+acknowledge seen, ``state`` could take IDLE while ``ready`` stayed 0, which
+held ``ahb_hreadyout`` at 0 until ``rst_fabric_n``. In START with the
+handshake clear, ``req`` could rise while ``state`` went to ERROR, and nothing
+dropped ``req`` again, so the next access hung. Now only the synchronizer's
+first flop sees the pin, and ``clean`` changes only at a clock edge. We use a
+synchronous clear and not an asynchronous assertion with a synchronized
+release, because the hazard is in the assertion.
+
+The clear costs a later cut-off. We count the ``clk_fabric`` edges after the
+fall, with an edge at the same instant as the fall counted as 0. The first
+synchronizer flop normally takes the low level at edge 1 and ``clean`` is
+cleared at edge 3. A fall next to edge 0 or edge 1 can move that one edge
+either way, to edge 2 or edge 4. An OKAY is withdrawn once ``clean`` is clear,
+so an access answered at edge 1 or 2 keeps its normal answer, one answered at
+edge 3 or 4 can end either way, and every access answered later ends with
+ERROR. Nothing else ends an access in the first two edges, since the pixel
+side needs five ``clk_pixel`` edges (three synchronizer flops, the register
+stage and the register file) before ``up`` falls. The rule for verification is
+in :doc:`interface` (Resets).
+
+The testbench drops ``rst_pixel_n`` at every eighth of a ``clk_fabric`` period
+and 1 ps either side of the edges, through every state of a register read, and
+next to every edge of a table write (``+test=resets``, the phases shared
+between its two seeds). A zero-delay simulation gives every flop the same
+value of ``clean``, so that sweep found no hang on the old RTL.
+``make check-ahb-split`` runs two copies of the slave with the pin falling
+1 ps before and 1 ps after each edge of an access, and lets each flop of one
+copy take the other copy's value at random after that edge. At commit 0d82a90, on
+the old RTL, it failed in 157 of 406 trials (seed 1) with hangs of the bus,
+``req`` left high and lost OKAY writes. It passes on the new RTL, where no
+flop but the synchronizer's first differs between the copies, and the checks'
+self-test keeps the old slave as an input on which it must find hangs.
+
 Test
 ----
 
@@ -419,18 +461,26 @@ script at the clock root in the top. The step is derived under Budgets. The
 stagger select is fixed by case analysis in each mode. A delayed group clock
 can still be high after the next undelayed edge, so ``scan_en`` and
 ``test_mode`` may change only after ``clk_shift`` has been low for a full
-period.
+period. The top's clock muxes are plain mux cells, so ``test_mode`` may also
+change only while ``clk_pixel`` and ``clk_fabric`` are low.
 
 There are ten chains of at most 3,000 flops. Chains ``2k`` and ``2k + 1`` run
 through lane ``k`` and chains 8 and 9 through the top, and no chain crosses a
 group. The kit's scan flop has no scan-enable condition on its D checks, so in
 shift the functional paths between groups would show the whole stagger as
-hold misses. Those paths and the clock-gate enables are unused in shift. We
-remove them from shift timing either structurally (a separate scan mux cell,
-so that case analysis removes the arc) or by an exception with its written
-reason, decided at the first shift-mode timing. Every path that remains
-between groups, and each scan port against its own group's clock, is timed
-for hold in shift at both corners.
+hold misses. Those paths and the clock-gate enables carry nothing in shift. A
+separate scan mux in front of every flop would let case analysis remove the
+arcs, but would cost about 100,000 µm² a lane, so the shift constraints cut
+these paths by false paths between the top's group and the lane groups, with
+their written reason. Each chain's ports are timed for hold and setup in shift
+at both corners against its own group's clock edge, so the tester drives and
+strobes each group at times of its own in every period, not at the
+``clk_shift`` edge. :doc:`stagger` gives these windows and how the stagger is
+built and measured.
+
+While ``test_mode`` is 0 every ``scan_out`` bit is 0. What ``scan_out`` and
+the registers (``SAMPLE_COUNT`` among them) show in and after test mode is
+given in :doc:`interface` (Test mode).
 
 Floorplan
 ---------
@@ -487,7 +537,7 @@ every root end faces the die centre.
 
 With every port near the centre, the refit broadcast and the seam exchange
 run from the middle of the spine to four nearby port groups, not to the ends
-of a 5.9 mm die.
+of an 8 mm die.
 
 The stream pins are spread along the north edge over lanes 0 and 2 near the
 centre and reach the spine on TopMetal1 between the lanes' straps. The result
@@ -509,11 +559,997 @@ test ports. The east edge has no pins.
        signals)
    * - top
      - Metal1 to TopMetal1, in the spine, the channel and over the lanes
-     - TopMetal2 only, horizontal straps over the whole die joined to the
-       lanes' TopMetal1 pins
+     - TopMetal2 over the whole die, TopMetal1 beside and in line with the
+       lanes' straps (see Power grid)
 
 Each rail is fed by six TopMetal2 taps, three on the north edge and three on
 the south edge, at about a sixth, a half and five sixths of the width.
+
+Routing across the spine
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a lane the top can only route upright, on TopMetal1 between the lane's
+straps, because the lane's abstract blocks Metal1 to Metal5. Every horizontal
+wire of the top therefore runs in the spine on Metal3 and Metal5, and that
+includes the run from each lane pin to the logic that it meets. A net crosses
+every vertical cut between its westmost and eastmost pin at least once, so the
+number of nets with pins on both sides of a cut is the fewest horizontal
+tracks that the cut needs. We count it along the spine and compare it with
+the tracks that the spine has.
+
+Each lane has its 1,059 signal pins and its clock on the spine edge, one every
+1.44 µm from 20 µm off the root end, with a gap at each of its TopMetal1
+straps, so that the last pin stands 1,760 µm from the root end. Lanes 0 and 1
+are mirrored about the spine (R0 and MX), so their pins stand at the same x,
+and so do those of lanes 2 and 3. A cut on either side of the centre thus
+carries the buses of two lanes.
+
+For the lane buses we assume that each per-lane bus runs straight from its
+pins to the die's centre, where the refit engine and the other shared logic
+stand, and that each seam column runs straight from the output pin of one
+lane to the input pin of the lane that it feeds. Lanes 1 and 2 exchange their
+low seams across the centre, while the other seams stay on their own side.
+A bus that all four lanes share (``tbl_wdata``, the table controls other than
+``tbl_valid``, ``cfg_*``, ``test_mode`` and ``scan_en``) is one net a bit and
+crosses a cut once. The top reads 180 of lane 1's 192 ``tbl_rdata`` bits and
+90 of each other lane's, and the pins that it leaves open are not counted. For
+a placed top the count is also made for every net from its pins' positions,
+and the nets from a lane pin to the first gate or register behind it,
+through buffers, are counted as lane buses.
+
+.. begin generated by scripts/spine_demand.py: demand
+
+The tables below are generated by ``scripts/spine_demand.py`` from the RTL
+ports, the pin order of ``flow/rcc_lane/pins.tcl`` and the placed top of run
+r34 (``3_place.odb``), with the guides of its global route (``python3
+scripts/spine_demand.py --placed build/pelmo_rcc/3_place.odb --run r34
+--routed build/pelmo_rcc/5_1_grt.odb --update doc/specification.rst``).
+
+Lane buses, each taken straight from its pins to the die's centre, and each
+seam column straight from the output pin to the input pin. Where the top was
+placed, the logic that a bus meets stands at the median position of the first
+gates and registers behind its pins, measured from the centre towards the
+lane's own side (a negative distance is across the centre):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 22 10 12
+
+   * - ports
+     - bits a lane
+     - lanes
+     - pins from the root end (µm)
+     - meets in the top
+     - horizontal wire a bit (µm)
+     - nets across the root-end cut (west / east)
+   * - ``tbl_rdata``
+     - 192 (90, 180, 90, 90 connected)
+     - each
+     - 20.2 to 334.1
+     - refit engine (``u_refit``), placed 89 to 159 µm from the centre
+     - 181
+     - 270 / 180
+   * - ``tbl_wdata``
+     - 150
+     - all four, one net a bit
+     - 335.5 to 587.5
+     - refit engine (``u_refit``), placed 120 µm west of the centre
+     - 961
+     - 150 / 150
+   * - ``tbl_valid``, ``tbl_write``, ``tbl_en``, ``tbl_bank``, ``tbl_addr``
+     - 67
+     - each, and shared ``tbl_write``, ``tbl_en``, ``tbl_bank``, ``tbl_addr``
+     - 589.0 to 693.1
+     - refit engine (``u_refit``), placed 551 µm east of the centre
+     - 1,283
+     - 68 / 68
+   * - ``smp_valid``, ``smp_ready``, ``smp_data``
+     - 137
+     - each
+     - 694.6 to 918.7
+     - refit engine (``u_refit``), placed 614 to 659 µm from the centre
+     - 827
+     - 274 / 274
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - 18
+     - all four, one net a bit
+     - 920.2 to 944.6
+     - configuration registers (``u_register_file``), placed 954 µm west of the centre
+     - 1,905
+     - 18 / 18
+   * - ``ref_valid``, ``ref_ready``, ``ref_sof``, ``ref_data``
+     - 43
+     - each
+     - 946.1 to 1,015.7
+     - distributor skids (``u_distributor``), placed 917 to 975 µm from the centre
+     - 1,004
+     - 86 / 86
+   * - ``cam_valid``, ``cam_ready``, ``cam_data``
+     - 32
+     - each
+     - 1,017.1 to 1,071.4
+     - distributor skids (``u_distributor``), placed 1,053 to 1,065 µm from the centre
+     - 1,067
+     - 64 / 64
+   * - ``res_valid``, ``res_ready``, ``res_data``
+     - 11
+     - each
+     - 1,072.8 to 1,087.2
+     - result merger skids (``u_result_merger``), placed 948 to 1,099 µm from the centre
+     - 1,100
+     - 22 / 22
+   * - ``sum_valid``, ``sum_ready``, ``sum_data``
+     - 38
+     - each
+     - 1,088.6 to 1,151.0
+     - summary merger (``u_summary_merger``), placed -827 to 1,136 µm from the centre
+     - 1,142
+     - 76 / 76
+   * - ``seam_lo_out_valid``, ``seam_lo_out_data``, ``seam_lo_in_valid``, ``seam_lo_in_data``
+     - 182
+     - each
+     - 1,152.5 to 1,450.6
+     - seam router stages (``u_seam_router``)
+     - 1,397
+     - 182 / 182
+   * - ``seam_hi_out_valid``, ``seam_hi_out_data``, ``seam_hi_in_valid``, ``seam_hi_in_data``
+     - 182
+     - each
+     - 1,452.0 to 1,750.1
+     - seam router stages (``u_seam_router``)
+     - 150
+     - 0 / 0
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 7
+     - each, and shared ``test_mode``, ``scan_en``
+     - 1,751.5 to 1,760.2
+     - west pins, reset stage (``u_pixel_reset``)
+     - 3,777
+     - 12 / 12
+
+A vertical cut of the spine crosses 1,259 Metal3 and 1,259 Metal5 tracks
+(0.42 µm pitch over 529.20 µm). The reserves of ``route_adjustments`` (0.15
+and 0.15) leave 2,140, and 2,076 when each layer's share is rounded down in
+every gcell of 7.2 µm, as the global router does. The spine's grid has no
+strap on either layer, but at each TopMetal1 strap the via stacks down to the
+Metal1 rails take 70 Metal3 and 210 Metal5 tracks, which leaves 1,902 there
+(1,796 in gcells).
+
+Nets across a vertical cut, at a distance from the die's centre (west / east):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the centre (µm)
+     - lane buses, modelled
+     - lane buses, r34
+     - top pins, r34
+     - the rest, r34
+     - every net, r34
+     - global route, r34
+   * - 20
+     - 1,222 / 1,132
+     - 411 / 411
+     - 27 / 29
+     - 1,224 / 1,224
+     - 1,662 / 1,664
+     - 1,790 / 1,882
+   * - 100
+     - 1,159 / 1,072
+     - 513 / 395
+     - 14 / 39
+     - 1,327 / 1,419
+     - 1,854 / 1,853
+     - 1,945 / 1,997
+   * - 200
+     - 1,070 / 1,012
+     - 520 / 395
+     - 17 / 58
+     - 1,247 / 1,304
+     - 1,784 / 1,757
+     - 1,918 / 1,871
+   * - 300
+     - 988 / 958
+     - 444 / 389
+     - 15 / 59
+     - 1,236 / 1,213
+     - 1,695 / 1,661
+     - 1,786 / 1,748
+   * - 400
+     - 927 / 927
+     - 396 / 343
+     - 22 / 55
+     - 1,216 / 1,110
+     - 1,634 / 1,508
+     - 1,717 / 1,620
+   * - 500
+     - 864 / 864
+     - 304 / 287
+     - 14 / 53
+     - 1,141 / 1,129
+     - 1,459 / 1,469
+     - 1,562 / 1,601
+   * - 600
+     - 805 / 805
+     - 256 / 260
+     - 20 / 49
+     - 939 / 1,021
+     - 1,215 / 1,330
+     - 1,331 / 1,493
+   * - 800
+     - 628 / 628
+     - 249 / 243
+     - 6 / 20
+     - 676 / 522
+     - 931 / 785
+     - 1,051 / 961
+   * - 1,000
+     - 408 / 406
+     - 105 / 116
+     - 2 / 11
+     - 600 / 410
+     - 707 / 537
+     - 837 / 610
+   * - 1,200
+     - 194 / 194
+     - 21 / 66
+     - 1 / 0
+     - 432 / 169
+     - 454 / 235
+     - 579 / 281
+   * - 1,500
+     - 52 / 52
+     - 35 / 54
+     - 56 / 0
+     - 102 / 53
+     - 193 / 107
+     - 249 / 193
+   * - 2,000
+     - 18 / 0
+     - 18 / 0
+     - 83 / 0
+     - 11 / 0
+     - 112 / 0
+     - 113 / 2
+   * - 3,000
+     - 18 / 0
+     - 18 / 0
+     - 83 / 0
+     - 11 / 0
+     - 112 / 0
+     - 113 / 0
+
+The lane buses need at most 1,222 tracks on the west side, 20 µm from the
+centre, and 1,132 on the east side, 20 µm from it, 68% of the 1,796 at a strap
+column. The nets of r34's placement need at most 1,884 tracks on the west
+side, 88 µm from the centre, and 1,875 on the east side, 122 µm from it, 88
+more than the 1,796 at a strap column, so the strap columns from 39 to 203 µm
+west and from 58 to 176 µm east of the centre are short. The global route of
+r34 (``5_1_grt.odb``) has at most 1,994 Metal3 and Metal5 guides across a
+gcell boundary on the west side, 57 µm from the centre, and 2,020 on the east
+side, 88 µm from it.
+
+.. end generated by scripts/spine_demand.py: demand
+
+The lane buses alone take 1,222 tracks at the west root end and 1,132 at the
+east one. Almost all of them are buses that the shared logic must take: the
+read words (270 on the west side and 180 on the east, because lane 1 sends
+all six words for the refit and the other lanes only the three that a table
+read-back uses), the samples (274 a side), the shared table bus (216), the
+streams, results and summaries (248 a side), the configuration bus (18), the
+low seams between lanes 1 and 2 (182) and the test and reset pins. No pin
+order changes the figure at the root end, because every one of these nets
+passes it.
+
+The top's own nets come on top of that. With r34's placement the peak lies
+about 100 µm either side of the centre, where the runs of the lane buses to
+the shared logic meet the refit engine's own wiring and the stream pins. It is
+over what the router has at a strap and under what it has between straps, so
+the spine's middle is short exactly at its strap columns. The count is a lower
+bound, and r34's global route comes close to it. Near the peak its guides
+cross a cut at most 5% more often than the nets of the routed database, whose
+repair on the global route has added 60 to 90 crossings there to the placed
+count above.
+
+The congestion report of r34's global route (``5_1_grt_congestion.rpt``, after
+the stage's repair) bears this out. Of its 2,960 gcells over capacity, 616 are
+in the spine, and 602 of those lie in gcell columns that hold a TopMetal1
+strap, at the nine strap pairs from 337 µm west to 267 µm east of the centre,
+589 of them within 250 µm. In those gcells the horizontal capacity is 24 to 28,
+mostly 25, and the usage 25 to 30, mostly 26. The other 14 stand in columns
+without a strap within 160 µm of the centre, at a capacity of 27 or 28 and a
+usage one above it. The remaining 2,344 gcells lie over the lanes, 1,750 along
+the north edge within 660 µm of the centre and 594 along the south edge within
+205 µm, where the stream and result port nets turn sideways. The spine's table
+does not cover those.
+
+Proposed lane pin order and spine regions
+-----------------------------------------
+
+This is a proposal for the next lane build, and the flow does not implement
+it yet. Beyond the root ends the count at a cut is the number of centre-bound
+nets whose pins lie farther out, so the pins that send the most nets to the
+centre should stand nearest to it.
+
+Next to the root end come the buses that the refit engine takes, since the
+engine stands in its fence around the centre. The read words of the A ports,
+which every lane drives, come first, then the samples, then the B-port words,
+which only lane 1's refit read needs, and the shared table bus. The buses of
+the per-lane units follow (streams, results and summaries), then the test and
+reset pins and the configuration bus. The seams come last. Each seam input
+pin stands next to the output pin of the same bit, so a seam column between
+lanes 0 and 1 (or 2 and 3), which face each other across the spine, crosses
+it straight, and so does the looped low seam of lanes 0 and 3. Only the low
+seams between lanes 1 and 2 still cross the centre. The top never reads bits
+30 and 31 of a read word, and those twelve pins go to the far end.
+
+Each per-lane unit gets a region under its own pins, outside the refit
+engine's fence, in the half of the spine next to its lane: the distributor
+skids under the stream pins, the result merger skids under the result pins
+and the seam stages under the seam pins. A seam stage between lanes 0 and 1
+(or 2 and 3) takes the full height, since it joins a north and a south lane.
+For the low seams between lanes 1 and 2, the first stage stands under the
+sending lane's pins and the second under the receiving lane's, so the one long
+run is the one-cycle hop between them. Shared logic stays at the centre
+inside the fence: the refit engine, the AHB slave, the register file, the
+distributor's lead control and pairing registers, the result merger's beat
+pairing, the summary merger and the reset stage. The configuration and table
+drivers are single registers that serve all four lanes, so they stay there as
+well, next to the table pins.
+
+.. begin generated by scripts/spine_demand.py: proposal
+
+The tables below are generated by the same script from the same inputs and the
+order and regions that it holds as the proposal. The proposed order, from the
+root end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 20
+
+   * - order
+     - pins
+     - count
+     - from the root end (µm)
+   * - 1
+     - ``tbl_rdata`` A-port words
+     - 90
+     - 20.2 to 167.0
+   * - 2
+     - ``smp_*``
+     - 137
+     - 168.5 to 393.6
+   * - 3
+     - ``tbl_rdata`` B-port words
+     - 90
+     - 395.0 to 541.9
+   * - 4
+     - ``tbl_*`` other than ``tbl_rdata``
+     - 217
+     - 543.4 to 901.4
+   * - 5
+     - ``ref_*``
+     - 43
+     - 902.9 to 972.5
+   * - 6
+     - ``cam_*``
+     - 32
+     - 973.9 to 1,018.6
+   * - 7
+     - ``res_*``
+     - 11
+     - 1,020.0 to 1,044.0
+   * - 8
+     - ``sum_*``
+     - 38
+     - 1,045.4 to 1,098.7
+   * - 9
+     - ``rst_n``, ``scan_*``, ``test_mode``
+     - 7
+     - 1,100.2 to 1,117.9
+   * - 10
+     - ``cfg_*``
+     - 18
+     - 1,119.4 to 1,143.8
+   * - 11
+     - ``seam_lo_in_*`` and ``seam_lo_out_*``, bit by bit
+     - 182
+     - 1,145.3 to 1,443.4
+   * - 12
+     - ``seam_hi_in_*`` and ``seam_hi_out_*``, bit by bit
+     - 182
+     - 1,444.8 to 1,742.9
+   * - 13
+     - ``tbl_rdata`` bits 30 and 31 of each word
+     - 12
+     - 1,744.3 to 1,760.2
+
+Regions of the per-lane units, each sized for its registers as placed in r34
+at a density of 0.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 18 22 28
+
+   * - unit
+     - lane
+     - registers
+     - from the centre (µm)
+     - height
+   * - distributor skids
+     - 0
+     - 219, 13,907 µm²
+     - west, 915 to 1,046
+     - north half
+   * - distributor skids
+     - 1
+     - 218, 13,844 µm²
+     - west, 915 to 1,046
+     - south half
+   * - distributor skids
+     - 2
+     - 219, 13,907 µm²
+     - east, 915 to 1,046
+     - north half
+   * - distributor skids
+     - 3
+     - 218, 13,844 µm²
+     - east, 915 to 1,046
+     - south half
+   * - result merger skids
+     - 0
+     - 21, 1,334 µm²
+     - west, 1,040 to 1,064
+     - north half
+   * - result merger skids
+     - 1
+     - 21, 1,350 µm²
+     - west, 1,040 to 1,064
+     - south half
+   * - result merger skids
+     - 2
+     - 21, 1,350 µm²
+     - east, 1,040 to 1,064
+     - north half
+   * - result merger skids
+     - 3
+     - 21, 1,339 µm²
+     - east, 1,040 to 1,064
+     - south half
+   * - seam stages lo
+     - 0
+     - 182, 11,558 µm²
+     - west, 1,165 to 1,463
+     - north half
+   * - seam stages lo
+     - 1
+     - 182, 11,674 µm²
+     - west, 1,165 to 1,463
+     - north half, then south half. First stage under lane 2's pins, second under lane 1's
+   * - seam stages lo
+     - 2
+     - 182, 11,667 µm²
+     - east, 1,165 to 1,463
+     - south half, then north half. First stage under lane 1's pins, second under lane 2's
+   * - seam stages lo
+     - 3
+     - 182, 11,558 µm²
+     - east, 1,165 to 1,463
+     - south half
+   * - seam stages hi
+     - 0
+     - 182, 11,558 µm²
+     - west, 1,465 to 1,763
+     - full height
+   * - seam stages hi
+     - 1
+     - 182, 11,558 µm²
+     - west, 1,465 to 1,763
+     - full height
+   * - seam stages hi
+     - 2
+     - 182, 11,558 µm²
+     - east, 1,465 to 1,763
+     - full height
+   * - seam stages hi
+     - 3
+     - 182, 11,558 µm²
+     - east, 1,465 to 1,763
+     - full height
+
+Nets across a vertical cut (west / east):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the centre (µm)
+     - lane buses now
+     - lane buses proposed
+     - every net, r34
+     - every net, r34, with the proposed lane buses
+   * - 20
+     - 1,222 / 1,132
+     - 1,222 / 1,132
+     - 1,662 / 1,664
+     - 1,662 / 1,664
+   * - 100
+     - 1,159 / 1,072
+     - 1,152 / 1,060
+     - 1,854 / 1,853
+     - 1,847 / 1,841
+   * - 200
+     - 1,070 / 1,012
+     - 1,026 / 934
+     - 1,784 / 1,757
+     - 1,740 / 1,679
+   * - 300
+     - 988 / 958
+     - 912 / 822
+     - 1,695 / 1,661
+     - 1,619 / 1,525
+   * - 400
+     - 927 / 927
+     - 788 / 698
+     - 1,634 / 1,508
+     - 1,495 / 1,279
+   * - 500
+     - 864 / 864
+     - 715 / 678
+     - 1,459 / 1,469
+     - 1,310 / 1,283
+   * - 600
+     - 805 / 805
+     - 655 / 655
+     - 1,215 / 1,330
+     - 1,065 / 1,180
+   * - 800
+     - 628 / 628
+     - 532 / 532
+     - 931 / 785
+     - 835 / 689
+   * - 1,000
+     - 408 / 406
+     - 366 / 364
+     - 707 / 537
+     - 665 / 495
+   * - 1,200
+     - 194 / 194
+     - 178 / 160
+     - 454 / 235
+     - 438 / 201
+   * - 1,500
+     - 52 / 52
+     - 20 / 2
+     - 193 / 107
+     - 161 / 57
+   * - 2,000
+     - 18 / 0
+     - 18 / 0
+     - 112 / 0
+     - 112 / 0
+   * - 3,000
+     - 18 / 0
+     - 18 / 0
+     - 112 / 0
+     - 112 / 0
+
+The lane buses of the proposal need at most 1,222 tracks on the west side,
+20 µm from the centre, and 1,132 on the east side, 20 µm from it, 68% of the
+1,796 at a strap column. The nets of r34's placement, with the change in the
+lane buses added, need at most 1,884 tracks on the west side, 88 µm from the
+centre, and 1,867 on the east side, 93 µm from it, 88 more than the 1,796 at a
+strap column, so the strap columns from 39 to 184 µm west and from 58 to
+152 µm east of the centre are short.
+
+The lane buses have 1,980 mm of horizontal wire now and 1,680 mm with the
+proposal.
+
+.. end generated by scripts/spine_demand.py: proposal
+
+At the root ends the proposal needs what the present order needs, because the
+same buses must reach the centre. From 200 µm outward it needs fewer tracks,
+from 400 to 600 µm about 150 fewer on the west side and 150 to 230 fewer on
+the east side, and the lane buses' horizontal wire drops by 15%. The regions
+mostly hold what r34's placer did on its own, which put the skids and seam
+stages under their pins. They also bring the register file (r34: 1,082 µm west
+of the centre), the AHB slave (1,585 µm west) and the summary merger (1,031 µm
+east) to the centre, and that move is not in the figures above.
+
+The proposal leaves the middle of the spine short. The peak about 100 µm from
+the centre lies where the root-end buses and the refit engine's own nets
+overlap, and the new order takes only a dozen nets off it. r34's global route
+needs up to 2,020 tracks there, against 1,796 at a strap in this count (the
+router itself gives a strap gcell 25, or about 1,840 across the spine), so 180
+to 220 tracks are missing at each strap column within 250 µm of the centre.
+That takes more tracks there or fewer nets. With reserves of 0.05 on Metal3
+and Metal5 the same count gives 2,088 at a strap (``--reserve Metal3=0.05
+--reserve Metal5=0.05`` on r34's placed top), and with 0.10 it gives 1,942,
+which is not enough. Every 10 µm of spine height adds about 40, so the spine
+would need 45 to 55 µm more. A strap column without its via stacks would
+regain 280 tracks before the reserves, at a cost in IR drop where the shift
+workload's drop is already worst. Fewer nets at the centre need RTL changes,
+for example a table read-back from lane 1 alone, which would take 90 read nets
+off the west root end and 180 off the east one.
+
+Power grid
+----------
+
+The block takes its supply at its long edges only. Each rail has six taps on
+TopMetal2, three on the north edge and three on the south edge at x 1,341,
+4,024 and 6,706 µm, so every milliampere that the spine draws has crossed a
+lane band of 741 µm first. TopMetal2 carries the current east and west, in
+horizontal straps over the whole die. TopMetal1 carries it north and south,
+in the lanes' straps and in pairs of the top's between them, and in the spine
+it feeds the via stacks down to the Metal1 rails. The hard part is the middle
+of the spine. The top's logic is densest there, and it lies under the
+corridor where the stream and result nets run down TopMetal1 over the lanes
+(1,843 µm wide on the north edge, 722 µm on the south). No power strap may
+take those tracks, so over the corridor TopMetal1 stays sparse and the
+current for the spine's middle comes round the corridor's sides on
+TopMetal2.
+
+Currents
+~~~~~~~~
+
+The figures are from ``scripts/check_ir.py`` and ``scripts/ir_split.py`` on
+r34's placed databases. Shift toggles every scan flop output 0.5 times a
+20 ns cycle. The functional figures are a vectorless estimate at an input
+activity of 0.1, which gives a placed lane more power (46.3 mW) than the
+sign-off workload gives the final one (32.8 mW). The classes are those of
+OpenSTA's power report.
+
+.. list-table:: Power of each level by class, mW
+   :header-rows: 1
+
+   * - class
+     - lane, shift
+     - lane, functional
+     - top's own, shift
+     - top's own, functional
+   * - clock network
+     - 0.57
+     - 1.07
+     - 0.54
+     - 0.51
+   * - flops
+     - 26.15
+     - 28.02
+     - 18.25
+     - 7.79
+   * - combinational
+     - 90.81
+     - 15.33
+     - 211.91
+     - 8.93
+   * - SRAMs
+     - 2.18
+     - 1.90
+     - none
+     - none
+   * - total
+     - 119.70
+     - 46.33
+     - 230.69
+     - 17.23
+
+The placed databases have no clock tree. r34's lane draws 130.7 mW in shift
+after its tree (10.9 mW of it in the tree) and 137.7 mW in its final database
+with the extracted parasitics. The die draws 710 mW in shift, which is 592 mA
+in each rail and 99 mA a tap on average. We design for r33's final figure of
+841 mW, which is 701 mA a rail and 117 mA a tap.
+
+In shift the wrappers hold every SRAM enable at 0 (MEN, REN and WEN of each
+port, the BIST ones included, 42 pins a lane), as the shift constraints'
+case analysis shows. OpenSTA still gives those pins a propagated duty and so
+charges each SRAM its enabled clock power (0.45 mW, 0.82 mW for the line
+buffer). With the enables at 0 the Liberty files give the macros no clock
+power, so these 2.18 mW are pessimistic.
+
+The top's own shift current is concentrated. 69% of it is drawn in 1 mm of
+the spine's middle (x 3,500 to 4,500 µm), and a 50 x 50 µm window of the
+refit engine's arithmetic draws up to 9 mW (7.5 mA), 75 times the spine's
+average, mostly in XNOR and NAND cells of 0.2 mW each.
+
+Resistances
+~~~~~~~~~~~
+
+The analysis takes the kit's technology LEF, which gives the maximum column
+of the SG13G2 Process Specification (Rev. 1.2, sections 2.13 and 2.14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - sheet resistance
+     - cut
+     - resistance a cut
+   * - TopMetal2
+     - 14.5 mΩ/sq
+     - TopVia2
+     - 2.2 Ω
+   * - TopMetal1
+     - 21 mΩ/sq
+     - TopVia1
+     - 4.0 Ω
+   * - Metal2 to Metal5
+     - 103 mΩ/sq
+     - Via1 to Via4
+     - 20 Ω
+   * - Metal1
+     - 135 mΩ/sq
+     -
+     -
+
+A strap wider than 30 µm needs slits (SG13G2 Layout Rules, Rev. 0.4, section
+7.3, rule Slt.c), TopMetal2 lines wider than 5 µm keep 5 µm apart (section
+5.25, TM2.bR), and TopMetal1 and TopMetal2 may cover at most 70% of the die
+(sections 5.22 and 5.25). Note that the flow's databases carry the platform's
+wire RC in their layers (Metal1 1.37 Ω/sq, 2 Ω a cut on Via1 to Via4), which
+the IR check replaced with the kit's values from r34 on. r33's IR figures
+rest on the platform's values.
+
+Where the drop was
+~~~~~~~~~~~~~~~~~~
+
+With r34's own grid (5 µm TopMetal2 straps every 60 µm a pair, 3 µm
+TopMetal1 pairs every 75.6 µm in the lanes and between them, 5 µm taps) the
+top's worst cell in shift drops 66.5 mV on VDD and 72.0 mV on VSS, 6.93% and
+7.50% at 1.25 times the power. The VDD cell stands at (4,176, 1,122) µm in
+the spine's middle, and its nearest tap is the north one at 4,024 µm.
+
+.. list-table:: Drop from the tap to the worst VDD cell, r34's grid, shift, mV
+   :header-rows: 1
+
+   * - point
+     - TopMetal2
+     - TopMetal1
+     - Metal1
+   * - north edge above the cell, 152 µm along the edge strap from the tap
+     - 14.5
+     -
+     -
+   * - spine's north edge above the cell
+     - 31.5
+     - 31.0
+     -
+   * - above the cell
+     - 37.4
+     - 38.8
+     - 66.5 at the cell
+
+A third of the drop arises within 150 µm of the 5 µm tap, a quarter in the
+sparse TopMetal1 over the lane, and the last 28 mV between TopMetal1 and the
+cell, in the via stacks (Metal5 at 41.4 mV, Metal4 at 46.9 mV) and the rail.
+The lanes' own worst drops are 5.09 mV (VDD) and 4.99 mV (VSS), also in their
+stacks: Metal5 above the VDD cell is at 0.48 mV and the rail under the stack
+at 4.6 mV.
+
+Design
+~~~~~~
+
+The shares are those of the IR drop budget below: 7.2 mV inside a lane and
+12 mV in the top at the workload's own power.
+
+Lane. The lane's drop sits in the stack from Metal1 to TopMetal1. Under a
+strap at least 3 µm wide the stack has seven cuts on each of Via1 to Via4 on
+the 0.44 µm rail and three TopVia1 cuts, 4 x 20/7 + 4/3 = 12.8 Ω. A final
+lane's 115 mA over its 3,200 stacks a rail is 36 µA and 0.46 mV a stack on
+average, and the 5 mV come from clusters ten times denser than the average.
+Outside the corridor the lane's TopMetal1 pairs stand every 45.36 µm (six
+row pairs) instead of 75.6 µm, so a stack there serves 0.6 times the rail.
+The stacks keep seven columns under the wider straps to leave Metal2 to Metal4
+tracks, and the lane's pins keep 1 µm from the stacks rather than from the
+whole straps.
+
+Tap and TopMetal2. A tap feeds one strap at a point, and the drop around it
+grows with the logarithm of the distance over the tap's size, so both the
+tap and the strap must be wide. TopMetal2 carries power only and may cover
+most of the die. Its straps are 30 µm wide, the most without slits, every
+48.11 µm with VDD and VSS in turn, which is 62% of the die and 47 mΩ/sq a rail
+east to west (r34: 174 mΩ/sq). A tap is a 30 x 30 µm square on the outermost
+strap of its rail. The half pitch is the spine's 529.2 µm over eleven, so a
+strap of one rail lies across each lane edge and joins the lanes' TopMetal1
+to the spine's. The other rail crosses that edge on the top's TopMetal1 pairs
+outside the corridor.
+
+TopMetal1 over the lanes. The current of a north tap runs east and west on
+TopMetal2 and south on TopMetal1. Outside the corridor the lane's 8 µm pair and
+the top's 6 µm pair between them give each rail 14 µm every 45.36 µm, 31% or
+68 mΩ/sq north to south (r34: 7.9%, 266 mΩ/sq). Half of the spine's current
+from the north, about 110 mA at the design figure, then drops about 1 mV over
+a lane band if it spreads over the dense part of both north lanes (6,380 µm):
+0.068 x 741/6,380 Ω x 110 mA. It does not spread evenly, since the middle
+taps stand over the corridor. Over the corridor the lane has 15 µm pairs every
+75.6 µm, 20% a rail, and the top has no strap there.
+
+Spine. The spine's TopMetal1 straps under the corridor lie exactly on the
+lanes' corridor straps. pdngen then keeps only their part in the spine, and
+the tracks that the stream and result nets take down to the spine stay free.
+That ties the spine's stacks under the corridor to the lanes' corridor
+straps, and is why those are wide: a 15 µm strap has a stack of 36 cuts a
+layer and 17 TopVia1 cuts, 4 x 20/36 + 4/17 = 2.5 Ω, every 75.6 µm a rail.
+Outside the corridor the top's 6 µm pairs have stacks of 14 cuts a layer
+(6.4 Ω) every 45.36 µm. The hottest window (7.5 mA in 50 x 50 µm) holds about
+4.4 stacks on each rail under the corridor, 0.56 Ω in parallel or 4.2 mV,
+before the drop along up to 30 µm of rail to a cell between two straps.
+
+.. list-table:: Grid by layer
+   :header-rows: 1
+
+   * - layer
+     - lane
+     - top
+   * - TopMetal2
+     - none
+     - 30 µm straps every 48.11 µm, VDD and VSS in turn, over the whole die
+   * - TopMetal1
+     - 8 µm pairs (3 µm apart) every 45.36 µm; over the last 983 µm at the
+       root end, the corridor, thirteen 15 µm pairs every 75.6 µm, the last
+       2 µm from the end
+     - a 6 µm pair in each gap of the lanes' 8 µm pairs, the die's height;
+       15 µm straps on the lanes' corridor straps, in the spine only
+   * - Metal5
+     - 2 µm straps every 24 µm over the SRAMs
+     - none
+   * - Metal1
+     - 0.44 µm rails
+     - 0.44 µm rails
+   * - stacks to Metal1
+     - seven columns under every TopMetal1 strap
+     - full width under every TopMetal1 strap
+
+Routing cost
+~~~~~~~~~~~~
+
+The top routes no signal over the lanes outside the corridor, so the dense
+TopMetal1 there costs no track. Metal5 over the lanes does not change. The
+stacks' Metal5 landings in the spine lie on the rails' own tracks, which the
+old stacks already broke every 75.6 µm.
+
+.. list-table:: Share of the tracks that the grid takes
+   :header-rows: 1
+
+   * - layer and place
+     - r34
+     - this grid
+   * - TopMetal1, over the corridor, with the pins' clearance
+     - 18%, and the top's own 3 µm pairs on 44 of the 199 pins' tracks
+     - 50%; the north pins spread over 1,843 µm (1,141 µm), the south
+       ones over 722 µm (407 µm), none on a top strap
+   * - TopMetal1, spine, outside the corridor
+     - 18%
+     - 44%
+   * - TopMetal1, spine, under the corridor
+     - 18%
+     - 50%, on the same tracks as over the corridor
+   * - Metal2 to Metal4 at the rails, lane
+     - 7.3%
+     - 12.1% outside the corridor, 7.3% over it
+   * - Metal2 to Metal4 at the rails, spine
+     - 7.3%
+     - 25% outside the corridor, 39% under it
+   * - lane pins on the south edge
+     - 1,740 µm from the root end
+     - 1,775 µm
+
+TopMetal1 covers 62% of the lanes outside the corridor and TopMetal2 62% of
+the die (r34: 17%), both within the 70% limit.
+
+Trials
+~~~~~~
+
+The grid was tried on r34's placed databases: ``scripts/grid_trial.sh``
+removes each level's grid, runs the flow's pdn stage with the level scripts
+on it and swaps the new lane abstract into the top, and ``check_ir.py`` then
+runs on the copies with parasitics estimated from placement. Each step
+followed ``ir_split.py``'s drop by layer at the worst cell.
+
+.. list-table:: Trials on r34's placed databases, top's worst cell in shift, mV (VDD, VSS)
+   :header-rows: 1
+
+   * - grid
+     - drop
+     - what the split or a check showed next
+   * - r34's grid
+     - 66.52, 71.98
+     - a third of the drop at the 5 µm tap, a quarter over the lane
+   * - TopMetal2, TopMetal1 over the lanes and taps as in this grid, 10 µm
+       corridor pairs, one 2 µm Metal4 pair in each corridor gap
+     - 19.60, 20.89
+     - 5 mV where VDD crosses the north lane edge beside the corridor,
+       7.6 mV in a five-cut Metal4 stack under the refit engine
+   * - two 3 µm Metal4 pairs in each gap, full stacks to TopMetal2
+     - 16.60, 17.90
+     - the stacks' 3 x 30 µm Metal5 landings would wall off the spine's
+       Metal5 under every TopMetal2 strap
+   * - as before with a 10 µm pair in the channel
+     - 15.77, 17.36
+     - not taken, since it takes the channel's pin tracks for 0.8 mV
+   * - four rows of cuts from Metal4 to TopMetal2
+     - 17.39, 18.67
+     - the stacks' TopMetal1 landings stand on the tracks of 73 of the 145
+       stream pins and 25 of the 54 result pins, 4 µm inside the spine,
+       where those nets leave TopMetal1
+   * - no Metal4
+     - 21.62, 24.38
+     - the stacks under the corridor
+   * - 15 µm corridor pairs, no Metal4 (this grid)
+     - 18.48, 19.71
+     -
+
+Earlier steps ran on a placement of r34's top netlist made for them before
+r34's own was ready, and are not listed.
+
+.. list-table:: This grid against r34's, on r34's databases
+   :header-rows: 1
+
+   * - level
+     - workload
+     - power (mW)
+     - r34's grid, VDD and VSS (mV)
+     - this grid, VDD and VSS (mV)
+   * - lane, placed
+     - shift
+     - 119.70
+     - 5.09, 4.99
+     - 4.19, 3.87
+   * - lane, placed
+     - functional, estimate
+     - 46.33
+     - 1.22, 1.45
+     - 0.77, 0.95
+   * - top's own cells, placed
+     - shift
+     - 710 with the lanes
+     - 66.52, 71.98 (6.93%, 7.50%)
+     - 18.48, 19.71 (1.93%, 2.05%)
+   * - top's own cells, placed
+     - functional, estimate
+     - 203 to 205 with the lanes
+     - 10.30, 10.76
+     - 2.56, 2.51
+   * - top at the lanes' terminals, placed
+     - shift
+     -
+     - 27.3 to 28.0
+     - 4.1 to 4.6
+   * - lane, final database with its parasitics
+     - shift
+     - 137.72
+     - 4.50, 5.00
+     - 3.72, 3.89
+   * - lane, final database with its parasitics
+     - sign-off workload
+     - 32.82
+     - 1.14, 0.81
+     - 0.64, 0.80
+
+The percentages are check_ir.py's, the drop at 1.25 times the power against
+1.20 V. On the trial the worst VDD cell, at (4,168, 1,115) µm under the
+corridor, sees TopMetal2 at 1.4 mV on the north edge above it, 4.1 mV on the
+spine's north edge, 9.0 mV just inside the spine and 9.2 mV above the cell,
+and 18.5 mV at its pin. The 5 mV at the lane edge arise because VDD's strap
+across the spine lies on the south edge, so beside the corridor VDD crosses
+the north edge only through the top's pairs outside it. The 9 mV below are
+the corridor stacks and 30 µm of rail. The lane at its terminals (4.6 mV) plus its own final drop (3.9 mV)
+is within both shares. The top's own cells are not: 18.5 and 19.7 mV against
+12 mV, in the spine's middle under the corridor. The remedies are less shift
+current there (the engine's arithmetic spread over more of its fence, or its
+operand registers held in shift, an RTL change after freeze) or more stacks
+under the corridor, through Metal4 stacks that stop short of the lane edges,
+which pdngen cannot do by itself. Neither was tried. The maps of this trial,
+``runs/pelmo_rcc_ir_trial_shift_vdd.png`` and the three beside it, are drawn by
+``scripts/ir_map.py`` from check_ir.py's voltage tables of the top's cells
+(red at the worst drop of each map).
+
+The trial leaves out the following. The top's analysis takes each lane as
+one supply terminal joined to the middle of every TopMetal1 pin by 1 mΩ, so
+it draws the lane's current there and lets the lane's pins share current
+east to west for nothing (seen in the grid netlist that ``write_pg_spice``
+writes); the figures at the lanes' terminals are therefore optimistic. The
+parasitics are placement estimates, the top has no clock tree yet, the
+functional figures are vectorless, and neither level was routed with this
+grid, so its cost in tracks is an estimate.
 
 Budgets
 -------
@@ -531,50 +1567,347 @@ channels and the strap ends.
    halos         4 macros x 2 x 10             =    80.00 µm
    lane length   2,920.95, up to the 0.48 µm site  = 2,921.28 µm
 
-Lane height and cell area
-~~~~~~~~~~~~~~~~~~~~~~~~~
+That is the shortest lane. The lane's cell area makes it longer in the end
+(see Outline).
+
+Size
+~~~~
+
+The statement of work estimates 18,000 cells a lane and 13,000 in the top,
+about 85,000 in all, and our first plan turned that into about 450,000 µm² of
+final cell area a lane. Synthesis of the whole function needs about 2.7 times
+as many cells. The plan therefore takes its sizes from the flow's synthesis
+and from the routed runs. Nothing has been added to reach a size, and nothing
+taken out to meet one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area at synthesis
+     - final cell area
+   * - lane
+     - 48,423
+     - 5,939
+     - 696,579 µm²
+     - 1,000,727 µm² (r27)
+   * - top
+     - 37,421
+     - 4,966
+     - 537,001 µm²
+     - 896,214 µm² (r33)
+   * - block, four lanes and the top
+     - 231,113
+     - 28,722
+     - 3,323,317 µm²
+     - 4,899,122 µm²
+
+Cells and area at synthesis are counted as the floorplan counts them, without
+the buffers that ABC inserts (the floorplan removes them) and without the
+SRAMs (1,056,448 µm² a lane). From synthesis to the routed lane the cells grow
+by 44%, with the scan flops, the clock tree, hold cells and repair.
+
+The flops are close to the plan (5,939 a lane against at most 5,600 planned),
+and the per-tile-column state holds the 1,960 flops that we estimated. The
+difference is the arithmetic, some 42,500 other cells a lane against the
+12,400 planned. The table below shows where it goes. The interpolator (the
+fifteen products of a node channel and a vertex weight, their sums and the
+spot transmittance) takes 21% of the lane's area, the blur 17.5%, the two
+tile-column arrays 18% and the two simplex locators (pixel path and refit
+sampler) 8%. In the top the refit engine takes 53% and the seam exchange's
+registers 17%.
+
+Outline
+~~~~~~~
 
 The lane's utilization is its final standard-cell area (after scan, clock
 tree, hold and repair, without fill) over its core area less the SRAM
-footprints, planned at 52%. We choose the height as a whole number of row
-pairs (7.56 µm) and read off the cell area that it allows.
+footprints, held at 52%. The height comes from the 4:1 outline with a planned
+spine of 540 µm, since two lanes and the channel must be four times as wide as
+two lanes and the spine are high. The spine is that high because the top's
+cells and every lane net meet in its middle.
 
 .. code-block:: text
 
-   SRAM footprints   3 x 685.49 x 385.37 + 784.48 x 336.46  = 1,056,448 µm²
-   height            87 row pairs x 7.56                      =   657.72 µm
-   core              2,921.28 x 657.72                        = 1,921,384 µm²
-   cell area         (1,921,384 - 1,056,448) x 0.52           =   449,767 µm²
+   SRAM footprints   3 x 685.49 x 385.37 + 784.48 x 336.46       = 1,056,448 µm²
+   cell area         routed lane (r27)                           = 1,000,727 µm²
+   core              1,000,727 / 0.52 + 1,056,448                = 2,980,923 µm²
+   height            98 row pairs x 7.56                         =   740.88 µm
+   lane length       2,980,923 / 740.88, up to the 0.48 µm site  = 4,023.84 µm
+   die width         2 x 4,023.84 + 40 (channel), on the site    = 8,087.52 µm
+   die height        8,087.52 / 4, in row pairs                  = 2,018.52 µm
+   spine             2,018.52 - 2 x 740.88                       =   536.76 µm
 
-We plan about 450,000 µm² of final cell area per lane, and this estimate
-is tight. With 5,600 flops as the kit's scan flop ``sg13g2_sdfrbpq_1``
-(63.5 µm²), the flops alone take 356,000 µm², which leaves about 94,000 µm²
-for some 12,400 other cells, the clock tree and the hold cells, or about
-7.6 µm² a cell. The first synthesis settles it. If a lane needs more, it grows
-in height and the die grows at 4:1, so that utilization holds and the spine
-keeps its room.
+The lane is thus stretched well beyond its SRAM row, and the extra length is
+logic rows beyond the line buffer. The built lane of r27 is 4,003.68 x
+740.88 µm at 52.40%, because its floorplan used the estimate of 982,395 µm²
+that the flow makes from synthesis (scan flops and 25.5% growth), and the die
+is 8,047.20 x 2,010.96 µm (16.18 mm², spine 529.20 µm). The flow notes give
+the floorplan's own derivation.
 
-Die and spine
-~~~~~~~~~~~~~
+Cells by module
+~~~~~~~~~~~~~~~
 
-.. code-block:: text
+The tables count each RTL module's own cells, summed over its instances,
+without the cells of the modules below it. They are generated by
+``scripts/area_by_unit.py`` (which writes them to
+``build/area/area_by_unit.rst``) from the RTL and synthesis script of commit
+1d499aa, whose RTL is that of the freeze (d194291). The script runs the flow's
+synthesis script twice, once as it is and once with the hierarchy kept, and
+counts cells as the floorplan does. Kept apart, the modules cannot share or
+simplify logic across their boundaries, so the sum comes out 10% higher in
+cells and 4% (lane) or 6% (top) higher in area than the flow's flattened
+synthesis, which the last row gives. The shares apply to the flow's totals.
 
-   width    2 x 2,921.28 + 40 (channel)   = 5,882.56 µm
-   height   5,882.56 / 4                  = 1,470.64 µm
-   spine    1,470.64 - 2 x 657.72         =   155.20 µm
+.. list-table:: rcc_lane
+   :header-rows: 1
 
-The spine has 5,882.56 x 155.20 = 913,000 µm². At the lane's average of
-25 µm² a cell (450,000 / 18,000), the top's 13,000 cells take about
-325,000 µm², or 36% of the spine (estimate).
+   * - module
+     - instances
+     - cells
+     - flops
+     - area (µm²)
+     - share
+   * - ``rcc_interpolator``
+     - ``u_interpolator``
+     - 14,547
+     - 341
+     - 154,549
+     - 21.3%
+   * - ``rcc_tile_array``
+     - ``u_compare.u_flatness.u_state``, ``u_compare.u_statistics.u_state``
+     - 6,286
+     - 1,960
+     - 131,923
+     - 18.2%
+   * - ``rcc_blur``
+     - ``u_blur``
+     - 9,919
+     - 881
+     - 126,779
+     - 17.5%
+   * - ``rcc_simplex_locator``
+     - ``u_compare.u_sampler.u_locator``, ``u_locator``
+     - 4,166
+     - 474
+     - 56,740
+     - 7.8%
+   * - ``rcc_table_port``
+     - ``u_table_port``
+     - 3,595
+     - 408
+     - 48,305
+     - 6.7%
+   * - ``rcc_lab_converter``
+     - ``u_compare.u_lab``
+     - 4,115
+     - 181
+     - 45,453
+     - 6.3%
+   * - ``rcc_lane``
+     - own logic of the level
+     - 1,996
+     - 477
+     - 34,973
+     - 4.8%
+   * - ``rcc_blur_fifo``
+     - ``u_blur_fifo``
+     - 1,485
+     - 305
+     - 25,770
+     - 3.6%
+   * - ``rcc_delta_e``
+     - ``u_compare.u_delta_e``
+     - 1,840
+     - 143
+     - 22,544
+     - 3.1%
+   * - ``rcc_refit_candidates``
+     - ``u_compare.u_candidates``
+     - 1,139
+     - 177
+     - 17,173
+     - 2.4%
+   * - ``rcc_compare``
+     - ``u_compare``
+     - 1,152
+     - 182
+     - 16,956
+     - 2.3%
+   * - ``rcc_skid_buffer``
+     - ``u_compare.u_camera_buffer``, ``u_compare.u_result_buffer``, ``u_ref_skid``
+     - 1,094
+     - 169
+     - 15,881
+     - 2.2%
+   * - ``rcc_tile_position``
+     - ``u_compare.u_flatness.u_position``, ``u_compare.u_join_position``, ``u_compare.u_statistics.u_position``
+     - 855
+     - 75
+     - 10,195
+     - 1.4%
+   * - ``rcc_tile_flatness``
+     - ``u_compare.u_flatness``
+     - 397
+     - 75
+     - 6,113
+     - 0.8%
+   * - ``rcc_tile_statistics``
+     - ``u_compare.u_statistics``
+     - 318
+     - 40
+     - 4,269
+     - 0.6%
+   * - ``rcc_refit_sampler``
+     - ``u_compare.u_sampler``
+     - 213
+     - 66
+     - 4,204
+     - 0.6%
+   * - ``rcc_clock_gate``
+     - 102 instances
+     - 102
+     - 0
+     - 3,146
+     - 0.4%
+   * - ``rcc_sram_2p``
+     - ``u_bank0``, ``u_bank1``, ``u_bank2``
+     - 39
+     - 0
+     - 337
+     - 0.0%
+   * - ``rcc_sram_1p``
+     - ``u_line_buffer``
+     - 8
+     - 0
+     - 76
+     - 0.0%
+   * - sum, hierarchy kept
+     -
+     - 53,266
+     - 5,954
+     - 725,386
+     - 100%
+   * - flow's synthesis, flattened
+     -
+     - 48,423
+     - 5,939
+     - 696,579
+     - 96.0%
 
-The first synthesis came out larger than these estimates (a lane of 695,000 µm²
-of cells, about 1.5 times the plan, and 482,000 µm² in the top), so the flow
-derives the outline from the measured areas instead. The lane is stretched
-beyond its SRAM row to hold 52%, and the spine is planned at 540 µm, because
-the top's cells and every lane net meet in its middle. At RTL freeze the routed
-lane holds 1,000,727 µm² of cells, which gives a lane of 4,023.84 x 740.88 µm
-and a die of 8,087.52 x 2,018.52 µm (16.33 mm², spine 536.76 µm) at 4:1 (the
-flow document gives the derivation and the runs give the figures).
+.. list-table:: pelmo_rcc
+   :header-rows: 1
+
+   * - module
+     - instances
+     - cells
+     - flops
+     - area (µm²)
+     - share
+   * - ``rcc_refit_engine``
+     - ``u_refit``
+     - 26,109
+     - 1,608
+     - 303,154
+     - 53.2%
+   * - ``rcc_seam_router``
+     - ``u_seam_router``
+     - 4,369
+     - 1,456
+     - 97,448
+     - 17.1%
+   * - ``rcc_skid_buffer``
+     - 14 instances
+     - 5,062
+     - 782
+     - 73,441
+     - 12.9%
+   * - ``rcc_beat_pairing``
+     - ``u_distributor.u_cam_pairing``, ``u_distributor.u_ref_pairing``
+     - 2,616
+     - 576
+     - 45,117
+     - 7.9%
+   * - ``rcc_register_file``
+     - ``u_register_file``
+     - 1,509
+     - 259
+     - 23,560
+     - 4.1%
+   * - ``rcc_stream_distributor``
+     - ``u_distributor``
+     - 658
+     - 104
+     - 9,916
+     - 1.7%
+   * - ``rcc_ahb_slave``
+     - ``u_ahb_slave``
+     - 419
+     - 121
+     - 9,168
+     - 1.6%
+   * - ``rcc_summary_merger``
+     - ``u_summary_merger``
+     - 374
+     - 45
+     - 5,343
+     - 0.9%
+   * - ``rcc_sync``
+     - 6 instances
+     - 13
+     - 13
+     - 637
+     - 0.1%
+   * - ``rcc_result_merger``
+     - ``u_result_merger``
+     - 33
+     - 1
+     - 488
+     - 0.1%
+   * - ``rcc_shift_stagger``
+     - ``u_stagger``
+     - 28
+     - 0
+     - 457
+     - 0.1%
+   * - ``rcc_pixel_reset``
+     - ``u_pixel_reset``
+     - 18
+     - 5
+     - 343
+     - 0.1%
+   * - ``rcc_clock_mux``
+     - 10 instances
+     - 10
+     - 0
+     - 200
+     - 0.0%
+   * - ``rcc_fabric_reset``
+     - ``u_fabric_reset``
+     - 5
+     - 0
+     - 47
+     - 0.0%
+   * - ``pelmo_rcc``
+     - own logic of the level
+     - 1
+     - 0
+     - 7
+     - 0.0%
+   * - sum, hierarchy kept
+     -
+     - 41,224
+     - 4,970
+     - 569,326
+     - 100%
+   * - flow's synthesis, flattened
+     -
+     - 37,421
+     - 4,966
+     - 537,001
+     - 94.3%
 
 Stream pins
 ~~~~~~~~~~~
@@ -618,10 +1951,11 @@ two ``sg13g2_dlygate4sd3_1`` delay cells (16.3 µm² each).
 
    active inputs   6 bank ports x (10 + 30 + 3) + line buffer (10 + 60 + 3) = 331
    delay cells     at most 2 x 331                                          = 662
-   area            662 x 16.3 = 10,800 µm², 2.4% of 450,000 µm² (estimate)
+   area            662 x 16.3 = 10,800 µm², 1.1% of the lane's 1,000,727 µm² (estimate)
 
 The hold buffers of a level must stay under 10% of its cell area, so this
-leaves about 7.6% for the rest.
+leaves about 8.9% for the rest. In r33 the lane's hold cells took 0.98% of
+its cell area in all (``make check-hold-area``).
 
 Refit latency
 ~~~~~~~~~~~~~
@@ -680,16 +2014,26 @@ The sustained workload reports ``FIGURE cycles_per_kpixel N`` (cycles of
 ``clk_pixel`` per 1,000 pixels in steady state, rounded up). At 500 a
 4,000-pixel line takes 2,000 cycles, which is 50 kHz.
 
+The design is built, signed off and laid out at a ``CYCLES_PER_PIXEL`` of 2
+only. The RTL also holds the timing of 3 (slots, refit grid and write age),
+and ``make -f tests/tests.mk bench-cycles3`` runs every testbench run of both
+levels on a copy of ``rcc_pkg.sv`` with the value set to 3. There the
+workload gives 750 cycles per 1,000 pixels, exactly the limit. The sign-off
+bench cannot take that copy, because the value is a package constant and not a
+parameter, so the 3-cycle runs stand outside sign-off, and nothing of the
+flow, the netlist simulation or the mutation draw has been run at 3.
+
 Flops and chains
 ~~~~~~~~~~~~~~~~
 
-Two chains of at most 3,000 flops allow 6,000 flops in a lane. We plan at most
-5,600, which leaves 400 (about 7%) for changes after the first synthesis. The
-largest array is the per-tile-column state, for at most 40 tile columns. Each
-holds the maximum (8 bits), the flagged count (8), the flatness reference
-CMYK (32) and the flat flag (1), 49 bits, or 1,960 flops (estimate). The
-camera sums are kept only in the two candidate entries and not per tile
-column, which is what holds this array near 2,000 flops.
+Two chains of at most 3,000 flops allow 6,000 flops in a lane. We planned at
+most 5,600, and synthesis gives 5,939, stitched as chains of 2,969 and 2,970,
+which leaves 61 for changes. The largest array is the per-tile-column state,
+for at most 40 tile columns. Each holds the maximum (8 bits), the flagged
+count (8), the flatness reference CMYK (32) and the flat flag (1), 49 bits, or
+1,960 flops, as synthesis confirms. The camera sums are kept only in the two
+candidate entries and not per tile column, which is what holds this array
+near 2,000 flops. The top's 4,966 flops make two chains of 2,483.
 
 Summary
 ~~~~~~~
@@ -702,25 +2046,26 @@ Summary
      - budget
      - basis
    * - lane outline
-     - 2,921.28 x 657.72 µm
-     - kit LEF, 52% target
+     - 4,023.84 x 740.88 µm (built in r27: 4,003.68 x 740.88 µm)
+     - routed cell area, 52%, 4:1
    * - die
-     - 5,882.56 x 1,470.64 µm, spine 155.20 µm
+     - 8,087.52 x 2,018.52 µm, spine 536.76 µm (built: 8,047.20 x
+       2,010.96 µm, spine 529.20 µm)
      - derived
    * - lane cells
-     - 18,000 cells, about 450,000 µm² final
-     - estimate
+     - 48,423 cells, 696,579 µm² at synthesis, 1,000,727 µm² final
+     - synthesis, r27
    * - top cells
-     - 13,000
-     - estimate
+     - 37,421 cells, 537,001 µm² at synthesis, 896,214 µm² final
+     - synthesis, r33
    * - lane flops
-     - at most 5,600
-     - two chains of 3,000
+     - 5,939, in chains of 2,969 and 2,970
+     - synthesis, two chains of 3,000
    * - SRAM read slack
      - 1.60 ns for wire and setup
      - kit Liberty
    * - SRAM input hold cells
-     - at most 2.4% of lane area
+     - at most 1.1% of lane area
      - estimate
    * - hold buffers
      - under 10% of each level's cell area
@@ -733,7 +2078,7 @@ Summary
      - kit Liberty
    * - IR drop
      - 0.6% lane, 1.0% top at the measured workload
-     - derived
+     - derived; the top's shift trial misses its share (Power grid)
    * - throughput
      - 500 cycles per 1,000 pixels, at most 750
      - requirement

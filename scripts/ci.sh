@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, early sign-off of both levels, floorplan targets.
+# CI checks: function sign-off, RTL coverage, lane flow through placement, top floorplan, self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, floorplan targets and their self-test.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -45,6 +45,11 @@ make checks-selftest > "$out/checks-selftest.log" 2>&1
 record checks-selftest $?
 grep -E "failed as it should|selftest|passed|FAIL" "$out/checks-selftest.log" | tail -n 8
 
+# the AHB slave with decisions split by a pixel reset next to a clk_fabric edge
+make check-ahb-split > "$out/ahb-split.log" 2>&1
+record ahb-split $?
+grep -E "^(split|SPLIT)" "$out/ahb-split.log" | tail -n 2
+
 wait "$function_job"
 record function $?
 tail -n 12 "$out/function.log"
@@ -72,6 +77,11 @@ tail -n 6 "$out/early-top.log"
 openroad -python -exit scripts/check_floorplan.py --levels rcc_lane > "$out/floorplan.log" 2>&1
 record floorplan $?
 tail -n 20 "$out/floorplan.log"
+
+# the same check on placements and settings it must fail
+make -f tests/tests.mk check-floorplan-selftest > "$out/floorplan-selftest.log" 2>&1
+record floorplan-selftest $?
+tail -n 1 "$out/floorplan-selftest.log"
 
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed: ${failures[*]}"

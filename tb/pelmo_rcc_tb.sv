@@ -9,6 +9,10 @@ module pelmo_rcc_tb;
   localparam int PIXEL_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam int RESET_QUIET_CYCLES = 4;
+  // An AHB access answered at up to two clk_fabric edges after rst_pixel_n falls gets its
+  // normal answer, and one answered after the fourth ends with ERROR.
+  localparam int PIXEL_RESET_NORMAL_EDGES = 2;
+  localparam int PIXEL_RESET_ERROR_EDGES = 4;
   localparam int LEAD_REF_LIMIT = LINE_BEATS + 32;
   localparam int LEAD_CAM_MINIMUM = LINE_BEATS + 2;
 
@@ -281,6 +285,23 @@ module pelmo_rcc_tb;
     record.received_de4 = new[record.height * LINE_PIXELS];
     record.received_flag = new[record.height * LINE_PIXELS];
     record.predicted = 1;
+    report_spread(record);
+  endfunction
+
+  // A frame whose results all saturate checks little of the conversion and blur
+  function automatic void report_spread(frame_record record);
+    int values [$];
+    int saturated = 0;
+    foreach (record.frame.de4[p])
+      if (!record.frame.uncertain[p]) begin
+        values.push_back(record.frame.de4[p]);
+        if (record.frame.de4[p] == 255) saturated++;
+      end
+    if (values.size() == 0) return;
+    values.sort();
+    $display("dE4 of plan frame %0d: min %0d, median %0d, 90th percentile %0d, max %0d, %0d of %0d at 255",
+             plan_index_of(record), values[0], values[values.size() / 2], values[values.size() * 9 / 10],
+             values[values.size() - 1], saturated, values.size());
   endfunction
 
   function automatic int plan_index_of(frame_record record);
@@ -1051,15 +1072,27 @@ module pelmo_rcc_tb;
       load_node(n, stimulus::press_node(n, seed));
   endtask
 
+  // Each call starts one register further on, so that every register is sometimes
+  // written last and sometimes followed by others before the frame starts.
+  int config_rotation;
+
   task automatic write_config(rcc_config cfg);
-    write_ok(ADDR_FRAME_HEIGHT, cfg.frame_height);
-    write_ok(ADDR_TILE, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)});
-    write_ok(ADDR_THRESHOLD, cfg.threshold);
-    write_ok(ADDR_BLUR, {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)});
+    int addresses [$];
+    bit [31:0] values [$];
+    int first;
+    addresses = '{ADDR_FRAME_HEIGHT, ADDR_TILE, ADDR_THRESHOLD, ADDR_BLUR};
+    values = '{cfg.frame_height, {8'h0, 8'(cfg.tile_height), 6'h0, 10'(cfg.tile_width)}, cfg.threshold,
+               {8'(cfg.blur_corner), 8'(cfg.blur_edge), 7'h0, 9'(cfg.blur_center)}};
     for (int ch = 0; ch < 3; ch++) begin
-      write_ok(ADDR_SPOT_R_LO + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
-      write_ok(ADDR_SPOT_R_HI + 8 * ch, {7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
+      addresses.push_back(ADDR_SPOT_R_LO + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][2]), 7'h0, 9'(cfg.spot_point[ch][1])});
+      addresses.push_back(ADDR_SPOT_R_HI + 8 * ch);
+      values.push_back({7'h0, 9'(cfg.spot_point[ch][4]), 7'h0, 9'(cfg.spot_point[ch][3])});
     end
+    first = config_rotation % addresses.size();
+    config_rotation++;
+    for (int i = 0; i < addresses.size(); i++)
+      write_ok(addresses[(first + i) % addresses.size()], values[(first + i) % addresses.size()]);
   endtask
 
   task automatic write_ctrl(bit run, bit refit, int shift);
@@ -1308,6 +1341,7 @@ module pelmo_rcc_tb;
     other_waits_left = 0;
     fabric_live = 0;
     fabric_live_count = 0;
+    config_rotation = 0;
   endtask
 
   function automatic int frame_index_last();
@@ -1558,6 +1592,7 @@ module pelmo_rcc_tb;
             end
           frame.ref_pixel[y * LINE_PIXELS + x] = ref_pack(palette[colour], (x % 97 == 3 || x == 999 || x == 2000) ? 200 : 0);
         end
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 1, 2);
       run_frame_alone(frame, cfg, 0, 2);
     end
@@ -1597,8 +1632,8 @@ module pelmo_rcc_tb;
 
     // one frame, then no reference at all: the last row must still come out
     frame = stimulus::random_frame(2, 120, 30, 20, 40, 40);
-    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfgs[0], 3, 5);
     write_config(cfgs[0]);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
@@ -1609,8 +1644,8 @@ module pelmo_rcc_tb;
     // back-to-back frames, each frame's settings written while the one before runs
     for (int f = 1; f < cfgs.size(); f++) begin
       frame = stimulus::random_frame(cfgs[f].frame_height, 120, 30, 20, cfgs[f].tile_width, cfgs[f].tile_height);
-      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfgs[f], 3, 5);
       if (f >= 6) begin
         // THRESHOLD written so that its answer falls near the frame start
         end_beat = plan[f - 1].start_beat + plan[f - 1].frame.beats();
@@ -1640,8 +1675,8 @@ module pelmo_rcc_tb;
         write_ctrl(0, 0, 2);
         wait_outputs_done(40000, "frame after CTRL.RUN was cleared");
         frame = stimulus::random_frame(2, 120, 30, 20, 40, 3);
-        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfgs[f + 1], 3, 5);
         queue_frame(frame);
         pixel_cycles(3000);
         if (plan[frame_index_last()].started) fail("a frame started while CTRL.RUN was 0");
@@ -1671,8 +1706,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(3, 120, 20, 20, 25, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 8);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 8);
       queue_frame(frame);
     end
     write_ctrl(1, 0, 2);
@@ -1692,11 +1727,10 @@ module pelmo_rcc_tb;
         end
       end
       begin
-        // Frame 0's camera is made before its nodes are loaded, so nearly all of its results
-        // saturate and would hide a wrong blurred pixel. Frames 1 and 2 get 60 short stops of the
-        // result sink each. A stop holds the lanes' blurred pixel buffers full, and it takes many
-        // stops before the waiting head has been in every entry of a buffer.
-        for (int f = 1; f < 3; f++) begin
+        // Every frame gets 60 short stops of the result sink. A stop holds the lanes' blurred
+        // pixel buffers full, and it takes many stops before the waiting head has been in every
+        // entry of a buffer.
+        for (int f = 0; f < 3; f++) begin
           wait_frame_started(f);
           for (int stop = 0; stop < 60; stop++) begin
             wait_cam_beat(plan[f].start_beat + stop * plan[f].frame.beats() / 60 + $urandom_range(plan[f].frame.beats() / 120));
@@ -1879,11 +1913,19 @@ module pelmo_rcc_tb;
   //--------------------------------------------------------------------------
   // Resets
 
+  // clk_fabric edges after the pixel reset pin fell, up to the access's answer. An edge at
+  // the same instant as the fall counts as 0, and an answer before the fall gives -1.
+  function automatic int edges_after_fall(ahb_access access);
+    real span = access.answer_time - pixel_reset_fall_time;
+    if (span < 0.0) return -1;
+    return int'($ceil((span - 0.0005) / FABRIC_PERIOD));
+  endfunction
+
   // What an access must have seen around one pixel reset
   function automatic void check_pixel_reset_response(ahb_access access, bit [31:0] read_expected, string what);
     real quiet_end = pixel_reset_rise_time + 16 * FABRIC_PERIOD;
-    bit served_before = access.answer_time < pixel_reset_fall_time;
-    bit hit = access.start_time < pixel_reset_rise_time && !served_before;
+    int edges = edges_after_fall(access);
+    bit hit = access.start_time < pixel_reset_rise_time && edges > PIXEL_RESET_ERROR_EDGES;
     if (access.abandoned) begin
       fail($sformatf("%s: access abandoned without a fabric reset", what));
       return;
@@ -1891,8 +1933,9 @@ module pelmo_rcc_tb;
     if (hit && !access.error)
       fail($sformatf("%s: access open at the pixel reset (start %0.1f, answer %0.1f, reset %0.1f) got OKAY",
                      what, access.start_time, access.answer_time, pixel_reset_fall_time));
-    if ((served_before || access.start_time > quiet_end) && access.error)
-      fail($sformatf("%s: access away from the pixel reset got ERROR", what));
+    if ((edges <= PIXEL_RESET_NORMAL_EDGES || access.start_time > quiet_end) && access.error)
+      fail($sformatf("%s: access away from the pixel reset got ERROR (answered %0d clk_fabric edges after the fall)",
+                     what, edges));
     if (!access.error && !access.write && access.rdata != read_expected)
       fail($sformatf("%s: read %h, expected %h", what, access.rdata, read_expected));
   endfunction
@@ -1968,6 +2011,115 @@ module pelmo_rcc_tb;
     end
   endtask
 
+  task automatic ahb_wait_bounded(ahb_access access, int cycles, string what);
+    repeat (cycles) begin
+      if (access.done) return;
+      @(posedge clk_fabric);
+    end
+    if (!access.done)
+      fail($sformatf("%s: the bus hangs, access to %h not answered after %0d clk_fabric cycles", what,
+                     access.address, cycles));
+  endtask
+
+  // Pixel reset pin at every phase of clk_fabric through one access. The pin falls from three
+  // periods before the edge that takes the access to two edges past its answer, so every
+  // state of the slave meets a fall just before, at and just after one of its edges, and an
+  // access can also arrive while the slave's copy of the pin is low and up_sync still high.
+  // The two seeds take different phases, and the table write, whose wait states add no new
+  // state, takes only the first two of each seed to keep the run short.
+  task automatic reset_phase_sweep(string what);
+    real phases [$];
+    ahb_access access;
+    ahb_access after;
+    int length;
+    int node;
+    int edges;
+    real offset;
+    bit [29:0] old_value;
+    bit [29:0] new_value;
+    int okays = 0;
+    int errors = 0;
+
+    if (seed % 2) phases = '{0.0, 2.5, 7.5, 12.5, 17.5};
+    else phases = '{-0.001, 0.001, 5.0, 10.0, 15.0};
+
+    for (int kind = 0; kind < 2; kind++) begin
+      // length of the access without a reset, in edges from the one that takes it
+      @(posedge clk_fabric);
+      #(FABRIC_PERIOD / 2.0);
+      access = (kind == 0) ? ahb_post(ADDR_ID, 0, 0) : ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
+      ahb_launch_now();
+      ahb_wait_bounded(access, 200, what);
+      length = int'((access.answer_time - access.start_time) / FABRIC_PERIOD + 0.5);
+
+      for (int cycle = -3; cycle <= length + 2; cycle++) begin
+        foreach (phases[p]) begin
+          offset = cycle * FABRIC_PERIOD + phases[p];
+          if (kind == 1 && p >= 2) continue;
+          node = 2000 + (cycle + 3) * phases.size() + p;
+          old_value = model.node_value[node];
+          new_value = 30'($urandom);
+
+          // the access goes on the bus between edges, three periods on, so the next edge takes it
+          @(posedge clk_fabric);
+          #(FABRIC_PERIOD / 2.0);
+          fork
+            begin
+              #(3 * FABRIC_PERIOD);
+              if (kind == 0) access = ahb_post(ADDR_ID, 0, 0);
+              else access = ahb_post(ADDR_TABLE + 4 * node, 1, {2'b0, new_value});
+              ahb_launch_now();
+            end
+            begin
+              #(3.5 * FABRIC_PERIOD + offset);
+              pulse_pixel_reset();
+            end
+          join
+          ahb_wait_bounded(access, 200, what);
+          if (!access.done) return;
+          if (access.start_time < pixel_reset_fall_time - offset - 0.002
+              || access.start_time > pixel_reset_fall_time - offset + 0.002)
+            fail($sformatf("%s: bench: access taken at %0.3f, planned %0.3f", what, access.start_time,
+                           pixel_reset_fall_time - offset));
+
+          edges = edges_after_fall(access);
+          if (access.abandoned)
+            fail($sformatf("%s: access abandoned without a fabric reset", what));
+          if (edges > PIXEL_RESET_ERROR_EDGES && !access.error)
+            fail($sformatf("%s: access to %h answered OKAY %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
+                           what, access.address, edges, offset));
+          if (edges <= PIXEL_RESET_NORMAL_EDGES && access.error)
+            fail($sformatf("%s: access to %h answered ERROR %0d clk_fabric edges after the pin fell (fall %0.3f ns after the edge that took it)",
+                           what, access.address, edges, offset));
+          if (kind == 0 && !access.error && access.rdata != ID_VALUE)
+            fail($sformatf("%s: ID read %h", what, access.rdata));
+          if (access.error) errors++;
+          else okays++;
+
+          // the bus must serve the next access normally
+          fabric_cycles(17);
+          after = ahb_post(ADDR_TABLE + 4 * node, 0, 0);
+          ahb_wait_bounded(after, 200, what);
+          if (!after.done) return;
+          if (after.error)
+            fail($sformatf("%s: read after the pixel reset got ERROR (fall %0.1f ns after the edge that took the access)",
+                           what, offset));
+          if (kind == 1) begin
+            if (after.rdata[29:0] != old_value && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: node %0d holds %h, neither old %h nor new %h", what, node, after.rdata[29:0],
+                             old_value, new_value));
+            if (!access.error && after.rdata[29:0] != new_value)
+              fail($sformatf("%s: table write answered OKAY was lost", what));
+            model.node_value[node] = after.rdata[29:0];
+          end
+          else if (after.rdata[29:0] != old_value)
+            fail($sformatf("%s: node %0d changed to %h by an ID read", what, node, after.rdata[29:0]));
+        end
+      end
+    end
+    $display("%s: %0d accesses answered OKAY and %0d ERROR", what, okays, errors);
+  endtask
+
   task automatic measure_access(output int cycles);
     ahb_access access = ahb_post(ADDR_TABLE + 4 * 2000, 1, {2'b0, model.node_value[2000]});
     ahb_wait(access);
@@ -1989,8 +2141,8 @@ module pelmo_rcc_tb;
       write_config(cfg);
       for (int f = 0; f < 2; f++) begin
         frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-        stimulus::make_camera(model, frame, cfg, 3, 5);
         load_frame_nodes(frame);
+        stimulus::make_camera(model, frame, cfg, 3, 5);
         queue_frame(frame);
       end
       write_ctrl(1, 0, 2);
@@ -2007,8 +2159,8 @@ module pelmo_rcc_tb;
     // streams resume with a new frame
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after pixel resets");
@@ -2017,8 +2169,8 @@ module pelmo_rcc_tb;
     write_config(cfg);
     for (int f = 0; f < 3; f++) begin
       frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-      stimulus::make_camera(model, frame, cfg, 3, 5);
       load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 3, 5);
       queue_frame(frame);
     end
     wait_frame_started(frame_index_last() - 2);
@@ -2030,11 +2182,12 @@ module pelmo_rcc_tb;
     reset_sweep(0, span, 1, "pixel reset sweep");
     reset_sweep(2, span, 2, "both resets sweep");
     check_registers_reset("registers after both resets");
+    reset_phase_sweep("pixel reset at every clk_fabric phase");
 
     write_config(cfg);
     frame = stimulus::random_frame(2, 120, 0, 20, 50, 3);
-    stimulus::make_camera(model, frame, cfg, 3, 5);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 3, 5);
     queue_frame(frame);
     write_ctrl(1, 0, 2);
     wait_outputs_done(40000, "frame after the reset sweeps");
@@ -2070,6 +2223,7 @@ module pelmo_rcc_tb;
     end
     for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
     for (int i = 0; i < 2; i++) stimulus::add_nodes(nodes, lane0_ink[i]);
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int lane = 0; lane < 4; lane++) begin
@@ -2124,8 +2278,8 @@ module pelmo_rcc_tb;
     frame = new(6);
     for (int p = 0; p < 6 * LINE_PIXELS; p++)
       frame.ref_pixel[p] = ref_pack(32'h0, (local_column(p % LINE_PIXELS) < 8 * 25) ? 255 : 0);
-    stimulus::make_camera(model, frame, cfg, 0, 0);
     load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 0, 0);
     paper = model.node_value[0];
     run_frame_alone(frame, cfg, 1, 0);
     samples += apply_frame_refit(plan[frame_index_last()]);
@@ -2182,11 +2336,11 @@ module pelmo_rcc_tb;
       for (int e = 0; e < 8; e++)
         stimulus::paint_tile(frame, event_lane[e], event_tile[e], tile_row, 25, 3, stimulus::distinct_ink(e), 0);
     for (int e = 0; e < 8; e++) stimulus::add_nodes(nodes, stimulus::distinct_ink(e));
+    load_frame_nodes(frame);
     stimulus::make_camera(model, frame, cfg, 0, 0);
     for (int tile_row = 0; tile_row < rows / 3; tile_row++)
       for (int e = 0; e < 8; e++)
         stimulus::offset_tile_camera(frame, event_lane[e], event_tile[e], tile_row, 25, 3, 60, -50, 40);
-    load_frame_nodes(frame);
     write_config(cfg);
     queue_frame(frame);
 
@@ -2318,10 +2472,10 @@ module pelmo_rcc_tb;
       stimulus::fill_busy(frame);
       for (int lane = 0; lane < 4; lane++)
         stimulus::paint_tile(frame, lane, 0, 0, 25, 3, stimulus::distinct_ink(lane), 0);
+      load_frame_nodes(frame);
       stimulus::make_camera(model, frame, cfg, 0, 0);
       for (int lane = 0; lane < 4; lane++)
         stimulus::offset_tile_camera(frame, lane, 0, 0, 25, 3, 50, -40, 30 - 20 * lane);
-      load_frame_nodes(frame);
       write_config(cfg);
       queue_frame(frame);
       write_ctrl(1, 1, 1);
