@@ -2262,6 +2262,161 @@ module pelmo_rcc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Refit: predictions on their rounding point
+
+  // Sum behind one channel's prediction, 128 included
+  function automatic int prediction_sum(simplex_t sx, int value [5]);
+    int sum = 128;
+    for (int k = 0; k < 5; k++)
+      sum += int'(sx.weight[k]) * value[k];
+    return sum;
+  endfunction
+
+  // Whether the sample's nodes end differently in this channel with the mean one code up,
+  // and also with it one code down
+  function automatic bit mean_step_seen(rcc_sample sample, int ch, int shift);
+    bit [29:0] nodes [NODE_COUNT];
+    bit [29:0] result [3][5];
+    int mean = sample.mean[ch];
+    for (int step = 0; step < 3; step++) begin
+      nodes = model.node_value;
+      sample.mean[ch] = mean + step - 1;
+      lms_update(sample, shift, nodes);
+      for (int k = 0; k < 5; k++)
+        result[step][k] = nodes[sample.sx.node[k]];
+    end
+    sample.mean[ch] = mean;
+    return result[0] != result[1] && result[2] != result[1];
+  endfunction
+
+  function automatic bit filler_node(int node);
+    for (int axis = 0; axis < 4; axis++)
+      if ((node / AXIS_STRIDE[axis]) % 7 < 1 || (node / AXIS_STRIDE[axis]) % 7 > 2) return 0;
+    return 1;
+  endfunction
+
+  // Every channel of every sample has 128 + sum(w_k * N_k) at an exact multiple of 256, so
+  // a sum that comes out even 1 low drops the prediction by one code, and the mean is
+  // chosen so that one code of error moves a node. The nodes are 1023 apart from one vertex
+  // per channel, which balances the sum. Inks are drawn until every weight bit 0 to 7 of
+  // every vertex has met every bit of a node in every channel of such a sample.
+  task automatic test_refit_ties();
+    rcc_config cfg;
+    rcc_frame frame;
+    rcc_sample picked [$];
+    bit covered [5][3][8][10];
+    bit used [NODE_COUNT];
+    int covered_count = 0;
+    int tries = 0;
+    int rows;
+    int value [5][3];
+    int nodes [$];
+    int samples;
+    bit [31:0] count_before;
+    bit [31:0] count;
+
+    // inks and their nodes
+    while (covered_count < 5 * 3 * 8 * 10 && tries < 1000) begin
+      rcc_sample sample = new();
+      bit fits = 1;
+      int gained = 0;
+      int column [5];
+      tries++;
+      sample.cmyk = $urandom;
+      sample.sx = simplex(sample.cmyk);
+      for (int k = 0; k < 5; k++)
+        if (used[sample.sx.node[k]] || filler_node(sample.sx.node[k])) fits = 0;
+      if (!fits) continue;
+
+      for (int ch = 0; ch < 3 && fits; ch++) begin
+        bit balanced = 0;
+        for (int k = 0; k < 5; k++)
+          value[k][ch] = 1023;
+        for (int r = 0; r < 5 && !balanced; r++) begin
+          int b = (picked.size() + ch + r) % 5;
+          if (sample.sx.weight[b] == 0) continue;
+          for (int v = 1023; v >= 0 && !balanced; v--) begin
+            for (int k = 0; k < 5; k++)
+              column[k] = value[k][ch];
+            column[b] = v;
+            if (prediction_sum(sample.sx, column) % 256 == 0) begin
+              value[b][ch] = v;
+              balanced = 1;
+            end
+          end
+        end
+        if (!balanced) fits = 0;
+      end
+      if (!fits) continue;
+
+      for (int k = 0; k < 5; k++)
+        for (int ch = 0; ch < 3; ch++)
+          for (int i = 0; i < 8; i++)
+            for (int j = 0; j < 10; j++)
+              if (sample.sx.weight[k][i] && value[k][ch][j] && !covered[k][ch][i][j]) begin
+                covered[k][ch][i][j] = 1;
+                gained++;
+              end
+      if (gained == 0) continue;
+      covered_count += gained;
+      for (int k = 0; k < 5; k++) begin
+        used[sample.sx.node[k]] = 1;
+        nodes.push_back(sample.sx.node[k]);
+        load_node(sample.sx.node[k], rgb_pack(value[k][0], value[k][1], value[k][2]));
+      end
+      picked.push_back(sample);
+    end
+    if (covered_count < 5 * 3 * 8 * 10)
+      fail($sformatf("bench: %0d inks left %0d weight and node bit pairs unset", tries, 5 * 3 * 8 * 10 - covered_count));
+    $display("refit ties: %0d samples from %0d inks", picked.size(), tries);
+
+    // two tiles of each lane in a tile row, 49 beats or more apart
+    rows = 3 * ((picked.size() + 7) / 8);
+    cfg = config_of(rows, 25, 3, 255, 128, 24, 8);
+    cfg.refit_enable = 1;
+    cfg.refit_shift = 0;
+    frame = new(rows);
+    stimulus::fill_busy(frame);
+    foreach (picked[s])
+      stimulus::paint_tile(frame, s % 4, s % 4 + 5 * ((s / 4) % 2), s / 8, 25, 3, picked[s].cmyk, 0);
+    load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 0, 0);
+
+    // Means as far from the prediction as one code of error stays visible, below it in
+    // even samples and above it in odd ones, with an odd error
+    foreach (picked[s]) begin
+      int predicted;
+      int mean;
+      for (int ch = 0; ch < 3; ch++) begin
+        bit found = 0;
+        for (int k = 0; k < 5; k++)
+          value[k][ch] = rgb_channel(model.node_value[picked[s].sx.node[k]], ch);
+        predicted = prediction_sum(picked[s].sx, '{value[0][ch], value[1][ch], value[2][ch], value[3][ch], value[4][ch]}) >>> 8;
+        for (int step = 0; step < 1022 && !found; step++) begin
+          mean = (s % 2 == 0) ? 1 + step : 1022 - step;
+          if ((mean - predicted) % 2 == 0) continue;
+          picked[s].mean[ch] = mean;
+          found = mean_step_seen(picked[s], ch, cfg.refit_shift);
+        end
+        if (!found) fail($sformatf("bench: no mean of tie sample %0d shows one code in channel %0d", s, ch));
+      end
+      for (int y = (s / 8) * 3; y < (s / 8) * 3 + 3; y++)
+        for (int dx = 0; dx < 25; dx++)
+          frame.cam_pixel[y * LINE_PIXELS + image_column(s % 4, (s % 4 + 5 * ((s / 4) % 2)) * 25 + dx)] =
+            rgb_pack(picked[s].mean[0], picked[s].mean[1], picked[s].mean[2]);
+    end
+
+    read_ok(ADDR_SAMPLE_COUNT, count_before);
+    run_frame_alone(frame, cfg, 1, 0);
+    samples = apply_frame_refit(plan[frame_index_last()]);
+    if (samples != picked.size()) fail($sformatf("bench: %0d tie samples expected, the model found %0d", picked.size(), samples));
+    check_nodes_all_lanes(nodes, "refit with predictions on their rounding point");
+    read_ok(ADDR_SAMPLE_COUNT, count);
+    if (count != count_before + samples)
+      fail($sformatf("SAMPLE_COUNT %0d, expected %0d", count, count_before + samples));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Refit: a spot patch on bare stock must not teach the paper node
 
   task automatic test_refit_spot();
@@ -2615,7 +2770,10 @@ module pelmo_rcc_tb;
       "backpressure": test_backpressure();
       "ahb": test_ahb();
       "resets": test_resets();
-      "refit_lanes": test_refit_lanes();
+      "refit_lanes": begin
+        test_refit_lanes();
+        test_refit_ties();
+      end
       "refit_spot": test_refit_spot();
       "refit_race": test_refit_race();
       "refit_reset": test_refit_reset();
