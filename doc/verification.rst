@@ -47,8 +47,10 @@ Runs
    * - ``+test=refit_lanes``, ``refit_spot``, ``refit_race``, ``refit_reset``,
        ``refit_converge``
      - top
-     - refit samples from several lanes, a spot patch on bare stock, host
-       writes racing samples, pixel resets across broadcasts, and convergence
+     - refit samples from several lanes, samples whose predictions lie on
+       their rounding point (``refit_lanes``, second frame), a spot patch on
+       bare stock, host writes racing samples, pixel resets across
+       broadcasts, and convergence
    * - ``+test=lane_refit``
      - lane
      - refit samples of every tile column class of the flatness array,
@@ -107,6 +109,45 @@ unmapped words first), and the out-of-range index of the tile array.
 
 Netlist simulation was not run for these changes. The testbench changes touch
 no RTL, and r33's netlist runs are of the earlier testbench.
+
+Refit rounding points
+---------------------
+
+Each refit multiplier builds its product from one partial-product row per
+weight bit (specification, Refit arithmetic). A lost or extra partial product
+moves the product by a power of two, but the prediction keeps only bits 8 to
+17 of ``128 + w_0 * N_0 + ... + w_4 * N_4``. A product that is 2 low
+therefore changes the prediction only when that sum lies less than 2 above a
+multiple of 256, and the error then has to cross a rounding step of the node
+update before a node read back differs. The mutation run after the carry-save
+change left such a fault alive, because no sample of the refit runs in the
+testbench landed there: the partial product of weight bit 1 and factor bit 0
+in the multiplier of vertex 4, channel 0 (bits 9 to 0 of a node), stuck at 0.
+
+The second frame of ``+test=refit_lanes`` puts every channel of every
+sample on its rounding point. The five nodes of a sample are loaded with
+1,023 in every channel, except that one vertex of non-zero weight per channel
+gets the value that makes the sum an exact multiple of 256, so any product
+that comes out low lowers the prediction by one code. The mean of each
+channel is then chosen as far from the prediction as possible (below it in
+even samples, above it in odd ones) with an odd error, under one condition:
+at a shift of 0 the sample must leave a different node behind if its error is
+one code larger, and also if it is one code smaller. The model checks this
+before the frame runs, so a prediction off by one code always shows in the
+table that is read back.
+
+Inks are drawn at random, skipping any that share a node with an earlier
+sample or with the filler, until every weight bit 0 to 7 of every vertex has
+been 1 together with every bit of the node in every channel, in a sample on
+its rounding point (1,200 pairs). Bit 8 of a weight is set only in a weight
+of 256, whose sum can never lie on a rounding point. With seed 1 the frame
+has 13 samples from 62 inks, two tiles per lane and tile row, 49 beats or more
+apart so that their order is fixed.
+
+The test was first run on a copy of the RTL in which that multiplier's
+partial product was held at 0 by hand (the copy was not committed). It
+failed with ``node 1656 holds 339d0f42, expected 339d0f41``, while the first
+frame of the run still passed. On the RTL it passes.
 
 First frames
 ------------
