@@ -149,6 +149,38 @@ partial product was held at 0 by hand (the copy was not committed). It
 failed with ``node 1656 holds 339d0f42, expected 339d0f41``, while the first
 frame of the run still passed. On the RTL it passes.
 
+The figures below are from the runs of commit 7b8c0c3, where the carry-save
+engine and this frame are in place (``signoff run --only bench -j 3`` and
+``--only mutants -j 3``, ``make coverage``, ``make -f flow/refit.mk
+refit-equiv``). The run before the frame is that of commit e3d8100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - before (e3d8100)
+     - after (7b8c0c3)
+   * - bench
+     - PASS, 17 of 17 items
+     - PASS, 17 of 17 items, 12 runs in 38 s
+   * - mutants (limits 85% of 30, control 70% of 20)
+     - FAIL, 25 of 30 (83.3%)
+     - PASS, 26 of 30 (86.7%), control 19 of 20 (95%)
+   * - survivors
+     - 5, 7, 15, 19, 23, control 111
+     - 7, 15, 19, 23, control 111
+   * - coverage
+     - PASS (sign-off's coverage item)
+     - PASS in ``make coverage``, 99.4% of 1,734 lines, 98.2% of 709
+       branches (constant functions counted)
+   * - ``refit-equiv``
+     - 3,473 equivalences proven (commit 27ee114)
+     - 3,473 equivalences proven
+
+The lane's bench was not run, since the lane's RTL did not change and its
+runs do not include ``refit_lanes``. Netlist simulation was not run.
+
 First frames
 ------------
 
@@ -200,7 +232,9 @@ runs with the samples of every bare tile. The back-pressure run now puts its
 Surviving mutants
 -----------------
 
-The mutation draw is the sign-off's, numbered as in its ``mutants.csv``. At
+The mutation draw is the sign-off's, numbered as in its ``mutants.csv``. With
+the refit multipliers in the RTL the top's survivors 6, 13, 17 and 21 below
+are drawn again as 7, 15, 19 and 23, and control 111 keeps its number. At
 r33, and again in the mutation runs of commit 1d499aa, the survivors were 6,
 13, 17 and 21 and control 111 at the top, and 2, 7, 27 and 29 and control 105
 and 110 at the lane. The lane's 2 and 29 are now caught by ``+test=frames``,

@@ -73,7 +73,8 @@ the integration notes and the run record only.
 - Refit prediction: the engine's carry-save restructure, proven equal to the
   frozen engine by Yosys, is in the RTL. Its synthesis-level gain (about
   0.9 ns) leaves an estimated routed miss of about 1.7 ns, and no layout has
-  been built from it. The top's mutants fell to 25 of 30 with it (below).
+  been built from it. Its mutant run catches 26 of 30 with the testbench's
+  rounding-point samples (below).
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
@@ -146,9 +147,13 @@ proves it equal to the frozen engine. In the synthesis-level estimate of
 repairs it, 5 fF on every net) the prediction went from -0.31 to +0.63 ns.
 The same estimate put r33's engine 2.3 ns above its routed figure, so the
 routed top will likely still miss by about 1.7 ns; it has not been rebuilt
-with the change. The bench passes 17 of 17 on it, coverage is unchanged, and
-the mutant run catches 25 of 30, one short of the bar: a partial product of
-one multiplier stuck at 0 survives (listed in `signoff/pending`).
+with the change. Its first mutant run caught 25 of 30, one short of the
+bar, because a partial product of one multiplier stuck at 0 moves the
+prediction only when the sum lies on a rounding point, where no refit sample
+of the testbench landed. `+test=refit_lanes` now has a frame of such samples
+(doc/verification.rst, Refit rounding points). With it the bench passes 17 of
+17, `make coverage` passes (99.4% of lines, 98.2% of branches) and the mutant
+run catches 26 of 30 (control 19 of 20) with the same survivors as r33.
 
 The outline that 52% lane utilization and the 4:1 ratio give from the measured
 areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
