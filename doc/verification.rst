@@ -178,8 +178,9 @@ refit-equiv``). The run before the frame is that of commit e3d8100.
      - 3,473 equivalences proven (commit 27ee114)
      - 3,473 equivalences proven
 
-The lane's bench was not run, since the lane's RTL did not change and its
-runs do not include ``refit_lanes``. Netlist simulation was not run.
+The lane's RTL did not change. Its bench, which builds the same testbench,
+passes 6 of 6 items at commit 5ab3284 (``signoff run signoff/rcc_lane.toml
+--only bench -j 3``). Netlist simulation was not run.
 
 First frames
 ------------
