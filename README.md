@@ -70,12 +70,12 @@ the integration notes and the run record only.
   the top's 1.0% share in the spine's middle. Not yet built. On r34's final databases
   the check now gives 9.47% and 9.51% in shift and 1.03% and 1.07% in the
   functional workload.
-- Refit prediction: a carry-save restructure of the engine, proven equal to
-  the frozen engine by Yosys, is kept on the branch `refit-carry-save` and is
-  not part of the design: with it the top's mutants fell to 25 of 30, and its
-  synthesis-level gain (about 0.9 ns) leaves an estimated routed miss of about
-  1.7 ns.
-- RTL freeze is **declared** at commit d194291; one change after it (below).
+- Refit prediction: the engine's carry-save restructure, proven equal to the
+  frozen engine by Yosys, is in the RTL. Its synthesis-level gain (about
+  0.9 ns) leaves an estimated routed miss of about 1.7 ns, and no layout has
+  been built from it. Its mutant run catches 26 of 30 with the testbench's
+  rounding-point samples (below).
+- RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
@@ -116,16 +116,18 @@ the integration notes and the run record only.
 
 ## RTL freeze
 
-RTL freeze is declared at commit d194291, the last commit that changes `rtl/`
-(assertion code and one bench test, from the top's netlist simulation). Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared at commit d194291 (assertion code and one bench test,
+from the top's netlist simulation). Later RTL changes need a reason from a
+report, a review or a failing test. Two changes have been made since: the
+AHB slave's reset synchronizer, and the refit arithmetic with the reports of
+r27 and r33 as its reason.
 
-One RTL change has been made after freeze. The AHB slave's `clean` flop was
-cleared by the `rst_pixel_n` pin itself, and a fall of the pin next to a
-`clk_fabric` edge could split the slave's decisions and hang the bus (the
-hazard in the specification's Clocks and resets, case E of the design review).
-`make check-ahb-split` failed on it, and `clean` is now cleared synchronously
-through a two-flop synchronizer in `clk_fabric`. No layout has been built from
+The AHB slave's `clean` flop was cleared by the `rst_pixel_n` pin itself,
+and a fall of the pin next to a `clk_fabric` edge could split the slave's
+decisions and hang the bus (the hazard in the specification's Clocks and
+resets, case E of the design review). `make check-ahb-split` failed on it,
+and `clean` is now cleared synchronously through a two-flop synchronizer in
+`clk_fabric`. No layout has been built from
 this RTL yet, so the figures in this file are of the RTL before it.
 
 The refit prediction is the one path that RTL could still shorten, and no
@@ -135,11 +137,23 @@ products, their sum and the error would move the write to the next slot,
 12 cycles after the sample register against the 10 that the statement of
 work allows. In r24 the loop's registers spread over 2.8 mm (-5.80 ns); with
 the engine fenced in r27 it misses by 2.78 ns, and about 9.2 ns of the path is
-logic, so placement alone will not close it. A faster sum (a carry-save tree
-of the five products and the mean ahead of one adder) is the RTL change that
-r27's report points to. It was not made in this work, because it could not be
-taken through the bench and a rebuild of the top in the time left; it is the
-first candidate for a change after freeze, with r27's report as its reason.
+logic, so placement alone will not close it. The engine now takes the error
+from the five products in carry-save adders and one adder per channel, with
+no subtractor, and each product from a multiplier of its own
+(`rcc_refit_multiplier`), with every register's next state as before
+(specification, Refit arithmetic). `make -f flow/refit.mk refit-equiv`
+proves it equal to the frozen engine. In the synthesis-level estimate of
+`make -f flow/refit.mk refit-timing` (the engine alone, repaired as the flow
+repairs it, 5 fF on every net) the prediction went from -0.31 to +0.63 ns.
+The same estimate put r33's engine 2.3 ns above its routed figure, so the
+routed top will likely still miss by about 1.7 ns; it has not been rebuilt
+with the change. Its first mutant run caught 25 of 30, one short of the
+bar, because a partial product of one multiplier stuck at 0 moves the
+prediction only when the sum lies on a rounding point, where no refit sample
+of the testbench landed. `+test=refit_lanes` now has a frame of such samples
+(doc/verification.rst, Refit rounding points). With it the bench passes 17 of
+17, `make coverage` passes (99.4% of lines, 98.2% of branches) and the mutant
+run catches 26 of 30 (control 19 of 20) with the same survivors as r33.
 
 The outline that 52% lane utilization and the 4:1 ratio give from the measured
 areas: r27's routed lane holds 1,000,727 um² of cells, which at 52% and with
@@ -169,7 +183,7 @@ What is open is listed in `signoff/pending` with its reason, and in `runs/`
 most of them sideways turns of the stream and result port nets over the lanes
 near the die's edge, whose cause is not found; 16,818 router violations), its
 LVS shorts, DRC markers and antennas on the router's leftovers, the refit
-prediction path (a carry-save restructure waits on a branch, not in the design),
+prediction path (the carry-save restructure is in the RTL, not yet built),
 hold and port skew at the top under `clk_shift` (the fabric tree's balance is
 struck on the placement estimate and comes out 1.4 ns early on the
 extraction), the shift-mode IR drop (a new grid is committed and tried on
