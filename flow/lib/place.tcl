@@ -142,9 +142,16 @@ if {[info exists edge_port_blocks]} {
         set free 0
       }
     }
+    # Both of its nets are kept as well, since repair would put a buffer next
+    # to the kept one and stop on it (RSZ-3006 on an output port's buffer).
     if {$free} {
       $buffer setPlacementStatus FIRM
       $buffer setDoNotTouch 1
+      foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isSignal] && [$buffer_pin getNet] ne "NULL"} {
+          [$buffer_pin getNet] setDoNotTouch 1
+        }
+      }
       incr fixed
     }
   }
