@@ -137,14 +137,15 @@ checks-selftest-ir:
 ci:
 	bash scripts/ci.sh
 
-# every level from synthesis to GDS and views, then the sign-off command on
-# each level and the project's own checks; the last line gives the verdicts
+# every level from synthesis to GDS and views
 levels:
 	$(MAKE) -f flow/flow.mk BLOCK=rcc_lane NUM_THREADS=$(NUM_THREADS) final gds abstract views
 	$(MAKE) -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=$(NUM_THREADS) LANE_REBUILD=0 final gds
 
-signoff: levels
-	bash scripts/signoff.sh
+# both levels built and signed off, the lane's sign-off beside the top's
+# build, then the project's own checks; the last lines give the verdicts
+signoff:
+	NUM_THREADS=$(NUM_THREADS) bash scripts/signoff.sh
 
 # hand-off views and shift-mode reports of both levels
 include flow/handoff.mk

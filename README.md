@@ -205,7 +205,7 @@ it is missing.
 | command | what it does |
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | both levels from synthesis to GDS and views, then `signoff run` on the lane and then on the top (the top at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks` |
+| `make signoff` | both levels from synthesis to GDS and views, `signoff run` on the lane beside the top's build, then on the top (at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks`; a summary line a step in `build/signoff/summary/` |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, and the proof of the false paths inside one clock (`check-exceptions`) |
 | `make check-floorplan-selftest`, `make bench-cycles3` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
