@@ -1,1 +1,210 @@
 # pelmo_rcc changes on the frozen database
+
+# The tree stage balances the fabric tree's clk_shift input against the pixel
+# tree on the placement estimate. On r34's extraction its delay cells ran
+# 0.85 ns faster, because their delay follows the estimated slew of the heavy
+# port net, and the fabric registers were clocked 1.4 ns early in capture.
+# We strike the balance again here on the routed database's own extraction,
+# with a buffer of its own between the port net and the delay cells, and
+# repair slew and hold on the same parasitics in the same routing round.
+source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
+
+proc extract_for_eco {name} {
+  global build_dir platform_dir
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# clock pins of the registers that one functional clock alone reaches
+proc domain_clock_pins {clock_name} {
+  global test_mode_port
+  set_case_analysis 0 [get_ports $test_mode_port]
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
+    set names [lmap clock [get_property $pin clocks] {get_property $clock name}]
+    if {$names eq [list $clock_name]} {
+      lappend pins $pin
+    }
+  }
+  unset_case_analysis [get_ports $test_mode_port]
+  if {[llength $pins] == 0} {
+    flow_fail "test clock balance: no registers on $clock_name alone"
+  }
+  return $pins
+}
+
+# mean clk_shift arrival of the late domain after the early one, in capture
+proc capture_gap {early_pins late_pins} {
+  global test_mode_port scan_enable_port
+  set_case_analysis 1 [get_ports $test_mode_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set means {}
+  foreach pins [list $early_pins $late_pins] {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    lappend means [expr {$total / [llength $pins]}]
+  }
+  unset_case_analysis [get_ports $test_mode_port]
+  unset_case_analysis [get_ports $scan_enable_port]
+  return [expr {[lindex $means 1] - [lindex $means 0]}]
+}
+
+# instance masters, to find the cells that an edit added or resized
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set early_pins [domain_clock_pins $test_clock_early]
+set late_pins [domain_clock_pins $test_clock_late]
+extract_for_eco 5_2_eco_before
+set gap [capture_gap $early_pins $late_pins]
+puts [format "test clock balance on the extraction: %s %.3f ns before %s" $test_clock_early $gap $test_clock_late]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_2_eco_drv_before.txt
+
+# delay cells between the port and the fabric clock mux, port side first
+set chain {}
+set pin [get_pins $test_clock_delay_pin]
+while {1} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 0} {
+    break
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell ref_name] ne $test_clock_delay_cell} {
+    break
+  }
+  set chain [linsert $chain 0 [get_full_name $cell]]
+  set pin [get_pins [get_full_name $cell]/A]
+}
+puts "test clock balance: [llength $chain] delay cells from the tree stage"
+
+# Only new and resized cells may move, into the sites that the filler held.
+remove_fillers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set masters_before [instance_masters]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $route_settings
+global_route -start_incremental
+
+# the port's buffer, beside the first delay cell
+set test_clock_port_buffer sg13g2_buf_4
+if {abs($gap) >= $test_clock_delay_step / 2 && [llength $chain] > 0} {
+  set head [sta::sta_to_db_inst [get_cells [lindex $chain 0]]]
+  lassign [$head getLocation] head_x head_y
+  $head setDoNotTouch 0
+  set port_buffer [insert_buffer -buffer_cell $test_clock_port_buffer -load_pins [get_pins [lindex $chain 0]/A] \
+    -location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]] \
+    -buffer_name test_clock_port_buffer]
+  $head setDoNotTouch 1
+  set_dont_touch $port_buffer
+}
+
+# The new nets have no extracted parasitics, and in r34's trial the gap came
+# out 0.50 ns under the estimate on them after three new cells. So the count
+# of new cells follows the delay that the chain's routed cells give on the
+# extraction (the first one left out, whose input was the port net).
+proc pin_arrival {name} {
+  global test_mode_port scan_enable_port
+  set_case_analysis 1 [get_ports $test_mode_port]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  unset_case_analysis [get_ports $test_mode_port]
+  unset_case_analysis [get_ports $scan_enable_port]
+  return $arrival
+}
+set cell_delays {}
+foreach name [lrange $chain 1 end] {
+  lappend cell_delays [expr {[pin_arrival $name/X] - [pin_arrival $name/A]}]
+}
+set cell_delay $test_clock_delay_step
+if {[llength $cell_delays] > 0} {
+  set cell_delay [expr {[tcl::mathop::+ {*}$cell_delays] / [llength $cell_delays]}]
+}
+set mux_pin [get_pins $test_clock_delay_pin]
+set mux [sta::sta_to_db_inst [get_cells -of_objects $mux_pin]]
+lassign [$mux getLocation] mux_x mux_y
+$mux setDoNotTouch 0
+set gap_with_buffer [capture_gap $early_pins $late_pins]
+set changes [expr {int(floor($gap_with_buffer / $cell_delay + 0.5))}]
+puts [format "test clock balance: %.3f ns with the port's buffer, %.3f ns a delay cell on the extraction, %+d cells" \
+  $gap_with_buffer $cell_delay $changes]
+for {set count 0} {$count < $changes && $count < $test_clock_delay_limit} {incr count} {
+  set buffer [insert_buffer -buffer_cell $test_clock_delay_cell -load_pins $mux_pin \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name test_clock_delay]
+  set_dont_touch $buffer
+}
+for {set count 0} {$count > $changes && [llength $chain] > 1} {incr count -1} {
+  set name [lindex $chain end]
+  set chain [lrange $chain 0 end-1]
+  unset_dont_touch [get_cells $name]
+  remove_buffers $name
+}
+set predicted [capture_gap $early_pins $late_pins]
+$mux setDoNotTouch 1
+puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" \
+  $changes $test_clock_delay_pin $predicted]
+
+# slew and hold on the extraction
+# No repair ran on the top's route before this stage, and r34 signed off
+# with 61 pins over the slew limit and 13 hold misses at fast in func.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin
+
+# Only the new and resized cells move.
+set moved_instances [dict create]
+dict for {name master} [instance_masters] {
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne $master} {
+    dict set moved_instances $name 1
+  }
+}
+puts "eco: [dict size $moved_instances] new or resized cells"
+set kept_instances {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved_instances [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend kept_instances $inst
+  }
+}
+detailed_placement -max_displacement $max_displacement
+check_legal
+foreach inst $kept_instances {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -allow_congestion
+filler_placement $filler_cells
+connect_supplies
+check_supplies placed
+
+# Every signal wire is routed again on the guides. The router stopped on its
+# own wires of the first route at the lanes' and the die's edges (DRT-1010, a
+# non-orthogonal wire, on a new set of nets in each attempt of r34's trial).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
+  -droute_end_iter $drt_iterations \
+  -save_guide_updates \
+  -verbose 1
+
+extract_for_eco 5_2_eco_after
+puts [format "test clock balance after the change: %s %.3f ns before %s" \
+  $test_clock_early [capture_gap $early_pins $late_pins] $test_clock_late]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_2_eco_drv.txt
