@@ -82,6 +82,24 @@ therefore measures the mean ``clk_shift`` arrival at the registers of
 gap is under half a cell's delay (six cells in r21). The cells are dont_touch.
 Functional timing is unchanged, since they lie on the test leg of the mux.
 
+That balance is struck on the placement estimate, and it does not hold on the
+route. In r34 the three delay cells ran 0.85 ns faster on the extraction,
+because their delay follows the estimated slew of the heavy ``clk_shift`` port
+net, and the fabric registers were clocked 1.4 ns early in capture (port skew
+1.45 ns, shift and capture hold -0.79 ns). The top's ECO stage
+(``flow/pelmo_rcc/eco.tcl``) therefore extracts the routed database, measures
+the same gap, puts a buffer of its own between the port net and the chain, and
+adds or removes as many delay cells as the measured gap holds of the delay
+that the chain's routed cells give on the extraction. In two trials on r34's
+route the count taken from the timer's estimate on the new nets (three cells)
+left the fabric tree 0.59 and 0.63 ns late, one cell too many; the gap of
+1.407 ns over the cells' 0.605 ns gives two. The same session repairs slew (20% margins) and hold on
+the extraction, legalizes only the new and resized cells, and routes every
+signal wire again on the guides, since the router stopped on its own wires of
+the first route at the lanes' edges (DRT-1010, non-orthogonal wires, a new set
+of nets at each attempt). It then extracts again and prints the gap that is
+left.
+
 The timing views must each be written in a session of their own. Three view
 sessions started together once wrote the slow corner's numbers into all three
 files, so the makefile runs its stages one after another (``.NOTPARALLEL``).

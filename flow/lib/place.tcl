@@ -47,11 +47,8 @@ if {$buffer_port_cells} {
 # The buffer's pin on the port net must stand in the pin's own gcell column
 # (route_gcell), or the global router may put the net's turn at the die's
 # edge over the block. Legalization moved 135 of r34's 199 buffers off their
-# column, so each buffer is fixed once it stands there, and set dont_touch:
-# repair would otherwise resize it (r34 had a sg13g2_buf_16 among them, wider
-# than the pins' 6.56 um pitch) or remove it, and the legalizer does not move
-# a fixed cell out of an overlap. A buffer whose place lies outside the rows
-# or in a placement blockage (the channel) is left to the legalizer.
+# column, and repair resized one to sg13g2_buf_16, wider than the pins'
+# 6.56 um pitch.
 if {[info exists edge_port_blocks]} {
   set die [$block getDieArea]
   set north_limit [$die yMax]
@@ -142,20 +139,14 @@ if {[info exists edge_port_blocks]} {
         set free 0
       }
     }
-    # Both of its nets are kept as well, since repair would put a buffer next
-    # to the kept one and stop on it (RSZ-3006 on an output port's buffer).
+    # Fixing them (FIRM and dont_touch, with or without their nets) stopped
+    # the repairs in r35's first attempts: RSZ-3006 on a kept load, ODB-0373
+    # on a kept net. So they stay PLACED, and legalization may move them.
     if {$free} {
-      $buffer setPlacementStatus FIRM
-      $buffer setDoNotTouch 1
-      foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isSignal] && [$buffer_pin getNet] ne "NULL"} {
-          [$buffer_pin getNet] setDoNotTouch 1
-        }
-      }
       incr fixed
     }
   }
-  puts "place: $moved edge port buffers moved into the spine's outermost rows, $fixed fixed in their pin's gcell column"
+  puts "place: $moved edge port buffers moved into the spine's outermost rows, $fixed in their pin's gcell column before legalization"
   if {[llength $unbuffered] > 0} {
     puts "place: edge ports without a buffer of their own: $unbuffered"
   }

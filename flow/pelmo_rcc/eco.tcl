@@ -112,10 +112,12 @@ if {abs($gap) >= $test_clock_delay_step / 2 && [llength $chain] > 0} {
   set_dont_touch $port_buffer
 }
 
-# The new nets have no extracted parasitics, and in r34's trial the gap came
-# out 0.50 ns under the estimate on them after three new cells. So the count
-# of new cells follows the delay that the chain's routed cells give on the
-# extraction (the first one left out, whose input was the port net).
+# The new nets have no extracted parasitics, and the estimate on them misled
+# the count. In a trial on r34's route the timer gave 1.661 ns with the port's
+# buffer in place, the count of three cells followed, and the routed fabric
+# tree came out 0.63 ns late. So the count is the gap measured before any
+# change over the extracted delay of the chain's routed cells (the first one
+# left out, whose input was the port net): 1.407 over 0.605 ns, two cells.
 proc pin_arrival {name} {
   global test_mode_port scan_enable_port
   set_case_analysis 1 [get_ports $test_mode_port]
@@ -137,10 +139,8 @@ set mux_pin [get_pins $test_clock_delay_pin]
 set mux [sta::sta_to_db_inst [get_cells -of_objects $mux_pin]]
 lassign [$mux getLocation] mux_x mux_y
 $mux setDoNotTouch 0
-set gap_with_buffer [capture_gap $early_pins $late_pins]
-set changes [expr {int(floor($gap_with_buffer / $cell_delay + 0.5))}]
-puts [format "test clock balance: %.3f ns with the port's buffer, %.3f ns a delay cell on the extraction, %+d cells" \
-  $gap_with_buffer $cell_delay $changes]
+set changes [expr {int(floor($gap / $cell_delay + 0.5))}]
+puts [format "test clock balance: %.3f ns a delay cell on the extraction, %+d cells" $cell_delay $changes]
 for {set count 0} {$count < $changes && $count < $test_clock_delay_limit} {incr count} {
   set buffer [insert_buffer -buffer_cell $test_clock_delay_cell -load_pins $mux_pin \
     -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
