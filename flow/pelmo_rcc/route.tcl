@@ -17,6 +17,11 @@ set grt_repair 1
 # gain came early, and the path needs an RTL change to close, so the top
 # bounds the repair at 600 moves.
 set grt_setup_iterations 600
+# In r35 that repair aborted OpenROAD at its first move (an assertion on an
+# empty dbJournal stack in repairSetup), and with no moves allowed it made no
+# progress in ten minutes. So the top repairs nothing on its global route, and
+# the ECO stage repairs slew and hold on the extraction instead.
+set grt_repair 0
 
 # Global route still leaves about 7,700 gcells over capacity (r29, and the
 # run of this commit), most of them sideways turns over the lanes on the
