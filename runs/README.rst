@@ -420,3 +420,13 @@ recorded whole run of each level.
      - top 3,270 gcells (736 in the spine)
      - lane clean; top 2,344
      - top 898,917 um² of its own cells; lane 1,000,727
+   * - r35
+     - both
+     - 84f51f5 / 1a115c6 (lane), a69f149 (top) (record r35)
+     - the refit carry-save engine, the new power grid and lane pins, the top's grid with seven via columns a strap, top pins clear of the lanes' straps, no repair on the top's global route, and the top's ECO stage (test-clock balance, slew and hold repair on the extraction, every wire routed again); the lane's sign-off recorded, the top's in parts
+     - lane -1.57; top -2.48 (sign-off)
+     - lane -242.5; top -540.6 (sign-off)
+     - lane -0.061; top -0.043 (shift and capture, fast)
+     - top 2,771 (334 gcells in the spine)
+     - lane clean; top see record
+     - top 871,200 um² of its own cells; lane 999,312
