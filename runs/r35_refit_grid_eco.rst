@@ -149,3 +149,13 @@ Not done in this run: a whole recorded run of the top, the lane's ECO (a
 study on r34's lane is in ``runs/r34_lane_eco.rst``), repair of the slew
 misses that the ECO's rerouting left, the lanes' test-clock balance on the
 extraction, and a fix for the port nets' turns over the lanes.
+
+IR maps
+-------
+
+``runs/pelmo_rcc_ir_r35_shift_vdd.png``, ``..._shift_vss.png``,
+``..._functional_vdd.png`` and ``..._functional_vss.png`` are drawn by
+``scripts/ir_map.py`` from the voltage tables of ``make check-ir`` on r35's
+final databases (the top's own cells; the lanes are black), red at each
+table's worst drop: 22.6 and 23.0 mV in shift, 3.3 and 3.5 mV in the
+functional workload, in the middle of the spine beside the refit engine.
