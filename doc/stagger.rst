@@ -142,6 +142,10 @@ register to lane 3's latest reaches the 20 ns period at either corner.
      - 3.390 ns (groups 2 and 3)
      - 18.80 ns
      - passed, closest 1.329 ns (groups 2 and 3), span 8.20 ns
+   * - r35
+     - 3.119 ns (groups 3 and 4)
+     - 17.47 ns
+     - passed, closest 1.132 ns (groups 3 and 4), span 7.81 ns
 
 Groups 2 and 3 are lanes 1 and 2. The check's own summary
 (``build/checks/stagger/summary.txt``) also lists each group's earliest,
@@ -298,5 +302,7 @@ In r34 (``make check-stagger`` on the final netlists) the groups' mean clock
 arrivals were 4.63, 9.29, 13.74, 17.62 and 21.84 ns at slow and 2.07, 4.09,
 6.01, 7.71 and 9.52 ns at fast, so group 4 moves 12.3 ns between the corners,
 more than the step delays alone suggest, and lane 3's chains have no common
-strobe time at 50 MHz. The scan port slack in shift at both corners comes from
-``make shift-reports``, which was not run on r34 in the main build.
+strobe time at 50 MHz. In r35 the means were 4.51, 9.26, 13.65, 17.89 and
+21.47 ns at slow and 2.01, 4.05, 5.94, 7.92 and 9.42 ns at fast, so group 4
+moves 12.0 ns between the corners and the window is still missing. The scan
+port slack in shift at both corners comes from ``make shift-reports``.
