@@ -1396,7 +1396,7 @@ before the drop along up to 30 µm of rail to a cell between two straps.
      - 0.44 µm rails
    * - stacks to Metal1
      - seven columns under every TopMetal1 strap
-     - full width under every TopMetal1 strap
+     - seven columns under every TopMetal1 strap
 
 Routing cost
 ~~~~~~~~~~~~
@@ -1550,6 +1550,15 @@ writes); the figures at the lanes' terminals are therefore optimistic. The
 parasitics are placement estimates, the top has no clock tree yet, the
 functional figures are vectorless, and neither level was routed with this
 grid, so its cost in tracks is an estimate.
+
+The cost in tracks turned out to be the stacks under the top's straps. Across
+a strap's whole width they took Metal2 from 387,044 to 298,866 global-route
+resources and Metal4 from 933,050 to 731,229 in a trial on r34's tree
+database, and the spine's overflow rose about sixfold. The top now uses
+seven columns a strap, as the lane does. Built in r35, the grid gave 2.35% on
+VDD and 2.40% on VSS in shift and 0.34% and 0.36% in the functional workload
+(``make check-ir`` on the final databases, maps ``runs/pelmo_rcc_ir_r35_*``),
+still over the limit in shift and over the top's 1.0% share.
 
 Budgets
 -------
