@@ -45,5 +45,5 @@ Port registers under the stagger, worst offset from the mean of their group::
     pelmo_rcc  fast    top           clk_shift        +0.268        0.60    ok
 
 The flat misses are the lanes' own scan hold at fast (as in the lane's
-sign-off) and capture setup from ``rst_pixel_n``; neither was analysed
+sign-off) and capture recovery from the ``rst_fabric_n`` input port into the AHB slave (``u_ahb_slave.next_index``); neither was analysed
 further in this run.
