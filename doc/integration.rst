@@ -358,9 +358,10 @@ Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 What is not signed off
 ----------------------
 
-The last sign-off of both levels is r34. The lane is OPEN and the top is
-FAIL (its one failed group was a pending row with nothing left under it, now
-removed), and every open item stands in ``signoff/pending``.
+The last sign-off of both levels is r35. The lane's whole run is FAIL on two
+antenna nets and open on the rest below. The top was signed off in parts
+(function, the rest of the command's checks, LVS and DRC as runs of their
+own), and every open item stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -372,69 +373,67 @@ removed), and every open item stands in ``signoff/pending``.
      - run
    * - lane
      - slack
-     - setup -1.85 ns at slow (593 endpoints, TNS -183 ns), output setup
-       -0.55 ns on 5 seam ports, hold -0.091 ns at fast on 137 scan data
-       pins, setup -0.22 ns in shift and capture from ``rst_n``
-     - r27, again in r33 and r34
+     - setup -1.57 ns at slow (592 endpoints, TNS -242.5 ns), hold
+       -0.061 ns at fast on 28 scan data pins, setup -0.29 ns in shift and
+       capture from ``rst_n``
+     - r35
    * - lane
      - electrical
-     - 165 pins over the 1 ns slew limit at slow (worst 1.94 ns), 5 SRAM
-       outputs over their 64 fF limit (worst 74.4 fF), fanout 32 and 16 on
-       two gated clock roots
-     - r27, again in r33 and r34
+     - 406 pins over the 1 ns slew limit at slow (worst 3.34 ns), 11 pins
+       over 300 fF, fanout 32 and 16 on two gated clock roots
+     - r35
    * - lane
      - clocks
-     - clock slew 345.5 ps at typical (limit 150 ps) on 16 clock pins of
-       ``u_blur.seam_lo_column``
-     - r27, again in r33 and r34
+     - clock slew 296.5 ps at typical (limit 150 ps) on 18 clock pins of
+       ``u_blur``
+     - r35
+   * - lane
+     - antenna
+     - 2 nets on Metal3 at output port buffers, ratio 332 and 504
+     - r35
    * - top
      - slack
-     - setup -2.58 ns at slow (386 endpoints) on the refit prediction, hold
-       -0.079 ns at fast in func, hold -0.79 ns at slow in shift and capture
-       (237 endpoints), output hold -0.20 ns on ``ahb_hrdata``
-     - r34
-   * - top
-     - clocks
-     - port skew 1.45 ns at slow on ``clk_shift`` in shift and capture
-       (limit 0.6 ns), the fabric tree 1.4 ns early on the extraction
-     - r34
+     - setup -2.48 ns at slow (581 endpoints) on the refit prediction, setup
+       -0.57 ns in shift and capture from ``rst_pixel_n``, hold -0.043 ns at
+       fast in shift and capture on ``ahb_hrdata`` (5 endpoints)
+     - r35
    * - top
      - electrical
-     - 61 pins over the 1 ns slew limit at slow (worst 1.26 ns)
-     - r34
+     - 168 pins over the 1 ns slew limit at slow (worst 2.26 ns)
+     - r35
    * - top
      - routing
-     - 16,818 router violations after two rounds, 3,270 gcells over capacity
-       after global route
-     - r34
+     - 12,000 router violations after two rounds; the command's rule check
+       finds 19,668 minimum-area, 2,323 short and 2,402 spacing faults
+     - r35
    * - top
      - antenna
-     - 61 nets, worst cumulative ratio 607
-     - r34
+     - 100 nets, worst cumulative ratio 5,489
+     - r35
    * - top
      - LVS
-     - 1,296 shorts from the router's leftovers, 42 faults at the lanes' edges
-     - r34
+     - 1,313 shorts from the router's leftovers, 19 faults at the lanes' edges
+     - r35
    * - top
      - DRC
-     - 2,344 markers on the router's leftovers
-     - r34
+     - 2,136 markers on the router's leftovers
+     - r35
    * - top
      - levels
-     - the lane's run is OPEN
-     - r34
+     - the lane's run is FAIL
+     - r35
 
-The project's own checks on r34 add these misses: the shift workload's IR
-drop (9.47% on VDD and 9.51% on VSS against 2%, with the kit's resistances;
-the grid now committed gave 1.93% and 2.05% in a trial on the placed
-databases) and the top's ``clk_shift`` port-register skew (1.67 ns at slow).
+The project's own checks on r35 add these misses: the shift workload's IR
+drop (2.35% on VDD and 2.40% on VSS against 2%, with the kit's resistances)
+and the lanes' ``clk_shift`` arrivals in capture, 0.86 to 1.40 ns after the
+top's mean at slow. The top's own port-register clocks and clock item pass
+since the ECO stage balances the test clocks on the extraction.
 
 Two further points were found outside sign-off. The tester windows of lane 3's
 chains have no overlap between the corners within the port budgets (see
 :doc:`stagger`). And the AHB slave's ``clean`` flop was cleared by the
 ``rst_pixel_n`` pin itself, whose fall reached the slave's ``clk_fabric``
 state flops without a synchronizer. It is now cleared through a synchronizer
-in ``clk_fabric``, an RTL change after r34's build that no layout has been
-built from yet (see :doc:`specification`, Clocks and resets). Flat timing
-across the levels was last run on r33 (func setup -2.107 ns, capture hold
--1.156 ns at slow, all in the top's own paths).
+in ``clk_fabric``, first built in r35 (see :doc:`specification`, Clocks and
+resets). Flat timing across the levels was last run on r33 (func setup
+-2.107 ns, capture hold -1.156 ns at slow, all in the top's own paths).

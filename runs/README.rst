@@ -428,5 +428,5 @@ recorded whole run of each level.
      - lane -242.5; top -540.6 (sign-off)
      - lane -0.061; top -0.043 (shift and capture, fast)
      - top 2,771 (334 gcells in the spine)
-     - lane clean; top see record
+     - lane clean; top 2,136
      - top 871,200 um² of its own cells; lane 999,312

@@ -82,10 +82,10 @@ run                          setup (ns)  hold (ns)   output   slew    fanout    
 ===========================  ==========  ==========  =======  ======  ==========  ===========  ==========
 r34, sign-off                -1.845      -0.091      -0.551   165     3           345.5        0.27
 ECO one round, sign-off      -2.089      -0.536      +0.169   86      0           112.9        0.78
-ECO two rounds, own timing   -3.55       -0.28       not run  not run not run     not run      not run
+ECO two rounds, own timing   -3.55       -0.28       --       --      --          --           --
 ===========================  ==========  ==========  =======  ======  ==========  ===========  ==========
 
-Slack is the worst of the three modes. The first ECO row is an earlier
+Slack is the worst of the three modes, and the two-round version was not measured beyond its own session's slack. The first ECO row is an earlier
 version of the stage (one round, split buffers at the centre of their loads),
 run through the final stage and sign-off. It cleared the fanout, the clock
 slew and the output setup, but two faults broke the rest:

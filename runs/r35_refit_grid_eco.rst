@@ -122,6 +122,8 @@ slew, slow            61 pins, worst 1.26 ns      168 pins, worst 2.26 ns
 antennas              61 nets, ratio 607          100 nets, ratio 5,489
 routing rules         16,818 router violations    Min_Area 19,668, shorts
                                                   2,323, spacing 2,402
+LVS                   1,296 shorts, 42 at lanes   1,313 shorts, 19 at lanes
+DRC (main rules)      2,344 markers               2,136 markers
 IR (command)          pass                        pass
 power                 180.5 mW                    180.6 mW
 ====================  ==========================  ===========================

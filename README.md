@@ -20,99 +20,94 @@ TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r34 (8,047.20 x 2,010.96 um, spine 529.20 um): four
-lanes around the spine, drawn as their abstracts, the top's logic in the
-middle of the spine with the refit engine at the centre, the stream and
-result port nets crossing the lanes on TopMetal1 at the die's centre (with
-their sideways runs next to the north pins), and the router's leftovers (red)
-at both ends of the top's logic. Its route is not clean (16,818 router
-violations after two rounds).*
+*The top `pelmo_rcc` of run r35 (8,047.20 x 2,010.96 um, spine 529.20 um): four
+lanes around the spine, drawn as their abstracts with the lanes' TopMetal1
+straps over them and the corridor left free at the die's centre, where the
+stream and result port nets cross the lanes on TopMetal1 (with their sideways
+runs next to the die's edge), the top's logic in the middle of the spine, and
+the router's leftovers (red) at both ends of it. Its route is not clean.*
 
 ## Status
 
 The design is **not signed off**. Figures are from the run they name, and
-`runs/README.rst` gives each run's commits. The latest runs are r34's (record
-`runs/r34_port_buffers.rst`): both levels built from an empty `build/` at
-eight threads, the lane from the scripts of commit 1392347 and the top from
-those of 79ed1f6, and both signed off with `signoff run --record`. The top's
-run left out DRC, which ran at the same time as a run of its own (`--only
-drc`), to end within the session. The commits after 79ed1f6 change the RTL
-(the AHB slave's reset synchronizer), the power grid, the lane's pins and
-the checks, and have not been built: the next build of both levels starts
-from them. A clean clone of commit 501ed92 passed CI (`.ci/run`, empty
-HOME, 12 of 12, about 19 minutes); the commits after it change this README,
-the integration notes and the run record only.
+`runs/README.rst` gives each run's commits. The latest run is r35 (record
+`runs/r35_refit_grid_eco.rst`), built in the main checkout at eight threads a
+level: the lane from the scripts of commit 1a115c6 with the new power grid
+and pins, and the top from the RTL and scripts of a69f149, with the refit
+engine's carry-save restructure, the top's ECO stage and the pin and grid
+changes of the routing study. The lane's sign-off ran whole and was recorded
+(`--record`); the top's ran in parts side by side (the function checks, the
+rest of the command's checks, DRC and LVS), so `runs/signoff.csv` keeps r34's
+top record. The commits after a69f149 change the records, the pending list
+and the documents only. A clean clone of commit ba42611 passed CI (`.ci/run`,
+empty HOME, 12 of 12); the commits after it change the top's route settings,
+the records and the documents. `make signoff`, which now signs off the lane
+beside the top's build, has not yet run to its end as one command.
 
-- Lane (r34): SIGNOFF OPEN with the figures of r27 and r33 to the last digit,
-  so the lane is reproduced from its scripts; open on setup, hold, slew and one
-  clock branch's slew.
-- Top (r34): the routed top of this run, with every port buffered, the stream
-  and result ports' buffers in the spine under their pins, the test controls
-  repaired, the Metal3 reserve at 0.15, the fill kept off the lanes and the
-  lanes' own abstract in the final database. Against r33: global route 3,270
-  gcells over capacity (r33: 7,681; spine 736 against 4,313); macros now pass;
-  LVS faults at the lanes 42 (r33: 857,538); DRC 2,344 markers (r33:
-  344,000, almost all fill over the lanes); slew 61 pins, worst 1.26 ns (r33:
-  167, 2.61 ns); port buffers pass; antennas 61 nets. Still open: setup
-  -2.58 ns (the refit prediction), hold -0.79 ns at slow in shift and capture
-  and port skew 1.45 ns under `clk_shift` (the fabric tree clocked 1.4 ns
-  before the pixel tree on the extraction, though balanced on the placement
-  estimate), output hold -0.20 ns on `ahb_hrdata`, func hold -0.08 ns at
-  fast, the router's leftovers (16,818 after two rounds), 1,296 LVS shorts
-  from them, and the levels check (the lane is OPEN).
-- IR drop: `check_ir.py` used the platform's wire resistances stored in the
-  databases (Metal1 ten times the kit's sheet resistance, vias a tenth of the
-  kit's), so r33's 15.6% and 19.1% in shift are not measurements. With the
-  kit's values, r34's placed databases drop 6.93% (VDD) and 7.50% (VSS) in
-  shift on r34's grid. The grid now committed (30 um TopMetal2 straps over 62%
-  of the die, 30 um taps, dense TopMetal1 in the lanes outside the top's
-  corridor) gave 1.93% and 2.05% in a trial on the same databases, still over
-  the top's 1.0% share in the spine's middle. Not yet built. On r34's final databases
-  the check now gives 9.47% and 9.51% in shift and 1.03% and 1.07% in the
-  functional workload.
-- Refit prediction: the engine's carry-save restructure, proven equal to the
-  frozen engine by Yosys, is in the RTL. Its synthesis-level gain (about
-  0.9 ns) leaves an estimated routed miss of about 1.7 ns, and no layout has
-  been built from it. Its mutant run catches 26 of 30 with the testbench's
-  rounding-point samples (below).
+- Lane (r35): SIGNOFF FAIL on two antenna nets at output port buffers (ratio
+  332 and 504), and open on setup (-1.57 ns, r34 -1.85), hold (-0.061 ns),
+  slew (406 pins, worst 3.34 ns, worse than r34's 165) and one clock
+  branch's slew (296.5 ps). DRC, LVS, routing, IR and the rest pass.
+- Top (r35): the test-clock balance now holds on the routed design. The ECO
+  stage measured the fabric tree 1.115 ns early on the extraction, put a
+  buffer on the port net and two delay cells at the fabric mux, repaired slew
+  and hold, and routed again: the clocks item passes (r34: port skew 1.45 ns),
+  func hold and the slow corner's shift and capture hold pass (r34: -0.079 and
+  -0.79 ns). Open: setup -2.48 ns (the refit prediction, 0.10 ns better than
+  r34 with the restructure built), shift and capture setup -0.57 ns and hold
+  -0.043 ns at fast, 168 slew pins (worst 2.26 ns), 100 antenna nets, the
+  route (sign-off finds 19,668 minimum-area, 2,323 short and 2,402 spacing
+  faults after two rounds) and the levels item.
+- Top global route: 2,771 overflow at the first route (r34: 3,270), the spine
+  nearly clear (334 gcells against 736) after seven via columns a TopMetal1
+  strap gave it its Metal2 and Metal4 back. The stream and result port nets
+  still turn sideways over the lanes near the die's edge (2,207 gcells), and
+  with their buffers fixed in the pins' columns they turned as much, so the
+  cause is still open.
+- IR drop (`check_ir.py`, kit resistances): shift 2.35% and 2.40% at 1.25
+  times on r35's final databases (r34: 9.47% and 9.51%), still over the 2%
+  limit and the top's 1.0% share; functional 0.34% and 0.36%.
+- Refit prediction: built for the first time in r35. Its routed gain is
+  0.10 ns against the 0.9 ns that the synthesis-level estimate gave.
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.85 ns, 593 of 12,311 endpoints, TNS -183 ns (func); output ports -0.55 ns | r34 sign-off (as r27 and r33) |
-| lane hold, fast corner | >= 0 | -0.091 ns, 137 endpoints (scan data pins), every mode | r34 sign-off (as r27 and r33) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 165 pins over 1 ns at slow (worst 1.94 ns); 5 SRAM outputs over their 64 fF pin limit; two gated clock roots at fanout 32 and 16 | r34 sign-off (as r27 and r33) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 345.5 ps at typical on 16 pins of `u_blur.seam_lo_column` | r34 sign-off (as r27 and r33) |
-| lane routing, LVS, antennas | clean | clean | r34 sign-off |
-| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r34 sign-off |
-| lane netlist simulation, power | pass | pass; 32.8 mW in the workload | r34 sign-off |
-| lane IR | the lane's 0.6% share | passes | r34 sign-off |
-| scan shift through every chain | every flop shifts | pass: lane 2,969 and 2,970 flops; chip, ten chains, 28,722 flops, longest 2,970 | `check_scan_shift.py` on r34's final netlists |
-| partition utilization | 52% +- 1 point | 52.40% (1,000,727 um² of cells) | `sta_checks.py outline` on r34 |
-| hold buffers | under 10% of cell area | lane 0.98%, top 5.92% | `sta_checks.py hold-area` on r34 |
-| mutants | 85% (control 70%) | pass at both levels; top survivors 6, 13, 17, 21 and control 111 (13, 17 and 111 argued equivalent, 6 equivalent at CYCLES_PER_PIXEL 2 only, 21 seen only in shift); lane survivors 7, 27 and control 105 (argued equivalent) | r34 top sign-off; lane bench run of e197efa |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.58 ns, 386 endpoints, TNS -405.7 ns: the refit prediction | r34 sign-off |
-| top hold | >= 0 | func -0.08 ns at fast (13 endpoints); shift and capture -0.79 ns at slow (237 endpoints, AHB held write data into the pixel domain); output hold -0.20 ns on `ahb_hrdata` | r34 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | port skew 1.45 ns at slow in shift and capture (the fabric tree 1.4 ns early on `clk_shift` on the extraction) | r34 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 61 pins over at slow (worst 1.26 ns); every port buffered | r34 sign-off |
-| top global route | no overflow | 3,270 gcells over capacity after ten rounds (736 in the spine, 2,533 sideways turns of port nets over the lanes; r33: 7,681) | r34 |
-| top detailed route | clean | 16,818 violations after two rounds (r33: 16,675) | r34 sign-off |
-| top antennas | none | 61 nets, worst cumulative ratio 607 | r34 sign-off |
-| top LVS | clean | 1,296 shorts from the router's leftovers; 42 faults at the lanes' edges (r33: 857,538, the fill over the lanes) | r34 sign-off |
-| top DRC | clean | 2,344 markers, all on the router's leftovers (r33: 341,743 more from the fill over the lanes) | r34 sign-off (`--only drc`) |
-| top macros | the lane's own views | pass: the final database carries the lane's hand-off abstract | r34 sign-off |
-| top netlist simulation, power, IR, crossings | pass | pass | r34 sign-off |
-| levels check | every level signed off | open: the lane's run is OPEN (slack, clocks, electrical), so the top's levels item fails on it | r34 |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 1.03% (VDD) and 1.07% (VSS), pass; shift 9.47% and 9.51%, MISS: 835 mW in shift, the top's worst drop 91 mV in the middle of the spine, the lanes about 33 mV at their pins (with the kit's resistances; r33's 15.6% and 19.1% used the platform's) | `check_ir.py` of 08cb456 on r34's final databases |
-| flat timing across the levels | every mode and corner | func setup -2.11 ns, hold misses in every mode (worst capture -1.16 ns at slow), all in the top's own paths; the worst lane-crossing paths pass (+0.14 ns hold at fast); 1,840 nets without parasitics | `sta_checks.py flat` on r33; not run on r34 |
-| port-register clocks | 0.6 ns | top `clk_shift` skew 1.67 ns at slow; lanes in capture +0.79 to +1.37 ns at slow from the top's mean | `sta_checks.py port-clocks` on r34 |
-| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,483 | r34 scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r34 |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass, worst 3.39 ns (span 18.8 ns) | `sta_checks.py stagger` on r34 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.5 ns (func); shift and capture -0.29 ns | r35 sign-off |
+| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r35 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r35 sign-off |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r35 sign-off |
+| lane routing, LVS | clean | clean | r35 sign-off |
+| lane antennas | none | 2 nets on Metal3 at output port buffers (ratio 332 and 504) | r35 sign-off |
+| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r35 sign-off |
+| lane netlist simulation, power | pass | pass; 32.7 mW in the workload | r35 sign-off |
+| lane IR | the lane's 0.6% share | passes (`check_ir.py`: 0.47% in shift) | r35 sign-off |
+| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops, top chains 2,484 | `check_scan_shift.py` on r35's final netlists |
+| partition utilization | 52% +- 1 point | 52.33% (999,312 um² of cells) | `sta_checks.py outline` on r35 |
+| hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` on r35 |
+| mutants | 85% (control 70%) | pass at both levels; top 26 of 30 (control 19 of 20), survivors 7, 15, 19, 23 and control 111, the r34 survivors argued in doc/verification.rst under the new draw's numbers | r35 sign-off (top function part, lane whole run) |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.48 ns, 581 endpoints, TNS -540.6 ns: the refit prediction; shift and capture -0.57 ns (`rst_pixel_n` into `u_refit.s_mean`) | r35 sign-off |
+| top hold | >= 0 | func passes; shift and capture -0.043 ns at fast (5 endpoints, `pixel_rdata` into `ahb_hrdata`) | r35 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r35 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 168 pins over at slow (worst 2.26 ns); every port buffered | r35 sign-off |
+| top global route | no overflow | 2,771 at the first route (Metal5 2,614 over the lanes, 334 gcells in the spine) | r35 |
+| top detailed route | clean | 12,000 router violations after the ECO's two rounds; sign-off finds 19,668 minimum-area, 2,323 short and 2,402 spacing faults | r35 sign-off |
+| top antennas | none | 100 nets, worst cumulative ratio 5,489 | r35 sign-off |
+| top LVS | clean | 1,313 shorts from the router's leftovers (VDD with VSS among them); 19 faults at the lanes' edges (r34: 1,296 and 42) | r35 sign-off (`--only lvs`) |
+| top DRC | clean | 2,136 markers on the router's leftovers: M2.b 1,665, M4.b 201, M5.b 100, M3.b 80, TM1.b 44, M4Fil.c 19, M4.a 12, M5.e 10, M2Fil.c 2, M3Fil.c 2, V1.b 1 (r34: 2,344) | r35 sign-off (`--only drc`) |
+| top macros | the lane's own views | pass | r35 sign-off |
+| top netlist simulation, power, IR, crossings | pass | pass (180.6 mW) | r35 sign-off |
+| levels check | every level signed off | open: the lane's run FAILs (antennas) and is open on slack, clocks and electrical | r35 |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.35% and 2.40%, MISS (727 mW in shift) | `check_ir.py` on r35's final databases |
+| flat timing across the levels | every mode and corner | not run on r35 (r33: func setup -2.11 ns, hold misses in the top's own paths) | `sta_checks.py flat` |
+| port-register clocks | 0.6 ns | top `clk_shift` 0.69 ns spread, worst 0.43 ns from the mean, pass; lanes in capture +0.86 to +1.40 ns at slow from the top's mean, MISS | `sta_checks.py port-clocks` on r35 |
+| scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r35 |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.119 ns (span 17.5 ns) | `sta_checks.py stagger` on r35 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r34 |
-| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r34 |
-| RTL coverage | 90% lines and branches | pass (r33: 100% lines, 99.6% branches) | coverage item of r34's top sign-off |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r35 |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r35 |
+| RTL coverage | 90% lines and branches | pass (99.4% of lines, 98.2% of branches at the top) | r35 sign-off |
 
 ## RTL freeze
 
@@ -127,8 +122,7 @@ and a fall of the pin next to a `clk_fabric` edge could split the slave's
 decisions and hang the bus (the hazard in the specification's Clocks and
 resets, case E of the design review). `make check-ahb-split` failed on it,
 and `clean` is now cleared synchronously through a two-flop synchronizer in
-`clk_fabric`. No layout has been built from
-this RTL yet, so the figures in this file are of the RTL before it.
+`clk_fabric`. r35 is the first layout built from it.
 
 The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
@@ -146,8 +140,8 @@ proves it equal to the frozen engine. In the synthesis-level estimate of
 `make -f flow/refit.mk refit-timing` (the engine alone, repaired as the flow
 repairs it, 5 fF on every net) the prediction went from -0.31 to +0.63 ns.
 The same estimate put r33's engine 2.3 ns above its routed figure, so the
-routed top will likely still miss by about 1.7 ns; it has not been rebuilt
-with the change. Its first mutant run caught 25 of 30, one short of the
+routed top would still miss by about 1.7 ns. Built in r35, the top missed
+by 2.48 ns against r34's 2.58 ns, so the routed gain was 0.10 ns. Its first mutant run caught 25 of 30, one short of the
 bar, because a partial product of one multiplier stuck at 0 moves the
 prediction only when the sum lies on a rounding point, where no refit sample
 of the testbench landed. `+test=refit_lanes` now has a frame of such samples
@@ -179,20 +173,19 @@ four-state reset, the stagger, hold-buffer area, and the project's own checks
 with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`
-(record r34): the top's route (3,270 gcells over capacity after global route,
-most of them sideways turns of the stream and result port nets over the lanes
-near the die's edge, whose cause is not found; 16,818 router violations), its
-LVS shorts, DRC markers and antennas on the router's leftovers, the refit
-prediction path (the carry-save restructure is in the RTL, not yet built),
-hold and port skew at the top under `clk_shift` (the fabric tree's balance is
-struck on the placement estimate and comes out 1.4 ns early on the
-extraction), the shift-mode IR drop (a new grid is committed and tried on
-placed databases, not built), the lane's setup, hold, slew and one clock
-branch, the levels check, timing repair by ECO on either routed level, the
-tester's strobe window for lane 3's chains (the stagger moves group 4 by 12.3
-ns between the corners), and `make signoff` as one command from an empty
-`build/`, which has not yet run to its end (r34 ran the builds and sign-off
-runs as separate commands, the top's DRC beside the rest).
+(record r35): the top's route (2,771 overflow at the first global route, most
+of it sideways turns of the stream and result port nets over the lanes near
+the die's edge, whose cause is not found; 12,000 router violations), its LVS
+shorts, DRC markers and antennas on the router's leftovers, the refit
+prediction path (-2.48 ns with the carry-save engine built), the top's slew
+after the ECO stage's rerouting, the shift-mode IR drop (2.35% and 2.40%),
+the lanes' test-clock arrivals in capture, the lane's setup, hold, slew,
+antennas and one clock branch, a timing ECO on the routed lane (a study on
+r34's lane is in `runs/r34_lane_eco.rst`), the levels check, the tester's
+strobe window for lane 3's chains (the stagger moves group 4 by 12.3 ns
+between the corners), and `make signoff` as one command from an empty
+`build/`, which has not yet run to its end (r35 ran the builds and sign-off
+runs as separate commands, the top's sign-off in parts).
 
 ## Using it
 
