@@ -39,9 +39,9 @@ changes of the routing study. The lane's sign-off ran whole and was recorded
 (`--record`); the top's ran in parts side by side (the function checks, the
 rest of the command's checks, DRC and LVS), so `runs/signoff.csv` keeps r34's
 top record. The commits after a69f149 change the records, the pending list
-and the documents only. A clean clone of commit ba42611 passed CI (`.ci/run`,
-empty HOME, 12 of 12); the commits after it change the top's route settings,
-the records and the documents. `make signoff`, which now signs off the lane
+and the documents only. A clean clone of commit 788a771 passed CI (`.ci/run`,
+empty HOME, 12 of 12); the commits after it change the records and documents
+only. `make signoff`, which now signs off the lane
 beside the top's build, has not yet run to its end as one command.
 
 - Lane (r35): SIGNOFF FAIL on two antenna nets at output port buffers (ratio
