@@ -12,7 +12,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "pelmo_rcc_tb",
             "files": ["rtl/pelmo_rcc.sv", "rtl/rcc_ahb_slave.sv", "rtl/rcc_beat_pairing.sv", "rtl/rcc_clock_mux.sv",
-                      "rtl/rcc_fabric_reset.sv", "rtl/rcc_pixel_reset.sv", "rtl/rcc_refit_engine.sv", "rtl/rcc_register_file.sv",
+                      "rtl/rcc_fabric_reset.sv", "rtl/rcc_pixel_reset.sv", "rtl/rcc_refit_engine.sv", "rtl/rcc_refit_multiplier.sv",
+                      "rtl/rcc_register_file.sv",
                       "rtl/rcc_result_merger.sv", "rtl/rcc_seam_router.sv", "rtl/rcc_shift_stagger.sv",
                       "rtl/rcc_stream_distributor.sv", "rtl/rcc_summary_merger.sv", "rtl/rcc_sync.sv",
                       "model/rcc_model_pkg.sv", "tb/pelmo_rcc_tb.sv"],

@@ -9,9 +9,8 @@
 # and from pins on neighbouring TopMetal1 tracks, both mended for r29 and r30
 # (runs/r28_top_metal1.rst), so the top repairs on the global route again: r27
 # went to detailed route unrepaired and ended with 1,206 slew misses and hold
-# -0.29 ns.
+# -0.29 ns; from r29 to r34 the top repaired on its global route.
 set grt_iterations 10
-set grt_repair 1
 # r31's setup repair on the top's global route took 44 minutes and 2,966
 # moves for 0.44 ns (-2.396 to -1.953 ns, the refit prediction): most of the
 # gain came early, and the path needs an RTL change to close, so the top
