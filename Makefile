@@ -7,7 +7,7 @@ NUM_THREADS ?= 8
 SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
-  check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir \
+  check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir ir-reports tap-currents-selftest \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
@@ -109,6 +109,23 @@ IR_OUT := build/checks/ir
 check-ir:
 	@mkdir -p $(IR_OUT)
 	openroad -python -no_init -exit scripts/check_ir.py --threads $(IR_THREADS) --out $(IR_OUT) 2>&1 | tee $(IR_OUT)/check_ir.log
+
+# After check-ir: the drop by layer and the power by class of the shift
+# workload (the functional power comes from sign-off's table, which has no
+# classes), and each supply tap's current in both workloads.
+ir-reports:
+	python3 scripts/ir_split.py --ir $(IR_OUT) --workloads shift --threads $(IR_THREADS)
+	python3 scripts/tap_currents.py --ir $(IR_OUT) --threads $(IR_THREADS)
+
+# The tap sums on a tap list with one square moved off its strap must fail.
+tap-currents-selftest:
+	@if python3 scripts/tap_currents.py --ir $(IR_OUT) --reuse --taps-dir tests/cases/tap_currents > $(IR_OUT)/taps_selftest.log 2>&1; then \
+	  echo "tap-currents-selftest: FAIL, the moved tap was not found"; exit 1; \
+	elif grep -q "the taps carry" $(IR_OUT)/taps_selftest.log; then \
+	  echo "tap-currents-selftest: pass, the moved tap fails the sum"; \
+	else \
+	  echo "tap-currents-selftest: FAIL, the script failed for another reason:"; tail -n 3 $(IR_OUT)/taps_selftest.log; exit 1; \
+	fi
 
 # Each case must make the check fail with its own status and message, else the selftest fails.
 IR_SELFTEST_LANE_ODB ?= build/rcc_lane/3_place.odb

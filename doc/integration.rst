@@ -103,13 +103,76 @@ is analysed with the taps as ideal supplies, so any drop in the chip grid up
 to the taps is outside that limit.
 
 The taps are listed in ``flow/pelmo_rcc/taps.csv``, and the sign-off
-configuration names the same points as its supply sources. This grid is
-committed but not yet built: r34 was built with 5 µm TopMetal2 straps and point
-taps. On r34's placed databases, with the sheet and via resistances of the
-kit, the shift workload drops 6.93% (VDD) and 7.50% (VSS) on r34's grid and
-1.93% and 2.05% on this one (the power grid section of the specification,
-trials on r34's placed databases). The per-tap currents will be given from
-the first build with this grid.
+configuration names the same points as its supply sources. r35 is the first
+build with this grid: on its final databases ``check_ir.py`` gives a shift
+drop of 2.35% (VDD) and 2.40% (VSS) at 1.25 times, over the limit, and
+0.34% and 0.36% in the functional workload. Most of the shift drop lies
+between Metal4 and the cells' Metal1 pins in the spine, not in the straps
+(runs/r35_ir_reports.rst).
+
+Each tap's current on r35's final databases (``scripts/tap_currents.py``,
+the solver's branch currents leaving each tap's square, at the workload's own
+power; multiply by 1.25 for the analysed case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap (x, y in µm)
+     - rail
+     - functional (mA)
+     - shift (mA)
+   * - 1,341, 1,991.74
+     - VDD
+     - 26.02
+     - 102.89
+   * - 4,024, 1,991.74
+     - VDD
+     - 20.03
+     - 79.60
+   * - 6,706, 1,991.74
+     - VDD
+     - 24.77
+     - 98.99
+   * - 1,341, 67.34
+     - VDD
+     - 29.32
+     - 119.01
+   * - 4,024, 67.34
+     - VDD
+     - 22.37
+     - 91.13
+   * - 6,706, 67.34
+     - VDD
+     - 27.97
+     - 114.20
+   * - 1,341, 1,943.63
+     - VSS
+     - 30.23
+     - 121.94
+   * - 4,024, 1,943.63
+     - VSS
+     - 20.41
+     - 82.80
+   * - 6,706, 1,943.63
+     - VSS
+     - 29.38
+     - 119.72
+   * - 1,341, 19.23
+     - VSS
+     - 26.39
+     - 104.94
+   * - 4,024, 19.23
+     - VSS
+     - 18.46
+     - 73.71
+   * - 6,706, 19.23
+     - VSS
+     - 25.64
+     - 102.73
+
+Each rail's taps carry 150.5 mA in the functional workload (180.57 mW) and
+605.8 mA in shift (726.99 mW). The chip grid must bring up to 152 mA to one
+tap at 1.25 times the shift power.
 
 Clocks
 ------
