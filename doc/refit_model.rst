@@ -143,8 +143,16 @@ The in-flight store is deeper than the pipeline needs. At the fixed grid the
 write of entry e-2 lands before the read of entry e at both settings, so one
 grid slot of store is enough in the pipeline model (``STORE_DEPTH=1`` passes
 at both settings, and 0 fails). The message model, which lets the stages run
-at any speed with three entries in flight, needs two. The planned depth of
-three keeps a margin over both.
+at any speed with three entries in flight, needs two. The plan kept three
+for margin; the RTL builds one slot (``STORE_DEPTH`` 1 in
+``rcc_refit_engine``), since its entries keep to the fixed grid as in the
+pipeline model. Its ``store_covers_read`` assertion states the bound (no
+select finds more than one entry between its read and the write landing in
+the tables); the bench as the sign-off command builds it passes no
+``--assert`` to Verilator, so the assertion is not evaluated there, and the
+bound rests on the pipeline model and on the bench's comparison of the
+tables with the reference model. The message model's two entries apply only
+to stages that run at any speed, which the RTL's do not.
 
 Decisions taken in the models
 -----------------------------

@@ -281,8 +281,8 @@ Top units
      - pixel-domain registers and the configuration bus to the lanes
    * - refit engine
      - input register per lane, arbiter, pending register, grid counter,
-       sample register, in-flight store of the last three entries (15
-       nodes), LMS update, broadcast to the four table ports
+       sample register, in-flight store of the previous entry (5 nodes),
+       LMS update, broadcast to the four table ports
    * - reset control
      - reset synchronizers and the register stage that feeds every lane
    * - test control
