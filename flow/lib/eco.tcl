@@ -17,6 +17,12 @@ set_propagated_clock [all_clocks]
 # to sign-off's report (eco_antennas 0).
 set eco_iterations 30
 set eco_antennas 1
+# Rounds of diodes and routing: the router moves a net to reach its new
+# diode, and a net with two gates far apart keeps a violation at the gate
+# that the first diode does not guard (r35's lane: two nets into two output
+# port buffers each, ratio 332 and 504 after one round), so the check runs
+# again after each route and another round follows while nets remain.
+set eco_antenna_rounds 3
 set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
 if {[file exists $route_settings]} {
   source $route_settings
@@ -26,9 +32,13 @@ puts "eco: $antenna_nets antenna nets after detailed route"
 if {$antenna_nets > 0 && !$eco_antennas} {
   puts "eco: antenna repair skipped by $route_settings"
 }
-if {$antenna_nets > 0 && $eco_antennas} {
+set antenna_round 0
+while {$antenna_nets > 0 && $eco_antennas && $antenna_round < $eco_antenna_rounds} {
+  incr antenna_round
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  # On a detailed route the repair takes one iteration (GRT-0121); the
+  # rounds of this loop stand in for more.
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_placement -max_displacement $max_displacement
   check_legal
   filler_placement $filler_cells
@@ -39,7 +49,10 @@ if {$antenna_nets > 0 && $eco_antennas} {
     -save_guide_updates \
     -verbose 1
   set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna.txt]
-  puts "eco: $antenna_nets antenna nets after diodes and routing"
+  puts "eco: $antenna_nets antenna nets after diode round $antenna_round"
+}
+if {$antenna_nets > 0 && $eco_antennas} {
+  puts "eco: $antenna_nets antenna nets left after $antenna_round rounds, for sign-off's report"
 }
 
 # The level's own changes, each with its reason, stand in its eco.tcl. An
