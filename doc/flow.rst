@@ -100,6 +100,19 @@ the first route at the lanes' edges (DRT-1010, non-orthogonal wires, a new set
 of nets at each attempt). It then extracts again and prints the gap that is
 left.
 
+Before a level's own changes the eco stage (``flow/lib/eco.tcl``) checks the
+routed database for antenna violations. While any remain it takes the filler
+out, puts ``sg13g2_antennanp`` diodes at the violating gates
+(``repair_antennas``, one iteration, since the source is the detailed
+route), legalizes them, fills again and lets the router take up the changed
+nets, and checks again, for at most three rounds. One round was not enough
+for r35's lane: two nets each drive two output port buffers far apart, and
+the diode at one buffer left the other's Metal3 run open (ratios 332 and 504
+at sign-off). On r35's routed lane the rounds left 8, then 2, then 0 nets in
+the flow's own check. The top leaves its antennas to sign-off's report
+(``eco_antennas 0`` in ``flow/pelmo_rcc/route.tcl``) while its route is not
+clean.
+
 The timing views must each be written in a session of their own. Three view
 sessions started together once wrote the slow corner's numbers into all three
 files, so the makefile runs its stages one after another (``.NOTPARALLEL``).
