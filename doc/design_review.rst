@@ -1,9 +1,9 @@
 Design review
 =============
 
-The architecture plan was reviewed before any design work by reviewers who
-had no part in writing it and worked from the statement of work and the plan
-alone. Their findings are R1 to R12 of the design review notes. A later
+The architecture plan was reviewed before any design work in independent
+passes that had no part in writing it and worked from the statement of work
+and the plan alone. Their findings are R1 to R12 of the design review notes. A later
 review of the plan found cases A to D. Case E was found after RTL freeze,
 while the specification was set against the netlist, and led to an RTL
 change after freeze. Each fault below was shown with a
@@ -187,3 +187,48 @@ finding. The sign-off runs the testbench at a ``CYCLES_PER_PIXEL`` of 2, the
 value that is built. The same runs at 3, on a copied package, are made by
 ``make -f tests/tests.mk bench-cycles3`` outside sign-off (see
 :doc:`verification`), and the refit pipeline model covers both values.
+
+Results
+-------
+
+What each named test or run gave on the design as last built (r35), and
+where that is recorded. Nothing below was run again for this page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - findings
+     - test or run
+     - result
+   * - R1 to R7, A to E
+     - the testbench items named in the table (``+test=refit_lanes``,
+       ``refit_spot``, ``seams``, ``refit_race``, ``resets``,
+       ``refit_reset``, ``frames``, ``refit_converge``, ``ahb``)
+     - pass: 17 of 17 bench items in r35's function sign-off and in the CI
+       run of the release commit's parent (bench 17 of 17)
+   * - R1, R4, R5, C
+     - refit message and pipeline models (``make model``)
+     - no error in any of the four runs (:doc:`refit_model`, Results); the
+       models were not run again after r33
+   * - E
+     - ``make check-ahb-split``
+     - pass in CI: 406 trials, none with decisions split by the fall
+   * - R8, R9, R11
+     - the floorplan check in CI (chains, utilization, outline, pin sides)
+     - pass; r35: chains of at most 2,970 flops, lane utilization 52.33%,
+       outline 4.002:1. The first global route of r35 still overflowed over
+       the lanes (2,771 gcells), where the stream and result nets turn
+       sideways (R11's routing, open)
+   * - R10
+     - ``make check-stagger`` at both corners
+     - pass on r35: closest groups 3.119 ns apart at slow, span 17.47 ns;
+       the groups move apart by up to 12.3 ns between the corners
+       (:doc:`stagger`)
+   * - R12
+     - hold at the SRAM pins at both corners, hold-buffer area
+     - hold-buffer area passes (lane 1.01%, top 6.76%, r35). The lane's
+       hold misses 0.061 ns at fast on 28 endpoints (r35 sign-off); the five
+       paths its report lists end on flops, and the SRAM pins' own slack was
+       not read out
+
