@@ -205,8 +205,8 @@ where that is recorded. Nothing below was run again for this page.
      - the testbench items named in the table (``+test=refit_lanes``,
        ``refit_spot``, ``seams``, ``refit_race``, ``resets``,
        ``refit_reset``, ``frames``, ``refit_converge``, ``ahb``)
-     - pass: 17 of 17 bench items in r35's function sign-off and in the CI
-       run of the release commit's parent (bench 17 of 17)
+     - pass: 17 of 17 bench items in r35's function sign-off and in a
+       clean-clone CI run of commit a0b420e
    * - R1, R4, R5, C
      - refit message and pipeline models (``make model``)
      - no error in any of the four runs (:doc:`refit_model`, Results); the
