@@ -22,14 +22,14 @@ set grt_setup_iterations 600
 # the ECO stage repairs slew and hold on the extraction instead.
 set grt_repair 0
 
-# Global route still leaves about 7,700 gcells over capacity (r29, and the
-# run of this commit), most of them sideways turns over the lanes on the
-# blocked Metal5 that ten or thirty congestion rounds did not remove
-# (runs/r28_top_metal1.rst). Detailed routing on that is no closure, and
-# each of its rounds took about ten minutes in r27, so the top stops after
-# two rounds (the last round is numbered from 0) and its violations stand in
-# the report.
-set drt_iterations 1
+# From r27 to r36 the top's detailed route stopped after two rounds, on the
+# reasoning that a global route with thousands of gcells over capacity gives
+# no closure. On r35's global route (runs/r35_route_rounds.rst) fifteen
+# rounds took the router's violations from 10,967 after round 1 to 846 after
+# round 14, every one of them on TopMetal1 at the port nets next to the die's
+# edge, the spine clean; rounds 3 on took under five minutes each at four
+# threads. The route stage and the ECO stage's second route both take them.
+set drt_iterations 14
 
 # The ECO stage's router would sweep every violation left, and the diodes buy
 # nothing on a route that is not clean (r21: one router round after them ran
