@@ -421,10 +421,12 @@ Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 What is not signed off
 ----------------------
 
-The last sign-off of both levels is r35. The lane's whole run is FAIL on two
-antenna nets and open on the rest below. The top was signed off in parts
-(function, the rest of the command's checks, LVS and DRC as runs of their
-own), and every open item stands in ``signoff/pending``.
+The last sign-off of both levels is r36, the first ``make signoff`` from an
+empty ``build/`` in a clean clone (runs/r36_one_command.rst). The lane's
+whole run is SIGNOFF OPEN on the items below. The top's sign-off had not
+ended its routing, clocks, netlist simulation and mutant items when the
+figures were taken, and its levels check did not run; every open item stands
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -436,57 +438,56 @@ own), and every open item stands in ``signoff/pending``.
      - run
    * - lane
      - slack
-     - setup -1.57 ns at slow (592 endpoints, TNS -242.5 ns), hold
+     - setup -1.57 ns at slow (592 endpoints, TNS -242.6 ns), hold
        -0.061 ns at fast on 28 scan data pins, setup -0.29 ns in shift and
        capture from ``rst_n``
-     - r35
+     - r36
    * - lane
      - electrical
      - 406 pins over the 1 ns slew limit at slow (worst 3.34 ns), 11 pins
        over 300 fF, fanout 32 and 16 on two gated clock roots
-     - r35
+     - r36
    * - lane
      - clocks
      - clock slew 296.5 ps at typical (limit 150 ps) on 18 clock pins of
        ``u_blur``
-     - r35
-   * - lane
-     - antenna
-     - 2 nets on Metal3 at output port buffers, ratio 332 and 504
-     - r35
+     - r36
    * - top
      - slack
-     - setup -2.48 ns at slow (581 endpoints) on the refit prediction, setup
-       -0.57 ns in shift and capture from ``rst_pixel_n``, hold -0.043 ns at
-       fast in shift and capture on ``ahb_hrdata`` (5 endpoints)
-     - r35
+     - setup -3.07 ns at slow (951 endpoints) in the refit engine (its
+       arbiter into the pending register; r35: -2.48 ns on the prediction),
+       setup -0.27 ns in shift and capture from ``rst_pixel_n``, hold
+       -0.009 ns at fast in shift and capture on ``ahb_hrdata`` (1 endpoint)
+     - r36
    * - top
      - electrical
-     - 168 pins over the 1 ns slew limit at slow (worst 2.26 ns)
-     - r35
+     - 156 pins over the 1 ns slew limit at slow (worst 2.10 ns), 1 pin over
+       300 fF
+     - r36
    * - top
      - routing
-     - 12,000 router violations after two rounds; the command's rule check
-       finds 19,668 minimum-area, 2,323 short and 2,402 spacing faults
-     - r35
+     - 12,087 router violations after two rounds (r35's rule check: 19,668
+       minimum-area, 2,323 short and 2,402 spacing faults); r36's routing
+       item had not ended
+     - r36, r35
    * - top
      - antenna
-     - 100 nets, worst cumulative ratio 5,489
-     - r35
+     - 97 nets
+     - r36
    * - top
      - LVS
-     - 1,313 shorts from the router's leftovers, 19 faults at the lanes' edges
-     - r35
+     - 1,223 shorts from the router's leftovers, 20 faults at the lanes' edges
+     - r36
    * - top
      - DRC
-     - 2,136 markers on the router's leftovers
-     - r35
+     - 2,198 markers on the router's leftovers
+     - r36
    * - top
      - levels
-     - the lane's run is FAIL
-     - r35
+     - not run in r36; the lane is OPEN
+     - r36
 
-The project's own checks on r35 add these misses: the shift workload's IR
+The project's own checks, last run on r35, add these misses: the shift workload's IR
 drop (2.35% on VDD and 2.40% on VSS against 2%, with the kit's resistances)
 and the lanes' ``clk_shift`` arrivals in capture, 0.86 to 1.40 ns after the
 top's mean at slow. The top's own port-register clocks and clock item pass

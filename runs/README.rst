@@ -430,3 +430,23 @@ recorded whole run of each level.
      - top 2,771 (334 gcells in the spine)
      - lane clean; top 2,136
      - top 871,200 um² of its own cells; lane 999,312
+   * - r36
+     - both
+     - bd650ca (record r36)
+     - ``make signoff`` from an empty build/ in a clean clone, one command: both levels built, the lane signed off whole and recorded (SIGNOFF OPEN: the ECO stage's diode rounds cleared its antennas), the top's sign-off not ended when the figures were taken
+     - lane -1.57; top -3.07 (sign-off)
+     - lane -242.6; top -711.1 (sign-off)
+     - lane -0.061; top -0.009 (shift and capture, fast)
+     - top 2,864
+     - lane clean; top 2,198
+     - lane 999,333
+   * - r35 probes
+     - pelmo_rcc
+     - a69f149 with one setting changed (record r35 route probes)
+     - r35's global route detailed-routed for fifteen rounds (846 violations left, all TopMetal1 at the port nets), and a global route without congestion rounds
+     - not run
+     - not run
+     - not run
+     - 2,771 (r35); 3,289 without rounds
+     - not run
+     - --

@@ -12,7 +12,7 @@ AHB-Lite slave and the refit engine.
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r27, 4,003.68 x 740.88 um):
+*The lane `rcc_lane` routed, ECO'd and filled (run r36, 4,003.68 x 740.88 um):
 the four SRAMs along the north edge with Metal5 straps over them, the rows
 beyond the line buffer at the west end, the logic strip below the SRAMs, the
 TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
@@ -20,7 +20,7 @@ TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r35 (8,047.20 x 2,010.96 um, spine 529.20 um): four
+*The top `pelmo_rcc` of run r36 (8,047.20 x 2,010.96 um, spine 529.20 um): four
 lanes around the spine, drawn as their abstracts with the lanes' TopMetal1
 straps over them and the corridor left free at the die's centre, where the
 stream and result port nets cross the lanes on TopMetal1 (with their sideways
@@ -30,84 +30,81 @@ the router's leftovers (red) at both ends of it. Its route is not clean.*
 ## Status
 
 The design is **not signed off**. Figures are from the run they name, and
-`runs/README.rst` gives each run's commits. The latest run is r35 (record
-`runs/r35_refit_grid_eco.rst`), built in the main checkout at eight threads a
-level: the lane from the scripts of commit 1a115c6 with the new power grid
-and pins, and the top from the RTL and scripts of a69f149, with the refit
-engine's carry-save restructure, the top's ECO stage and the pin and grid
-changes of the routing study. The lane's sign-off ran whole and was recorded
-(`--record`); the top's ran in parts side by side (the function checks, the
-rest of the command's checks, DRC and LVS), so `runs/signoff.csv` keeps r34's
-top record. The commits after a69f149 change the records, the pending list
-and the documents only. A clean clone of commit 788a771 passed CI (`.ci/run`,
-empty HOME, 12 of 12); the commits after it change the records and documents
-only. `make signoff`, which now signs off the lane
-beside the top's build, has not yet run to its end as one command.
+`runs/README.rst` gives each run's commits. The latest run is r36 (record
+`runs/r36_one_command.rst`): the first `make signoff` from an empty `build/`
+in a clean clone, at commit bd650ca, eight threads a level. It built both
+levels and signed off the lane whole (recorded), and the top's sign-off had
+ended most of its items when the figures were taken; its last items, the
+levels check and `make checks` had not ended, so r36 is not a release and no
+release has been made. r36 differs from r35 only in the ECO stage's antenna
+rounds. The commits after bd650ca change the records and documents, and the
+top's detailed-route rounds (two to fifteen, c19727d), which no build has
+used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME) except
+where the CI line below says otherwise.
 
-- Lane (r35): SIGNOFF FAIL on two antenna nets at output port buffers (ratio
-  332 and 504), and open on setup (-1.57 ns, r34 -1.85), hold (-0.061 ns),
-  slew (406 pins, worst 3.34 ns, worse than r34's 165) and one clock
-  branch's slew (296.5 ps). DRC, LVS, routing, IR and the rest pass.
-- Top (r35): the test-clock balance now holds on the routed design. The ECO
-  stage measured the fabric tree 1.115 ns early on the extraction, put a
-  buffer on the port net and two delay cells at the fabric mux, repaired slew
-  and hold, and routed again: the clocks item passes (r34: port skew 1.45 ns),
-  func hold and the slow corner's shift and capture hold pass (r34: -0.079 and
-  -0.79 ns). Open: setup -2.48 ns (the refit prediction, 0.10 ns better than
-  r34 with the restructure built), shift and capture setup -0.57 ns and hold
-  -0.043 ns at fast, 168 slew pins (worst 2.26 ns), 100 antenna nets, the
-  route (sign-off finds 19,668 minimum-area, 2,323 short and 2,402 spacing
-  faults after two rounds) and the levels item.
-- Top global route: 2,771 overflow at the first route (r34: 3,270), the spine
-  nearly clear (334 gcells against 736) after seven via columns a TopMetal1
-  strap gave it its Metal2 and Metal4 back. The stream and result port nets
-  still turn sideways over the lanes near the die's edge (2,207 gcells), and
-  with their buffers fixed in the pins' columns they turned as much, so the
-  cause is still open.
-- IR drop (`check_ir.py`, kit resistances): shift 2.35% and 2.40% at 1.25
-  times on r35's final databases (r34: 9.47% and 9.51%), still over the 2%
-  limit and the top's 1.0% share; functional 0.34% and 0.36%.
-- Refit prediction: built for the first time in r35. Its routed gain is
-  0.10 ns against the 0.9 ns that the synthesis-level estimate gave.
+- Lane (r36): SIGNOFF OPEN (r35: FAIL). The ECO stage's diode rounds
+  cleared the two antenna nets; DRC, LVS, routing, antennas, IR and the rest
+  pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406 pins, worst
+  3.34 ns), capacitance (11 pins), fanout on two gated clock roots, and one
+  clock branch's slew (296.5 ps), all as in r35.
+- Top (r36, items ended): setup -3.07 ns (951 endpoints; the refit engine's
+  arbiter into its pending register, where r35 missed by 2.48 ns on the
+  prediction: the same RTL and scripts, rebuilt on the lane's new views),
+  shift and capture setup -0.27 ns and hold -0.009 ns at fast (1 endpoint),
+  156 slew pins (worst 2.10 ns), 97 antenna nets, 1,223 LVS shorts and 20
+  lane-edge faults, 2,198 DRC markers. Bench (17 of 17), coverage,
+  equivalence, crossings, grid, power, IR and macros pass.
+- Top route: 12,087 router violations after the ECO stage's two rounds. A
+  probe on r35's global route (`runs/r35_route_rounds.rst`) ran fifteen
+  rounds: 846 violations were left, every one a TopMetal1 short or spacing
+  fault of the stream and result port nets within 300 um of the die's edge,
+  where the lanes block Metal5 over their SRAMs; the spine routed clean.
+  The top now routes fifteen rounds (c19727d, not yet built). A second probe
+  without the global router's congestion rounds nearly removed the port
+  nets' turns at the edge (41 gcells against 2,236), and was still routing
+  at landing.
+- IR drop (`check_ir.py` on r35, not run on r36): shift 2.35% and 2.40% at
+  1.25 times, over the 2% limit; functional 0.34% and 0.36%. Most of the
+  top's shift drop lies between Metal4 and the cells' Metal1 pins in the
+  spine (`runs/r35_ir_reports.rst`, with the power by class and each tap's
+  current).
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.5 ns (func); shift and capture -0.29 ns | r35 sign-off |
-| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r35 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r35 sign-off |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r35 sign-off |
-| lane routing, LVS | clean | clean | r35 sign-off |
-| lane antennas | none | 2 nets on Metal3 at output port buffers (ratio 332 and 504) | r35 sign-off |
-| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r35 sign-off |
-| lane netlist simulation, power | pass | pass; 32.7 mW in the workload | r35 sign-off |
-| lane IR | the lane's 0.6% share | passes (`check_ir.py`: 0.47% in shift) | r35 sign-off |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.6 ns (func); shift and capture -0.29 ns | r36 sign-off |
+| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r36 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r36 sign-off |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r36 sign-off |
+| lane routing, LVS, antennas | clean | clean | r36 sign-off |
+| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r36 sign-off |
+| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r36 sign-off |
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops, top chains 2,484 | `check_scan_shift.py` on r35's final netlists |
-| partition utilization | 52% +- 1 point | 52.33% (999,312 um² of cells) | `sta_checks.py outline` on r35 |
+| partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells in r36) | `sta_checks.py outline` on r35 |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` on r35 |
-| mutants | 85% (control 70%) | pass at both levels; top 26 of 30 (control 19 of 20), survivors 7, 15, 19, 23 and control 111, the r34 survivors argued in doc/verification.rst under the new draw's numbers | r35 sign-off (top function part, lane whole run) |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.48 ns, 581 endpoints, TNS -540.6 ns: the refit prediction; shift and capture -0.57 ns (`rst_pixel_n` into `u_refit.s_mean`) | r35 sign-off |
-| top hold | >= 0 | func passes; shift and capture -0.043 ns at fast (5 endpoints, `pixel_rdata` into `ahb_hrdata`) | r35 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r35 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 168 pins over at slow (worst 2.26 ns); every port buffered | r35 sign-off |
-| top global route | no overflow | 2,771 at the first route (Metal5 2,614 over the lanes, 334 gcells in the spine) | r35 |
-| top detailed route | clean | 12,000 router violations after the ECO's two rounds; sign-off finds 19,668 minimum-area, 2,323 short and 2,402 spacing faults | r35 sign-off |
-| top antennas | none | 100 nets, worst cumulative ratio 5,489 | r35 sign-off |
-| top LVS | clean | 1,313 shorts from the router's leftovers (VDD with VSS among them); 19 faults at the lanes' edges (r34: 1,296 and 42) | r35 sign-off (`--only lvs`) |
-| top DRC | clean | 2,136 markers on the router's leftovers: M2.b 1,665, M4.b 201, M5.b 100, M3.b 80, TM1.b 44, M4Fil.c 19, M4.a 12, M5.e 10, M2Fil.c 2, M3Fil.c 2, V1.b 1 (r34: 2,344) | r35 sign-off (`--only drc`) |
-| top macros | the lane's own views | pass | r35 sign-off |
-| top netlist simulation, power, IR, crossings | pass | pass (180.6 mW) | r35 sign-off |
-| levels check | every level signed off | open: the lane's run FAILs (antennas) and is open on slack, clocks and electrical | r35 |
+| mutants | 85% (control 70%) | lane passes (r36); top 26 of 30 (control 19 of 20) on r35, survivors 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r36 lane sign-off, r35 top function part |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -3.07 ns, 951 endpoints, TNS -711.1 ns (refit arbiter into `u_refit.pending`); shift and capture -0.27 ns (`rst_pixel_n` into `tbl_wdata`) | r36 sign-off |
+| top hold | >= 0 | func passes; shift and capture -0.009 ns at fast (1 endpoint, `pixel_rdata` into `ahb_hrdata`) | r36 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass in r35; not ended in r36 | r35 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 156 pins over at slow (worst 2.10 ns); 1 pin over 300 fF; every port buffered | r36 sign-off |
+| top global route | no overflow | 2,864 at the first route | r36 |
+| top detailed route | clean | 12,087 router violations after the ECO's two rounds (r35 probe with fifteen rounds: 846, all TopMetal1 at the port nets); sign-off's routing item not ended in r36 (r35: 19,668 minimum-area, 2,323 short, 2,402 spacing) | r36, r35 probe |
+| top antennas | none | 97 nets | r36 sign-off |
+| top LVS | clean | 1,223 shorts from the router's leftovers (VDD with VSS among them); 20 faults at the lanes' edges | r36 sign-off |
+| top DRC | clean | 2,198 markers on the router's leftovers: M2.b 1,697, M4.b 224, M5.b 107, M3.b 80, TM1.b 41, M4Fil.c 22, M4.a 8, M5.e 7, M2.a 6, M2Fil.c 4, M3Fil.c 2 | r36 sign-off |
+| top macros | the lane's own views | pass | r36 sign-off |
+| top netlist simulation, power, IR, crossings | pass | power, IR, crossings pass in r36; netlist simulation passed in r35 and had not ended in r36 | r36, r35 sign-off |
+| levels check | every level signed off | not run in r36; the lane is OPEN and the top open | r36 |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.35% and 2.40%, MISS (727 mW in shift) | `check_ir.py` on r35's final databases |
-| flat timing across the levels | every mode and corner | not run on r35 (r33: func setup -2.11 ns, hold misses in the top's own paths) | `sta_checks.py flat` |
-| port-register clocks | 0.6 ns | top `clk_shift` 0.69 ns spread, worst 0.43 ns from the mean, pass; lanes in capture +0.86 to +1.40 ns at slow from the top's mean, MISS | `sta_checks.py port-clocks` on r35 |
+| flat timing across the levels | every mode and corner | on the flow's extraction (r36 shift reports): shift and capture hold -0.084 ns at fast (139 endpoints), capture setup -0.242 ns; func not run since r33 (-2.11 ns) | `make shift-reports` on r36 |
+| port-register clocks | 0.6 ns | r36 shift reports: every level and corner within 0.47 ns of the mean; the project's check (lanes in capture +0.86 to +1.40 ns on r35) not run on r36 | `make shift-reports` on r36, `sta_checks.py port-clocks` on r35 |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
 | four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r35 |
 | shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.119 ns (span 17.5 ns) | `sta_checks.py stagger` on r35 |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r35 |
-| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r35 |
-| RTL coverage | 90% lines and branches | pass (99.4% of lines, 98.2% of branches at the top) | r35 sign-off |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r36 |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r36 |
+| RTL coverage | 90% lines and branches | pass | r36 sign-off |
 
 ## RTL freeze
 
@@ -173,19 +170,21 @@ four-state reset, the stagger, hold-buffer area, and the project's own checks
 with their self-tests in CI.
 
 What is open is listed in `signoff/pending` with its reason, and in `runs/`
-(record r35): the top's route (2,771 overflow at the first global route, most
-of it sideways turns of the stream and result port nets over the lanes near
-the die's edge, whose cause is not found; 12,000 router violations), its LVS
-shorts, DRC markers and antennas on the router's leftovers, the refit
-prediction path (-2.48 ns with the carry-save engine built), the top's slew
-after the ECO stage's rerouting, the shift-mode IR drop (2.35% and 2.40%),
-the lanes' test-clock arrivals in capture, the lane's setup, hold, slew,
-antennas and one clock branch, a timing ECO on the routed lane (a study on
-r34's lane is in `runs/r34_lane_eco.rst`), the levels check, the tester's
-strobe window for lane 3's chains (the stagger moves group 4 by 12.3 ns
-between the corners), and `make signoff` as one command from an empty
-`build/`, which has not yet run to its end (r35 ran the builds and sign-off
-runs as separate commands, the top's sign-off in parts).
+(records r36, r35 and the r35 route probes): the top's route (the router
+stopped after two rounds in every build so far; fifteen rounds on r35 left
+846 TopMetal1 faults of the port nets at the die's edge, and the global
+router's congestion rounds put those nets' turns there), its LVS shorts, DRC
+markers and antennas on the router's leftovers, the refit engine's timing
+(-3.07 ns in r36, -2.48 ns in r35, with the carry-save engine built), the
+top's slew, the shift-mode IR drop (2.35% and 2.40%), the lanes' test-clock
+arrivals in capture, the lane's setup, hold, slew and one clock branch, a
+timing ECO on the routed lane (a study on r34's lane is in
+`runs/r34_lane_eco.rst`), the levels check, the tester's strobe window for
+lane 3's chains (the stagger moves group 4 by 12.3 ns between the corners),
+and `make signoff` run to its end: r36 ran it as one command from an empty
+`build/` through both builds and the lane's sign-off, but the top's sign-off
+at `-j 2` and the checks after it take longer than the session had left, so
+no release has been made.
 
 ## Using it
 
