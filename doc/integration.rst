@@ -424,8 +424,8 @@ What is not signed off
 The last sign-off of both levels is r36, the first ``make signoff`` from an
 empty ``build/`` in a clean clone (runs/r36_one_command.rst). The lane's
 whole run is SIGNOFF OPEN on the items below. The top's sign-off had not
-ended its routing, clocks, netlist simulation and mutant items when the
-figures were taken, and its levels check did not run; every open item stands
+ended its mutant item when the figures were taken, and its levels check did
+not run; every open item stands
 in ``signoff/pending``.
 
 .. list-table::
@@ -466,10 +466,10 @@ in ``signoff/pending``.
      - r36
    * - top
      - routing
-     - 12,087 router violations after two rounds (r35's rule check: 19,668
-       minimum-area, 2,323 short and 2,402 spacing faults); r36's routing
-       item had not ended
-     - r36, r35
+     - 12,087 router violations after two rounds; the command's rule check
+       finds 19,678 minimum-area faults, 5,069 shorts on Metal2 and Metal3
+       and 2,456 spacing faults
+     - r36
    * - top
      - antenna
      - 97 nets

@@ -9,8 +9,8 @@ three rounds of diodes and routing, commit 3dc7ab2) and the lane's antenna
 row taken off the pending list. Everything else is r35's RTL, constraints and
 scripts.
 
-The run had not ended when these figures were taken (13:20 on the same
-clock): the top's sign-off was still running its last items, and the levels
+The run had not ended when these figures were taken (13:20, and 13:34 for
+the items so marked, on the same clock): the top's sign-off was still running its last items, and the levels
 check and ``make -k checks`` that follow it had not started. The summary
 lines of ``build/signoff/summary/`` then read::
 
@@ -48,7 +48,7 @@ at slow (worst 3.34 ns), 11 over 300 fF, fanout 32 and 16 on two gated
 clock roots, and clock slew 296.5 ps on 18 pins of ``u_blur``. Cell area
 999,333 um² (r35: 999,312, the twelve diodes).
 
-Top (items ended by 13:20)
+Top (items ended by 13:34)
 --------------------------
 
 The lane's new timing views (its diodes) rebuilt the top from placement, so
@@ -84,12 +84,16 @@ antenna        97 nets (r35: 100)
 lvs            1,223 shorts (r35: 1,313), 20 faults at the lanes' edges (r35: 19)
 drc            2,198 markers: M2.b 1,697, M4.b 224, M5.b 107, M3.b 80, TM1.b 41,
                M4Fil.c 22, M4.a 8, M5.e 7, M2.a 6, M2Fil.c 4, M3Fil.c 2 (r35: 2,136)
-routing,       not ended by 13:20
-clocks, rtl,
+clocks, rtl,   pass (ended 13:20 to 13:34)
 gatesim,
-mutants, sdc,
+sdc,
 constrained,
 exceptions
+routing        sign-off's rule check: Min_Area 15,678 on Metal2, 2,987 on Metal3,
+               1,013 on Metal4; Short 2,113 on Metal2 and 2,956 on Metal3;
+               Metal_Spacing 1,951 on Metal2, 83 to 214 on Metal3 to TopMetal1;
+               NS_Metal 4 and Cut_Short 1 (ended 13:34)
+mutants        not ended by 13:34
 levels         not run
 =============  =======================================================================
 

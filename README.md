@@ -39,8 +39,8 @@ levels check and `make checks` had not ended, so r36 is not a release and no
 release has been made. r36 differs from r35 only in the ECO stage's antenna
 rounds. The commits after bd650ca change the records and documents, and the
 top's detailed-route rounds (two to fifteen, c19727d), which no build has
-used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME) except
-where the CI line below says otherwise.
+used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME, 12 of
+12); the commits after it change the records and documents only.
 
 - Lane (r36): SIGNOFF OPEN (r35: FAIL). The ECO stage's diode rounds
   cleared the two antenna nets; DRC, LVS, routing, antennas, IR and the rest
@@ -52,8 +52,10 @@ where the CI line below says otherwise.
   prediction: the same RTL and scripts, rebuilt on the lane's new views),
   shift and capture setup -0.27 ns and hold -0.009 ns at fast (1 endpoint),
   156 slew pins (worst 2.10 ns), 97 antenna nets, 1,223 LVS shorts and 20
-  lane-edge faults, 2,198 DRC markers. Bench (17 of 17), coverage,
-  equivalence, crossings, grid, power, IR and macros pass.
+  lane-edge faults, 2,198 DRC markers, and the route's faults in sign-off's
+  rule check. Bench (17 of 17), coverage, equivalence, netlist simulation,
+  clocks, crossings, grid, power, IR and macros pass; the mutant item had
+  not ended.
 - Top route: 12,087 router violations after the ECO stage's two rounds. A
   probe on r35's global route (`runs/r35_route_rounds.rst`) ran fifteen
   rounds: 846 violations were left, every one a TopMetal1 short or spacing
@@ -85,15 +87,15 @@ where the CI line below says otherwise.
 | mutants | 85% (control 70%) | lane passes (r36); top 26 of 30 (control 19 of 20) on r35, survivors 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r36 lane sign-off, r35 top function part |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -3.07 ns, 951 endpoints, TNS -711.1 ns (refit arbiter into `u_refit.pending`); shift and capture -0.27 ns (`rst_pixel_n` into `tbl_wdata`) | r36 sign-off |
 | top hold | >= 0 | func passes; shift and capture -0.009 ns at fast (1 endpoint, `pixel_rdata` into `ahb_hrdata`) | r36 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass in r35; not ended in r36 | r35 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r36 sign-off |
 | top slew, port buffers | 1 ns; a buffer at each port | 156 pins over at slow (worst 2.10 ns); 1 pin over 300 fF; every port buffered | r36 sign-off |
 | top global route | no overflow | 2,864 at the first route | r36 |
-| top detailed route | clean | 12,087 router violations after the ECO's two rounds (r35 probe with fifteen rounds: 846, all TopMetal1 at the port nets); sign-off's routing item not ended in r36 (r35: 19,668 minimum-area, 2,323 short, 2,402 spacing) | r36, r35 probe |
+| top detailed route | clean | 12,087 router violations after the ECO's two rounds; sign-off's rule check finds 19,678 minimum-area faults (Metal2 to Metal4), 5,069 shorts on Metal2 and Metal3 and 2,456 spacing faults (r35 probe with fifteen rounds: 846 router violations, all TopMetal1 at the port nets) | r36 sign-off, r35 probe |
 | top antennas | none | 97 nets | r36 sign-off |
 | top LVS | clean | 1,223 shorts from the router's leftovers (VDD with VSS among them); 20 faults at the lanes' edges | r36 sign-off |
 | top DRC | clean | 2,198 markers on the router's leftovers: M2.b 1,697, M4.b 224, M5.b 107, M3.b 80, TM1.b 41, M4Fil.c 22, M4.a 8, M5.e 7, M2.a 6, M2Fil.c 4, M3Fil.c 2 | r36 sign-off |
 | top macros | the lane's own views | pass | r36 sign-off |
-| top netlist simulation, power, IR, crossings | pass | power, IR, crossings pass in r36; netlist simulation passed in r35 and had not ended in r36 | r36, r35 sign-off |
+| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r36 sign-off |
 | levels check | every level signed off | not run in r36; the lane is OPEN and the top open | r36 |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.35% and 2.40%, MISS (727 mW in shift) | `check_ir.py` on r35's final databases |
 | flat timing across the levels | every mode and corner | on the flow's extraction (r36 shift reports): shift and capture hold -0.084 ns at fast (139 endpoints), capture setup -0.242 ns; func not run since r33 (-2.11 ns) | `make shift-reports` on r36 |
