@@ -65,12 +65,14 @@ Metal3) and to the lanes' edges next to it (y 640 to 741 um and 1,260 to
 1,300 um), where spine nets spill over the lanes. Violations after each
 round::
 
-    35,835  12,731  11,872  4,089  2,773  2,385  1,778  1,558  1,190
+    35,835  12,731  11,872  4,089  2,773  2,385  1,778  1,558  1,190  1,160  736  683  543
 
-(the probe was still running when this was written; its rounds ran beside
-the release run and took up to ten minutes each). After round 7 the
-violations lay on Metal2 613, Metal3 193, Metal4 241, Metal5 158 and
-TopMetal1 353.
+(the probe was still routing round 13 at landing; its rounds ran beside the
+release run and took up to 42 minutes each). After round 12 the 543
+violations lay on Metal2 129, Metal3 24, Metal4 42, Metal5 34 and TopMetal1
+314. From round 10 on probe 2 is below probe 1 (736 against 882 after round
+10), with less than half of probe 1's TopMetal1 faults; its spine faults
+were still falling.
 
 Change
 ------
@@ -79,7 +81,8 @@ The top's ``drt_iterations`` goes from 1 to 14 (``flow/pelmo_rcc/route.tcl``),
 for the route stage and the ECO stage's second route alike. On r35 that cut
 the router's leftovers from 10,967 to 846, all of them on TopMetal1 at the
 port nets, for about half an hour more of routing at eight threads in each
-of the two stages. ``grt_iterations`` stays at 10 until probe 2 has ended.
+of the two stages. ``grt_iterations`` stays at 10: probe 2 had not ended,
+and the spine's faults it leaves are not yet known.
 Neither change was in the release run (r36), which was built with two
 rounds.
 
