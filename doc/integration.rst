@@ -423,9 +423,8 @@ What is not signed off
 
 The last sign-off of both levels is r36, the first ``make signoff`` from an
 empty ``build/`` in a clean clone (runs/r36_one_command.rst). The lane's
-whole run is SIGNOFF OPEN on the items below. The top's sign-off had not
-ended its mutant item when the figures were taken, and its levels check did
-not run; every open item stands
+and the top's whole runs are SIGNOFF OPEN on the items below (the project's
+checks that follow them in the command had not ended at landing); every open item stands
 in ``signoff/pending``.
 
 .. list-table::
@@ -484,7 +483,7 @@ in ``signoff/pending``.
      - r36
    * - top
      - levels
-     - not run in r36; the lane is OPEN
+     - open: the lane's run is OPEN
      - r36
 
 The project's own checks, last run on r35, add these misses: the shift workload's IR

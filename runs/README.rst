@@ -433,7 +433,7 @@ recorded whole run of each level.
    * - r36
      - both
      - bd650ca (record r36)
-     - ``make signoff`` from an empty build/ in a clean clone, one command: both levels built, the lane signed off whole and recorded (SIGNOFF OPEN: the ECO stage's diode rounds cleared its antennas), the top's sign-off not ended when the figures were taken
+     - ``make signoff`` from an empty build/ in a clean clone, one command: both levels built, both levels signed off whole and recorded, both SIGNOFF OPEN (the lane's antennas cleared by the ECO stage's diode rounds); the command's last step, the project's checks, had not ended at landing
      - lane -1.57; top -3.07 (sign-off)
      - lane -242.6; top -711.1 (sign-off)
      - lane -0.061; top -0.009 (shift and capture, fast)

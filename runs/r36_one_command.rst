@@ -9,10 +9,14 @@ three rounds of diodes and routing, commit 3dc7ab2) and the lane's antenna
 row taken off the pending list. Everything else is r35's RTL, constraints and
 scripts.
 
-The run had not ended when these figures were taken (13:20, and 13:34 for
-the items so marked, on the same clock): the top's sign-off was still running its last items, and the levels
-check and ``make -k checks`` that follow it had not started. The summary
-lines of ``build/signoff/summary/`` then read::
+The run had not ended when these figures were taken (14:00 on the same
+clock): both sign-offs had ended and were recorded, and the command was in
+its last step, ``make -k checks``, which did not end before the session had
+to land. The top's sign-off ended::
+
+    SIGNOFF OPEN pelmo_rcc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+and the summary lines of ``build/signoff/summary/`` read::
 
     lane_build: exit 0 no verdict
     rcc_lane: exit 0 SIGNOFF OPEN rcc_lane (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
@@ -27,13 +31,12 @@ step                                   start     end        minutes
 lane build, synthesis to views         09:08     10:02      54
 lane sign-off (``-j 4``, beside)       10:02     11:35      93
 top build, synthesis to GDS            10:02     11:15      73
-top sign-off (``-j 2``)                11:35     not ended
+top sign-off (``-j 2``)                11:35     13:58      143
 =====================================  ========  =========  =========
 
-In the top's sign-off LVS ended 43 minutes in and DRC 73 minutes in, and
-its routing, clocks and mutant items had not ended after 105 minutes. The
-command had then run over four hours and a quarter before its checks, and it
-could not end within this session's time.
+In the top's sign-off LVS ended 43 minutes in, DRC 73, routing 113 and the
+mutants, the last item, 138. The command reached its checks after about
+four hours and fifty minutes.
 
 Lane (whole run, recorded)
 --------------------------
@@ -48,8 +51,8 @@ at slow (worst 3.34 ns), 11 over 300 fF, fanout 32 and 16 on two gated
 clock roots, and clock slew 296.5 ps on 18 pins of ``u_blur``. Cell area
 999,333 um² (r35: 999,312, the twelve diodes).
 
-Top (items ended by 13:34)
---------------------------
+Top (whole run, recorded)
+-------------------------
 
 The lane's new timing views (its diodes) rebuilt the top from placement, so
 the top is not r35's. Its first global route overflowed 2,864 (r35: 2,771),
@@ -93,8 +96,8 @@ routing        sign-off's rule check: Min_Area 15,678 on Metal2, 2,987 on Metal3
                1,013 on Metal4; Short 2,113 on Metal2 and 2,956 on Metal3;
                Metal_Spacing 1,951 on Metal2, 83 to 214 on Metal3 to TopMetal1;
                NS_Metal 4 and Cut_Short 1 (ended 13:34)
-mutants        not ended by 13:34
-levels         not run
+mutants        pass (2 of 2 items)
+levels         open: the lane's run is OPEN
 =============  =======================================================================
 
 The setup figure moved by 0.59 ns between two builds of the same RTL and
@@ -119,6 +122,6 @@ In the same clone, once the top's build had ended:
   since the sign-off command's ``--record`` had written ``runs/signoff.csv``
   in the clone by then.
 
-Not done in r36: the levels check, ``make checks`` (IR, flat timing, port
-clocks, stagger and the rest), ``make ir-reports`` and the top's record in
-``runs/signoff.csv``. The lane's record there is r36's.
+Not done in r36: ``make checks`` (IR, flat timing, port clocks, stagger and
+the rest) had not ended at landing, and ``make ir-reports`` was not run. Both
+levels' records in ``runs/signoff.csv`` are r36's.

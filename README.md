@@ -33,9 +33,10 @@ The design is **not signed off**. Figures are from the run they name, and
 `runs/README.rst` gives each run's commits. The latest run is r36 (record
 `runs/r36_one_command.rst`): the first `make signoff` from an empty `build/`
 in a clean clone, at commit bd650ca, eight threads a level. It built both
-levels and signed off the lane whole (recorded), and the top's sign-off had
-ended most of its items when the figures were taken; its last items, the
-levels check and `make checks` had not ended, so r36 is not a release and no
+levels and signed off both whole and recorded: the lane SIGNOFF OPEN and the
+top SIGNOFF OPEN (22 items passed; open: routing, antenna, DRC, LVS, slack,
+electrical, levels). The `make checks` step that ends the command had not
+ended at landing, so the run did not end, r36 is not a release, and no
 release has been made. r36 differs from r35 only in the ECO stage's antenna
 rounds. The commits after bd650ca change the records and documents, and the
 top's detailed-route rounds (two to fifteen, c19727d), which no build has
@@ -47,15 +48,14 @@ used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME, 12 of
   pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406 pins, worst
   3.34 ns), capacitance (11 pins), fanout on two gated clock roots, and one
   clock branch's slew (296.5 ps), all as in r35.
-- Top (r36, items ended): setup -3.07 ns (951 endpoints; the refit engine's
+- Top (r36): SIGNOFF OPEN, the first whole top run since r34. Setup -3.07 ns (951 endpoints; the refit engine's
   arbiter into its pending register, where r35 missed by 2.48 ns on the
   prediction: the same RTL and scripts, rebuilt on the lane's new views),
   shift and capture setup -0.27 ns and hold -0.009 ns at fast (1 endpoint),
   156 slew pins (worst 2.10 ns), 97 antenna nets, 1,223 LVS shorts and 20
   lane-edge faults, 2,198 DRC markers, and the route's faults in sign-off's
   rule check. Bench (17 of 17), coverage, equivalence, netlist simulation,
-  clocks, crossings, grid, power, IR and macros pass; the mutant item had
-  not ended.
+  clocks, crossings, grid, power, IR, macros and mutants pass.
 - Top route: 12,087 router violations after the ECO stage's two rounds. A
   probe on r35's global route (`runs/r35_route_rounds.rst`) ran fifteen
   rounds: 846 violations were left, every one a TopMetal1 short or spacing
@@ -84,7 +84,7 @@ used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME, 12 of
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops, top chains 2,484 | `check_scan_shift.py` on r35's final netlists |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells in r36) | `sta_checks.py outline` on r35 |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` on r35 |
-| mutants | 85% (control 70%) | lane passes (r36); top 26 of 30 (control 19 of 20) on r35, survivors 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r36 lane sign-off, r35 top function part |
+| mutants | 85% (control 70%) | pass at both levels (r36); r35's top run caught 26 of 30 (control 19 of 20), survivors 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r36 sign-off, r35 top function part |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -3.07 ns, 951 endpoints, TNS -711.1 ns (refit arbiter into `u_refit.pending`); shift and capture -0.27 ns (`rst_pixel_n` into `tbl_wdata`) | r36 sign-off |
 | top hold | >= 0 | func passes; shift and capture -0.009 ns at fast (1 endpoint, `pixel_rdata` into `ahb_hrdata`) | r36 sign-off |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r36 sign-off |
@@ -96,7 +96,7 @@ used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME, 12 of
 | top DRC | clean | 2,198 markers on the router's leftovers: M2.b 1,697, M4.b 224, M5.b 107, M3.b 80, TM1.b 41, M4Fil.c 22, M4.a 8, M5.e 7, M2.a 6, M2Fil.c 4, M3Fil.c 2 | r36 sign-off |
 | top macros | the lane's own views | pass | r36 sign-off |
 | top netlist simulation, power, IR, crossings, equivalence | pass | pass | r36 sign-off |
-| levels check | every level signed off | not run in r36; the lane is OPEN and the top open | r36 |
+| levels check | every level signed off | open: the lane's run is OPEN on slack, clocks and electrical | r36 sign-off |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.35% and 2.40%, MISS (727 mW in shift) | `check_ir.py` on r35's final databases |
 | flat timing across the levels | every mode and corner | on the flow's extraction (r36 shift reports): shift and capture hold -0.084 ns at fast (139 endpoints), capture setup -0.242 ns; func not run since r33 (-2.11 ns) | `make shift-reports` on r36 |
 | port-register clocks | 0.6 ns | r36 shift reports: every level and corner within 0.47 ns of the mean; the project's check (lanes in capture +0.86 to +1.40 ns on r35) not run on r36 | `make shift-reports` on r36, `sta_checks.py port-clocks` on r35 |
@@ -184,9 +184,9 @@ timing ECO on the routed lane (a study on r34's lane is in
 `runs/r34_lane_eco.rst`), the levels check, the tester's strobe window for
 lane 3's chains (the stagger moves group 4 by 12.3 ns between the corners),
 and `make signoff` run to its end: r36 ran it as one command from an empty
-`build/` through both builds and the lane's sign-off, but the top's sign-off
-at `-j 2` and the checks after it take longer than the session had left, so
-no release has been made.
+`build/` through both builds and both sign-offs (about five hours), but its
+last step, `make checks`, had not ended when the session had to land, so no
+release has been made.
 
 ## Using it
 
