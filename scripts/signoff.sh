@@ -48,8 +48,11 @@ if [ "$top_built" -eq 0 ]; then
   run pelmo_rcc_levels signoff run signoff/pelmo_rcc.toml --only levels --out build/signoff/pelmo_rcc_levels
 fi
 
-# the project's checks of what the command does not measure
-run checks make -k checks
+# The project's checks of what the command does not measure, three at a time:
+# each writes its own folder under build/checks and runs at most two STA or IR
+# sessions, and nothing else runs by then. In r36 they ran one after the other
+# and the port-clocks check alone took 507 s.
+run checks make -k -j 3 checks
 
 status=0
 for name in lane_build rcc_lane top_build pelmo_rcc pelmo_rcc_levels checks; do
