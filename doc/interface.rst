@@ -112,9 +112,8 @@ Ports
 
 A stream transfer happens at a rising ``clk_pixel`` edge where valid and
 ready are both 1. Once a source raises valid it must hold valid and data
-until the transfer. The block never makes a ready depend on the same
-stream's valid or on the other stream's valid, and its valid outputs and
-ready outputs come straight from flip-flops.
+until the transfer. Every valid and ready output of the block comes straight
+from a flip-flop, so no ready depends on a valid within the same cycle.
 
 Pixel order
 -----------
@@ -183,8 +182,9 @@ must never wait for ready before raising valid.
 With both input streams offered without gaps and both output streams ready,
 the block takes two beats of each stream every ``CYCLES_PER_PIXEL`` cycles (2
 in this design), so each lane gets one pixel every ``CYCLES_PER_PIXEL``
-cycles and the block four pixels, apart from the end of each frame. ``res_ready`` and ``sum_ready`` can be held low for any time. The
-block then stops accepting input and loses nothing.
+cycles and the block four pixels, apart from the end of each frame.
+``res_ready`` and ``sum_ready`` can be held low for any time. The block then
+stops accepting input and loses nothing.
 
 The frame's last row is blurred with the row below replicated, so its
 results and its last tile summaries leave without any input from the next
@@ -364,10 +364,10 @@ sample with vertices ``V0`` to ``V4``, weights ``w0`` to ``w4`` and mean
     Nj' = clamp(0, 1023, Nj + ((e * wj + 2^(7 + s)) >> (8 + s)))
 
 where ``s`` is ``CTRL.REFIT_SHIFT``. The five new nodes are written to all
-four tables within 10 ``clk_pixel`` cycles of the sample reaching the top
-(8 cycles in this design), in the same cycle in every table. A sample always
-reads the newest value of each node, including values from earlier samples
-and table writes that have not been written to the tables yet.
+four tables within 10 ``clk_pixel`` cycles of the sample entering the write
+path (8 cycles in this design), in the same cycle in every table. A sample
+always reads the newest value of each node, including values from earlier
+samples and table writes that have not been written to the tables yet.
 ``SAMPLE_COUNT`` counts the samples whose nodes have been written.
 
 Registers
@@ -506,15 +506,21 @@ Where requests meet
 Resets
 ------
 
-Each reset acts on its own domain only. Both are asynchronous inputs and are
-synchronized inside the block before they act.
+Each reset acts on its own domain only. Both are asynchronous inputs.
+``rst_pixel_n`` is synchronized inside the block for its assertion and its
+release. ``rst_fabric_n`` acts at once and is synchronized for its release
+only.
 
 ``rst_pixel_n`` must be held low for at least 16 ``clk_pixel`` cycles, with
 ``clk_pixel`` running. It clears the whole pixel domain in one cycle: the
 streams, the frames in progress, the refit and every register of the
-register map, which return to their reset values. ``ref_ready``,
-``cam_ready``, ``res_valid`` and ``sum_valid`` are 0 during the reset and for
-the 4 cycles after its release. Table contents survive. A table write or a
+register map, which return to their reset values. Because the fall passes
+three synchronizer flops and a register stage, that cycle ends at the fourth
+to sixth ``clk_pixel`` edge after the fall, counting an edge at the same
+instant as the fall as 0. The release is delayed in the same way. From the
+clearing edge on, ``ref_ready``, ``cam_ready``, ``res_valid`` and
+``sum_valid`` are 0, and none of them rises after the release before
+``CTRL.RUN`` has been set again. Table contents survive. A table write or a
 refit sample on its way to the tables either lands in all four tables or in
 none.
 

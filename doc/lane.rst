@@ -3,19 +3,25 @@ Lane partition
 
 The lane (``rcc_lane``) converts, blurs and compares one 1,000-pixel strip.
 Four identical copies sit in the top (``u_lane0`` to ``u_lane3``). The top
-feeds every lane the same local column at the same cycle, so the four lanes
-run in lockstep and differ only in their data. This page is the contract
-between the lane and the top. The arithmetic is in the interface
+hands every lane the same local column in the same cycle, so without
+back-pressure the four lanes run in lockstep and differ only in their data.
+Back-pressure from the results can put them out of step by less than a row,
+which the seam exchange allows for (see Seam columns). This page is the
+contract between the lane and the top. The arithmetic is in the interface
 specification (section Processing), which the lane must follow bit for bit.
 
 Clock, reset and slots
 ----------------------
 
 The lane has one clock ``clk`` and one reset ``rst_n``. ``rst_n`` is
-synchronous and active low: every flip-flop of the lane, including the slot
+synchronous and active low. Every flip-flop of the lane, including the slot
 counter, the SRAM enables and the table port, clears at the edge that samples
-it low. The top drives ``rst_n`` of all four lanes and its own pixel logic
-from one register stage, so that all slot counters start in the same cycle.
+it low. The exceptions are the capture registers at the outputs of the table
+banks and the line buffer, which have no reset so that nothing sits between
+the macro and the flop. Their contents after a reset are never used. The top
+drives ``rst_n`` of all four lanes and its own pixel logic from one register
+stage (a flop for each lane and one for the top, all fed by the same
+synchronizer), so that all slot counters start in the same cycle.
 
 The slot counter ``slot`` counts ``0 .. CYCLES_PER_PIXEL - 1``. It is 0
 during reset and advances at every edge that samples ``rst_n`` high. An SRAM
@@ -38,14 +44,17 @@ samples its inputs at each rising edge. We call the interval before an edge
      - refit write
      - idle
 
-Each lane takes at most one reference column and one camera pixel every
-``CYCLES_PER_PIXEL`` cycles.
+The lane's front takes at most one reference column every
+``CYCLES_PER_PIXEL`` cycles, in the slot that puts its table read in slot 0.
+The compare side joins a blurred pixel with its camera pixel at most every
+second cycle.
 
 Ports
 -----
 
 Every input is registered inside the lane before it is used, and every output
-comes from a flip-flop, apart from ``tbl_rdata`` (see Table port).
+comes from a flip-flop. The flops behind ``tbl_rdata`` are the SRAM capture
+registers (see Table port). ``scan_out`` is tied to 0 until scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -152,18 +161,24 @@ its slice, with the top and bottom image rows already replicated as in the
 blur rule. The lane pulses ``seam_lo_out_valid`` for its local column 0 and
 ``seam_hi_out_valid`` for local column 999 of every row it blurs, including
 the frame's closing pass. The top returns each seam column to the lane that
-needs it exactly 2 cycles later, as the table above gives, so the lane must
-wait for ``seam_*_in_valid`` before it blurs local column 0 or 999.
+needs it exactly 2 cycles later, as the table above gives.
+
+Since the lanes can be out of step, the neighbour's column may arrive after
+the lane has reached its own local column 0 or 999. The lane then blurs the
+pixel without the neighbour's terms, keeps the unrounded sum and reserves the
+pixel's place in its buffer toward the compare side. The neighbour's terms
+are added once ``seam_*_in_valid`` has arrived, and the blurred pixels still
+leave in column order.
 
 Frame marks and configuration
 -----------------------------
 
 The configuration bus writes the lane's pending registers. The lane takes a
-copy for its reference side when a column with ``ref_sof`` enters, and its
-compare side copies the reference side's values when the frame's first
-blurred pixel meets its camera pixel. So a frame is converted, blurred,
-compared and summarized with one set of values, while the next frame's
-reference can already be on its way.
+copy for its reference side when its front takes the column marked with
+``ref_sof`` from the input buffer, and its compare side copies the reference
+side's values when the frame's first blurred pixel meets its camera pixel.
+So a frame is converted, blurred, compared and summarized with one set of
+values, while the next frame's reference can already be on its way.
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +213,19 @@ reference can already be on its way.
 
 Reset values are those of the register map.
 
-At the frame's last row the lane runs a closing pass over its 1,000 columns
-with the row below replicated. It takes no reference column until that pass
-has finished.
+After the frame's last row the lane runs a closing pass over its 1,000
+columns with the row below replicated, followed by one column that only
+shifts the blur window. It takes no reference column of the next frame until
+that pass has finished and every blurred pixel of the frame has left for the
+compare side.
 
 Table port
 ----------
 
-The top drives the table port of all four lanes, and lane 1 is read for the
-refit. A command is loaded into the lane's port register at an edge where
-``tbl_valid`` is 1, and is applied to the SRAMs during the interval after it.
+The top drives the table port of all four lanes. Lane 1 is read for the
+refit, and lane ``TABLE_LANE`` for a table read over AHB. A command is loaded
+into the lane's port register at an edge where ``tbl_valid`` is 1, and is
+applied to the SRAMs during the interval after it.
 The top asserts ``tbl_valid`` only at an edge that is followed by a refit
 slot of the right kind (a read slot for a read, a write slot for a write).
 The port register holds a command for that one interval only.
@@ -254,8 +272,9 @@ loading at edge 0 (``CYCLES_PER_PIXEL`` 2, a sample every 4 cycles):
 
 At ``CYCLES_PER_PIXEL`` 3 the sample grid is every 6 cycles, reads take slot
 1 and writes slot 2, and the write lands at edge 9. The lane checks by
-assertion that no refit read and write share an interval and that a command
-arrives only before a refit slot.
+assertion that a command never meets a pixel read in the port register, that
+it arrives only before a refit slot of its kind, and that no bank port is
+given two vertices.
 
 SRAM wrappers
 -------------
