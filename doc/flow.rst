@@ -6,124 +6,8 @@ hardened once and placed four times, and the top ``pelmo_rcc``, which holds the
 four lanes and its own logic in the spine between them. A small Tcl library runs
 Yosys and OpenROAD stage by stage, and make drives it. Every stage saves its result
 in ``build/<block>/``, so a change reruns only the stages whose inputs changed.
-
-Stages
-------
-
-=============  =========================  ==============================================
-stage          result                     contents
-=============  =========================  ==============================================
-synth          ``1_synth.v``              Yosys netlist, before scan (also ``1_2_yosys.v``)
-floorplan      ``2_1_floorplan.odb``      outline, macros, pins, rows, scan flops
-pdn            ``2_floorplan.odb``        power grid, supply pins or taps, supply checks
-abstract       ``rcc_lane.lef``           lane abstract for the top (lane only)
-gpl            ``3_1_gpl.odb``            global placement, scan chains stitched
-place          ``3_place.odb``            port buffers, design repair, legal rows
-cts            ``4_1_cts.odb``            clock tree, legal rows
-               ``4_cts.odb``              repair against the propagated clocks, hold
-grt            ``5_1_grt.odb``            global route, repair on its parasitics,
-                                          antenna diodes, filler cells
-route          ``5_route.odb``            detailed route
-eco            ``5_2_eco.odb``            the level's scripted changes (``eco.tcl``)
-final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
-                                          ``.spef``
-gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts
-views          ``rcc_lane_<corner>.lib``  timing views, one session a corner
-image          ``3_place.png``,           pictures of the placed and finished block
-               ``6_final.png``
-=============  =========================  ==============================================
-
-After the setup repairs of the place and tree stages the top removes chains
-of four or more rebuffer cells (``remove_rebuffer_chains``). The global-route
-stage removes none: with the router's routes standing the removal left a
-net's route in pieces and the hold repair's parasitic update stopped on it
-(GRT-0267, r31), and inside an incremental route every removal rerouted the
-dirty nets by maze routing, after which the top's stage made no progress for
-30 minutes (r32, stopped).
-
-Each stage writes its timing at the slow corner (setup) and the fast corner
-(hold) next to its database, for example ``4_cts_timing_slow.txt``, and the
-stages after the tree also write the clock skew.
-
-The tree builder refuses two clocks on one net (CTS-0114), and ``clk_shift``
-shares its nets with the functional clocks in both levels. The cts stage
-therefore deletes ``clk_shift`` before building the tree. The repair step that
-follows starts a new session with ``::clock_tree_built`` set, so the flow SDC
-reads its port delays against the mean clock arrival of the built tree and
-times both clocks again.
-
-At the top the tree builder rewires the inputs of the kept clock muxes, so the
-cts stage lifts their dont_touch while it runs. Balancing the latency of
-``clk_pixel`` across the lane and top mux outputs stopped it (ORD-2018), so the
-top builds its tree with ``-no_insertion_delay`` and the lanes' insertion delay
-is left to timing repair. The cts stage itself runs no timing, because the
-timer crashes on the lane clock pins named as reference pins once the tree
-has rewired their nets.
-
-Repair runs three times: on the placement estimate in the place stage, against
-the propagated clocks after the tree, and on the global-route parasitics. The
-last round was added after the first whole sign-off of the lane (r14), where
-long nets still had their placed drivers and missed the slew limit by up to
-4.6 ns. It repairs design rules with 50% slew and capacitance margins and setup
-with a 0.5 ns margin, because extraction gave the worst nets about 60% more
-capacitance than the global-route estimate (with 20% and 0.2 ns, r16 kept 863
-slew misses; with 50% and 0.5 ns, r19 kept 320). Hold repair may never take
-setup slack. The top skips the round on its route while the spine is over
-capacity.
-
-In the test modes ``clk_shift`` reaches both of the top's muxes, and the fabric
-tree is shallow and its mux stands next to the ``clk_shift`` port, so its
-registers clocked 3.4 ns before the pixel registers (r21). Hold repair then put
-delay cells on the AHB words, which are also functional crossings into the
-refit engine, and broke their 10 ns bound. The repair step after the tree
-therefore measures the mean ``clk_shift`` arrival at the registers of
-``clk_fabric`` and of ``clk_pixel``, with ``test_mode`` held at 1, and adds
-``sg13g2_dlygate4sd3_1`` cells on the fabric mux's ``clk_shift`` input until the
-gap is under half a cell's delay (six cells in r21). The cells are dont_touch.
-Functional timing is unchanged, since they lie on the test leg of the mux.
-
-That balance is struck on the placement estimate, and it does not hold on the
-route. In r34 the three delay cells ran 0.85 ns faster on the extraction,
-because their delay follows the estimated slew of the heavy ``clk_shift`` port
-net, and the fabric registers were clocked 1.4 ns early in capture (port skew
-1.45 ns, shift and capture hold -0.79 ns). The top's ECO stage
-(``flow/pelmo_rcc/eco.tcl``) therefore extracts the routed database, measures
-the same gap, puts a buffer of its own between the port net and the chain, and
-adds or removes as many delay cells as the measured gap holds of the delay
-that the chain's routed cells give on the extraction. In two trials on r34's
-route the count taken from the timer's estimate on the new nets (three cells)
-left the fabric tree 0.59 and 0.63 ns late, one cell too many; the gap of
-1.407 ns over the cells' 0.605 ns gives two. The same session repairs slew (20% margins) and hold on
-the extraction, legalizes only the new and resized cells, and routes every
-signal wire again on the guides, since the router stopped on its own wires of
-the first route at the lanes' edges (DRT-1010, non-orthogonal wires, a new set
-of nets at each attempt). It then extracts again and prints the gap that is
-left.
-
-Before a level's own changes the eco stage (``flow/lib/eco.tcl``) checks the
-routed database for antenna violations. While any remain it takes the filler
-out, puts ``sg13g2_antennanp`` diodes at the violating gates
-(``repair_antennas``, one iteration, since the source is the detailed
-route), legalizes them, fills again and lets the router take up the changed
-nets, and checks again, for at most three rounds. One round was not enough
-for r35's lane: two nets each drive two output port buffers far apart, and
-the diode at one buffer left the other's Metal3 run open (ratios 332 and 504
-at sign-off). On r35's routed lane the rounds left 8, then 2, then 0 nets in
-the flow's own check. The top leaves its antennas to sign-off's report
-(``eco_antennas 0`` in ``flow/pelmo_rcc/route.tcl``) while its route is not
-clean.
-
-The timing views must each be written in a session of their own. Three view
-sessions started together once wrote the slow corner's numbers into all three
-files, so the makefile runs its stages one after another (``.NOTPARALLEL``).
-
-A stage is redone when the content of its inputs changes, not their dates. Each
-stage has a hash file in ``build/<block>/hash/`` holding the sha256 of its scripts,
-its settings, the constraints and the result of the stage before, and at the
-top the lane's timing views for every stage from placement on. Make rewrites
-the hash file only when that sum changes, and the stage depends on the hash file.
-Touching a file therefore reruns nothing, and a synthesis that gives the same
-netlist again leaves the floorplan alone.
+The common scripts are in ``flow/lib/``, and each level keeps its settings and
+its own steps in ``flow/rcc_lane/`` or ``flow/pelmo_rcc/``.
 
 Running it
 ----------
@@ -131,12 +15,30 @@ Running it
 The flow reads the RTL in ``rtl/`` (``rcc_pkg.sv`` first) and the flow constraints
 ``constraints/<block>_flow.sdc``. From the repository root::
 
-    make -f flow/flow.mk BLOCK=rcc_lane gpl     # what CI runs, also: make lane-gpl
-    make -f flow/flow.mk BLOCK=rcc_lane place   # also: make lane-place
-    make -f flow/flow.mk BLOCK=pelmo_rcc place  # builds the lane abstract first
+    make -f flow/flow.mk BLOCK=rcc_lane place   # also: make lane-place, which CI runs
+    make -f flow/flow.mk BLOCK=pelmo_rcc place  # also: make top-place
+    make levels                                 # both levels to GDS, the lane's views
+    make signoff                                # both levels built and signed off
 
-``RTL_DIR`` points the flow at another RTL folder and ``NUM_THREADS`` (8) sets the
-threads of every OpenROAD run. Logs are in ``build/<block>/logs/``.
+The top's floorplan first remakes the lane's abstract and timing views in
+``build/rcc_lane/``, which takes the lane through its final stage.
+``LANE_REBUILD=0`` takes the lane's views as they stand, as ``make levels`` and
+``make signoff`` do once the lane is built. ``RTL_DIR`` points the flow at
+another RTL folder and ``NUM_THREADS`` (8) sets the threads of every OpenROAD
+run. Logs are in ``build/<block>/logs/``, and ``clean_block`` deletes a level's
+databases, netlists and hashes.
+
+A stage is redone when the content of its inputs changes, not their dates. Each
+stage has a hash file in ``build/<block>/hash/`` holding the sha256 of its scripts,
+its settings, the constraints and the result of the stage before, and at the
+top the lane's abstract (floorplan) and timing views (every stage from place
+to final but detailed route). Make rewrites the hash file only when that sum changes, and the
+stage depends on the hash file. Touching a file therefore reruns nothing, and a
+synthesis that gives the same netlist again leaves the floorplan alone.
+
+The timing views must each be written in a session of their own. Three view
+sessions started together once wrote the slow corner's numbers into all three
+files, so the makefile runs its stages one after another (``.NOTPARALLEL``).
 
 The floorplan is checked against its targets with::
 
@@ -161,22 +63,95 @@ setting. Each case must fail with its own message and no other miss. The
 databases are built by ``tests/cases/check_floorplan/case.py`` and the bad
 settings are the flow's own with one line changed. CI runs it after the check.
 
+Stages
+------
+
+``flow/flow.mk`` runs the stages in this order. The ``floorplan`` and ``pdn``
+targets both end at ``2_floorplan.odb``, and the abstract needs only
+``3_1_gpl.odb``.
+
+=============  =========================  ==============================================
+stage          result                     contents
+=============  =========================  ==============================================
+synth          ``1_synth.v``              Yosys netlist, before scan (also ``1_2_yosys.v``)
+floorplan      ``2_1_floorplan.odb``      outline, macros, pins, rows, scan flops
+pdn            ``2_floorplan.odb``        power grid, supply pins or taps
+gpl            ``3_1_gpl.odb``            global placement, scan chains stitched
+place          ``3_place.odb``            port buffers, design repair, legal rows,
+                                          ``3_place.def`` and ``3_place.png``
+cts            ``4_1_cts.odb``            clock tree, feed buffers (top), legal rows
+               ``4_cts.odb``              test clock balance (top), repair against the
+                                          propagated clocks, hold
+grt            ``5_1_grt.odb``            global route, repair on its parasitics (lane),
+                                          antenna diodes, filler cells
+route          ``5_route.odb``            detailed route
+eco            ``5_2_eco.odb``            antenna rounds (lane), the level's ``eco.tcl``
+final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
+                                          ``.spef``
+gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts,
+                                          and ``6_final.png``
+abstract       ``rcc_lane.lef``           lane abstract for the top, from ``3_1_gpl.odb``
+views          ``rcc_lane_<corner>.lib``  timing views, one session a corner
+=============  =========================  ==============================================
+
+The place stage writes its worst setup paths at the slow corner
+(``3_place_timing_slow.txt``) and its design-rule violators
+(``3_place_drv.txt``). The tree's repair step, the global route and the final
+stage also write hold paths at the fast corner (for example
+``4_cts_timing_fast.txt``), and the tree's repair step and the final stage the
+clock skew. Detailed route writes only its violations and antennas.
+
+Settings by level
+-----------------
+
+Each level's ``setup.tcl`` holds its settings by stage, ``clock.tcl`` those of
+the tree, and the top's ``route.tcl`` its routing overrides.
+
+==========================  ==============================  ===============================
+setting                     rcc_lane                        pelmo_rcc
+==========================  ==============================  ===============================
+signal layers               Metal2 to Metal5                Metal2 to TopMetal1
+clock layers                Metal3 to Metal5                Metal3 to TopMetal1
+placement density           0.60                            0.50
+global placement padding    none                            one site a side
+legalizer displacement      0 0 (the default)               300 x 1000 um
+rebuffer chains removed     no                              four or more cells
+reserves Metal2 to Metal5   0.65, 0.5, 0.15, 0.15           0.65, 0.15, 0.15, 0.15
+reserve TopMetal1           not routed                      0
+global route rounds         30                              10
+repair on the global route  yes                             no (``grt_repair 0``)
+detailed route rounds       six (``drt_iterations 5``)      fifteen (``drt_iterations 14``)
+ECO antenna rounds          up to three                     none (``eco_antennas 0``)
+tree options                ``-apply_ndr none``             also ``-no_insertion_delay``
+==========================  ==============================  ===============================
+
 Checks that stop the flow
 -------------------------
 
 ========================  =====================================================
 check                     where and how
 ========================  =====================================================
-unmatched constraint      every stage: the SDC is read and any "not found" or
+unmatched constraint      every stage that reads the SDC: any "not found" or
                           unmatched warning fails the run
 unconstrained endpoint    gpl: ``check_setup -unconstrained_endpoints -no_clock``
+scan                      floorplan: a storage cell without a scan twin. gpl: a
+                          chain over 3,000 flops
 illegal macro             floorplan, gpl, place: each macro fixed, inside the
                           core, on the manufacturing grid, overlapping no other
-unconnected supply        pdn, gpl, place: every supply pin on a supply net of
-                          its kind, and ``check_power_grid`` on each supply net
-                          (in floorplan mode until the cells are legal)
-illegal cell placement    place: ``check_placement``
+unconnected supply        pdn, gpl, place, the tree's repair step, grt, eco,
+                          final: every supply pin on a supply net of its kind,
+                          and ``check_power_grid`` on each supply net (in
+                          floorplanning mode at gpl, before the cells are legal)
+supply tap                pdn (top): a tap that lies on no TopMetal2 strap of
+                          its net
+illegal cell placement    place, cts, grt, eco: ``check_placement``
+gds                       a missing LEF or GDS file, a cell without layout, or
+                          no stream written
 ========================  =====================================================
+
+``check_placement`` reports the mirrored lanes at the die's south edge under
+its padding rule although no cell is padded. A padding report that names the
+hardened blocks alone is printed and passed on to sign-off's placement check.
 
 Synthesis
 ---------
@@ -192,20 +167,31 @@ dropped from the top netlist with a warning, because one hardened lane serves al
 four copies.
 
 Synchronizer copies (``rcc_sync``) are listed in ``1_synth_sync.txt`` by path, so
-that no scan chain ends on one of their flops.
+that no scan chain ends on one of their flops. The kept wrapper cells are
+listed in ``1_synth_keep.txt``, and the cell report is ``1_synth_stat.txt``.
 
-Lane floorplan
---------------
+Floorplan
+---------
+
+The floorplan stage sets the kept wrapper cells dont_touch, except the clock
+gates. They come in one size, and dont_touch on them would stop the resizer
+from buffering the scan enable that reaches every gate. The level's
+``floorplan.tcl`` then sizes the block and places its macros and pins.
+
+Every flop is swapped for its scan twin at the end of the stage, before the
+power grid, because ``scan_replace`` crashes once the grid is built on IHP. The
+swap and the stitching are the flow's own odb scripts (``flow/lib/scan.tcl``).
+The shift enables and the clock gates' test enables hang on a buffer behind
+``scan_en``, because the resizer cannot buffer a net that also reaches
+dont_touch cells.
+
+Lane
+~~~~
 
 The lane master is drawn in R0. Its four SRAMs stand in a row along the north
 (outer) edge, flush with it, in R0 with their pins on the bottom edge facing the
 logic strip. The three table banks are at the east (root) end, ``u_bank0``
-nearest, and the line buffer is at the west end. The signal ports are on the
-south edge and ``clk`` is 200 um from the east end. The pins are placed twice:
-once in the floorplan, and again after a first global placement that ignores
-them, so that each pin lands next to the cells it serves
-(``flow/rcc_lane/pins.tcl``). Held to the east end at about 0.5 um a pin, the
-1,060 pins overflowed global routing along the edge.
+nearest, and the line buffer is at the west end.
 
 The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
 
@@ -213,7 +199,7 @@ The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
   784.48 um make 2,840.95 um. A halo of 10 um at each side of each SRAM gives
   2,920.95 um, or 2,921.28 um on the 0.48 um site grid.
 * Height from area: the synthesized cell area, plus the growth from scan flops
-  (taken from the kit's cell sizes), plus 18% for the tree, hold buffers and
+  (taken from the kit's cell sizes), plus 25.5% for the tree, hold buffers and
   repair, is divided by the target utilization of 52% and added to the SRAM area
   (1,056,448 um²). The height is rounded up to whole row pairs (7.56 um).
 * Outline: two lanes and the channel must be four times as wide as two lanes and
@@ -225,17 +211,11 @@ The size is derived in ``flow/rcc_lane/floorplan.tcl`` and printed at every run:
   outline, it is made longer, and the extra length is logic rows beyond the
   line buffer.
 
-The lane's area grows 25.5% from the scan netlist to the routed block (r19),
-which the floorplan applies, and 19.25% from placement to route (r24), which
-the floorplan check applies to the placed cells. With the RTL of commit
-d194291 the lane is 4,003.68 x 740.88 um (98 row pairs) at an estimated 51.4%.
-
-The lane is placed without the site of padding on each side that the top's
-global placement gives its cells. With the padding the lane's cells took 84%
-of its free rows, which overrode the density target, the middle of the strip
-under the SRAMs filled to 88% after the tree, and global routing left 6,072
-gcells over capacity (r26). Without it they take 67% and global routing left
-75 (r27). The legalizer keeps its padding in both levels.
+The 25.5% is the growth from the scan netlist to the routed block in r19
+(18% was assumed before and left r19 at 54.70%). The floorplan check applies
+the growth from placement to route instead (19.25%, r24) to the placed cells.
+With the RTL of commit d194291 the lane is 4,003.68 x 740.88 um (98 row pairs)
+at an estimated 51.4%.
 
 Rows are cut under the SRAMs with a 10 um halo at the sides and 12 um below their
 pins. The bottom row is removed as well. Its VSS rail lay on the south edge, and
@@ -246,20 +226,23 @@ because logic there would sit in a dead-end channel. A band 25 um high below the
 pin channel is held to half density, to leave room for the hold and delay cells
 that the roughly 350 SRAM inputs need after the clock tree.
 
-The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid that
-crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and TopMetal1
-straps, which are the lane's supply pins: 8 um pairs every 45.36 um, and over the
-last 983 um at the root end, where the top's stream and result nets cross, 15 um
-pairs every 75.6 um (thirteen, set in ``flow/rcc_lane/pdn.tcl``). Every strap
-has a via stack of seven columns to each Metal1 rail, and the pins keep 1 um
-clear of those stacks. The specification (Power grid) derives the sizes.
-Signals route on Metal2 to Metal5. The abstract (``write_abstract_lef -bloat_occupied_layers``,
-written after global placement so that it has the final pins) blocks Metal1 to
-Metal5 whole. Its TopMetal1 obstruction is dropped, since the straps are pins
-already, so the top keeps the tracks between them.
+The signal pins are on the south edge, gathered at the root end and placed by
+``flow/rcc_lane/pins.tcl`` in a fixed order: the table and sample buses nearest
+the root, where the table banks and the top's refit engine are, then the
+configuration and the streams, then the seam buses, and the test and reset
+pins last. They stand one every 1.44 um (three tracks) from 20 um off the east
+end westwards, on Metal2 and Metal4 in turn, and ``clk`` takes the Metal4 slot
+nearest 200 um from the east end. Spread along the whole edge (r19), they
+made the top's global route carry each lane net up to 3.7 mm along the spine
+(r21: 192,028 gcells over capacity). Held to the east end at about 0.5 um a
+pin, the 1,060 pins overflowed the lane's own global routing along the edge,
+and the pin placer piled them up at the west end of their range. The pins are
+placed again in global placement, once the grid exists, and then keep 1 um
+clear of every via stack that a TopMetal1 strap drops to the Metal1 rail
+(r14: 47 Metal2 pins shorted to a supply).
 
-Top floorplan
--------------
+Top
+~~~
 
 The die is two lanes and a channel of at most 40 um wide and a quarter of that
 high, rounded to row pairs. The lanes sit in the corners, mirrored so that every
@@ -284,16 +267,25 @@ script at the west end of the spine, next to the clock and test pins.
 
 The reference and camera pins and ``clk_pixel`` are on the north edge and the
 result and summary pins on the south edge, all on TopMetal1 tracks between the
-lanes' straps near the centre (561 um and 203 um in r28). They are placed by the
-script, because the pin placer finds no slots over a hardened block. The top's
-TopMetal1 tracks take the layer's rule, 1.64 um wires at 1.64 um spacing, so a
-pitch of 3.28 um, and a pin keeps 1.64 um from a lane strap. Up to r27 the top
-kept the platform's 2.28 um pitch, which puts two wires on neighbouring tracks
-in violation, and the pins stood on every such track and 0.18 um from the
+lanes' straps around the centre. They are placed by the script, because the
+pin placer finds no slots over a hardened block. The top's TopMetal1 tracks
+take the layer's rule, 1.64 um wires at 1.64 um spacing, so a pitch of 3.28 um,
+and a pin keeps 1.64 um from a lane strap. Up to r27 the top kept the
+platform's 2.28 um pitch, which puts two wires on neighbouring tracks in
+violation, and the pins stood on every such track and 0.18 um from the
 straps: r27's detailed route left 8,951 TopMetal1 shorts and 2,609 spacing
 faults over the lanes, and its global route 9,600 gcells over capacity there.
-Over the lanes TopMetal1 is the only layer the top may use, so the top keeps no
-TopMetal1 reserve in global routing (``flow/pelmo_rcc/route.tcl``).
+
+The pins now stand on every other track, and the gcell column of each pin
+stays clear of every lane strap. The global router's gcells are 7.2 um
+(15 Metal2 tracks) from the die's origin, and such a column holds two or three
+TopMetal1 tracks. With a pin on every track (r29) the nets of the third pin in
+a gcell turned sideways over the lanes at the die's edge, where no horizontal
+layer is free (846 of r29's 7,446 gcells over capacity lay in the lanes'
+outermost 60 um). A pin in a column that a strap mostly covers (three in r34)
+starts its net with such a turn as well. The AHB, clock, reset and test pins are on
+the west edge of the spine, placed by the pin placer on Metal3, Metal4 and
+Metal5.
 
 The global router takes a hardened block's obstruction on one layer as a
 blockage of the layer above it as well. With the lane abstract's Metal5
@@ -307,44 +299,99 @@ reads the abstract without its Metal5 obstruction (``block_route_view`` in
 ``flow/lib/common.tcl``, written to ``build/pelmo_rcc/rcc_lane_route.lef``),
 and its floorplan puts the shape back over each lane as an obstruction of the
 top, which the routers take on Metal5 alone. The hand-off abstract keeps its
-obstruction. KLayout's layer map has no Metal5 blockage purpose, so the GDS
-does not draw it (a DEF with one such blockage gave no shape).
+obstruction. The final stage swaps the lanes back onto it (see Final, fill
+and GDS).
 
-Two consequences showed in r33's sign-off. ``density_fill`` respects a
-master's obstructions but not the level's own blockages, so it filled Metal5
-over the lanes (597,731 shapes) and LVS found the lanes' inner metal touched
-all over; the finish stage now takes out fill within a micron of a blockage of
-the level on its layer. And sign-off's ``macros`` check compares the lane
-master in the database with the hand-off abstract and found the Metal5
-obstruction missing. After the fill, the finish stage therefore reads the
-lane's hand-off abstract as a library of its own, swaps each lane instance onto
-that master (the pins are the same), removes the stand-in Metal5 obstructions
-and the route view's library, and only then writes the database, DEF, netlist
-and parasitics. Routing and fill ran against the same shapes, since the
-stand-ins copy the abstract's obstruction.
+Power grid
+----------
 
-The AHB,
-clock, reset and test pins are on the west edge of the spine. The top routes up
-to TopMetal1.
+The pdn stage builds the level's grid with pdngen and keeps only the shapes on
+the supply pin layer as supply pins, since rails that end on the die edge come
+out as pin shapes too.
 
-The top's grid is read from the lanes' pins. Beside every 8 um pair of the lanes
-runs a 6 um TopMetal1 pair of the top's over the whole height of the die. Over the
+Lane
+~~~~
+
+The lane grid has Metal1 rails, Metal5 straps across the SRAMs (a macro grid that
+crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins) and TopMetal1
+straps, which are the lane's supply pins: 8 um pairs every 45.36 um, and over the
+last 983 um at the root end, where the top's stream and result nets cross, 15 um
+pairs every 75.6 um (thirteen, set in ``flow/rcc_lane/pdn.tcl``). Every strap
+has a via stack of seven columns to each Metal1 rail, and the pins keep 1 um
+clear of those stacks. The specification (Power grid) derives the sizes.
+
+Top
+~~~
+
+The top's grid is read from the lanes' pins. In every gap between the lanes'
+8 um pairs runs a 6 um TopMetal1 pair of the top's over the whole height of the die. Over the
 corridor the top's 15 um straps lie on the lanes' own, and pdngen keeps only
 their part in the spine, because a strap that overlaps a lane's pin is cut back
 to where it does not; the corridor's tracks thus stay free for the stream and
 result nets. Up to r34 the top's 3 um straps ran over the corridor beside the
 lanes' straps, and 44 of its 199 north and south pins stood on or beside them.
-TopMetal2 carries power only, in 30 um horizontal straps at eleven half pitches
-over the spine, joined to the lanes' TopMetal1 pins by a macro grid. Each rail
-is fed at three taps on the north edge and three on the south edge, at a sixth,
+TopMetal2 carries power only, in 30 um horizontal straps over the whole die at
+a half pitch of one eleventh of the spine's height, joined to the lanes'
+TopMetal1 pins by a macro grid. The via stacks from Metal1 to TopMetal1 have
+seven columns, as in the lane, because stacks across a strap's whole width
+took about a fifth of the Metal2 and Metal4 resources in a global-route trial
+on r34's tree database.
+
+Each rail is fed at three taps on the north edge and three on the south edge, at a sixth,
 a half and five sixths of the width, each a 30 um square on its outermost
 TopMetal2 strap. The taps are listed in ``flow/pelmo_rcc/taps.csv``, written by
 ``scripts/check_ir.py --write-taps``. The power grid stage makes them the top's
 only supply pins and fails if a tap misses its strap, and sign-off's
 ``power.sources`` name the same points.
 
-Top placement
--------------
+Placement
+---------
+
+Global placement (``flow/lib/global_place.tcl``) first gives every load of the
+tie nets a tie cell of its own, so that the placer spreads them
+and the asynchronous reset pins that synthesis ties high stay out of the slew
+repair. The lane then places its cells with the pins left out, places its pins
+again clear of the via stacks, and places the cells once more.
+
+The lane is placed without the site of padding on each side that the top's
+global placement gives its cells. With the padding the lane's cells took 84%
+of its free rows, which overrode the density target, the middle of the strip
+under the SRAMs filled to 88% after the tree, and global routing left 6,072
+gcells over capacity (r26). Without it they take 67% and global routing left
+75 (r27). The legalizer keeps its padding in both levels. The top places at a
+density of 0.50, because at 0.60 its cells packed into the middle third of the
+spine, where every detailed-route violation of r20 lay, and at 0.40 global
+placement stalled at an overflow of 0.47.
+
+After global placement each level's flops are cut into two bands per chain by
+height, and each chain runs out along its first band from the ports' end and
+back along its second. A chain that would end on a synchronizer flop ends on
+the nearest other flop instead. The chain's end reaches ``scan_out`` through an
+AND with ``test_mode`` (``scan_out_gate_<chain>``), so the port is 0 in
+functional operation. The flow constraints declare the path from ``test_mode``
+to ``scan_out`` false, since ``test_mode`` is a constant in every sign-off
+mode. The chains are listed in ``3_1_gpl_chains.txt``.
+
+=======  ==============================  ==============
+level    chains                          longest
+=======  ==============================  ==============
+lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
+top      ``scan_in[8]``, ``scan_in[9]``  2,483 (4,966 flops)
+=======  ==============================  ==============
+
+The place stage (``flow/lib/place.tcl``) buffers every port, repairs slew,
+capacitance and fanout, and repairs setup on the placement estimate. It then
+legalizes twice, with one site of padding and mirroring and again without the
+padding. The padding is given to the cell masters alone, since given to a
+hardened lane it failed the placement check on the lanes at the die's south
+edge.
+
+After the setup repairs of the place and tree stages the top removes chains
+of four or more rebuffer cells (``remove_rebuffer_chains``). r23's worst top
+path (-6.46 ns at slow) ran through fourteen of them in series, about 1.5 ns.
+
+Top
+~~~
 
 The refit engine's prediction forms five products, sums them and takes the
 error in one cycle. In r24 its registers lay spread over 2.8 mm of the spine
@@ -355,7 +402,8 @@ engine is therefore fenced for global placement. ``flow/lib/fence.tcl`` takes
 the engine's registers and the logic that feeds them alone, and holds them in
 an exclusive region 1,500 um wide around the die's centre, across the spine.
 Synthesis names the engine's output registers after the top's nets (the store
-as ``tbl_wdata``), so the fence names them with ``u_refit.*``, and the
+as ``tbl_wdata``), so the fence names them beside ``u_refit.*`` (``tbl_*``,
+``sample_count*`` and others), and the
 multipliers, which serve the prediction and the update, then fall inside it
 (27,299 cells, 336,000 um², and 508,000 um² with the placer's padding, which
 a fence of 1,100 um could not hold). The region comes off again
@@ -371,13 +419,36 @@ mux's select pin at slow. Now each kept load gets a small buffer of its own
 beside it (``kept_load_nets``), and the rest of each net is buffered by repair
 like any other. Case analysis stays on the ports.
 
-Every port of the top has a buffer (``buffer_ports``). A stream or result
-port stands on the north or south edge over a lane, where no row exists, so
-the place stage moves its buffer into the spine's outermost row straight under
-its pin (``edge_port_blocks``). Its net then runs down its TopMetal1 track
-across the lane and turns only in the spine. In r33 the first gates of these
-nets stood hundreds of um to the side, and 3,298 gcells over the lanes
-overflowed with their sideways turns.
+A stream or result port stands on the north or south edge over a lane, where
+no row exists, so the place stage moves its buffer into the spine's outermost
+row straight under its pin, in the pin's own gcell column
+(``edge_port_blocks``). Its net then runs down its TopMetal1 track across the
+lane and turns only in the spine. In r33 the first gates of these nets stood
+hundreds of um to the side, and 3,298 gcells over the lanes overflowed with
+their sideways turns. The buffers stay PLACED, so legalization may move them
+(it moved 135 of r34's 199 off their column). Fixing them, with or without
+their nets, stopped the repairs in r35's first attempts (RSZ-3006, ODB-0373).
+The top's legalizer may move a cell 300 um across and 1,000 um up or down, so
+that a repair buffer placed over a lane can reach the spine.
+
+Clock tree
+----------
+
+The tree builder refuses two clocks on one net (CTS-0114), and ``clk_shift``
+shares its nets with the functional clocks in both levels. The cts stage
+therefore deletes ``clk_shift`` before building the tree. It also lifts every
+dont_touch while the builder runs, because the builder rewires the inputs of
+the kept clock muxes (ODB-0370). Sinks are clustered by eight, the kit's
+fanout limit. Neither level gives clock nets wider spacing (``-apply_ndr none``), because with it the global router ran 30
+rounds, took the rule off one clock net and began again, eight times in 30
+minutes (the lane, r15).
+
+Balancing the latency of ``clk_pixel`` across the lane and top mux outputs
+stopped the builder (ORD-2018), so the top builds its tree with
+``-no_insertion_delay`` and the lanes' insertion delay is left to timing
+repair. The cts stage itself runs no timing, because the timer crashes on the
+lane clock pins named as reference pins once the tree has rewired their nets.
+It writes ``4_1_cts_report.txt``.
 
 The stagger's group clocks run from the west end to the lane clock muxes,
 which the placer puts near the lanes. They carry ``clk_shift`` alone, which
@@ -391,40 +462,191 @@ top's own ``clk_shift`` ran to the pixel clock mux near the die's centre as one
 unbuffered wire of 4 mm (626 fF, 0.85 ns of slew at slow in r27, and an
 estimate of about 3 ns before routing), so the cts stage now buffers that
 branch alike (``clock_feed_loads``): in a trial on r28's placement it took 10
-buffers over 4,052 um. The repair stage then compares the lanes' clock pins
-with the top's pixel registers in capture and in func, and puts delay cells
-on the top's ``clk_shift`` inputs while the lanes stand more than half a cell
-later in capture than in func; in that trial they stood 0.40 ns earlier, so
-none went in. The fabric tree is balanced against the pixel tree after that,
-as before.
+buffers over 4,052 um.
 
-Scan
-----
+The repair step that follows starts a new session with ``::clock_tree_built``
+set, so the flow SDC reads its port delays against the mean clock arrival of
+the built tree and times both clocks again, on propagated clocks. At the top
+it first balances the test clock. It compares the lanes' clock pins with the
+top's pixel registers in capture and in func, and puts delay cells on the
+top's ``clk_shift`` inputs while the lanes stand more than half a cell later
+in capture than in func. In the trial on r28's placement they stood 0.40 ns
+earlier, so none went in.
 
-Every flop is swapped for its scan twin in the floorplan stage, before the power
-grid, because ``scan_replace`` crashes once the grid is built on IHP. The swap
-and the stitching are the flow's own odb scripts (``flow/lib/scan.tcl``). The
-shift enables and the clock gates' test enables hang on a buffer behind
-``scan_en``, because the resizer cannot buffer a net that also reaches dont_touch
-cells. After global placement each level's flops are cut into two bands per
-chain by height, and each chain runs out along its first band from the ports'
-end and back along its second. A chain that would end on a synchronizer flop
-ends on the nearest other flop instead. The chain's end reaches ``scan_out``
-through an AND with ``test_mode`` (``scan_out_gate_<chain>``), so the port is 0
-in functional operation. The flow constraints declare the path from
-``test_mode`` to ``scan_out`` false, since ``test_mode`` is a constant in every
-sign-off mode.
+The fabric tree is balanced against the pixel tree after that. In the test
+modes ``clk_shift`` reaches both of the top's muxes, and the fabric tree is
+shallow and its mux stands next to the ``clk_shift`` port, so its registers
+clocked 3.4 ns before the pixel registers (r21). Hold repair then put delay
+cells on the AHB words, which are also functional crossings into the refit
+engine, and broke their 10 ns bound. The repair step therefore measures the
+mean ``clk_shift`` arrival at the registers of ``clk_fabric`` and of
+``clk_pixel``, with ``test_mode`` held at 1, and adds ``sg13g2_dlygate4sd3_1``
+cells on the fabric mux's ``clk_shift`` input until the gap is under half a
+cell's delay (six cells in r21). The cells are dont_touch. Functional timing
+is unchanged, since they lie on the test leg of the mux.
 
-The lane's pins are placed again after the first global placement and keep 1
-um clear of every TopMetal1 strap, since each strap drops a via stack to the
-Metal1 rail along the south edge.
+The step then repairs design rules and setup, and hold with a 0.05 ns margin
+for the change to routed parasitics. Hold repair may not break setup: at the
+top, hold buffers for the capture skew between the two trees took the held
+AHB words 15.8 ns past their 10 ns bound (r11). It writes ``4_cts.sdc`` and
+``4_cts_skew.txt``.
 
-=======  ==============================  ==============
-level    chains                          longest
-=======  ==============================  ==============
-lane     ``scan_in[0]``, ``scan_in[1]``  2,970 (5,939 flops)
-top      ``scan_in[8]``, ``scan_in[9]``  2,483 (4,966 flops)
-=======  ==============================  ==============
+Global route
+------------
+
+Each layer keeps a share of its tracks in reserve (see Settings by level).
+Metal2 carries the cells' pin access, and a crowded Metal2 was most of the
+detailed routing time. Every horizontal net between the top's logic and the
+lanes runs in the spine, and with half of Metal3 reserved it was 110% used
+there (r16), so the top keeps less of it back than the lane. Over the lanes
+TopMetal1 is the only layer the top may use, and each north and south port net
+needs one track straight to the spine, so the top keeps no TopMetal1 reserve
+(``flow/pelmo_rcc/route.tcl``).
+
+The router runs its congestion rounds and ends with whatever gcells are still
+over capacity (``5_1_grt_congestion.rpt``), which the detailed router takes up.
+The lane runs 30 rounds. The top runs ten, because each round took about a
+minute, every repair round ends in an incremental route that runs them again,
+and 30 rounds still left 24,964 gcells over capacity in r26.
+
+The lane then repairs on the global-route parasitics, as a third round after
+the place stage and the tree. It was added after the first whole sign-off of
+the lane (r14), where long nets still had their placed drivers and missed the
+slew limit by up to 4.6 ns. It repairs design rules with 50% slew and
+capacitance margins and setup with a 0.5 ns margin, because extraction gave the
+worst nets about 60% more capacitance than the global-route estimate (with 20%
+and 0.2 ns, r16 kept 863 slew misses; with 50% and 0.5 ns, r19 kept 320), then
+hold. Each repair ends in an incremental route and legalization.
+
+The top repairs nothing here (``grt_repair 0``). In r35 its setup repair
+aborted OpenROAD at its first move, on an assertion in ``repairSetup``, and
+with no moves allowed it made no progress in ten minutes. The ECO stage
+repairs slew and hold on the extraction instead.
+
+No rebuffer chains come out in this stage. With the router's routes standing
+the removal left a net's route in pieces and the hold repair's parasitic
+update stopped on it (GRT-0267, r31), and inside an incremental route every
+removal rerouted the dirty nets by maze routing, after which the top's stage
+made no progress for 30 minutes (r32, stopped).
+
+The stage then puts ``sg13g2_antennanp`` diodes on the global route (five
+iterations, 30% ratio margin, ``-allow_congestion``, without which it cycled
+on the last gcells), legalizes them and places the filler
+(``sg13g2_fill_1``, ``sg13g2_fill_2``). No decap cells go in, since they break
+Metal1 spacing here. The antennas left are in ``5_1_grt_antenna.txt``.
+
+Detailed route
+--------------
+
+``flow/lib/drt.tcl`` routes with guide updates saved and writes
+``5_route_drc.rpt`` and the antenna check ``5_route_antenna.txt``. The lane
+stops after round 5 (six rounds). It came down to 4 violations by the third
+round, and each later round swept the whole lane for two minutes without
+clearing them, so the last violations go to the ECO stage.
+
+The top's detailed route is set to fifteen rounds (``drt_iterations 14`` in
+``flow/pelmo_rcc/route.tcl``), in this stage and in the ECO stage's reroute
+of every wire. From r27 to r36 it stopped after two rounds. The reason for
+the change is given in the run record "r35 route probes" (section Probe 1).
+No run has been built with the fifteen rounds yet.
+
+ECO
+---
+
+Before a level's own changes the eco stage (``flow/lib/eco.tcl``) checks the
+routed database for antenna violations. While any remain it takes the filler
+out, puts ``sg13g2_antennanp`` diodes at the violating gates
+(``repair_antennas``, one iteration, since the source is the detailed
+route), legalizes them, fills again and lets the router take up the changed
+nets (``eco_iterations`` 30, since after the diodes each round reroutes only
+the changed regions, in seconds). It then checks again, for at most three
+rounds. One round was not enough for r35's lane: two nets each drive two output port buffers far apart, and
+the diode at one buffer left the other's Metal3 run open (ratios 332 and 504
+at sign-off). On r35's routed lane the rounds left 8, then 2, then 0 nets in
+the flow's own check (``5_2_eco_antenna.txt``). The lane's ``eco.tcl`` is
+empty, so nothing else changes in the lane.
+
+The top leaves its antennas to sign-off's report (``eco_antennas 0`` in
+``flow/pelmo_rcc/route.tcl``) while its route is not clean. The router would
+sweep every violation left, and the diodes buy nothing on such a route (r21:
+one router round after them ran for over 55 minutes before it was stopped).
+
+The tree stage's test clock balance is struck on the placement estimate, and
+it does not hold on the route. In r34 the three delay cells ran 0.85 ns faster
+on the extraction, because their delay follows the estimated slew of the heavy
+``clk_shift`` port net, and the fabric registers were clocked 1.4 ns early in
+capture (port skew 1.45 ns, shift and capture hold -0.79 ns). The top's
+``flow/pelmo_rcc/eco.tcl`` therefore extracts the routed database, measures
+the same gap, puts a buffer of its own between the port net and the chain, and
+adds or removes as many delay cells as the measured gap holds of the delay
+that the chain's routed cells give on the extraction. In two trials on r34's
+route the count taken from the timer's estimate on the new nets (three cells)
+left the fabric tree 0.59 and 0.63 ns late, one cell too many; the gap of
+1.407 ns over the cells' 0.605 ns gives two.
+
+The same session repairs slew and capacitance (20% margins) and hold on the
+extraction, since no repair runs on the top's route before it (r34 signed off
+with 61 pins over the slew limit and 13 hold misses at fast in func). It
+legalizes only the new and resized cells and routes every signal wire again
+on the guides, since the router stopped on its own wires of the first route
+at the lanes' and the die's edges (DRT-1010, non-orthogonal wires, a new set
+of nets at each attempt). It then extracts again and prints the gap that is
+left, with the design-rule violators in ``5_2_eco_drv.txt``.
+
+Final, fill and GDS
+-------------------
+
+The final stage fills metal to the density rules (``density_fill``) and takes
+out fill within a micron of a blockage of the level on its layer, because
+``density_fill`` respects a master's obstructions but not the level's own
+blockages. In r33 it filled Metal5 over the lanes (597,731 shapes), and LVS
+found the lanes' inner metal touched all over. The lane has no such
+blockages and keeps all its fill.
+
+Sign-off's ``macros`` check compares the lane master in the database with the
+hand-off abstract, and in r33 found the Metal5 obstruction missing. After the
+fill, the top's final stage therefore reads the lane's hand-off abstract as a
+library of its own, swaps each lane instance onto that master (the pins are
+the same), removes the stand-in Metal5 obstructions and the route view's
+library, and only then writes the database, DEF, netlist and parasitics.
+Routing and fill ran against the same shapes, since the stand-ins copy the
+abstract's obstruction. A net that shares an instance's name cannot be written
+as Verilog, so such nets are renamed with ``_net`` (r34's kept-load buffers
+and their nets were named alike).
+
+The stage writes ``6_final.odb``, ``.def`` and ``.v``, reads the constraints
+again on propagated clocks for ``6_final.sdc``, and extracts once with the
+typical rules (``rcx_patterns.rules``) into ``6_final.spef``.
+``6_final_slow.spef``, ``_typ`` and ``_fast`` are links to it. Timing at slow
+and fast, the design-rule violators and the clock skew are reported on that
+extraction.
+
+The gds target streams ``6_final.def`` through KLayout and merges the cell
+and SRAM layouts, and at the top the lane's ``6_final.gds``. KLayout returns
+0 when its script stops early, so the target checks that the stream was
+written. KLayout's layer map has no Metal5 blockage purpose, so the GDS does
+not draw the top's stand-in obstructions (a DEF with one such blockage gave
+no shape). ``6_final.png`` and ``3_place.png`` are drawn from the DEF.
+
+Abstract and views
+------------------
+
+The lane's abstract (``write_abstract_lef -bloat_occupied_layers``) is written
+from ``3_1_gpl.odb``, after global placement, so that it has the final pins.
+It blocks Metal1 to Metal5 whole, except that on each pin layer the
+obstruction starts one spacing (0.21 um) above the highest pin, since with the
+whole-layer obstruction the top's router found no access point on the south
+edge pins (DRT-0073). Its TopMetal1 and TopMetal2 obstructions are dropped.
+The TopMetal1 straps are pins already, and the top keeps the tracks between
+them.
+
+The views target writes ``rcc_lane_slow.lib``, ``_typ`` and ``_fast`` from
+``6_final.odb`` and its SPEF, each in its own session with one corner's
+libraries (the SRAMs' fast view is characterised at -55 °C). The views have
+the clock alone, with no driving cell, so the port's driver stays out of every
+arc. ``VIEW_STAGE=3_place`` or ``3_1_gpl`` writes views on the placement
+estimate with ideal clocks, which serve only to start the top. The flow
+writes no abstract or views of the top. The hand-off target writes them.
 
 Hand-off views
 --------------
@@ -433,7 +655,7 @@ Hand-off views
 a finished build, one folder per level in ``build/handoff/<level>/``, and
 ``handoff-rcc_lane`` or ``handoff-pelmo_rcc`` does one level. It builds no
 stage itself. Every input is looked for first, and a missing one stops the
-target with its name, as does a view, netlist or SPEF older than the level's
+target with its name, as does a GDS, view, netlist or SPEF older than the level's
 ``6_final.odb``, since that is left over from an earlier run, and for the top
 a lane view newer than the top's ``6_final.odb``.
 
@@ -483,20 +705,20 @@ The finish stage makes one extraction with the typical rules and links every
 corner to it, so the three SPEF files of a level are the same. When the
 build has no SPEF, the target extracts ``6_final.odb`` again with OpenRCX, as
 the finish stage does (``flow/lib/extract.tcl``). Note that the mode SDCs
-source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which the receiving
-tools must provide.
+source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which the
+receiving tools must provide.
 
 ``BUILD`` points the targets at another build folder, which they only read,
 and ``OUT`` moves everything they write (``build``), for example::
 
-    make -f flow/handoff.mk handoff BUILD=/path/to/other/build OUT=/tmp/handoff-trial
+    make -f flow/handoff.mk handoff BUILD=<other checkout>/build OUT=build/handoff-trial
 
 The folder is filled as ``<level>.partial`` and renamed once it is complete,
 so a target that failed leaves nothing under the level's name. Logs of the
 OpenROAD sessions are in ``build/handoff/logs/<level>/``.
 
 Shift-mode reports
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make -f flow/handoff.mk shift-reports`` times shift and capture at the slow
 and fast corners from the final stage's netlists and SPEF of both levels and
@@ -554,12 +776,14 @@ Limits and open points
   stage runs can fail after the long command it was in (the lane's detailed
   route once stopped on a variable of the edited file). Scripts are edited
   between runs only.
-* Global routing ends after 30 rounds with whatever gcells are still over
-  capacity, and the detailed router takes them up. The count is in
-  ``5_1_grt_congestion.rpt``.
+* Global routing ends after its congestion rounds (30 in the lane, ten at the
+  top) with whatever gcells are still over capacity, and the detailed router
+  takes them up. The count is in ``5_1_grt_congestion.rpt``.
 * The lane's utilization check projects the final area from the placed cells with
   the growth from placement to route that r24 measured (19.25%), so it checks
   the floorplan arithmetic and the cell count, not the final result.
   ``make check-outline`` measures the built lane.
 * One extraction model (``rcx_patterns.rules``, typical) serves every corner of
   the flow's own SPEF. Sign-off extracts its own parasitics for each corner.
+* The top's antennas are left to sign-off's report while its route is not
+  clean.
