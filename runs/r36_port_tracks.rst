@@ -1,5 +1,5 @@
-r36 study: the port nets' TopMetal1 tracks over the lanes (draft)
-=================================================================
+r36 study: the port nets' TopMetal1 tracks over the lanes
+=========================================================
 
 The 199 stream and result port nets of the top (``cam_*``, ``ref_*``,
 ``clk_pixel`` on the north edge, ``res_*`` and ``sum_*`` on the south edge)
