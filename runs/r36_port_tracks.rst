@@ -240,3 +240,37 @@ Not checked
   2,864).
 - Why the router turns nets whose column is free at the end was not traced in
   its code.
+
+Trials after the study
+----------------------
+
+Two trials followed, each judged at global route.
+
+Buffers held in their columns through the flow. Commit 13292d7 (branch
+``closure-next``, not merged) puts each edge port buffer back into its pin's
+gcell column before every legalization of the place, tree and global-route
+stages and holds it FIRM while the legalizer runs
+(``flow/lib/edge_buffers.tcl``). Built from r36's global placement at three
+threads: 189 of 198 buffers in their column after placement and 190 of 199
+after the tree (``clk_pixel``'s port has no buffer of its own before the tree),
+and the global route's overflow 2,837, of which 2,214 gcells lie over the
+lanes by the die's edge (r36: 2,864 and 2,258). ``scripts/port_tracks.py``
+counts 102 of the 199 port nets straight over the lane (r36: 99).
+
+Pins drawn to the spine. ``scripts/port_pin_trial.tcl`` stretches each north
+and south port pin on TopMetal1 from the die's edge to the spine's edge, on a
+copy of that build's tree-stage database, and routes with the top's settings
+and ten rounds at two threads: overflow 2,681, 2,088 gcells over the lanes by
+the die's edge, 107 of 199 port nets straight. The router still turns the
+port nets on Metal5 over the lanes, for example ``cam_data[43]`` at y 1,836
+to 1,843 um.
+
+Both agree with the study's whole-design trial: a buffer in its column is
+not enough while the ten rounds move port nets sideways. The other nets
+that take TopMetal1 in the port columns over the lanes come from the spine's
+overflowing middle, under the corridor. What is left to try is the study's
+second change (the port nets' guides replaced with their straight columns
+after global route), or less demand in the spine's middle (the
+specification's spine demand table), which would also keep spine nets off
+the lanes. Neither was tried. The held buffers stay on the branch, since by
+themselves they changed nothing.
