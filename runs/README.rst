@@ -450,3 +450,23 @@ recorded whole run of each level.
      - 2,771 (r35); 3,289 without rounds
      - not run
      - --
+   * - r36 probes
+     - pelmo_rcc
+     - bd650ca's databases; 13292d7 for the held buffers (records r36 port tracks, r36 ECO setup probe)
+     - the port nets' tracks measured, buffers held in their columns through the flow and pins drawn to the spine, judged at global route; setup repair on the routed extraction without moves
+     - -2.27 to -0.95 (flow's view, setup repair)
+     - -293.3 to -11.9
+     - not run
+     - 2,864 (r36); 2,837 held buffers; 2,681 pins to the spine
+     - not run
+     - --
+   * - r37
+     - both
+     - 90eaa56 (record r37, release 1.0)
+     - ``make signoff`` from an empty build/ in a clean clone, the release run: the lane as r36, the top with fifteen detailed-route rounds (832 router violations after the ECO stage, all but 5 on TopMetal1 at the port nets); both SIGNOFF OPEN
+     - lane -1.57; top -2.94 (sign-off)
+     - lane -242.6; top -409.8 (sign-off)
+     - lane -0.061; top -0.031 (shift and capture, fast)
+     - top 2,864
+     - lane clean; top 149
+     - lane 999,333
