@@ -17,3 +17,4 @@ inspection ASIC, built on IHP SG13G2 with a 100 MHz pixel clock.
    design_review
    verification
    integration
+   release

@@ -104,13 +104,13 @@ to the taps is outside that limit.
 
 The taps are listed in ``flow/pelmo_rcc/taps.csv``, and the sign-off
 configuration names the same points as its supply sources. r35 is the first
-build with this grid: on its final databases ``check_ir.py`` gives a shift
-drop of 2.35% (VDD) and 2.40% (VSS) at 1.25 times, over the limit, and
+build with this grid. On r37's final databases ``check_ir.py`` gives a shift
+drop of 2.32% (VDD) and 2.39% (VSS) at 1.25 times, over the limit, and
 0.34% and 0.36% in the functional workload. Most of the shift drop lies
 between Metal4 and the cells' Metal1 pins in the spine, not in the straps
-(runs/r35_ir_reports.rst).
+(runs/r37_ir_reports.rst).
 
-Each tap's current on r35's final databases (``scripts/tap_currents.py``,
+Each tap's current on r37's final databases (``scripts/tap_currents.py``,
 the solver's branch currents leaving each tap's square, at the workload's own
 power; multiply by 1.25 for the analysed case):
 
@@ -124,54 +124,54 @@ power; multiply by 1.25 for the analysed case):
    * - 1,341, 1,991.74
      - VDD
      - 26.02
-     - 102.89
+     - 102.85
    * - 4,024, 1,991.74
      - VDD
-     - 20.03
-     - 79.60
+     - 20.02
+     - 79.57
    * - 6,706, 1,991.74
      - VDD
      - 24.77
-     - 98.99
+     - 98.95
    * - 1,341, 67.34
      - VDD
      - 29.32
-     - 119.01
+     - 118.93
    * - 4,024, 67.34
      - VDD
-     - 22.37
-     - 91.13
+     - 22.36
+     - 91.07
    * - 6,706, 67.34
      - VDD
      - 27.97
-     - 114.20
+     - 114.13
    * - 1,341, 1,943.63
      - VSS
-     - 30.23
-     - 121.94
+     - 30.21
+     - 121.86
    * - 4,024, 1,943.63
      - VSS
-     - 20.41
-     - 82.80
+     - 20.40
+     - 82.74
    * - 6,706, 1,943.63
      - VSS
      - 29.38
-     - 119.72
+     - 119.64
    * - 1,341, 19.23
      - VSS
-     - 26.39
-     - 104.94
+     - 26.38
+     - 104.88
    * - 4,024, 19.23
      - VSS
      - 18.46
-     - 73.71
+     - 73.68
    * - 6,706, 19.23
      - VSS
      - 25.64
-     - 102.73
+     - 102.68
 
-Each rail's taps carry 150.5 mA in the functional workload (180.57 mW) and
-605.8 mA in shift (726.99 mW). The chip grid must bring up to 152 mA to one
+Each rail's taps carry 150.5 mA in the functional workload (180.56 mW) and
+605.5 mA in shift (726.59 mW). The chip grid must bring up to 152 mA to one
 tap at 1.25 times the shift power.
 
 Clocks
@@ -421,11 +421,10 @@ Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 What is not signed off
 ----------------------
 
-The last sign-off of both levels is r36, the first ``make signoff`` from an
-empty ``build/`` in a clean clone (runs/r36_one_command.rst). The lane's
-and the top's whole runs are SIGNOFF OPEN on the items below (the project's
-checks that follow them in the command had not ended at landing); every open item stands
-in ``signoff/pending``.
+The last sign-off of both levels is r37, the release run of 1.0 (see
+:doc:`release`): one ``make signoff`` from an empty ``build/`` in a clean
+clone of commit 90eaa56. Both levels end SIGNOFF OPEN on the items below,
+and every open item stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -440,57 +439,55 @@ in ``signoff/pending``.
      - setup -1.57 ns at slow (592 endpoints, TNS -242.6 ns), hold
        -0.061 ns at fast on 28 scan data pins, setup -0.29 ns in shift and
        capture from ``rst_n``
-     - r36
+     - r37
    * - lane
      - electrical
      - 406 pins over the 1 ns slew limit at slow (worst 3.34 ns), 11 pins
        over 300 fF, fanout 32 and 16 on two gated clock roots
-     - r36
+     - r37
    * - lane
      - clocks
      - clock slew 296.5 ps at typical (limit 150 ps) on 18 clock pins of
        ``u_blur``
-     - r36
+     - r37
    * - top
      - slack
-     - setup -3.07 ns at slow (951 endpoints) in the refit engine (its
-       arbiter into the pending register; r35: -2.48 ns on the prediction),
-       setup -0.27 ns in shift and capture from ``rst_pixel_n``, hold
-       -0.009 ns at fast in shift and capture on ``ahb_hrdata`` (1 endpoint)
-     - r36
+     - setup -2.94 ns at slow (487 endpoints) in the refit engine's arbiter
+       into its pending register, hold -0.031 ns at fast in shift and
+       capture on ``ahb_hrdata`` (2 endpoints)
+     - r37
    * - top
      - electrical
-     - 156 pins over the 1 ns slew limit at slow (worst 2.10 ns), 1 pin over
-       300 fF
-     - r36
+     - 164 pins over the 1 ns slew limit at slow (worst 2.02 ns), 1 pin at
+       319 fF
+     - r37
    * - top
      - routing
-     - 12,087 router violations after two rounds; the command's rule check
-       finds 19,678 minimum-area faults, 5,069 shorts on Metal2 and Metal3
-       and 2,456 spacing faults
-     - r36
+     - 832 router violations after the ECO stage, all but five TopMetal1
+       faults of the stream and result port nets by the die's edge; the
+       command's rule check finds 817 TopMetal1 shorts and about 19,700
+       minimum-area faults on Metal2 to Metal4
+     - r37
    * - top
      - antenna
-     - 97 nets
-     - r36
+     - 108 nets
+     - r37
    * - top
      - LVS
-     - 1,223 shorts from the router's leftovers, 20 faults at the lanes' edges
-     - r36
+     - 3 shorts (one of them VDD with VSS), 19 faults at the lanes' edges
+     - r37
    * - top
      - DRC
-     - 2,198 markers on the router's leftovers
-     - r36
+     - 149 markers
+     - r37
    * - top
      - levels
      - open: the lane's run is OPEN
-     - r36
+     - r37
 
-The project's own checks, last run on r35, add these misses: the shift workload's IR
-drop (2.35% on VDD and 2.40% on VSS against 2%, with the kit's resistances)
-and the lanes' ``clk_shift`` arrivals in capture, 0.86 to 1.40 ns after the
-top's mean at slow. The top's own port-register clocks and clock item pass
-since the ECO stage balances the test clocks on the extraction.
+The project's own checks add the shift workload's IR drop (2.32% on VDD and
+2.39% on VSS against 2%, r37) and the flat hold at fast in shift and capture
+(-0.084 ns, r37 shift reports)@CHECKSNOTE@.
 
 Two further points were found outside sign-off. The tester windows of lane 3's
 chains have no overlap between the corners within the port budgets (see
@@ -498,5 +495,4 @@ chains have no overlap between the corners within the port budgets (see
 ``rst_pixel_n`` pin itself, whose fall reached the slave's ``clk_fabric``
 state flops without a synchronizer. It is now cleared through a synchronizer
 in ``clk_fabric``, first built in r35 (see :doc:`specification`, Clocks and
-resets). Flat timing across the levels was last run on r33 (func setup
--2.107 ns, capture hold -1.156 ns at slow, all in the top's own paths).
+resets).

@@ -19,7 +19,7 @@ step                                   start     end        minutes
 lane build, synthesis to views         14:35     15:32      58
 lane sign-off (``-j 4``, beside)       15:32     16:53      81
 top build, synthesis to GDS            15:32     17:34      122
-top sign-off (``-j 2``)                17:34     @TOPEND@
+top sign-off (``-j 2``)                17:34     19:36      121
 the project's checks (``-j 3``)        @CHKSTART@
 =====================================  ========  =========  =========
 
@@ -60,6 +60,10 @@ the stage: setup -2.16 ns, hold -0.01 ns.
 Top sign-off
 ------------
 
+::
+
+    SIGNOFF OPEN pelmo_rcc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, levels; not applicable: lock, frozen, rebuilt, faults, record
+
 The top's sign-off items, as they ended (seconds from the start of the
 top's sign-off at 17:34):
 
@@ -94,7 +98,20 @@ slack          setup -2.936 ns at slow in func (487 of 11,911 endpoints, TNS
                ``pixel_rdata[14]`` into ``ahb_hrdata[14]``); shift and capture
                setup pass (r36: -3.066 ns, 951 endpoints; -0.275 ns in shift
                and capture; hold -0.009 ns)
-@REST@
+clocks, sdc,   pass (clocks: the ECO stage's balance left -0.146 ns between the
+constrained,   fabric and pixel trees), 5,541 s
+exceptions
+routing        sign-off's rule check, 5,825 s: Short 817 on TopMetal1 (the port
+               nets with the lanes' VDD and VSS straps and with each other) and
+               5 on Metal2; Metal_Spacing 14 on TopMetal1 and 7 on Metal2;
+               NS_Metal 7 on Metal4; 399 connectivity shorts of VDD to signal
+               nets; Min_Area 15,527 on Metal2, 3,001 on Metal3 and 1,151 on
+               Metal4 (r36: 15,678, 2,987 and 1,013, with Short 2,113 and
+               2,956 on Metal2 and Metal3)
+rtl, gatesim   pass, 5,825 s and 5,964 s
+mutants        pass (2 of 2 items), 7,255 s; survivors 7, 15, 19, 23 and
+               control 111 of this draw
+levels         open: the lane's run is OPEN
 =============  =======================================================================
 
 
