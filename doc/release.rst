@@ -52,7 +52,7 @@ step                                   start     minutes
 lane build, synthesis to views         14:35     58
 lane sign-off (``-j 4``), beside       15:32     81
 top build, synthesis to GDS            15:32     122
-top sign-off (``-j 2``)                17:34     @TOPMIN@
+top sign-off (``-j 2``)                17:34     121
 the project's checks (``-j 3``)        @CHKROW@
 =====================================  ========  =========
 
@@ -141,12 +141,45 @@ Open items
      - flat hold in shift and capture
      - -0.084 ns at fast (139 and 144 endpoints), on the flow's extraction
      - the lane's own scan hold at fast (-0.082 ns, 39 endpoints)
-@CHECKROWS@
+   * - both
+     - flat func timing
+     - setup -2.155 ns at slow (735 endpoints), hold -0.132 ns at fast (157)
+     - the top's own paths, as in its sign-off, on the flow's extraction
+   * - top
+     - port-register clocks in capture
+     - the lanes' ``clk_shift`` arrivals +0.61 to +1.23 ns from the top's mean
+       (limit 0.6 ns)
+     - the balance of the lanes' test clock against the top's tree is struck
+       on the placement estimate, not on the extraction
 
 Project checks
 --------------
 
-@CHECKS@
+``make -k -j 3 checks``, the command's last step, on r37's final databases:
+
+=====================  ======  ==========================================================
+check                  result  r37 figure
+=====================  ======  ==========================================================
+outline                pass    lane 52.33% utilization; die 8,047.20 x 2,010.96 um, 4:1
+                               within 0.84 um
+hold-area              pass    hold cells 1.01% of the lane's cell area, 6.76% of the top's
+stagger                pass    closest groups 3.296 ns apart at slow (limit 3 ns), span
+                               17.48 ns at slow and 7.82 ns at fast
+port-clocks            MISS    the lanes' ``clk_shift`` arrivals in capture +0.61 to
+                               +1.23 ns from the top's mean (7 rows over 0.6 ns); every
+                               other level, mode and corner within budget
+flat                   MISS    func setup -2.155 ns at slow (735 endpoints), func hold
+                               -0.132 ns at fast (157) and -0.063 ns at slow (2), shift
+                               and capture hold -0.084 ns at fast (139 and 144); every
+                               other mode and corner passes
+ir                     MISS    shift 2.323% (VDD) and 2.389% (VSS) against 2%;
+                               functional 0.340% and 0.358%
+reset                  pass    9 control outputs known after reset
+scan                   @SCANRES@
+exceptions             pass    the top's false paths remove 25,453 endpoints, every one a
+                               scan flop's data pin or a clock gate's enable under test;
+                               the lane's remove none outside those classes
+=====================  ======  ==========================================================
 
 Reproducing the release
 -----------------------

@@ -146,6 +146,10 @@ register to lane 3's latest reaches the 20 ns period at either corner.
      - 3.119 ns (groups 3 and 4)
      - 17.47 ns
      - passed, closest 1.132 ns (groups 3 and 4), span 7.81 ns
+   * - r37
+     - 3.296 ns (groups 3 and 4)
+     - 17.48 ns
+     - passed, closest 1.246 ns (groups 3 and 4), span 7.82 ns
 
 Groups 2 and 3 are lanes 1 and 2. The check's own summary
 (``build/checks/stagger/summary.txt``) also lists each group's earliest,
@@ -304,5 +308,8 @@ arrivals were 4.63, 9.29, 13.74, 17.62 and 21.84 ns at slow and 2.07, 4.09,
 more than the step delays alone suggest, and lane 3's chains have no common
 strobe time at 50 MHz. In r35 the means were 4.51, 9.26, 13.65, 17.89 and
 21.47 ns at slow and 2.01, 4.05, 5.94, 7.92 and 9.42 ns at fast, so group 4
-moves 12.0 ns between the corners and the window is still missing. The scan
+moves 12.0 ns between the corners and the window is still missing. In r37
+(the release run) the means were 4.55, 9.25, 13.60, 17.75 and 21.52 ns at
+slow and 2.03, 4.04, 5.92, 7.83 and 9.45 ns at fast, so group 4 moves
+12.1 ns between the corners. The scan
 port slack in shift at both corners comes from ``make shift-reports``.

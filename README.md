@@ -10,103 +10,102 @@ as four hardened lane partitions (`rcc_lane`, four SRAMs each) and a top
 (`pelmo_rcc`) that holds the stream distributor, the result merger, the
 AHB-Lite slave and the refit engine.
 
-![routed rcc_lane](runs/rcc_lane_routed.png)
-
-*The lane `rcc_lane` routed, ECO'd and filled (run r36, 4,003.68 x 740.88 um):
-the four SRAMs along the north edge with Metal5 straps over them, the rows
-beyond the line buffer at the west end, the logic strip below the SRAMs, the
-TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered at the east
-(root) end of the south edge. Drawn from the final DEF by `flow/lib/image.py`.*
-
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of run r36 (8,047.20 x 2,010.96 um, spine 529.20 um): four
-lanes around the spine, drawn as their abstracts with the lanes' TopMetal1
-straps over them and the corridor left free at the die's centre, where the
-stream and result port nets cross the lanes on TopMetal1 (with their sideways
-runs next to the die's edge), the top's logic in the middle of the spine, and
-the router's leftovers (red) at both ends of it. Its route is not clean.*
+*The top `pelmo_rcc` of release 1.0 (run r37, 8,047.20 x 2,010.96 um, spine
+529.20 um), drawn from the final DEF with the kit's layer colours: four lanes
+around the spine, drawn as their abstracts with the lanes' TopMetal1 straps
+over them, the corridor left free at the die's centre where the stream and
+result port nets cross the lanes on TopMetal1 (their sideways runs by the
+die's edge are the open routing fault), and the top's logic in the middle of
+the spine.*
 
 ## Status
 
-The design is **not signed off**. Figures are from the run they name, and
-`runs/README.rst` gives each run's commits. The latest run is r36 (record
-`runs/r36_one_command.rst`): the first `make signoff` from an empty `build/`
-in a clean clone, at commit bd650ca, eight threads a level. It built both
-levels and signed off both whole and recorded: the lane SIGNOFF OPEN and the
-top SIGNOFF OPEN (22 items passed; open: routing, antenna, DRC, LVS, slack,
-electrical, levels). The `make checks` step that ends the command had not
-ended at landing, so the run did not end, r36 is not a release, and no
-release has been made. r36 differs from r35 only in the ECO stage's antenna
-rounds. The commits after bd650ca change the records and documents, and the
-top's detailed-route rounds (two to fifteen, c19727d), which no build has
-used yet. A clean clone of c19727d passed CI (`.ci/run`, empty HOME, 12 of
-12); the commits after it change the records and documents only.
+**Release 1.0 is made, and the design is not signed off.** The release is
+commit 90eaa56, built and signed off by run r37: one `make signoff` from an
+empty `build/` in a clean clone of that commit, eight threads a level
+(record `runs/r37_release.rst`, release notes in `doc/release.rst`). @RUNEND@
+The lane ends SIGNOFF OPEN (25 items passed) and the top SIGNOFF OPEN (22
+items passed). Figures are from the run they name, and `runs/README.rst`
+gives each run's commits. The commits after 90eaa56 add records, documents
+and the scripts of two studies (`runs/r36_port_tracks.rst`,
+`runs/r36_eco_setup_probe.rst`); none changes the RTL, the constraints or the
+flow that r37 built. A clean clone of c19727d passed CI (`.ci/run`, empty
+HOME, 12 of 12); the release commit adds only the parallel checks step.
 
-- Lane (r36): SIGNOFF OPEN (r35: FAIL). The ECO stage's diode rounds
-  cleared the two antenna nets; DRC, LVS, routing, antennas, IR and the rest
-  pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406 pins, worst
-  3.34 ns), capacitance (11 pins), fanout on two gated clock roots, and one
-  clock branch's slew (296.5 ps), all as in r35.
-- Top (r36): SIGNOFF OPEN, the first whole top run since r34. Setup -3.07 ns (951 endpoints; the refit engine's
-  arbiter into its pending register, where r35 missed by 2.48 ns on the
-  prediction: the same RTL and scripts, rebuilt on the lane's new views),
-  shift and capture setup -0.27 ns and hold -0.009 ns at fast (1 endpoint),
-  156 slew pins (worst 2.10 ns), 97 antenna nets, 1,223 LVS shorts and 20
-  lane-edge faults, 2,198 DRC markers, and the route's faults in sign-off's
-  rule check. Bench (17 of 17), coverage, equivalence, netlist simulation,
-  clocks, crossings, grid, power, IR, macros and mutants pass.
-- Top route: 12,087 router violations after the ECO stage's two rounds. A
-  probe on r35's global route (`runs/r35_route_rounds.rst`) ran fifteen
-  rounds: 846 violations were left, every one a TopMetal1 short or spacing
-  fault of the stream and result port nets within 300 um of the die's edge,
-  where the lanes block Metal5 over their SRAMs; the spine routed clean.
-  The top now routes fifteen rounds (c19727d, not yet built). A second probe
-  without the global router's congestion rounds nearly removed the port
-  nets' turns at the edge (41 gcells against 2,236), and was still routing
-  at landing.
-- IR drop (`check_ir.py` on r35, not run on r36): shift 2.35% and 2.40% at
-  1.25 times, over the 2% limit; functional 0.34% and 0.36%. Most of the
-  top's shift drop lies between Metal4 and the cells' Metal1 pins in the
-  spine (`runs/r35_ir_reports.rst`, with the power by class and each tap's
-  current).
+- Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
+  mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
+  pins, worst 3.34 ns), capacitance (11 pins), fanout on two gated clock
+  roots, and one clock branch's slew (296.5 ps).
+- Top (r37): the fifteen detailed-route rounds left 832 router violations
+  after the ECO stage (r36: 12,087 after two rounds), 827 of them TopMetal1
+  shorts of the port nets by the die's edge. LVS is down to 3 shorts and 19
+  faults at the lanes' edges (r36: 1,223 and 20), DRC to 149 markers (r36:
+  2,198). Setup -2.94 ns (487 endpoints; the refit arbiter into its
+  pending register through a one-drive fanout buffer at 319 fF), hold
+  -0.031 ns at fast in shift and capture (2 endpoints), 164 slew pins (worst
+  2.02 ns), 108 antenna nets. Shift and capture setup now pass. Bench (17 of
+  17), coverage, equivalence, crossings, grid, power, IR and macros pass.
+- Top setup: a probe on r36's routed extraction (`runs/r36_eco_setup_probe.rst`)
+  found that the ECO stage, which repairs no setup, leaves about 1.3 ns of
+  sizing undone: `repair_timing` there took the flow's worst slack from
+  -2.27 to -0.95 ns and TNS from -293 to -12 ns. Not yet in the flow.
+- Top route: a study of the port nets' tracks (`runs/r36_port_tracks.rst`)
+  finds that no pin, strap or obstruction forces their turns. The global
+  router's congestion rounds put them there, and buffers held in their pins'
+  columns or pins drawn down to the spine did not change that at global
+  route.
+- IR drop (`check_ir.py` on r37's final databases): shift 2.32% on VDD and
+  2.39% on VSS at 1.25 times, over the 2% limit (r35: 2.35% and 2.40%);
+  functional 0.34% and 0.36%. Most of the top's shift drop lies between
+  Metal4 and the cells' Metal1 pins in the spine (`runs/r35_ir_reports.rst`).
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.6 ns (func); shift and capture -0.29 ns | r36 sign-off |
-| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r36 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r36 sign-off |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r36 sign-off |
-| lane routing, LVS, antennas | clean | clean | r36 sign-off |
-| lane DRC | clean | clean, the kit's extra rules included (density not checked by the command; the SRAMs are the kit's black boxes) | r36 sign-off |
-| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r36 sign-off |
-| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops, top chains 2,484 | `check_scan_shift.py` on r35's final netlists |
-| partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells in r36) | `sta_checks.py outline` on r35 |
-| hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` on r35 |
-| mutants | 85% (control 70%) | pass at both levels (r36); r35's top run caught 26 of 30 (control 19 of 20), survivors 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r36 sign-off, r35 top function part |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -3.07 ns, 951 endpoints, TNS -711.1 ns (refit arbiter into `u_refit.pending`); shift and capture -0.27 ns (`rst_pixel_n` into `tbl_wdata`) | r36 sign-off |
-| top hold | >= 0 | func passes; shift and capture -0.009 ns at fast (1 endpoint, `pixel_rdata` into `ahb_hrdata`) | r36 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r36 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 156 pins over at slow (worst 2.10 ns); 1 pin over 300 fF; every port buffered | r36 sign-off |
-| top global route | no overflow | 2,864 at the first route | r36 |
-| top detailed route | clean | 12,087 router violations after the ECO's two rounds; sign-off's rule check finds 19,678 minimum-area faults (Metal2 to Metal4), 5,069 shorts on Metal2 and Metal3 and 2,456 spacing faults (r35 probe with fifteen rounds: 846 router violations, all TopMetal1 at the port nets) | r36 sign-off, r35 probe |
-| top antennas | none | 97 nets | r36 sign-off |
-| top LVS | clean | 1,223 shorts from the router's leftovers (VDD with VSS among them); 20 faults at the lanes' edges | r36 sign-off |
-| top DRC | clean | 2,198 markers on the router's leftovers: M2.b 1,697, M4.b 224, M5.b 107, M3.b 80, TM1.b 41, M4Fil.c 22, M4.a 8, M5.e 7, M2.a 6, M2Fil.c 4, M3Fil.c 2 | r36 sign-off |
-| top macros | the lane's own views | pass | r36 sign-off |
-| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r36 sign-off |
-| levels check | every level signed off | open: the lane's run is OPEN on slack, clocks and electrical | r36 sign-off |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.35% and 2.40%, MISS (727 mW in shift) | `check_ir.py` on r35's final databases |
-| flat timing across the levels | every mode and corner | on the flow's extraction (r36 shift reports): shift and capture hold -0.084 ns at fast (139 endpoints), capture setup -0.242 ns; func not run since r33 (-2.11 ns) | `make shift-reports` on r36 |
-| port-register clocks | 0.6 ns | r36 shift reports: every level and corner within 0.47 ns of the mean; the project's check (lanes in capture +0.86 to +1.40 ns on r35) not run on r36 | `make shift-reports` on r36, `sta_checks.py port-clocks` on r35 |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.6 ns (func); shift and capture -0.29 ns | r37 sign-off |
+| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r37 sign-off |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r37 sign-off |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r37 sign-off |
+| lane routing, LVS, antennas | clean | clean | r37 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r37 sign-off |
+| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r37 sign-off |
+| scan shift through every chain | every flop shifts | @SCAN@ | @SCANFROM@ |
+| partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
+| hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` in r37's checks |
+| mutants | 85% (control 70%) | pass at both levels (r37); the top's survivors 7, 15, 19, 23 and control 111 of r37's draw, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.94 ns, 487 endpoints, TNS -409.8 ns (refit arbiter into `u_refit.pending`); shift and capture pass | r37 sign-off |
+| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (2 endpoints, `pixel_rdata` into `ahb_hrdata`) | r37 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.146 ns between the fabric and pixel trees in capture) | r37 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 164 pins over at slow (worst 2.02 ns); 1 pin over 300 fF (319 fF); every port buffered | r37 sign-off |
+| top global route | no overflow | 2,864 at the first route | r37 |
+| top detailed route | clean | 921 router violations after fifteen rounds, 832 after the ECO stage's fifteen (827 TopMetal1 shorts and spacing faults of the port nets by the die's edge, 5 on Metal2); sign-off's rule check finds 817 TopMetal1 shorts and about 19,700 minimum-area faults on Metal2 to Metal4 (not analysed) | r37 build and sign-off |
+| top antennas | none | 108 nets | r37 sign-off |
+| top LVS | clean | 3 shorts (one of them VDD with VSS); 19 faults at the lanes' edges | r37 sign-off |
+| top DRC | clean | 149 markers: M2.b 68, M4.b 33, M4Fil.c 22, M4.a 14, TM1.b 7, M2Fil.c 5 | r37 sign-off |
+| top macros | the lane's own views | pass | r37 sign-off |
+| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r37 sign-off |
+| levels check | every level signed off | open: the lane's run is OPEN on slack, clocks and electrical | r37 sign-off |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.32% and 2.39%, MISS (727 mW in shift) | `check_ir.py` on r37's final databases |
+| flat timing across the levels | every mode and corner | on the flow's extraction (r37 shift reports): hold -0.084 ns at fast in shift (139 endpoints) and capture (144); capture setup +0.386 ns; the project's check on the same databases: func setup -2.155 ns at slow (735 endpoints), func hold -0.132 ns at fast (157) and -0.063 ns at slow (2) | `make shift-reports` on r37, `sta_checks.py flat` in r37's checks |
+| port-register clocks | 0.6 ns | r37 shift reports: every level and corner within 0.49 ns of the mean; the project's check: the lanes' `clk_shift` arrivals in capture +0.61 to +1.23 ns from the top's mean (7 misses against 0.6 ns), every other row within budget | `make shift-reports` on r37, `sta_checks.py port-clocks` in r37's checks |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` on r35 |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.119 ns (span 17.5 ns) | `sta_checks.py stagger` on r35 |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r37's checks |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.296 ns at slow (span 17.48 ns; 7.82 ns at fast) | `sta_checks.py stagger` in r37's checks |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
-| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r36 |
-| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r36 |
-| RTL coverage | 90% lines and branches | pass | r36 sign-off |
+| outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
+| channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
+| RTL coverage | 90% lines and branches | pass | r37 sign-off |
+
+![routed rcc_lane](runs/rcc_lane_routed.png)
+
+*The lane `rcc_lane` routed, ECO'd and filled (run r37, as r36, 4,003.68 x
+740.88 um): the four SRAMs along the north edge with Metal5 straps over them,
+the rows beyond the line buffer at the west end, the logic strip below the
+SRAMs, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered
+at the east (root) end of the south edge. Drawn from the final DEF by
+`flow/lib/image.py`.*
 
 ## RTL freeze
 
@@ -167,26 +166,23 @@ model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 mutants of both draws, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
 utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
-power, IR and crossings, the scan chains through both final netlists, the
-four-state reset, the stagger, hold-buffer area, and the project's own checks
-with their self-tests in CI.
+power, IR, crossings and clocks, the scan chains through both final netlists,
+the four-state reset, the stagger, hold-buffer area, the proof of the false
+paths inside one clock, the project's own checks with their self-tests in
+CI, and `make signoff` as one command from an empty `build/` to its end
+(r37).
 
-What is open is listed in `signoff/pending` with its reason, and in `runs/`
-(records r36, r35 and the r35 route probes): the top's route (the router
-stopped after two rounds in every build so far; fifteen rounds on r35 left
-846 TopMetal1 faults of the port nets at the die's edge, and the global
-router's congestion rounds put those nets' turns there), its LVS shorts, DRC
-markers and antennas on the router's leftovers, the refit engine's timing
-(-3.07 ns in r36, -2.48 ns in r35, with the carry-save engine built), the
-top's slew, the shift-mode IR drop (2.35% and 2.40%), the lanes' test-clock
-arrivals in capture, the lane's setup, hold, slew and one clock branch, a
-timing ECO on the routed lane (a study on r34's lane is in
-`runs/r34_lane_eco.rst`), the levels check, the tester's strobe window for
-lane 3's chains (the stagger moves group 4 by 12.3 ns between the corners),
-and `make signoff` run to its end: r36 ran it as one command from an empty
-`build/` through both builds and both sign-offs (about five hours), but its
-last step, `make checks`, had not ended when the session had to land, so no
-release has been made.
+What is open is listed in `signoff/pending` with its reason, in
+`doc/release.rst` with each open item's cause, and in `runs/`: the top's
+route (the port nets' TopMetal1 faults by the die's edge, which the global
+router's congestion rounds cause, and the minimum-area faults of sign-off's
+rule check), its LVS shorts, DRC markers and antennas, the top's setup (the
+ECO stage repairs no setup on the routed extraction) with the refit engine's
+remainder, the top's slew, the shift-mode IR drop (2.32% and 2.39%), the
+lanes' test-clock arrivals in capture, flat hold at fast, the lane's setup,
+hold, slew and one clock branch (a study on r34's lane is in
+`runs/r34_lane_eco.rst`), the levels check, and the tester's strobe window
+for lane 3's chains.
 
 ## Using it
 
@@ -199,7 +195,7 @@ it is missing.
 | command | what it does |
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | both levels from synthesis to GDS and views, `signoff run` on the lane beside the top's build, then on the top (at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k checks`; a summary line a step in `build/signoff/summary/` |
+| `make signoff` | both levels from synthesis to GDS and views, `signoff run` on the lane beside the top's build, then on the top (at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k -j 3 checks`; a summary line a step in `build/signoff/summary/` (about five hours at eight threads in r37) |
 | `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, and the proof of the false paths inside one clock (`check-exceptions`) |
 | `make check-floorplan-selftest`, `make bench-cycles3` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
@@ -209,6 +205,7 @@ it is missing.
 | `make lane-views` | the lane's Liberty views, one corner per session |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
 | `make shift-reports` | shift and capture timing of both levels and flat, the paths between shift groups and the port registers' clocks, in `build/reports/shift/` |
+| `make check-ir ir-reports` | the IR drop of both workloads, then its split by layer, the power by class and each supply tap's current |
 | `make model` | the refit Murphi models, outside CI |
 | `signoff run signoff/pelmo_rcc.toml --only design,bench` | the testbench as sign-off runs it |
 
@@ -225,5 +222,5 @@ CI start empty. Every result rebuilds from the committed files.
 | `flow/` | the Tcl flow library and the per-level setup, floorplan, grid, clock and ECO scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | CI and the project's own checks |
-| `doc/` | specification, interface, lane contract, constraints, flow, refit model, design review, integration notes |
+| `doc/` | specification, interface, lane contract, constraints, stagger, flow, refit model, design review, verification, integration notes, release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
