@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of pelmo-rcc is the design and flow at commit 90eaa56, built and
 signed off by run r37: one ``make signoff NUM_THREADS=8`` from an empty
-``build/`` in a clean clone of that commit. @RUNEND@
+``build/`` in a clean clone of that commit. The run went to its end at 20:01 on its clock, 5 h 26 min after it began, the project's checks included, and the command exited 1 because both sign-offs are open and three checks miss.
 
 **The design is not signed off.** Both levels end SIGNOFF OPEN. The release
 goes on from r37's routed databases, and every open item below stands with
@@ -53,7 +53,7 @@ lane build, synthesis to views         14:35     58
 lane sign-off (``-j 4``), beside       15:32     81
 top build, synthesis to GDS            15:32     122
 top sign-off (``-j 2``)                17:34     121
-the project's checks (``-j 3``)        @CHKROW@
+the project's checks (``-j 3``)        19:36     25
 =====================================  ========  =========
 
 The record is ``runs/r37_release.rst``, the IR figures are in
@@ -175,7 +175,8 @@ flat                   MISS    func setup -2.155 ns at slow (735 endpoints), fun
 ir                     MISS    shift 2.323% (VDD) and 2.389% (VSS) against 2%;
                                functional 0.340% and 0.358%
 reset                  pass    9 control outputs known after reset
-scan                   @SCANRES@
+scan                   pass    every flop shifts through all ten chains (longest 2,970
+                               flops), and through the lane's two alone
 exceptions             pass    the top's false paths remove 25,453 endpoints, every one a
                                scan flop's data pin or a clock gate's enable under test;
                                the lane's remove none outside those classes
@@ -193,5 +194,5 @@ names, and with ``build/`` linked to an empty cache folder::
     make check-ir ir-reports
 
 ``make signoff`` writes a summary line a step into ``build/signoff/summary/``
-and exits non-zero while any step misses. r37 took about @HOURS@ hours on a
+and exits non-zero while any step misses. r37 took about five and a half hours on a
 machine of 15 cores and 47 GB.

@@ -20,7 +20,7 @@ lane build, synthesis to views         14:35     15:32      58
 lane sign-off (``-j 4``, beside)       15:32     16:53      81
 top build, synthesis to GDS            15:32     17:34      122
 top sign-off (``-j 2``)                17:34     19:36      121
-the project's checks (``-j 3``)        @CHKSTART@
+the project's checks (``-j 3``)        19:36     20:01      25
 =====================================  ========  =========  =========
 
 Lane
@@ -156,8 +156,29 @@ flat                   MISS    func setup -2.155 ns at slow (735 endpoints), fun
 ir                     MISS    shift 2.323% (VDD) and 2.389% (VSS) against 2%;
                                functional 0.340% and 0.358%
 reset                  pass    9 control outputs known after reset
-scan                   @SCANRES@
+scan                   pass    every flop shifts through all ten chains (longest 2,970
+                               flops), and through the lane's two alone
 exceptions             pass    the top's false paths remove 25,453 endpoints, every one a
                                scan flop's data pin or a clock gate's enable under test;
                                the lane's remove none outside those classes
 =====================  ======  ==========================================================
+
+The command's summary, ``build/signoff/summary/``::
+
+    lane_build: exit 0 no verdict
+    rcc_lane: exit 0 SIGNOFF OPEN rcc_lane (not signed off): 25 passed; open: slack, clocks, electrical; ...
+    top_build: exit 0 no verdict
+    pelmo_rcc: exit 0 SIGNOFF OPEN pelmo_rcc (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, levels; ...
+    pelmo_rcc_levels: exit 0 SIGNOFF PARTIAL pelmo_rcc (not signed off): 0 passed; open: levels; ...
+    checks: exit 2 no verdict
+
+The run ended at 20:01, 5 h 26 min after it began, with exit status 1.
+Against r36 the fifteen router rounds made the top's build 49 minutes longer
+and its sign-off 22 minutes shorter, and the checks at three a time took
+25 minutes. ``signoff run --release`` was not run, since neither level
+passes.
+
+Not checked: the lock item is not applicable in the clone, which has no
+locked limits beside it (CI compares them). The flat func timing and the
+port-register clocks are the project's checks on the flow's typical
+extraction, not sign-off's corners.

@@ -25,7 +25,7 @@ the spine.*
 **Release 1.0 is made, and the design is not signed off.** The release is
 commit 90eaa56, built and signed off by run r37: one `make signoff` from an
 empty `build/` in a clean clone of that commit, eight threads a level
-(record `runs/r37_release.rst`, release notes in `doc/release.rst`). @RUNEND@
+(record `runs/r37_release.rst`, release notes in `doc/release.rst`). The run went to its end at 20:01 on its clock, 5 h 26 min after it began, the project's checks included, and the command exited 1 because both sign-offs are open and three checks miss.
 The lane ends SIGNOFF OPEN (25 items passed) and the top SIGNOFF OPEN (22
 items passed). Figures are from the run they name, and `runs/README.rst`
 gives each run's commits. The commits after 90eaa56 add records, documents
@@ -71,7 +71,7 @@ HOME, 12 of 12); the release commit adds only the parallel checks step.
 | lane routing, LVS, antennas | clean | clean | r37 sign-off |
 | lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r37 sign-off |
 | lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r37 sign-off |
-| scan shift through every chain | every flop shifts | @SCAN@ | @SCANFROM@ |
+| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r37's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` in r37's checks |
 | mutants | 85% (control 70%) | pass at both levels (r37); the top's survivors 7, 15, 19, 23 and control 111 of r37's draw, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 sign-off |
