@@ -9,12 +9,24 @@
 # repair slew and hold on the same parasitics in the same routing round.
 source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 
+# Sign-off times the slow corner on the extraction's capacitance times 1.12
+# and the fast corner on 0.88 times (r34 lane ECO study), and r36's routed top
+# read -2.27 ns in the flow on the nominal set against -3.07 ns at sign-off.
+# So the balance and the repairs read a scaled set a corner. Each set comes
+# from an extraction of its own, since adjust_rc scales what is stored.
 proc extract_for_eco {name} {
   global build_dir platform_dir
   define_process_corner -ext_model_index 0 typical
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $build_dir/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
 }
 
 # clock pins of the registers that one functional clock alone reaches
@@ -158,10 +170,15 @@ $mux setDoNotTouch 1
 puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" \
   $changes $test_clock_delay_pin $predicted]
 
-# slew and hold on the extraction
+# slew, setup and hold on the extraction
 # No repair ran on the top's route before this stage, and r34 signed off
-# with 61 pins over the slew limit and 13 hold misses at fast in func.
+# with 61 pins over the slew limit and 13 hold misses at fast in func. The
+# top's last setup repair was the tree stage's, on the placement estimate: on
+# r36's routed extraction a setup repair took the flow's worst slack from
+# -2.02 to -0.95 ns and its TNS from -187 to -12 ns by sizing alone
+# (r36 ECO setup probe). Hold is repaired last, and may not break setup.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 
 # Only the new and resized cells move.
@@ -201,6 +218,48 @@ detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
   -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
+
+# Diodes on the new route
+# The route stage leaves its antennas here (eco_antennas 0 in route.tcl), and
+# the wires were all routed again above, so the diodes go in now, on the
+# route that the stage writes: r37 signed off with 108 antenna nets. Only the
+# diodes move at legalization, and each round's router passes are bounded,
+# since the port nets' TopMetal1 faults by the die's edge stay in every pass
+# (r37: 832 after this stage's route). The extraction below comes after the
+# last route, because the router stops on the patches that extraction
+# rewrites (DRT-1010, r34 lane ECO study).
+set top_antenna_rounds 2
+set top_antenna_iterations 4
+set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_rerouted.txt]
+puts "eco: $antenna_nets antenna nets after the ECO's route"
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < $top_antenna_rounds} {
+  incr antenna_round
+  remove_fillers
+  set masters_before [instance_masters]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  set kept_instances {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept_instances $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  check_legal
+  foreach inst $kept_instances {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $filler_cells
+  connect_supplies
+  check_supplies placed
+  detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
+    -droute_end_iter $top_antenna_iterations \
+    -save_guide_updates \
+    -verbose 1
+  set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_diodes.txt]
+  puts "eco: $antenna_nets antenna nets after diode round $antenna_round"
+}
 
 extract_for_eco 5_2_eco_after
 puts [format "test clock balance after the change: %s %.3f ns before %s" \
