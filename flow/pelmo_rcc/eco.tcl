@@ -12,18 +12,19 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 # Sign-off times the slow corner on the extraction's capacitance times 1.12
 # and the fast corner on 0.88 times (r34 lane ECO study), and r36's routed top
 # read -2.27 ns in the flow on the nominal set against -3.07 ns at sign-off.
-# So the balance and the repairs read a scaled set a corner. Each set comes
-# from an extraction of its own, since adjust_rc scales what is stored.
+# So the balance and the repairs read a scaled set a corner.
+# Extraction deletes the router's patches from the wires that it reads (on
+# r37's route, 89,160 before and none after), and this stage wrote its
+# database after its last extraction: r35 to r37 signed off with about
+# 19,700 minimum-area faults on Metal2 to Metal4. So each extraction runs in
+# a session of its own, on a copy.
 proc extract_for_eco {name} {
-  global build_dir platform_dir
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $build_dir/${name}_$corner.spef
-  }
+  global build_dir
+  set copy $build_dir/${name}_extract.odb
+  write_db $copy
+  exec env EXTRACT_ODB=$copy EXTRACT_NAME=$name \
+    openroad -no_init -threads $::env(NUM_THREADS) -exit $::env(FLOW_DIR)/$::env(BLOCK)/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${name}_$corner.spef
   }
@@ -218,48 +219,6 @@ detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
   -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
-
-# Diodes on the new route
-# The route stage leaves its antennas here (eco_antennas 0 in route.tcl), and
-# the wires were all routed again above, so the diodes go in now, on the
-# route that the stage writes: r37 signed off with 108 antenna nets. Only the
-# diodes move at legalization, and each round's router passes are bounded,
-# since the port nets' TopMetal1 faults by the die's edge stay in every pass
-# (r37: 832 after this stage's route). The extraction below comes after the
-# last route, because the router stops on the patches that extraction
-# rewrites (DRT-1010, r34 lane ECO study).
-set top_antenna_rounds 2
-set top_antenna_iterations 4
-set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_rerouted.txt]
-puts "eco: $antenna_nets antenna nets after the ECO's route"
-set antenna_round 0
-while {$antenna_nets > 0 && $antenna_round < $top_antenna_rounds} {
-  incr antenna_round
-  remove_fillers
-  set masters_before [instance_masters]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  set kept_instances {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend kept_instances $inst
-    }
-  }
-  detailed_placement -max_displacement $max_displacement
-  check_legal
-  foreach inst $kept_instances {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement $filler_cells
-  connect_supplies
-  check_supplies placed
-  detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
-    -droute_end_iter $top_antenna_iterations \
-    -save_guide_updates \
-    -verbose 1
-  set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_diodes.txt]
-  puts "eco: $antenna_nets antenna nets after diode round $antenna_round"
-}
 
 extract_for_eco 5_2_eco_after
 puts [format "test clock balance after the change: %s %.3f ns before %s" \
