@@ -152,7 +152,7 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 
 # scripted changes on the routed database
 $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl))
 
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)

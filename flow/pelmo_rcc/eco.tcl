@@ -171,6 +171,55 @@ $mux setDoNotTouch 1
 puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" \
   $changes $test_clock_delay_pin $predicted]
 
+# diodes at the route's antenna pins
+# repair_antennas routes the diodes' nets again without -allow_congestion and
+# stops on the top's overflow (GRT-0232, in trials on r37's route both with
+# and without this stage's incremental route open). So a diode goes beside
+# each gate that the check before this stage found over its ratio, ahead of
+# the repairs so that they see its load, and the legalization and the route
+# below take it up with the other new cells.
+proc insert_antenna_diodes {report master} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $master]
+  set file [open $report]
+  set pins [dict create]
+  set pin ""
+  set net_name ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name term_name]} {
+      set pin [list $net_name $inst_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  set count 0
+  foreach pin [dict keys $pins] {
+    lassign $pin net_name inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [db_name [string map {\\ {}} $inst_name]]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [db_name [string map {\\ {}} $net_name]]]
+    }
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      flow_fail "antenna diodes: $net_name or $inst_name is not in the database"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$count]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  puts "antenna diodes: $count beside the gates in [file tail $report]"
+}
+insert_antenna_diodes $build_dir/5_2_eco_antenna_before.txt sg13g2_antennanp
+
 # slew, setup and hold on the extraction
 # No repair ran on the top's route before this stage, and r34 signed off
 # with 61 pins over the slew limit and 13 hold misses at fast in func. The
@@ -203,6 +252,8 @@ foreach inst $kept_instances {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
+source $::env(FLOW_DIR)/$::env(BLOCK)/port_guides.tcl
+straighten_port_guides $edge_port_blocks $route_gcell
 filler_placement $filler_cells
 connect_supplies
 check_supplies placed
@@ -219,6 +270,7 @@ detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
   -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
+puts "eco: [check_antennas -report_file $build_dir/5_2_eco_antenna.txt] antenna nets after the stage's route"
 
 extract_for_eco 5_2_eco_after
 puts [format "test clock balance after the change: %s %.3f ns before %s" \
