@@ -141,11 +141,12 @@ The node update is the previous engine's, ``(2 * N + (w * e >>> (7+s)) + 1)
 
 Each product is resolved to binary before the sum, although carrying every
 channel in carry-save form from the partial products to a single adder would
-save an adder. The reason is the equivalence proof. ``make refit-equiv``
-proves the engine equal to the engine of commit 1d499aa, kept as a frozen
-reference, in two stages. First it proves the multiplier equal to
-``weight * factor`` once for each of the 512 weights, because SAT decides no
-9 x 11 bit multiplier against one of another structure in useful time.
+save an adder. The reason is the equivalence proof.
+``make -f flow/refit.mk refit-equiv`` proves the engine equal to the engine of
+commit 1d499aa, kept as a frozen reference, in two stages. First it proves
+the multiplier equal to ``weight * factor`` once for each of the 512 weights,
+because SAT decides no 9 x 11 bit multiplier against one of another structure
+in useful time.
 Then it stands that specification in for the multiplier and proves every
 next-state function of the engine with ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` (3,473 equivalences, about 4 minutes for both stages). With
@@ -153,13 +154,13 @@ binary products at the boundary that second step is a sum of five numbers,
 which SAT decides in seconds. With carry-save rows at the boundary it is a
 sum of ten, which neither Yosys's SAT nor ABC decided in 10 minutes.
 
-``make refit-timing`` synthesizes the engine alone with the flow's synthesis
-settings and times it in OpenSTA at the slow corner (10 ns, 0.3 ns setup
-uncertainty, 5% derate). It reports the netlist as synthesis leaves it, with
-no wire load and with 5 fF on every net, and the same netlist after the
-flow's own treatment: ABC's buffers removed as at the floorplan, then
-``repair_design`` and ``repair_timing`` as at placement, asked for 1.5 ns of
-margin, with 5 fF on every net and no placement. These are synthesis-level
+``make -f flow/refit.mk refit-timing`` synthesizes the engine alone with the
+flow's synthesis settings and times it in OpenSTA at the slow corner (10 ns,
+0.3 ns setup uncertainty, 5% derate). It reports the netlist as synthesis
+leaves it, with no wire load and with 5 fF on every net, and the same netlist
+after the flow's own treatment: ABC's buffers removed as at the floorplan,
+then ``repair_design`` and ``repair_timing`` as at placement, asked for 1.5 ns
+of margin, with 5 fF on every net and no placement. These are synthesis-level
 estimates. The raw figures follow ABC's buffering more than the logic: two
 versions with the same prediction logic differed by 1 ns there. We read the
 repaired figure.
@@ -202,9 +203,12 @@ and took the top to 41,560, over the bar, so it was taken out again.
 
 Note that the repaired estimate sees no wire. r33's routed top missed by
 2.63 ns on this path, where the same estimate of the previous engine gives
--0.31 ns, so about 2.3 ns went to wires and placement there. If that holds,
-the top still misses by about 1.7 ns. The change has not yet been through
-placement and route.
+-0.31 ns, so about 2.3 ns went to wires and placement there. Built in r35,
+the new engine missed by 2.48 ns against r34's 2.58 ns, so the routed gain
+was 0.10 ns. In r37's sign-off at the slow corner the prediction (into
+``factor``) misses by 2.60 ns and the update (into ``tbl_wdata``) by 1.72 ns,
+and the top's worst path is now the arbiter into the pending register
+(-2.94 ns).
 
 Lane units
 ----------
@@ -337,15 +341,33 @@ Clocks and resets
      - 20 ns
      - every flop while ``test_mode`` is 1
 
-Each lane has one clock port ``clk`` and one reset port ``rst_n``.
-``rst_pixel_n`` is synchronized into ``clk_pixel`` for both assertion and
-release by plain flops, and one register stage then drives ``rst_n`` of all
-four lanes and the top's pixel logic. Every pixel-domain flop resets
-synchronously. All four lanes therefore stop and start on the same edge, and a
-reset can never catch a table write in some lanes and not in others.
-``rst_fabric_n`` asserts asynchronously and is released through a
-synchronizer. The minimum reset lengths and the outcome of each one-sided
-reset are in :doc:`interface` (Resets).
+Each lane has one clock port ``clk``, driven straight from its own clock mux
+in the top (``u_clock_mux_lane0`` to ``u_clock_mux_lane3``), and builds its
+own tree behind it. In the top, ``clk_pixel`` is buffered to the five muxes
+that take it, and the trees of the top's own logic are built behind
+``u_clock_mux_pixel`` (pixel logic) and ``u_clock_mux_fabric`` (AHB slave).
+Both levels use ``sg13g2_buf_16`` with sinks clustered by eight. In r37 the
+lane's tree has 1,395 buffers for 6,048 sinks under 104 roots, the clock gates
+among them, and the top's has 862 buffers for 4,837 pixel and 131 fabric
+sinks. The top's tree leaves out the lanes' insertion delay, so the skew
+between the lanes' registers and the top's is left to timing repair. In r37
+the lane's clock arrives at its registers 2.21 to 2.65 ns after its pin at
+slow. In test mode the stagger's group clocks and the top's own ``clk_shift``
+branch reach their muxes through feed buffers every 400 µm (32 and 10 in r37),
+and delay cells on the fabric mux's ``clk_shift`` input hold the fabric tree
+within about half a cell of the pixel tree (three from the tree stage and two
+more from the ECO stage in r37, which left -0.146 ns). The flow notes (Clock
+tree) give the steps.
+
+Each lane has one reset port ``rst_n``. ``rst_pixel_n`` is synchronized into
+``clk_pixel`` for both assertion and release by three plain flops, and one
+register stage, a flop for each lane and one for the top kept apart in
+synthesis, then drives ``rst_n`` of all four lanes and the top's pixel logic.
+Every pixel-domain flop resets synchronously. All four lanes therefore stop
+and start on the same edge, and a reset can never catch a table write in some
+lanes and not in others. ``rst_fabric_n`` asserts asynchronously and is
+released through a synchronizer. The minimum reset lengths and the outcome of
+each one-sided reset are in :doc:`interface` (Resets).
 
 The crossing is built so that neither reset can corrupt a transfer. The held
 address, data and command registers have no reset and load only when a new
@@ -456,13 +478,16 @@ current peaks instead of one.
      - 4 steps
      - 6, 7
 
-The delay line ``u_stagger`` (``rcc_shift_stagger``, dont_touch) is placed by
-script at the clock root in the top. The step is derived under Budgets. The
-stagger select is fixed by case analysis in each mode. A delayed group clock
-can still be high after the next undelayed edge, so ``scan_en`` and
-``test_mode`` may change only after ``clk_shift`` has been low for a full
-period. The top's clock muxes are plain mux cells, so ``test_mode`` may also
-change only while ``clk_pixel`` and ``clk_fabric`` are low.
+The delay line ``u_stagger`` (``rcc_shift_stagger``, 28
+``sg13g2_dlygate4sd3_1`` cells with a tap every seven, dont_touch) is fixed by
+the top's floorplan at the west end of the spine, 20 to 80 µm from the west
+edge at the spine's mid-height, next to the ``clk_shift`` pin. The step is
+derived under Budgets. The stagger select is fixed by case analysis in each
+mode. A delayed group clock can still be high after the next undelayed edge,
+so ``scan_en`` and ``test_mode`` may change only after ``clk_shift`` has been
+low for a full period. The top's clock muxes are plain mux cells, so
+``test_mode`` may also change only while ``clk_pixel`` and ``clk_fabric`` are
+low.
 
 There are ten chains of at most 3,000 flops. Chains ``2k`` and ``2k + 1`` run
 through lane ``k`` and chains 8 and 9 through the top, and no chain crosses a
@@ -488,10 +513,14 @@ Floorplan
 The outline is 4:1, with the render engine to the north and the defect
 classifier to the south. Lanes 0 and 2 lie along the north edge and lanes 1
 and 3 along the south edge, west lanes on the west. The top's spine runs the
-full width between the two rows and holds all of the top's cells, with the
-refit engine and the stream distributor at its middle and the AHB slave and
-test control at its west end. The west and east lanes are separated by a
-plain channel of 40 µm.
+full width between the two rows and holds all of the top's cells. The refit
+engine stands at its middle, where a fence 1,500 µm wide around the centre
+holds it during global placement. The rest of the top's logic is placed
+freely. In r37 the registers of the AHB slave stood about 1.6 mm west of the
+centre and those of the stream distributor about 0.8 mm west of it (medians).
+Only the stagger is fixed, at the west end. The west and east lanes are
+separated by a plain channel of 39.84 µm, the most that the site grid leaves
+under the limit of 40 µm.
 
 .. code-block:: text
 
@@ -500,7 +529,7 @@ plain channel of 40 µm.
    | lane 0  R0    [LB][B2][B1][B0]  |  |  [B0][B1][B2][LB]    lane 2  MY |
    |               logic      ports >|  |< ports      logic               |
    +---------------------------------+--+---------------------------------+
-   | spine: AHB, test ............. distributor, refit engine ........... |
+   | spine: stagger ....... AHB ..... distributor, refit engine ......... |
    +---------------------------------+--+---------------------------------+
    |               logic      ports >|  |< ports      logic               |
    | lane 1  MX    [LB][B2][B1][B0]  |  |  [B0][B1][B2][LB]   lane 3 R180 |
@@ -508,7 +537,7 @@ plain channel of 40 µm.
    west: ahb_*, clk_fabric, clk_shift,         south: res_*, sum_*
          rst_*, test_mode, scan_*                     (near the centre)
 
-   B0..B2 table banks, LB line buffer, channel of 40 µm between west and east
+   B0..B2 table banks, LB line buffer, channel of 39.84 µm between west and east
 
 A lane is drawn in R0 with its SRAM row along the north (outer) edge, pins
 facing the logic strip below. The table banks stand nearest the root end (the
@@ -541,10 +570,16 @@ of an 8 mm die.
 
 The stream pins are spread along the north edge over lanes 0 and 2 near the
 centre and reach the spine on TopMetal1 between the lanes' straps. The result
-and summary pins sit on the south edge in the same way. The camera input
-register is therefore in the spine, one lane height from its pin. The west
-edge takes the AHB port, ``clk_fabric``, ``clk_shift``, both resets and the
-test ports. The east edge has no pins.
+and summary pins sit on the south edge in the same way. Each of these pins
+stands on every other TopMetal1 track (3.28 µm apart), in the order of their
+names from west to east (``cam_*``, ``clk_pixel``, ``ref_*`` on the north
+edge), and no pin stands in a 7.2 µm gcell column that a lane strap touches.
+In r37 the 145 north pins span 1,994 µm and the 54 south pins 768 µm around
+the centre. The camera input register is therefore in the spine, one lane
+height from its pin. The west edge takes the AHB port, ``clk_fabric``,
+``clk_shift``, both resets and the test ports, 123 pins on Metal3 that the
+pin placer spreads over the spine's height (746 to 1,264 µm from the south
+edge in r37). The east edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +613,55 @@ tracks that the cut needs. We count it along the spine and compare it with
 the tracks that the spine has.
 
 Each lane has its 1,059 signal pins and its clock on the spine edge, one every
-1.44 µm from 20 µm off the root end, with a gap at each of its TopMetal1
-straps, so that the last pin stands 1,760 µm from the root end. Lanes 0 and 1
-are mirrored about the spine (R0 and MX), so their pins stand at the same x,
-and so do those of lanes 2 and 3. A cut on either side of the centre thus
-carries the buses of two lanes.
+1.44 µm from 20 µm off the root end, on Metal2 and Metal4 in turn. Each pin
+keeps 1 µm clear of the via stacks under the lane's TopMetal1 straps, and
+the clock takes the Metal4 slot nearest 200 µm from the root end. The order
+is fixed by the lane's pin script, each bus in bit order:
+
+.. list-table:: Lane pins from the root end, r37
+   :header-rows: 1
+
+   * - pins
+     - count
+     - from the root end (µm)
+   * - ``tbl_rdata``, ``tbl_wdata``, ``tbl_addr``, ``tbl_bank``, ``tbl_en``,
+       ``tbl_write``, ``tbl_valid``
+     - 409
+     - 20.2 to 682.6
+   * - ``smp_data``, ``smp_valid``, ``smp_ready``
+     - 137
+     - 684.0 to 906.2
+   * - ``cfg_data``, ``cfg_addr``, ``cfg_valid``
+     - 18
+     - 907.7 to 940.3
+   * - ``ref_data``, ``ref_valid``, ``ref_sof``, ``ref_ready``
+     - 43
+     - 941.8 to 1,009.9
+   * - ``cam_data``, ``cam_valid``, ``cam_ready``
+     - 32
+     - 1,011.4 to 1,063.7
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - 11
+     - 1,065.1 to 1,083.8
+   * - ``sum_data``, ``sum_valid``, ``sum_ready``
+     - 38
+     - 1,085.3 to 1,150.1
+   * - ``seam_lo_in_*``, then ``seam_lo_out_*``
+     - 182
+     - 1,151.5 to 1,467.8
+   * - ``seam_hi_in_*``, then ``seam_hi_out_*``
+     - 182
+     - 1,469.3 to 1,785.1
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``
+     - 7
+     - 1,786.6 to 1,795.2
+   * - ``clk``
+     - 1
+     - 200.2
+
+Lanes 0 and 1 are mirrored about the spine (R0 and MX), so their pins stand
+at the same x, and so do those of lanes 2 and 3. A cut on either side of the
+centre thus carries the buses of two lanes.
 
 For the lane buses we assume that each per-lane bus runs straight from its
 pins to the die's centre, where the refit engine and the other shared logic
@@ -863,304 +942,27 @@ the north edge within 660 µm of the centre and 594 along the south edge within
 205 µm, where the stream and result port nets turn sideways. The spine's table
 does not cover those.
 
-Proposed lane pin order and spine regions
------------------------------------------
+The figures above are r34's, and the pin positions in them follow r34's lane
+grid. Since r35 the pins keep clear of the via stacks only and end 1,795.2 µm
+from the root end (the lane pin table), in the same order, so the counts at
+the root ends are the same. The tracks that a strap column loses (70 on
+Metal3 and 210 on Metal5) were measured on r34's grid, and have not been
+measured on the built one.
 
-This is a proposal for the next lane build, and the flow does not implement
-it yet. Beyond the root ends the count at a cut is the number of centre-bound
-nets whose pins lie farther out, so the pins that send the most nets to the
-centre should stand nearest to it.
+r37's first global route left an overflow of 2,864 in 2,646 gcells
+(``scripts/grt_overflow_regions.py`` on its congestion report). 344 of those
+gcells are in the spine, 36 in the channel and 2,266 over the lanes, 2,258 of
+them within 300 µm of the die's edge and every one of those on a port net.
 
-Next to the root end come the buses that the refit engine takes, since the
-engine stands in its fence around the centre. The read words of the A ports,
-which every lane drives, come first, then the samples, then the B-port words,
-which only lane 1's refit read needs, and the shared table bus. The buses of
-the per-lane units follow (streams, results and summaries), then the test and
-reset pins and the configuration bus. The seams come last. Each seam input
-pin stands next to the output pin of the same bit, so a seam column between
-lanes 0 and 1 (or 2 and 3), which face each other across the spine, crosses
-it straight, and so does the looped low seam of lanes 0 and 3. Only the low
-seams between lanes 1 and 2 still cross the centre. The top never reads bits
-30 and 31 of a read word, and those twelve pins go to the far end.
-
-Each per-lane unit gets a region under its own pins, outside the refit
-engine's fence, in the half of the spine next to its lane: the distributor
-skids under the stream pins, the result merger skids under the result pins
-and the seam stages under the seam pins. A seam stage between lanes 0 and 1
-(or 2 and 3) takes the full height, since it joins a north and a south lane.
-For the low seams between lanes 1 and 2, the first stage stands under the
-sending lane's pins and the second under the receiving lane's, so the one long
-run is the one-cycle hop between them. Shared logic stays at the centre
-inside the fence: the refit engine, the AHB slave, the register file, the
-distributor's lead control and pairing registers, the result merger's beat
-pairing, the summary merger and the reset stage. The configuration and table
-drivers are single registers that serve all four lanes, so they stay there as
-well, next to the table pins.
-
-.. begin generated by scripts/spine_demand.py: proposal
-
-The tables below are generated by the same script from the same inputs and the
-order and regions that it holds as the proposal. The proposed order, from the
-root end:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 12 20
-
-   * - order
-     - pins
-     - count
-     - from the root end (µm)
-   * - 1
-     - ``tbl_rdata`` A-port words
-     - 90
-     - 20.2 to 167.0
-   * - 2
-     - ``smp_*``
-     - 137
-     - 168.5 to 393.6
-   * - 3
-     - ``tbl_rdata`` B-port words
-     - 90
-     - 395.0 to 541.9
-   * - 4
-     - ``tbl_*`` other than ``tbl_rdata``
-     - 217
-     - 543.4 to 901.4
-   * - 5
-     - ``ref_*``
-     - 43
-     - 902.9 to 972.5
-   * - 6
-     - ``cam_*``
-     - 32
-     - 973.9 to 1,018.6
-   * - 7
-     - ``res_*``
-     - 11
-     - 1,020.0 to 1,044.0
-   * - 8
-     - ``sum_*``
-     - 38
-     - 1,045.4 to 1,098.7
-   * - 9
-     - ``rst_n``, ``scan_*``, ``test_mode``
-     - 7
-     - 1,100.2 to 1,117.9
-   * - 10
-     - ``cfg_*``
-     - 18
-     - 1,119.4 to 1,143.8
-   * - 11
-     - ``seam_lo_in_*`` and ``seam_lo_out_*``, bit by bit
-     - 182
-     - 1,145.3 to 1,443.4
-   * - 12
-     - ``seam_hi_in_*`` and ``seam_hi_out_*``, bit by bit
-     - 182
-     - 1,444.8 to 1,742.9
-   * - 13
-     - ``tbl_rdata`` bits 30 and 31 of each word
-     - 12
-     - 1,744.3 to 1,760.2
-
-Regions of the per-lane units, each sized for its registers as placed in r34
-at a density of 0.4:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 8 18 22 28
-
-   * - unit
-     - lane
-     - registers
-     - from the centre (µm)
-     - height
-   * - distributor skids
-     - 0
-     - 219, 13,907 µm²
-     - west, 915 to 1,046
-     - north half
-   * - distributor skids
-     - 1
-     - 218, 13,844 µm²
-     - west, 915 to 1,046
-     - south half
-   * - distributor skids
-     - 2
-     - 219, 13,907 µm²
-     - east, 915 to 1,046
-     - north half
-   * - distributor skids
-     - 3
-     - 218, 13,844 µm²
-     - east, 915 to 1,046
-     - south half
-   * - result merger skids
-     - 0
-     - 21, 1,334 µm²
-     - west, 1,040 to 1,064
-     - north half
-   * - result merger skids
-     - 1
-     - 21, 1,350 µm²
-     - west, 1,040 to 1,064
-     - south half
-   * - result merger skids
-     - 2
-     - 21, 1,350 µm²
-     - east, 1,040 to 1,064
-     - north half
-   * - result merger skids
-     - 3
-     - 21, 1,339 µm²
-     - east, 1,040 to 1,064
-     - south half
-   * - seam stages lo
-     - 0
-     - 182, 11,558 µm²
-     - west, 1,165 to 1,463
-     - north half
-   * - seam stages lo
-     - 1
-     - 182, 11,674 µm²
-     - west, 1,165 to 1,463
-     - north half, then south half. First stage under lane 2's pins, second under lane 1's
-   * - seam stages lo
-     - 2
-     - 182, 11,667 µm²
-     - east, 1,165 to 1,463
-     - south half, then north half. First stage under lane 1's pins, second under lane 2's
-   * - seam stages lo
-     - 3
-     - 182, 11,558 µm²
-     - east, 1,165 to 1,463
-     - south half
-   * - seam stages hi
-     - 0
-     - 182, 11,558 µm²
-     - west, 1,465 to 1,763
-     - full height
-   * - seam stages hi
-     - 1
-     - 182, 11,558 µm²
-     - west, 1,465 to 1,763
-     - full height
-   * - seam stages hi
-     - 2
-     - 182, 11,558 µm²
-     - east, 1,465 to 1,763
-     - full height
-   * - seam stages hi
-     - 3
-     - 182, 11,558 µm²
-     - east, 1,465 to 1,763
-     - full height
-
-Nets across a vertical cut (west / east):
-
-.. list-table::
-   :header-rows: 1
-
-   * - from the centre (µm)
-     - lane buses now
-     - lane buses proposed
-     - every net, r34
-     - every net, r34, with the proposed lane buses
-   * - 20
-     - 1,222 / 1,132
-     - 1,222 / 1,132
-     - 1,662 / 1,664
-     - 1,662 / 1,664
-   * - 100
-     - 1,159 / 1,072
-     - 1,152 / 1,060
-     - 1,854 / 1,853
-     - 1,847 / 1,841
-   * - 200
-     - 1,070 / 1,012
-     - 1,026 / 934
-     - 1,784 / 1,757
-     - 1,740 / 1,679
-   * - 300
-     - 988 / 958
-     - 912 / 822
-     - 1,695 / 1,661
-     - 1,619 / 1,525
-   * - 400
-     - 927 / 927
-     - 788 / 698
-     - 1,634 / 1,508
-     - 1,495 / 1,279
-   * - 500
-     - 864 / 864
-     - 715 / 678
-     - 1,459 / 1,469
-     - 1,310 / 1,283
-   * - 600
-     - 805 / 805
-     - 655 / 655
-     - 1,215 / 1,330
-     - 1,065 / 1,180
-   * - 800
-     - 628 / 628
-     - 532 / 532
-     - 931 / 785
-     - 835 / 689
-   * - 1,000
-     - 408 / 406
-     - 366 / 364
-     - 707 / 537
-     - 665 / 495
-   * - 1,200
-     - 194 / 194
-     - 178 / 160
-     - 454 / 235
-     - 438 / 201
-   * - 1,500
-     - 52 / 52
-     - 20 / 2
-     - 193 / 107
-     - 161 / 57
-   * - 2,000
-     - 18 / 0
-     - 18 / 0
-     - 112 / 0
-     - 112 / 0
-   * - 3,000
-     - 18 / 0
-     - 18 / 0
-     - 112 / 0
-     - 112 / 0
-
-The lane buses of the proposal need at most 1,222 tracks on the west side,
-20 µm from the centre, and 1,132 on the east side, 20 µm from it, 68% of the
-1,796 at a strap column. The nets of r34's placement, with the change in the
-lane buses added, need at most 1,884 tracks on the west side, 88 µm from the
-centre, and 1,867 on the east side, 93 µm from it, 88 more than the 1,796 at a
-strap column, so the strap columns from 39 to 184 µm west and from 58 to
-152 µm east of the centre are short.
-
-The lane buses have 1,980 mm of horizontal wire now and 1,680 mm with the
-proposal.
-
-.. end generated by scripts/spine_demand.py: proposal
-
-At the root ends the proposal needs what the present order needs, because the
-same buses must reach the centre. From 200 µm outward it needs fewer tracks,
-from 400 to 600 µm about 150 fewer on the west side and 150 to 230 fewer on
-the east side, and the lane buses' horizontal wire drops by 15%. The regions
-mostly hold what r34's placer did on its own, which put the skids and seam
-stages under their pins. They also bring the register file (r34: 1,082 µm west
-of the centre), the AHB slave (1,585 µm west) and the summary merger (1,031 µm
-east) to the centre, and that move is not in the figures above.
-
-The proposal leaves the middle of the spine short. The peak about 100 µm from
-the centre lies where the root-end buses and the refit engine's own nets
-overlap, and the new order takes only a dozen nets off it. r34's global route
-needs up to 2,020 tracks there, against 1,796 at a strap in this count (the
-router itself gives a strap gcell 25, or about 1,840 across the spine), so 180
-to 220 tracks are missing at each strap column within 250 µm of the centre.
+The middle of the spine is short. The peak about 100 µm from the centre lies
+where the root-end buses and the refit engine's own nets overlap. A pin order
+with each seam input beside its output, and regions for the per-lane units
+under their pins, were studied on r34's placement and took only a dozen nets
+off that peak. They were not built. The lane keeps the order above, and the
+top has no region but the refit engine's fence. r34's global route needs up
+to 2,020 tracks there, against 1,796 at a strap in this count (the router
+itself gives a strap gcell 25, or about 1,840 across the spine), so 180 to
+220 tracks are missing at each strap column within 250 µm of the centre.
 That takes more tracks there or fewer nets. With reserves of 0.05 on Metal3
 and Metal5 the same count gives 2,088 at a strap (``--reserve Metal3=0.05
 --reserve Metal5=0.05`` on r34's placed top), and with 0.10 it gives 1,942,
@@ -1178,14 +980,14 @@ The block takes its supply at its long edges only. Each rail has six taps on
 TopMetal2, three on the north edge and three on the south edge at x 1,341,
 4,024 and 6,706 µm, so every milliampere that the spine draws has crossed a
 lane band of 741 µm first. TopMetal2 carries the current east and west, in
-horizontal straps over the whole die. TopMetal1 carries it north and south,
-in the lanes' straps and in pairs of the top's between them, and in the spine
-it feeds the via stacks down to the Metal1 rails. The hard part is the middle
-of the spine. The top's logic is densest there, and it lies under the
-corridor where the stream and result nets run down TopMetal1 over the lanes
-(1,843 µm wide on the north edge, 722 µm on the south). No power strap may
-take those tracks, so over the corridor TopMetal1 stays sparse and the
-current for the spine's middle comes round the corridor's sides on
+horizontal straps over the whole die. TopMetal1 carries it north and south, in
+the lanes' straps and in pairs of the top's between them, and in the spine it
+feeds the via stacks down to the Metal1 rails. The hard part is the middle of
+the spine. The top's logic is densest there, and it lies under the corridor
+where the stream and result nets run down TopMetal1 over the lanes (the pins
+span 1,994 µm on the north edge and 768 µm on the south in r37). No power
+strap may take those tracks, so over the corridor TopMetal1 stays sparse and
+the current for the spine's middle comes round the corridor's sides on
 TopMetal2.
 
 Currents
@@ -1236,7 +1038,9 @@ The placed databases have no clock tree. r34's lane draws 130.7 mW in shift
 after its tree (10.9 mW of it in the tree) and 137.7 mW in its final database
 with the extracted parasitics. The die draws 710 mW in shift, which is 592 mA
 in each rail and 99 mA a tap on average. We design for r33's final figure of
-841 mW, which is 701 mA a rail and 117 mA a tap.
+841 mW, which is 701 mA a rail and 117 mA a tap. r37's final databases draw
+726.6 mW in shift, and each rail's six taps carry 605.5 mA, from 73.7 mA at a
+centre tap to 121.9 mA at the busiest (r37 IR reports, Tap currents).
 
 In shift the wrappers hold every SRAM enable at 0 (MEN, REN and WEN of each
 port, the BIST ones included, 42 pins a lane), as the shift constraints'
@@ -1330,16 +1134,17 @@ Design
 The shares are those of the IR drop budget below: 7.2 mV inside a lane and
 12 mV in the top at the workload's own power.
 
-Lane. The lane's drop sits in the stack from Metal1 to TopMetal1. Under a
-strap at least 3 µm wide the stack has seven cuts on each of Via1 to Via4 on
-the 0.44 µm rail and three TopVia1 cuts, 4 x 20/7 + 4/3 = 12.8 Ω. A final
-lane's 115 mA over its 3,200 stacks a rail is 36 µA and 0.46 mV a stack on
-average, and the 5 mV come from clusters ten times denser than the average.
-Outside the corridor the lane's TopMetal1 pairs stand every 45.36 µm (six
-row pairs) instead of 75.6 µm, so a stack there serves 0.6 times the rail.
-The stacks keep seven columns under the wider straps to leave Metal2 to Metal4
-tracks, and the lane's pins keep 1 µm from the stacks rather than from the
-whole straps.
+Lane. The lane's drop sits in the stack from Metal1 to TopMetal1. Under every
+TopMetal1 strap the stack has seven cuts on each of Via1 to Via4 on the
+0.44 µm rail and seven TopVia1 cuts, 4 x 20/7 + 4/7 = 12.0 Ω. r37's final lane
+has 4,998 stacks on VDD and 4,980 on VSS, so its 116 mA in shift (139.3 mW) is
+23 µA and 0.28 mV a stack on average. Its worst drop in shift, 4.55 mV on VDD,
+is some sixteen times that, so it comes from clusters far denser than the
+average. Outside the corridor the lane's TopMetal1 pairs stand every 45.36 µm
+(six row pairs) instead of 75.6 µm, so a stack there serves 0.6 times the
+rail. The stacks keep seven columns under the wider straps to leave Metal2 to
+Metal4 tracks, and the lane's pins keep 1 µm from the stacks rather than from
+the whole straps.
 
 Tap and TopMetal2. A tap feeds one strap at a point, and the drop around it
 grows with the logarithm of the distance over the tap's size, so both the
@@ -1353,12 +1158,13 @@ to the spine's. The other rail crosses that edge on the top's TopMetal1 pairs
 outside the corridor.
 
 TopMetal1 over the lanes. The current of a north tap runs east and west on
-TopMetal2 and south on TopMetal1. Outside the corridor the lane's 8 µm pair and
-the top's 6 µm pair between them give each rail 14 µm every 45.36 µm, 31% or
-68 mΩ/sq north to south (r34: 7.9%, 266 mΩ/sq). Half of the spine's current
+TopMetal2 and south on TopMetal1. Outside the corridor the lane's 8 µm pair
+and the top's 6 µm pair between them give each rail 14 µm every 45.36 µm, 31%
+or 68 mΩ/sq north to south (r34: 7.9%, 266 mΩ/sq). Half of the spine's current
 from the north, about 110 mA at the design figure, then drops about 1 mV over
-a lane band if it spreads over the dense part of both north lanes (6,380 µm):
-0.068 x 741/6,380 Ω x 110 mA. It does not spread evenly, since the middle
+a lane band if it spreads over the dense part of both north lanes (6,030 µm,
+from the far end to the last 8 µm pair at 3,023 µm in each): 0.068
+x 741/6,030 Ω x 110 mA = 0.9 mV. It does not spread evenly, since the middle
 taps stand over the corridor. Over the corridor the lane has 15 µm pairs every
 75.6 µm, 20% a rail, and the top has no strap there.
 
@@ -1366,12 +1172,19 @@ Spine. The spine's TopMetal1 straps under the corridor lie exactly on the
 lanes' corridor straps. pdngen then keeps only their part in the spine, and
 the tracks that the stream and result nets take down to the spine stay free.
 That ties the spine's stacks under the corridor to the lanes' corridor
-straps, and is why those are wide: a 15 µm strap has a stack of 36 cuts a
-layer and 17 TopVia1 cuts, 4 x 20/36 + 4/17 = 2.5 Ω, every 75.6 µm a rail.
-Outside the corridor the top's 6 µm pairs have stacks of 14 cuts a layer
-(6.4 Ω) every 45.36 µm. The hottest window (7.5 mA in 50 x 50 µm) holds about
-4.4 stacks on each rail under the corridor, 0.56 Ω in parallel or 4.2 mV,
-before the drop along up to 30 µm of rail to a cell between two straps.
+straps, and is why those are wide. The plan gave a 15 µm strap a stack across
+its whole width (36 cuts a layer and 17 TopVia1 cuts, 2.5 Ω) and a 6 µm one
+14 cuts a layer (6.4 Ω). Full-width stacks took too many Metal2 and Metal4
+tracks (see Trials), so the top was built, as the lane is, with seven columns
+under every strap: seven cuts on each of Via1 to Via4 and seven TopVia1 cuts
+under a 15 µm strap (12.0 Ω), six TopVia1 cuts under a 6 µm one (12.1 Ω).
+There is one such stack every 75.6 µm on each rail under the corridor and
+one every 45.36 µm outside it. The hottest window of r34's placement (7.5 mA
+in 50 x 50 µm) holds about 4.4 stacks on each rail under the corridor,
+2.7 Ω in parallel or about 20 mV, before the drop along up to 30 µm of rail
+to a cell between two straps. In r37 the drop from TopMetal1 to the worst
+cell's pin in shift was 14.2 mV on VDD and 15.5 mV on VSS (r37 IR reports,
+Where the shift drop lies).
 
 .. list-table:: Grid by layer
    :header-rows: 1
@@ -1383,11 +1196,12 @@ before the drop along up to 30 µm of rail to a cell between two straps.
      - none
      - 30 µm straps every 48.11 µm, VDD and VSS in turn, over the whole die
    * - TopMetal1
-     - 8 µm pairs (3 µm apart) every 45.36 µm; over the last 983 µm at the
-       root end, the corridor, thirteen 15 µm pairs every 75.6 µm, the last
-       2 µm from the end
-     - a 6 µm pair in each gap of the lanes' 8 µm pairs, the die's height;
-       15 µm straps on the lanes' corridor straps, in the spine only
+     - 67 pairs of 8 µm straps (3 µm apart) every 45.36 µm from the far
+       end; over the last 942 µm at the root end, the corridor, thirteen
+       15 µm pairs every 75.6 µm, the last 2 µm from the end
+     - a 6 µm pair in each of the 66 gaps of a lane column's 8 µm pairs, the
+       die's height; 15 µm straps on the lanes' corridor straps, in the spine
+       only
    * - Metal5
      - 2 µm straps every 24 µm over the SRAMs
      - none
@@ -1411,11 +1225,12 @@ old stacks already broke every 75.6 µm.
 
    * - layer and place
      - r34
-     - this grid
+     - as built, from r35
    * - TopMetal1, over the corridor, with the pins' clearance
      - 18%, and the top's own 3 µm pairs on 44 of the 199 pins' tracks
-     - 50%; the north pins spread over 1,843 µm (1,141 µm), the south
-       ones over 722 µm (407 µm), none on a top strap
+     - 50%; the north pins span 1,994 µm (r34: 1,141 µm) and the south
+       ones 768 µm (r34: 407 µm) in r37, none on a top strap or in a gcell
+       column that a strap touches
    * - TopMetal1, spine, outside the corridor
      - 18%
      - 44%
@@ -1427,10 +1242,11 @@ old stacks already broke every 75.6 µm.
      - 12.1% outside the corridor, 7.3% over it
    * - Metal2 to Metal4 at the rails, spine
      - 7.3%
-     - 25% outside the corridor, 39% under it
+     - 12.1% outside the corridor, 7.3% under it, with seven via columns
+       under every strap (the plan's full-width stacks: 25% and 39%)
    * - lane pins on the south edge
      - 1,740 µm from the root end
-     - 1,775 µm
+     - 1,795.2 µm (r37)
 
 TopMetal1 covers 62% of the lanes outside the corridor and TopMetal2 62% of
 the die (r34: 17%), both within the 70% limit.
@@ -1558,7 +1374,9 @@ database, and the spine's overflow rose about sixfold. The top now uses
 seven columns a strap, as the lane does. Built in r35, the grid gave 2.35% on
 VDD and 2.40% on VSS in shift and 0.34% and 0.36% in the functional workload
 (``make check-ir`` on the final databases, maps ``runs/pelmo_rcc_ir_r35_*``),
-still over the limit in shift and over the top's 1.0% share.
+still over the limit in shift and over the top's 1.0% share. r37 gave 2.32%
+and 2.39% in shift and 0.34% and 0.36% in the functional workload (r37 IR
+reports).
 
 Budgets
 -------
@@ -1601,22 +1419,24 @@ taken out to meet one.
      - 48,423
      - 5,939
      - 696,579 µm²
-     - 1,000,727 µm² (r27)
+     - 999,333 µm²
    * - top
-     - 37,421
-     - 4,966
-     - 537,001 µm²
-     - 896,214 µm² (r33)
+     - 37,153
+     - 4,968
+     - 529,941 µm²
+     - 871,255 µm²
    * - block, four lanes and the top
-     - 231,113
-     - 28,722
-     - 3,323,317 µm²
-     - 4,899,122 µm²
+     - 230,845
+     - 28,724
+     - 3,316,257 µm²
+     - 4,868,587 µm²
 
-Cells and area at synthesis are counted as the floorplan counts them, without
-the buffers that ABC inserts (the floorplan removes them) and without the
-SRAMs (1,056,448 µm² a lane). From synthesis to the routed lane the cells grow
-by 44%, with the scan flops, the clock tree, hold cells and repair.
+All figures are r37's. Cells and area at synthesis are counted as the
+floorplan counts them, without the buffers that ABC inserts (the floorplan
+removes them) and without the SRAMs (1,056,448 µm² a lane). The final cell
+area is that of the routed databases, as the outline and hold-area checks
+count it. From synthesis to the routed lane the cells grow by 43%, with the
+scan flops, the clock tree, hold cells and repair.
 
 The flops are close to the plan (5,939 a lane against at most 5,600 planned),
 and the per-tile-column state holds the 1,960 flops that we estimated. The
@@ -1633,28 +1453,41 @@ Outline
 
 The lane's utilization is its final standard-cell area (after scan, clock
 tree, hold and repair, without fill) over its core area less the SRAM
-footprints, held at 52%. The height comes from the 4:1 outline with a planned
-spine of 540 µm, since two lanes and the channel must be four times as wide as
-two lanes and the spine are high. The spine is that high because the top's
-cells and every lane net meet in its middle.
+footprints, held at 52%. The height comes from the 4:1 outline with a spine
+of 540 µm in the lane's settings, since two lanes and the channel must be
+four times as wide as two lanes and the spine are high. The spine is that
+high because the top's cells and every lane net meet in its middle.
+
+The lane's floorplan cannot wait for the routed area, so it estimates the
+final area from synthesis: the cells, the growth of each flop into its scan
+flop, and 25.5% for the tree, hold cells and repair. It then solves for the
+lane length L and height H with 2 L + 40 = 4 (2 H + 540) and L x H equal to
+the core, and rounds L up to the site and H up to whole row pairs. The top's
+floorplan makes the die from the lane, two lanes and the channel limit wide
+on the site grid and a quarter of that high in row pairs. With r37's figures
+(the same as r27's):
 
 .. code-block:: text
 
-   SRAM footprints   3 x 685.49 x 385.37 + 784.48 x 336.46       = 1,056,448 µm²
-   cell area         routed lane (r27)                           = 1,000,727 µm²
-   core              1,000,727 / 0.52 + 1,056,448                = 2,980,923 µm²
-   height            98 row pairs x 7.56                         =   740.88 µm
-   lane length       2,980,923 / 740.88, up to the 0.48 µm site  = 4,023.84 µm
-   die width         2 x 4,023.84 + 40 (channel), on the site    = 8,087.52 µm
-   die height        8,087.52 / 4, in row pairs                  = 2,018.52 µm
-   spine             2,018.52 - 2 x 740.88                       =   536.76 µm
+   cells at synthesis  48,423 cells, ABC's buffers removed         =   696,579 µm²
+   scan flops          5,939 flops into their scan flops           =    86,206 µm²
+   final estimate      (696,579 + 86,206) x 1.255                  =   982,395 µm²
+   SRAM footprints     3 x 685.49 x 385.37 + 784.48 x 336.46       = 1,056,448 µm²
+   core                982,395 / 0.52 + 1,056,448                  = 2,945,669 µm²
+   lane length         outline equation 4,003.27, up to 0.48       =  4,003.68 µm
+   lane height         2,945,669 / 4,003.68 = 735.74, up to 7.56   =    740.88 µm
+   die width           2 x 4,003.68 + 40 = 8,047.36, down to 0.48  =  8,047.20 µm
+   channel             8,047.20 - 2 x 4,003.68                     =     39.84 µm
+   die height          8,047.20 / 4 = 2,011.80, nearest 7.56       =  2,010.96 µm
+   spine               2,010.96 - 2 x 740.88                       =    529.20 µm
 
 The lane is thus stretched well beyond its SRAM row, and the extra length is
-logic rows beyond the line buffer. The built lane of r27 is 4,003.68 x
-740.88 µm at 52.40%, because its floorplan used the estimate of 982,395 µm²
-that the flow makes from synthesis (scan flops and 25.5% growth), and the die
-is 8,047.20 x 2,010.96 µm (16.18 mm², spine 529.20 µm). The flow notes give
-the floorplan's own derivation.
+logic rows beyond the line buffer. The roundings, mostly that of the lane
+height to whole row pairs (5.14 µm a lane), take 10.8 µm from the 540 µm
+spine. The die is 8,047.20 x 2,010.96 µm (16.18 mm², ratio 4.002). The
+routed lane of r37 holds 999,333 µm² of cells, 52.33% of its core less the
+SRAMs (``make check-outline``), where the estimate gave 51.4%. The flow notes
+give the floorplan's own steps.
 
 Cells by module
 ~~~~~~~~~~~~~~~
@@ -1922,10 +1755,14 @@ Stream pins
 ~~~~~~~~~~~
 
 The reference and camera ports are 144 signals, and ``clk_pixel`` makes 145.
-Each needs a vertical TopMetal1 track from the north edge to the spine, at the
-kit's pitch of 3.28 µm, so the stream pins need about 476 µm of edge plus the
-width of the lanes' TopMetal1 straps that fall in between. The results and
-summaries are 54 signals, about 177 µm on the south edge.
+Each needs a vertical TopMetal1 track from the north edge to the spine. The
+top's TopMetal1 tracks are 3.28 µm apart (1.64 µm wires at 1.64 µm spacing),
+and a pin takes every other track, because the global router gives a 7.2 µm
+gcell only two of them. The stream pins therefore need about 950 µm of edge
+(145 x 6.56 µm), plus the lanes' TopMetal1 straps that fall in between and the
+gcell columns that those straps touch, which no pin may use. The results and
+summaries are 54 signals, about 354 µm on the south edge before the straps.
+As built the north pins span 1,994 µm and the south pins 768 µm (r37).
 
 SRAM read
 ~~~~~~~~~
@@ -1945,7 +1782,10 @@ buffer, over their slew and load tables.
 That 1.6 ns covers the wire and the capture flop's setup. The setup of
 ``sg13g2_sdfrbpq_1`` at the slow corner is about 0.3 ns for the SRAM's
 output slews (0.04 to 0.23 ns), so about 1.3 ns remains for the wire. This
-is why the capture flop stands at the pin edge with no logic in between.
+is why the capture flop stands at the pin edge with no logic in between. In
+r37's lane sign-off (func, slow corner) all 252 capture flops behind the SRAM
+outputs meet setup, the closest by 0.10 ns (``tbl_rdata[73]`` from
+``A_DOUT[9]`` of ``u_bank1``).
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -1960,11 +1800,14 @@ two ``sg13g2_dlygate4sd3_1`` delay cells (16.3 µm² each).
 
    active inputs   6 bank ports x (10 + 30 + 3) + line buffer (10 + 60 + 3) = 331
    delay cells     at most 2 x 331                                          = 662
-   area            662 x 16.3 = 10,800 µm², 1.1% of the lane's 1,000,727 µm² (estimate)
+   area            662 x 16.3 = 10,800 µm², 1.1% of the lane's 999,333 µm² (estimate)
 
 The hold buffers of a level must stay under 10% of its cell area, so this
-leaves about 8.9% for the rest. In r33 the lane's hold cells took 0.98% of
-its cell area in all (``make check-hold-area``).
+leaves about 8.9% for the rest. In r37 the lane's hold cells took 1.01% of
+its cell area in all (597 cells, 9,740 µm², ``make check-hold-area``). In the
+lane's sign-off of r37 the 331 SRAM inputs meet hold at slow (the closest by
+0.24 ns), and at fast all but one: ``A_ADDR[6]`` of ``u_bank1`` misses by
+0.021 ns.
 
 Refit latency
 ~~~~~~~~~~~~~
@@ -2003,6 +1846,12 @@ longer than the 20 ns period, so no delay line holds 3 ns at both corners. The
 requirement is read at the slow corner, which the statement of work names
 for its requirements, and the fast separation is reported beside it.
 
+The line is built with seven delay cells a step, about 0.57 ns each at slow
+where each cell drives the next. In r37 ``make check-stagger`` measured the
+closest groups 3.296 ns apart at slow (lanes 2 and 3) and 1.246 ns at fast,
+and a span of 17.48 ns at slow and 7.82 ns at fast, which leaves 2.52 ns
+before the next edge at slow.
+
 IR drop
 ~~~~~~~
 
@@ -2010,6 +1859,12 @@ The limit is 2% per rail at 1.25 times the heavier of the sustained workload
 and random-fill shift. Static drop scales with current, so at the measured
 workload the limit is 2 / 1.25 = 1.6%. The drops of the two levels add, and
 we share the 1.6% as 0.6% inside a lane and 1.0% in the top.
+
+In r37, at the workload's own power, the lane's worst drop in shift is
+4.55 mV (0.38%) and the top's 22.30 mV on VDD and 22.94 mV on VSS (1.86% and
+1.91%), so the lane keeps its share and the top does not. check_ir.py's
+figures at 1.25 times are 2.32% and 2.39% against 2% (r37 IR reports). The
+functional workload takes 0.34% and 0.36% at 1.25 times.
 
 Throughput
 ~~~~~~~~~~
@@ -2037,12 +1892,12 @@ Flops and chains
 
 Two chains of at most 3,000 flops allow 6,000 flops in a lane. We planned at
 most 5,600, and synthesis gives 5,939, stitched as chains of 2,969 and 2,970,
-which leaves 61 for changes. The largest array is the per-tile-column state,
-for at most 40 tile columns. Each holds the maximum (8 bits), the flagged
+which leaves 61 for changes (r37). The largest array is the per-tile-column
+state, for at most 40 tile columns. Each holds the maximum (8 bits), the flagged
 count (8), the flatness reference CMYK (32) and the flat flag (1), 49 bits, or
 1,960 flops, as synthesis confirms. The camera sums are kept only in the two
 candidate entries and not per tile column, which is what holds this array
-near 2,000 flops. The top's 4,966 flops make two chains of 2,483.
+near 2,000 flops. The top's 4,968 flops make two chains of 2,484 (r37).
 
 Summary
 ~~~~~~~
@@ -2055,26 +1910,25 @@ Summary
      - budget
      - basis
    * - lane outline
-     - 4,023.84 x 740.88 µm (built in r27: 4,003.68 x 740.88 µm)
-     - routed cell area, 52%, 4:1
+     - 4,003.68 x 740.88 µm, 52.33% in r37
+     - synthesis estimate, 52%, 4:1
    * - die
-     - 8,087.52 x 2,018.52 µm, spine 536.76 µm (built: 8,047.20 x
-       2,010.96 µm, spine 529.20 µm)
-     - derived
+     - 8,047.20 x 2,010.96 µm, spine 529.20 µm, channel 39.84 µm
+     - derived from the lane
    * - lane cells
-     - 48,423 cells, 696,579 µm² at synthesis, 1,000,727 µm² final
-     - synthesis, r27
+     - 48,423 cells, 696,579 µm² at synthesis, 999,333 µm² final
+     - r37
    * - top cells
-     - 37,421 cells, 537,001 µm² at synthesis, 896,214 µm² final
-     - synthesis, r33
+     - 37,153 cells, 529,941 µm² at synthesis, 871,255 µm² final
+     - r37
    * - lane flops
      - 5,939, in chains of 2,969 and 2,970
      - synthesis, two chains of 3,000
    * - SRAM read slack
-     - 1.60 ns for wire and setup
-     - kit Liberty
+     - 1.60 ns for wire and setup, 0.10 ns left in r37
+     - kit Liberty, r37 sign-off
    * - SRAM input hold cells
-     - at most 1.1% of lane area
+     - at most 1.1% of lane area (all hold cells 1.01% in r37)
      - estimate
    * - hold buffers
      - under 10% of each level's cell area
@@ -2083,11 +1937,13 @@ Summary
      - 8 cycles of 10, select in one cycle
      - lane contract
    * - shift stagger
-     - 4 ns at slow, about 1.8 ns at fast
+     - 4 ns at slow, about 1.8 ns at fast (closest groups in r37: 3.30 ns
+       and 1.25 ns)
      - kit Liberty
    * - IR drop
-     - 0.6% lane, 1.0% top at the measured workload
-     - derived; the top's shift trial misses its share (Power grid)
+     - 0.6% lane, 1.0% top at the measured workload (r37 in shift: lane
+       0.38%, top 1.86% and 1.91%)
+     - derived; the top misses its share in shift
    * - throughput
      - 500 cycles per 1,000 pixels, at most 750
      - requirement
