@@ -31,8 +31,8 @@ same review, and its findings are added here.
      - Samples enter on a fixed grid tied to the slot counters (every fourth
        cycle), and refit reads and writes own separate slots. A lane
        assertion flags a refit read and write in one interval.
-     - refit pipeline model (``make model``), the lane assertion,
-       ``+test=refit_lanes``
+     - refit pipeline model (``make model``), the table port's slot and
+       port assertions in the lane, ``+test=refit_lanes``
    * - R2
      - A solid spot patch on bare stock (CMYK 0, spot 255) is flat and free
        of defects. Its sample pulls node 0 (paper) toward the spot colour,
@@ -92,8 +92,9 @@ same review, and its findings are added here.
      - medium
      - The lane is budgeted at 5,600 flops. Camera sums are kept only in the
        two candidate entries, which leaves about 49 bits per tile column.
-     - first synthesis of ``rcc_lane`` (flop and cell counts), chain lengths
-       in the floorplan check script in CI
+     - synthesis of ``rcc_lane`` (flop and cell counts), the chains that the
+       flow stitches, ``make check-scan``, chain count and limit in the
+       floorplan check in CI
    * - R9
      - The SRAM row fixes the die, so every 10% of extra lane area takes
        about 60 µm from the spine and the top's 13,000 cells no longer fit.
@@ -101,8 +102,8 @@ same review, and its findings are added here.
      - Lane area is defined as final area (scan, tree, hold, repair) and
        budgeted at about 450,000 µm². If it is exceeded, the die grows at
        4:1 and utilization holds.
-     - floorplan check script in CI (outline ratio, lane utilization, spine
-       height)
+     - ``make check-outline`` (lane utilization, 4:1 outline), the lane's
+       projected utilization in the floorplan check in CI
    * - R10
      - Delay cells are about 2.2 times faster at the fast corner, so 3.5 ns
        steps shrink to 1.6 ns. A 3 ns step at fast would span 27 ns at slow,
@@ -111,7 +112,8 @@ same review, and its findings are added here.
      - None possible in a single delay line. The requirement is read at its
        stated slow corner with 4 ns steps, and the fast separation (about
        1.8 ns) is reported and named in the integration notes.
-     - shift-mode timing at both corners, with each group's clock arrival
+     - ``make check-stagger`` (each group's clock arrival at both corners),
+       ``make shift-reports``
    * - R11
      - The stream pins lie over the channel and the lanes, so the nearest top
        cell is in the spine about 660 µm away, and the stream signals do not
@@ -119,15 +121,17 @@ same review, and its findings are added here.
      - low
      - The camera register sits in the spine. The stream pins are spread over
        lanes 0 and 2 and routed on TopMetal1.
-     - pin sides in the floorplan check script in CI, overflow of the first
-       global route
+     - overflow of the first global route, sign-off's routing item; the
+       floorplan check has the top's pin sides, but CI runs it on the lane
+       only
    * - R12
      - At realistic slews the SRAM address and data hold is about 1.0 ns at
        slow and 0.3 to 0.4 ns at fast, not 0.85 ns.
      - low
      - Figures corrected from the kit Liberty. One or two delay cells per
        SRAM input, at most about 2.4% of the lane.
-     - hold reports on the SRAM pins at both corners, hold-buffer area
+     - the lane sign-off's hold timing at the SRAM input pins at both
+       corners, ``make check-hold-area``
    * - A
      - Tile A (flat cyan) lies directly above tile B (flat magenta). The
        reference, a line ahead, overwrites the tile column's flatness
@@ -191,44 +195,109 @@ value that is built. The same runs at 3, on a copied package, are made by
 Results
 -------
 
-What each named test or run gave on the design as last built (r35), and
-where that is recorded. Nothing below was run again for this page.
+What each test or run gave in the last run that records it. The bench items,
+the lane's timing and the project's checks are from r37, the release run
+(``make signoff`` from an empty ``build/`` at commit 90eaa56). The CI result
+is that of a clean clone of commit c19727d (12 of 12 steps, as the README
+records it), which differs from 90eaa56 only in how ``make signoff`` runs the
+project's checks and in the pending list. Nothing below was run again for
+this page.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 8 36 56
 
-   * - findings
+   * - finding
      - test or run
      - result
-   * - R1 to R7, A to E
-     - the testbench items named in the table (``+test=refit_lanes``,
-       ``refit_spot``, ``seams``, ``refit_race``, ``resets``,
-       ``refit_reset``, ``frames``, ``refit_converge``, ``ahb``)
-     - pass: 17 of 17 bench items in r35's function sign-off and in a
-       clean-clone CI run of commit a0b420e
-   * - R1, R4, R5, C
-     - refit message and pipeline models (``make model``)
-     - no error in any of the four runs (:doc:`refit_model`, Results); the
-       models were not run again after r33
-   * - E
-     - ``make check-ahb-split``
-     - pass in CI: 406 trials, none with decisions split by the fall
-   * - R8, R9, R11
-     - the floorplan check in CI (chains, utilization, outline, pin sides)
-     - pass; r35: chains of at most 2,970 flops, lane utilization 52.33%,
-       outline 4.002:1. The first global route of r35 still overflowed over
-       the lanes (2,771 gcells), where the stream and result nets turn
-       sideways (R11's routing, open)
+   * - R1
+     - ``make model`` (pipeline runs at 2 and 3 cycles a pixel); the table
+       port's assertions; ``+test=refit_lanes``
+     - model: no error (:doc:`refit_model`, Results, which names no run or
+       commit, and no later run is recorded). Assertions: no result
+       recorded, because the sign-off bench is built without ``--assert``
+       (r37's bench build passed none). ``refit_lanes``: pass in r37's
+       top sign-off
+   * - R2
+     - ``+test=refit_spot``
+     - pass in r37's top sign-off
+   * - R3
+     - ``+test=seams``
+     - pass in r37's top sign-off
+   * - R4
+     - ``make model`` (message runs); ``+test=refit_race``
+     - model: no error (as for R1). ``refit_race``: pass in r37's top
+       sign-off
+   * - R5
+     - ``+test=resets`` (seeds 1 and 2), ``+test=refit_reset``, ``make
+       model`` (message runs)
+     - ``resets``: pass in r37 with both seeds, each answering 49 accesses
+       OKAY and 56 ERROR in the sweep of the pixel reset over the
+       ``clk_fabric`` phases. ``refit_reset``: pass in r37. Model: no error
+       (as for R1)
+   * - R6
+     - ``+test=frames``
+     - pass in r37's sign-offs of the top and the lane
+   * - R7
+     - ``+test=refit_converge``
+     - pass in r37's top sign-off
+   * - R8
+     - synthesis, scan stitching, ``make check-scan``, floorplan check in CI
+     - r37: 5,939 flops a lane at synthesis, stitched as chains of 2,969 and
+       2,970; ``check-scan`` passes (every flop shifts, longest chain 2,970
+       flops). The floorplan check passed in c19727d's CI, whose figures are
+       not recorded
+   * - R9
+     - ``make check-outline``, floorplan check in CI
+     - r37: pass, lane 52.33% (999,333 µm² of cells), die 8,047.20 x
+       2,010.96 µm, 4:1 within 0.84 µm, spine 529.20 µm (the top's
+       floorplan). The lane's projected utilization passed in c19727d's CI,
+       figures not recorded
    * - R10
-     - ``make check-stagger`` at both corners
-     - pass on r35: closest groups 3.119 ns apart at slow, span 17.47 ns;
-       the groups move apart by up to 12.3 ns between the corners
-       (:doc:`stagger`)
+     - ``make check-stagger``, ``make shift-reports``
+     - r37: pass, closest groups 3.296 ns apart at slow and 1.246 ns at fast,
+       span 17.48 ns at slow and 7.82 ns at fast (:doc:`stagger`). The shift
+       reports of r37: the top passes shift and capture at both corners; the
+       lane's hold at fast misses by 0.082 ns (39 endpoints) in both modes
+   * - R11
+     - first global route of the top; sign-off's routing item
+     - r37: overflow 2,864, 2,258 of its gcells over the lanes within 300 µm
+       of the die's edge, each on a port net; routing open (817 TopMetal1
+       shorts of the port nets). No check of the top's pin sides is
+       recorded. r37's floorplan placed 145 pins north, 54 south and 123
+       west
    * - R12
-     - hold at the SRAM pins at both corners, hold-buffer area
-     - hold-buffer area passes (lane 1.01%, top 6.76%, r35). The lane's
-       hold misses 0.061 ns at fast on 28 endpoints (r35 sign-off); the five
-       paths its report lists end on flops, and the SRAM pins' own slack was
-       not read out
-
+     - the lane sign-off's hold timing at the 331 SRAM inputs;
+       ``make check-hold-area``
+     - r37, func mode: every SRAM input meets hold at slow (the closest by
+       0.236 ns); at fast 330 meet it and ``A_ADDR[6]`` of ``u_bank1``
+       misses by 0.021 ns, one of the lane's 28 hold misses. Hold-buffer
+       area passes: lane 1.01%, top 6.76%
+   * - A
+     - ``+test=refit_converge``
+     - pass in r37's top sign-off
+   * - B
+     - ``+test=resets`` (two seeds), ``+test=refit_reset``
+     - pass in r37's top sign-off
+   * - C
+     - ``+test=resets`` (two seeds), ``+test=ahb``, ``make model`` (message
+       runs)
+     - ``resets`` and ``ahb``: pass in r37's top sign-off. Model: no error
+       (as for R1)
+   * - D
+     - ``+test=frames``
+     - pass in r37's sign-offs of the top and the lane
+   * - E
+     - ``make check-ahb-split``; ``+test=resets`` (two seeds)
+     - ``check-ahb-split`` runs in CI and not in ``make signoff``. It passed
+       in c19727d's CI; the number of trials of that run is not recorded.
+       On the old RTL at commit 0d82a90 it failed in 157 of 406 trials
+       (seed 1). ``resets``: pass in r37's top sign-off
+   * - none
+     - ``+test=workload``, ``+test=backpressure``
+     - pass in r37: 500 cycles per 1,000 pixels at the top and in the lane's
+       run
+   * - none
+     - ``make -f tests/tests.mk bench-cycles3``
+     - last recorded run at commit aa1ca49: 13 of 13 pass, 750 cycles per
+       1,000 pixels (:doc:`verification`, Results); not part of r37
