@@ -214,10 +214,10 @@ this page.
      - ``make model`` (pipeline runs at 2 and 3 cycles a pixel); the table
        port's assertions; ``+test=refit_lanes``
      - model: no error (:doc:`refit_model`, Results, which names no run or
-       commit, and no later run is recorded). Assertions: no result
-       recorded, because the sign-off bench is built without ``--assert``
-       (r37's bench build passed none). ``refit_lanes``: pass in r37's
-       top sign-off
+       commit, and no later run is recorded). Assertions: none failed in
+       r37's bench runs of the top and the lane, where a failed assertion
+       fails the run (Verilator 5.046 evaluates them without ``--assert``).
+       ``refit_lanes``: pass in r37's top sign-off
    * - R2
      - ``+test=refit_spot``
      - pass in r37's top sign-off

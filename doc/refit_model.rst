@@ -148,10 +148,10 @@ for margin; the RTL builds one slot (``STORE_DEPTH`` 1 in
 ``rcc_refit_engine``), since its entries keep to the fixed grid as in the
 pipeline model. Its ``store_covers_read`` assertion states the bound (no
 select finds more than one entry between its read and the write landing in
-the tables); the bench as the sign-off command builds it passes no
-``--assert`` to Verilator, so the assertion is not evaluated there, and the
-bound rests on the pipeline model and on the bench's comparison of the
-tables with the reference model. The message model's two entries apply only
+the tables). Verilator 5.046 evaluates such assertions without
+``--assert``, and a failed one fails a sign-off bench run, so r37's passing
+bench runs of the top held it, besides the pipeline model and the bench's
+comparison of the tables with the reference model. The message model's two entries apply only
 to stages that run at any speed, which the RTL's do not.
 
 Decisions taken in the models
