@@ -437,7 +437,8 @@ and every open item stands in ``signoff/pending``.
    * - lane
      - slack
      - setup -1.57 ns at slow (592 endpoints, TNS -242.6 ns), hold
-       -0.061 ns at fast on 28 scan data pins, setup -0.29 ns in shift and
+       -0.061 ns at fast on 28 endpoints (23 scan data pins, 4 data pins
+       of ``u_table_port.command_wdata``, one SRAM address pin), setup -0.29 ns in shift and
        capture from ``rst_n``
      - r37
    * - lane

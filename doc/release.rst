@@ -85,7 +85,8 @@ Open items
    * - lane
      - slack
      - setup -1.57 ns at slow (592 endpoints, TNS -242.6 ns); hold
-       -0.061 ns at fast on 28 scan data pins; shift and capture setup
+       -0.061 ns at fast on 28 endpoints (23 scan data pins, 4 data pins
+       of ``u_table_port.command_wdata``, one SRAM address pin); shift and capture setup
        -0.29 ns from ``rst_n``
      - no timing repair on the routed lane; a one-round ECO on r34's lane
        cleared fanout, clock slew and output setup but worsened setup and

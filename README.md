@@ -65,7 +65,7 @@ HOME, 12 of 12); the release commit adds only the parallel checks step.
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
 | lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.6 ns (func); shift and capture -0.29 ns | r37 sign-off |
-| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (scan data pins), every mode | r37 sign-off |
+| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (23 scan data pins, 4 data pins of `u_table_port.command_wdata`, one SRAM address pin), every mode | r37 sign-off |
 | lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r37 sign-off |
 | lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r37 sign-off |
 | lane routing, LVS, antennas | clean | clean | r37 sign-off |
