@@ -121,7 +121,9 @@ reserve TopMetal1           not routed                      0
 global route rounds         30                              10
 repair on the global route  yes                             no (``grt_repair 0``)
 detailed route rounds       six (``drt_iterations 5``)      fifteen (``drt_iterations 14``)
-ECO antenna rounds          up to three                     none (``eco_antennas 0``)
+ECO antenna rounds          up to three                     none; one diode a gate in ECO
+ECO timing repair           none                            slew, setup, hold
+port-net guides             the router's                    straight over the lanes
 tree options                ``-apply_ndr none``             also ``-no_insertion_delay``
 ==========================  ==============================  ===============================
 
@@ -566,10 +568,11 @@ at sign-off). On r35's routed lane the rounds left 8, then 2, then 0 nets in
 the flow's own check (``5_2_eco_antenna.txt``). The lane's ``eco.tcl`` is
 empty, so nothing else changes in the lane.
 
-The top leaves its antennas to sign-off's report (``eco_antennas 0`` in
-``flow/pelmo_rcc/route.tcl``) while its route is not clean. The router would
-sweep every violation left, and the diodes buy nothing on such a route (r21:
-one router round after them ran for over 55 minutes before it was stopped).
+The top leaves the lib stage's diode rounds off (``eco_antennas 0`` in
+``flow/pelmo_rcc/route.tcl``): ``repair_antennas`` routes the diodes' nets
+again without ``-allow_congestion`` and stops on the top's overflow
+(GRT-0232), with or without an incremental route open. The top's own
+``eco.tcl`` puts the diodes in instead, as below.
 
 The tree stage's test clock balance is struck on the placement estimate, and
 it does not hold on the route. In r34 the three delay cells ran 0.85 ns faster
@@ -584,14 +587,41 @@ route the count taken from the timer's estimate on the new nets (three cells)
 left the fabric tree 0.59 and 0.63 ns late, one cell too many; the gap of
 1.407 ns over the cells' 0.605 ns gives two.
 
-The same session repairs slew and capacitance (20% margins) and hold on the
-extraction, since no repair runs on the top's route before it (r34 signed off
-with 61 pins over the slew limit and 13 hold misses at fast in func). It
-legalizes only the new and resized cells and routes every signal wire again
-on the guides, since the router stopped on its own wires of the first route
-at the lanes' and the die's edges (DRT-1010, non-orthogonal wires, a new set
-of nets at each attempt). It then extracts again and prints the gap that is
-left, with the design-rule violators in ``5_2_eco_drv.txt``.
+Each extraction runs in an OpenROAD session of its own on a copy of the
+database (``flow/pelmo_rcc/eco_extract.tcl``), because extraction deletes the
+router's patches from the wires that it reads: on r37's route 89,160 patches
+before and none after. Up to r37 the stage wrote its database after its last
+extraction, and sign-off's rule check found about 19,700 minimum-area faults
+on Metal2 to Metal4 that the router never reported. The session writes a
+nominal set and a slow and a fast set, scaled as sign-off scales them (1.12
+and 0.88 times the capacitance), and the stage reads the scaled sets.
+
+Then, in the same incremental route, the stage puts an ``sg13g2_antennanp``
+beside each gate that the check on the route stage's wires found over its
+ratio, and repairs slew and capacitance (20% margins), setup (every
+violating endpoint, ten passes) and hold on the extraction. Up to r37 the
+top had no setup repair after the tree stage's, on the placement estimate;
+on r36's routed extraction a setup repair took the flow's worst slack from
+-2.02 to -0.95 ns by sizing alone (run record "r36 probe: setup repair on the
+top's routed extraction"). It legalizes only the new and resized cells.
+
+Before the wires are routed again, the north and south port nets get
+straight guides (``flow/pelmo_rcc/port_guides.tcl``): their pin's TopMetal1
+gcell column down to the spine's outermost gcell row, and in the spine one
+box on Metal2 to TopMetal1 around that row's gcell and the net's cell pins,
+with Metal1 at each cell pin. The global router's congestion rounds step
+about 90 of these nets sideways over the lanes, where TopMetal1 is the only
+routing layer, and the detailed router then draws TopMetal1 jogs across the
+lanes' straps (r37: 827 of the stage's 832 router faults). Each pin's column
+has a free track down to the spine (run record "r36 study: the port nets'
+TopMetal1 tracks over the lanes").
+
+The stage then routes every signal wire again on the guides, since the
+router stopped on its own wires of the first route at the lanes' and the
+die's edges (DRT-1010, non-orthogonal wires, a new set of nets at each
+attempt), checks antennas on the new route (``5_2_eco_antenna.txt``),
+extracts again and prints the gap that is left, with the design-rule
+violators in ``5_2_eco_drv.txt``.
 
 Final, fill and GDS
 -------------------
