@@ -9,12 +9,25 @@
 # repair slew and hold on the same parasitics in the same routing round.
 source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 
+# Sign-off times the slow corner on the extraction's capacitance times 1.12
+# and the fast corner on 0.88 times (r34 lane ECO study), and r36's routed top
+# read -2.27 ns in the flow on the nominal set against -3.07 ns at sign-off.
+# So the balance and the repairs read a scaled set a corner.
+# Extraction deletes the router's patches from the wires that it reads (on
+# r37's route, 89,160 before and none after), and this stage wrote its
+# database after its last extraction: r35 to r37 signed off with about
+# 19,700 minimum-area faults on Metal2 to Metal4. So each extraction runs in
+# a session of its own, on a copy.
 proc extract_for_eco {name} {
-  global build_dir platform_dir
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  global build_dir
+  set copy $build_dir/${name}_extract.odb
+  write_db $copy
+  exec env EXTRACT_ODB=$copy EXTRACT_NAME=$name \
+    openroad -no_init -threads $::env(NUM_THREADS) -exit $::env(FLOW_DIR)/$::env(BLOCK)/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $copy
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
 }
 
 # clock pins of the registers that one functional clock alone reaches
@@ -158,10 +171,64 @@ $mux setDoNotTouch 1
 puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" \
   $changes $test_clock_delay_pin $predicted]
 
-# slew and hold on the extraction
+# diodes at the route's antenna pins
+# repair_antennas routes the diodes' nets again without -allow_congestion and
+# stops on the top's overflow (GRT-0232, in trials on r37's route both with
+# and without this stage's incremental route open). So a diode goes beside
+# each gate that the check before this stage found over its ratio, ahead of
+# the repairs so that they see its load, and the legalization and the route
+# below take it up with the other new cells.
+proc insert_antenna_diodes {report master} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $master]
+  set file [open $report]
+  set pins [dict create]
+  set pin ""
+  set net_name ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name term_name]} {
+      set pin [list $net_name $inst_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
+      dict set pins $pin 1
+    }
+  }
+  close $file
+  set count 0
+  foreach pin [dict keys $pins] {
+    lassign $pin net_name inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [db_name [string map {\\ {}} $inst_name]]]
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [db_name [string map {\\ {}} $net_name]]]
+    }
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      flow_fail "antenna diodes: $net_name or $inst_name is not in the database"
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$count]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  puts "antenna diodes: $count beside the gates in [file tail $report]"
+}
+insert_antenna_diodes $build_dir/5_2_eco_antenna_before.txt sg13g2_antennanp
+
+# slew, setup and hold on the extraction
 # No repair ran on the top's route before this stage, and r34 signed off
-# with 61 pins over the slew limit and 13 hold misses at fast in func.
+# with 61 pins over the slew limit and 13 hold misses at fast in func. The
+# top's last setup repair was the tree stage's, on the placement estimate: on
+# r36's routed extraction a setup repair took the flow's worst slack from
+# -2.02 to -0.95 ns and its TNS from -187 to -12 ns by sizing alone
+# (r36 ECO setup probe). Hold is repaired last, and may not break setup.
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 
 # Only the new and resized cells move.
@@ -185,6 +252,8 @@ foreach inst $kept_instances {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
+source $::env(FLOW_DIR)/$::env(BLOCK)/port_guides.tcl
+straighten_port_guides $edge_port_blocks $route_gcell
 filler_placement $filler_cells
 connect_supplies
 check_supplies placed
@@ -201,6 +270,7 @@ detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
   -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
+puts "eco: [check_antennas -report_file $build_dir/5_2_eco_antenna.txt] antenna nets after the stage's route"
 
 extract_for_eco 5_2_eco_after
 puts [format "test clock balance after the change: %s %.3f ns before %s" \
