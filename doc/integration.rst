@@ -423,8 +423,12 @@ What is not signed off
 
 The last sign-off of both levels is r37, the release run of 1.0 (see
 :doc:`release`): one ``make signoff`` from an empty ``build/`` in a clean
-clone of commit 90eaa56. Both levels end SIGNOFF OPEN on the items below,
-and every open item stands in ``signoff/pending``.
+clone of commit 90eaa56. Both levels end SIGNOFF OPEN on the items below.
+Since then the top's ECO stage has changed, and r39 signed off a top rebuilt
+from that stage on r37's databases: its route is clean, and its other open
+items and their figures are in the run record "r38 and r39: the top's ECO
+stage on r37's route" and in ``signoff/pending``, which follows the latest
+run. The table below keeps r37's figures, which are those of the release.
 
 .. list-table::
    :header-rows: 1

@@ -470,3 +470,23 @@ recorded whole run of each level.
      - top 2,864
      - lane clean; top 149
      - lane 999,333
+   * - r38
+     - pelmo_rcc
+     - cf579eb, from r37's databases (record r39 top ECO)
+     - the top's ECO stage and after: setup repair, scaled parasitics, extraction on a copy; sign-off stopped after antenna, LVS and DRC (804 router violations, 800 on TopMetal1)
+     - -1.79 (flow's view after the route)
+     - not run
+     - not run
+     - top 2,864 (r37's)
+     - top 139 (sign-off's DRC, stopped run)
+     - --
+   * - r39
+     - pelmo_rcc
+     - de7f3d8, from r37's databases (record r39 top ECO)
+     - r38 with straight port-net guides and diodes at the route's antenna gates; the ECO's route has no router faults; sign-off FAIL on a stale pending row only (routing clean), open on antenna, DRC, LVS, slack, electrical, levels
+     - top -1.82 (sign-off)
+     - top -430.2 (sign-off)
+     - top -0.031 (shift and capture, fast)
+     - top 2,864 (r37's)
+     - top 126
+     - top 876,919

@@ -99,14 +99,69 @@ M4Fil.c and 15 TM1.b. r39 ran ``signoff run signoff/pelmo_rcc.toml -j 2
 --record``, then its levels item and ``make -k -j 3 checks``, as
 ``scripts/signoff.sh`` runs them.
 
-RESULTS_TABLE
+``SIGNOFF FAIL pelmo_rcc (not signed off): 22 passed; failed: routing; open:
+antenna, drc, lvs, slack, electrical, levels``. The one failure is::
+
+    FAIL  routing      6 of 7 items passed, 5029 s
+            fail pending/*: nothing fails under the pending row pelmo_rcc:routing: remove the row
+
+so the route passes sign-off's rule check, and the row is removed from
+``signoff/pending``.
+
+==========================  =============================  =============================
+item                        r37                            r39
+==========================  =============================  =============================
+routing                     817 TopMetal1 shorts, about    clean
+                            19,700 minimum-area faults
+antenna                     108 nets                       90 nets
+LVS                         3 shorts, 19 lane-edge faults  1 short, 17 lane-edge faults
+DRC                         149 markers                    126 markers: M2.b 69, M4.b 28,
+                                                           M4Fil.c 22, M2Fil.c 7
+setup, func, slow           -2.94 ns, 487 endpoints,       -1.82 ns, 773 endpoints,
+                            TNS -409.8 ns                  TNS -430.2 ns
+setup, shift and capture    pass                           -0.20 ns, 3 endpoints
+hold, shift and capture     -0.031 ns, 2 endpoints         -0.031 ns, 3 endpoints
+slew at slow                164 pins, worst 2.02 ns        203 pins, worst 1.91 ns
+capacitance at slow         1 pin, 319 fF                  1 pin, 301.3 fF
+clocks                      pass                           pass
+mutants                     pass (survivors 7, 15, 19,     pass (the same survivors)
+                            23, control 111)
+cell area                   871,255 um²                    876,919 um²
+==========================  =============================  =============================
+
+Bench (17 of 17), coverage, equivalence, crossings, placement, grid, power,
+IR, macros, parasitics, corners, gate simulation and the constraint items
+pass in r39 as in r37.
+
+The project's checks on r39 (``make -k -j 3 checks``, the lane's databases
+r37's)::
+
+    hold-area: PASS, 0 misses          (top 6.60%, r37 6.76%)
+    outline: PASS, 0 misses
+    stagger: PASS, 0 misses            (closest 3.222 ns at slow, span 17.42 ns)
+    port-clocks: FAIL, 7 misses        (lanes' clk_shift in capture +0.62 to +1.24 ns)
+    reset: PASS, 9 outputs known after reset
+    scan shift: PASS, 10 chains, longest 2970 flops
+    flat: FAIL, 6 misses
+    exceptions: PASS, 25453 endpoints, 0 outside the allowed classes
+    IR FAIL: VDD 2.492%, VSS 2.379%    (shift; functional 0.339% and 0.357%)
+
+==============================  =====================  =====================
+flat check (flow extraction)    r37                    r39
+==============================  =====================  =====================
+func setup, slow                -2.155 ns, 735         -1.494 ns, 715
+func hold, fast                 -0.132 ns, 157         -0.199 ns, 178
+func hold, slow                 -0.063 ns, 2           -0.176 ns, 5
+capture setup, slow             +0.386 ns              -0.282 ns, 3
+shift and capture hold, fast    -0.084 ns, 139 / 144   -0.084 ns, 139 / 148
+==============================  =====================  =====================
 
 Reading
 -------
 
 The route is the change that counts. The router's faults went from 832 to
 none, sign-off's TopMetal1 shorts and the minimum-area faults are gone
-(ROUTING_LINE), the LVS shorts from 3 to 1, and DRC from 149 to 126 markers.
+(the routing item is clean), the LVS shorts from 3 to 1, and DRC from 149 to 126 markers.
 What DRC still finds lies at the lanes' edges, where the top's wires reach
 0.3 um into a lane: M2.b and M4.b pairs 0.01 um apart at y = 740.56 and
 1,270.40 um, between the top's shape at a lane pin and the lane's own metal

@@ -12,54 +12,59 @@ AHB-Lite slave and the refit engine.
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` of release 1.0 (run r37, 8,047.20 x 2,010.96 um, spine
-529.20 um), drawn from the final DEF with the kit's layer colours: four lanes
-around the spine, drawn as their abstracts with the lanes' TopMetal1 straps
-over them, the corridor left free at the die's centre where the stream and
-result port nets cross the lanes on TopMetal1 (their sideways runs by the
-die's edge are the open routing fault), and the top's logic in the middle of
-the spine.*
+*The top `pelmo_rcc` after run r39 (8,047.20 x 2,010.96 um, spine 529.20 um),
+drawn from the final DEF by `flow/lib/image.py`: four lanes around the spine,
+drawn as their abstracts with the lanes' TopMetal1 straps over them, the
+corridor at the die's centre where the stream and result port nets now cross
+the lanes straight down their pins' TopMetal1 columns, and the top's logic in
+the middle of the spine.*
 
 ## Status
 
-**Release 1.0 is made, and the design is not signed off.** The release is
-commit 90eaa56, built and signed off by run r37: one `make signoff` from an
-empty `build/` in a clean clone of that commit, eight threads a level
-(record `runs/r37_release.rst`, release notes in `doc/release.rst`). The run went to its end at 20:01 on its clock, 5 h 26 min after it began, the project's checks included, and the command exited 1 because both sign-offs are open and three checks miss.
-The lane ends SIGNOFF OPEN (25 items passed) and the top SIGNOFF OPEN (22
-items passed). Figures are from the run they name, and `runs/README.rst`
-gives each run's commits. The commits after 90eaa56 add records, documents
-and the scripts of two studies (`runs/r36_port_tracks.rst`,
-`runs/r36_eco_setup_probe.rst`); none changes the RTL, the constraints or the
-flow that r37 built. A clean clone of c19727d passed CI (`.ci/run`, empty
-HOME, 12 of 12); the release commit adds only the parallel checks step.
+**The design is not signed off.** Release 1.0 is commit 90eaa56, built and
+signed off by run r37: one `make signoff` from an empty `build/` in a clean
+clone of that commit, eight threads a level (record `runs/r37_release.rst`,
+release notes in `doc/release.rst`). The lane ended SIGNOFF OPEN (25 items
+passed) and the top SIGNOFF OPEN (22 items passed).
+
+Since the release only the top's ECO stage has changed (commit de7f3d8, in
+main from dff0adf). Run r39 rebuilt the top from that stage on r37's
+databases and signed it off (record `runs/r39_top_eco.rst`): the top's
+route is now clean in sign-off, and its verdict is SIGNOFF FAIL only because
+the routing item found nothing under its pending row, which is now removed,
+so the top stands open on antenna, DRC, LVS, slack, electrical and levels.
+The lane is r37's and unchanged. Figures are from the run they name, and
+`runs/README.rst` gives each run's commits. CI (`.ci/run`, empty HOME)
+passed on commit e068406 (12 of 12), the merge of this work with r39's
+record.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
   pins, worst 3.34 ns), capacitance (11 pins), fanout on two gated clock
   roots, and one clock branch's slew (296.5 ps).
-- Top (r37): the fifteen detailed-route rounds left 832 router violations
-  after the ECO stage (r36: 12,087 after two rounds), 827 of them TopMetal1
-  shorts of the port nets by the die's edge. LVS is down to 3 shorts and 19
-  faults at the lanes' edges (r36: 1,223 and 20), DRC to 149 markers (r36:
-  2,198). Setup -2.94 ns (487 endpoints; the refit arbiter into its
-  pending register through a one-drive fanout buffer at 319 fF), hold
-  -0.031 ns at fast in shift and capture (2 endpoints), 164 slew pins (worst
-  2.02 ns), 108 antenna nets. Shift and capture setup now pass. Bench (17 of
-  17), coverage, equivalence, crossings, grid, power, IR and macros pass.
-- Top setup: a probe on r36's routed extraction (`runs/r36_eco_setup_probe.rst`)
-  found that the ECO stage, which repairs no setup, leaves about 1.3 ns of
-  sizing undone: `repair_timing` there took the flow's worst slack from
-  -2.27 to -0.95 ns and TNS from -293 to -12 ns. Not yet in the flow.
-- Top route: a study of the port nets' tracks (`runs/r36_port_tracks.rst`)
-  finds that no pin, strap or obstruction forces their turns. The global
-  router's congestion rounds put them there, and buffers held in their pins'
-  columns or pins drawn down to the spine did not change that at global
-  route.
-- IR drop (`check_ir.py` on r37's final databases): shift 2.32% on VDD and
-  2.39% on VSS at 1.25 times, over the 2% limit (r35: 2.35% and 2.40%);
-  functional 0.34% and 0.36%. Most of the top's shift drop lies between
-  Metal4 and the cells' Metal1 pins in the spine (`runs/r35_ir_reports.rst`).
+- Top route (r39): the ECO stage's route has no router faults (r37: 832), and
+  sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700
+  minimum-area faults). The port nets get straight guides over the lanes, and
+  each extraction runs on a copy, since extraction deletes the router's
+  patches. LVS: 1 short and 17 faults at the lanes' edges (r37: 3 and 19). DRC:
+  126 markers, all at the lanes' edges, where the top's shapes at a lane pin
+  stand 0.01 um from the lane's own metal under it (r37: 149). Antennas: 90
+  nets (r37: 108).
+- Top timing (r39): setup -1.82 ns at slow (773 endpoints, TNS -430.2 ns;
+  r37: -2.94 ns, 487, -409.8 ns). The ECO stage's new setup repair reached
+  -1.255 ns before its route, and the legalization of the changed cells and
+  the route of every wire gave 0.57 ns back, with new misses from the reset
+  tree. Shift and capture setup -0.20 ns (3 endpoints), hold -0.031 ns at fast
+  in shift and capture (3), 203 slew pins (worst 1.91 ns), 1 pin at 301 fF.
+  Bench (17 of 17), coverage, equivalence, crossings, clocks, grid, power, IR,
+  macros and mutants pass.
+- Top antennas, in progress: branch `top-eco` (commit 04ce449) adds diode
+  rounds on the ECO stage's own route. Its build (r40) R40_LINE
+- The project's checks on r39 (`make -k -j 3 checks`): outline, hold area
+  (top 6.60%), stagger (closest groups 3.222 ns at slow), reset, scan (ten
+  chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
+  capture, 7 misses as in r37), flat timing and IR (shift 2.49% on VDD and
+  2.38% on VSS at 1.25 times) miss.
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
@@ -71,28 +76,28 @@ HOME, 12 of 12); the release commit adds only the parallel checks step.
 | lane routing, LVS, antennas | clean | clean | r37 sign-off |
 | lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r37 sign-off |
 | lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r37 sign-off |
-| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r37's checks |
+| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r39's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
-| hold buffers | under 10% of cell area | lane 1.01%, top 6.76% | `sta_checks.py hold-area` in r37's checks |
-| mutants | 85% (control 70%) | pass at both levels (r37); the top's survivors 7, 15, 19, 23 and control 111 of r37's draw, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.94 ns, 487 endpoints, TNS -409.8 ns (refit arbiter into `u_refit.pending`); shift and capture pass | r37 sign-off |
-| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (2 endpoints, `pixel_rdata` into `ahb_hrdata`) | r37 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.146 ns between the fabric and pixel trees in capture) | r37 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 164 pins over at slow (worst 2.02 ns); 1 pin over 300 fF (319 fF); every port buffered | r37 sign-off |
+| hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r39's checks |
+| mutants | 85% (control 70%) | pass at both levels (lane r37, top r39); the top's survivors 7, 15, 19, 23 and control 111, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 and r39 sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.82 ns, 773 endpoints, TNS -430.2 ns (the refit prediction into `u_refit.factor`, and the reset tree into `u_refit.lane_sample`); shift and capture -0.20 ns (3 endpoints, `rst_pixel_n` into `u_refit.factor`) | r39 sign-off (r37: -2.94 ns, 487 endpoints) |
+| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (3 endpoints, `pixel_rdata` into `ahb_hrdata`) | r39 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.030 ns between the fabric and pixel trees in capture) | r39 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 203 pins over at slow (worst 1.91 ns; 23 at typical, among them `u_lane2/clk` at 1.21 ns); 1 pin over 300 fF (301.3 fF); every port buffered | r39 sign-off (r37: 164 pins, worst 2.02 ns) |
 | top global route | no overflow | 2,864 at the first route | r37 |
-| top detailed route | clean | 921 router violations after fifteen rounds, 832 after the ECO stage's fifteen (827 TopMetal1 shorts and spacing faults of the port nets by the die's edge, 5 on Metal2); sign-off's rule check finds 817 TopMetal1 shorts and about 19,700 minimum-area faults on Metal2 to Metal4 (not analysed) | r37 build and sign-off |
-| top antennas | none | 108 nets | r37 sign-off |
-| top LVS | clean | 3 shorts (one of them VDD with VSS); 19 faults at the lanes' edges | r37 sign-off |
-| top DRC | clean | 149 markers: M2.b 68, M4.b 33, M4Fil.c 22, M4.a 14, TM1.b 7, M2Fil.c 5 | r37 sign-off |
-| top macros | the lane's own views | pass | r37 sign-off |
-| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r37 sign-off |
-| levels check | every level signed off | open: the lane's run is OPEN on slack, clocks and electrical | r37 sign-off |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.32% and 2.39%, MISS (727 mW in shift) | `check_ir.py` on r37's final databases |
-| flat timing across the levels | every mode and corner | on the flow's extraction (r37 shift reports): hold -0.084 ns at fast in shift (139 endpoints) and capture (144); capture setup +0.386 ns; the project's check on the same databases: func setup -2.155 ns at slow (735 endpoints), func hold -0.132 ns at fast (157) and -0.063 ns at slow (2) | `make shift-reports` on r37, `sta_checks.py flat` in r37's checks |
-| port-register clocks | 0.6 ns | r37 shift reports: every level and corner within 0.49 ns of the mean; the project's check: the lanes' `clk_shift` arrivals in capture +0.61 to +1.23 ns from the top's mean (7 misses against 0.6 ns), every other row within budget | `make shift-reports` on r37, `sta_checks.py port-clocks` in r37's checks |
+| top detailed route | clean | clean: no router faults after the ECO stage (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r39 build and sign-off |
+| top antennas | none | 90 nets (r37: 108) | r39 sign-off |
+| top LVS | clean | 1 short (two skid inputs of `u_result_merger`); 17 faults at the lanes' edges | r39 sign-off (r37: 3 and 19) |
+| top DRC | clean | 126 markers, all at the lanes' edges: M2.b 69, M4.b 28, M4Fil.c 22, M2Fil.c 7 | r39 sign-off (r37: 149) |
+| top macros | the lane's own views | pass | r39 sign-off |
+| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r39 sign-off |
+| levels check | every level signed off | open: the lane's run (r37's) is OPEN on slack, clocks and electrical | r39 sign-off |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r39's final databases |
+| flat timing across the levels | every mode and corner | the project's check on r39's databases (the flow's nominal extraction): func setup -1.494 ns at slow (715 endpoints; r37 -2.155 ns), func hold -0.199 ns at fast (178) and -0.176 ns at slow (5), shift and capture hold -0.084 ns at fast (139 and 148), capture setup -0.282 ns at slow (3) | `sta_checks.py flat` in r39's checks |
+| port-register clocks | 0.6 ns | the project's check: the lanes' `clk_shift` arrivals in capture +0.62 to +1.24 ns from the top's mean (7 misses against 0.6 ns, as in r37), every other row within budget | `sta_checks.py port-clocks` in r39's checks |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r37's checks |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.296 ns at slow (span 17.48 ns; 7.82 ns at fast) | `sta_checks.py stagger` in r37's checks |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r39's checks |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.222 ns at slow (span 17.42 ns; 7.79 ns at fast) | `sta_checks.py stagger` in r39's checks |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
@@ -166,23 +171,23 @@ model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 mutants of both draws, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
 utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
-power, IR, crossings and clocks, the scan chains through both final netlists,
-the four-state reset, the stagger, hold-buffer area, the proof of the false
-paths inside one clock, the project's own checks with their self-tests in
-CI, and `make signoff` as one command from an empty `build/` to its end
-(r37).
+power, IR, crossings, clocks and routing (r39), the scan chains through both
+final netlists, the four-state reset, the stagger, hold-buffer area, the
+proof of the false paths inside one clock, the project's own checks with
+their self-tests in CI, and `make signoff` as one command from an empty
+`build/` to its end (r37).
 
 What is open is listed in `signoff/pending` with its reason, in
-`doc/release.rst` with each open item's cause, and in `runs/`: the top's
-route (the port nets' TopMetal1 faults by the die's edge, which the global
-router's congestion rounds cause, and the minimum-area faults of sign-off's
-rule check), its LVS shorts, DRC markers and antennas, the top's setup (the
-ECO stage repairs no setup on the routed extraction) with the refit engine's
-remainder, the top's slew, the shift-mode IR drop (2.32% and 2.39%), the
-lanes' test-clock arrivals in capture, flat hold at fast, the lane's setup,
-hold, slew and one clock branch (a study on r34's lane is in
-`runs/r34_lane_eco.rst`), the levels check, and the tester's strobe window
-for lane 3's chains.
+`doc/release.rst` with each open item's cause as of the release, and in
+`runs/`: the top's DRC markers and LVS faults at the lanes' edges (the lane's
+abstract does not show the metal under its pins), one LVS short, the top's
+antennas (diode rounds on branch `top-eco`), the top's setup (the refit
+prediction, and the timing that the ECO stage's legalization and route give
+back) and slew after the ECO stage's route, hold at fast in shift and
+capture, the shift-mode IR drop, the lanes' test-clock arrivals in capture,
+flat timing, the lane's setup, hold, slew and one clock branch (a study on
+r34's lane is in `runs/r34_lane_eco.rst`), the levels check, and the tester's
+strobe window for lane 3's chains.
 
 ## Using it
 
