@@ -490,3 +490,13 @@ recorded whole run of each level.
      - top 2,864 (r37's)
      - top 126
      - top 876,919
+   * - r40
+     - pelmo_rcc
+     - 04ce449 on branch top-eco, from r37's databases (record r39 top ECO)
+     - r39 with two diode rounds on the ECO stage's own route; only antenna, routing and LVS signed off: no antenna net, one short of ahb_hprot[0] to Metal3 fill, LVS as r39
+     - -1.82 (flow's view after the route)
+     - not run
+     - not run
+     - top 2,864 (r37's)
+     - not run
+     - --

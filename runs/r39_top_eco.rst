@@ -106,7 +106,9 @@ antenna, drc, lvs, slack, electrical, levels``. The one failure is::
             fail pending/*: nothing fails under the pending row pelmo_rcc:routing: remove the row
 
 so the route passes sign-off's rule check, and the row is removed from
-``signoff/pending``.
+``signoff/pending``. The routing item run again alone with the row removed
+(``signoff run signoff/pelmo_rcc.toml --only routing -j 2`` with its own
+``--out``) passed, 1 of 1.
 
 ==========================  =============================  =============================
 item                        r37                            r39
@@ -184,11 +186,45 @@ than r37 in count (203 pins) and better at its worst (1.91 ns): the repair
 ran on the wires before the reroute, and nothing repairs after it.
 
 The antenna diodes cleared 88 of the 92 nets that the route stage's check
-found, but routing every wire again made 86 others. A branch
-(``top-eco``, commit 04ce449) adds up to two diode rounds on the stage's own
-route, each in an incremental route with the port guides kept straight. Its
-build (r40) was still routing when this record was written and is not part
-of these results.
+found, but routing every wire again made 86 others.
+
+r40: diode rounds on the stage's own route
+------------------------------------------
+
+Branch ``top-eco`` (commit 04ce449, not merged) adds up to two diode rounds
+after the stage's route, each in an incremental route of its own, with the
+port guides made straight again after it. r40 built it in the same way as
+r39, from r37's databases, and ran as far as r39 to the same clean route
+with 90 antenna nets. Then::
+
+    antenna diodes: 93 beside the gates in 5_2_eco_antenna_rerouted.txt
+    port guides: 199 nets straight over the lanes, 12 of them had stepped sideways there
+    [INFO DRT-0199]   Number of violations = 0.     (round 1, 19 min)
+    eco: 7 antenna nets after diode round 1
+    eco: 0 antenna nets after diode round 2
+    test clock balance after the change: clk_fabric -0.029 ns before clk_pixel
+    worst slack max -1.82
+
+Only the antenna, routing and LVS items were signed off, with r39's pending
+rows (``signoff run --only antenna,routing,lvs -j 3``)::
+
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row pelmo_rcc:antenna: remove the row
+    FAIL  routing      5 of 6 items passed
+            fail shorts: 1 shorts: ahb_hprot[0] to metal fill on Metal3 at 0.360 1250.340 um
+    OPEN  lvs          8 of 10 items passed
+            fail macro/rcc_lane: 17 faults at the macro's edge ...
+            fail shorts: 1 shorts: u_result_merger.g_lane[0].u_skid.in_data[4] ... with ...in_data[2]
+
+(LVS as in r39.)
+
+So no net breaks an antenna rule in r40. Its route has a short that r39's
+did not: the west input ``ahb_hprot[0]`` touches Metal3 fill by its pin at
+the die's edge. The final stage takes fill out only near the level's own
+blockages, not near its pins, so this depends on where the router ends a
+port's wire. The branch needs a keep-out for fill at the pins (in
+``flow/lib/finish.tcl``, which the lane shares) before it can be merged, and
+its timing, DRC and the rest were not signed off.
 
 Open
 ----
@@ -199,6 +235,7 @@ Open
 - Timing after the ECO's route: legalize with the cells near each changed cell
   free, as the lane study proposed (``runs/r34_lane_eco.rst``), and repair
   once more on the route's own extraction.
-- Antennas: the diode rounds on the stage's own route (branch ``top-eco``).
+- Antennas: the diode rounds on the stage's own route (branch ``top-eco``,
+  r40), with a fill keep-out at the pins.
 - Not checked here: the flat timing and port-clock figures come from the
   project's checks on r39 (below), not from sign-off.

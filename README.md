@@ -59,7 +59,12 @@ record.
   Bench (17 of 17), coverage, equivalence, crossings, clocks, grid, power, IR,
   macros and mutants pass.
 - Top antennas, in progress: branch `top-eco` (commit 04ce449) adds diode
-  rounds on the ECO stage's own route. Its build (r40) R40_LINE
+  rounds on the ECO stage's own route. Its build (r40, from r37's databases)
+  has no antenna net left in sign-off's antenna item and the same LVS as
+  r39, but its routing item finds one short of the west input `ahb_hprot[0]`
+  to Metal3 fill by its pin, which r39 did not have. The final stage takes
+  fill out near blockages and not near pins, so the branch is not merged
+  until it does; its timing and DRC were not signed off.
 - The project's checks on r39 (`make -k -j 3 checks`): outline, hold area
   (top 6.60%), stagger (closest groups 3.222 ns at slow), reset, scan (ten
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
