@@ -35,8 +35,8 @@ the routing item found nothing under its pending row, which is now removed,
 so the top stands open on antenna, DRC, LVS, slack, electrical and levels.
 The lane is r37's and unchanged. Figures are from the run they name, and
 `runs/README.rst` gives each run's commits. CI (`.ci/run`, empty HOME)
-passed on commit e068406 (12 of 12), the merge of this work with r39's
-record.
+passed on commits e068406 and 8cbe513 (12 of 12 each), the second with
+every record of r38 to r40.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
