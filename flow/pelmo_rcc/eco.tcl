@@ -266,13 +266,8 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# With the straight port guides six router rounds left 90 violations, and
-# the seventh switched to the router's guide-tile mode, in which three
-# workers ran for over half an hour without an end (r39). The rounds stop
-# after the sixth.
-set eco_route_iterations 5
 detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
-  -droute_end_iter $eco_route_iterations \
+  -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
 puts "eco: [check_antennas -report_file $build_dir/5_2_eco_antenna.txt] antenna nets after the stage's route"
