@@ -178,7 +178,7 @@ puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" 
 # each gate that the check before this stage found over its ratio, ahead of
 # the repairs so that they see its load, and the legalization and the route
 # below take it up with the other new cells.
-proc insert_antenna_diodes {report master} {
+proc insert_antenna_diodes {report master prefix} {
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $master]
   set file [open $report]
@@ -209,7 +209,7 @@ proc insert_antenna_diodes {report master} {
     if {$inst eq "NULL" || $net eq "NULL"} {
       flow_fail "antenna diodes: $net_name or $inst_name is not in the database"
     }
-    set diode [odb::dbInst_create $block $diode_master eco_antenna_$count]
+    set diode [odb::dbInst_create $block $diode_master ${prefix}_$count]
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
@@ -218,7 +218,7 @@ proc insert_antenna_diodes {report master} {
   }
   puts "antenna diodes: $count beside the gates in [file tail $report]"
 }
-insert_antenna_diodes $build_dir/5_2_eco_antenna_before.txt sg13g2_antennanp
+insert_antenna_diodes $build_dir/5_2_eco_antenna_before.txt sg13g2_antennanp eco_antenna
 
 # slew, setup and hold on the extraction
 # No repair ran on the top's route before this stage, and r34 signed off
@@ -270,7 +270,48 @@ detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
   -droute_end_iter $drt_iterations \
   -save_guide_updates \
   -verbose 1
-puts "eco: [check_antennas -report_file $build_dir/5_2_eco_antenna.txt] antenna nets after the stage's route"
+
+# diodes on the stage's own route
+# Routing every wire again gives a new set of antenna nets: in r39 the
+# diodes above cleared 88 of the 92 nets, and the new route had 86 others.
+# So the check runs again on the new route, and each round puts diodes at
+# its gates in an incremental route of its own. The router then takes up
+# only the changed nets.
+set antenna_nets [check_antennas -report_file $build_dir/5_2_eco_antenna_rerouted.txt]
+puts "eco: $antenna_nets antenna nets after the stage's route"
+set antenna_report $build_dir/5_2_eco_antenna_rerouted.txt
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < 2} {
+  incr antenna_round
+  remove_fillers
+  set masters_before [instance_masters]
+  global_route -start_incremental
+  insert_antenna_diodes $antenna_report sg13g2_antennanp eco_antenna_round$antenna_round
+  set kept_instances {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept_instances $inst
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  check_legal
+  foreach inst $kept_instances {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
+  straighten_port_guides $edge_port_blocks $route_gcell
+  filler_placement $filler_cells
+  connect_supplies
+  check_supplies placed
+  detailed_route -output_drc $build_dir/5_2_eco_drc.rpt \
+    -droute_end_iter $drt_iterations \
+    -save_guide_updates \
+    -verbose 1
+  set antenna_report $build_dir/5_2_eco_antenna.txt
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "eco: $antenna_nets antenna nets after diode round $antenna_round"
+}
 
 extract_for_eco 5_2_eco_after
 puts [format "test clock balance after the change: %s %.3f ns before %s" \
