@@ -152,14 +152,14 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 
 # scripted changes on the routed database
 $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
 
 # fill, netlist, parasitics and hand-off constraints
 $(HASH_DIR)/final.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl)
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/finish.tcl,6_final)

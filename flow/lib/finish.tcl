@@ -41,9 +41,47 @@ proc remove_fill_near_blockages {margin} {
   puts "fill: $removed shapes removed within $margin um of [llength $boxes] blockages"
 }
 
+# density_fill keeps its shapes off the wires but not off a port's pin that
+# has no wire: r40 put a Metal3 fill shape on ahb_hprot[0], an input that the
+# top does not use, and sign-off's LVS found the short. So fill on a pin's
+# layer goes within a margin of each pin of a net without wires.
+proc remove_fill_near_open_ports {margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bloat [expr {round($margin * $dbu)}]
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+          [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+      }
+    }
+  }
+  set removed 0
+  foreach fill [$block getFills] {
+    set name [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      if {$name eq $layer && [$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  puts "fill: $removed shapes removed within $margin um of [llength $boxes] pins without wires"
+}
+
 # metal fill for the density rules
 density_fill -rules $platform_dir/fill.json
 remove_fill_near_blockages 1.0
+remove_fill_near_open_ports 1.0
 
 # hand-off abstracts of the hardened blocks
 # The level has routed with its own obstructions in place of the blocks'
@@ -51,6 +89,11 @@ remove_fill_near_blockages 1.0
 # the abstract that each block hands off: its master is swapped for the one
 # in the block's own LEF, and the stand-in obstructions and the route view go.
 if {[info exists route_view_drop_layers]} {
+  # the pin bands' obstructions of the ECO stage (flow/<level>/lane_edge.tcl)
+  if {[file exists $::env(FLOW_DIR)/$::env(BLOCK)/lane_edge.tcl]} {
+    source $::env(FLOW_DIR)/$::env(BLOCK)/lane_edge.tcl
+    lane_edge_remove
+  }
   set block [ord::get_db_block]
   set db [ord::get_db]
   set removed 0

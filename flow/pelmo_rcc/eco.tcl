@@ -258,6 +258,10 @@ filler_placement $filler_cells
 connect_supplies
 check_supplies placed
 
+# The lanes' pin bands are closed before the route below (lane_edge.tcl).
+source $::env(FLOW_DIR)/$::env(BLOCK)/lane_edge.tcl
+lane_edge_obstructions
+
 # Every signal wire is routed again on the guides. The router stopped on its
 # own wires of the first route at the lanes' and the die's edges (DRT-1010, a
 # non-orthogonal wire, on a new set of nets in each attempt of r34's trial).
