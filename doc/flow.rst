@@ -121,9 +121,10 @@ reserve TopMetal1           not routed                      0
 global route rounds         30                              10
 repair on the global route  yes                             no (``grt_repair 0``)
 detailed route rounds       six (``drt_iterations 5``)      fifteen (``drt_iterations 14``)
-ECO antenna rounds          up to three                     none; one diode a gate in ECO
+ECO antenna rounds          up to three                     one diode a gate, then two rounds
 ECO timing repair           none                            slew, setup, hold
 port-net guides             the router's                    straight over the lanes
+lanes' pin bands            --                              closed but for a column a pin
 tree options                ``-apply_ndr none``             also ``-no_insertion_delay``
 ==========================  ==============================  ===============================
 
@@ -616,12 +617,32 @@ lanes' straps (r37: 827 of the stage's 832 router faults). Each pin's column
 has a free track down to the spine (run record "r36 study: the port nets'
 TopMetal1 tracks over the lanes").
 
+Before that route the top closes the lanes' pin bands
+(``flow/pelmo_rcc/lane_edge.tcl``). The lane's abstract leaves its pin layers,
+Metal2 and Metal4, open from the lane's edge to one spacing above its pins
+(0.93 um), and the lane's own router uses that band for wires beside its pins
+(at 0.32 to 0.52 um from the edge). The top's router saw nothing there and put
+its pin jogs at 0.11 to 0.31 um: in r39 sign-off's DRC found 97 spacing faults
+of 0.01 um at the lanes' edges and 29 fill spacing faults beside them, and LVS
+17 faults where the top's wires touched the lanes' inner metal. The top
+therefore puts obstructions of its own over each lane's band on each pin layer,
+all but a column over each pin of that layer widened by 0.24 um on each side
+(the spacing table's value for wide shapes), so that a wire reaches each pin
+straight from outside the lane (4,248 rectangles over the four lanes). In r41
+DRC and LVS found nothing at the lanes' edges.
+
 The stage then routes every signal wire again on the guides, since the
 router stopped on its own wires of the first route at the lanes' and the
 die's edges (DRT-1010, non-orthogonal wires, a new set of nets at each
-attempt), checks antennas on the new route (``5_2_eco_antenna.txt``),
-extracts again and prints the gap that is left, with the design-rule
-violators in ``5_2_eco_drv.txt``.
+attempt), and checks antennas on the new route
+(``5_2_eco_antenna_rerouted.txt``). Routing every wire again gives a new set
+of antenna nets (r39: the diodes cleared 88 of the 92 nets and the new route
+had 86 others), so up to two diode rounds follow, each a diode beside each
+gate of the last check, in an incremental route of its own with the port
+guides made straight again, the router taking up only the changed nets
+(``5_2_eco_antenna.txt``; r41: 81 nets, then 3, then 1). The stage extracts
+again and prints the gap that is left, with the design-rule violators in
+``5_2_eco_drv.txt``.
 
 Final, fill and GDS
 -------------------
@@ -631,13 +652,22 @@ out fill within a micron of a blockage of the level on its layer, because
 ``density_fill`` respects a master's obstructions but not the level's own
 blockages. In r33 it filled Metal5 over the lanes (597,731 shapes), and LVS
 found the lanes' inner metal touched all over. The lane has no such
-blockages and keeps all its fill.
+blockages and keeps all its fill. At the top the pin bands' obstructions are
+among those blockages, so no fill stands in a lane's band either.
+
+``density_fill`` keeps its shapes off the wires but not off a port's pin that
+has no wire: r40 put Metal3 fill on ``ahb_hprot[0]``, an input that the top
+does not use, and sign-off found the short. Fill within a micron of a pin of a
+net without wires is taken out too (r41: one shape at the top; the lane has
+160 such pins and no fill within the margin, and its final database came out
+the same, byte for byte, as before the change).
 
 Sign-off's ``macros`` check compares the lane master in the database with the
 hand-off abstract, and in r33 found the Metal5 obstruction missing. After the
 fill, the top's final stage therefore reads the lane's hand-off abstract as a
 library of its own, swaps each lane instance onto that master (the pins are
-the same), removes the stand-in Metal5 obstructions and the route view's
+the same), removes the pin bands' obstructions (each one must be found, or
+the stage stops), the stand-in Metal5 obstructions and the route view's
 library, and only then writes the database, DEF, netlist and parasitics.
 Routing and fill ran against the same shapes, since the stand-ins copy the
 abstract's obstruction. A net that shares an instance's name cannot be written
