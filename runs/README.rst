@@ -500,3 +500,53 @@ recorded whole run of each level.
      - top 2,864 (r37's)
      - not run
      - --
+   * - r41
+     - pelmo_rcc
+     - f1e2043, from r37's databases (record r41 lane edge)
+     - the lanes' pin bands closed for the ECO stage's route, two diode rounds after it, fill kept off pins without wires; sign-off FAIL on two stale pending rows only (DRC and LVS clean), open on antenna (1 net), slack, electrical, levels
+     - top -1.864 (sign-off)
+     - top -423 (sign-off)
+     - top -0.031 (shift and capture, fast)
+     - top 2,864 (r37's)
+     - top 0
+     - top 877,393
+   * - r42
+     - pelmo_rcc
+     - 83ef261 on branch eco-repair2, from r37's databases (record r41 lane edge)
+     - r41 with a second setup repair in the ECO stage's session after its route; stopped at once on RSZ-0074
+     - -1.86 (flow, before the repair)
+     - not run
+     - not run
+     - top 2,864 (r37's)
+     - not run
+     - --
+   * - r42b
+     - pelmo_rcc
+     - adcbd90 on branch eco-timing, from r41's ECO database (record r41 lane edge)
+     - a timing round as a stage of its own: slew repair, setup by sizing, hold; its slew repair's buffers made the worst path worse; stopped in its final stage
+     - -3.40 (flow, after the round)
+     - -254.9 (flow)
+     - 0.05 (flow)
+     - top 2,864 (r37's)
+     - not run
+     - --
+   * - r42c
+     - pelmo_rcc
+     - c6fe1a3 on branch eco-timing, from r41's ECO database (record r41 lane edge)
+     - r42b without the slew repair; stopped at the setup repair's first move on RSZ-0074 (buffer removal)
+     - -1.86 (flow, before the repair)
+     - not run
+     - not run
+     - top 2,864 (r37's)
+     - not run
+     - --
+   * - r42d
+     - pelmo_rcc
+     - 43f0153 on branch eco-timing, from r41's ECO database (record r41 lane edge)
+     - r42c without buffer removal: sizing and pin swaps, hold, an incremental route and two diode rounds
+     - -1.52 (flow, after the round)
+     - -75.3 (flow)
+     - 0.05 (flow)
+     - top 2,864 (r37's)
+     - not run
+     - --

@@ -12,10 +12,10 @@ AHB-Lite slave and the refit engine.
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` after run r39 (8,047.20 x 2,010.96 um, spine 529.20 um),
+*The top `pelmo_rcc` after run r41 (8,047.20 x 2,010.96 um, spine 529.20 um),
 drawn from the final DEF by `flow/lib/image.py`: four lanes around the spine,
 drawn as their abstracts with the lanes' TopMetal1 straps over them, the
-corridor at the die's centre where the stream and result port nets now cross
+corridor at the die's centre where the stream and result port nets cross
 the lanes straight down their pins' TopMetal1 columns, and the top's logic in
 the middle of the spine.*
 
@@ -27,46 +27,44 @@ clone of that commit, eight threads a level (record `runs/r37_release.rst`,
 release notes in `doc/release.rst`). The lane ended SIGNOFF OPEN (25 items
 passed) and the top SIGNOFF OPEN (22 items passed).
 
-Since the release only the top's ECO stage has changed (commit de7f3d8, in
-main from dff0adf). Run r39 rebuilt the top from that stage on r37's
-databases and signed it off (record `runs/r39_top_eco.rst`): the top's
-route is now clean in sign-off, and its verdict is SIGNOFF FAIL only because
-the routing item found nothing under its pending row, which is now removed,
-so the top stands open on antenna, DRC, LVS, slack, electrical and levels.
-The lane is r37's and unchanged. Figures are from the run they name, and
-`runs/README.rst` gives each run's commits. CI (`.ci/run`, empty HOME)
-passed on commits e068406 and 8cbe513 (12 of 12 each), the second with
-every record of r38 to r40.
+Since the release only the top's ECO stage and final stage have changed
+(commit f1e2043, in main from 0d950af). Run r41 rebuilt the top from its
+ECO stage on r37's databases and signed it off (record
+`runs/r41_lane_edge.rst`): DRC and LVS are now clean, and the verdict is
+SIGNOFF FAIL only because the drc and lvs items found nothing under their
+pending rows, which are now removed, so the top stands open on antenna (one
+net), slack, electrical and levels. The lane is r37's and unchanged.
+Figures are from the run they name, and `runs/README.rst` gives each run's
+commits. CI (`.ci/run`, empty HOME) passed on commits e068406 and 8cbe513
+(12 of 12 each); the commits of r41's record have not been through CI yet.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
   pins, worst 3.34 ns), capacitance (11 pins), fanout on two gated clock
   roots, and one clock branch's slew (296.5 ps).
-- Top route (r39): the ECO stage's route has no router faults (r37: 832), and
-  sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700
-  minimum-area faults). The port nets get straight guides over the lanes, and
-  each extraction runs on a copy, since extraction deletes the router's
-  patches. LVS: 1 short and 17 faults at the lanes' edges (r37: 3 and 19). DRC:
-  126 markers, all at the lanes' edges, where the top's shapes at a lane pin
-  stand 0.01 um from the lane's own metal under it (r37: 149). Antennas: 90
-  nets (r37: 108).
-- Top timing (r39): setup -1.82 ns at slow (773 endpoints, TNS -430.2 ns;
-  r37: -2.94 ns, 487, -409.8 ns). The ECO stage's new setup repair reached
-  -1.255 ns before its route, and the legalization of the changed cells and
-  the route of every wire gave 0.57 ns back, with new misses from the reset
-  tree. Shift and capture setup -0.20 ns (3 endpoints), hold -0.031 ns at fast
-  in shift and capture (3), 203 slew pins (worst 1.91 ns), 1 pin at 301 fF.
-  Bench (17 of 17), coverage, equivalence, crossings, clocks, grid, power, IR,
-  macros and mutants pass.
-- Top antennas, in progress: branch `top-eco` (commit 04ce449) adds diode
-  rounds on the ECO stage's own route. Its build (r40, from r37's databases)
-  has no antenna net left in sign-off's antenna item and the same LVS as
-  r39, but its routing item finds one short of the west input `ahb_hprot[0]`
-  to Metal3 fill by its pin, which r39 did not have. The final stage takes
-  fill out near blockages and not near pins, so the branch is not merged
-  until it does; its timing and DRC were not signed off.
-- The project's checks on r39 (`make -k -j 3 checks`): outline, hold area
-  (top 6.60%), stagger (closest groups 3.222 ns at slow), reset, scan (ten
+- Top layout (r41): routing, DRC and LVS clean in sign-off (r39: DRC 126
+  markers and LVS 17 faults at the lanes' edges, and one short). The ECO
+  stage now closes the lanes' pin bands with obstructions of the top's own
+  before its route, but for a column over each pin, since the lane's own
+  wires run in the band that its abstract leaves open; two diode rounds
+  follow the route (antennas: 1 net, r39: 90); and the final stage keeps
+  fill off the pins of ports without wires.
+- Top timing (r41): setup -1.864 ns at slow (749 endpoints, TNS -423 ns; r39:
+  -1.82 ns, 773, -430.2 ns), 594 of the endpoints on paths from the top's
+  single reset stage flop and the worst in the refit prediction. Shift and
+  capture setup -0.172 ns (3 endpoints), hold -0.031 ns at fast in shift and
+  capture (2), 208 slew pins (worst 1.945 ns), 1 pin at 305.2 fF. Bench (17
+  of 17), coverage, equivalence, crossings, clocks, grid, power, IR, macros,
+  gate simulation and mutants pass.
+- In progress, not in main: a timing round on the routed top as a stage of
+  its own (branch `eco-timing`, run r42d) and a reset stage for each of the
+  top's six pixel units (branch `reset-stages`, bench 17 of 17 and coverage
+  pass, not built). r42d built the timing round on r41's ECO database: the
+  flow's own timing after it reads -1.52 ns and TNS -75.3 ns (r41: -1.86 ns
+  and -423.6 ns on the same scaled extraction); its sign-off is in
+  `runs/r41_lane_edge.rst`.
+- The project's checks on r41 (`make -k -j 3 checks`): outline, hold area
+  (top 6.60%), stagger (closest groups 3.224 ns at slow), reset, scan (ten
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
   capture, 7 misses as in r37), flat timing and IR (shift 2.49% on VDD and
   2.38% on VSS at 1.25 times) miss.
@@ -81,28 +79,28 @@ every record of r38 to r40.
 | lane routing, LVS, antennas | clean | clean | r37 sign-off |
 | lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r37 sign-off |
 | lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r37 sign-off |
-| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r39's checks |
+| scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
-| hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r39's checks |
-| mutants | 85% (control 70%) | pass at both levels (lane r37, top r39); the top's survivors 7, 15, 19, 23 and control 111, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 and r39 sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.82 ns, 773 endpoints, TNS -430.2 ns (the refit prediction into `u_refit.factor`, and the reset tree into `u_refit.lane_sample`); shift and capture -0.20 ns (3 endpoints, `rst_pixel_n` into `u_refit.factor`) | r39 sign-off (r37: -2.94 ns, 487 endpoints) |
-| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (3 endpoints, `pixel_rdata` into `ahb_hrdata`) | r39 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.030 ns between the fabric and pixel trees in capture) | r39 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 203 pins over at slow (worst 1.91 ns; 23 at typical, among them `u_lane2/clk` at 1.21 ns); 1 pin over 300 fF (301.3 fF); every port buffered | r39 sign-off (r37: 164 pins, worst 2.02 ns) |
+| hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
+| mutants | 85% (control 70%) | pass at both levels (lane r37, top r41); the top's survivors 7, 15, 19, 23 and control 111, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 and r41 sign-off |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.864 ns, 749 endpoints, TNS -423 ns (the refit prediction into `u_refit.factor`; 594 endpoints on paths from the reset stage `u_pixel_reset.top_stage_n`, worst -1.498 ns); shift and capture -0.172 ns (3 endpoints, `rst_pixel_n` into `u_refit.factor`) | r41 sign-off (r39: -1.82 ns, 773; r37: -2.94 ns, 487) |
+| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (2 endpoints, `pixel_rdata` into `ahb_hrdata`) | r41 sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 208 pins over at slow (worst 1.945 ns; 21 at typical, among them `u_lane2/clk` at 1.21 ns; 1 at fast); 1 pin over 300 fF (305.2 fF); every port buffered | r41 sign-off (r39: 203 pins, worst 1.91 ns) |
 | top global route | no overflow | 2,864 at the first route | r37 |
-| top detailed route | clean | clean: no router faults after the ECO stage (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r39 build and sign-off |
-| top antennas | none | 90 nets (r37: 108) | r39 sign-off |
-| top LVS | clean | 1 short (two skid inputs of `u_result_merger`); 17 faults at the lanes' edges | r39 sign-off (r37: 3 and 19) |
-| top DRC | clean | 126 markers, all at the lanes' edges: M2.b 69, M4.b 28, M4Fil.c 22, M2Fil.c 7 | r39 sign-off (r37: 149) |
-| top macros | the lane's own views | pass | r39 sign-off |
-| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r39 sign-off |
-| levels check | every level signed off | open: the lane's run (r37's) is OPEN on slack, clocks and electrical | r39 sign-off |
-| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r39's final databases |
-| flat timing across the levels | every mode and corner | the project's check on r39's databases (the flow's nominal extraction): func setup -1.494 ns at slow (715 endpoints; r37 -2.155 ns), func hold -0.199 ns at fast (178) and -0.176 ns at slow (5), shift and capture hold -0.084 ns at fast (139 and 148), capture setup -0.282 ns at slow (3) | `sta_checks.py flat` in r39's checks |
-| port-register clocks | 0.6 ns | the project's check: the lanes' `clk_shift` arrivals in capture +0.62 to +1.24 ns from the top's mean (7 misses against 0.6 ns, as in r37), every other row within budget | `sta_checks.py port-clocks` in r39's checks |
+| top detailed route | clean | clean: no router faults after the ECO stage (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r41 build and sign-off (as r39) |
+| top antennas | none | 1 net (`_01167_`, Metal2 at `u_seam_router.lo_stage_valid[1]`, ratio 307.8 against 200) | r41 sign-off (r39: 90) |
+| top LVS | clean | clean | r41 sign-off (r39: 1 short and 17 faults at the lanes' edges) |
+| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 sign-off (r39: 126 markers at the lanes' edges) |
+| top macros | the lane's own views | pass | r41 sign-off |
+| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r41 sign-off |
+| levels check | every level signed off | open: the lane's run (r37's) is OPEN on slack, clocks and electrical | r41 sign-off |
+| IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r41's final databases |
+| flat timing across the levels | every mode and corner | the project's check on r41's databases (the flow's nominal extraction): func setup -1.502 ns at slow (712 endpoints; r37 -2.155 ns), func hold -0.201 ns at fast (175) and -0.182 ns at slow (8), shift and capture hold -0.084 ns at fast (139 and 146), capture setup -0.260 ns at slow (3) | `sta_checks.py flat` in r41's checks |
+| port-register clocks | 0.6 ns | the project's check: the lanes' `clk_shift` arrivals in capture +0.62 to +1.24 ns from the top's mean (7 misses against 0.6 ns, as in r37), every other row within budget | `sta_checks.py port-clocks` in r41's checks |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
-| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r39's checks |
-| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.222 ns at slow (span 17.42 ns; 7.79 ns at fast) | `sta_checks.py stagger` in r39's checks |
+| four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r41's checks |
+| shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.224 ns at slow (span 17.43 ns; 7.79 ns at fast) | `sta_checks.py stagger` in r41's checks |
 | throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
@@ -176,7 +174,7 @@ model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 mutants of both draws, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
 utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
-power, IR, crossings, clocks and routing (r39), the scan chains through both
+power, IR, crossings, clocks, routing, DRC and LVS (r41), the scan chains through both
 final netlists, the four-state reset, the stagger, hold-buffer area, the
 proof of the false paths inside one clock, the project's own checks with
 their self-tests in CI, and `make signoff` as one command from an empty
@@ -184,11 +182,10 @@ their self-tests in CI, and `make signoff` as one command from an empty
 
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
-`runs/`: the top's DRC markers and LVS faults at the lanes' edges (the lane's
-abstract does not show the metal under its pins), one LVS short, the top's
-antennas (diode rounds on branch `top-eco`), the top's setup (the refit
-prediction, and the timing that the ECO stage's legalization and route give
-back) and slew after the ECO stage's route, hold at fast in shift and
+`runs/`: the top's one antenna net, the top's setup (the refit prediction
+and the paths from the single reset stage of the top; a timing round on the
+routed top and a reset stage for each top unit are on branches) and slew
+after the ECO stage's route, hold at fast in shift and
 capture, the shift-mode IR drop, the lanes' test-clock arrivals in capture,
 flat timing, the lane's setup, hold, slew and one clock branch (a study on
 r34's lane is in `runs/r34_lane_eco.rst`), the levels check, and the tester's
