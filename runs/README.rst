@@ -543,10 +543,10 @@ recorded whole run of each level.
    * - r42d
      - pelmo_rcc
      - 43f0153 on branch eco-timing, from r41's ECO database (record r41 lane edge)
-     - r42c without buffer removal: sizing and pin swaps, hold, an incremental route and two diode rounds
-     - -1.52 (flow, after the round)
-     - -75.3 (flow)
-     - 0.05 (flow)
+     - r42c without buffer removal: sizing and pin swaps, hold, an incremental route and two diode rounds; sign-off's timing, routing and antenna items only: routing and clocks pass, antenna 1 net, slew 178 pins
+     - top -1.519 (sign-off)
+     - top -75.6 (sign-off)
+     - pass (sign-off)
      - top 2,864 (r37's)
      - not run
      - --

@@ -244,8 +244,42 @@ On the same scaled extraction the flow's worst slack went from -1.86 to
 nets gave back 0.6 ns of the repair's worst (-0.924 ns predicted) and little
 of its total.
 
-Sign-off of r42d: it was running when this record was written, and its
-figures are not given here.
+Sign-off of r42d ran its timing and routing items
+(``signoff run signoff/pelmo_rcc.toml --only slack,electrical,clocks,antenna,routing
+-j 3`` with its own ``--out``), with main's pending rows at r41::
+
+    OPEN  antenna      0 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  slack        62 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -1.5185 ns (at least 0), u_refit.a_weight[0][13]
+              to u_refit.factor[0][7]; 244 of 11911 endpoints miss, by 75.59 ns in all
+    OPEN  electrical   19 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 178 pins over; worst u_lane2/clk 1.789 ns, wire12438/A 1.741 ns
+    PASS  clocks       18 of 18 items passed
+
+==========================  =============================  =============================
+item (sign-off)             r41                            r42d
+==========================  =============================  =============================
+setup, func, slow           -1.864 ns, 749 endpoints,      -1.519 ns, 244 endpoints,
+                            TNS -423 ns                    TNS -75.6 ns
+  from the reset stage      594 endpoints, worst -1.498    48 endpoints, worst -0.264
+setup, shift and capture    -0.172 ns, 3 endpoints         pass
+hold, every mode            -0.031 ns, 2 endpoints         pass
+                            (shift and capture, fast)
+slew at slow, typical,      208, 21, 1 pins                178, 5, 1 pins
+fast
+capacitance at slow         1 pin, 305.2 fF                pass
+antenna                     1 net                          1 net (the same)
+routing, clocks             pass                           pass
+==========================  =============================  =============================
+
+180 of r42d's 244 endpoints start in the refit prediction
+(``u_refit.a_weight``, ``lane_valid`` and ``pending``), and all of its worst
+paths do. ``u_lane2/clk`` was at 1.789 ns at slow in r41 too. DRC and LVS of
+r42d (``--only lvs,drc -j 2``, own ``--out``) were running when this was
+written; the bench, mutants and the other items were not run on r42d, since
+its netlist differs from r41's only by sizing, pin swaps, hold buffers and
+diodes, and equivalence was not run on it either.
 
 Open
 ----
