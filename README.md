@@ -59,10 +59,11 @@ commits. CI (`.ci/run`, empty HOME) passed on commits e068406 and 8cbe513
 - In progress, not in main: a timing round on the routed top as a stage of
   its own (branch `eco-timing`, run r42d) and a reset stage for each of the
   top's six pixel units (branch `reset-stages`, bench 17 of 17 and coverage
-  pass, not built). r42d built the timing round on r41's ECO database: the
-  flow's own timing after it reads -1.52 ns and TNS -75.3 ns (r41: -1.86 ns
-  and -423.6 ns on the same scaled extraction); its sign-off is in
-  `runs/r41_lane_edge.rst`.
+  pass, not built). r42d built the timing round on r41's ECO database, and
+  sign-off's timing items read setup -1.519 ns at slow with 244 endpoints
+  and TNS -75.6 ns (r41: -1.864 ns, 749, -423 ns), shift, capture and hold
+  passing, slew 178 pins and no capacitance fault; only those items, routing
+  (pass) and antenna (the same net) ran on it (`runs/r41_lane_edge.rst`).
 - The project's checks on r41 (`make -k -j 3 checks`): outline, hold area
   (top 6.60%), stagger (closest groups 3.224 ns at slow), reset, scan (ten
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
