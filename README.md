@@ -35,8 +35,8 @@ SIGNOFF FAIL only because the drc and lvs items found nothing under their
 pending rows, which are now removed, so the top stands open on antenna (one
 net), slack, electrical and levels. The lane is r37's and unchanged.
 Figures are from the run they name, and `runs/README.rst` gives each run's
-commits. CI (`.ci/run`, empty HOME) passed on commits e068406 and 8cbe513
-(12 of 12 each); the commits of r41's record have not been through CI yet.
+commits. CI (`.ci/run`, empty HOME) passed on commit 524866d, r41's record (12 of
+12); later commits change records and this file.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
