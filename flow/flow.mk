@@ -48,7 +48,7 @@ define run_openroad
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(1) 2>&1 | tee $(LOG_DIR)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn gpl place cts grt route eco final gds abstract views image clean_block FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route eco eco_timing final gds abstract views image clean_block FORCE
 FORCE:
 
 # Stages follow one another, and the timing views must each have a session alone.
@@ -157,8 +157,22 @@ $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
 
+# a level's own timing round on the routed database, where it has one
+ifneq ($(wildcard $(FLOW_DIR)/$(BLOCK)/eco_timing.tcl),)
+FINISH_INPUT := 5_4_eco_timing
+$(HASH_DIR)/eco_timing.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/$(BLOCK)/eco_timing.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_procs.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl))
+
+$(BUILD_DIR)/5_4_eco_timing.odb: $(HASH_DIR)/eco_timing.sha
+	$(call run_openroad,$(FLOW_DIR)/$(BLOCK)/eco_timing.tcl,5_4_eco_timing)
+else
+FINISH_INPUT := 5_2_eco
+endif
+export FINISH_INPUT
+eco_timing: $(BUILD_DIR)/$(FINISH_INPUT).odb
+
 # fill, netlist, parasitics and hand-off constraints
-$(HASH_DIR)/final.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
+$(HASH_DIR)/final.sha: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
 	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha

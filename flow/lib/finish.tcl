@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/lib/common.tcl
 set ::clock_tree_built 1
 
 read_physical_views
-load_design $build_dir/5_2_eco.odb
+# the last stage on the routed database (FINISH_INPUT in flow.mk)
+load_design $build_dir/$::env(FINISH_INPUT).odb
 
 # Fill on a layer is taken out wherever it comes within a micron of a
 # blockage of the level's own on that layer. The top reads the lanes' Metal5

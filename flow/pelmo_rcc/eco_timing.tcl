@@ -1,0 +1,88 @@
+# pelmo_rcc: a second timing round on the routed top
+#
+# The ECO stage (eco.tcl) repairs setup on the route stage's extraction, then
+# routes every wire again. In r39 its repair took the flow's slack to
+# -1.255 ns with each changed net on an estimate, and its own route read
+# -1.82 ns, as sign-off did. This stage reads the extraction of that route,
+# sizes cells and swaps pins only (no new net, so every net keeps its
+# extracted parasitics), repairs slew and hold, and the router takes up the
+# changed nets in an incremental route. A second repair in the ECO stage's own
+# session stopped on the global router's state after its route (r42:
+# RSZ-0074, a tree from the global routes for u_refit.a_weight[0][20]), so the
+# round is a stage of its own on the saved database.
+source $::env(FLOW_DIR)/lib/common.tcl
+set ::clock_tree_built 1
+
+read_physical_views
+load_design $build_dir/5_2_eco.odb
+read_constraints
+set_layers
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
+set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
+source $route_settings
+source $::env(FLOW_DIR)/$::env(BLOCK)/port_guides.tcl
+source $::env(FLOW_DIR)/$::env(BLOCK)/eco_procs.tcl
+
+extract_for_eco 5_4_eco_timing_before
+puts "eco timing: on the ECO stage's route"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_4_eco_timing_drv_before.txt
+
+# Only new and resized cells may move, into the sites that the filler held.
+remove_fillers
+set block [ord::get_db_block]
+set masters_before [instance_masters]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
+global_route -end_incremental -allow_congestion
+straighten_port_guides $edge_port_blocks $route_gcell
+filler_placement $filler_cells
+connect_supplies
+check_supplies placed
+detailed_route -output_drc $build_dir/5_4_eco_timing_drc.rpt \
+  -droute_end_iter $drt_iterations \
+  -save_guide_updates \
+  -verbose 1
+
+# diodes on the changed route, as in the ECO stage
+set antenna_report $build_dir/5_4_eco_timing_antenna.txt
+set antenna_nets [check_antennas -report_file $antenna_report]
+puts "eco timing: $antenna_nets antenna nets after the route"
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < 2} {
+  incr antenna_round
+  remove_fillers
+  set masters_before [instance_masters]
+  global_route -start_incremental
+  insert_antenna_diodes $antenna_report sg13g2_antennanp eco_timing_antenna_round$antenna_round
+  move_changed_cells $masters_before
+  global_route -end_incremental -allow_congestion
+  straighten_port_guides $edge_port_blocks $route_gcell
+  filler_placement $filler_cells
+  connect_supplies
+  check_supplies placed
+  detailed_route -output_drc $build_dir/5_4_eco_timing_drc.rpt \
+    -droute_end_iter $drt_iterations \
+    -save_guide_updates \
+    -verbose 1
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  puts "eco timing: $antenna_nets antenna nets after diode round $antenna_round"
+}
+
+extract_for_eco 5_4_eco_timing_after
+puts "eco timing: after the round"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_4_eco_timing_drv.txt
+
+write_stage 5_4_eco_timing
