@@ -5,8 +5,13 @@
 # -1.255 ns with each changed net on an estimate, and its own route read
 # -1.82 ns, as sign-off did. This stage reads the extraction of that route,
 # sizes cells and swaps pins only (no new net, so every net keeps its
-# extracted parasitics), repairs slew and hold, and the router takes up the
-# changed nets in an incremental route. A second repair in the ECO stage's own
+# extracted parasitics), repairs hold, and the router takes up the
+# changed nets in an incremental route. No slew repair runs here: in r42b
+# repair_design put sg13g2_buf_1 cells on new nets, which have no extracted
+# parasitics, and after their route two of them drove 0.37 and 0.32 pF
+# (1.75 and 1.27 ns) on one path from rst_pixel_n, and the flow's worst slack
+# went from -1.86 to -3.40 ns (TNS from -423.6 to -254.9 ns).
+# A second repair in the ECO stage's own
 # session stopped on the global router's state after its route (r42:
 # RSZ-0074, a tree from the global routes for u_refit.a_weight[0][20]), so the
 # round is a stage of its own on the saved database.
@@ -39,7 +44,6 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
