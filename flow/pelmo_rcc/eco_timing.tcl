@@ -44,7 +44,11 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning
+# Buffer removal builds its trees from the global routes, and on this database
+# those do not reach every pin (r42c: RSZ-0074 at fanout11840/X, a route to 1
+# of 5 pins), since the port nets' guides are replaced and the detailed
+# router's guide updates are saved. So sizing and pin swaps alone.
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
 global_route -end_incremental -allow_congestion
