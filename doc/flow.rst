@@ -86,6 +86,8 @@ grt            ``5_1_grt.odb``            global route, repair on its parasitics
                                           antenna diodes, filler cells
 route          ``5_route.odb``            detailed route
 eco            ``5_2_eco.odb``            antenna rounds (lane), the level's ``eco.tcl``
+eco_timing     ``5_4_eco_timing.odb``     top only: setup by sizing and hold on the
+                                          extraction of the ECO stage's route
 final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
                                           ``.spef``
 gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts,
@@ -122,7 +124,8 @@ global route rounds         30                              10
 repair on the global route  yes                             no (``grt_repair 0``)
 detailed route rounds       six (``drt_iterations 5``)      fifteen (``drt_iterations 14``)
 ECO antenna rounds          up to three                     one diode a gate, then two rounds
-ECO timing repair           none                            slew, setup, hold
+ECO timing repair           none                            slew, setup, hold; then a round
+                                                            by sizing (``eco_timing``)
 port-net guides             the router's                    straight over the lanes
 lanes' pin bands            --                              closed but for a column a pin
 tree options                ``-apply_ndr none``             also ``-no_insertion_delay``
@@ -643,6 +646,35 @@ guides made straight again, the router taking up only the changed nets
 (``5_2_eco_antenna.txt``; r41: 81 nets, then 3, then 1). The stage extracts
 again and prints the gap that is left, with the design-rule violators in
 ``5_2_eco_drv.txt``.
+
+Timing round on the routed top
+------------------------------
+
+The ECO stage's setup repair reads the route stage's extraction, and its
+own route of every wire gives part of it back (r39: -1.255 ns before that
+route, -1.82 ns after it, as sign-off found). The top therefore has one more
+stage, ``flow/pelmo_rcc/eco_timing.tcl``, on the saved ECO database; the
+final stage reads its result (``FINISH_INPUT`` in ``flow/flow.mk``, which is
+the ECO stage's database at a level without the script). It extracts the
+ECO stage's route on a copy, repairs setup by sizing and pin swaps alone
+(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), so that no net
+is new and every net keeps its extracted parasitics, repairs hold, legalizes
+the changed cells with every other cell held, routes the changed nets
+incrementally with the port guides made straight again, runs up to two diode
+rounds as the ECO stage does, and extracts again for its report. The
+procedures it shares with the ECO stage stand in
+``flow/pelmo_rcc/eco_procs.tcl``; the ECO stage keeps its own copies until
+it is built again.
+
+Three forms of the round failed first (run record "r41 and r42"): inside the
+ECO stage's session the repair stopped on the global router's state after
+that stage's route (RSZ-0074); a slew repair ahead of the setup repair put
+``sg13g2_buf_1`` cells on new nets with no parasitics, and after their route
+the worst path read -3.40 ns; and buffer removal builds its trees from the
+global routes, which on the saved database do not reach every pin
+(RSZ-0074). In r42d, the form above, the flow's worst slack went from -1.86
+to -1.52 ns and its total from -423.6 to -75.3 ns on the same scaled
+extraction.
 
 Final, fill and GDS
 -------------------
