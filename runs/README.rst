@@ -548,5 +548,5 @@ recorded whole run of each level.
      - top -75.6 (sign-off)
      - pass (sign-off)
      - top 2,864 (r37's)
-     - not run
+     - top 0
      - --

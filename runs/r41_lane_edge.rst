@@ -223,7 +223,8 @@ pin drives a buffer's net, so the buffer removal builds its tree from the
 global routes, which on this database do not reach every pin (the port nets'
 guides are replaced and the detailed router's guide updates are saved).
 
-**r42d** leaves buffer removal out as well (``-skip_buffer_removal``).
+**r42d** leaves buffer removal out as well (``-skip_buffer_removal``). This
+form is in main.
 
 From r42d's ``logs/5_4_eco_timing.log``::
 
@@ -276,10 +277,15 @@ routing, clocks             pass                           pass
 180 of r42d's 244 endpoints start in the refit prediction
 (``u_refit.a_weight``, ``lane_valid`` and ``pending``), and all of its worst
 paths do. ``u_lane2/clk`` was at 1.789 ns at slow in r41 too. DRC and LVS of
-r42d (``--only lvs,drc -j 2``, own ``--out``) were running when this was
-written; the bench, mutants and the other items were not run on r42d, since
-its netlist differs from r41's only by sizing, pin swaps, hold buffers and
-diodes, and equivalence was not run on it either.
+r42d ran beside them (``--only lvs,drc -j 2``, own ``--out``)::
+
+    PASS  lvs          10 of 10 items passed, 2126 s
+    PASS  drc          3 of 3 items passed, 2741 s
+
+The bench, mutants, equivalence, gate simulation, power, IR and the other
+items were not run on r42d, nor the project's checks. Its netlist differs
+from r41's by sizing, pin swaps, 42 hold buffers and diodes. The timing
+round is in main from fcbd10b.
 
 Open
 ----

@@ -27,16 +27,19 @@ clone of that commit, eight threads a level (record `runs/r37_release.rst`,
 release notes in `doc/release.rst`). The lane ended SIGNOFF OPEN (25 items
 passed) and the top SIGNOFF OPEN (22 items passed).
 
-Since the release only the top's ECO stage and final stage have changed
-(commit f1e2043, in main from 0d950af). Run r41 rebuilt the top from its
-ECO stage on r37's databases and signed it off (record
-`runs/r41_lane_edge.rst`): DRC and LVS are now clean, and the verdict is
-SIGNOFF FAIL only because the drc and lvs items found nothing under their
-pending rows, which are now removed, so the top stands open on antenna (one
-net), slack, electrical and levels. The lane is r37's and unchanged.
-Figures are from the run they name, and `runs/README.rst` gives each run's
-commits. CI (`.ci/run`, empty HOME) passed on commit 524866d, r41's record (12 of
-12); later commits change records and this file.
+Since the release the top's ECO stage and final stage have changed, and the
+top has a timing round on its routed database after the ECO stage. Run r41
+(commit f1e2043, in main from 0d950af) rebuilt the top from its ECO stage on
+r37's databases and was signed off in full (record `runs/r41_lane_edge.rst`):
+DRC and LVS are now clean, and its verdict is SIGNOFF FAIL only because the
+drc and lvs items found nothing under their pending rows, which are now
+removed, so the top stands open on antenna (one net), slack, electrical and
+levels. Run r42d (commit 43f0153, in main from fcbd10b) added the timing
+round on r41's ECO database; sign-off ran its timing, routing, antenna, DRC
+and LVS items only. The lane is r37's and unchanged. Figures are from the
+run they name, and `runs/README.rst` gives each run's commits. CI (`.ci/run`,
+empty HOME) passed on commit 524866d, r41's record (12 of 12), and had not
+yet run on the merge of the timing round when this was written.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
@@ -49,21 +52,17 @@ commits. CI (`.ci/run`, empty HOME) passed on commit 524866d, r41's record (12 o
   wires run in the band that its abstract leaves open; two diode rounds
   follow the route (antennas: 1 net, r39: 90); and the final stage keeps
   fill off the pins of ports without wires.
-- Top timing (r41): setup -1.864 ns at slow (749 endpoints, TNS -423 ns; r39:
-  -1.82 ns, 773, -430.2 ns), 594 of the endpoints on paths from the top's
-  single reset stage flop and the worst in the refit prediction. Shift and
-  capture setup -0.172 ns (3 endpoints), hold -0.031 ns at fast in shift and
-  capture (2), 208 slew pins (worst 1.945 ns), 1 pin at 305.2 fF. Bench (17
-  of 17), coverage, equivalence, crossings, clocks, grid, power, IR, macros,
-  gate simulation and mutants pass.
-- In progress, not in main: a timing round on the routed top as a stage of
-  its own (branch `eco-timing`, run r42d) and a reset stage for each of the
-  top's six pixel units (branch `reset-stages`, bench 17 of 17 and coverage
-  pass, not built). r42d built the timing round on r41's ECO database, and
-  sign-off's timing items read setup -1.519 ns at slow with 244 endpoints
-  and TNS -75.6 ns (r41: -1.864 ns, 749, -423 ns), shift, capture and hold
-  passing, slew 178 pins and no capacitance fault; only those items, routing
-  (pass) and antenna (the same net) ran on it (`runs/r41_lane_edge.rst`).
+- Top timing (r42d, sign-off's timing items): setup -1.519 ns at slow (244
+  endpoints, TNS -75.6 ns; r41 without the timing round: -1.864 ns, 749,
+  -423 ns), the worst and 180 of the endpoints in the refit prediction, 48
+  from the top's single reset stage flop. Shift, capture and hold pass
+  (r41: -0.172 ns setup and -0.031 ns hold in shift and capture). Slew 178
+  pins (worst 1.789 ns at `u_lane2/clk`), no capacitance fault. In r41, with
+  every item run: bench (17 of 17), coverage, equivalence, crossings, clocks,
+  grid, power, IR, macros, gate simulation and mutants pass.
+- In progress, not in main: a reset stage for each of the top's six pixel
+  units (branch `reset-stages`; bench 17 of 17 and coverage pass on it, and
+  synthesis keeps the six flops; not built).
 - The project's checks on r41 (`make -k -j 3 checks`): outline, hold area
   (top 6.60%), stagger (closest groups 3.224 ns at slow), reset, scan (ten
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
@@ -84,15 +83,15 @@ commits. CI (`.ci/run`, empty HOME) passed on commit 524866d, r41's record (12 o
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
 | mutants | 85% (control 70%) | pass at both levels (lane r37, top r41); the top's survivors 7, 15, 19, 23 and control 111, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 and r41 sign-off |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.864 ns, 749 endpoints, TNS -423 ns (the refit prediction into `u_refit.factor`; 594 endpoints on paths from the reset stage `u_pixel_reset.top_stage_n`, worst -1.498 ns); shift and capture -0.172 ns (3 endpoints, `rst_pixel_n` into `u_refit.factor`) | r41 sign-off (r39: -1.82 ns, 773; r37: -2.94 ns, 487) |
-| top hold | >= 0 | func passes; shift and capture -0.031 ns at fast (2 endpoints, `pixel_rdata` into `ahb_hrdata`) | r41 sign-off |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 208 pins over at slow (worst 1.945 ns; 21 at typical, among them `u_lane2/clk` at 1.21 ns; 1 at fast); 1 pin over 300 fF (305.2 fF); every port buffered | r41 sign-off (r39: 203 pins, worst 1.91 ns) |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.519 ns, 244 endpoints, TNS -75.6 ns (the refit prediction into `u_refit.factor`, 180 endpoints; 48 from the reset stage `u_pixel_reset.top_stage_n`, worst -0.264 ns); shift and capture pass | r42d sign-off, timing items (r41: -1.864 ns, 749; r37: -2.94 ns, 487) |
+| top hold | >= 0 | pass in every mode | r42d sign-off, timing items (r41: -0.031 ns at fast in shift and capture, 2 endpoints) |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 and r42d sign-off |
+| top slew, port buffers | 1 ns; a buffer at each port | 178 pins over at slow (worst `u_lane2/clk` 1.789 ns; 5 at typical, 1 at fast); no pin over 300 fF; every port buffered | r42d sign-off, timing items (r41: 208 pins, worst 1.945 ns, 1 pin at 305.2 fF) |
 | top global route | no overflow | 2,864 at the first route | r37 |
-| top detailed route | clean | clean: no router faults after the ECO stage (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r41 build and sign-off (as r39) |
-| top antennas | none | 1 net (`_01167_`, Metal2 at `u_seam_router.lo_stage_valid[1]`, ratio 307.8 against 200) | r41 sign-off (r39: 90) |
-| top LVS | clean | clean | r41 sign-off (r39: 1 short and 17 faults at the lanes' edges) |
-| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 sign-off (r39: 126 markers at the lanes' edges) |
+| top detailed route | clean | clean: no router faults after the ECO stage or the timing round (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r41 and r42d build and sign-off |
+| top antennas | none | 1 net (`_01167_`, Metal2 at `u_seam_router.lo_stage_valid[1]`, ratio 307.8 against 200) | r41 and r42d sign-off (r39: 90) |
+| top LVS | clean | clean | r41 and r42d sign-off (r39: 1 short and 17 faults at the lanes' edges) |
+| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 and r42d sign-off (r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r41 sign-off |
 | top netlist simulation, power, IR, crossings, equivalence | pass | pass | r41 sign-off |
 | levels check | every level signed off | open: the lane's run (r37's) is OPEN on slack, clocks and electrical | r41 sign-off |
@@ -175,7 +174,7 @@ model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
 mutants of both draws, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
 utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
-power, IR, crossings, clocks, routing, DRC and LVS (r41), the scan chains through both
+power, IR, crossings, clocks, routing, DRC and LVS (r41, and r42d's DRC, LVS, routing and clocks), the scan chains through both
 final netlists, the four-state reset, the stagger, hold-buffer area, the
 proof of the false paths inside one clock, the project's own checks with
 their self-tests in CI, and `make signoff` as one command from an empty
@@ -184,8 +183,8 @@ their self-tests in CI, and `make signoff` as one command from an empty
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
 `runs/`: the top's one antenna net, the top's setup (the refit prediction
-and the paths from the single reset stage of the top; a timing round on the
-routed top and a reset stage for each top unit are on branches) and slew
+and the paths from the single reset stage of the top; a reset stage for
+each top unit is on a branch) and slew
 after the ECO stage's route, hold at fast in shift and
 capture, the shift-mode IR drop, the lanes' test-clock arrivals in capture,
 flat timing, the lane's setup, hold, slew and one clock branch (a study on
