@@ -12,7 +12,7 @@ AHB-Lite slave and the refit engine.
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` after run r41 (8,047.20 x 2,010.96 um, spine 529.20 um),
+*The top `pelmo_rcc` after run r42d (8,047.20 x 2,010.96 um, spine 529.20 um),
 drawn from the final DEF by `flow/lib/image.py`: four lanes around the spine,
 drawn as their abstracts with the lanes' TopMetal1 straps over them, the
 corridor at the die's centre where the stream and result port nets cross
