@@ -38,8 +38,9 @@ levels. Run r42d (commit 43f0153, in main from fcbd10b) added the timing
 round on r41's ECO database; sign-off ran its timing, routing, antenna, DRC
 and LVS items only. The lane is r37's and unchanged. Figures are from the
 run they name, and `runs/README.rst` gives each run's commits. CI (`.ci/run`,
-empty HOME) passed on commit 524866d, r41's record (12 of 12), and had not
-yet run on the merge of the timing round when this was written.
+empty HOME) passed on commit 524866d, r41's record, and on eb3858d, the
+merge of the timing round with its records (12 of 12 each); the commits
+after eb3858d change this file and the layout picture only.
 
 - Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
   mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
