@@ -707,11 +707,13 @@ as Verilog, so such nets are renamed with ``_net`` (r34's kept-load buffers
 and their nets were named alike).
 
 The stage writes ``6_final.odb``, ``.def`` and ``.v``, reads the constraints
-again on propagated clocks for ``6_final.sdc``, and extracts once with the
-typical rules (``rcx_patterns.rules``) into ``6_final.spef``.
-``6_final_slow.spef``, ``_typ`` and ``_fast`` are links to it. Timing at slow
-and fast, the design-rule violators and the clock skew are reported on that
-extraction.
+again on propagated clocks for ``6_final.sdc``, and extracts each corner
+(``flow/lib/extract_corners.tcl``): ``6_final_typ.spef`` with the kit's rules
+(``rcx_patterns.rules``), ``6_final_slow.spef`` and ``6_final_fast.spef`` on
+the same rules with the capacitance scaled by 1.12 and 0.88, the factors of
+the top's ECO extraction. Timing at slow and fast is reported on the slow
+and fast sets, the design-rule violators and the clock skew on the same
+session. The lane's views at each corner read that corner's set.
 
 The gds target streams ``6_final.def`` through KLayout and merges the cell
 and SRAM layouts, and at the top the lane's ``6_final.gds``. KLayout returns
@@ -793,9 +795,9 @@ Note that these obstructions cover the top's own pins as well. The lane's
 abstract had to be cut back from its pins before the top's router could reach
 them (DRT-0073), and the top's abstract has not been tried with a router.
 
-The finish stage makes one extraction with the typical rules and links every
-corner to it, so the three SPEF files of a level are the same. When the
-build has no SPEF, the target extracts ``6_final.odb`` again with OpenRCX, as
+The finish stage extracts each corner, so a level's three SPEF files are the
+typical set and the scaled slow and fast sets. When the build lacks a
+corner's SPEF, the target extracts ``6_final.odb`` again with OpenRCX, as
 the finish stage does (``flow/lib/extract.tcl``). Note that the mode SDCs
 source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which the
 receiving tools must provide.

@@ -388,9 +388,11 @@ Hand-off views
      - Verilog of the final database. The top's netlist has the four lanes as
        instances of ``rcc_lane``, the lane's has the SRAM macros
    * - SPEF
-     - parasitics of the level, one file per corner. The flow's own
-       extraction uses one typical model for every corner, while sign-off
-       extracts its own for each corner
+     - parasitics of the level, one file per corner: the kit's rules at
+       typical, and the same extraction with the capacitance scaled by 1.12
+       at slow and 0.88 at fast. Each corner's Liberty view of the lane is
+       written on that corner's file. Sign-off extracts its own set for each
+       corner
    * - SDC
      - one file per mode (``func``, ``shift``, ``capture``), with the clocks,
        the lane groups' generated clocks in shift, the port budgets, the case

@@ -173,7 +173,7 @@ eco_timing: $(BUILD_DIR)/$(FINISH_INPUT).odb
 
 # fill, netlist, parasitics and hand-off constraints
 $(HASH_DIR)/final.sha: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/extract_corners.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/finish.tcl,6_final)

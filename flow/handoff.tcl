@@ -115,30 +115,29 @@ foreach mode $modes {
   deliver $constraints/${level}_$mode.sdc ${level}_$mode.sdc "constraints/${level}_$mode.sdc at $commit"
 }
 
-# The finish stage writes one extraction and links every corner to it. A
-# missing corner file is taken from 6_final.spef, and only when that is
-# missing too is the final database extracted again, once for every corner.
+# The finish stage extracts each corner (flow/lib/extract_corners.tcl). Where a
+# corner's file is missing, the final database is extracted again, every
+# corner at once, and that corner is taken from it.
 foreach corner $corners {
   set source $level_dir/6_final_$corner.spef
-  if {![file isfile $source]} {
-    set source $level_dir/6_final.spef
-  }
   if {[file isfile $source] && [file size $source] > 0} {
-    deliver $source ${level}_$corner.spef "final stage (flow/lib/finish.tcl) with the typical rules for every corner"
+    deliver $source ${level}_$corner.spef "final stage (flow/lib/finish.tcl), the $corner set of flow/lib/extract_corners.tcl"
     continue
   }
-  set extracted $logs/extracted.spef
+  set extracted $logs/extracted_$corner.spef
   if {![file exists $extracted]} {
-    puts "handoff: no SPEF in $level_dir, extracting $odb"
-    set ::env(EXTRACT_SPEF) $extracted
+    puts "handoff: no $corner SPEF in $level_dir, extracting $odb"
+    set ::env(EXTRACT_PREFIX) $logs/extracted
     openroad $flow_dir/lib/extract.tcl $logs/extract.log
     if {![file isfile $extracted] || [file size $extracted] == 0} {
-      fail "the extraction of $level wrote no SPEF"
+      fail "the extraction of $level wrote no $corner SPEF"
     }
   }
-  deliver $extracted ${level}_$corner.spef "flow/lib/extract.tcl at $commit with the typical rules for every corner" $odb
+  deliver $extracted ${level}_$corner.spef "flow/lib/extract.tcl at $commit, the $corner set of flow/lib/extract_corners.tcl" $odb
 }
-file delete $logs/extracted.spef
+foreach corner $corners {
+  file delete $logs/extracted_$corner.spef
+}
 
 # abstract and timing views
 if {$level eq "rcc_lane"} {

@@ -191,9 +191,6 @@ module rcc_ahb_slave (
       answering <= 1'b0;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      next_write <= 1'b0;
-      next_table <= 1'b0;
-      next_index <= '0;
       req <= 1'b0;
       quiet_count <= QUIET_CYCLES;
     end else begin
@@ -209,9 +206,6 @@ module rcc_ahb_slave (
           end else if (take) begin
             state <= START;
             ready <= 1'b0;
-            next_write <= take_write;
-            next_table <= take_table;
-            next_index <= take_index;
           end
         end
 
@@ -255,6 +249,19 @@ module rcc_ahb_slave (
       end else if (quiet_count != 3'd0) begin
         quiet_count <= quiet_count - 3'd1;
       end
+    end
+  end
+
+  // Next command
+  // No reset, as for the phase registers: the held command is loaded from these, and a
+  // fabric reset reaching them before a launch edge and the state after it would
+  // otherwise launch a partly cleared command. They load on the same decision as the
+  // move to START; a reset that clears state before that edge leaves an idle slave.
+  always_ff @(posedge clk) begin
+    if ((state == IDLE) && take && !refused && !lost_answer) begin
+      next_write <= take_write;
+      next_table <= take_table;
+      next_index <= take_index;
     end
   end
 

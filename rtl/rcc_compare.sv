@@ -384,7 +384,9 @@ module rcc_compare
   logic sampler_busy;
   logic sample_start;
 
-  assign advance = !result_valid || (result_ready && (summary_ready || !tile_end) && !sampler_busy);
+  // Only a tile's last result can start a sample, so only that result waits for the
+  // summary register and for the sampler to be free.
+  assign advance = !result_valid || (result_ready && (summary_ready || !tile_end) && !(sampler_busy && tile_end));
   assign leave = result_valid && advance;
   assign sample_start = leave && tile_end && pass_hit && pass_mean_ready && tile_clean;
 

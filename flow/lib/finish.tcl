@@ -154,17 +154,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 write_sdc $build_dir/6_final.sdc
 
-# one extraction, then the slow and fast timing on it
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-
-# One extraction model serves every corner, so the corner names point at it.
-foreach corner {slow typ fast} {
-  file delete $build_dir/6_final_$corner.spef
-  file link -symbolic $build_dir/6_final_$corner.spef 6_final.spef
-}
-read_spef $build_dir/6_final.spef
+# One extraction a corner: typical on the kit's rules, slow and fast with the
+# capacitance scaled by 1.12 and 0.88, as the top's ECO stages scale it
+# (eco_extract.tcl). adjust_rc scales what is stored, so each corner is
+# extracted afresh. The slow and fast timing is reported on its own set.
+source $::env(FLOW_DIR)/lib/extract_corners.tcl
+extract_corners $build_dir/6_final
+read_spef -corner slow $build_dir/6_final_slow.spef
+read_spef -corner fast $build_dir/6_final_fast.spef
 
 report_design_area
 report_worst_slack -max

@@ -31,7 +31,7 @@ if {$stage ni {3_place 3_1_gpl}} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "6_final"} {
-  read_spef $build_dir/6_final.spef
+  read_spef $build_dir/6_final_$corner.spef
 } else {
   estimate_parasitics -placement
 }
