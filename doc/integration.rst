@@ -266,9 +266,10 @@ on a transfer in flight is given in :doc:`interface` (Resets).
 
 The chip must keep these rules:
 
-* The AHB master must start no transfer before the second ``clk_fabric``
-  edge after ``rst_fabric_n`` rises. Holding the master in reset with the
-  same pin is enough.
+* The master's first address phase may be sampled at the second
+  ``clk_fabric`` edge after ``rst_fabric_n`` rises (the first edge after the
+  rise is edge 1), or later. Holding the master in reset with the same pin is
+  enough.
 * An access may end with ERROR until 16 ``clk_fabric`` cycles after the later
   of the two releases.
 * In test mode the synchronizers are bypassed, so both pins act directly and
@@ -294,9 +295,10 @@ so software must load all 2,401 nodes before the first frame.
    ``SPOT_*`` registers, then write ``CTRL`` with ``RUN`` set and, if the
    refit is wanted, ``REFIT_EN`` and ``REFIT_SHIFT``.
 
-After a later reset the table need not be loaded again. The only exception is
-a table write that ended with ERROR because the pixel domain was in reset,
-which may have been lost and must be repeated.
+After a later reset the table need not be loaded again. The only exceptions
+are a table write that ended with ERROR because the pixel domain was in reset
+and a table write cut off by ``rst_fabric_n``. Either may have been lost and
+must be repeated.
 
 Test
 ----

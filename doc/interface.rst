@@ -160,12 +160,16 @@ on every stream with no gap in the beat count. The first reference beat
 accepted after ``CTRL.RUN`` is set starts frame 0, and every later frame
 starts with the beat after the previous frame's last reference beat. A frame
 uses, throughout and on every stream, the register values that were in place
-when its first reference beat was accepted. A register write answered before
-that edge applies to the frame; one answered later applies to a later frame.
+when its first reference beat was accepted (``CTRL.REFIT_EN`` and
+``REFIT_SHIFT`` excepted, see Refit). A register write answered before that
+edge applies to the frame; one answered later applies to a later frame. Here
+a write counts as answered at the ``clk_fabric`` edge after which
+``ahb_hreadyout`` is high at its end, one edge before the master samples it.
 
 Clearing ``CTRL.RUN`` stops the reference stream at the end of the current
 frame (``ref_ready`` stays 0). The camera stream and the outputs go on until
-that frame is complete.
+that frame is complete. The next frame starts only if ``RUN`` is 1 when its
+first reference beat would be accepted.
 
 Lead and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +359,10 @@ the optics mix the neighbouring tiles into it.
 
 While ``CTRL.REFIT_EN`` is 1 the block takes samples from the four lanes in
 turn, at most one every ``2 * CYCLES_PER_PIXEL`` cycles (four in this
-design). Samples that arrive while ``CTRL.REFIT_EN`` is 0 are dropped. For a
+design). ``CTRL.REFIT_EN`` and ``REFIT_SHIFT`` are not held per frame. A
+sample that has not entered the write path while ``REFIT_EN`` is 0 is
+dropped, and a sample in the write path when ``REFIT_SHIFT`` changes may use
+either value. For a
 sample with vertices ``V0`` to ``V4``, weights ``w0`` to ``w4`` and mean
 ``m``, the current nodes ``N`` are read, and for each channel::
 
@@ -364,9 +371,12 @@ sample with vertices ``V0`` to ``V4``, weights ``w0`` to ``w4`` and mean
     Nj' = clamp(0, 1023, Nj + ((e * wj + 2^(7 + s)) >> (8 + s)))
 
 where ``s`` is ``CTRL.REFIT_SHIFT``. The five new nodes are written to all
-four tables within 10 ``clk_pixel`` cycles of the sample entering the write
-path (8 cycles in this design), in the same cycle in every table. A sample
-always reads the newest value of each node, including values from earlier
+four tables 8 ``clk_pixel`` cycles after the sample enters the write path
+(9 at a ``CYCLES_PER_PIXEL`` of 3), in the same cycle in every table. A lone
+sample enters the write path 2 to 5 cycles after the top takes it from its
+lane (2 to 7 at 3), so its nodes land 10 to 13 cycles after it reaches the
+top (11 to 16 at 3). This misses the 10 cycles of the statement of work. A
+sample always reads the newest value of each node, including values from earlier
 samples and table writes that have not been written to the tables yet.
 ``SAMPLE_COUNT`` counts the samples whose nodes have been written.
 
@@ -404,8 +414,9 @@ access while the pixel domain is in reset.
      - ``STATUS``
      - RO
      - 0
-     - ``REF_BUSY`` (0) a frame's reference is in progress, ``CAM_BUSY`` (1)
-       a frame's camera stream is in progress, ``FRAME_COUNT`` (31:16)
+     - ``REF_BUSY`` (0) 1 from the edge that accepts a frame's first
+       reference beat to the edge that accepts its last, ``CAM_BUSY`` (1)
+       the same for the frame's camera beats, ``FRAME_COUNT`` (31:16)
        frames whose last camera beat has been accepted, modulo 65,536
    * - 0x00C
      - ``FRAME_HEIGHT``
@@ -494,9 +505,13 @@ Where requests meet
    * - table write and pixels being converted
      - free: a pixel whose table read comes before the write lands uses the
        old value, later pixels the new one. A pixel never sees a mixture of
-       old and new nodes of one sample or write.
+       old and new nodes of one write.
    * - two samples on shared nodes
-     - the later sample reads the nodes written by the earlier one
+     - the later sample reads the nodes written by the earlier one. The order
+       in which samples of different lanes enter the write path is free.
+   * - refit sample and pixels being converted
+     - free, as for a table write. A pixel never sees a mixture of old and
+       new nodes of one sample.
    * - register write and a frame start
      - decided by the edge at which the frame's first reference beat is
        accepted (see Pixel order)

@@ -1812,21 +1812,29 @@ lane's sign-off of r37 the 331 SRAM inputs meet hold at slow (the closest by
 Refit latency
 ~~~~~~~~~~~~~
 
-A sample that reaches the top loads the sample register at edge 0, and its
-five nodes are written in all four tables at edge 8 (edge 9 at a
-``CYCLES_PER_PIXEL`` of 3). That is within the 10 cycles allowed, and the
-in-flight compare and select take the single cycle at edge 4.
+The statement of work asks that a sample reaching the top has its five nodes
+rewritten in all four tables within 10 cycles. The design misses this by up
+to 3 cycles at a ``CYCLES_PER_PIXEL`` of 2 and up to 6 at 3.
 
-Before edge 0 the sample passes its lane's input register and the pending
-register, both in the spine. The first cuts the wire from the lane's pins,
-and the second keeps the round-robin choice out of the cycle that splits
-each node into bank and address. The sample register therefore loads at the
-earliest on the third edge after the lane raises ``smp_valid``, and later if
-the grid edge, another lane or a table access comes first. Like the wait for
-the grid edge, this time is not counted in the 10 cycles, which start at the
-sample register. A table access loads the sample register at the earliest on
-the second edge after ``table_request`` rises, because its node is located
-and registered at the first.
+A sample passes three registers in the top before the table write starts.
+The lane's input register in the spine takes it at edge 0, the pending
+register at edge 1, and the sample register at the first sample grid edge
+from edge 2 on. The first register cuts the wire from the lane's pins, and
+the second keeps the round-robin choice out of the cycle that splits each
+node into bank and address. The grid edge comes every 4 cycles (6 at a
+``CYCLES_PER_PIXEL`` of 3). From the sample register the nodes are written
+in all four tables 8 edges later (9 at 3), and the in-flight compare and
+select take the single cycle at edge 4 of that count.
+
+For a lone sample, with no other lane and no table access waiting, the nodes
+therefore land 10 to 13 cycles after the top takes the sample at a
+``CYCLES_PER_PIXEL`` of 2, and 11 to 16 cycles at 3, depending on the grid
+phase. Another lane's sample or a table access ahead of it adds grid periods.
+No data is wrong on the longer path, because the in-flight store gives every
+later sample the newest value of each node. A table access loads
+the sample register at the earliest on the second edge after
+``table_request`` rises, because its node is located and registered at the
+first.
 
 Shift stagger
 ~~~~~~~~~~~~~
