@@ -61,8 +61,9 @@ check-reset:
 checks-selftest-sim:
 	bash tests/selftest_sim.sh
 
-# The AHB slave with rst_pixel_n falling next to every clk_fabric edge of an access, the
-# decisions of that edge split at random between its flops (tb/ahb_reset_split_tb.sv)
+# The AHB slave with rst_pixel_n or rst_fabric_n falling next to every clk_fabric edge of an
+# access, the decisions of that edge split at random between its flops, and each command
+# executed in the pixel domain compared with the access (tb/ahb_reset_split_tb.sv)
 SPLIT_SLAVE ?= rtl/rcc_ahb_slave.sv
 SPLIT_OUT ?= build/checks/ahb_split
 SPLIT_STOP ?= 1
@@ -71,11 +72,12 @@ check-ahb-split:
 	mkdir -p $(SPLIT_OUT)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
 	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb \
-	  rtl/rcc_sync.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1 \
+	  rtl/rcc_sync.sv rtl/rcc_fabric_reset.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1 \
 	  || { grep -m 3 "%Error" $(SPLIT_OUT)/build.log; exit 1; }
 	for seed in 1 2 3 4; do \
 	  $(SPLIT_OUT)/obj/split_tb +seed=$$seed +stop_after=$(SPLIT_STOP) > $(SPLIT_OUT)/seed$$seed.log 2>&1; \
-	  grep -E "^(split:|SPLIT)" $(SPLIT_OUT)/seed$$seed.log | tail -n 3; \
+	  grep -m 1 "^SPLIT FAIL .* (at " $(SPLIT_OUT)/seed$$seed.log; \
+	  grep -E "^(split:|SPLIT)" $(SPLIT_OUT)/seed$$seed.log | tail -n 4; \
 	  grep -q "^SPLIT PASS$$" $(SPLIT_OUT)/seed$$seed.log || exit 1; \
 	done
 

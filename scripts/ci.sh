@@ -45,10 +45,10 @@ make checks-selftest > "$out/checks-selftest.log" 2>&1
 record checks-selftest $?
 grep -E "failed as it should|selftest|passed|FAIL" "$out/checks-selftest.log" | tail -n 8
 
-# the AHB slave with decisions split by a pixel reset next to a clk_fabric edge
+# the AHB slave with decisions split by a pixel or fabric reset next to a clk_fabric edge
 make check-ahb-split > "$out/ahb-split.log" 2>&1
 record ahb-split $?
-grep -E "^(split|SPLIT)" "$out/ahb-split.log" | tail -n 2
+grep -E "^(split|SPLIT)" "$out/ahb-split.log" | tail -n 5
 
 wait "$function_job"
 record function $?

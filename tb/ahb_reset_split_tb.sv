@@ -1,20 +1,26 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
-// The AHB slave when rst_pixel_n falls next to a clk_fabric edge.
+// The AHB slave when rst_pixel_n or rst_fabric_n falls next to a clk_fabric edge.
 //
-// A zero-delay simulation gives every flop the same view of the pin at an edge, so it can
+// A zero-delay simulation gives every flop the same view of a reset at an edge, so it can
 // never show decisions split by the fall. Two copies of the slave therefore run side by side
 // on the same bus and pixel side, and the pin falls 1 ps before the chosen edge in copy a and
-// 1 ps after it in copy b. Right after that edge each flop of b that differs from a takes a's
-// value or keeps its own at random, as flops that see the fall on different sides of the edge
-// would, and the master takes hreadyout from either copy. Copy b then runs on alone.
+// 1 ps after it in copy b. For rst_pixel_n, right after that edge each flop of b that differs
+// from a takes a's value or keeps its own at random, as flops that see the fall on different
+// sides of the edge would, and the master takes hreadyout from either copy. For rst_fabric_n
+// the mix comes half a picosecond before the edge: each bit that a's reset has changed takes
+// a's value in b too (the reset reached that flop before the edge) or keeps b's (after), and
+// the edge then clocks b from that mixture. Copy b then runs on alone, and the pixel side
+// executes what b holds, which must be the command on the bus or nothing.
 module ahb_reset_split_tb;
 
   localparam real FABRIC_PERIOD = 20.0;
   localparam real PIXEL_PERIOD = 10.0;
   localparam int PIXEL_RESET_CYCLES = 16;
+  localparam int FABRIC_RESET_CYCLES = 8;
   localparam int ANSWER_LIMIT = 100;
   localparam int MIXES = 12;
+  localparam int FABRIC_MIXES = 48;
 
   // Window of the specification, in clk_fabric edges after the fall: an access answered at
   // up to NORMAL_EDGES edges gets its normal answer, and one answered after ERROR_EDGES ends
@@ -22,17 +28,32 @@ module ahb_reset_split_tb;
   localparam int NORMAL_EDGES = 2;
   localparam int ERROR_EDGES = 4;
 
+  // register words
+  localparam int ID = 0;
+  localparam int STATUS = 2;
+  localparam int THRESHOLD = 5;
+  localparam int SPOT_R_HI = 9;
+  localparam int SAMPLE_COUNT = 17;
+
   int seed;
   int error_count;
   int trials;
   int splits;
   int hangs;
   int failed_trials;
+  int fabric_trials;
+  int fabric_splits;
+  int fabric_hangs;
+  int fabric_failed;
+  int wrong_commands;
+  string trial_text;
 
   bit clk_fabric;
   bit clk_pixel;
-  bit rst_n;
-  bit rst_fabric_n;
+  bit fabric_pin_a;
+  bit fabric_pin_b;
+  wire rst_n_a;
+  wire rst_n_b;
   bit pin_a;
   bit pin_b;
 
@@ -72,10 +93,24 @@ module ahb_reset_split_tb;
 
   assign hready = (split_edge && pick_a) ? hreadyout_a : hreadyout_b;
 
+  rcc_fabric_reset fabric_reset_a (
+    .clk         (clk_fabric),
+    .rst_fabric_n(fabric_pin_a),
+    .test_mode   (1'b0),
+    .rst_n       (rst_n_a)
+  );
+
+  rcc_fabric_reset fabric_reset_b (
+    .clk         (clk_fabric),
+    .rst_fabric_n(fabric_pin_b),
+    .test_mode   (1'b0),
+    .rst_n       (rst_n_b)
+  );
+
   rcc_ahb_slave a (
     .clk          (clk_fabric),
-    .rst_n        (rst_n),
-    .rst_fabric_n (rst_fabric_n),
+    .rst_n        (rst_n_a),
+    .rst_fabric_n (fabric_pin_a),
     .rst_pixel_n  (pin_a),
     .ahb_hsel     (hsel),
     .ahb_haddr    (haddr),
@@ -100,8 +135,8 @@ module ahb_reset_split_tb;
 
   rcc_ahb_slave b (
     .clk          (clk_fabric),
-    .rst_n        (rst_n),
-    .rst_fabric_n (rst_fabric_n),
+    .rst_n        (rst_n_b),
+    .rst_fabric_n (fabric_pin_b),
     .rst_pixel_n  (pin_b),
     .ahb_hsel     (hsel),
     .ahb_haddr    (haddr),
@@ -126,7 +161,24 @@ module ahb_reset_split_tb;
 
   function automatic void fail(string message);
     error_count++;
-    $display("SPLIT FAIL %s (at %0.3f ns, split %0d, hreadyout of %s)", message, $realtime, mix_mode, pick_a ? "a" : "b");
+    $display("SPLIT FAIL %s (at %0.3f ns, %s)", message, $realtime, trial_text);
+  endfunction
+
+  // A conditional between string literals of different lengths pads the shorter one with
+  // NUL characters in Verilator, so choose goes through string arguments.
+  function automatic string choose(bit pick, string yes, string no);
+    if (pick) return yes;
+    return no;
+  endfunction
+
+  function automatic string command_text(bit write, bit table_access, bit [11:0] index);
+    return $sformatf("%s %s of %s %0d", choose(table_access, "table", "register"), choose(write, "write", "read"),
+                     choose(table_access, "node", "word"), index);
+  endfunction
+
+  function automatic string data_text(bit write, bit [31:0] wdata);
+    if (write) return $sformatf(" with %h", wdata);
+    return "";
   endfunction
 
   // Clocks
@@ -138,6 +190,31 @@ module ahb_reset_split_tb;
   initial begin
     forever #(PIXEL_PERIOD / 2.0) clk_pixel = ~clk_pixel;
   end
+
+  // Command on the bus
+  // Set by the master with each access and compared with every command that the pixel side
+  // executes until the next access. executions counts the exact ones. A refused access must
+  // execute nothing.
+  bit        bus_write;
+  bit        bus_table;
+  bit [11:0] bus_index;
+  bit [31:0] bus_wdata;
+  bit        bus_refused;
+  int        executions;
+
+  function automatic void executed(bit write, bit table_access, bit [11:0] index, bit [31:0] wdata);
+    if (bus_refused || write != bus_write || table_access != bus_table || index != bus_index
+        || (write && wdata != bus_wdata)) begin
+      wrong_commands++;
+      fail($sformatf("wrong command: %s%s%s executed as %s%s", choose(bus_refused, "refused ", ""),
+                     command_text(bus_write, bus_table, bus_index), data_text(bus_write, bus_wdata),
+                     command_text(write, table_access, index), data_text(write, wdata)));
+      return;
+    end
+    executions++;
+    if (executions > 1)
+      fail($sformatf("%s executed %0d times", command_text(bus_write, bus_table, bus_index), executions));
+  endfunction
 
   // Pixel side
   // The register file's side of the four-phase handshake as the specification gives it: req
@@ -156,12 +233,35 @@ module ahb_reset_split_tb;
   bit           pixel_rst_n;
   bit [1:0]     req_sync;
   int           execute_left;
-  bit [31:0]    memory [4096];
+  bit [31:0]    registers [4096];
+  bit [31:0]    nodes [4096];
+
+  // Runt requests
+  // A req that rises and falls between two clk_pixel edges (a fabric reset dropping it a
+  // picosecond after the edge that raised it) is taken by the first synchronizer flop when
+  // take_runt is set and missed otherwise, since a real flop may resolve either way.
+  bit req_rose;
+  bit req_seen;
+  bit take_runt;
+  int runts;
+  int runts_taken;
+
+  always @(posedge req_b) req_rose = 1;
 
   always @(posedge clk_pixel) begin
+    req_seen = req_b;
+    if (req_rose && !req_b) begin
+      runts++;
+      if (take_runt) begin
+        req_seen = 1;
+        runts_taken++;
+      end
+    end
+    req_rose = 0;
+
     pixel_reset_sync <= {pixel_reset_sync[1:0], pin_b};
     pixel_rst_n <= pixel_reset_sync[2];
-    req_sync <= {req_sync[0], req_b};
+    req_sync <= {req_sync[0], req_seen};
     if (!pixel_rst_n) begin
       pixel_state <= req_sync[1] ? PIXEL_WAIT_LOW : PIXEL_IDLE;
       busy <= req_sync[1];
@@ -180,8 +280,10 @@ module ahb_reset_split_tb;
         end
         PIXEL_EXECUTE: begin
           if (execute_left == 0) begin
-            if (held_write_b) memory[held_index_b] <= held_wdata_b;
-            else rdata <= memory[held_index_b];
+            executed(held_write_b, held_table_b, held_index_b, held_wdata_b);
+            if (held_write_b && held_table_b) nodes[held_index_b] <= held_wdata_b;
+            else if (held_write_b) registers[held_index_b] <= held_wdata_b;
+            else rdata <= held_table_b ? nodes[held_index_b] : registers[held_index_b];
             pixel_state <= PIXEL_DONE;
             ack <= 1;
           end
@@ -198,11 +300,20 @@ module ahb_reset_split_tb;
     end
   end
 
+  function automatic bit [31:0] stored(int address);
+    if (address[15]) return nodes[address[13:2]];
+    return registers[address[7:2]];
+  endfunction
+
   // Splitting the flops of b
   // The flops inside the slave's synchronizers keep b's value. Their other value is the one
   // that b takes when the pin falls next to the edge before.
   int mix_mode;
   int differing;
+  int differing_bits;
+  int taken_bits;
+  int unsigned mix_state;
+  logic [63:0] taken;
   string mixed_names;
 
 `define SPLIT_FLOP(name) \
@@ -212,6 +323,15 @@ module ahb_reset_split_tb;
       b.name = a.name; \
       mixed_names = {mixed_names, " ", `"name`"}; \
     end \
+  end
+
+`define MIX_BITS(name) \
+  if (a.name !== b.name) begin \
+    taken = (a.name ^ b.name) & mix_bits(); \
+    differing_bits += $countones(a.name ^ b.name); \
+    taken_bits += $countones(taken); \
+    b.name = b.name ^ taken; \
+    if (taken != 0) mixed_names = {mixed_names, $sformatf(" %s(%0h)", `"name`", taken)}; \
   end
 
 `define COPY_FLOP(name) a.name = b.name;
@@ -249,6 +369,57 @@ module ahb_reset_split_tb;
     if (differing > 1) splits++;
   endtask
 
+  // The bits of a fabric-reset mix come from a generator of their own, so that one mix can be
+  // run again with the runt request taken and missed. The flops of rcc_fabric_reset are not
+  // mixed, because rst_n falls with the pin in either copy and the mix already gives each
+  // flop behind it its own side of the edge.
+  function automatic logic [63:0] mix_bits();
+    logic [63:0] bits;
+    if (mix_mode == 0) return '0;
+    if (mix_mode == 1) return '1;
+    for (int half = 0; half < 2; half++) begin
+      mix_state ^= mix_state << 13;
+      mix_state ^= mix_state >> 17;
+      mix_state ^= mix_state << 5;
+      bits = {bits[31:0], 32'(mix_state)};
+    end
+    return bits;
+  endfunction
+
+  task automatic mix_reset_bits();
+    differing_bits = 0;
+    taken_bits = 0;
+    mixed_names = "";
+    if (a.state !== b.state) begin
+      taken = 64'(int'(a.state) ^ int'(b.state)) & mix_bits();
+      differing_bits += $countones(int'(a.state) ^ int'(b.state));
+      taken_bits += $countones(taken);
+      void'($cast(b.state, int'(b.state) ^ int'(taken[1:0])));
+      if (taken != 0) mixed_names = {mixed_names, $sformatf(" state(%0h)", taken)};
+    end
+    `MIX_BITS(ready)
+    `MIX_BITS(answering)
+    `MIX_BITS(clean)
+    `MIX_BITS(ahb_hresp)
+    `MIX_BITS(ahb_hrdata)
+    `MIX_BITS(next_write)
+    `MIX_BITS(next_table)
+    `MIX_BITS(next_index)
+    `MIX_BITS(req)
+    `MIX_BITS(quiet_count)
+    `MIX_BITS(held_write)
+    `MIX_BITS(held_table)
+    `MIX_BITS(held_index)
+    `MIX_BITS(held_wdata)
+    `MIX_BITS(early)
+    `MIX_BITS(early_held)
+    `MIX_BITS(phase_write)
+    `MIX_BITS(phase_table)
+    `MIX_BITS(phase_bad)
+    `MIX_BITS(phase_index)
+    if (taken_bits > 0 && taken_bits < differing_bits) fabric_splits++;
+  endtask
+
   task automatic align_copies();
     void'($cast(a.state, int'(b.state)));
     `COPY_FLOP(ready)
@@ -271,6 +442,7 @@ module ahb_reset_split_tb;
     `COPY_FLOP(phase_table)
     `COPY_FLOP(phase_bad)
     `COPY_FLOP(phase_index)
+    fabric_reset_a.u_sync.stage = fabric_reset_b.u_sync.stage;
   endtask
 
   // Bus checks
@@ -300,6 +472,12 @@ module ahb_reset_split_tb;
                         output bit [31:0] data, output real take_time, output real answer_time, output bit hung);
     int waits = 0;
     @(negedge clk_fabric);
+    bus_write = write;
+    bus_table = address[15];
+    bus_index = address[15] ? 12'(address[13:2]) : 12'(address[7:2]);
+    bus_wdata = wdata;
+    bus_refused = refused_write(write, address);
+    executions = 0;
     hsel = 1;
     haddr = 16'(address);
     htrans = 2'b10;
@@ -333,8 +511,18 @@ module ahb_reset_split_tb;
     data_phase = 0;
   endtask
 
-  // Pin of both copies next to an edge. The master takes hreadyout of a at that edge when all
-  // of b's flops take a's values, of b when none do, and of either copy in a random split.
+  // the one refusal used here, a write to a read-only register
+  function automatic bit refused_write(bit write, int address);
+    return write && !address[15] && (address[7:2] == ID || address[7:2] == STATUS || address[7:2] == SAMPLE_COUNT);
+  endfunction
+
+  function automatic string access_text(bit write, int address);
+    return command_text(write, address[15], address[15] ? 12'(address[13:2]) : 12'(address[7:2]));
+  endfunction
+
+  // Pixel pin of both copies next to an edge. The master takes hreadyout of a at that edge
+  // when all of b's flops take a's values, of b when none do, and of either copy in a random
+  // split.
   task automatic drop_pin_at(real edge_time);
     #(edge_time - $realtime - 0.001);
     pin_a = 0;
@@ -351,16 +539,31 @@ module ahb_reset_split_tb;
     split_edge = 0;
   endtask
 
+  // Fabric pin of both copies next to an edge. Copy a's rst_n falls with its pin, 1 ps before
+  // the edge. Half a picosecond later the bits that it cleared are mixed into b, which meets
+  // the edge with that mixture and then falls into reset 1 ps after the edge.
+  task automatic drop_fabric_at(real edge_time);
+    #(edge_time - $realtime - 0.001);
+    bus_live = 0;
+    fabric_pin_a = 0;
+    #0.0005;
+    mix_reset_bits();
+    #0.0015;
+    fabric_pin_b = 0;
+  endtask
+
   // After a failed trial both copies go through a fabric reset, so that the next trial starts
   // from a slave that works.
   task automatic recover();
     bus_live = 0;
-    rst_n = 0;
-    rst_fabric_n = 0;
-    repeat (8) @(posedge clk_fabric);
+    fabric_pin_a = 0;
+    fabric_pin_b = 0;
+    pin_a = 1;
+    pin_b = 1;
+    repeat (FABRIC_RESET_CYCLES) @(posedge clk_fabric);
     #1;
-    rst_fabric_n = 1;
-    rst_n = 1;
+    fabric_pin_a = 1;
+    fabric_pin_b = 1;
     repeat (17) @(posedge clk_fabric);
     bus_live = 1;
   endtask
@@ -370,7 +573,7 @@ module ahb_reset_split_tb;
     bit error;
     bit hung;
     bit [31:0] data;
-    bit [31:0] old_value = memory[address[13:2]];
+    bit [31:0] old_value = stored(address);
     bit [31:0] new_value = $urandom;
     real take_time;
     real answer_time;
@@ -389,6 +592,7 @@ module ahb_reset_split_tb;
     align_copies();
     mix_mode = mode;
     trials++;
+    trial_text = $sformatf("rst_pixel_n next to edge %0d, split %0d", fall_edge, mode);
     fork
       begin
         @(negedge clk_fabric);
@@ -398,6 +602,7 @@ module ahb_reset_split_tb;
         @(negedge clk_fabric);
         fall_time = $realtime + 1.5 * FABRIC_PERIOD + fall_edge * FABRIC_PERIOD;
         drop_pin_at(fall_time);
+        trial_text = {trial_text, $sformatf(", hreadyout of %s", pick_a ? "a" : "b")};
       end
     join
     if (take_time < fall_time - fall_edge * FABRIC_PERIOD - 0.01 || take_time > fall_time - fall_edge * FABRIC_PERIOD + 0.01)
@@ -441,60 +646,195 @@ module ahb_reset_split_tb;
       fail($sformatf("%h holds %h, neither old %h nor new %h", address, follow_data, old_value, new_value));
   endtask
 
+  // Fabric reset next to edge number fall_edge of one access. The access is abandoned unless it
+  // was answered before the fall, and the pixel side must have done its command once or not
+  // at all. A refused write follows a table write, whose command then waits in next_* as the
+  // one that a wrong launch would execute.
+  task automatic fabric_trial(bit write, int address, int fall_edge, int mode, int unsigned mix_seed, bit take);
+    bit error;
+    bit hung;
+    bit [31:0] data;
+    bit [31:0] old_value = stored(address);
+    bit [31:0] new_value = $urandom;
+    bit [31:0] expected;
+    real take_time;
+    real answer_time;
+    real fall_time;
+    int done;
+    bit follow_error;
+    bit follow_hung;
+    bit [31:0] follow_data;
+    real unused_take;
+    real unused_answer;
+    bit refused = refused_write(write, address);
+    string what = access_text(write, address);
+
+    align_copies();
+    if (refused) begin
+      access(1, 'h8000 + 4 * (400 + fall_edge + 2), $urandom, error, data, take_time, answer_time, hung);
+      repeat (6) @(posedge clk_fabric);
+    end
+    mix_mode = mode;
+    mix_state = mix_seed;
+    take_runt = take;
+    trials++;
+    fabric_trials++;
+    trial_text = $sformatf("rst_fabric_n next to edge %0d, mix %0d, runt req %s", fall_edge, mode,
+                           choose(take, "taken", "missed"));
+    fork
+      begin
+        @(negedge clk_fabric);
+        access(write, address, new_value, error, data, take_time, answer_time, hung);
+      end
+      begin
+        @(negedge clk_fabric);
+        fall_time = $realtime + 1.5 * FABRIC_PERIOD + fall_edge * FABRIC_PERIOD;
+        drop_fabric_at(fall_time);
+        trial_text = {trial_text, ", bits taken from a:", choose(mixed_names == "", " none", mixed_names)};
+      end
+    join
+    if (take_time < fall_time - fall_edge * FABRIC_PERIOD - 0.01
+        || take_time > fall_time - fall_edge * FABRIC_PERIOD + 0.01)
+      fail($sformatf("bench: access taken at %0.3f, planned %0.3f", take_time, fall_time - fall_edge * FABRIC_PERIOD));
+    if (hung) begin
+      fabric_hangs++;
+      fail($sformatf("the bus hangs: %s", what));
+    end
+    else if (answer_time < fall_time - 0.5) begin
+      if (error != refused) fail($sformatf("%s answered before the fall got %s", what, choose(error, "ERROR", "OKAY")));
+      if (!write && data != old_value) fail($sformatf("%s returned %h, expected %h", what, data, old_value));
+    end
+
+    // fabric reset of the minimum length, released off the edges
+    #(fall_time + FABRIC_RESET_CYCLES * FABRIC_PERIOD + 7.0 - $realtime);
+    fabric_pin_a = 1;
+    fabric_pin_b = 1;
+    repeat (17) @(posedge clk_fabric);
+    done = executions;
+    if (!hung && !error && answer_time < fall_time - 0.5 && done != 1)
+      fail($sformatf("%s answered OKAY before the fall was executed %0d times", what, done));
+
+    // the next access must be served normally and find the command done in full or not at all
+    bus_live = 1;
+    access(0, address, 0, follow_error, follow_data, unused_take, unused_answer, follow_hung);
+    if (follow_hung) fabric_hangs++;
+    if (follow_hung || follow_error) begin
+      fail($sformatf("the bus hangs or refuses after the fabric reset: hung %0d error %0d after a %s",
+                     follow_hung, follow_error, what));
+      return;
+    end
+    expected = (write && done > 0) ? new_value : old_value;
+    if (follow_data != expected)
+      fail($sformatf("%s%s executed %0d times, then read back as %h, expected %h", what, data_text(write, new_value),
+                     done, follow_data, expected));
+  endtask
+
+  task automatic summary();
+    $display("split: rst_pixel_n %0d trials, %0d with decisions split by the fall, %0d hangs, %0d failed",
+             trials - fabric_trials, splits, hangs, failed_trials - fabric_failed);
+    $display("split: rst_fabric_n %0d trials, %0d with decisions split by the fall, %0d hangs, %0d runt requests, %0d taken, %0d failed",
+             fabric_trials, fabric_splits, fabric_hangs, runts, runts_taken, fabric_failed);
+    $display("split: %0d trials, %0d wrong commands executed, %0d trials failed", trials, wrong_commands,
+             failed_trials);
+    if (error_count > 0)
+      $display("SPLIT FAIL %0d errors, %0d of %0d trials failed", error_count, failed_trials, trials);
+    else $display("SPLIT PASS");
+  endtask
+
   initial begin
     int length;
     int stop_after;
+    int address;
+    int failed_before;
+    int unsigned mix_seed;
+    bit write;
     bit error;
     bit hung;
     bit [31:0] data;
     real take_time;
     real answer_time;
-    int failed_before;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stop_after=%d", stop_after)) stop_after = 1;
     void'($urandom(seed));
-    foreach (memory[i]) memory[i] = $urandom;
+    foreach (nodes[i]) nodes[i] = $urandom;
+    foreach (registers[i]) registers[i] = $urandom;
     pin_a = 0;
     pin_b = 0;
-    rst_n = 0;
-    rst_fabric_n = 0;
+    fabric_pin_a = 0;
+    fabric_pin_b = 0;
     #(PIXEL_RESET_CYCLES * PIXEL_PERIOD + 0.37);
-    rst_fabric_n = 1;
-    rst_n = 1;
+    fabric_pin_a = 1;
+    fabric_pin_b = 1;
     pin_a = 1;
     pin_b = 1;
     repeat (17) @(posedge clk_fabric);
     bus_live = 1;
 
-    // a register read and a table write, the pin next to every edge of each, with the two
-    // pure outcomes first and then random splits
+    // A register read and a table write, the pixel pin next to every edge from the one before
+    // the access to the second after its answer, with the two pure outcomes first and then
+    // random splits. int' rounds, so length is exact.
     for (int kind = 0; kind < 2; kind++) begin
-      access(kind == 1, (kind == 1) ? 'h8000 + 4 * 77 : 'h0014, memory[77], error, data, take_time, answer_time, hung);
-      length = int'((answer_time - take_time) / FABRIC_PERIOD + 0.5);
-      $display("split: %s takes %0d clk_fabric edges", (kind == 1) ? "a table write" : "a register read", length);
-      for (int fall_edge = -1; fall_edge <= length + 1; fall_edge++)
+      write = kind == 1;
+      address = write ? 'h8000 + 4 * 77 : 4 * THRESHOLD;
+      access(write, address, nodes[77], error, data, take_time, answer_time, hung);
+      length = int'((answer_time - take_time) / FABRIC_PERIOD);
+      $display("split: rst_pixel_n, a %s takes %0d clk_fabric edges", access_text(write, address), length);
+      for (int fall_edge = -1; fall_edge <= length + 2; fall_edge++)
         for (int mode = 0; mode < 2 + MIXES; mode++) begin
           failed_before = error_count;
-          trial(kind == 1, (kind == 1) ? 'h8000 + 4 * (100 + fall_edge + 2) : 'h0014, fall_edge, mode);
+          trial(write, write ? 'h8000 + 4 * (100 + fall_edge + 2) : address, fall_edge, mode);
           if (error_count > failed_before) begin
             failed_trials++;
             recover();
           end
           if (error_count >= stop_after) begin
-            $display("split: %0d trials, %0d with decisions split by the fall, %0d hangs", trials, splits, hangs);
-            $display("SPLIT FAIL %0d errors, %0d of %0d trials failed", error_count, failed_trials, trials);
+            summary();
             $finish;
           end
         end
     end
-    $display("split: %0d trials, %0d with decisions split by the fall, %0d hangs", trials, splits, hangs);
-    if (error_count > 0) $display("SPLIT FAIL %0d errors, %0d of %0d trials failed", error_count, failed_trials, trials);
-    else $display("SPLIT PASS");
+
+    // A register write and read, a table write and read and a refused write, the fabric pin
+    // next to the same edges. Every mix runs twice, with a runt request missed and then taken.
+    for (int kind = 0; kind < 5; kind++) begin
+      write = kind != 1 && kind != 3;
+      case (kind)
+        0: address = 4 * SPOT_R_HI;
+        1: address = 4 * THRESHOLD;
+        2: address = 'h8000 + 4 * 200;
+        3: address = 'h8000 + 4 * 300;
+        default: address = 4 * ID;
+      endcase
+      access(write, address, $urandom, error, data, take_time, answer_time, hung);
+      length = int'((answer_time - take_time) / FABRIC_PERIOD);
+      $display("split: rst_fabric_n, a %s%s takes %0d clk_fabric edges", choose(kind == 4, "refused ", ""),
+               access_text(write, address), length);
+      for (int fall_edge = -1; fall_edge <= length + 2; fall_edge++)
+        for (int mode = 0; mode < 2 + FABRIC_MIXES; mode++) begin
+          mix_seed = $urandom | 1;
+          for (int take = 0; take < 2; take++) begin
+            failed_before = error_count;
+            fabric_trial(write, (kind == 2 || kind == 3) ? address + 4 * (fall_edge + 2) : address, fall_edge, mode,
+                         mix_seed, take);
+            if (error_count > failed_before) begin
+              failed_trials++;
+              fabric_failed++;
+              recover();
+            end
+            if (error_count >= stop_after) begin
+              summary();
+              $finish;
+            end
+          end
+        end
+    end
+
+    summary();
     $finish;
   end
 
   initial begin
-    #5ms;
+    #50ms;
     $display("SPLIT FAIL watchdog");
     $finish;
   end

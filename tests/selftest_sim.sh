@@ -73,12 +73,15 @@ expect reset_floating_output 1 "^busy +[1-9][0-9]* .* z / z +MISS" \
 expect reset_missing_kit 2 "cannot run: kit cell model" \
   env PDK_ROOT=$work/no_kit $reset --netlist $cases/tiny_control.v "${control[@]}" --work $work/reset_missing_kit
 
-# AHB slave split-reset check, on the slave whose clean flop the pin cleared directly
+# AHB slave split-reset check, on the slave whose clean flop the pin cleared directly and on
+# the one whose next command registers rst_n cleared
 split=(make --no-print-directory check-ahb-split SPLIT_STOP=100000)
 cases=tests/cases/ahb_split
 
-expect ahb_split_pin_clear 2 "^split: 406 trials, [1-9][0-9]* with decisions split by the fall, [1-9][0-9]* hangs" \
+expect ahb_split_pin_clear 2 "^split: rst_pixel_n 406 trials, [1-9][0-9]* with decisions split by the fall, [1-9][0-9]* hangs" \
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_pin_clear.sv SPLIT_OUT=$work/ahb_split_pin_clear
+expect ahb_split_next_reset 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as " \
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_next_reset.sv SPLIT_OUT=$work/ahb_split_next_reset
 expect ahb_split_missing_slave 2 "%Error: .*absent.sv" \
   "${split[@]}" SPLIT_SLAVE=$cases/absent.sv SPLIT_OUT=$work/ahb_split_missing_slave
 

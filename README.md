@@ -69,6 +69,10 @@ after eb3858d change this file and the layout picture only.
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
   capture, 7 misses as in r37), flat timing and IR (shift 2.49% on VDD and
   2.38% on VSS at 1.25 times) miss.
+- The AHB slave's split-reset check (`make check-ahb-split`) fails on the
+  current RTL: a fabric reset next to the edge that ends an ERROR response can
+  launch the previous command with the refused write's data (specification,
+  Clocks and resets).
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
@@ -208,7 +212,7 @@ it is missing.
 | `make check-floorplan-selftest`, `make bench-cycles3` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
-| `make check-ahb-split` | the AHB slave with `rst_pixel_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random (`tb/ahb_reset_split_tb.sv`) |
+| `make check-ahb-split` | the AHB slave with `rst_pixel_n` or `rst_fabric_n` falling next to every `clk_fabric` edge of an access, the flops of that edge taking either side of the fall at random, and every command executed in the pixel domain compared with the access on the bus (`tb/ahb_reset_split_tb.sv`) |
 | `make lane-place`, `make top-place`, `make lane-final`, `make top-gds` | the flow of one level up to a stage, into `build/<level>/` |
 | `make lane-views` | the lane's Liberty views, one corner per session |
 | `make handoff` | each level's GDS, LEF, Liberty, netlist, SPEF and SDC with a manifest, from a finished build, in `build/handoff/` |
