@@ -369,12 +369,15 @@ lanes and not in others. ``rst_fabric_n`` asserts asynchronously and is
 released through a synchronizer. The minimum reset lengths and the outcome of
 each one-sided reset are in :doc:`interface` (Resets).
 
-The crossing is built so that neither reset can corrupt a transfer, apart
-from one case in the RTL given at the end of this section. The held address,
-data and command registers have no reset and load only when a new request
-starts. The next command registers that they load from (``next_write``,
-``next_table``, ``next_index``) have no reset either and load when the slave
-takes an access. After either reset no request starts until the previous
+The crossing is built so that neither reset can corrupt a transfer. The held
+address, data and command registers have no reset, nor have the next command
+registers that they load from (``next_write``, ``next_table``,
+``next_index``), which load when the slave takes an access. The held command
+loads at every edge at which the handshake is clear in START, and ``req``
+rises only at the second of them. A ``rst_fabric_n`` fall next to the edge
+where ``req`` rises therefore finds the command in place, and each held flop
+loads the same value again or keeps it, while a fall next to the first load
+clears the slave before ``req`` can rise. After either reset no request starts until the previous
 handshake has cleared on both sides. The pixel side takes a request that is
 already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
@@ -421,7 +424,10 @@ second after its answer. For ``rst_pixel_n`` each flop of the late copy then
 takes the early copy's value or keeps its own at random. For ``rst_fabric_n``
 the late copy is mixed just before the edge. Each bit that the early reset
 has changed takes its reset value or keeps its own, as if ``rst_n`` reached
-that flop before or after the edge. Both copies take ``rst_n`` from their own
+that flop before or after the edge. After the edge each bit of the flops
+without reset (the held and next command registers and ``clean``) takes the
+early copy's value or keeps its own, as if the reset had changed its input in
+time for some of them and not for others. Both copies take ``rst_n`` from their own
 ``rcc_fabric_reset``. A ``req`` that the reset drops 1 ps after the edge that
 raised it is taken by the pixel side in one run of each mix and missed in the
 other. Every command that the pixel side executes must be the access on the
@@ -435,37 +441,23 @@ bus, with its direction, target, index and data, or nothing.
      - trials per seed
    * - ``rst_pixel_n``
      - register read, table write
-     - 406 (14 per edge)
+     - 434 (14 per edge)
    * - ``rst_fabric_n``
      - register write (``SPOT_R_HI``) and read, table write and read, a
        refused write to ``ID`` after a table write
-     - 6,800 (100 per edge)
+     - 7,200 (100 per edge)
 
 The check runs seeds 1 to 4 and stops at the first failure. For
 ``rst_pixel_n`` no flop but the synchronizer's first differs between the
-copies, so no trial splits. The checks' self-test keeps two older slaves on
+copies, so no trial splits. The checks' self-test keeps three older slaves on
 which the check must fail. On the one whose ``clean`` the pin cleared
 directly it finds hangs. On the one whose next command registers ``rst_n``
 cleared it finds partly cleared commands, for example a write of
-``SPOT_R_HI`` (word 9) executed as a write of ``CTRL`` (word 1).
-
-On the current RTL the check fails on the refused write. Run to the end on
-seeds 1 to 8, it fails 4 to 8 of the 6,800 fabric trials of each seed, all of
-them refused writes. The reset can reach ``state[1]``
-before the edge that ends the ERROR response and ``state[0]`` after it, so
-that edge sees START (01) instead of ERROR (11). The slave then launches the
-command left in the next command registers by the previous access, with the
-refused write's data, and raises ``req`` until the reset drops it. If the
-pixel side takes that pulse, it writes the previous table node with the
-refused data. This needs the binary encoding of ``state``. Run on the slave
-alone, the flow's generic synthesis steps re-encode ``state`` one-hot, and a
-partly reset ERROR then reads as no state or as IDLE and ERROR together,
-never as START.
-
-The check does not model a flop without reset whose input changes with the
-reset inside its setup window. For example, a reset that turns ``launch`` off
-just before the launch edge could load part of the held command while
-``req`` still rises for 1 ps.
+``SPOT_R_HI`` (word 9) executed as a write of ``CTRL`` (word 1). On the one
+that loaded the held command only at the edge where ``req`` rises it finds
+partly loaded commands, and the previous access's command launched with a
+refused write's data when the reset reaches ``state[1]`` before the edge that
+ends an ERROR response and ``state[0]`` after it.
 
 Test
 ----

@@ -162,6 +162,7 @@ module rcc_ahb_slave (
   logic        start_access;
   logic        clear;
   logic        launch;
+  logic        held_loaded;
 
   // An OKAY in its last cycle is withdrawn when clean is cleared.
   assign ahb_hreadyout = ready && !early && !lost_answer;
@@ -169,6 +170,9 @@ module rcc_ahb_slave (
   assign start_access = (state == IDLE) && take && !refused && !lost_answer;
 
   // The quiet time covers a req pulse that the pixel side may still pick up after a reset.
+  // The held command loads at every launch edge, and req rises only at the second, so the
+  // command is already in place when rst_fabric_n falls next to the edge where req rises:
+  // each held flop then loads the same value or keeps it.
   assign clear = !req && !ack_sync && !busy_sync && (quiet_count == 3'd0);
   assign launch = (state == START) && up_sync && clean && clear;
 
@@ -193,8 +197,10 @@ module rcc_ahb_slave (
       ahb_hrdata <= '0;
       req <= 1'b0;
       quiet_count <= QUIET_CYCLES;
+      held_loaded <= 1'b0;
     end else begin
       answering <= 1'b0;
+      held_loaded <= launch;
 
       case (state)
         IDLE: begin
@@ -213,7 +219,7 @@ module rcc_ahb_slave (
           if (!up_sync || !clean) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
-          end else if (clear) begin
+          end else if (clear && held_loaded) begin
             state <= WAIT;
             req <= 1'b1;
           end

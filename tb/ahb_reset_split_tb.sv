@@ -10,8 +10,9 @@
 // sides of the edge would, and the master takes hreadyout from either copy. For rst_fabric_n
 // the mix comes half a picosecond before the edge: each bit that a's reset has changed takes
 // a's value in b too (the reset reached that flop before the edge) or keeps b's (after), and
-// the edge then clocks b from that mixture. Copy b then runs on alone, and the pixel side
-// executes what b holds, which must be the command on the bus or nothing.
+// the edge then clocks b from that mixture, and after the edge each bit of the flops without
+// reset takes a's value or keeps b's. Copy b then runs on alone, and the pixel side executes
+// what b holds, which must be the command on the bus or nothing.
 module ahb_reset_split_tb;
 
   localparam real FABRIC_PERIOD = 20.0;
@@ -550,6 +551,25 @@ module ahb_reset_split_tb;
     mix_reset_bits();
     #0.0015;
     fabric_pin_b = 0;
+    #0.5;
+    race_flops();
+  endtask
+
+  // A reset that clears a flop just before the edge also changes the inputs of the flops
+  // without reset behind it, too late for some of them. So after the edge each of their bits
+  // takes a's value (its input changed in time) or keeps b's.
+  task automatic race_flops();
+    string earlier = mixed_names;
+    mixed_names = "";
+    `MIX_BITS(held_write)
+    `MIX_BITS(held_table)
+    `MIX_BITS(held_index)
+    `MIX_BITS(held_wdata)
+    `MIX_BITS(next_write)
+    `MIX_BITS(next_table)
+    `MIX_BITS(next_index)
+    `MIX_BITS(clean)
+    mixed_names = {earlier, " after the edge:", mixed_names};
   endtask
 
   // After a failed trial both copies go through a fabric reset, so that the next trial starts

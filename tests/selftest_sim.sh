@@ -73,8 +73,9 @@ expect reset_floating_output 1 "^busy +[1-9][0-9]* .* z / z +MISS" \
 expect reset_missing_kit 2 "cannot run: kit cell model" \
   env PDK_ROOT=$work/no_kit $reset --netlist $cases/tiny_control.v "${control[@]}" --work $work/reset_missing_kit
 
-# AHB slave split-reset check, on the slave whose clean flop the pin cleared directly and on
-# the one whose next command registers rst_n cleared
+# AHB slave split-reset check, on the slave whose clean flop the pin cleared directly, the
+# one whose next command registers rst_n cleared, and the one that loads the held command at
+# the edge where req rises
 split=(make --no-print-directory check-ahb-split SPLIT_STOP=100000)
 cases=tests/cases/ahb_split
 
@@ -82,6 +83,8 @@ expect ahb_split_pin_clear 2 "^split: rst_pixel_n 406 trials, [1-9][0-9]* with d
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_pin_clear.sv SPLIT_OUT=$work/ahb_split_pin_clear
 expect ahb_split_next_reset 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as " \
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_next_reset.sv SPLIT_OUT=$work/ahb_split_next_reset
+expect ahb_split_one_edge_launch 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as .* after the edge: .*held_" \
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_one_edge_launch.sv SPLIT_OUT=$work/ahb_split_one_edge_launch
 expect ahb_split_missing_slave 2 "%Error: .*absent.sv" \
   "${split[@]}" SPLIT_SLAVE=$cases/absent.sv SPLIT_OUT=$work/ahb_split_missing_slave
 

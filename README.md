@@ -69,10 +69,8 @@ after eb3858d change this file and the layout picture only.
   chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
   capture, 7 misses as in r37), flat timing and IR (shift 2.49% on VDD and
   2.38% on VSS at 1.25 times) miss.
-- The AHB slave's split-reset check (`make check-ahb-split`) fails on the
-  current RTL: a fabric reset next to the edge that ends an ERROR response can
-  launch the previous command with the refused write's data (specification,
-  Clocks and resets).
+- The AHB slave's split-reset check (`make check-ahb-split`) passes on the
+  current RTL, with both resets next to every edge of an access.
 - RTL freeze is **declared** at commit d194291; two changes after it (below).
 
 | target (statement of work) | limit | measured | from |
