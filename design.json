@@ -85,7 +85,7 @@
       "+test=resets +seed=2",
       "+test=ahb",
       "+test=refit_lanes",
-      "+test=refit_spot",
+      "+test=refit_spot,refit_throughput",
       "+test=refit_race",
       "+test=refit_reset",
       "+test=refit_converge"

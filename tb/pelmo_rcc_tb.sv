@@ -3,6 +3,7 @@
 // Self-checking top-level testbench of pelmo_rcc
 module pelmo_rcc_tb;
   import rcc_model_pkg::*;
+  import rcc_pkg::CYCLES_PER_PIXEL;
 
   localparam real FABRIC_PERIOD = 20.0;
   localparam real SHIFT_PERIOD = 20.0;
@@ -208,6 +209,7 @@ module pelmo_rcc_tb;
   bit pixel_checks_live;
 
   // Transfer times by global beat, for throughput and race timing
+  longint ref_beat_cycle [longint];
   longint cam_beat_cycle [longint];
   real cam_beat_time [longint];
   longint res_beat_cycle [longint];
@@ -542,6 +544,7 @@ module pelmo_rcc_tb;
           record.start_time = $realtime;
           record.start_beat = ref_count;
         end
+        ref_beat_cycle[ref_count] = pixel_cycle;
         ref_count++;
         ref_plan_beat++;
         if (ref_plan_beat == record.frame.beats()) begin
@@ -2757,12 +2760,133 @@ module pelmo_rcc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Refit: throughput with samples in every tile row
 
-  initial begin
-    init_bench();
-    start_resets();
-    $display("test %s, seed %0d, clk_pixel %0.2f ns", test_name, seed, pixel_period);
-    case (test_name)
+  // Three frames streamed without gaps, outputs always ready. In every lane and tile row,
+  // local tiles 0 and 1 give the lane's two samples and tile 2 finds both candidate places
+  // full. Between the frame ends both streams must still move two beats every
+  // CYCLES_PER_PIXEL cycles. The reference leads by a line, so its window starts a row later.
+  task automatic test_refit_throughput();
+    int rows = 6;
+    int frames = 3;
+    rcc_config cfg = config_of(rows, 25, 3, 255, 128, 24, 8);
+    rcc_frame made [$];
+    rcc_frame frame;
+    int first = plan.size();
+    int nodes [$];
+    int samples = 0;
+    int planned = frames * (rows / 3) * 8;
+    int window_samples = 0;
+    int window_planned = 0;
+    bit [31:0] count_before;
+    bit [31:0] count_start;
+    bit [31:0] count_end;
+    bit [31:0] count_after;
+    longint cam_first;
+    longint cam_beats = (rows - 2) * LINE_BEATS;
+    longint cam_cycles;
+    longint cam_expected = cam_beats * CYCLES_PER_PIXEL / 2;
+    longint ref_first;
+    longint ref_beats = (rows - 3) * LINE_BEATS;
+    longint ref_cycles;
+    longint ref_expected = ref_beats * CYCLES_PER_PIXEL / 2;
+
+    ref_gap_percent = 0;
+    cam_gap_percent = 0;
+    res_ready_percent = 100;
+    sum_ready_percent = 100;
+    cfg.refit_enable = 1;
+    cfg.refit_shift = 1;
+    for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
+    for (int f = 0; f < frames; f++) begin
+      frame = new(rows);
+      stimulus::fill_busy(frame);
+      for (int tile_row = 0; tile_row < rows / 3; tile_row++)
+        for (int lane = 0; lane < 4; lane++) begin
+          stimulus::paint_tile(frame, lane, 0, tile_row, 25, 3, stimulus::distinct_ink(lane), 0);
+          stimulus::paint_tile(frame, lane, 1, tile_row, 25, 3, stimulus::distinct_ink(4 + lane), 0);
+          stimulus::paint_tile(frame, lane, 2, tile_row, 25, 3, stimulus::distinct_ink(lane), 0);
+        end
+      load_frame_nodes(frame);
+      stimulus::make_camera(model, frame, cfg, 0, 0);
+      for (int tile_row = 0; tile_row < rows / 3; tile_row++)
+        for (int lane = 0; lane < 4; lane++) begin
+          stimulus::offset_tile_camera(frame, lane, 0, tile_row, 25, 3, 40 - 10 * lane, -30, 20);
+          stimulus::offset_tile_camera(frame, lane, 1, tile_row, 25, 3, -25, 35, 10 * lane);
+        end
+      made.push_back(frame);
+    end
+    for (int tile_row = 0; tile_row < rows / 3; tile_row++)
+      if (3 * tile_row + 2 >= 1 && 3 * tile_row + 2 <= rows - 2) window_planned += 8;
+
+    write_config(cfg);
+    read_ok(ADDR_SAMPLE_COUNT, count_before);
+    foreach (made[f]) queue_frame(made[f]);
+    write_ctrl(1, 1, cfg.refit_shift);
+
+    // Each frame's samples go into the model table once the frame is predicted, which is
+    // long before the next frame starts and is predicted from that table.
+    for (int f = 0; f < frames; f++) begin
+      wait_frame_started(first + f);
+      while (!plan[first + f].predicted) @(posedge clk_pixel);
+      samples += apply_frame_refit(plan[first + f]);
+      if (f == 1) begin
+        cam_first = plan[first + 1].start_beat + LINE_BEATS;
+        ref_first = plan[first + 1].start_beat + 2 * LINE_BEATS;
+        wait_cam_beat(cam_first);
+        read_ok(ADDR_SAMPLE_COUNT, count_start);
+        wait_cam_beat(cam_first + cam_beats);
+        read_ok(ADDR_SAMPLE_COUNT, count_end);
+      end
+    end
+    write_ctrl(0, 1, cfg.refit_shift);
+    wait_outputs_done(200000, "refit throughput");
+
+    // throughput of the second frame
+    foreach (plan[first + 1].frame.samples[i])
+      if (plan[first + 1].frame.samples[i].beat >= LINE_BEATS && plan[first + 1].frame.samples[i].beat < (rows - 1) * LINE_BEATS)
+        window_samples++;
+    cam_cycles = cam_beat_cycle[cam_first + cam_beats] - cam_beat_cycle[cam_first];
+    ref_cycles = ref_beat_cycle[ref_first + ref_beats] - ref_beat_cycle[ref_first];
+    read_ok(ADDR_SAMPLE_COUNT, count_after);
+    $display("refit throughput: camera rows 1 to %0d of frame 1, %0d beats in %0d cycles; reference rows 2 to %0d, %0d beats in %0d cycles",
+             rows - 2, cam_beats, cam_cycles, rows - 2, ref_beats, ref_cycles);
+    $display("refit throughput: SAMPLE_COUNT rose by %0d in the window and by %0d in all, the model has %0d and %0d samples",
+             count_end - count_start, count_after - count_before, window_samples, samples);
+    $display("FIGURE cycles_per_kpixel %0d", ceil_div(cam_cycles * 1000, 2 * cam_beats));
+    if (cam_cycles != cam_expected)
+      fail($sformatf("refit throughput: %0d camera beats took %0d cycles, expected %0d (%0d cycles per 1,000 pixels, expected %0d)",
+                     cam_beats, cam_cycles, cam_expected, ceil_div(cam_cycles * 1000, 2 * cam_beats),
+                     ceil_div(cam_expected * 1000, 2 * cam_beats)));
+    if (ref_cycles != ref_expected)
+      fail($sformatf("refit throughput: %0d reference beats took %0d cycles, expected %0d", ref_beats, ref_cycles, ref_expected));
+
+    // samples, in the window and in all
+    if (window_samples < window_planned)
+      fail($sformatf("bench: %0d samples in the throughput window, planned %0d", window_samples, window_planned));
+    if (count_end - count_start != window_samples)
+      fail($sformatf("SAMPLE_COUNT rose by %0d over the throughput window, expected %0d", count_end - count_start, window_samples));
+    if (samples < planned)
+      fail($sformatf("bench: refit throughput frames have %0d samples, planned %0d", samples, planned));
+    if (count_after - count_before != samples)
+      fail($sformatf("SAMPLE_COUNT rose by %0d, expected %0d", count_after - count_before, samples));
+    check_nodes_all_lanes(nodes, "refit throughput");
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  // Splits a run's test list at its commas
+  function automatic void test_list(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "lane_refit": test_lane_refit();
       "seams": test_seams();
@@ -2778,8 +2902,19 @@ module pelmo_rcc_tb;
       "refit_race": test_refit_race();
       "refit_reset": test_refit_reset();
       "refit_converge": test_refit_converge();
-      default: fail($sformatf("unknown test %s", test_name));
+      "refit_throughput": test_refit_throughput();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which run in turn
+  initial begin
+    string names [$];
+    init_bench();
+    start_resets();
+    $display("test %s, seed %0d, clk_pixel %0.2f ns", test_name, seed, pixel_period);
+    test_list(test_name, names);
+    foreach (names[i]) run_test(names[i]);
     finish_run();
   end
 

@@ -38,19 +38,38 @@ def write_package(cycles, generated):
     return package
 
 
+# A substitution builds another file in place of one source, for a bench selftest.
+def parse_substitutions(pairs):
+    substitutions = {}
+    for pair in pairs:
+        original, _, replacement = pair.partition("=")
+        if not original or not replacement:
+            raise CoverageError(f"--substitute takes ORIGINAL=REPLACEMENT, not {pair}")
+        substitutions[(ROOT / original).resolve()] = require_file(ROOT / replacement, "substitute file").resolve()
+    return substitutions
+
+
 # Every design file names the same bench top, so one build serves the runs of all of them.
-def build(designs, cycles, out, threads):
+def build(designs, cycles, out, threads, substitutions=None):
+    substitutions = substitutions or {}
     design = designs[0]
     bench = design["bench"]
     if any(other["bench"]["top"] != bench["top"] for other in designs):
         raise CoverageError("the design files name different bench tops")
-    rtl_files = [require_file(ROOT / name, "RTL file") for name in design["files"]]
+    rtl_files = [require_file(ROOT / name, "RTL file").resolve() for name in design["files"]]
     bench_files = []
     for other in designs:
         for name in other["files"] + other["bench"]["files"]:
-            path = require_file(ROOT / name, "source file")
+            path = require_file(ROOT / name, "source file").resolve()
             if path not in rtl_files and path not in bench_files:
                 bench_files.append(path)
+    missing = [str(path.relative_to(ROOT)) for path in substitutions if path not in rtl_files + bench_files]
+    if missing:
+        raise CoverageError(f"no source to substitute: {', '.join(missing)}")
+    if any(path.name == "rcc_pkg.sv" for path in substitutions):
+        raise CoverageError("the package is set by --cycles and cannot be substituted")
+    rtl_files = [substitutions.get(path, path) for path in rtl_files]
+    bench_files = [substitutions.get(path, path) for path in bench_files]
     generated = out / "generated"
     generated.mkdir(parents=True, exist_ok=True)
     models = kit_models(design, rtl_files + bench_files, generated)
@@ -117,6 +136,8 @@ def main():
                         help="throughput limit for the workload's figure")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", help="default build/bench-cycles<N>")
+    parser.add_argument("--substitute", action="append", default=[], metavar="ORIGINAL=REPLACEMENT",
+                        help="build REPLACEMENT in place of the source file ORIGINAL")
     arguments = parser.parse_args()
 
     out = ROOT / (arguments.out or f"build/bench-cycles{arguments.cycles}")
@@ -129,7 +150,10 @@ def main():
             raise CoverageError("verilator is not installed")
         designs = [json.loads(require_file(ROOT / name, "design file").read_text())
                    for name in arguments.design or ["design.json"]]
-        binary = build(designs, arguments.cycles, out, arguments.threads)
+        substitutions = parse_substitutions(arguments.substitute)
+        for original, replacement in substitutions.items():
+            log(f"building {replacement.relative_to(ROOT)} in place of {original.relative_to(ROOT)}")
+        binary = build(designs, arguments.cycles, out, arguments.threads, substitutions)
     except (CoverageError, OSError, KeyError, ValueError) as error:
         log(f"FAIL {error}")
         return 1
