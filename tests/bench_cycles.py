@@ -68,6 +68,8 @@ def build(designs, cycles, out, threads, substitutions=None):
         raise CoverageError(f"no source to substitute: {', '.join(missing)}")
     if any(path.name == "rcc_pkg.sv" for path in substitutions):
         raise CoverageError("the package is set by --cycles and cannot be substituted")
+    for original, replacement in substitutions.items():
+        log(f"building {replacement.relative_to(ROOT)} in place of {original.relative_to(ROOT)}")
     rtl_files = [substitutions.get(path, path) for path in rtl_files]
     bench_files = [substitutions.get(path, path) for path in bench_files]
     generated = out / "generated"
@@ -150,10 +152,7 @@ def main():
             raise CoverageError("verilator is not installed")
         designs = [json.loads(require_file(ROOT / name, "design file").read_text())
                    for name in arguments.design or ["design.json"]]
-        substitutions = parse_substitutions(arguments.substitute)
-        for original, replacement in substitutions.items():
-            log(f"building {replacement.relative_to(ROOT)} in place of {original.relative_to(ROOT)}")
-        binary = build(designs, arguments.cycles, out, arguments.threads, substitutions)
+        binary = build(designs, arguments.cycles, out, arguments.threads, parse_substitutions(arguments.substitute))
     except (CoverageError, OSError, KeyError, ValueError) as error:
         log(f"FAIL {error}")
         return 1
