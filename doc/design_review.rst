@@ -186,11 +186,13 @@ same review, and its findings are added here.
        157 of 406 trials, seed 1), ``+test=resets`` (two seeds)
 
 The testbench runs ``+test=workload`` and ``+test=backpressure`` for the
-sustained throughput and for lossless back-pressure. They cover no single
-finding. The sign-off runs the testbench at a ``CYCLES_PER_PIXEL`` of 2, the
-value that is built. The same runs at 3, on a copied package, are made by
-``make -f tests/tests.mk bench-cycles3`` outside sign-off (see
-:doc:`verification`), and the refit pipeline model covers both values.
+sustained throughput and for lossless back-pressure, and
+``+test=refit_throughput`` for the throughput with refit samples in every tile
+row. They cover no single finding. The sign-off runs the testbench at a
+``CYCLES_PER_PIXEL`` of 2, the value that is built. The same runs at 3, on a
+copied package, are made by ``make -f tests/tests.mk bench-cycles3`` outside
+sign-off (see :doc:`verification`), and the refit pipeline model covers both
+values.
 
 Results
 -------

@@ -1876,7 +1876,9 @@ Throughput
 
 The sustained workload reports ``FIGURE cycles_per_kpixel N`` (cycles of
 ``clk_pixel`` per 1,000 pixels in steady state, rounded up). At 500 a
-4,000-pixel line takes 2,000 cycles, which is 50 kHz.
+4,000-pixel line takes 2,000 cycles, which is 50 kHz. The refit throughput
+run reports the same figure over four rows that hold refit samples, and fails
+unless both streams take exactly ``CYCLES_PER_PIXEL`` cycles per two beats.
 
 The design is built, signed off and laid out at a ``CYCLES_PER_PIXEL`` of 2
 only. The RTL also holds the timing of 3 (slots, refit grid and write age),

@@ -51,10 +51,19 @@ Runs
        their rounding point (``refit_lanes``, second frame), a spot patch on
        bare stock, host writes racing samples, pixel resets across
        broadcasts, and convergence
+   * - ``+test=refit_throughput`` (in the run of ``refit_spot``)
+     - top
+     - three frames without gaps and with two refit samples per lane in every
+       tile row, both streams at exactly two beats every ``CYCLES_PER_PIXEL``
+       cycles between the frame ends (see Refit throughput)
    * - ``+test=lane_refit``
      - lane
      - refit samples of every tile column class of the flatness array,
        flagged candidates, and a frame of 520 rows cut by a pixel reset
+
+A run can name several tests, separated by commas, which then run in turn.
+The sign-off takes at most twelve runs, so ``refit_throughput`` runs after
+``refit_spot`` as ``+test=refit_spot,refit_throughput``.
 
 Every run prints the spread of the predicted ``dE4`` of each frame, so that a
 frame whose results all saturate, and therefore check little, can be seen in
@@ -181,6 +190,62 @@ refit-equiv``). The run before the frame is that of commit e3d8100.
 The lane's RTL did not change. Its bench, which builds the same testbench,
 passes 6 of 6 items at commit 5ab3284 (``signoff run signoff/rcc_lane.toml
 --only bench -j 3``). Netlist simulation was not run.
+
+Refit throughput
+----------------
+
+A lane starts a refit sample at the last result of a candidate tile, and its
+sampler is then busy for a few cycles. At a ``CYCLES_PER_PIXEL`` of 2 the
+compare stage has no spare cycle, so a cycle in which it waits is lost on
+both input streams for good. Only a tile's last result may wait for the
+sampler, and the next tile's last result comes at least 50 cycles later.
+
+``+test=refit_throughput`` streams three frames of six rows (``TILE`` 25 by
+3, ``THRESHOLD`` 255, ``CTRL.REFIT_EN`` set) with both output streams always
+ready. In every lane and tile row, local tiles 0, 1 and 2 are flat. The
+camera of tiles 0 and 1 is offset from the converted reference, so each lane
+gives two samples per tile row, and tile 2 finds both candidate places full.
+In the second frame, the camera beats of rows 1 to 4 (8,000) and the
+reference beats of rows 2 to 4 (6,000, because the reference leads by a
+line) must each take exactly ``beats * CYCLES_PER_PIXEL / 2`` cycles. The
+testbench takes ``CYCLES_PER_PIXEL`` from the RTL package. The camera window
+holds eight samples, and ``SAMPLE_COUNT`` read at its two ends must rise by
+exactly that many. The three frames must give 48 samples, all counted by
+``SAMPLE_COUNT``, and the table read back from every lane must match the
+model. The run prints ``FIGURE cycles_per_kpixel`` for its camera window.
+
+``make -f tests/tests.mk bench-selftest`` builds the testbench with
+``tests/cases/bench/rcc_compare_sampler_stall.sv``, a compare stage in which
+every result waits while the sampler is busy, in place of
+``rtl/rcc_compare.sv``. The run must fail, and with throughput failures only.
+The target is not part of CI, because its build takes about ten minutes at
+two threads. The runs below were made at commit aaeb556 with
+``tests/bench_cycles.py --run +test=refit_throughput``, and with the
+selftest for the stalling stage at a ``CYCLES_PER_PIXEL`` of 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``CYCLES_PER_PIXEL``
+     - stalling compare stage
+     - ``rtl/rcc_compare.sv``
+   * - 2, camera (8,000 beats)
+     - FAIL, 8,008 cycles, 501 cycles per 1,000 pixels
+     - PASS, 8,000 cycles, 500
+   * - 2, reference (6,000 beats)
+     - FAIL, 6,008 cycles
+     - PASS, 6,000 cycles
+   * - 3, camera and reference
+     - PASS, 12,000 and 9,000 cycles, 750
+     - PASS, 12,000 and 9,000 cycles, 750
+
+At a ``CYCLES_PER_PIXEL`` of 3 the compare stage has a spare cycle per pixel,
+so the stalling stage loses nothing there. Every run counted 8 samples in the
+window and 48 in all. At the same commit the twelve runs of ``design.json``
+pass in ``tests/bench_cycles.py`` at 2. The sign-off items, coverage,
+mutation, netlist simulation, ``bench-cycles3`` and the lane's runs were not
+repeated with this test.
 
 First frames
 ------------
