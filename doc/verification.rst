@@ -51,8 +51,8 @@ Runs
        their rounding point (``refit_lanes``, second frame), a spot patch on
        bare stock, host writes racing samples, pixel resets across
        broadcasts, and convergence
-   * - ``+test=refit_throughput`` (in the run of ``refit_spot``)
-     - top
+   * - ``+test=refit_throughput`` (at the top in the run of ``refit_spot``)
+     - top, lane
      - three frames without gaps and with two refit samples per lane in every
        tile row, both streams at exactly two beats every ``CYCLES_PER_PIXEL``
        cycles between the frame ends (see Refit throughput)
