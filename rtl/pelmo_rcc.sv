@@ -173,6 +173,7 @@ module pelmo_rcc
   rcc_stream_distributor u_distributor (
     .clk                (clk_top),
     .rst_n              (rst_top_n),
+    .test_mode          (test_mode),
     .ref_valid          (ref_valid),
     .ref_ready          (ref_ready),
     .ref_data           (ref_data),
@@ -222,6 +223,7 @@ module pelmo_rcc
   rcc_summary_merger u_summary_merger (
     .clk       (clk_top),
     .rst_n     (rst_top_n),
+    .test_mode (test_mode),
     .lane_valid(lane_sum_valid),
     .lane_ready(lane_sum_ready),
     .lane_data (lane_sum_data),
@@ -314,6 +316,7 @@ module pelmo_rcc
   rcc_refit_engine u_refit (
     .clk          (clk_top),
     .rst_n        (rst_top_n),
+    .test_mode    (test_mode),
     .refit_enable (refit_enable),
     .refit_shift  (refit_shift),
     .table_lane   (table_lane),

@@ -7,6 +7,7 @@ module rcc_beat_pairing #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   // beats from the pin
   input  logic                   take,
@@ -96,9 +97,15 @@ module rcc_beat_pairing #(
   // The assertions count from the first reset, since the state before it is
   // arbitrary: a netlist started from all ones fired single_ready before the
   // reset had reached the lanes. Nothing but the assertions reads this flop.
+  //
+  // The assertions are also off while test_mode is 1, since shift and capture
+  // leave the flops arbitrary. The test procedure leaves test mode with the
+  // resets low, so they resume once that reset ends. Synthesis builds this
+  // flop before it purges it, so any change to it renames and reorders the
+  // netlist.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
 
-  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) take |-> !(pin_valid && !pin_move));
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) take |-> !(pin_valid && !pin_move));
 
 endmodule

@@ -11,6 +11,7 @@ module rcc_blur
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
 
   // Line buffer read, one per column
@@ -458,6 +459,13 @@ module rcc_blur
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -474,13 +482,13 @@ module rcc_blur
   // A side sees at most one column per row, and the lanes are never a row apart.
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(seam_lo_in_valid && seam_lo_ready));
-      assert (!(seam_hi_in_valid && seam_hi_ready));
+      assert (test_mode || !(seam_lo_in_valid && seam_lo_ready));
+      assert (test_mode || !(seam_hi_in_valid && seam_hi_ready));
       if (blur_now && centre_first) begin
-        assert (!held_lo && !(sum_hold && !sum_high_side) && !(product_hold && !product_high_side));
+        assert (test_mode || (!held_lo && !(sum_hold && !sum_high_side) && !(product_hold && !product_high_side)));
       end
       if (blur_now && centre_last) begin
-        assert (!held_hi && !(sum_hold && sum_high_side) && !(product_hold && product_high_side));
+        assert (test_mode || (!held_hi && !(sum_hold && sum_high_side) && !(product_hold && product_high_side)));
       end
     end
   end

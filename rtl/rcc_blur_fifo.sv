@@ -6,6 +6,7 @@ module rcc_blur_fifo #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    write_valid,
   input  logic [WIDTH-1:0]        write_data,
   input  logic                    reserve_valid,
@@ -71,6 +72,13 @@ module rcc_blur_fifo #(
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -87,14 +95,14 @@ module rcc_blur_fifo #(
   // The lane reserves an entry before every write, and a reserved entry is filled once
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(push && count == (POINTER_BITS+1)'(DEPTH) && !pop));
-      assert (!(write_valid && reserve_valid));
-      assert (!(write_valid && fill_valid));
+      assert (test_mode || !(push && count == (POINTER_BITS+1)'(DEPTH) && !pop));
+      assert (test_mode || !(write_valid && reserve_valid));
+      assert (test_mode || !(write_valid && fill_valid));
       if (reserve_valid) begin
-        assert (!filled[write_pointer]);
+        assert (test_mode || !filled[write_pointer]);
       end
       if (fill_valid) begin
-        assert (!filled[fill_index]);
+        assert (test_mode || !filled[fill_index]);
       end
     end
   end

@@ -422,6 +422,7 @@ module rcc_lane
   rcc_table_port u_table_port (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .slot             (slot),
     .pixel_read       (located_valid),
@@ -538,6 +539,7 @@ module rcc_lane
   ) u_blur (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .read_load         (stage_valid[3+2*P]),
     .read_skip         (read_flags.dummy),
@@ -601,6 +603,7 @@ module rcc_lane
   ) u_blur_fifo (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .write_valid   (blurred_valid),
     .write_data    ({blurred_sof, blurred_data}),
     .reserve_valid (blurred_reserve),
@@ -638,6 +641,7 @@ module rcc_lane
   rcc_compare u_compare (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .ref_pixel_valid  (take),
     .ref_pixel_sof    (head_sof),

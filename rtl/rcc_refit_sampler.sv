@@ -5,6 +5,7 @@ module rcc_refit_sampler
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   scan_en,
 
   input  logic                   start,
@@ -89,6 +90,13 @@ module rcc_refit_sampler
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -104,8 +112,8 @@ module rcc_refit_sampler
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(start && busy));
-      assert (!smp_valid || locator_valid);
+      assert (test_mode || !(start && busy));
+      assert (test_mode || !smp_valid || locator_valid);
     end
   end
 

@@ -7,6 +7,7 @@ module rcc_stream_distributor
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
 
   // Stream pins
   input  logic                        ref_valid,
@@ -176,6 +177,7 @@ module rcc_stream_distributor
   ) u_ref_pairing (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .take      (ref_take),
     .take_odd  (ref_beat[0]),
     .take_data (ref_beat_data),
@@ -195,6 +197,7 @@ module rcc_stream_distributor
   ) u_cam_pairing (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .take      (cam_take),
     .take_odd  (cam_beat[0]),
     .take_data (cam_data),

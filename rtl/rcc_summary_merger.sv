@@ -4,6 +4,7 @@ module rcc_summary_merger
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_mode,
 
   // Lanes
   input  logic [3:0]                     lane_valid,
@@ -89,9 +90,15 @@ module rcc_summary_merger
   // The assertions count from the first reset, since the state before it is
   // arbitrary: a netlist started from all ones fired single_ready before the
   // reset had reached the lanes. Nothing but the assertions reads this flop.
+  //
+  // The assertions are also off while test_mode is 1, since shift and capture
+  // leave the flops arbitrary. The test procedure leaves test mode with the
+  // resets low, so they resume once that reset ends. Synthesis builds this
+  // flop before it purges it, so any change to it renames and reorders the
+  // netlist.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
 
-  single_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(lane_ready));
+  single_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode) $onehot0(lane_ready));
 
 endmodule

@@ -8,6 +8,7 @@ module rcc_table_port
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         scan_en,
   input  logic [1:0]                   slot,
 
@@ -172,6 +173,13 @@ module rcc_table_port
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -187,12 +195,12 @@ module rcc_table_port
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(pixel_read && tbl_valid));
+      assert (test_mode || !(pixel_read && tbl_valid));
       if (tbl_valid) begin
         if (P == 2) begin
-          assert (next_slot == 2'd1);
+          assert (test_mode || next_slot == 2'd1);
         end else begin
-          assert (next_slot == (tbl_write ? 2'd2 : 2'd1));
+          assert (test_mode || next_slot == (tbl_write ? 2'd2 : 2'd1));
         end
       end
     end
@@ -203,8 +211,8 @@ module rcc_table_port
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       for (int b = 0; b < 3; b++) begin
-        assert (!(a_hit[b][0] && a_hit[b][1]) && !(a_hit[b][0] && a_hit[b][2]) && !(a_hit[b][1] && a_hit[b][2]));
-        assert (!(b_hit[b][0] && b_hit[b][1]));
+        assert (test_mode || (!(a_hit[b][0] && a_hit[b][1]) && !(a_hit[b][0] && a_hit[b][2]) && !(a_hit[b][1] && a_hit[b][2])));
+        assert (test_mode || !(b_hit[b][0] && b_hit[b][1]));
       end
     end
   end

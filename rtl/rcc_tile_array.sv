@@ -7,6 +7,7 @@ module rcc_tile_array
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             write,
   input  logic [5:0]       index,
@@ -50,6 +51,13 @@ module rcc_tile_array
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -65,7 +73,7 @@ module rcc_tile_array
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && write) begin
-      assert (index < 6'(MAX_TILE_COLUMNS));
+      assert (test_mode || index < 6'(MAX_TILE_COLUMNS));
     end
   end
 

@@ -5,6 +5,7 @@ module rcc_tile_flatness
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      scan_en,
 
   input  logic                      pixel_valid,
@@ -93,6 +94,7 @@ module rcc_tile_flatness
   ) u_state (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .write      (current_valid),
     .index      (tile),
@@ -116,6 +118,13 @@ module rcc_tile_flatness
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -131,7 +140,7 @@ module rcc_tile_flatness
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && current_valid) begin
-      assert (!pixel_valid);
+      assert (test_mode || !pixel_valid);
     end
   end
 

@@ -5,6 +5,7 @@ module rcc_tile_statistics
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         scan_en,
 
   input  logic                         restart,
@@ -132,6 +133,7 @@ module rcc_tile_statistics
   ) u_state (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .write      (step),
     .index      (tile),
@@ -159,6 +161,13 @@ module rcc_tile_statistics
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -174,9 +183,9 @@ module rcc_tile_statistics
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && step) begin
-      assert (!step_previous);
-      assert (!restart_delayed);
-      assert (!restart);
+      assert (test_mode || !step_previous);
+      assert (test_mode || !restart_delayed);
+      assert (test_mode || !restart);
     end
   end
 

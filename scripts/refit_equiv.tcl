@@ -46,6 +46,10 @@ if {$stage eq "multiplier"} {
   yosys flatten gate
   yosys opt_clean
 
+  # The engine's test_mode reaches only its assertions, which are not read here. The
+  # frozen reference gets the same input, so the proof holds for either value.
+  yosys add -input test_mode 1 gold
+
   yosys equiv_make gold gate equiv
   yosys hierarchy -top equiv
   yosys equiv_simple

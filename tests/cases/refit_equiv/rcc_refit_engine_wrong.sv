@@ -11,6 +11,7 @@ module rcc_refit_engine
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   // Control
   input  logic                         refit_enable,
@@ -563,30 +564,36 @@ module rcc_refit_engine
   // The assertions count from the first reset, since the state before it is
   // arbitrary: a netlist started from all ones fired single_ready before the
   // reset had reached the lanes. Nothing but the assertions reads this flop.
+  //
+  // The assertions are also off while test_mode is 1, since shift and capture
+  // leave the flops arbitrary. The test procedure leaves test mode with the
+  // resets low, so they resume once that reset ends. Synthesis builds this
+  // flop before it purges it, so any change to it renames and reorders the
+  // netlist.
   logic reset_seen = 1'b0;
   always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
 
-  grid_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  grid_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     load_entry |-> grid_phase == ($clog2(GRID))'(GRID - 1));
 
-  read_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  read_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     ((|tbl_valid) && !tbl_write) |-> (applied_phase == 1) && (tbl_valid == 4'b0010 || !s_sample));
 
-  write_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  write_slot: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     ((|tbl_valid) && tbl_write) |-> (tbl_valid == 4'b1111)
       && (32'(applied_phase) % CYCLES_PER_PIXEL == CYCLES_PER_PIXEL - 1) && (applied_phase != 1));
 
-  write_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  write_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     write_port |=> (&tbl_valid) && tbl_write);
 
   landing_limit: assert property (@(posedge clk) LANDED_AGE <= 10);
 
   // Every older entry whose write lands after our SRAM read must still be in the store.
-  store_covers_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  store_covers_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     entry_age[SELECT_AGE] |-> $countones(entry_age[LANDED_AGE:SELECT_AGE+1]) <= STORE_DEPTH);
 
   // The multipliers and their factor registers serve one entry at a time.
-  shared_multipliers: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  shared_multipliers: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || test_mode)
     !(entry_age[PREDICT_AGE] && entry_age[UPDATE_AGE]));
 
 endmodule
