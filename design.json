@@ -83,7 +83,7 @@
       "+test=backpressure",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=ahb",
+      "+test=ahb,shift_refit",
       "+test=refit_lanes",
       "+test=refit_spot",
       "+test=refit_race",

@@ -125,11 +125,16 @@ module pelmo_rcc_tb;
     scan_in = '0;
   end
 
+  // A tester stops the functional clocks low for test mode. They stop at their next
+  // half period and start again on the same grid.
+  bit pixel_stopped;
+  bit fabric_stopped;
+
   // clocks start after the run options are read at time 0
   initial begin
     #(0.001);
     forever begin
-      #(pixel_period / 2.0) clk_pixel = ~clk_pixel;
+      #(pixel_period / 2.0) clk_pixel = pixel_stopped ? 1'b0 : ~clk_pixel;
     end
   end
 
@@ -138,7 +143,7 @@ module pelmo_rcc_tb;
     #(0.001);
     #(3.3 + 0.7 * (seed % 5));
     forever begin
-      #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
+      #(FABRIC_PERIOD / 2.0) clk_fabric = fabric_stopped ? 1'b0 : ~clk_fabric;
     end
   end
 
@@ -727,9 +732,10 @@ module pelmo_rcc_tb;
       register_log.push_back('{$realtime, int'(access.address), access.wdata, 1'b0});
   endfunction
 
-  // In test mode the block takes its AHB clock from clk_shift, and so does the master
+  // In test mode the block takes its AHB clock from clk_shift, and so does the master.
+  // In shift the bus pins carry no transfer, so the master stands aside.
   always @(posedge clk_fabric) if (!test_mode) ahb_master_edge();
-  always @(posedge clk_shift) if (test_mode) ahb_master_edge();
+  always @(posedge clk_shift) if (test_mode && !scan_en) ahb_master_edge();
 
   task automatic ahb_master_edge();
     bit bus_ready;
@@ -2757,12 +2763,160 @@ module pelmo_rcc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Scan shift in the middle of a refit frame
 
-  initial begin
-    init_bench();
+  // One flat tile per lane and tile row, each of its own ink, the lanes' tiles ending
+  // 400 beats apart
+  task automatic make_shift_refit_frame(rcc_config cfg, output rcc_frame frame);
+    frame = new(cfg.frame_height);
+    stimulus::fill_busy(frame);
+    for (int tile_row = 0; tile_row < 2; tile_row++)
+      for (int lane = 0; lane < 4; lane++)
+        stimulus::paint_tile(frame, lane, 3 + 8 * lane, tile_row, 25, 3, stimulus::distinct_ink(4 * tile_row + lane), 0);
+    load_frame_nodes(frame);
+    stimulus::make_camera(model, frame, cfg, 0, 0);
+    for (int tile_row = 0; tile_row < 2; tile_row++)
+      for (int lane = 0; lane < 4; lane++)
+        stimulus::offset_tile_camera(frame, lane, 3 + 8 * lane, tile_row, 25, 3, 45 - 10 * lane, -35, 20 * tile_row - 25);
+  endtask
+
+  // A test session as the integration notes give it, entered while a refit frame runs
+  // and left through both resets. The RTL has no chains, so in shift its logic runs on
+  // with the clock gates open, and no assertion may fire. Each sample of the cut frame
+  // must then be in all four tables or in none, and every register must read its reset
+  // value.
+  task automatic shift_refit_session(rcc_config cfg);
+    rcc_frame frame;
+    frame_record record;
+    bit [29:0] prior [NODE_COUNT];
+    bit [29:0] after [NODE_COUNT];
+    bit [29:0] seen;
+    bit all_old;
+    bit all_new;
+    rcc_sample sample;
+    int cut_beat;
+    int shift_cycles;
+    int landed = 0;
+
+    // the frame to be cut, with CTRL 0x13
+    make_shift_refit_frame(cfg, frame);
+    write_config(cfg);
+    queue_frame(frame);
+    record = plan[frame_index_last()];
+    write_ctrl(1, 1, 1);
+    wait_frame_started(frame_index_last());
+    write_ctrl(0, 1, 1);
+    while (!record.predicted) @(posedge clk_pixel);
+    if (record.frame.samples.size() != 8)
+      fail($sformatf("bench: cut frame has %0d samples, planned 8", record.frame.samples.size()));
+    prior = model.node_value;
+
+    // enter shift while the first tile row's samples are on their way
+    cut_beat = $urandom_range(5500, 4000);
+    wait_cam_beat(record.start_beat + cut_beat);
+    pixel_stopped = 1;
+    fabric_stopped = 1;
+    shift_stopped = 1;
+    wait (!clk_pixel && !clk_fabric && !clk_shift);
+    #(SHIFT_PERIOD + 0.5);
+    test_mode = 1;
+    #(SHIFT_PERIOD + 0.5);
+    scan_en = 1;
+    #(SHIFT_PERIOD + 0.5);
+    shift_stopped = 0;
+
+    // In shift no port but the chains has a meaning, so every input but the
+    // resets and the test controls takes random values.
+    shift_cycles = $urandom_range(800, 500);
+    repeat (shift_cycles) begin
+      @(negedge clk_shift);
+      scan_in = 10'($urandom);
+      {ref_valid, cam_valid, res_ready, sum_ready} = 4'($urandom);
+      ref_data = {$urandom, $urandom, $urandom};
+      cam_data = {$urandom, $urandom};
+      {ahb_hsel, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst, ahb_hprot} = 14'($urandom);
+      ahb_haddr = 16'($urandom);
+      ahb_hwdata = $urandom;
+    end
+
+    // leave: scan_en low, both resets under clk_shift, test_mode low, then the
+    // functional clocks and both resets as at power-up
+    @(negedge clk_shift);
+    shift_stopped = 1;
+    {ref_valid, cam_valid, res_ready, sum_ready} = '0;
+    {ahb_hsel, ahb_htrans, ahb_hwrite} = '0;
+    ahb_haddr = '0;
+    scan_in = '0;
+    #(SHIFT_PERIOD + 0.5);
+    scan_en = 0;
+    #(SHIFT_PERIOD + 0.5);
+    rst_pixel_n = 0;
+    rst_fabric_n = 0;
+    shift_stopped = 0;
+    repeat (PIXEL_RESET_CYCLES) @(posedge clk_shift);
+    @(negedge clk_shift);
+    shift_stopped = 1;
+    #(SHIFT_PERIOD + 0.5);
+    test_mode = 0;
+    #(SHIFT_PERIOD + 0.5);
+    pixel_stopped = 0;
+    fabric_stopped = 0;
     start_resets();
-    $display("test %s, seed %0d, clk_pixel %0.2f ns", test_name, seed, pixel_period);
-    case (test_name)
+    shift_stopped = 0;
+    check_registers_reset("registers after the shift");
+
+    // each sample of the cut frame is in all four tables or in none
+    foreach (record.frame.samples[i]) begin
+      sample = record.frame.samples[i];
+      after = prior;
+      stimulus::update(sample, 1, after);
+      all_old = 1;
+      all_new = 1;
+      for (int j = 0; j < 5; j++) begin
+        read_node_all_lanes(sample.sx.node[j], seen, "refit cut by a shift");
+        if (seen != prior[sample.sx.node[j]]) all_old = 0;
+        if (seen != after[sample.sx.node[j]]) all_new = 0;
+      end
+      if (!all_old && !all_new)
+        fail($sformatf("sample of lane %0d, tile row %0d partly landed across the shift", sample.lane, sample.tile_row));
+      if (all_new && !all_old) begin
+        landed++;
+        for (int j = 0; j < 5; j++) model.node_value[sample.sx.node[j]] = after[sample.sx.node[j]];
+      end
+    end
+    $display("shift refit: %0d shift cycles from camera beat %0d, %0d of %0d samples landed before them",
+             shift_cycles, cut_beat, landed, record.frame.samples.size());
+  endtask
+
+  // Three sessions, since the RTL's logic can stall in shift before it breaks an
+  // invariant, then the settings again and a frame checked against the model
+  task automatic test_shift_refit();
+    rcc_config cfg = config_of(6, 25, 3, 255, 128, 24, 8);
+    rcc_frame frame;
+    int nodes [$];
+    int samples;
+    bit [31:0] count;
+
+    cfg.refit_enable = 1;
+    cfg.refit_shift = 1;
+    // The samples are judged one by one, so no two of them may share a node.
+    for (int i = 0; i < 8; i++) stimulus::add_nodes(nodes, stimulus::distinct_ink(i));
+    if (nodes.size() != 40) fail("bench: the inks of the shift refit frame share a node");
+
+    repeat (3) shift_refit_session(cfg);
+
+    make_shift_refit_frame(cfg, frame);
+    run_frame_alone(frame, cfg, 1, 1);
+    samples = apply_frame_refit(plan[frame_index_last()]);
+    check_nodes_all_lanes(nodes, "refit frame after the shift");
+    read_ok(ADDR_SAMPLE_COUNT, count);
+    if (count != samples) fail($sformatf("SAMPLE_COUNT %0d after the shift, expected %0d", count, samples));
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "lane_refit": test_lane_refit();
       "seams": test_seams();
@@ -2778,8 +2932,24 @@ module pelmo_rcc_tb;
       "refit_race": test_refit_race();
       "refit_reset": test_refit_reset();
       "refit_converge": test_refit_converge();
-      default: fail($sformatf("unknown test %s", test_name));
+      "shift_refit": test_shift_refit();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int first;
+    init_bench();
+    start_resets();
+    $display("test %s, seed %0d, clk_pixel %0.2f ns", test_name, seed, pixel_period);
+
+    // A run may name several tests, separated by commas, which run in turn.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     finish_run();
   end
 
