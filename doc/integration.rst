@@ -350,7 +350,9 @@ Step 5 matters because the chains leave random values in every flop, the
 SRAM enables included. With every flop that has a reset cleared under
 ``clk_shift`` before ``test_mode`` falls, no SRAM sees an enable at the first
 functional edge. The testbench leaves test mode this way on the RTL, where
-there are no chains.
+there are no chains. The RTL's assertions pass while ``test_mode`` is 1, so a
+chip simulation can run a test session on the RTL (:doc:`verification`,
+Assertions).
 
 ``scan_out`` is 0 whenever ``test_mode`` is 0. In test mode each chain's
 ports are timed against its own group's edge, not against the ``clk_shift``

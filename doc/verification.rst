@@ -55,10 +55,45 @@ Runs
      - lane
      - refit samples of every tile column class of the flatness array,
        flagged candidates, and a frame of 520 rows cut by a pixel reset
+   * - ``+test=shift_refit``, run after ``ahb`` as ``+test=ahb,shift_refit``
+     - top
+     - three test sessions, each entered at a random camera beat from 4,000
+       to 5,500 of a refit frame (``TILE`` 25 x 3, ``FRAME_HEIGHT`` 6,
+       ``CTRL`` 0x13) and left through both resets: each cut sample is in all
+       four tables or in none, every register reads its reset value, and a
+       refit frame afterwards matches the model
+
+A run may name several tests separated by commas, which run in turn. The
+sign-off takes at most twelve runs, so ``shift_refit`` shares the run of
+``ahb``.
 
 Every run prints the spread of the predicted ``dE4`` of each frame, so that a
 frame whose results all saturate, and therefore check little, can be seen in
 its log.
+
+Assertions
+----------
+
+The RTL checks its own invariants with assertions, which Verilator evaluates
+in every run, and a failed assertion fails the run. They count from the first
+whole reset, and each one passes while ``test_mode`` is 1, because shift and
+capture leave every flop arbitrary. In the RTL the logic runs on in shift
+with its clock gates held open. The test session of :doc:`integration` leaves
+test mode with both resets low, so the checks resume when that reset ends.
+
+``shift_refit`` follows that session as written: the functional clocks stop
+low, ``test_mode`` and then ``scan_en`` rise 20 ns apart, and ``clk_shift``
+runs for 500 to 800 cycles while ``scan_in`` and every other input but the
+resets take random values. With ``rcc_tile_statistics`` from
+``tests/cases/shift_refit``, whose assertions ignore ``test_mode``, both
+``shift_refit`` and ``ahb,shift_refit`` stop on its ``!step_previous``
+assertion for each of seeds 1 to 16. One session alone finds it in about
+three runs of four, since the logic in shift often stalls before it breaks an
+invariant, so the test runs three.
+
+Synthesis drops the assertions, but it builds the flops and guards around them
+before it purges them, and a change there renames and reorders the netlist.
+The ``test_mode`` term therefore sits inside each assertion.
 
 A register write to the lanes is sent only for the registers that it
 changes, and a lane holds its pending copy until a frame takes it. The
