@@ -19,7 +19,8 @@
                       "model/rcc_model_pkg.sv", "tb/pelmo_rcc_tb.sv"],
             "inc": [], "data": [], "seconds": 30,
             "instance": "dut.u_lane0", "plusargs": ["+test=workload", "+test=lane_refit", "+test=frames",
-                                                                "+test=refit_throughput"]},
+                                                                "+test=refit_throughput",
+                                                                "+test=seams", "+test=backpressure"]},
   "spec": "doc/lane.rst",
   "model": "model/rcc_model_pkg.sv",
   "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
