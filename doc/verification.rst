@@ -338,10 +338,11 @@ the refit multipliers in the RTL the top's survivors 6, 13, 17 and 21 below
 are drawn again as 7, 15, 19 and 23, and control 111 keeps its number. At
 r33, and again in the mutation runs of commit 1d499aa, the survivors were 6,
 13, 17 and 21 and control 111 at the top, and 2, 7, 27 and 29 and control 105
-and 110 at the lane. The lane's 2 and 29 are now caught by ``+test=frames``,
-which the lane's runs did not have: 2 stops the stream (a held low-side sum
-is dropped when lanes fall out of step at a seam) and 29 gives a wrong flag
-after ``THRESHOLD`` is written alone. The rotated register writes did not
+and 110 at the lane. The lane's 29 is now caught by ``+test=frames``, which
+the lane's runs did not have, because it gives a wrong flag after
+``THRESHOLD`` is written alone. Mutant 2 stops the stream when lanes fall out
+of step at a seam (a held low-side sum is dropped). ``frames`` caught it
+until r43, see Lane 2 and 26 below. The rotated register writes did not
 catch 29 in ``+test=lane_refit``. The others are below, each with the reason
 why no test written from the specification can catch it at the ports. A
 mutant is called equivalent here when no input that the specification allows
@@ -440,6 +441,14 @@ Lane 105: ``stage_valid == 0`` stuck at 1 in the end of the drain
   ``CYCLES_PER_PIXEL`` bits long, so with every credit back the stages are
   always empty. The same monitor found no cycle of a drain with all credits
   back and a stage valid. The mutant is equivalent.
+
+Lane 2 and 26: survivors of r43's lane run
+  ``u_blur.held_lo`` stuck at 0 (2) and ``u_compare.u_flatness.u_position.rst_n``
+  stuck at 0 in the logic of ``u_blur.sum_edge`` (26) survived r43's lane run,
+  whose runs were ``workload``, ``lane_refit`` and ``frames``. Mutant 2 was
+  caught by ``frames`` before the compare stage stopped stalling for refit
+  samples. The lane's list now adds ``refit_throughput``, ``seams`` and
+  ``backpressure``. Neither mutant has been argued equivalent.
 
 Floorplan and scan check
 ------------------------

@@ -1,0 +1,118 @@
+r43: the sampler stall, the AHB slave's fabric reset, assertions in test mode, and per-corner extraction
+=======================================================================================================
+
+r43 lays out both levels again for one round of mends. It is a clean clone of
+535eb68 in a cache folder. The lane was built from synthesis to its views at
+535eb68 (``make -f flow/flow.mk BLOCK=rcc_lane final gds abstract views``,
+eight threads, 88 minutes). The clone was then moved to d641763, which
+changes only the AHB slave in the RTL, and ``make signoff NUM_THREADS=8`` ran
+from there: the lane's make found nothing to do, the lane's sign-off ran
+beside the top's build, and the top was built from synthesis.
+
+Both synthesized netlists are the same at d641763, e2f0825 and 9c9b585 as in
+r43 (sha256 of ``1_synth.v``: lane d869e879..., top 5506dbdf..., each
+synthesized again from a clean clone and compared), so r43's layouts belong
+to those commits too. The commits after d641763 add test-mode guards to the
+assertions, the new bench tests, the split check's extension and documents.
+
+Mends
+-----
+
+===========================  ==========================================================
+change                       cause and fix
+===========================  ==========================================================
+compare stall (lane)         ``rcc_compare`` held every result while the refit sampler
+                             was busy, so each sample cost both input streams about one
+                             cycle at ``CYCLES_PER_PIXEL`` 2. Only a tile's last result
+                             can start a sample, so only that result waits now.
+AHB slave (top)              ``next_write``, ``next_table`` and ``next_index`` were
+                             cleared by ``rst_n``, and the held command loads from them.
+                             They have no reset now. The held command also loads at every
+                             clear START edge and ``req`` rises only at the second, so a
+                             fabric reset next to the rising edge finds it in place.
+assertions (both)            Every assertion is off while ``test_mode`` is 1.
+corner extraction (both)     The finish stage extracted once and linked the slow and
+                             fast SPEF to the typical file. It now writes a typical set
+                             and slow and fast sets with the capacitance scaled by 1.12
+                             and 0.88, and the lane's views read their own corner.
+===========================  ==========================================================
+
+The tests that fail before each mend and pass after it:
+
+==============================  ====================================  ==========================
+test                            before                                after
+==============================  ====================================  ==========================
+``+test=refit_throughput``      8,008 cycles for 8,000 camera beats   8,000 (500 per 1,000
+                                (501 per 1,000 pixels)                pixels), also at 3: 750
+``make check-ahb-split``        0b44d4e's slave: partly cleared       SPLIT PASS, seeds 1 to 4,
+                                commands (word 9 executed as word 1); 434 + 7,200 trials a seed,
+                                535eb68's slave: 34 wrong commands    0 wrong commands
+                                on seed 1 (partly loaded commands,
+                                and a command launched out of ERROR)
+``+test=shift_refit``           ``rcc_tile_statistics.sv:177:         pass, seeds 1 to 16
+                                Assertion failed``, seeds 1 to 16
+==============================  ====================================  ==========================
+
+The bench at ``CYCLES_PER_PIXEL`` 2 with both levels' run lists passes 14 of
+14 on e2f0825 (``tests/bench_cycles.py``). The older slaves stay in
+``tests/cases/ahb_split`` and the stalling compare stage in
+``tests/cases/bench`` as inputs that the checks must fail.
+
+The lane's sign-off
+-------------------
+
+``signoff run signoff/rcc_lane.toml -j 4 --record``: SIGNOFF OPEN, 25 items
+passed, open on slack, clocks and electrical, as r37. DRC, LVS, antennas,
+routing, IR, power, mutants, gate simulation, equivalence and bench pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r37
+     - r43
+   * - setup, func, slow
+     - -1.57 ns, 592 endpoints, TNS -242.6 ns
+     - -2.672 ns, 649 endpoints, TNS -329.1 ns
+   * - output setup, func, slow
+     - pass
+     - -0.457 ns, 8 of 559
+   * - hold, func, fast
+     - -0.061 ns, 28 endpoints
+     - -0.097 ns, 53 endpoints (-0.003 ns, 1, at typical)
+   * - setup, shift and capture
+     - -0.29 ns, 2 endpoints
+     - -0.340 ns, 13 endpoints
+   * - slew, slow
+     - 406 pins, worst 3.34 ns
+     - 294 pins, worst 2.332 ns
+   * - capacitance, slow
+     - 11 pins, worst 394 fF
+     - 10 pins, worst 309.4 fF
+   * - clock slew, typical
+     - 296.5 ps on 18 pins
+     - 271.5 ps on 8 pins
+   * - cell area
+     - 999,333 um²
+     - 998,306 um²
+
+The worst setup path now runs from ``u_compare.u_flatness.current_sof`` to
+``u_compare.u_candidates.place_mean[1]``. r43 is a new placement and route
+from synthesis, and the slow and fast views now carry their own parasitics,
+so the change against r37 mixes both. The paths were not analysed.
+
+The top
+-------
+
+The top's build was still running when these records were written. Its
+figures are not in this record.
+
+Not run or not checked
+----------------------
+
+- The top's sign-off, the project's checks (``make checks``) and the flat
+  timing across the levels on r43.
+- ``make bench-cycles3`` with every run, the refit models and the refit
+  timing estimate (``flow/refit.mk``) after the mends.
+- The refit latency is not changed: a lone sample lands 10 to 13 cycles after
+  reaching the top (specification, Refit latency), listed as a miss.

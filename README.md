@@ -22,70 +22,53 @@ the middle of the spine.*
 ## Status
 
 **The design is not signed off.** Release 1.0 is commit 90eaa56, built and
-signed off by run r37: one `make signoff` from an empty `build/` in a clean
-clone of that commit, eight threads a level (record `runs/r37_release.rst`,
-release notes in `doc/release.rst`). The lane ended SIGNOFF OPEN (25 items
-passed) and the top SIGNOFF OPEN (22 items passed).
+signed off by run r37 (record `runs/r37_release.rst`, release notes in
+`doc/release.rst`): the lane and the top each ended SIGNOFF OPEN.
 
-Since the release the top's ECO stage and final stage have changed, and the
-top has a timing round on its routed database after the ECO stage. Run r41
-(commit f1e2043, in main from 0d950af) rebuilt the top from its ECO stage on
-r37's databases and was signed off in full (record `runs/r41_lane_edge.rst`):
-DRC and LVS are now clean, and its verdict is SIGNOFF FAIL only because the
-drc and lvs items found nothing under their pending rows, which are now
-removed, so the top stands open on antenna (one net), slack, electrical and
-levels. Run r42d (commit 43f0153, in main from fcbd10b) added the timing
-round on r41's ECO database; sign-off ran its timing, routing, antenna, DRC
-and LVS items only. The lane is r37's and unchanged. Figures are from the
-run they name, and `runs/README.rst` gives each run's commits. CI (`.ci/run`,
-empty HOME) passed on commit 524866d, r41's record, and on eb3858d, the
-merge of the timing round with its records (12 of 12 each); the commits
-after eb3858d change this file and the layout picture only.
+Since then the RTL has had one round of mends (record `runs/r43_mends.rst`):
+the compare stage no longer stalls both input streams for each refit sample,
+the AHB slave keeps a fabric reset from launching a partly cleared or partly
+loaded command, every assertion is off while `test_mode` is 1, and the finish
+stage extracts each corner for the views and the hand-off. Run r43 laid both
+levels out again from synthesis at d641763. Its netlists are the same, byte
+for byte, at every later commit up to this file's, so its layouts belong to
+them too.
 
-- Lane (r37, as r36 to the digit): DRC, LVS, routing, antennas, IR,
-  mutants and the rest pass. Open: setup -1.57 ns, hold -0.061 ns, slew (406
-  pins, worst 3.34 ns), capacitance (11 pins), fanout on two gated clock
-  roots, and one clock branch's slew (296.5 ps).
-- Top layout (r41): routing, DRC and LVS clean in sign-off (r39: DRC 126
-  markers and LVS 17 faults at the lanes' edges, and one short). The ECO
-  stage now closes the lanes' pin bands with obstructions of the top's own
-  before its route, but for a column over each pin, since the lane's own
-  wires run in the band that its abstract leaves open; two diode rounds
-  follow the route (antennas: 1 net, r39: 90); and the final stage keeps
-  fill off the pins of ports without wires.
-- Top timing (r42d, sign-off's timing items): setup -1.519 ns at slow (244
-  endpoints, TNS -75.6 ns; r41 without the timing round: -1.864 ns, 749,
-  -423 ns), the worst and 180 of the endpoints in the refit prediction, 48
-  from the top's single reset stage flop. Shift, capture and hold pass
-  (r41: -0.172 ns setup and -0.031 ns hold in shift and capture). Slew 178
-  pins (worst 1.789 ns at `u_lane2/clk`), no capacitance fault. In r41, with
-  every item run: bench (17 of 17), coverage, equivalence, crossings, clocks,
-  grid, power, IR, macros, gate simulation and mutants pass.
-- In progress, not in main: a reset stage for each of the top's six pixel
-  units (branch `reset-stages`; bench 17 of 17 and coverage pass on it, and
-  synthesis keeps the six flops; not built).
-- The project's checks on r41 (`make -k -j 3 checks`): outline, hold area
-  (top 6.60%), stagger (closest groups 3.224 ns at slow), reset, scan (ten
-  chains) and exceptions pass; port clocks (the lanes' `clk_shift` in
-  capture, 7 misses as in r37), flat timing and IR (shift 2.49% on VDD and
-  2.38% on VSS at 1.25 times) miss.
-- The AHB slave's split-reset check (`make check-ahb-split`) passes on the
-  current RTL, with both resets next to every edge of an access.
-- RTL freeze is **declared** at commit d194291; two changes after it (below).
+- Lane (r43 sign-off, complete): SIGNOFF OPEN with 25 items passed; DRC,
+  LVS, routing, antennas, IR, power, mutants, gate simulation, equivalence
+  and bench pass. Open: setup -2.672 ns (649 endpoints), output setup -0.457
+  ns, hold -0.097 ns at fast, shift and capture setup -0.340 ns, slew (294
+  pins, worst 2.332 ns), capacitance (10 pins), fanout on two gated clock
+  roots, and clock slew 271.5 ps on 8 pins of `u_blur`. Setup is worse than
+  r37's -1.57 ns and was not analysed.
+- Top: r43's build had not finished when this file was written, and r43 has
+  no sign-off of the top. The top figures below are from r41 (commit
+  f1e2043, full sign-off) and r42d (43f0153, sign-off's timing, routing,
+  antenna, DRC and LVS items), built on the RTL before the mends and on r37's
+  lane.
+- The project's checks (`make checks`) were last run on r41. They passed
+  outline, hold area, stagger, reset, scan and exceptions, and missed port
+  clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
+  IR drop (2.49% on VDD).
+- The refit latency misses the statement of work: a lone sample lands 10 to
+  13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
+  against 10 (specification, Refit latency).
+- CI (`.ci/run`, empty HOME) is given below the table with the commit it ran
+  on.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -1.57 ns, 592 of 12,311 endpoints, TNS -242.6 ns (func); shift and capture -0.29 ns | r37 sign-off |
-| lane hold, fast corner | >= 0 | -0.061 ns, 28 endpoints (23 scan data pins, 4 data pins of `u_table_port.command_wdata`, one SRAM address pin), every mode | r37 sign-off |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 406 pins over 1 ns at slow (worst 3.34 ns); 11 pins over 300 fF; two gated clock roots at fanout 32 and 16 | r37 sign-off |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 296.5 ps at typical on 18 pins of `u_blur` | r37 sign-off |
-| lane routing, LVS, antennas | clean | clean | r37 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r37 sign-off |
-| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.7 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r37 sign-off |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.672 ns, 649 of 12,311 endpoints, TNS -329.1 ns (func); output setup -0.457 ns (8 of 559); shift and capture -0.340 ns (13) | r43 sign-off (r37: -1.57 ns, 592) |
+| lane hold, fast corner | >= 0 | -0.097 ns, 53 endpoints in func and 48 in shift and capture (worst `seam_lo_in_data[83]` to `u_blur.seam_lo_column[83]`; -0.003 ns at typical) | r43 sign-off (r37: -0.061 ns, 28) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 294 pins over 1 ns at slow (worst 2.332 ns); 10 pins over the capacitance limits (worst 309.4 fF); two gated clock roots at fanout 32 and 16 | r43 sign-off (r37: 406 and 11 pins) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 271.5 ps at typical on 8 pins of `u_blur` | r43 sign-off (r37: 296.5 ps, 18 pins) |
+| lane routing, LVS, antennas | clean | clean | r43 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r43 sign-off |
+| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r43 sign-off |
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
-| mutants | 85% (control 70%) | pass at both levels (lane r37, top r41); the top's survivors 7, 15, 19, 23 and control 111, lane 7, 27 and control 105, 110, argued in doc/verification.rst | r37 and r41 sign-off |
+| mutants | 85% (control 70%) | pass at both levels (lane r43, top r41); the top's survivors in r41 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r43 and r41 sign-off |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.519 ns, 244 endpoints, TNS -75.6 ns (the refit prediction into `u_refit.factor`, 180 endpoints; 48 from the reset stage `u_pixel_reset.top_stage_n`, worst -0.264 ns); shift and capture pass | r42d sign-off, timing items (r41: -1.864 ns, 749; r37: -2.94 ns, 487) |
 | top hold | >= 0 | pass in every mode | r42d sign-off, timing items (r41: -0.031 ns at fast in shift and capture, 2 endpoints) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 and r42d sign-off |
@@ -97,21 +80,22 @@ after eb3858d change this file and the layout picture only.
 | top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 and r42d sign-off (r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r41 sign-off |
 | top netlist simulation, power, IR, crossings, equivalence | pass | pass | r41 sign-off |
-| levels check | every level signed off | open: the lane's run (r37's) is OPEN on slack, clocks and electrical | r41 sign-off |
+| levels check | every level signed off | open: r41 read the lane's r37 run, OPEN on slack, clocks and electrical; r43's lane run is OPEN on the same items | r41 sign-off |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r41's final databases |
 | flat timing across the levels | every mode and corner | the project's check on r41's databases (the flow's nominal extraction): func setup -1.502 ns at slow (712 endpoints; r37 -2.155 ns), func hold -0.201 ns at fast (175) and -0.182 ns at slow (8), shift and capture hold -0.084 ns at fast (139 and 146), capture setup -0.260 ns at slow (3) | `sta_checks.py flat` in r41's checks |
 | port-register clocks | 0.6 ns | the project's check: the lanes' `clk_shift` arrivals in capture +0.62 to +1.24 ns from the top's mean (7 misses against 0.6 ns, as in r37), every other row within budget | `sta_checks.py port-clocks` in r41's checks |
 | scan chains | ten, none over 3,000 flops | lane 2,969 and 2,970, top 2 x 2,484 | r35 scan check |
 | four-state reset | no control output unknown after reset | pass, 9 outputs | `check_reset.py` in r41's checks |
 | shift stagger | neighbouring groups 3 ns apart at slow | pass, closest 3.224 ns at slow (span 17.43 ns; 7.79 ns at fast) | `sta_checks.py stagger` in r41's checks |
-| throughput | at most 750 cycles per 1,000 pixels | 500 | bench +test=workload |
+| throughput | at most 750 cycles per 1,000 pixels | 500, also with refit samples in every tile row | bench `+test=workload` and `+test=refit_throughput` |
+| refit latency | a sample's nodes in all four tables within 10 cycles of reaching the top | 10 to 13 cycles at `CYCLES_PER_PIXEL` 2, 11 to 16 at 3, for a lone sample: MISS | counted from the register stages (specification, Refit latency); no run measures it |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
-| RTL coverage | 90% lines and branches | pass | r37 sign-off |
+| RTL coverage | 90% lines and branches | pass | r43 lane sign-off |
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r37, as r36, 4,003.68 x
+*The lane `rcc_lane` routed, ECO'd and filled (run r43, 4,003.68 x
 740.88 um): the four SRAMs along the north edge with Metal5 straps over them,
 the rows beyond the line buffer at the west end, the logic strip below the
 SRAMs, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered
