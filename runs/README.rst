@@ -550,3 +550,23 @@ recorded whole run of each level.
      - top 2,864 (r37's)
      - top 0
      - --
+   * - r43
+     - rcc_lane
+     - 535eb68, netlist the same at d641763 and later (record r43 mends)
+     - synthesis to views, with the slow and fast SPEF and views on their own extraction; sign-off in full: OPEN on slack, clocks and electrical, DRC, LVS, antennas and mutants pass
+     - -2.672 (sign-off)
+     - -329.1 (sign-off)
+     - -0.097 at fast (sign-off)
+     - not recorded
+     - 0 (sign-off)
+     - 998,306
+   * - r43
+     - pelmo_rcc
+     - d641763, netlist the same at later commits (record r43 mends)
+     - synthesis onwards on r43's lane; global route overflow 2,897 (Metal5 2,746); not finished when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,897
+     - not run
+     - --

@@ -106,9 +106,13 @@ at the east (root) end of the south edge. Drawn from the final DEF by
 
 RTL freeze is declared at commit d194291 (assertion code and one bench test,
 from the top's netlist simulation). Later RTL changes need a reason from a
-report, a review or a failing test. Two changes have been made since: the
-AHB slave's reset synchronizer, and the refit arithmetic with the reports of
-r27 and r33 as its reason.
+report, a review or a failing test. Five changes have been made since: the
+AHB slave's reset synchronizer, the refit arithmetic with the reports of r27
+and r33 as its reason, and the round of r43 (`runs/r43_mends.rst`), each with
+a test that failed before it: the compare stage's stall for refit samples
+(`+test=refit_throughput`), the AHB slave's next and held command registers
+under a fabric reset (`make check-ahb-split`), and the assertions in test
+mode (`+test=shift_refit`).
 
 The AHB slave's `clean` flop was cleared by the `rst_pixel_n` pin itself,
 and a fall of the pin next to a `clk_fabric` edge could split the slave's
@@ -121,8 +125,8 @@ The refit prediction is the one path that RTL could still shorten, and no
 register can go into it. The engine writes the table in a fixed write slot,
 and one more register in the loop from the factor registers through the five
 products, their sum and the error would move the write to the next slot,
-12 cycles after the sample register against the 10 that the statement of
-work allows. In r24 the loop's registers spread over 2.8 mm (-5.80 ns); with
+one grid period later. A lone sample already lands 10 to 13 cycles after
+reaching the top, against the 10 that the statement of work allows. In r24 the loop's registers spread over 2.8 mm (-5.80 ns); with
 the engine fenced in r27 it misses by 2.78 ns, and about 9.2 ns of the path is
 logic, so placement alone will not close it. The engine now takes the error
 from the five products in carry-save adders and one adder per channel, with
@@ -156,27 +160,28 @@ under the SRAMs routed only once its global placement ran without cell padding
 (r26 against r27).
 
 What is closed: the specification (doc/), the refit protocol models (`make
-model`), the RTL of both levels with the testbench (17 of 17 items on the RTL,
-6 of 6 for the lane), netlist simulation at both levels, coverage in CI,
-mutants of both draws, the constraints of all three modes, the flow of every
+model`), the RTL of both levels with the testbench (14 runs of both levels'
+lists pass on the RTL at `CYCLES_PER_PIXEL` 2), netlist simulation at both
+levels, coverage in CI, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
-utilization, DRC, routing, LVS, antennas and IR, the top's placement, grid,
-power, IR, crossings, clocks, routing, DRC and LVS (r41, and r42d's DRC, LVS, routing and clocks), the scan chains through both
-final netlists, the four-state reset, the stagger, hold-buffer area, the
-proof of the false paths inside one clock, the project's own checks with
-their self-tests in CI, and `make signoff` as one command from an empty
-`build/` to its end (r37).
+utilization, DRC, routing, LVS, antennas, IR and mutants (r43), the top's
+placement, grid, power, IR, crossings, clocks, routing, DRC and LVS (r41, on
+the RTL before the r43 mends), the scan chains through both final netlists,
+the four-state reset, the stagger, hold-buffer area, the proof of the false
+paths inside one clock, the AHB slave's split-reset check, the project's own
+checks with their self-tests in CI, and `make signoff` as one command from an
+empty `build/` to its end (r37).
 
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
-`runs/`: the top's one antenna net, the top's setup (the refit prediction
-and the paths from the single reset stage of the top; a reset stage for
-each top unit is on a branch) and slew
-after the ECO stage's route, hold at fast in shift and
-capture, the shift-mode IR drop, the lanes' test-clock arrivals in capture,
-flat timing, the lane's setup, hold, slew and one clock branch (a study on
-r34's lane is in `runs/r34_lane_eco.rst`), the levels check, and the tester's
-strobe window for lane 3's chains.
+`runs/`: the top's sign-off at the current RTL (r43's top build had not ended
+when this file was written), the top's one antenna net, the top's setup (the
+refit prediction and the paths from the single reset stage of the top) and
+slew after the ECO stage's route, the shift-mode IR drop, the lanes'
+test-clock arrivals in capture, flat timing, the lane's setup, hold, slew,
+capacitance, fanout and one clock branch, the lane's new mutant survivors 2
+and 26, the refit latency, the levels check, and the tester's strobe window
+for lane 3's chains.
 
 ## Using it
 
