@@ -342,7 +342,7 @@ and 110 at the lane. The lane's 29 is now caught by ``+test=frames``, which
 the lane's runs did not have, because it gives a wrong flag after
 ``THRESHOLD`` is written alone. Mutant 2 stops the stream when lanes fall out
 of step at a seam (a held low-side sum is dropped). ``frames`` caught it
-until r43, see Lane 2 and 26 below. The rotated register writes did not
+until r43, see Lane 2 below. The rotated register writes did not
 catch 29 in ``+test=lane_refit``. The others are below, each with the reason
 why no test written from the specification can catch it at the ports. A
 mutant is called equivalent here when no input that the specification allows
@@ -442,13 +442,17 @@ Lane 105: ``stage_valid == 0`` stuck at 1 in the end of the drain
   always empty. The same monitor found no cycle of a drain with all credits
   back and a stage valid. The mutant is equivalent.
 
-Lane 2 and 26: survivors of r43's lane run
-  ``u_blur.held_lo`` stuck at 0 (2) and ``u_compare.u_flatness.u_position.rst_n``
-  stuck at 0 in the logic of ``u_blur.sum_edge`` (26) survived r43's lane run,
-  whose runs were ``workload``, ``lane_refit`` and ``frames``. Mutant 2 was
-  caught by ``frames`` before the compare stage stopped stalling for refit
-  samples. The lane's list now adds ``refit_throughput``, ``seams`` and
-  ``backpressure``. Neither mutant has been argued equivalent.
+Lane 2: ``u_blur.held_lo`` stuck at 0, a survivor since r43
+  Mutant 2 and ``u_compare.u_flatness.u_position.rst_n`` stuck at 0 in the
+  logic of ``u_blur.sum_edge`` (26) survived r43's lane run, whose runs were
+  ``workload``, ``lane_refit`` and ``frames``. Mutant 2 was caught by
+  ``frames`` before the compare stage stopped stalling for refit samples,
+  which let lanes fall out of step. The lane's list now adds
+  ``refit_throughput``, ``seams`` and ``backpressure``. With it a mutants run
+  at commit 2d36df7 (``signoff run signoff/rcc_lane.toml --only mutants``)
+  passes and catches 26, and 2 still survives, with 7, 27, control 105 and
+  110. Whether the lanes can still fall out of step at a seam, so that 2 can
+  show, has not been worked out, and no test catches it.
 
 Floorplan and scan check
 ------------------------

@@ -107,6 +107,12 @@ The top
 The top's build was still running when these records were written. Its
 figures are not in this record.
 
+The lane's mutant run let 2 (``u_blur.held_lo`` stuck at 0) and 26 survive
+beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds
+``seams`` and ``backpressure``. A mutants run with that list at 2d36df7
+(``signoff run signoff/rcc_lane.toml --only mutants -j 4``, 1,532 s) passes
+and catches 26. Mutant 2 still survives.
+
 Not run or not checked
 ----------------------
 

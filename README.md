@@ -179,8 +179,8 @@ when this file was written), the top's one antenna net, the top's setup (the
 refit prediction and the paths from the single reset stage of the top) and
 slew after the ECO stage's route, the shift-mode IR drop, the lanes'
 test-clock arrivals in capture, flat timing, the lane's setup, hold, slew,
-capacitance, fanout and one clock branch, the lane's new mutant survivors 2
-and 26, the refit latency, the levels check, and the tester's strobe window
+capacitance, fanout and one clock branch, the lane's mutant 2, which
+survives since r43 (doc/verification.rst), the refit latency, the levels check, and the tester's strobe window
 for lane 3's chains.
 
 ## Using it
