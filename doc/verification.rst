@@ -454,6 +454,15 @@ Lane 2: ``u_blur.held_lo`` stuck at 0, a survivor since r43
   110. Whether the lanes can still fall out of step at a seam, so that 2 can
   show, has not been worked out, and no test catches it.
 
+Top 25: lane 0's ``skid_ready`` stuck at 1 in the reference pairing's push
+  At the current RTL the top's draw numbers r41's survivors 7, 15, 19 and 23
+  as 8, 16, 19 and 23, and adds this survivor. The pairing then pushes a
+  reference beat pair while lane 0's skid buffer is full, which loses a beat.
+  That needs lane 0 to fall behind the other lanes, which the compare stage's
+  stall for each refit sample used to cause. No test makes lane 0 alone stop
+  taking beats, so the run catches 25 of 30, below the bar of 26. It stands
+  in the pending list.
+
 Floorplan and scan check
 ------------------------
 

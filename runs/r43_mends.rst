@@ -113,6 +113,14 @@ beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds
 (``signoff run signoff/rcc_lane.toml --only mutants -j 4``, 1,532 s) passes
 and catches 26. Mutant 2 still survives.
 
+CI's function sign-off on 069f663 (lock, design, bench and mutants of the
+top) failed mutants: 25 of 30 caught (83.3%, bar 85%). The survivors are
+r41's four under new numbers (8, 16, 19, 23) and a new one, 25:
+``u_distributor.u_ref_pairing.skid_ready[0]`` stuck at 1 in the push. It
+needs lane 0 to fall behind the others, which the compare stage's stall for
+refit samples caused. No test does so now, and the miss is in the pending
+list.
+
 Not run or not checked
 ----------------------
 

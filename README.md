@@ -50,6 +50,10 @@ them too.
   outline, hold area, stagger, reset, scan and exceptions, and missed port
   clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
   IR drop (2.49% on VDD).
+- The top's mutant run at the current RTL catches 25 of 30 against the bar
+  of 26: survivor 25 (`skid_ready[0]` of the reference pairing stuck at 1)
+  is new, since lanes no longer stall alone for refit samples, and no test
+  reaches it yet. It stands in `signoff/pending`.
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
@@ -68,7 +72,7 @@ them too.
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
-| mutants | 85% (control 70%) | pass at both levels (lane r43, top r41); the top's survivors in r41 7, 15, 19, 23 and control 111, argued in doc/verification.rst | r43 and r41 sign-off |
+| mutants | 85% (control 70%) | lane pass (r43); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r43 lane sign-off; CI's function sign-off on 069f663 for the top |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.519 ns, 244 endpoints, TNS -75.6 ns (the refit prediction into `u_refit.factor`, 180 endpoints; 48 from the reset stage `u_pixel_reset.top_stage_n`, worst -0.264 ns); shift and capture pass | r42d sign-off, timing items (r41: -1.864 ns, 749; r37: -2.94 ns, 487) |
 | top hold | >= 0 | pass in every mode | r42d sign-off, timing items (r41: -0.031 ns at fast in shift and capture, 2 endpoints) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 and r42d sign-off |
