@@ -563,7 +563,7 @@ recorded whole run of each level.
    * - r43
      - pelmo_rcc
      - d641763, netlist the same at later commits (record r43 mends)
-     - synthesis onwards on r43's lane; global route overflow 2,897 (Metal5 2,746); not finished when recorded
+     - synthesis to the ECO stage's second diode round when recorded (84 antenna nets after its route, 5 after the first round); global route overflow 2,897 (Metal5 2,746)
      - not recorded
      - not recorded
      - not recorded

@@ -104,8 +104,13 @@ so the change against r37 mixes both. The paths were not analysed.
 The top
 -------
 
-The top's build was still running when these records were written. Its
-figures are not in this record.
+The top was built from synthesis on r43's lane views. Global route ended
+with an overflow of 2,897 (2,746 on Metal5; r37: 2,864), which the ECO
+stage's route takes up as before. When these records were written the ECO
+stage was in its second diode round (84 antenna nets after its route, 5
+after the first round). The timing round, the final stage and the top's
+sign-off had not run, so this record has no timing or sign-off figures for
+the top.
 
 The lane's mutant run let 2 (``u_blur.held_lo`` stuck at 0) and 26 survive
 beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds

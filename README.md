@@ -41,7 +41,10 @@ them too.
   pins, worst 2.332 ns), capacitance (10 pins), fanout on two gated clock
   roots, and clock slew 271.5 ps on 8 pins of `u_blur`. Setup is worse than
   r37's -1.57 ns and was not analysed.
-- Top: r43's build had not finished when this file was written, and r43 has
+- Top: r43's build got through synthesis, placement, the tree, global route
+  (overflow 2,897, 2,746 of it on Metal5, as r37's 2,864) and detailed route,
+  and was in the ECO stage's second diode round when this file was written
+  (84 antenna nets after the stage's route, 5 after the first round). r43 has
   no sign-off of the top. The top figures below are from r41 (commit
   f1e2043, full sign-off) and r42d (43f0153, sign-off's timing, routing,
   antenna, DRC and LVS items), built on the RTL before the mends and on r37's
@@ -57,8 +60,10 @@ them too.
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
-- CI (`.ci/run`, empty HOME) is given below the table with the commit it ran
-  on.
+- CI (`.ci/run`, clean clone, empty HOME) on 0d5be2f: 11 of 12 steps passed
+  and `early-lane` failed because an earlier CI run of ours, still running,
+  wrote into the same folder. `early-lane` alone on a fresh folder of that
+  clone then passed. Later commits change documents only.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
@@ -178,8 +183,8 @@ empty `build/` to its end (r37).
 
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
-`runs/`: the top's sign-off at the current RTL (r43's top build had not ended
-when this file was written), the top's one antenna net, the top's setup (the
+`runs/`: the top's layout and sign-off at the current RTL (r43's top build had
+not ended when this file was written), the top's one antenna net, the top's setup (the
 refit prediction and the paths from the single reset stage of the top) and
 slew after the ECO stage's route, the shift-mode IR drop, the lanes'
 test-clock arrivals in capture, flat timing, the lane's setup, hold, slew,
