@@ -1,4 +1,5 @@
-// rcc_compare as it was when every result waited for a busy refit sampler: a bad input for make bench-selftest
+// rcc_compare with every result waiting for a busy refit sampler, as before the stall mend, and the
+// test_mode port of the current stage: a bad input for make bench-selftest
 // Compare side of the lane
 //
 // Each blurred reference pixel is joined in order with its camera pixel, and
@@ -13,6 +14,7 @@ module rcc_compare
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         scan_en,
 
   input  logic                         ref_pixel_valid,
@@ -86,6 +88,7 @@ module rcc_compare
   rcc_tile_flatness u_flatness (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .pixel_valid (ref_pixel_valid),
     .pixel_sof   (ref_pixel_sof),
@@ -340,6 +343,7 @@ module rcc_compare
   rcc_tile_statistics u_statistics (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .restart        (frame_start),
     .step           (leave),
@@ -365,6 +369,7 @@ module rcc_compare
   rcc_refit_candidates u_candidates (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .take_valid      (take_valid),
     .take_tile       (take_tile),
     .take_cmyk       (take_cmyk),
@@ -421,6 +426,7 @@ module rcc_compare
   rcc_refit_sampler u_sampler (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .start      (sample_start),
     .start_cmyk (pass_cmyk),
@@ -437,6 +443,13 @@ module rcc_compare
   // netlist, so the lane's rst_n may fall and rise again in the first four
   // cycles before it stays low: a reset counts once rst_n has been low for four
   // cycles in a row. Nothing but the assertions reads these flops.
+  //
+  // Every check also passes while test_mode is 1, since shift and capture leave
+  // the flops arbitrary. The test procedure leaves test mode with the resets
+  // low, so the checks resume once that reset ends. The term sits in each
+  // assertion and not in the guard, because synthesis builds the guard and
+  // these flops before it purges them, and any change there renames and
+  // reorders the netlist.
   logic [2:0] reset_cycles = '0;
   logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
@@ -454,14 +467,14 @@ module rcc_compare
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       if (ref_pixel_valid && ref_pixel_sof) begin
-        assert (tiles_per_row(ref_tile_width) != '0);
-        assert (ref_tile_height >= 8'd3);
+        assert (test_mode || tiles_per_row(ref_tile_width) != '0);
+        assert (test_mode || ref_tile_height >= 8'd3);
       end
       if (leave && tile_end && pass_hit) begin
-        assert (pass_mean_ready);
+        assert (test_mode || pass_mean_ready);
       end
       if (mean_valid) begin
-        assert (phase && join_column == 10'd17);
+        assert (test_mode || (phase && join_column == 10'd17));
       end
     end
   end
