@@ -380,8 +380,9 @@ Top 17: ``smp_ready`` of lane 0 stuck at 1 in its sampler, and lane 110: sampler
   Both differ from the design only if lane 0 offers a sample while the
   refit engine's input register of that lane is full (``smp_ready`` is the
   inverse of that register's valid, from a flop). A lane starts a sample only
-  at the last camera pixel of a candidate tile and holds its compare stage
-  while the sample waits, so two starts are at least ``TILE.WIDTH`` pixels
+  at the last camera pixel of a candidate tile, and that pixel's result
+  waits while an earlier sample is in the sampler, so two starts are at
+  least ``TILE.WIDTH`` pixels
   apart: 50 cycles at the smallest allowed width of 25. The input register
   empties when the round-robin arbiter picks it, which takes at most four
   picks, one per grid period of 4 cycles without a table request. An AHB
@@ -445,23 +446,59 @@ Lane 105: ``stage_valid == 0`` stuck at 1 in the end of the drain
 Lane 2: ``u_blur.held_lo`` stuck at 0, a survivor since r43
   Mutant 2 and ``u_compare.u_flatness.u_position.rst_n`` stuck at 0 in the
   logic of ``u_blur.sum_edge`` (26) survived r43's lane run, whose runs were
-  ``workload``, ``lane_refit`` and ``frames``. Mutant 2 was caught by
-  ``frames`` before the compare stage stopped stalling for refit samples,
-  which let lanes fall out of step. The lane's list now adds
+  ``workload``, ``lane_refit`` and ``frames``. The lane's list now adds
   ``refit_throughput``, ``seams`` and ``backpressure``. With it a mutants run
   at commit 2d36df7 (``signoff run signoff/rcc_lane.toml --only mutants``)
   passes and catches 26, and 2 still survives, with 7, 27, control 105 and
-  110. Whether the lanes can still fall out of step at a seam, so that 2 can
-  show, has not been worked out, and no test catches it.
+  110.
+
+  The mutant is stuck only in ``held_lo``'s own next-state logic, so a hold
+  still lasts its first cycle and then ends: it differs from the design only
+  when the low-side seam column comes two or more cycles after the held
+  blur, or the fill finds its cycle taken. A probe (a display of every cycle
+  with ``held_lo`` or ``held_hi`` set, added to a copy of ``rcc_blur.sv``
+  and run by ``tests/bench_cycles.py --substitute`` over the top's 12 bench
+  runs at commit 7143c5d, not committed) found three holds, all in lane 1 in
+  ``backpressure`` and each one cycle long, so the fill came at once. With
+  the compare stage of before the stall mend
+  (``tests/cases/bench/rcc_compare_sampler_stall.sv``) the same probe found
+  holds in seven runs, among them one of three cycles in lane 2 in
+  ``frames``, which is how ``frames`` caught 2 then. With the stall gone,
+  lanes are out of step only by the result merger's one beat between lanes 0
+  and 1 and lanes 2 and 3. Whether a legal input can still make a hold last
+  two cycles has not been worked out, and no test catches 2.
 
 Top 25: lane 0's ``skid_ready`` stuck at 1 in the reference pairing's push
   At the current RTL the top's draw numbers r41's survivors 7, 15, 19 and 23
   as 8, 16, 19 and 23, and adds this survivor. The pairing then pushes a
   reference beat pair while lane 0's skid buffer is full, which loses a beat.
-  That needs lane 0 to fall behind the other lanes, which the compare stage's
-  stall for each refit sample used to cause. No test makes lane 0 alone stop
-  taking beats, so the run catches 25 of 30, below the bar of 26. It stands
-  in the pending list.
+  All four skid buffers take every push, so lane 0's is full while another
+  has room only if lane 0 has taken fewer beats than that lane. No lane now
+  stops taking reference beats alone:
+
+  * A lane's compare stage holds only a tile's last result while its sampler
+    is busy. The sampler is busy for five cycles after a start (the locator's
+    wait, then one cycle to offer), since its ``smp_ready`` is never low when
+    it offers (Top 17 above), and
+    the next tile's last result comes ``TILE.WIDTH`` pixels later, at least
+    50 cycles.
+  * Results leave lanes 0 and 1 in one beat and lanes 2 and 3 in the next,
+    so lane 0 is never behind lane 1 and never behind lanes 2 and 3.
+  * The summary merger takes lanes 0 to 3 in turn, one summary each per tile,
+    so lane 0's summary register empties first.
+  * The seam columns have no ready.
+
+  A probe (a display of every cycle in which lane 0's skid buffer is full
+  while another's has room, and of every cycle in which the four buffers'
+  readies differ at all, added to a copy of ``rcc_beat_pairing.sv`` and run
+  by ``tests/bench_cycles.py --substitute`` over the top's 12 bench runs at
+  commit 7143c5d, not committed) found neither. With the compare stage of
+  before the stall mend (``tests/cases/bench/rcc_compare_sampler_stall.sv``)
+  the same probe found lane 0 full alone in 546 cycles over seven of the 12
+  runs. By this reasoning the mutant is equivalent in the design as built;
+  it was not proved. It still counts in the sign-off's draw, so the run
+  catches 25 of 30, below the bar of 26, and the top's mutant item stands in
+  the pending list.
 
 Floorplan and scan check
 ------------------------
