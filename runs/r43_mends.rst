@@ -99,7 +99,13 @@ routing, IR, power, mutants, gate simulation, equivalence and bench pass.
 The worst setup path now runs from ``u_compare.u_flatness.current_sof`` to
 ``u_compare.u_candidates.place_mean[1]``. r43 is a new placement and route
 from synthesis, and the slow and fast views now carry their own parasitics,
-so the change against r37 mixes both. The paths were not analysed.
+so the change against r37 mixes both. Only the worst path was read (the
+sign-off's ``timing/func/slow_1p08V_125C/setup.rpt``): of its 11.87 ns of
+data path, 5.86 ns are in ten fanout and rebuffer cells, mostly
+``sg13g2_buf_1`` and ``buf_2``, one ``buf_1`` driving 292.8 fF with a 1.51 ns
+slew. The slack and the slew misses there share one cause: the repair on the
+global route built these trees, and no repair runs on the routed lane. The
+other paths were not read.
 
 The top
 -------
