@@ -12,7 +12,7 @@ AHB-Lite slave and the refit engine.
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` after run r42d (8,047.20 x 2,010.96 um, spine 529.20 um),
+*The top `pelmo_rcc` after run r43 (8,047.20 x 2,010.96 um, spine 529.20 um),
 drawn from the final DEF by `flow/lib/image.py`: four lanes around the spine,
 drawn as their abstracts with the lanes' TopMetal1 straps over them, the
 corridor at the die's centre where the stream and result port nets cross
@@ -41,29 +41,38 @@ them too.
   pins, worst 2.332 ns), capacitance (10 pins), fanout on two gated clock
   roots, and clock slew 271.5 ps on 8 pins of `u_blur`. Setup is worse than
   r37's -1.57 ns and was not analysed.
-- Top: r43's build got through synthesis, placement, the tree, global route
-  (overflow 2,897, 2,746 of it on Metal5, as r37's 2,864) and detailed route,
-  and was in the ECO stage's second diode round when this file was written
-  (84 antenna nets after the stage's route, 5 after the first round). r43 has
-  no sign-off of the top. The top figures below are from r41 (commit
-  f1e2043, full sign-off) and r42d (43f0153, sign-off's timing, routing,
-  antenna, DRC and LVS items), built on the RTL before the mends and on r37's
-  lane.
+- Top (r43): built from synthesis on r43's lane through to GDS. The ECO
+  stage's route had 84 antenna nets and its two diode rounds left none; the
+  timing round on the routed top ended at -2.07 ns of setup at slow by the
+  flow's own extraction. Its sign-off (`signoff run signoff/pelmo_rcc.toml
+  -j 2 --record`, started 10:20) had not ended when this file was written.
+  Ended so far: design, size, structure, equivalence (699 s), LVS, grid,
+  placement and crossings pass; antenna finds no net and failed only because
+  the pending list still held the top's antenna row, now removed. The func
+  reports at typical show no setup or hold miss; the timing item had not
+  ended. Slow and fast timing, DRC, routing, power, IR, bench, mutants and
+  gate simulation had no result yet. The top figures below that do not name
+  r43 are from r41 (commit f1e2043, full sign-off) and r42d (43f0153,
+  sign-off's timing, routing, antenna, DRC and LVS items), built on the RTL
+  before the mends and on r37's lane.
 - The project's checks (`make checks`) were last run on r41. They passed
   outline, hold area, stagger, reset, scan and exceptions, and missed port
   clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
   IR drop (2.49% on VDD).
 - The top's mutant run at the current RTL catches 25 of 30 against the bar
   of 26: survivor 25 (`skid_ready[0]` of the reference pairing stuck at 1)
-  is new, since lanes no longer stall alone for refit samples, and no test
-  reaches it yet. It stands in `signoff/pending`.
+  is new. It differs only while lane 0's reference skid buffer is full and
+  another lane's is not, which the compare stage's stall for refit samples
+  used to cause. A probe over the top's 12 bench runs at 7143c5d saw no such
+  cycle (546 with the stalling compare stage), and doc/verification.rst
+  argues it equivalent; that is not a proof, and the item stands in
+  `signoff/pending`.
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
-- CI (`.ci/run`, clean clone, empty HOME) on 0d5be2f: 11 of 12 steps passed
-  and `early-lane` failed because an earlier CI run of ours, still running,
-  wrote into the same folder. `early-lane` alone on a fresh folder of that
-  clone then passed. Later commits change documents only.
+- CI (`.ci/run`, clean clone, empty HOME) on 83049ca: 12 of 12 steps passed
+  in about 45 minutes. Later commits change records, documents and the
+  pending list only.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
@@ -84,7 +93,7 @@ them too.
 | top slew, port buffers | 1 ns; a buffer at each port | 178 pins over at slow (worst `u_lane2/clk` 1.789 ns; 5 at typical, 1 at fast); no pin over 300 fF; every port buffered | r42d sign-off, timing items (r41: 208 pins, worst 1.945 ns, 1 pin at 305.2 fF) |
 | top global route | no overflow | 2,864 at the first route | r37 |
 | top detailed route | clean | clean: no router faults after the ECO stage or the timing round (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r41 and r42d build and sign-off |
-| top antennas | none | 1 net (`_01167_`, Metal2 at `u_seam_router.lo_stage_valid[1]`, ratio 307.8 against 200) | r41 and r42d sign-off (r39: 90) |
+| top antennas | none | none (the ECO stage's route had 84 antenna nets, two diode rounds left 0; the timing round put 3 diodes at the 2 nets its route made) | r43 sign-off (r41 and r42d: 1 net, r39: 90) |
 | top LVS | clean | clean | r41 and r42d sign-off (r39: 1 short and 17 faults at the lanes' edges) |
 | top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 and r42d sign-off (r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r41 sign-off |
