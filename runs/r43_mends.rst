@@ -112,11 +112,23 @@ The top
 
 The top was built from synthesis on r43's lane views. Global route ended
 with an overflow of 2,897 (2,746 on Metal5; r37: 2,864), which the ECO
-stage's route takes up as before. When these records were written the ECO
-stage was in its second diode round (84 antenna nets after its route, 5
-after the first round). The timing round, the final stage and the top's
-sign-off had not run, so this record has no timing or sign-off figures for
-the top.
+stage's route takes up as before. The build was stopped in the ECO stage's
+second diode round and started again in the same clone at 7143c5d (``make -f
+flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds``, 07:09
+to 10:19). Synthesis ran again and gave the same netlist (sha256
+5506dbdf...), so the stages up to detailed route stood and the ECO stage ran
+from its start. Its route had 84 antenna nets (103 after the route stage), 5
+after the first diode round and none after the second. The timing round made
+304 new or resized cells, found 2 antenna nets after its route and put 3
+diodes at them, and ended at -2.07 ns of setup (TNS -88.65 ns) and +0.05 ns
+of hold by the flow's extraction, against -3.32 ns (TNS -3,196.77 ns) and
+-0.03 ns before it.
+
+The top's sign-off (``signoff run signoff/pelmo_rcc.toml -j 2 --record``)
+started at 10:20 in the clone, moved to e7031fd. By 12:10 design, size,
+structure, equivalence, LVS, grid, placement and crossings had passed, and
+antenna had found no net but failed on the pending row that still listed one
+(the row is removed). The rest had not ended when this record was written.
 
 The lane's mutant run let 2 (``u_blur.held_lo`` stuck at 0) and 26 survive
 beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds
