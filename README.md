@@ -42,19 +42,18 @@ them too.
   roots, and clock slew 271.5 ps on 8 pins of `u_blur`. Setup is worse than
   r37's -1.57 ns and was not analysed.
 - Top (r43): built from synthesis on r43's lane through to GDS. The ECO
-  stage's route had 84 antenna nets and its two diode rounds left none; the
-  timing round on the routed top ended at -2.07 ns of setup at slow by the
-  flow's own extraction. Its sign-off (`signoff run signoff/pelmo_rcc.toml
-  -j 2 --record`, started 10:20) had not ended when this file was written.
-  Ended so far: design, size, structure, equivalence (699 s), LVS, grid,
-  placement and crossings pass; antenna finds no net and failed only because
-  the pending list still held the top's antenna row, now removed. The func
-  reports at typical show no setup or hold miss; the timing item had not
-  ended. Slow and fast timing, DRC, routing, power, IR, bench, mutants and
-  gate simulation had no result yet. The top figures below that do not name
-  r43 are from r41 (commit f1e2043, full sign-off) and r42d (43f0153,
-  sign-off's timing, routing, antenna, DRC and LVS items), built on the RTL
-  before the mends and on r37's lane.
+  stage's route had 84 antenna nets and its two diode rounds left none. Its
+  sign-off (`signoff run signoff/pelmo_rcc.toml -j 2 --record`, started at
+  10:20) had not ended when this file was written (12:45). Ended: design,
+  size, structure, equivalence, LVS, grid, placement, crossings, DRC,
+  macros, coverage, bench, power, IR, routing, parasitics and corners pass;
+  antenna finds no net and failed only because the pending list still held
+  the top's antenna row, now removed; slack is OPEN on setup alone (-2.074
+  ns at slow in func, 265 endpoints, the refit prediction; hold, shift and
+  capture pass); electrical is OPEN (193 slew pins at slow, fanout 32 on the
+  fabric clock's root). Clocks, mutants, gate simulation, the constraint
+  items and levels had no result yet. Rows below that name r41 or r42d are
+  from runs on the RTL before the mends and on r37's lane.
 - The project's checks (`make checks`) were last run on r41. They passed
   outline, hold area, stagger, reset, scan and exceptions, and missed port
   clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
@@ -87,17 +86,17 @@ them too.
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
 | mutants | 85% (control 70%) | lane pass (r43); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r43 lane sign-off; CI's function sign-off on 069f663 for the top |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.519 ns, 244 endpoints, TNS -75.6 ns (the refit prediction into `u_refit.factor`, 180 endpoints; 48 from the reset stage `u_pixel_reset.top_stage_n`, worst -0.264 ns); shift and capture pass | r42d sign-off, timing items (r41: -1.864 ns, 749; r37: -2.94 ns, 487) |
-| top hold | >= 0 | pass in every mode | r42d sign-off, timing items (r41: -0.031 ns at fast in shift and capture, 2 endpoints) |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns (the refit prediction, `u_refit.a_weight[0][2]` to `u_refit.factor[0][31]`); shift and capture pass | r43 sign-off, slack item (r42d: -1.519 ns, 244; r41: -1.864 ns, 749) |
+| top hold | >= 0 | pass in every mode (worst +0.034 ns at fast in func) | r43 sign-off, slack item (r41: -0.031 ns at fast in shift and capture) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 and r42d sign-off |
-| top slew, port buffers | 1 ns; a buffer at each port | 178 pins over at slow (worst `u_lane2/clk` 1.789 ns; 5 at typical, 1 at fast); no pin over 300 fF; every port buffered | r42d sign-off, timing items (r41: 208 pins, worst 1.945 ns, 1 pin at 305.2 fF) |
-| top global route | no overflow | 2,864 at the first route | r37 |
-| top detailed route | clean | clean: no router faults after the ECO stage or the timing round (r37: 832), and sign-off's rule check passes (r37: 817 TopMetal1 shorts and about 19,700 minimum-area faults) | r41 and r42d build and sign-off |
+| top slew, fanout, port buffers | 1 ns, 8; a buffer at each port | 193 pins over at slow (worst `wire12510/A` 2.09 ns; 16 at typical, 4 at fast); fanout 32 on `clkbuf_0_clk_ahb/X`; no pin over the capacitance limits | r43 sign-off, electrical item (r42d: 178 pins, worst 1.789 ns, no fanout fault) |
+| top global route | no overflow | 2,897 at the first route (2,746 on Metal5), taken up by the ECO stage's route | r43 (r37: 2,864) |
+| top detailed route | clean | clean: the ECO stage's and the timing round's routes end with no router fault, and sign-off's routing item passes | r43 build and sign-off (r37: 832 faults) |
 | top antennas | none | none (the ECO stage's route had 84 antenna nets, two diode rounds left 0; the timing round put 3 diodes at the 2 nets its route made) | r43 sign-off (r41 and r42d: 1 net, r39: 90) |
-| top LVS | clean | clean | r41 and r42d sign-off (r39: 1 short and 17 faults at the lanes' edges) |
-| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r41 and r42d sign-off (r39: 126 markers at the lanes' edges) |
-| top macros | the lane's own views | pass | r41 sign-off |
-| top netlist simulation, power, IR, crossings, equivalence | pass | pass | r41 sign-off |
+| top LVS | clean | clean | r43 sign-off (r39: 1 short and 17 faults at the lanes' edges) |
+| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r43 sign-off (r39: 126 markers at the lanes' edges) |
+| top macros | the lane's own views | pass | r43 sign-off |
+| top power, IR, crossings, equivalence, bench, coverage | pass | pass | r43 sign-off |
 | levels check | every level signed off | open: r41 read the lane's r37 run, OPEN on slack, clocks and electrical; r43's lane run is OPEN on the same items | r41 sign-off |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r41's final databases |
 | flat timing across the levels | every mode and corner | the project's check on r41's databases (the flow's nominal extraction): func setup -1.502 ns at slow (712 endpoints; r37 -2.155 ns), func hold -0.201 ns at fast (175) and -0.182 ns at slow (8), shift and capture hold -0.084 ns at fast (139 and 146), capture setup -0.260 ns at slow (3) | `sta_checks.py flat` in r41's checks |
