@@ -125,10 +125,36 @@ of hold by the flow's extraction, against -3.32 ns (TNS -3,196.77 ns) and
 -0.03 ns before it.
 
 The top's sign-off (``signoff run signoff/pelmo_rcc.toml -j 2 --record``)
-started at 10:20 in the clone, moved to e7031fd. By 12:10 design, size,
-structure, equivalence, LVS, grid, placement and crossings had passed, and
-antenna had found no net but failed on the pending row that still listed one
-(the row is removed). The rest had not ended when this record was written.
+started at 10:20 in the clone, moved to e7031fd. By 12:40 these items had
+ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r43
+     - r42d or r41
+   * - design, size, structure, equiv, LVS, grid, placement, crossings, DRC, macros, coverage, bench, power, IR, routing, parasitics, corners
+     - pass
+     - pass (r41)
+   * - antenna
+     - no net; the item failed only on the pending row that still listed one (removed)
+     - 1 net
+   * - setup, func, slow
+     - -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns, ``u_refit.a_weight[0][2]`` to ``u_refit.factor[0][31]``
+     - -1.519 ns, 244 endpoints (r42d)
+   * - hold, shift and capture
+     - pass
+     - pass (r42d)
+   * - slew
+     - 193 pins at slow (worst ``wire12510/A`` 2.09 ns), 16 at typical, 4 at fast
+     - 178, 5, 1 (r42d)
+   * - fanout
+     - 32 on ``clkbuf_0_clk_ahb/X``
+     - pass (r42d)
+
+Clocks, mutants, gate simulation, the constraint items and levels had not
+ended when this record was written.
 
 The lane's mutant run let 2 (``u_blur.held_lo`` stuck at 0) and 26 survive
 beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds

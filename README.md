@@ -44,7 +44,7 @@ them too.
 - Top (r43): built from synthesis on r43's lane through to GDS. The ECO
   stage's route had 84 antenna nets and its two diode rounds left none. Its
   sign-off (`signoff run signoff/pelmo_rcc.toml -j 2 --record`, started at
-  10:20) had not ended when this file was written (12:45). Ended: design,
+  10:20) had not ended when this file was written (12:40). Ended: design,
   size, structure, equivalence, LVS, grid, placement, crossings, DRC,
   macros, coverage, bench, power, IR, routing, parasitics and corners pass;
   antenna finds no net and failed only because the pending list still held
