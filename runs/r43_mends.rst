@@ -153,8 +153,9 @@ ended:
      - 32 on ``clkbuf_0_clk_ahb/X``
      - pass (r42d)
 
-Clocks, mutants, gate simulation, the constraint items and levels had not
-ended when this record was written.
+By 12:55 clocks, gate simulation, RTL, SDC, constrained and exceptions had
+passed as well. Mutants and levels had not ended when this record was
+written.
 
 The lane's mutant run let 2 (``u_blur.held_lo`` stuck at 0) and 26 survive
 beside r37's 7, 27 and control 105 and 110, so the lane's run list now adds

@@ -44,15 +44,15 @@ them too.
 - Top (r43): built from synthesis on r43's lane through to GDS. The ECO
   stage's route had 84 antenna nets and its two diode rounds left none. Its
   sign-off (`signoff run signoff/pelmo_rcc.toml -j 2 --record`, started at
-  10:20) had not ended when this file was written (12:40). Ended: design,
+  10:20) had not ended when this file was written (12:55). Ended: design,
   size, structure, equivalence, LVS, grid, placement, crossings, DRC,
-  macros, coverage, bench, power, IR, routing, parasitics and corners pass;
+  macros, coverage, bench, power, IR, routing, parasitics, corners, clocks,
+  gate simulation, RTL, SDC, constrained and exceptions pass;
   antenna finds no net and failed only because the pending list still held
   the top's antenna row, now removed; slack is OPEN on setup alone (-2.074
   ns at slow in func, 265 endpoints, the refit prediction; hold, shift and
   capture pass); electrical is OPEN (193 slew pins at slow, fanout 32 on the
-  fabric clock's root). Clocks, mutants, gate simulation, the constraint
-  items and levels had no result yet. Rows below that name r41 or r42d are
+  fabric clock's root). Mutants and levels had no result yet. Rows below that name r41 or r42d are
   from runs on the RTL before the mends and on r37's lane.
 - The project's checks (`make checks`) were last run on r41. They passed
   outline, hold area, stagger, reset, scan and exceptions, and missed port
@@ -69,9 +69,9 @@ them too.
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
-- CI (`.ci/run`, clean clone, empty HOME) on 83049ca: 12 of 12 steps passed
-  in about 45 minutes. Later commits change records, documents and the
-  pending list only.
+- CI (`.ci/run`, clean clone, empty HOME) on 62434a5: 12 of 12 steps passed
+  in about 45 minutes. Later commits change the README, the r43 record and
+  the pending list only.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
@@ -88,7 +88,7 @@ them too.
 | mutants | 85% (control 70%) | lane pass (r43); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r43 lane sign-off; CI's function sign-off on 069f663 for the top |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns (the refit prediction, `u_refit.a_weight[0][2]` to `u_refit.factor[0][31]`); shift and capture pass | r43 sign-off, slack item (r42d: -1.519 ns, 244; r41: -1.864 ns, 749) |
 | top hold | >= 0 | pass in every mode (worst +0.034 ns at fast in func) | r43 sign-off, slack item (r41: -0.031 ns at fast in shift and capture) |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass (the ECO stage left -0.029 ns between the fabric and pixel trees in capture) | r41 and r42d sign-off |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r43 sign-off |
 | top slew, fanout, port buffers | 1 ns, 8; a buffer at each port | 193 pins over at slow (worst `wire12510/A` 2.09 ns; 16 at typical, 4 at fast); fanout 32 on `clkbuf_0_clk_ahb/X`; no pin over the capacitance limits | r43 sign-off, electrical item (r42d: 178 pins, worst 1.789 ns, no fanout fault) |
 | top global route | no overflow | 2,897 at the first route (2,746 on Metal5), taken up by the ECO stage's route | r43 (r37: 2,864) |
 | top detailed route | clean | clean: the ECO stage's and the timing round's routes end with no router fault, and sign-off's routing item passes | r43 build and sign-off (r37: 832 faults) |
