@@ -67,11 +67,12 @@ checks-selftest-sim:
 SPLIT_SLAVE ?= rtl/rcc_ahb_slave.sv
 SPLIT_OUT ?= build/checks/ahb_split
 SPLIT_STOP ?= 1
+SPLIT_DEFINES ?=
 
 check-ahb-split:
 	mkdir -p $(SPLIT_OUT)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2 \
-	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb \
+	  --Mdir $(SPLIT_OUT)/obj --top-module ahb_reset_split_tb -o split_tb $(SPLIT_DEFINES) \
 	  rtl/rcc_sync.sv rtl/rcc_fabric_reset.sv $(SPLIT_SLAVE) tb/ahb_reset_split_tb.sv > $(SPLIT_OUT)/build.log 2>&1 \
 	  || { grep -m 3 "%Error" $(SPLIT_OUT)/build.log; exit 1; }
 	for seed in 1 2 3 4; do \

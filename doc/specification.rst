@@ -372,12 +372,17 @@ each one-sided reset are in :doc:`interface` (Resets).
 The crossing is built so that neither reset can corrupt a transfer. The held
 address, data and command registers have no reset, nor have the next command
 registers that they load from (``next_write``, ``next_table``,
-``next_index``), which load when the slave takes an access. The held command
-loads at every edge at which the handshake is clear in START, and ``req``
-rises only at the second of them. A ``rst_fabric_n`` fall next to the edge
-where ``req`` rises therefore finds the command in place, and each held flop
-loads the same value again or keeps it, while a fall next to the first load
-clears the slave before ``req`` can rise. After either reset no request starts until the previous
+``next_index``), which load when the slave takes an access. The held command,
+with the write data from the bus, loads at the first edge at which the
+handshake is clear in START (``held_loaded`` clear), and ``req`` rises only at
+the next such edge (``held_loaded`` set), at which every held flop keeps its
+value. A ``rst_fabric_n`` fall next to the edge where ``req`` rises therefore
+cannot change the command, through the slave's flops or through the bus,
+whose write data a master held in reset by the same pin may change as the
+pin falls. ``held_loaded`` decides both the load and the rise at that edge, so
+a reset that clears it first lets the command load again only at an edge
+where ``req`` stays low, and a fall next to the first load clears the slave
+before ``req`` can rise. After either reset no request starts until the previous
 handshake has cleared on both sides. The pixel side takes a request that is
 already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
@@ -430,7 +435,9 @@ early copy's value or keeps its own, as if the reset had changed its input in
 time for some of them and not for others. Both copies take ``rst_n`` from their own
 ``rcc_fabric_reset``. A ``req`` that the reset drops 1 ps after the edge that
 raised it is taken by the pixel side in one run of each mix and missed in the
-other. Every command that the pixel side executes must be the access on the
+other, and each of the two runs is made with a master whose write data stays
+on the bus through the reset and with one whose data register the pin clears,
+so that ``HWDATA`` goes to 0 as the pin falls in the early copy. Every command that the pixel side executes must be the access on the
 bus, with its direction, target, index and data, or nothing.
 
 .. list-table::
@@ -445,11 +452,11 @@ bus, with its direction, target, index and data, or nothing.
    * - ``rst_fabric_n``
      - register write (``SPOT_R_HI``) and read, table write and read, a
        refused write to ``ID`` after a table write
-     - 7,200 (100 per edge)
+     - 14,400 (200 per edge)
 
 The check runs seeds 1 to 4 and stops at the first failure. For
 ``rst_pixel_n`` no flop but the synchronizer's first differs between the
-copies, so no trial splits. The checks' self-test keeps three older slaves on
+copies, so no trial splits. The checks' self-test keeps four older slaves on
 which the check must fail. On the one whose ``clean`` the pin cleared
 directly it finds hangs. On the one whose next command registers ``rst_n``
 cleared it finds partly cleared commands, for example a write of
@@ -457,7 +464,11 @@ cleared it finds partly cleared commands, for example a write of
 that loaded the held command only at the edge where ``req`` rises it finds
 partly loaded commands, and the previous access's command launched with a
 refused write's data when the reset reaches ``state[1]`` before the edge that
-ends an ERROR response and ``state[0]`` after it.
+ends an ERROR response and ``state[0]`` after it. On the one that loaded the
+write data from the bus at every launch edge, including the edge where ``req``
+rises, it finds writes executed with data that was never written, for example
+a write of ``SPOT_R_HI`` executed with 0 when the pin clears ``HWDATA`` just
+before that edge (14 of 14,400 trials on seed 1, run at the mend).
 
 Test
 ----

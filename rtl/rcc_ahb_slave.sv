@@ -163,6 +163,7 @@ module rcc_ahb_slave (
   logic        clear;
   logic        launch;
   logic        held_loaded;
+  logic        load_held;
 
   // An OKAY in its last cycle is withdrawn when clean is cleared.
   assign ahb_hreadyout = ready && !early && !lost_answer;
@@ -170,11 +171,15 @@ module rcc_ahb_slave (
   assign start_access = (state == IDLE) && take && !refused && !lost_answer;
 
   // The quiet time covers a req pulse that the pixel side may still pick up after a reset.
-  // The held command loads at every launch edge, and req rises only at the second, so the
-  // command is already in place when rst_fabric_n falls next to the edge where req rises:
-  // each held flop then loads the same value or keeps it.
+  // The held command loads at a launch edge with held_loaded clear, and req rises only at a
+  // launch edge with held_loaded set, at which the held flops keep their values. A reset
+  // next to the edge where req rises therefore cannot change the command: not through the
+  // slave's own flops, and not through the bus, whose write data a master in reset may
+  // change as the pin falls. held_loaded decides both at that edge, so the held command
+  // loads again (from the bus as it is then) only at an edge where req stays low.
   assign clear = !req && !ack_sync && !busy_sync && (quiet_count == 3'd0);
   assign launch = (state == START) && up_sync && clean && clear;
+  assign load_held = launch && !held_loaded;
 
   // Cleared synchronously by the pin through u_rst_pixel_sync, not by the pin itself. clean
   // feeds most flops here and hreadyout, and a pin falling next to an edge would otherwise
@@ -274,7 +279,7 @@ module rcc_ahb_slave (
   // Held command
   // No reset here, so a fabric reset cannot change what the pixel side is reading.
   always_ff @(posedge clk) begin
-    if (launch) begin
+    if (load_held) begin
       held_write <= next_write;
       held_table <= next_table;
       held_index <= next_index;

@@ -13,6 +13,14 @@
 // the edge then clocks b from that mixture, and after the edge each bit of the flops without
 // reset takes a's value or keeps b's. Copy b then runs on alone, and the pixel side executes
 // what b holds, which must be the command on the bus or nothing.
+//
+// Every fabric-reset mix runs with two masters: one whose write data stays on the bus through
+// the reset, and one held in reset by the same pin whose data register the pin clears, so that
+// HWDATA goes to 0 as the pin falls in copy a, before the edge. AHB-Lite asks a master in
+// reset only for an idle transfer, so either is legal.
+//
+// SPLIT_NO_HELD_LOADED leaves out held_loaded, for the older slaves of the checks' self-test
+// that have no such flop.
 module ahb_reset_split_tb;
 
   localparam real FABRIC_PERIOD = 20.0;
@@ -48,6 +56,7 @@ module ahb_reset_split_tb;
   int fabric_failed;
   int wrong_commands;
   string trial_text;
+  bit clearing_master;
 
   bit clk_fabric;
   bit clk_pixel;
@@ -357,6 +366,9 @@ module ahb_reset_split_tb;
     `SPLIT_FLOP(next_index)
     `SPLIT_FLOP(req)
     `SPLIT_FLOP(quiet_count)
+`ifndef SPLIT_NO_HELD_LOADED
+    `SPLIT_FLOP(held_loaded)
+`endif
     `SPLIT_FLOP(held_write)
     `SPLIT_FLOP(held_table)
     `SPLIT_FLOP(held_index)
@@ -408,6 +420,9 @@ module ahb_reset_split_tb;
     `MIX_BITS(next_index)
     `MIX_BITS(req)
     `MIX_BITS(quiet_count)
+`ifndef SPLIT_NO_HELD_LOADED
+    `MIX_BITS(held_loaded)
+`endif
     `MIX_BITS(held_write)
     `MIX_BITS(held_table)
     `MIX_BITS(held_index)
@@ -433,6 +448,9 @@ module ahb_reset_split_tb;
     `COPY_FLOP(next_index)
     `COPY_FLOP(req)
     `COPY_FLOP(quiet_count)
+`ifndef SPLIT_NO_HELD_LOADED
+    `COPY_FLOP(held_loaded)
+`endif
     `COPY_FLOP(held_write)
     `COPY_FLOP(held_table)
     `COPY_FLOP(held_index)
@@ -541,12 +559,13 @@ module ahb_reset_split_tb;
   endtask
 
   // Fabric pin of both copies next to an edge. Copy a's rst_n falls with its pin, 1 ps before
-  // the edge. Half a picosecond later the bits that it cleared are mixed into b, which meets
+  // the edge, and so does the write data of a master whose data register the pin clears. Half a picosecond later the bits that it cleared are mixed into b, which meets
   // the edge with that mixture and then falls into reset 1 ps after the edge.
   task automatic drop_fabric_at(real edge_time);
     #(edge_time - $realtime - 0.001);
     bus_live = 0;
     fabric_pin_a = 0;
+    if (clearing_master) hwdata = 0;
     #0.0005;
     mix_reset_bits();
     #0.0015;
@@ -670,7 +689,8 @@ module ahb_reset_split_tb;
   // was answered before the fall, and the pixel side must have done its command once or not
   // at all. A refused write follows a table write, whose command then waits in next_* as the
   // one that a wrong launch would execute.
-  task automatic fabric_trial(bit write, int address, int fall_edge, int mode, int unsigned mix_seed, bit take);
+  task automatic fabric_trial(bit write, int address, int fall_edge, int mode, int unsigned mix_seed, bit take,
+                              bit clears);
     bit error;
     bit hung;
     bit [31:0] data;
@@ -697,10 +717,12 @@ module ahb_reset_split_tb;
     mix_mode = mode;
     mix_state = mix_seed;
     take_runt = take;
+    clearing_master = clears;
     trials++;
     fabric_trials++;
-    trial_text = $sformatf("rst_fabric_n next to edge %0d, mix %0d, runt req %s", fall_edge, mode,
-                           choose(take, "taken", "missed"));
+    trial_text = $sformatf("rst_fabric_n next to edge %0d, mix %0d, runt req %s, %s", fall_edge, mode,
+                           choose(take, "taken", "missed"),
+                           choose(clears, "HWDATA cleared by the pin", "HWDATA held"));
     fork
       begin
         @(negedge clk_fabric);
@@ -815,7 +837,8 @@ module ahb_reset_split_tb;
     end
 
     // A register write and read, a table write and read and a refused write, the fabric pin
-    // next to the same edges. Every mix runs twice, with a runt request missed and then taken.
+    // next to the same edges. Every mix runs four times: with a runt request missed and then
+    // taken, each with the write data held on the bus and then cleared by the pin.
     for (int kind = 0; kind < 5; kind++) begin
       write = kind != 1 && kind != 3;
       case (kind)
@@ -832,20 +855,21 @@ module ahb_reset_split_tb;
       for (int fall_edge = -1; fall_edge <= length + 2; fall_edge++)
         for (int mode = 0; mode < 2 + FABRIC_MIXES; mode++) begin
           mix_seed = $urandom | 1;
-          for (int take = 0; take < 2; take++) begin
-            failed_before = error_count;
-            fabric_trial(write, (kind == 2 || kind == 3) ? address + 4 * (fall_edge + 2) : address, fall_edge, mode,
-                         mix_seed, take);
-            if (error_count > failed_before) begin
-              failed_trials++;
-              fabric_failed++;
-              recover();
+          for (int clears = 0; clears < 2; clears++)
+            for (int take = 0; take < 2; take++) begin
+              failed_before = error_count;
+              fabric_trial(write, (kind == 2 || kind == 3) ? address + 4 * (fall_edge + 2) : address, fall_edge,
+                           mode, mix_seed, take, clears);
+              if (error_count > failed_before) begin
+                failed_trials++;
+                fabric_failed++;
+                recover();
+              end
+              if (error_count >= stop_after) begin
+                summary();
+                $finish;
+              end
             end
-            if (error_count >= stop_after) begin
-              summary();
-              $finish;
-            end
-          end
         end
     end
 

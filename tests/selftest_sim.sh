@@ -74,17 +74,19 @@ expect reset_missing_kit 2 "cannot run: kit cell model" \
   env PDK_ROOT=$work/no_kit $reset --netlist $cases/tiny_control.v "${control[@]}" --work $work/reset_missing_kit
 
 # AHB slave split-reset check, on the slave whose clean flop the pin cleared directly, the
-# one whose next command registers rst_n cleared, and the one that loads the held command at
-# the edge where req rises
+# one whose next command registers rst_n cleared, the one that loads the held command at
+# the edge where req rises, and the one that loads the write data from the bus at that edge
 split=(make --no-print-directory check-ahb-split SPLIT_STOP=100000)
 cases=tests/cases/ahb_split
 
 expect ahb_split_pin_clear 2 "^split: rst_pixel_n 406 trials, [1-9][0-9]* with decisions split by the fall, [1-9][0-9]* hangs" \
-  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_pin_clear.sv SPLIT_OUT=$work/ahb_split_pin_clear
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_pin_clear.sv SPLIT_DEFINES=+define+SPLIT_NO_HELD_LOADED SPLIT_OUT=$work/ahb_split_pin_clear
 expect ahb_split_next_reset 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as " \
-  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_next_reset.sv SPLIT_OUT=$work/ahb_split_next_reset
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_next_reset.sv SPLIT_DEFINES=+define+SPLIT_NO_HELD_LOADED SPLIT_OUT=$work/ahb_split_next_reset
 expect ahb_split_one_edge_launch 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as .* after the edge: .*held_" \
-  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_one_edge_launch.sv SPLIT_OUT=$work/ahb_split_one_edge_launch
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_one_edge_launch.sv SPLIT_DEFINES=+define+SPLIT_NO_HELD_LOADED SPLIT_OUT=$work/ahb_split_one_edge_launch
+expect ahb_split_bus_data_at_req 2 "^SPLIT FAIL wrong command: (register|table) write of [a-z]+ [0-9]+ with [0-9a-f]+ executed as .* with 00000000 .*HWDATA cleared by the pin" \
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_bus_data_at_req.sv SPLIT_OUT=$work/ahb_split_bus_data_at_req
 expect ahb_split_missing_slave 2 "%Error: .*absent.sv" \
   "${split[@]}" SPLIT_SLAVE=$cases/absent.sv SPLIT_OUT=$work/ahb_split_missing_slave
 
