@@ -27,6 +27,13 @@ LANE_VIEWS := $(LANE_BUILD_DIR)/rcc_lane.lef
 LANE_LIBS := $(LANE_BUILD_DIR)/rcc_lane_slow.lib $(LANE_BUILD_DIR)/rcc_lane_typ.lib $(LANE_BUILD_DIR)/rcc_lane_fast.lib
 endif
 
+# procedures and extraction of the ECO stages on a routed database; the top's
+# ECO stage sources them, and so does every level's timing round
+ECO_PROCS := $(FLOW_DIR)/lib/eco_procs.tcl $(FLOW_DIR)/lib/eco_extract.tcl $(FLOW_DIR)/lib/extract_corners.tcl
+ifeq ($(BLOCK),pelmo_rcc)
+ECO_STAGE_PROCS := $(ECO_PROCS)
+endif
+
 export BLOCK FLOW_DIR BUILD_DIR NUM_THREADS PLATFORM_DIR SRAM_DIR RTL_FILES SDC_FILE LANE_BUILD_DIR
 
 LIB_SCRIPTS := $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/lib/checks.tcl $(FLOW_DIR)/lib/scan.tcl $(FLOW_DIR)/lib/fence.tcl
@@ -152,7 +159,7 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 
 # scripted changes on the routed database
 $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_STAGE_PROCS) $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
@@ -161,7 +168,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 ifneq ($(wildcard $(FLOW_DIR)/$(BLOCK)/eco_timing.tcl),)
 FINISH_INPUT := 5_4_eco_timing
 $(HASH_DIR)/eco_timing.sha: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/$(BLOCK)/eco_timing.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/eco_procs.tcl $(FLOW_DIR)/$(BLOCK)/eco_extract.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/$(BLOCK)/eco_timing.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(ECO_PROCS) $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl))
 
 $(BUILD_DIR)/5_4_eco_timing.odb: $(HASH_DIR)/eco_timing.sha
 	$(call run_openroad,$(FLOW_DIR)/$(BLOCK)/eco_timing.tcl,5_4_eco_timing)

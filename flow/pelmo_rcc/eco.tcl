@@ -12,23 +12,10 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 # Sign-off times the slow corner on the extraction's capacitance times 1.12
 # and the fast corner on 0.88 times (r34 lane ECO study), and r36's routed top
 # read -2.27 ns in the flow on the nominal set against -3.07 ns at sign-off.
-# So the balance and the repairs read a scaled set a corner.
-# Extraction deletes the router's patches from the wires that it reads (on
-# r37's route, 89,160 before and none after), and this stage wrote its
-# database after its last extraction: r35 to r37 signed off with about
-# 19,700 minimum-area faults on Metal2 to Metal4. So each extraction runs in
-# a session of its own, on a copy.
-proc extract_for_eco {name} {
-  global build_dir
-  set copy $build_dir/${name}_extract.odb
-  write_db $copy
-  exec env EXTRACT_ODB=$copy EXTRACT_NAME=$name \
-    openroad -no_init -threads $::env(NUM_THREADS) -exit $::env(FLOW_DIR)/$::env(BLOCK)/eco_extract.tcl >@ stdout 2>@ stderr
-  file delete $copy
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${name}_$corner.spef
-  }
-}
+# So the balance and the repairs read a scaled set a corner, each extracted
+# in a session of its own (extract_for_eco in eco_procs.tcl, with
+# instance_masters and insert_antenna_diodes).
+source $::env(FLOW_DIR)/lib/eco_procs.tcl
 
 # clock pins of the registers that one functional clock alone reaches
 proc domain_clock_pins {clock_name} {
@@ -66,14 +53,6 @@ proc capture_gap {early_pins late_pins} {
   return [expr {[lindex $means 1] - [lindex $means 0]}]
 }
 
-# instance masters, to find the cells that an edit added or resized
-proc instance_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
 
 set early_pins [domain_clock_pins $test_clock_early]
 set late_pins [domain_clock_pins $test_clock_late]
@@ -178,46 +157,6 @@ puts [format "test clock balance: %+d delay cells at %s, predicted gap %.3f ns" 
 # each gate that the check before this stage found over its ratio, ahead of
 # the repairs so that they see its load, and the legalization and the route
 # below take it up with the other new cells.
-proc insert_antenna_diodes {report master prefix} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $master]
-  set file [open $report]
-  set pins [dict create]
-  set pin ""
-  set net_name ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s} $line -> inst_name term_name]} {
-      set pin [list $net_name $inst_name]
-    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""} {
-      dict set pins $pin 1
-    }
-  }
-  close $file
-  set count 0
-  foreach pin [dict keys $pins] {
-    lassign $pin net_name inst_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [db_name [string map {\\ {}} $inst_name]]]
-    }
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [db_name [string map {\\ {}} $net_name]]]
-    }
-    if {$inst eq "NULL" || $net eq "NULL"} {
-      flow_fail "antenna diodes: $net_name or $inst_name is not in the database"
-    }
-    set diode [odb::dbInst_create $block $diode_master ${prefix}_$count]
-    lassign [$inst getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr count
-  }
-  puts "antenna diodes: $count beside the gates in [file tail $report]"
-}
 insert_antenna_diodes $build_dir/5_2_eco_antenna_before.txt sg13g2_antennanp eco_antenna
 
 # slew, setup and hold on the extraction

@@ -6,11 +6,13 @@
 # -1.82 ns, as sign-off did. This stage reads the extraction of that route,
 # sizes cells and swaps pins only (no new net, so every net keeps its
 # extracted parasitics), repairs hold, and the router takes up the
-# changed nets in an incremental route. No slew repair runs here: in r42b
-# repair_design put sg13g2_buf_1 cells on new nets, which have no extracted
+# changed nets in an incremental route. repair_design does not run here: in
+# r42b it put sg13g2_buf_1 cells on new nets, which have no extracted
 # parasitics, and after their route two of them drove 0.37 and 0.32 pF
 # (1.75 and 1.27 ns) on one path from rst_pixel_n, and the flow's worst slack
-# went from -1.86 to -3.40 ns (TNS from -423.6 to -254.9 ns).
+# went from -1.86 to -3.40 ns (TNS from -423.6 to -254.9 ns). Slew is
+# repaired by sizing the drivers alone (size_slew_drivers), since r43 signed
+# off with 193 pins over the limit at slow after this round.
 # A second repair in the ECO stage's own
 # session stopped on the global router's state after its route (r42:
 # RSZ-0074, a tree from the global routes for u_refit.a_weight[0][20]), so the
@@ -27,7 +29,7 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
 source $route_settings
 source $::env(FLOW_DIR)/$::env(BLOCK)/port_guides.tcl
-source $::env(FLOW_DIR)/$::env(BLOCK)/eco_procs.tcl
+source $::env(FLOW_DIR)/lib/eco_procs.tcl
 
 extract_for_eco 5_4_eco_timing_before
 puts "eco timing: on the ECO stage's route"
@@ -44,6 +46,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+puts "eco timing: [size_slew_drivers $build_dir/5_4_eco_timing_slew_sizing.txt 3] drivers sized for slew"
 # Buffer removal builds its trees from the global routes, and on this database
 # those do not reach every pin (r42c: RSZ-0074 at fanout11840/X, a route to 1
 # of 5 pins), since the port nets' guides are replaced and the detailed
