@@ -269,7 +269,9 @@ The chip must keep these rules:
 * The master's first address phase may be sampled at the second
   ``clk_fabric`` edge after ``rst_fabric_n`` rises (the first edge after the
   rise is edge 1), or later. Holding the master in reset with the same pin is
-  enough.
+  enough. Such a master may change ``HWDATA`` as the pin falls (a data
+  register with an asynchronous reset): the slave takes the write data one
+  ``clk_fabric`` edge before ``req`` rises and keeps it at that edge.
 * An access may end with ERROR until 16 ``clk_fabric`` cycles after the later
   of the two releases.
 * In test mode the synchronizers are bypassed, so both pins act directly and

@@ -437,7 +437,8 @@ time for some of them and not for others. Both copies take ``rst_n`` from their 
 raised it is taken by the pixel side in one run of each mix and missed in the
 other, and each of the two runs is made with a master whose write data stays
 on the bus through the reset and with one whose data register the pin clears,
-so that ``HWDATA`` goes to 0 as the pin falls in the early copy. Every command that the pixel side executes must be the access on the
+so that ``HWDATA`` goes to 0 as the pin falls in the early copy. Every
+command that the pixel side executes must be the access on the
 bus, with its direction, target, index and data, or nothing.
 
 .. list-table::
