@@ -25,22 +25,29 @@ the middle of the spine.*
 signed off by run r37 (record `runs/r37_release.rst`, release notes in
 `doc/release.rst`): the lane and the top each ended SIGNOFF OPEN.
 
-Since then the RTL has had one round of mends (record `runs/r43_mends.rst`):
-the compare stage no longer stalls both input streams for each refit sample,
-the AHB slave keeps a fabric reset from launching a partly cleared or partly
-loaded command, every assertion is off while `test_mode` is 1, and the finish
-stage extracts each corner for the views and the hand-off. Run r43 laid both
-levels out again from synthesis at d641763. Its netlists are the same, byte
-for byte, at every later commit up to this file's, so its layouts belong to
-them too.
+Since then the RTL has had two rounds of mends (records `runs/r43_mends.rst`
+and `runs/r44_round.rst`): the compare stage no longer stalls both input
+streams for each refit sample, the AHB slave keeps a fabric reset from
+launching a partly cleared or partly loaded command or one with write data
+that a master in reset put on the bus, every assertion is off while
+`test_mode` is 1, and the finish stage extracts each corner for the views
+and the hand-off. Run r44 laid the levels out at 301c367 (later commits
+change documents and records only): the lane from r43's ECO database, whose
+netlist is the same, through a new timing round on the routed lane
+(`flow/rcc_lane/eco_timing.tcl`), and the top from synthesis on r44's lane.
 
-- Lane (r43 sign-off, complete): SIGNOFF OPEN with 25 items passed; DRC,
+- Lane (r44 sign-off, complete): SIGNOFF OPEN with 26 items passed; DRC,
   LVS, routing, antennas, IR, power, mutants, gate simulation, equivalence
-  and bench pass. Open: setup -2.672 ns (649 endpoints), output setup -0.457
-  ns, hold -0.097 ns at fast, shift and capture setup -0.340 ns, slew (294
-  pins, worst 2.332 ns), capacitance (10 pins), fanout on two gated clock
-  roots, and clock slew 271.5 ps on 8 pins of `u_blur`. Setup is worse than
-  r37's -1.57 ns and was not analysed.
+  and bench pass, and shift and capture setup now pass. Open: setup -0.314
+  ns (46 endpoints; r43 -2.672 ns, r37 -1.57 ns), output setup -0.157 ns
+  (4 endpoints; r37 had none), hold -0.053 ns at fast (12 endpoints; r37
+  -0.061 ns), slew (80 pins, worst 1.955 ns), capacitance (9 SRAM output
+  pins over 64 fF), fanout on two gated clock roots, and clock slew 265.7 ps
+  on 8 pins of `u_blur`.
+- Top (r44): built from synthesis at the mended AHB slave on r44's lane
+  views; at this file's commit it had not reached GDS, and it has not been
+  signed off. Every top row below is from r43's top, which has the AHB slave
+  before the held-data mend and r43's lane.
 - Top (r43): built from synthesis on r43's lane through to GDS. The ECO
   stage's route had 84 antenna nets and its two diode rounds left none. Its
   sign-off (`signoff run signoff/pelmo_rcc.toml -j 2 --record`, started at
@@ -52,8 +59,9 @@ them too.
   the top's antenna row, now removed; slack is OPEN on setup alone (-2.074
   ns at slow in func, 265 endpoints, the refit prediction; hold, shift and
   capture pass); electrical is OPEN (193 slew pins at slow, fanout 32 on the
-  fabric clock's root). Mutants and levels had no result yet. Rows below that name r41 or r42d are
-  from runs on the RTL before the mends and on r37's lane.
+  fabric clock's root). The run was stopped before mutants, levels and the
+  record had results. Rows below that name r41 or r42d are from runs on the
+  RTL before the mends and on r37's lane.
 - The project's checks (`make checks`) were last run on r41. They passed
   outline, hold area, stagger, reset, scan and exceptions, and missed port
   clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
@@ -69,23 +77,22 @@ them too.
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
-- CI (`.ci/run`, clean clone, empty HOME) on 62434a5: 12 of 12 steps passed
-  in about 45 minutes. Later commits change the README, the r43 record and
-  the pending list only.
+- CI (`.ci/run`, clean clone, empty HOME) on 5220aa1: 12 of 12 steps passed
+  in about 56 minutes, beside the top's build and the lane's sign-off.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -2.672 ns, 649 of 12,311 endpoints, TNS -329.1 ns (func); output setup -0.457 ns (8 of 559); shift and capture -0.340 ns (13) | r43 sign-off (r37: -1.57 ns, 592) |
-| lane hold, fast corner | >= 0 | -0.097 ns, 53 endpoints in func and 48 in shift and capture (worst `seam_lo_in_data[83]` to `u_blur.seam_lo_column[83]`; -0.003 ns at typical) | r43 sign-off (r37: -0.061 ns, 28) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 294 pins over 1 ns at slow (worst 2.332 ns); 10 pins over the capacitance limits (worst 309.4 fF); two gated clock roots at fanout 32 and 16 | r43 sign-off (r37: 406 and 11 pins) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 271.5 ps at typical on 8 pins of `u_blur` | r43 sign-off (r37: 296.5 ps, 18 pins) |
-| lane routing, LVS, antennas | clean | clean | r43 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r43 sign-off |
-| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r43 sign-off |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.314 ns, 46 of 12,311 endpoints, TNS -3.619 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup -0.157 ns (4 of 559); shift and capture pass | r44 sign-off (r43: -2.672 ns, 649; r37: -1.57 ns, 592, no output miss) |
+| lane hold, fast corner | >= 0 | -0.053 ns, 12 endpoints in each mode (`seam_lo_in_data[0]` to `u_blur.seam_lo_column[0]`) | r44 sign-off (r43: -0.097 ns, 53; r37: -0.061 ns, 28) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 80 pins over 1 ns at slow (worst 1.955 ns); 9 SRAM output pins over their 64 fF (worst 73.53 fF); two gated clock roots at fanout 32 and 16 | r44 sign-off (r43: 294 and 10 pins; r37: 406 and 11) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 265.7 ps at typical on 8 pins of `u_blur` | r44 sign-off (r43: 271.5 ps, 8 pins) |
+| lane routing, LVS, antennas | clean | clean | r44 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r44 sign-off |
+| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r44 sign-off |
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
-| mutants | 85% (control 70%) | lane pass (r43); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r43 lane sign-off; CI's function sign-off on 069f663 for the top |
+| mutants | 85% (control 70%) | lane pass (r44, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r44 lane sign-off; CI's function sign-off on 069f663 for the top |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns (the refit prediction, `u_refit.a_weight[0][2]` to `u_refit.factor[0][31]`); shift and capture pass | r43 sign-off, slack item (r42d: -1.519 ns, 244; r41: -1.864 ns, 749) |
 | top hold | >= 0 | pass in every mode (worst +0.034 ns at fast in func) | r43 sign-off, slack item (r41: -0.031 ns at fast in shift and capture) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r43 sign-off |
@@ -97,7 +104,7 @@ them too.
 | top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r43 sign-off (r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r43 sign-off |
 | top power, IR, crossings, equivalence, bench, coverage | pass | pass | r43 sign-off |
-| levels check | every level signed off | open: r41 read the lane's r37 run, OPEN on slack, clocks and electrical; r43's lane run is OPEN on the same items | r41 sign-off |
+| levels check | every level signed off | open: r41 read the lane's r37 run, OPEN on slack, clocks and electrical; r43's and r44's lane runs are OPEN on the same items | r41 sign-off |
 | IR drop, levels added, 1.25 x heavier workload | 2% per rail | functional 0.34% (VDD) and 0.36% (VSS), pass; shift 2.49% and 2.38%, MISS (730 mW in shift; r37 2.32% and 2.39%) | `check_ir.py` on r41's final databases |
 | flat timing across the levels | every mode and corner | the project's check on r41's databases (the flow's nominal extraction): func setup -1.502 ns at slow (712 endpoints; r37 -2.155 ns), func hold -0.201 ns at fast (175) and -0.182 ns at slow (8), shift and capture hold -0.084 ns at fast (139 and 146), capture setup -0.260 ns at slow (3) | `sta_checks.py flat` in r41's checks |
 | port-register clocks | 0.6 ns | the project's check: the lanes' `clk_shift` arrivals in capture +0.62 to +1.24 ns from the top's mean (7 misses against 0.6 ns, as in r37), every other row within budget | `sta_checks.py port-clocks` in r41's checks |
@@ -108,11 +115,11 @@ them too.
 | refit latency | a sample's nodes in all four tables within 10 cycles of reaching the top | 10 to 13 cycles at `CYCLES_PER_PIXEL` 2, 11 to 16 at 3, for a lone sample: MISS | counted from the register stages (specification, Refit latency); no run measures it |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
-| RTL coverage | 90% lines and branches | pass | r43 lane sign-off |
+| RTL coverage | 90% lines and branches | pass | r44 lane sign-off |
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r43, 4,003.68 x
+*The lane `rcc_lane` routed, ECO'd and filled (run r44, 4,003.68 x
 740.88 um): the four SRAMs along the north edge with Metal5 straps over them,
 the rows beyond the line buffer at the west end, the logic strip below the
 SRAMs, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered
@@ -123,12 +130,14 @@ at the east (root) end of the south edge. Drawn from the final DEF by
 
 RTL freeze is declared at commit d194291 (assertion code and one bench test,
 from the top's netlist simulation). Later RTL changes need a reason from a
-report, a review or a failing test. Five changes have been made since: the
+report, a review or a failing test. Six changes have been made since: the
 AHB slave's reset synchronizer, the refit arithmetic with the reports of r27
-and r33 as its reason, and the round of r43 (`runs/r43_mends.rst`), each with
-a test that failed before it: the compare stage's stall for refit samples
+and r33 as its reason, the round of r43 (`runs/r43_mends.rst`) and the AHB
+slave's held write data (r44, `runs/r44_round.rst`), each with a test that
+failed before it: the compare stage's stall for refit samples
 (`+test=refit_throughput`), the AHB slave's next and held command registers
-under a fabric reset (`make check-ahb-split`), and the assertions in test
+under a fabric reset and its write data under a master whose data register
+the same reset clears (`make check-ahb-split`), and the assertions in test
 mode (`+test=shift_refit`).
 
 The AHB slave's `clean` flop was cleared by the `rst_pixel_n` pin itself,
@@ -181,9 +190,10 @@ model`), the RTL of both levels with the testbench (14 runs of both levels'
 lists pass on the RTL at `CYCLES_PER_PIXEL` 2), netlist simulation at both
 levels, coverage in CI, the constraints of all three modes, the flow of every
 stage from synthesis to GDS, views and abstract at both levels, the lane's
-utilization, DRC, routing, LVS, antennas, IR and mutants (r43), the top's
-placement, grid, power, IR, crossings, clocks, routing, DRC and LVS (r41, on
-the RTL before the r43 mends), the scan chains through both final netlists,
+utilization, DRC, routing, LVS, antennas, IR, mutants and shift and capture
+setup (r44), the top's placement, grid, power, IR, crossings, clocks,
+routing, antennas, DRC, LVS and hold (r43, on the AHB slave before the
+held-data mend and on r43's lane), the scan chains through both final netlists,
 the four-state reset, the stagger, hold-buffer area, the proof of the false
 paths inside one clock, the AHB slave's split-reset check, the project's own
 checks with their self-tests in CI, and `make signoff` as one command from an
@@ -191,14 +201,14 @@ empty `build/` to its end (r37).
 
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
-`runs/`: the top's layout and sign-off at the current RTL (r43's top build had
-not ended when this file was written), the top's one antenna net, the top's setup (the
-refit prediction and the paths from the single reset stage of the top) and
-slew after the ECO stage's route, the shift-mode IR drop, the lanes'
-test-clock arrivals in capture, flat timing, the lane's setup, hold, slew,
-capacitance, fanout and one clock branch, the lane's mutant 2, which
-survives since r43 (doc/verification.rst), the refit latency, the levels check, and the tester's strobe window
-for lane 3's chains.
+`runs/`: the top's layout and sign-off at the current RTL (r44's top), the
+top's setup (the refit prediction) and slew after the ECO stage's route, the
+fanout of the fabric clock's root, the top's mutant score, the shift-mode IR
+drop, the lanes' test-clock arrivals in capture, flat timing, the lane's
+setup, output setup, hold, slew, capacitance, fanout and one clock branch,
+the lane's mutant survivors (2 since r43, argued in doc/verification.rst; 7
+and 27 new in r44's draw, not probed), the refit latency, the levels check,
+and the tester's strobe window for lane 3's chains.
 
 ## Using it
 
