@@ -563,10 +563,20 @@ recorded whole run of each level.
    * - r43
      - pelmo_rcc
      - d641763, netlist the same at later commits (record r43 mends)
-     - synthesis to the ECO stage's second diode round when recorded (84 antenna nets after its route, 5 after the first round); global route overflow 2,897 (Metal5 2,746)
-     - not recorded
-     - not recorded
-     - not recorded
+     - synthesis to GDS on r43's lane (84 antenna nets after the ECO stage's route, none after two diode rounds), the timing round at -2.07 ns by the flow's extraction; sign-off stopped before mutants, levels and the record: OPEN on slack (setup only) and electrical, DRC, LVS, antennas and routing pass
+     - -2.074 (sign-off)
+     - -88.82 (sign-off)
+     - pass (sign-off)
      - 2,897
-     - not run
+     - 0 (sign-off)
      - --
+   * - r44
+     - rcc_lane
+     - 301c367, from r43's ECO database, same netlist (record r44 round)
+     - the timing round on the routed lane (slew sizing, setup sizing and pin swaps, hold repair, incremental route, one diode round: -2.67 to -0.60 ns by the flow's extraction), finish, GDS and views; sign-off in full: OPEN on slack, clocks and electrical, DRC, LVS, antennas and mutants pass
+     - -0.314 (sign-off)
+     - -3.619 (sign-off)
+     - -0.053 at fast (sign-off)
+     - r43's
+     - 0 (sign-off)
+     - 1,003,550

@@ -119,7 +119,8 @@ capacitance            9 pins, worst 73.53 fF on an SRAM output    10, 309.4 fF 
                        against 64 fF
 fanout                 32 and 16 on two gated clock roots          the same
 clock slew, typical    265.7 ps on 8 pins of ``u_blur``            271.5 ps, 8 (296.5 ps, 18)
-mutants                pass; survivors 2, 7 and 27                 pass; survivors 2 and 26
+mutants                pass; survivors 2, 7 and 27                 pass, 2 and 26 among the survivors
+                                                                   (r43's shorter run list)
 =====================  ==========================================  ======================================
 
 DRC, LVS, routing, antennas, equivalence, gate simulation, bench, coverage,
@@ -131,6 +132,7 @@ port's ``sg13g2_buf_1`` (0.71 ns) to the seam port, whose output delay is 7 ns.
 The flow's report lists only the five worst paths, all internal, and was not
 read for the output ports. The lane was not laid out again for the miss,
 since the top had been started on r44's lane views. Survivors 7
-(``u_blur_fifo.count`` bit 4 in reset) and 27 (``command_enable[0]`` stuck at
-1 in ``u_table_port.a_hit``) are new in this draw; the lane's RTL is r43's,
-and neither was probed.
+(``u_blur_fifo.count`` bit 4) and 27 (``command_enable[0]`` stuck at 1 in
+``u_table_port.a_hit``) survived earlier lane runs too and are argued
+equivalent in doc/verification.rst; 26 is caught, as in the run at 2d36df7
+with the lane's longer run list.

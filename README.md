@@ -206,8 +206,9 @@ top's setup (the refit prediction) and slew after the ECO stage's route, the
 fanout of the fabric clock's root, the top's mutant score, the shift-mode IR
 drop, the lanes' test-clock arrivals in capture, flat timing, the lane's
 setup, output setup, hold, slew, capacitance, fanout and one clock branch,
-the lane's mutant survivors (2 since r43, argued in doc/verification.rst; 7
-and 27 new in r44's draw, not probed), the refit latency, the levels check,
+the lane's mutant 2 (a survivor since r43 that no test catches; r44's
+survivors 7 and 27 are argued equivalent in doc/verification.rst), the
+refit latency, the levels check,
 and the tester's strobe window for lane 3's chains.
 
 ## Using it
