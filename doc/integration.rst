@@ -429,14 +429,15 @@ Liberty views at slow and fast, and its GDS merges the lane's own GDS.
 What is not signed off
 ----------------------
 
-The last sign-off of both levels is r37, the release run of 1.0 (see
-:doc:`release`): one ``make signoff`` from an empty ``build/`` in a clean
-clone of commit 90eaa56. Both levels end SIGNOFF OPEN on the items below.
-Since then the top's ECO stage has changed, and r39 signed off a top rebuilt
-from that stage on r37's databases: its route is clean, and its other open
-items and their figures are in the run record "r38 and r39: the top's ECO
-stage on r37's route" and in ``signoff/pending``, which follows the latest
-run. The table below keeps r37's figures, which are those of the release.
+Release 1.0 is r37 (see :doc:`release`), on which both levels ended SIGNOFF
+OPEN. The latest sign-offs are those of the lane in r44 and of the top in
+r43 (run records "r43" and "r44" in ``runs/``). The lane's r44 run is
+complete and ends SIGNOFF OPEN. The top's r43 run had passed every item but
+slack and electrical when it was stopped, before mutants, levels and the
+record had results, and it is of the AHB slave before the held-data mend and
+of r43's lane. r44's top, from the current RTL on r44's lane, has not been
+signed off. ``signoff/pending`` follows the latest run of each item. The
+open items and their figures:
 
 .. list-table::
    :header-rows: 1
@@ -448,59 +449,50 @@ run. The table below keeps r37's figures, which are those of the release.
      - run
    * - lane
      - slack
-     - setup -1.57 ns at slow (592 endpoints, TNS -242.6 ns), hold
-       -0.061 ns at fast on 28 endpoints (23 scan data pins, 4 data pins
-       of ``u_table_port.command_wdata``, one SRAM address pin), setup -0.29 ns in shift and
-       capture from ``rst_n``
-     - r37
+     - setup -0.314 ns at slow (46 endpoints, TNS -3.619 ns), output setup
+       -0.157 ns at the seam ports (4 endpoints), hold -0.053 ns at fast on
+       12 endpoints (``seam_lo_in_data`` into ``u_blur.seam_lo_column``) in
+       every mode; shift and capture setup pass
+     - r44
    * - lane
      - electrical
-     - 406 pins over the 1 ns slew limit at slow (worst 3.34 ns), 11 pins
-       over 300 fF, fanout 32 and 16 on two gated clock roots
-     - r37
+     - 80 pins over the 1 ns slew limit at slow (worst 1.955 ns), 9 SRAM
+       output pins over their 64 fF (worst 73.53 fF), fanout 32 and 16 on
+       two gated clock roots
+     - r44
    * - lane
      - clocks
-     - clock slew 296.5 ps at typical (limit 150 ps) on 18 clock pins of
+     - clock slew 265.7 ps at typical (limit 150 ps) on 8 clock pins of
        ``u_blur``
-     - r37
+     - r44
    * - top
      - slack
-     - setup -2.94 ns at slow (487 endpoints) in the refit engine's arbiter
-       into its pending register, hold -0.031 ns at fast in shift and
-       capture on ``ahb_hrdata`` (2 endpoints)
-     - r37
+     - setup -2.074 ns at slow in func (265 endpoints, TNS -88.82 ns), the
+       refit prediction; hold, shift and capture pass
+     - r43
    * - top
      - electrical
-     - 164 pins over the 1 ns slew limit at slow (worst 2.02 ns), 1 pin at
-       319 fF
-     - r37
+     - 193 pins over the 1 ns slew limit at slow (worst 2.09 ns), fanout 32
+       on the fabric clock's root buffer
+     - r43
    * - top
-     - routing
-     - 832 router violations after the ECO stage, all but five TopMetal1
-       faults of the stream and result port nets by the die's edge; the
-       command's rule check finds 817 TopMetal1 shorts and about 19,700
-       minimum-area faults on Metal2 to Metal4
-     - r37
-   * - top
-     - antenna
-     - 108 nets
-     - r37
-   * - top
-     - LVS
-     - 3 shorts (one of them VDD with VSS), 19 faults at the lanes' edges
-     - r37
-   * - top
-     - DRC
-     - 149 markers
-     - r37
+     - mutants
+     - 25 of 30 caught at the current RTL (bar 26) by CI's function
+       sign-off on 5220aa1; not run to its end in r43's sign-off
+     - CI
    * - top
      - levels
-     - open: the lane's run is OPEN
-     - r37
+     - open: the lane's runs are OPEN; not run on r43 or r44
+     - r41
 
-The project's own checks add the shift workload's IR drop (2.32% on VDD and
-2.39% on VSS against 2%, r37) and the flat hold at fast in shift and capture
-(-0.084 ns, r37 shift reports)@CHECKSNOTE@.
+The project's own checks, last run on r41's databases, add the shift
+workload's IR drop (2.49% on VDD and 2.38% on VSS against 2%), flat timing
+across the levels (func setup -1.502 ns at slow, func hold -0.201 ns at
+fast, shift and capture hold -0.084 ns at fast), and the lanes' ``clk_shift``
+arrivals in capture up to 1.24 ns from the top's mean against 0.6 ns. The
+statement of work's refit latency is missed as well: a lone sample lands 10
+to 13 cycles after reaching the top at ``CYCLES_PER_PIXEL`` 2 and 11 to 16 at
+3, against 10 (see :doc:`specification`, Refit latency).
 
 Two further points were found outside sign-off. The tester windows of lane 3's
 chains have no overlap between the corners within the port budgets (see

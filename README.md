@@ -92,7 +92,7 @@ netlist is the same, through a new timing round on the routed lane
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
-| mutants | 85% (control 70%) | lane pass (r44, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r44 lane sign-off; CI's function sign-off on 069f663 for the top |
+| mutants | 85% (control 70%) | lane pass (r44, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r44 lane sign-off; CI's function sign-off on 5220aa1 (as on 069f663) for the top |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns (the refit prediction, `u_refit.a_weight[0][2]` to `u_refit.factor[0][31]`); shift and capture pass | r43 sign-off, slack item (r42d: -1.519 ns, 244; r41: -1.864 ns, 749) |
 | top hold | >= 0 | pass in every mode (worst +0.034 ns at fast in func) | r43 sign-off, slack item (r41: -0.031 ns at fast in shift and capture) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r43 sign-off |
