@@ -435,8 +435,9 @@ r43 (run records "r43" and "r44" in ``runs/``). The lane's r44 run is
 complete and ends SIGNOFF OPEN. The top's r43 run had passed every item but
 slack and electrical when it was stopped, before mutants, levels and the
 record had results, and it is of the AHB slave before the held-data mend and
-of r43's lane. r44's top, from the current RTL on r44's lane, has not been
-signed off. ``signoff/pending`` follows the latest run of each item. The
+of r43's lane. r44's top, from the current RTL on r44's lane, has had its
+timing items run alone (slack, electrical and clocks below); its whole
+sign-off had not ended when this was written. ``signoff/pending`` follows the latest run of each item. The
 open items and their figures:
 
 .. list-table::
@@ -467,14 +468,16 @@ open items and their figures:
      - r44
    * - top
      - slack
-     - setup -2.074 ns at slow in func (265 endpoints, TNS -88.82 ns), the
-       refit prediction; hold, shift and capture pass
-     - r43
+     - setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns), the
+       refit prediction; in shift and capture hold -0.120 ns at fast from
+       ``rst_pixel_n`` (18 endpoints) and removal -0.076 ns from
+       ``rst_fabric_n`` (4), at the tester's inputs; func hold passes
+     - r44, timing items alone
    * - top
      - electrical
-     - 193 pins over the 1 ns slew limit at slow (worst 2.09 ns), fanout 32
+     - 41 pins over the 1 ns slew limit at slow (worst 1.584 ns), fanout 32
        on the fabric clock's root buffer
-     - r43
+     - r44, timing items alone
    * - top
      - mutants
      - 25 of 30 caught at the current RTL (bar 26) by CI's function

@@ -580,3 +580,13 @@ recorded whole run of each level.
      - r43's
      - 0 (sign-off)
      - 1,003,550
+   * - r44
+     - pelmo_rcc
+     - 301c367 (record r44 round)
+     - synthesis to GDS on r44's lane; the ECO stage's route clean, no antenna net after two diode rounds; the timing round with slew sizing at -1.54 ns by the flow's extraction; sign-off's timing items run alone: OPEN on setup and on hold and removal in shift and capture, clocks pass; the whole sign-off not ended when recorded
+     - -1.540 (sign-off)
+     - -73.21 (sign-off)
+     - -0.120 at fast in shift and capture (sign-off)
+     - 3,045
+     - not run
+     - --

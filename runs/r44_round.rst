@@ -136,3 +136,69 @@ since the top had been started on r44's lane views. Survivors 7
 ``u_table_port.a_hit``) survived earlier lane runs too and are argued
 equivalent in doc/verification.rst; 26 is caught, as in the run at 2d36df7
 with the lane's longer run list.
+
+Top build
+---------
+
+The top was built from synthesis at 301c367 on r44's lane views (synthesis
+to global placement 14:27 to 14:33, the rest from 14:56, after the lane's
+views).
+
+=================================  ==============================================================
+stage                              result (the flow's own figures)
+=================================  ==============================================================
+global route                       3,045 gcells over capacity (Metal5 2,965; r43 2,897)
+route stage                        1,092 router violations and 102 antenna nets after 14 rounds
+ECO stage                          test clock balance +2 delay cells (clk_fabric 0.211 ns before
+                                   clk_pixel after it); 2,001 new or resized cells; its route
+                                   ends with no router violation; 81 antenna nets, 3 after the
+                                   first diode round, none after the second; -2.17 ns, TNS
+                                   -376.39 ns, hold -0.07 ns on its extraction (r43: -3.32 ns)
+timing round                       60 drivers sized for slew; setup repair's own estimate from
+                                   -1.639 to -0.991 ns (283 resized, 434 pin swaps); 17 hold
+                                   buffers; 376 changed cells; 3 antenna nets after its route,
+                                   none after one diode round; -1.54 ns, TNS -73.18 ns, hold
+                                   +0.05 ns on its extraction (r43: -2.07 ns, TNS -88.65 ns)
+=================================  ==============================================================
+
+Top sign-off
+------------
+
+Two runs from the working tree on the finished top, each with its own
+``--out``: the timing items alone (``signoff run signoff/pelmo_rcc.toml
+--only lock,design,slack,electrical,clocks -j 2 --out
+build/signoff/pelmo_rcc_timing``, 18:32 to 18:41) and the whole sign-off
+(``-j 2 --record --out build/signoff/pelmo_rcc``, from 18:32).
+
+=====================  ==========================================  ======================================
+item                   r44                                         r43 (r42d)
+=====================  ==========================================  ======================================
+setup, slow, func      -1.540 ns, 214 of 11,913 endpoints, TNS     -2.074 ns, 265, TNS -88.82 ns
+                       -73.21 ns (``u_refit.factor[0][146]`` to    (-1.519 ns, 244, TNS -75.6 ns)
+                       ``u_refit.factor[0][20]``)
+hold, func             pass                                        pass
+hold, shift and        -0.120 ns at fast, 18 endpoints             pass
+capture                (``rst_pixel_n`` into
+                       ``u_ahb_slave.u_rst_pixel_sync.stage[0]``);
+                       -0.011 ns at typical, 1
+removal, shift and     -0.076 ns at fast, 4 endpoints              pass
+capture                (``rst_fabric_n`` into
+                       ``u_fabric_reset.u_sync.stage[0]``)
+slew                   41 pins at slow (worst 1.584 ns)            193 (178)
+fanout                 32 on ``clkbuf_0_clk_ahb/X``                the same (none)
+clocks                 pass                                        pass
+=====================  ==========================================  ======================================
+
+The new hold and removal misses are inputs of the tester in shift and
+capture, whose input delays count from a register on the pixel tree while
+their flops are on the fabric tree. The ECO stage's test clock balance moved
+the fabric tree by two delay cells as in r43, but on this route it ended
+with clk_fabric 0.211 ns after clk_pixel (r43: 0.009 ns before). The flow's
+constraints make hold from both reset pins false, as their functional view
+asks, so no repair of the flow sees these paths; the timing round has no
+repair in the test modes.
+
+The setup figure is 0.021 ns worse than r42d's, with fewer failing endpoints
+and a smaller TNS, so the top is not back to the figure listed before r43 in
+WNS. The whole sign-off had passed lock, design, size and structure when this
+record was written; its other items had no result.

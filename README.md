@@ -12,7 +12,7 @@ AHB-Lite slave and the refit engine.
 
 ![routed pelmo_rcc](runs/pelmo_rcc_routed.png)
 
-*The top `pelmo_rcc` after run r43 (8,047.20 x 2,010.96 um, spine 529.20 um),
+*The top `pelmo_rcc` after run r44 (8,047.20 x 2,010.96 um, spine 529.20 um),
 drawn from the final DEF by `flow/lib/image.py`: four lanes around the spine,
 drawn as their abstracts with the lanes' TopMetal1 straps over them, the
 corridor at the die's centre where the stream and result port nets cross
@@ -44,24 +44,27 @@ netlist is the same, through a new timing round on the routed lane
   -0.061 ns), slew (80 pins, worst 1.955 ns), capacitance (9 SRAM output
   pins over 64 fF), fanout on two gated clock roots, and clock slew 265.7 ps
   on 8 pins of `u_blur`.
-- Top (r44): built from synthesis at the mended AHB slave on r44's lane
-  views; at this file's commit it had not reached GDS, and it has not been
-  signed off. Every top row below is from r43's top, which has the AHB slave
-  before the held-data mend and r43's lane.
-- Top (r43): built from synthesis on r43's lane through to GDS. The ECO
-  stage's route had 84 antenna nets and its two diode rounds left none. Its
-  sign-off (`signoff run signoff/pelmo_rcc.toml -j 2 --record`, started at
-  10:20) had not ended when this file was written (12:55). Ended: design,
-  size, structure, equivalence, LVS, grid, placement, crossings, DRC,
-  macros, coverage, bench, power, IR, routing, parasitics, corners, clocks,
-  gate simulation, RTL, SDC, constrained and exceptions pass;
-  antenna finds no net and failed only because the pending list still held
-  the top's antenna row, now removed; slack is OPEN on setup alone (-2.074
-  ns at slow in func, 265 endpoints, the refit prediction; hold, shift and
-  capture pass); electrical is OPEN (193 slew pins at slow, fanout 32 on the
-  fabric clock's root). The run was stopped before mutants, levels and the
-  record had results. Rows below that name r41 or r42d are from runs on the
-  RTL before the mends and on r37's lane.
+- Top (r44): built from synthesis at the mended AHB slave on r44's lane to
+  GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
+  diode rounds). Its timing items, run alone (`signoff run
+  signoff/pelmo_rcc.toml --only lock,design,slack,electrical,clocks -j 2`):
+  setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns, the refit
+  prediction; r43 -2.074 ns, r42d -1.519 ns with 244 endpoints and TNS
+  -75.6 ns), func hold passes, and new misses in shift and capture: hold
+  -0.120 ns at fast on 18 endpoints from `rst_pixel_n` and removal -0.076
+  ns on 4 from `rst_fabric_n`, which the flow's constraints never time
+  (false hold from both reset pins, as in func); slew 41 pins at slow (r43
+  193), fanout 32 on the fabric clock's root as in r43; clocks pass. The
+  full sign-off (`-j 2 --record`) started at 18:32 and had passed lock,
+  design, size and structure when this file was written; the rest had no
+  result. The top rows below for slack, hold, clocks and electrical are
+  r44's; the others are r43's until r44's run ends.
+- Top (r43, the AHB slave before the held-data mend, on r43's lane): its
+  sign-off passed every item but slack and electrical that had ended (DRC,
+  LVS, routing, antennas, IR, power, equivalence, bench, gate simulation and
+  the constraint items among them), and was stopped before mutants, levels
+  and the record had results. Rows below that name r41 or r42d are from
+  runs on the RTL before the mends and on r37's lane.
 - The project's checks (`make checks`) were last run on r41. They passed
   outline, hold area, stagger, reset, scan and exceptions, and missed port
   clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
@@ -93,11 +96,11 @@ netlist is the same, through a new timing round on the routed lane
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
 | mutants | 85% (control 70%) | lane pass (r44, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r44 lane sign-off; CI's function sign-off on 5220aa1 (as on 069f663) for the top |
-| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -2.074 ns, 265 of 11,913 endpoints, TNS -88.82 ns (the refit prediction, `u_refit.a_weight[0][2]` to `u_refit.factor[0][31]`); shift and capture pass | r43 sign-off, slack item (r42d: -1.519 ns, 244; r41: -1.864 ns, 749) |
-| top hold | >= 0 | pass in every mode (worst +0.034 ns at fast in func) | r43 sign-off, slack item (r41: -0.031 ns at fast in shift and capture) |
-| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r43 sign-off |
-| top slew, fanout, port buffers | 1 ns, 8; a buffer at each port | 193 pins over at slow (worst `wire12510/A` 2.09 ns; 16 at typical, 4 at fast); fanout 32 on `clkbuf_0_clk_ahb/X`; no pin over the capacitance limits | r43 sign-off, electrical item (r42d: 178 pins, worst 1.789 ns, no fanout fault) |
-| top global route | no overflow | 2,897 at the first route (2,746 on Metal5), taken up by the ECO stage's route | r43 (r37: 2,864) |
+| top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.540 ns, 214 of 11,913 endpoints, TNS -73.21 ns (the refit prediction, `u_refit.factor[0][146]` to `u_refit.factor[0][20]`); shift and capture setup pass | r44 sign-off, slack item run alone (r43: -2.074 ns, 265; r42d: -1.519 ns, 244, TNS -75.6 ns) |
+| top hold | >= 0 | func passes; shift and capture: hold -0.120 ns at fast (18 endpoints, `rst_pixel_n` into `u_ahb_slave.u_rst_pixel_sync.stage[0]`; -0.011 ns at typical) and removal -0.076 ns at fast (4, `rst_fabric_n` into `u_fabric_reset.u_sync.stage[0]`) | r44 sign-off, slack item run alone (r43: pass in every mode) |
+| top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r44 sign-off, clocks item run alone |
+| top slew, fanout, port buffers | 1 ns, 8; a buffer at each port | 41 pins over at slow (worst `u_lane1/tbl_wdata[51]` 1.584 ns), none at typical or fast; fanout 32 on `clkbuf_0_clk_ahb/X`; no pin over the capacitance limits | r44 sign-off, electrical item run alone (r43: 193 pins, worst 2.09 ns; r42d: 178, no fanout fault) |
+| top global route | no overflow | 3,045 at the first route (2,965 on Metal5), taken up by the ECO stage's route | r44 (r43: 2,897; r37: 2,864) |
 | top detailed route | clean | clean: the ECO stage's and the timing round's routes end with no router fault, and sign-off's routing item passes | r43 build and sign-off (r37: 832 faults) |
 | top antennas | none | none (the ECO stage's route had 84 antenna nets, two diode rounds left 0; the timing round put 3 diodes at the 2 nets its route made) | r43 sign-off (r41 and r42d: 1 net, r39: 90) |
 | top LVS | clean | clean | r43 sign-off (r39: 1 short and 17 faults at the lanes' edges) |
