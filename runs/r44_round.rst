@@ -195,8 +195,7 @@ their flops are on the fabric tree. The ECO stage's test clock balance moved
 the fabric tree by two delay cells as in r43, but on this route it ended
 with clk_fabric 0.211 ns after clk_pixel (r43: 0.009 ns before). The flow's
 constraints make hold from both reset pins false, as their functional view
-asks, so no repair of the flow sees these paths; the timing round has no
-repair in the test modes.
+asks, so no repair of the flow sees these paths.
 
 The setup figure is 0.021 ns worse than r42d's, with fewer failing endpoints
 and a smaller TNS, so the top is not back to the figure listed before r43 in
