@@ -201,3 +201,21 @@ The setup figure is 0.021 ns worse than r42d's, with fewer failing endpoints
 and a smaller TNS, so the top is not back to the figure listed before r43 in
 WNS. The whole sign-off had passed lock, design, size and structure when this
 record was written; its other items had no result.
+
+Probe: a second timing round on the lane
+----------------------------------------
+
+In a clone of a3d7ce5 in a cache folder, with a copy of r44's lane build,
+``flow/rcc_lane/eco_timing.tcl`` was changed (not committed) to run its round
+twice, the second on the extraction of the first round's route. The second
+round sized 2 drivers for slew, resized 11 cells, swapped 20 pins and added
+15 hold buffers (26 changed cells); by the flow's extraction the lane went
+from -0.60 ns (TNS -46.01 ns) to -0.42 ns (TNS -3.38 ns), hold +0.05 ns.
+Sign-off's timing items alone on it (``--only lock,design,slack,electrical``):
+setup -0.136 ns (6 endpoints, TNS -0.451 ns; r44 -0.314 ns, 46), output setup
+-0.151 ns on the same 4 seam ports, hold -0.053 ns on the same 12 endpoints,
+slew 75 pins at slow. The second round does not reach the output miss, whose
+path the flow's repair does not see as failing; the flow's output delays are
+set from the mean clock arrival (``at_mean_arrival``), and the sign-off report
+takes the required time from ``u_table_port.command_bank[5]``'s clock at 2.81
+ns. How the two references differ on this path was not worked out.
