@@ -43,7 +43,9 @@ netlist is the same, through a new timing round on the routed lane
   (4 endpoints; r37 had none), hold -0.053 ns at fast (12 endpoints; r37
   -0.061 ns), slew (80 pins, worst 1.955 ns), capacitance (9 SRAM output
   pins over 64 fF), fanout on two gated clock roots, and clock slew 265.7 ps
-  on 8 pins of `u_blur`.
+  on 8 pins of `u_blur`. A probe with a second timing round on the routed
+  lane (not committed) took setup to -0.136 ns in sign-off's timing items and
+  left the output miss as it was (`runs/r44_round.rst`).
 - Top (r44): built from synthesis at the mended AHB slave on r44's lane to
   GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
   diode rounds). Its timing items, run alone (`signoff run
@@ -56,8 +58,8 @@ netlist is the same, through a new timing round on the routed lane
   (false hold from both reset pins, as in func); slew 41 pins at slow (r43
   193), fanout 32 on the fabric clock's root as in r43; clocks pass. The
   full sign-off (`-j 2 --record`) started at 18:32 and had passed lock,
-  design, size and structure when this file was written; the rest had no
-  result. The top rows below for slack, hold, clocks and electrical are
+  design, size, structure, LVS and equivalence when this file was written
+  (19:27); the rest had no result. The top rows below for slack, hold, clocks and electrical are
   r44's; the others are r43's until r44's run ends.
 - Top (r43, the AHB slave before the held-data mend, on r43's lane): its
   sign-off passed every item but slack and electrical that had ended (DRC,
@@ -81,7 +83,8 @@ netlist is the same, through a new timing round on the routed lane
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
 - CI (`.ci/run`, clean clone, empty HOME) on 5220aa1: 12 of 12 steps passed
-  in about 56 minutes, beside the top's build and the lane's sign-off.
+  in about 56 minutes, beside the top's build and the lane's sign-off. Later
+  commits change the README, records, documents and the pending list only.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
