@@ -106,7 +106,7 @@ netlist is the same, through a new timing round on the routed lane
 | top global route | no overflow | 3,045 at the first route (2,965 on Metal5), taken up by the ECO stage's route | r44 (r43: 2,897; r37: 2,864) |
 | top detailed route | clean | clean: the ECO stage's and the timing round's routes end with no router fault, and sign-off's routing item passes | r43 build and sign-off (r37: 832 faults) |
 | top antennas | none | none (the ECO stage's route had 84 antenna nets, two diode rounds left 0; the timing round put 3 diodes at the 2 nets its route made) | r43 sign-off (r41 and r42d: 1 net, r39: 90) |
-| top LVS | clean | clean | r43 sign-off (r39: 1 short and 17 faults at the lanes' edges) |
+| top LVS | clean | clean | r44 sign-off (r43: clean; r39: 1 short and 17 faults at the lanes' edges) |
 | top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r43 sign-off (r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r43 sign-off |
 | top power, IR, crossings, equivalence, bench, coverage | pass | pass | r43 sign-off |
