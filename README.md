@@ -207,11 +207,13 @@ empty `build/` to its end (r37).
 
 What is open is listed in `signoff/pending` with its reason, in
 `doc/release.rst` with each open item's cause as of the release, and in
-`runs/`: the top's layout and sign-off at the current RTL (r44's top), the
-top's setup (the refit prediction) and slew after the ECO stage's route, the
-fanout of the fabric clock's root, the top's mutant score, the shift-mode IR
-drop, the lanes' test-clock arrivals in capture, flat timing, the lane's
-setup, output setup, hold, slew, capacitance, fanout and one clock branch,
+`runs/`: the top's whole sign-off at the current RTL (r44's top), the top's
+setup (the refit prediction) and slew after the ECO stage's route, the
+top's hold and removal at the reset pins in shift and capture, the fanout
+of the fabric clock's root, the top's mutant score, the shift-mode IR drop,
+the lanes' test-clock arrivals in capture, flat timing, the lane's setup,
+output setup at the seam ports, hold, slew, capacitance, fanout and one
+clock branch,
 the lane's mutant 2 (a survivor since r43 that no test catches; r44's
 survivors 7 and 27 are argued equivalent in doc/verification.rst), the
 refit latency, the levels check,
