@@ -199,9 +199,9 @@ asks, so no repair of the flow sees these paths.
 
 The setup figure is 0.021 ns worse than r42d's, with fewer failing endpoints
 and a smaller TNS, so the top is not back to the figure listed before r43 in
-WNS. The whole sign-off had passed lock, design, size, structure, LVS and
-equivalence when this record was written (19:27); its other items had no
-result.
+WNS. The whole sign-off had passed lock, design, size, structure, LVS,
+equivalence, bench, placement, DRC, grid and antennas when this record was
+written (19:52); its other items had no result.
 
 Probe: a second timing round on the lane
 ----------------------------------------

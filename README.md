@@ -58,8 +58,8 @@ netlist is the same, through a new timing round on the routed lane
   (false hold from both reset pins, as in func); slew 41 pins at slow (r43
   193), fanout 32 on the fabric clock's root as in r43; clocks pass. The
   full sign-off (`-j 2 --record`) started at 18:32 and had passed lock,
-  design, size, structure, LVS and equivalence when this file was written
-  (19:27); the rest had no result. The top rows below for slack, hold, clocks and electrical are
+  design, size, structure, LVS, equivalence, bench, placement, DRC, grid and
+  antennas when this file was written (19:52); the rest had no result. The top rows below for slack, hold, clocks and electrical are
   r44's; the others are r43's until r44's run ends.
 - Top (r43, the AHB slave before the held-data mend, on r43's lane): its
   sign-off passed every item but slack and electrical that had ended (DRC,
@@ -105,9 +105,9 @@ netlist is the same, through a new timing round on the routed lane
 | top slew, fanout, port buffers | 1 ns, 8; a buffer at each port | 41 pins over at slow (worst `u_lane1/tbl_wdata[51]` 1.584 ns), none at typical or fast; fanout 32 on `clkbuf_0_clk_ahb/X`; no pin over the capacitance limits | r44 sign-off, electrical item run alone (r43: 193 pins, worst 2.09 ns; r42d: 178, no fanout fault) |
 | top global route | no overflow | 3,045 at the first route (2,965 on Metal5), taken up by the ECO stage's route | r44 (r43: 2,897; r37: 2,864) |
 | top detailed route | clean | clean: the ECO stage's and the timing round's routes end with no router fault, and sign-off's routing item passes | r43 build and sign-off (r37: 832 faults) |
-| top antennas | none | none (the ECO stage's route had 84 antenna nets, two diode rounds left 0; the timing round put 3 diodes at the 2 nets its route made) | r43 sign-off (r41 and r42d: 1 net, r39: 90) |
+| top antennas | none | none (the ECO stage's route had 81 antenna nets, two diode rounds left 0; the timing round's route had 3, one diode round left 0) | r44 sign-off (r43: none; r41 and r42d: 1 net, r39: 90) |
 | top LVS | clean | clean | r44 sign-off (r43: clean; r39: 1 short and 17 faults at the lanes' edges) |
-| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r43 sign-off (r39: 126 markers at the lanes' edges) |
+| top DRC | clean | clean (the lanes are black boxes in it; density not checked by the command) | r44 sign-off (r43: clean; r39: 126 markers at the lanes' edges) |
 | top macros | the lane's own views | pass | r43 sign-off |
 | top power, IR, crossings, equivalence, bench, coverage | pass | pass | r43 sign-off |
 | levels check | every level signed off | open: r41 read the lane's r37 run, OPEN on slack, clocks and electrical; r43's and r44's lane runs are OPEN on the same items | r41 sign-off |
