@@ -379,10 +379,12 @@ the next such edge (``held_loaded`` set), at which every held flop keeps its
 value. A ``rst_fabric_n`` fall next to the edge where ``req`` rises therefore
 cannot change the command, through the slave's flops or through the bus,
 whose write data a master held in reset by the same pin may change as the
-pin falls. ``held_loaded`` decides both the load and the rise at that edge, so
-a reset that clears it first lets the command load again only at an edge
-where ``req`` stays low, and a fall next to the first load clears the slave
-before ``req`` can rise. After either reset no request starts until the previous
+pin falls. ``held_loaded`` decides whether the held flops load at that edge,
+and it has no reset, so no reset can change it next to the edge: a reset that
+clears the slave's state there takes away the launch and keeps the held flops
+as they are. ``held_loaded`` clears at the first edge of a reset, since there
+is no launch in IDLE. A fall next to the first load clears the slave before
+``req`` can rise. After either reset no request starts until the previous
 handshake has cleared on both sides. The pixel side takes a request that is
 already high when its reset releases as already seen, so that it is never
 performed twice. An access that needs the pixel domain while that domain is
@@ -432,8 +434,14 @@ has changed takes its reset value or keeps its own, as if ``rst_n`` reached
 that flop before or after the edge. After the edge each bit of the flops
 without reset (the held and next command registers and ``clean``) takes the
 early copy's value or keeps its own, as if the reset had changed its input in
-time for some of them and not for others. Both copies take ``rst_n`` from their own
-``rcc_fabric_reset``. A ``req`` that the reset drops 1 ps after the edge that
+time for some of them and not for others. A third copy meets the edge with
+the late copy's mixture and some more of the reset bits on top (in half the
+trials all bits of one flop chosen at random, in the others a random choice),
+as the inputs of flops without reset see a reset bit that the flops with
+reset, ``req`` among them, did not see in time. After the edge each of those
+bits in the late copy takes the third copy's value: all of them, none or a
+random choice, the three equally often. Each copy takes ``rst_n`` from its
+own ``rcc_fabric_reset``. A ``req`` that the reset drops 1 ps after the edge that
 raised it is taken by the pixel side in one run of each mix and missed in the
 other, and each of the two runs is made with a master whose write data stays
 on the bus through the reset and with one whose data register the pin clears,
@@ -457,7 +465,7 @@ bus, with its direction, target, index and data, or nothing.
 
 The check runs seeds 1 to 4 and stops at the first failure. For
 ``rst_pixel_n`` no flop but the synchronizer's first differs between the
-copies, so no trial splits. The checks' self-test keeps four older slaves on
+copies, so no trial splits. The checks' self-test keeps five older slaves on
 which the check must fail. On the one whose ``clean`` the pin cleared
 directly it finds hangs. On the one whose next command registers ``rst_n``
 cleared it finds partly cleared commands, for example a write of
@@ -468,8 +476,12 @@ refused write's data when the reset reaches ``state[1]`` before the edge that
 ends an ERROR response and ``state[0]`` after it. On the one that loaded the
 write data from the bus at every launch edge, including the edge where ``req``
 rises, it finds writes executed with data that was never written, for example
-a write of ``SPOT_R_HI`` executed with 0 when the pin clears ``HWDATA`` just
-before that edge (14 of 14,400 trials on seed 1, run at the mend).
+a write of ``SPOT_R_HI`` executed with data partly or wholly 0 when the pin
+clears ``HWDATA`` just before that edge (14 of 14,400 trials on seed 1 with
+the third copy). On the one whose ``held_loaded`` had an asynchronous reset,
+it finds writes executed with data partly taken from the bus after the pin
+cleared it, when the reset clears ``held_loaded`` in time for the held flops'
+load enable and not for ``req`` (5 of 14,400 trials on seed 1).
 
 Test
 ----

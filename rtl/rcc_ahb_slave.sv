@@ -175,8 +175,9 @@ module rcc_ahb_slave (
   // launch edge with held_loaded set, at which the held flops keep their values. A reset
   // next to the edge where req rises therefore cannot change the command: not through the
   // slave's own flops, and not through the bus, whose write data a master in reset may
-  // change as the pin falls. held_loaded decides both at that edge, so the held command
-  // loads again (from the bus as it is then) only at an edge where req stays low.
+  // change as the pin falls. held_loaded has no reset, so no reset can change it next to
+  // that edge: a reset that clears launch there only keeps the held flops as they are. It
+  // clears at the first edge of a reset, where launch is 0 since state is IDLE.
   assign clear = !req && !ack_sync && !busy_sync && (quiet_count == 3'd0);
   assign launch = (state == START) && up_sync && clean && clear;
   assign load_held = launch && !held_loaded;
@@ -202,10 +203,8 @@ module rcc_ahb_slave (
       ahb_hrdata <= '0;
       req <= 1'b0;
       quiet_count <= QUIET_CYCLES;
-      held_loaded <= 1'b0;
     end else begin
       answering <= 1'b0;
-      held_loaded <= launch;
 
       case (state)
         IDLE: begin
@@ -277,8 +276,10 @@ module rcc_ahb_slave (
   end
 
   // Held command
-  // No reset here, so a fabric reset cannot change what the pixel side is reading.
+  // No reset here, so a fabric reset cannot change what the pixel side is reading. Nor has
+  // held_loaded, which decides whether these flops load at the edge where req can rise.
   always_ff @(posedge clk) begin
+    held_loaded <= launch;
     if (load_held) begin
       held_write <= next_write;
       held_table <= next_table;

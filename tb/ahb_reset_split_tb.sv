@@ -14,6 +14,13 @@
 // reset takes a's value or keeps b's. Copy b then runs on alone, and the pixel side executes
 // what b holds, which must be the command on the bus or nothing.
 //
+// A reset bit cleared just before the edge can reach the inputs of some flops in time and
+// miss others. A third copy c therefore meets the edge with b's mixture and, on top of it,
+// some more of the bits that a's reset changed, chosen at random; after the edge each bit of
+// the flops without reset in b may also take c's value. The flops with reset in b, req among
+// them, are clocked from b's mixture alone, so a bit that c clears is one that b's req did not
+// see in time.
+//
 // Every fabric-reset mix runs with two masters: one whose write data stays on the bus through
 // the reset, and one held in reset by the same pin whose data register the pin clears, so that
 // HWDATA goes to 0 as the pin falls in copy a, before the edge. AHB-Lite asks a master in
@@ -62,8 +69,10 @@ module ahb_reset_split_tb;
   bit clk_pixel;
   bit fabric_pin_a;
   bit fabric_pin_b;
+  bit fabric_pin_c;
   wire rst_n_a;
   wire rst_n_b;
+  wire rst_n_c;
   bit pin_a;
   bit pin_b;
 
@@ -94,6 +103,14 @@ module ahb_reset_split_tb;
   wire [11:0] held_index_b;
   wire [31:0] held_wdata_a;
   wire [31:0] held_wdata_b;
+  wire [31:0] hrdata_c;
+  wire        hreadyout_c;
+  wire        hresp_c;
+  wire        req_c;
+  wire        held_write_c;
+  wire        held_table_c;
+  wire [11:0] held_index_c;
+  wire [31:0] held_wdata_c;
 
   // pixel side, shared
   bit        ack;
@@ -115,6 +132,13 @@ module ahb_reset_split_tb;
     .rst_fabric_n(fabric_pin_b),
     .test_mode   (1'b0),
     .rst_n       (rst_n_b)
+  );
+
+  rcc_fabric_reset fabric_reset_c (
+    .clk         (clk_fabric),
+    .rst_fabric_n(fabric_pin_c),
+    .test_mode   (1'b0),
+    .rst_n       (rst_n_c)
   );
 
   rcc_ahb_slave a (
@@ -163,6 +187,33 @@ module ahb_reset_split_tb;
     .held_table   (held_table_b),
     .held_index   (held_index_b),
     .held_wdata   (held_wdata_b),
+    .pixel_ack    (ack),
+    .pixel_busy   (busy),
+    .pixel_up     (up),
+    .pixel_rdata  (rdata)
+  );
+
+  // Copy c follows b's pixel pin; it is used only next to a fabric-reset edge.
+  rcc_ahb_slave c (
+    .clk          (clk_fabric),
+    .rst_n        (rst_n_c),
+    .rst_fabric_n (fabric_pin_c),
+    .rst_pixel_n  (pin_b),
+    .ahb_hsel     (hsel),
+    .ahb_haddr    (haddr),
+    .ahb_htrans   (htrans),
+    .ahb_hwrite   (hwrite),
+    .ahb_hsize    (hsize),
+    .ahb_hwdata   (hwdata),
+    .ahb_hready   (hready),
+    .ahb_hrdata   (hrdata_c),
+    .ahb_hreadyout(hreadyout_c),
+    .ahb_hresp    (hresp_c),
+    .req          (req_c),
+    .held_write   (held_write_c),
+    .held_table   (held_table_c),
+    .held_index   (held_index_c),
+    .held_wdata   (held_wdata_c),
     .pixel_ack    (ack),
     .pixel_busy   (busy),
     .pixel_up     (up),
@@ -344,7 +395,30 @@ module ahb_reset_split_tb;
     if (taken != 0) mixed_names = {mixed_names, $sformatf(" %s(%0h)", `"name`", taken)}; \
   end
 
-`define COPY_FLOP(name) a.name = b.name;
+`define COPY_FLOP(name) a.name = b.name; c.name = b.name;
+
+// Copy c: b's mixture, then more of the bits that a's reset changed: in half the trials the
+// bits of one flop chosen at random, in the others a random choice of all of them
+`define LATE_COUNT(name) if (a.name !== b.name) late_count++;
+
+`define LATE_BITS(name) \
+  c.name = b.name; \
+  if (a.name !== c.name) begin \
+    late_index++; \
+    if (late_one) taken = (late_index == late_pick) ? 64'(a.name ^ c.name) : '0; \
+    else taken = (a.name ^ c.name) & late_bits(); \
+    c.name = c.name ^ taken; \
+    if (taken != 0) late_names = {late_names, $sformatf(" %s(%0h)", `"name`", taken)}; \
+  end
+
+// After the edge, a flop without reset in b takes c's value or keeps its own: every bit, no
+// bit or a random choice, as race_mode says
+`define RACE_C(name) \
+  if (c.name !== b.name) begin \
+    taken = (c.name ^ b.name) & race_bits(); \
+    b.name = b.name ^ taken; \
+    if (taken != 0) raced_names = {raced_names, $sformatf(" %s(%0h)", `"name`", taken)}; \
+  end
 
   task automatic split_flops();
     differing = 0;
@@ -399,6 +473,100 @@ module ahb_reset_split_tb;
     return bits;
   endfunction
 
+  // Copy c's extra bits and its race come from a generator of their own, seeded with the mix,
+  // in every mix mode: the pure mixes of b are where the extra bits matter most.
+  int unsigned late_state;
+  bit late_one;
+  int late_count;
+  int late_index;
+  int late_pick;
+  string late_names;
+  string raced_names;
+
+  int race_mode;
+
+  function automatic logic [63:0] race_bits();
+    if (race_mode == 0) return '0;
+    if (race_mode == 1) return '1;
+    return late_bits();
+  endfunction
+
+  function automatic logic [63:0] late_bits();
+    logic [63:0] bits;
+    for (int half = 0; half < 2; half++) begin
+      late_state ^= late_state << 13;
+      late_state ^= late_state >> 17;
+      late_state ^= late_state << 5;
+      bits = {bits[31:0], 32'(late_state)};
+    end
+    return bits;
+  endfunction
+
+  // Copy c meets the edge with b's mixture and some more of a's reset bits
+  task automatic late_reset_bits();
+    late_names = "";
+    late_count = 0;
+    late_index = 0;
+    if (a.state !== b.state) late_count++;
+    `LATE_COUNT(ready)
+    `LATE_COUNT(answering)
+    `LATE_COUNT(clean)
+    `LATE_COUNT(ahb_hresp)
+    `LATE_COUNT(ahb_hrdata)
+    `LATE_COUNT(next_write)
+    `LATE_COUNT(next_table)
+    `LATE_COUNT(next_index)
+    `LATE_COUNT(req)
+    `LATE_COUNT(quiet_count)
+`ifndef SPLIT_NO_HELD_LOADED
+    `LATE_COUNT(held_loaded)
+`endif
+    `LATE_COUNT(held_write)
+    `LATE_COUNT(held_table)
+    `LATE_COUNT(held_index)
+    `LATE_COUNT(held_wdata)
+    `LATE_COUNT(early)
+    `LATE_COUNT(early_held)
+    `LATE_COUNT(phase_write)
+    `LATE_COUNT(phase_table)
+    `LATE_COUNT(phase_bad)
+    `LATE_COUNT(phase_index)
+    late_one = late_bits() % 2 == 0;
+    late_pick = (late_count > 0) ? int'(late_bits() % 64'(late_count)) + 1 : 0;
+    void'($cast(c.state, int'(b.state)));
+    if (a.state !== c.state) begin
+      late_index++;
+      if (late_one) taken = (late_index == late_pick) ? 64'(int'(a.state) ^ int'(c.state)) : '0;
+      else taken = 64'(int'(a.state) ^ int'(c.state)) & late_bits();
+      void'($cast(c.state, int'(c.state) ^ int'(taken[1:0])));
+      if (taken != 0) late_names = {late_names, $sformatf(" state(%0h)", taken)};
+    end
+    `LATE_BITS(ready)
+    `LATE_BITS(answering)
+    `LATE_BITS(clean)
+    `LATE_BITS(ahb_hresp)
+    `LATE_BITS(ahb_hrdata)
+    `LATE_BITS(next_write)
+    `LATE_BITS(next_table)
+    `LATE_BITS(next_index)
+    `LATE_BITS(req)
+    `LATE_BITS(quiet_count)
+`ifndef SPLIT_NO_HELD_LOADED
+    `LATE_BITS(held_loaded)
+`endif
+    `LATE_BITS(held_write)
+    `LATE_BITS(held_table)
+    `LATE_BITS(held_index)
+    `LATE_BITS(held_wdata)
+    `LATE_BITS(early)
+    `LATE_BITS(early_held)
+    `LATE_BITS(phase_write)
+    `LATE_BITS(phase_table)
+    `LATE_BITS(phase_bad)
+    `LATE_BITS(phase_index)
+    fabric_reset_c.u_sync.stage = fabric_reset_b.u_sync.stage;
+  endtask
+
   task automatic mix_reset_bits();
     differing_bits = 0;
     taken_bits = 0;
@@ -438,6 +606,7 @@ module ahb_reset_split_tb;
 
   task automatic align_copies();
     void'($cast(a.state, int'(b.state)));
+    void'($cast(c.state, int'(b.state)));
     `COPY_FLOP(ready)
     `COPY_FLOP(answering)
     `COPY_FLOP(clean)
@@ -462,6 +631,7 @@ module ahb_reset_split_tb;
     `COPY_FLOP(phase_bad)
     `COPY_FLOP(phase_index)
     fabric_reset_a.u_sync.stage = fabric_reset_b.u_sync.stage;
+    fabric_reset_c.u_sync.stage = fabric_reset_b.u_sync.stage;
   endtask
 
   // Bus checks
@@ -558,9 +728,10 @@ module ahb_reset_split_tb;
     split_edge = 0;
   endtask
 
-  // Fabric pin of both copies next to an edge. Copy a's rst_n falls with its pin, 1 ps before
-  // the edge, and so does the write data of a master whose data register the pin clears. Half a picosecond later the bits that it cleared are mixed into b, which meets
-  // the edge with that mixture and then falls into reset 1 ps after the edge.
+  // Fabric pin of the copies next to an edge. Copy a's rst_n falls with its pin, 1 ps before
+  // the edge, and so does the write data of a master whose data register the pin clears.
+  // Half a picosecond later the bits that it cleared are mixed into b, and into c with more of
+  // them; b and c meet the edge with those mixtures and fall into reset 1 ps after it.
   task automatic drop_fabric_at(real edge_time);
     #(edge_time - $realtime - 0.001);
     bus_live = 0;
@@ -568,17 +739,35 @@ module ahb_reset_split_tb;
     if (clearing_master) hwdata = 0;
     #0.0005;
     mix_reset_bits();
+    late_reset_bits();
     #0.0015;
     fabric_pin_b = 0;
+    fabric_pin_c = 0;
     #0.5;
     race_flops();
   endtask
 
   // A reset that clears a flop just before the edge also changes the inputs of the flops
   // without reset behind it, too late for some of them. So after the edge each of their bits
-  // takes a's value (its input changed in time) or keeps b's.
+  // takes c's value (its input saw more of the reset than b's flops with reset did), then a's
+  // value (its input saw all of it), or keeps b's.
   task automatic race_flops();
     string earlier = mixed_names;
+    raced_names = "";
+    race_mode = int'(late_bits() % 3);
+    `RACE_C(held_write)
+    `RACE_C(held_table)
+    `RACE_C(held_index)
+    `RACE_C(held_wdata)
+    `RACE_C(next_write)
+    `RACE_C(next_table)
+    `RACE_C(next_index)
+    `RACE_C(clean)
+`ifndef SPLIT_NO_HELD_LOADED
+    `RACE_C(held_loaded)
+`endif
+    earlier = {earlier, " c took:", choose(late_names == "", " none", late_names), " b took from c after the edge:",
+               choose(raced_names == "", " none", raced_names)};
     mixed_names = "";
     `MIX_BITS(held_write)
     `MIX_BITS(held_table)
@@ -588,7 +777,10 @@ module ahb_reset_split_tb;
     `MIX_BITS(next_table)
     `MIX_BITS(next_index)
     `MIX_BITS(clean)
-    mixed_names = {earlier, " after the edge:", mixed_names};
+`ifndef SPLIT_NO_HELD_LOADED
+    `MIX_BITS(held_loaded)
+`endif
+    mixed_names = {earlier, " b took from a after the edge:", mixed_names};
   endtask
 
   // After a failed trial both copies go through a fabric reset, so that the next trial starts
@@ -597,12 +789,14 @@ module ahb_reset_split_tb;
     bus_live = 0;
     fabric_pin_a = 0;
     fabric_pin_b = 0;
+    fabric_pin_c = 0;
     pin_a = 1;
     pin_b = 1;
     repeat (FABRIC_RESET_CYCLES) @(posedge clk_fabric);
     #1;
     fabric_pin_a = 1;
     fabric_pin_b = 1;
+    fabric_pin_c = 1;
     repeat (17) @(posedge clk_fabric);
     bus_live = 1;
   endtask
@@ -716,6 +910,7 @@ module ahb_reset_split_tb;
     end
     mix_mode = mode;
     mix_state = mix_seed;
+    late_state = mix_seed ^ 32'h9e3779b8;
     take_runt = take;
     clearing_master = clears;
     trials++;
@@ -751,6 +946,7 @@ module ahb_reset_split_tb;
     #(fall_time + FABRIC_RESET_CYCLES * FABRIC_PERIOD + 7.0 - $realtime);
     fabric_pin_a = 1;
     fabric_pin_b = 1;
+    fabric_pin_c = 1;
     repeat (17) @(posedge clk_fabric);
     done = executions;
     if (!hung && !error && answer_time < fall_time - 0.5 && done != 1)
@@ -804,9 +1000,11 @@ module ahb_reset_split_tb;
     pin_b = 0;
     fabric_pin_a = 0;
     fabric_pin_b = 0;
+    fabric_pin_c = 0;
     #(PIXEL_RESET_CYCLES * PIXEL_PERIOD + 0.37);
     fabric_pin_a = 1;
     fabric_pin_b = 1;
+    fabric_pin_c = 1;
     pin_a = 1;
     pin_b = 1;
     repeat (17) @(posedge clk_fabric);

@@ -75,7 +75,8 @@ expect reset_missing_kit 2 "cannot run: kit cell model" \
 
 # AHB slave split-reset check, on the slave whose clean flop the pin cleared directly, the
 # one whose next command registers rst_n cleared, the one that loads the held command at
-# the edge where req rises, and the one that loads the write data from the bus at that edge
+# the edge where req rises, the one that loads the write data from the bus at that edge, and
+# the one whose held_loaded a reset can clear for the held flops' load enable and not for req
 split=(make --no-print-directory check-ahb-split SPLIT_STOP=100000)
 cases=tests/cases/ahb_split
 
@@ -85,8 +86,10 @@ expect ahb_split_next_reset 2 "^SPLIT FAIL wrong command: (register|table) (read
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_next_reset.sv SPLIT_DEFINES=+define+SPLIT_NO_HELD_LOADED SPLIT_OUT=$work/ahb_split_next_reset
 expect ahb_split_one_edge_launch 2 "^SPLIT FAIL wrong command: (register|table) (read|write) of [a-z]+ [0-9]+.* executed as .* after the edge: .*held_" \
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_one_edge_launch.sv SPLIT_DEFINES=+define+SPLIT_NO_HELD_LOADED SPLIT_OUT=$work/ahb_split_one_edge_launch
-expect ahb_split_bus_data_at_req 2 "^SPLIT FAIL wrong command: (register|table) write of [a-z]+ [0-9]+ with [0-9a-f]+ executed as .* with 00000000 .*HWDATA cleared by the pin" \
+expect ahb_split_bus_data_at_req 2 "^SPLIT FAIL wrong command: (register|table) write of [a-z]+ [0-9]+ with [0-9a-f]+ executed as (register|table) write of [a-z]+ [0-9]+ with [0-9a-f]+ .*HWDATA cleared by the pin" \
   "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_bus_data_at_req.sv SPLIT_OUT=$work/ahb_split_bus_data_at_req
+expect ahb_split_held_loaded_reset 2 "^SPLIT FAIL wrong command: (register|table) write of [a-z]+ [0-9]+ with [0-9a-f]+ executed as .* c took:.* held_loaded\\(1\\).* b took from c after the edge:.* held_wdata" \
+  "${split[@]}" SPLIT_SLAVE=$cases/rcc_ahb_slave_held_loaded_reset.sv SPLIT_OUT=$work/ahb_split_held_loaded_reset
 expect ahb_split_missing_slave 2 "%Error: .*absent.sv" \
   "${split[@]}" SPLIT_SLAVE=$cases/absent.sv SPLIT_OUT=$work/ahb_split_missing_slave
 
