@@ -63,15 +63,24 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # Both resets are asynchronous and enter through synchronizers. A bound of one
 # period of the receiving clock makes each act within a cycle of its edge.
+# Their hold is false against the functional clocks only: in the shift and
+# capture modes the resets are inputs of the tester on clk_shift, hold
+# included, and r44's flow, with hold false from both pins against every
+# clock, left -0.120 ns at rst_pixel_n and a removal of -0.076 ns at
+# rst_fabric_n in those modes at fast, which no repair had seen.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_pixel_n]
-set_false_path -hold -from [get_ports rst_pixel_n]
+set_false_path -hold -from [get_ports rst_pixel_n] -to [get_clocks {clk_pixel clk_fabric}]
 
 # The pixel reset synchronizer has no clear pin, so its first stage is a data
 # endpoint. The flow's endpoint check wants a clock on its input, so the flow
 # alone gives the pin one; the maximum delay above still sets the bound.
 set_input_delay -clock clk_pixel 0.0 [get_ports rst_pixel_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
+set_false_path -hold -from [get_ports rst_fabric_n] -to [get_clocks {clk_pixel clk_fabric}]
+
+# the resets as the shift and capture constraints time them
+set_input_delay {*}$shift -max 8.0 -add_delay [get_ports {rst_pixel_n rst_fabric_n}]
+set_input_delay {*}$shift -min 0.0 -add_delay [get_ports {rst_pixel_n rst_fabric_n}]
 
 # The AHB crossing is a four-phase handshake through two-stage synchronizers,
 # with its words held while it runs. One period of the receiving clock gets

@@ -54,6 +54,65 @@ proc capture_gap {early_pins late_pins} {
 }
 
 
+# A level of buffers under each clock buffer with more loads than the kit's
+# fanout limit. In r44 the tree builder's H-tree for clk_ahb hung its 32 leaf
+# buffers straight on the root buffer (the levels' segments were one or two
+# wire units long, and no buffer went at them), and sign-off found
+# clkbuf_0_clk_ahb/X at a fanout of 32 against 8. The loads are taken in
+# order of x, in groups of at most the limit, and each group gets a buffer
+# at its centre. The level adds a buffer's delay to that branch, which the
+# balance and the repairs below see.
+proc split_clock_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] found x y
+          lappend loads [list $x $y [$load getName]]
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+      set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+      set root [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach member $members {
+          lassign $member x y name
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [get_pins [db_name $name]]
+        }
+        set count [llength $members]
+        set name ${root}_split$group
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [db_name [$net getName]]] -load_pins $pins \
+          -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+          -buffer_name $name -net_name ${name}_net
+        incr added
+      }
+      puts [format "clock fanout: %s drove %d loads, %d buffers under it" [$inst getName] [llength $loads] $groups]
+    }
+  }
+  return $added
+}
+
 set early_pins [domain_clock_pins $test_clock_early]
 set late_pins [domain_clock_pins $test_clock_late]
 extract_for_eco 5_2_eco_before
@@ -90,6 +149,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 source $route_settings
 global_route -start_incremental
+puts "clock fanout: [split_clock_fanout $cts_cluster_size [lindex $cts_buffers end]] buffers added"
 
 # the port's buffer, beside the first delay cell
 set test_clock_port_buffer sg13g2_buf_4

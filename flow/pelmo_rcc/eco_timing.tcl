@@ -17,11 +17,20 @@
 # session stopped on the global router's state after its route (r42:
 # RSZ-0074, a tree from the global routes for u_refit.a_weight[0][20]), so the
 # round is a stage of its own on the saved database.
+#
+# A second round follows on the extraction of the first round's route, as in
+# the lane's round: in r44's probe on the lane it took sign-off's setup from
+# -0.314 to -0.136 ns. The constraints are read after the first extraction,
+# since at_mean_arrival chooses the port budgets' reference register when
+# they are read, and before the extraction the lane's choice fell on a
+# register clocked 0.29 ns later than sign-off's (lane eco_timing.tcl).
 source $::env(FLOW_DIR)/lib/common.tcl
 set ::clock_tree_built 1
 
 read_physical_views
 load_design $build_dir/5_2_eco.odb
+source $::env(FLOW_DIR)/lib/eco_procs.tcl
+extract_for_eco 5_4_eco_timing_before
 read_constraints
 set_layers
 set_propagated_clock [all_clocks]
@@ -29,53 +38,31 @@ source $::env(FLOW_DIR)/$::env(BLOCK)/clock.tcl
 set route_settings $::env(FLOW_DIR)/$::env(BLOCK)/route.tcl
 source $route_settings
 source $::env(FLOW_DIR)/$::env(BLOCK)/port_guides.tcl
-source $::env(FLOW_DIR)/lib/eco_procs.tcl
 
-extract_for_eco 5_4_eco_timing_before
 puts "eco timing: on the ECO stage's route"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_4_eco_timing_drv_before.txt
 
-# Only new and resized cells may move, into the sites that the filler held.
-remove_fillers
-set block [ord::get_db_block]
-set masters_before [instance_masters]
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-puts "eco timing: [size_slew_drivers $build_dir/5_4_eco_timing_slew_sizing.txt 3] drivers sized for slew"
-# Buffer removal builds its trees from the global routes, and on this database
-# those do not reach every pin (r42c: RSZ-0074 at fanout11840/X, a route to 1
-# of 5 pins), since the port nets' guides are replaced and the detailed
-# router's guide updates are saved. So sizing and pin swaps alone.
-repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
-global_route -end_incremental -allow_congestion
-straighten_port_guides $edge_port_blocks $route_gcell
-filler_placement $filler_cells
-connect_supplies
-check_supplies placed
-detailed_route -output_drc $build_dir/5_4_eco_timing_drc.rpt \
-  -droute_end_iter $drt_iterations \
-  -save_guide_updates \
-  -verbose 1
-
-# diodes on the changed route, as in the ECO stage
-set antenna_report $build_dir/5_4_eco_timing_antenna.txt
-set antenna_nets [check_antennas -report_file $antenna_report]
-puts "eco timing: $antenna_nets antenna nets after the route"
-set antenna_round 0
-while {$antenna_nets > 0 && $antenna_round < 2} {
-  incr antenna_round
+proc timing_round {round} {
+  global build_dir route_adjustments hold_margin filler_cells drt_iterations edge_port_blocks route_gcell
+  # Only new and resized cells may move, into the sites that the filler held.
   remove_fillers
+  set block [ord::get_db_block]
   set masters_before [instance_masters]
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
-  insert_antenna_diodes $antenna_report sg13g2_antennanp eco_timing_antenna_round$antenna_round
-  move_changed_cells $masters_before
+  puts "eco timing: [size_slew_drivers $build_dir/5_4_eco_timing_slew_sizing_$round.txt 3] drivers sized for slew"
+  # Buffer removal builds its trees from the global routes, and on this database
+  # those do not reach every pin (r42c: RSZ-0074 at fanout11840/X, a route to 1
+  # of 5 pins), since the port nets' guides are replaced and the detailed
+  # router's guide updates are saved. So sizing and pin swaps alone.
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
   global_route -end_incremental -allow_congestion
   straighten_port_guides $edge_port_blocks $route_gcell
   filler_placement $filler_cells
@@ -85,9 +72,40 @@ while {$antenna_nets > 0 && $antenna_round < 2} {
     -droute_end_iter $drt_iterations \
     -save_guide_updates \
     -verbose 1
+
+  # diodes on the changed route, as in the ECO stage
+  set antenna_report $build_dir/5_4_eco_timing_antenna.txt
   set antenna_nets [check_antennas -report_file $antenna_report]
-  puts "eco timing: $antenna_nets antenna nets after diode round $antenna_round"
+  puts "eco timing: $antenna_nets antenna nets after the route"
+  set antenna_round 0
+  while {$antenna_nets > 0 && $antenna_round < 2} {
+    incr antenna_round
+    remove_fillers
+    set masters_before [instance_masters]
+    global_route -start_incremental
+    insert_antenna_diodes $antenna_report sg13g2_antennanp eco_timing${round}_antenna_round$antenna_round
+    move_changed_cells $masters_before
+    global_route -end_incremental -allow_congestion
+    straighten_port_guides $edge_port_blocks $route_gcell
+    filler_placement $filler_cells
+    connect_supplies
+    check_supplies placed
+    detailed_route -output_drc $build_dir/5_4_eco_timing_drc.rpt \
+      -droute_end_iter $drt_iterations \
+      -save_guide_updates \
+      -verbose 1
+    set antenna_nets [check_antennas -report_file $antenna_report]
+    puts "eco timing: $antenna_nets antenna nets after diode round $antenna_round"
+  }
 }
+
+timing_round 1
+extract_for_eco 5_4_eco_timing_round2
+puts "eco timing: after round 1"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+timing_round 2
 
 extract_for_eco 5_4_eco_timing_after
 puts "eco timing: after the round"
