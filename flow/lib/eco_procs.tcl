@@ -45,7 +45,14 @@ proc move_changed_cells {masters_before} {
       incr changed
     }
   }
-  detailed_placement -max_displacement $max_displacement
+  # In r45's lane, the second timing round's legalization found no site for
+  # one resized buffer (fanout14409) within the level's displacement and
+  # stopped (DPL-0036), so a failed legalization is tried once more with the
+  # top's wider one before the stage stops.
+  if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
+    puts "eco: legalization failed ($message), again with a displacement of {300 1000}"
+    detailed_placement -max_displacement {300 1000}
+  }
   check_legal
   foreach inst $kept {
     $inst setPlacementStatus PLACED
