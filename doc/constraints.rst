@@ -357,8 +357,7 @@ under case analysis.
 The ``func`` run also takes out the ``-hold`` false paths from
 ``rst_pixel_n`` and ``rst_fabric_n``. Neither port has an input delay in
 ``func``, so no hold path starts at them and the check finds nothing to cut.
-Their bound is the ``set_max_delay`` alone. The same holds for
-``rst_fabric_n`` in the flow SDC, which gives it no input delay either.
+Their bound is the ``set_max_delay`` alone.
 
 The remaining exceptions inside one clock are in the flow SDCs. There
 ``test_mode`` and ``scan_en`` are free, so no endpoint could pass the check,
@@ -381,13 +380,15 @@ netlist cannot show.
      - ``set_false_path -setup`` from ``test_mode``
      - the same reason. Its hold paths stay timed, for repair.
    * - ``pelmo_rcc_flow.sdc``
-     - ``set_false_path -hold`` from ``rst_pixel_n``, which the flow times
-       against ``clk_pixel``
-     - the port is asynchronous and enters through ``u_pixel_reset.u_sync``
-       in functional operation. With ``test_mode`` free the bypass carries it
-       to every pixel flop, so these hold paths get no repair in the flow.
-       Sign-off times them in ``shift`` and ``capture``, where the port is a
-       tester input on ``clk_shift``.
+     - ``set_false_path -hold`` from ``rst_pixel_n`` and ``rst_fabric_n`` to
+       ``clk_pixel`` and ``clk_fabric``
+     - both ports are asynchronous and enter through synchronizers in
+       functional operation, as in ``func``. In ``shift`` and ``capture`` they
+       are tester inputs on ``clk_shift``, and the flow SDC gives them the
+       same ``clk_shift`` input delays, so that their hold paths in those
+       modes get repair. r44, with hold false from both ports against every
+       clock, left -0.120 ns at ``rst_pixel_n`` and a removal of -0.076 ns at
+       ``rst_fabric_n`` in those modes at fast.
 
 The AHB crossing bounds are between ``clk_fabric`` and ``clk_pixel``, which
 are asynchronous, and the clock groups of the flow SDCs keep apart clocks

@@ -86,8 +86,9 @@ grt            ``5_1_grt.odb``            global route, repair on its parasitics
                                           antenna diodes, filler cells
 route          ``5_route.odb``            detailed route
 eco            ``5_2_eco.odb``            antenna rounds (lane), the level's ``eco.tcl``
-eco_timing     ``5_4_eco_timing.odb``     top only: setup by sizing and hold on the
-                                          extraction of the ECO stage's route
+eco_timing     ``5_4_eco_timing.odb``     two rounds of slew and setup by sizing and
+                                          hold, each on the extraction of the route
+                                          before it
 final          ``6_final.odb``            metal fill, ``6_final.v``, ``.def``, ``.sdc``,
                                           ``.spef``
 gds            ``6_final.gds``            KLayout stream with cell, SRAM and lane layouts,
@@ -124,8 +125,8 @@ global route rounds         30                              10
 repair on the global route  yes                             no (``grt_repair 0``)
 detailed route rounds       six (``drt_iterations 5``)      fifteen (``drt_iterations 14``)
 ECO antenna rounds          up to three                     one diode a gate, then two rounds
-ECO timing repair           none                            slew, setup, hold; then a round
-                                                            by sizing (``eco_timing``)
+ECO timing repair           two rounds by sizing            slew, setup, hold; then two
+                            (``eco_timing``)                rounds by sizing (``eco_timing``)
 port-net guides             the router's                    straight over the lanes
 lanes' pin bands            --                              closed but for a column a pin
 tree options                ``-apply_ndr none``             also ``-no_insertion_delay``
@@ -600,6 +601,14 @@ on Metal2 to Metal4 that the router never reported. The session writes a
 nominal set and a slow and a fast set, scaled as sign-off scales them (1.12
 and 0.88 times the capacitance), and the stage reads the scaled sets.
 
+In the incremental route that follows, a clock buffer with more loads than
+the kit's fanout limit of 8 first gets a level of buffers under it, one for
+each group of at most 8 loads taken in order of x, at the group's centre.
+In r44 the tree builder's H-tree for ``clk_ahb`` hung its 32 leaf buffers
+straight on its root buffer, since the levels' segments were one or two
+wire units long and got no buffer, and sign-off found ``clkbuf_0_clk_ahb/X``
+at a fanout of 32.
+
 Then, in the same incremental route, the stage puts an ``sg13g2_antennanp``
 beside each gate that the check on the route stage's wires found over its
 ratio, and repairs slew and capacitance (20% margins), setup (every
@@ -647,24 +656,31 @@ guides made straight again, the router taking up only the changed nets
 again and prints the gap that is left, with the design-rule violators in
 ``5_2_eco_drv.txt``.
 
-Timing round on the routed top
-------------------------------
+Timing rounds on the routed levels
+----------------------------------
 
 The ECO stage's setup repair reads the route stage's extraction, and its
 own route of every wire gives part of it back (r39: -1.255 ns before that
-route, -1.82 ns after it, as sign-off found). The top therefore has one more
-stage, ``flow/pelmo_rcc/eco_timing.tcl``, on the saved ECO database; the
-final stage reads its result (``FINISH_INPUT`` in ``flow/flow.mk``, which is
-the ECO stage's database at a level without the script). It extracts the
-ECO stage's route on a copy, repairs setup by sizing and pin swaps alone
-(``-skip_buffering -skip_gate_cloning -skip_buffer_removal``), so that no net
-is new and every net keeps its extracted parasitics, repairs hold, legalizes
-the changed cells with every other cell held, routes the changed nets
-incrementally with the port guides made straight again, runs up to two diode
-rounds as the ECO stage does, and extracts again for its report. The
-procedures it shares with the ECO stage stand in
-``flow/pelmo_rcc/eco_procs.tcl``; the ECO stage keeps its own copies until
-it is built again.
+route, -1.82 ns after it, as sign-off found). Each level therefore has one
+more stage, ``flow/<level>/eco_timing.tcl``, on the saved ECO database; the
+final stage reads its result (``FINISH_INPUT`` in ``flow/flow.mk``). It
+extracts the ECO stage's route on a copy, scaled as sign-off scales it, and
+only then reads the constraints: ``at_mean_arrival`` chooses the port
+budgets' reference register when the constraints are read, and read before
+the extraction (r44) the lane's choice fell on a register clocked 0.29 ns
+later than sign-off's, so the flow read +0.13 ns at a seam output that
+sign-off read at -0.157 ns. Each of two rounds then sizes the drivers of
+nets over the slew limit (``size_slew_drivers``), repairs setup by sizing and
+pin swaps alone (``-skip_buffering -skip_gate_cloning
+-skip_buffer_removal``), so that no net is new and every net keeps its
+extracted parasitics, repairs hold, legalizes the changed cells with every
+other cell held (once more with a displacement of 300 x 1000 um if that
+fails), routes the changed nets incrementally (at the top with the port
+guides made straight again), and runs up to two diode rounds as the ECO
+stage does. The second round reads the extraction of the first round's
+route, since the first round's hold buffers and changed nets are judged on
+estimates until they are routed. The procedures that the rounds share with
+the top's ECO stage stand in ``flow/lib/eco_procs.tcl``.
 
 Three forms of the round failed first (run record "r41 and r42"): inside the
 ECO stage's session the repair stopped on the global router's state after
