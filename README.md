@@ -25,27 +25,32 @@ the middle of the spine.*
 signed off by run r37 (record `runs/r37_release.rst`, release notes in
 `doc/release.rst`): the lane and the top each ended SIGNOFF OPEN.
 
-Since then the RTL has had two rounds of mends (records `runs/r43_mends.rst`
-and `runs/r44_round.rst`): the compare stage no longer stalls both input
-streams for each refit sample, the AHB slave keeps a fabric reset from
-launching a partly cleared or partly loaded command or one with write data
-that a master in reset put on the bus, every assertion is off while
+Since then the RTL has had three rounds of mends (records
+`runs/r43_mends.rst`, `runs/r44_round.rst` and `runs/r45_round.rst`): the
+compare stage no longer stalls both input streams for each refit sample, the
+AHB slave keeps a fabric reset from launching a partly cleared or partly
+loaded command or one with write data that a master in reset put on the bus
+(in r45 `held_loaded` lost its reset, so that no reset can decide the held
+flops' load at the edge where `req` rises), every assertion is off while
 `test_mode` is 1, and the finish stage extracts each corner for the views
-and the hand-off. Run r44 laid the levels out at 301c367 (later commits
+and the hand-off. Run r45 lays the levels out at 582ac52 (later commits
 change documents and records only): the lane from r43's ECO database, whose
-netlist is the same, through a new timing round on the routed lane
-(`flow/rcc_lane/eco_timing.tcl`), and the top from synthesis on r44's lane.
+netlist is the same, through two timing rounds that read the constraints
+after the extraction (`flow/rcc_lane/eco_timing.tcl`), and the top from
+synthesis on r45's lane, with the reset pins' hold timed in the test modes,
+a fanout split under clock buffers with more than 8 loads, and two timing
+rounds. r45's top build was running when this file was written.
 
+- Lane (r45, sign-off's timing items run alone): setup -0.236 ns at slow
+  (17 endpoints, TNS -0.945 ns; r44 -0.314 ns, r37 -1.57 ns); output setup,
+  hold in every mode and shift and capture setup pass (r44: output setup
+  -0.157 ns, hold -0.053 ns); slew 78 pins, capacitance 9 SRAM output pins,
+  fanout on two gated clock roots and clock slew 263.16 ps stay open. The
+  lane's whole sign-off (`-j 2 --record`) was running when this file was
+  written; the lane rows below that name r44 are from r44's whole run.
 - Lane (r44 sign-off, complete): SIGNOFF OPEN with 26 items passed; DRC,
   LVS, routing, antennas, IR, power, mutants, gate simulation, equivalence
-  and bench pass, and shift and capture setup now pass. Open: setup -0.314
-  ns (46 endpoints; r43 -2.672 ns, r37 -1.57 ns), output setup -0.157 ns
-  (4 endpoints; r37 had none), hold -0.053 ns at fast (12 endpoints; r37
-  -0.061 ns), slew (80 pins, worst 1.955 ns), capacitance (9 SRAM output
-  pins over 64 fF), fanout on two gated clock roots, and clock slew 265.7 ps
-  on 8 pins of `u_blur`. A probe with a second timing round on the routed
-  lane (not committed) took setup to -0.136 ns in sign-off's timing items and
-  left the output miss as it was (`runs/r44_round.rst`).
+  and bench pass.
 - Top (r44): built from synthesis at the mended AHB slave on r44's lane to
   GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
   diode rounds). Its timing items, run alone (`signoff run
@@ -57,10 +62,10 @@ netlist is the same, through a new timing round on the routed lane
   ns on 4 from `rst_fabric_n`, which the flow's constraints never time
   (false hold from both reset pins, as in func); slew 41 pins at slow (r43
   193), fanout 32 on the fabric clock's root as in r43; clocks pass. The
-  full sign-off (`-j 2 --record`) started at 18:32 and had passed lock,
-  design, size, structure, LVS, equivalence, bench, placement, DRC, grid and
-  antennas when this file was written (19:52); the rest had no result. The top rows below for slack, hold, clocks and electrical are
-  r44's; the others are r43's until r44's run ends.
+  full sign-off (`-j 2 --record`) started at 18:32 and passed lock, design,
+  size, structure, LVS, equivalence, bench, placement, DRC, grid and
+  antennas; it was stopped before the other items had results. The top rows
+  below for slack, hold, clocks and electrical are r44's, the others r43's.
 - Top (r43, the AHB slave before the held-data mend, on r43's lane): its
   sign-off passed every item but slack and electrical that had ended (DRC,
   LVS, routing, antennas, IR, power, equivalence, bench, gate simulation and
@@ -82,16 +87,15 @@ netlist is the same, through a new timing round on the routed lane
 - The refit latency misses the statement of work: a lone sample lands 10 to
   13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
   against 10 (specification, Refit latency).
-- CI (`.ci/run`, clean clone, empty HOME) on 5220aa1: 12 of 12 steps passed
-  in about 56 minutes, beside the top's build and the lane's sign-off. Later
-  commits change the README, records, documents and the pending list only.
+- CI (`.ci/run`, clean clone, empty HOME) on 582ac52: 12 of 12 steps passed
+  in about 47 minutes, beside the lane's timing stage.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.314 ns, 46 of 12,311 endpoints, TNS -3.619 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup -0.157 ns (4 of 559); shift and capture pass | r44 sign-off (r43: -2.672 ns, 649; r37: -1.57 ns, 592, no output miss) |
-| lane hold, fast corner | >= 0 | -0.053 ns, 12 endpoints in each mode (`seam_lo_in_data[0]` to `u_blur.seam_lo_column[0]`) | r44 sign-off (r43: -0.097 ns, 53; r37: -0.061 ns, 28) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 80 pins over 1 ns at slow (worst 1.955 ns); 9 SRAM output pins over their 64 fF (worst 73.53 fF); two gated clock roots at fanout 32 and 16 | r44 sign-off (r43: 294 and 10 pins; r37: 406 and 11) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 265.7 ps at typical on 8 pins of `u_blur` | r44 sign-off (r43: 271.5 ps, 8 pins) |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.236 ns, 17 of 12,311 endpoints, TNS -0.945 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup passes; shift and capture pass | r45 sign-off, timing items run alone (r44: -0.314 ns, 46, output setup -0.157 ns; r37: -1.57 ns, 592, no output miss) |
+| lane hold, fast corner | >= 0 | pass in every mode (worst +0.035 ns) | r45 sign-off, timing items run alone (r44: -0.053 ns, 12; r37: -0.061 ns, 28) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 78 pins over 1 ns at slow (worst 1.968 ns); 9 SRAM output pins over their 64 fF (worst 72.51 fF); two gated clock roots at fanout 32 and 16 | r45 sign-off, timing items run alone (r44: 80 and 9 pins; r37: 406 and 11) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 263.16 ps at typical on 10 pins of `u_blur` | r45 sign-off, timing items run alone (r44: 265.7 ps, 8 pins) |
 | lane routing, LVS, antennas | clean | clean | r44 sign-off |
 | lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r44 sign-off |
 | lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r44 sign-off |
@@ -136,15 +140,17 @@ at the east (root) end of the south edge. Drawn from the final DEF by
 
 RTL freeze is declared at commit d194291 (assertion code and one bench test,
 from the top's netlist simulation). Later RTL changes need a reason from a
-report, a review or a failing test. Six changes have been made since: the
+report, a review or a failing test. Seven changes have been made since: the
 AHB slave's reset synchronizer, the refit arithmetic with the reports of r27
-and r33 as its reason, the round of r43 (`runs/r43_mends.rst`) and the AHB
-slave's held write data (r44, `runs/r44_round.rst`), each with a test that
+and r33 as its reason, the round of r43 (`runs/r43_mends.rst`), the AHB
+slave's held write data (r44, `runs/r44_round.rst`) and its `held_loaded`
+flop without reset (r45, `runs/r45_round.rst`), each with a test that
 failed before it: the compare stage's stall for refit samples
 (`+test=refit_throughput`), the AHB slave's next and held command registers
-under a fabric reset and its write data under a master whose data register
-the same reset clears (`make check-ahb-split`), and the assertions in test
-mode (`+test=shift_refit`).
+under a fabric reset, its write data under a master whose data register
+the same reset clears, and a reset bit that the held flops' load enable sees
+in time and `req` does not (`make check-ahb-split`), and the assertions in
+test mode (`+test=shift_refit`).
 
 The AHB slave's `clean` flop was cleared by the `rst_pixel_n` pin itself,
 and a fall of the pin next to a `clk_fabric` edge could split the slave's
