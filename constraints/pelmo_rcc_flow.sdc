@@ -78,8 +78,10 @@ set_input_delay -clock clk_pixel 0.0 [get_ports rst_pixel_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n] -to [get_clocks {clk_pixel clk_fabric}]
 
-# the resets as the shift and capture constraints time them
-set_input_delay {*}$shift -max 8.0 -add_delay [get_ports {rst_pixel_n rst_fabric_n}]
+# The resets' hold as the shift and capture constraints time it. The minimum
+# alone: a maximum of 8 ns on clk_shift counted into the bounds above, and in
+# r45's first build the flow read -11.15 ns from rst_pixel_n into the refit
+# registers at the global route, a path that no sign-off mode has.
 set_input_delay {*}$shift -min 0.0 -add_delay [get_ports {rst_pixel_n rst_fabric_n}]
 
 # The AHB crossing is a four-phase handshake through two-stage synchronizers,
