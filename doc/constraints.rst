@@ -385,8 +385,10 @@ netlist cannot show.
      - both ports are asynchronous and enter through synchronizers in
        functional operation, as in ``func``. In ``shift`` and ``capture`` they
        are tester inputs on ``clk_shift``, and the flow SDC gives them the
-       same ``clk_shift`` input delays, so that their hold paths in those
-       modes get repair. r44, with hold false from both ports against every
+       same minimum ``clk_shift`` input delay, so that their hold paths in
+       those modes get repair. The maximum is left out: counted into the
+       resets' ``set_max_delay`` bounds it made a path that no sign-off mode
+       has (-11.15 ns from ``rst_pixel_n`` in r45's first top build). r44, with hold false from both ports against every
        clock, left -0.120 ns at ``rst_pixel_n`` and a removal of -0.076 ns at
        ``rst_fabric_n`` in those modes at fast.
 

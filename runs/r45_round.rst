@@ -12,11 +12,10 @@ working tree's build folder (a link to a cache folder) with eight threads.
   (sha256 of ``1_synth.v`` d869e879...), so every stage up to the ECO stage
   kept r43's database. The timing stage (``flow/rcc_lane/eco_timing.tcl`` at
   582ac52), the finish stage, GDS and the three views ran (22:01 to 22:37).
-- Top: every input as at 582ac52 (later commits change documents and
-  records only). Synthesis ran at 3d429cd (``1_synth.v`` 0fc6325d...), the
-  floorplan and global placement at ab824a7, whose files for those stages
-  582ac52 keeps, and ``make -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8
-  LANE_REBUILD=0 final gds`` at 582ac52 on r45's lane views, from 22:38.
+- Top: synthesis at 3d429cd (``1_synth.v`` 0fc6325d...), then ``make -f
+  flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`` on
+  r45's lane views from the floorplan on, at 5597e8c (later commits change
+  documents and records only), from 23:39.
 
 Mend
 ----
@@ -104,10 +103,16 @@ Top flow changes
 
 - Reset hold in the test modes: ``constraints/pelmo_rcc_flow.sdc`` makes hold
   from ``rst_pixel_n`` and ``rst_fabric_n`` false against ``clk_pixel`` and
-  ``clk_fabric`` only, and gives both pins the ``clk_shift`` input delays of
-  the shift and capture constraints, so that the flow's hold repair sees
-  r44's misses there (-0.120 ns at ``rst_pixel_n``, removal -0.076 ns at
-  ``rst_fabric_n``).
+  ``clk_fabric`` only, and gives both pins the minimum ``clk_shift`` input
+  delay of the shift and capture constraints, so that the flow's hold repair
+  sees r44's misses there (-0.120 ns at ``rst_pixel_n``, removal -0.076 ns
+  at ``rst_fabric_n``). The first form (ab824a7) also gave them the maximum
+  of 8 ns, which counted into the resets' ``set_max_delay`` bounds: the
+  first top build read -11.15 ns from ``rst_pixel_n`` into the refit
+  registers after the tree stage's repair and at the global route (TNS
+  -42,810 ns), a path that no sign-off mode has, and its repairs had worked
+  on it. That build was stopped in its detailed route at 23:38, and the top
+  was built again from the floorplan with the minimum alone (5597e8c).
 - Clock fanout: the top's ECO stage puts a level of buffers under a clock
   buffer with more than 8 loads, one for each group of at most 8 loads in
   order of x. On r44's final database the procedure finds

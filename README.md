@@ -33,13 +33,16 @@ loaded command or one with write data that a master in reset put on the bus
 (in r45 `held_loaded` lost its reset, so that no reset can decide the held
 flops' load at the edge where `req` rises), every assertion is off while
 `test_mode` is 1, and the finish stage extracts each corner for the views
-and the hand-off. Run r45 lays the levels out at 582ac52 (later commits
-change documents and records only): the lane from r43's ECO database, whose
+and the hand-off. Run r45 lays the lane out at 582ac52 and the top at 5597e8c
+(later commits change documents and records only): the lane from r43's ECO
+database, whose
 netlist is the same, through two timing rounds that read the constraints
 after the extraction (`flow/rcc_lane/eco_timing.tcl`), and the top from
 synthesis on r45's lane, with the reset pins' hold timed in the test modes,
 a fanout split under clock buffers with more than 8 loads, and two timing
-rounds. r45's top build was running when this file was written.
+rounds. r45's top build (from 23:39, after a first build whose constraints
+counted a test-mode input delay into the resets' bounds was stopped) was
+running when this file was written.
 
 - Lane (r45, sign-off's timing items run alone): setup -0.236 ns at slow
   (17 endpoints, TNS -0.945 ns; r44 -0.314 ns, r37 -1.57 ns); output setup,
