@@ -45,8 +45,65 @@ report_tns -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_4_eco_timing_drv_before.txt
 
+# A level of buffers under each clock buffer with more loads than the kit's
+# fanout limit, as at the start of the ECO stage (the same procedure as in
+# eco.tcl). In r44 clkbuf_0_clk_ahb/X drove 32 loads after the ECO stage,
+# whose report before its repairs did not list it, so the ECO stage's own
+# repairs may leave such a root; this round checks again before its repairs.
+proc split_clock_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lassign [$load getAvgXY] found x y
+          lappend loads [list $x $y [$load getName]]
+        }
+      }
+      if {[llength $loads] <= $limit} {
+        continue
+      }
+      set loads [lsort -integer -index 0 $loads]
+      set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+      set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+      set root [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach member $members {
+          lassign $member x y name
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend pins [get_pins [db_name $name]]
+        }
+        set count [llength $members]
+        set name ${root}_split$group
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [db_name [$net getName]]] -load_pins $pins \
+          -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+          -buffer_name $name -net_name ${name}_net
+        incr added
+      }
+      puts [format "clock fanout: %s drove %d loads, %d buffers under it" [$inst getName] [llength $loads] $groups]
+    }
+  }
+  return $added
+}
+
 proc timing_round {round} {
   global build_dir route_adjustments hold_margin filler_cells drt_iterations edge_port_blocks route_gcell
+  global cts_cluster_size cts_buffers
   # Only new and resized cells may move, into the sites that the filler held.
   remove_fillers
   set block [ord::get_db_block]
@@ -55,6 +112,9 @@ proc timing_round {round} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  if {$round == 1} {
+    puts "clock fanout: [split_clock_fanout $cts_cluster_size [lindex $cts_buffers end]] buffers added"
+  }
   puts "eco timing: [size_slew_drivers $build_dir/5_4_eco_timing_slew_sizing_$round.txt 3] drivers sized for slew"
   # Buffer removal builds its trees from the global routes, and on this database
   # those do not reach every pin (r42c: RSZ-0074 at fanout11840/X, a route to 1
