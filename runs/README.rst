@@ -590,3 +590,13 @@ recorded whole run of each level.
      - 3,045
      - not run
      - --
+   * - r45
+     - rcc_lane
+     - 582ac52, from r43's ECO database, same netlist (record r45 round)
+     - two timing rounds on the routed lane with the constraints read after the extraction (-2.67 to -0.34 to -0.23 ns by the flow's extraction; one legalization tried again with the wider displacement), finish, GDS and views; sign-off in full: OPEN on slack (setup only), clocks and electrical; output setup, hold, DRC, LVS, antennas and mutants pass
+     - -0.236 (sign-off)
+     - -0.945 (sign-off)
+     - +0.035 at fast (sign-off)
+     - r43's
+     - 0 (sign-off)
+     - 1,004,740

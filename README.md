@@ -44,16 +44,14 @@ rounds. r45's top build (from 23:39, after a first build whose constraints
 counted a test-mode input delay into the resets' bounds was stopped) was
 running when this file was written.
 
-- Lane (r45, sign-off's timing items run alone): setup -0.236 ns at slow
-  (17 endpoints, TNS -0.945 ns; r44 -0.314 ns, r37 -1.57 ns); output setup,
-  hold in every mode and shift and capture setup pass (r44: output setup
-  -0.157 ns, hold -0.053 ns); slew 78 pins, capacitance 9 SRAM output pins,
-  fanout on two gated clock roots and clock slew 263.16 ps stay open. The
-  lane's whole sign-off (`-j 2 --record`) was running when this file was
-  written; the lane rows below that name r44 are from r44's whole run.
-- Lane (r44 sign-off, complete): SIGNOFF OPEN with 26 items passed; DRC,
-  LVS, routing, antennas, IR, power, mutants, gate simulation, equivalence
-  and bench pass.
+- Lane (r45 sign-off, complete, `signoff run signoff/rcc_lane.toml -j 2
+  --record`): SIGNOFF OPEN with 26 items passed; DRC, LVS, routing,
+  antennas, IR, power, mutants, gate simulation, equivalence and bench pass.
+  Open: setup -0.236 ns at slow (17 endpoints, TNS -0.945 ns, `rst_n`
+  through its fanout tree; r44 -0.314 ns, r37 -1.57 ns); slew 78 pins,
+  capacitance 9 SRAM output pins, fanout on two gated clock roots and clock
+  slew 263.16 ps. Output setup, hold in every mode and shift and capture
+  setup pass (r44: output setup -0.157 ns on 4 seam ports, hold -0.053 ns).
 - Top (r44): built from synthesis at the mended AHB slave on r44's lane to
   GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
   diode rounds). Its timing items, run alone (`signoff run
@@ -95,17 +93,17 @@ running when this file was written.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.236 ns, 17 of 12,311 endpoints, TNS -0.945 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup passes; shift and capture pass | r45 sign-off, timing items run alone (r44: -0.314 ns, 46, output setup -0.157 ns; r37: -1.57 ns, 592, no output miss) |
-| lane hold, fast corner | >= 0 | pass in every mode (worst +0.035 ns) | r45 sign-off, timing items run alone (r44: -0.053 ns, 12; r37: -0.061 ns, 28) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 78 pins over 1 ns at slow (worst 1.968 ns); 9 SRAM output pins over their 64 fF (worst 72.51 fF); two gated clock roots at fanout 32 and 16 | r45 sign-off, timing items run alone (r44: 80 and 9 pins; r37: 406 and 11) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 263.16 ps at typical on 10 pins of `u_blur` | r45 sign-off, timing items run alone (r44: 265.7 ps, 8 pins) |
-| lane routing, LVS, antennas | clean | clean | r44 sign-off |
-| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r44 sign-off |
-| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r44 sign-off |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.236 ns, 17 of 12,311 endpoints, TNS -0.945 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup passes; shift and capture pass | r45 sign-off (r44: -0.314 ns, 46, output setup -0.157 ns; r37: -1.57 ns, 592, no output miss) |
+| lane hold, fast corner | >= 0 | pass in every mode (worst +0.035 ns) | r45 sign-off (r44: -0.053 ns, 12; r37: -0.061 ns, 28) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 78 pins over 1 ns at slow (worst 1.968 ns); 9 SRAM output pins over their 64 fF (worst 72.51 fF); two gated clock roots at fanout 32 and 16 | r45 sign-off (r44: 80 and 9 pins; r37: 406 and 11) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 263.16 ps at typical on 10 pins of `u_blur` | r45 sign-off (r44: 265.7 ps, 8 pins) |
+| lane routing, LVS, antennas | clean | clean | r45 sign-off |
+| lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r45 sign-off |
+| lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r45 sign-off |
 | scan shift through every chain | every flop shifts | pass: ten chains, longest 2,970 flops | `check_scan_shift.py` in r41's checks |
 | partition utilization | 52% +- 1 point | 52.33% (999,333 um² of cells) | `sta_checks.py outline` in r37's checks |
 | hold buffers | under 10% of cell area | lane 1.01%, top 6.60% | `sta_checks.py hold-area` in r41's checks |
-| mutants | 85% (control 70%) | lane pass (r44, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r44 lane sign-off; CI's function sign-off on 5220aa1 (as on 069f663) for the top |
+| mutants | 85% (control 70%) | lane pass (r45, survivors 2, 7 and 27); top: MISS at the current RTL, 25 of 30 (83.3%) with survivors 8, 16, 19, 23 (r41's 7, 15, 19, 23, argued in doc/verification.rst) and 25 (lane 0's reference skid buffer, no test reaches it); r41 passed with 26 of 30 | r45 lane sign-off; CI's function sign-off on 582ac52 (as on 5220aa1 and 069f663) for the top |
 | top setup, slow corner with OCV | WNS >= 0 at 10 ns | -1.540 ns, 214 of 11,913 endpoints, TNS -73.21 ns (the refit prediction, `u_refit.factor[0][146]` to `u_refit.factor[0][20]`); shift and capture setup pass | r44 sign-off, slack item run alone (r43: -2.074 ns, 265; r42d: -1.519 ns, 244, TNS -75.6 ns) |
 | top hold | >= 0 | func passes; shift and capture: hold -0.120 ns at fast (18 endpoints, `rst_pixel_n` into `u_ahb_slave.u_rst_pixel_sync.stage[0]`; -0.011 ns at typical) and removal -0.076 ns at fast (4, `rst_fabric_n` into `u_fabric_reset.u_sync.stage[0]`) | r44 sign-off, slack item run alone (r43: pass in every mode) |
 | top clocks | 0.6 ns port skew, 150 ps clock slew | pass | r44 sign-off, clocks item run alone |
@@ -128,11 +126,11 @@ running when this file was written.
 | refit latency | a sample's nodes in all four tables within 10 cycles of reaching the top | 10 to 13 cycles at `CYCLES_PER_PIXEL` 2, 11 to 16 at 3, for a lone sample: MISS | counted from the register stages (specification, Refit latency); no run measures it |
 | outline | 4:1 | 8,047.20 x 2,010.96 um (4.002:1), 16.18 mm² (ceiling 16.4 mm²) | r27 floorplan, kept in r37 |
 | channel between partitions | at most 40 um | 39.84 um | r27 floorplan, kept in r37 |
-| RTL coverage | 90% lines and branches | pass | r44 lane sign-off |
+| RTL coverage | 90% lines and branches | pass | r45 lane sign-off |
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r44, 4,003.68 x
+*The lane `rcc_lane` routed, ECO'd and filled (run r45, 4,003.68 x
 740.88 um): the four SRAMs along the north edge with Metal5 straps over them,
 the rows beyond the line buffer at the west end, the logic strip below the
 SRAMs, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered
