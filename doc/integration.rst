@@ -430,15 +430,15 @@ What is not signed off
 ----------------------
 
 Release 1.0 is r37 (see :doc:`release`), on which both levels ended SIGNOFF
-OPEN. The latest sign-offs are those of the lane in r44 and of the top in
-r43 (run records "r43" and "r44" in ``runs/``). The lane's r44 run is
+OPEN. The latest sign-offs are those of the lane in r45 and of the top in
+r43 (run records "r43" and "r45" in ``runs/``). The lane's r45 run is
 complete and ends SIGNOFF OPEN. The top's r43 run had passed every item but
 slack and electrical when it was stopped, before mutants, levels and the
 record had results, and it is of the AHB slave before the held-data mend and
-of r43's lane. r44's top, from the current RTL on r44's lane, has had its
-timing items run alone (slack, electrical and clocks below); its whole
-sign-off had not ended when this was written. ``signoff/pending`` follows the latest run of each item. The
-open items and their figures:
+of r43's lane. r44's top had its timing items run alone (slack, electrical
+and clocks below). r45's top, from the current RTL on r45's lane, was being
+built when this was written. ``signoff/pending`` follows the latest run of
+each item. The open items and their figures:
 
 .. list-table::
    :header-rows: 1
@@ -450,22 +450,21 @@ open items and their figures:
      - run
    * - lane
      - slack
-     - setup -0.314 ns at slow (46 endpoints, TNS -3.619 ns), output setup
-       -0.157 ns at the seam ports (4 endpoints), hold -0.053 ns at fast on
-       12 endpoints (``seam_lo_in_data`` into ``u_blur.seam_lo_column``) in
-       every mode; shift and capture setup pass
-     - r44
+     - setup -0.236 ns at slow (17 endpoints, TNS -0.945 ns), the input
+       ``rst_n`` through its fanout tree; output setup, hold in every mode,
+       and shift and capture setup pass
+     - r45
    * - lane
      - electrical
-     - 80 pins over the 1 ns slew limit at slow (worst 1.955 ns), 9 SRAM
-       output pins over their 64 fF (worst 73.53 fF), fanout 32 and 16 on
+     - 78 pins over the 1 ns slew limit at slow (worst 1.968 ns), 9 SRAM
+       output pins over their 64 fF (worst 72.51 fF), fanout 32 and 16 on
        two gated clock roots
-     - r44
+     - r45
    * - lane
      - clocks
-     - clock slew 265.7 ps at typical (limit 150 ps) on 8 clock pins of
+     - clock slew 263.16 ps at typical (limit 150 ps) on 10 clock pins of
        ``u_blur``
-     - r44
+     - r45
    * - top
      - slack
      - setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns), the
@@ -481,7 +480,7 @@ open items and their figures:
    * - top
      - mutants
      - 25 of 30 caught at the current RTL (bar 26) by CI's function
-       sign-off on 5220aa1; not run to its end in r43's sign-off
+       sign-off on 582ac52 (as on 5220aa1); not run to its end in r43's sign-off
      - CI
    * - top
      - levels

@@ -145,5 +145,14 @@ clock slew                       263.16 ps at typical on 10 pins of   r44 265.7 
                                  ``u_blur``
 ===============================  ===================================  ======================================
 
-The lane's whole sign-off (``-j 2 --record``) and the top's build were
-running when this record was written; the sections below follow as they end.
+The lane's whole sign-off (``signoff run signoff/rcc_lane.toml -j 2
+--record``, 22:38 to 00:59) ended SIGNOFF OPEN with 26 items passed and the
+same figures for slack, electrical and clocks as the run above. Lock, design,
+size, structure, placement, antennas, crossings, grid, equivalence, LVS,
+power, bench, routing, DRC, coverage, IR, parasitics, corners, macros,
+constrained, exceptions, SDC, gate simulation, RTL and mutants pass (mutant
+survivors 2, 7 and 27, as in r44). Cell area 1,004,740 um² (r44 1,003,550),
+power 32.82 mW.
+
+The top's build was running when this record was written; the sections
+below follow as it ends.
