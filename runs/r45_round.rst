@@ -154,5 +154,13 @@ constrained, exceptions, SDC, gate simulation, RTL and mutants pass (mutant
 survivors 2, 7 and 27, as in r44). Cell area 1,004,740 um² (r44 1,003,550),
 power 32.82 mW.
 
-The top's build was running when this record was written; the sections
-below follow as it ends.
+Top, to the point reached when this record was written (02:45): floorplan
+to global route from 23:39 to 23:59, the flow's worst slack -1.97 ns (TNS
+-180.9 ns) and hold -0.54 ns at the global route; detailed route; the ECO
+stage from 00:21 (104 antenna nets after the route stage, test clock balance
++3 delay cells with a predicted gap of 0.102 ns, 1,940 new or resized cells,
+88 antenna nets after its own route), then its diode rounds. The tree stage's
+``clkbuf_0_clk_ahb`` drives 8 buffers on the routed database, so the ECO
+stage's fanout split added none; r44's 32 loads appeared after its ECO
+stage, and the timing stage checks again before its first round. The timing
+stage, finish, GDS and the top's sign-off had not run.

@@ -41,8 +41,13 @@ after the extraction (`flow/rcc_lane/eco_timing.tcl`), and the top from
 synthesis on r45's lane, with the reset pins' hold timed in the test modes,
 a fanout split under clock buffers with more than 8 loads, and two timing
 rounds. r45's top build (from 23:39, after a first build whose constraints
-counted a test-mode input delay into the resets' bounds was stopped) was
-running when this file was written.
+counted a test-mode input delay into the resets' bounds was stopped) had
+reached the ECO stage's diode rounds at 02:45: the flow read -1.97 ns at the
+global route, and the tree stage had left `clkbuf_0_clk_ahb` at 8 loads, so
+the ECO stage's fanout split added none. Its timing stage, finish, GDS and
+sign-off had not run when this file was written, so the top rows below are
+r44's and r43's. The build continues from its saved stages with `make -f
+flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`.
 
 - Lane (r45 sign-off, complete, `signoff run signoff/rcc_lane.toml -j 2
   --record`): SIGNOFF OPEN with 26 items passed; DRC, LVS, routing,
