@@ -33,7 +33,7 @@ loaded command or one with write data that a master in reset put on the bus
 (in r45 `held_loaded` lost its reset, so that no reset can decide the held
 flops' load at the edge where `req` rises), every assertion is off while
 `test_mode` is 1, and the finish stage extracts each corner for the views
-and the hand-off. Run r45 lays the lane out at 582ac52 and the top at 5597e8c
+and the hand-off. Run r46 (record `runs/r46_round.rst`, at fb5b6d3) rebuilt both levels from an empty build folder: the lane repeats r45 to the digit and its whole sign-off again ends SIGNOFF OPEN with 26 passed; the top reached the end of its ECO stage (no antenna net left) and its timing stage, finish, GDS and sign-off have not run. Run r45 lays the lane out at 582ac52 and the top at 5597e8c
 (later commits change documents and records only): the lane from r43's ECO
 database, whose
 netlist is the same, through two timing rounds that read the constraints
