@@ -8,7 +8,8 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir ir-reports tap-currents-selftest \
-  checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split
+  checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split check-antenna check-antenna-lane \
+  check-antenna-top checks-selftest-antenna
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -29,10 +30,26 @@ coverage-selftest:
 	python3 scripts/coverage.py --selftest tests/cases/coverage --out build/coverage/selftest
 
 # The project's own checks of the built levels, reports in build/checks
-checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions
+checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions \
+  check-antenna
 
 # every check on inputs it must fail
-checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest
+checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest checks-selftest-antenna
+
+# Antenna rule on each level's GDS with the inner metal and gates of its SRAMs and blocks,
+# a driver or diode counted only from the metal that joins it (scripts/antenna_strict.py).
+# The top's flattened layout takes hours.
+ANTENNA_OUT := build/checks/antenna
+check-antenna: check-antenna-lane check-antenna-top
+
+check-antenna-lane:
+	python3 scripts/antenna_strict.py --gds build/rcc_lane/6_final.gds --top rcc_lane --out $(ANTENNA_OUT)/rcc_lane
+
+check-antenna-top:
+	python3 scripts/antenna_strict.py --gds build/pelmo_rcc/6_final.gds --top pelmo_rcc --out $(ANTENNA_OUT)/pelmo_rcc
+
+checks-selftest-antenna:
+	bash tests/cases/antenna/run.sh
 
 # gate-level simulation of the final netlists
 LANE_NETLIST ?= build/rcc_lane/6_final.v

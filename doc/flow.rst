@@ -536,7 +536,27 @@ update stopped on it (GRT-0267, r31), and inside an incremental route every
 removal rerouted the dirty nets by maze routing, after which the top's stage
 made no progress for 30 minutes (r32, stopped).
 
-The stage then puts ``sg13g2_antennanp`` diodes on the global route (five
+The stage then puts guard diodes at the edges of the hardened blocks
+(``flow/lib/guard_diodes.tcl``), in an incremental route with their
+legalization. ``check_antennas`` sees a block's pins but neither the metal
+nor the gates inside it, and the kit's antenna rule counts a driver or diode
+only from the metal that joins it, so a net into an SRAM or a lane can break
+the rule where no report of the level shows it, and so can a net out of one
+on the gates that it drives. An SRAM's own wire takes up to 41% of the
+limit, and a diode placed after a report only moves the fault, since a new
+route moves it to other nets. So every such net gets a diode of its own
+before the antenna repair:
+
+- beside each signal input of a block (an SRAM in the lane, a lane at the
+  top), just outside the block's nearest edge: 13 um below an SRAM, past the
+  rows' 12 um pin halo, and 3 um into the spine beside a lane;
+- beside each gate that an output of a block drives;
+- in the lane, which is itself hardened (``guard_input_ports`` in
+  ``flow/rcc_lane/route.tcl``), beside each input port and each gate that it
+  drives, since the top's wires to the lane's inputs end on those gates.
+
+The stage prints the count of each kind. Then it puts ``sg13g2_antennanp``
+diodes on the global route (five
 iterations, 30% ratio margin, ``-allow_congestion``, without which it cycled
 on the last gcells), legalizes them and places the filler
 (``sg13g2_fill_1``, ``sg13g2_fill_2``). No decap cells go in, since they break
@@ -700,8 +720,30 @@ out fill within a micron of a blockage of the level on its layer, because
 ``density_fill`` respects a master's obstructions but not the level's own
 blockages. In r33 it filled Metal5 over the lanes (597,731 shapes), and LVS
 found the lanes' inner metal touched all over. The lane has no such
-blockages and keeps all its fill. At the top the pin bands' obstructions are
-among those blockages, so no fill stands in a lane's band either.
+blockages. At the top the pin bands' obstructions are among those
+blockages.
+
+Each layer at each place is filled by one level only. Over a lane the top
+routes TopMetal1 and lays its TopMetal2 straps, and in the lane's pin band
+(the strip along its south edge that the abstract leaves open on the pin
+layers) the top's wires reach the pins. So the lane takes out all its
+TopMetal1 and TopMetal2 fill, and its Metal1 to Metal5 fill in the pin band
+(up to 0.21 um above the highest pin) and within a micron of its outline
+(``remove_fill_for_level_above``). The top takes out its Metal1 to Metal5
+fill over each lane and within a micron of its outline, and its upper-layer
+fill within 4.9 um (the platform's fill spacing to other metal) of the
+lane's own TopMetal1 shapes (``remove_fill_over_blocks``). A trial of both
+rules on r47's top floorplan database (no routes) took out 598,720 Metal5
+shapes over the lanes, which the blockage rule takes out as well, 1,273 on
+Metal2 and 1,275 on Metal4 in the lanes' pin bands, and none on Metal1,
+Metal3 or the upper layers: ``density_fill`` keeps its shapes off the lane's
+TopMetal1 straps, which it sees as pins. Before this, the lane filled both
+upper layers, and the merged top layout of 1cbe5fc broke the kit's filler
+rules wherever the two levels' fill met over a lane: fill wider than 10 um
+(TM1Fil.a1, TM2Fil.a1), fill under 3 um apart (TM1Fil.b, TM2Fil.b) and fill
+within 3 um of TopMetal1 (TM1Fil.c), and at a lane's corner Metal3 fill
+within 0.42 um of Metal3 (M3Fil.c). Sign-off's DRC of the top did not
+report them.
 
 ``density_fill`` keeps its shapes off the wires but not off a port's pin that
 has no wire: r40 put Metal3 fill on ``ahb_hprot[0]``, an input that the top

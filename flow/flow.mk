@@ -145,7 +145,7 @@ $(BUILD_DIR)/4_cts.odb: $(HASH_DIR)/cts_repair.sha
 
 # global route, antennas and filler
 $(HASH_DIR)/grt.sha: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/grt.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/grt.tcl $(FLOW_DIR)/lib/guard_diodes.tcl $(FLOW_DIR)/$(BLOCK)/clock.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl))
 
 $(BUILD_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/grt.tcl,5_1_grt)

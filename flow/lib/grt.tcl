@@ -66,6 +66,19 @@ if {$grt_repair} {
   report_worst_slack -min
 }
 
+# guard diodes at the blocks' edges (guard_diodes.tcl), legalized and routed in
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
+set guard_clearance 3.0
+if {[info exists macro_pin_halo]} {
+  # the rows stop this far from an SRAM's pin edge
+  set guard_clearance [expr {$macro_pin_halo + 1.0}]
+}
+global_route -start_incremental
+place_guard_diodes sg13g2_antennanp $guard_clearance 2.0
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_diodes.rpt
+
 # antennas, with the diodes then legalized and routed in. Each round reroutes
 # its nets, and without -allow_congestion it cycled on the last gcells.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
