@@ -21,7 +21,25 @@ the middle of the spine.*
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is commit 90eaa56, built and
+**The design is not signed off.**
+
+**Faults in the layouts of 1cbe5fc that sign-off does not show.** Measured on
+the GDS with the SRAMs' and lanes' inner metal and gates, the lane broke the
+kit's antenna rule on one net into an SRAM (`u_bank2.u_macro/B_ADDR[1]`, 221
+on Metal4 against 200) and the top on at least 57 nets into the lanes (worst
+`u_lane0/tbl_wdata[142]`, 981 on Metal4). The top's merged GDS broke the
+kit's filler rules over the lanes (TM1Fil.a1, TM1Fil.b, TM1Fil.c, TM2Fil.a1,
+TM2Fil.b), where the lane's TopMetal1 and TopMetal2 fill met the top's, and
+at a lane's corner (M3Fil.c). The flow now puts a guard diode beside each
+input of an SRAM or lane and each gate that one drives, and in the lane
+beside each input port and the gate it drives, and leaves each layer's fill
+at each place to one level (doc/flow.rst, Global route and Final, fill and
+GDS); `make check-antenna` measures the rule on each level's GDS as above.
+Run r47 (record `runs/r47_round.rst`) builds both levels with these changes
+from synthesis at 799c21e. Until its results are written here, every lane
+and top figure below is from a layout with these faults.
+
+Release 1.0 is commit 90eaa56, built and
 signed off by run r37 (record `runs/r37_release.rst`, release notes in
 `doc/release.rst`): the lane and the top each ended SIGNOFF OPEN.
 
@@ -243,7 +261,7 @@ it is missing.
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | both levels from synthesis to GDS and views, `signoff run` on the lane beside the top's build, then on the top (at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k -j 3 checks`; a summary line a step in `build/signoff/summary/` (about five hours at eight threads in r37) |
-| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, and the proof of the false paths inside one clock (`check-exceptions`) |
+| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, the proof of the false paths inside one clock (`check-exceptions`), and the antenna rule on each level's GDS with the inner metal and gates of its SRAMs and lanes (`check-antenna-lane`, `check-antenna-top`; the top's takes hours) |
 | `make check-floorplan-selftest`, `make bench-cycles3`, `make bench-selftest` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off; the refit throughput run on a compare stage that stalls for every sample, which it must fail |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
