@@ -49,9 +49,30 @@ proc move_changed_cells {masters_before} {
   # one resized buffer (fanout14409) within the level's displacement and
   # stopped (DPL-0036), so a failed legalization is tried once more with the
   # top's wider one before the stage stops.
+  # In r47's lane, with the guard diodes in the free sites of the lane's
+  # port rows, five resized flops and buffers there found no gap wide enough
+  # even so (DPL-0036). A last try lets every cell move, so that the
+  # legalizer can open a gap beside each; the cells it moves keep their nets
+  # in the incremental route that the caller has open, and the count of them
+  # is printed.
   if {[catch {detailed_placement -max_displacement $max_displacement} message]} {
     puts "eco: legalization failed ($message), again with a displacement of {300 1000}"
-    detailed_placement -max_displacement {300 1000}
+    if {[catch {detailed_placement -max_displacement {300 1000}} message]} {
+      puts "eco: legalization failed ($message), again with every cell free to move"
+      set places [dict create]
+      foreach inst $kept {
+        $inst setPlacementStatus PLACED
+        dict set places [$inst getName] [$inst getLocation]
+      }
+      detailed_placement -max_displacement $max_displacement
+      set moved 0
+      foreach inst $kept {
+        if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+          incr moved
+        }
+      }
+      puts "eco: $moved unchanged cells moved to make room"
+    }
   }
   check_legal
   foreach inst $kept {
