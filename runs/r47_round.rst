@@ -1,0 +1,100 @@
+r47: guard diodes at the blocks' edges and fill owned by one level
+====================================================================
+
+The GDS of both levels as built at 1cbe5fc (r46's layouts) broke rules that
+sign-off does not check, measured on the merged layout with the metal and
+gates inside the SRAMs and lanes:
+
+- antenna, lane: one net into an SRAM, ``u_bank2.u_macro/B_ADDR[1]``, 221 on
+  Metal4 against the technology LEF's 200;
+- antenna, top: at least 57 nets, all into the lanes, the worst
+  ``u_lane0/tbl_wdata[142]`` at 981 on Metal4, and ``u_lane0/scan_in[0]`` at
+  732 on Metal3;
+- fill, top: TM1Fil.a1 (TopMetal1 fill over 10 um wide), TM1Fil.b (under
+  3 um apart), TM1Fil.c (within 3 um of TopMetal1), TM2Fil.a1, TM2Fil.b,
+  all over the lanes, and M3Fil.c (Metal3 fill within 0.42 um of Metal3) at
+  (4002.880, 740.460) um, the north-east corner of ``u_lane1``.
+
+Causes, as read from the flow: ``check_antennas`` sees a block's pins but
+neither its inner metal nor its gates, and the kit's rule counts a driver or
+diode only from the metal that joins it. The lane filled TopMetal1 and
+TopMetal2, which the top routes and fills over it, and it filled up to its
+outline, where the top's fill and wires meet it. No r46 database was left to
+read the faults on (the machine's cache was empty at the start of r47), so
+these causes are taken from the flow's scripts and the places given above.
+
+Changes (799c21e, 7b385c5)
+--------------------------
+
+- Global route stage (``flow/lib/guard_diodes.tcl``): a diode beside each
+  signal input of an SRAM or lane, beside each gate that a block output
+  drives, and in the lane beside each input port and each gate that it
+  drives (``flow/rcc_lane/route.tcl``).
+- Final stage (``flow/lib/finish.tcl``): the lane takes out its TopMetal1 and
+  TopMetal2 fill and its Metal1 to Metal5 fill in the pin band and within a
+  micron of its outline; the top takes out its Metal1 to Metal5 fill over
+  and within a micron of each lane and its upper-layer fill within 4.9 um of
+  a lane's TopMetal1 shapes.
+- ``make check-antenna`` (``scripts/antenna_strict.py``): the kit's antenna
+  deck, edited at each run so that each layer's ratio takes only the
+  diffusion that the layer and those under it join. Its self-test
+  (``make checks-selftest-antenna``) fails on a gate with a 400 um2 Metal1
+  plate (Ant.b_Metal1 to Ant.b_TopMetal2) and on a Metal4 plate whose diode
+  only Metal5 joins (Ant.b_Metal4 and up; the kit's own deck passes it), and
+  passes with a diode joined on Metal1.
+- ECO legalization (``flow/lib/eco_procs.tcl``): a third try with every cell
+  free to move, after the lane's first timing round stopped on five resized
+  cells in its port rows (below).
+
+Trials before the build
+-----------------------
+
+- Guard diodes on r47's lane placement (``3_1_gpl.odb``, before the port
+  buffers): 7,268 diodes, legal after one detailed placement (average move
+  4.5 um).
+- Fill on r47's lane placement: of 358,647 shapes, 43,874 came out (every
+  TopMetal1 and TopMetal2 shape, and the lower layers' band).
+- Fill on r47's top floorplan (``2_floorplan.odb``, no routes): 598,720
+  Metal5 shapes over the lanes, 1,273 on Metal2 and 1,275 on Metal4 in the
+  lanes' pin bands, none on Metal1, Metal3, TopMetal1 or TopMetal2.
+
+Lane
+----
+
+``make -f flow/flow.mk BLOCK=rcc_lane NUM_THREADS=8 abstract final gds
+views`` from synthesis (netlist as r45's and r46's, sha256 d869e879...).
+
+=================================  ==============================================================
+stage                              result (the flow's own figures)
+=================================  ==============================================================
+global route                       2,475 guard diodes: 1,227 at SRAM inputs, 252 at gates that
+                                   SRAM outputs drive, 498 at input ports, 498 at the gates
+                                   they drive; after the antenna repair -0.23 ns (TNS -1.59 ns),
+                                   hold +0.03 ns
+detailed route                     0 violations; 12 antenna nets
+ECO stage                          1 antenna net after diode round 1, 0 after round 2
+timing stage, on the ECO route     -2.72 ns (TNS -374.83 ns), hold -0.12 ns (r46: -2.67 ns,
+                                   -331.17 ns, -0.09 ns)
+timing round 1                     first run (05:53 start): 97 drivers sized, 200 resized and
+                                   341 hold buffers; legalization stopped (DPL-0036) on five
+                                   resized flops and buffers in the port rows, also at a
+                                   displacement of {300 1000}. With 7b385c5 the third try
+                                   moved 113 unchanged cells to make room; 613 cells changed;
+                                   11 antenna nets after the route, 0 after one diode round;
+                                   -0.66 ns (TNS -30.77 ns), hold -0.00 ns
+timing round 2                     4 drivers sized; legalization again on its third try (31
+                                   unchanged cells moved); 40 cells changed; 1 antenna net
+                                   after the route, 0 after two diode rounds; -0.58 ns
+                                   (TNS -13.03 ns), hold +0.05 ns
+final                              40,852 fill shapes taken out (upper layers, pin band,
+                                   outline); on the final extraction, with fill, -0.90 ns
+                                   (TNS -90.67 ns), hold 0.00 ns
+GDS                                no TopMetal1 or TopMetal2 fill shape (read with KLayout's
+                                   database on ``6_final.gds``: layers 126/22 and 134/22
+                                   absent; Metal1 fill 2,804, Metal3 18,865, Metal5 53,127)
+=================================  ==============================================================
+
+The lane's stage logs close from 05:37 (synthesis) to 09:00 (views); its
+timing stage ran again from 07:24, after the first run's stop. The top's build then ran from its saved floorplan to
+the end of its detailed route (11:01) before the machine stopped all runs; it
+goes on from its ECO stage in r48 (below).
