@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir ir-reports tap-currents-selftest \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split check-antenna check-antenna-lane \
-  check-antenna-top checks-selftest-antenna
+  check-antenna-top checks-selftest-antenna check-cut-drc check-cut-drc-lane check-cut-drc-top checks-selftest-cut-drc
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -31,10 +31,11 @@ coverage-selftest:
 
 # The project's own checks of the built levels, reports in build/checks
 checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions \
-  check-antenna
+  check-antenna check-cut-drc
 
 # every check on inputs it must fail
-checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest checks-selftest-antenna
+checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest checks-selftest-antenna \
+  checks-selftest-cut-drc
 
 # Antenna rule on each level's GDS with the inner metal and gates of its SRAMs and blocks,
 # a driver or diode counted only from the metal that joins it (scripts/antenna_strict.py).
@@ -50,6 +51,24 @@ check-antenna-top:
 
 checks-selftest-antenna:
 	bash tests/cases/antenna/run.sh
+
+# The kit's ihp-sg13g2.drc and sg13g2_maximal.drc on cuts of each level's merged GDS around its
+# SRAMs (lane) and lanes (top), where the two levels' metal and fill meet (scripts/cut_drc.py).
+CUT_DRC_OUT := build/checks/cut_drc
+CUT_DRC_THREADS ?= 4
+check-cut-drc: check-cut-drc-lane check-cut-drc-top
+
+check-cut-drc-lane:
+	python3 scripts/cut_drc.py --gds build/rcc_lane/6_final.gds --top rcc_lane \
+	  --block RM_IHPSG13_1P_1024x64_c2_bm_bist --block RM_IHPSG13_2P_1024x32_c2_bm_bist \
+	  --out $(CUT_DRC_OUT)/rcc_lane --threads $(CUT_DRC_THREADS)
+
+check-cut-drc-top:
+	python3 scripts/cut_drc.py --gds build/pelmo_rcc/6_final.gds --top pelmo_rcc --block rcc_lane \
+	  --out $(CUT_DRC_OUT)/pelmo_rcc --threads $(CUT_DRC_THREADS)
+
+checks-selftest-cut-drc:
+	bash tests/cases/cut_drc/run.sh
 
 # gate-level simulation of the final netlists
 LANE_NETLIST ?= build/rcc_lane/6_final.v

@@ -745,6 +745,18 @@ within 3 um of TopMetal1 (TM1Fil.c), and at a lane's corner Metal3 fill
 within 0.42 um of Metal3 (M3Fil.c). Sign-off's DRC of the top did not
 report them.
 
+``make check-cut-drc`` (``scripts/cut_drc.py``) checks where the levels meet
+on the merged GDS: it cuts out each lane of the top, and each SRAM of the
+lane, with 50 um around it, runs the kit's ``ihp-sg13g2.drc`` (table main)
+and ``sg13g2_maximal.drc`` on each cut, and fails on any marker that touches
+the block's box grown by 10 um. Markers further out lie within 40 um of the
+cut's own edge, where the cut makes shapes that the layout does not have;
+they are counted and printed, not judged. The kit's density deck is not run
+on the cuts. Its self-test (``make checks-selftest-cut-drc``) fails on a
+block with the parent's TopMetal1 fill 1 um from its metal (TM1Fil.c) and
+12 um wide over it (TM1Fil.a1), passes with the fill 10 um off, and cannot
+run without a block instance.
+
 ``density_fill`` keeps its shapes off the wires but not off a port's pin that
 has no wire: r40 put Metal3 fill on ``ahb_hprot[0]``, an input that the top
 does not use, and sign-off found the short. Fill within a micron of a pin of a

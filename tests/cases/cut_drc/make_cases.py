@@ -1,0 +1,49 @@
+"""Writes the layouts that the cut DRC check is tested on (scripts/cut_drc.py).
+
+Generated into the folder given as the only argument; nothing here is committed but this
+generator. Each layout has a top cell cut_case and, except no_block, one instance of a block
+cell blk at (100, 100) um holding a TopMetal1 plate of 20 x 20 um:
+
+  fill_over_block.gds  the top's TopMetal1 fill meets the block's metal: a 5 x 10 um filler
+                       1 um from the plate (TM1Fil.c) and a 12 x 12 um filler over the block
+                       (TM1Fil.a1); must fail on both
+  fill_clear.gds       the top's one 5 x 10 um TopMetal1 filler 10 um from the plate: must pass
+  no_block.gds         the plate and the filler in the top cell, no block: must not run
+"""
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+TOPMETAL1 = (126, 0)
+TOPMETAL1_FILL = (126, 22)
+
+
+def case(path, with_block, fillers):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("cut_case")
+    plate = layout.layer(*TOPMETAL1)
+    fill = layout.layer(*TOPMETAL1_FILL)
+    if with_block:
+        block = layout.create_cell("blk")
+        block.shapes(plate).insert(db.DBox(0, 0, 20, 20))
+        top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(100, 100))))
+    else:
+        top.shapes(plate).insert(db.DBox(100, 100, 120, 120))
+    for box in fillers:
+        top.shapes(fill).insert(db.DBox(*box))
+    layout.write(str(path))
+
+
+def main():
+    out = Path(sys.argv[1])
+    out.mkdir(parents=True, exist_ok=True)
+    case(out / "fill_over_block.gds", True, [(121, 105, 126, 115), (104, 104, 116, 116)])
+    case(out / "fill_clear.gds", True, [(130, 105, 135, 115)])
+    case(out / "no_block.gds", False, [(130, 105, 135, 115)])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -261,7 +261,7 @@ it is missing.
 | --- | --- |
 | `make ci` | the CI test: function sign-off (lock, design, bench, mutants), coverage and its self-test, the lane through placement, the top's floorplan and grid, the self-tests of the project's checks, the AHB slave's split-reset check, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | both levels from synthesis to GDS and views, `signoff run` on the lane beside the top's build, then on the top (at `-j 2`, for memory), the top's levels check again once both have ended, and `make -k -j 3 checks`; a summary line a step in `build/signoff/summary/` (about five hours at eight threads in r37) |
-| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, the proof of the false paths inside one clock (`check-exceptions`), and the antenna rule on each level's GDS with the inner metal and gates of its SRAMs and lanes (`check-antenna-lane`, `check-antenna-top`; the top's takes hours) |
+| `make checks` | the project's checks on the built levels: scan shift through every chain, four-state reset, flat timing, outline and utilization, stagger, hold-buffer area, port-register clocks, IR drop of both workloads, the proof of the false paths inside one clock (`check-exceptions`), the antenna rule on each level's GDS with the inner metal and gates of its SRAMs and lanes (`check-antenna-lane`, `check-antenna-top`; the top's takes hours), and the kit's main and extra DRC decks on cuts of the merged GDS around each SRAM and lane (`check-cut-drc-lane`, `check-cut-drc-top`) |
 | `make check-floorplan-selftest`, `make bench-cycles3`, `make bench-selftest` | the floorplan check on inputs it must fail; both levels' bench runs on the RTL built at CYCLES_PER_PIXEL 3, outside sign-off; the refit throughput run on a compare stage that stalls for every sample, which it must fail |
 | `make checks-selftest`, `make coverage-selftest` | each check run on inputs it must fail |
 | `make coverage` | RTL line and branch coverage of the bench runs (Verilator) |
