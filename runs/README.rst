@@ -600,3 +600,33 @@ recorded whole run of each level.
      - r43's
      - 0 (sign-off)
      - 1,004,740
+   * - r45
+     - pelmo_rcc
+     - 3d429cd / 5597e8c (record r45 round)
+     - synthesis on r45's lane to the ECO stage's diode rounds (88 antenna nets after its route); stopped there, no timing stage, GDS or sign-off
+     - -1.97 (global route)
+     - -180.9 (global route)
+     - -0.54 (global route)
+     - not recorded
+     - not run
+     - --
+   * - r46
+     - rcc_lane
+     - 582ac52, built at febe0fe from an empty build folder (record r46 round)
+     - r45 again from synthesis to GDS and views, the same at every figure its logs print; sign-off in full: OPEN on slack (setup only), clocks and electrical, 26 passed
+     - -0.236 (sign-off)
+     - -0.945 (sign-off)
+     - +0.035 at fast (sign-off)
+     - as r45
+     - 0 (sign-off)
+     - 1,004,740
+   * - r46
+     - pelmo_rcc
+     - 3d429cd / 5597e8c, built at febe0fe (record r46 round)
+     - synthesis on r46's lane to the end of the ECO stage (88 antenna nets after its route, none after two diode rounds); no timing stage, GDS or sign-off
+     - -1.97 (global route)
+     - -180.92 (global route)
+     - -0.54 (global route)
+     - not recorded
+     - not run
+     - --
