@@ -751,11 +751,15 @@ lane, with 50 um around it, runs the kit's ``ihp-sg13g2.drc`` (table main)
 and ``sg13g2_maximal.drc`` on each cut, and fails on any marker that touches
 the block's box grown by 10 um. Markers further out lie within 40 um of the
 cut's own edge, where the cut makes shapes that the layout does not have;
-they are counted and printed, not judged. The kit's density deck is not run
-on the cuts. Its self-test (``make checks-selftest-cut-drc``) fails on a
+they are counted and printed, not judged. So are the block's own markers:
+both decks run on the block's cell alone as well, and a marker of the same
+rule and box at an instance is the block's, judged by its own sign-off (the
+lane's) or by the kit (its SRAMs' layouts). The kit's density deck is not
+run on the cuts. Its self-test (``make checks-selftest-cut-drc``) fails on a
 block with the parent's TopMetal1 fill 1 um from its metal (TM1Fil.c) and
-12 um wide over it (TM1Fil.a1), passes with the fill 10 um off, and cannot
-run without a block instance.
+12 um wide over it (TM1Fil.a1), passes with the fill 10 um off, passes on a
+block whose own fill is too wide and fails when the parent's fill comes 1 um
+from it too, and cannot run without a block instance.
 
 ``density_fill`` keeps its shapes off the wires but not off a port's pin that
 has no wire: r40 put Metal3 fill on ``ahb_hprot[0]``, an input that the top

@@ -6,9 +6,11 @@ corners) are not checked there, and the extra rules (the kit's sg13g2_maximal de
 of a large design. This check cuts, from the merged GDS, one area for each instance of the block:
 the block's bounding box grown by --cut um on each side. It runs on each cut the kit's
 ihp-sg13g2.drc (table main) and sg13g2_maximal.drc, as the kit's own runner calls them, and judges
-every marker that touches the block's box grown by --judge um. A marker wholly outside that box
-lies within (cut - judge) um of the cut's edge, where the cut itself makes shapes that the layout
-does not have; those are counted and listed, not judged.
+every marker that touches the block's box grown by --judge um. Two kinds of marker are counted
+and listed, not judged: one wholly outside that box lies within (cut - judge) um of the cut's
+edge, where the cut itself makes shapes that the layout does not have; and one that the block
+has on its own (the same rule and box when both decks run on the block's cell alone, placed at
+each instance) is the block's, judged by the block's own sign-off, or the kit's for its SRAMs.
 
 Not run here: the kit's density deck (density is a measure of the whole die, which a cut does
 not have) and its antenna deck (see scripts/antenna_strict.py).
@@ -50,6 +52,33 @@ def cut_areas(layout, top, block, cut):
         box = inst.dbbox()
         areas.append((inst.cell.name, box, box.enlarged(cut, cut)))
     return areas
+
+
+def own_markers(layout, top, areas, block, out, klayout, drc_dir, threads):
+    """The markers that each block has on its own: both decks on each block cell alone, each
+    marker placed at every instance, as {(deck, rule): set of boxes rounded to 1 nm}."""
+    own = {}
+    for name in sorted({area[0] for area in areas}):
+        cell = layout.cell(name)
+        path = out / f"own_{name}.gds"
+        options = db.SaveLayoutOptions()
+        options.format = "GDS2"
+        options.add_cell(cell.cell_index())
+        layout.write(str(path), options)
+        instances = [inst.dcplx_trans for inst in top.each_inst() if inst.cell.name == name]
+        for deck_name, deck, tables in DECKS:
+            report = out / f"own_{name}_{deck_name}.lyrdb"
+            log = out / f"own_{name}_{deck_name}.log"
+            markers = run_deck(klayout, drc_dir, deck, tables, path, name, report, log, threads)
+            print(f"cut-drc: {name} alone: {deck_name}: {len(markers)} markers", flush=True)
+            for rule, box in markers:
+                for trans in instances:
+                    own.setdefault((deck_name, rule), set()).add(rounded(trans * box))
+    return own
+
+
+def rounded(box):
+    return (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
 
 
 def write_cut(layout, top, box, path, name):
@@ -178,9 +207,11 @@ def main():
     if not areas:
         fail(f"no instance of {blocks} in {args.top}")
 
+    own = own_markers(layout, top, areas, args.block, out, klayout, drc_dir, args.threads)
     judged = {}
     places = {}
     unjudged = {}
+    block_own = {}
     for number, (block_name, block_box, cut_box) in enumerate(areas):
         name = f"cut{number}"
         path = out / f"{name}.gds"
@@ -194,7 +225,10 @@ def main():
             markers = run_deck(klayout, drc_dir, deck, tables, path, name, report, log, args.threads)
             counted = 0
             for rule, box in markers:
-                if box.touches(judge_box):
+                if rounded(box) in own.get((deck_name, rule), ()):
+                    key = (deck_name, rule)
+                    block_own[key] = block_own.get(key, 0) + 1
+                elif box.touches(judge_box):
                     key = (deck_name, rule)
                     judged[key] = judged.get(key, 0) + 1
                     places.setdefault(key, []).append((name, box.center()))
@@ -205,6 +239,8 @@ def main():
             print(f"cut-drc: {name}: {deck_name}: {len(markers)} markers, {counted} judged",
                   flush=True)
 
+    for (deck_name, rule), count in sorted(block_own.items()):
+        print(f"cut-drc: the block's own (the same marker on the block alone): {deck_name} {rule} {count}")
     for (deck_name, rule), count in sorted(unjudged.items()):
         print(f"cut-drc: not judged (within {args.cut - args.judge:g} um of a cut's edge): "
               f"{deck_name} {rule} {count}")

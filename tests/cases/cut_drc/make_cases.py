@@ -9,6 +9,11 @@ cell blk at (100, 100) um holding a TopMetal1 plate of 20 x 20 um:
                        (TM1Fil.a1); must fail on both
   fill_clear.gds       the top's one 5 x 10 um TopMetal1 filler 10 um from the plate: must pass
   no_block.gds         the plate and the filler in the top cell, no block: must not run
+  own_fault.gds        a 12 x 12 um TopMetal1 filler inside the block (TM1Fil.a1 of the block's
+                       own) and the top's filler of fill_clear: must pass, listing the block's
+                       own marker
+  own_and_top.gds      own_fault with the top's filler of fill_over_block 1 um from the plate:
+                       must fail on TM1Fil.c
 """
 import sys
 from pathlib import Path
@@ -19,7 +24,7 @@ TOPMETAL1 = (126, 0)
 TOPMETAL1_FILL = (126, 22)
 
 
-def case(path, with_block, fillers):
+def case(path, with_block, fillers, block_fillers=()):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("cut_case")
@@ -28,6 +33,8 @@ def case(path, with_block, fillers):
     if with_block:
         block = layout.create_cell("blk")
         block.shapes(plate).insert(db.DBox(0, 0, 20, 20))
+        for box in block_fillers:
+            block.shapes(fill).insert(db.DBox(*box))
         top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(100, 100))))
     else:
         top.shapes(plate).insert(db.DBox(100, 100, 120, 120))
@@ -42,6 +49,8 @@ def main():
     case(out / "fill_over_block.gds", True, [(121, 105, 126, 115), (104, 104, 116, 116)])
     case(out / "fill_clear.gds", True, [(130, 105, 135, 115)])
     case(out / "no_block.gds", False, [(130, 105, 135, 115)])
+    case(out / "own_fault.gds", True, [(130, 105, 135, 115)], [(-30, 0, -18, 12)])
+    case(out / "own_and_top.gds", True, [(121, 105, 126, 115)], [(-30, 0, -18, 12)])
     return 0
 
 

@@ -27,5 +27,7 @@ done <<'CASES'
 fill_over_block 1 TM1Fil.c,TM1Fil.a1
 fill_clear 0 -
 no_block 2 -
+own_fault 0 -
+own_and_top 1 TM1Fil.c
 CASES
 exit $bad
