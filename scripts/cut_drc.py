@@ -90,7 +90,8 @@ def write_cut(layout, top, box, path, name):
     options.format = "GDS2"
     options.add_cell(index)
     layout.write(str(path), options)
-    layout.delete_cell_rec(index)
+    # only the cut's own cell goes: its children are the layout's cells, which the next cut needs
+    layout.delete_cell(index)
 
 
 def read_report(report, top_name):

@@ -14,6 +14,8 @@ cell blk at (100, 100) um holding a TopMetal1 plate of 20 x 20 um:
                        own marker
   own_and_top.gds      own_fault with the top's filler of fill_over_block 1 um from the plate:
                        must fail on TM1Fil.c
+  two_blocks.gds       a second instance of the block at (300, 100) um, and the top's filler
+                       1 um from its plate only: must fail on TM1Fil.c, in the second cut
 """
 import sys
 from pathlib import Path
@@ -24,7 +26,7 @@ TOPMETAL1 = (126, 0)
 TOPMETAL1_FILL = (126, 22)
 
 
-def case(path, with_block, fillers, block_fillers=()):
+def case(path, with_block, fillers, block_fillers=(), instances=((100, 100),)):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("cut_case")
@@ -35,7 +37,8 @@ def case(path, with_block, fillers, block_fillers=()):
         block.shapes(plate).insert(db.DBox(0, 0, 20, 20))
         for box in block_fillers:
             block.shapes(fill).insert(db.DBox(*box))
-        top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(100, 100))))
+        for x, y in instances:
+            top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(x, y))))
     else:
         top.shapes(plate).insert(db.DBox(100, 100, 120, 120))
     for box in fillers:
@@ -51,6 +54,7 @@ def main():
     case(out / "no_block.gds", False, [(130, 105, 135, 115)])
     case(out / "own_fault.gds", True, [(130, 105, 135, 115)], [(-30, 0, -18, 12)])
     case(out / "own_and_top.gds", True, [(121, 105, 126, 115)], [(-30, 0, -18, 12)])
+    case(out / "two_blocks.gds", True, [(321, 105, 326, 115)], instances=((100, 100), (300, 100)))
     return 0
 
 

@@ -29,5 +29,6 @@ fill_clear 0 -
 no_block 2 -
 own_fault 0 -
 own_and_top 1 TM1Fil.c
+two_blocks 1 TM1Fil.c
 CASES
 exit $bad
