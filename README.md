@@ -34,10 +34,20 @@ at a lane's corner (M3Fil.c). The flow now puts a guard diode beside each
 input of an SRAM or lane and each gate that one drives, and in the lane
 beside each input port and the gate it drives, and leaves each layer's fill
 at each place to one level (doc/flow.rst, Global route and Final, fill and
-GDS); `make check-antenna` measures the rule on each level's GDS as above.
+GDS); `make check-antenna` measures the rule on each level's GDS as above,
+and `make check-cut-drc` runs the kit's main and extra DRC decks where the
+levels meet on the merged GDS (around each SRAM of the lane and each lane of
+the top).
+
 Run r47 (record `runs/r47_round.rst`) builds both levels with these changes
-from synthesis at 799c21e. Until its results are written here, every lane
-and top figure below is from a layout with these faults.
+from synthesis, the lane's flow at 7b385c5 and the top's at 799c21e (the
+netlists are r45's and r46's). **The lane** is laid out to GDS and views:
+the strict antenna check finds no marker on its GDS, and the GDS holds no
+TopMetal1 or TopMetal2 fill. Its cut DRC and whole sign-off were running
+when this was written. **The top** is not laid out yet: its build reached the
+ECO stage's detailed route, so the top's antennas into the lanes and its fill
+over them are not measured on any layout that holds the changes. Every top
+figure below is from r44, a layout with the faults above.
 
 Release 1.0 is commit 90eaa56, built and
 signed off by run r37 (record `runs/r37_release.rst`, release notes in
