@@ -97,4 +97,44 @@ GDS                                no TopMetal1 or TopMetal2 fill shape (read wi
 The lane's stage logs close from 05:37 (synthesis) to 09:00 (views); its
 timing stage ran again from 07:24, after the first run's stop. The top's build then ran from its saved floorplan to
 the end of its detailed route (11:01) before the machine stopped all runs; it
-goes on from its ECO stage in r48 (below).
+went on from its ECO stage at 14:31 (Top, below).
+
+Lane checks on the GDS
+----------------------
+
+- ``make check-antenna-lane`` (14:33 to 15:02): no marker.
+- ``make check-cut-drc-lane``: the first two runs are not results. The first
+  judged 871 markers inside the SRAMs, most of them pins without metal; the
+  script had deleted each cut's cell with its children, which are the
+  layout's own cells, so every cut after the first lost the SRAMs' metal
+  (8,505 Metal1 shapes in the cut around the 1P SRAM against 1,989,190 in
+  the SRAM alone). Mended in 29e7ef3, with a self-test case that failed to
+  fail before the mend.
+
+Guard diodes far from their nets' pins
+--------------------------------------
+
+Sign-off's electrical item found SRAM read data outputs driving up to
+249.7 fF at slow (``u_bank2.u_macro/B_DOUT[12]``, limit 64 fF; r45's worst
+72.51 fF). That net holds the SRAM pin, a buffer ``wire15448`` at
+(2237.8, 302.4) um and ``guard_diode_835`` at (2244.5, 124.7) um, and its
+wires run from y 26 to 355 um. A probe of the guard diodes (OpenROAD on the
+databases; for each diode the Manhattan distance to the nearest other pin of
+its net, an SRAM taken at the nearest point of its box; the script is not
+committed) gave:
+
+=====================  ==========================================================
+database               guard diodes more than 30 um from every other pin of their net
+=====================  ==========================================================
+``5_1_grt.odb``        1,489 of 2,475 (worst 204.3 um, ``guard_diode_1104``)
+``6_final.odb``        1,516 of 2,475 (worst 204.3 um; ``u_bank2.b_rdata[12]`` 184.4 um)
+=====================  ==========================================================
+
+So most guard diodes already stood away from their nets' other pins in the
+global route stage, where they are placed: each is put beside a gate or pin
+and legalized, and either the legalizer moved it far in the full rows, or a
+later repair in that stage moved the gate it stood beside to another net.
+Which of the two it was has not been read. Each such diode drags its net's
+wire to it, which accounts for the capacitance faults on the SRAM outputs;
+that it also accounts for the lane's worse setup and slew (below) is likely
+but was not traced path by path.
