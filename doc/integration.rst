@@ -430,15 +430,18 @@ What is not signed off
 ----------------------
 
 Release 1.0 is r37 (see :doc:`release`), on which both levels ended SIGNOFF
-OPEN. The latest sign-offs are those of the lane in r45 and of the top in
-r43 (run records "r43" and "r45" in ``runs/``). The lane's r45 run is
-complete and ends SIGNOFF OPEN. The top's r43 run had passed every item but
-slack and electrical when it was stopped, before mutants, levels and the
-record had results, and it is of the AHB slave before the held-data mend and
-of r43's lane. r44's top had its timing items run alone (slack, electrical
-and clocks below). r45's top, from the current RTL on r45's lane, was being
-built when this was written. ``signoff/pending`` follows the latest run of
-each item. The open items and their figures:
+OPEN. The latest lane is r47's (run record "r47" in ``runs/``), laid out with
+guard diodes at its SRAMs' and ports' edges and without upper-layer fill; its
+whole sign-off ran in r47 and the rows below give its figures. The latest
+finished top is r44's, laid out before the AHB slave's held-data mend and
+before the guard diodes and the fill changes: its merged GDS broke the kit's
+antenna rule on nets into the lanes and its filler rules over them, which
+sign-off does not check (the project's ``make check-antenna`` and ``make
+check-cut-drc`` do). r47's top, on r47's lane and from the mended RTL, had
+reached its ECO stage when this was written. The top's latest sign-offs are
+r43's (stopped before mutants, levels and the record) and r44's timing items.
+``signoff/pending`` follows the latest run of each item. The open items and
+their figures:
 
 .. list-table::
    :header-rows: 1
@@ -450,16 +453,24 @@ each item. The open items and their figures:
      - run
    * - lane
      - slack
-     - setup -0.236 ns at slow (17 endpoints, TNS -0.945 ns), the input
+     - setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns), the input
        ``rst_n`` through its fanout tree; output setup, hold in every mode,
-       and shift and capture setup pass
-     - r45
+       and shift and capture setup pass (r45: -0.236 ns, 17 endpoints)
+     - r47
    * - lane
      - electrical
-     - 78 pins over the 1 ns slew limit at slow (worst 1.968 ns), 9 SRAM
-       output pins over their 64 fF (worst 72.51 fF), fanout 32 and 16 on
-       two gated clock roots
-     - r45
+     - 90 pins over the 1 ns slew limit at slow (worst 1.856 ns), SRAM data
+       inputs over their slew limit at typical and fast, 45 pins over the
+       capacitance limits at slow (worst an SRAM output at 249.7 fF against
+       64 fF, its net running to a guard diode 184 um away), fanout 32 and 16
+       on two gated clock roots
+     - r47
+   * - top
+     - antenna and filler rules on the merged GDS
+     - not measured on a layout with the guard diodes and the fill changes;
+       r44's and 1cbe5fc's top broke the antenna rule on at least 57 nets
+       into the lanes (worst 981 on Metal4) and the filler rules over them
+     - r44
    * - lane
      - clocks
      - clock slew 263.16 ps at typical (limit 150 ps) on 10 clock pins of
