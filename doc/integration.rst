@@ -473,9 +473,9 @@ their figures:
      - r44
    * - lane
      - clocks
-     - clock slew 263.16 ps at typical (limit 150 ps) on 10 clock pins of
+     - clock slew 222.67 ps at typical (limit 150 ps) on 12 clock pins of
        ``u_blur``
-     - r45
+     - r47
    * - top
      - slack
      - setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns), the

@@ -110,6 +110,40 @@ Lane checks on the GDS
   (8,505 Metal1 shapes in the cut around the 1P SRAM against 1,989,190 in
   the SRAM alone). Mended in 29e7ef3, with a self-test case that failed to
   fail before the mend.
+- ``make check-cut-drc-lane`` at 29e7ef3 (16:39 to 19:17, four threads):
+  no judged marker on the four cuts. The SRAMs alone gave 8 markers
+  (``metal1_pin_Offgrid`` in the 1P SRAM's bit-line drivers, listed as the
+  block's own) and none on the extra deck. The markers within 40 um of the
+  cuts' edges, not judged, were 112 to 527 a cut on the main deck and 698 to
+  2,540 on the extra deck.
+
+Lane sign-off
+-------------
+
+``signoff run signoff/rcc_lane.toml -j 2 --record --out
+build/signoff/rcc_lane`` from 14:33, beside the top's build and the checks
+above. By 19:18 it had passed lock, design, structure, size, crossings,
+placement, antenna, grid, equivalence, power, LVS, parasitics, corners,
+coverage, routing, IR, macros, bench, exceptions, constrained and SDC, and
+found three items open:
+
+- slack: setup -0.59189 ns at slow in func (120 of 12,311 endpoints, TNS
+  -13.92 ns), ``rst_n`` to ``u_blur.sum_corner[0][1]``; hold passes in every
+  mode (worst +0.041 ns at fast), and so do output setup and shift and
+  capture setup. r45: -0.236 ns on 17 endpoints.
+- electrical: 90 pins over the slew limit at slow (worst 1.856 ns), 6 SRAM
+  data inputs over their limit at typical (worst
+  ``u_bank0.u_macro/A_DIN[15]`` 0.7465 ns against 0.476 ns) and 2 at fast,
+  45 pins over the capacitance limits at slow (worst
+  ``u_bank2.u_macro/B_DOUT[12]`` 249.7 fF against 64 fF), fanout 32 and 16
+  on the two gated clock roots. r45: 78 slew pins, 9 capacitance pins
+  (worst 72.51 fF).
+- clocks: clock slew 222.67 ps at typical on 12 clock pins of ``u_blur``
+  (r45: 263.16 ps on 10).
+
+So the lane is worse than r45 on setup, slew and capacitance and better on
+clock slew and hold. Its DRC, mutants, gate simulation, RTL and levels items
+and the record had not ended when this record was last written.
 
 Guard diodes far from their nets' pins
 --------------------------------------
@@ -138,3 +172,30 @@ Which of the two it was has not been read. Each such diode drags its net's
 wire to it, which accounts for the capacitance faults on the SRAM outputs;
 that it also accounts for the lane's worse setup and slew (below) is likely
 but was not traced path by path.
+
+Top
+---
+
+``make -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final
+gds`` (flow at 799c21e, netlist 0fc6325d... as r45's and r46's), on r47's
+lane views.
+
+=================================  ==============================================================
+stage                              result (the flow's own figures)
+=================================  ==============================================================
+global route                       4,132 guard diodes: 1,992 at the lanes' inputs, 2,140 at gates
+                                   that the lanes drive; 375 antenna violations before the repair,
+                                   none after it; -1.78 ns (TNS -193.68 ns), hold -0.38 ns
+                                   (TNS -8.58 ns); 3,037 gcells over capacity
+detailed route                     994 router violations after 14 rounds, 77 antenna nets
+ECO stage                          from 14:31: on the extraction -2.64 ns, hold -1.35 ns; test
+                                   clock balance +3 delay cells at
+                                   ``u_clock_mux_fabric.u_cell/A1`` (predicted gap 0.058 ns);
+                                   1,922 new or resized cells; its route at 28 router violations
+                                   after its ninth round at 19:18
+=================================  ==============================================================
+
+The ECO stage's diode rounds, the timing stage, finish, GDS, the top's
+antenna and cut DRC checks and its sign-off had not run when this record was
+last written. The build goes on from its saved stages with the command
+above.
