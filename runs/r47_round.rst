@@ -192,7 +192,7 @@ ECO stage                          from 14:31: on the extraction -2.64 ns, hold 
                                    clock balance +3 delay cells at
                                    ``u_clock_mux_fabric.u_cell/A1`` (predicted gap 0.058 ns);
                                    1,922 new or resized cells; its route at 28 router violations
-                                   after its ninth round at 19:18
+                                   after its 13th round, in its 14th at 19:20
 =================================  ==============================================================
 
 The ECO stage's diode rounds, the timing stage, finish, GDS, the top's
