@@ -630,3 +630,23 @@ recorded whole run of each level.
      - not recorded
      - not run
      - --
+   * - r47
+     - rcc_lane
+     - 7b385c5, netlist as r45's (record r47 round)
+     - synthesis to GDS and views with guard diodes at the SRAMs' and ports' edges and no upper-layer fill; two timing rounds (-0.58 ns by the flow's extraction, -0.90 ns on the final one with fill); strict antenna check and cut DRC pass; sign-off open on slack, electrical and clocks, its DRC, mutants, gate simulation and record not ended when recorded
+     - -0.592 (sign-off)
+     - -13.92 (sign-off)
+     - +0.041 at fast (sign-off)
+     - 5 gcells
+     - 0 router violations; sign-off DRC not ended
+     - 2,076,108 design area (70%, SRAMs included)
+   * - r47
+     - pelmo_rcc
+     - 799c21e, netlist as r45's (record r47 round)
+     - synthesis on r47's lane to the ECO stage's route (4,132 guard diodes at the lanes' edges; 994 router violations and 77 antenna nets after the route stage); no timing stage, GDS or sign-off when recorded
+     - -1.78 (global route)
+     - -193.68 (global route)
+     - -0.38 (global route)
+     - 3,037 gcells
+     - not run
+     - 12,733,604 design area (79%, lanes included)
