@@ -41,12 +41,16 @@ the top).
 
 Run r47 (record `runs/r47_round.rst`) builds both levels with these changes
 from synthesis, the lane's flow at 7b385c5 and the top's at 799c21e (the
-netlists are r45's and r46's). **The lane** is laid out to GDS and views:
-the strict antenna check finds no marker on its GDS, and the GDS holds no
-TopMetal1 or TopMetal2 fill. Its cut DRC and whole sign-off were running
-when this was written. **The top** is not laid out yet: its build reached the
-ECO stage's detailed route, so the top's antennas into the lanes and its fill
-over them are not measured on any layout that holds the changes. Every top
+netlists are r45's and r46's); the checks ran at 29e7ef3. **The lane** is
+laid out to GDS and views: `make check-antenna-lane` finds no marker, `make
+check-cut-drc-lane` no judged marker around its four SRAMs, and its GDS holds
+no TopMetal1 or TopMetal2 fill, so the lane's part of the faults above is
+gone. But the guard diodes cost the lane timing: most of them stand over
+30 um from the other pins of their nets, and its sign-off finds setup
+-0.592 ns (r45 -0.236 ns) and SRAM outputs at up to 249.7 fF (r45 72.51 fF).
+**The top** is not laid out yet: its build was in the ECO stage's route when
+this was written, so the top's antennas into the lanes and its fill over
+them are not measured on any layout that holds the changes, and every top
 figure below is from r44, a layout with the faults above.
 
 Release 1.0 is commit 90eaa56, built and
@@ -77,14 +81,20 @@ sign-off had not run when this file was written, so the top rows below are
 r44's and r43's. The build continues from its saved stages with `make -f
 flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`.
 
-- Lane (r45 sign-off, complete, `signoff run signoff/rcc_lane.toml -j 2
-  --record`): SIGNOFF OPEN with 26 items passed; DRC, LVS, routing,
-  antennas, IR, power, mutants, gate simulation, equivalence and bench pass.
-  Open: setup -0.236 ns at slow (17 endpoints, TNS -0.945 ns, `rst_n`
-  through its fanout tree; r44 -0.314 ns, r37 -1.57 ns); slew 78 pins,
-  capacitance 9 SRAM output pins, fanout on two gated clock roots and clock
-  slew 263.16 ps. Output setup, hold in every mode and shift and capture
-  setup pass (r44: output setup -0.157 ns on 4 seam ports, hold -0.053 ns).
+- Lane (r47 sign-off, `signoff run signoff/rcc_lane.toml -j 2 --record`,
+  not ended when this was written: DRC, mutants, gate simulation, RTL,
+  levels and the record had no result): lock, design, structure, size,
+  crossings, placement, antenna, grid, equivalence, power, LVS, parasitics,
+  corners, coverage, routing, IR, macros, bench, exceptions, constrained and
+  SDC pass. Open: setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns,
+  `rst_n` through its fanout tree); slew 90 pins at slow and SRAM data
+  inputs at typical and fast, capacitance 45 pins (SRAM outputs, worst
+  249.7 fF against 64 fF), fanout on two gated clock roots; clock slew
+  222.67 ps on 12 pins. Hold in every mode (worst +0.041 ns), output setup
+  and shift and capture setup pass. The last complete lane sign-off is
+  r45's (and r46's, the same layout): SIGNOFF OPEN with 26 passed, setup
+  -0.236 ns, 78 slew pins, 9 capacitance pins, clock slew 263.16 ps; that
+  layout carries the antenna fault and the upper-layer fill above.
 - Top (r44): built from synthesis at the mended AHB slave on r44's lane to
   GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
   diode rounds). Its timing items, run alone (`signoff run
