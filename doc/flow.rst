@@ -555,7 +555,12 @@ before the antenna repair:
   ``flow/rcc_lane/route.tcl``), beside each input port and each gate that it
   drives, since the top's wires to the lane's inputs end on those gates.
 
-The stage prints the count of each kind. Then it puts ``sg13g2_antennanp``
+The stage prints the count of each kind. Nothing holds a diode near its
+net's other pins once it is legalized or the net is repaired: in r47's lane
+1,489 of 2,475 stood over 30 um from every other pin of their net on the
+global route, and 1,516 on the final database (up to 204 um), so their nets
+run out to them; SRAM outputs reached 249.7 fF against 64 fF (record
+``runs/r47_round.rst``). Then it puts ``sg13g2_antennanp``
 diodes on the global route (five
 iterations, 30% ratio margin, ``-allow_congestion``, without which it cycled
 on the last gcells), legalizes them and places the filler
