@@ -633,12 +633,12 @@ recorded whole run of each level.
    * - r47
      - rcc_lane
      - 7b385c5, netlist as r45's (record r47 round)
-     - synthesis to GDS and views with guard diodes at the SRAMs' and ports' edges and no upper-layer fill; two timing rounds (-0.58 ns by the flow's extraction, -0.90 ns on the final one with fill); strict antenna check and cut DRC pass; sign-off open on slack, electrical and clocks, its DRC, mutants, gate simulation and record not ended when recorded
+     - synthesis to GDS and views with guard diodes at the SRAMs' and ports' edges and no upper-layer fill; two timing rounds (-0.58 ns by the flow's extraction, -0.90 ns on the final one with fill); strict antenna check and cut DRC pass; sign-off open on slack, electrical and clocks, DRC in ERROR (the extra rules not finished in 180 minutes under load), mutants and the record not ended when recorded
      - -0.592 (sign-off)
      - -13.92 (sign-off)
      - +0.041 at fast (sign-off)
      - 5 gcells
-     - 0 router violations; sign-off DRC not ended
+     - 0 router violations; sign-off DRC: main rules pass, extra rules timed out
      - 2,076,108 design area (70%, SRAMs included)
    * - r47
      - pelmo_rcc

@@ -142,8 +142,11 @@ found three items open:
   (r45: 263.16 ps on 10).
 
 So the lane is worse than r45 on setup, slew and capacitance and better on
-clock slew and hold. Its DRC, mutants, gate simulation, RTL and levels items
-and the record had not ended when this record was last written.
+clock slew and hold. By 19:56 gate simulation and RTL had passed too, and DRC
+ended in ERROR: the front-end, back-end and well runs passed, and the extra
+rules' run had not finished after the command's 180 minutes, with the top's
+build (eight threads), the cut DRC (four) and CI running beside it. Mutants,
+levels and the record had not ended when this record was last written.
 
 Guard diodes far from their nets' pins
 --------------------------------------

@@ -82,11 +82,15 @@ r44's and r43's. The build continues from its saved stages with `make -f
 flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`.
 
 - Lane (r47 sign-off, `signoff run signoff/rcc_lane.toml -j 2 --record`,
-  not ended when this was written: DRC, mutants, gate simulation, RTL,
-  levels and the record had no result): lock, design, structure, size,
-  crossings, placement, antenna, grid, equivalence, power, LVS, parasitics,
-  corners, coverage, routing, IR, macros, bench, exceptions, constrained and
-  SDC pass. Open: setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns,
+  not ended when this was written: mutants, levels and the record had no
+  result): lock, design, structure, size, crossings, placement, antenna,
+  grid, equivalence, power, LVS, parasitics, corners, coverage, routing, IR,
+  macros, bench, exceptions, constrained, SDC, gate simulation and RTL pass.
+  DRC ended in ERROR: its front-end, back-end and well runs passed, and the
+  run of the extra rules had not finished after the command's 180 minutes,
+  with the top's build, the cut DRC and CI running beside it (r45's lane
+  DRC passed on a machine with less load). The extra rules are not signed
+  off on r47's lane. Open: setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns,
   `rst_n` through its fanout tree); slew 90 pins at slow and SRAM data
   inputs at typical and fast, capacitance 45 pins (SRAM outputs, worst
   249.7 fF against 64 fF), fanout on two gated clock roots; clock slew
