@@ -16,6 +16,15 @@ cell blk at (100, 100) um holding a TopMetal1 plate of 20 x 20 um:
                        must fail on TM1Fil.c
   two_blocks.gds       a second instance of the block at (300, 100) um, and the top's filler
                        1 um from its plate only: must fail on TM1Fil.c, in the second cut
+  tm1_fill_space.gds   two 5 x 5 um TopMetal1 fillers of the top 2 um apart, 4 um from the
+                       plate: must fail on TM1Fil.b
+  tm2_fill_wide.gds    a 12 x 12 um TopMetal2 filler of the top over the block: must fail on
+                       TM2Fil.a1
+  tm2_fill_space.gds   two 5 x 5 um TopMetal2 fillers of the top over the block, 2 um apart:
+                       must fail on TM2Fil.b
+  m3_fill_corner.gds   a block whose Metal3 plate fills it to its north-east corner, and a
+                       1.5 x 1.5 um Metal3 filler of the top 0.2 um beyond that corner in x and
+                       in y (0.28 um apart across the corner): must fail on M3Fil.c
 """
 import sys
 from pathlib import Path
@@ -24,17 +33,23 @@ import klayout.db as db
 
 TOPMETAL1 = (126, 0)
 TOPMETAL1_FILL = (126, 22)
+TOPMETAL2_FILL = (134, 22)
+METAL3 = (30, 0)
+METAL3_FILL = (30, 22)
 
 
-def case(path, with_block, fillers, block_fillers=(), instances=((100, 100),)):
+def case(path, with_block, fillers, block_fillers=(), instances=((100, 100),),
+         fill_layer=TOPMETAL1_FILL, block_metal3=False):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("cut_case")
     plate = layout.layer(*TOPMETAL1)
-    fill = layout.layer(*TOPMETAL1_FILL)
+    fill = layout.layer(*fill_layer)
     if with_block:
         block = layout.create_cell("blk")
         block.shapes(plate).insert(db.DBox(0, 0, 20, 20))
+        if block_metal3:
+            block.shapes(layout.layer(*METAL3)).insert(db.DBox(0, 0, 20, 20))
         for box in block_fillers:
             block.shapes(fill).insert(db.DBox(*box))
         for x, y in instances:
@@ -55,6 +70,12 @@ def main():
     case(out / "own_fault.gds", True, [(130, 105, 135, 115)], [(-30, 0, -18, 12)])
     case(out / "own_and_top.gds", True, [(121, 105, 126, 115)], [(-30, 0, -18, 12)])
     case(out / "two_blocks.gds", True, [(321, 105, 326, 115)], instances=((100, 100), (300, 100)))
+    case(out / "tm1_fill_space.gds", True, [(124, 100, 129, 105), (124, 107, 129, 112)])
+    case(out / "tm2_fill_wide.gds", True, [(104, 104, 116, 116)], fill_layer=TOPMETAL2_FILL)
+    case(out / "tm2_fill_space.gds", True, [(102, 102, 107, 107), (109, 102, 114, 107)],
+         fill_layer=TOPMETAL2_FILL)
+    case(out / "m3_fill_corner.gds", True, [(120.2, 120.2, 121.7, 121.7)], fill_layer=METAL3_FILL,
+         block_metal3=True)
     return 0
 
 

@@ -30,5 +30,9 @@ no_block 2 -
 own_fault 0 -
 own_and_top 1 TM1Fil.c
 two_blocks 1 TM1Fil.c
+tm1_fill_space 1 TM1Fil.b
+tm2_fill_wide 1 TM2Fil.a1
+tm2_fill_space 1 TM2Fil.b
+m3_fill_corner 1 M3Fil.c
 CASES
 exit $bad
