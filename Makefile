@@ -9,7 +9,8 @@ SIGNOFF_OUT := build/signoff
 .PHONY: ci model coverage coverage-selftest signoff levels bench early check-floorplan checks checks-selftest \
   check-scan check-reset check-flat check-outline check-stagger check-hold-area check-port-clocks check-ir ir-reports tap-currents-selftest \
   checks-selftest-sim checks-selftest-sta checks-selftest-ir check-ahb-split check-antenna check-antenna-lane \
-  check-antenna-top checks-selftest-antenna check-cut-drc check-cut-drc-lane check-cut-drc-top checks-selftest-cut-drc
+  check-antenna-top checks-selftest-antenna check-cut-drc check-cut-drc-lane check-cut-drc-top checks-selftest-cut-drc \
+  check-guard-diodes check-guard-diodes-lane check-guard-diodes-top checks-selftest-guard-diodes
 
 # flow stages: lane-synth, lane-gpl, lane-place, top-place and the rest
 lane-% top-%:
@@ -31,11 +32,11 @@ coverage-selftest:
 
 # The project's own checks of the built levels, reports in build/checks
 checks: check-outline check-hold-area check-port-clocks check-stagger check-flat check-ir check-reset check-scan check-exceptions \
-  check-antenna check-cut-drc
+  check-antenna check-cut-drc check-guard-diodes
 
 # every check on inputs it must fail
 checks-selftest: checks-selftest-sim checks-selftest-sta checks-selftest-ir check-exceptions-selftest checks-selftest-antenna \
-  checks-selftest-cut-drc
+  checks-selftest-cut-drc checks-selftest-guard-diodes
 
 # Antenna rule on each level's GDS with the inner metal and gates of its SRAMs and blocks,
 # a driver or diode counted only from the metal that joins it (scripts/antenna_strict.py).
@@ -69,6 +70,19 @@ check-cut-drc-top:
 
 checks-selftest-cut-drc:
 	bash tests/cases/cut_drc/run.sh
+
+# Each guard diode beside the place it guards, on the same net, in each level's final database:
+# the flow's own check (flow/lib/guard_diodes.tcl) run outside the flow.
+GUARD_OUT := build/checks/guard_diodes
+check-guard-diodes: check-guard-diodes-lane check-guard-diodes-top
+
+check-guard-diodes-lane check-guard-diodes-top: check-guard-diodes-%:
+	GUARD_ODB=build/$(if $(filter lane,$*),rcc_lane,pelmo_rcc)/6_final.odb \
+	  GUARD_REPORT=$(GUARD_OUT)/$(if $(filter lane,$*),rcc_lane,pelmo_rcc).txt \
+	  openroad -no_init -exit flow/lib/guard_check.tcl
+
+checks-selftest-guard-diodes:
+	bash tests/cases/guard_diodes/run.sh
 
 # gate-level simulation of the final netlists
 LANE_NETLIST ?= build/rcc_lane/6_final.v

@@ -29,7 +29,7 @@ endif
 
 # procedures and extraction of the ECO stages on a routed database; the top's
 # ECO stage sources them, and so does every level's timing round
-ECO_PROCS := $(FLOW_DIR)/lib/eco_procs.tcl $(FLOW_DIR)/lib/eco_extract.tcl $(FLOW_DIR)/lib/extract_corners.tcl
+ECO_PROCS := $(FLOW_DIR)/lib/eco_procs.tcl $(FLOW_DIR)/lib/eco_extract.tcl $(FLOW_DIR)/lib/extract_corners.tcl $(FLOW_DIR)/lib/guard_diodes.tcl
 ifeq ($(BLOCK),pelmo_rcc)
 ECO_STAGE_PROCS := $(ECO_PROCS)
 endif
@@ -159,7 +159,7 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/drt.sha
 
 # scripted changes on the routed database
 $(HASH_DIR)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(ECO_STAGE_PROCS) $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/$(BLOCK)/eco.tcl $(FLOW_DIR)/lib/guard_diodes.tcl $(ECO_STAGE_PROCS) $(wildcard $(FLOW_DIR)/$(BLOCK)/route.tcl $(FLOW_DIR)/$(BLOCK)/port_guides.tcl $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/5_2_eco.odb: $(HASH_DIR)/eco.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/eco.tcl,5_3_eco)
@@ -180,7 +180,7 @@ eco_timing: $(BUILD_DIR)/$(FINISH_INPUT).odb
 
 # fill, netlist, parasitics and hand-off constraints
 $(HASH_DIR)/final.sha: $(BUILD_DIR)/$(FINISH_INPUT).odb FORCE
-	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/extract_corners.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
+	$(call input_hash,$(SDC_FILE),$< $(LANE_LIBS) $(SDC_FILE) $(LIB_SCRIPTS) $(SETUP) $(FLOW_DIR)/lib/finish.tcl $(FLOW_DIR)/lib/extract_corners.tcl $(FLOW_DIR)/lib/guard_diodes.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/lane_edge.tcl))
 
 $(BUILD_DIR)/6_final.odb: $(HASH_DIR)/final.sha
 	$(call run_openroad,$(FLOW_DIR)/lib/finish.tcl,6_final)

@@ -59,4 +59,9 @@ if {$antenna_nets > 0 && $eco_antennas} {
 # empty one passes the routed database through unchanged.
 source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl
 
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
+if {[guard_diodes_check $build_dir/5_2_eco_guard_diodes.txt] > 0} {
+  flow_fail "guard diodes: places unguarded or diodes astray, see 5_2_eco_guard_diodes.txt"
+}
+
 write_stage 5_2_eco

@@ -289,6 +289,11 @@ puts "finish: $renamed nets renamed apart from instances"
 connect_supplies
 check_supplies placed
 
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
+if {[guard_diodes_check $build_dir/6_final_guard_diodes.txt] > 0} {
+  flow_fail "guard diodes: places unguarded or diodes astray, see 6_final_guard_diodes.txt"
+}
+
 write_stage 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v

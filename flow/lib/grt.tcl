@@ -66,16 +66,39 @@ if {$grt_repair} {
   report_worst_slack -min
 }
 
-# guard diodes at the blocks' edges (guard_diodes.tcl), legalized and routed in
+# guard diodes at the blocks' edges (guard_diodes.tcl), each on the free
+# site nearest its place and held there, then routed in
 source $::env(FLOW_DIR)/lib/guard_diodes.tcl
 set guard_clearance 3.0
 if {[info exists macro_pin_halo]} {
-  # the rows stop this far from an SRAM's pin edge
-  set guard_clearance [expr {$macro_pin_halo + 1.0}]
+  # The rows stop this far from an SRAM's pin edge, so the place is a row
+  # height further out, about the first row's centre. At a micron past the
+  # halo (r47), the first row's centre stood 4.2 um off and only two rows
+  # lay within reach of the place.
+  set guard_clearance [expr {$macro_pin_halo + 3.78}]
+}
+# A diode stands within this many um (Manhattan, centre to place) of the
+# place it guards; the check below fails the stage otherwise.
+set guard_max_distance 10.0
+if {![info exists guard_input_ports]} {
+  set guard_input_ports 0
+}
+# The lane's band under its SRAM pins was to keep half its room for the
+# cells that the SRAM inputs need after the tree (a placement blockage with a
+# density limit), but the legalizer keeps every cell out of such a blockage:
+# r48's placed lane had no cell in it. From here on the band is open, so that
+# each SRAM input's diode stands in it beside its pin, and later hold and
+# delay cells may use it.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {![$blockage isSoft] && $density > 0 && $density < 100} {
+    set box [$blockage getBBox]
+    puts "grt: blockage at ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax]) with a density limit of $density% taken out"
+    odb::dbBlockage_destroy $blockage
+  }
 }
 global_route -start_incremental
-place_guard_diodes sg13g2_antennanp $guard_clearance 2.0
-detailed_placement -max_displacement $max_displacement
+place_guard_diodes sg13g2_antennanp $guard_clearance 2.0 $guard_input_ports $guard_max_distance
 global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
   -congestion_report_file $build_dir/5_1_grt_congestion_diodes.rpt
 
@@ -85,6 +108,9 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestio
 check_antennas -report_file $build_dir/5_1_grt_antenna.txt
 detailed_placement -max_displacement $max_displacement
 check_legal
+if {[guard_diodes_check $build_dir/5_1_grt_guard_diodes.txt] > 0} {
+  flow_fail "guard diodes: places unguarded or diodes astray, see 5_1_grt_guard_diodes.txt"
+}
 
 # Filler before detailed routing. Decap cells break Metal1 spacing here.
 filler_placement $filler_cells

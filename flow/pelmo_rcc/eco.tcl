@@ -230,6 +230,12 @@ repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 
+# The repairs' buffers move gates that the lanes drive onto new nets, so the
+# guard diodes follow them (guard_diodes.tcl); the diodes are held, and the
+# legalization below moves the new cells around them.
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
+guard_diodes_mend
+
 # Only the new and resized cells move.
 set moved_instances [dict create]
 dict for {name master} [instance_masters] {

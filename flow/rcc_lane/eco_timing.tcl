@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 read_physical_views
 load_design $build_dir/5_2_eco.odb
 source $::env(FLOW_DIR)/lib/eco_procs.tcl
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
 extract_for_eco 5_4_eco_timing_before
 read_constraints
 set_layers
@@ -57,6 +58,8 @@ proc timing_round {round} {
   repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
   puts "eco timing: [move_changed_cells $masters_before] new or resized cells"
+  # the guard diodes follow the gates that the hold buffers moved to new nets
+  guard_diodes_mend
   global_route -end_incremental -allow_congestion
   filler_placement $filler_cells
   connect_supplies
@@ -110,5 +113,9 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_4_eco_timing_drv.txt
+
+if {[guard_diodes_check $build_dir/5_4_eco_timing_guard_diodes.txt] > 0} {
+  flow_fail "guard diodes: places unguarded or diodes astray, see 5_4_eco_timing_guard_diodes.txt"
+}
 
 write_stage 5_4_eco_timing
