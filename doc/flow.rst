@@ -537,30 +537,61 @@ removal rerouted the dirty nets by maze routing, after which the top's stage
 made no progress for 30 minutes (r32, stopped).
 
 The stage then puts guard diodes at the edges of the hardened blocks
-(``flow/lib/guard_diodes.tcl``), in an incremental route with their
-legalization. ``check_antennas`` sees a block's pins but neither the metal
-nor the gates inside it, and the kit's antenna rule counts a driver or diode
-only from the metal that joins it, so a net into an SRAM or a lane can break
-the rule where no report of the level shows it, and so can a net out of one
-on the gates that it drives. An SRAM's own wire takes up to 41% of the
-limit, and a diode placed after a report only moves the fault, since a new
-route moves it to other nets. So every such net gets a diode of its own
-before the antenna repair:
+(``flow/lib/guard_diodes.tcl``), in an incremental route.
+``check_antennas`` sees a block's pins but neither the metal nor the gates
+inside it, and the kit's antenna rule counts a driver or diode only from the
+metal that joins it, so a net into an SRAM or a lane can break the rule
+where no report of the level shows it, and so can a net out of one on the
+gates that it drives. An SRAM's own wire takes up to 41% of the limit, and a
+diode placed after a report only moves the fault, since a new route moves it
+to other nets. So every such net gets a diode of its own before the antenna
+repair, at each of these places:
 
-- beside each signal input of a block (an SRAM in the lane, a lane at the
-  top), just outside the block's nearest edge: 13 um below an SRAM, past the
-  rows' 12 um pin halo, and 3 um into the spine beside a lane;
-- beside each gate that an output of a block drives;
+- each signal input of a block (an SRAM in the lane, a lane at the top),
+  just outside the block's nearest edge: 15.78 um below an SRAM (the rows'
+  12 um pin halo and a row height, about the first row's centre), and 3 um
+  into the spine beside a lane;
+- each gate that an output of a block drives;
 - in the lane, which is itself hardened (``guard_input_ports`` in
-  ``flow/rcc_lane/route.tcl``), beside each input port and each gate that it
-  drives, since the top's wires to the lane's inputs end on those gates.
+  ``flow/rcc_lane/route.tcl``), each gate that an input port drives, since
+  the top's wires to the lane's inputs end on those gates, and the port
+  itself, 2 um inside the core, where its net reaches no gate in the lane.
+  A diode beside the gate is joined to the port's wire below any layer that
+  the top brings to the pin, so a port that drives a gate needs no diode of
+  its own; with one at each port too (r47), the ports' diodes, 1.44 um wide
+  on a 1.44 um pin pitch, left no room beside the port buffers.
 
-The stage prints the count of each kind. Nothing holds a diode near its
-net's other pins once it is legalized or the net is repaired: in r47's lane
-1,489 of 2,475 stood over 30 um from every other pin of their net on the
-global route, and 1,516 on the final database (up to 204 um), so their nets
-run out to them; SRAM outputs reached 249.7 fF against 64 fF (record
-``runs/r47_round.rst``). Then it puts ``sg13g2_antennanp``
+A diode guards a place only while it stands beside it on the same net: one
+diode serves every place of its net within 10 um (Manhattan, from its
+centre). Each diode goes on the free site nearest its place; where none is
+within reach, on the nearest site that only movable cells hold (not the
+guarded gates), and the legalizer moves those cells aside; and it is then
+LOCKED, so that no later legalization moves it. Rounds follow while a round
+moves cells aside (ten at most), since a moved cell may leave its own
+diode behind. The diodes' settings go into the database (property
+``guard_diode_settings``), and ``guard_diodes_mend`` runs again after each
+later repair that can move a guarded gate to another net: the top's ECO
+repairs and both levels' timing rounds. It keeps each diode that still
+serves a place, takes out the others and guards each bare place.
+``guard_diodes_check`` then fails the global route, ECO, timing and final
+stages on any place without a diode within reach or any diode beside no
+place of its net (report ``<stage>_guard_diodes.txt``), and ``make
+check-guard-diodes`` runs it on each level's final database.
+
+Left to the legalizer (r47), 1,489 of the lane's 2,475 diodes stood over
+30 um from every other pin of their net on the global route, up to 204 um,
+and their nets ran out to them: SRAM outputs drove up to 249.7 fF against
+64 fF (record ``runs/r47_round.rst``). Most of that came from the band
+under the SRAM pins: the lane's floorplan gives it a placement blockage with
+a density limit of 50%, meant to keep half its room for the cells that the
+SRAM inputs need after the tree, but the legalizer keeps every cell out of
+such a blockage (r48's placed lane had none in it). So this stage takes
+blockages with a density limit out before the diodes, and the SRAM inputs'
+diodes and later hold cells stand in the band. Judged by the check, the r47
+procedure on r48's tree database left 1,613 of 1,977 places unguarded and
+2,111 diodes astray (record ``runs/r48_round.rst``).
+
+Then it puts ``sg13g2_antennanp``
 diodes on the global route (five
 iterations, 30% ratio margin, ``-allow_congestion``, without which it cycled
 on the last gcells), legalizes them and places the filler

@@ -32,15 +32,34 @@ puts "eco: $antenna_nets antenna nets after detailed route"
 if {$antenna_nets > 0 && !$eco_antennas} {
   puts "eco: antenna repair skipped by $route_settings"
 }
+# The gates that guard diodes stand beside are held while the repair's
+# diodes are legalized: on r48's global route that legalization moved four
+# of them over 10 um from their diodes (guard_diodes.tcl).
+source $::env(FLOW_DIR)/lib/guard_diodes.tcl
+proc guard_lock_gates {} {
+  set locked {}
+  foreach place [guard_places [guard_settings_load]] {
+    set inst [lindex $place 5]
+    if {$inst ne "" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
 set antenna_round 0
 while {$antenna_nets > 0 && $eco_antennas && $antenna_round < $eco_antenna_rounds} {
   incr antenna_round
   remove_fillers
+  set guarded_gates [guard_lock_gates]
   # On a detailed route the repair takes one iteration (GRT-0121); the
   # rounds of this loop stand in for more.
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_placement -max_displacement $max_displacement
   check_legal
+  foreach inst $guarded_gates {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement $filler_cells
   connect_supplies
   check_supplies placed
@@ -59,7 +78,6 @@ if {$antenna_nets > 0 && $eco_antennas} {
 # empty one passes the routed database through unchanged.
 source $::env(FLOW_DIR)/$::env(BLOCK)/eco.tcl
 
-source $::env(FLOW_DIR)/lib/guard_diodes.tcl
 if {[guard_diodes_check $build_dir/5_2_eco_guard_diodes.txt] > 0} {
   flow_fail "guard diodes: places unguarded or diodes astray, see 5_2_eco_guard_diodes.txt"
 }

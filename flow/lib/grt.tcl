@@ -108,6 +108,14 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestio
 check_antennas -report_file $build_dir/5_1_grt_antenna.txt
 detailed_placement -max_displacement $max_displacement
 check_legal
+# The repair's own legalization moves cells aside for its diodes, guarded
+# gates among them (r48's lane: four left over 10 um from their diodes), so
+# the guard diodes follow once more.
+global_route -start_incremental
+guard_diodes_mend
+global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion \
+  -congestion_report_file $build_dir/5_1_grt_congestion_guard.rpt
+check_legal
 if {[guard_diodes_check $build_dir/5_1_grt_guard_diodes.txt] > 0} {
   flow_fail "guard diodes: places unguarded or diodes astray, see 5_1_grt_guard_diodes.txt"
 }
