@@ -1,0 +1,102 @@
+r48: guard diodes held beside their places
+==========================================
+
+r47's lane lost timing to its guard diodes: on its global route 1,489 of
+2,475 diodes stood more than 30 um from every other pin of their nets (up to
+204 um), and SRAM outputs drove up to 249.7 fF against 64 fF
+(``runs/r47_round.rst``). r48 finds the cause, changes how the diodes are
+placed and kept, adds a check that fails on a diode away from its place, and
+lays the lane out again. The machine's build folder was empty at r48's
+start, so both levels are built from synthesis (netlists as r45's to r47's:
+lane sha256 d869e879..., top 0fc6325d...).
+
+Cause
+-----
+
+Read on r48's own databases (OpenROAD sessions in a scratch folder, scripts
+not committed):
+
+- The lane's floorplan puts a placement blockage with a density limit of
+  50% over the band under the SRAM pins (``flow/rcc_lane/floorplan.tcl``),
+  meant to keep half its room for the cells that the SRAM inputs need after
+  the tree. The legalizer keeps every cell out of such a blockage:
+  ``3_place.odb`` has no cell in the band (y 318.51 to 343.51 um). r47 put
+  each SRAM input's diode 13 um below the pin, in the band, so the
+  legalizer moved each one out, wherever the rows had room.
+- Elsewhere, the port rows at the east end of the south edge are full, and
+  the legalizer moved diodes there to the nearest gap, often tens of um
+  away.
+- The r47 procedure (a diode at each place, then ``detailed_placement``) on
+  r48's ``4_cts.odb``, judged by the new check below with r47's settings:
+  1,613 of 1,977 places without a diode of their net within 10 um, 2,111
+  diodes beside no place of their net; of the unguarded places 1,030 SRAM
+  inputs, 196 gates that SRAM outputs drive, 387 gates that input ports
+  drive.
+
+A later repair can also move a guarded gate to another net (a buffer put
+between the SRAM output and the gate leaves the diode on the SRAM's net,
+beside no load of it); r47's records do not say how many of its far diodes
+came so.
+
+Changes (1bd9f9b, ef70b86)
+--------------------------
+
+``flow/lib/guard_diodes.tcl``, ``flow/lib/grt.tcl`` and the ECO stages; the
+design is in ``doc/flow.rst``, Global route.
+
+- Each diode goes on the free site nearest its place; where none is within
+  10 um, on the nearest site that only movable cells (not guarded gates)
+  hold, and the legalizer moves them aside. It is then LOCKED. Rounds
+  follow while a round moves cells aside.
+- One diode serves every place of its net within 10 um, and in the lane an
+  input port gets a diode of its own only where its net reaches no gate.
+- The SRAM input's place is 15.78 um below the pin edge (the 12 um halo
+  and a row height), about the first row's centre.
+- The global route stage takes blockages with a density limit out before
+  the diodes.
+- ``guard_diodes_mend`` runs after the antenna repair of the global route,
+  after the top's ECO repairs and in both levels' timing rounds; the ECO
+  stage's antenna rounds hold the guarded gates.
+- ``guard_diodes_check`` fails the global route, ECO, timing and final
+  stages on any unguarded place or stray diode; ``make check-guard-diodes``
+  runs it on each level's final database. Its self-test
+  (``make checks-selftest-guard-diodes``, in CI) has seven cases: a guarded
+  layout passes; a diode 40 um from an SRAM input, a gate without a diode,
+  a diode on the wrong net, a buffer put between an SRAM output and its
+  gate, and a bare port each fail; a database without settings cannot run.
+
+Also in this round (8f65c22): the cut DRC's self-test gained a failing case
+for each other fill rule that the top of 1cbe5fc broke, TM1Fil.b,
+TM2Fil.a1, TM2Fil.b and M3Fil.c across a block's corner; all ten cases end
+as they should (5 min 53 s).
+
+Trials before the build
+-----------------------
+
+On r48's ``3_place.odb`` with the band taken out (scratch sessions): the
+first version, free sites only, left 1,120 of 5,273 places unguarded (the
+port rows had no free site within reach); placing over movable cells and
+holding the guarded gates left 2 after five rounds; none of the diodes that
+it placed was moved by a following ``detailed_placement``.
+
+Lane
+----
+
+``make -f flow/flow.mk BLOCK=rcc_lane NUM_THREADS=8 abstract final gds
+views`` from synthesis at 1bd9f9b (01:11); the first run's global route
+stage stopped on its own check (four gates moved away from their diodes by
+the antenna repair's legalization), and the stage ran again at ef70b86 from
+02:02.
+
+=================================  ==============================================================
+stage                              result (the flow's own figures)
+=================================  ==============================================================
+global route                       the band's blockage taken out; 1,977 places guarded by 1,977
+                                   diodes after eight rounds (2,337 placed, 360 taken out), none
+                                   left unplaced; after the antenna repair (53 violations, 0
+                                   after five iterations) four gates had moved away, and one more
+                                   round guarded them; the check: 1,977 of 1,977 guarded (1,505
+                                   within 5 um, worst 9.89 um), no stray diode. -0.23 ns (TNS
+                                   -1.59 ns), hold -0.17 ns (TNS -2.91 ns; +0.05 ns before the
+                                   diodes) (r47: -0.23 ns, -1.59 ns, hold +0.03 ns)
+=================================  ==============================================================
