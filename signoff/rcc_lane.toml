@@ -1,5 +1,8 @@
 include = "signoff/rcc_lane.limits.toml"
 design = "designs/rcc_lane.json"
+# Every tool's time-out times three: the DRC item's run of the kit's extra
+# rules on the lane's GDS takes over the default 180 minutes.
+patience = 3
 
 [files]
 synth = "build/rcc_lane/1_synth.v"
