@@ -83,10 +83,12 @@ Lane
 ----
 
 ``make -f flow/flow.mk BLOCK=rcc_lane NUM_THREADS=8 abstract final gds
-views`` from synthesis at 1bd9f9b (01:11); the first run's global route
-stage stopped on its own check (four gates moved away from their diodes by
-the antenna repair's legalization), and the stage ran again at ef70b86 from
-02:02.
+views`` from synthesis on an empty build folder (flow at ef70b86, built from
+cdfd5ba), 03:20 (synthesis) to 06:42 (views). A first build at 1bd9f9b on
+another machine stopped in its global route stage on its own check (four
+gates moved away from their diodes by the antenna repair's legalization),
+which ef70b86 mends; that machine's build folder did not survive, and its
+global route, run again at ef70b86, gave the figures below to the digit.
 
 =================================  ==============================================================
 stage                              result (the flow's own figures)
@@ -99,4 +101,59 @@ global route                       the band's blockage taken out; 1,977 places g
                                    within 5 um, worst 9.89 um), no stray diode. -0.23 ns (TNS
                                    -1.59 ns), hold -0.17 ns (TNS -2.91 ns; +0.05 ns before the
                                    diodes) (r47: -0.23 ns, -1.59 ns, hold +0.03 ns)
+detailed route                     03:57 to 04:37; 19 router violations, 6 antenna nets (r47: 0
+                                   and 12)
+ECO stage                          0 antenna nets after diode round 1; the guard check passes
+timing stage, on the ECO route     -2.61 ns (TNS -315.13 ns), hold -0.30 ns (TNS -26.39 ns)
+                                   (r47: -2.72 ns, -374.83 ns, hold -0.12 ns)
+timing round 1                     68 drivers sized for slew, 159 resized and 37 pin swaps by the
+                                   setup repair, 473 hold buffers; 688 cells changed, legalized
+                                   on the first try (largest move 299 um); the hold buffers put
+                                   between input ports and their gates took 184 guard diodes
+                                   with them (181 at those buffers, 3 at SRAM inputs); 9 antenna
+                                   nets after the route, 0 after two diode rounds; -0.48 ns
+                                   (TNS -16.36 ns), hold +0.04 ns (r47: -0.66 ns, hold -0.00 ns)
+timing round 2                     1 driver sized, 35 hold buffers, 55 cells changed; 1 antenna
+                                   net after the route, 0 after one diode round; -0.18 ns (TNS
+                                   -1.59 ns), hold +0.04 ns; the check: 1,977 of 1,977 guarded
+                                   (1,533 within 5 um, worst 9.96 um), no stray diode (r47:
+                                   -0.58 ns, -13.03 ns, hold +0.05 ns)
+final                              41,659 fill shapes taken out (upper layers, pin band,
+                                   outline); the guard check passes; on the final extraction,
+                                   with fill, -0.42 ns (TNS -15.59 ns), hold +0.04 ns (r47:
+                                   -0.90 ns, -90.67 ns, hold 0.00 ns); 82 pins over the slew
+                                   limit, 3 SRAM outputs over their capacitance limit (about
+                                   70 fF against 64 fF), fanout 32 and 16 on the two gated clock
+                                   roots and 10 on two fanout buffers
 =================================  ==============================================================
+
+Setup paths traced
+------------------
+
+On ``6_final.odb`` with the final slow extraction and the flow's
+constraints (an OpenROAD session in a scratch folder, script not
+committed), the 40 worst setup endpoints of the lane, one path each:
+
+- 36 start at ``rst_n``: the input port (its external delay 3 ns after the
+  mean clock arrival) through 14 to 28 stages of its fanout tree to
+  ``u_blur.sum_corner``, ``u_blur_fifo.entry`` and ``u_interpolator``
+  flops; the worst, -0.415 ns to ``u_blur.sum_corner[0][1]``, crosses from
+  the port at x 2,207 um to the blur at x 1,517 to 1,742 um through 17
+  fanout buffers and four wire buffers. The only guard diode on these paths
+  is the port's own, beside the input buffer 4 um from the pin (``rst_n``
+  carries 7 fF). The diodes do not make these misses; the reset tree's
+  length does, as in r45 and r47.
+- 3 start at ``tbl_wdata[119]``, ``[122]`` and ``[123]`` (worst -0.375
+  ns): the first timing round's hold repair put a delay cell
+  (``sg13g2_dlygate4sd3_1``) on the port's net and one after the input
+  buffer, and the legalizer found room for them only 57 to 125 um up from
+  the port rows (``hold16002`` at y 124.7 um, the port at y 0, the input
+  buffer at y 3.8 um), so the path runs up and down through two weak delay
+  cells driving 82 and 95 fF: 2.15 ns of the path's 3.50 ns. The guard
+  diode went with the delay cell, as the procedure means it to. The port
+  rows at the south edge's east end are full: the ports' input buffers,
+  the diodes beside them and now the hold cells compete for them.
+- 1 starts at ``res_ready`` (-0.165 ns), ten stages to
+  ``u_compare.u_result_buffer``.
+
+No path among the 40 starts or ends at an SRAM pin.
