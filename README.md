@@ -21,129 +21,86 @@ the middle of the spine.*
 
 ## Status
 
-**The design is not signed off.**
+**The design is not signed off.** This section is true of the commit that
+last changed it; each figure names the run that made it, and the run records in `runs/` hold
+the detail.
 
-**Faults in the layouts of 1cbe5fc that sign-off does not show.** Measured on
-the GDS with the SRAMs' and lanes' inner metal and gates, the lane broke the
-kit's antenna rule on one net into an SRAM (`u_bank2.u_macro/B_ADDR[1]`, 221
-on Metal4 against 200) and the top on at least 57 nets into the lanes (worst
-`u_lane0/tbl_wdata[142]`, 981 on Metal4). The top's merged GDS broke the
-kit's filler rules over the lanes (TM1Fil.a1, TM1Fil.b, TM1Fil.c, TM2Fil.a1,
-TM2Fil.b), where the lane's TopMetal1 and TopMetal2 fill met the top's, and
-at a lane's corner (M3Fil.c). The flow now puts a guard diode beside each
-input of an SRAM or lane and each gate that one drives, and in the lane
-beside each input port and the gate it drives, and leaves each layer's fill
-at each place to one level (doc/flow.rst, Global route and Final, fill and
-GDS); `make check-antenna` measures the rule on each level's GDS as above,
-and `make check-cut-drc` runs the kit's main and extra DRC decks where the
-levels meet on the merged GDS (around each SRAM of the lane and each lane of
-the top).
+**Layouts in hand.**
 
-Run r47 (record `runs/r47_round.rst`) builds both levels with these changes
-from synthesis, the lane's flow at 7b385c5 and the top's at 799c21e (the
-netlists are r45's and r46's); the checks ran at 29e7ef3. **The lane** is
-laid out to GDS and views: `make check-antenna-lane` finds no marker, `make
-check-cut-drc-lane` no judged marker around its four SRAMs, and its GDS holds
-no TopMetal1 or TopMetal2 fill, so the lane's part of the faults above is
-gone. But the guard diodes cost the lane timing: most of them stand over
-30 um from the other pins of their nets, and its sign-off finds setup
--0.592 ns (r45 -0.236 ns) and SRAM outputs at up to 249.7 fF (r45 72.51 fF).
-**The top** is not laid out yet: its build was in the ECO stage's route when
-this was written, so the top's antennas into the lanes and its fill over
-them are not measured on any layout that holds the changes, and every top
-figure below is from r44, a layout with the faults above.
+- Lane: run r48 (record `runs/r48_round.rst`), flow at ef70b86, built at
+  cdfd5ba from synthesis to GDS and views. Each input of an SRAM, each gate
+  that an SRAM output drives and each gate that an input port drives has a
+  guard diode of its net within 10 um; the flow's check finds 1,977 of 1,977
+  places guarded and no stray diode on the final database (`make
+  check-guard-diodes-lane`).
+  `make check-antenna-lane`, `make check-cut-drc-lane` and the lane's whole
+  sign-off (`signoff run signoff/rcc_lane.toml -j 2 --record`) were running
+  when this was written; sign-off's timing items, run alone, are in the
+  table below.
+- Top: the last finished top layout is r44's, built at 301c367 (record
+  `runs/r44_round.rst`). It carries the AHB slave before 3d429cd and the
+  antenna and filler faults below. No top layout from the current RTL and
+  flow has finished: r48's build, from synthesis on r48's lane views
+  (`make -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final
+  gds`, from 06:47), was in its placement stage when this was written; the same command
+  carries it on from its saved stages, or builds it again on an empty build
+  folder.
 
-Release 1.0 is commit 90eaa56, built and
-signed off by run r37 (record `runs/r37_release.rst`, release notes in
-`doc/release.rst`): the lane and the top each ended SIGNOFF OPEN.
+**Open.**
 
-Since then the RTL has had three rounds of mends (records
-`runs/r43_mends.rst`, `runs/r44_round.rst` and `runs/r45_round.rst`): the
-compare stage no longer stalls both input streams for each refit sample, the
-AHB slave keeps a fabric reset from launching a partly cleared or partly
-loaded command or one with write data that a master in reset put on the bus
-(in r45 `held_loaded` lost its reset, so that no reset can decide the held
-flops' load at the edge where `req` rises), every assertion is off while
-`test_mode` is 1, and the finish stage extracts each corner for the views
-and the hand-off. Run r46 (record `runs/r46_round.rst`, at fb5b6d3) rebuilt both levels from an empty build folder: the lane repeats r45 to the digit and its whole sign-off again ends SIGNOFF OPEN with 26 passed; the top reached the end of its ECO stage (no antenna net left) and its timing stage, finish, GDS and sign-off have not run. Run r45 lays the lane out at 582ac52 and the top at 5597e8c
-(later commits change documents and records only): the lane from r43's ECO
-database, whose
-netlist is the same, through two timing rounds that read the constraints
-after the extraction (`flow/rcc_lane/eco_timing.tcl`), and the top from
-synthesis on r45's lane, with the reset pins' hold timed in the test modes,
-a fanout split under clock buffers with more than 8 loads, and two timing
-rounds. r45's top build (from 23:39, after a first build whose constraints
-counted a test-mode input delay into the resets' bounds was stopped) had
-reached the ECO stage's diode rounds at 02:45: the flow read -1.97 ns at the
-global route, and the tree stage had left `clkbuf_0_clk_ahb` at 8 loads, so
-the ECO stage's fanout split added none. Its timing stage, finish, GDS and
-sign-off had not run when this file was written, so the top rows below are
-r44's and r43's. The build continues from its saved stages with `make -f
-flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`.
+1. **No top layout holds the AHB slave's `held_loaded` mend (3d429cd).** On
+   the slave of every finished top, a fabric reset that falls just before the
+   edge where `req` rises can load the held flops from a bus that the
+   master's reset has cleared and still raise `req`, so the pixel side may
+   execute a write with other data (interface specification, Resets). `make
+   check-ahb-split` finds such writes on the older slave and none on the
+   mended one (seeds 1 to 4); the top's sign-off on a layout from the
+   mended RTL, equivalence and gate simulation among its items, waits for
+   that layout.
+2. **The top's antennas into the lanes and its fill over them are not
+   measured on a layout with the flow's answer.** The top of 1cbe5fc (and
+   r44) broke the kit's antenna rule on at least 57 nets into the lanes
+   (worst `u_lane0/tbl_wdata[142]`, 981 on Metal4) and its filler rules over
+   the lanes (TM1Fil.a1, .b, .c, TM2Fil.a1, .b) and at a lane's corner
+   (M3Fil.c); sign-off's own antenna and DRC items do not see them. The flow
+   now puts guard diodes at each lane input and each gate that a lane output
+   drives, and leaves each layer's fill at each place to one level
+   (doc/flow.rst, Global route and Final, fill and GDS). `make
+   check-antenna-top` and `make check-cut-drc-top` have no top GDS to run
+   on. The cut check's self-test has a failing case for each rule that
+   1cbe5fc's top broke (ten cases, in CI).
+3. **Both levels fall short of figures stated before.** Lane r48 against
+   r45: setup -0.177 ns (r45 -0.236 ns) but on 19 endpoints with TNS
+   -1.479 ns (r45 17, -0.945 ns); 83 slew pins at slow (r45 78); 3 SRAM
+   outputs over their capacitance limit (r45 9), worst 72.85 fF (r45
+   72.51 fF); clock slew 306.13 ps (r45 263.16 ps); hold passes in every
+   mode (worst +0.022 ns). Top r44 against r42d: setup -1.540 ns on 214
+   endpoints, TNS -73.21 ns (r42d -1.519 ns, 244, -75.6 ns), hold -0.120 ns
+   and removal -0.076 ns in shift and capture (r42d passes), fanout 32 on
+   `clkbuf_0_clk_ahb/X` (r42d none). The trace of the lane's setup paths is
+   in `runs/r48_round.rst`, Setup paths traced.
+4. **Standing misses.** The top's mutant run catches 25 of 30 against the
+   bar of 26 (survivor 25, `skid_ready[0]` of the reference pairing stuck at
+   1, argued equivalent in doc/verification.rst, not proved). The refit
+   latency is 10 to 13 cycles at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
+   against 10 (specification, Refit latency). The project's checks on r41
+   miss the shift-mode IR drop (2.49% on VDD), the lanes' `clk_shift`
+   arrivals in capture and flat timing. `signoff/pending` lists each open
+   sign-off item with its figure.
 
-- Lane (r47 sign-off, `signoff run signoff/rcc_lane.toml -j 2 --record`,
-  not ended when this was written: mutants, levels and the record had no
-  result): lock, design, structure, size, crossings, placement, antenna,
-  grid, equivalence, power, LVS, parasitics, corners, coverage, routing, IR,
-  macros, bench, exceptions, constrained, SDC, gate simulation and RTL pass.
-  DRC ended in ERROR: its front-end, back-end and well runs passed, and the
-  run of the extra rules had not finished after the command's 180 minutes,
-  with the top's build, the cut DRC and CI running beside it (r45's lane
-  DRC passed on a machine with less load). The extra rules are not signed
-  off on r47's lane. Open: setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns,
-  `rst_n` through its fanout tree); slew 90 pins at slow and SRAM data
-  inputs at typical and fast, capacitance 45 pins (SRAM outputs, worst
-  249.7 fF against 64 fF), fanout on two gated clock roots; clock slew
-  222.67 ps on 12 pins. Hold in every mode (worst +0.041 ns), output setup
-  and shift and capture setup pass. The last complete lane sign-off is
-  r45's (and r46's, the same layout): SIGNOFF OPEN with 26 passed, setup
-  -0.236 ns, 78 slew pins, 9 capacitance pins, clock slew 263.16 ps; that
-  layout carries the antenna fault and the upper-layer fill above.
-- Top (r44): built from synthesis at the mended AHB slave on r44's lane to
-  GDS (14:27 to 18:31; the ECO stage's route clean, no antenna net after the
-  diode rounds). Its timing items, run alone (`signoff run
-  signoff/pelmo_rcc.toml --only lock,design,slack,electrical,clocks -j 2`):
-  setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns, the refit
-  prediction; r43 -2.074 ns, r42d -1.519 ns with 244 endpoints and TNS
-  -75.6 ns), func hold passes, and new misses in shift and capture: hold
-  -0.120 ns at fast on 18 endpoints from `rst_pixel_n` and removal -0.076
-  ns on 4 from `rst_fabric_n`, which the flow's constraints never time
-  (false hold from both reset pins, as in func); slew 41 pins at slow (r43
-  193), fanout 32 on the fabric clock's root as in r43; clocks pass. The
-  full sign-off (`-j 2 --record`) started at 18:32 and passed lock, design,
-  size, structure, LVS, equivalence, bench, placement, DRC, grid and
-  antennas; it was stopped before the other items had results. The top rows
-  below for slack, hold, clocks and electrical are r44's, the others r43's.
-- Top (r43, the AHB slave before the held-data mend, on r43's lane): its
-  sign-off passed every item but slack and electrical that had ended (DRC,
-  LVS, routing, antennas, IR, power, equivalence, bench, gate simulation and
-  the constraint items among them), and was stopped before mutants, levels
-  and the record had results. Rows below that name r41 or r42d are from
-  runs on the RTL before the mends and on r37's lane.
-- The project's checks (`make checks`) were last run on r41. They passed
-  outline, hold area, stagger, reset, scan and exceptions, and missed port
-  clocks (the lanes' `clk_shift` in capture), flat timing and the shift-mode
-  IR drop (2.49% on VDD).
-- The top's mutant run at the current RTL catches 25 of 30 against the bar
-  of 26: survivor 25 (`skid_ready[0]` of the reference pairing stuck at 1)
-  is new. It differs only while lane 0's reference skid buffer is full and
-  another lane's is not, which the compare stage's stall for refit samples
-  used to cause. A probe over the top's 12 bench runs at 7143c5d saw no such
-  cycle (546 with the stalling compare stage), and doc/verification.rst
-  argues it equivalent; that is not a proof, and the item stands in
-  `signoff/pending`.
-- The refit latency misses the statement of work: a lone sample lands 10 to
-  13 cycles after reaching the top at `CYCLES_PER_PIXEL` 2 and 11 to 16 at 3,
-  against 10 (specification, Refit latency).
-- CI (`.ci/run`, clean clone, empty HOME) on 582ac52: 12 of 12 steps passed
-  in about 47 minutes, beside the lane's timing stage.
+Release 1.0 is commit 90eaa56, built and signed off by run r37 (record
+`runs/r37_release.rst`, release notes in `doc/release.rst`): the lane and
+the top each ended SIGNOFF OPEN.
+
+CI (`.ci/run`, clean clone, empty HOME) on cdfd5ba: 12 of 12 steps passed in
+50 minutes, beside the lane's r48 build.
 
 | target (statement of work) | limit | measured | from |
 | --- | --- | --- | --- |
-| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.236 ns, 17 of 12,311 endpoints, TNS -0.945 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup passes; shift and capture pass | r45 sign-off (r44: -0.314 ns, 46, output setup -0.157 ns; r37: -1.57 ns, 592, no output miss) |
-| lane hold, fast corner | >= 0 | pass in every mode (worst +0.035 ns) | r45 sign-off (r44: -0.053 ns, 12; r37: -0.061 ns, 28) |
-| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 78 pins over 1 ns at slow (worst 1.968 ns); 9 SRAM output pins over their 64 fF (worst 72.51 fF); two gated clock roots at fanout 32 and 16 | r45 sign-off (r44: 80 and 9 pins; r37: 406 and 11) |
-| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 263.16 ps at typical on 10 pins of `u_blur` | r45 sign-off (r44: 265.7 ps, 8 pins) |
+| lane setup, slow corner with OCV, extracted | WNS >= 0 at 10 ns | -0.177 ns, 19 of 12,311 endpoints, TNS -1.479 ns (func, `rst_n` to `u_blur.sum_corner[0][1]`); output setup passes; shift and capture pass | r48 sign-off, timing items run alone (r45: -0.236 ns, 17, TNS -0.945 ns; r47: -0.592 ns, 120) |
+| lane hold, fast corner | >= 0 | pass in every mode (worst +0.022 ns) | r48 sign-off, timing items run alone (r45: +0.035 ns) |
+| lane slew, capacitance, fanout | 1 ns, 300 fF, 8 | 83 pins over 1 ns at slow (worst 1.882 ns) and 3 at typical; 3 SRAM output pins over their 64 fF at slow (worst 72.85 fF); two gated clock roots at fanout 32 and 16 | r48 sign-off, timing items run alone (r45: 78 and 9 pins, worst 72.51 fF; r47: 90 and 45, worst 249.7 fF) |
+| lane clocks | 0.5 ns port skew, 150 ps clock slew | port skew passes; clock slew 306.13 ps at typical on 11 pins of `u_blur` | r48 sign-off, timing items run alone (r45: 263.16 ps, 10 pins) |
 | lane routing, LVS, antennas | clean | clean | r45 sign-off |
 | lane DRC | clean | clean (density not checked by the command; the SRAMs are the kit's black boxes) | r45 sign-off |
 | lane netlist simulation, power, IR | pass, the lane's 0.6% share | pass; 32.8 mW in the workload; `check_ir.py` 0.47% in shift (r35) | r45 sign-off |
@@ -177,7 +134,7 @@ flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final gds`.
 
 ![routed rcc_lane](runs/rcc_lane_routed.png)
 
-*The lane `rcc_lane` routed, ECO'd and filled (run r45, 4,003.68 x
+*The lane `rcc_lane` routed, ECO'd and filled (run r48, 4,003.68 x
 740.88 um): the four SRAMs along the north edge with Metal5 straps over them,
 the rows beyond the line buffer at the west end, the logic strip below the
 SRAMs, the TopMetal1 straps every 75.6 um, and the 1,060 signal pins gathered
