@@ -430,16 +430,17 @@ What is not signed off
 ----------------------
 
 Release 1.0 is r37 (see :doc:`release`), on which both levels ended SIGNOFF
-OPEN. The latest lane is r47's (run record "r47" in ``runs/``), laid out with
-guard diodes at its SRAMs' and ports' edges and without upper-layer fill; its
-whole sign-off ran in r47 and the rows below give its figures. The latest
-finished top is r44's, laid out before the AHB slave's held-data mend and
-before the guard diodes and the fill changes: its merged GDS broke the kit's
-antenna rule on nets into the lanes and its filler rules over them, which
-sign-off does not check (the project's ``make check-antenna`` and ``make
-check-cut-drc`` do). r47's top, on r47's lane and from the mended RTL, had
-reached its ECO stage when this was written. The top's latest sign-offs are
-r43's (stopped before mutants, levels and the record) and r44's timing items.
+OPEN. The latest lane is r48's (run record "r48" in ``runs/``), laid out with
+a guard diode held beside each SRAM input, each gate that an SRAM output
+drives and each gate that an input port drives, and without upper-layer
+fill; the rows below give its sign-off's timing items, run alone. The latest
+finished top is r44's, laid out before the AHB slave's ``held_loaded`` mend
+and before the guard diodes and the fill changes: its merged GDS broke the
+kit's antenna rule on nets into the lanes and its filler rules over them,
+which sign-off does not check (the project's ``make check-antenna`` and
+``make check-cut-drc`` do). No top from the mended RTL and the current flow
+has been laid out to GDS. The top's latest sign-offs are r43's (stopped
+before mutants, levels and the record) and r44's timing items.
 ``signoff/pending`` follows the latest run of each item. The open items and
 their figures:
 
@@ -453,18 +454,23 @@ their figures:
      - run
    * - lane
      - slack
-     - setup -0.592 ns at slow (120 endpoints, TNS -13.92 ns), the input
-       ``rst_n`` through its fanout tree; output setup, hold in every mode,
-       and shift and capture setup pass (r45: -0.236 ns, 17 endpoints)
-     - r47
+     - setup -0.177 ns at slow (19 endpoints, TNS -1.479 ns), the input
+       ``rst_n`` through its fanout tree; output setup, hold in every mode
+       (worst +0.022 ns), and shift and capture setup pass (r45: -0.236 ns,
+       17 endpoints, TNS -0.945 ns)
+     - r48, timing items alone
    * - lane
      - electrical
-     - 90 pins over the 1 ns slew limit at slow (worst 1.856 ns), SRAM data
-       inputs over their slew limit at typical and fast, 45 pins over the
-       capacitance limits at slow (worst an SRAM output at 249.7 fF against
-       64 fF, its net running to a guard diode 184 um away), fanout 32 and 16
-       on two gated clock roots
-     - r47
+     - 83 pins over the 1 ns slew limit at slow (worst 1.882 ns) and 3 at
+       typical, 3 SRAM outputs over their 64 fF at slow (worst 72.85 fF),
+       fanout 32 and 16 on two gated clock roots
+     - r48, timing items alone
+   * - top
+     - the AHB slave's ``held_loaded`` mend (3d429cd) in the delivered top
+     - no finished top layout holds it; r44's slave has ``held_loaded`` with
+       an asynchronous reset, so a fabric reset at the edge where ``req``
+       rises can launch a write with data that the master's reset cleared
+     - r44
    * - top
      - antenna and filler rules on the merged GDS
      - not measured on a layout with the guard diodes and the fill changes;
@@ -473,9 +479,9 @@ their figures:
      - r44
    * - lane
      - clocks
-     - clock slew 222.67 ps at typical (limit 150 ps) on 12 clock pins of
+     - clock slew 306.13 ps at typical (limit 150 ps) on 11 clock pins of
        ``u_blur``
-     - r47
+     - r48, timing items alone
    * - top
      - slack
      - setup -1.540 ns at slow in func (214 endpoints, TNS -73.21 ns), the
