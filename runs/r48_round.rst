@@ -157,3 +157,25 @@ committed), the 40 worst setup endpoints of the lane, one path each:
   ``u_compare.u_result_buffer``.
 
 No path among the 40 starts or ends at an SRAM pin.
+
+Lane checks on the GDS
+----------------------
+
+- ``make check-guard-diodes-lane`` (06:47): pass; 1,977 of 1,977 places
+  guarded (1,533 within 5 um, worst 9.96 um), no stray diode.
+- ``make check-antenna-lane`` (06:48 to 07:27): **fails**, 10 markers, all
+  on one gate: ``Ant.b_Metal3`` to ``Ant.b_TopMetal2`` at (1033.805,
+  15.810) and (1033.805, 17.255) um, the input ``A`` of ``fanout14172``
+  (``sg13g2_buf_2``, gate area 0.2132 um2 by the technology LEF) on net
+  ``net14076``. Read on ``6_final.odb``: the net's driver ``fanout14174``
+  (``sg13g2_buf_8``) stands 343 um east; the gate's wire runs 365 um on
+  Metal3 (114 um on Metal2) and reaches the driver only through Metal4, so
+  on Metal3 the gate carries about 96 um2 of metal, over 400 times its area,
+  with no diffusion joined below it. The net has no guard diode: it is a
+  fanout buffer's net inside the lane, not a place the guard procedure
+  covers. The flow's ``check_antennas`` found no antenna net after the last
+  diode round, and sign-off's antenna item passes: both count the driver's
+  diffusion as soon as it is anywhere on the net, where the kit's rule as
+  the project measures it counts it only from the layer that joins it. So
+  the flow's antenna repair cannot see this kind of net; r47's lane had
+  none by its route, not by design. Not mended in this round.

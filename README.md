@@ -33,10 +33,14 @@ the detail.
   guard diode of its net within 10 um; the flow's check finds 1,977 of 1,977
   places guarded and no stray diode on the final database (`make
   check-guard-diodes-lane`).
-  `make check-antenna-lane`, `make check-cut-drc-lane` and the lane's whole
-  sign-off (`signoff run signoff/rcc_lane.toml -j 2 --record`) were running
-  when this was written; sign-off's timing items, run alone, are in the
-  table below.
+  `make check-antenna-lane` **fails** on r48's GDS: one gate over the
+  kit's antenna rule, from Metal3 up (`fanout14172/A`, a fanout buffer's
+  input whose 365 um Metal3 wire reaches its driver only through Metal4;
+  the flow's repair and sign-off count the driver as soon as it is on the
+  net, so neither sees it; `runs/r48_round.rst`, Lane checks on the GDS).
+  `make check-cut-drc-lane` and the lane's whole sign-off (`signoff run
+  signoff/rcc_lane.toml -j 2 --record`) were running when this was
+  written; sign-off's timing items, run alone, are in the table below.
 - Top: the last finished top layout is r44's, built at 301c367 (record
   `runs/r44_round.rst`). It carries the AHB slave before 3d429cd and the
   antenna and filler faults below. No top layout from the current RTL and
@@ -65,8 +69,9 @@ the detail.
    (M3Fil.c); sign-off's own antenna and DRC items do not see them. The flow
    now puts guard diodes at each lane input and each gate that a lane output
    drives, and leaves each layer's fill at each place to one level
-   (doc/flow.rst, Global route and Final, fill and GDS). `make
-   check-antenna-top` and `make check-cut-drc-top` have no top GDS to run
+   (doc/flow.rst, Global route and Final, fill and GDS). In the lane, r48's
+   GDS has one gate over the antenna rule on a net that no guard diode
+   covers (above). `make check-antenna-top` and `make check-cut-drc-top` have no top GDS to run
    on. The cut check's self-test has a failing case for each rule that
    1cbe5fc's top broke (ten cases, in CI).
 3. **Both levels fall short of figures stated before.** Lane r48 against
