@@ -653,7 +653,7 @@ recorded whole run of each level.
    * - r48
      - rcc_lane
      - ef70b86, built at cdfd5ba from an empty build folder, netlist as r45's (record r48 round)
-     - synthesis to GDS and views with each guard diode held beside its place (1,977 of 1,977 guarded, no stray diode, at every stage and on the final database); two timing rounds (-0.18 ns by the flow's extraction, -0.42 ns on the final one with fill); sign-off's timing items run alone: OPEN on slack (setup only), electrical and clocks; the whole sign-off not ended when recorded
+     - synthesis to GDS and views with each guard diode held beside its place (1,977 of 1,977 guarded, no stray diode, at every stage and on the final database); two timing rounds (-0.18 ns by the flow's extraction, -0.42 ns on the final one with fill); strict antenna check fails on one gate (fanout14172/A, Metal3 to TopMetal2); sign-off's timing items run alone: OPEN on slack (setup only), electrical and clocks; the whole sign-off not ended when recorded
      - -0.177 (sign-off)
      - -1.479 (sign-off)
      - +0.022 at fast (sign-off)
