@@ -179,3 +179,59 @@ Lane checks on the GDS
   the project measures it counts it only from the layer that joins it. So
   the flow's antenna repair cannot see this kind of net; r47's lane had
   none by its route, not by design. Not mended in this round.
+
+Lane sign-off
+-------------
+
+Two runs from the working tree on r48's lane, each with its own ``--out``:
+the timing items alone (``signoff run signoff/rcc_lane.toml --only
+lock,design,slack,electrical,clocks -j 2 --out
+build/signoff/rcc_lane_timing``, 06:47 to 07:13) and the whole sign-off
+(``-j 2 --record --out build/signoff/rcc_lane``, from 06:47, with patience
+3 so that the DRC item's extra rules can end).
+
+=====================  ==========================================  ======================================
+item                   r48                                         r45 (r47)
+=====================  ==========================================  ======================================
+slack                  setup -0.1766 ns at slow in func, 19 of     -0.236 ns, 17, TNS -0.945 ns (r47:
+                       12,311 endpoints, TNS -1.479 ns, rst_n to   -0.592 ns, 120, -13.92 ns); hold
+                       u_blur.sum_corner[0][1]; hold in every      +0.035 ns (r47 +0.041 ns)
+                       mode, worst +0.022 ns at fast; 44 of 45
+                       items pass
+electrical             83 slew pins at slow (worst _094363_/B      78 slew pins, 9 capacitance pins,
+                       1.882 ns), 3 at typical; 3 SRAM outputs     worst 72.51 fF (r47: 90 and 45,
+                       over 64 fF at slow (worst                   worst 249.7 fF)
+                       u_bank0.u_macro/B_DOUT[7] 72.85 fF), 1 at
+                       typical; fanout 32 and 16 on the two gated
+                       clock roots; 7 of 28 items pass
+clocks                 clock slew 306.13 ps at typical on 11 of    263.16 ps on 10 pins (r47: 222.67 ps
+                       5,939 pins of u_blur (worst                 on 12)
+                       u_blur.seam_lo_column[69]); 12 of 15 pass
+=====================  ==========================================  ======================================
+
+In the whole run, by 07:56: lock, design, size, structure, placement,
+antenna and LVS passed; the other items had no result yet.
+
+Top
+---
+
+``make -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final
+gds`` (flow at ef70b86, netlist 0fc6325d..., from 3d429cd's RTL), on r48's
+lane views, from 06:47; synthesis, floorplan and grid ran at 03:20 to 03:32
+on r48's lane abstract.
+
+=================================  ==============================================================
+stage                              result (the flow's own figures)
+=================================  ==============================================================
+tree stage                         -1.66 ns (TNS -8.69 ns), hold +0.05 ns
+global route                       4,132 places (1,981 lane inputs, 2,055 gates that the lanes
+                                   drive, 96 served by another place's diode): 4,419 diodes
+                                   placed and 383 taken out in five rounds, none left unplaced;
+                                   367 antenna violations before the repair, none after it;
+                                   three more rounds after the repair (29 placed, 29 taken
+                                   out); the check: 4,132 of 4,132 guarded (3,340 within 5 um,
+                                   worst 9.96 um), no stray diode. -1.93 ns (TNS -199.69 ns),
+                                   hold -0.49 ns (TNS -14.40 ns); 3,145 gcells over capacity,
+                                   3,051 on Metal5 (r47: -1.78 ns, -193.68 ns, hold -0.38 ns,
+                                   3,037)
+=================================  ==============================================================
