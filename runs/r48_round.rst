@@ -179,6 +179,11 @@ Lane checks on the GDS
   the project measures it counts it only from the layer that joins it. So
   the flow's antenna repair cannot see this kind of net; r47's lane had
   none by its route, not by design. Not mended in this round.
+- ``make check-cut-drc-lane`` (from 06:47, four threads): by 08:47 the
+  SRAMs alone gave 8 markers on the main deck (the 1P SRAM's own, as in
+  r47) and none on the extra deck, and each of the four cuts gave no judged
+  marker on the main deck (480, 408, 551 and 344 markers within 40 um of
+  the cuts' edges, not judged); the extra deck on the cuts had not finished.
 
 Lane sign-off
 -------------
@@ -209,8 +214,10 @@ clocks                 clock slew 306.13 ps at typical on 11 of    263.16 ps on 
                        u_blur.seam_lo_column[69]); 12 of 15 pass
 =====================  ==========================================  ======================================
 
-In the whole run, by 07:56: lock, design, size, structure, placement,
-antenna and LVS passed; the other items had no result yet.
+In the whole run, by 08:47: lock, design, size, structure, placement,
+antenna, LVS, equivalence, routing, grid and crossings passed; DRC, gate
+simulation, mutants, levels, the record and the other items had no result
+when this record was last written.
 
 Top
 ---
@@ -234,4 +241,11 @@ global route                       4,132 places (1,981 lane inputs, 2,055 gates 
                                    hold -0.49 ns (TNS -14.40 ns); 3,145 gcells over capacity,
                                    3,051 on Metal5 (r47: -1.78 ns, -193.68 ns, hold -0.38 ns,
                                    3,037)
+detailed route                     from 07:57; 1,368 router violations after the iterations run
+                                   by 08:47, when this record was last written
 =================================  ==============================================================
+
+The top's ECO stage, timing stage, finish, GDS, ``make check-antenna-top``,
+``make check-cut-drc-top`` and sign-off had not run. The build goes on from
+its saved stages with the command above, or again from synthesis on an
+empty build folder.

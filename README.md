@@ -38,15 +38,22 @@ the detail.
   input whose 365 um Metal3 wire reaches its driver only through Metal4;
   the flow's repair and sign-off count the driver as soon as it is on the
   net, so neither sees it; `runs/r48_round.rst`, Lane checks on the GDS).
-  `make check-cut-drc-lane` and the lane's whole sign-off (`signoff run
-  signoff/rcc_lane.toml -j 2 --record`) were running when this was
-  written; sign-off's timing items, run alone, are in the table below.
+  `make check-cut-drc-lane` had run the kit's main deck on all four cuts
+  around the SRAMs with no judged marker, and its extra deck had not
+  finished, when this was written (08:47). The lane's whole sign-off
+  (`signoff run signoff/rcc_lane.toml -j 2 --record`, from 06:47) had
+  passed lock, design, size, structure, placement, antenna, LVS,
+  equivalence, routing, grid and crossings; DRC, gate simulation, mutants,
+  levels, the record and the rest had no result. Sign-off's timing items,
+  run alone, are in the table below.
 - Top: the last finished top layout is r44's, built at 301c367 (record
   `runs/r44_round.rst`). It carries the AHB slave before 3d429cd and the
   antenna and filler faults below. No top layout from the current RTL and
   flow has finished: r48's build, from synthesis on r48's lane views
   (`make -f flow/flow.mk BLOCK=pelmo_rcc NUM_THREADS=8 LANE_REBUILD=0 final
-  gds`, from 06:47), was in its placement stage when this was written; the same command
+  gds`, from 06:47), was in its detailed route when this was written (08:47, 1,368 router
+  violations after the iterations so far; global route: every one of its
+  4,132 places guarded, -1.93 ns); the same command
   carries it on from its saved stages, or builds it again on an empty build
   folder.
 
